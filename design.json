@@ -1,0 +1,27 @@
+{
+  "top": "istres_utr",
+  "files": ["rtl/istres_utr.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "link_tx_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "link_rx_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "utmi_clk", "period_ns": 16.666, "target_ns": 16.666},
+    {"port": "hclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "link_tx_rst_n", "active": "low", "sync": false},
+    {"port": "link_rx_rst_n", "active": "low", "sync": false},
+    {"port": "utmi_rst_n", "active": "low", "sync": false},
+    {"port": "hreset_n", "active": "low", "sync": true}
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/pnr.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_frame_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,278 @@
+Interface
+=========
+
+This is what the chip sees of istres-utr at its ports and registers. Every output is registered
+inside the block next to its pin, and every input is registered at its pin edge before it is used,
+except the asynchronous ``pcs_rx_locked`` and the resets, which go through synchronizers.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Edge
+     - Description
+   * - ``core_clk``
+     - in
+     - north
+     - 115 MHz core clock
+   * - ``link_tx_clk``, ``link_rx_clk``
+     - in
+     - east
+     - 100 MHz PCS transmit and recovered receive clocks
+   * - ``utmi_clk``
+     - in
+     - south
+     - 60 MHz clock of all four UTMI+ ports
+   * - ``hclk``
+     - in
+     - north
+     - 50 MHz AHB-Lite clock
+   * - ``core_rst_n``, ``link_tx_rst_n``, ``link_rx_rst_n``, ``utmi_rst_n``
+     - in
+     - north, east, east, south
+     - active-low resets, asserted asynchronously, released through synchronizers
+   * - ``hreset_n``
+     - in
+     - north
+     - active-low AHB reset, released by the chip synchronously to ``hclk``
+   * - ``test_mode``
+     - in
+     - north
+     - 1 in scan shift and capture: every internal reset held inactive
+   * - ``scan_en``
+     - in
+     - north
+     - scan shift enable, also opens every clock gate
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - in, out
+     - north
+     - ten scan chains: 0 to 4 ``core_clk``, 5 and 6 ``utmi_clk``, 7 ``link_tx_clk``,
+       8 ``link_rx_clk``, 9 ``hclk``
+
+The minimum length of each reset is 100 ns (:doc:`plan`, Resets). Any reset may be asserted at any
+time, alone or with others.
+
+SerDes PCS (east)
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Description
+   * - ``pcs_tx_data[31:0]``, ``pcs_tx_ctrl[3:0]``
+     - out
+     - ``link_tx_clk``
+     - one word every cycle: frame, start or idle word
+   * - ``pcs_rx_data[31:0]``, ``pcs_rx_ctrl[3:0]``
+     - in
+     - ``link_rx_clk``
+     - received word, valid when ``pcs_rx_valid`` is 1
+   * - ``pcs_rx_valid``
+     - in
+     - ``link_rx_clk``
+     - the word is valid (0 in cycles that the PCS skips for clock compensation)
+   * - ``pcs_rx_locked``
+     - in
+     - asynchronous
+     - 1 while the link is up; each rising edge starts a resynchronization of every tunnel
+
+Byte lane 0 (``data[7:0]``) is first in time, and ``ctrl[k]`` marks lane k as a control character.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - ``ctrl``
+     - ``data``
+   * - idle
+     - ``4'b0001``
+     - ``32'h0000_00BC``
+   * - start of frame
+     - ``4'b0001``
+     - ``32'h0000_00FB``
+   * - frame word
+     - ``4'b0000``
+     - header, payload or CRC word
+
+A frame on the PCS is a start word, the five header words, the payload and the CRC word. The block
+never puts an idle word inside a frame that it sends from a tunnel. A through frame from ``thru_in_``
+can have idle words inside it where ``thru_in_valid`` was low, and the receiver skips idle words
+anywhere. The receiver aligns a byte-rotated stream by the position of the control character in idle
+and start words.
+
+Frame format
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - H0
+     - [31:28]
+     - type: 1 DATA, 2 CONTROL, 3 RESYNC, 4 RESYNC_ACK
+   * -
+     - [27:24]
+     - hop count, 0 for this zone
+   * -
+     - [23:22]
+     - tunnel
+   * -
+     - [21]
+     - NAK: replay from my acknowledgment count
+   * -
+     - [20]
+     - credit class: 1 endpoint 0, 0 general
+   * -
+     - [19:8]
+     - 0
+   * -
+     - [7:0]
+     - payload length in words, 0 to 128
+   * - H1
+     - [31:24]
+     - sequence number (DATA frames), else 0
+   * -
+     - [23:16]
+     - acknowledgment: next sequence number expected from the peer
+   * -
+     - [15:8]
+     - general credits granted to the peer, running count
+   * -
+     - [7:0]
+     - endpoint-0 credits granted to the peer, running count
+   * - H2
+     - [31:25]
+     - USB device address
+   * -
+     - [24:21]
+     - endpoint
+   * -
+     - [20]
+     - direction, 1 for IN
+   * -
+     - [19]
+     - data toggle of the packet
+   * -
+     - [18:17]
+     - kind: 0 OUT, 1 SETUP, 2 IN
+   * -
+     - [16:10]
+     - 0 on the link (the tunnel may keep its own tag here, which the far end ignores)
+   * -
+     - [9:0]
+     - byte count, 0 to 512
+   * - H3, H4
+     - [31:0]
+     - 0, carried unchanged by through forwarding
+   * - payload
+     -
+     - bytes in order, first byte in lane 0, last word padded with zeros
+   * - CRC
+     -
+     - CRC-32 of every header and payload byte (reflected polynomial ``0xEDB88320``, initial value
+       all ones, final inversion), least significant byte in lane 0
+
+All counts are modulo 256. A through frame leaves with its hop count decremented and its CRC word
+corrected by the change, so a frame that arrived corrupted is still bad at the next hop.
+
+Through port (west)
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``thru_in_data[31:0]``, ``thru_in_last``, ``thru_in_valid``
+     - in
+     - frame words for the east link, the last word being the frame's own CRC
+   * - ``thru_in_ready``
+     - out
+     - a word moves in each ``core_clk`` cycle with valid and ready both 1
+   * - ``thru_out_data[31:0]``, ``thru_out_last``, ``thru_out_valid``
+     - out
+     - frames from the east link for other zones, cut-through, last word is the CRC
+   * - ``thru_out_ready``
+     - in
+     - the neighbour takes a word in each cycle with valid and ready both 1
+
+Both directions are valid/ready streams on ``core_clk``. Valid never waits for ready, and data holds
+while valid is 1 and ready is 0. ``thru_out_`` can end a frame early with a complemented CRC word
+if the neighbour holds ``thru_out_ready`` low longer than the receive FIFO can cover. The frame then
+fails its CRC at the next hop and is counted in ``THRU_TRUNCATED``.
+
+UTMI+ ports (south)
+-------------------
+
+Each port N (0 to 3) is a UTMI+ Level 0 port with an 8-bit data path on ``utmi_clk``, working in
+high-speed mode only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``utmiN_tx_data[7:0]``, ``utmiN_tx_valid``
+     - out
+     - transmit byte, held until ``utmiN_tx_ready``
+   * - ``utmiN_tx_ready``
+     - in
+     - the PHY takes the byte
+   * - ``utmiN_rx_data[7:0]``, ``utmiN_rx_valid``
+     - in
+     - received byte
+   * - ``utmiN_rx_active``
+     - in
+     - a packet is being received
+   * - ``utmiN_rx_error``
+     - in
+     - the packet is bad, and is dropped
+   * - ``utmiN_line_state[1:0]``
+     - in
+     - line state, registered and not otherwise used in high-speed operation
+   * - ``utmiN_op_mode[1:0]``, ``utmiN_xcvr_select[1:0]``, ``utmiN_term_select``, ``utmiN_suspend_m``
+     - out
+     - 0, 0, 0 and 1 after reset: normal operation, high speed, not suspended
+
+The proxy answers a token within at most 8 ``utmi_clk`` cycles from the cycle in which its last
+byte is on ``rx_data`` to the first cycle of ``tx_valid``. The exact latency is in :doc:`plan`,
+section port_proxy. The PHY pin order of each port's group, west to east, is in
+``constraints/utmi_pin_order.txt``, which the floorplan reads.
+
+AHB-Lite (north)
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``
+     - in
+     - address phase
+   * - ``ahb_hwdata[31:0]``
+     - in
+     - write data
+   * - ``ahb_hready``
+     - in
+     - the bus is ready
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata[31:0]``
+     - out
+     - data phase response
+   * - ``ahb_irq``
+     - out
+     - level interrupt, OR of the enabled ``IRQ_STATUS`` bits
+
+.. include:: units/registers.rst

@@ -1,0 +1,297 @@
+istres-utr specification
+========================
+
+istres-utr is the USB 2.0 tunnel router of the zonal SerDes bridge. It carries four high-speed USB
+ports across the bridge's serial link to a far zone, which may be several hops away, and it forwards
+frames for other zones between the link and a through port to the neighbouring link block. It is one
+flat block on IHP SG13G2 with eight SRAM macros and about 32,000 standard cells, clocked at 115 MHz
+in its core. This document is the specification of the block. The ports, the PCS coding and the
+registers are in :doc:`interface`, and the protocol models in :doc:`protocol_model`.
+
+The requirements are those of "istres-utr: requirements", and the plan that this document refines is
+"istres-utr architecture". Where this document gives a limit, it is the specification's limit.
+
+How a transfer moves
+--------------------
+
+Take a host writing 512 bytes to a bulk OUT endpoint behind port 0. The host sends an OUT token and a
+DATA0 packet on ``utmi0_``. The proxy checks the token's CRC5, finds or allocates the endpoint
+context, and checks the packet's CRC16 while it packs the bytes into 32-bit words and writes them
+into the ingress FIFO of tunnel 0. It answers NYET within 8 ``utmi_clk`` cycles, and the context is
+now pending. Tunnel 0 reads the words on the core clock and writes them into its retransmit ring,
+five words after the current write address. When the trailer word arrives, the tunnel writes the
+five header words into the reserved place and the frame becomes the tunnel's newest DATA frame with
+the next sequence number. The packet mux picks it by deficit round robin once the far end has given a
+credit for it, and the framer appends the CRC-32 and sends it on the PCS at 100 MHz. The frame stays
+in the ring until the far end's acknowledgment count passes its sequence number. Then the tunnel
+frees it and sends an OUT-acknowledged notice to the proxy, which flips the context's toggle and
+clears pending, so the host's next PING gets ACK.
+
+IN data goes the other way. The far end polls the device, and sends an IN DATA frame only when it
+holds a credit for one of our prefetch slots. The receiver checks the CRC, and the tunnel writes the
+payload into a free slot of its prefetch buffer and, when the CRC is good, sends a slot-fill notice to
+the proxy. The next IN token for that endpoint is answered from the slot. When the host acknowledges
+the data, the proxy frees the slot, and the tunnel grants one credit back to the far end.
+
+Frames for other zones (hop field not zero) pass the receiver cut-through to ``thru_out_`` with the
+hop field decremented, and frames from ``thru_in_`` join the mux as a fifth source.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Clock
+     - Function
+   * - ``port_proxy``
+     - ``u_proxy0`` to ``u_proxy3``
+     - ``utmi_clk``
+     - UTMI+ receive and transmit, CRC5 and CRC16, endpoint contexts and toggles, token answers,
+       OUT packets into the ingress FIFO, IN data from the prefetch buffer
+   * - ``tunnel``
+     - ``u_tunnel0`` to ``u_tunnel3``
+     - ``core_clk`` behind ``u_cg_tunnelN``
+     - ingress, retransmit ring, sequence, acknowledgment, replay, credits, CONTROL and RESYNC
+       frames, prefetch writes, slot accounting
+   * - ``packet_mux``
+     - ``u_packet_mux``
+     - ``core_clk`` behind ``u_cg_link``
+     - deficit round robin over the four tunnels and the through path
+   * - ``framer``
+     - ``u_framer``
+     - ``core_clk`` behind ``u_cg_link``, then ``link_tx_clk``
+     - CRC-32, 32-word transmit FIFO, start and idle words on the PCS
+   * - ``receiver``
+     - ``u_receiver``
+     - ``link_rx_clk``, then ``core_clk`` behind ``u_cg_link``
+     - alignment, idle filtering, receive FIFO, CRC-32 check, routing by hop field, through CRC
+       correction
+   * - ``through_path``
+     - ``u_through_path``
+     - ``core_clk`` behind ``u_cg_regs``
+     - skid buffer at the west edge and register slices to and from the east
+   * - ``reg_block``
+     - ``u_reg_block``
+     - ``hclk``, core side behind ``u_cg_regs``
+     - AHB-Lite slave, configuration, status, counters, interrupt, gate force-on bits
+   * - ``clock_control``
+     - ``u_clock_control``
+     - ``core_clk``, not gated
+     - busy and wake flag registers, gate enables, the six regional gates
+
+Every SRAM, clock gate, synchronizer and reset synchronizer sits behind a wrapper
+(``sram_sp_512x32``, ``sram_tp_512x32``, ``clock_gate``, ``cdc_sync``, ``reset_sync``), and every
+crossing of words uses ``async_fifo``.
+
+.. include:: units/port_proxy.rst
+.. include:: units/tunnel.rst
+.. include:: units/packet_mux.rst
+.. include:: units/framer.rst
+.. include:: units/receiver.rst
+.. include:: units/through_path.rst
+.. include:: units/reg_block.rst
+.. include:: units/clock_control.rst
+.. include:: units/wrappers.rst
+
+Link protocol
+-------------
+
+Each tunnel runs its own end-to-end protocol with its peer in the far zone. The link delivers frames
+in order. A frame can be lost or corrupted, and a corrupted frame is dropped by the CRC check, so
+both are a loss. The link never reorders or duplicates frames, and a duplicate arises only from a
+replay. The frame format is in :doc:`interface`.
+
+Sequence and acknowledgment
+  DATA frames carry the sequence numbers 0, 1, 2 and so on, modulo 256. Each end keeps the next
+  sequence number it expects. A DATA frame with that number and a good CRC is accepted. A frame
+  behind it (a replay of one already accepted) is dropped, though its acknowledgment and credit
+  fields are still used. A frame ahead of it (an earlier one was lost) is dropped, and the receiving
+  end sends a CONTROL frame with the NAK flag once. Every frame carries its sender's acknowledgment
+  count (the next number it expects) and its two credit counts.
+
+Replay
+  On acknowledgment count A, the sender frees every frame before A. If the oldest unacknowledged
+  frame has waited longer than the replay timeout (register ``REPLAY_TIMEOUT``, 4,096 core cycles
+  after reset), or a NAK arrives, the sender sends every unacknowledged frame again from the oldest,
+  with its original sequence number, header and payload (go-back-N).
+
+Credits
+  Our end has four prefetch slots per tunnel. Slot 0 is kept for endpoint 0 (class 1), and slots 1
+  to 3 are general (class 0). The far end may send an IN DATA frame of a class only while the credits
+  we granted in that class exceed the frames of that class it has sent. Granted counts start at 1 and
+  3 after a resynchronization and grow by one for each slot that the host has read and acknowledged.
+  The same rule holds the other way for OUT frames and the far end's slots. A replay uses no new
+  credit.
+
+CONTROL frames
+  A tunnel that owes an acknowledgment, a credit or a NAK and has no eligible DATA frame sends a
+  CONTROL frame, which is a header and a CRC. It needs no credit, no sequence number and no
+  retransmit space. This keeps a one-way stream going.
+
+Resynchronization
+  After each core reset and each link-up, every tunnel clears its sequence, acknowledgment, credit
+  and retransmit state and sends RESYNC, repeated every replay timeout until a RESYNC_ACK arrives.
+  DATA and CONTROL frames that arrive meanwhile are stale and are dropped. On RESYNC_ACK the tunnel is
+  up and sends a CONTROL frame at once. An end that receives a RESYNC clears the same state, answers
+  RESYNC_ACK, tells its proxy to flush, and sends no DATA frame until a frame other than RESYNC
+  arrives from the peer. Because the link is in order, no late repeat of the RESYNC can follow that
+  frame, so a repeat never wipes data already exchanged.
+
+Toggles
+  An accepted OUT or SETUP packet makes its context pending. OUT is answered NYET and SETUP ACK, and
+  PING and OUT tokens to a pending context get NAK. The context's toggle flips, and pending clears,
+  only when the acknowledgment of the DATA frame that carries the packet is processed. A replayed
+  frame keeps its sequence number and is dropped by the far end as a duplicate, so no toggle changes
+  twice. An OUT packet whose toggle does not match is answered ACK and dropped, as USB requires for a
+  retry. IN data is sent as DATA0 or DATA1 by the IN context's toggle, which flips on the host's ACK.
+
+The message model and the pipeline model of this protocol, their sizes and what they found are in
+:doc:`protocol_model`.
+
+Resets
+------
+
+There is one reset for each clock. Each is asserted asynchronously and released through a two-stage
+synchronizer in its domain, except ``hreset_n``, which resets the AHB-Lite slave directly because
+the chip releases it synchronously to ``hclk``. Both halves of every crossing take the AND of the two
+raw resets into their own synchronizers, so a reset of either domain empties the crossing at both
+ends and the consumer drops its open packet or frame. In ``shift`` mode ``test_mode`` holds every
+internal reset inactive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Effect on the rest of the block
+     - Minimum length
+   * - ``core_rst_n``
+     - tunnels, mux, framer and receiver core sides, through path, register core side, clock
+       control, every crossing half that meets the core
+     - the proxies see their tunnel in reset, NAK every token, and drop pending contexts, slots and
+       outstanding counts. After release every tunnel resynchronizes with the far end.
+     - 100 ns
+   * - ``link_tx_rst_n``
+     - the PCS transmit side and the transmit FIFO at both ends
+     - frames in the FIFO are lost, and the far end's replay recovers them
+     - 100 ns
+   * - ``link_rx_rst_n``
+     - alignment, the receive FIFO at both ends
+     - frames in flight are lost, and replay recovers them
+     - 100 ns
+   * - ``utmi_rst_n``
+     - the four proxies, every crossing half that meets ``utmi_clk``
+     - tunnels drop a packet whose trailer has not arrived
+     - 100 ns
+   * - ``hreset_n``
+     - the register block and its handshakes at every end
+     - configuration returns to its reset values in every domain
+     - 100 ns
+
+100 ns covers six ``utmi_clk`` cycles and five ``hclk`` cycles, which is more than the two
+synchronizer stages and the handshake that each reset must clear in the slowest clock it reaches.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source and edge
+     - Sinks
+   * - ``core_clk``
+     - 8.695 ns
+     - chip PLL, north
+     - tunnels, mux, framer and receiver core sides, through path, register core side, retransmit
+       macros and port A of the prefetch macros
+   * - ``link_tx_clk``
+     - 10 ns
+     - SerDes transmit PLL, east
+     - transmit FIFO read side, PCS transmit registers
+   * - ``link_rx_clk``
+     - 10 ns, within 300 ppm of ``link_tx_clk``
+     - recovered clock, east
+     - alignment, receive FIFO write side
+   * - ``utmi_clk``
+     - 16.666 ns
+     - USB PHY PLL, south
+     - four proxies, port B of the prefetch macros
+   * - ``hclk``
+     - 20 ns
+     - fabric clock, north
+     - AHB-Lite slave and registers
+   * - ``test_clk``
+     - 40 ns
+     - tester, on every clock port in ``shift``
+     - every register
+
+All five functional clocks are asynchronous to one another. Setup uncertainty is 3% of each period
+and hold uncertainty 50 ps. Setup is met at ``slow_1p08V_125C`` with 5% OCV, and hold at the slow and
+fast corners.
+
+Regional gates
+  ``core_clk`` runs on a trunk from its north pin to a split point in the channel between the two
+  slice columns, then on six branches of matched length to the regional gates ``u_cg_tunnel0`` to
+  ``u_cg_tunnel3``, ``u_cg_link`` and ``u_cg_regs``, each at the centre of the logic it feeds. Each
+  gate is a ``sg13g2_slgcp_1`` behind ``clock_gate``, with its test enable on ``scan_en``. Below each
+  gate an ordinary tree is built. The ungated core flops (synchronizers, reset synchronizers and the
+  flag registers of ``clock_control``) hang on branches of the same depth as the gated leaves, so
+  they stay within the skew target without hold padding.
+
+Gate enables
+  A gate's enable is the OR of its region's registered busy flag, its registered wake flags and its
+  force-on bit, formed in one core cycle in ``clock_control``. The gate stays open for one more cycle
+  after the enable falls. Wake flags come from outside the region and are registered on ungated
+  flops: for a tunnel, its synchronized ingress and slot-free write pointers and a received frame
+  for it (the receiver raises it at least four cycles before the frame's first word reaches the
+  tunnel); for ``u_cg_link``, the synchronized receive FIFO pointer and any tunnel's request; for
+  ``u_cg_regs``, ``thru_in_valid``, a received frame bound for ``thru_out_`` and the synchronized
+  register request. A ready output is driven from a register inside its region, and a region takes a
+  word only in a cycle in which its gate is open.
+
+  The gate's clock pin is about 1.3 ns ahead of the flag registers, so the enable path has about
+  8.695 - 1.3 - 0.261 (uncertainty) - gate setup, or roughly 7 ns.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at the slow corner
+   * - retransmit read to capture register
+     - 6.6 ns clock to output, 5% OCV, setup and 0.261 ns of uncertainty leave about 1 ns of an 8.695 ns
+       cycle, so the capture register sits at the macro pins and nothing else is on that path
+   * - capture register to mux
+     - one full cycle, about 1.2 mm of buffered wire
+   * - gate enable
+     - about 7 ns (above)
+   * - CRC-32 over 32 bits
+     - one cycle
+   * - proxy response
+     - at most 8 ``utmi_clk`` cycles from the last token byte to ``tx_valid``; the cycle table is
+       in the proxy section
+   * - core clock insertion
+     - about 0.8 ns trunk, 0.25 ns gate, 0.8 ns tree, within 2.7 ns; skew within 0.6 ns
+   * - throughput
+     - the mux moves one word per core cycle within a frame, so a 512-byte frame (134 words) leaves
+       in 134 core cycles. The 100 MHz link drains 116.5 words meanwhile, and the 32-word transmit
+       FIFO gains 17.5. A frame starts only with at least 24 free words, so it never pauses on the
+       PCS, and ``frame_cycles`` is 134 ``link_tx_clk`` cycles. Back-to-back frames are paced by
+       the link, one per 1,350 ns with the start word.
+
+Test
+----
+
+Full scan covers every flop. In ``shift`` the test clock drives all five clock ports, ``test_mode``
+holds every internal reset inactive through ``reset_sync``, and ``scan_en`` opens every clock gate.
+Ten chains each stay inside one clock domain: five in ``core_clk``, two in ``utmi_clk`` and one each
+in ``link_tx_clk``, ``link_rx_clk`` and ``hclk``. No chain ends on a synchronizer's first stage. The
+chains are stitched by location after global placement. In the RTL, ``scan_in`` is unread and
+``scan_out`` is driven low, and the flow rewires them.

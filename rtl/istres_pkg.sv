@@ -1,0 +1,79 @@
+package istres_pkg;
+
+  // frame types (H0[31:28])
+  localparam logic [3:0] FRAME_DATA       = 4'd1;
+  localparam logic [3:0] FRAME_CONTROL    = 4'd2;
+  localparam logic [3:0] FRAME_RESYNC     = 4'd3;
+  localparam logic [3:0] FRAME_RESYNC_ACK = 4'd4;
+
+  // header word 0
+  localparam int H0_TYPE_LSB   = 28;
+  localparam int H0_HOP_LSB    = 24;
+  localparam int H0_TUNNEL_LSB = 22;
+  localparam int H0_NAK_BIT    = 21;
+  localparam int H0_CLASS_BIT  = 20;
+  localparam int H0_LENGTH_LSB = 0;
+
+  // header word 1
+  localparam int H1_SEQ_LSB            = 24;
+  localparam int H1_ACK_LSB            = 16;
+  localparam int H1_CREDIT_GENERAL_LSB = 8;
+  localparam int H1_CREDIT_EP0_LSB     = 0;
+
+  // header word 2, USB transaction
+  localparam int H2_ADDR_LSB     = 25;
+  localparam int H2_ENDPOINT_LSB = 21;
+  localparam int H2_DIR_BIT      = 20;
+  localparam int H2_TOGGLE_BIT   = 19;
+  localparam int H2_KIND_LSB     = 17;
+  localparam int H2_COUNT_LSB    = 0;
+
+  localparam logic [1:0] KIND_OUT   = 2'd0;
+  localparam logic [1:0] KIND_SETUP = 2'd1;
+  localparam logic [1:0] KIND_IN    = 2'd2;
+
+  localparam int HEADER_WORDS      = 5;
+  localparam int MAX_PAYLOAD_WORDS = 128;
+
+  // PCS control codes (per-byte K flags on pcs_*_ctrl)
+  localparam logic [31:0] PCS_IDLE_WORD = 32'hBCBC_BCBC;
+  localparam logic [3:0]  PCS_CTRL_IDLE = 4'b1111;
+  localparam logic [7:0]  PCS_SOF_BYTE  = 8'hFB;
+  localparam logic [7:0]  PCS_EOF_BYTE  = 8'hFD;
+
+  // CRC-32 (IEEE 802.3 polynomial, reflected, init all ones, final inversion)
+  localparam logic [31:0] CRC32_POLY_REFLECTED = 32'hEDB8_8320;
+
+  // ingress FIFO trailer (last word of each OUT or SETUP packet)
+  localparam int TRAILER_KIND_LSB     = 30;
+  localparam int TRAILER_BAD_BIT      = 29;
+  localparam int TRAILER_ADDR_LSB     = 22;
+  localparam int TRAILER_ENDPOINT_LSB = 18;
+  localparam int TRAILER_TOGGLE_BIT   = 17;
+  localparam int TRAILER_CONTEXT_LSB  = 12;
+  localparam int TRAILER_COUNT_LSB    = 0;
+
+  // notices from a tunnel to its proxy
+  localparam int NOTICE_WIDTH = 26;
+  localparam logic [1:0] NOTICE_SLOT_FILL = 2'd0;
+  localparam logic [1:0] NOTICE_OUT_ACK   = 2'd1;
+  localparam logic [1:0] NOTICE_FLUSH     = 2'd2;
+  localparam int NOTICE_TYPE_LSB     = 24;
+  localparam int NOTICE_SLOT_LSB     = 22;
+  localparam int NOTICE_ADDR_LSB     = 15;
+  localparam int NOTICE_ENDPOINT_LSB = 11;
+  localparam int NOTICE_CONTEXT_LSB  = 11;
+  localparam int NOTICE_COUNT_LSB    = 0;
+
+  // prefetch slots: slot 0 is kept for endpoint 0
+  localparam int SLOTS      = 4;
+  localparam int SLOT_WORDS = 128;
+
+  // OUT frames a proxy may have outstanding in its tunnel
+  localparam int MAX_OUT_FRAMES = 3;
+
+  // register reset values
+  localparam logic [15:0] REPLAY_TIMEOUT_RESET = 16'd4096;
+  localparam logic [7:0]  DRR_QUANTUM_RESET    = 8'd134;
+
+endpackage
