@@ -1,0 +1,330 @@
+// One tunnel of the link protocol. OUT and SETUP packets become DATA frames
+// whose payload waits in the retransmit ring until the peer acknowledges
+// them, and received IN DATA frames go into the prefetch slots. The link
+// state block runs resynchronization, the counts and the timer, and this
+// level joins the blocks and sends their notices to the proxy in order.
+module tunnel
+  import istres_pkg::*;
+#(
+  parameter int TUNNEL_INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // ingress FIFO
+  input  logic        in_valid,
+  input  logic [31:0] in_data,
+  input  logic        in_last,
+  output logic        in_ready,
+
+  // slot-free FIFO
+  input  logic        free_valid,
+  input  logic [1:0]  free_slot,
+  output logic        free_ready,
+
+  // notice FIFO
+  output logic        notice_valid,
+  output logic [25:0] notice_data,
+  input  logic        notice_ready,
+
+  // retransmit ring
+  output logic        retx_enable,
+  output logic        retx_write,
+  output logic [8:0]  retx_addr,
+  output logic [31:0] retx_wdata,
+  input  logic [31:0] retx_rdata,
+
+  // prefetch buffer port A
+  output logic        pref_write,
+  output logic [8:0]  pref_addr,
+  output logic [31:0] pref_wdata,
+
+  // packet mux
+  output logic        tx_request,
+  output logic [7:0]  tx_length,
+  input  logic        tx_grant,
+  output logic        tx_valid,
+  output logic [31:0] tx_data,
+  output logic        tx_last,
+
+  // receiver bus
+  input  logic        rx_valid,
+  input  logic [31:0] rx_data,
+  input  logic        rx_first,
+  input  logic [1:0]  rx_tunnel,
+  input  logic        rx_end,
+  input  logic        rx_crc_ok,
+
+  // configuration
+  input  logic [15:0] replay_timeout,
+  input  logic        enable,
+  input  logic        link_up,
+
+  // status and events
+  output logic        busy,
+  output logic        up,
+  output logic        replay_started,
+  output logic        frame_sent,
+  output logic        frame_received,
+  output logic        duplicate_dropped
+);
+
+  logic        active;
+  logic        hold;
+  logic        restart;
+  logic        take_counts;
+  logic        go_back;
+  logic        timer_running;
+  logic [7:0]  rx_expected;
+  logic [7:0]  granted_general;
+  logic [7:0]  granted_ep0;
+  logic        credit_general_ok;
+  logic        credit_ep0_ok;
+  logic        resync_owed;
+  logic        resync_ack_owed;
+  logic        nak_owed;
+  logic        counts_owed;
+  logic        flush_owed;
+
+  logic        table_full;
+  logic        write_valid;
+  logic [8:0]  write_address;
+  logic [31:0] write_data;
+  logic        write_taken;
+  logic        commit;
+  logic [8:0]  commit_start;
+  logic [31:0] commit_trailer;
+
+  logic        ack_progress;
+  logic        unacknowledged;
+  logic        sent_resync;
+  logic        sent_resync_ack;
+  logic        sent_control;
+  logic        sent_data;
+  logic        spend_general;
+  logic        spend_ep0;
+  logic        ack_notice_valid;
+  logic [4:0]  ack_notice_context;
+
+  logic        grant_general;
+  logic        grant_ep0;
+  logic        slots_full;
+  logic        apply_valid;
+  logic [3:0]  apply_type;
+  logic        apply_nak;
+  logic [7:0]  apply_ack;
+  logic [7:0]  apply_credit_general;
+  logic [7:0]  apply_credit_ep0;
+  logic        apply_accepted;
+  logic        apply_behind;
+  logic        apply_ahead;
+  logic        fill_notice_valid;
+  logic [25:0] fill_notice_data;
+
+  logic        ingress_busy;
+  logic        transmit_busy;
+  logic        receive_busy;
+
+  logic        notice_load;
+  logic        flush_taken;
+  logic        ack_notice_taken;
+  logic        fill_notice_taken;
+
+  tunnel_ingress u_ingress (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .active         (active),
+    .in_valid       (in_valid),
+    .in_data        (in_data),
+    .in_last        (in_last),
+    .in_ready       (in_ready),
+    .table_full     (table_full),
+    .write_taken    (write_taken),
+    .write_valid    (write_valid),
+    .write_address  (write_address),
+    .write_data     (write_data),
+    .commit         (commit),
+    .commit_start   (commit_start),
+    .commit_trailer (commit_trailer),
+    .ingress_busy   (ingress_busy)
+  );
+
+  tunnel_link_state u_link_state (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .link_up              (link_up),
+    .enable               (enable),
+    .replay_timeout       (replay_timeout),
+    .apply_valid          (apply_valid),
+    .apply_type           (apply_type),
+    .apply_nak            (apply_nak),
+    .apply_credit_general (apply_credit_general),
+    .apply_credit_ep0     (apply_credit_ep0),
+    .apply_accepted       (apply_accepted),
+    .apply_behind         (apply_behind),
+    .apply_ahead          (apply_ahead),
+    .ack_progress         (ack_progress),
+    .unacknowledged       (unacknowledged),
+    .sent_resync          (sent_resync),
+    .sent_resync_ack      (sent_resync_ack),
+    .sent_control         (sent_control),
+    .sent_data            (sent_data),
+    .spend_general        (spend_general),
+    .spend_ep0            (spend_ep0),
+    .grant_general        (grant_general),
+    .grant_ep0            (grant_ep0),
+    .slots_full           (slots_full),
+    .flush_taken          (flush_taken),
+    .active               (active),
+    .up                   (up),
+    .hold                 (hold),
+    .restart              (restart),
+    .take_counts          (take_counts),
+    .go_back              (go_back),
+    .timer_running        (timer_running),
+    .rx_expected          (rx_expected),
+    .granted_general      (granted_general),
+    .granted_ep0          (granted_ep0),
+    .credit_general_ok    (credit_general_ok),
+    .credit_ep0_ok        (credit_ep0_ok),
+    .resync_owed          (resync_owed),
+    .resync_ack_owed      (resync_ack_owed),
+    .nak_owed             (nak_owed),
+    .counts_owed          (counts_owed),
+    .flush_owed           (flush_owed),
+    .duplicate_dropped    (duplicate_dropped)
+  );
+
+  tunnel_transmit #(
+    .TUNNEL_INDEX (TUNNEL_INDEX)
+  ) u_transmit (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .commit             (commit),
+    .commit_start       (commit_start),
+    .commit_trailer     (commit_trailer),
+    .table_full         (table_full),
+    .write_valid        (write_valid),
+    .write_address      (write_address),
+    .write_data         (write_data),
+    .write_taken        (write_taken),
+    .retx_enable        (retx_enable),
+    .retx_write         (retx_write),
+    .retx_addr          (retx_addr),
+    .retx_wdata         (retx_wdata),
+    .retx_rdata         (retx_rdata),
+    .tx_request         (tx_request),
+    .tx_length          (tx_length),
+    .tx_grant           (tx_grant),
+    .tx_valid           (tx_valid),
+    .tx_data            (tx_data),
+    .tx_last            (tx_last),
+    .active             (active),
+    .up                 (up),
+    .hold               (hold),
+    .restart            (restart),
+    .take_counts        (take_counts),
+    .go_back            (go_back),
+    .apply_ack          (apply_ack),
+    .rx_expected        (rx_expected),
+    .granted_general    (granted_general),
+    .granted_ep0        (granted_ep0),
+    .credit_general_ok  (credit_general_ok),
+    .credit_ep0_ok      (credit_ep0_ok),
+    .resync_owed        (resync_owed),
+    .resync_ack_owed    (resync_ack_owed),
+    .nak_owed           (nak_owed),
+    .counts_owed        (counts_owed),
+    .ack_progress       (ack_progress),
+    .unacknowledged     (unacknowledged),
+    .sent_resync        (sent_resync),
+    .sent_resync_ack    (sent_resync_ack),
+    .sent_control       (sent_control),
+    .sent_data          (sent_data),
+    .spend_general      (spend_general),
+    .spend_ep0          (spend_ep0),
+    .ack_notice_valid   (ack_notice_valid),
+    .ack_notice_context (ack_notice_context),
+    .ack_notice_taken   (ack_notice_taken),
+    .transmit_busy      (transmit_busy),
+    .replay_started     (replay_started),
+    .frame_sent         (frame_sent)
+  );
+
+  tunnel_receive #(
+    .TUNNEL_INDEX (TUNNEL_INDEX)
+  ) u_receive (
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .active               (active),
+    .up                   (up),
+    .restart              (restart),
+    .rx_expected          (rx_expected),
+    .rx_valid             (rx_valid),
+    .rx_data              (rx_data),
+    .rx_first             (rx_first),
+    .rx_tunnel            (rx_tunnel),
+    .rx_end               (rx_end),
+    .rx_crc_ok            (rx_crc_ok),
+    .pref_write           (pref_write),
+    .pref_addr            (pref_addr),
+    .pref_wdata           (pref_wdata),
+    .free_valid           (free_valid),
+    .free_slot            (free_slot),
+    .free_ready           (free_ready),
+    .grant_general        (grant_general),
+    .grant_ep0            (grant_ep0),
+    .slots_full           (slots_full),
+    .apply_valid          (apply_valid),
+    .apply_type           (apply_type),
+    .apply_nak            (apply_nak),
+    .apply_ack            (apply_ack),
+    .apply_credit_general (apply_credit_general),
+    .apply_credit_ep0     (apply_credit_ep0),
+    .apply_accepted       (apply_accepted),
+    .apply_behind         (apply_behind),
+    .apply_ahead          (apply_ahead),
+    .fill_notice_valid    (fill_notice_valid),
+    .fill_notice_data     (fill_notice_data),
+    .fill_notice_taken    (fill_notice_taken),
+    .receive_busy         (receive_busy)
+  );
+
+  // Notices leave in a fixed order of priority: FLUSH, OUT_ACK, SLOT_FILL.
+  // A restart drops the OUT_ACK and SLOT_FILL notices not yet loaded, because
+  // the FLUSH behind them clears the same proxy state.
+  assign notice_load       = ~notice_valid | notice_ready;
+  assign flush_taken       = notice_load & flush_owed;
+  assign ack_notice_taken  = notice_load & ~flush_owed & ack_notice_valid;
+  assign fill_notice_taken = notice_load & ~flush_owed & ~ack_notice_valid & fill_notice_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      notice_valid <= 1'b0;
+      notice_data  <= '0;
+    end else if (notice_load) begin
+      notice_valid <= flush_owed | ack_notice_valid | fill_notice_valid;
+      if (flush_owed) begin
+        notice_data <= {NOTICE_FLUSH, 24'd0};
+      end else if (ack_notice_valid) begin
+        notice_data <= {NOTICE_OUT_ACK, 24'd0} | (26'(ack_notice_context) << NOTICE_CONTEXT_LSB);
+      end else begin
+        notice_data <= fill_notice_data;
+      end
+    end
+  end
+
+  // The gate stays open while any of these holds, so a stopped clock never
+  // strands a frame, a timer or a notice.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy           <= 1'b1;
+      frame_received <= 1'b0;
+    end else begin
+      busy           <= in_valid | free_valid | ingress_busy | transmit_busy | receive_busy |
+                        timer_running | notice_valid | flush_owed;
+      frame_received <= apply_valid;
+    end
+  end
+
+endmodule

@@ -1,0 +1,244 @@
+// Received frames for this tunnel, prefetch slots and slot notices.
+// Each word on the shared bus is handled in its own cycle. The slot of an
+// in-sequence DATA frame is chosen at H1 and payload goes straight into
+// port A, but the slot only becomes full, and the header only takes effect
+// in the cycle after rx_end, when the CRC was good.
+module tunnel_receive
+  import istres_pkg::*;
+#(
+  parameter int TUNNEL_INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        active,
+  input  logic        up,
+  input  logic        restart,
+  input  logic [7:0]  rx_expected,
+
+  input  logic        rx_valid,
+  input  logic [31:0] rx_data,
+  input  logic        rx_first,
+  input  logic [1:0]  rx_tunnel,
+  input  logic        rx_end,
+  input  logic        rx_crc_ok,
+
+  output logic        pref_write,
+  output logic [8:0]  pref_addr,
+  output logic [31:0] pref_wdata,
+
+  input  logic        free_valid,
+  input  logic [1:0]  free_slot,
+  output logic        free_ready,
+  output logic        grant_general,
+  output logic        grant_ep0,
+  output logic        slots_full,
+
+  output logic        apply_valid,
+  output logic [3:0]  apply_type,
+  output logic        apply_nak,
+  output logic [7:0]  apply_ack,
+  output logic [7:0]  apply_credit_general,
+  output logic [7:0]  apply_credit_ep0,
+  output logic        apply_accepted,
+  output logic        apply_behind,
+  output logic        apply_ahead,
+
+  output logic        fill_notice_valid,
+  output logic [25:0] fill_notice_data,
+  input  logic        fill_notice_taken,
+
+  output logic        receive_busy
+);
+
+  localparam logic [1:0] TUNNEL_FIELD = 2'(TUNNEL_INDEX);
+
+  logic        frame_open;
+  logic [2:0]  position;
+  logic        frame_class;
+  logic        accepting;
+  logic [1:0]  accept_slot;
+  logic [6:0]  payload_offset;
+
+  logic [3:0]  slot_full;
+  logic [3:0]  fill_pending;
+  logic [6:0]  slot_address  [4];
+  logic [3:0]  slot_endpoint [4];
+  logic [9:0]  slot_count    [4];
+
+  logic        frame_start;
+  logic        frame_word;
+  logic        frame_done;
+  logic [7:0]  seq_distance;
+  logic        seq_current;
+  logic        seq_behind;
+  logic        is_data;
+  logic [1:0]  general_slot;
+  logic        slot_found;
+  logic [1:0]  chosen_slot;
+  logic        fill;
+  logic        free_hit;
+  logic [1:0]  fill_slot;
+
+  assign frame_start = rx_valid & rx_first & (rx_tunnel == TUNNEL_FIELD) & active;
+  assign frame_word  = rx_valid & ~rx_first & ~rx_end & frame_open;
+  assign frame_done  = rx_end & frame_open;
+
+  // sequence check at H1
+  assign is_data      = (apply_type == FRAME_DATA);
+  assign seq_distance = rx_expected - rx_data[H1_SEQ_LSB +: 8];
+  assign seq_current  = (seq_distance == 8'd0);
+  assign seq_behind   = ~seq_current & (~seq_distance[7] | (seq_distance[6:0] == 7'd0));
+
+  // slot choice: class 1 takes slot 0, class 0 the lowest free of 1 to 3
+  always_comb begin
+    general_slot = 2'd3;
+    if (!slot_full[1]) begin
+      general_slot = 2'd1;
+    end else if (!slot_full[2]) begin
+      general_slot = 2'd2;
+    end
+  end
+
+  assign chosen_slot = frame_class ? 2'd0 : general_slot;
+  assign slot_found  = ~slot_full[chosen_slot];
+
+  // header capture
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open     <= 1'b0;
+      position       <= '0;
+      accepting      <= 1'b0;
+      accept_slot    <= '0;
+      payload_offset <= '0;
+      apply_valid    <= 1'b0;
+      apply_accepted <= 1'b0;
+      apply_behind   <= 1'b0;
+      apply_ahead    <= 1'b0;
+    end else begin
+      apply_valid    <= frame_done & rx_crc_ok;
+      apply_accepted <= frame_done & rx_crc_ok & accepting;
+      if (frame_start) begin
+        frame_open     <= 1'b1;
+        position       <= 3'd1;
+        accepting      <= 1'b0;
+        payload_offset <= '0;
+        apply_behind   <= 1'b0;
+        apply_ahead    <= 1'b0;
+      end else if (frame_word) begin
+        if (position != 3'd5) begin
+          position <= position + 3'd1;
+        end else begin
+          payload_offset <= payload_offset + 7'd1;
+        end
+        if (position == 3'd1) begin
+          accepting    <= is_data & up & seq_current & slot_found;
+          accept_slot  <= chosen_slot;
+          apply_behind <= is_data & seq_behind;
+          apply_ahead  <= is_data & ~seq_current & ~seq_behind;
+        end
+      end else if (frame_done) begin
+        frame_open <= 1'b0;
+        accepting  <= 1'b0;
+      end
+      if (restart) begin
+        accepting <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_start) begin
+      apply_type  <= rx_data[H0_TYPE_LSB +: 4];
+      apply_nak   <= rx_data[H0_NAK_BIT];
+      frame_class <= rx_data[H0_CLASS_BIT];
+    end
+    if (frame_word && position == 3'd1) begin
+      apply_ack            <= rx_data[H1_ACK_LSB +: 8];
+      apply_credit_general <= rx_data[H1_CREDIT_GENERAL_LSB +: 8];
+      apply_credit_ep0     <= rx_data[H1_CREDIT_EP0_LSB +: 8];
+    end
+  end
+
+  // H2 goes straight to the chosen slot, which is free and has no notice
+  always_ff @(posedge clk) begin
+    if (frame_word && position == 3'd2 && accepting) begin
+      slot_address[accept_slot]  <= rx_data[H2_ADDR_LSB +: 7];
+      slot_endpoint[accept_slot] <= rx_data[H2_ENDPOINT_LSB +: 4];
+      slot_count[accept_slot]    <= rx_data[H2_COUNT_LSB +: 10];
+    end
+  end
+
+  // payload into port A
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pref_write <= 1'b0;
+      pref_addr  <= '0;
+    end else begin
+      pref_write <= frame_word & (position == 3'd5) & accepting;
+      pref_addr  <= {accept_slot, payload_offset};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_word) begin
+      pref_wdata <= rx_data;
+    end
+  end
+
+  // slot states
+  assign fill       = frame_done & rx_crc_ok & accepting;
+  assign free_ready = 1'b1;
+  assign free_hit   = free_valid & slot_full[free_slot];
+
+  // A slot-free notice for a slot that is not full comes from before a
+  // flush, so it is dropped and grants no credit.
+  assign grant_ep0     = free_hit & (free_slot == 2'd0);
+  assign grant_general = free_hit & (free_slot != 2'd0);
+  assign slots_full    = &slot_full;
+
+  always_comb begin
+    fill_slot = 2'd3;
+    if (fill_pending[0]) begin
+      fill_slot = 2'd0;
+    end else if (fill_pending[1]) begin
+      fill_slot = 2'd1;
+    end else if (fill_pending[2]) begin
+      fill_slot = 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_full    <= '0;
+      fill_pending <= '0;
+    end else if (restart) begin
+      slot_full    <= '0;
+      fill_pending <= '0;
+    end else begin
+      if (free_hit) begin
+        slot_full[free_slot] <= 1'b0;
+      end
+      if (fill_notice_taken) begin
+        fill_pending[fill_slot] <= 1'b0;
+      end
+      if (fill) begin
+        slot_full[accept_slot]    <= 1'b1;
+        fill_pending[accept_slot] <= 1'b1;
+      end
+    end
+  end
+
+  assign fill_notice_valid = |fill_pending;
+
+  always_comb begin
+    fill_notice_data = '0;
+    fill_notice_data[NOTICE_TYPE_LSB +: 2]     = NOTICE_SLOT_FILL;
+    fill_notice_data[NOTICE_SLOT_LSB +: 2]     = fill_slot;
+    fill_notice_data[NOTICE_ADDR_LSB +: 7]     = slot_address[fill_slot];
+    fill_notice_data[NOTICE_ENDPOINT_LSB +: 4] = slot_endpoint[fill_slot];
+    fill_notice_data[NOTICE_COUNT_LSB +: 10]   = slot_count[fill_slot];
+  end
+
+  assign receive_busy = frame_open | apply_valid | fill_notice_valid;
+
+endmodule
