@@ -1,0 +1,177 @@
+// Deficit round robin over the four tunnels (sources 0 to 3) and the through
+// path (source 4). The turn visits each source in order, adds the quantum once
+// per visit, and serves whole frames while the head frame fits the deficit. A
+// tunnel frame starts only with room for it in the transmit FIFO and then moves
+// one word per cycle, while through words move one at a time under ready.
+module packet_mux
+  import istres_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [3:0]       tx_request,
+  input  logic [3:0][7:0]  tx_length,
+  output logic [3:0]       tx_grant,
+  input  logic [3:0]       tx_valid,
+  input  logic [3:0][31:0] tx_data,
+  input  logic [3:0]       tx_last,
+
+  input  logic             thru_valid,
+  input  logic [31:0]      thru_data,
+  input  logic             thru_last,
+  output logic             thru_ready,
+
+  input  logic [7:0]       drr_quantum,
+
+  output logic             out_valid,
+  output logic [31:0]      out_data,
+  output logic             out_last,
+  output logic             out_start,
+  output logic             out_needs_crc,
+  input  logic [5:0]       free_words,
+  input  logic             framer_ready,
+
+  output logic             busy
+);
+
+  localparam logic [2:0] THRU_SOURCE = 3'd4;
+
+  // A 134-word frame gains at most 20 entries in the transmit FIFO while it is
+  // written, so 24 free entries leave room for the words still in flight.
+  localparam logic [5:0] FRAME_ROOM = 6'd24;
+
+  logic [3:0]       request_q;
+  logic [3:0][7:0]  length_q;
+  logic [3:0][8:0]  tunnel_deficit;
+  logic signed [9:0] thru_deficit;
+
+  logic [2:0] turn;
+  logic       visited;
+  logic       sending;
+  logic       first_pending;
+  logic       thru_in_frame;
+
+  logic [1:0] tunnel_index;
+  logic       at_thru;
+  logic [8:0] tunnel_credit;
+  logic       tunnel_fits;
+  logic       room;
+  logic signed [9:0] thru_credit;
+
+  logic start_tunnel;
+  logic start_thru;
+  logic wait_room;
+  logic advance;
+  logic tunnel_move;
+  logic thru_move;
+  logic finish;
+  logic sending_next;
+
+  // request inputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_q <= '0;
+      length_q  <= '0;
+    end else begin
+      request_q <= tx_request;
+      length_q  <= tx_length;
+    end
+  end
+
+  // source under the turn
+  assign at_thru      = (turn == THRU_SOURCE);
+  assign tunnel_index = turn[1:0];
+
+  assign tunnel_credit = visited ? tunnel_deficit[tunnel_index]
+                                 : tunnel_deficit[tunnel_index] + 9'(drr_quantum);
+  assign thru_credit   = visited ? thru_deficit
+                                 : thru_deficit + $signed({2'b00, drr_quantum});
+  assign tunnel_fits   = ({1'b0, length_q[tunnel_index]} <= tunnel_credit);
+  assign room          = (free_words >= FRAME_ROOM);
+
+  // arbitration
+  assign start_tunnel = !sending && !at_thru && request_q[tunnel_index] && tunnel_fits && room;
+  assign wait_room    = !sending && !at_thru && request_q[tunnel_index] && tunnel_fits && !room;
+  assign start_thru   = !sending && at_thru && thru_valid && (thru_credit > 0);
+  assign advance      = !sending && !start_tunnel && !wait_room && !start_thru;
+
+  assign tunnel_move  = sending && !at_thru && tx_valid[tunnel_index];
+  assign thru_move    = sending && at_thru && thru_valid && thru_ready;
+  assign finish       = (tunnel_move && tx_last[tunnel_index]) || (thru_move && thru_last);
+  assign sending_next = start_tunnel || start_thru || (sending && !finish);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn    <= '0;
+      visited <= 1'b0;
+      sending <= 1'b0;
+    end else begin
+      sending <= sending_next;
+      if (advance) begin
+        turn    <= at_thru ? 3'd0 : turn + 3'd1;
+        visited <= 1'b0;
+      end else if (!sending) begin
+        visited <= 1'b1;
+      end
+    end
+  end
+
+  // deficit counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tunnel_deficit <= '0;
+      thru_deficit   <= '0;
+    end else if (!sending && !at_thru) begin
+      if (!request_q[tunnel_index]) begin
+        tunnel_deficit[tunnel_index] <= '0;
+      end else if (start_tunnel) begin
+        tunnel_deficit[tunnel_index] <= tunnel_credit - 9'(length_q[tunnel_index]);
+      end else begin
+        tunnel_deficit[tunnel_index] <= tunnel_credit;
+      end
+    end else if (!sending) begin
+      thru_deficit <= thru_valid ? thru_credit : '0;
+    end else if (thru_move) begin
+      thru_deficit <= thru_deficit - 10'sd1;
+    end
+  end
+
+  // grant and ready
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_grant      <= '0;
+      thru_ready    <= 1'b0;
+      first_pending <= 1'b0;
+      thru_in_frame <= 1'b0;
+      busy          <= 1'b0;
+    end else begin
+      tx_grant      <= start_tunnel ? 4'(1 << tunnel_index) : 4'd0;
+      thru_ready    <= sending_next && at_thru && framer_ready;
+      first_pending <= start_tunnel || (first_pending && !tunnel_move);
+      if (thru_move) begin
+        thru_in_frame <= !thru_last;
+      end
+      busy          <= sending_next || (|request_q) || thru_valid;
+    end
+  end
+
+  // word to the framer
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid     <= 1'b0;
+      out_last      <= 1'b0;
+      out_start     <= 1'b0;
+      out_needs_crc <= 1'b0;
+    end else begin
+      out_valid     <= tunnel_move || thru_move;
+      out_last      <= at_thru ? thru_last : tx_last[tunnel_index];
+      out_start     <= at_thru ? !thru_in_frame : first_pending;
+      out_needs_crc <= !at_thru;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_data <= at_thru ? thru_data : tx_data[tunnel_index];
+  end
+
+endmodule
