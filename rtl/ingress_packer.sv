@@ -1,0 +1,192 @@
+// Packs OUT and SETUP data into ingress words, payload little-endian, then a trailer.
+// The last two bytes of a packet are its CRC16 and show up as such only when
+// rx_active falls, so every byte waits in a two-byte delay line first. A data
+// word that finds the output register still full is dropped and the packet
+// marked lost, while the partial word and the trailer wait for ingress_ready.
+module ingress_packer #(
+  parameter int INDEX_WIDTH = 4
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   clear,
+
+  input  logic                   start,
+  input  logic                   byte_valid,
+  input  logic [7:0]             byte_data,
+  input  logic                   finish,
+  input  logic                   finish_bad,
+
+  // trailer fields, sampled at start
+  input  logic [1:0]             kind,
+  input  logic [6:0]             address,
+  input  logic [3:0]             endpoint,
+  input  logic                   toggle,
+  input  logic [INDEX_WIDTH-1:0] context_index,
+
+  output logic                   lost,
+  output logic                   babble,
+  output logic                   complete,
+  output logic                   busy,
+
+  output logic                   ingress_valid,
+  output logic [31:0]            ingress_data,
+  output logic                   ingress_last,
+  input  logic                   ingress_ready
+);
+
+  import istres_pkg::*;
+
+  localparam logic [9:0] MAX_PACKET_BYTES = 10'd512;
+
+  // CRC delay line
+  logic [7:0] hold_old_q;
+  logic [7:0] hold_new_q;
+  logic [1:0] held_q;
+  logic       payload;
+
+  assign payload  = byte_valid && held_q == 2'd2;
+  assign complete = held_q == 2'd2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_q <= 2'd0;
+    end else if (start) begin
+      held_q <= 2'd0;
+    end else if (byte_valid && held_q != 2'd2) begin
+      held_q <= held_q + 2'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (byte_valid) begin
+      hold_old_q <= hold_new_q;
+      hold_new_q <= byte_data;
+    end
+  end
+
+  // word assembly
+  logic [23:0] gather_q;
+  logic [1:0]  lane_q;
+  logic [9:0]  count_q;
+  logic        take;
+  logic        word_done;
+
+  assign take      = payload && count_q != MAX_PACKET_BYTES;
+  assign word_done = take && lane_q == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_q   <= 2'd0;
+      count_q  <= 10'd0;
+      babble   <= 1'b0;
+      gather_q <= 24'd0;
+    end else if (start) begin
+      lane_q   <= 2'd0;
+      count_q  <= 10'd0;
+      babble   <= 1'b0;
+      gather_q <= 24'd0;
+    end else if (take) begin
+      lane_q  <= lane_q + 2'd1;
+      count_q <= count_q + 10'd1;
+      if (word_done) begin
+        gather_q <= 24'd0;
+      end else begin
+        gather_q[lane_q*8 +: 8] <= hold_old_q;
+      end
+    end else if (payload) begin
+      babble <= 1'b1;
+    end
+  end
+
+  // closing words
+  logic partial_q;
+  logic trailer_q;
+  logic trailer_bad_q;
+  logic free;
+
+  assign free = !ingress_valid || ingress_ready;
+  assign busy = partial_q || trailer_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_q     <= 1'b0;
+      trailer_q     <= 1'b0;
+      trailer_bad_q <= 1'b0;
+      lost          <= 1'b0;
+    end else if (clear) begin
+      partial_q <= 1'b0;
+      trailer_q <= 1'b0;
+      lost      <= 1'b1;
+    end else begin
+      if (start) begin
+        lost <= 1'b0;
+      end else if (word_done && !free) begin
+        lost <= 1'b1;
+      end
+      if (finish) begin
+        partial_q     <= lane_q != 2'd0;
+        trailer_q     <= 1'b1;
+        trailer_bad_q <= finish_bad || lost || babble || !complete;
+      end else if (free && partial_q) begin
+        partial_q <= 1'b0;
+      end else if (free && trailer_q) begin
+        trailer_q <= 1'b0;
+      end
+    end
+  end
+
+  // trailer word
+  logic [1:0]             kind_q;
+  logic [6:0]             address_q;
+  logic [3:0]             endpoint_q;
+  logic                   toggle_q;
+  logic [INDEX_WIDTH-1:0] context_q;
+  logic [31:0]            trailer;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      kind_q     <= kind;
+      address_q  <= address;
+      endpoint_q <= endpoint;
+      toggle_q   <= toggle;
+      context_q  <= context_index;
+    end
+  end
+
+  always_comb begin
+    trailer = '0;
+    trailer[TRAILER_KIND_LSB +: 2]              = kind_q;
+    trailer[TRAILER_BAD_BIT]                    = trailer_bad_q;
+    trailer[TRAILER_ADDR_LSB +: 7]              = address_q;
+    trailer[TRAILER_ENDPOINT_LSB +: 4]          = endpoint_q;
+    trailer[TRAILER_TOGGLE_BIT]                 = toggle_q;
+    trailer[TRAILER_CONTEXT_LSB +: INDEX_WIDTH] = context_q;
+    trailer[TRAILER_COUNT_LSB +: 10]            = count_q;
+  end
+
+  // output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ingress_valid <= 1'b0;
+      ingress_last  <= 1'b0;
+    end else if (clear) begin
+      ingress_valid <= 1'b0;
+    end else if (free) begin
+      ingress_valid <= word_done || partial_q || trailer_q;
+      ingress_last  <= !word_done && !partial_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (free) begin
+      if (word_done) begin
+        ingress_data <= {hold_old_q, gather_q};
+      end else if (partial_q) begin
+        ingress_data <= {8'd0, gather_q};
+      end else begin
+        ingress_data <= trailer;
+      end
+    end
+  end
+
+endmodule

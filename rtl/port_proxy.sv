@@ -1,0 +1,471 @@
+// Port proxy: answers the host on one UTMI+ port on behalf of the far device.
+// A token goes through a fixed pipeline (check, parallel context and slot
+// lookup, decision) and its answer starts exactly seven cycles after its last
+// byte: NAK, ACK, NYET, or IN data read from a prefetch slot. OUT and SETUP data
+// go to the tunnel through the ingress FIFO, and a context stays pending until
+// the tunnel reports the link acknowledgment, which is also when its toggle moves.
+module port_proxy
+  import istres_pkg::*;
+#(
+  parameter int EP_CONTEXTS = 16
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    tunnel_in_reset,
+
+  // UTMI+
+  output logic [7:0]              tx_data,
+  output logic                    tx_valid,
+  input  logic                    tx_ready,
+  input  logic [7:0]              rx_data,
+  input  logic                    rx_valid,
+  input  logic                    rx_active,
+  input  logic                    rx_error,
+  input  logic [1:0]              line_state,
+  output logic [1:0]              op_mode,
+  output logic [1:0]              xcvr_select,
+  output logic                    term_select,
+  output logic                    suspend_m,
+
+  // ingress FIFO write side
+  output logic                    ingress_valid,
+  output logic [31:0]             ingress_data,
+  output logic                    ingress_last,
+  input  logic                    ingress_ready,
+
+  // notice FIFO read side
+  input  logic                    notice_valid,
+  input  logic [NOTICE_WIDTH-1:0] notice_data,
+  output logic                    notice_ready,
+
+  // free FIFO write side
+  output logic                    free_valid,
+  output logic [1:0]              free_slot,
+  input  logic                    free_ready,
+
+  // prefetch buffer port B
+  output logic                    pref_read,
+  output logic [8:0]              pref_addr,
+  input  logic [31:0]             pref_rdata,
+
+  output logic                    context_overflow
+);
+
+  localparam int INDEX_WIDTH = $clog2(EP_CONTEXTS);
+  localparam int QUEUE_WIDTH = $clog2(MAX_OUT_FRAMES + 1);
+
+  localparam logic [1:0] TOKEN_OUT   = 2'd0;
+  localparam logic [1:0] TOKEN_IN    = 2'd1;
+  localparam logic [1:0] TOKEN_SETUP = 2'd2;
+  localparam logic [1:0] TOKEN_PING  = 2'd3;
+
+  localparam logic [1:0] ANSWER_NAK  = 2'd0;
+  localparam logic [1:0] ANSWER_ACK  = 2'd1;
+  localparam logic [1:0] ANSWER_NYET = 2'd2;
+  localparam logic [1:0] ANSWER_DATA = 2'd3;
+
+  localparam logic [7:0] PID_NAK   = 8'h5A;
+  localparam logic [7:0] PID_ACK   = 8'hD2;
+  localparam logic [7:0] PID_NYET  = 8'h96;
+  localparam logic [7:0] PID_DATA0 = 8'hC3;
+  localparam logic [7:0] PID_DATA1 = 8'h4B;
+
+  // High-speed, normal operation, never suspended. These stay constant because
+  // suspend_m low would stop the PHY clock that this block runs on.
+  assign op_mode     = 2'b00;
+  assign xcvr_select = 2'b00;
+  assign term_select = 1'b0;
+  assign suspend_m   = 1'b1;
+
+  // line_state and the spare notice bit carry nothing here
+  logic unused_inputs;
+  assign unused_inputs = ^{line_state, notice_data[10]};
+
+  // receive
+  logic [7:0] byte_data;
+  logic       activity;
+  logic       token_valid;
+  logic [1:0] token_kind;
+  logic [6:0] token_address;
+  logic [3:0] token_endpoint;
+  logic       data_pid;
+  logic       data_toggle;
+  logic       payload_valid;
+  logic       packet_end;
+  logic       packet_damaged;
+  logic       ack_packet;
+  logic       turnaround;
+  logic       line_idle;
+
+  utmi_receiver u_receiver (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .rx_data        (rx_data),
+    .rx_valid       (rx_valid),
+    .rx_active      (rx_active),
+    .rx_error       (rx_error),
+    .byte_data      (byte_data),
+    .activity       (activity),
+    .token_valid    (token_valid),
+    .token_kind     (token_kind),
+    .token_address  (token_address),
+    .token_endpoint (token_endpoint),
+    .data_pid       (data_pid),
+    .data_toggle    (data_toggle),
+    .payload_valid  (payload_valid),
+    .packet_end     (packet_end),
+    .packet_damaged (packet_damaged),
+    .ack_packet     (ack_packet),
+    .turnaround     (turnaround),
+    .line_idle      (line_idle)
+  );
+
+  // notices
+  logic [1:0] notice_type;
+  logic       slot_fill;
+  logic       out_ack;
+  logic       flush;
+  logic       clear;
+
+  assign notice_ready = 1'b1;
+  assign notice_type  = notice_data[NOTICE_TYPE_LSB +: 2];
+  assign slot_fill    = notice_valid && notice_type == NOTICE_SLOT_FILL;
+  assign out_ack      = notice_valid && notice_type == NOTICE_OUT_ACK;
+  assign flush        = notice_valid && notice_type == NOTICE_FLUSH;
+  assign clear        = flush || tunnel_in_reset;
+
+  // context and slot lookup
+  logic                   lookup_valid_q;
+  logic                   decide;
+  logic                   context_hit;
+  logic                   context_full;
+  logic [INDEX_WIDTH-1:0] context_index;
+  logic                   context_toggle;
+  logic                   allocate;
+  logic                   host_ack;
+  logic                   set_partner;
+  logic                   setup_ack;
+  logic                   slot_hit;
+  logic [1:0]             slot;
+  logic [9:0]             slot_count;
+  logic                   release_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_valid_q <= 1'b0;
+    end else begin
+      lookup_valid_q <= token_valid && !activity;
+    end
+  end
+
+  assign decide   = lookup_valid_q && !activity;
+  assign allocate = decide && !context_hit && !context_full;
+
+  endpoint_contexts #(
+    .EP_CONTEXTS (EP_CONTEXTS)
+  ) u_contexts (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .lookup        (token_valid),
+    .address       (token_address),
+    .endpoint      (token_endpoint),
+    .direction_in  (token_kind == TOKEN_IN),
+    .hit           (context_hit),
+    .full          (context_full),
+    .index         (context_index),
+    .toggle        (context_toggle),
+    .allocate      (allocate),
+    .flip_selected (host_ack),
+    .set_partner   (set_partner),
+    .notice_flip   (out_ack && !setup_ack),
+    .notice_set    (setup_ack),
+    .notice_index  (notice_data[NOTICE_CONTEXT_LSB +: INDEX_WIDTH])
+  );
+
+  slot_table u_slots (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .clear         (clear),
+    .fill          (slot_fill),
+    .fill_slot     (notice_data[NOTICE_SLOT_LSB +: 2]),
+    .fill_address  (notice_data[NOTICE_ADDR_LSB +: 7]),
+    .fill_endpoint (notice_data[NOTICE_ENDPOINT_LSB +: 4]),
+    .fill_count    (notice_data[NOTICE_COUNT_LSB +: 10]),
+    .lookup        (token_valid && token_kind == TOKEN_IN),
+    .address       (token_address),
+    .endpoint      (token_endpoint),
+    .hit           (slot_hit),
+    .slot          (slot),
+    .count         (slot_count),
+    .release_slot  (release_slot)
+  );
+
+  // outstanding OUT and SETUP packets, oldest first
+  logic [INDEX_WIDTH-1:0] queue_index_q [MAX_OUT_FRAMES];
+  logic [MAX_OUT_FRAMES-1:0] queue_setup_q;
+  logic [QUEUE_WIDTH-1:0] queue_count_q;
+  logic                   push;
+  logic                   pop;
+  logic                   pending;
+  logic                   room;
+
+  assign pop       = out_ack && queue_count_q != '0;
+  assign setup_ack = pop && queue_setup_q[0];
+  assign room      = queue_count_q < QUEUE_WIDTH'(MAX_OUT_FRAMES);
+
+  always_comb begin
+    pending = 1'b0;
+    for (int i = 0; i < MAX_OUT_FRAMES; i++) begin
+      if (QUEUE_WIDTH'(i) < queue_count_q && queue_index_q[i] == context_index) begin
+        pending = 1'b1;
+      end
+    end
+  end
+
+  logic [QUEUE_WIDTH-1:0] push_position;
+
+  assign push_position = queue_count_q - QUEUE_WIDTH'(pop);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count_q <= '0;
+    end else if (clear) begin
+      queue_count_q <= '0;
+    end else begin
+      queue_count_q <= queue_count_q + QUEUE_WIDTH'(push) - QUEUE_WIDTH'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < MAX_OUT_FRAMES; i++) begin
+      if (push && QUEUE_WIDTH'(i) == push_position) begin
+        queue_index_q[i] <= context_index;
+        queue_setup_q[i] <= token_kind == TOKEN_SETUP;
+      end else if (pop && i < MAX_OUT_FRAMES - 1) begin
+        queue_index_q[i] <= queue_index_q[i + 1];
+        queue_setup_q[i] <= queue_setup_q[i + 1];
+      end
+    end
+  end
+
+  // token decision
+  logic packer_busy;
+  logic open_for_out;
+  logic out_ok;
+  logic in_data;
+
+  assign open_for_out = (context_hit || !context_full) && room && !tunnel_in_reset && !packer_busy;
+  assign out_ok       = open_for_out && !pending;
+  assign in_data      = (context_hit || !context_full) && slot_hit && !tunnel_in_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_overflow <= 1'b0;
+    end else begin
+      context_overflow <= decide && !context_hit && context_full;
+    end
+  end
+
+  // OUT and SETUP data stage
+  typedef enum logic [1:0] {
+    OUT_IDLE,
+    OUT_WAIT,
+    OUT_RECEIVE
+  } out_state_t;
+
+  out_state_t out_state_q;
+  logic       accepted_q;
+  logic       expected_q;
+  logic       capturing_q;
+  logic       capture_start;
+  logic       data_end;
+  logic       is_setup;
+  logic       packer_lost;
+  logic       packer_babble;
+  logic       packer_complete;
+  logic       damaged;
+
+  logic [1:0] packet_kind;
+
+  assign is_setup      = token_kind == TOKEN_SETUP;
+  assign packet_kind   = is_setup ? KIND_SETUP : KIND_OUT;
+  assign capture_start = out_state_q == OUT_WAIT && data_pid && accepted_q && data_toggle == expected_q;
+  assign data_end      = out_state_q == OUT_RECEIVE && packet_end;
+  assign damaged       = packet_damaged || (capturing_q && (packer_babble || !packer_complete));
+  assign push          = data_end && capturing_q && !damaged && !packer_lost;
+  assign set_partner   = push && is_setup;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_state_q <= OUT_IDLE;
+      accepted_q  <= 1'b0;
+      expected_q  <= 1'b0;
+      capturing_q <= 1'b0;
+    end else if (decide && (token_kind == TOKEN_OUT || token_kind == TOKEN_SETUP)) begin
+      out_state_q <= OUT_WAIT;
+      accepted_q  <= is_setup ? open_for_out : out_ok;
+      expected_q  <= !is_setup && context_toggle;
+    end else begin
+      unique case (out_state_q)
+        OUT_WAIT: begin
+          if (activity) begin
+            if (data_pid) begin
+              out_state_q <= OUT_RECEIVE;
+            end else begin
+              out_state_q <= OUT_IDLE;
+            end
+            capturing_q <= capture_start;
+          end
+        end
+        OUT_RECEIVE: begin
+          if (packet_end) begin
+            out_state_q <= OUT_IDLE;
+          end
+        end
+        OUT_IDLE: ;
+      endcase
+    end
+  end
+
+  ingress_packer #(
+    .INDEX_WIDTH (INDEX_WIDTH)
+  ) u_packer (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .clear         (tunnel_in_reset),
+    .start         (capture_start),
+    .byte_valid    (payload_valid && capturing_q && out_state_q == OUT_RECEIVE),
+    .byte_data     (byte_data),
+    .finish        (data_end && capturing_q),
+    .finish_bad    (packet_damaged),
+    .kind          (packet_kind),
+    .address       (token_address),
+    .endpoint      (token_endpoint),
+    .toggle        (expected_q),
+    .context_index (context_index),
+    .lost          (packer_lost),
+    .babble        (packer_babble),
+    .complete      (packer_complete),
+    .busy          (packer_busy),
+    .ingress_valid (ingress_valid),
+    .ingress_data  (ingress_data),
+    .ingress_last  (ingress_last),
+    .ingress_ready (ingress_ready)
+  );
+
+  // answer register
+  logic       answer_valid_q;
+  logic [1:0] answer_kind_q;
+  logic       answer_toggle_q;
+  logic       data_answer;
+  logic [1:0] data_answer_kind;
+  logic       fire;
+
+  always_comb begin
+    data_answer      = 1'b0;
+    data_answer_kind = ANSWER_NAK;
+    if (!damaged) begin
+      if (!accepted_q || (capturing_q && packer_lost)) begin
+        data_answer      = !is_setup;
+        data_answer_kind = ANSWER_NAK;
+      end else if (!capturing_q) begin
+        data_answer      = 1'b1;
+        data_answer_kind = ANSWER_ACK;
+      end else begin
+        data_answer      = 1'b1;
+        data_answer_kind = is_setup ? ANSWER_ACK : ANSWER_NYET;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      answer_valid_q  <= 1'b0;
+      answer_kind_q   <= ANSWER_NAK;
+      answer_toggle_q <= 1'b0;
+    end else if (decide && token_kind == TOKEN_IN) begin
+      answer_valid_q  <= 1'b1;
+      answer_kind_q   <= in_data ? ANSWER_DATA : ANSWER_NAK;
+      answer_toggle_q <= context_toggle;
+    end else if (decide && token_kind == TOKEN_PING) begin
+      answer_valid_q <= 1'b1;
+      answer_kind_q  <= out_ok ? ANSWER_ACK : ANSWER_NAK;
+    end else if (data_end && data_answer) begin
+      answer_valid_q <= 1'b1;
+      answer_kind_q  <= data_answer_kind;
+    end else if (activity || turnaround) begin
+      answer_valid_q <= 1'b0;
+    end
+  end
+
+  assign fire = answer_valid_q && turnaround && line_idle;
+
+  // transmit
+  logic [7:0] answer_pid;
+
+  always_comb begin
+    unique case (answer_kind_q)
+      ANSWER_NAK:  answer_pid = PID_NAK;
+      ANSWER_ACK:  answer_pid = PID_ACK;
+      ANSWER_NYET: answer_pid = PID_NYET;
+      ANSWER_DATA: answer_pid = answer_toggle_q ? PID_DATA1 : PID_DATA0;
+    endcase
+  end
+
+  utmi_transmitter u_transmitter (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .prepare       (decide && token_kind == TOKEN_IN && in_data),
+    .prepare_slot  (slot),
+    .prepare_count (slot_count),
+    .start         (fire),
+    .start_pid     (answer_pid),
+    .start_data    (answer_kind_q == ANSWER_DATA),
+    .tx_data       (tx_data),
+    .tx_valid      (tx_valid),
+    .tx_ready      (tx_ready),
+    .pref_read     (pref_read),
+    .pref_addr     (pref_addr),
+    .pref_rdata    (pref_rdata)
+  );
+
+  // host handshake after IN data
+  logic ack_wait_q;
+  logic slot_owned_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_wait_q   <= 1'b0;
+      slot_owned_q <= 1'b0;
+    end else if (fire && answer_kind_q == ANSWER_DATA) begin
+      ack_wait_q   <= 1'b1;
+      slot_owned_q <= 1'b1;
+    end else begin
+      if (packet_end) begin
+        ack_wait_q <= 1'b0;
+      end
+      if (packet_end || clear) begin
+        slot_owned_q <= 1'b0;
+      end
+    end
+  end
+
+  assign host_ack     = ack_packet && ack_wait_q;
+  assign release_slot = host_ack && slot_owned_q && !clear;
+
+  // slot-free notice
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      free_slot  <= 2'd0;
+    end else if (tunnel_in_reset) begin
+      free_valid <= 1'b0;
+    end else if (release_slot) begin
+      free_valid <= 1'b1;
+      free_slot  <= slot;
+    end else if (free_ready) begin
+      free_valid <= 1'b0;
+    end
+  end
+
+endmodule
