@@ -16,9 +16,13 @@
     {"port": "utmi_rst_n", "active": "low", "sync": false},
     {"port": "hreset_n", "active": "low", "sync": true}
   ],
-  "bench": null,
+  "bench": {"top": "istres_utr_tb",
+            "files": ["model/reference.sv", "tb/bench_pkg.sv", "tb/usb_host.sv", "tb/far_end.sv",
+                      "tb/thru_port.sv", "tb/ahb_master.sv", "tb/istres_utr_tb.sv"],
+            "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps",
+            "plusargs": ["+test=workload", "+test=idle"]},
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/reference.sv",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/pnr.mk", "sdc": ["constraints/func.sdc"]},

@@ -1,0 +1,667 @@
+// Reference model of the far zone's tunnels, the link coding and the USB answers
+`timescale 1ns/1ps
+
+package istres_reference;
+
+  import istres_pkg::*;
+
+  // PCS words
+  localparam logic [3:0]  PCS_K_LANE0 = 4'b0001;
+  localparam logic [31:0] PCS_IDLE    = 32'h0000_00BC;
+  localparam logic [31:0] PCS_START   = 32'h0000_00FB;
+
+  // USB packet identifiers, check nibble included
+  localparam logic [7:0] PID_OUT   = 8'hE1;
+  localparam logic [7:0] PID_IN    = 8'h69;
+  localparam logic [7:0] PID_SOF   = 8'hA5;
+  localparam logic [7:0] PID_SETUP = 8'h2D;
+  localparam logic [7:0] PID_DATA0 = 8'hC3;
+  localparam logic [7:0] PID_DATA1 = 8'h4B;
+  localparam logic [7:0] PID_ACK   = 8'hD2;
+  localparam logic [7:0] PID_NAK   = 8'h5A;
+  localparam logic [7:0] PID_STALL = 8'h1E;
+  localparam logic [7:0] PID_NYET  = 8'h96;
+  localparam logic [7:0] PID_PING  = 8'hB4;
+
+  // proxy answer, utmi_clk cycles from the last token byte to the first tx_valid
+  localparam int PROXY_LATENCY_MAX = 8;
+
+  // credit classes and their slots at each end
+  localparam int CLASS_GENERAL = 0;
+  localparam int CLASS_EP0     = 1;
+
+  function automatic int class_slots(int cls);
+    return (cls == CLASS_EP0) ? 1 : 3;
+  endfunction
+
+  // counts are modulo 256, read as signed distances
+  function automatic int distance(logic [7:0] a, logic [7:0] b);
+    logic [7:0] d;
+    d = a - b;
+    return (d >= 8'd128) ? int'(d) - 256 : int'(d);
+  endfunction
+
+  // CRC-32, lane 0 first, each byte least significant bit first
+  function automatic logic [31:0] crc32_step(logic [31:0] crc, logic [31:0] word);
+    for (int i = 0; i < 32; i++) begin
+      if (crc[0] ^ word[i])
+        crc = (crc >> 1) ^ CRC32_POLY_REFLECTED;
+      else
+        crc = crc >> 1;
+    end
+    return crc;
+  endfunction
+
+  function automatic logic [31:0] crc32_words(logic [31:0] words[$]);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    foreach (words[i])
+      crc = crc32_step(crc, words[i]);
+    return ~crc;
+  endfunction
+
+  // USB CRC5 over address and endpoint, placed as the token's last five bits
+  function automatic logic [4:0] crc5(logic [10:0] field);
+    logic [4:0] crc;
+    logic       feedback;
+    crc = 5'h1F;
+    for (int i = 0; i < 11; i++) begin
+      feedback = field[i] ^ crc[4];
+      crc = {crc[3:0], 1'b0};
+      if (feedback)
+        crc = crc ^ 5'b00101;
+    end
+    crc = ~crc;
+    return {crc[0], crc[1], crc[2], crc[3], crc[4]};
+  endfunction
+
+  // USB CRC16, sent low byte first
+  function automatic logic [15:0] crc16(logic [7:0] data[$]);
+    logic [15:0] crc;
+    crc = 16'hFFFF;
+    foreach (data[i]) begin
+      for (int b = 0; b < 8; b++) begin
+        if (crc[0] ^ data[i][b])
+          crc = (crc >> 1) ^ 16'hA001;
+        else
+          crc = crc >> 1;
+      end
+    end
+    return ~crc;
+  endfunction
+
+  function automatic logic [7:0] pid_of_toggle(bit toggle);
+    return toggle ? PID_DATA1 : PID_DATA0;
+  endfunction
+
+  // packet bytes as the PHY hands them to the link
+  function automatic void token_bytes(logic [7:0] pid, logic [6:0] addr, logic [3:0] endpoint,
+                                      ref logic [7:0] bytes[$]);
+    logic [10:0] field;
+    logic [15:0] body;
+    field = {endpoint, addr};
+    body  = {crc5(field), field};
+    bytes = {};
+    bytes.push_back(pid);
+    bytes.push_back(body[7:0]);
+    bytes.push_back(body[15:8]);
+  endfunction
+
+  function automatic void data_bytes(bit toggle, logic [7:0] payload[$], ref logic [7:0] bytes[$]);
+    logic [15:0] crc;
+    crc = crc16(payload);
+    bytes = {};
+    bytes.push_back(pid_of_toggle(toggle));
+    foreach (payload[i])
+      bytes.push_back(payload[i]);
+    bytes.push_back(crc[7:0]);
+    bytes.push_back(crc[15:8]);
+  endfunction
+
+  // payload bytes into frame words, first byte in lane 0, last word padded with zeros
+  function automatic void pack_words(logic [7:0] payload[$], ref logic [31:0] words[$]);
+    logic [31:0] word;
+    words = {};
+    word = '0;
+    foreach (payload[i]) begin
+      word[8*(i%4) +: 8] = payload[i];
+      if (i % 4 == 3) begin
+        words.push_back(word);
+        word = '0;
+      end
+    end
+    if (payload.size() % 4 != 0)
+      words.push_back(word);
+  endfunction
+
+  // Frame on the link: header and payload words, then the CRC word.
+  class link_frame;
+    logic [31:0] word[$];
+    logic [31:0] crc;
+
+    function new();
+      word = {};
+      crc  = '0;
+    endfunction
+
+    function link_frame copy();
+      link_frame f;
+      f = new();
+      f.word = word;
+      f.crc  = crc;
+      return f;
+    endfunction
+
+    // header fields
+    function logic [3:0] kind();          return word[0][31:28]; endfunction
+    function logic [3:0] hop();           return word[0][27:24]; endfunction
+    function logic [1:0] tunnel();        return word[0][23:22]; endfunction
+    function bit         nak();           return word[0][21];    endfunction
+    function bit         cls();           return word[0][20];    endfunction
+    function logic [7:0] length();        return word[0][7:0];   endfunction
+    function logic [7:0] seq();           return word[1][31:24]; endfunction
+    function logic [7:0] ack();           return word[1][23:16]; endfunction
+    function logic [7:0] credit(int c);   return c == CLASS_EP0 ? word[1][7:0] : word[1][15:8]; endfunction
+    function logic [6:0] address();       return word[2][31:25]; endfunction
+    function logic [3:0] endpoint();      return word[2][24:21]; endfunction
+    function bit         direction();     return word[2][20];    endfunction
+    function bit         toggle();        return word[2][19];    endfunction
+    function logic [1:0] usb_kind();      return word[2][18:17]; endfunction
+    function logic [9:0] byte_count();    return word[2][9:0];   endfunction
+
+    function logic [31:0] good_crc();
+      return crc32_words(word);
+    endfunction
+
+    function bit crc_ok();
+      return crc == crc32_words(word);
+    endfunction
+
+    function void seal();
+      crc = crc32_words(word);
+    endfunction
+
+    function void set_counts(logic [7:0] ack_count, logic [7:0] general, logic [7:0] ep0);
+      word[1][23:0] = {ack_count, general, ep0};
+    endfunction
+
+    function void set_hop(logic [3:0] hop_count);
+      word[0][27:24] = hop_count;
+    endfunction
+
+    // payload bytes by the byte count in H2
+    function void payload_bytes(ref logic [7:0] bytes[$]);
+      bytes = {};
+      for (int i = 0; i < int'(byte_count()); i++) begin
+        if (HEADER_WORDS + i / 4 < word.size())
+          bytes.push_back(word[HEADER_WORDS + i / 4][8*(i%4) +: 8]);
+      end
+    endfunction
+
+    // same frame apart from the counts of H1, which are filled in at each sending
+    function bit same_content(link_frame other);
+      if (other.word.size() != word.size())
+        return 0;
+      foreach (word[i]) begin
+        if (i == 1) begin
+          if (other.word[1][31:24] != word[1][31:24])
+            return 0;
+        end
+        else if (other.word[i] != word[i])
+          return 0;
+      end
+      return 1;
+    endfunction
+
+    function string describe();
+      return $sformatf("type %0d hop %0d tunnel %0d nak %0d class %0d length %0d seq %0d ack %0d credits %0d/%0d h2 %08x",
+                       kind(), hop(), tunnel(), nak(), cls(), length(), seq(), ack(), credit(CLASS_GENERAL),
+                       credit(CLASS_EP0), word.size() > 2 ? word[2] : 32'h0);
+    endfunction
+  endclass
+
+  function automatic link_frame make_frame(logic [3:0] kind, logic [3:0] hop, logic [1:0] tunnel,
+                                           bit cls, logic [31:0] h2, logic [31:0] payload[$]);
+    link_frame f;
+    f = new();
+    f.word.push_back({kind, hop, tunnel, 1'b0, cls, 12'h000, 8'(payload.size())});
+    f.word.push_back('0);
+    f.word.push_back(h2);
+    f.word.push_back('0);
+    f.word.push_back('0);
+    foreach (payload[i])
+      f.word.push_back(payload[i]);
+    return f;
+  endfunction
+
+  function automatic logic [31:0] usb_header(logic [6:0] addr, logic [3:0] endpoint, bit direction,
+                                             bit toggle, logic [1:0] kind, int count);
+    return {addr, endpoint, direction, toggle, kind, 7'h00, 10'(count)};
+  endfunction
+
+  // Through forwarding: hop count less one, CRC corrected by the change.
+  function automatic link_frame forwarded(link_frame f);
+    link_frame out;
+    out = f.copy();
+    out.set_hop(f.hop() - 4'd1);
+    out.crc = f.crc ^ crc32_words(f.word) ^ crc32_words(out.word);
+    return out;
+  endfunction
+
+  // One tunnel of the far zone. It runs the link protocol against our tunnel of the same
+  // index and checks every frame it gets from us.
+  class far_tunnel;
+    int unsigned index;
+    logic [3:0]  hop;
+    real         timeout_ns;
+    real         our_timeout_ns;
+
+    // protocol state
+    bit          up;
+    bit          resyncing;
+    bit          hold;
+    bit          resync_ack_owed;
+    bit          ack_owed;
+    bit          credit_owed;
+    bit          nak_owed;
+    real         resync_sent_ns;
+    real         last_sent_ns;
+
+    // transmit side, IN frames for our tunnel
+    link_frame   ring[$];
+    int          sent;
+    int          pointer;
+    logic [7:0]  base;
+    logic [7:0]  peer_credit[2];
+    logic [7:0]  used[2];
+    real         oldest_sent_ns;
+    link_frame   todo[2][$];
+    link_frame   discarded[$];
+
+    // receive side, OUT frames from our tunnel
+    logic [7:0]  rx_expected;
+    logic [7:0]  granted[2];
+    logic [7:0]  received[2];
+    int          occupied[2];
+    link_frame   history[256];
+    real         seen_ns[256];
+
+    // what the checks of our tunnel need
+    bit          gap_made;
+    real         nak_sent_ns;
+    bit          seen_counts;
+    logic [7:0]  last_ack;
+    logic [7:0]  last_data_seq;
+    bit          any_data;
+    int          host_freed[2];
+    bit          strict_credit;
+
+    // statistics for the scenarios
+    int          resyncs_received;
+    int          resync_acks_received;
+    int          naks_received;
+    int          replays_seen;
+    int          replays_sent;
+    int          data_accepted;
+    int          duplicates_received;
+    int          controls_received;
+    int          frames_received;
+
+    // scenario knobs
+    bit          freeze_ack;
+    logic [7:0]  frozen_ack;
+    int          window;
+
+    function new(int unsigned tunnel_index, logic [3:0] hop_count, real timeout, real our_timeout);
+      index            = tunnel_index;
+      hop              = hop_count;
+      timeout_ns       = timeout;
+      our_timeout_ns   = our_timeout;
+      window           = 4;
+      up               = 1;
+      resyncing        = 0;
+      hold             = 0;
+      resync_ack_owed  = 0;
+      strict_credit    = 1;
+      freeze_ack       = 0;
+      frozen_ack       = 0;
+      last_sent_ns     = 0;
+      nak_sent_ns      = -1.0e12;
+      resyncs_received = 0;
+      resync_acks_received = 0;
+      naks_received    = 0;
+      replays_seen     = 0;
+      replays_sent     = 0;
+      data_accepted    = 0;
+      duplicates_received = 0;
+      controls_received = 0;
+      frames_received  = 0;
+      foreach (seen_ns[i])
+        seen_ns[i] = 0;
+      restart();
+    endfunction
+
+    // sequence, acknowledgment, credit and retransmit state back to its start; the far
+    // device's slots are flushed as well
+    function void restart();
+      foreach (ring[i])
+        discarded.push_back(ring[i]);
+      ring.delete();
+      sent        = 0;
+      pointer     = 0;
+      base        = 0;
+      rx_expected = 0;
+      for (int c = 0; c < 2; c++) begin
+        peer_credit[c] = (c == CLASS_EP0) ? 8'd1 : 8'd3;
+        used[c]        = 0;
+        granted[c]     = (c == CLASS_EP0) ? 8'd1 : 8'd3;
+        received[c]    = 0;
+        occupied[c]    = 0;
+        host_freed[c]  = 0;
+      end
+      ack_owed    = 0;
+      credit_owed = 0;
+      nak_owed    = 0;
+      gap_made    = 0;
+      seen_counts = 0;
+      last_ack    = 0;
+      any_data    = 0;
+      foreach (history[i])
+        history[i] = null;
+    endfunction
+
+    // the far end resynchronizes on its own (its reset or a link-up)
+    function void start_resync(real now);
+      restart();
+      up              = 0;
+      resyncing       = 1;
+      hold            = 1;
+      resync_ack_owed = 0;
+      resync_sent_ns  = now - timeout_ns;
+    endfunction
+
+    function void queue_in(link_frame f);
+      todo[f.cls()].push_back(f);
+    endfunction
+
+    function int in_backlog();
+      return todo[0].size() + todo[1].size() + ring.size();
+    endfunction
+
+    // the far device empties one slot, which grants our tunnel a credit
+    function bit free_slot(int c);
+      if (occupied[c] == 0)
+        return 0;
+      occupied[c]--;
+      granted[c]++;
+      credit_owed = 1;
+      return 1;
+    endfunction
+
+    // one of our DATA frames that the bench threw away on the link
+    function void lost(link_frame f);
+      if (f.kind() == FRAME_DATA && up && !resyncing) begin
+        any_data      = 1;
+        last_data_seq = f.seq();
+        seen_ns[f.seq()] = 0;
+      end
+    endfunction
+
+    // acknowledgment and credit fields of a frame from our tunnel
+    function string take_counts(link_frame f, ref int freed);
+      int n;
+      freed = 0;
+      n = int'(8'(f.ack() - base));
+      if (n > sent)
+        return $sformatf("tunnel %0d acknowledges sequence %0d, but only %0d frames from %0d were sent",
+                         index, f.ack(), sent, base);
+      if (seen_counts && distance(f.ack(), last_ack) < 0)
+        return $sformatf("tunnel %0d acknowledgment went back from %0d to %0d", index, last_ack, f.ack());
+      for (int c = 0; c < 2; c++) begin
+        logic [7:0] limit;
+        if (distance(f.credit(c), used[c]) > class_slots(c))
+          return $sformatf("tunnel %0d grants %0d credits of class %0d after %0d frames, beyond its %0d slots",
+                           index, f.credit(c), c, used[c], class_slots(c));
+        if (distance(f.credit(c), used[c]) < 0)
+          return $sformatf("tunnel %0d credit count %0d of class %0d is below the %0d frames already sent",
+                           index, f.credit(c), c, used[c]);
+        if (seen_counts && distance(f.credit(c), peer_credit[c]) < 0)
+          return $sformatf("tunnel %0d credit count of class %0d went back from %0d to %0d",
+                           index, c, peer_credit[c], f.credit(c));
+        limit = 8'(class_slots(c) + host_freed[c]);
+        if (strict_credit && distance(f.credit(c), limit) > 0)
+          return $sformatf("tunnel %0d grants %0d credits of class %0d, but the host freed only %0d slots",
+                           index, f.credit(c), c, host_freed[c]);
+      end
+      seen_counts = 1;
+      last_ack = f.ack();
+      for (int i = 0; i < n; i++)
+        void'(ring.pop_front());
+      sent    -= n;
+      pointer  = (pointer > n) ? pointer - n : 0;
+      base    += 8'(n);
+      freed    = n;
+      for (int c = 0; c < 2; c++)
+        peer_credit[c] = f.credit(c);
+      return "";
+    endfunction
+
+    // A frame from our tunnel with a good CRC. verdict: 0 taken or dropped, 1 new DATA
+    // accepted, 2 duplicate DATA. Returns an error text, empty when the frame is right.
+    function string receive(link_frame f, real now, ref int verdict, ref int freed);
+      string error;
+      int    d;
+      int    c;
+      verdict = 0;
+      freed   = 0;
+      frames_received++;
+
+      if (f.hop() != hop)
+        return $sformatf("tunnel %0d frame with hop %0d, expected %0d", index, f.hop(), hop);
+      if (f.word[0][19:8] != 0)
+        return $sformatf("tunnel %0d frame with reserved H0 bits %03x", index, f.word[0][19:8]);
+      if (f.word[3] != 0 || f.word[4] != 0)
+        return $sformatf("tunnel %0d frame with H3 %08x H4 %08x", index, f.word[3], f.word[4]);
+      if (f.kind() != FRAME_DATA && f.length() != 0)
+        return $sformatf("tunnel %0d frame of type %0d with %0d payload words", index, f.kind(), f.length());
+      if (f.kind() != FRAME_DATA && f.seq() != 0)
+        return $sformatf("tunnel %0d frame of type %0d with sequence %0d", index, f.kind(), f.seq());
+      if (f.nak() && f.kind() != FRAME_CONTROL)
+        return $sformatf("tunnel %0d NAK flag on a frame of type %0d", index, f.kind());
+
+      case (f.kind())
+        FRAME_RESYNC: begin
+          resyncs_received++;
+          restart();
+          hold            = 1;
+          resync_ack_owed = 1;
+        end
+
+        FRAME_RESYNC_ACK: begin
+          resync_acks_received++;
+          if (resyncing) begin
+            resyncing   = 0;
+            up          = 1;
+            credit_owed = 1;
+          end
+        end
+
+        FRAME_CONTROL: begin
+          if (!up || resyncing)
+            return "";
+          controls_received++;
+          hold = 0;
+          error = take_counts(f, freed);
+          if (error != "")
+            return error;
+          if (f.nak()) begin
+            naks_received++;
+            if (!gap_made)
+              return $sformatf("tunnel %0d sent a NAK, but none of our frames was lost", index);
+            pointer = 0;
+          end
+        end
+
+        FRAME_DATA: begin
+          if (!up || resyncing)
+            return "";
+          if (f.direction() != 0 || (f.usb_kind() != KIND_OUT && f.usb_kind() != KIND_SETUP))
+            return $sformatf("tunnel %0d DATA frame with H2 %08x is not an OUT or SETUP packet", index, f.word[2]);
+          if (int'(f.length()) != (int'(f.byte_count()) + 3) / 4)
+            return $sformatf("tunnel %0d DATA frame of %0d bytes has %0d payload words",
+                             index, f.byte_count(), f.length());
+          if (f.cls() != (f.endpoint() == 0))
+            return $sformatf("tunnel %0d DATA frame for endpoint %0d in class %0d", index, f.endpoint(), f.cls());
+          hold = 0;
+          error = take_counts(f, freed);
+          if (error != "")
+            return error;
+          c = f.cls();
+          d = int'(8'(rx_expected - f.seq()));
+
+          // go-back-N: only backwards, only after a NAK or the replay timeout
+          if (any_data && f.seq() != 8'(last_data_seq + 1)) begin
+            replays_seen++;
+            if (distance(f.seq(), last_data_seq) > 0)
+              return $sformatf("tunnel %0d sequence jumped from %0d to %0d", index, last_data_seq, f.seq());
+            if (distance(f.seq(), rx_expected) > 0)
+              return $sformatf("tunnel %0d went back to sequence %0d, past the expected %0d",
+                               index, f.seq(), rx_expected);
+            if (seen_ns[f.seq()] > nak_sent_ns && now - seen_ns[f.seq()] < 0.9 * our_timeout_ns)
+              return $sformatf("tunnel %0d replayed sequence %0d after %0.0f ns, with no NAK and a timeout of %0.0f ns",
+                               index, f.seq(), now - seen_ns[f.seq()], our_timeout_ns);
+          end
+          any_data      = 1;
+          last_data_seq = f.seq();
+          seen_ns[f.seq()] = now;
+
+          if (d == 0) begin
+            if (distance(received[c], granted[c]) >= 0)
+              return $sformatf("tunnel %0d sent DATA sequence %0d of class %0d without a credit (%0d frames, %0d granted)",
+                               index, f.seq(), c, received[c], granted[c]);
+            history[f.seq()] = f.copy();
+            rx_expected++;
+            received[c]++;
+            occupied[c]++;
+            ack_owed = 1;
+            data_accepted++;
+            verdict = 1;
+          end
+          else if (d <= 128) begin
+            if (history[f.seq()] == null || !history[f.seq()].same_content(f))
+              return $sformatf("tunnel %0d replayed sequence %0d with other content", index, f.seq());
+            duplicates_received++;
+            ack_owed = 1;
+            verdict = 2;
+          end
+          else begin
+            nak_owed = 1;
+          end
+        end
+
+        default:
+          return $sformatf("tunnel %0d frame of unknown type %0d", index, f.kind());
+      endcase
+      return "";
+    endfunction
+
+    // the counts go out in every frame
+    function void stamp(link_frame f);
+      f.set_counts(freeze_ack ? frozen_ack : rx_expected, granted[CLASS_GENERAL], granted[CLASS_EP0]);
+      f.seal();
+    endfunction
+
+    function link_frame bare(logic [3:0] kind);
+      link_frame   f;
+      logic [31:0] none[$];
+      none = {};
+      f = make_frame(kind, 4'd0, 2'(index), 1'b0, 32'h0, none);
+      return f;
+    endfunction
+
+    // Next frame for our tunnel, or null. is_new marks the first sending of a DATA frame.
+    function link_frame next_frame(real now, ref bit is_new);
+      link_frame f;
+      is_new = 0;
+
+      if (resync_ack_owed) begin
+        resync_ack_owed = 0;
+        f = bare(FRAME_RESYNC_ACK);
+        f.seal();
+        last_sent_ns = now;
+        return f;
+      end
+
+      if (resyncing) begin
+        if (now - resync_sent_ns >= timeout_ns) begin
+          resync_sent_ns = now;
+          f = bare(FRAME_RESYNC);
+          f.seal();
+          last_sent_ns = now;
+          return f;
+        end
+        return null;
+      end
+
+      // replay timer
+      if (sent > 0 && pointer > 0 && now - oldest_sent_ns > timeout_ns)
+        pointer = 0;
+
+      // granted credits that our tunnel has not used are repeated now and then
+      if (sent == 0 && !credit_owed && now - last_sent_ns > timeout_ns
+          && (granted[0] != received[0] || granted[1] != received[1]))
+        credit_owed = 1;
+
+      if (!hold) begin
+        if (pointer < sent) begin
+          f = ring[pointer].copy();
+          if (pointer == 0)
+            oldest_sent_ns = now;
+          pointer++;
+          replays_sent++;
+          stamp(f);
+          ack_owed     = 0;
+          credit_owed  = 0;
+          last_sent_ns = now;
+          return f;
+        end
+        for (int k = 0; k < 2; k++) begin
+          int c;
+          c = (k == 0) ? CLASS_EP0 : CLASS_GENERAL;
+          if (todo[c].size() > 0 && ring.size() < window && distance(peer_credit[c], used[c]) > 0) begin
+            f = todo[c].pop_front();
+            f.word[1][31:24] = base + 8'(ring.size());
+            used[c]++;
+            ring.push_back(f.copy());
+            if (sent == 0)
+              oldest_sent_ns = now;
+            sent++;
+            pointer = sent;
+            f = f.copy();
+            stamp(f);
+            ack_owed     = 0;
+            credit_owed  = 0;
+            is_new       = 1;
+            last_sent_ns = now;
+            return f;
+          end
+        end
+      end
+
+      if (ack_owed || credit_owed || nak_owed) begin
+        f = bare(FRAME_CONTROL);
+        f.word[0][21] = nak_owed;
+        if (nak_owed)
+          nak_sent_ns = now;
+        stamp(f);
+        ack_owed     = 0;
+        credit_owed  = 0;
+        nak_owed     = 0;
+        last_sent_ns = now;
+        return f;
+      end
+      return null;
+    endfunction
+  endclass
+
+endpackage

@@ -1,0 +1,242 @@
+// Scoreboards and shared state of the testbench
+`timescale 1ns/1ps
+
+package istres_bench;
+
+  import istres_reference::*;
+
+  // run control
+  bit    failed;
+  string test_name;
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1;
+      $display("[%0t] BENCH FAIL: %s", $time, reason);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0t] %s", $time, text);
+  endfunction
+
+  // An OUT or SETUP packet that the proxy accepted, on its way to the far end.
+  class out_record;
+    int          port;
+    logic [6:0]  address;
+    logic [3:0]  endpoint;
+    logic [1:0]  kind;
+    bit          toggle;
+    logic [7:0]  payload[$];
+    real         accepted_ns;
+    bit          may_drop;
+    bit          delivered;
+    logic [7:0]  seq;
+    real         acked_ns;
+    real         flushed_ns;
+
+    function new();
+      may_drop   = 0;
+      delivered  = 0;
+      acked_ns   = -1.0;
+      flushed_ns = -1.0;
+    endfunction
+
+    function string describe();
+      return $sformatf("port %0d address %0d endpoint %0d kind %0d toggle %0d, %0d bytes",
+                       port, address, endpoint, kind, toggle, payload.size());
+    endfunction
+  endclass
+
+  // An IN frame that the far end sent, on its way to the host.
+  class in_record;
+    int          port;
+    logic [6:0]  address;
+    logic [3:0]  endpoint;
+    logic [7:0]  payload[$];
+    bit          may_drop;
+
+    function new();
+      may_drop = 0;
+    endfunction
+  endclass
+
+  // A through frame on its way across the block, east or west.
+  class thru_record;
+    link_frame   frame;
+    bit          may_truncate;
+    real         sent_ns;
+
+    function new(link_frame f);
+      frame        = f;
+      may_truncate = 0;
+      sent_ns      = $realtime;
+    endfunction
+  endclass
+
+  // marker in H3 of every through frame that the bench makes
+  localparam logic [15:0] THRU_TAG = 16'h5448;
+
+  thru_record  thru_to_east[$];
+  thru_record  thru_to_west[$];
+  int          thru_east_count;
+  int          thru_west_count;
+  int          thru_truncated_count;
+
+  // far zone, one tunnel each
+  far_tunnel   far[4];
+
+  // OUT packets: accepted by a proxy, not yet seen at the far end
+  out_record   out_expected[4][$];
+  // OUT packets seen at the far end, not yet acknowledged to our tunnel
+  out_record   out_unacked[4][$];
+
+  // IN data per port, address and endpoint, in the order the far end sent it
+  in_record    in_expected[int][$];
+
+  // totals for the scenarios
+  int          out_delivered_count[4];
+  int          out_delivered_bytes[4];
+  int          in_delivered_count[4];
+  int          in_delivered_bytes[4];
+  int          in_frames_queued[4];
+
+  // reset and flush bookkeeping
+  real         relaxed_until_ns;
+  real         tunnel_reset_until_ns;
+  real         flush_ns[4];
+
+  // bound from a far-end acknowledgment to the proxy seeing it
+  localparam real NOTICE_BOUND_NS = 4000.0;
+
+  function automatic int endpoint_key(int port, logic [6:0] address, logic [3:0] endpoint);
+    return port * 2048 + int'(address) * 16 + int'(endpoint);
+  endfunction
+
+  function automatic bit relaxed(real now);
+    return now < relaxed_until_ns;
+  endfunction
+
+  // the proxy accepted a packet
+  function automatic void out_accepted(out_record r);
+    out_expected[r.port].push_back(r);
+  endfunction
+
+  // A new DATA frame reached the far end. It must be the oldest packet still expected
+  // from that port; packets that a reset may have lost can be skipped.
+  function automatic void out_arrived(int port, link_frame f, real now);
+    logic [7:0] bytes[$];
+    out_record  r;
+    f.payload_bytes(bytes);
+    forever begin
+      if (out_expected[port].size() == 0) begin
+        fail($sformatf("tunnel %0d delivered an OUT frame that no host sent: %s", port, f.describe()));
+        return;
+      end
+      r = out_expected[port].pop_front();
+      if (r.address == f.address() && r.endpoint == f.endpoint() && r.kind == f.usb_kind()
+          && r.toggle == f.toggle() && r.payload == bytes)
+        break;
+      if (!r.may_drop) begin
+        fail($sformatf("tunnel %0d frame %s does not match the host packet %s", port, f.describe(), r.describe()));
+        return;
+      end
+    end
+    r.delivered = 1;
+    r.seq = f.seq();
+    out_unacked[port].push_back(r);
+    out_delivered_count[port]++;
+    out_delivered_bytes[port] += bytes.size();
+  endfunction
+
+  // the far end told our tunnel, in a frame that got through, that it expects seq next
+  function automatic void out_acked(int port, logic [7:0] ack, real now);
+    while (out_unacked[port].size() > 0 && distance(ack, out_unacked[port][0].seq) > 0) begin
+      out_unacked[port][0].acked_ns = now;
+      void'(out_unacked[port].pop_front());
+    end
+  endfunction
+
+  // a resynchronization of a tunnel: whatever was in flight may be lost
+  function automatic void tunnel_flushed(int port, real now);
+    foreach (out_expected[port][i]) begin
+      out_expected[port][i].may_drop = 1;
+      if (out_expected[port][i].flushed_ns < 0)
+        out_expected[port][i].flushed_ns = now;
+    end
+    foreach (out_unacked[port][i])
+      if (out_unacked[port][i].flushed_ns < 0)
+        out_unacked[port][i].flushed_ns = now;
+    out_unacked[port].delete();
+    foreach (in_expected[key])
+      if (key / 2048 == port)
+        foreach (in_expected[key][i])
+          in_expected[key][i].may_drop = 1;
+    flush_ns[port] = now;
+  endfunction
+
+  function automatic void in_queued(int port, link_frame f);
+    in_record r;
+    int       key;
+    r = new();
+    r.port     = port;
+    r.address  = f.address();
+    r.endpoint = f.endpoint();
+    f.payload_bytes(r.payload);
+    key = endpoint_key(port, r.address, r.endpoint);
+    in_expected[key].push_back(r);
+    in_frames_queued[port]++;
+  endfunction
+
+  // IN data that the far end threw away at a resynchronization
+  function automatic void in_discarded(int port, link_frame f);
+    int key;
+    key = endpoint_key(port, f.address(), f.endpoint());
+    if (in_expected.exists(key))
+      foreach (in_expected[key][i])
+        if (in_expected[key][i].payload.size() == int'(f.byte_count()))
+          in_expected[key][i].may_drop = 1;
+  endfunction
+
+  // the host got new IN data from the proxy
+  function automatic void in_arrived(int port, logic [6:0] address, logic [3:0] endpoint, logic [7:0] bytes[$]);
+    int       key;
+    in_record r;
+    key = endpoint_key(port, address, endpoint);
+    forever begin
+      if (!in_expected.exists(key) || in_expected[key].size() == 0) begin
+        fail($sformatf("port %0d address %0d endpoint %0d: IN data of %0d bytes that the far end never sent",
+                       port, address, endpoint, bytes.size()));
+        return;
+      end
+      r = in_expected[key].pop_front();
+      if (r.payload == bytes)
+        break;
+      if (!r.may_drop) begin
+        fail($sformatf("port %0d address %0d endpoint %0d: IN data of %0d bytes differs from the %0d bytes sent",
+                       port, address, endpoint, bytes.size(), r.payload.size()));
+        return;
+      end
+    end
+    in_delivered_count[port]++;
+    in_delivered_bytes[port] += bytes.size();
+  endfunction
+
+  function automatic int in_waiting(int port, logic [6:0] address, logic [3:0] endpoint);
+    int key;
+    key = endpoint_key(port, address, endpoint);
+    if (!in_expected.exists(key))
+      return 0;
+    return in_expected[key].size();
+  endfunction
+
+  function automatic void clear_scoreboards();
+    for (int p = 0; p < 4; p++) begin
+      out_expected[p].delete();
+      out_unacked[p].delete();
+    end
+    in_expected.delete();
+  endfunction
+
+endpackage

@@ -1,0 +1,350 @@
+// Far end of the link: PCS of the far zone, its four tunnels and through traffic
+`timescale 1ns/1ps
+
+module far_end (
+  input  logic        tx_clk,
+  input  logic        tx_reset_n,
+  input  logic [31:0] pcs_tx_data,
+  input  logic [3:0]  pcs_tx_ctrl,
+  input  logic        rx_clk,
+  output logic [31:0] pcs_rx_data,
+  output logic [3:0]  pcs_rx_ctrl,
+  output logic        pcs_rx_valid,
+  output logic        pcs_rx_locked
+);
+
+  import istres_pkg::*;
+  import istres_reference::*;
+  import istres_bench::*;
+
+  // scenario knobs
+  int          skip_rate;
+  int          rotation;
+  bit          sending;
+  int          drop_ours[4];
+  int          drop_theirs[4];
+  int          corrupt_theirs[4];
+  bit          corrupt_data_only;
+  bit          idle_check;
+  real         tx_relaxed_until_ns;
+  real         rx_relaxed_until_ns;
+
+  // what was seen on pcs_tx
+  int          frame_cycles_max;
+  int          frames_seen[4][5];
+  int          data_words_seen[4];
+  int          bad_frames_seen;
+  int          thru_seen;
+  int          words_outside_idle;
+  real         last_tunnel_frame_ns[4];
+  int          frames_sent[4];
+  int          thru_sent;
+
+  // through frames to send west through our block
+  link_frame   thru_inject[$];
+  bit          thru_inject_corrupt[$];
+  bit          thru_inject_truncate[$];
+
+  initial begin
+    skip_rate           = 2000;
+    rotation            = 0;
+    sending             = 1;
+    corrupt_data_only   = 0;
+    idle_check          = 0;
+    tx_relaxed_until_ns = 0;
+    rx_relaxed_until_ns = 0;
+    frame_cycles_max    = 0;
+    bad_frames_seen     = 0;
+    thru_seen           = 0;
+    words_outside_idle  = 0;
+    thru_sent           = 0;
+    for (int t = 0; t < 4; t++) begin
+      drop_ours[t]      = 0;
+      drop_theirs[t]    = 0;
+      corrupt_theirs[t] = 0;
+      data_words_seen[t] = 0;
+      frames_sent[t]    = 0;
+      last_tunnel_frame_ns[t] = 0;
+      for (int k = 0; k < 5; k++)
+        frames_seen[t][k] = 0;
+    end
+  end
+
+  // receive from our block
+
+  logic [31:0] frame_words[$];
+  bit          in_frame;
+  bit          idle_inside;
+  longint      tx_cycle;
+  longint      first_word_cycle;
+
+  initial begin
+    in_frame = 0;
+    tx_cycle = 0;
+  end
+
+  function automatic bit tx_relaxed();
+    return $realtime < tx_relaxed_until_ns || !tx_reset_n;
+  endfunction
+
+  function automatic void tunnel_frame(link_frame f, int cycles);
+    int    t;
+    int    verdict;
+    int    freed;
+    int    kind;
+    string error;
+    t = f.tunnel();
+
+    if (idle_inside) begin
+      if (!tx_relaxed())
+        fail($sformatf("idle word inside a frame from tunnel %0d: %s", t, f.describe()));
+      return;
+    end
+    if (!f.crc_ok()) begin
+      bad_frames_seen++;
+      if (!tx_relaxed())
+        fail($sformatf("bad CRC on a frame from tunnel %0d: %s", t, f.describe()));
+      return;
+    end
+    kind = int'(f.kind());
+    if (kind >= 1 && kind <= 4)
+      frames_seen[t][kind]++;
+    last_tunnel_frame_ns[t] = $realtime;
+    if (f.kind() == FRAME_DATA && f.length() == 8'd128 && cycles > frame_cycles_max)
+      frame_cycles_max = cycles;
+
+    if (drop_ours[t] > 0) begin
+      drop_ours[t]--;
+      far[t].lost(f);
+      return;
+    end
+
+    error = far[t].receive(f, $realtime, verdict, freed);
+    if (error != "") begin
+      fail(error);
+      return;
+    end
+    if (verdict == 1) begin
+      data_words_seen[t] += int'(f.length());
+      out_arrived(t, f, $realtime);
+    end
+  endfunction
+
+  function automatic void through_frame(link_frame f);
+    thru_record r;
+    thru_seen++;
+    if (thru_to_east.size() == 0) begin
+      fail($sformatf("through frame on pcs_tx that thru_in never took: %s", f.describe()));
+      return;
+    end
+    r = thru_to_east.pop_front();
+    if (r.frame.word != f.word || r.frame.crc != f.crc)
+      fail($sformatf("through frame on pcs_tx differs from the one taken on thru_in: %s against %s",
+                     f.describe(), r.frame.describe()));
+    thru_east_count++;
+  endfunction
+
+  function automatic void frame_done();
+    link_frame f;
+    int        cycles;
+    f = new();
+    for (int i = 0; i < frame_words.size() - 1; i++)
+      f.word.push_back(frame_words[i]);
+    f.crc = frame_words[frame_words.size() - 1];
+    cycles = int'(tx_cycle - first_word_cycle) + 1;
+    if (f.word[3][31:16] == THRU_TAG)
+      through_frame(f);
+    else
+      tunnel_frame(f, cycles);
+  endfunction
+
+  always @(posedge tx_clk) begin
+    bit is_idle;
+    bit is_start;
+    bit is_word;
+    tx_cycle++;
+    is_idle  = pcs_tx_ctrl == PCS_K_LANE0 && pcs_tx_data == PCS_IDLE;
+    is_start = pcs_tx_ctrl == PCS_K_LANE0 && pcs_tx_data == PCS_START;
+    is_word  = pcs_tx_ctrl == 4'b0000;
+
+    if (!tx_reset_n) begin
+      in_frame = 0;
+    end
+    else if (!is_idle && !is_start && !is_word) begin
+      if (!tx_relaxed())
+        fail($sformatf("pcs_tx word %08x with ctrl %b is none of idle, start or frame word", pcs_tx_data, pcs_tx_ctrl));
+      in_frame = 0;
+    end
+    else if (is_start) begin
+      if (in_frame) begin
+        bad_frames_seen++;
+        if (!tx_relaxed())
+          fail($sformatf("start word inside a frame after %0d words", frame_words.size()));
+      end
+      if (idle_check)
+        words_outside_idle++;
+      in_frame    = 1;
+      idle_inside = 0;
+      frame_words.delete();
+    end
+    else if (is_idle) begin
+      if (in_frame && frame_words.size() > 0)
+        idle_inside = 1;
+    end
+    else if (is_word) begin
+      if (!in_frame) begin
+        if (!tx_relaxed())
+          fail($sformatf("frame word %08x on pcs_tx with no start word", pcs_tx_data));
+      end
+      else begin
+        if (frame_words.size() == 0)
+          first_word_cycle = tx_cycle;
+        frame_words.push_back(pcs_tx_data);
+        if (frame_words.size() == 1 && pcs_tx_data[7:0] > 8'd128) begin
+          if (!tx_relaxed())
+            fail($sformatf("frame with payload length %0d on pcs_tx", pcs_tx_data[7:0]));
+          in_frame = 0;
+        end
+        else if (frame_words.size() == HEADER_WORDS + int'(frame_words[0][7:0]) + 1) begin
+          in_frame = 0;
+          frame_done();
+        end
+      end
+    end
+  end
+
+  // send to our block
+
+  logic [31:0] out_words[$];
+  logic [3:0]  out_ctrl[$];
+  logic [31:0] previous_data;
+  logic [3:0]  previous_ctrl;
+  int          next_source;
+  bit          in_queue_ok;
+
+  initial begin
+    pcs_rx_data   = PCS_IDLE;
+    pcs_rx_ctrl   = PCS_K_LANE0;
+    pcs_rx_valid  = 0;
+    pcs_rx_locked = 0;
+    previous_data = PCS_IDLE;
+    previous_ctrl = PCS_K_LANE0;
+    next_source   = 0;
+  end
+
+  function automatic void queue_frame(link_frame f, bit corrupt);
+    logic [31:0] words[$];
+    int          flip;
+    words = f.word;
+    words.push_back(f.crc);
+    if (corrupt) begin
+      flip = 1 + int'($urandom_range(words.size() - 2));
+      if (corrupt_data_only && words.size() > HEADER_WORDS + 1)
+        flip = HEADER_WORDS + int'($urandom_range(words.size() - HEADER_WORDS - 1));
+      words[flip] = words[flip] ^ (32'h1 << $urandom_range(31));
+    end
+    out_words.push_back(PCS_START);
+    out_ctrl.push_back(PCS_K_LANE0);
+    foreach (words[i]) begin
+      out_words.push_back(words[i]);
+      out_ctrl.push_back(4'b0000);
+    end
+  endfunction
+
+  // one frame from the far zone's tunnels or its through traffic, round robin
+  function automatic void pick_frame();
+    link_frame f;
+    bit        is_new;
+    bit        corrupt;
+    for (int k = 0; k < 5; k++) begin
+      int source;
+      source = (next_source + k) % 5;
+      if (source == 4) begin
+        if (thru_inject.size() > 0) begin
+          thru_record r;
+          f = thru_inject.pop_front();
+          corrupt = thru_inject_corrupt.pop_front();
+          r = new(forwarded(f));
+          r.may_truncate = thru_inject_truncate.pop_front();
+          if (corrupt) begin
+            // the bit flip goes into the frame before forwarding, so the expected CRC follows it
+            logic [31:0] words[$];
+            int          flip;
+            flip = HEADER_WORDS + int'($urandom_range(int'(f.length()) - 1));
+            f.word[flip] = f.word[flip] ^ 32'h0000_0100;
+            r.frame = forwarded(f);
+          end
+          thru_to_west.push_back(r);
+          queue_frame(f, 0);
+          thru_sent++;
+          next_source = 0;
+          return;
+        end
+      end
+      else begin
+        f = far[source].next_frame($realtime, is_new);
+        if (f != null) begin
+          f.set_hop(4'd0);
+          f.seal();
+          frames_sent[source]++;
+          if (is_new)
+            in_queued(source, f);
+          if (drop_theirs[source] > 0) begin
+            drop_theirs[source]--;
+            if (f.kind() == FRAME_DATA)
+              far[source].gap_made = 1;
+            next_source = source + 1;
+            return;
+          end
+          corrupt = corrupt_theirs[source] > 0;
+          if (corrupt) begin
+            corrupt_theirs[source]--;
+            far[source].gap_made = 1;
+          end
+          else if (f.kind() == FRAME_DATA || f.kind() == FRAME_CONTROL)
+            out_acked(source, f.ack(), $realtime);
+          if ($realtime < rx_relaxed_until_ns)
+            far[source].gap_made = 1;
+          queue_frame(f, corrupt);
+          next_source = source + 1;
+          return;
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge rx_clk) begin
+    logic [31:0] data;
+    logic [3:0]  ctrl;
+    logic [63:0] data_pair;
+    logic [7:0]  ctrl_pair;
+    if (skip_rate > 0 && $urandom_range(skip_rate - 1) == 0) begin
+      pcs_rx_valid <= 1'b0;
+    end
+    else begin
+      if (out_words.size() == 0 && sending && pcs_rx_locked)
+        pick_frame();
+      if (out_words.size() > 0) begin
+        data = out_words.pop_front();
+        ctrl = out_ctrl.pop_front();
+      end
+      else begin
+        data = PCS_IDLE;
+        ctrl = PCS_K_LANE0;
+      end
+      data_pair = {data, previous_data};
+      ctrl_pair = {ctrl, previous_ctrl};
+      pcs_rx_data  <= data_pair[32 - 8 * rotation +: 32];
+      pcs_rx_ctrl  <= ctrl_pair[4 - rotation +: 4];
+      pcs_rx_valid <= 1'b1;
+      previous_data = data;
+      previous_ctrl = ctrl;
+    end
+  end
+
+  // frames that the far end has queued but not yet put on the link
+  function automatic int words_waiting();
+    return out_words.size();
+  endfunction
+
+endmodule
