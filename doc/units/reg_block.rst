@@ -1,0 +1,108 @@
+reg_block
+~~~~~~~~~
+
+``reg_block`` is the AHB-Lite slave on ``hclk``. It holds the registers listed in :doc:`interface`,
+copies the configuration to the core, and collects status and event counts from the core and the
+proxies. It is reset directly by ``hreset_n``, so a transfer in the first cycle after reset is
+taken. Its crossing logic is reset by the crossing-half resets that the top builds from
+``hreset_n`` and the other domain's reset.
+
+Ports
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``hclk``, ``hreset_n``
+     - in
+     - AHB clock and reset
+   * - ``hclk_core_rst_n``, ``hclk_utmi_rst_n``
+     - in
+     - ``hclk`` halves of the crossings with the core and with ``utmi_clk``
+   * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``,
+       ``hready``
+     - in
+     - AHB-Lite address and data phase
+   * - ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - out
+     - registered response
+   * - ``irq``
+     - out
+     - registered OR of ``IRQ_STATUS & IRQ_ENABLE``
+   * - ``core_clk``, ``clk_regs``, ``core_rst_n``
+     - in
+     - ungated and gated core clock, core half of the crossing with ``hclk``
+   * - ``enable``, ``force_on[5:0]``, ``replay_timeout[15:0]``, ``drr_quantum[7:0]``
+     - out
+     - configuration in the core, held between copies
+   * - ``config_wake``
+     - out
+     - a configuration copy is waiting for the register gate
+   * - ``clk_tunnel[3:0]``, ``clk_link``
+     - in
+     - gated clocks of the regions whose events are counted
+   * - ``tunnel_up[3:0]``, ``replay_started[3:0]``
+     - in
+     - tunnel state and replay events
+   * - ``frame_sent``
+     - in
+     - framer event, one per frame written to the transmit FIFO
+   * - ``frame_received``, ``crc_error``, ``thru_truncated``
+     - in
+     - receiver events
+   * - ``pcs_rx_locked``
+     - in
+     - asynchronous link state
+   * - ``utmi_clk``, ``utmi_rst_n``, ``context_overflow[3:0]``
+     - in
+     - proxy events and the ``utmi_clk`` half of that crossing
+
+AHB-Lite transfers
+^^^^^^^^^^^^^^^^^^
+
+An address phase is taken when ``hsel``, ``htrans[1]`` and ``hready`` are all 1. A good read or
+write completes with no wait state. Read data is loaded into ``hrdata`` at the end of the address
+phase from the value each register will hold after that edge, which includes a write whose data
+phase is in the same cycle, so a read right behind a write returns the written value.
+
+A transfer with ``hsize`` other than word, with ``haddr[1:0]`` not zero, or to an address above
+``0x030`` gets the two-cycle ERROR response and changes no register. ``hresp`` is 1 for two cycles, and
+``hreadyout`` is 0 in the first of them and 1 in the second. ``htrans`` of IDLE or BUSY is answered OKAY
+with no wait state.
+
+Configuration copy
+^^^^^^^^^^^^^^^^^^
+
+``CTRL``, ``REPLAY_TIMEOUT`` and ``DRR_QUANTUM`` live on ``hclk``. When their contents differ from
+the copy last sent and no copy is in flight, ``handshake_sync`` loads all three into a held
+register and toggles a request. The request is synchronized on the ungated ``core_clk`` and raises
+``config_wake``, which opens the register gate and every tunnel gate. On the next edge of
+``clk_regs`` the core side takes the held value and toggles its acknowledgment, which returns to
+``hclk`` through another synchronizer. The three registers therefore reach the core together, and
+a value written while a copy is in flight follows once that copy is acknowledged. The core sees a
+write at most 100 ns after its data phase when no copy is in flight, and at most 250 ns after it
+otherwise. Intermediate values of quick successive writes may never reach the core.
+
+Status and events
+^^^^^^^^^^^^^^^^^
+
+``tunnel_up`` and ``pcs_rx_locked`` are levels and cross through two-flop synchronizers. Each event
+source has its own ``event_crossing``: a 3-bit counter on the source's clock, kept in Gray code,
+crosses through ``cdc_sync`` and the ``hclk`` side adds the difference to the 32-bit counter every
+cycle. The source counter runs on the region's own gated clock, so a pulse is counted once however
+the gates open and close. The count is exact as long as fewer than eight events of one source fall
+between two ``hclk`` edges, which always holds because a frame takes at least six cycles of its
+clock. An event
+reaches its counter at most 80 ns after the pulse.
+
+Reset
+^^^^^
+
+``hreset_n`` returns every register to its reset value, and through the crossing-half resets it
+also returns the core copy of the configuration to those values and clears the event crossings. A
+core reset alone clears the core copy and the event crossings, leaves the registers on ``hclk``
+unchanged, and the handshake then sends the configuration again. A ``utmi_rst_n`` alone clears
+only the proxies' event crossings.

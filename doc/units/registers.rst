@@ -1,0 +1,178 @@
+Registers
+---------
+
+The registers are 32-bit words on the AHB-Lite port, at ``haddr`` offsets within the block's 4 KB
+window. Only word transfers to the addresses below are accepted. Any other size, an address with
+``haddr[1:0]`` not zero, or an address from ``0x034`` upwards gets the two-cycle ERROR response and
+changes nothing. Reads and writes complete with no wait state. Reserved bits read as 0 and ignore
+writes, and writes to read-only registers are ignored with an OKAY response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``0x4955_5452``
+     - block identifier, "IUTR" in ASCII
+   * - ``0x004``
+     - ``CTRL``
+     - RW
+     - ``0x0000_0001``
+     - tunnel enable and gate force-on bits
+   * - ``0x008``
+     - ``REPLAY_TIMEOUT``
+     - RW
+     - ``0x0000_1000``
+     - ``[15:0]`` replay and RESYNC repeat timeout in core cycles (4,096)
+   * - ``0x00C``
+     - ``DRR_QUANTUM``
+     - RW
+     - ``0x0000_0086``
+     - ``[7:0]`` words added to a backlogged mux source's deficit each round (134)
+   * - ``0x010``
+     - ``STATUS``
+     - RO
+     - ``0x0000_0000``
+     - tunnel and link state
+   * - ``0x014``
+     - ``IRQ_STATUS``
+     - W1C
+     - ``0x0000_0000``
+     - interrupt causes, cleared by writing 1
+   * - ``0x018``
+     - ``IRQ_ENABLE``
+     - RW
+     - ``0x0000_0000``
+     - interrupt enables, same bit order as ``IRQ_STATUS``
+   * - ``0x01C``
+     - ``TX_FRAMES``
+     - RC
+     - ``0x0000_0000``
+     - frames written to the transmit FIFO, tunnel and through frames alike
+   * - ``0x020``
+     - ``RX_FRAMES``
+     - RC
+     - ``0x0000_0000``
+     - frames counted by the receiver's ``frame_received`` event
+   * - ``0x024``
+     - ``CRC_ERRORS``
+     - RC
+     - ``0x0000_0000``
+     - received frames dropped as bad (CRC, length or framing)
+   * - ``0x028``
+     - ``REPLAYS``
+     - RC
+     - ``0x0000_0000``
+     - go-back-N replays started, all four tunnels
+   * - ``0x02C``
+     - ``THRU_TRUNCATED``
+     - RC
+     - ``0x0000_0000``
+     - through frames ended early by the receiver
+   * - ``0x030``
+     - ``CONTEXT_OVERFLOW``
+     - RC
+     - ``0x0000_0000``
+     - tokens refused because no endpoint context was free, all four ports
+
+RC marks the six counters. They count modulo 2\ :sup:`32`, and a write of any value clears them.
+
+Fields
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Field
+     - Description
+   * - ``CTRL``
+     - [0]
+     - ``ENABLE``
+     - 1 lets the tunnels run the link protocol. Clearing it stops all four, and setting it
+       again starts a resynchronization of each.
+   * -
+     - [13:8]
+     - ``FORCE_ON``
+     - holds a regional gate open (bits 8 to 11 for tunnels 0 to 3, bit 12 for the link unit, bit
+       13 for the registers and the through path)
+   * - ``STATUS``
+     - [3:0]
+     - ``TUNNEL_UP``
+     - tunnel N has finished its resynchronization and is up
+   * -
+     - [8]
+     - ``LINK_LOCKED``
+     - ``pcs_rx_locked`` after synchronization to ``hclk``
+   * - ``IRQ_STATUS``, ``IRQ_ENABLE``
+     - [0]
+     - ``LINK_CHANGE``
+     - ``LINK_LOCKED`` changed
+   * -
+     - [1]
+     - ``TUNNEL_CHANGE``
+     - a ``TUNNEL_UP`` bit changed
+   * -
+     - [2]
+     - ``CRC_ERROR``
+     - ``CRC_ERRORS`` counted a frame
+   * -
+     - [3]
+     - ``THRU_TRUNCATED``
+     - ``THRU_TRUNCATED`` counted a frame
+   * -
+     - [4]
+     - ``REPLAY``
+     - ``REPLAYS`` counted a replay
+   * -
+     - [5]
+     - ``CONTEXT_OVERFLOW``
+     - ``CONTEXT_OVERFLOW`` counted a refused token
+
+``ahb_irq`` is 1 one ``hclk`` cycle after a bit is 1 in both ``IRQ_STATUS`` and ``IRQ_ENABLE``,
+and falls one cycle after the last such bit is cleared or disabled.
+
+Timing of the core-side registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``CTRL``, ``REPLAY_TIMEOUT`` and ``DRR_QUANTUM`` are read back at once from ``hclk``, but the core
+uses a copy. The three are copied together, at most 100 ns after a write when no copy is in
+flight and at most 250 ns after it otherwise. ``STATUS`` follows the core at most 60 ns late, and
+a counter has counted an event at most 80 ns after it occurred in the core or in a proxy.
+
+When requests meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a read directly behind a write to the same register
+     - returns the written value (for ``IRQ_STATUS``, the value after the clear)
+   * - a read of a counter or of ``IRQ_STATUS`` in a cycle in which an event arrives
+     - returns the value that includes that event
+   * - a write of 1 to an ``IRQ_STATUS`` bit in the cycle in which hardware sets it
+     - the bit stays 1
+   * - a write to a counter in a cycle in which events arrive
+     - the counter holds the number of events of that cycle, so none is lost
+   * - events of one counter from several tunnels or ports in the same cycle
+     - all are counted
+   * - a write to ``CTRL``, ``REPLAY_TIMEOUT`` or ``DRR_QUANTUM`` while a copy to the core is in
+       flight
+     - the core receives the register contents at the time the next copy starts, so it ends with
+       the last value written, and intermediate values may be skipped
+   * - ``hreset_n`` with the core running
+     - the core returns to the reset configuration at once and keeps it until the copy after
+       reset, which sends nothing unless the registers have changed
+   * - ``core_rst_n`` alone
+     - the registers on ``hclk`` keep their values and the counters keep their counts. The core
+       starts from the reset configuration and receives the register contents again within
+       250 ns of the release.
