@@ -42,9 +42,10 @@ module slot_table (
     for (int i = 0; i < 4; i++) begin
       match[i] = full_q[i] && address_q[i] == address && endpoint_q[i] == endpoint;
     end
-    pick_1 = match[1] && (!match[2] || older_12_q) && (!match[3] || older_13_q);
-    pick_2 = match[2] && (!match[1] || !older_12_q) && (!match[3] || older_23_q);
   end
+
+  assign pick_1 = match[1] && (!match[2] || older_12_q) && (!match[3] || older_13_q);
+  assign pick_2 = match[2] && (!match[1] || !older_12_q) && (!match[3] || older_23_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

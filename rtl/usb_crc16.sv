@@ -7,11 +7,15 @@ module usb_crc16 (
 
   localparam logic [15:0] POLY_REFLECTED = 16'hA001;
 
-  always_comb begin
-    next = crc;
+  function automatic logic [15:0] step(input logic [15:0] value, input logic [7:0] bits);
+    logic [15:0] result;
+    result = value;
     for (int i = 0; i < 8; i++) begin
-      next = {1'b0, next[15:1]} ^ ({16{next[0] ^ data[i]}} & POLY_REFLECTED);
+      result = {1'b0, result[15:1]} ^ ({16{result[0] ^ bits[i]}} & POLY_REFLECTED);
     end
-  end
+    return result;
+  endfunction
+
+  assign next = step(crc, data);
 
 endmodule

@@ -9,14 +9,15 @@ module usb_crc5 (
   // 0b01100 in bit-reversed form
   localparam logic [4:0] RESIDUAL = 5'b00110;
 
-  logic [4:0] crc;
-
-  always_comb begin
+  function automatic logic [4:0] remainder(input logic [15:0] bits);
+    logic [4:0] crc;
     crc = 5'h1F;
     for (int i = 0; i < 16; i++) begin
-      crc = {1'b0, crc[4:1]} ^ ({5{crc[0] ^ token[i]}} & POLY_REFLECTED);
+      crc = {1'b0, crc[4:1]} ^ ({5{crc[0] ^ bits[i]}} & POLY_REFLECTED);
     end
-    good = (crc == RESIDUAL);
-  end
+    return crc;
+  endfunction
+
+  assign good = remainder(token) == RESIDUAL;
 
 endmodule

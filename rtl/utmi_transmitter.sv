@@ -83,6 +83,8 @@ module utmi_transmitter (
   logic        pop;
   logic        capture;
 
+  // tx_ready is used unregistered, because the PHY expects the next byte in the
+  // cycle after it takes one.
   assign data_byte = head_q[lane_q*8 +: 8];
   assign advance   = tx_valid && tx_ready;
   assign load_byte = advance && phase_q == SEND_DATA && remaining_q != 10'd0;

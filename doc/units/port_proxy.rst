@@ -1,0 +1,309 @@
+port_proxy
+----------
+
+The port proxy stands in for the far device on one UTMI+ port. It answers every token from its
+own state, which is a table of endpoint contexts with their data toggles, the four prefetch slots
+of its tunnel and a short queue of OUT packets still on the link. OUT and SETUP data are packed
+into 32-bit words for the tunnel's ingress FIFO, and IN data is read from the tunnel's prefetch
+buffer on port B. Every answer starts exactly 7 ``utmi_clk`` cycles after the last byte of the host
+packet that it answers. There is one proxy per port (``u_proxy0`` to ``u_proxy3``), all on
+``utmi_clk``.
+
+.. list-table:: Modules of the proxy
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``port_proxy``
+     - token decision, OUT data stage, answer timing, outstanding OUT queue, notices, slot-free
+       notices
+   * - ``utmi_receiver``
+     - input registers, packet framing, PID and CRC5 check of tokens, CRC16 of data packets,
+       quiet-cycle counter
+   * - ``utmi_transmitter``
+     - output registers, handshakes, IN data from a prefetch slot with its CRC16
+   * - ``endpoint_contexts``
+     - ``EP_CONTEXTS`` contexts in flops, parallel lookup, allocation and toggles
+   * - ``slot_table``
+     - the four prefetch slots, their owner and byte count, oldest-first choice
+   * - ``ingress_packer``
+     - CRC delay line, little-endian word packing and the trailer
+   * - ``usb_crc5``, ``usb_crc16``
+     - token CRC check and data CRC step, both bit-reflected
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - ``utmi_clk``
+   * - ``rst_n``
+     - in
+     - ``utmi_clk`` domain reset, asserted asynchronously, released synchronously
+   * - ``tunnel_in_reset``
+     - in
+     - high while the core side of the port's crossings is in reset
+   * - ``tx_data[7:0]``, ``tx_valid``, ``tx_ready``
+     - out, out, in
+     - UTMI+ transmit, ``tx_data`` and ``tx_valid`` from registers, ``tx_ready`` used unregistered
+       as the load enable of the transmit registers
+   * - ``rx_data[7:0]``, ``rx_valid``, ``rx_active``, ``rx_error``, ``line_state[1:0]``
+     - in
+     - UTMI+ receive, registered at the pins (``line_state`` is not used)
+   * - ``op_mode[1:0]``, ``xcvr_select[1:0]``, ``term_select``, ``suspend_m``
+     - out
+     - constant 0, 0, 0 and 1 (normal operation, high speed, never suspended)
+   * - ``ingress_valid``, ``ingress_data[31:0]``, ``ingress_last``, ``ingress_ready``
+     - out, out, out, in
+     - write side of the ingress FIFO, ``ingress_last`` marks the trailer
+   * - ``notice_valid``, ``notice_data[25:0]``, ``notice_ready``
+     - in, in, out
+     - read side of the notice FIFO, ``notice_ready`` is always 1
+   * - ``free_valid``, ``free_slot[1:0]``, ``free_ready``
+     - out, out, in
+     - write side of the slot-free FIFO
+   * - ``pref_read``, ``pref_addr[8:0]``, ``pref_rdata[31:0]``
+     - out, out, in
+     - port B of the prefetch buffer, data two cycles after the request
+   * - ``context_overflow``
+     - out
+     - one-cycle pulse when a token finds no context and none is free
+
+The parameter ``EP_CONTEXTS`` (8 to 32, 16 by default) sets the number of contexts.
+
+Answers
+~~~~~~~
+
+A token (OUT, IN, SETUP or PING) is taken when its PID check and CRC5 are good and no
+``rx_error`` came with it. SOF and tokens that fail a check are ignored. The token's context is
+the one with its address, endpoint and direction (IN for IN tokens, OUT for the rest). A context
+is *available* if it exists or a free one can be allocated. A context is *pending* while an OUT or
+SETUP packet accepted for it is in the outstanding queue, and there is *room* while fewer than
+``MAX_OUT_FRAMES`` (3) packets of the port are in that queue.
+
+.. list-table:: Answer to each token
+   :header-rows: 1
+
+   * - Token
+     - Condition
+     - Answer
+   * - IN
+     - context available, a filled slot for (address, endpoint), tunnel not in reset
+     - DATA0 or DATA1 by the context's toggle, with the slot's data
+   * - IN
+     - otherwise
+     - NAK
+   * - PING
+     - context available and not pending, room, ingress writer idle, tunnel not in reset
+     - ACK
+   * - PING
+     - otherwise
+     - NAK
+   * - OUT
+     - (answered after the DATA packet)
+     - see the OUT and SETUP table below
+   * - SETUP
+     - (answered after the DATA packet)
+     - see the OUT and SETUP table below
+
+Answer timing
+~~~~~~~~~~~~~
+
+Each answer (a handshake or the PID of a DATA packet) has ``tx_valid`` rise exactly 7 cycles after
+the cycle in which the last byte of the host's packet is on ``rx_data`` with ``rx_valid``. For IN
+and PING that is the last token byte, and for OUT and SETUP the second CRC16 byte of the DATA
+packet. This holds under two rules for the host side, which a testbench must keep:
+
+* ``rx_active`` is low no later than cycle 4 after that last byte. A packet whose ``rx_active`` is
+  still high in cycle 4 gets no answer.
+* The DATA packet after an OUT or SETUP token has its PID on ``rx_data`` no earlier than cycle 3
+  after the last token byte. A real high-speed host leaves more than 10 cycles here.
+
+A further byte or ``rx_error`` before the answer starts cancels it. The table shows the pipeline
+for an IN token answered with data, counted from the last token byte in cycle 0.
+
+.. list-table:: IN token to DATA packet
+   :header-rows: 1
+
+   * - Cycle
+     - What happens
+   * - 0
+     - last token byte on ``rx_data`` with ``rx_valid``
+   * - 1
+     - byte in the input register, PID and CRC5 checked, token fields assembled
+   * - 2
+     - token register, every context and every slot compares address and endpoint
+   * - 3
+     - lookup register, answer decided from toggle, pending, room and slot, the context is allocated
+       at the end of the cycle on a miss
+   * - 4
+     - answer register, ``pref_read`` high for word 0 of the slot
+   * - 5
+     - SRAM read
+   * - 6
+     - word 0 on ``pref_rdata`` and captured, the answer is started
+   * - 7
+     - ``tx_valid`` high with the DATA PID on ``tx_data``
+   * - 8
+     - first data byte on ``tx_data`` at the earliest (``tx_ready`` high in cycle 7)
+
+Transmission follows UTMI+. The proxy presents the next byte in the cycle after each cycle with
+``tx_ready`` high, and lowers ``tx_valid`` in the cycle after the last byte is taken. It never
+pauses on its own, whatever the pattern of ``tx_ready``. A DATA packet is the PID, the slot's bytes
+and the two CRC16 bytes, low byte first. A zero-length packet is the PID and two zero bytes.
+
+OUT and SETUP data
+~~~~~~~~~~~~~~~~~~
+
+The OUT or SETUP token is decided in its cycle 3 like any other. An OUT is *accepted* if its
+context is available and not pending, there is room, the ingress writer has closed its previous
+packet and the tunnel is not in reset. A SETUP needs the same except that its context may be
+pending, because a device must take every SETUP. The expected toggle is the context's for OUT and
+DATA0 for SETUP. Only a DATA0 or DATA1 packet completes the transaction, and any other packet
+ends it without an answer.
+
+.. list-table:: Outcome of the DATA packet
+   :header-rows: 1
+
+   * - Case
+     - Ingress words
+     - Answer
+   * - CRC16 bad, ``rx_error``, fewer than two bytes after the PID, or more than 512 payload bytes
+     - written so far, trailer with BAD
+     - none
+   * - not accepted
+     - none
+     - NAK after OUT, none after SETUP
+   * - accepted, toggle differs from the expected one
+     - none
+     - ACK (the data is dropped)
+   * - accepted, a word was lost to a full FIFO or the tunnel reset meanwhile
+     - written so far, trailer with BAD
+     - NAK after OUT, none after SETUP
+   * - accepted and good
+     - all, trailer without BAD
+     - NYET after OUT, ACK after SETUP
+
+A good accepted packet enters the outstanding queue, which makes its context pending. Bytes are
+written as they arrive. Each byte waits in a two-byte delay line, since the CRC16 bytes cannot be
+told from data until ``rx_active`` falls, and the bytes that leave the line are payload. Payload
+byte *i* goes to bits ``8*(i mod 4)`` upwards of word *i* div 4, a last partial word is padded with
+zeros, and the trailer follows. A data word that finds the output register still full is dropped,
+which marks the packet lost. The partial word and the trailer wait for ``ingress_ready``, so every
+packet that started is closed by a trailer.
+
+.. list-table:: Trailer word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - kind, ``KIND_OUT`` or ``KIND_SETUP``
+   * - 29
+     - BAD
+   * - 28:22
+     - device address
+   * - 21:18
+     - endpoint
+   * - 17
+     - toggle of the packet
+   * - 16:12
+     - context index
+   * - 11:0
+     - payload byte count, 0 to 512
+
+IN data
+~~~~~~~
+
+A SLOT_FILL notice marks its slot full with address, endpoint and byte count, and the data is
+already in the prefetch buffer at word addresses ``slot*128`` upwards, little-endian like the
+ingress words. An IN token takes slot 0 if it matches, and otherwise the oldest filled matching
+slot of 1 to 3. The transmitter reads the slot two words ahead through a two-word buffer, so
+``tx_ready`` can pause at any time.
+
+After the DATA packet the proxy waits for the host's next packet. If that is an ACK (a single
+correct PID byte and a clean end), the context's toggle flips, the slot is emptied and its number
+is written to the free FIFO. Any other packet leaves slot and toggle as they are, so the next IN
+gets the same data with the same PID. There is no timer.
+
+Contexts and toggles
+~~~~~~~~~~~~~~~~~~~~
+
+A context holds valid, address, endpoint, direction and toggle. A token that misses allocates the
+lowest free context in its cycle 3, whatever the answer. The new toggle is 0, except for an
+endpoint 0 IN context, which starts at 1. This is because the first IN on endpoint 0 is always the
+data or status stage of a control transfer, which starts with DATA1. With every context in use, a
+miss gets NAK (or no answer for SETUP) and ``context_overflow`` pulses in cycle 4. Contexts are
+never freed except by ``rst_n``.
+
+.. list-table:: Toggle changes
+   :header-rows: 1
+
+   * - Event
+     - Change
+   * - host ACK after IN data
+     - the IN context's toggle flips
+   * - OUT_ACK notice for an OUT packet
+     - the OUT context's toggle flips, the packet leaves the queue
+   * - OUT_ACK notice for a SETUP packet
+     - the OUT context's toggle becomes 1, the packet leaves the queue
+   * - good accepted SETUP
+     - the IN context of the same address and endpoint, if there is one, goes to 1 at once
+
+Notices come in the order of the packets, because the tunnel sends its DATA frames and frees them in
+that order. The proxy therefore takes the SETUP or OUT kind from the head of its queue and the
+context from the notice.
+
+Notices
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Notice
+     - Action
+   * - SLOT_FILL
+     - the slot becomes full with address, endpoint and byte count
+   * - OUT_ACK
+     - head of the outstanding queue removed, toggle change as above
+   * - FLUSH
+     - outstanding queue and every slot cleared, a host ACK still outstanding then flips the
+       toggle but sends no slot-free notice
+
+A notice is taken in every cycle that ``notice_valid`` is high. A slot-free notice stays on
+``free_valid`` until ``free_ready``. The free FIFO cannot be full then, because the tunnel must read
+a slot's free notice before it can fill and the proxy free that slot again.
+
+Special cases
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - ``tunnel_in_reset`` high
+     - IN and PING get NAK, OUT data gets NAK, SETUP gets no answer. The queue, the slots and a
+       waiting slot-free notice are cleared, and a packet being written is marked lost
+   * - OUT_ACK with an empty queue (a packet written before a FLUSH and sent after it)
+     - the context's toggle flips
+   * - SETUP to a pending context
+     - accepted if there is room, so a context can have several packets in the queue
+   * - DATA2, MDATA, or a data packet without a token before it
+     - ignored
+   * - new token instead of the host's ACK
+     - the slot is kept and sent again on the next IN
+
+Reset
+~~~~~
+
+``rst_n`` clears every context, slot, queue entry and pipeline register. ``tx_valid``,
+``ingress_valid``, ``free_valid``, ``pref_read`` and ``context_overflow`` are low and ``tx_data`` is
+zero during and after reset. The ingress FIFO is reset at the same time from the AND of both
+raw resets, so no partial packet survives on either side.
