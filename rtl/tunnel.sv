@@ -6,7 +6,7 @@
 module tunnel
   import istres_pkg::*;
 #(
-  parameter int TUNNEL_INDEX = 0
+  parameter int TUNNEL = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -196,7 +196,7 @@ module tunnel
   );
 
   tunnel_transmit #(
-    .TUNNEL_INDEX (TUNNEL_INDEX)
+    .TUNNEL (TUNNEL)
   ) u_transmit (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -252,7 +252,7 @@ module tunnel
   );
 
   tunnel_receive #(
-    .TUNNEL_INDEX (TUNNEL_INDEX)
+    .TUNNEL (TUNNEL)
   ) u_receive (
     .clk                  (clk),
     .rst_n                (rst_n),
@@ -308,7 +308,7 @@ module tunnel
         notice_data <= {NOTICE_FLUSH, 24'd0};
       end else if (ack_notice_valid) begin
         notice_data <= {NOTICE_OUT_ACK, 24'd0} | (26'(ack_notice_context) << NOTICE_CONTEXT_LSB);
-      end else begin
+      end else if (fill_notice_valid) begin
         notice_data <= fill_notice_data;
       end
     end

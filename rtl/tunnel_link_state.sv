@@ -135,7 +135,7 @@ module tunnel_link_state
   // protocol state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_q          <= 1'b0;
+      active_q          <= 1'b1;
       up                <= 1'b0;
       quiet             <= 1'b0;
       hold              <= 1'b1;

@@ -6,7 +6,7 @@
 module tunnel_receive
   import istres_pkg::*;
 #(
-  parameter int TUNNEL_INDEX = 0
+  parameter int TUNNEL = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -50,7 +50,7 @@ module tunnel_receive
   output logic        receive_busy
 );
 
-  localparam logic [1:0] TUNNEL_FIELD = 2'(TUNNEL_INDEX);
+  localparam logic [1:0] TUNNEL_FIELD = 2'(TUNNEL);
 
   logic        frame_open;
   logic [2:0]  position;
@@ -60,7 +60,9 @@ module tunnel_receive
   logic [6:0]  payload_offset;
 
   logic [3:0]  slot_full;
-  logic [3:0]  fill_pending;
+  logic [1:0]  fill_queue    [4];
+  logic [2:0]  fill_write;
+  logic [2:0]  fill_read;
   logic [6:0]  slot_address  [4];
   logic [3:0]  slot_endpoint [4];
   logic [9:0]  slot_count    [4];
@@ -196,39 +198,39 @@ module tunnel_receive
   assign grant_general = free_hit & (free_slot != 2'd0);
   assign slots_full    = &slot_full;
 
-  always_comb begin
-    fill_slot = 2'd3;
-    if (fill_pending[0]) begin
-      fill_slot = 2'd0;
-    end else if (fill_pending[1]) begin
-      fill_slot = 2'd1;
-    end else if (fill_pending[2]) begin
-      fill_slot = 2'd2;
+  // Fill notices leave in the order the slots were filled, because the proxy
+  // serves an endpoint's slots oldest first.
+  assign fill_slot         = fill_queue[fill_read[1:0]];
+  assign fill_notice_valid = (fill_write != fill_read);
+
+  always_ff @(posedge clk) begin
+    if (fill) begin
+      fill_queue[fill_write[1:0]] <= accept_slot;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_full    <= '0;
-      fill_pending <= '0;
+      slot_full  <= '0;
+      fill_write <= '0;
+      fill_read  <= '0;
     end else if (restart) begin
-      slot_full    <= '0;
-      fill_pending <= '0;
+      slot_full  <= '0;
+      fill_write <= '0;
+      fill_read  <= '0;
     end else begin
       if (free_hit) begin
         slot_full[free_slot] <= 1'b0;
       end
       if (fill_notice_taken) begin
-        fill_pending[fill_slot] <= 1'b0;
+        fill_read <= fill_read + 3'd1;
       end
       if (fill) begin
-        slot_full[accept_slot]    <= 1'b1;
-        fill_pending[accept_slot] <= 1'b1;
+        slot_full[accept_slot] <= 1'b1;
+        fill_write             <= fill_write + 3'd1;
       end
     end
   end
-
-  assign fill_notice_valid = |fill_pending;
 
   always_comb begin
     fill_notice_data = '0;

@@ -7,7 +7,7 @@
 module tunnel_transmit
   import istres_pkg::*;
 #(
-  parameter int TUNNEL_INDEX = 0
+  parameter int TUNNEL = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -70,7 +70,7 @@ module tunnel_transmit
   output logic        frame_sent
 );
 
-  localparam logic [1:0] TUNNEL_FIELD = 2'(TUNNEL_INDEX);
+  localparam logic [1:0] TUNNEL_FIELD = 2'(TUNNEL);
 
   typedef enum logic [1:0] {
     SEND_DATA,
