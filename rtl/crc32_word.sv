@@ -10,28 +10,26 @@ module crc32_word
   // Each result bit is the XOR of a fixed set of the 64 input bits. We work
   // the sets out at elaboration so that synthesis sees 32 balanced XOR trees
   // instead of a 32-step serial chain.
-  function automatic logic [31:0][63:0] step_masks();
-    logic [31:0][63:0] state;
-    logic [63:0]       feedback;
+  function automatic logic [63:0] input_mask(input int result_bit);
+    logic [32*64-1:0] state;
+    logic [63:0]      feedback;
     for (int position = 0; position < 32; position++) begin
-      state[position] = 64'd1 << position;
+      state[64*position +: 64] = 64'd1 << position;
     end
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
-      feedback = state[0] ^ (64'd1 << (32 + bit_index));
+      feedback = state[63:0] ^ (64'd1 << (32 + bit_index));
       for (int position = 0; position < 31; position++) begin
-        state[position] = state[position + 1] ^ (CRC32_POLY_REFLECTED[position] ? feedback : 64'd0);
+        state[64*position +: 64] = state[64*(position + 1) +: 64] ^
+                                   (CRC32_POLY_REFLECTED[position] ? feedback : 64'd0);
       end
-      state[31] = CRC32_POLY_REFLECTED[31] ? feedback : 64'd0;
+      state[64*31 +: 64] = CRC32_POLY_REFLECTED[31] ? feedback : 64'd0;
     end
-    return state;
+    return state[64*result_bit +: 64];
   endfunction
 
-  localparam logic [31:0][63:0] MASKS = step_masks();
-
-  always_comb begin
-    for (int position = 0; position < 32; position++) begin
-      crc_out[position] = ^(MASKS[position] & {data, crc_in});
-    end
+  for (genvar position = 0; position < 32; position++) begin : g_bit
+    localparam logic [63:0] MASK = input_mask(position);
+    assign crc_out[position] = ^(MASK & {data, crc_in});
   end
 
 endmodule
