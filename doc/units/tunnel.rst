@@ -1,0 +1,391 @@
+tunnel
+------
+
+A tunnel is one end of the link protocol for one USB port. It turns the OUT and SETUP packets of
+its proxy into DATA frames, keeps each frame until the peer acknowledges it, and replays from the
+oldest unacknowledged frame when the replay timer runs out or a NAK arrives. In the other direction
+it takes the frames that the receiver routes to it, writes new IN data into a free prefetch slot and
+tells the proxy when the slot is full. CONTROL, RESYNC and RESYNC_ACK frames carry the counts and
+the resynchronization. There are four tunnels (``u_tunnel0`` to ``u_tunnel3``), each on the gated
+clock of its own ``u_cg_tunnelN``.
+
+.. list-table:: Modules of the tunnel
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``tunnel``
+     - joins the blocks, orders the notices to the proxy, forms ``busy``
+   * - ``tunnel_ingress``
+     - reads the ingress FIFO, writes payload words into the ring, commits a frame at its trailer
+   * - ``tunnel_transmit``
+     - frame table, sequence and acknowledgment pointers, choice of the next frame, header words,
+       ring reads and the ring's single port
+   * - ``tunnel_receive``
+     - header capture, sequence check, slot choice, prefetch writes, slot states, slot-free notices
+   * - ``tunnel_link_state``
+     - resynchronization, counts, owed flags and the timer
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - gated core clock from ``u_cg_tunnelN``, core reset
+   * - ``in_valid``, ``in_data[31:0]``, ``in_last``, ``in_ready``
+     - in, in, in, out
+     - read side of the ingress FIFO, ``in_last`` marks the trailer
+   * - ``free_valid``, ``free_slot[1:0]``, ``free_ready``
+     - in, in, out
+     - read side of the slot-free FIFO, ``free_ready`` is always 1
+   * - ``notice_valid``, ``notice_data[25:0]``, ``notice_ready``
+     - out, out, in
+     - write side of the notice FIFO, from registers
+   * - ``retx_enable``, ``retx_write``, ``retx_addr[8:0]``, ``retx_wdata[31:0]``, ``retx_rdata[31:0]``
+     - out, out, out, out, in
+     - retransmit ring (``sram_sp_512x32``), every input from a register
+   * - ``pref_write``, ``pref_addr[8:0]``, ``pref_wdata[31:0]``
+     - out
+     - port A of the prefetch buffer, from registers
+   * - ``tx_request``, ``tx_length[7:0]``, ``tx_grant``
+     - out, out, in
+     - a frame is ready, its length in words without the CRC, start it
+   * - ``tx_valid``, ``tx_data[31:0]``, ``tx_last``
+     - out
+     - frame words, from registers
+   * - ``rx_valid``, ``rx_data[31:0]``, ``rx_first``, ``rx_tunnel[1:0]``, ``rx_end``, ``rx_crc_ok``
+     - in
+     - the receiver's shared bus
+   * - ``replay_timeout[15:0]``, ``enable``, ``link_up``
+     - in
+     - configuration and the synchronized link state
+   * - ``busy``
+     - out
+     - registered, high while the tunnel has work (see Clock gating)
+   * - ``up``
+     - out
+     - the tunnel is in state UP
+   * - ``replay_started``, ``frame_sent``, ``frame_received``, ``duplicate_dropped``
+     - out
+     - one-cycle event pulses
+
+The parameter ``TUNNEL`` (0 to 3) is the value of the H0 tunnel field that the tunnel sends and
+accepts. The tunnel has no ``clk_free`` port, because nothing in it needs an ungated clock.
+
+OUT packets and the ring
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Payload words go into the 512-word ring at consecutive addresses, wrapping at 512, as they leave
+the ingress FIFO. The ring holds payload only. The five header words of a DATA frame are built from
+the frame table when the frame is sent, so a packet needs no reserved words and no header writes,
+and the H1 counts never pass through the ring. A good trailer commits the packet as the newest
+entry of the frame table, with the next sequence number. A trailer with BAD set, or a packet that
+began while the tunnel was inactive (``enable`` or ``link_up`` low), is dropped, and the write
+address goes back to the start of the packet.
+
+.. list-table:: Frame table entry (four entries, index = sequence number mod 4)
+   :header-rows: 1
+
+   * - Field
+     - Source
+   * - start address in the ring
+     - write address of the first payload word
+   * - length in words
+     - byte count from the trailer, rounded up to whole words
+   * - context index
+     - trailer bits 16:12, returned in the OUT_ACK notice
+   * - address, endpoint, toggle, kind, byte count
+     - trailer, sent in H2. The class is 1 for endpoint 0 and 0 otherwise
+
+The proxy has at most ``MAX_OUT_FRAMES`` (3) packets outstanding, so in normal operation at most
+three entries are in use and one packet is being written. A new packet waits in the ingress FIFO
+while all four entries are in use. An entry stays in use until its OUT_ACK notice has been loaded,
+so four packets of at most 128 words fill the ring exactly and never overwrite a live frame. This
+relies on the proxy writing at most 128 payload words per packet, which its CRC delay line ensures.
+
+The ring has one port. A read for a frame being sent always wins, and a payload word waits in a
+one-word buffer of ``tunnel_ingress`` until a cycle without a read. The trailer leaves the buffer
+only after the last payload word has been written, so a committed frame is complete in the ring.
+The ingress FIFO's 32 entries cover a frame's 128 read cycles at the USB rate of about one word
+every eight core cycles.
+
+Sending
+~~~~~~~
+
+When nothing is being sent, the tunnel picks the next frame in this order and raises
+``tx_request`` with the frame's ``tx_length``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Frame
+     - Condition
+   * - 1
+     - RESYNC
+     - owed (RESYNCING, first time after the quiet wait, then at every timer expiry)
+   * - 2
+     - RESYNC_ACK
+     - owed (a RESYNC was received)
+   * - 3
+     - CONTROL with NAK set
+     - UP and a NAK is owed
+   * - 4
+     - DATA
+     - UP, not holding, a frame at the send pointer, and either a replay or a credit of its class
+   * - 5
+     - CONTROL
+     - UP and an acknowledgment or credit is owed
+
+Nothing is requested while the tunnel is inactive. Once raised, ``tx_request`` stays high and
+``tx_length`` holds until ``tx_grant``, and the frame is fixed. The only exception is a restart
+between request and grant. The fixed frame is then stale, and a RESYNC_ACK (5 words) is sent in
+its place, since every state of the peer either expects or drops it. The frame actually sent can
+therefore be shorter than ``tx_length``, never longer, and the mux must end it on ``tx_last``. A
+``tx_grant`` while ``tx_request`` is low is ignored.
+
+.. list-table:: Word timing after ``tx_grant`` in cycle g (frame of L payload words)
+   :header-rows: 1
+
+   * - Cycle
+     - ``tx_data``
+     - Notes
+   * - g + 1
+     - H0
+     - type, tunnel, NAK, class, L
+   * - g + 2
+     - H1
+     - seq (0 except DATA), then ack, general credit and endpoint-0 credit as they are in cycle g + 1
+   * - g + 3
+     - H2
+     - DATA only, else 0
+   * - g + 4, g + 5
+     - H3, H4
+     - 0
+   * - g + 6 to g + 5 + L
+     - payload
+     - ring read requested three cycles earlier
+   * - g + 5 + L
+     - ``tx_last`` high
+     - on H4 (cycle g + 5) when L = 0
+
+``tx_valid`` is high from g + 1 to the ``tx_last`` cycle without a gap. The next request can rise
+in the cycle after ``tx_last``. Ring reads are issued from cycle g + 2 at one word per cycle, which
+gives the two-cycle SRAM latency and one register before ``tx_data``. The counts in H1 are taken
+from flops, and the payload goes from the wrapper's capture register through one multiplexer into
+``tx_data``.
+
+A DATA frame at the highest sequence number sent so far is new and uses one credit of its class. A
+replay uses none. Sending a DATA or CONTROL frame clears the owed acknowledgment and credit, and a
+CONTROL frame also clears the owed NAK. An event that sets one of these flags in the same cycle
+wins, so the next frame carries it.
+
+Received frames
+~~~~~~~~~~~~~~~
+
+The tunnel takes a frame whose H0 has ``rx_first`` high and ``rx_tunnel`` equal to ``TUNNEL`` while
+it is active, and handles each following word in the cycle it arrives. ``rx_valid`` may drop
+between words. The frame closes on ``rx_end``, whatever ``rx_tunnel`` shows then, and a word in the
+``rx_end`` cycle is not used.
+
+At H1 the sequence number is compared with ``rx_expected``. An in-sequence DATA frame in state UP
+gets a slot at once: slot 0 for class 1, else the lowest free slot of 1 to 3. If that slot is full
+the frame is not taken. H2 goes into the slot's notice fields, and payload word i is presented to
+port A at address ``slot*128 + i`` in the cycle after it arrives. At ``rx_end`` with ``rx_crc_ok`` the
+slot becomes full and its SLOT_FILL notice is queued. A bad CRC leaves the slot free, and its
+partial data is overwritten by the next frame.
+
+The header takes effect in the cycle after ``rx_end``, and only with ``rx_crc_ok``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - In RESYNCING
+     - In UP
+   * - RESYNC
+     - restart, RESYNC_ACK owed
+     - restart, RESYNC_ACK owed
+   * - RESYNC_ACK
+     - UP and CONTROL owed, if the quiet wait is over, else dropped
+     - dropped
+   * - CONTROL
+     - dropped
+     - hold cleared, ack, credits and NAK taken
+   * - DATA, seq = ``rx_expected``
+     - dropped
+     - as CONTROL, and ``rx_expected`` + 1 and ack owed if a slot took it
+   * - DATA, seq behind (``rx_expected`` - seq in 1 to 128)
+     - dropped
+     - as CONTROL, dropped, ack owed, ``duplicate_dropped``
+   * - DATA, seq ahead
+     - dropped
+     - as CONTROL, dropped, NAK owed
+
+An ack A sets the acknowledged pointer to A, and every frame before A is freed and gets an OUT_ACK
+notice. If the send pointer is behind A it moves to A, so acknowledged frames are not replayed. A
+NAK moves the send pointer back to the acknowledged pointer. Credit fields are taken as they are,
+since the link keeps frames in order and every frame carries its sender's current counts.
+
+A slot-free notice for a full slot empties it and adds one to the granted count of its class
+(slot 0 endpoint 0, slots 1 to 3 general), which owes a credit. A notice for a slot that is not
+full is from before a flush and is dropped.
+
+Link state
+~~~~~~~~~~
+
+.. list-table:: State registers
+   :header-rows: 1
+
+   * - Register
+     - Reset and restart value
+     - Meaning
+   * - ``up``
+     - 0
+     - 0 RESYNCING, 1 UP. A received RESYNC leaves it as it is
+   * - ``quiet``
+     - 0
+     - the quiet wait is over, so RESYNC may be sent and RESYNC_ACK accepted
+   * - ``hold``
+     - 1
+     - no DATA frame is sent until a CONTROL or DATA frame arrives in UP
+   * - ``rx_expected``
+     - 0
+     - next sequence number expected from the peer
+   * - granted general, endpoint 0
+     - 3, 1
+     - credits granted to the peer, sent in H1
+   * - peer general, endpoint 0
+     - 3, 1
+     - credits granted by the peer, from its H1
+   * - used general, endpoint 0
+     - 0, 0
+     - new DATA frames sent per class. A class has credit while used differs from peer
+   * - sequence pointers
+     - 0
+     - acknowledged, send, highest sent, next free, next OUT_ACK notice
+
+A restart clears the counts, the frame table, the slots and the owed acknowledgment, credit and
+NAK, sets ``hold`` and owes a FLUSH notice. Its sources are reset, a rising edge of ``link_up`` and
+``enable`` together (relock), and a received RESYNC. A relock also sets RESYNCING, clears
+``quiet`` and drops an owed RESYNC or RESYNC_ACK, while a received RESYNC owes a RESYNC_ACK and
+keeps the state. A relock in the same cycle as a received RESYNC acts as a relock.
+
+One 16-bit timer serves four purposes, chosen by state. It restarts from 0 whenever its purpose
+changes, on every restart, on every acknowledgment that moves the acknowledged pointer, and after
+every expiry. It expires when it equals ``replay_timeout``, so the period is ``replay_timeout`` + 1
+cycles.
+
+.. list-table:: Timer
+   :header-rows: 1
+
+   * - State
+     - Purpose
+     - On expiry
+   * - inactive
+     - stopped
+     -
+   * - RESYNCING
+     - quiet wait, then RESYNC repeat
+     - ``quiet`` set and RESYNC owed
+   * - UP, a sent frame is unacknowledged
+     - replay
+     - send pointer back to the oldest unacknowledged frame, ``replay_started``
+   * - UP, nothing unacknowledged, a slot not full
+     - keepalive
+     - credit owed, so a CONTROL frame repeats the counts
+   * - UP, nothing unacknowledged, every slot full
+     - stopped
+     -
+
+The quiet wait makes sure that a RESYNC_ACK that answers a RESYNC from before the restart has
+arrived and been dropped before our first RESYNC goes out. The keepalive repairs a lost CONTROL
+frame when nothing else would carry the counts, for example the CONTROL frame that releases the
+peer's hold.
+
+Notices
+~~~~~~~
+
+Notices are loaded into the ``notice_data`` register whenever it is empty or taken, FLUSH first,
+then OUT_ACK in sequence order, then SLOT_FILL in the order the slots were filled. A restart drops
+the OUT_ACK and SLOT_FILL notices not yet loaded, because the FLUSH behind them clears the same
+state in the proxy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Notice
+     - Bits 25:24
+     - Other fields
+   * - SLOT_FILL
+     - 0
+     - 23:22 slot, 21:15 address, 14:11 endpoint, 9:0 byte count, from the frame's H2
+   * - OUT_ACK
+     - 1
+     - 15:11 context index
+   * - FLUSH
+     - 2
+     - none
+
+Clock gating
+~~~~~~~~~~~~
+
+``busy`` is the registered OR of: ingress or slot-free FIFO not empty, a word in the ingress
+buffer, a frame requested, chosen or being sent, a notice owed or in the notice register, the timer
+running, a frame being received or its header about to take effect, and a SLOT_FILL queued. It is 1
+during reset. ``tx_request`` is high only while ``busy`` is, so it holds low while the clock is
+stopped. Because the keepalive runs whenever a slot is free, an UP tunnel keeps its clock running.
+
+Same-cycle events
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Events in one cycle
+     - Outcome
+   * - ack moves and the replay timer expires
+     - the ack wins, the timer restarts, no replay
+   * - ack and NAK in one frame
+     - the ack is taken first, then the send pointer goes back to the new acknowledged pointer
+   * - ack beyond the send pointer and a DATA grant
+     - the send pointer moves to the ack
+   * - replay (timer or NAK) and a DATA grant
+     - the granted frame is sent, and the send pointer goes back to the acknowledged pointer
+   * - ack frees the frame chosen for the pending request
+     - the frame is still sent as a duplicate, which the peer drops and answers with an ack
+   * - restart and a frame commit
+     - the restart wins and the packet is dropped
+   * - restart while a frame is requested
+     - RESYNC_ACK is sent at the grant instead
+   * - restart during a frame being sent
+     - the frame is finished as it started
+   * - restart and ``rx_end`` of an accepted frame
+     - the slot stays free and no SLOT_FILL is queued
+   * - slot-free notice and a fill of the same slot
+     - cannot happen in normal operation, the fill wins
+
+Reset and resynchronization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After reset the tunnel is in RESYNCING with ``hold`` set and owes a FLUSH, which is on
+``notice_valid`` from the first clock edge after reset. If ``link_up`` and ``enable`` are high, the timer
+runs the quiet wait, and ``tx_request`` for the first RESYNC rises on the (``replay_timeout`` + 3)th
+clock edge after ``rst_n`` is released. RESYNC is repeated every ``replay_timeout`` + 1 cycles,
+plus the wait for the grant, until a RESYNC_ACK arrives. The tunnel is then UP and sends a CONTROL
+frame with ack 0 and credits 3 and 1. DATA frames go out once the peer's first CONTROL or DATA frame
+has arrived.
+
+If ``link_up`` or ``enable`` is low, the tunnel requests no frame, ignores received frames, drops
+new OUT packets and stops its timer. The rising edge of both together is a relock, which restarts
+the tunnel as above with another FLUSH.
+
+Packets that were in the ingress FIFO at a restart are sent after it as new frames. Their OUT_ACK
+notices reach a proxy that has flushed them, which the proxy treats as an OUT_ACK with an empty
+queue.
