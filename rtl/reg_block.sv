@@ -315,8 +315,10 @@ module reg_block
     endcase
   end
 
-  always_ff @(posedge hclk) begin
-    if (good_read) begin
+  always_ff @(posedge hclk or negedge hreset_n) begin
+    if (!hreset_n) begin
+      hrdata <= '0;
+    end else if (good_read) begin
       hrdata <= read_value;
     end
   end

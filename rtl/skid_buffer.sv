@@ -51,10 +51,17 @@ module skid_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
+  // The output word is reset because it drives block ports, which must not
+  // be unknown after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else if (out_load && (skid_full || push)) begin
       out_data <= skid_full ? skid_data : in_data;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (~out_load & push) begin
       skid_data <= in_data;
     end

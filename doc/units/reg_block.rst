@@ -101,7 +101,7 @@ reaches its counter at most 80 ns after the pulse.
 Reset
 ^^^^^
 
-``hreset_n`` returns every register to its reset value, and through the crossing-half resets it
+``hreset_n`` returns every register to its reset value and clears ``hrdata`` to 0, and through the crossing-half resets it
 also returns the core copy of the configuration to those values and clears the event crossings. A
 core reset alone clears the core copy and the event crossings, leaves the registers on ``hclk``
 unchanged, and the handshake then sends the configuration again. A ``utmi_rst_n`` alone clears
