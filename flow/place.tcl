@@ -1,0 +1,122 @@
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+load_stage $build_dir/1_floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $dont_use_cells
+
+# Global placement
+set timing_driven [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]
+set placement_args {-routability_driven -density 0.62 -pad_left 1 -pad_right 1}
+if {$timing_driven} {
+    lappend placement_args -timing_driven
+}
+global_placement {*}$placement_args
+
+# Scan chains
+stitch_scan_chains
+
+# Repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+improve_placement
+check_placement -verbose
+
+# Setup repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+detailed_placement
+check_placement -verbose
+
+global_connect
+
+# Macro legality
+set core [$block getCoreArea]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$inst getOrient] ni {R0 MX}} {
+        fail "$name is placed [$inst getOrient]"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "$name lies outside the core"
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        fail "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+            && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+            fail "$name overlaps [$other getName]"
+        }
+    }
+    lappend macros $inst
+}
+
+# Supply connections
+set floating {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $floating] > 0} {
+    fail "supply pins without a net: [lrange $floating 0 19]"
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Constraint coverage
+estimate_parasitics -placement
+sta::redirect_string_begin
+check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set setup_issues [string trim [sta::redirect_string_end]]
+if {$setup_issues ne ""} {
+    puts $setup_issues
+    fail "check_setup found unconstrained or unclocked logic"
+}
+
+# Reports at the slow corner
+set report_dir $build_dir/reports
+file mkdir $report_dir
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $report_dir/2_place_setup.rpt
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst 0.0
+    set total 0.0
+    foreach path [find_timing_paths -path_group $name -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+        set slack [get_property $path slack]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+    }
+    puts [format "place: %-12s WNS %8.3f ns  TNS %10.3f ns" $name $worst $total]
+}
+report_worst_slack -max
+report_tns
+report_design_area
+
+write_db $build_dir/2_place.odb
+
+# Picture
+# The grid's upper layers are hidden so that the cells show.
+save_image -width 1400 -display_option {Layers/TopMetal1 false} -display_option {Layers/TopVia1 false} \
+    -display_option {Layers/Metal5 false} $build_dir/place.png
