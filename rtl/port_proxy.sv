@@ -404,7 +404,7 @@ module port_proxy
   logic [7:0] answer_pid;
 
   always_comb begin
-    unique case (answer_kind_q)
+    case (answer_kind_q)
       ANSWER_NAK:  answer_pid = PID_NAK;
       ANSWER_ACK:  answer_pid = PID_ACK;
       ANSWER_NYET: answer_pid = PID_NYET;
