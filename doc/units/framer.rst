@@ -1,0 +1,100 @@
+framer
+~~~~~~
+
+The framer turns the mux's word stream into the PCS transmit stream. On the core side (behind
+``u_cg_link``) it runs CRC-32 over each tunnel frame, appends the CRC word, and writes every word
+with a start-of-frame flag into the 32-entry transmit FIFO (``transmit_fifo``). On ``link_tx_clk``
+it reads the FIFO and drives ``pcs_tx_data`` and ``pcs_tx_ctrl`` from registers: a start word ahead
+of each frame, the frame words, and idle words whenever the FIFO is empty.
+
+Ports
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - gated core clock of ``u_cg_link``, core half of the transmit crossing reset
+   * - ``link_tx_clk``, ``link_tx_rst_n``
+     - in
+     - PCS transmit clock and the ``link_tx_clk`` half of the crossing reset
+   * - ``out_valid``, ``out_data[31:0]``, ``out_last``, ``out_start``, ``out_needs_crc``
+     - in
+     - words from the packet mux
+   * - ``free_words[5:0]``
+     - out
+     - register, free FIFO entries as seen from the core side, 0 to 32
+   * - ``framer_ready``
+     - out
+     - ``free_words`` is at least 4
+   * - ``pcs_tx_data[31:0]``, ``pcs_tx_ctrl[3:0]``
+     - out
+     - registers on ``link_tx_clk``
+   * - ``busy``
+     - out
+     - register, a word or a CRC word is still to be written
+   * - ``frame_sent``
+     - out
+     - one-cycle pulse for each frame whose last word is written into the FIFO
+
+Core side
+^^^^^^^^^
+
+Each ``out_valid`` word is written into the FIFO in its own cycle as ``{out_start, out_data}``. The
+CRC register restarts from all ones on the ``out_start`` word and steps by one word per cycle
+(``crc32_word``, six XOR levels). In the cycle after a word with ``out_last`` and ``out_needs_crc``,
+the inverted CRC register is written as the CRC word, least significant byte in lane 0. The mux
+keeps that cycle free. Through frames (``out_needs_crc`` 0) are written as they come, since their
+last word is already their CRC. ``frame_sent`` follows the write of the CRC word, or of a through
+frame's last word, by one cycle.
+
+``free_words`` is 32 less the distance between the write pointer, including the write of the
+current cycle, and the read pointer as it arrives through two synchronizer flops. It is therefore
+never above the true free count. While the link gate is closed the synchronizer stops too, so after the gate opens
+``free_words`` catches up within two cycles, and in the meantime it only errs low. ``framer_ready``
+keeps four entries back because the mux can have three through words in flight when it sees the
+flag.
+
+PCS side
+^^^^^^^^
+
+In each ``link_tx_clk`` cycle the PCS side looks at the FIFO's oldest entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Oldest entry
+     - ``pcs_tx_ctrl``, ``pcs_tx_data`` in the next cycle
+     - Entry read
+   * - none
+     - idle word, ``4'b0001``, ``32'h0000_00BC``
+     - no
+   * - a first word, start word not yet sent
+     - start word, ``4'b0001``, ``32'h0000_00FB``
+     - no
+   * - any other word, or a first word after its start word
+     - ``4'b0000``, the word
+     - yes
+
+So every frame is preceded by exactly one start word, and frames in the FIFO go out back to back
+with one start word between them. A word written on the core clock edge at time t is visible to the
+PCS side after two ``link_tx_clk`` edges, the start word follows on the third and H0 on the fourth.
+The core side writes faster (115 MHz) than the link reads (100 MHz), and the start word gives the
+synchronizer one cycle of slack, so once a tunnel frame has begun its next word is always there in
+time. A 134-word tunnel frame therefore takes exactly 134 ``link_tx_clk`` cycles from H0 to its CRC
+word on ``pcs_tx_data``. A through frame whose words arrive with gaps gets idle words inside it.
+
+The write side has no full flag, because the packet mux only starts a tunnel frame with 24 free
+entries and only moves a through word with ``framer_ready``.
+
+Reset
+^^^^^
+
+``rst_n`` and ``link_tx_rst_n`` are each built from both raw resets, so a reset of either domain empties
+the FIFO at both ends. After ``link_tx_rst_n`` the PCS side sends idle words. ``free_words`` resets to
+32, and ``busy``, ``frame_sent`` and the pending CRC word are cleared. The CRC register has no reset,
+since every frame starts it afresh.

@@ -1,0 +1,159 @@
+packet_mux
+~~~~~~~~~~
+
+The packet mux picks the next frame for the link from five sources: the four tunnels (sources 0 to
+3) and the through path (source 4). It shares the link among them by deficit round robin, and
+passes the words of the chosen frame to the framer, one per cycle, from a single output register.
+It runs on the link region's gated core clock (``u_cg_link``).
+
+Ports
+^^^^^
+
+The per-tunnel buses are packed arrays indexed by tunnel, so ``tx_length[N]`` is
+``tx_length[8N+7:8N]`` of the flat vector and ``tx_data[N]`` is ``tx_data[32N+31:32N]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - gated core clock of ``u_cg_link``, core reset
+   * - ``tx_request[3:0]``, ``tx_length[3:0][7:0]``
+     - in
+     - a tunnel has a frame ready, and its length in words without the CRC word
+   * - ``tx_grant[3:0]``
+     - out
+     - one-cycle pulse: the tunnel sends its frame now
+   * - ``tx_valid[3:0]``, ``tx_data[3:0][31:0]``, ``tx_last[3:0]``
+     - in
+     - frame words of a granted tunnel, ``tx_last`` on the last word before the CRC
+   * - ``thru_valid``, ``thru_data[31:0]``, ``thru_last``
+     - in
+     - through frame words from ``through_path``, the last word being the frame's own CRC
+   * - ``thru_ready``
+     - out
+     - register, the mux takes the through word offered in this cycle
+   * - ``drr_quantum[7:0]``
+     - in
+     - register ``DRR_QUANTUM``, held stable by the configuration handshake
+   * - ``out_valid``, ``out_data[31:0]``, ``out_last``, ``out_start``, ``out_needs_crc``
+     - out
+     - registered word for the framer, with its first-word, last-word and CRC flags
+   * - ``free_words[5:0]``, ``framer_ready``
+     - in
+     - free transmit FIFO entries (0 to 32) and the through-word room flag from the framer
+   * - ``busy``
+     - out
+     - register, a frame is being sent or a source is waiting
+
+Arbitration
+^^^^^^^^^^^
+
+A turn pointer visits the sources in the order 0, 1, 2, 3, 4 and back to 0. On the first cycle of a
+visit to a source that has work, ``drr_quantum`` is added to its deficit counter. The mux then serves
+the source as long as it fits:
+
+* A tunnel fits when ``tx_length`` is at most its deficit. The mux grants the frame, subtracts its
+  length and, when the frame has ended, looks at the same tunnel again.
+* The through source fits while its deficit is above zero. A through frame is charged one per word
+  moved, so its deficit can go below zero and the debt carries into the next round.
+
+When the source does not fit, its remaining deficit is kept and the turn moves on. A source that
+has no work at its visit (``tx_request`` low, or ``thru_valid`` low) has its deficit cleared, so an
+idle source does not build up credit. Each visit without a grant takes one cycle, so a full round
+with nothing to send takes five cycles. With the reset quantum of 134, a tunnel sends one frame of
+up to 134 words per round.
+
+``tx_request`` and ``tx_length`` are registered on entry, and the grant is registered again, so a
+request seen in cycle r is granted in cycle r + 2 at the earliest. The tunnel must hold
+``tx_request`` until it sees ``tx_grant``, and must not raise it again before the cycle after its
+``tx_last``.
+
+Tunnel frames
+^^^^^^^^^^^^^
+
+A tunnel frame is granted only when ``free_words`` is at least 24. Until then the turn waits at the
+tunnel. While the mux writes a 134-word frame and its CRC word in 135 core cycles, the link drains
+at least 115 of them, so the frame adds at most 20 entries, and 24 free entries leave room for it
+and for the few words still on their way. The FIFO therefore never runs dry inside a tunnel frame,
+and never overflows.
+
+After ``tx_grant`` the mux takes every word with ``tx_valid`` from the granted tunnel, from the
+cycle after the grant on, and ends the frame on ``tx_last``. A word taken in cycle w is on
+``out_data`` in cycle w + 1, with ``out_start`` on the first word and ``out_needs_crc`` on every word.
+The first word may come any number of cycles after the grant (the tunnels send it in the next
+cycle), but the words of a frame must follow one another without a gap, because the link sends
+them as they come. The frame may be shorter than ``tx_length``. Other tunnels' ``tx_valid`` is
+ignored.
+
+In the cycle after a tunnel's last word is on ``out_*``, ``out_valid`` is always 0. The framer
+writes the CRC word in that cycle. A new grant or through word follows from the next cycle.
+
+Through frames
+^^^^^^^^^^^^^^
+
+While it serves the through source, the mux sets ``thru_ready`` whenever ``framer_ready`` was 1 in the
+cycle before, and moves one word per cycle for which ``thru_valid`` and ``thru_ready`` are both 1. The
+first word after a ``thru_last`` has ``out_start``, and ``out_needs_crc`` is 0. A through frame is
+never split: once its first word has moved, the mux stays with the through source until
+``thru_last``, even when ``thru_valid`` drops in between (the PCS then sends idle words inside the
+frame) or the deficit runs out.
+
+Registers
+^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Reset
+     - Description
+   * - turn
+     - 3
+     - 0
+     - source under the turn pointer
+   * - visited
+     - 1
+     - 0
+     - the quantum has been added for this visit
+   * - sending
+     - 1
+     - 0
+     - a frame of the source under the turn is in progress
+   * - tunnel deficit (x4)
+     - 9
+     - 0
+     - unsigned, at most 255 plus the quantum
+   * - through deficit
+     - 10
+     - 0
+     - two's complement, from -512 to 511
+
+Corner cases
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - ``drr_quantum`` is 0
+     - no source ever fits and nothing is sent, so the register must not be written with 0
+   * - the granted frame is shorter than ``tx_length`` (a restart in the tunnel)
+     - the frame ends on ``tx_last``, and the deficit is charged with ``tx_length``
+   * - ``free_words`` below 24 at a tunnel's visit
+     - the turn stays at the tunnel, with the quantum added once, until there is room
+   * - ``framer_ready`` low while serving the through source
+     - ``thru_ready`` is 0 and the mux waits
+   * - through frame longer than 512 words
+     - the through deficit wraps once, which costs fairness in that round only
+
+Reset
+^^^^^
+
+``rst_n`` clears the turn to source 0, every deficit, the request registers, ``tx_grant``,
+``thru_ready``, ``out_valid`` and ``busy``. ``out_data`` has no reset.

@@ -1,0 +1,189 @@
+receiver
+~~~~~~~~
+
+The receiver takes the PCS receive stream, finds the word alignment, and passes the frame words
+through the receive FIFO (``receive_fifo``, 32 entries) to the core clock. On the core side, behind
+``u_cg_link``, it checks each frame and routes it by its hop field. A frame for this zone (hop 0)
+goes to the tunnels on a shared bus, and a frame for another zone leaves cut-through on the through
+bus with its hop field decremented and its CRC word corrected. The receiver never holds back the
+PCS.
+
+Ports
+^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - gated core clock of ``u_cg_link``, core half of the receive crossing reset
+   * - ``clk_free``
+     - in
+     - ungated ``core_clk``, for the FIFO pointer synchronizer, ``link_wake`` and ``link_up``
+   * - ``link_rx_clk``, ``link_rx_rst_n``
+     - in
+     - recovered clock and the ``link_rx_clk`` half of the crossing reset
+   * - ``pcs_rx_data[31:0]``, ``pcs_rx_ctrl[3:0]``, ``pcs_rx_valid``, ``pcs_rx_locked``
+     - in
+     - PCS receive port, ``pcs_rx_locked`` asynchronous
+   * - ``rx_valid``, ``rx_data[31:0]``, ``rx_first``, ``rx_tunnel[1:0]``, ``rx_end``, ``rx_crc_ok``
+     - out
+     - registered tunnel bus
+   * - ``thru_valid``, ``thru_data[31:0]``, ``thru_last``
+     - out
+     - registered through bus to ``through_path``
+   * - ``thru_ready``
+     - in
+     - ``through_path`` takes the word
+   * - ``link_up``
+     - out
+     - ``pcs_rx_locked`` after two ``clk_free`` flops
+   * - ``rx_wake[3:0]``, ``thru_wake``
+     - out
+     - registers, a frame for tunnel N or for the through bus is coming
+   * - ``link_wake``
+     - out
+     - register on ``clk_free``, the receive FIFO is not empty
+   * - ``busy``
+     - out
+     - register, words are in the core side
+   * - ``crc_error``, ``thru_truncated``, ``frame_received``
+     - out
+     - one-cycle event pulses
+
+Alignment
+^^^^^^^^^
+
+The PCS word boundary may be off by k byte lanes. Idle and start words carry exactly one control
+character, so the aligner looks for words whose ``pcs_rx_ctrl`` has a single bit set, in a lane
+holding ``8'hBC`` or ``8'hFB``. When two such words in a row give the same lane, that lane becomes
+the rotation and the aligner is locked. A later pair that agrees on another lane moves the rotation.
+The aligned word starts at that lane of one received word and ends in the next, so it is complete
+one valid word later. Cycles with ``pcs_rx_valid`` low are skipped everywhere.
+
+Aligned words are sorted as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Aligned word
+     - Action
+   * - ``ctrl`` ``4'b0000``
+     - frame word, written to the FIFO, flagged as a first word if a start word came before it
+   * - ``ctrl`` ``4'b0001``, lane 0 ``8'hBC``
+     - idle, dropped (idle words between a start word and H0 keep the first-word flag)
+   * - ``ctrl`` ``4'b0001``, lane 0 ``8'hFB``
+     - start, dropped, and the next frame word is flagged as a first word
+   * - anything else
+     - written to the FIFO as an error entry
+
+Nothing is written while ``pcs_rx_locked`` (after two ``link_rx_clk`` flops) is low or the aligner is
+not locked. When ``pcs_rx_locked`` falls, the aligner unlocks and writes one error entry, which
+closes any frame that was open. A FIFO entry is 34 bits: the first-word flag, the error flag and
+the word.
+
+Receive FIFO
+^^^^^^^^^^^^
+
+The FIFO is written on ``link_rx_clk`` and read on ``clk``, with Gray pointers and the write pointer
+synchronizer on ``clk_free``. It has no full flag. The core side reads one entry per cycle at 115
+MHz, faster than the link can write, so the FIFO only fills while the core side waits for the
+through path. The core side sees the fill level through the synchronizer and one more register,
+which puts it up to six words behind the true level. When a through word has waited and the level
+it sees is 22 or more, the through frame is given up (see below), and from then on the core side
+reads at full speed again. The FIFO therefore never holds more than about 28 entries. The 22 words
+cover a through stall of about 25 core cycles, several times the through path's wake-up.
+
+Frame check and routing
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each FIFO entry goes into the check stage. A first word is H0 and opens a frame of 5 + length + 1
+words. The frame's CRC (``crc32_word``) runs over the header and payload words and is compared with
+the last word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Action
+   * - H0 with length above 128
+     - the frame is dropped at once and counted in ``crc_error``, and its words are skipped
+   * - hop 0
+     - the frame goes to the tunnel bus
+   * - hop not 0
+     - the frame goes to the through bus
+   * - a first word or an error entry inside an open frame
+     - the open frame is closed as bad and counted in ``crc_error``, and a first word then opens
+       the next frame in the following cycle
+   * - a frame word outside any frame
+     - skipped
+
+Tunnel bus
+^^^^^^^^^^
+
+Every header and payload word of a hop-0 frame is on the bus with ``rx_valid`` for one cycle, H0 with
+``rx_first``. After the last payload word, when the CRC word has been checked, ``rx_end`` is high
+for one cycle with ``rx_valid`` low and ``rx_crc_ok`` giving the result. A frame closed as bad ends
+with ``rx_end`` and ``rx_crc_ok`` 0 as well. ``rx_tunnel`` is the tunnel field of the frame's H0 with
+every word and with ``rx_end``. The bus never waits, and ``rx_valid`` may drop between words while
+the FIFO is empty. Only one frame is on the bus at a time, and a frame's ``rx_end`` always comes
+before the next frame's ``rx_first``.
+
+A word reaches the bus four cycles after it is in the check stage. ``rx_wake[N]`` rises in the
+cycle in which H0 of a frame for tunnel N enters the check stage, so it leads H0 on the bus by at
+least four cycles. It stays high until the cycle of that frame's ``rx_end``, and falls after it
+unless another frame for tunnel N follows.
+
+With the FIFO empty, a frame word on ``pcs_rx_data`` reaches the tunnel bus after three
+``link_rx_clk`` cycles of input register, alignment and sorting, the pointer synchronizer (two or
+three ``clk_free`` cycles), the check stage and the four bus stages.
+
+Through bus
+^^^^^^^^^^^
+
+Through words go from the check stage into a four-entry queue whose head drives ``thru_valid``,
+``thru_data`` and ``thru_last``. H0 leaves with the hop field one lower. The last word is the
+received CRC word XOR the change that the new hop field makes to the CRC. That change is found by
+running a second CRC, from zero, over the H0 difference followed by zero words, so a frame that
+arrived with a bad CRC leaves with a bad CRC. A through frame's own CRC is not checked here and is
+not counted.
+
+``thru_wake`` rises in the cycle in which a through H0 enters the check stage and stays high while
+the frame is open or the queue holds words. ``thru_valid`` is set only after ``thru_wake`` has been
+high for four cycles, and it holds, with its data, until the word is taken.
+
+One queue entry is kept for a frame's last word, so a started frame can always be closed. A through
+word waits in the check stage while the queue has fewer than two free entries. If it is still
+waiting when the FIFO level reaches 22, the receiver gives the frame up and ``thru_truncated``
+pulses. If none of the frame has left, the whole frame is dropped. Otherwise the frame is closed at
+once with a last word that is the complement of the correct CRC of the words sent, so it fails at
+the next hop, and the rest of it is skipped. A through frame closed as bad by a first word or an
+error entry ends the same way.
+
+Events
+^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - One pulse for each
+   * - ``frame_received``
+     - hop-0 frame that ends with a good CRC
+   * - ``crc_error``
+     - hop-0 frame with a CRC mismatch, frame dropped for a length above 128, or open frame closed
+       by a first word or an error entry
+   * - ``thru_truncated``
+     - through frame cut short or dropped because the through path held it too long
+
+Reset
+^^^^^
+
+``rst_n`` empties the check stage, the bus stages and the through queue, closes any open frame and
+clears the wake, busy and event registers. ``link_rx_rst_n`` unlocks the aligner. Both halves of the
+crossing reset come from both raw resets, so a reset of either domain empties the FIFO. After a
+reset the aligner needs two idle or start words to lock, and the frame in progress on the link is
+skipped up to the next start word.
