@@ -62,4 +62,5 @@ Reset
 
 The core reset empties every slice and clears ``thru_in_ready``, ``thru_out_valid`` and
 ``mux_valid``, and sets ``thru_out_data`` and ``thru_out_last`` to 0. They stay 0 until the first
-word is presented on ``thru_out_``. A frame cut by the reset is not completed, and the next hop drops it by its CRC.
+word is presented on ``thru_out_``. A frame cut by the reset is not completed, and the next hop
+drops it by its CRC.
