@@ -67,6 +67,13 @@ module tunnel_receive
   logic [3:0]  slot_endpoint [4];
   logic [9:0]  slot_count    [4];
 
+  logic        bus_mine;
+  logic        word_valid;
+  logic        word_first;
+  logic        word_end;
+  logic        word_good;
+  logic [31:0] word;
+
   logic        frame_start;
   logic        frame_word;
   logic        frame_done;
@@ -81,13 +88,37 @@ module tunnel_receive
   logic        free_hit;
   logic [1:0]  fill_slot;
 
-  assign frame_start = rx_valid & rx_first & (rx_tunnel == TUNNEL_FIELD) & active;
-  assign frame_word  = rx_valid & ~rx_first & ~rx_end & frame_open;
-  assign frame_done  = rx_end & frame_open;
+  // The bus comes from the link region across the floorplan, so every input
+  // is registered before it is used.
+  assign bus_mine = (rx_tunnel == TUNNEL_FIELD);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_valid <= 1'b0;
+      word_first <= 1'b0;
+      word_end   <= 1'b0;
+      word_good  <= 1'b0;
+    end else begin
+      word_valid <= rx_valid & bus_mine;
+      word_first <= rx_first;
+      word_end   <= rx_end & bus_mine;
+      word_good  <= rx_crc_ok;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rx_valid && bus_mine) begin
+      word <= rx_data;
+    end
+  end
+
+  assign frame_start = word_valid & word_first & active;
+  assign frame_word  = word_valid & ~word_first & ~word_end & frame_open;
+  assign frame_done  = word_end & frame_open;
 
   // sequence check at H1
   assign is_data      = (apply_type == FRAME_DATA);
-  assign seq_distance = rx_expected - rx_data[H1_SEQ_LSB +: 8];
+  assign seq_distance = rx_expected - word[H1_SEQ_LSB +: 8];
   assign seq_current  = (seq_distance == 8'd0);
   assign seq_behind   = ~seq_current & (~seq_distance[7] | (seq_distance[6:0] == 7'd0));
 
@@ -117,8 +148,8 @@ module tunnel_receive
       apply_behind   <= 1'b0;
       apply_ahead    <= 1'b0;
     end else begin
-      apply_valid    <= frame_done & rx_crc_ok;
-      apply_accepted <= frame_done & rx_crc_ok & accepting;
+      apply_valid    <= frame_done & word_good;
+      apply_accepted <= frame_done & word_good & accepting;
       if (frame_start) begin
         frame_open     <= 1'b1;
         position       <= 3'd1;
@@ -150,23 +181,23 @@ module tunnel_receive
 
   always_ff @(posedge clk) begin
     if (frame_start) begin
-      apply_type  <= rx_data[H0_TYPE_LSB +: 4];
-      apply_nak   <= rx_data[H0_NAK_BIT];
-      frame_class <= rx_data[H0_CLASS_BIT];
+      apply_type  <= word[H0_TYPE_LSB +: 4];
+      apply_nak   <= word[H0_NAK_BIT];
+      frame_class <= word[H0_CLASS_BIT];
     end
     if (frame_word && position == 3'd1) begin
-      apply_ack            <= rx_data[H1_ACK_LSB +: 8];
-      apply_credit_general <= rx_data[H1_CREDIT_GENERAL_LSB +: 8];
-      apply_credit_ep0     <= rx_data[H1_CREDIT_EP0_LSB +: 8];
+      apply_ack            <= word[H1_ACK_LSB +: 8];
+      apply_credit_general <= word[H1_CREDIT_GENERAL_LSB +: 8];
+      apply_credit_ep0     <= word[H1_CREDIT_EP0_LSB +: 8];
     end
   end
 
   // H2 goes straight to the chosen slot, which is free and has no notice
   always_ff @(posedge clk) begin
     if (frame_word && position == 3'd2 && accepting) begin
-      slot_address[accept_slot]  <= rx_data[H2_ADDR_LSB +: 7];
-      slot_endpoint[accept_slot] <= rx_data[H2_ENDPOINT_LSB +: 4];
-      slot_count[accept_slot]    <= rx_data[H2_COUNT_LSB +: 10];
+      slot_address[accept_slot]  <= word[H2_ADDR_LSB +: 7];
+      slot_endpoint[accept_slot] <= word[H2_ENDPOINT_LSB +: 4];
+      slot_count[accept_slot]    <= word[H2_COUNT_LSB +: 10];
     end
   end
 
@@ -183,12 +214,12 @@ module tunnel_receive
 
   always_ff @(posedge clk) begin
     if (frame_word) begin
-      pref_wdata <= rx_data;
+      pref_wdata <= word;
     end
   end
 
   // slot states
-  assign fill       = frame_done & rx_crc_ok & accepting;
+  assign fill       = frame_done & word_good & accepting;
   assign free_ready = 1'b1;
   assign free_hit   = free_valid & slot_full[free_slot];
 

@@ -135,9 +135,11 @@ module tunnel_transmit
 
   // pointer updates
   logic [7:0]  new_acked;
-  logic [7:0]  send_advanced;
-  logic [2:0]  send_distance;
+  logic [7:0]  send_plus_one;
   logic [2:0]  ack_distance;
+  logic        stay_lags;
+  logic        step_lags;
+  logic        send_step;
   logic [7:0]  send_next;
 
   // table commit
@@ -166,10 +168,22 @@ module tunnel_transmit
   // acknowledgments and go-back-N
   assign new_acked     = take_counts ? apply_ack : acked_seq;
   assign ack_progress  = take_counts & (apply_ack != acked_seq);
-  assign send_advanced = (grant_data && frozen_seq == send_seq) ? send_seq + 8'd1 : send_seq;
-  assign send_distance = send_advanced[2:0] - acked_seq[2:0];
+  // Both outcomes of a grant are prepared, so the grant only picks one.
+  assign send_plus_one = send_seq + 8'd1;
   assign ack_distance  = new_acked[2:0] - acked_seq[2:0];
-  assign send_next     = (go_back || send_distance < ack_distance) ? new_acked : send_advanced;
+  assign stay_lags     = (send_seq[2:0] - acked_seq[2:0]) < ack_distance;
+  assign step_lags     = (send_plus_one[2:0] - acked_seq[2:0]) < ack_distance;
+  assign send_step     = grant_data & (frozen_seq == send_seq);
+
+  always_comb begin
+    if (go_back) begin
+      send_next = new_acked;
+    end else if (send_step) begin
+      send_next = step_lags ? new_acked : send_plus_one;
+    end else begin
+      send_next = stay_lags ? new_acked : send_seq;
+    end
+  end
 
   assign unacknowledged     = (acked_seq != sent_high);
   assign ack_notice_valid   = (notice_seq != acked_seq);
@@ -230,9 +244,16 @@ module tunnel_transmit
   end
 
   // The frame is fixed when tx_request rises. A restart before the grant
-  // makes it stale, and a stale frame goes out as RESYNC_ACK, which every
-  // peer state either expects or drops.
-  assign grant = tx_grant & tx_request;
+  // takes effect makes it stale, and a stale frame goes out as RESYNC_ACK,
+  // which every peer state either expects or drops. tx_grant crosses from the
+  // link region and is registered before it fans out.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant <= 1'b0;
+    end else begin
+      grant <= tx_grant & tx_request;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -246,7 +267,7 @@ module tunnel_transmit
       if (tx_grant) begin
         tx_request <= 1'b0;
       end
-    end else if (!tx_active && head_exists) begin
+    end else if (!tx_active && !grant && head_exists) begin
       tx_request   <= 1'b1;
       frozen_kind  <= head_kind;
       frozen_seq   <= send_seq;
@@ -264,7 +285,7 @@ module tunnel_transmit
 
   always_comb begin
     grant_kind = frozen_kind;
-    if (frozen_stale) begin
+    if (frozen_stale || restart) begin
       grant_kind = SEND_RESYNC_ACK;
     end
   end
@@ -309,7 +330,7 @@ module tunnel_transmit
     endcase
   end
 
-  // word stream: H0 in the cycle after the grant, then one word per cycle
+  // word stream: H0 two cycles after tx_grant, then one word per cycle
   assign last_load = (load_index == last_index);
   assign read_now  = tx_active & (read_left != 8'd0) & (load_index[7:1] != 7'd0);
 

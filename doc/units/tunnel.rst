@@ -145,10 +145,14 @@ When nothing is being sent, the tunnel picks the next frame in this order and ra
 
 Nothing is requested while the tunnel is inactive. Once raised, ``tx_request`` stays high and
 ``tx_length`` holds until ``tx_grant``, and the frame is fixed. The only exception is a restart
-between request and grant. The fixed frame is then stale, and a RESYNC_ACK (5 words) is sent in
-its place, since every state of the peer either expects or drops it. The frame actually sent can
-therefore be shorter than ``tx_length``, never longer, and the mux must end it on ``tx_last``. A
-``tx_grant`` while ``tx_request`` is low is ignored.
+between the request and the cycle in which the registered grant takes effect. The fixed frame is
+then stale, and a RESYNC_ACK (5 words) is sent in its place, since every state of the peer either
+expects or drops it. The frame actually sent can therefore be shorter than ``tx_length``, never
+longer, and the mux must end it on ``tx_last``. A ``tx_grant`` while ``tx_request`` is low is
+ignored.
+
+``tx_grant`` comes from the link region across the floorplan, so it is registered before it is
+used, and the frame starts one cycle later.
 
 .. list-table:: Word timing after ``tx_grant`` in cycle g (frame of L payload words)
    :header-rows: 1
@@ -156,28 +160,28 @@ therefore be shorter than ``tx_length``, never longer, and the mux must end it o
    * - Cycle
      - ``tx_data``
      - Notes
-   * - g + 1
+   * - g + 2
      - H0
      - type, tunnel, NAK, class, L
-   * - g + 2
-     - H1
-     - seq (0 except DATA), then ack, general credit and endpoint-0 credit as they are in cycle g + 1
    * - g + 3
+     - H1
+     - seq (0 except DATA), then ack, general credit and endpoint-0 credit as they are in cycle g + 2
+   * - g + 4
      - H2
      - DATA only, else 0
-   * - g + 4, g + 5
+   * - g + 5, g + 6
      - H3, H4
      - 0
-   * - g + 6 to g + 5 + L
+   * - g + 7 to g + 6 + L
      - payload
      - ring read requested three cycles earlier
-   * - g + 5 + L
+   * - g + 6 + L
      - ``tx_last`` high
-     - on H4 (cycle g + 5) when L = 0
+     - on H4 (cycle g + 6) when L = 0
 
-``tx_valid`` is high from g + 1 to the ``tx_last`` cycle without a gap. The next request can rise
-in the cycle after ``tx_last``. Ring reads are issued from cycle g + 2 at one word per cycle, which
-gives the two-cycle SRAM latency and one register before ``tx_data``. The counts in H1 are taken
+``tx_valid`` is high from g + 2 to the ``tx_last`` cycle without a gap. The next request can rise
+in the cycle after ``tx_last``. Ring reads are issued from cycle g + 3 at one word per cycle, which
+covers the two-cycle SRAM latency and one register before ``tx_data``. The counts in H1 are taken
 from flops, and the payload goes from the wrapper's capture register through one multiplexer into
 ``tx_data``.
 
@@ -189,19 +193,20 @@ wins, so the next frame carries it.
 Received frames
 ~~~~~~~~~~~~~~~
 
-The tunnel takes a frame whose H0 has ``rx_first`` high and ``rx_tunnel`` equal to ``TUNNEL`` while
-it is active, and handles each following word in the cycle it arrives. ``rx_valid`` may drop
-between words. The frame closes on ``rx_end``, whatever ``rx_tunnel`` shows then, and a word in the
-``rx_end`` cycle is not used.
+Every bus input is registered first, because the bus crosses the floorplan from the link region.
+Bus cycles with ``rx_tunnel`` equal to ``TUNNEL`` are taken, the rest are ignored. A frame opens on
+an H0 with ``rx_first`` while the tunnel is active, and each following word is handled in the cycle
+after it is on the bus, with no backpressure. ``rx_valid`` may drop between words. The frame closes
+on ``rx_end``, and a word in the ``rx_end`` cycle is not used.
 
 At H1 the sequence number is compared with ``rx_expected``. An in-sequence DATA frame in state UP
 gets a slot at once: slot 0 for class 1, else the lowest free slot of 1 to 3. If that slot is full
 the frame is not taken. H2 goes into the slot's notice fields, and payload word i is presented to
-port A at address ``slot*128 + i`` in the cycle after it arrives. At ``rx_end`` with ``rx_crc_ok`` the
+port A at address ``slot*128 + i`` two cycles after it is on the bus. At ``rx_end`` with ``rx_crc_ok`` the
 slot becomes full and its SLOT_FILL notice is queued. A bad CRC leaves the slot free, and its
 partial data is overwritten by the next frame.
 
-The header takes effect in the cycle after ``rx_end``, and only with ``rx_crc_ok``.
+The header takes effect two cycles after ``rx_end``, and only with ``rx_crc_ok``.
 
 .. list-table::
    :header-rows: 1
@@ -356,14 +361,14 @@ Same-cycle events
      - the ack is taken first, then the send pointer goes back to the new acknowledged pointer
    * - ack beyond the send pointer and a DATA grant
      - the send pointer moves to the ack
-   * - replay (timer or NAK) and a DATA grant
+   * - replay (timer or NAK) and a DATA grant taking effect
      - the granted frame is sent, and the send pointer goes back to the acknowledged pointer
    * - ack frees the frame chosen for the pending request
      - the frame is still sent as a duplicate, which the peer drops and answers with an ack
    * - restart and a frame commit
      - the restart wins and the packet is dropped
-   * - restart while a frame is requested
-     - RESYNC_ACK is sent at the grant instead
+   * - restart while a frame is requested, or in the cycle its grant takes effect
+     - RESYNC_ACK is sent instead
    * - restart during a frame being sent
      - the frame is finished as it started
    * - restart and ``rx_end`` of an accepted frame
