@@ -35,11 +35,11 @@ package istres_pkg;
   localparam int HEADER_WORDS      = 5;
   localparam int MAX_PAYLOAD_WORDS = 128;
 
-  // PCS control codes (per-byte K flags on pcs_*_ctrl)
-  localparam logic [31:0] PCS_IDLE_WORD = 32'hBCBC_BCBC;
-  localparam logic [3:0]  PCS_CTRL_IDLE = 4'b1111;
-  localparam logic [7:0]  PCS_SOF_BYTE  = 8'hFB;
-  localparam logic [7:0]  PCS_EOF_BYTE  = 8'hFD;
+  // PCS words: a K character in lane 0 marks idle and start words
+  localparam logic [31:0] PCS_IDLE_WORD  = 32'h0000_00BC;
+  localparam logic [31:0] PCS_START_WORD = 32'h0000_00FB;
+  localparam logic [3:0]  PCS_CTRL_K0    = 4'b0001;
+  localparam logic [7:0]  PCS_SOF_BYTE   = 8'hFB;
 
   // CRC-32 (IEEE 802.3 polynomial, reflected, init all ones, final inversion)
   localparam logic [31:0] CRC32_POLY_REFLECTED = 32'hEDB8_8320;
