@@ -1,4 +1,4 @@
-// Framer. On the core side it runs CRC-32 over each tunnel frame from the
+// On the core side the framer runs CRC-32 over each tunnel frame from the
 // packet mux, appends the CRC word, and writes {start flag, word} into the
 // transmit FIFO. On link_tx_clk it reads the FIFO and puts a start word ahead
 // of every frame and idle words between frames onto the PCS.

@@ -1,4 +1,4 @@
-// Receiver. Aligned frame words cross from link_rx_clk in the receive FIFO,
+// Aligned frame words cross from link_rx_clk in the receive FIFO,
 // and the core side checks each frame's CRC and routes it by its hop field.
 // Frames for this zone go to the tunnel bus through a fixed delay, so that
 // rx_wake leads the first word by four cycles. Frames for other zones leave
