@@ -25,10 +25,6 @@ module framer
   output logic        frame_sent
 );
 
-  localparam logic [3:0]  K_LANE0    = 4'b0001;
-  localparam logic [31:0] IDLE_WORD  = {24'd0, PCS_IDLE_WORD[7:0]};
-  localparam logic [31:0] START_WORD = {24'd0, PCS_SOF_BYTE};
-
   // The mux may have three through words on their way when it sees ready, so
   // we keep four entries back.
   localparam logic [5:0] THRU_ROOM = 6'd4;
@@ -97,19 +93,19 @@ module framer
   always_ff @(posedge link_tx_clk or negedge link_tx_rst_n) begin
     if (!link_tx_rst_n) begin
       start_sent  <= 1'b0;
-      pcs_tx_data <= IDLE_WORD;
-      pcs_tx_ctrl <= K_LANE0;
+      pcs_tx_data <= PCS_IDLE_WORD;
+      pcs_tx_ctrl <= PCS_CTRL_K0;
     end else begin
       start_sent <= send_start;
       if (send_start) begin
-        pcs_tx_data <= START_WORD;
-        pcs_tx_ctrl <= K_LANE0;
+        pcs_tx_data <= PCS_START_WORD;
+        pcs_tx_ctrl <= PCS_CTRL_K0;
       end else if (fifo_rd_valid) begin
         pcs_tx_data <= fifo_rd_data[31:0];
         pcs_tx_ctrl <= 4'b0000;
       end else begin
-        pcs_tx_data <= IDLE_WORD;
-        pcs_tx_ctrl <= K_LANE0;
+        pcs_tx_data <= PCS_IDLE_WORD;
+        pcs_tx_ctrl <= PCS_CTRL_K0;
       end
     end
   end

@@ -18,7 +18,6 @@ module pcs_aligner
 );
 
   localparam logic [7:0] IDLE_CHAR = PCS_IDLE_WORD[7:0];
-  localparam logic [3:0] K_LANE0   = 4'b0001;
 
   logic        locked;
   logic        locked_delayed;
@@ -75,7 +74,7 @@ module pcs_aligner
     candidate      = 1'b0;
     candidate_lane = 2'd0;
     for (int lane = 0; lane < 4; lane++) begin
-      if (raw_ctrl == (K_LANE0 << lane) &&
+      if (raw_ctrl == (PCS_CTRL_K0 << lane) &&
           (raw_data[8*lane +: 8] == IDLE_CHAR || raw_data[8*lane +: 8] == PCS_SOF_BYTE)) begin
         candidate      = 1'b1;
         candidate_lane = 2'(lane);
@@ -139,8 +138,8 @@ module pcs_aligner
 
   // word sorting
   assign is_data  = (word_ctrl == 4'b0000);
-  assign is_start = (word_ctrl == K_LANE0) && (word[7:0] == PCS_SOF_BYTE);
-  assign is_idle  = (word_ctrl == K_LANE0) && (word[7:0] == IDLE_CHAR);
+  assign is_start = (word_ctrl == PCS_CTRL_K0) && (word[7:0] == PCS_SOF_BYTE);
+  assign is_idle  = (word_ctrl == PCS_CTRL_K0) && (word[7:0] == IDLE_CHAR);
 
   always_ff @(posedge link_rx_clk or negedge link_rx_rst_n) begin
     if (!link_rx_rst_n) begin
