@@ -119,17 +119,21 @@ set_max_delay 8.695 -ignore_clock_latency -from $raw_resets
 # Hold has no meaning against an asynchronous edge.
 set_false_path -hold -from $raw_resets
 
-# pcs_rx_locked changes at any time and is synchronized on link_rx_clk. Bounded to one period
-# of that clock (10 ns), so that a change reaches the first stage within a cycle.
-set_max_delay 10.0 -ignore_clock_latency -from [get_ports pcs_rx_locked]
+# pcs_rx_locked changes at any time and is synchronized on link_rx_clk, core_clk and hclk. It is
+# bounded to the shortest of those periods (8.695 ns), so that a change reaches every first
+# stage within a cycle of its clock.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports pcs_rx_locked]
 # Hold has no meaning against an asynchronous edge.
 set_false_path -hold -from [get_ports pcs_rx_locked]
 
 # Clock domain crossings
-# Every crossing is a Gray pointer or a held handshake word into a two-stage synchronizer. Each
-# direction is bounded to the shorter period of its two clocks, so that a Gray pointer never
-# has two bits in flight at a sampling edge and a held word settles before its request is seen.
-# Hold is cut because the clocks have no phase relation.
+# Every crossing is a Gray pointer, a handshake toggle or a status level into a two-stage
+# synchronizer, or a word that is held while its pointer or toggle crosses. Each direction is
+# bounded to the shorter period of its two clocks, so that a Gray pointer never has two bits
+# in flight at a sampling edge and a held word settles before it is taken. Hold is cut because
+# the clocks have no phase relation.
+
+# Per-port FIFOs between utmi_clk and core_clk, with pointers both ways.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks utmi_clk] -to [get_clocks core_clk]
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks utmi_clk]
 set_false_path -hold -from [get_clocks utmi_clk] -to [get_clocks core_clk]
@@ -141,19 +145,18 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks link_tx_clk] -to [ge
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_tx_clk]
 set_false_path -hold -from [get_clocks link_tx_clk] -to [get_clocks core_clk]
 
-# Receive FIFO, link_rx_clk to core_clk, and its read pointer back.
+# Receive FIFO, link_rx_clk to core_clk. Nothing returns, since the receiver never holds back the PCS.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks link_rx_clk] -to [get_clocks core_clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_rx_clk]
 set_false_path -hold -from [get_clocks link_rx_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_rx_clk]
 
-# Register handshakes between hclk and core_clk.
+# Configuration handshake from hclk, status and event counts back, and hreset_n into the
+# core_clk half of the register crossing.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# Register handshakes between hclk and utmi_clk.
+# Event counts from utmi_clk, and hreset_n into the utmi_clk half of that crossing.
 set_max_delay 16.666 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks utmi_clk]
 set_max_delay 16.666 -ignore_clock_latency -from [get_clocks utmi_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks utmi_clk]

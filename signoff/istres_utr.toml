@@ -25,3 +25,68 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; in RTL scan_in is unread and scan_out is tied low"
+
+# Crossings, in the order of the architecture plan's Crossings and resets table
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo*.wr_gray", "u_ingress_fifo*.rd_gray", "u_free_fifo*.wr_gray", "u_free_fifo*.rd_gray", "u_notice_fifo*.wr_gray", "u_notice_fifo*.rd_gray"]
+reason = "Gray write and read pointers of the per-port FIFOs between utmi_clk and core_clk (OUT words, slot-free notices, slot-fill notices)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo*.storage", "u_free_fifo*.storage", "u_notice_fifo*.storage"]
+reason = "FIFO words are read only below the synchronized write pointer, so they are held while they cross"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_framer.u_transmit_fifo.wr_gray", "u_framer.u_transmit_fifo.wr_binary[5]", "u_framer.u_transmit_fifo.rd_gray"]
+reason = "Gray pointers of the transmit FIFO, core_clk to link_tx_clk and back; synthesis keeps the top Gray bit as the equal wr_binary[5]"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_framer.u_transmit_fifo.storage"]
+reason = "transmit FIFO words are read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_receiver.u_receive_fifo.wr_gray"]
+reason = "Gray write pointer of the receive FIFO, link_rx_clk to core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_receiver.u_receive_fifo.storage"]
+reason = "receive FIFO words are read only below the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.u_config.request_q", "u_reg_block.u_config.ack_q"]
+reason = "request and acknowledge toggles of the configuration handshake between hclk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_block.u_config.held_q"]
+reason = "the configuration word is held from the request toggle until its acknowledgment returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.*.src_gray", "u_reg_block.*.src_binary", "u_tunnel*.u_link_state.up"]
+reason = "status to hclk: Gray event counts from core_clk and utmi_clk (synthesis keeps the top Gray bit as the equal binary one), and the level of each tunnel's link state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["pcs_rx_locked"]
+reason = "the PCS lock flag is an outside level with no clock, synchronized on link_rx_clk, core_clk and hclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "utmi_rst_n", "link_tx_rst_n", "link_rx_rst_n"]
+modes = ["func"]
+reason = "raw resets are asserted asynchronously and released through a two-stage reset synchronizer in each domain they clear; in shift test_mode blocks them"
+
+[[crossing]]
+scheme = "reset"
+from = ["hreset_n"]
+to = ["u_reset_core_hclk.sync_stage*", "u_reset_utmi_hclk.sync_stage*"]
+modes = ["func"]
+reason = "hreset_n is released in step with hclk, so it resets the AHB-Lite slave directly; the core_clk and utmi_clk halves of the hclk crossings take it through their own reset synchronizers"
