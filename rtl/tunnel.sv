@@ -73,7 +73,8 @@ module tunnel
   logic        hold;
   logic        restart;
   logic        take_counts;
-  logic        go_back;
+  logic        replay_expired;
+  logic        nak_taken;
   logic        timer_running;
   logic [7:0]  rx_expected;
   logic [7:0]  granted_general;
@@ -180,7 +181,8 @@ module tunnel
     .hold                 (hold),
     .restart              (restart),
     .take_counts          (take_counts),
-    .go_back              (go_back),
+    .replay_expired       (replay_expired),
+    .nak_taken            (nak_taken),
     .timer_running        (timer_running),
     .rx_expected          (rx_expected),
     .granted_general      (granted_general),
@@ -224,7 +226,8 @@ module tunnel
     .hold               (hold),
     .restart            (restart),
     .take_counts        (take_counts),
-    .go_back            (go_back),
+    .replay_expired     (replay_expired),
+    .nak_taken          (nak_taken),
     .apply_ack          (apply_ack),
     .rx_expected        (rx_expected),
     .granted_general    (granted_general),

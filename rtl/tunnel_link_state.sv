@@ -40,7 +40,8 @@ module tunnel_link_state
   output logic        hold,
   output logic        restart,
   output logic        take_counts,
-  output logic        go_back,
+  output logic        replay_expired,
+  output logic        nak_taken,
   output logic        timer_running,
   output logic [7:0]  rx_expected,
   output logic [7:0]  granted_general,
@@ -80,6 +81,7 @@ module tunnel_link_state
   logic [15:0] timer;
   logic        timer_fire;
   logic        timer_clear;
+  logic        nak_sent;
 
   // restart sources
   assign active              = link_up & enable;
@@ -110,13 +112,15 @@ module tunnel_link_state
     end
   end
 
-  // An acknowledgment that moves in the cycle of a replay timeout restarts
-  // the timer instead of starting a replay.
+  // Every DATA frame sent and every acknowledgment that moves restarts the
+  // timer, so a replay never repeats a frame younger than the timeout. An
+  // acknowledgment in the cycle of an expiry wins and no replay starts.
   assign timer_running = (timer_mode != TIMER_OFF);
-  assign timer_fire    = timer_running & (timer_mode == timer_mode_q) & (timer == replay_timeout) & ~ack_progress;
-  assign timer_clear   = ~timer_running | (timer_mode != timer_mode_q) | ack_progress | timer_fire | restart;
+  assign timer_fire    = timer_running & (timer_mode == timer_mode_q) & (timer == replay_timeout) & ~ack_progress & ~sent_data;
+  assign timer_clear   = ~timer_running | (timer_mode != timer_mode_q) | ack_progress | sent_data | timer_fire | restart;
 
-  assign go_back = (timer_fire & (timer_mode == TIMER_REPLAY)) | (take_counts & apply_nak);
+  assign replay_expired = timer_fire & (timer_mode == TIMER_REPLAY);
+  assign nak_taken      = take_counts & apply_nak;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,6 +153,7 @@ module tunnel_link_state
       ack_owed          <= 1'b0;
       credit_owed       <= 1'b0;
       nak_owed          <= 1'b0;
+      nak_sent          <= 1'b0;
       resync_owed       <= 1'b0;
       resync_ack_owed   <= 1'b0;
       flush_owed        <= 1'b1;
@@ -162,8 +167,9 @@ module tunnel_link_state
         ack_owed    <= 1'b0;
         credit_owed <= 1'b0;
       end
-      if (sent_control) begin
+      if (sent_control && nak_owed) begin
         nak_owed <= 1'b0;
+        nak_sent <= 1'b1;
       end
       if (sent_resync) begin
         resync_owed <= 1'b0;
@@ -215,11 +221,13 @@ module tunnel_link_state
       end
       if (take_counts && apply_accepted) begin
         rx_expected <= rx_expected + 8'd1;
+        nak_owed    <= 1'b0;
+        nak_sent    <= 1'b0;
       end
       if (take_counts && (apply_accepted || apply_behind)) begin
         ack_owed <= 1'b1;
       end
-      if (take_counts && apply_ahead) begin
+      if (take_counts && apply_ahead && !nak_sent) begin
         nak_owed <= 1'b1;
       end
 
@@ -236,6 +244,7 @@ module tunnel_link_state
         ack_owed        <= 1'b0;
         credit_owed     <= 1'b0;
         nak_owed        <= 1'b0;
+        nak_sent        <= 1'b0;
         flush_owed      <= 1'b1;
       end
       if (resync_received) begin

@@ -40,7 +40,8 @@ module tunnel_transmit
   input  logic        hold,
   input  logic        restart,
   input  logic        take_counts,
-  input  logic        go_back,
+  input  logic        replay_expired,
+  input  logic        nak_taken,
   input  logic [7:0]  apply_ack,
   input  logic [7:0]  rx_expected,
   input  logic [7:0]  granted_general,
@@ -141,6 +142,10 @@ module tunnel_transmit
   logic        step_lags;
   logic        send_step;
   logic [7:0]  send_next;
+  logic        go_back;
+  logic        replaying;
+  logic [7:0]  replay_end;
+  logic [7:0]  replay_left;
 
   // table commit
   assign commit_count   = commit_trailer[TRAILER_COUNT_LSB +: 10];
@@ -168,12 +173,32 @@ module tunnel_transmit
   // acknowledgments and go-back-N
   assign new_acked     = take_counts ? apply_ack : acked_seq;
   assign ack_progress  = take_counts & (apply_ack != acked_seq);
+  // After a replay starts, NAKs are ignored until every frame that was out at
+  // that time is acknowledged. A NAK meanwhile was made before the peer saw
+  // the replayed frames, and honouring it would send them twice at once.
+  assign replay_left = replay_end - acked_seq;
+  assign go_back     = replay_expired | (nak_taken & ~replaying);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replaying  <= 1'b0;
+      replay_end <= '0;
+    end else if (restart) begin
+      replaying <= 1'b0;
+    end else if (go_back) begin
+      replaying  <= 1'b1;
+      replay_end <= sent_high;
+    end else if (replay_left[7] || replay_left == 8'd0) begin
+      replaying <= 1'b0;
+    end
+  end
+
   // Both outcomes of a grant are prepared, so the grant only picks one.
   assign send_plus_one = send_seq + 8'd1;
   assign ack_distance  = new_acked[2:0] - acked_seq[2:0];
   assign stay_lags     = (send_seq[2:0] - acked_seq[2:0]) < ack_distance;
   assign step_lags     = (send_plus_one[2:0] - acked_seq[2:0]) < ack_distance;
-  assign send_step     = grant_data & (frozen_seq == send_seq);
+  assign send_step     = grant_data;
 
   always_comb begin
     if (go_back) begin
@@ -211,7 +236,7 @@ module tunnel_transmit
       if (ack_notice_taken) begin
         notice_seq <= notice_seq + 8'd1;
       end
-      if (grant_data && frozen_seq == sent_high) begin
+      if (grant_data && head_new) begin
         sent_high <= sent_high + 8'd1;
       end
       if (commit) begin
@@ -283,10 +308,15 @@ module tunnel_transmit
   assign frozen_index = frozen_seq[1:0];
   assign frozen_class = (entry_endpoint[frozen_index] == 4'd0);
 
+  // A DATA frame whose place the send pointer has left (an ack freed it or a
+  // replay went back past it) goes out as CONTROL, so DATA frames always leave
+  // in sequence order.
   always_comb begin
     grant_kind = frozen_kind;
     if (frozen_stale || restart) begin
       grant_kind = SEND_RESYNC_ACK;
+    end else if (frozen_kind == SEND_DATA && frozen_seq != send_seq) begin
+      grant_kind = SEND_CONTROL;
     end
   end
 
@@ -295,8 +325,8 @@ module tunnel_transmit
   assign sent_control    = grant & (grant_kind == SEND_CONTROL);
   assign sent_resync     = grant & (grant_kind == SEND_RESYNC);
   assign sent_resync_ack = grant & (grant_kind == SEND_RESYNC_ACK);
-  assign spend_general   = grant_data & (frozen_seq == sent_high) & ~frozen_class;
-  assign spend_ep0       = grant_data & (frozen_seq == sent_high) & frozen_class;
+  assign spend_general   = grant_data & head_new & ~frozen_class;
+  assign spend_ep0       = grant_data & head_new & frozen_class;
 
   // H0 of the granted frame
   always_comb begin

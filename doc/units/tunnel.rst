@@ -144,12 +144,16 @@ When nothing is being sent, the tunnel picks the next frame in this order and ra
      - UP and an acknowledgment or credit is owed
 
 Nothing is requested while the tunnel is inactive. Once raised, ``tx_request`` stays high and
-``tx_length`` holds until ``tx_grant``, and the frame is fixed. The only exception is a restart
-between the request and the cycle in which the registered grant takes effect. The fixed frame is
-then stale, and a RESYNC_ACK (5 words) is sent in its place, since every state of the peer either
-expects or drops it. The frame actually sent can therefore be shorter than ``tx_length``, never
-longer, and the mux must end it on ``tx_last``. A ``tx_grant`` while ``tx_request`` is low is
-ignored.
+``tx_length`` holds until ``tx_grant``, and the frame is fixed, with two exceptions that are
+checked when the registered grant takes effect:
+
+* After a restart since the request, a RESYNC_ACK is sent instead, since every state of the peer
+  either expects or drops it.
+* A DATA frame that is no longer at the send pointer (an ack freed it, or a replay went back past
+  it) is replaced by a CONTROL frame, so that DATA frames always leave in sequence order.
+
+The frame actually sent can therefore be shorter than ``tx_length``, never longer, and the mux must
+end it on ``tx_last``. A ``tx_grant`` while ``tx_request`` is low is ignored.
 
 ``tx_grant`` comes from the link region across the floorplan, so it is registered before it is
 used, and the frame starts one cycle later.
@@ -234,9 +238,20 @@ The header takes effect two cycles after ``rx_end``, and only with ``rx_crc_ok``
      - as CONTROL, dropped, NAK owed
 
 An ack A sets the acknowledged pointer to A, and every frame before A is freed and gets an OUT_ACK
-notice. If the send pointer is behind A it moves to A, so acknowledged frames are not replayed. A
-NAK moves the send pointer back to the acknowledged pointer. Credit fields are taken as they are,
-since the link keeps frames in order and every frame carries its sender's current counts.
+notice. If the send pointer is behind A it moves to A, so acknowledged frames are not replayed.
+Credit fields are taken as they are, since the link keeps frames in order and every frame carries
+its sender's current counts.
+
+A NAK moves the send pointer back to the acknowledged pointer and starts a replay, unless a replay
+is already under way. A replay is under way from its start until every frame that had been sent at
+that time is acknowledged. A NAK in that time was made before the peer saw the replayed frames, and
+obeying it would send them twice in a row. A frame lost during a replay is therefore recovered by
+the replay timer.
+
+We send a NAK once for each gap. An ahead frame owes a NAK unless one has been sent since
+``rx_expected`` last moved, and an accepted frame clears both the owed NAK and that record. The
+NAK that was owed when the gap filled is no longer sent, because its ack would point at frames
+already on their way.
 
 A slot-free notice for a full slot empties it and adds one to the granted count of its class
 (slot 0 endpoint 0, slots 1 to 3 general), which owes a credit. A notice for a slot that is not
@@ -283,9 +298,11 @@ NAK, sets ``hold`` and owes a FLUSH notice. Its sources are reset, a rising edge
 keeps the state. A relock in the same cycle as a received RESYNC acts as a relock.
 
 One 16-bit timer serves four purposes, chosen by state. It restarts from 0 whenever its purpose
-changes, on every restart, on every acknowledgment that moves the acknowledged pointer, and after
-every expiry. It expires when it equals ``replay_timeout``, so the period is ``replay_timeout`` + 1
-cycles.
+changes, on every restart, on every DATA frame sent, on every acknowledgment that moves the
+acknowledged pointer, and after every expiry. It expires when it equals ``replay_timeout``, so the
+period is ``replay_timeout`` + 1 cycles. Because a DATA frame restarts it, a replay starts only when
+no DATA frame has been sent for that long, so no frame is replayed sooner than ``replay_timeout``
+cycles after it was last sent unless a NAK asks for it.
 
 .. list-table:: Timer
    :header-rows: 1
@@ -301,7 +318,7 @@ cycles.
      - ``quiet`` set and RESYNC owed
    * - UP, a sent frame is unacknowledged
      - replay
-     - send pointer back to the oldest unacknowledged frame, ``replay_started``
+     - send pointer back to the oldest unacknowledged frame, replay under way, ``replay_started``
    * - UP, nothing unacknowledged, a slot not full
      - keepalive
      - credit owed, so a CONTROL frame repeats the counts
@@ -355,16 +372,16 @@ Same-cycle events
 
    * - Events in one cycle
      - Outcome
-   * - ack moves and the replay timer expires
-     - the ack wins, the timer restarts, no replay
+   * - ack moves, or a DATA frame is sent, as the replay timer expires
+     - the timer restarts, no replay
    * - ack and NAK in one frame
      - the ack is taken first, then the send pointer goes back to the new acknowledged pointer
    * - ack beyond the send pointer and a DATA grant
      - the send pointer moves to the ack
-   * - replay (timer or NAK) and a DATA grant taking effect
+   * - replay (timer or NAK) as a DATA grant takes effect
      - the granted frame is sent, and the send pointer goes back to the acknowledged pointer
-   * - ack frees the frame chosen for the pending request
-     - the frame is still sent as a duplicate, which the peer drops and answers with an ack
+   * - ack frees the DATA frame of the pending request, or a replay goes back past it
+     - a CONTROL frame is sent instead
    * - restart and a frame commit
      - the restart wins and the packet is dropped
    * - restart while a frame is requested, or in the cycle its grant takes effect
