@@ -1,5 +1,5 @@
 module istres_utr #(
-  parameter int EP_CONTEXTS = 16
+  parameter int EP_CONTEXTS = 8
 ) (
   // clocks and resets
   input  logic        core_clk,
@@ -361,7 +361,7 @@ module istres_utr #(
 
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
-    .DEPTH_LOG2 (3)
+    .DEPTH_LOG2 (2)
   ) u_notice_fifo0 (
     .wr_clk      (clk_tunnel[0]),
     .wr_rst_n    (core_utmi_rst_n),
@@ -520,7 +520,7 @@ module istres_utr #(
 
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
-    .DEPTH_LOG2 (3)
+    .DEPTH_LOG2 (2)
   ) u_notice_fifo1 (
     .wr_clk      (clk_tunnel[1]),
     .wr_rst_n    (core_utmi_rst_n),
@@ -679,7 +679,7 @@ module istres_utr #(
 
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
-    .DEPTH_LOG2 (3)
+    .DEPTH_LOG2 (2)
   ) u_notice_fifo2 (
     .wr_clk      (clk_tunnel[2]),
     .wr_rst_n    (core_utmi_rst_n),
@@ -838,7 +838,7 @@ module istres_utr #(
 
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
-    .DEPTH_LOG2 (3)
+    .DEPTH_LOG2 (2)
   ) u_notice_fifo3 (
     .wr_clk      (clk_tunnel[3]),
     .wr_rst_n    (core_utmi_rst_n),
