@@ -90,3 +90,25 @@ from = ["hreset_n"]
 to = ["u_reset_core_hclk.sync_stage*", "u_reset_utmi_hclk.sync_stage*"]
 modes = ["func"]
 reason = "hreset_n is released in step with hclk, so it resets the AHB-Lite slave directly; the core_clk and utmi_clk halves of the hclk crossings take it through their own reset synchronizers"
+
+# Ports that the design ties or leaves unread
+
+[[allow]]
+what = "constant_output"
+names = ["utmi*_op_mode", "utmi*_xcvr_select", "utmi*_term_select", "utmi*_suspend_m"]
+reason = "the proxies run the PHY in high-speed normal mode only, and suspend_m low would stop the PHY clock that the block runs on"
+
+[[allow]]
+what = "constant_output"
+names = ["pcs_tx_ctrl[1]", "pcs_tx_ctrl[2]", "pcs_tx_ctrl[3]"]
+reason = "only the lane-0 K flag is used: idle and start words carry their control character in byte 0"
+
+[[allow]]
+what = "unread_input"
+names = ["utmi*_line_state"]
+reason = "the proxies take packets only from rx_active and rx_valid and do not watch the bus state"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and no register field lies above bit 15"
