@@ -107,7 +107,8 @@ The proxy has at most ``MAX_OUT_FRAMES`` (3) packets outstanding, so in normal o
 three entries are in use and one packet is being written. A new packet waits in the ingress FIFO
 while all four entries are in use. An entry stays in use until its OUT_ACK notice has been loaded,
 so four packets of at most 128 words fill the ring exactly and never overwrite a live frame. This
-relies on the proxy writing at most 128 payload words per packet, which its CRC delay line ensures.
+relies on the proxy writing at most 128 payload words per packet, which its packer ensures by
+taking no byte past the 512th.
 
 The ring has one port. A read for a frame being sent always wins, and a payload word waits in a
 one-word buffer of ``tunnel_ingress`` until a cycle without a read. The trailer leaves the buffer
