@@ -32,6 +32,9 @@ package istres_pkg;
   localparam logic [1:0] KIND_SETUP = 2'd1;
   localparam logic [1:0] KIND_IN    = 2'd2;
 
+  // ingress trailer kind that marks the proxy's flush point
+  localparam logic [1:0] KIND_FLUSH_MARK = 2'd3;
+
   localparam int HEADER_WORDS      = 5;
   localparam int MAX_PAYLOAD_WORDS = 128;
 
@@ -58,12 +61,14 @@ package istres_pkg;
   localparam logic [1:0] NOTICE_SLOT_FILL = 2'd0;
   localparam logic [1:0] NOTICE_OUT_ACK   = 2'd1;
   localparam logic [1:0] NOTICE_FLUSH     = 2'd2;
+  localparam logic [1:0] NOTICE_CREDIT    = 2'd3;
   localparam int NOTICE_TYPE_LSB     = 24;
   localparam int NOTICE_SLOT_LSB     = 22;
   localparam int NOTICE_ADDR_LSB     = 15;
   localparam int NOTICE_ENDPOINT_LSB = 11;
   localparam int NOTICE_CONTEXT_LSB  = 11;
   localparam int NOTICE_COUNT_LSB    = 0;
+  localparam int NOTICE_CLASS_BIT    = 22;
 
   // prefetch slots: slot 0 is kept for endpoint 0
   localparam int SLOTS      = 4;
