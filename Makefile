@@ -6,6 +6,8 @@ SIGNOFF_CONFIG := signoff/istres_utr.toml
 
 include flow/synth.mk
 include flow/pnr.mk
+-include flow/route.mk
+-include signoff/checks.mk
 
 .PHONY: all model check-function check-early check-floorplan ci signoff
 
