@@ -25,4 +25,15 @@ check-function:
 check-early: place
 	signoff run $(SIGNOFF_CONFIG) --early build/flow/2_place.odb -j $(NUM_THREADS) --out build/signoff_early
 
-ci: check-function check-early check-floorplan
+# CI: every step runs, then one summary line
+CI_STEPS := check-function synth place check-early check-floorplan check-floorplan-bad
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	[ -z "$$failures" ] || echo "failed steps:$$failures"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
