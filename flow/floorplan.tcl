@@ -69,9 +69,9 @@ proc unit_area {block dbu patterns} {
 
 # Bands and slices
 # The north band takes the register block and the through path, the south
-# band the proxies, each at 60% local density across the core width. The
+# band the proxies, each at 55% local density across the core width. The
 # two slice rows share what is left.
-set band_density 0.6
+set band_density 0.55
 set north_area [unit_area $block $dbu {u_reg_block.* u_through_path.*}]
 set south_area [unit_area $block $dbu {u_proxy*}]
 set north_height [expr {max(40.0, $north_area / $core_width / $band_density)}]
@@ -129,6 +129,56 @@ foreach tunnel {0 1 2 3} {
 
 # Keep-outs
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
+
+# Unit regions
+# Each unit, with the FIFOs and macro wrappers that serve it, is fenced into
+# its part of the plan for global placement only. The placement stage drops
+# the fences before it buffers and legalizes, so that repair buffers and the
+# cells of no unit are never pushed out of a region. Clock control, reset
+# synchronisers and top-level glue go to the channel and the west gap.
+proc unit_region {block dbu name box patterns} {
+    lassign $box llx lly urx ury
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr {round($llx * $dbu)}] [expr {round($lly * $dbu)}] \
+        [expr {round($urx * $dbu)}] [expr {round($ury * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+            continue
+        }
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    if {$members == 0} {
+        fail "region $name has no cells"
+    }
+}
+
+set quarter [expr {$core_width / 4}]
+foreach port {0 1 2 3} {
+    unit_region $block $dbu proxy$port \
+        [list [expr {$core_llx + $port * $quarter}] $core_lly [expr {$core_llx + ($port + 1) * $quarter}] $rows_lly] \
+        [list u_proxy$port.*]
+}
+foreach tunnel {0 1 2 3} {
+    set slice_llx [lindex $column_x [expr {$tunnel % 2}]]
+    set slice_lly [expr {$rows_lly + ($tunnel / 2) * $slice_height}]
+    unit_region $block $dbu tunnel$tunnel \
+        [list $slice_llx $slice_lly [expr {$slice_llx + $slice_width}] [expr {$slice_lly + $slice_height}]] \
+        [list u_tunnel$tunnel.* u_ingress_fifo$tunnel.* u_notice_fifo$tunnel.* u_free_fifo$tunnel.* \
+            u_retx_buf$tunnel.* u_prefetch_buf$tunnel.*]
+}
+unit_region $block $dbu link [list $link_llx $rows_lly $core_urx $rows_ury] \
+    {u_packet_mux.* u_framer.* u_receiver.*}
+unit_region $block $dbu north [list $core_llx $rows_ury $core_urx $core_ury] \
+    {u_reg_block.* u_through_path.*}
 
 # Regional clock gates
 set gate_sites [dict create]

@@ -6,13 +6,27 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 
+# Functional view
+# Placement and setup repair see the functional mode, as sign-off times it.
+# Left free, scan_en and test_mode reach every domain from a core_clk input
+# delay and turn the scan enable tree into the worst core path. The shift
+# paths run at 25 MHz and get their hold repair after the clock tree.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
 # Global placement
-set timing_driven [expr {[info exists ::env(GPL_TIMING_DRIVEN)] ? $::env(GPL_TIMING_DRIVEN) : 1}]
-set placement_args {-routability_driven -density 0.62 -pad_left 1 -pad_right 1}
-if {$timing_driven} {
-    lappend placement_args -timing_driven
+# Timing-driven mode is left off. Its buffers would join no unit region, and
+# with the repair kept virtual the resizer stops with RSZ-2008 (wire step
+# options empty) inside the fences.
+global_placement -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+
+# Unit regions released
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
 }
-global_placement {*}$placement_args
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
 
 # Scan chains
 stitch_scan_chains
@@ -37,6 +51,7 @@ detailed_placement
 check_placement -verbose
 
 global_connect
+write_db $build_dir/2_place.unchecked.odb
 
 # Macro legality
 set core [$block getCoreArea]
@@ -87,7 +102,7 @@ foreach net {VDD VSS} {
 # Constraint coverage
 estimate_parasitics -placement
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_issues [string trim [sta::redirect_string_end]]
 if {$setup_issues ne ""} {
     puts $setup_issues
@@ -114,9 +129,15 @@ report_worst_slack -max
 report_tns
 report_design_area
 
-write_db $build_dir/2_place.odb
+file rename -force $build_dir/2_place.unchecked.odb $build_dir/2_place.odb
+
+# Congestion estimate
+# A global route of the placed cells shows whether the streets and the
+# channel have room. It is not kept.
+global_route -verbose -allow_congestion -congestion_report_file $report_dir/2_place_congestion.rpt
 
 # Picture
-# The grid's upper layers are hidden so that the cells show.
+# The grid's upper layers are hidden so that the cells show. The picture
+# comes last, since the headless viewer takes over the log.
 save_image -width 1400 -display_option {Layers/TopMetal1 false} -display_option {Layers/TopVia1 false} \
     -display_option {Layers/Metal5 false} $build_dir/place.png

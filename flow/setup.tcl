@@ -98,7 +98,7 @@ proc read_constraints {sdc} {
     if {$status} {
         error "reading $sdc failed: $message"
     }
-    set unmatched [regexp -all -line -inline {^.*(not found|no .* match|matched nothing).*$} $log]
+    set unmatched [regexp -all -line -inline {^.*(?:not found|no .* match|no valid objects).*$} $log]
     if {[llength $unmatched] > 0} {
         error "$sdc names objects that do not exist:\n[join $unmatched \n]"
     }
