@@ -18,11 +18,14 @@ Take a host writing 512 bytes to a bulk OUT endpoint behind port 0. The host sen
 DATA0 packet on ``utmi0_``. The proxy checks the token's CRC5, finds or allocates the endpoint
 context, and checks the packet's CRC16 while it packs the bytes into 32-bit words and writes them
 into the ingress FIFO of tunnel 0. It answers NYET within 8 ``utmi_clk`` cycles, and the context is
-now pending. Tunnel 0 reads the words on the core clock and writes them into its retransmit ring,
-five words after the current write address. When the trailer word arrives, the tunnel writes the
-five header words into the reserved place and the frame becomes the tunnel's newest DATA frame with
-the next sequence number. The packet mux picks it by deficit round robin once the far end has given a
-credit for it, and the framer appends the CRC-32 and sends it on the PCS at 100 MHz. The frame stays
+now pending. Tunnel 0 reads the words on the core clock and writes the payload into its retransmit
+ring. When the trailer word arrives, the tunnel enters the packet into its frame table (start
+address, length, context, address, endpoint, toggle and kind), and the packet becomes the tunnel's
+newest DATA frame with the next sequence number. The five header words are built from the frame table
+each time the frame is sent, so the acknowledgment and credit counts in H1 are always current. The
+proxy accepted the packet only while it held a far-end credit of its class, so the frame can go at
+once. The packet mux picks it by deficit round robin, and the framer appends the CRC-32 and sends it
+on the PCS at 100 MHz. The frame stays
 in the ring until the far end's acknowledgment count passes its sequence number. Then the tunnel
 frees it and sends an OUT-acknowledged notice to the proxy, which flips the context's toggle and
 clears pending, so the host's next PING gets ACK.
