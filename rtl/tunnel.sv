@@ -2,7 +2,8 @@
 // whose payload waits in the retransmit ring until the peer acknowledges
 // them, and received IN DATA frames go into the prefetch slots. The link
 // state block runs resynchronization, the counts and the timer, and this
-// level joins the blocks and sends their notices to the proxy in order.
+// level joins the blocks, sends their notices to the proxy in order and
+// notices when the proxy side was reset.
 module tunnel
   import istres_pkg::*;
 #(
@@ -59,14 +60,12 @@ module tunnel
   input  logic [15:0] replay_timeout,
   input  logic        enable,
   input  logic        link_up,
+  input  logic        proxy_in_reset,
 
-  // status and events
+  // status
   output logic        busy,
   output logic        up,
-  output logic        replay_started,
-  output logic        frame_sent,
-  output logic        frame_received,
-  output logic        duplicate_dropped
+  output logic        replay_started
 );
 
   logic        active;
@@ -86,6 +85,13 @@ module tunnel
   logic        nak_owed;
   logic        counts_owed;
   logic        flush_owed;
+  logic        flush_ready;
+  logic        credit_notice_valid;
+  logic        credit_notice_ep0;
+  logic        drain;
+  logic        mark_seen;
+  logic        commit_ep0;
+  logic        commit_general;
 
   logic        table_full;
   logic        write_valid;
@@ -98,6 +104,8 @@ module tunnel
 
   logic        ack_progress;
   logic        unacknowledged;
+  logic        data_held;
+  logic        nak_answer;
   logic        sent_resync;
   logic        sent_resync_ack;
   logic        sent_control;
@@ -107,9 +115,8 @@ module tunnel
   logic        ack_notice_valid;
   logic [4:0]  ack_notice_context;
 
-  logic        grant_general;
+  logic [1:0]  grant_general;
   logic        grant_ep0;
-  logic        slots_full;
   logic        apply_valid;
   logic [3:0]  apply_type;
   logic        apply_nak;
@@ -126,15 +133,44 @@ module tunnel
   logic        transmit_busy;
   logic        receive_busy;
 
+  logic        proxy_rst_n;
+  logic        proxy_lost;
+  logic        proxy_reset;
+
   logic        notice_load;
   logic        flush_taken;
   logic        ack_notice_taken;
   logic        fill_notice_taken;
+  logic        credit_taken;
+
+  // Proxy reset. The crossing reset asserts at any time, possibly while our
+  // clock is stopped, so it sets a sticky flag that is synchronised before
+  // use. The flag clears once we have seen it and the reset has been
+  // released, and the flush mark that the proxy then writes wakes our clock.
+  assign proxy_rst_n = ~proxy_in_reset;
+
+  always_ff @(posedge clk or negedge proxy_rst_n) begin
+    if (!proxy_rst_n) begin
+      proxy_lost <= 1'b1;
+    end else if (proxy_reset) begin
+      proxy_lost <= 1'b0;
+    end
+  end
+
+  cdc_sync #(
+    .WIDTH (1)
+  ) u_proxy_reset_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (proxy_lost),
+    .q     (proxy_reset)
+  );
 
   tunnel_ingress u_ingress (
     .clk            (clk),
     .rst_n          (rst_n),
     .active         (active),
+    .drain          (drain),
     .in_valid       (in_valid),
     .in_data        (in_data),
     .in_last        (in_last),
@@ -147,6 +183,7 @@ module tunnel
     .commit         (commit),
     .commit_start   (commit_start),
     .commit_trailer (commit_trailer),
+    .mark_seen      (mark_seen),
     .ingress_busy   (ingress_busy)
   );
 
@@ -172,10 +209,16 @@ module tunnel
     .sent_data            (sent_data),
     .spend_general        (spend_general),
     .spend_ep0            (spend_ep0),
+    .nak_answer           (nak_answer),
+    .data_held         (data_held),
     .grant_general        (grant_general),
     .grant_ep0            (grant_ep0),
-    .slots_full           (slots_full),
     .flush_taken          (flush_taken),
+    .credit_taken         (credit_taken),
+    .commit_general       (commit_general),
+    .commit_ep0           (commit_ep0),
+    .mark_seen            (mark_seen),
+    .proxy_reset          (proxy_reset),
     .active               (active),
     .up                   (up),
     .hold                 (hold),
@@ -194,7 +237,10 @@ module tunnel
     .nak_owed             (nak_owed),
     .counts_owed          (counts_owed),
     .flush_owed           (flush_owed),
-    .duplicate_dropped    (duplicate_dropped)
+    .flush_ready          (flush_ready),
+    .credit_notice_valid  (credit_notice_valid),
+    .credit_notice_ep0    (credit_notice_ep0),
+    .drain                (drain)
   );
 
   tunnel_transmit #(
@@ -238,8 +284,11 @@ module tunnel
     .resync_ack_owed    (resync_ack_owed),
     .nak_owed           (nak_owed),
     .counts_owed        (counts_owed),
+    .proxy_reset        (proxy_reset),
     .ack_progress       (ack_progress),
     .unacknowledged     (unacknowledged),
+    .data_held       (data_held),
+    .nak_answer         (nak_answer),
     .sent_resync        (sent_resync),
     .sent_resync_ack    (sent_resync_ack),
     .sent_control       (sent_control),
@@ -250,8 +299,7 @@ module tunnel
     .ack_notice_context (ack_notice_context),
     .ack_notice_taken   (ack_notice_taken),
     .transmit_busy      (transmit_busy),
-    .replay_started     (replay_started),
-    .frame_sent         (frame_sent)
+    .replay_started     (replay_started)
   );
 
   tunnel_receive #(
@@ -262,6 +310,7 @@ module tunnel
     .active               (active),
     .up                   (up),
     .restart              (restart),
+    .proxy_reset          (proxy_reset),
     .rx_expected          (rx_expected),
     .rx_valid             (rx_valid),
     .rx_data              (rx_data),
@@ -277,7 +326,6 @@ module tunnel
     .free_ready           (free_ready),
     .grant_general        (grant_general),
     .grant_ep0            (grant_ep0),
-    .slots_full           (slots_full),
     .apply_valid          (apply_valid),
     .apply_type           (apply_type),
     .apply_nak            (apply_nak),
@@ -293,40 +341,48 @@ module tunnel
     .receive_busy         (receive_busy)
   );
 
-  // Notices leave in a fixed order of priority: FLUSH, OUT_ACK, SLOT_FILL.
-  // A restart drops the OUT_ACK and SLOT_FILL notices not yet loaded, because
-  // the FLUSH behind them clears the same proxy state.
-  assign notice_load       = ~notice_valid | notice_ready;
-  assign flush_taken       = notice_load & flush_owed;
+  // commits by class, for the credit mirror
+  assign commit_ep0     = commit & (commit_trailer[TRAILER_ENDPOINT_LSB +: 4] == 4'd0);
+  assign commit_general = commit & (commit_trailer[TRAILER_ENDPOINT_LSB +: 4] != 4'd0);
+
+  // Notices leave in a fixed order of priority: FLUSH, OUT_ACK, SLOT_FILL,
+  // CREDIT. Nothing leaves while a FLUSH is owed, and a proxy reset empties
+  // the notice register, since the FIFO behind it is being reset as well.
+  assign notice_load       = (~notice_valid | notice_ready) & ~proxy_reset;
+  assign flush_taken       = notice_load & flush_ready;
   assign ack_notice_taken  = notice_load & ~flush_owed & ack_notice_valid;
   assign fill_notice_taken = notice_load & ~flush_owed & ~ack_notice_valid & fill_notice_valid;
+  assign credit_taken      = notice_load & ~flush_owed & ~ack_notice_valid & ~fill_notice_valid & credit_notice_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       notice_valid <= 1'b0;
       notice_data  <= '0;
+    end else if (proxy_reset) begin
+      notice_valid <= 1'b0;
     end else if (notice_load) begin
-      notice_valid <= flush_owed | ack_notice_valid | fill_notice_valid;
+      notice_valid <= flush_ready | (~flush_owed & (ack_notice_valid | fill_notice_valid | credit_notice_valid));
       if (flush_owed) begin
         notice_data <= {NOTICE_FLUSH, 24'd0};
       end else if (ack_notice_valid) begin
         notice_data <= {NOTICE_OUT_ACK, 24'd0} | (26'(ack_notice_context) << NOTICE_CONTEXT_LSB);
       end else if (fill_notice_valid) begin
         notice_data <= fill_notice_data;
+      end else begin
+        notice_data <= {NOTICE_CREDIT, 24'd0} | (26'(credit_notice_ep0) << NOTICE_CLASS_BIT);
       end
     end
   end
 
   // The gate stays open while any of these holds, so a stopped clock never
-  // strands a frame, a timer or a notice.
+  // strands a frame, a timer or a notice. A pending proxy reset is left out,
+  // because the flush mark wakes us.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy           <= 1'b1;
-      frame_received <= 1'b0;
+      busy <= 1'b1;
     end else begin
-      busy           <= in_valid | free_valid | ingress_busy | transmit_busy | receive_busy |
-                        timer_running | notice_valid | flush_owed;
-      frame_received <= apply_valid;
+      busy <= in_valid | free_valid | ingress_busy | transmit_busy | receive_busy |
+              timer_running | notice_valid | flush_owed | credit_notice_valid | proxy_reset;
     end
   end
 

@@ -5,6 +5,7 @@ module tunnel_ingress
   input  logic        clk,
   input  logic        rst_n,
   input  logic        active,
+  input  logic        drain,
 
   input  logic        in_valid,
   input  logic [31:0] in_data,
@@ -20,6 +21,7 @@ module tunnel_ingress
   output logic        commit,
   output logic [8:0]  commit_start,
   output logic [31:0] commit_trailer,
+  output logic        mark_seen,
 
   output logic        ingress_busy
 );
@@ -39,6 +41,7 @@ module tunnel_ingress
   logic        pop;
   logic        keep;
   logic        good_trailer;
+  logic        mark;
 
   // one-word buffer in front of the ring port
   assign write_valid    = buffer_valid & ~buffer_trailer;
@@ -53,15 +56,20 @@ module tunnel_ingress
   assign buffer_drains = buffer_trailer | write_taken;
 
   // New packets wait while the frame table is full, or while a commit is
-  // still on its way to the table.
-  assign start_ok = in_packet | ~(table_full | commit);
+  // still on its way to the table. A drain never waits, because it commits
+  // nothing.
+  assign start_ok = in_packet | drain | ~(table_full | commit);
 
   assign in_ready = start_ok & (~buffer_valid | buffer_drains);
   assign pop      = in_valid & in_ready;
 
-  // A packet that starts while the tunnel is inactive is dropped whole.
-  assign keep         = in_packet ? ~dropping : active;
-  assign good_trailer = keep & ~in_data[TRAILER_BAD_BIT];
+  // A packet that starts while the tunnel is inactive is dropped whole, and
+  // so is every packet that a drain touches. The flush mark is a trailer of
+  // its own and ends the drain.
+  assign mark         = in_data[TRAILER_KIND_LSB +: 2] == KIND_FLUSH_MARK;
+  assign keep         = ~drain & (in_packet ? ~dropping : active);
+  assign good_trailer = keep & ~mark & ~in_data[TRAILER_BAD_BIT];
+  assign mark_seen    = pop & in_last & mark;
 
   assign ingress_busy = buffer_valid;
 

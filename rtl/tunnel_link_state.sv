@@ -2,7 +2,8 @@
 // A restart (reset, link or enable rising, or a received RESYNC) clears the
 // counts and sets hold, and the timer then serves, by state, as the quiet
 // wait before the first RESYNC, the RESYNC repeat, the replay timeout or the
-// keepalive that repeats our credit counts.
+// probe of a peer that leaves us held with a DATA frame waiting, or without
+// credit. We also keep the proxy's credit mirror and the ingress drain.
 module tunnel_link_state
   import istres_pkg::*;
 (
@@ -30,10 +31,17 @@ module tunnel_link_state
   input  logic        spend_general,
   input  logic        spend_ep0,
 
-  input  logic        grant_general,
+  input  logic        nak_answer,
+  input  logic        data_held,
+
+  input  logic [1:0]  grant_general,
   input  logic        grant_ep0,
-  input  logic        slots_full,
   input  logic        flush_taken,
+  input  logic        credit_taken,
+  input  logic        commit_general,
+  input  logic        commit_ep0,
+  input  logic        mark_seen,
+  input  logic        proxy_reset,
 
   output logic        active,
   output logic        up,
@@ -53,14 +61,17 @@ module tunnel_link_state
   output logic        nak_owed,
   output logic        counts_owed,
   output logic        flush_owed,
-  output logic        duplicate_dropped
+  output logic        flush_ready,
+  output logic        credit_notice_valid,
+  output logic        credit_notice_ep0,
+  output logic        drain
 );
 
   typedef enum logic [1:0] {
     TIMER_OFF,
     TIMER_RESYNC,
     TIMER_REPLAY,
-    TIMER_KEEPALIVE
+    TIMER_PROBE
   } timer_mode_t;
 
   logic        active_q;
@@ -75,6 +86,17 @@ module tunnel_link_state
   logic [7:0]  used_ep0;
   logic        ack_owed;
   logic        credit_owed;
+  logic        probe_owed;
+  logic        nak_needed;
+
+  logic [7:0]  told_general;
+  logic [7:0]  told_ep0;
+  logic [7:0]  queued_general;
+  logic [7:0]  queued_ep0;
+  logic [7:0]  queued_general_next;
+  logic [7:0]  queued_ep0_next;
+  logic        awaiting_mark;
+  logic        starved;
 
   timer_mode_t timer_mode;
   timer_mode_t timer_mode_q;
@@ -96,6 +118,26 @@ module tunnel_link_state
   assign credit_general_ok = (peer_general != used_general);
   assign credit_ep0_ok     = (peer_ep0 != used_ep0);
   assign counts_owed       = ack_owed | credit_owed;
+  assign nak_owed          = nak_needed | probe_owed;
+
+  // Every credit the peer grants is passed on to the proxy, which spends it
+  // when it accepts a packet. After a restart the initial 3 and 1 go out at
+  // once, so packets can wait in the ring while we are held.
+  assign credit_notice_ep0   = (told_ep0 != peer_ep0);
+  assign credit_notice_valid = credit_notice_ep0 | (told_general != peer_general);
+
+  // A class is starved when every credit the peer granted is taken by a
+  // packet. The proxy then refuses that class, so no DATA frame shows the
+  // need, and a lost CONTROL frame with new credit would never be repeated.
+  assign starved = (queued_general == peer_general) | (queued_ep0 == peer_ep0);
+
+  assign queued_general_next = queued_general + 8'(commit_general);
+  assign queued_ep0_next     = queued_ep0 + 8'(commit_ep0);
+
+  // One FLUSH at a time: the next waits for the mark that answers the last,
+  // so every packet before that mark belongs to a flushed proxy.
+  assign flush_ready = flush_owed & ~awaiting_mark;
+  assign drain       = flush_owed | awaiting_mark | restart | proxy_reset;
 
   // timer
   always_comb begin
@@ -105,8 +147,8 @@ module tunnel_link_state
       timer_mode = TIMER_RESYNC;
     end else if (unacknowledged) begin
       timer_mode = TIMER_REPLAY;
-    end else if (!slots_full) begin
-      timer_mode = TIMER_KEEPALIVE;
+    end else if (data_held || starved) begin
+      timer_mode = TIMER_PROBE;
     end else begin
       timer_mode = TIMER_OFF;
     end
@@ -152,24 +194,31 @@ module tunnel_link_state
       used_ep0          <= '0;
       ack_owed          <= 1'b0;
       credit_owed       <= 1'b0;
-      nak_owed          <= 1'b0;
+      nak_needed        <= 1'b0;
       nak_sent          <= 1'b0;
+      probe_owed        <= 1'b0;
       resync_owed       <= 1'b0;
       resync_ack_owed   <= 1'b0;
       flush_owed        <= 1'b1;
-      duplicate_dropped <= 1'b0;
+      awaiting_mark     <= 1'b0;
+      told_general      <= '0;
+      told_ep0          <= '0;
+      queued_general    <= '0;
+      queued_ep0        <= '0;
     end else begin
       active_q          <= active;
-      duplicate_dropped <= take_counts & apply_behind;
 
       // flags that a sent frame clears, unless set again in the same cycle
       if (sent_data || sent_control) begin
         ack_owed    <= 1'b0;
         credit_owed <= 1'b0;
       end
-      if (sent_control && nak_owed) begin
-        nak_owed <= 1'b0;
-        nak_sent <= 1'b1;
+      if (sent_control && nak_needed) begin
+        nak_needed <= 1'b0;
+        nak_sent   <= 1'b1;
+      end
+      if (sent_control) begin
+        probe_owed <= 1'b0;
       end
       if (sent_resync) begin
         resync_owed <= 1'b0;
@@ -177,27 +226,38 @@ module tunnel_link_state
       if (sent_resync_ack) begin
         resync_ack_owed <= 1'b0;
       end
-      if (flush_taken) begin
-        flush_owed <= 1'b0;
+      // notices and the ingress drain
+      if (mark_seen) begin
+        awaiting_mark <= 1'b0;
       end
+      if (flush_taken) begin
+        flush_owed    <= 1'b0;
+        awaiting_mark <= 1'b1;
+      end
+      if (credit_taken && credit_notice_ep0) begin
+        told_ep0 <= told_ep0 + 8'd1;
+      end
+      if (credit_taken && !credit_notice_ep0) begin
+        told_general <= told_general + 8'd1;
+      end
+      queued_general <= queued_general_next;
+      queued_ep0     <= queued_ep0_next;
 
       // timer
       if (timer_fire && timer_mode == TIMER_RESYNC) begin
         quiet       <= 1'b1;
         resync_owed <= 1'b1;
       end
-      if (timer_fire && timer_mode == TIMER_KEEPALIVE) begin
-        credit_owed <= 1'b1;
+      if (timer_fire && timer_mode == TIMER_PROBE) begin
+        probe_owed <= 1'b1;
       end
 
       // our slots returned by the host
-      if (grant_general) begin
-        granted_general <= granted_general + 8'd1;
-      end
+      granted_general <= granted_general + 8'(grant_general);
       if (grant_ep0) begin
         granted_ep0 <= granted_ep0 + 8'd1;
       end
-      if (grant_general || grant_ep0) begin
+      if (grant_general != 2'd0 || grant_ep0) begin
         credit_owed <= 1'b1;
       end
 
@@ -221,14 +281,26 @@ module tunnel_link_state
       end
       if (take_counts && apply_accepted) begin
         rx_expected <= rx_expected + 8'd1;
-        nak_owed    <= 1'b0;
+        nak_needed  <= 1'b0;
         nak_sent    <= 1'b0;
       end
       if (take_counts && (apply_accepted || apply_behind)) begin
         ack_owed <= 1'b1;
       end
       if (take_counts && apply_ahead && !nak_sent) begin
-        nak_owed <= 1'b1;
+        nak_needed <= 1'b1;
+      end
+      if (nak_answer) begin
+        credit_owed <= 1'b1;
+      end
+
+      // The proxy lost its credits and packets. It gets back what the peer
+      // granted beyond the packets already in our frame table.
+      if (proxy_reset) begin
+        flush_owed     <= 1'b1;
+        awaiting_mark  <= 1'b0;
+        told_general   <= queued_general_next;
+        told_ep0       <= queued_ep0_next;
       end
 
       // restart, last so that it wins over everything above
@@ -243,12 +315,18 @@ module tunnel_link_state
         used_ep0        <= '0;
         ack_owed        <= 1'b0;
         credit_owed     <= 1'b0;
-        nak_owed        <= 1'b0;
+        nak_needed      <= 1'b0;
         nak_sent        <= 1'b0;
+        probe_owed      <= 1'b0;
         flush_owed      <= 1'b1;
+        told_general    <= '0;
+        told_ep0        <= '0;
+        queued_general  <= '0;
+        queued_ep0      <= '0;
       end
       if (resync_received) begin
         resync_ack_owed <= 1'b1;
+        credit_owed     <= 1'b1;
       end
       if (relock) begin
         up              <= 1'b0;

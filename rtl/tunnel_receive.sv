@@ -13,6 +13,7 @@ module tunnel_receive
   input  logic        active,
   input  logic        up,
   input  logic        restart,
+  input  logic        proxy_reset,
   input  logic [7:0]  rx_expected,
 
   input  logic        rx_valid,
@@ -29,9 +30,8 @@ module tunnel_receive
   input  logic        free_valid,
   input  logic [1:0]  free_slot,
   output logic        free_ready,
-  output logic        grant_general,
+  output logic [1:0]  grant_general,
   output logic        grant_ep0,
-  output logic        slots_full,
 
   output logic        apply_valid,
   output logic [3:0]  apply_type,
@@ -224,10 +224,17 @@ module tunnel_receive
   assign free_hit   = free_valid & slot_full[free_slot];
 
   // A slot-free notice for a slot that is not full comes from before a
-  // flush, so it is dropped and grants no credit.
-  assign grant_ep0     = free_hit & (free_slot == 2'd0);
-  assign grant_general = free_hit & (free_slot != 2'd0);
-  assign slots_full    = &slot_full;
+  // flush, so it is dropped and grants no credit. A proxy reset frees every
+  // full slot at once, since the proxy no longer knows them.
+  always_comb begin
+    if (proxy_reset) begin
+      grant_ep0     = slot_full[0];
+      grant_general = 2'(slot_full[1]) + 2'(slot_full[2]) + 2'(slot_full[3]);
+    end else begin
+      grant_ep0     = free_hit & (free_slot == 2'd0);
+      grant_general = 2'(free_hit & (free_slot != 2'd0));
+    end
+  end
 
   // Fill notices leave in the order the slots were filled, because the proxy
   // serves an endpoint's slots oldest first.
@@ -250,11 +257,16 @@ module tunnel_receive
       fill_write <= '0;
       fill_read  <= '0;
     end else begin
-      if (free_hit) begin
-        slot_full[free_slot] <= 1'b0;
-      end
-      if (fill_notice_taken) begin
-        fill_read <= fill_read + 3'd1;
+      if (proxy_reset) begin
+        slot_full <= '0;
+        fill_read <= fill_write;
+      end else begin
+        if (free_hit) begin
+          slot_full[free_slot] <= 1'b0;
+        end
+        if (fill_notice_taken) begin
+          fill_read <= fill_read + 3'd1;
+        end
       end
       if (fill) begin
         slot_full[accept_slot] <= 1'b1;

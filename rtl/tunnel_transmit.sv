@@ -53,8 +53,12 @@ module tunnel_transmit
   input  logic        nak_owed,
   input  logic        counts_owed,
 
+  input  logic        proxy_reset,
+
   output logic        ack_progress,
   output logic        unacknowledged,
+  output logic        data_held,
+  output logic        nak_answer,
   output logic        sent_resync,
   output logic        sent_resync_ack,
   output logic        sent_control,
@@ -67,8 +71,7 @@ module tunnel_transmit
   input  logic        ack_notice_taken,
 
   output logic        transmit_busy,
-  output logic        replay_started,
-  output logic        frame_sent
+  output logic        replay_started
 );
 
   localparam logic [1:0] TUNNEL_FIELD = 2'(TUNNEL);
@@ -89,12 +92,15 @@ module tunnel_transmit
   logic        entry_toggle   [4];
   logic        entry_setup    [4];
   logic [9:0]  entry_count    [4];
+  logic [3:0]  entry_silent;
 
   logic [7:0]  notice_seq;
   logic [7:0]  acked_seq;
   logic [7:0]  send_seq;
   logic [7:0]  sent_high;
   logic [7:0]  next_seq;
+  logic        ack_pending;
+  logic        ack_skip;
 
   logic [9:0]  commit_count;
   logic [7:0]  commit_length;
@@ -170,6 +176,18 @@ module tunnel_transmit
     end
   end
 
+  // Frames committed before a proxy reset get no OUT_ACK, because the
+  // proxy that queued them is gone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_silent <= '0;
+    end else if (proxy_reset) begin
+      entry_silent <= '1;
+    end else if (commit) begin
+      entry_silent[next_seq[1:0]] <= 1'b0;
+    end
+  end
+
   // acknowledgments and go-back-N
   assign new_acked     = take_counts ? apply_ack : acked_seq;
   assign ack_progress  = take_counts & (apply_ack != acked_seq);
@@ -211,7 +229,10 @@ module tunnel_transmit
   end
 
   assign unacknowledged     = (acked_seq != sent_high);
-  assign ack_notice_valid   = (notice_seq != acked_seq);
+  assign nak_answer         = nak_taken & (new_acked == sent_high);
+  assign ack_pending        = (notice_seq != acked_seq);
+  assign ack_skip           = ack_pending & entry_silent[notice_seq[1:0]];
+  assign ack_notice_valid   = ack_pending & ~entry_silent[notice_seq[1:0]];
   assign ack_notice_context = entry_context[notice_seq[1:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -233,7 +254,7 @@ module tunnel_transmit
       acked_seq      <= new_acked;
       send_seq       <= send_next;
       replay_started <= go_back & (new_acked != sent_high);
-      if (ack_notice_taken) begin
+      if (ack_notice_taken || ack_skip) begin
         notice_seq <= notice_seq + 8'd1;
       end
       if (grant_data && head_new) begin
@@ -251,6 +272,7 @@ module tunnel_transmit
   assign head_new    = (send_seq == sent_high);
   assign head_credit = head_class ? credit_ep0_ok : credit_general_ok;
   assign data_ready  = up & ~hold & (send_seq != next_seq) & (~head_new | head_credit);
+  assign data_held   = up & hold & (send_seq != next_seq);
 
   always_comb begin
     head_exists = active;
@@ -372,9 +394,7 @@ module tunnel_transmit
       tx_data    <= '0;
       load_index <= '0;
       last_index <= '0;
-      frame_sent <= 1'b0;
     end else begin
-      frame_sent <= grant;
       if (grant) begin
         tx_active  <= 1'b1;
         tx_valid   <= 1'b1;
@@ -447,6 +467,6 @@ module tunnel_transmit
     end
   end
 
-  assign transmit_busy = tx_request | tx_active | head_exists | ack_notice_valid;
+  assign transmit_busy = tx_request | tx_active | head_exists | ack_pending;
 
 endmodule
