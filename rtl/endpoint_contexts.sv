@@ -2,7 +2,8 @@
 // Every context compares address, endpoint and direction with the token, and
 // the result is registered: the matching context, or on a miss the lowest free
 // one, which the caller may then allocate. Data toggles change by host ACK,
-// by an accepted SETUP and by OUT acknowledgments from the tunnel.
+// by an accepted SETUP, by OUT acknowledgments from the tunnel, and for the
+// packets that a flush throws away.
 module endpoint_contexts #(
   parameter  int EP_CONTEXTS = 16,
   localparam int INDEX_WIDTH = $clog2(EP_CONTEXTS)
@@ -27,7 +28,9 @@ module endpoint_contexts #(
   input  logic                   set_partner,
   input  logic                   notice_flip,
   input  logic                   notice_set,
-  input  logic [INDEX_WIDTH-1:0] notice_index
+  input  logic [INDEX_WIDTH-1:0] notice_index,
+  input  logic [EP_CONTEXTS-1:0] flush_flip,
+  input  logic [EP_CONTEXTS-1:0] flush_set
 );
 
   logic [EP_CONTEXTS-1:0] valid_q;
@@ -94,8 +97,8 @@ module endpoint_contexts #(
     for (int i = 0; i < EP_CONTEXTS; i++) begin
       notice_select[i] = notice_index == INDEX_WIDTH'(i);
     end
-    flip = ({EP_CONTEXTS{flip_selected}} & selected_q) | ({EP_CONTEXTS{notice_flip}} & notice_select);
-    set  = ({EP_CONTEXTS{set_partner}} & partner_q) | ({EP_CONTEXTS{notice_set}} & notice_select);
+    flip = ({EP_CONTEXTS{flip_selected}} & selected_q) | ({EP_CONTEXTS{notice_flip}} & notice_select) | flush_flip;
+    set  = ({EP_CONTEXTS{set_partner}} & partner_q) | ({EP_CONTEXTS{notice_set}} & notice_select) | flush_set;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -3,12 +3,14 @@
 // rx_active falls, so every byte waits in a two-byte delay line first. A data
 // word that finds the output register still full is dropped and the packet
 // marked lost, while the partial word and the trailer wait for ingress_ready.
+// A flush marks the open packet lost and queues a flush mark behind it.
 module ingress_packer #(
   parameter int INDEX_WIDTH = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   clear,
+  input  logic                   flush,
 
   input  logic                   start,
   input  logic                   byte_valid,
@@ -102,10 +104,36 @@ module ingress_packer #(
   logic partial_q;
   logic trailer_q;
   logic trailer_bad_q;
+  logic open_q;
+  logic mark_q;
+  logic send_mark;
   logic free;
 
-  assign free = !ingress_valid || ingress_ready;
-  assign busy = partial_q || trailer_q;
+  assign free      = !ingress_valid || ingress_ready;
+  assign busy      = partial_q || trailer_q || mark_q;
+  assign send_mark = mark_q && !open_q && !partial_q && !trailer_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_q <= 1'b0;
+    end else if (start) begin
+      open_q <= 1'b1;
+    end else if (finish) begin
+      open_q <= 1'b0;
+    end
+  end
+
+  // The tunnel drains its ingress FIFO up to the mark after every flush, and
+  // we owe one after our own reset and after the tunnel side's.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_q <= 1'b1;
+    end else if (clear || flush) begin
+      mark_q <= 1'b1;
+    end else if (free && send_mark) begin
+      mark_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -118,7 +146,9 @@ module ingress_packer #(
       trailer_q <= 1'b0;
       lost      <= 1'b1;
     end else begin
-      if (start) begin
+      if (flush) begin
+        lost <= 1'b1;
+      end else if (start) begin
         lost <= 1'b0;
       end else if (word_done && !free) begin
         lost <= 1'b1;
@@ -126,7 +156,7 @@ module ingress_packer #(
       if (finish) begin
         partial_q     <= lane_q != 2'd0;
         trailer_q     <= 1'b1;
-        trailer_bad_q <= finish_bad || lost || babble || !complete;
+        trailer_bad_q <= finish_bad || lost || flush || babble || !complete;
       end else if (free && partial_q) begin
         partial_q <= 1'b0;
       end else if (free && trailer_q) begin
@@ -172,7 +202,7 @@ module ingress_packer #(
     end else if (clear) begin
       ingress_valid <= 1'b0;
     end else if (free) begin
-      ingress_valid <= word_done || partial_q || trailer_q;
+      ingress_valid <= word_done || partial_q || trailer_q || send_mark;
       ingress_last  <= !word_done && !partial_q;
     end
   end
@@ -183,8 +213,10 @@ module ingress_packer #(
         ingress_data <= {hold_old_q, gather_q};
       end else if (partial_q) begin
         ingress_data <= {8'd0, gather_q};
-      end else begin
+      end else if (trailer_q) begin
         ingress_data <= trailer;
+      end else begin
+        ingress_data <= {KIND_FLUSH_MARK, 30'd0};
       end
     end
   end

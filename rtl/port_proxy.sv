@@ -4,6 +4,8 @@
 // byte: NAK, ACK, NYET, or IN data read from a prefetch slot. OUT and SETUP data
 // go to the tunnel through the ingress FIFO, and a context stays pending until
 // the tunnel reports the link acknowledgment, which is also when its toggle moves.
+// We accept a packet only with a far-end credit of its class, mirrored from the
+// tunnel's CREDIT notices.
 module port_proxy
   import istres_pkg::*;
 #(
@@ -125,6 +127,7 @@ module port_proxy
   logic       slot_fill;
   logic       out_ack;
   logic       flush;
+  logic       credit;
   logic       clear;
 
   assign notice_ready = 1'b1;
@@ -132,6 +135,7 @@ module port_proxy
   assign slot_fill    = notice_valid && notice_type == NOTICE_SLOT_FILL;
   assign out_ack      = notice_valid && notice_type == NOTICE_OUT_ACK;
   assign flush        = notice_valid && notice_type == NOTICE_FLUSH;
+  assign credit       = notice_valid && notice_type == NOTICE_CREDIT;
   assign clear        = flush || tunnel_in_reset;
 
   // context and slot lookup
@@ -145,10 +149,15 @@ module port_proxy
   logic                   host_ack;
   logic                   set_partner;
   logic                   setup_ack;
+  logic                   pop;
   logic                   slot_hit;
   logic [1:0]             slot;
   logic [9:0]             slot_count;
   logic                   release_slot;
+  logic                   ep0_match;
+  logic                   setup_release;
+  logic [EP_CONTEXTS-1:0] flush_flip;
+  logic [EP_CONTEXTS-1:0] flush_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,9 +186,11 @@ module port_proxy
     .allocate      (allocate),
     .flip_selected (host_ack),
     .set_partner   (set_partner),
-    .notice_flip   (out_ack && !setup_ack),
+    .notice_flip   (pop && !setup_ack),
     .notice_set    (setup_ack),
-    .notice_index  (notice_data[NOTICE_CONTEXT_LSB +: INDEX_WIDTH])
+    .notice_index  (notice_data[NOTICE_CONTEXT_LSB +: INDEX_WIDTH]),
+    .flush_flip    (flush_flip),
+    .flush_set     (flush_set)
   );
 
   slot_table u_slots (
@@ -197,7 +208,9 @@ module port_proxy
     .hit           (slot_hit),
     .slot          (slot),
     .count         (slot_count),
-    .release_slot  (release_slot)
+    .ep0_match     (ep0_match),
+    .release_slot  (release_slot),
+    .release_ep0   (setup_release)
   );
 
   // outstanding OUT and SETUP packets, oldest first
@@ -205,7 +218,6 @@ module port_proxy
   logic [MAX_OUT_FRAMES-1:0] queue_setup_q;
   logic [QUEUE_WIDTH-1:0] queue_count_q;
   logic                   push;
-  logic                   pop;
   logic                   pending;
   logic                   room;
 
@@ -215,9 +227,24 @@ module port_proxy
 
   always_comb begin
     pending = 1'b0;
-    for (int i = 0; i < MAX_OUT_FRAMES; i++) begin
-      if (QUEUE_WIDTH'(i) < queue_count_q && queue_index_q[i] == context_index) begin
+    for (int entry = 0; entry < MAX_OUT_FRAMES; entry++) begin
+      if (QUEUE_WIDTH'(entry) < queue_count_q && queue_index_q[entry] == context_index) begin
         pending = 1'b1;
+      end
+    end
+  end
+
+  // A flushed packet was answered NYET or ACK, so the host has moved its
+  // toggle already. We move ours as its acknowledgment would have.
+  always_comb begin
+    flush_flip = '0;
+    flush_set  = '0;
+    for (int entry = 0; entry < MAX_OUT_FRAMES; entry++) begin
+      for (int ctx = 0; ctx < EP_CONTEXTS; ctx++) begin
+        if (clear && QUEUE_WIDTH'(entry) < queue_count_q && queue_index_q[entry] == INDEX_WIDTH'(ctx)) begin
+          flush_flip[ctx] = flush_flip[ctx] | !queue_setup_q[entry];
+          flush_set[ctx]  = flush_set[ctx] | queue_setup_q[entry];
+        end
       end
     end
   end
@@ -237,14 +264,36 @@ module port_proxy
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < MAX_OUT_FRAMES; i++) begin
-      if (push && QUEUE_WIDTH'(i) == push_position) begin
-        queue_index_q[i] <= context_index;
-        queue_setup_q[i] <= token_kind == TOKEN_SETUP;
-      end else if (pop && i < MAX_OUT_FRAMES - 1) begin
-        queue_index_q[i] <= queue_index_q[i + 1];
-        queue_setup_q[i] <= queue_setup_q[i + 1];
+    for (int entry = 0; entry < MAX_OUT_FRAMES; entry++) begin
+      if (push && QUEUE_WIDTH'(entry) == push_position) begin
+        queue_index_q[entry] <= context_index;
+        queue_setup_q[entry] <= token_kind == TOKEN_SETUP;
+      end else if (pop && entry < MAX_OUT_FRAMES - 1) begin
+        queue_index_q[entry] <= queue_index_q[entry + 1];
+        queue_setup_q[entry] <= queue_setup_q[entry + 1];
       end
+    end
+  end
+
+  // credit mirror, endpoint 0 is its own class
+  logic [2:0] credit_general_q;
+  logic [2:0] credit_ep0_q;
+  logic       token_ep0;
+  logic       has_credit;
+
+  assign token_ep0  = token_endpoint == 4'd0;
+  assign has_credit = token_ep0 ? credit_ep0_q != 3'd0 : credit_general_q != 3'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit_general_q <= 3'd0;
+      credit_ep0_q     <= 3'd0;
+    end else if (clear) begin
+      credit_general_q <= 3'd0;
+      credit_ep0_q     <= 3'd0;
+    end else begin
+      credit_general_q <= credit_general_q + 3'(credit && !notice_data[NOTICE_CLASS_BIT]) - 3'(push && !token_ep0);
+      credit_ep0_q     <= credit_ep0_q + 3'(credit && notice_data[NOTICE_CLASS_BIT]) - 3'(push && token_ep0);
     end
   end
 
@@ -254,7 +303,7 @@ module port_proxy
   logic out_ok;
   logic in_data;
 
-  assign open_for_out = (context_hit || !context_full) && room && !tunnel_in_reset && !packer_busy;
+  assign open_for_out = (context_hit || !context_full) && room && has_credit && !tunnel_in_reset && !packer_busy;
   assign out_ok       = open_for_out && !pending;
   assign in_data      = (context_hit || !context_full) && slot_hit && !tunnel_in_reset;
 
@@ -284,6 +333,7 @@ module port_proxy
   logic       packer_babble;
   logic       packer_complete;
   logic       damaged;
+  logic       lost;
 
   logic [1:0] packet_kind;
 
@@ -292,8 +342,10 @@ module port_proxy
   assign capture_start = out_state_q == OUT_WAIT && data_pid && accepted_q && data_toggle == expected_q;
   assign data_end      = out_state_q == OUT_RECEIVE && packet_end;
   assign damaged       = packet_damaged || (capturing_q && (packer_babble || !packer_complete));
-  assign push          = data_end && capturing_q && !damaged && !packer_lost;
+  assign lost          = packer_lost || clear;
+  assign push          = data_end && capturing_q && !damaged && !lost;
   assign set_partner   = push && is_setup;
+  assign setup_release = set_partner && ep0_match;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -306,6 +358,10 @@ module port_proxy
       accepted_q  <= is_setup ? open_for_out : out_ok;
       expected_q  <= !is_setup && context_toggle;
     end else begin
+      // a flush before the data takes back the credit that the token saw
+      if (clear) begin
+        accepted_q <= 1'b0;
+      end
       unique case (out_state_q)
         OUT_WAIT: begin
           if (activity) begin
@@ -333,6 +389,7 @@ module port_proxy
     .clk           (clk),
     .rst_n         (rst_n),
     .clear         (tunnel_in_reset),
+    .flush         (flush),
     .start         (capture_start),
     .byte_valid    (payload_valid && capturing_q && out_state_q == OUT_RECEIVE),
     .byte_data     (byte_data),
@@ -365,7 +422,7 @@ module port_proxy
     data_answer      = 1'b0;
     data_answer_kind = ANSWER_NAK;
     if (!damaged) begin
-      if (!accepted_q || (capturing_q && packer_lost)) begin
+      if (!accepted_q || (capturing_q && lost)) begin
         data_answer      = !is_setup;
         data_answer_kind = ANSWER_NAK;
       end else if (!capturing_q) begin
@@ -402,6 +459,7 @@ module port_proxy
 
   // transmit
   logic [7:0] answer_pid;
+  logic       spoiled;
 
   always_comb begin
     case (answer_kind_q)
@@ -421,6 +479,8 @@ module port_proxy
     .start         (fire),
     .start_pid     (answer_pid),
     .start_data    (answer_kind_q == ANSWER_DATA),
+    .spoil         (clear),
+    .spoiled       (spoiled),
     .tx_data       (tx_data),
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),
@@ -450,7 +510,7 @@ module port_proxy
     end
   end
 
-  assign host_ack     = ack_packet && ack_wait_q;
+  assign host_ack     = ack_packet && ack_wait_q && !spoiled;
   assign release_slot = host_ack && slot_owned_q && !clear;
 
   // slot-free notice
@@ -460,9 +520,9 @@ module port_proxy
       free_slot  <= 2'd0;
     end else if (tunnel_in_reset) begin
       free_valid <= 1'b0;
-    end else if (release_slot) begin
+    end else if (release_slot || setup_release) begin
       free_valid <= 1'b1;
-      free_slot  <= slot;
+      free_slot  <= setup_release ? 2'd0 : slot;
     end else if (free_ready) begin
       free_valid <= 1'b0;
     end

@@ -19,8 +19,10 @@ module slot_table (
   output logic       hit,
   output logic [1:0] slot,
   output logic [9:0] count,
+  output logic       ep0_match,
 
-  input  logic       release_slot
+  input  logic       release_slot,
+  input  logic       release_ep0
 );
 
   logic [3:0] full_q;
@@ -44,7 +46,8 @@ module slot_table (
     end
   end
 
-  assign pick_1 = match[1] && (!match[2] || older_12_q) && (!match[3] || older_13_q);
+  assign ep0_match = match[0];
+  assign pick_1    = match[1] && (!match[2] || older_12_q) && (!match[3] || older_13_q);
   assign pick_2 = match[2] && (!match[1] || !older_12_q) && (!match[3] || older_23_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -79,6 +82,9 @@ module slot_table (
     end else begin
       if (release_slot) begin
         full_q[slot] <= 1'b0;
+      end
+      if (release_ep0) begin
+        full_q[0] <= 1'b0;
       end
       if (fill) begin
         full_q[fill_slot] <= 1'b1;

@@ -2,7 +2,8 @@
 // A prepare request starts the slot reads three cycles before the packet
 // starts, so the first word is in the buffer before the PID can be taken. Two
 // word registers absorb the two-cycle read latency while tx_ready pauses, and
-// the CRC16 follows the last data byte.
+// the CRC16 follows the last data byte. A spoil request during the packet
+// inverts the CRC16, so the host drops data that the tunnel may be refilling.
 module utmi_transmitter (
   input  logic        clk,
   input  logic        rst_n,
@@ -14,6 +15,9 @@ module utmi_transmitter (
   input  logic        start,
   input  logic [7:0]  start_pid,
   input  logic        start_data,
+
+  input  logic        spoil,
+  output logic        spoiled,
 
   output logic [7:0]  tx_data,
   output logic        tx_valid,
@@ -82,6 +86,8 @@ module utmi_transmitter (
   logic        load_byte;
   logic        pop;
   logic        capture;
+  logic        in_packet_q;
+  logic        corrupt;
 
   // tx_ready is used unregistered, because the PHY expects the next byte in the
   // cycle after it takes one.
@@ -129,6 +135,27 @@ module utmi_transmitter (
     end
   end
 
+  // The window runs from the prepare to the load of the last CRC byte, so a
+  // packet that the host has already received whole keeps its handshake.
+  assign corrupt = spoiled | spoil;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_packet_q <= 1'b0;
+      spoiled     <= 1'b0;
+    end else if (prepare) begin
+      in_packet_q <= 1'b1;
+      spoiled     <= spoil;
+    end else begin
+      if (advance && phase_q == SEND_CRC_LOW) begin
+        in_packet_q <= 1'b0;
+      end
+      if (spoil && in_packet_q) begin
+        spoiled <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_data <= 8'd0;
@@ -137,9 +164,9 @@ module utmi_transmitter (
     end else if (load_byte) begin
       tx_data <= data_byte;
     end else if (advance && phase_q == SEND_DATA) begin
-      tx_data <= ~crc_q[7:0];
+      tx_data <= crc_q[7:0] ^ {8{~corrupt}};
     end else if (advance && phase_q == SEND_CRC_LOW) begin
-      tx_data <= ~crc_q[15:8];
+      tx_data <= crc_q[15:8] ^ {8{~corrupt}};
     end
   end
 
