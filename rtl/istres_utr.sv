@@ -435,14 +435,10 @@ module istres_utr #(
     .replay_timeout    (replay_timeout),
     .enable            (enable),
     .link_up           (link_up),
+    .proxy_in_reset    (~core_utmi_rst_n),
     .busy              (tunnel_busy[0]),
     .up                (tunnel_up[0]),
-    .replay_started    (replay_started[0]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .frame_sent        (),
-    .frame_received    (),
-    .duplicate_dropped ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .replay_started    (replay_started[0])
   );
 
   sram_sp_512x32 u_retx_buf0 (
@@ -594,14 +590,10 @@ module istres_utr #(
     .replay_timeout    (replay_timeout),
     .enable            (enable),
     .link_up           (link_up),
+    .proxy_in_reset    (~core_utmi_rst_n),
     .busy              (tunnel_busy[1]),
     .up                (tunnel_up[1]),
-    .replay_started    (replay_started[1]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .frame_sent        (),
-    .frame_received    (),
-    .duplicate_dropped ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .replay_started    (replay_started[1])
   );
 
   sram_sp_512x32 u_retx_buf1 (
@@ -753,14 +745,10 @@ module istres_utr #(
     .replay_timeout    (replay_timeout),
     .enable            (enable),
     .link_up           (link_up),
+    .proxy_in_reset    (~core_utmi_rst_n),
     .busy              (tunnel_busy[2]),
     .up                (tunnel_up[2]),
-    .replay_started    (replay_started[2]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .frame_sent        (),
-    .frame_received    (),
-    .duplicate_dropped ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .replay_started    (replay_started[2])
   );
 
   sram_sp_512x32 u_retx_buf2 (
@@ -912,14 +900,10 @@ module istres_utr #(
     .replay_timeout    (replay_timeout),
     .enable            (enable),
     .link_up           (link_up),
+    .proxy_in_reset    (~core_utmi_rst_n),
     .busy              (tunnel_busy[3]),
     .up                (tunnel_up[3]),
-    .replay_started    (replay_started[3]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .frame_sent        (),
-    .frame_received    (),
-    .duplicate_dropped ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .replay_started    (replay_started[3])
   );
 
   sram_sp_512x32 u_retx_buf3 (
