@@ -3,7 +3,8 @@ port_proxy
 
 The port proxy stands in for the far device on one UTMI+ port. It answers every token from its
 own state, which is a table of endpoint contexts with their data toggles, the four prefetch slots
-of its tunnel and a short queue of OUT packets still on the link. OUT and SETUP data are packed
+of its tunnel, a short queue of OUT packets still on the link and a mirror of the far end's
+credits. OUT and SETUP data are packed
 into 32-bit words for the tunnel's ingress FIFO, and IN data is read from the tunnel's prefetch
 buffer on port B. Every answer starts exactly 7 ``utmi_clk`` cycles after the last byte of the host
 packet that it answers. There is one proxy per port (``u_proxy0`` to ``u_proxy3``), all on
@@ -15,8 +16,8 @@ packet that it answers. There is one proxy per port (``u_proxy0`` to ``u_proxy3`
    * - Module
      - Function
    * - ``port_proxy``
-     - token decision, OUT data stage, answer timing, outstanding OUT queue, notices, slot-free
-       notices
+     - token decision, OUT data stage, answer timing, outstanding OUT queue, credit mirror,
+       notices, slot-free notices
    * - ``utmi_receiver``
      - input registers, packet framing, PID and CRC5 check of tokens, CRC16 of data packets,
        quiet-cycle counter
@@ -27,7 +28,7 @@ packet that it answers. There is one proxy per port (``u_proxy0`` to ``u_proxy3`
    * - ``slot_table``
      - the four prefetch slots, their owner and byte count, oldest-first choice
    * - ``ingress_packer``
-     - CRC delay line, little-endian word packing and the trailer
+     - CRC delay line, little-endian word packing, the trailer and the flush mark
    * - ``usb_crc5``, ``usb_crc16``
      - token CRC check and data CRC step, both bit-reflected
 
@@ -85,7 +86,9 @@ A token (OUT, IN, SETUP or PING) is taken when its PID check and CRC5 are good a
 the one with its address, endpoint and direction (IN for IN tokens, OUT for the rest). A context
 is *available* if it exists or a free one can be allocated. A context is *pending* while an OUT or
 SETUP packet accepted for it is in the outstanding queue, and there is *room* while fewer than
-``MAX_OUT_FRAMES`` (3) packets of the port are in that queue.
+``MAX_OUT_FRAMES`` (3) packets of the port are in that queue. A token has *credit* while the
+credit counter of its class is above 0 (endpoint 0 is one class, every other endpoint the
+other).
 
 .. list-table:: Answer to each token
    :header-rows: 1
@@ -100,7 +103,7 @@ SETUP packet accepted for it is in the outstanding queue, and there is *room* wh
      - otherwise
      - NAK
    * - PING
-     - context available and not pending, room, ingress writer idle, tunnel not in reset
+     - context available and not pending, room, credit, ingress writer idle, tunnel not in reset
      - ACK
    * - PING
      - otherwise
@@ -162,8 +165,9 @@ OUT and SETUP data
 ~~~~~~~~~~~~~~~~~~
 
 The OUT or SETUP token is decided in its cycle 3 like any other. An OUT is *accepted* if its
-context is available and not pending, there is room, the ingress writer has closed its previous
-packet and the tunnel is not in reset. A SETUP needs the same except that its context may be
+context is available and not pending, there is room and credit, the ingress writer has closed its
+previous packet and written any flush mark it owes, and the tunnel is not in reset. A FLUSH or
+``tunnel_in_reset`` between the decision and the DATA packet withdraws the acceptance. A SETUP needs the same except that its context may be
 pending, because a device must take every SETUP. The expected toggle is the context's for OUT and
 DATA0 for SETUP. Only a DATA0 or DATA1 packet completes the transaction, and any other packet
 ends it without an answer.
@@ -183,14 +187,16 @@ ends it without an answer.
    * - accepted, toggle differs from the expected one
      - none
      - ACK (the data is dropped)
-   * - accepted, a word was lost to a full FIFO or the tunnel reset meanwhile
+   * - accepted, a word was lost to a full FIFO, or a FLUSH or tunnel reset came meanwhile (up to
+       and including the cycle of the end of the packet)
      - written so far, trailer with BAD
      - NAK after OUT, none after SETUP
    * - accepted and good
      - all, trailer without BAD
      - NYET after OUT, ACK after SETUP
 
-A good accepted packet enters the outstanding queue, which makes its context pending. Bytes are
+A good accepted packet enters the outstanding queue, which makes its context pending, and takes
+one credit of its class. Bytes are
 written as they arrive. Each byte waits in a two-byte delay line, since the CRC16 bytes cannot be
 told from data until ``rx_active`` falls, and the bytes that leave the line are payload. Payload
 byte *i* goes to bits ``8*(i mod 4)`` upwards of word *i* div 4, a last partial word is padded with
@@ -218,6 +224,12 @@ packet that started is closed by a trailer.
    * - 11:0
      - payload byte count, 0 to 512
 
+The flush mark is a single trailer word with kind ``KIND_FLUSH_MARK`` (``ingress_last`` high, bits
+29:0 zero). One mark is owed after ``rst_n``, after every FLUSH notice and after
+``tunnel_in_reset`` falls. It is written behind the trailer of the packet being written, if any,
+and before any new packet. The tunnel drops every ingress word up to the mark that answers its
+FLUSH, so the order is FLUSH notice, mark, new packets.
+
 IN data
 ~~~~~~~
 
@@ -231,6 +243,14 @@ After the DATA packet the proxy waits for the host's next packet. If that is an 
 correct PID byte and a clean end), the context's toggle flips, the slot is emptied and its number
 is written to the free FIFO. Any other packet leaves slot and toggle as they are, so the next IN
 gets the same data with the same PID. There is no timer.
+
+A FLUSH or ``tunnel_in_reset`` from the IN decision (cycle 3) up to the cycle in which the second
+CRC16 byte is loaded spoils the packet. The tunnel may already be refilling the slot, so the
+packet is finished at the normal length, every CRC16 byte not yet loaded goes out inverted, the
+host drops the packet, and a host ACK that follows changes nothing. A FLUSH after
+that point finds a good packet on the bus, so a host ACK then flips the toggle but frees no slot.
+The tunnel refills a flushed slot no sooner than a link round trip after its restart, while the
+FLUSH notice reaches us within a few cycles, so data read before the FLUSH is still the old data.
 
 Contexts and toggles
 ~~~~~~~~~~~~~~~~~~~~
@@ -255,6 +275,13 @@ never freed except by ``rst_n``.
      - the OUT context's toggle becomes 1, the packet leaves the queue
    * - good accepted SETUP
      - the IN context of the same address and endpoint, if there is one, goes to 1 at once
+   * - FLUSH or ``tunnel_in_reset`` with packets in the queue
+     - the context of each queued OUT packet flips, the context of each queued SETUP goes to 1
+
+A flushed packet was answered NYET or ACK, so the host has already moved its toggle, and we move
+ours as the OUT_ACK would have. Its data is lost with the resynchronization. A good accepted
+SETUP also frees slot 0 if it is full with data for the same address and endpoint 0, with a
+slot-free notice for slot 0, because that data belonged to the previous control transfer.
 
 Notices come in the order of the packets, because the tunnel sends its DATA frames and frees them in
 that order. The proxy therefore takes the SETUP or OUT kind from the head of its queue and the
@@ -273,8 +300,13 @@ Notices
    * - OUT_ACK
      - head of the outstanding queue removed, toggle change as above
    * - FLUSH
-     - outstanding queue and every slot cleared, a host ACK still outstanding then flips the
-       toggle but sends no slot-free notice
+     - toggles of the queued packets moved, outstanding queue, credit counters and every slot
+       cleared, a packet being written marked lost, a flush mark owed, IN data being sent spoiled
+   * - CREDIT
+     - the credit counter of the class in bit 22 (1 endpoint 0, 0 general) goes up by one
+
+The two credit counters are 3 bits wide. The tunnel sends at most 3 general and 1 endpoint 0
+credits beyond the packets it has committed, so they never pass 4.
 
 A notice is taken in every cycle that ``notice_valid`` is high. A slot-free notice stays on
 ``free_valid`` until ``free_ready``. The free FIFO cannot be full then, because the tunnel must read
@@ -289,10 +321,11 @@ Special cases
    * - Case
      - Behaviour
    * - ``tunnel_in_reset`` high
-     - IN and PING get NAK, OUT data gets NAK, SETUP gets no answer. The queue, the slots and a
-       waiting slot-free notice are cleared, and a packet being written is marked lost
-   * - OUT_ACK with an empty queue (a packet written before a FLUSH and sent after it)
-     - the context's toggle flips
+     - IN and PING get NAK, OUT data gets NAK, SETUP gets no answer. As for a FLUSH, and a waiting
+       slot-free notice is dropped. The flush mark is written after it falls
+   * - OUT_ACK with an empty queue
+     - ignored. The tunnel drains pre-flush packets and silences OUT_ACKs after a proxy reset, so
+       this does not happen in normal operation
    * - SETUP to a pending context
      - accepted if there is room, so a context can have several packets in the queue
    * - DATA2, MDATA, or a data packet without a token before it
@@ -303,7 +336,8 @@ Special cases
 Reset
 ~~~~~
 
-``rst_n`` clears every context, slot, queue entry and pipeline register. ``tx_valid``,
-``ingress_valid``, ``free_valid``, ``pref_read`` and ``context_overflow`` are low and ``tx_data`` is
-zero during and after reset. The ingress FIFO is reset at the same time from the AND of both
+``rst_n`` clears every context, slot, queue entry, credit counter and pipeline register, and owes a
+flush mark. ``tx_valid``, ``ingress_valid``, ``free_valid``, ``pref_read`` and ``context_overflow``
+are low and ``tx_data`` is zero during reset. The mark is the first ingress word after reset, and
+every OUT, PING and SETUP is refused until the tunnel's CREDIT notices arrive. The ingress FIFO is reset at the same time from the AND of both
 raw resets, so no partial packet survives on either side.

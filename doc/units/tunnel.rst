@@ -6,8 +6,9 @@ its proxy into DATA frames, keeps each frame until the peer acknowledges it, and
 oldest unacknowledged frame when the replay timer runs out or a NAK arrives. In the other direction
 it takes the frames that the receiver routes to it, writes new IN data into a free prefetch slot and
 tells the proxy when the slot is full. CONTROL, RESYNC and RESYNC_ACK frames carry the counts and
-the resynchronization. There are four tunnels (``u_tunnel0`` to ``u_tunnel3``), each on the gated
-clock of its own ``u_cg_tunnelN``.
+the resynchronization. The tunnel also passes every credit that the peer grants on to the proxy,
+which accepts a packet from the host only with a credit of its class in hand. There are four
+tunnels (``u_tunnel0`` to ``u_tunnel3``), each on the gated clock of its own ``u_cg_tunnelN``.
 
 .. list-table:: Modules of the tunnel
    :header-rows: 1
@@ -15,16 +16,17 @@ clock of its own ``u_cg_tunnelN``.
    * - Module
      - Function
    * - ``tunnel``
-     - joins the blocks, orders the notices to the proxy, forms ``busy``
+     - joins the blocks, orders the notices to the proxy, catches a proxy reset, forms ``busy``
    * - ``tunnel_ingress``
-     - reads the ingress FIFO, writes payload words into the ring, commits a frame at its trailer
+     - reads the ingress FIFO, writes payload words into the ring, commits a frame at its trailer,
+       drops packets up to the flush mark
    * - ``tunnel_transmit``
      - frame table, sequence and acknowledgment pointers, choice of the next frame, header words,
        ring reads and the ring's single port
    * - ``tunnel_receive``
      - header capture, sequence check, slot choice, prefetch writes, slot states, slot-free notices
    * - ``tunnel_link_state``
-     - resynchronization, counts, owed flags and the timer
+     - resynchronization, counts, owed flags, the timer, the credits told to the proxy and the drain
 
 Ports
 ~~~~~
@@ -65,15 +67,18 @@ Ports
    * - ``replay_timeout[15:0]``, ``enable``, ``link_up``
      - in
      - configuration and the synchronized link state
+   * - ``proxy_in_reset``
+     - in
+     - high while the core half of the core/utmi crossing reset is asserted (see Proxy reset)
    * - ``busy``
      - out
      - registered, high while the tunnel has work (see Clock gating)
    * - ``up``
      - out
      - the tunnel is in state UP
-   * - ``replay_started``, ``frame_sent``, ``frame_received``, ``duplicate_dropped``
+   * - ``replay_started``
      - out
-     - one-cycle event pulses
+     - one-cycle pulse when a replay starts
 
 The parameter ``TUNNEL`` (0 to 3) is the value of the H0 tunnel field that the tunnel sends and
 accepts. The tunnel has no ``clk_free`` port, because nothing in it needs an ungated clock.
@@ -136,7 +141,7 @@ When nothing is being sent, the tunnel picks the next frame in this order and ra
      - owed (a RESYNC was received)
    * - 3
      - CONTROL with NAK set
-     - UP and a NAK is owed
+     - UP and a NAK or a probe is owed
    * - 4
      - DATA
      - UP, not holding, a frame at the send pointer, and either a replay or a credit of its class
@@ -191,8 +196,10 @@ from flops, and the payload goes from the wrapper's capture register through one
 ``tx_data``.
 
 A DATA frame at the highest sequence number sent so far is new and uses one credit of its class. A
-replay uses none. Sending a DATA or CONTROL frame clears the owed acknowledgment and credit, and a
-CONTROL frame also clears the owed NAK. An event that sets one of these flags in the same cycle
+replay uses none. The proxy already holds a credit for every packet it writes (see Credits for the
+proxy), so this check never holds a frame back in normal operation, and we keep it only as a guard.
+Sending a DATA or CONTROL frame clears the owed acknowledgment and credit, and a CONTROL frame also
+clears the owed NAK and probe. An event that sets one of these flags in the same cycle
 wins, so the next frame carries it.
 
 Received frames
@@ -220,8 +227,8 @@ The header takes effect two cycles after ``rx_end``, and only with ``rx_crc_ok``
      - In RESYNCING
      - In UP
    * - RESYNC
-     - restart, RESYNC_ACK owed
-     - restart, RESYNC_ACK owed
+     - restart, RESYNC_ACK and CONTROL owed
+     - restart, RESYNC_ACK and CONTROL owed
    * - RESYNC_ACK
      - UP and CONTROL owed, if the quiet wait is over, else dropped
      - dropped
@@ -233,7 +240,7 @@ The header takes effect two cycles after ``rx_end``, and only with ``rx_crc_ok``
      - as CONTROL, and ``rx_expected`` + 1 and ack owed if a slot took it
    * - DATA, seq behind (``rx_expected`` - seq in 1 to 128)
      - dropped
-     - as CONTROL, dropped, ack owed, ``duplicate_dropped``
+     - as CONTROL, dropped, ack owed
    * - DATA, seq ahead
      - dropped
      - as CONTROL, dropped, NAK owed
@@ -244,7 +251,8 @@ Credit fields are taken as they are, since the link keeps frames in order and ev
 its sender's current counts.
 
 A NAK moves the send pointer back to the acknowledged pointer and starts a replay, unless a replay
-is already under way. A replay is under way from its start until every frame that had been sent at
+is already under way. A NAK that finds nothing unacknowledged, after the ack of its own frame, owes
+a CONTROL frame instead, which answers the peer's probe with our current counts. A replay is under way from its start until every frame that had been sent at
 that time is acknowledged. A NAK in that time was made before the peer saw the replayed frames, and
 obeying it would send them twice in a row. A frame lost during a replay is therefore recovered by
 the replay timer.
@@ -291,14 +299,24 @@ Link state
    * - sequence pointers
      - 0
      - acknowledged, send, highest sent, next free, next OUT_ACK notice
+   * - told general, endpoint 0
+     - 0, 0
+     - credits passed to the proxy in CREDIT notices
+   * - queued general, endpoint 0
+     - 0, 0
+     - packets committed to the frame table per class
+   * - awaiting mark
+     - 0
+     - a FLUSH notice went out and its flush mark has not arrived
 
-A restart clears the counts, the frame table, the slots and the owed acknowledgment, credit and
-NAK, sets ``hold`` and owes a FLUSH notice. Its sources are reset, a rising edge of ``link_up`` and
-``enable`` together (relock), and a received RESYNC. A relock also sets RESYNCING, clears
-``quiet`` and drops an owed RESYNC or RESYNC_ACK, while a received RESYNC owes a RESYNC_ACK and
-keeps the state. A relock in the same cycle as a received RESYNC acts as a relock.
+A restart clears the counts, the frame table, the slots and the owed acknowledgment, credit, NAK
+and probe, sets ``hold``, owes a FLUSH notice and starts the ingress drain. Its sources are reset,
+a rising edge of ``link_up`` and ``enable`` together (relock), and a received RESYNC. A relock
+also sets RESYNCING, clears ``quiet`` and drops an owed RESYNC or RESYNC_ACK, while a received
+RESYNC owes a RESYNC_ACK and a CONTROL frame and keeps the state. The CONTROL goes out once we are
+UP and ends the peer's hold without a probe. A relock in the same cycle as a received RESYNC acts as a relock.
 
-One 16-bit timer serves four purposes, chosen by state. It restarts from 0 whenever its purpose
+One 16-bit timer serves three purposes, chosen by state. It restarts from 0 whenever its purpose
 changes, on every restart, on every DATA frame sent, on every acknowledgment that moves the
 acknowledged pointer, and after every expiry. It expires when it equals ``replay_timeout``, so the
 period is ``replay_timeout`` + 1 cycles. Because a DATA frame restarts it, a replay starts only when
@@ -320,23 +338,30 @@ cycles after it was last sent unless a NAK asks for it.
    * - UP, a sent frame is unacknowledged
      - replay
      - send pointer back to the oldest unacknowledged frame, replay under way, ``replay_started``
-   * - UP, nothing unacknowledged, a slot not full
-     - keepalive
-     - credit owed, so a CONTROL frame repeats the counts
-   * - UP, nothing unacknowledged, every slot full
+   * - UP, nothing unacknowledged, held with a committed frame, or a class starved
+     - probe
+     - probe owed, so a CONTROL frame with NAK set goes out
+   * - UP, otherwise
      - stopped
      -
 
-The quiet wait makes sure that a RESYNC_ACK that answers a RESYNC from before the restart has
-arrived and been dropped before our first RESYNC goes out. The keepalive repairs a lost CONTROL
-frame when nothing else would carry the counts, for example the CONTROL frame that releases the
-peer's hold.
+A class is starved when the queued count of the class equals the peer's granted count, so the proxy
+has no credit left for it. The quiet wait makes sure that a RESYNC_ACK that answers a RESYNC from
+before the restart has arrived and been dropped before our first RESYNC goes out.
+
+The probe repairs a lost CONTROL frame from the side that has work. If the CONTROL that would end
+our hold is lost, our waiting DATA frame makes us probe, and the peer answers the NAK with a CONTROL
+frame. If the CONTROL that returns a credit is lost, our proxy refuses every packet of that class,
+so no frame shows the need, and we probe because the class is starved. A starved tunnel keeps its
+clock running until the peer's host frees a slot. An idle tunnel with credit in both classes stops
+its timer, so every tunnel gate can close while the links are up and no data is waiting.
 
 Notices
 ~~~~~~~
 
 Notices are loaded into the ``notice_data`` register whenever it is empty or taken, FLUSH first,
-then OUT_ACK in sequence order, then SLOT_FILL in the order the slots were filled. A restart drops
+then OUT_ACK in sequence order, then SLOT_FILL in the order the slots were filled, then CREDIT
+(endpoint 0 before general). Nothing but the FLUSH leaves while a FLUSH is owed. A restart drops
 the OUT_ACK and SLOT_FILL notices not yet loaded, because the FLUSH behind them clears the same
 state in the proxy.
 
@@ -355,15 +380,74 @@ state in the proxy.
    * - FLUSH
      - 2
      - none
+   * - CREDIT
+     - 3
+     - 22 class (1 endpoint 0, 0 general)
+
+Credits for the proxy
+~~~~~~~~~~~~~~~~~~~~~
+
+We send one CREDIT notice for each credit of the peer, so the proxy can refuse packets that
+would have to wait for credit in the ring. The told count of a class goes up by one with each
+CREDIT notice loaded, and a notice is owed while it differs from the peer's granted count. A
+restart sets both told counts to 0 while the peer's counts go back to 3 and 1, so right after the
+FLUSH the proxy gets 3 general and 1 endpoint 0 credits, before the peer's first frame arrives.
+Packets accepted in that time wait in the ring until ``hold`` clears. Every later increase of the
+peer's H1 counts gives one more notice per step. The proxy spends a credit for every packet it
+queues, and we count the packets committed to the frame table per class, so the proxy's credit
+plus the packets still in the ingress FIFO always equals told minus queued.
+
+Flush and the ingress drain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Packets that are in the ingress FIFO at a flush were accepted by a proxy that has since forgotten
+them, so they must not become frames. The proxy writes a flush mark (a trailer of kind
+``KIND_FLUSH_MARK``, every other bit 0) when it takes a FLUSH notice, behind the trailer of any
+packet it was writing, and also when its ``tunnel_in_reset`` falls. The order in the ingress FIFO
+is therefore FLUSH notice taken, then the mark, then new packets.
+
+The tunnel drains from the cycle of the restart (or of a proxy reset) until the mark that answers
+its FLUSH notice. While draining it pops every word, writes nothing into the ring and commits
+nothing, and a packet that was open when the drain began is dropped at its trailer. The drain ends
+on the first mark popped after the FLUSH notice was loaded. Only one FLUSH is out at a time: if a
+restart comes while we still wait for a mark, the next FLUSH is held back until that mark
+arrives, because the packets between the two marks belong to the flushed proxy as well. A mark
+that arrives when no FLUSH is out, for example the one written after a proxy reset, is dropped.
+Since the proxy has no credit between a flush and the next CREDIT notice, and CREDIT notices come
+after the FLUSH, no packet is ever lost between two marks.
+
+Proxy reset
+~~~~~~~~~~~
+
+A reset on the utmi side empties the ingress, notice and slot-free FIFOs at both ends, and the
+proxy forgets its contexts, slots and credits. ``proxy_in_reset`` can rise while our clock is
+stopped, so it sets a sticky flag asynchronously, and the flag is synchronized through two flops
+(``u_proxy_reset_sync``) before use. The flag clears once it has been seen after the reset was
+released. The synchronized flag acts for at least three cycles and as long as the reset lasts,
+and in every such cycle the tunnel:
+
+* frees every full prefetch slot and adds its credit to the granted count of its class, which owes
+  a credit to the peer,
+* drops the SLOT_FILL notices not yet loaded and empties the notice register,
+* marks every frame in the table silent, so it is acknowledged on the link but gives no OUT_ACK,
+* sets the told counts to the queued counts, so the proxy is told again of every credit not taken
+  by a frame in the table,
+* owes a FLUSH and drains the ingress FIFO.
+
+When the flag has fallen, the FLUSH goes out, then the SLOT_FILL notices of slots filled since,
+then the CREDIT notices. The link state, the frame table and the sequence numbers are kept. The
+flush mark that the proxy writes when its reset ends also wakes our clock, which is how a tunnel
+whose gate was closed learns of the reset.
 
 Clock gating
 ~~~~~~~~~~~~
 
 ``busy`` is the registered OR of: ingress or slot-free FIFO not empty, a word in the ingress
-buffer, a frame requested, chosen or being sent, a notice owed or in the notice register, the timer
-running, a frame being received or its header about to take effect, and a SLOT_FILL queued. It is 1
-during reset. ``tx_request`` is high only while ``busy`` is, so it holds low while the clock is
-stopped. Because the keepalive runs whenever a slot is free, an UP tunnel keeps its clock running.
+buffer, a frame requested, chosen or being sent, a notice owed or in the notice register (FLUSH,
+OUT_ACK, SLOT_FILL or CREDIT), the timer running, a frame being received or its header about to
+take effect, and the synchronized proxy reset flag. It is 1 during reset. ``tx_request`` is high
+only while ``busy`` is, so it holds low while the clock is stopped. An UP tunnel with nothing
+unacknowledged, nothing waiting and credit in both classes has ``busy`` low.
 
 Same-cycle events
 ~~~~~~~~~~~~~~~~~
@@ -393,12 +477,21 @@ Same-cycle events
      - the slot stays free and no SLOT_FILL is queued
    * - slot-free notice and a fill of the same slot
      - cannot happen in normal operation, the fill wins
+   * - proxy reset and a fill
+     - the filled slot stays full and its SLOT_FILL follows the FLUSH
+   * - proxy reset and a frame commit
+     - the frame is committed silent
+   * - restart and a proxy reset
+     - the restart wins, the told counts go to 0
 
 Reset and resynchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After reset the tunnel is in RESYNCING with ``hold`` set and owes a FLUSH, which is on
-``notice_valid`` from the first clock edge after reset. If ``link_up`` and ``enable`` are high, the timer
+After reset the tunnel is in RESYNCING with ``hold`` set, owes a FLUSH and drains. The FLUSH is on
+``notice_valid`` from the first clock edge after reset. Because the core reset also resets the
+crossings, the proxy reset flag is seen a few cycles later, which empties the notice register and
+owes the FLUSH again, so a testbench sees one or two FLUSH notices, followed by the CREDIT notices
+for 3 general and 1 endpoint 0 credits. If ``link_up`` and ``enable`` are high, the timer
 runs the quiet wait, and ``tx_request`` for the first RESYNC rises on the (``replay_timeout`` + 3)th
 clock edge after ``rst_n`` is released. RESYNC is repeated every ``replay_timeout`` + 1 cycles,
 plus the wait for the grant, until a RESYNC_ACK arrives. The tunnel is then UP and sends a CONTROL
@@ -409,6 +502,5 @@ If ``link_up`` or ``enable`` is low, the tunnel requests no frame, ignores recei
 new OUT packets and stops its timer. The rising edge of both together is a relock, which restarts
 the tunnel as above with another FLUSH.
 
-Packets that were in the ingress FIFO at a restart are sent after it as new frames. Their OUT_ACK
-notices reach a proxy that has flushed them, which the proxy treats as an OUT_ACK with an empty
-queue.
+Packets that were in the ingress FIFO at a restart are dropped by the drain, so every OUT_ACK
+after a FLUSH belongs to a packet that the proxy queued after it.
