@@ -97,6 +97,7 @@ module tunnel_link_state
   logic [7:0]  queued_ep0_next;
   logic        awaiting_mark;
   logic        starved;
+  logic        probe_wanted;
 
   timer_mode_t timer_mode;
   timer_mode_t timer_mode_q;
@@ -147,7 +148,7 @@ module tunnel_link_state
       timer_mode = TIMER_RESYNC;
     end else if (unacknowledged) begin
       timer_mode = TIMER_REPLAY;
-    end else if (data_held || starved) begin
+    end else if (probe_wanted) begin
       timer_mode = TIMER_PROBE;
     end else begin
       timer_mode = TIMER_OFF;
@@ -164,11 +165,15 @@ module tunnel_link_state
   assign replay_expired = timer_fire & (timer_mode == TIMER_REPLAY);
   assign nak_taken      = take_counts & apply_nak;
 
+  // The probe condition is registered to keep its compares off the replay
+  // path. A probe one cycle late or early changes nothing for the peer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       timer        <= '0;
       timer_mode_q <= TIMER_OFF;
+      probe_wanted <= 1'b0;
     end else begin
+      probe_wanted <= data_held | starved;
       timer_mode_q <= timer_mode;
       if (timer_clear) begin
         timer <= '0;
