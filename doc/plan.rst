@@ -111,9 +111,10 @@ Sequence and acknowledgment
   DATA frames carry the sequence numbers 0, 1, 2 and so on, modulo 256. Each end keeps the next
   sequence number it expects. A DATA frame with that number and a good CRC is accepted. A frame
   behind it (a replay of one already accepted) is dropped, though its acknowledgment and credit
-  fields are still used. A frame ahead of it (an earlier one was lost) is dropped, and the receiving
-  end sends a CONTROL frame with the NAK flag once. Every frame carries its sender's acknowledgment
-  count (the next number it expects) and its two credit counts.
+  fields are still used, and the receiving end then owes an acknowledgment. A frame ahead of it (an
+  earlier one was lost) is dropped, and the receiving end sends a CONTROL frame with the NAK flag,
+  once for each gap. Every frame carries its sender's acknowledgment count (the next number it
+  expects) and its two credit counts.
 
 Replay
   On acknowledgment count A, the sender frees every frame before A. If the oldest unacknowledged
@@ -129,19 +130,38 @@ Credits
   The same rule holds the other way for OUT frames and the far end's slots. A replay uses no new
   credit.
 
+  A credit is taken when a packet is queued, not when its frame is sent. The tunnel passes every
+  credit that the far end grants to its proxy as a CREDIT notice, and the proxy keeps one counter for
+  each class. OUT and PING get NAK (and SETUP no answer) while the counter of their class is zero, so
+  every packet in the ring already owns a far-end credit. A bulk frame waiting for credit at the head
+  of the ring would otherwise hold back an endpoint-0 frame behind it, which the reserved slot is
+  meant to prevent.
+
 CONTROL frames
   A tunnel that owes an acknowledgment, a credit or a NAK and has no eligible DATA frame sends a
   CONTROL frame, which is a header and a CRC. It needs no credit, no sequence number and no
   retransmit space. This keeps a one-way stream going.
 
+Probes
+  A CONTROL frame can be lost, and the credit or the end of a hold that it carried with it. The end
+  that is waiting repairs this. An up tunnel with nothing unacknowledged runs its replay timer while a
+  DATA frame is held back or while every credit of a class that the peer granted is taken by a
+  queued packet, and on expiry it sends a CONTROL frame with NAK set (a probe). A NAK that finds
+  nothing to replay makes the receiving end send a CONTROL frame with its current counts. A tunnel
+  with nothing to send, nothing unacknowledged and a credit in both classes runs no timer, so its gate
+  closes when the link is idle.
+
 Resynchronization
-  After each core reset and each link-up, every tunnel clears its sequence, acknowledgment, credit
-  and retransmit state and sends RESYNC, repeated every replay timeout until a RESYNC_ACK arrives.
-  DATA and CONTROL frames that arrive meanwhile are stale and are dropped. On RESYNC_ACK the tunnel is
-  up and sends a CONTROL frame at once. An end that receives a RESYNC clears the same state, answers
-  RESYNC_ACK, tells its proxy to flush, and sends no DATA frame until a frame other than RESYNC
-  arrives from the peer. Because the link is in order, no late repeat of the RESYNC can follow that
-  frame, so a repeat never wipes data already exchanged.
+  After each core reset, each link-up, each rise of the ``ENABLE`` bit and each received RESYNC, a
+  tunnel restarts: it clears its sequence, acknowledgment, credit and retransmit state, sends FLUSH
+  to its proxy, and drops every ingress word up to the flush mark that the proxy writes in answer.
+  After a reset or link-up it waits one replay timeout, so that nothing of the old exchange is still
+  on the link, and then sends RESYNC every replay timeout until a RESYNC_ACK arrives. RESYNC_ACK
+  frames before its first RESYNC, and DATA and CONTROL frames before the RESYNC_ACK, are stale and
+  are dropped. On RESYNC_ACK the tunnel is up. An end that receives a RESYNC answers RESYNC_ACK and
+  owes a CONTROL frame. After every restart a tunnel holds back DATA frames until a DATA or CONTROL
+  frame arrives from the peer. Because the link is in order, no late repeat of a RESYNC can follow
+  such a frame, so a repeat never wipes data already exchanged.
 
 Toggles
   An accepted OUT or SETUP packet makes its context pending. OUT is answered NYET and SETUP ACK, and
@@ -150,6 +170,14 @@ Toggles
   frame keeps its sequence number and is dropped by the far end as a duplicate, so no toggle changes
   twice. An OUT packet whose toggle does not match is answered ACK and dropped, as USB requires for a
   retry. IN data is sent as DATA0 or DATA1 by the IN context's toggle, which flips on the host's ACK.
+
+Flushes
+  A restart loses the packets that were pending. The host has already seen NYET for them and moved
+  its toggle, so a flush flips the toggle of every pending OUT context and sets that of a pending
+  SETUP context to 1, then clears pending. IN data that the proxy is sending when a flush arrives is
+  finished with an inverted CRC16, so the host sees a bad packet and asks again. A good SETUP frees
+  slot 0 if it holds data for the same device, because that data belonged to the previous control
+  transfer.
 
 The message model and the pipeline model of this protocol, their sizes and what they found are in
 :doc:`protocol_model`.
