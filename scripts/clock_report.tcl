@@ -74,6 +74,7 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 
 # Insertion delay and skew
+set extremes {}
 puts [format "%-6s %-12s %9s %10s %10s %9s" corner clock registers "insertion" "earliest" "skew"]
 foreach corner {slow fast} {
     set latest [dict create]
@@ -84,9 +85,11 @@ foreach corner {slow fast} {
             dict incr count $clock
             if {![dict exists $latest $clock] || $time > [dict get $latest $clock]} {
                 dict set latest $clock $time
+                dict set latest_pin $clock [get_full_name $pin]
             }
             if {![dict exists $earliest $clock] || $time < [dict get $earliest $clock]} {
                 dict set earliest $clock $time
+                dict set earliest_pin $clock [get_full_name $pin]
             }
         }
     }
@@ -97,8 +100,10 @@ foreach corner {slow fast} {
             [check "$corner $clock skew" $skew $max_skew max]"]
         puts [format "%-6s %-12s %9d %10.3f %10.3f %9.3f  %s" $corner $clock [dict get $count $clock] \
             $insertion [dict get $earliest $clock] $skew $marks]
+        lappend extremes "$corner $clock: latest [dict get $latest_pin $clock], earliest [dict get $earliest_pin $clock]"
     }
 }
+puts [join $extremes \n]
 puts ""
 
 # Regional gates

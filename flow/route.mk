@@ -1,0 +1,90 @@
+# Clock tree, routing and finishing of istres_utr
+
+CTS_INPUTS := $(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl $(FUNC_SDC)
+ROUTE_INPUTS := $(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/route.tcl $(FUNC_SDC)
+FINISH_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
+
+INPUTS_3_cts = $(CTS_INPUTS)
+INPUTS_4_route = $(ROUTE_INPUTS)
+INPUTS_final = $(FINISH_INPUTS)
+
+# The input hash needs the previous stage's database, so that stage is
+# built first. Only a change of content reruns a stage.
+$(FLOW_DIR)/3_cts.inputs: | $(FLOW_DIR)/2_place.odb
+$(FLOW_DIR)/4_route.inputs: | $(FLOW_DIR)/3_cts.odb
+$(FLOW_DIR)/final.inputs: | $(FLOW_DIR)/4_route.odb
+
+.PHONY: cts route finish clock-report clock-report-bad
+
+cts: $(FLOW_DIR)/3_cts.odb
+route: $(FLOW_DIR)/4_route.odb
+finish: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_func.sdc $(FLOW_DIR)/final_shift.sdc
+
+$(FLOW_DIR)/3_cts.odb: $(FLOW_DIR)/3_cts.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PNR_ENV) $(OPENROAD) -no_init -exit flow/cts.tcl > $(FLOW_DIR)/logs/3_cts.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/3_cts.log; exit 1; }
+	@grep -E '^cts: (branch|.*mean latency|slow|fast)' $(FLOW_DIR)/logs/3_cts.log
+
+$(FLOW_DIR)/4_route.odb: $(FLOW_DIR)/4_route.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PNR_ENV) $(OPENROAD) -no_init -exit flow/route.tcl > $(FLOW_DIR)/logs/4_route.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/4_route.log; exit 1; }
+	@grep -E '^(grt|route):' $(FLOW_DIR)/logs/4_route.log
+
+# final.odb, final.def and final.v come from one run.
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PNR_ENV) $(OPENROAD) -no_init -exit flow/finish.tcl > $(FLOW_DIR)/logs/5_finish.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_finish.log; exit 1; }
+	@grep -E '^final:' $(FLOW_DIR)/logs/5_finish.log
+
+$(FLOW_DIR)/final_%.sdc: $(FLOW_DIR)/final.odb constraints/%.sdc
+	$(PNR_ENV) HANDOFF_MODE=$* $(OPENROAD) -no_init -exit flow/finish.tcl > $(FLOW_DIR)/logs/5_sdc_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_sdc_$*.log; exit 1; }
+
+# GDS
+# The kit's technology file gets the LEFs by absolute path, so the DEF keeps
+# its vias wherever it lies. The SRAMs' empty bit-cell placeholders are
+# allowed to stay empty.
+KIT := $(PDK_ROOT)/ihp-sg13g2
+KLAYOUT_LEFS := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(KIT)/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+STREAM_GDS := $(KIT)/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_512x32_c2_bm_bist.gds $(KIT)/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_512x32_c2_bm_bist.gds
+LAYER_MAP := $(KIT)/libs.tech/klayout/tech/sg13g2.map
+
+$(FLOW_DIR)/klayout.lyt: $(KIT)/libs.tech/klayout/tech/sg13g2.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(FLOW_DIR)) --map-files $(LAYER_MAP)
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
+	  QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=istres_utr -rd in_def=$(FLOW_DIR)/final.def \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/5_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_gds.log; exit 1; }
+	mv $@.tmp $@
+
+# Clock report
+# By default on the final database; CLOCK_DB names another.
+CLOCK_DB ?= $(FLOW_DIR)/final.odb
+clock-report: $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) $(PNR_ENV) $(OPENROAD) -no_init -exit scripts/clock_report.tcl 2>&1 \
+	  | grep -v -E '^\[(INFO|WARNING)|^OpenROAD|^Features|^This program|^Components' ; exit $${PIPESTATUS[0]}
+
+# The report must reject a tree whose link gate is clocked late and name
+# every missed target in the expected list.
+CLOCK_BAD_CASE := tests/cases/clock_report_bad
+clock-report-bad: $(FLOW_DIR)/3_cts.odb
+	CTS_DB=$(FLOW_DIR)/3_cts.odb BAD_DB=$(FLOW_DIR)/clock_report_bad.odb $(PNR_ENV) \
+	  $(OPENROAD) -no_init -exit $(CLOCK_BAD_CASE)/break.tcl > $(FLOW_DIR)/logs/clock_report_bad.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/clock_report_bad.log; exit 1; }
+	CLOCK_DB=$(FLOW_DIR)/clock_report_bad.odb $(PNR_ENV) $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	  > $(FLOW_DIR)/clock_report_bad.txt 2>&1; status=$$?; grep -E 'MISSED|clock_report' $(FLOW_DIR)/clock_report_bad.txt; \
+	  if [ $$status -eq 0 ]; then echo "clock_report passed a bad database"; exit 1; fi
+	@while read -r line; do \
+	  grep -qF "MISSED: $$line" $(FLOW_DIR)/clock_report_bad.txt || { echo "not reported: $$line"; exit 1; }; \
+	done < $(CLOCK_BAD_CASE)/expected.txt
+	@echo "clock_report rejected the bad database as expected"

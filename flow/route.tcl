@@ -1,0 +1,86 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+load_stage $build_dir/3_cts.odb
+set block [ord::get_db_block]
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+proc report_slack {stage} {
+    foreach corner {slow fast} {
+        foreach clock [all_clocks] {
+            set clock_name [get_name $clock]
+            foreach kind {max min} {
+                set worst 0.0
+                set total 0.0
+                foreach path [find_timing_paths -path_group $clock_name -path_delay $kind -corner $corner \
+                    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+                    set slack [get_property $path slack]
+                    set worst [expr {min($worst, $slack)}]
+                    set total [expr {$total + $slack}]
+                }
+                puts [format "%s: %-5s %-12s %-5s WNS %8.3f ns  TNS %10.3f ns" $stage $corner $clock_name \
+                    [expr {$kind eq "max" ? "setup" : "hold"}] $worst $total]
+            }
+        }
+    }
+}
+
+# Global route
+# Routing stops here when any edge overflows, since the detailed router
+# spends hours on a congested guide and still fails.
+if {[catch {global_route -congestion_iterations 50 -verbose \
+        -congestion_report_file $report_dir/4_route_congestion.rpt} message]} {
+    write_db $build_dir/4_route.congested.odb
+    fail "global route left overflow ($message), see $report_dir/4_route_congestion.rpt"
+}
+
+# Repair at global route
+# Setup is repaired in the functional view. Hold repair sees the scan shift
+# paths as well.
+estimate_parasitics -global_routing
+global_route -start_incremental
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+repair_design
+repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+detailed_placement
+check_placement -verbose
+if {[catch {global_route -end_incremental -congestion_report_file $report_dir/4_route_incremental_congestion.rpt} message]} {
+    write_db $build_dir/4_route.congested.odb
+    fail "incremental global route left overflow ($message)"
+}
+
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -global_routing
+report_slack grt
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $report_dir/4_grt_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $report_dir/4_grt_hold.rpt
+write_db $build_dir/4_grt.odb
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+check_antennas -report_file $report_dir/4_grt_antenna.rpt
+
+# Detailed route
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+    -output_drc $report_dir/4_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $report_dir/4_route_antenna.rpt
+
+set violations 0
+if {[file exists $report_dir/4_route_drc.rpt]} {
+    set channel [open $report_dir/4_route_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+puts "route: $violations router violations"
+
+write_db $build_dir/4_route.odb
