@@ -16,8 +16,15 @@ Each end is a tunnel with a retransmit ring, an ack count, credit counts, two
 prefetch slots and a source of payloads. Each direction of the link is an
 in-order channel of two frames. A frame can be lost at any time, which also
 stands for a CRC error. Either end can take a core reset or a link relock, and
-a relock also empties the frames in flight towards that end. Replay timeouts
-fire at any time while unacknowledged frames exist.
+a relock also empties the frames in flight towards that end.
+
+One replay timer per end runs only while the end has work. It runs while
+RESYNCING, while a sent frame is unacknowledged (the replay), and while the end
+is UP with nothing unacknowledged but a DATA frame waiting, either for credit
+or behind its hold (the probe, change 3). On expiry it replays, repeats the
+RESYNC or sends a probe. Expiry is not timed and can happen at any moment the
+timer runs. The one exception is that a new probe waits until the previous one
+has left the link, because the timeout is longer than the round trip.
 
 Every frame type is handled explicitly in every state. DATA and CONTROL
 received while resynchronizing are dropped, and RESYNC_ACK received while UP is
@@ -32,9 +39,13 @@ error:
 - a retransmit entry freed before the peer accepted its payload, or freed
   twice (this is the OUT toggle flipping twice).
 
-Liveness is checked as well. Once faults stop, every transfer that the host can
-take must still be able to complete, so a lost frame that no timer repairs
-shows up as a failure.
+Two properties are checked once faults have stopped, so that a reset cannot
+stand in for the repair of a lost frame. From every state the pair must be
+able to reach rest, where both ends are UP, every transfer is done, nothing is
+in flight or owed and neither timer runs. Scenario 3 can never rest, because
+its far end waits for credit for ever, so there we check only that every
+transfer the host can take still completes. The verifier reports a state in
+which no rule can fire as a deadlock, unless it is the state at rest.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -58,7 +69,7 @@ shows up as a failure.
      - 2
      - link and FIFO depth
 
-The link model is run in three scenarios.
+The link model is run in four scenarios.
 
 .. list-table::
    :header-rows: 1
@@ -69,13 +80,17 @@ The link model is run in three scenarios.
    * - 1, one-way IN
      - 5 bulk payloads from the far end, none back, so acks and credits
        travel only on CONTROL frames and the sequence numbers wrap
-     - 2
+     - 1
    * - 2, two-way at zero credits
-     - 2 bulk payloads each way with one credit, so both ends run out
+     - 2 bulk payloads each way with one credit, so both ends run out, and
+       only one frame in flight each way
      - none
    * - 3, endpoint 0
      - 2 bulk payloads and 1 endpoint 0 payload from the far end, and our host
        never reads the bulk endpoint
+     - 2
+   * - 4, idle
+     - none
      - 2
 
 Pipeline model
@@ -107,26 +122,32 @@ changed as follows.
    RESYNC is sent. A RESYNC_ACK still in flight from before the reset would
    otherwise bring it UP while the peer keeps its old state (M3). The replay
    timeout must therefore be longer than the link round trip.
-3. While UP with nothing unacknowledged, an end whose peer still holds unused
-   credit (granted count above the frames received in a class) keeps its
-   replay timer running, and on expiry it sends a CONTROL frame. A lost
-   CONTROL frame otherwise leaves the peer without the credit or without the
-   release from its hold (M4). This is the "credits outstanding" busy flag of
-   the tunnel's clock gate.
+3. An end that is UP with nothing unacknowledged runs its replay timer while a
+   DATA frame waits for credit, or waits behind the hold. On expiry it sends a
+   probe, which is a CONTROL frame with NAK set and its usual ack and credits.
+   An end that receives a NAK with nothing unacknowledged answers with a
+   CONTROL frame, and with frames unacknowledged it replays them as for any
+   NAK. A lost CONTROL frame otherwise leaves the peer without the credit or
+   without the release from its hold (M4, M7). With nothing to send and
+   nothing unacknowledged no timer runs, so an idle tunnel's clock gate can
+   close. This replaces the first form of the rule, a keepalive CONTROL frame
+   every timeout while the peer held unused credit, which kept every UP tunnel
+   clocked (M9).
 4. An end that receives a RESYNC owes a CONTROL frame, which it sends as soon
    as it is UP, so that the peer's hold ends without waiting for a timeout.
-5. A frame takes its credit when it enters the tunnel's transmit queue. The
-   proxy answers OUT and PING with NAK while its endpoint's class has no
-   credit, and the far proxy issues IN tokens only with a credit in hand. With
-   the credit taken at sending instead, a bulk frame without credit at the head
-   of the queue blocks the endpoint 0 frame behind it (M5).
+5. A frame takes its credit when it is queued. The proxy keeps a mirror of the
+   far end's credit for each class, fed by a CREDIT notice for every credit the
+   far end grants, and answers OUT and PING with NAK while the class has none.
+   The far proxy issues IN tokens only with a credit in hand. With the credit
+   taken at sending instead, a bulk frame without credit at the head of the
+   queue blocks the endpoint 0 frame behind it (M5).
 6. A relock flushes the end's own proxy slots just as a core reset does.
    Otherwise the granted counts restart at their initial values while the old
    slots are still full (M6).
 7. A duplicate DATA frame makes the receiver owe an acknowledgment. With
-   this rule switched off (``MODEL_FAULT=4``) scenario 3 still passed,
-   because rule 3 also repairs a lost acknowledgment, but the rule costs
-   nothing and shortens the recovery.
+   this rule switched off (``MODEL_FAULT=4``) scenario 3 passed in the first
+   form of the model, because the keepalive also repaired a lost
+   acknowledgment. The rule costs nothing and shortens the recovery.
 
 Decisions
 ---------
@@ -139,6 +160,13 @@ specification.
   except that a NAK goes out at once.
 - A RESYNC_ACK that is owed is kept as a flag and sent when the transmitter is
   free, so the receive side never waits for the transmit side.
+- A packet that the proxy refuses for lack of credit counts as a DATA frame
+  waiting for credit (change 3). Because of change 5, no frame without credit
+  ever reaches the tunnel, so the tunnel must learn of the refusal from the
+  proxy. If it sees only its own queue, a lost CONTROL frame returning the
+  last credit stops a one-way stream for good (M4).
+- An end whose peer never frees a slot keeps probing once per timeout, so its
+  clock keeps running. Only a tunnel with no work is idle.
 - The ack and credit fields of a header are applied one cycle after the header
   is registered. A replay restart (timeout or NAK) in the same cycle as an ack
   restarts from the base after that ack, through a bypass (P1).
@@ -157,9 +185,10 @@ specification.
 Counterexamples
 ---------------
 
-Each fault can be switched back on with ``MODEL_FAULT=N make model``, and the
-run then fails. We ran each link fault in scenario 3, and each pipeline
-fault, and saw the error below. The cases are also listed in ``tests/cases/protocol_cases.txt``.
+Each fault can be switched back on with ``MODEL_FAULT=N make model``, and
+``MODEL_SCENARIOS`` picks the link scenarios to run. The run then fails in the
+scenario given below. The cases are also listed in
+``tests/cases/protocol_cases.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -167,46 +196,59 @@ fault, and saw the error below. The cases are also listed in ``tests/cases/proto
    * - case
      - ``MODEL_FAULT``
      - error seen
-     - scenario
+     - trace
    * - M1
-     - 1 (link)
+     - 1 (link), scenario 3
      - prefetch slot written while full
      - A DATA frame is accepted, and the sender replays it before the ack
        arrives. The replay is taken as new data instead of a duplicate.
    * - M2
-     - 2 (link)
+     - 2 (link), scenario 3
      - acknowledgment of a frame never sent
      - Both ends resynchronize at once and each repeats RESYNC once. Each gets
        the other's RESYNC_ACK and leaves its hold. The far end sends DATA,
        which we accept and acknowledge. Then our repeated RESYNC reaches the
        far end and clears it, and our ack refers to a frame it no longer has.
    * - M3
-     - 7 (link)
+     - 7 (link), scenario 3
      - acknowledgment of a frame never sent
      - The far end sends RESYNC, takes a core reset while our RESYNC_ACK is
        in flight, and comes UP on that stale RESYNC_ACK without having sent a
        RESYNC since. We never cleared for it, and our next CONTROL
        acknowledges data it never sent.
    * - M4
-     - 3 (link)
+     - 8 (link, probe only for a queued frame), scenario 1
      - deadlock
-     - After a resynchronization the CONTROL frame that would end the far
-       end's hold is lost, and our tunnel has nothing else to send. The far
-       end holds its DATA for ever. The same stop follows when the CONTROL
-       frame returning a credit is lost in a one-way IN stream.
+     - The far end sends one DATA frame and uses its only credit. Our host
+       reads the slot, and the CONTROL frame returning the credit is lost.
+       The far end's next payload waits for credit outside its queue, so it
+       never probes, and we have nothing to send.
    * - M5
-     - 5 (link)
+     - 5 (link), scenario 3
      - liveness: transfers complete
      - The far end queues two bulk IN payloads and then one for endpoint 0.
        Our host never reads the bulk endpoint, the second bulk frame waits
        for credit at the head of the queue, and the endpoint 0 frame behind
        it never leaves.
    * - M6
-     - 6 (link)
+     - 6 (link), scenario 3
      - prefetch slot written while full
      - Our host has not yet read a full bulk slot when the link relocks. The
        granted count restarts at one and the far end sends into the full
        slot.
+   * - M7
+     - 3 (link, no probe), scenario 3
+     - deadlock
+     - Both ends resynchronize at once. We come UP first and send the CONTROL
+       frame that we owe for the far end's RESYNC, but it arrives while the
+       far end is still RESYNCING and is dropped. The far end comes UP held,
+       queues its payloads and waits for ever, since we have nothing to send.
+       No loss is needed.
+   * - M9
+     - 9 (link, keepalive instead of probe), scenario 4
+     - liveness: pair comes to rest
+     - With no traffic at all, each end still sees unused credit at its peer
+       and repeats a CONTROL frame every timeout, so its timer never stops.
    * - P1
      - 1 (pipeline)
      - freed retransmit entry sent
@@ -218,10 +260,13 @@ fault, and saw the error below. The cases are also listed in ``tests/cases/proto
      - An ack moves the base past the send pointer, and the mux then sends
        the acknowledged frame.
 
+M1 to M3, M5 and M6 were run against the first form of the model, with the
+keepalive. M4, M7 and M9 were run on the model with the probe.
+
 Results
 -------
 
-``make model`` on the current models gave the following, 8.5 minutes in
+``make model`` on the current models gave the following, 4.7 minutes in
 all. Times are wall clock with four threads and include the liveness check.
 
 .. list-table::
@@ -234,18 +279,23 @@ all. Times are wall clock with four threads and include the liveness check.
      - result
    * - link
      - 1
-     - 7,792,172
-     - 170
+     - 2,630,136
+     - 61
      - pass
    * - link
      - 2
-     - 10,952,296
-     - 218
+     - 2,013,524
+     - 36
      - pass
    * - link
      - 3
-     - 6,221,426
-     - 103
+     - 10,989,920
+     - 182
+     - pass
+   * - link
+     - 4
+     - 51,814
+     - 1
      - pass
    * - tunnel_pipeline
      - 1
@@ -253,27 +303,34 @@ all. Times are wall clock with four threads and include the liveness check.
      - under 1
      - pass
 
+Scenario 4 also passes without any probe (``MODEL_FAULT=3``), since an idle
+pair has nothing for a lost CONTROL frame to hold up.
+
 Left out
 --------
 
 The models were cut down to stay within five minutes each, and they leave out
 the following.
 
-- Only two resets are allowed in a run of scenarios 1 and 3, and none in
-  scenario 2, which would otherwise run far past the limit. Scenario 2 also
-  has two payloads each way, where three were tried first.
+- Scenario 1 allows one reset, scenario 2 none, and scenarios 3 and 4 two.
+  Scenario 2 also allows only one frame in flight each way. With the probe,
+  scenario 1 with two resets ran past five minutes, and scenario 2 with two
+  frames in flight had passed 40 million states when it was stopped. We also
+  ran scenario 1 once with two resets and four payloads, which passed with
+  5,635,826 states in 213 seconds on two threads.
 - Timers are not timed. A timeout can fire at any moment, and the wait after a
   reset (change 2) is modelled as "no stale RESYNC or RESYNC_ACK left", which
   rests on the replay timeout exceeding the round trip.
 - One tunnel pair only, without the deficit round robin across tunnels, the
   through path or the hop count.
-- The crossings between tunnel and proxy are modelled as instant. A slot-free
-  or OUT-acknowledged notice still in its FIFO when a flush happens would
-  return a credit or flip a toggle for a slot or packet that no longer
-  exists, so a flush must also empty both notice FIFOs. This is not checked.
-- The host's own data toggle is not modelled. After a flush the proxy's toggle
-  for a pending OUT context stays unflipped while the host has already
-  flipped its own on NYET, so the next OUT is taken as a retry and dropped.
-  This needs a decision in the proxy specification.
+- The crossings between tunnel and proxy are modelled as instant. The proxy's
+  credit mirror is therefore always equal to the tunnel's own count and is not
+  a separate state. The ingress FIFO is not modelled, so the flush mark that
+  keeps packets queued before a flush from being sent after it is not
+  checked, and neither is a notice still in its FIFO at a flush.
+- A reset of the proxy alone, the toggle flip of flushed OUT contexts, the
+  corrupted CRC of IN data cut by a flush and the release of slot 0 by a
+  SETUP belong to the proxy and are not modelled. The host's data toggle is
+  not modelled either.
 - The pipeline model has no incoming DATA, so the receive sequence check and
-  the prefetch write are covered only by the message model.
+  the prefetch write are covered only by the message model. It has no probe.

@@ -10,7 +10,9 @@ const
   DEPTH: 2;
   PAYLOADS: 5;
   RESETS: 2;
+  RESETS_ONE_WAY: 1;
   RESETS_TWO_WAY: 0;
+  DEPTH_TWO_WAY: 1;
 
   GENERAL: 0;
   EP0: 1;
@@ -94,9 +96,11 @@ begin
   elsif SCENARIO = 2 then
     if c = GENERAL then return 2; endif;
     return 0;
-  else
+  elsif SCENARIO = 3 then
     if e = 1 & c = GENERAL then return 2; endif;
     if e = 1 & c = EP0 then return 1; endif;
+    return 0;
+  else
     return 0;
   endif;
 end;
@@ -156,7 +160,7 @@ end;
 
 function room(dst: EndId): boolean;
 begin
-  return link[dst].count < DEPTH;
+  return link[dst].count < DEPTH & (SCENARIO != 2 | link[dst].count < DEPTH_TWO_WAY);
 end;
 
 -- state reset
@@ -232,6 +236,9 @@ begin
 
     if f.nak then
       t.ptr := 0;
+      if t.sent = 0 then
+        t.credit_owed := true;
+      endif;
     endif;
   endalias;
 end;
@@ -283,6 +290,11 @@ begin
   return f;
 end;
 
+function has_credit(e: EndId; c: Cls): boolean;
+begin
+  return cdiff(tun[e].peer_credit[c], tun[e].used[c]) > 0;
+end;
+
 function data_ready(e: EndId): boolean;
 begin
   alias t: tun[e] do
@@ -290,6 +302,40 @@ begin
       & (FAULT != 5 | t.ptr < t.sent
          | cdiff(t.peer_credit[t.ring[t.ptr].cls], t.used[t.ring[t.ptr].cls]) > 0);
   endalias;
+end;
+
+-- A source held back for lack of credit counts as a DATA frame ready. In
+-- the design that is an OUT or PING that the proxy refused with NAK.
+function probe_wanted(e: EndId): boolean;
+begin
+  alias t: tun[e] do
+    return t.mode = UP & t.sent = 0
+      & ((t.hold & t.ptr < t.count)
+         | (FAULT != 8 & exists c: Cls do t.todo[c] > 0 & !has_credit(e, c) endexists));
+  endalias;
+end;
+
+function keepalive_wanted(e: EndId): boolean;
+begin
+  return FAULT = 9 & tun[e].mode = UP & tun[e].sent = 0
+    & exists c: Cls do cdiff(tun[e].granted[c], tun[e].received[c]) > 0 endexists;
+end;
+
+function timer_runs(e: EndId): boolean;
+begin
+  return tun[e].mode = RESYNCING | (tun[e].mode = UP & tun[e].sent > 0)
+    | (FAULT != 3 & probe_wanted(e)) | keepalive_wanted(e);
+end;
+
+function at_rest(): boolean;
+begin
+  return !faults
+    & forall e: EndId do
+        tun[e].mode = UP & tun[e].count = 0 & link[e].count = 0 & !timer_runs(e)
+        & !tun[e].ack_owed & !tun[e].credit_owed & !tun[e].nak_owed
+        & !tun[e].resync_ack_owed
+        & forall c: Cls do tun[e].todo[c] = 0 & (!tun[e].slot[c] | !host_reads(e, c)) endforall
+      endforall;
 end;
 
 startstate
@@ -317,7 +363,9 @@ begin
     endfor;
   endfor;
   faults := true;
-  if SCENARIO = 2 then
+  if SCENARIO = 1 then
+    resets_left := RESETS_ONE_WAY;
+  elsif SCENARIO = 2 then
     resets_left := RESETS_TWO_WAY;
   else
     resets_left := RESETS;
@@ -330,7 +378,7 @@ ruleset e: EndId do
   ruleset c: Cls do
     rule "enqueue"
       tun[e].mode = UP & tun[e].todo[c] > 0 & tun[e].count < WINDOW
-      & (FAULT = 5 | cdiff(tun[e].peer_credit[c], tun[e].used[c]) > 0)
+      & (FAULT = 5 | has_credit(e, c))
     ==>
     begin
       alias t: tun[e] do
@@ -431,11 +479,21 @@ ruleset e: EndId do
     tun[e].quiet := true;
   end;
 
-  -- Repeat the counts while the peer holds unused credit, because a lost
-  -- control frame is otherwise never repaired when no data is unacknowledged.
+  -- A probe is not sent while the previous one is still on the link,
+  -- because the timeout exceeds the round trip.
+  rule "probe timeout"
+    FAULT != 3 & probe_wanted(e) & !tun[e].nak_owed
+    & forall k: 0..DEPTH-1 do
+        k >= link[peer(e)].count | link[peer(e)].frames[k].kind != CONTROL
+        | !link[peer(e)].frames[k].nak
+      endforall
+  ==>
+  begin
+    tun[e].nak_owed := true;
+  end;
+
   rule "keepalive timeout"
-    FAULT != 3 & tun[e].mode = UP & tun[e].sent = 0 & !tun[e].credit_owed
-    & exists c: Cls do cdiff(tun[e].granted[c], tun[e].received[c]) > 0 endexists
+    keepalive_wanted(e) & !tun[e].credit_owed
   ==>
   begin
     tun[e].credit_owed := true;
@@ -542,6 +600,14 @@ begin
   faults := false;
 end;
 
+-- The verifier reports a deadlock in any state without an enabled rule,
+-- so this rule lets only the state at rest pass.
+rule "at rest"
+  at_rest()
+==>
+begin
+end;
+
 -- checks
 invariant "credit in use within the peer's slots"
   forall e: EndId do forall c: Cls do
@@ -561,9 +627,14 @@ invariant "send pointer within the ring"
 -- Checked only once faults have stopped, so that a reset cannot stand in
 -- for the repair of a lost frame.
 liveness "transfers complete"
-  faults
+  faults | SCENARIO != 3
   | forall e: EndId do forall c: Cls do
       !host_reads(peer(e), c)
       | (tun[e].todo[c] = 0 & !tun[peer(e)].slot[c]
          & forall i: 0..WINDOW-1 do i >= tun[e].count | tun[e].ring[i].cls != c endforall)
     endforall endforall;
+
+-- Rest includes every transfer done, so scenario 3, whose far end waits
+-- for credit for ever, is the only one left to the check above.
+liveness "pair comes to rest"
+  faults | SCENARIO = 3 | at_rest();
