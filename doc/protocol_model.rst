@@ -164,7 +164,14 @@ specification.
   waiting for credit (change 3). Because of change 5, no frame without credit
   ever reaches the tunnel, so the tunnel must learn of the refusal from the
   proxy. If it sees only its own queue, a lost CONTROL frame returning the
-  last credit stops a one-way stream for good (M4).
+  last credit stops a one-way stream for good (M4). The tunnel RTL takes a
+  simpler signal for it: a class is starved when every credit that the peer
+  granted in it is taken by a queued packet, and a starved tunnel probes.
+  Every state in which the model's proxy refuses a packet for lack of credit
+  is a starved state, so the tunnel probes at least where the model does. It
+  also probes while starved with no packet refused, which costs clock power
+  only in a tunnel whose far host has stopped reading. The model itself keeps
+  the narrower rule and was not run with the wider one.
 - An end whose peer never frees a slot keeps probing once per timeout, so its
   clock keeps running. Only a tunnel with no work is idle.
 - The ack and credit fields of a header are applied one cycle after the header
