@@ -524,10 +524,15 @@ set_propagated_clock [all_clocks]
 read_constraints $func_sdc
 estimate_parasitics -placement
 
+# Electrical repair
+# Placement held scan_en and test_mode at 0, which left their nets without
+# buffers (scan_en reaches every scan flop). Here they are free, so they get
+# a buffer tree like any other net.
+repair_design
+
 # Setup repair in the functional view
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-repair_design
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 detailed_placement
 

@@ -23,12 +23,8 @@ set ::clock_tree_built 1
 load_stage $build_dir/4_route.odb
 set block [ord::get_db_block]
 
-# Filler
-# Plain fill only, because the kit's decap cells break M1.b next to some
-# cells. Routing is already done, and fill cells carry no routing shapes.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
 global_connect
+check_placement -verbose
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

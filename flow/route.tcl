@@ -38,13 +38,13 @@ if {[catch {global_route -congestion_iterations 50 -verbose \
 }
 
 # Repair at global route
-# Setup is repaired in the functional view. Hold repair sees the scan shift
-# paths as well.
+# Electrical repair sees the test controls free, setup repair the
+# functional view, and hold repair the scan shift paths as well.
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-repair_design
 repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
@@ -69,6 +69,13 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 global_connect
 check_antennas -report_file $report_dir/4_grt_antenna.rpt
+
+# Filler
+# Plain fill only, because the kit's decap cells break M1.b next to some
+# cells. Fill placed ahead of detailed routing routes clean.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement -verbose
+global_connect
 
 # Detailed route
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
