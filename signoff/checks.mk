@@ -10,7 +10,7 @@ FINAL_GDS ?= $(FLOW_DIR)/final.gds
 PLACE_ODB ?= $(FLOW_DIR)/2_place.odb
 
 .PHONY: own-checks own-checks-bad scan-flush scan-flush-bad xcheck xcheck-bad \
-        power-ratio power-ratio-bad count-topmetal2 count-topmetal2-bad
+        power-ratio power-ratio-bad count-topmetal2 count-topmetal2-bad signoff-run
 
 # Scan shift through every chain
 # Until the routed netlist exists, the chains are flushed on the netlist
@@ -25,10 +25,14 @@ $(OWN_DIR)/2_place.v: $(PLACE_ODB) scripts/scan_flush.tcl
 scan-flush: $(SCAN_NETLIST)
 	$(PYTHON_EXE) scripts/scan_flush.py --netlist $(SCAN_NETLIST) --out $(OWN_DIR)/scan_flush
 
+# The swap must fail chains 0 and 1 and leave the other eight flushing.
 scan-flush-bad: $(SCAN_NETLIST)
 	$(PYTHON_EXE) tests/cases/scan_flush_swap/swap.py $(SCAN_NETLIST) $(OWN_DIR)/scan_flush_swap.v
-	@if $(PYTHON_EXE) scripts/scan_flush.py --netlist $(OWN_DIR)/scan_flush_swap.v --out $(OWN_DIR)/scan_flush_swap; then \
-	  echo "scan-flush passed a netlist with two scan inputs exchanged"; exit 1; fi
+	$(PYTHON_EXE) scripts/scan_flush.py --netlist $(OWN_DIR)/scan_flush_swap.v --out $(OWN_DIR)/scan_flush_swap \
+	  > $(OWN_DIR)/scan_flush_swap.txt; status=$$?; cat $(OWN_DIR)/scan_flush_swap.txt; \
+	  failed=$$(awk '$$NF ~ /FAIL|scan_out/ && $$1 ~ /^[0-9]+$$/ {print $$1}' $(OWN_DIR)/scan_flush_swap.txt | tr '\n' ' '); \
+	  if [ $$status -eq 0 ] || [ "$$failed" != "0 1 " ]; then \
+	    echo "scan-flush did not reject exactly chains 0 and 1 (failed: $$failed)"; exit 1; fi
 	@echo "scan-flush rejected the netlist with two scan inputs exchanged"
 
 # Four-state reset check of the RTL
@@ -37,8 +41,10 @@ xcheck:
 
 xcheck-bad:
 	tests/cases/xcheck_lost_reset/make_case.sh $(OWN_DIR)/xcheck_lost_reset/source
-	@if scripts/xcheck.sh $(OWN_DIR)/xcheck_lost_reset/source $(OWN_DIR)/xcheck_lost_reset; then \
-	  echo "xcheck passed the RTL without the tx_valid reset"; exit 1; fi
+	scripts/xcheck.sh $(OWN_DIR)/xcheck_lost_reset/source $(OWN_DIR)/xcheck_lost_reset \
+	  > $(OWN_DIR)/xcheck_lost_reset.txt; status=$$?; cat $(OWN_DIR)/xcheck_lost_reset.txt; \
+	  if [ $$status -eq 0 ] || ! grep -q 'UNKNOWN utmi0_tx_valid' $(OWN_DIR)/xcheck_lost_reset.txt; then \
+	    echo "xcheck did not find utmi0_tx_valid unknown"; exit 1; fi
 	@echo "xcheck rejected the RTL without the tx_valid reset"
 
 # No TopMetal2 in the block
@@ -48,6 +54,58 @@ count-topmetal2:
 count-topmetal2-bad:
 	@mkdir -p $(OWN_DIR)
 	$(PYTHON_EXE) tests/cases/topmetal2_rectangle/make_gds.py $(OWN_DIR)/topmetal2_rectangle.gds
-	@if $(PYTHON_EXE) scripts/count_topmetal2.py $(OWN_DIR)/topmetal2_rectangle.gds; then \
-	  echo "count-topmetal2 passed a GDS with a TopMetal2 rectangle"; exit 1; fi
+	$(PYTHON_EXE) scripts/count_topmetal2.py $(OWN_DIR)/topmetal2_rectangle.gds > $(OWN_DIR)/topmetal2_rectangle.txt; \
+	  status=$$?; cat $(OWN_DIR)/topmetal2_rectangle.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q ': 1 TopMetal2 shapes' $(OWN_DIR)/topmetal2_rectangle.txt; then \
+	    echo "count-topmetal2 did not find the one rectangle"; exit 1; fi
 	@echo "count-topmetal2 rejected the GDS with a TopMetal2 rectangle"
+
+# Idle against full-load standard-cell power
+# The parasitics are the flow's, else those that the signoff run extracted.
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_ODB ?= $(FINAL_ODB)
+POWER_SPEF ?= $(firstword $(wildcard $(FLOW_DIR)/final.spef build/signoff/istres_utr/parasitics/*typ*.spef))
+POWER_ARGUMENTS = --netlist $(POWER_NETLIST) --odb "$(POWER_ODB)" --spef "$(POWER_SPEF)" --out $(OWN_DIR)/power_ratio
+
+power-ratio:
+	$(PYTHON_EXE) scripts/power_ratio.py $(POWER_ARGUMENTS)
+
+power-ratio-bad:
+	$(PYTHON_EXE) scripts/power_ratio.py $(POWER_ARGUMENTS) --limit 1 > $(OWN_DIR)/power_ratio_limit.txt; \
+	  status=$$?; cat $(OWN_DIR)/power_ratio_limit.txt; \
+	  if [ $$status -eq 0 ] || ! grep -q 'full-load standard-cell power, limit 1%' $(OWN_DIR)/power_ratio_limit.txt; then \
+	    echo "power-ratio did not reject a ratio over a 1% limit"; exit 1; fi
+	@echo "power-ratio rejected the ratio at a 1% limit"
+
+# Step lists with one summary table
+# Every step runs, so that one failure does not hide the next.
+define run_steps
+	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/$(1).summary; \
+	for step in $(2); do \
+	  echo "=== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; fi; \
+	  printf '%-22s %-5s %6d s\n' $$step $$result $$(( $$(date +%s) - start )) >> $(OWN_DIR)/$(1).summary; \
+	done; \
+	echo "=== $(1) summary"; cat $(OWN_DIR)/$(1).summary; \
+	! grep -q ' FAIL ' $(OWN_DIR)/$(1).summary
+endef
+
+OWN_CHECKS := scan-flush xcheck power-ratio count-topmetal2
+own-checks:
+	$(call run_steps,own-checks,$(OWN_CHECKS))
+
+own-checks-bad:
+	$(call run_steps,own-checks-bad,$(addsuffix -bad,$(OWN_CHECKS)))
+
+# Sign-off: the flow to GDS, the signoff command in both modes, then the
+# own checks, the floorplan check and the clock report
+# Only SIGNOFF PASS counts here: OPEN exits 0 but leaves pending rows.
+signoff-run:
+	@mkdir -p $(OWN_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/istres_utr 2>&1 | tee $(OWN_DIR)/signoff_run.log
+	@tail -n 1 $(OWN_DIR)/signoff_run.log | grep -q '^SIGNOFF PASS'
+
+SIGNOFF_STEPS := finish signoff-run $(OWN_CHECKS) check-floorplan clock-report
+signoff:
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))

@@ -1,0 +1,130 @@
+Own sign-off checks
+===================
+
+The signoff command judges timing, layout, decks and function. Four targets of the
+requirements are not among its checks, so we measure them with short scripts of our own.
+``make own-checks`` runs all four and prints one table, and ``make signoff`` runs them after
+the flow and the signoff command. Each check has a bad input under ``tests/cases/``, and
+``make own-checks-bad`` passes only when every check rejects its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Input
+     - Passes when
+   * - ``scan-flush``
+     - ``scripts/scan_flush.py``
+     - ``build/flow/final.v``, else the netlist of ``2_place.odb``
+     - every chain flushes at its traced length and every flop is on a chain
+   * - ``xcheck``
+     - ``scripts/xcheck.sh``
+     - the RTL of the design description
+     - no control output is X or Z after reset
+   * - ``power-ratio``
+     - ``scripts/power_ratio.py``
+     - ``final.v``, ``final.odb`` and SPEF
+     - idle standard-cell power is at most 18% of full load
+   * - ``count-topmetal2``
+     - ``scripts/count_topmetal2.py``
+     - ``build/flow/final.gds``
+     - the block draws no TopMetal2 shape
+
+Scan flush
+----------
+
+The script traces each chain in the netlist from ``scan_in[N]`` through the scan data pins
+(``SCD``), buffers and inverters to the ``scan_out`` port that it reaches. The stitching
+script prints the chain lengths only in its log, so the netlist is the record. A chain that
+forks, reaches a flop twice or ends on another chain's port fails here already.
+
+The netlist then runs in Verilator in shift mode, with ``test_mode`` and ``scan_en`` high,
+resets inactive and one 25 MHz test clock on all five clock ports. The cells are the typical
+Liberty read by Yosys, plus the two clock gate models in ``scripts/scan_flush.v`` that
+``read_liberty`` leaves out. The SRAMs use the kit's models. Each ``scan_in`` gets its own
+31-bit LFSR stream for the longest chain plus 200 cycles. The check searches for the delay at
+which ``scan_out[N]`` repeats the stream of ``scan_in[N]`` and requires it to equal the
+traced length. Because the streams differ, a swap between two chains of equal length fails
+as well. We chose Verilator over Icarus with the kit's cell models, because those models
+lose bits behind a clock tree in a zero-delay simulation.
+
+Limits: the check runs with zero delays, so hold in shift mode is left to the signoff
+command. Lockup latches are not traced, since the chains stay within one clock domain.
+
+Four-state reset check
+----------------------
+
+``scripts/xcheck.sv`` drives the RTL in Icarus with the kit's SRAM models and the kit's
+``sg13g2_slgcp_1`` model. All five clocks run at their functional periods, every reset is
+asserted from time zero, and the resets are released between 150 ns and 231 ns. The
+``hreset_n`` release follows a rising ``hclk`` edge. Inputs stay at idle (links down, no
+tokens, no AHB-Lite transfer, functional mode). From the last release, the outputs below are
+sampled every nanosecond for 400 ``core_clk`` cycles, and any X or Z fails the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checked in every sample
+     - Checked while its valid is high
+   * - ``pcs_tx_data``, ``pcs_tx_ctrl``, ``thru_in_ready``, ``thru_out_valid``,
+       ``thru_out_last``, ``utmiN_tx_valid``, ``utmiN_op_mode``, ``utmiN_xcvr_select``,
+       ``utmiN_term_select``, ``utmiN_suspend_m``, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``ahb_irq``, ``scan_out``
+     - ``thru_out_data``, ``utmiN_tx_data``
+
+``ahb_hrdata`` is not checked, since no read takes place. The PCS has no valid, so
+``pcs_tx_data`` must carry known idle words.
+
+Limits: one idle reset sequence only. The resets in traffic and each reset alone are the
+testbench's runs.
+
+Idle against full-load power
+----------------------------
+
+The testbench runs on the final netlist in Verilator with ``+test=idle`` and
+``+test=workload``, and a module bound into the testbench writes a SAIF of the activity
+window. The idle window is the one in which the far end checks that only keepalive frames
+appear. The full-load window is the one in which the through source keeps the mux
+backlogged (``FIGURE load_from_ns`` up to the end of the backlog). The run ends with the
+window, because Verilator's SAIF writer counts toggles up to ``$finish`` and ignores
+``$dumpoff``. The script keeps the design's part of the SAIF, starts its time at the window
+and escapes the brackets in the netlist's escaped names. OpenROAD then reads the database
+(or the netlist), the functional SDC, the SPEF and each SAIF at the typical corner, and
+``report_power`` gives the groups. Standard-cell power is the total less the macro and pad
+groups. A run whose testbench fails is not used.
+
+Limits: glitches are not counted, and the SRAMs' power comes from their Liberty only.
+
+TopMetal2
+---------
+
+The script counts every shape on GDS layer 134 (TopMetal2 in the kit's layer map, all
+datatypes) through the whole hierarchy. Zero is required. If shapes are found, it also
+reports the spacing rules TM2.b (2 um) and TM2.bR (5 um beside a line wider than 5 um over a
+parallel run of more than 50 um).
+
+Bad inputs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Case
+     - What the check printed
+   * - ``scan-flush-bad``
+     - ``tests/cases/scan_flush_swap/swap.py`` exchanges the ``SCD`` nets of the tenth flops
+       of chains 0 and 1
+     - chains 0 and 1 end on each other's ``scan_out`` and do not flush, the other eight do
+   * - ``xcheck-bad``
+     - ``tests/cases/xcheck_lost_reset/make_case.sh`` copies the RTL and removes the reset of
+       ``tx_valid`` in ``utmi_transmitter``
+     - ``utmi0_tx_valid`` to ``utmi3_tx_valid`` unknown in every sample
+   * - ``power-ratio-bad``
+     - the same runs with a limit of 1%
+     - the measured ratio and FAIL
+   * - ``count-topmetal2-bad``
+     - ``tests/cases/topmetal2_rectangle/make_gds.py`` writes a GDS with one 10 x 60 um
+       TopMetal2 rectangle
+     - one shape on 134/0 and FAIL
