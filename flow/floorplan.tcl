@@ -68,34 +68,42 @@ proc unit_area {block dbu patterns} {
 }
 
 # Bands and slices
-# The north band takes the register block and the through path, the south
-# band the proxies, each at 55% local density across the core width. The
-# two slice rows share what is left.
-set band_density 0.55
+# The north band takes the register block and the through path at 40%
+# density across the core width, the south band the proxies at 50%. The
+# north band is the sparser one because the prefetch macros close it off
+# below, so its repair buffers have nowhere else to go. The two slice rows
+# share what is left.
 set north_area [unit_area $block $dbu {u_reg_block.* u_through_path.*}]
 set south_area [unit_area $block $dbu {u_proxy*}]
-set north_height [expr {max(40.0, $north_area / $core_width / $band_density)}]
-set south_height [expr {max(60.0, $south_area / $core_width / $band_density)}]
+set north_height [expr {max(40.0, $north_area / $core_width / 0.4)}]
+set south_height [expr {max(60.0, $south_area / $core_width / 0.5)}]
 set slice_height [expr {($core_height - $north_height - $south_height) / 2}]
+set rows_lly [expr {$core_lly + $south_height}]
+set rows_ury [expr {$rows_lly + 2 * $slice_height}]
 
+# The link unit gets the east side at 50% density. A corridor of 60 um along
+# the west edge and the trunk channel of 110 um come next, and the two slice
+# columns share the rest, so that the slices are wider than their macros
+# and leave vertical room beside them. The macros leave only part of
+# Metal4 for wires that cross them.
 set halo $macro_halo
-set channel 110.0
-set west_gap 20.0
 set sp_master [[ord::get_db] findMaster RM_IHPSG13_1P_512x32_c2_bm_bist]
 set tp_master [[ord::get_db] findMaster RM_IHPSG13_2P_512x32_c2_bm_bist]
 set sp_width [expr {[$sp_master getWidth] / double($dbu)}]
 set sp_height [expr {[$sp_master getHeight] / double($dbu)}]
 set tp_width [expr {[$tp_master getWidth] / double($dbu)}]
 set tp_height [expr {[$tp_master getHeight] / double($dbu)}]
-set slice_width [expr {$tp_width + 2 * $halo}]
+set link_area [unit_area $block $dbu {u_packet_mux.* u_framer.* u_receiver.*}]
+set link_width [expr {max(300.0, $link_area / ($rows_ury - $rows_lly) / 0.5)}]
+set corridor 60.0
+set channel 110.0
+set slice_width [expr {($core_width - $link_width - $corridor - $channel) / 2}]
 set street [expr {$slice_height - $sp_height - $tp_height - 4 * $halo}]
-set column_x [list [expr {$core_llx + $west_gap}] [expr {$core_llx + $west_gap + $slice_width + $channel}]]
+set column_x [list [expr {$core_llx + $corridor}] [expr {$core_llx + $corridor + $slice_width + $channel}]]
 set link_llx [expr {[lindex $column_x 1] + $slice_width}]
-set rows_lly [expr {$core_lly + $south_height}]
-set rows_ury [expr {$rows_lly + 2 * $slice_height}]
 puts [format "floorplan: north band %.1f, south band %.1f, slice %.1f x %.1f, street %.1f, link unit %.1f um wide" \
-    $north_height $south_height $slice_width $slice_height $street [expr {$core_urx - $link_llx}]]
-if {$street < 80 || $core_urx - $link_llx < 250} {
+    $north_height $south_height $slice_width $slice_height $street $link_width]
+if {$street < 80 || $slice_width < $tp_width + 2 * $halo} {
     fail "the slices do not fit the core"
 }
 
@@ -285,9 +293,9 @@ place_pin_row $rx_pins east [expr {$rows_lly + 40}] [expr {$middle - 20}]
 set tx_pins [concat link_tx_clk link_tx_rst_n [port_names $block pcs_tx_*]]
 place_pin_row $tx_pins east [expr {$middle + 20}] [expr {$rows_ury - 40}]
 
-# West: the through port beside the north band.
+# West: the through port at the end of the north band.
 set thru_pins [concat [port_names $block thru_in_*] [port_names $block thru_out_*]]
-place_pin_row $thru_pins west [expr {$rows_ury - 300}] [expr {$core_ury - 10}]
+place_pin_row $thru_pins west [expr {$rows_ury - 120}] [expr {$core_ury - 5}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -6,14 +6,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $dont_use_cells
 
-# Functional view
-# Placement and setup repair see the functional mode, as sign-off times it.
-# Left free, scan_en and test_mode reach every domain from a core_clk input
-# delay and turn the scan enable tree into the worst core path. The shift
-# paths run at 25 MHz and get their hold repair after the clock tree.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-
 # Global placement
 # Timing-driven mode is left off. Its buffers would join no unit region, and
 # with the repair kept virtual the resizer stops with RSZ-2008 (wire step
@@ -31,15 +23,78 @@ foreach region [$block getRegions] {
 # Scan chains
 stitch_scan_chains
 
+# Tie cells
+# Every flop without a reset has its RESET_B tied high, so a unit's tie net
+# reaches a thousand pins. The resizer leaves constant nets alone, and one
+# tie cell for each load (repair_tie_fanout) came to 12,000 cells. Instead
+# the loads are grouped by 40 um tiles, at most eight to a tie cell.
+set tile [expr {40 * $dbu}]
+set tie_count 0
+foreach tie [$block getInsts] {
+    set master [$tie getMaster]
+    if {[$master getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+        continue
+    }
+    set pin [expr {[$master getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+    set net [[$tie findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set tiles [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $tie} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend tiles "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+    }
+    dict for {key loads} $tiles {
+        for {set first 0} {$first < [llength $loads]} {incr first 8} {
+            set group [lrange $loads $first [expr {$first + 7}]]
+            set copy [odb::dbInst_create $block $master "tie_split_$tie_count"]
+            set copy_net [odb::dbNet_create $block "tie_split_net_$tie_count"]
+            incr tie_count
+            set x 0
+            set y 0
+            foreach iterm $group {
+                $iterm disconnect
+                $iterm connect $copy_net
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                incr x $load_x
+                incr y $load_y
+            }
+            [$copy findITerm $pin] connect $copy_net
+            $copy setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+            $copy setPlacementStatus PLACED
+        }
+    }
+    if {[llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+    }
+}
+puts "place: $tie_count tie cells serve the tied pins"
+
 # Repair
 estimate_parasitics -placement
 buffer_ports
 repair_design
-repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
-repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
+
+# Functional view
+# Setup repair and the reports see the functional mode, as sign-off times
+# it. Left free, scan_en and test_mode reach every domain from a core_clk
+# input delay and turn the scan enable tree into the worst core path. The
+# shift paths run at 25 MHz and get their hold repair after the clock tree.
+# The case analysis comes after repair_design, which skips constant nets.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 
 # Detailed placement
-detailed_placement
+# A failed legalization leaves its database behind for inspection.
+if {[catch {detailed_placement} message]} {
+    write_db $build_dir/2_place.failed.odb
+    fail "detailed placement: $message"
+}
 optimize_mirroring
 improve_placement
 check_placement -verbose
@@ -134,7 +189,7 @@ file rename -force $build_dir/2_place.unchecked.odb $build_dir/2_place.odb
 # Congestion estimate
 # A global route of the placed cells shows whether the streets and the
 # channel have room. It is not kept.
-global_route -verbose -allow_congestion -congestion_report_file $report_dir/2_place_congestion.rpt
+global_route -verbose -allow_congestion -congestion_iterations 10 -congestion_report_file $report_dir/2_place_congestion.rpt
 
 # Picture
 # The grid's upper layers are hidden so that the cells show. The picture
