@@ -83,16 +83,20 @@ Idle against full-load power
 ----------------------------
 
 The testbench runs on the final netlist in Verilator with ``+test=idle`` and
-``+test=workload``, and a module bound into the testbench writes a SAIF of the activity
-window. The idle window is the one in which the far end checks that only keepalive frames
-appear. The full-load window is the one in which the through source keeps the mux
-backlogged (``FIGURE load_from_ns`` up to the end of the backlog). The run ends with the
-window, because Verilator's SAIF writer counts toggles up to ``$finish`` and ignores
-``$dumpoff``. The script keeps the design's part of the SAIF, starts its time at the window
-and escapes the brackets in the netlist's escaped names. OpenROAD then reads the database
-(or the netlist), the functional SDC, the SPEF and each SAIF at the typical corner, and
-``report_power`` gives the groups. Standard-cell power is the total less the macro and pad
-groups. A run whose testbench fails is not used.
+``+test=workload``. Each run is simulated twice. The first run goes to its end, for its
+verdict and for the window that it prints (``idle_from_ns`` to ``idle_to_ns`` while only
+keepalive traffic may appear, and ``load_from_ns`` to ``load_to_ns`` while the ports and the
+through source are busy). The second run is the same run, stopped at the end of the window,
+with the activity dumped as SAIF from its start by a module bound into the testbench. It
+must stop there, because Verilator's SAIF writer counts toggles up to ``$finish`` and ignores
+``$dumpoff``. A run whose testbench fails is not used.
+
+The script keeps the design's part of the SAIF, starts its time at the window and escapes
+the brackets in the netlist's escaped names. Verilator builds the netlist without inlining,
+so that every cell pin gets its own entry in the SAIF. Under 95% of the pins annotated fails
+the check. OpenROAD then reads the database (or the netlist), the functional SDC, the SPEF
+and each SAIF at the typical corner, and ``report_power`` gives the groups. Standard-cell
+power is the total less the macro and pad groups.
 
 Limits: glitches are not counted, and the SRAMs' power comes from their Liberty only.
 

@@ -15,6 +15,8 @@ import scan_flush  # noqa: E402
 
 ROOT = scan_flush.ROOT
 RUNS = ("idle", "workload")
+WINDOWS = {"idle": ("idle_from_ns", "idle_to_ns"), "workload": ("load_from_ns", "load_to_ns")}
+MIN_ANNOTATED = 95.0
 PARENTHESIS = re.compile(r"(?<!\\)[()]")
 BRACKET = re.compile(r"(?<!\\)([\[\]])")
 
@@ -58,22 +60,32 @@ def build(netlist, out_dir, threads):
     return binary
 
 
-def simulate(binary, run, out_dir, period_ns):
+def simulate(binary, run, out_dir, period_ns, window=None):
     run_dir = os.path.join(out_dir, run)
     os.makedirs(run_dir, exist_ok=True)
-    command = [binary, f"+test={run}", f"+power_window={run}", f"+period_ns={period_ns}"]
+    command = [binary, f"+test={run}", f"+period_ns={period_ns}"]
+    if window:
+        command += [f"+power_from_ns={window[0]}", f"+power_to_ns={window[1]}"]
     try:
         result = subprocess.run(command, cwd=run_dir, capture_output=True, text=True, timeout=3600)
     except subprocess.TimeoutExpired:
         fail(f"{run}: simulation timed out after 3600 s")
     log = result.stdout + result.stderr
-    open(os.path.join(run_dir, "simulation.log"), "w").write(log)
-    if "BENCH FAIL" in log:
-        fail(f"{run}: the testbench failed on this netlist, see {run_dir}/simulation.log")
-    window = re.search(rf"^POWER WINDOW {run} (\S+) (\S+)$", log, re.M)
-    if window is None:
-        fail(f"{run}: the activity window never closed, see {run_dir}/simulation.log")
-    return os.path.join(run_dir, "activity.saif"), float(window.group(1)), float(window.group(2))
+    log_name = "window.log" if window else "simulation.log"
+    open(os.path.join(run_dir, log_name), "w").write(log)
+    if "BENCH FAIL" in log or (not window and "BENCH PASS" not in log):
+        fail(f"{run}: the testbench did not pass on this netlist, see {run_dir}/{log_name}")
+    if window and "POWER WINDOW" not in log:
+        fail(f"{run}: the run ended before its window closed, see {run_dir}/{log_name}")
+    return log
+
+
+def bench_window(run, log):
+    figures = dict(re.findall(r"^FIGURE (\w+) (\S+)$", log, re.M))
+    names = WINDOWS[run]
+    if not all(name in figures for name in names):
+        fail(f"{run}: the run printed no FIGURE {' or '.join(names)}")
+    return tuple(float(figures[name]) for name in names)
 
 
 # Activity file of the window
@@ -166,13 +178,19 @@ def main():
     period_ns = json.load(open(os.path.join(ROOT, "design.json")))["clocks"][0]["period_ns"]
 
     binary = build(arguments.netlist, arguments.out, arguments.threads)
+
+    # Whole runs first, for their verdicts and windows, then the windows again
+    # with the activity dumped
     with ThreadPoolExecutor(2) as pool:
-        runs = dict(zip(RUNS, pool.map(lambda run: simulate(binary, run, arguments.out, period_ns), RUNS)))
+        logs = dict(zip(RUNS, pool.map(lambda run: simulate(binary, run, arguments.out, period_ns), RUNS)))
+    windows = {run: bench_window(run, logs[run]) for run in RUNS}
+    with ThreadPoolExecutor(2) as pool:
+        list(pool.map(lambda run: simulate(binary, run, arguments.out, period_ns, windows[run]), RUNS))
 
     saif_files = {}
-    for run, (saif, start_ns, end_ns) in runs.items():
+    for run in RUNS:
         saif_files[run] = os.path.join(arguments.out, run, "window.saif")
-        window_saif(saif, saif_files[run], start_ns, end_ns)
+        window_saif(os.path.join(arguments.out, run, "activity.saif"), saif_files[run], *windows[run])
     with ThreadPoolExecutor(2) as pool:
         results = dict(zip(RUNS, pool.map(lambda run: power(run, saif_files[run], arguments), RUNS)))
 
@@ -182,12 +200,17 @@ def main():
     print(f"{'run':<9} {'window ns':>19} {'annotated':>9} {'sequential':>10} {'combinat.':>10} "
           f"{'clock':>8} {'macro':>8} {'std cells':>9}  mW")
     for run in RUNS:
-        _, start_ns, end_ns = runs[run]
+        start_ns, end_ns = windows[run]
         group = results[run]
         group["standard"] = group["Total"] - group["Macro"] - group["Pad"]
         print(f"{run:<9} {start_ns:>9.0f}-{end_ns:<9.0f} {group['annotated']:>8.1f}% "
               f"{group['Sequential']:>10.3f} {group['Combinational']:>10.3f} {group['Clock']:>8.3f} "
               f"{group['Macro']:>8.3f} {group['standard']:>9.3f}")
+
+    # Pins that the SAIF misses would take OpenSTA's default activity.
+    thin = [run for run in RUNS if results[run]["annotated"] < MIN_ANNOTATED]
+    if thin:
+        fail(f"activity covers under {MIN_ANNOTATED:g}% of the pins in {', '.join(thin)}")
 
     ratio = 100.0 * results["idle"]["standard"] / results["workload"]["standard"]
     print(f"FIGURE power_idle_pct {ratio:.1f}")

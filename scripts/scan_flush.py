@@ -111,14 +111,6 @@ def read_netlist(path, top):
         else:
             cell = word.lstrip("\\")
             i += 1
-            if tokens[i] == "#":
-                depth = 0
-                while True:
-                    depth += tokens[i] == "("
-                    depth -= tokens[i] == ")"
-                    i += 1
-                    if depth == 0 and tokens[i - 1] == ")":
-                        break
             name = tokens[i].lstrip("\\")
             i += 1
             pins = {}
