@@ -11,6 +11,16 @@ set dbu [$block getDbUnitsPerMicron]
 replace_scan_flops
 
 # Outline
+# Frozen from the synthesized netlist of 60,352 cells. Once its 14,750 flops
+# are scan flops it has 1,345,877 um2 of cells, and the eight macros add
+# 921,480 um2, so 56% utilization asks for a core of 4,048,852 um2. With the
+# core inset by 10 um on every side of a 3:2 die,
+# (1.5 h - 20)(h - 20) = 4,048,852 gives h = 1659.6 um. The height is
+# rounded up to the Metal3 pitch and the width, 1.5 h, to the Metal2 pitch.
+set die_width 2489.76
+set die_height 1659.84
+set margin 10.0
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -22,16 +32,9 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.56
-set margin 10.0
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-# Die of 3:2 with the core inset by the margin on every side:
-# (1.5 h - 2 m)(h - 2 m) = core area, so h = (5 m + sqrt(m^2 + 6 A)) / 3.
-set die_height [expr {(5 * $margin + sqrt($margin * $margin + 6 * $core_area)) / 3}]
-set die_height [expr {ceil($die_height / 0.42) * 0.42}]
-set die_width [expr {ceil(1.5 * $die_height / 0.48) * 0.48}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um" \
-    $cell_area $macro_area $die_width $die_height]
+set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin)}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, utilization %.2f%%" \
+    $cell_area $macro_area $die_width $die_height [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \

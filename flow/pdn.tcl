@@ -11,7 +11,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Standard cell grid
 # The TopMetal1 straps are the block's supply pins. The chip reaches them
-# from TopMetal2, which the block leaves empty.
+# from TopMetal2, which the block leaves empty. The streets get no Metal5
+# straps of their own: running parallel to the Metal1 rails, they cut the
+# stacked vias from the rails to TopMetal1 (PDN-0179).
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.46 -pitch 65.6 -offset 16.4

@@ -171,14 +171,12 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $report_dir/2_place_setup.rpt
 foreach clock [all_clocks] {
     set name [get_name $clock]
-    set worst 0.0
+    set worst [get_property [lindex [find_timing_paths -path_group $name -path_delay max] 0] slack]
     set total 0.0
     foreach path [find_timing_paths -path_group $name -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-        set slack [get_property $path slack]
-        set worst [expr {min($worst, $slack)}]
-        set total [expr {$total + $slack}]
+        set total [expr {$total + [get_property $path slack]}]
     }
-    puts [format "place: %-12s WNS %8.3f ns  TNS %10.3f ns" $name $worst $total]
+    puts [format "place: %-12s worst slack %8.3f ns  TNS %10.3f ns" $name $worst $total]
 }
 report_worst_slack -max
 report_tns

@@ -28,13 +28,17 @@ $(FLOW_DIR)/%.inputs: FORCE
 INPUTS_1_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_2_place = $(PLACE_INPUTS)
 
-$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.inputs $(FLOORPLAN_INPUTS)
+# Each hash is taken once the files that it covers are made.
+$(FLOW_DIR)/1_floorplan.inputs: $(SYNTH_NETLIST)
+$(FLOW_DIR)/2_place.inputs: $(FLOW_DIR)/1_floorplan.odb
+
+$(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/1_floorplan.inputs
 	@mkdir -p $(FLOW_DIR)/logs
 	$(PNR_ENV) $(OPENROAD) -no_init -exit flow/floorplan.tcl > $(FLOW_DIR)/logs/1_floorplan.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/1_floorplan.log; exit 1; }
 	@grep '^floorplan:' $(FLOW_DIR)/logs/1_floorplan.log
 
-$(FLOW_DIR)/2_place.odb: $(FLOW_DIR)/2_place.inputs $(PLACE_INPUTS)
+$(FLOW_DIR)/2_place.odb: $(FLOW_DIR)/2_place.inputs
 	@mkdir -p $(FLOW_DIR)/logs
 	$(PNR_ENV) $(OPENROAD) -no_init -exit flow/place.tcl > $(FLOW_DIR)/logs/2_place.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/2_place.log; exit 1; }
