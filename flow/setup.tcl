@@ -102,9 +102,6 @@ proc read_constraints {sdc} {
     if {[llength $unmatched] > 0} {
         error "$sdc names objects that do not exist:\n[join $unmatched \n]"
     }
-    # Sign-off times setup with 5% OCV on cells and nets.
-    set_timing_derate -early 0.95
-    set_timing_derate -late 1.05
 }
 
 proc load_stage {odb} {
