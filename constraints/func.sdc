@@ -37,7 +37,7 @@ source /opt/signoff/sdc.tcl
 
 # SerDes PCS, east edge
 set link_rx_edge [at_mean_arrival link_rx_clk]
-set pcs_inputs [get_ports {pcs_rx_data[*] pcs_rx_ctrl[*] pcs_rx_valid}]
+set pcs_inputs [get_ports {pcs_rx_data[*] pcs_rx_ctrl[*] pcs_rx_valid pcs_rx_locked}]
 set_input_delay {*}$link_rx_edge -max 4.0 $pcs_inputs
 set_input_delay {*}$link_rx_edge -min 0.0 $pcs_inputs
 
@@ -119,9 +119,10 @@ set_max_delay 8.695 -ignore_clock_latency -from $raw_resets
 # Hold has no meaning against an asynchronous edge.
 set_false_path -hold -from $raw_resets
 
-# pcs_rx_locked changes at any time and is synchronized on link_rx_clk, core_clk and hclk. It is
-# bounded to the shortest of those periods (8.695 ns), so that a change reaches every first
-# stage within a cycle of its clock.
+# pcs_rx_locked changes at any time and is synchronized on link_rx_clk, core_clk and hclk. It
+# keeps the PCS input budget above, so that its synchronizers are not unconstrained endpoints,
+# and its paths are bounded to the shortest of those periods (8.695 ns), so that a change
+# reaches every first stage within a cycle of its clock.
 set_max_delay 8.695 -ignore_clock_latency -from [get_ports pcs_rx_locked]
 # Hold has no meaning against an asynchronous edge.
 set_false_path -hold -from [get_ports pcs_rx_locked]
