@@ -61,11 +61,11 @@ $(FLOW_DIR)/klayout.lyt: $(KIT)/libs.tech/klayout/tech/sg13g2.lyt
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
 	GDS_ALLOW_EMPTY='RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)' \
 	  QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=istres_utr -rd in_def=$(FLOW_DIR)/final.def \
-	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@.tmp \
+	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$(FLOW_DIR)/final.tmp.gds \
 	  -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map=$(LAYER_MAP) \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_DIR)/logs/5_gds.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/5_gds.log; exit 1; }
-	mv $@.tmp $@
+	mv $(FLOW_DIR)/final.tmp.gds $@
 
 # Clock report
 # By default on the final database; CLOCK_DB names another.

@@ -78,9 +78,21 @@ check_placement -verbose
 global_connect
 
 # Detailed route
-detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
-    -output_drc $report_dir/4_route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $report_dir/4_route_antenna.rpt
+detailed_route -output_drc $report_dir/4_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antennas after detailed routing
+# The router's wires differ from the guides, and a few nets break the ratio
+# again. Diodes need free sites, so the fill comes out around each repair.
+# At most three rounds.
+for {set round 0} {$round < 3 && [check_antennas -report_file $report_dir/4_route_antenna.rpt] > 0} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    detailed_route -output_drc $report_dir/4_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+set antenna_nets [check_antennas -report_file $report_dir/4_route_antenna.rpt]
+puts "route: $antenna_nets nets over the antenna ratio"
 
 set violations 0
 if {[file exists $report_dir/4_route_drc.rpt]} {

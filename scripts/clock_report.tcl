@@ -22,7 +22,8 @@ set_case_analysis 0 [get_ports scan_en]
 
 # Parasitics
 # A routed database is extracted with the kit's rules, a placed one is
-# estimated from placement.
+# estimated from placement. extract_parasitics alone leaves the timer
+# without them, so they go through a SPEF.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -32,6 +33,9 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    set spef [file rootname $::env(CLOCK_DB)].clock_report.spef
+    write_spef $spef
+    read_spef $spef
 } else {
     estimate_parasitics -placement
 }
