@@ -33,6 +33,16 @@ proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+proc input_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [pin_name $iterm]
+        }
+    }
+    return $pins
+}
+
 # Clock nets below a root, through buffers, inverters and clock gates
 proc clock_nets_below {root} {
     set found {}
@@ -182,6 +192,48 @@ proc add_buffer {cell net loads place name} {
     return $output
 }
 
+proc pin_point {pin} {
+    global dbu
+    set box [[[ord::get_db_block] findITerm $pin] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc pin_centre {pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [pin_point $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
+# The builder's root buffers can drive up to 32 loads, beyond the kit's
+# fanout limit of 8. Such a net's loads are split, in row order, among new
+# buffers of at most eight loads each, and the split repeats while the net
+# still has too many.
+proc split_fanout {net} {
+    set count 0
+    while {[llength [input_pins $net]] > 8} {
+        set keyed {}
+        foreach pin [input_pins $net] {
+            lassign [pin_point $pin] x y
+            lappend keyed [list [expr {round($y / 20.0)}] $x $pin]
+        }
+        set keyed [lsort -real -index 1 [lsort -integer -index 0 $keyed]]
+        for {set first 0} {$first < [llength $keyed]} {incr first 8} {
+            set pins {}
+            foreach entry [lrange $keyed $first [expr {$first + 7}]] {
+                lappend pins [lindex $entry 2]
+            }
+            add_buffer sg13g2_buf_8 $net $pins [pin_centre $pins] [$net getName]_split
+            incr count
+        }
+    }
+    return $count
+}
+
 # A chain of equally spaced buffers along a path, the last one at its end.
 # A buffer that would land on a macro or its keep-out slides along the path
 # to the nearest free place. Returns the net that the last buffer drives.
@@ -204,6 +256,19 @@ proc buffer_chain {net loads path stages cell prefix} {
         set net [add_buffer $cell $net $loads $place ${prefix}_$stage]
     }
     return $net
+}
+
+# Inferred gates
+# sg13g2_slgcp_1 is weak, and the builder puts the root of a gate's subtree
+# among its registers, which can be far from the gate. After extraction one
+# such gate took 0.8 ns, so each inferred gate gets a buffer beside it.
+foreach clock {link_tx_clk link_rx_clk utmi_clk hclk} {
+    foreach net [clock_nets_below [[$block findBTerm $clock] getNet]] {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+            add_buffer sg13g2_buf_8 $net [input_pins $net] [location [$driver getInst]] [[$driver getInst] getName]_drive
+        }
+    }
 }
 
 # Trunk
@@ -286,6 +351,15 @@ foreach name $gate_names {
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $tree_names {*}$tree_options
 repair_clock_nets
+
+# Fanout limit on the clock nets
+set splits 0
+foreach port {core_clk link_tx_clk link_rx_clk utmi_clk hclk} {
+    foreach net [clock_nets_below [[$block findBTerm $port] getNet]] {
+        incr splits [split_fanout $net]
+    }
+}
+puts "cts: $splits buffers split clock nets over the fanout limit"
 detailed_placement
 
 # Latency balance
@@ -328,16 +402,6 @@ proc sink_pins {root {macros 0}} {
     return $pins
 }
 
-proc input_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend pins [pin_name $iterm]
-        }
-    }
-    return $pins
-}
-
 # Mean, earliest and latest arrival of each group at the slow corner, in ns
 proc mean_latencies {groups} {
     estimate_parasitics -placement
@@ -361,11 +425,17 @@ proc mean_latencies {groups} {
 }
 
 # Pads go between the root's driver and the group's loads on it, the newest
-# one nearest the driver. Returns the group with its new head and pads.
+# one nearest the driver. A pad that drives registers itself is a stronger
+# cell among them, to hold the clock slew at the pins. Returns the group with
+# its new head and pads.
 proc add_pads {group count} {
     dict with group {
         for {set pad 0} {$pad < $count} {incr pad} {
-            set output [add_buffer sg13g2_buf_4 $root $head $place ${label}_pad]
+            if {[llength $pads] == 0 && $head eq $sinks} {
+                set output [add_buffer sg13g2_buf_8 $root $head [pin_centre $head] ${label}_pad]
+            } else {
+                set output [add_buffer sg13g2_buf_4 $root $head $place ${label}_pad]
+            }
             set name [[[$output getFirstOutput] getInst] getName]
             lappend pads $name
             set head [list $name/A]
@@ -398,11 +468,8 @@ proc macro_groups {clock root} {
     set groups {}
     foreach pin [sink_pins $root 1] {
         set iterm [[ord::get_db_block] findITerm $pin]
-        set box [$iterm getBBox]
-        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        set place [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
         set label [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
-        lappend groups [make_group $clock $label [$iterm getNet] [list $pin] $place [list $pin]]
+        lappend groups [make_group $clock $label [$iterm getNet] [list $pin] [pin_point $pin] [list $pin]]
     }
     return $groups
 }
