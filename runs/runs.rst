@@ -1,0 +1,64 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (``slow_1p08V_125C``) with 5%
+derates and the SDC's uncertainty, functional mode, before the clock tree with ideal clocks.
+Area is standard-cell area without fill. Each row names the record that explains it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Worst setup slack (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-1, ``EP_CONTEXTS`` 16
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 1,177,795 (62,080 cells)
+     - :doc:`synthesis_size`
+   * - synth-2, ``EP_CONTEXTS`` 8
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 1,131,724 (60,352 cells)
+     - :doc:`synthesis_size`
+   * - place-1, slices as wide as the macros
+     - global route estimate
+     - -0.171 (core_clk)
+     -
+     - not run
+     - 11,053
+     - not run
+     -
+     - :doc:`placement`
+   * - place-2, west corridor of 60 um
+     - global route estimate
+     - -0.066 (core_clk)
+     -
+     - not run
+     - 2,322
+     - not run
+     -
+     - :doc:`placement`
+   * - place-3, slices widened, link unit sized from its cells
+     - detailed placement, global route estimate
+     - +0.022 (core_clk)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 1,446,839 (73,257 cells with ties and repair buffers)
+     - :doc:`placement`
