@@ -23,8 +23,9 @@ package istres_reference;
   localparam logic [7:0] PID_NYET  = 8'h96;
   localparam logic [7:0] PID_PING  = 8'hB4;
 
-  // proxy answer, utmi_clk cycles from the last token byte to the first tx_valid
+  // proxy answer, utmi_clk cycles from the last byte of the host packet to the first tx_valid
   localparam int PROXY_LATENCY_MAX = 8;
+  localparam int PROXY_LATENCY     = 7;
 
   // credit classes and their slots at each end
   localparam int CLASS_GENERAL = 0;
@@ -259,6 +260,7 @@ package istres_reference;
     // protocol state
     bit          up;
     bit          resyncing;
+    bit          quiet;
     bit          hold;
     bit          resync_ack_owed;
     bit          ack_owed;
@@ -288,6 +290,18 @@ package istres_reference;
 
     // what the checks of our tunnel need
     bit          gap_made;
+    bit          loss_possible;
+    bit          expect_resync;
+    bit          hold_resync_ack;
+    real         last_probe_ns;
+    int          probes_sent;
+    int          probes_received;
+    int          granted_total[2];
+    real         acked_at_ns[256];
+    real         last_any_data_ns;
+    logic [7:0]  ack_sent;
+    real         ack_advanced_ns;
+    real         goback_ns;
     real         nak_sent_ns;
     bit          seen_counts;
     logic [7:0]  last_ack;
@@ -320,7 +334,18 @@ package istres_reference;
       window           = 4;
       up               = 1;
       resyncing        = 0;
+      quiet            = 1;
       hold             = 0;
+      loss_possible    = 0;
+      expect_resync    = 0;
+      hold_resync_ack  = 0;
+      last_probe_ns    = -1.0e12;
+      probes_sent      = 0;
+      probes_received  = 0;
+      last_any_data_ns = -1.0e12;
+      ack_sent         = 0;
+      ack_advanced_ns  = 0;
+      goback_ns        = 0;
       resync_ack_owed  = 0;
       strict_credit    = 1;
       freeze_ack       = 0;
@@ -358,7 +383,11 @@ package istres_reference;
         received[c]    = 0;
         occupied[c]    = 0;
         host_freed[c]  = 0;
+        granted_total[c] = class_slots(c);
       end
+      foreach (acked_at_ns[i])
+        acked_at_ns[i] = -1.0;
+      ack_sent = 0;
       ack_owed    = 0;
       credit_owed = 0;
       nak_owed    = 0;
@@ -370,14 +399,16 @@ package istres_reference;
         history[i] = null;
     endfunction
 
-    // the far end resynchronizes on its own (its reset or a link-up)
+    // The far end resynchronizes on its own (its reset or a link-up). Like our tunnel it
+    // waits one timeout before its first RESYNC and takes no RESYNC_ACK until then.
     function void start_resync(real now);
       restart();
       up              = 0;
       resyncing       = 1;
+      quiet           = 0;
       hold            = 1;
       resync_ack_owed = 0;
-      resync_sent_ns  = now - timeout_ns;
+      resync_sent_ns  = now;
     endfunction
 
     function void queue_in(link_frame f);
@@ -394,6 +425,7 @@ package istres_reference;
         return 0;
       occupied[c]--;
       granted[c]++;
+      granted_total[c]++;
       credit_owed = 1;
       return 1;
     endfunction
@@ -452,6 +484,7 @@ package istres_reference;
       string error;
       int    d;
       int    c;
+      real   restart_ns;
       verdict = 0;
       freed   = 0;
       frames_received++;
@@ -472,14 +505,16 @@ package istres_reference;
       case (f.kind())
         FRAME_RESYNC: begin
           resyncs_received++;
+          expect_resync   = 0;
           restart();
           hold            = 1;
           resync_ack_owed = 1;
+          credit_owed     = 1;
         end
 
         FRAME_RESYNC_ACK: begin
           resync_acks_received++;
-          if (resyncing) begin
+          if (resyncing && quiet) begin
             resyncing   = 0;
             up          = 1;
             credit_owed = 1;
@@ -487,6 +522,8 @@ package istres_reference;
         end
 
         FRAME_CONTROL: begin
+          if (expect_resync)
+            return $sformatf("tunnel %0d sent CONTROL after its restart before any RESYNC", index);
           if (!up || resyncing)
             return "";
           controls_received++;
@@ -496,13 +533,24 @@ package istres_reference;
             return error;
           if (f.nak()) begin
             naks_received++;
-            if (!gap_made)
-              return $sformatf("tunnel %0d sent a NAK, but none of our frames was lost", index);
-            pointer = 0;
+            // a NAK with no gap behind it is a probe, at most one per timeout
+            if (!gap_made) begin
+              if (now - last_probe_ns < 0.98 * our_timeout_ns)
+                return $sformatf("tunnel %0d probes %0.0f ns after its last probe, timeout %0.0f ns",
+                                 index, now - last_probe_ns, our_timeout_ns);
+              last_probe_ns = now;
+              probes_received++;
+            end
+            if (sent == 0)
+              credit_owed = 1;
+            else
+              pointer = 0;
           end
         end
 
         FRAME_DATA: begin
+          if (expect_resync)
+            return $sformatf("tunnel %0d sent DATA after its restart before any RESYNC", index);
           if (!up || resyncing)
             return "";
           if (f.direction() != 0 || (f.usb_kind() != KIND_OUT && f.usb_kind() != KIND_SETUP))
@@ -521,19 +569,27 @@ package istres_reference;
 
           // go-back-N: only backwards, only after a NAK or the replay timeout
           if (any_data && f.seq() != 8'(last_data_seq + 1)) begin
-            replays_seen++;
-            if (distance(f.seq(), last_data_seq) > 0)
+            if (distance(f.seq(), last_data_seq) <= 0) begin
+              replays_seen++;
+              if (distance(f.seq(), rx_expected) > 0)
+                return $sformatf("tunnel %0d went back to sequence %0d, past the expected %0d",
+                                 index, f.seq(), rx_expected);
+              // A go-back needs a NAK sent since the last one, or else our timer, which restarts
+              // at every DATA frame sent and every acknowledgment that moves, must have run out.
+              restart_ns = ack_advanced_ns > last_any_data_ns ? ack_advanced_ns : last_any_data_ns;
+              if (nak_sent_ns < goback_ns - 2000.0 && now - restart_ns < 0.98 * our_timeout_ns)
+                return $sformatf("tunnel %0d replayed sequence %0d %0.0f ns after an acknowledgment and %0.0f ns after its last DATA frame, with no NAK and a timeout of %0.0f ns",
+                                 index, f.seq(), now - ack_advanced_ns, now - last_any_data_ns, our_timeout_ns);
+              goback_ns = now;
+            end
+            else if (!loss_possible)
               return $sformatf("tunnel %0d sequence jumped from %0d to %0d", index, last_data_seq, f.seq());
-            if (distance(f.seq(), rx_expected) > 0)
-              return $sformatf("tunnel %0d went back to sequence %0d, past the expected %0d",
-                               index, f.seq(), rx_expected);
-            if (seen_ns[f.seq()] > nak_sent_ns && now - seen_ns[f.seq()] < 0.9 * our_timeout_ns)
-              return $sformatf("tunnel %0d replayed sequence %0d after %0.0f ns, with no NAK and a timeout of %0.0f ns",
-                               index, f.seq(), now - seen_ns[f.seq()], our_timeout_ns);
           end
           any_data      = 1;
           last_data_seq = f.seq();
           seen_ns[f.seq()] = now;
+          last_any_data_ns = now;
+          loss_possible = 0;
 
           if (d == 0) begin
             if (distance(received[c], granted[c]) >= 0)
@@ -550,6 +606,9 @@ package istres_reference;
           else if (d <= 128) begin
             if (history[f.seq()] == null || !history[f.seq()].same_content(f))
               return $sformatf("tunnel %0d replayed sequence %0d with other content", index, f.seq());
+            if (acked_at_ns[f.seq()] >= 0.0 && now - acked_at_ns[f.seq()] > 4000.0)
+              return $sformatf("tunnel %0d sent sequence %0d again %0.0f ns after its acknowledgment went out",
+                               index, f.seq(), now - acked_at_ns[f.seq()]);
             duplicates_received++;
             ack_owed = 1;
             verdict = 2;
@@ -571,6 +630,23 @@ package istres_reference;
       f.seal();
     endfunction
 
+    // a frame of ours with this acknowledgment went out undamaged
+    function void ack_delivered(logic [7:0] ack, real now);
+      while (ack_sent != ack && distance(ack, ack_sent) > 0) begin
+        acked_at_ns[ack_sent] = now;
+        ack_sent++;
+        ack_advanced_ns = now;
+      end
+    endfunction
+
+    // IN frames wait for the peer's hold or for a credit
+    function bit data_waiting();
+      for (int c = 0; c < 2; c++)
+        if (todo[c].size() > 0 && (hold || distance(peer_credit[c], used[c]) <= 0))
+          return 1;
+      return 0;
+    endfunction
+
     function link_frame bare(logic [3:0] kind);
       link_frame   f;
       logic [31:0] none[$];
@@ -584,7 +660,7 @@ package istres_reference;
       link_frame f;
       is_new = 0;
 
-      if (resync_ack_owed) begin
+      if (resync_ack_owed && !hold_resync_ack) begin
         resync_ack_owed = 0;
         f = bare(FRAME_RESYNC_ACK);
         f.seal();
@@ -594,6 +670,7 @@ package istres_reference;
 
       if (resyncing) begin
         if (now - resync_sent_ns >= timeout_ns) begin
+          quiet          = 1;
           resync_sent_ns = now;
           f = bare(FRAME_RESYNC);
           f.seal();
@@ -607,10 +684,11 @@ package istres_reference;
       if (sent > 0 && pointer > 0 && now - oldest_sent_ns > timeout_ns)
         pointer = 0;
 
-      // granted credits that our tunnel has not used are repeated now and then
-      if (sent == 0 && !credit_owed && now - last_sent_ns > timeout_ns
-          && (granted[0] != received[0] || granted[1] != received[1]))
-        credit_owed = 1;
+      // probe while IN data waits for the hold or for credit and nothing is unacknowledged
+      if (sent == 0 && !nak_owed && now - last_sent_ns > timeout_ns && data_waiting()) begin
+        nak_owed = 1;
+        probes_sent++;
+      end
 
       if (!hold) begin
         if (pointer < sent) begin

@@ -41,6 +41,9 @@ module ahb_master (
     int data_phase;
     int done;
     bit error_first;
+    bit ready_now;
+    bit resp_now;
+    logic [31:0] data_now;
     n = address.size();
     rdata.delete();
     error.delete();
@@ -64,12 +67,18 @@ module ahb_master (
     done        = 0;
     error_first = 0;
     while (done < n) begin
+      // sample at the falling edge: a task resumed at the rising edge may already see the
+      // slave's next state in Verilator
+      @(negedge clk);
+      ready_now = hreadyout;
+      resp_now  = hresp;
+      data_now  = hrdata;
       @(posedge clk);
-      if (hreadyout) begin
+      if (ready_now) begin
         if (data_phase >= 0) begin
-          rdata[data_phase] = hrdata;
-          error[data_phase] = hresp;
-          if (hresp && !error_first)
+          rdata[data_phase] = data_now;
+          error[data_phase] = resp_now;
+          if (resp_now && !error_first)
             fail($sformatf("AHB ERROR for address %03x without its first cycle", address[data_phase]));
           done++;
         end
@@ -99,7 +108,7 @@ module ahb_master (
       else begin
         if (data_phase >= 0)
           waits[data_phase]++;
-        if (hresp)
+        if (resp_now)
           error_first = 1;
         else if (error_first)
           fail("AHB hresp fell between the two cycles of an ERROR response");

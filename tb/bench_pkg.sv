@@ -110,6 +110,47 @@ package istres_bench;
   // bound from a far-end acknowledgment to the proxy seeing it
   localparam real NOTICE_BOUND_NS = 4000.0;
 
+  // Far-end credits as our proxies see them: the running grant of each class since the last
+  // restart, logged when a frame carrying it got through, and the packets taken against it.
+  int          credit_count[4][2][$];
+  real         credit_time[4][2][$];
+  int          credit_taken[4][2];
+  bit          credit_loose[4];
+
+  function automatic void credit_restart(int port, real now);
+    for (int c = 0; c < 2; c++) begin
+      credit_count[port][c].delete();
+      credit_time[port][c].delete();
+      credit_count[port][c].push_back(c == CLASS_EP0 ? 1 : 3);
+      credit_time[port][c].push_back(now);
+      credit_taken[port][c] = 0;
+    end
+    credit_loose[port] = 0;
+  endfunction
+
+  function automatic void credit_delivered(int port, int c, int count, real now);
+    if (credit_count[port][c].size() == 0 || credit_count[port][c][$] != count) begin
+      credit_count[port][c].push_back(count);
+      credit_time[port][c].push_back(now);
+    end
+  endfunction
+
+  // credits the proxy surely holds, and the most it may hold
+  function automatic int credit_sure(int port, int c, real now);
+    int count;
+    count = 0;
+    foreach (credit_count[port][c][i])
+      if (credit_time[port][c][i] <= now - NOTICE_BOUND_NS)
+        count = credit_count[port][c][i];
+    return count - credit_taken[port][c];
+  endfunction
+
+  function automatic int credit_maybe(int port, int c);
+    if (credit_count[port][c].size() == 0)
+      return 0;
+    return credit_count[port][c][$] - credit_taken[port][c];
+  endfunction
+
   function automatic int endpoint_key(int port, logic [6:0] address, logic [3:0] endpoint);
     return port * 2048 + int'(address) * 16 + int'(endpoint);
   endfunction
@@ -125,29 +166,65 @@ package istres_bench;
 
   // A new DATA frame reached the far end. It must be the oldest packet still expected
   // from that port; packets that a reset may have lost can be skipped.
+  function automatic bit same_packet(out_record r, link_frame f, logic [7:0] bytes[$]);
+    return r.address == f.address() && r.endpoint == f.endpoint() && r.kind == f.usb_kind()
+           && r.toggle == f.toggle() && r.payload == bytes;
+  endfunction
+
+  // A new DATA frame reached the far end. It must be the oldest packet still expected from
+  // that port, past any that a reset may have lost. A packet that got no answer around a
+  // reset can reach the far end as well as its retry, so a frame that matches both is taken
+  // as the latest attempt and the earlier copies stay optional.
   function automatic void out_arrived(int port, link_frame f, real now);
     logic [7:0] bytes[$];
     out_record  r;
+    int         pick;
     f.payload_bytes(bytes);
-    forever begin
-      if (out_expected[port].size() == 0) begin
-        fail($sformatf("tunnel %0d delivered an OUT frame that no host sent: %s", port, f.describe()));
-        return;
+    pick = -1;
+    foreach (out_expected[port][i]) begin
+      if (pick < 0 && same_packet(out_expected[port][i], f, bytes)) begin
+        pick = i;
+        if (out_expected[port][i].may_drop)
+          for (int j = i + 1; j < out_expected[port].size(); j++) begin
+            if (same_packet(out_expected[port][j], f, bytes))
+              pick = j;
+            if (!out_expected[port][j].may_drop)
+              break;
+          end
       end
-      r = out_expected[port].pop_front();
-      if (r.address == f.address() && r.endpoint == f.endpoint() && r.kind == f.usb_kind()
-          && r.toggle == f.toggle() && r.payload == bytes)
-        break;
-      if (!r.may_drop) begin
-        fail($sformatf("tunnel %0d frame %s does not match the host packet %s", port, f.describe(), r.describe()));
+      if (pick < 0 && !out_expected[port][i].may_drop) begin
+        fail($sformatf("tunnel %0d frame %s does not match the host packet %s", port, f.describe(),
+                       out_expected[port][i].describe()));
         return;
       end
     end
+    if (pick < 0) begin
+      fail($sformatf("tunnel %0d delivered an OUT frame that no host sent: %s", port, f.describe()));
+      return;
+    end
+    r = out_expected[port][pick];
+    out_expected[port].delete(pick);
+    for (int i = 0; i < pick && i < out_expected[port].size(); i++)
+      if (out_expected[port][i].may_drop && !same_packet(out_expected[port][i], f, bytes)) begin
+        out_expected[port].delete(i);
+        i--;
+        pick--;
+      end
     r.delivered = 1;
     r.seq = f.seq();
     out_unacked[port].push_back(r);
     out_delivered_count[port]++;
     out_delivered_bytes[port] += bytes.size();
+  endfunction
+
+  // packets still expected at the far end that no reset may have lost
+  function automatic int out_required(int port);
+    int count;
+    count = 0;
+    foreach (out_expected[port][i])
+      if (!out_expected[port][i].may_drop)
+        count++;
+    return count;
   endfunction
 
   // the far end told our tunnel, in a frame that got through, that it expects seq next
@@ -169,6 +246,7 @@ package istres_bench;
       if (out_unacked[port][i].flushed_ns < 0)
         out_unacked[port][i].flushed_ns = now;
     out_unacked[port].delete();
+    credit_restart(port, now);
     foreach (in_expected[key])
       if (key / 2048 == port)
         foreach (in_expected[key][i])
@@ -187,6 +265,14 @@ package istres_bench;
     key = endpoint_key(port, r.address, r.endpoint);
     in_expected[key].push_back(r);
     in_frames_queued[port]++;
+  endfunction
+
+  // IN data in the slots of a port that lost them
+  function automatic void in_flushed(int port);
+    foreach (in_expected[key])
+      if (key / 2048 == port)
+        foreach (in_expected[key][i])
+          in_expected[key][i].may_drop = 1;
   endfunction
 
   // IN data that the far end threw away at a resynchronization
@@ -221,6 +307,28 @@ package istres_bench;
     end
     in_delivered_count[port]++;
     in_delivered_bytes[port] += bytes.size();
+  endfunction
+
+  function automatic bit in_head_matches(int port, logic [6:0] address, logic [3:0] endpoint, logic [7:0] bytes[$]);
+    int key;
+    key = endpoint_key(port, address, endpoint);
+    if (!in_expected.exists(key))
+      return 0;
+    foreach (in_expected[key][i]) begin
+      if (in_expected[key][i].payload == bytes)
+        return 1;
+      if (!in_expected[key][i].may_drop)
+        return 0;
+    end
+    return 0;
+  endfunction
+
+  // a good SETUP frees slot 0 if it holds endpoint-0 data for the same device
+  function automatic void in_slot0_spoiled(int port, logic [6:0] address);
+    int key;
+    key = endpoint_key(port, address, 4'd0);
+    if (in_expected.exists(key) && in_expected[key].size() > 0)
+      in_expected[key][0].may_drop = 1;
   endfunction
 
   function automatic int in_waiting(int port, logic [6:0] address, logic [3:0] endpoint);

@@ -23,9 +23,12 @@ module far_end (
   bit          sending;
   int          drop_ours[4];
   int          drop_theirs[4];
+  int          drop_ours_type[4];
+  int          drop_theirs_type[4];
   int          corrupt_theirs[4];
   bit          corrupt_data_only;
   bit          idle_check;
+  bit          thru_loss_allowed;
   real         tx_relaxed_until_ns;
   real         rx_relaxed_until_ns;
 
@@ -37,6 +40,8 @@ module far_end (
   int          thru_seen;
   int          words_outside_idle;
   real         last_tunnel_frame_ns[4];
+  real         last_control_ns[4];
+  real         control_gap_min[4];
   int          frames_sent[4];
   int          thru_sent;
 
@@ -46,6 +51,7 @@ module far_end (
   bit          thru_inject_truncate[$];
 
   initial begin
+    thru_loss_allowed   = 0;
     skip_rate           = 2000;
     rotation            = 0;
     sending             = 1;
@@ -61,10 +67,14 @@ module far_end (
     for (int t = 0; t < 4; t++) begin
       drop_ours[t]      = 0;
       drop_theirs[t]    = 0;
+      drop_ours_type[t] = 0;
+      drop_theirs_type[t] = 0;
       corrupt_theirs[t] = 0;
       data_words_seen[t] = 0;
       frames_sent[t]    = 0;
       last_tunnel_frame_ns[t] = 0;
+      last_control_ns[t] = -1.0;
+      control_gap_min[t] = 1.0e12;
       for (int k = 0; k < 5; k++)
         frames_seen[t][k] = 0;
     end
@@ -110,10 +120,15 @@ module far_end (
     if (kind >= 1 && kind <= 4)
       frames_seen[t][kind]++;
     last_tunnel_frame_ns[t] = $realtime;
+    if (kind == FRAME_CONTROL) begin
+      if (idle_check && last_control_ns[t] >= 0.0 && $realtime - last_control_ns[t] < control_gap_min[t])
+        control_gap_min[t] = $realtime - last_control_ns[t];
+      last_control_ns[t] = $realtime;
+    end
     if (f.kind() == FRAME_DATA && f.length() == 8'd128 && cycles > frame_cycles_max)
       frame_cycles_max = cycles;
 
-    if (drop_ours[t] > 0) begin
+    if (drop_ours[t] > 0 && (drop_ours_type[t] == 0 || drop_ours_type[t] == kind)) begin
       drop_ours[t]--;
       far[t].lost(f);
       return;
@@ -138,6 +153,8 @@ module far_end (
       return;
     end
     r = thru_to_east.pop_front();
+    while (thru_loss_allowed && thru_to_east.size() > 0 && (r.frame.word != f.word || r.frame.crc != f.crc))
+      r = thru_to_east.pop_front();
     if (r.frame.word != f.word || r.frame.crc != f.crc)
       fail($sformatf("through frame on pcs_tx differs from the one taken on thru_in: %s against %s",
                      f.describe(), r.frame.describe()));
@@ -253,27 +270,30 @@ module far_end (
 
   // one frame from the far zone's tunnels or its through traffic, round robin
   function automatic void pick_frame();
-    link_frame f;
-    bit        is_new;
-    bit        corrupt;
+    link_frame  f;
+    link_frame  forward;
+    thru_record r;
+    bit         is_new;
+    bit         corrupt;
+    bit         truncate;
+    int         source;
+    int         flip;
     for (int k = 0; k < 5; k++) begin
-      int source;
       source = (next_source + k) % 5;
       if (source == 4) begin
         if (thru_inject.size() > 0) begin
-          thru_record r;
-          f = thru_inject.pop_front();
-          corrupt = thru_inject_corrupt.pop_front();
-          r = new(forwarded(f));
-          r.may_truncate = thru_inject_truncate.pop_front();
+          f        = thru_inject.pop_front();
+          corrupt  = thru_inject_corrupt.pop_front();
+          truncate = thru_inject_truncate.pop_front();
           if (corrupt) begin
-            // the bit flip goes into the frame before forwarding, so the expected CRC follows it
-            logic [31:0] words[$];
-            int          flip;
+            // the bit flip goes in before forwarding, so the expected CRC follows it
             flip = HEADER_WORDS + int'($urandom_range(int'(f.length()) - 1));
             f.word[flip] = f.word[flip] ^ 32'h0000_0100;
-            r.frame = forwarded(f);
           end
+          // a function call as a constructor argument comes out null in Verilator 5.046
+          forward = forwarded(f);
+          r = new(forward);
+          r.may_truncate = truncate;
           thru_to_west.push_back(r);
           queue_frame(f, 0);
           thru_sent++;
@@ -289,11 +309,11 @@ module far_end (
           frames_sent[source]++;
           if (is_new)
             in_queued(source, f);
-          if (drop_theirs[source] > 0) begin
+          next_source = source + 1;
+          if (drop_theirs[source] > 0 && (drop_theirs_type[source] == 0 || drop_theirs_type[source] == int'(f.kind()))) begin
             drop_theirs[source]--;
             if (f.kind() == FRAME_DATA)
               far[source].gap_made = 1;
-            next_source = source + 1;
             return;
           end
           corrupt = corrupt_theirs[source] > 0;
@@ -301,12 +321,15 @@ module far_end (
             corrupt_theirs[source]--;
             far[source].gap_made = 1;
           end
-          else if (f.kind() == FRAME_DATA || f.kind() == FRAME_CONTROL)
+          else if ((f.kind() == FRAME_DATA || f.kind() == FRAME_CONTROL) && $realtime >= rx_relaxed_until_ns) begin
             out_acked(source, f.ack(), $realtime);
+            far[source].ack_delivered(f.ack(), $realtime);
+            for (int c = 0; c < 2; c++)
+              credit_delivered(source, c, far[source].granted_total[c], $realtime);
+          end
           if ($realtime < rx_relaxed_until_ns)
             far[source].gap_made = 1;
           queue_frame(f, corrupt);
-          next_source = source + 1;
           return;
         end
       end

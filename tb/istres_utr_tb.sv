@@ -7,15 +7,20 @@ module istres_utr_tb;
   import istres_bench::*;
 
   // register map
-  localparam logic [11:0] REG_ID             = 12'h000;
-  localparam logic [11:0] REG_CONTROL        = 12'h004;
-  localparam logic [11:0] REG_REPLAY_TIMEOUT = 12'h008;
-  localparam logic [11:0] REG_DRR_QUANTUM    = 12'h00C;
-  localparam logic [11:0] REG_FORCE_ON       = 12'h010;
-  localparam logic [11:0] REG_HOP_COUNT      = 12'h014;
-  localparam logic [11:0] REG_CRC_ERRORS     = 12'h040;
-  localparam logic [11:0] REG_THRU_TRUNCATED = 12'h044;
-  localparam logic [11:0] REG_UNMAPPED       = 12'hFFC;
+  localparam logic [11:0] REG_ID               = 12'h000;
+  localparam logic [11:0] REG_CTRL             = 12'h004;
+  localparam logic [11:0] REG_REPLAY_TIMEOUT   = 12'h008;
+  localparam logic [11:0] REG_DRR_QUANTUM      = 12'h00C;
+  localparam logic [11:0] REG_STATUS           = 12'h010;
+  localparam logic [11:0] REG_IRQ_STATUS       = 12'h014;
+  localparam logic [11:0] REG_IRQ_ENABLE       = 12'h018;
+  localparam logic [11:0] REG_TX_FRAMES        = 12'h01C;
+  localparam logic [11:0] REG_RX_FRAMES        = 12'h020;
+  localparam logic [11:0] REG_CRC_ERRORS       = 12'h024;
+  localparam logic [11:0] REG_REPLAYS          = 12'h028;
+  localparam logic [11:0] REG_THRU_TRUNCATED   = 12'h02C;
+  localparam logic [11:0] REG_CONTEXT_OVERFLOW = 12'h030;
+  localparam logic [31:0] ID_VALUE             = 32'h4955_5452;
 
   localparam logic [3:0] FAR_HOP = 4'd0;
 
@@ -311,41 +316,6 @@ module istres_utr_tb;
     .hresp     (ahb_hresp)
   );
 
-  // host tasks by port number
-  task automatic host_send_out(int port, logic [6:0] address, logic [3:0] endpoint, logic [7:0] payload[$],
-                               bit setup, output bit accepted);
-    case (port)
-      0: host0.send_out(address, endpoint, payload, setup, 400, accepted);
-      1: host1.send_out(address, endpoint, payload, setup, 400, accepted);
-      2: host2.send_out(address, endpoint, payload, setup, 400, accepted);
-      default: host3.send_out(address, endpoint, payload, setup, 400, accepted);
-    endcase
-  endtask
-
-  task automatic host_receive_in(int port, logic [6:0] address, logic [3:0] endpoint, int tries, output bit got);
-    logic [7:0] payload[$];
-    case (port)
-      0: host0.receive_in(address, endpoint, tries, got, payload);
-      1: host1.receive_in(address, endpoint, tries, got, payload);
-      2: host2.receive_in(address, endpoint, tries, got, payload);
-      default: host3.receive_in(address, endpoint, tries, got, payload);
-    endcase
-  endtask
-
-  function automatic void hosts_forget();
-    host0.forget_contexts();
-    host1.forget_contexts();
-    host2.forget_contexts();
-    host3.forget_contexts();
-  endfunction
-
-  function automatic void set_proxy_latency(int cycles);
-    host0.proxy_latency = cycles;
-    host1.proxy_latency = cycles;
-    host2.proxy_latency = cycles;
-    host3.proxy_latency = cycles;
-  endfunction
-
   // far device: empties the slots that our OUT frames fill
   bit  far_consumes;
   real far_consume_ns;
@@ -358,7 +328,7 @@ module istres_utr_tb;
       if (far_consumes)
         for (int t = 0; t < 4; t++)
           for (int c = 0; c < 2; c++)
-            if (far[t] != null)
+            if (far[t] != null && far_consume_enable[t])
               void'(far[t].free_slot(c));
     end
   end
@@ -366,7 +336,7 @@ module istres_utr_tb;
   // watchdog
   real watchdog_ns;
   initial begin
-    watchdog_ns = 400_000.0;
+    watchdog_ns = 2_500_000.0;
     #1;
     while ($realtime < watchdog_ns)
       #1000;
@@ -376,8 +346,10 @@ module istres_utr_tb;
   // helpers
 
   logic [15:0] replay_timeout;
+  real         timeout_ns;
+  real         thru_loss_until_ns;
 
-  function automatic void make_payload(int count, int seed_value, ref logic [7:0] bytes[$]);
+  function automatic void make_payload(int count, ref logic [7:0] bytes[$]);
     bytes.delete();
     for (int i = 0; i < count; i++)
       bytes.push_back(8'($urandom()));
@@ -387,31 +359,81 @@ module istres_utr_tb;
     logic [7:0]  bytes[$];
     logic [31:0] words[$];
     link_frame   f;
-    make_payload(count, 0, bytes);
+    make_payload(count, bytes);
     pack_words(bytes, words);
     f = make_frame(FRAME_DATA, FAR_HOP, 2'(tunnel), endpoint == 0,
                    usb_header(address, endpoint, 1'b1, 1'b0, KIND_IN, count), words);
     return f;
   endfunction
 
-  task automatic wait_core(int cycles);
-    repeat (cycles) @(posedge core_clk);
+  function automatic void queue_in(int tunnel, logic [6:0] address, logic [3:0] endpoint, int count);
+    link_frame f;
+    f = in_frame(tunnel, address, endpoint, count);
+    far[tunnel].queue_in(f);
+  endfunction
+
+  function automatic void queue_west(int payload_words, logic [3:0] hop, bit corrupt, bit truncate);
+    link_frame f;
+    f = neighbour.make_through(payload_words, hop, 1000 + far_side.thru_sent + far_side.thru_inject.size());
+    far_side.thru_inject.push_back(f);
+    far_side.thru_inject_corrupt.push_back(corrupt);
+    far_side.thru_inject_truncate.push_back(truncate);
+  endfunction
+
+  function automatic void queue_east(int payload_words, bit corrupt);
+    link_frame f;
+    f = neighbour.make_through(payload_words, 4'd2, neighbour.frames_taken + neighbour.queue.size());
+    if (corrupt)
+      f.crc = f.crc ^ 32'h0001_0000;
+    neighbour.send(f);
+  endfunction
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    ahb.read(address, value);
   endtask
 
-  task automatic wait_ns(real ns);
-    #(ns);
+  task automatic expect_register(logic [11:0] address, logic [31:0] value, string what);
+    logic [31:0] seen;
+    ahb.read(address, seen);
+    if (seen !== value)
+      fail($sformatf("%s: register %03x reads %08x, expected %08x", what, address, seen, value));
   endtask
 
-  // release every reset, program the registers, and wait for each tunnel to come up
-  task automatic bring_up(logic [15:0] timeout_cycles);
-    replay_timeout = timeout_cycles;
-    for (int t = 0; t < 4; t++)
-      far[t] = new(t, FAR_HOP, real'(timeout_cycles) * core_period, real'(timeout_cycles) * core_period);
+  function automatic void pcs_rx_locked_set(bit value);
+    far_side.pcs_rx_locked = value;
+  endfunction
 
+  // IN frames that the far end threw away at a resynchronization
+  initial begin
+    forever begin
+      #500;
+      for (int t = 0; t < 4; t++)
+        if (far[t] != null)
+          while (far[t].discarded.size() > 0) begin
+            link_frame f;
+            f = far[t].discarded.pop_front();
+            in_discarded(t, f);
+          end
+    end
+  end
+
+  // release every reset, program the timeout, and wait for each tunnel to come up
+  task automatic bring_up(logic [15:0] timeout_cycles, bit lock = 1);
+    logic [31:0] value;
     #150;
     @(posedge hclk);
     hreset_n <= 1'b1;
     ahb.write(REG_REPLAY_TIMEOUT, {16'h0, timeout_cycles});
+    ahb.read(REG_REPLAY_TIMEOUT, value);
+    if (value[15:0] != timeout_cycles)
+      note($sformatf("REPLAY_TIMEOUT reads %08x after writing %04x, the bench runs with the value read", value,
+                     timeout_cycles));
+    replay_timeout = value[15:0];
+    timeout_ns = real'(replay_timeout + 1) * core_period;
+    for (int t = 0; t < 4; t++) begin
+      far[t] = new(t, FAR_HOP, timeout_ns, timeout_ns);
+      credit_restart(t, $realtime);
+    end
 
     @(posedge utmi_clk);
     utmi_rst_n <= 1'b1;
@@ -419,36 +441,284 @@ module istres_utr_tb;
     link_tx_rst_n <= 1'b1;
     @(posedge link_rx_clk);
     link_rx_rst_n <= 1'b1;
-    @(posedge core_clk);
+    #($urandom_range(20));
     core_rst_n <= 1'b1;
+    if (!lock)
+      return;
     #200;
     pcs_rx_locked_set(1);
-    wait_tunnels_up(real'(timeout_cycles) * core_period * 3.0 + 20_000.0);
+    wait_tunnels_up(0);
   endtask
 
-  function automatic void pcs_rx_locked_set(bit value);
-    far_side.pcs_rx_locked = value;
-  endfunction
+  // link down and up again: both ends restart every tunnel
+  task automatic relock(int down_ns, int new_rotation);
+    int resyncs_before;
+    resyncs_before = resyncs_min();
+    pcs_rx_locked_set(0);
+    #(down_ns);
+    far_side.rotation = new_rotation;
+    relaxed_until_ns = $realtime + 3.0 * timeout_ns + 30_000.0;
+    for (int t = 0; t < 4; t++) begin
+      far[t].start_resync($realtime);
+      tunnel_flushed(t, $realtime);
+      far[t].expect_resync = 1;
+    end
+    pcs_rx_locked_set(1);
+    wait_tunnels_up(resyncs_before);
+  endtask
 
-  task automatic wait_tunnels_up(real limit_ns);
+  // every tunnel sent a RESYNC (at least count in all) and is UP with the hold released
+  task automatic wait_tunnels_up(int count);
     real start;
     bit  all_up;
     start = $realtime;
     forever begin
       all_up = 1;
       for (int t = 0; t < 4; t++)
-        if (far[t].resyncs_received == 0 || far[t].controls_received == 0 || far[t].hold)
+        if (far[t].resyncs_received <= count || far[t].controls_received == 0 || far[t].hold || far[t].resyncing)
           all_up = 0;
       if (all_up)
         break;
-      if ($realtime - start > limit_ns) begin
-        fail($sformatf("tunnels not up %0.0f ns after reset", limit_ns));
+      if ($realtime - start > 3.0 * timeout_ns + 20_000.0) begin
+        fail($sformatf("tunnels not up %0.0f ns after a reset or relock", $realtime - start));
         return;
       end
       #200;
     end
     note("all four tunnels up");
   endtask
+
+  function automatic int resyncs_min();
+    int m;
+    m = far[0].resyncs_received;
+    for (int t = 1; t < 4; t++)
+      if (far[t].resyncs_received < m)
+        m = far[t].resyncs_received;
+    return m;
+  endfunction
+
+  // until the through traffic has crossed and nothing is unacknowledged
+  task automatic wait_quiet(real limit_ns);
+    real start;
+    start = $realtime;
+    forever begin
+      bit quiet;
+      quiet = neighbour.idle() && thru_to_east.size() == 0 && thru_to_west.size() == 0
+              && far_side.thru_inject.size() == 0;
+      for (int p = 0; p < 4; p++)
+        if (out_unacked[p].size() != 0 || out_required(p) != 0 || far[p].in_backlog() != 0)
+          quiet = 0;
+      if (quiet)
+        return;
+      if ($realtime - start > limit_ns) begin
+        string open_items;
+        open_items = "";
+        for (int p = 0; p < 4; p++)
+          open_items = {open_items, $sformatf(" port %0d: %0d expected, %0d unacknowledged, %0d IN at the far end;", p,
+                                              out_expected[p].size(), out_unacked[p].size(), far[p].in_backlog())};
+        fail($sformatf("traffic still open %0.0f ns after the last transfer:%s through %0d east %0d west",
+                       limit_ns, open_items, thru_to_east.size(), thru_to_west.size()));
+        return;
+      end
+      #500;
+    end
+  endtask
+
+  // host side traffic
+
+  task automatic host_send_out(int port, logic [6:0] address, logic [3:0] endpoint, logic [7:0] payload[$],
+                               bit setup, output bit accepted);
+    case (port)
+      0: host0.send_out(address, endpoint, payload, setup, 400, accepted);
+      1: host1.send_out(address, endpoint, payload, setup, 400, accepted);
+      2: host2.send_out(address, endpoint, payload, setup, 400, accepted);
+      default: host3.send_out(address, endpoint, payload, setup, 400, accepted);
+    endcase
+  endtask
+
+  task automatic host_receive_in(int port, logic [6:0] address, logic [3:0] endpoint, int tries, output bit got,
+                                 input bit acknowledge = 1);
+    logic [7:0] payload[$];
+    case (port)
+      0: host0.receive_in(address, endpoint, tries, got, payload, acknowledge);
+      1: host1.receive_in(address, endpoint, tries, got, payload, acknowledge);
+      2: host2.receive_in(address, endpoint, tries, got, payload, acknowledge);
+      default: host3.receive_in(address, endpoint, tries, got, payload, acknowledge);
+    endcase
+  endtask
+
+  function automatic void hosts_forget();
+    host0.forget_contexts();
+    host1.forget_contexts();
+    host2.forget_contexts();
+    host3.forget_contexts();
+  endfunction
+
+  task automatic out_packets(int port, logic [6:0] address, int count, int bytes, int endpoints = 2);
+    logic [7:0] payload[$];
+    bit         accepted;
+    for (int k = 0; k < count && !failed; k++) begin
+      make_payload(bytes, payload);
+      host_send_out(port, address, 4'(1 + k % endpoints), payload, 0, accepted);
+    end
+  endtask
+
+  task automatic in_packets(int port, logic [6:0] address, logic [3:0] endpoint, int count, int tries = 3000);
+    bit got;
+    for (int k = 0; k < count && !failed; k++) begin
+      host_receive_in(port, address, endpoint, tries, got);
+      if (!got && !failed) begin
+        fail($sformatf("port %0d IN packet %0d of %0d from endpoint %0d never arrived", port, k + 1, count,
+                       endpoint));
+        return;
+      end
+    end
+  endtask
+
+  // Background traffic for the reset runs: each port sends OUT packets and reads IN data,
+  // and the far end keeps IN data queued. Losses are allowed only in the relaxed windows.
+  bit traffic_on;
+
+  task automatic port_background(int port);
+    logic [7:0] payload[$];
+    bit         accepted;
+    bit         got;
+    int         k;
+    k = 0;
+    while (traffic_on && !failed) begin
+      make_payload(8 + $urandom_range(120), payload);
+      host_send_out(port, 7'(20 + port), 4'(1 + k % 2), payload, 0, accepted);
+      host_receive_in(port, 7'(20 + port), 4'd3, 40, got);
+      k++;
+    end
+  endtask
+
+  task automatic far_background();
+    while (traffic_on && !failed) begin
+      for (int t = 0; t < 4; t++)
+        if (far[t].in_backlog() < 2 && in_waiting(t, 7'(20 + t), 4'd3) < 3)
+          queue_in(t, 7'(20 + t), 4'd3, 4 + $urandom_range(200));
+      #1000;
+    end
+  endtask
+
+  task automatic drain_in(int port, logic [6:0] address, logic [3:0] endpoint);
+    bit got;
+    int spins;
+    spins = 0;
+    while (in_waiting(port, address, endpoint) > 0 && !failed) begin
+      host_receive_in(port, address, endpoint, 200, got);
+      if (!got) begin
+        spins++;
+        if (spins > 20 && !relaxed($realtime)) begin
+          fail($sformatf("port %0d IN data for endpoint %0d stuck", port, endpoint));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // the whole IN backlog read, including what may have been lost in a reset
+  task automatic settle_traffic();
+    for (int t = 0; t < 4; t++)
+      while (far[t].in_backlog() > 0 || in_waiting(t, 7'(20 + t), 4'd3) > 0) begin
+        bit got;
+        if (failed)
+          return;
+        host_receive_in(t, 7'(20 + t), 4'd3, 200, got);
+        if (!got && far[t].in_backlog() == 0) begin
+          // data that a reset threw away leaves only entries that may drop
+          int key;
+          bit only_optional;
+          key = endpoint_key(t, 7'(20 + t), 4'd3);
+          only_optional = 1;
+          foreach (in_expected[key][i])
+            if (!in_expected[key][i].may_drop)
+              only_optional = 0;
+          if (only_optional)
+            in_expected[key].delete();
+          else if (!relaxed($realtime)) begin
+            fail($sformatf("port %0d IN data lost outside a reset", t));
+            return;
+          end
+        end
+      end
+  endtask
+
+  // resets
+
+  // Assert a reset for length_ns and release it. hreset_n is released on an hclk edge as the
+  // chip does; the others are released at any phase.
+  task automatic pulse_reset(string which, real length_ns);
+    real now;
+    now = $realtime;
+    case (which)
+      "core": begin
+        core_rst_n = 1'b0;
+        far_side.tx_relaxed_until_ns = now + length_ns + 3_000.0;
+        relaxed_until_ns = now + length_ns + 3.0 * timeout_ns + 30_000.0;
+        thru_loss_until_ns = now + length_ns + 5_000.0;
+        for (int t = 0; t < 4; t++) begin
+          tunnel_flushed(t, now);
+          far[t].expect_resync = 1;
+          far[t].loss_possible = 1;
+        end
+        thru_to_west.delete();
+        #(length_ns);
+        core_rst_n = 1'b1;
+      end
+      "link_tx": begin
+        link_tx_rst_n = 1'b0;
+        far_side.tx_relaxed_until_ns = now + length_ns + 3_000.0;
+        thru_loss_until_ns = now + length_ns + 3_000.0;
+        for (int t = 0; t < 4; t++)
+          far[t].loss_possible = 1;
+        relaxed_until_ns = now + length_ns + 2.0 * timeout_ns + 10_000.0;
+        #(length_ns);
+        link_tx_rst_n = 1'b1;
+      end
+      "link_rx": begin
+        link_rx_rst_n = 1'b0;
+        far_side.rx_relaxed_until_ns = now + length_ns + 3_000.0;
+        relaxed_until_ns = now + length_ns + 2.0 * timeout_ns + 10_000.0;
+        thru_loss_until_ns = now + length_ns + 3_000.0;
+        foreach (thru_to_west[i])
+          thru_to_west[i].may_truncate = 1;
+        for (int t = 0; t < 4; t++)
+          far[t].gap_made = 1;
+        #(length_ns);
+        link_rx_rst_n = 1'b1;
+      end
+      "utmi": begin
+        utmi_rst_n = 1'b0;
+        relaxed_until_ns = now + length_ns + 5_000.0;
+        // the tunnels free every full slot and grant its credit again
+        for (int t = 0; t < 4; t++) begin
+          for (int c = 0; c < 2; c++)
+            far[t].host_freed[c] += class_slots(c);
+          in_flushed(t);
+          credit_loose[t] = 1;
+        end
+        #(length_ns);
+        utmi_rst_n = 1'b1;
+        hosts_forget();
+      end
+      "hreset": begin
+        hreset_n = 1'b0;
+        #(length_ns);
+        @(posedge hclk);
+        hreset_n <= 1'b1;
+      end
+      default: fail($sformatf("no reset named %s", which));
+    endcase
+  endtask
+
+  // through frames that a reset may have cut are skipped on the east side
+  always @(posedge link_tx_clk)
+    if ($realtime < thru_loss_until_ns)
+      far_side.thru_loss_allowed = 1;
+    else
+      far_side.thru_loss_allowed = 0;
 
   // scenarios
 
@@ -458,18 +728,29 @@ module istres_utr_tb;
     bit         got;
     logic [6:0] address;
     address = 7'(10 + port);
-    for (int k = 0; k < rounds; k++) begin
-      make_payload(bytes, k, payload);
+    for (int k = 0; k < rounds && !failed; k++) begin
+      make_payload(bytes, payload);
       host_send_out(port, address, 4'(1 + k % 2), payload, 0, accepted);
       if (failed) return;
       host_receive_in(port, address, 4'd3, 2000, got);
-      if (failed) return;
-      if (!got) begin
+      if (!got && !failed) begin
         fail($sformatf("port %0d IN data not delivered", port));
         return;
       end
     end
   endtask
+
+  // PCS utilization while the through source keeps the mux backlogged
+  int  busy_words;
+  int  all_words;
+  bit  measure_busy;
+
+  always @(posedge link_tx_clk)
+    if (measure_busy) begin
+      all_words++;
+      if (!(pcs_tx_ctrl == PCS_K_LANE0 && pcs_tx_data == PCS_IDLE))
+        busy_words++;
+    end
 
   task automatic test_workload();
     real start;
@@ -477,23 +758,28 @@ module istres_utr_tb;
     int  rounds;
     rounds = 3;
     bring_up(16'd1024);
-    set_proxy_latency(-1);
     for (int t = 0; t < 4; t++)
       for (int k = 0; k < rounds; k++)
-        far[t].queue_in(in_frame(t, 7'(10 + t), 4'd3, 512));
-    for (int k = 0; k < 12; k++) begin
-      neighbour.send(neighbour.make_through(128, 4'd2, k));
-      far_side.thru_inject.push_back(neighbour.make_through(128, 4'd3, 100 + k));
-      far_side.thru_inject_corrupt.push_back(0);
-      far_side.thru_inject_truncate.push_back(0);
+        queue_in(t, 7'(10 + t), 4'd3, 512);
+    for (int k = 0; k < 16; k++) begin
+      queue_east(128, 0);
+      queue_west(128, 4'd3, 0, 0);
     end
     start = $realtime;
     $display("FIGURE load_from_ns %0d", int'(start));
+    busy_words   = 0;
+    all_words    = 0;
+    measure_busy = 1;
     fork
       port_traffic(0, rounds, 512);
       port_traffic(1, rounds, 512);
       port_traffic(2, rounds, 512);
       port_traffic(3, rounds, 512);
+      begin
+        while (!neighbour.idle() && !failed)
+          @(posedge core_clk);
+        measure_busy = 0;
+      end
     join
     wait_quiet(20_000.0);
     stop = $realtime;
@@ -503,57 +789,667 @@ module istres_utr_tb;
       if (out_delivered_count[p] != rounds || in_delivered_count[p] != rounds)
         fail($sformatf("port %0d moved %0d OUT and %0d IN packets, expected %0d each", p,
                        out_delivered_count[p], in_delivered_count[p], rounds));
+    note($sformatf("pcs_tx busy in %0d of %0d words while the through source was backlogged", busy_words, all_words));
+    if (real'(busy_words) < 0.95 * real'(all_words))
+      fail($sformatf("pcs_tx carried frames in only %0d of %0d cycles with the mux backlogged", busy_words,
+                     all_words));
     if (far_side.frame_cycles_max == 0)
       fail("no 512-byte frame seen on pcs_tx");
     $display("FIGURE frame_cycles %0d", far_side.frame_cycles_max);
   endtask
 
-  // wait until the through traffic has crossed and the far end holds nothing unacknowledged
-  task automatic wait_quiet(real limit_ns);
-    real start;
-    start = $realtime;
-    forever begin
-      bit quiet;
-      quiet = neighbour.idle() && thru_to_east.size() == 0 && thru_to_west.size() == 0
-              && far_side.thru_inject.size() == 0;
-      for (int p = 0; p < 4; p++)
-        if (out_unacked[p].size() != 0 || far[p].in_backlog() != 0)
-          quiet = 0;
-      if (quiet)
-        return;
-      if ($realtime - start > limit_ns) begin
-        fail($sformatf("traffic still open %0.0f ns after the last transfer", limit_ns));
-        return;
-      end
-      #500;
-    end
-  endtask
-
+  // All tunnels up and idle: with credit in both classes no timer runs and nothing is sent.
   task automatic test_idle();
-    int frames_before[4][5];
+    int  frames_before;
+    int  words_before;
     real window;
     bring_up(16'd1024);
-    #20_000;
+    #(2.0 * timeout_ns);
+    frames_before = 0;
     for (int t = 0; t < 4; t++)
       for (int k = 0; k < 5; k++)
-        frames_before[t][k] = far_side.frames_seen[t][k];
-    window = 30_000.0;
+        frames_before += far_side.frames_seen[t][k];
+    window = 3.0 * timeout_ns;
+    if (window < 30_000.0)
+      window = 30_000.0;
+    far_side.idle_check = 1;
+    words_before = far_side.words_outside_idle;
     $display("FIGURE idle_from_ns %0d", int'($realtime));
     #(window);
     $display("FIGURE idle_to_ns %0d", int'($realtime));
-    for (int t = 0; t < 4; t++) begin
-      int data_frames;
-      int controls;
-      data_frames = far_side.frames_seen[t][FRAME_DATA] - frames_before[t][FRAME_DATA];
-      controls    = far_side.frames_seen[t][FRAME_CONTROL] - frames_before[t][FRAME_CONTROL];
-      if (data_frames != 0 || far_side.frames_seen[t][FRAME_RESYNC] != frames_before[t][FRAME_RESYNC])
-        fail($sformatf("tunnel %0d sent DATA or RESYNC frames while idle", t));
-      if (real'(controls) > window / (real'(replay_timeout) * core_period) + 1.0)
-        fail($sformatf("tunnel %0d sent %0d CONTROL frames in %0.0f ns of idle", t, controls, window));
-    end
+    far_side.idle_check = 0;
+    for (int t = 0; t < 4; t++)
+      for (int k = 0; k < 5; k++)
+        frames_before -= far_side.frames_seen[t][k];
+    if (frames_before != 0 || far_side.words_outside_idle != words_before)
+      fail($sformatf("%0d frames on pcs_tx in %0.0f ns with every tunnel idle", -frames_before, window));
     if (thru_out_valid)
       fail("thru_out_valid while idle");
+    if (far_side.thru_seen != 0 || thru_west_count != 0)
+      fail("through frames while idle");
+    for (int t = 0; t < 4; t++)
+      if (far[t].probes_received != 0)
+        fail($sformatf("tunnel %0d probed while idle", t));
   endtask
+
+  task automatic test_link();
+    logic [31:0] value;
+    int          replays;
+    bring_up(16'd600);
+    ahb.write(REG_CRC_ERRORS, 0);
+    ahb.write(REG_REPLAYS, 0);
+
+    // a corrupted and a lost IN frame, each followed by more, so our tunnel sees a gap and NAKs
+    note("link: corrupted and lost IN frames");
+    far_side.corrupt_data_only = 0;
+    for (int k = 0; k < 4; k++) begin
+      queue_in(0, 7'd30, 4'd1, 64 + 16 * k);
+      queue_in(1, 7'd31, 4'd1, 64 + 16 * k);
+    end
+    far_side.corrupt_theirs[0] = 1;
+    far_side.drop_theirs[1] = 1;
+    fork
+      in_packets(0, 7'd30, 4'd1, 4);
+      in_packets(1, 7'd31, 4'd1, 4);
+    join
+    if (failed) return;
+    if (far[0].naks_received == 0 && far[0].replays_sent == 0)
+      fail("tunnel 0: a corrupted frame was neither NAKed nor replayed");
+    #2000;
+    ahb.read(REG_CRC_ERRORS, value);
+    if (value < 1)
+      fail($sformatf("CRC_ERRORS reads %0d after a corrupted frame", value));
+
+    // our frame lost on the way out: the far end sees a gap and NAKs, we replay
+    note("link: our DATA frame lost");
+    far_side.drop_ours[2] = 1;
+    out_packets(2, 7'd32, 3, 40, 3);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (failed) return;
+    if (far[2].replays_seen == 0)
+      fail("tunnel 2 never went back after its frame was lost");
+
+    // acknowledgments lost: our replay timer must fire
+    note("link: acknowledgments lost");
+    far_side.drop_theirs[3] = 1000;
+    fork
+      out_packets(3, 7'd33, 2, 40, 2);
+      begin
+        #(1.5 * timeout_ns + 3000.0);
+        far_side.drop_theirs[3] = 0;
+      end
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (failed) return;
+    if (far[3].replays_seen == 0)
+      fail("tunnel 3 did not replay while its acknowledgments were lost");
+    #2000;
+    ahb.read(REG_REPLAYS, value);
+    if (value == 0)
+      fail("REPLAYS still 0 after a replay timeout");
+
+    // duplicates from the far end: it loses our acknowledgments and replays frames we took
+    note("link: duplicate IN frames");
+    for (int k = 0; k < 3; k++)
+      queue_in(1, 7'd31, 4'd2, 100 + k);
+    far_side.drop_ours[1] = 1000;
+    #(1.5 * timeout_ns + 3000.0);
+    far_side.drop_ours[1] = 0;
+    in_packets(1, 7'd31, 4'd2, 3);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (failed) return;
+    if (far[1].replays_sent == 0)
+      fail("far end never replayed to tunnel 1");
+    for (int t = 0; t < 4; t++)
+      if (in_waiting(t, 7'(30 + t), 4'd1) + in_waiting(t, 7'(30 + t), 4'd2) != 0)
+        fail($sformatf("port %0d has IN data left over", t));
+
+    // sequence wrap on tunnel 0 both ways, with a corrupted frame across the wrap
+    note("link: sequence wrap");
+    fork
+      out_packets(0, 7'd40, 270, 4 + $urandom_range(12), 3);
+      begin
+        for (int k = 0; k < 270; k++)
+          queue_in(0, 7'd40, 4'd5, 4 * $urandom_range(4));
+        in_packets(0, 7'd40, 4'd5, 270);
+      end
+      begin
+        while (far[0].data_accepted < 250 && !failed)
+          #200;
+        far_side.corrupt_theirs[0] = 1;
+        far_side.drop_ours[0] = 1;
+      end
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (failed) return;
+    if (far[0].data_accepted < 270)
+      fail($sformatf("tunnel 0 delivered only %0d frames for the wrap", far[0].data_accepted));
+
+    // relock with rotated lanes and PCS skip cycles: every tunnel resynchronizes
+    note("link: relock with rotated lanes");
+    far_side.skip_rate = 40;
+    relock(2000, 2);
+    if (failed) return;
+    fork
+      out_packets(1, 7'd41, 3, 200, 2);
+      begin
+        for (int k = 0; k < 3; k++)
+          queue_in(2, 7'd42, 4'd1, 300);
+        in_packets(2, 7'd42, 4'd1, 3);
+      end
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    reg_read(REG_STATUS, value);
+    if (value[3:0] != 4'hF || value[8] != 1'b1)
+      fail($sformatf("STATUS reads %08x with every tunnel up and the link locked", value));
+  endtask
+
+  task automatic test_credits();
+    logic [7:0] setup_bytes[$];
+    logic [7:0] empty[$];
+    bit         accepted;
+    bit         got;
+    int         delivered;
+    bring_up(16'd800);
+
+    // finding 5: an abandoned bulk IN endpoint holds the general slots, and a control read
+    // on endpoint 0 still works
+    note("credits: abandoned bulk endpoint, then a control read");
+    for (int k = 0; k < 6; k++)
+      queue_in(0, 7'd50, 4'd2, 512);
+    #(20_000);
+    if (far[0].in_backlog() != 3 || far[0].used[CLASS_GENERAL] != 3)
+      fail($sformatf("tunnel 0 took %0d general frames with three general slots", far[0].used[CLASS_GENERAL]));
+    setup_bytes = {8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h12, 8'h00};
+    delivered = out_delivered_count[0];
+    host_send_out(0, 7'd50, 4'd0, setup_bytes, 1, accepted);
+    if (!accepted) begin
+      fail("SETUP not accepted");
+      return;
+    end
+    while (out_delivered_count[0] <= delivered && !failed)
+      #100;
+    queue_in(0, 7'd50, 4'd0, 18);
+    in_packets(0, 7'd50, 4'd0, 1, 400);
+    if (failed) return;
+    host_send_out(0, 7'd50, 4'd0, empty, 0, accepted);
+    if (!accepted)
+      fail("status stage OUT of the control read not accepted");
+    in_packets(0, 7'd50, 4'd2, 6);
+
+    // finding 1: a one-way IN stream of 10 x 512 bytes, acknowledged by CONTROL frames alone
+    note("credits: one-way IN stream");
+    for (int k = 0; k < 10; k++)
+      queue_in(1, 7'd51, 4'd1, 512);
+    in_packets(1, 7'd51, 4'd1, 10);
+    if (failed) return;
+    if (far_side.frames_seen[1][FRAME_DATA] != 0)
+      fail("tunnel 1 sent DATA frames with no OUT traffic");
+
+    // two-way at zero credits: the far device holds its slots and the host holds ours
+    note("credits: two-way at zero credits");
+    far_consume_enable[2] = 0;
+    for (int k = 0; k < 5; k++)
+      queue_in(2, 7'd52, 4'd3, 256);
+    fork
+      out_packets(2, 7'd52, 6, 256, 3);
+      begin
+        real start;
+        start = $realtime;
+        while ((far[2].occupied[CLASS_GENERAL] != 3 || far[2].used[CLASS_GENERAL] != 3) && !failed) begin
+          if ($realtime - start > 100_000.0) begin
+            fail($sformatf("tunnel 2 never reached zero credits both ways: far end holds %0d OUT frames, sent %0d IN frames",
+                           far[2].occupied[CLASS_GENERAL], far[2].used[CLASS_GENERAL]));
+            break;
+          end
+          #500;
+        end
+        #(5_000);
+        if (far[2].data_accepted != 3)
+          fail($sformatf("tunnel 2 sent %0d OUT frames against three far-end credits", far[2].data_accepted));
+        in_packets(2, 7'd52, 4'd3, 1);
+        far_consume_enable[2] = 1;
+        in_packets(2, 7'd52, 4'd3, 4);
+      end
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (failed) return;
+
+    // the endpoint-0 slot: a second endpoint-0 frame waits for the host to free the first
+    note("credits: endpoint-0 slot full");
+    queue_in(3, 7'd53, 4'd0, 8);
+    queue_in(3, 7'd53, 4'd0, 8);
+    #(10_000);
+    if (far[3].used[CLASS_EP0] != 1)
+      fail($sformatf("tunnel 3 granted %0d endpoint-0 frames with one slot", far[3].used[CLASS_EP0]));
+    in_packets(3, 7'd53, 4'd0, 2);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+  endtask
+
+  // per-tunnel consumption by the far device
+  bit far_consume_enable[4];
+  initial
+    for (int t = 0; t < 4; t++)
+      far_consume_enable[t] = 1;
+
+  task automatic test_through();
+    logic [31:0] value;
+    int          east;
+    int          west;
+
+    // finding 2 first half: link down and every gate closed, then a through frame from the
+    // west and a register read
+    bring_up(16'd700, 0);
+    #(5_000);
+    note("through: from the idle state with the link down");
+    queue_east(4, 0);
+    while (thru_east_count != 1 && !failed)
+      #100;
+    reg_read(REG_STATUS, value);
+    if (value[8] != 1'b0)
+      fail($sformatf("STATUS %08x shows the link locked", value));
+    pcs_rx_locked_set(1);
+    wait_tunnels_up(0);
+    if (failed) return;
+
+    // normal through traffic both ways, with gaps on both sides
+    note("through: both directions with gaps");
+    neighbour.valid_gaps = 4;
+    neighbour.ready_gaps = 4;
+    for (int k = 0; k < 8; k++) begin
+      queue_east($urandom_range(128), 0);
+      queue_west($urandom_range(128), 4'(1 + $urandom_range(14)), 0, 0);
+    end
+    wait_quiet(50_000.0);
+    if (failed) return;
+
+    // finding 3: a corrupted through frame in each direction leaves with a bad CRC
+    note("through: corrupted frames");
+    neighbour.valid_gaps = 0;
+    neighbour.ready_gaps = 4;
+    queue_east(20, 1);
+    queue_west(20, 4'd1, 1, 0);
+    queue_east(3, 0);
+    queue_west(3, 4'd5, 0, 0);
+    wait_quiet(20_000.0);
+    if (failed) return;
+
+    // finding 12: thru_out_ready low in mid-frame; the frame is cut, counted, and tunnel
+    // frames behind it still arrive
+    note("through: thru_out_ready held low");
+    ahb.write(REG_THRU_TRUNCATED, 0);
+    ahb.write(REG_CRC_ERRORS, 0);
+    queue_west(128, 4'd1, 0, 1);
+    fork
+      begin
+        while (!thru_out_valid && !failed)
+          @(posedge core_clk);
+        repeat (10) @(posedge core_clk);
+        neighbour.hold_ready_low = 1;
+        #(8_000);
+        neighbour.hold_ready_low = 0;
+      end
+      begin
+        #(500);
+        for (int k = 0; k < 4; k++)
+          queue_in(0, 7'd60, 4'd1, 512);
+        queue_west(16, 4'd1, 0, 0);
+        in_packets(0, 7'd60, 4'd1, 4);
+      end
+    join
+    wait_quiet(20_000.0);
+    if (failed) return;
+    if (thru_truncated_count != 1)
+      fail($sformatf("%0d through frames cut with thru_out_ready low for 8 us, expected 1", thru_truncated_count));
+    #(1_000);
+    ahb.read(REG_THRU_TRUNCATED, value);
+    if (value != 1)
+      fail($sformatf("THRU_TRUNCATED reads %0d, expected 1", value));
+    ahb.read(REG_CRC_ERRORS, value);
+    if (value != 0)
+      fail($sformatf("CRC_ERRORS reads %0d after a truncated through frame", value));
+
+    // a short stall does not cut the frame
+    queue_west(64, 4'd1, 0, 0);
+    fork
+      begin
+        while (!thru_out_valid && !failed)
+          @(posedge core_clk);
+        repeat (5) @(posedge core_clk);
+        neighbour.hold_ready_low = 1;
+        repeat (12) @(posedge core_clk);
+        neighbour.hold_ready_low = 0;
+      end
+    join
+    wait_quiet(20_000.0);
+    if (failed) return;
+
+    // finding 8: a frame offered in each cycle around the gate closing after the last one
+    note("through: words offered around gate closure");
+    for (int d = 0; d < 16 && !failed; d++) begin
+      east = thru_east_count;
+      neighbour.offer_delay = d;
+      queue_east(d % 3, 0);
+      while (thru_east_count != east + 1 && !failed)
+        @(posedge core_clk);
+      repeat (d) @(posedge core_clk);
+    end
+    neighbour.offer_delay = 0;
+
+    // finding 2 second half: tunnels disabled and idle, every gate can close; through frames
+    // both ways and a register access still work
+    note("through: tunnels disabled, gates closed");
+    ahb.write(REG_CTRL, 32'h0000_0000);
+    #(3.0 * timeout_ns);
+    east = thru_east_count;
+    west = thru_west_count;
+    queue_west(6, 4'd2, 0, 0);
+    #(3_000);
+    queue_east(6, 0);
+    wait_quiet(20_000.0);
+    if (thru_east_count != east + 1 || thru_west_count != west + 1)
+      fail("through frames did not cross with the tunnels disabled");
+    far_side.corrupt_theirs[0] = 0;
+    expect_register(REG_CTRL, 32'h0000_0000, "CTRL with the tunnels disabled");
+    ahb.write(REG_CTRL, 32'h0000_0001);
+    begin
+      int resyncs_before;
+      resyncs_before = resyncs_min();
+      for (int t = 0; t < 4; t++)
+        far[t].start_resync($realtime);
+      wait_tunnels_up(resyncs_before);
+    end
+  endtask
+
+
+  // USB answers of the proxy
+  task automatic test_proxy();
+    logic [7:0] payload[$];
+    logic [7:0] bytes[$];
+    logic [7:0] reply[$];
+    int         answer;
+    bit         toggle;
+    bit         accepted;
+    bit         got;
+    logic [31:0] value;
+    bring_up(16'd800);
+
+    note("proxy: bad token CRC, rx_error and SOF get no answer");
+    token_bytes(PID_IN, 7'd70, 4'd1, bytes);
+    bytes[2] = bytes[2] ^ 8'h80;
+    host0.send_packet(bytes, 0);
+    token_bytes(PID_SOF, 7'd5, 4'd3, bytes);
+    host0.send_packet(bytes, 0);
+    token_bytes(PID_PING, 7'd70, 4'd1, bytes);
+    host0.send_packet(bytes, 0, 1);
+    repeat (40) @(posedge utmi_clk);
+
+    note("proxy: OUT with a bad CRC16 or rx_error is dropped without answer");
+    make_payload(64, payload);
+    host0.out_transaction(PID_OUT, 7'd70, 4'd1, 1'b0, payload, 1, answer);
+    if (answer != host0.ANSWER_NONE)
+      fail($sformatf("OUT with a bad CRC16 got %s", host0.answer_name(answer)));
+    token_bytes(PID_OUT, 7'd70, 4'd1, bytes);
+    host0.send_packet(bytes, 0);
+    data_bytes(1'b0, payload, bytes);
+    host0.send_packet(bytes, 1, 1);
+    host0.wait_answer(answer, reply);
+    if (answer != host0.ANSWER_NONE)
+      fail($sformatf("OUT data with rx_error got %s", host0.answer_name(answer)));
+
+    note("proxy: good OUT, then PING and OUT while pending");
+    far_consume_enable[0] = 0;
+    far[0].freeze_ack = 1;
+    far[0].frozen_ack = far[0].rx_expected;
+    host0.send_out(7'd70, 4'd1, payload, 0, 10, accepted);
+    if (!accepted)
+      fail("first OUT not accepted");
+    #(3000);
+    host0.ping_transaction(7'd70, 4'd1, answer);
+    if (answer != host0.ANSWER_NAK)
+      fail($sformatf("PING to a pending context got %s", host0.answer_name(answer)));
+    host0.out_transaction(PID_OUT, 7'd70, 4'd1, 1'b1, payload, 0, answer);
+    if (answer != host0.ANSWER_NAK)
+      fail($sformatf("OUT to a pending context got %s", host0.answer_name(answer)));
+
+    note("proxy: three outstanding OUT packets fill the port's queue");
+    host0.send_out(7'd70, 4'd2, payload, 0, 10, accepted);
+    host0.send_out(7'd70, 4'd3, payload, 0, 10, accepted);
+    host0.ping_transaction(7'd70, 4'd4, answer);
+    if (answer != host0.ANSWER_NAK)
+      fail($sformatf("PING with three packets outstanding got %s", host0.answer_name(answer)));
+    host0.out_transaction(PID_OUT, 7'd70, 4'd4, 1'b0, payload, 0, answer);
+    if (answer != host0.ANSWER_NAK)
+      fail($sformatf("OUT with three packets outstanding got %s", host0.answer_name(answer)));
+    far[0].freeze_ack = 0;
+    far_consume_enable[0] = 1;
+    out_packets(0, 7'd70, 4, 64, 4);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (failed) return;
+
+    note("proxy: toggle mismatch is acknowledged and dropped");
+    begin
+      int delivered;
+      delivered = out_delivered_count[0];
+      host0.send_out(7'd70, 4'd1, payload, 0, 20, accepted);
+      #(5_000);
+      host0.host_toggle[host0.context_key(7'd70, 4'd1, 0)] ^= 1'b1;
+      host0.send_out(7'd70, 4'd1, payload, 0, 20, accepted);
+      if (accepted)
+        fail("OUT with the wrong toggle was accepted");
+      #(5_000);
+      if (out_delivered_count[0] != delivered + 1)
+        fail("OUT with the wrong toggle reached the far end");
+    end
+
+    note("proxy: IN data sent again until the host acknowledges it");
+    queue_in(0, 7'd71, 4'd1, 100);
+    host_receive_in(0, 7'd71, 4'd1, 400, got, 0);
+    host_receive_in(0, 7'd71, 4'd1, 10, got, 0);
+    in_transaction_new_token(0);
+    host_receive_in(0, 7'd71, 4'd1, 10, got, 1);
+    if (!got)
+      fail("IN data lost after an unacknowledged attempt");
+
+    note("proxy: zero-length IN and OUT packets, 512 bytes exactly");
+    queue_in(0, 7'd71, 4'd1, 0);
+    queue_in(0, 7'd71, 4'd1, 512);
+    in_packets(0, 7'd71, 4'd1, 2);
+    payload.delete();
+    host0.send_out(7'd71, 4'd2, payload, 0, 20, accepted);
+    make_payload(512, payload);
+    host0.send_out(7'd71, 4'd3, payload, 0, 20, accepted);
+
+    note("proxy: a packet over 512 bytes gets no answer and sends nothing");
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    #(5_000);
+    begin
+      int delivered;
+      delivered = out_delivered_count[0];
+      make_payload(516, payload);
+      host0.out_transaction(PID_OUT, 7'd72, 4'd1, 1'b0, payload, 0, answer);
+      if (answer != host0.ANSWER_NONE)
+        fail($sformatf("OUT of 516 bytes got %s", host0.answer_name(answer)));
+      #(5_000);
+      if (out_delivered_count[0] != delivered)
+        fail("OUT of 516 bytes reached the far end");
+    end
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+
+    note("proxy: every context in use");
+    ahb.write(REG_CONTEXT_OVERFLOW, 0);
+    for (int k = 0; k < EP_CONTEXTS_TB && !failed; k++)
+      host1.receive_in(7'd80, 4'(k), 1, got, payload);
+    host1.receive_in(7'd81, 4'd1, 1, got, payload);
+    host1.receive_in(7'd81, 4'd2, 1, got, payload);
+    #(1_000);
+    ahb.read(REG_CONTEXT_OVERFLOW, value);
+    if (value != 2)
+      fail($sformatf("CONTEXT_OVERFLOW reads %0d after two refused tokens", value));
+  endtask
+
+  localparam int EP_CONTEXTS_TB = 16;
+
+  // The host sends a new token instead of its ACK after IN data.
+  task automatic in_transaction_new_token(int port);
+    int answer;
+    host0.ping_transaction(7'd71, 4'd9, answer);
+  endtask
+
+  // each reset alone in mid-traffic, then an access in the first cycle after it
+  task automatic test_resets();
+    logic [31:0] value;
+    string       order[5];
+    bring_up(16'd600);
+    order = '{"core", "link_tx", "link_rx", "utmi", "hreset"};
+    order.shuffle();
+    traffic_on = 1;
+    fork
+      port_background(0);
+      port_background(1);
+      port_background(2);
+      port_background(3);
+      far_background();
+      begin
+        for (int k = 0; k < 5 && !failed; k++) begin
+          #(3_000 + $urandom_range(4000));
+          reset_alone(order[k]);
+        end
+        #(5_000);
+        note("resets: all five together");
+        all_resets_together();
+        #(5_000);
+        traffic_on = 0;
+      end
+    join
+    settle_traffic();
+    wait_quiet(3.0 * timeout_ns + 30_000.0);
+  endtask
+
+  task automatic reset_alone(string which);
+    logic [31:0] rdata[$];
+    bit          error[$];
+    int          waits[$];
+    note($sformatf("resets: %s alone", which));
+    case (which)
+      "hreset": begin
+        ahb.write(REG_DRR_QUANTUM, 32'h0000_0090);
+        ahb.write(REG_IRQ_ENABLE, 32'h0000_003F);
+        fork
+          pulse_reset("hreset", 100.0);
+        join
+        ahb.run({REG_IRQ_ENABLE, REG_IRQ_ENABLE, REG_DRR_QUANTUM}, {1'b1, 1'b0, 1'b0}, {3'd2, 3'd2, 3'd2},
+                {32'h0000_0015, 32'h0, 32'h0}, rdata, error, waits, 1);
+        if (error[0] || error[1] || error[2])
+          fail("AHB access right after hreset_n answered ERROR");
+        if (rdata[1] != 32'h0000_0015)
+          fail($sformatf("IRQ_ENABLE written in the first cycle after hreset_n reads %08x", rdata[1]));
+        if (rdata[2] != 32'h0000_0086)
+          fail($sformatf("DRR_QUANTUM reads %08x after hreset_n, reset value 00000086", rdata[2]));
+        ahb.write(REG_IRQ_ENABLE, 0);
+        ahb.write(REG_REPLAY_TIMEOUT, {16'h0, replay_timeout});
+      end
+      "core": begin
+        int resyncs_before;
+        resyncs_before = resyncs_min();
+        pulse_reset("core", 100.0);
+        offer_thru_word_now();
+        wait_tunnels_up(resyncs_before);
+      end
+      "link_tx": begin
+        pulse_reset("link_tx", 100.0);
+      end
+      "link_rx": begin
+        pulse_reset("link_rx", 100.0);
+      end
+      "utmi": begin
+        pulse_reset("utmi", 100.0);
+      end
+      default: ;
+    endcase
+  endtask
+
+  // a through frame offered in the first core cycle after the reset ends
+  task automatic offer_thru_word_now();
+    queue_east(2, 0);
+  endtask
+
+  task automatic all_resets_together();
+    int resyncs_before;
+    resyncs_before = resyncs_min();
+    relaxed_until_ns = $realtime + 3.0 * timeout_ns + 30_000.0;
+    fork
+      pulse_reset("core", 100.0);
+      pulse_reset("link_tx", 100.0);
+      pulse_reset("link_rx", 100.0);
+      pulse_reset("utmi", 100.0);
+      pulse_reset("hreset", 100.0);
+    join
+    ahb.write(REG_REPLAY_TIMEOUT, {16'h0, replay_timeout});
+    wait_tunnels_up(resyncs_before);
+  endtask
+
+  // the reset start swept over transfers between clocks
+  task automatic test_reset_sweep();
+    logic [7:0] payload[$];
+    bit         accepted;
+    bring_up(16'd300);
+    note("reset_sweep: utmi_rst_n over the end of an OUT packet");
+    for (int step = 0; step < 24 && !failed; step++) begin
+      make_payload(16, payload);
+      fork
+        host0.send_out(7'd90, 4'd1, payload, 0, 5, accepted);
+        begin
+          while (!(host0.send_requests == host0.send_done + 1 && host0.send_bytes.size() > 10
+                   && host0.send_index >= host0.send_bytes.size() - 2))
+            @(posedge utmi_clk);
+          #(3.0 * step);
+          pulse_reset("utmi", 100.0);
+        end
+      join
+      #(5_000);
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+    end
+  endtask
+
+  initial begin
+    traffic_on = 0;
+    thru_loss_until_ns = 0;
+  end
+
+  function automatic void summary();
+    note($sformatf("answers %0d/%0d/%0d/%0d, latency %0d..%0d utmi_clk cycles",
+                   host0.answers_seen, host1.answers_seen, host2.answers_seen, host3.answers_seen,
+                   min4(host0.latency_seen_min, host1.latency_seen_min, host2.latency_seen_min, host3.latency_seen_min),
+                   max4(host0.latency_seen_max, host1.latency_seen_max, host2.latency_seen_max, host3.latency_seen_max)));
+    for (int t = 0; t < 4; t++)
+      note($sformatf("tunnel %0d: OUT %0d packets %0d bytes, IN %0d packets %0d bytes, frames seen %0d/%0d/%0d/%0d, sent %0d, replays %0d seen %0d sent, NAKs %0d, duplicates %0d",
+                     t, out_delivered_count[t], out_delivered_bytes[t], in_delivered_count[t], in_delivered_bytes[t],
+                     far_side.frames_seen[t][1], far_side.frames_seen[t][2], far_side.frames_seen[t][3],
+                     far_side.frames_seen[t][4], far_side.frames_sent[t], far[t] == null ? 0 : far[t].replays_seen,
+                     far[t] == null ? 0 : far[t].replays_sent, far[t] == null ? 0 : far[t].naks_received,
+                     far[t] == null ? 0 : far[t].duplicates_received));
+    note($sformatf("through: %0d frames east, %0d west, %0d truncated; bad frames on pcs_tx %0d",
+                   thru_east_count, thru_west_count, thru_truncated_count, far_side.bad_frames_seen));
+  endfunction
+
+  function automatic int min4(int a, int b, int c, int d);
+    int m;
+    m = a;
+    if (b < m) m = b;
+    if (c < m) m = c;
+    if (d < m) m = d;
+    return m;
+  endfunction
+
+  function automatic int max4(int a, int b, int c, int d);
+    int m;
+    m = a;
+    if (b > m) m = b;
+    if (c > m) m = c;
+    if (d > m) m = d;
+    return m;
+  endfunction
 
   initial begin
     failed = 0;
@@ -565,11 +1461,18 @@ module istres_utr_tb;
     note($sformatf("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period));
 
     case (test_name)
-      "workload": test_workload();
-      "idle":     test_idle();
+      "workload":    test_workload();
+      "idle":        test_idle();
+      "link":        test_link();
+      "credits":     test_credits();
+      "through":     test_through();
+      "proxy":       test_proxy();
+      "resets":      test_resets();
+      "reset_sweep": test_reset_sweep();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
+    summary();
     if (!failed) begin
       $display("BENCH PASS");
       $finish;

@@ -91,7 +91,9 @@ module thru_port (
     if (moved) begin
       if (index == 0) begin
         thru_record r;
-        r = new(queue[0]);
+        link_frame  head;
+        head = queue[0];
+        r = new(head);
         thru_to_east.push_back(r);
       end
       words_taken++;
@@ -130,6 +132,8 @@ module thru_port (
   always @(posedge clk) begin
     if (reset_n && last_valid && !last_ready && (!out_valid || out_data != last_data || out_last != last_last))
       fail("thru_out changed while valid and not ready");
+    if (!reset_n && out_valid)
+      fail("thru_out_valid high while core_rst_n is asserted");
     if (!reset_n)
       received.delete();
     else if (out_valid && out_ready) begin
@@ -184,8 +188,15 @@ module thru_port (
       thru_truncated_count++;
       return;
     end
-    fail($sformatf("through frame on thru_out (%0d words) differs from the one sent (%0d words)",
-                   received.size(), expected.size()));
+    begin
+      int first;
+      first = -1;
+      foreach (received[i])
+        if (first < 0 && (i >= expected.size() || received[i] != expected[i]))
+          first = i;
+      fail($sformatf("through frame on thru_out (%0d words) differs from the one sent (%0d words) from word %0d, last word %08x, CRC of the words before it %08x",
+                     received.size(), expected.size(), first, received[received.size() - 1], crc32_words(body)));
+    end
   endfunction
 
 endmodule

@@ -71,7 +71,7 @@ module usb_host #(
   logic [7:0]  last_data;
 
   initial begin
-    proxy_latency    = -1;
+    proxy_latency    = PROXY_LATENCY;
     rx_stalls        = 1;
     tx_stalls        = 1;
     latency_seen_min = 1000;
@@ -103,6 +103,8 @@ module usb_host #(
     // transmit side: what the proxy drove in the cycle answers_before this edge
     if (tx_valid && rx_active)
       fail($sformatf("port %0d tx_valid while rx_active", PORT));
+    if (tx_valid && in_reset)
+      fail($sformatf("port %0d tx_valid while utmi_rst_n is asserted", PORT));
     if (tx_valid && !tx_busy) begin
       int latency;
       latency = int'(cycle - 1 - last_byte_cycle);
@@ -219,15 +221,18 @@ module usb_host #(
     send_error        = corrupt;
     send_requests++;
     ticket = send_requests;
-    wait (send_done == ticket);
+    while (send_done != ticket)
+      @(posedge clk);
   endtask
 
   task automatic wait_answer(output int answer, output logic [7:0] bytes[$]);
     int answers_before;
     answers_before = answers_done;
-    wait (answers_done != answers_before || answer_timed_out || tx_busy);
+    while (answers_done == answers_before && !answer_timed_out && !tx_busy)
+      @(posedge clk);
     if (tx_busy || answers_done != answers_before) begin
-      wait (answers_done != answers_before);
+      while (answers_done == answers_before)
+        @(posedge clk);
       bytes = answer_bytes;
       if (bytes.size() == 0)
         fail($sformatf("port %0d empty packet from the proxy", PORT));
@@ -251,23 +256,47 @@ module usb_host #(
     send_packet(bytes, needs_answer);
   endtask
 
+  // one transaction at a time on the bus, in the order asked for
+  int tickets;
+  int serving;
+  initial begin
+    tickets = 0;
+    serving = 0;
+  end
+
+  task automatic bus_take();
+    int ticket;
+    ticket = tickets;
+    tickets++;
+    while (serving != ticket)
+      @(posedge clk);
+  endtask
+
+  function automatic void bus_give();
+    serving++;
+  endfunction
+
   task automatic out_transaction(input logic [7:0] pid, input logic [6:0] address, input logic [3:0] endpoint,
                                  input bit toggle, input logic [7:0] payload[$], input bit corrupt,
                                  output int answer);
     logic [7:0] bytes[$];
     logic [7:0] reply[$];
+    bus_take();
     token(pid, address, endpoint, 0);
     data_bytes(toggle, payload, bytes);
     if (corrupt)
       bytes[1] = bytes[1] ^ 8'h01;
     send_packet(bytes, 1);
     wait_answer(answer, reply);
+    bus_give();
   endtask
 
   task automatic ping_transaction(input logic [6:0] address, input logic [3:0] endpoint, output int answer);
     logic [7:0] reply[$];
+    bus_take();
     token(PID_PING, address, endpoint, 1);
     wait_answer(answer, reply);
+    bus_give();
   endtask
 
   task automatic in_transaction(input logic [6:0] address, input logic [3:0] endpoint, input bit acknowledge,
@@ -275,6 +304,7 @@ module usb_host #(
     logic [7:0]  reply[$];
     logic [15:0] crc;
     logic [7:0]  ack[$];
+    bus_take();
     token(PID_IN, address, endpoint, 1);
     wait_answer(answer, reply);
     payload.delete();
@@ -282,20 +312,28 @@ module usb_host #(
     if (answer == ANSWER_DATA) begin
       if (reply.size() < 3) begin
         fail($sformatf("port %0d data packet of %0d bytes", PORT, reply.size()));
+        bus_give();
         return;
       end
       toggle = (reply[0] == PID_DATA1);
       for (int i = 1; i < reply.size() - 2; i++)
         payload.push_back(reply[i]);
       crc = crc16(payload);
-      if (reply[reply.size()-2] != crc[7:0] || reply[reply.size()-1] != crc[15:8])
-        fail($sformatf("port %0d IN data with a bad CRC16", PORT));
+      // a flush spoils the packet being sent with an inverted CRC16, and the host asks again
+      if (reply[reply.size()-2] != crc[7:0] || reply[reply.size()-1] != crc[15:8]) begin
+        if (!relaxed($realtime))
+          fail($sformatf("port %0d IN data with a bad CRC16", PORT));
+        answer = ANSWER_OTHER;
+        bus_give();
+        return;
+      end
       if (acknowledge) begin
         ack.push_back(PID_ACK);
         repeat (2 + $urandom_range(3)) @(posedge clk);
         send_packet(ack, 0);
       end
     end
+    bus_give();
   endtask
 
   // Host model of the endpoint contexts. The proxy's toggle and pending state follow the
@@ -305,6 +343,7 @@ module usb_host #(
   bit          host_toggle[int];
   bit          proxy_toggle[int];
   bit          toggle_known[int];
+  real         learned_ns[int];
   out_record   pending[int];
   bit          in_toggle[int];
   out_record   outstanding[$];
@@ -315,16 +354,22 @@ module usb_host #(
     return int'(direction) * 2048 + int'(address) * 16 + int'(endpoint);
   endfunction
 
-  function automatic void context_touch(int key);
-    if (!allocated.exists(key)) begin
-      allocated[key] = 1;
-      contexts++;
-      host_toggle[key]  = 0;
-      proxy_toggle[key] = 0;
-      toggle_known[key] = 1;
-      in_toggle[key]    = 0;
-      pending[key]      = null;
-    end
+  // A token that misses allocates a context whatever the answer. An endpoint-0 IN context
+  // starts at DATA1. Returns 0 when every context is in use.
+  function automatic bit context_touch(int key);
+    if (allocated.exists(key))
+      return 1;
+    if (contexts >= EP_CONTEXTS)
+      return 0;
+    allocated[key] = 1;
+    contexts++;
+    host_toggle[key]  = 0;
+    proxy_toggle[key] = 0;
+    toggle_known[key] = 1;
+    learned_ns[key]   = $realtime;
+    in_toggle[key]    = (key / 2048 == 1 && key % 16 == 0);
+    pending[key]      = null;
+    return 1;
   endfunction
 
   // 0 surely pending, 1 maybe cleared, 2 surely cleared
@@ -344,15 +389,11 @@ module usb_host #(
     return 1;
   endfunction
 
-  // toggle change when the record clears: 0 none, 1 flipped, 2 not known
+  // toggle change when the record clears: an OUT_ACK and a flush both move it, once
   function automatic int record_flip(out_record r);
     if (r == null)
       return 0;
-    if (r.acked_ns >= 0.0 && r.flushed_ns < 0.0)
-      return 1;
-    if (r.acked_ns < 0.0 && r.flushed_ns >= 0.0)
-      return 0;
-    return 2;
+    return 1;
   endfunction
 
   function automatic void count_outstanding(real now, output int surely, output int maybe);
@@ -369,6 +410,17 @@ module usb_host #(
       end
     end
     outstanding = keep;
+  endfunction
+
+  function automatic string context_state(int key);
+    int surely;
+    int maybe;
+    count_outstanding($realtime, surely, maybe);
+    return $sformatf("pending %0d state %0d acked %0.0f flushed %0.0f, outstanding %0d..%0d, credit %0d..%0d of class %0d",
+                     pending[key] != null, record_state(pending[key], $realtime),
+                     pending[key] != null ? pending[key].acked_ns : -1.0,
+                     pending[key] != null ? pending[key].flushed_ns : -1.0, surely, maybe,
+                     credit_sure(PORT, key % 16 == 0, $realtime), credit_maybe(PORT, key % 16 == 0), key % 16 == 0);
   endfunction
 
   function automatic string answer_name(int answer);
@@ -392,13 +444,8 @@ module usb_host #(
       toggle_known[key] = 0;
     else
       proxy_toggle[key] = proxy_toggle[key] ^ flip[0];
-    if (pending[key].kind == KIND_SETUP && flip == 1) begin
-      int in_key;
+    if (pending[key].kind == KIND_SETUP && flip == 1)
       proxy_toggle[key] = 1;
-      in_key = context_key(pending[key].address, 0, 1);
-      context_touch(in_key);
-      in_toggle[in_key] = 1;
-    end
     pending[key] = null;
   endfunction
 
@@ -413,14 +460,24 @@ module usb_host #(
     int  flip;
     bit  expected_toggle;
     bit  known;
+    int  cls;
     now = $realtime;
     allowed = 0;
     count_outstanding(now, surely, maybe);
     state = record_state(pending[key], now);
+    // around a reset any answer may come, and the host learns the toggle from it
     if (relaxed(now) || in_reset)
-      allowed |= (1 << ANSWER_NAK) | (1 << ANSWER_NONE);
-    if (now < tunnel_reset_until_ns)
-      return allowed | (1 << ANSWER_NAK);
+      return (1 << ANSWER_NAK) | (1 << ANSWER_NONE) | (is_setup || is_ping ? (1 << ANSWER_ACK)
+             : (1 << ANSWER_NYET) | (1 << ANSWER_ACK));
+    if (now < tunnel_reset_until_ns || !allocated.exists(key))
+      return allowed | (is_setup ? (1 << ANSWER_NONE) : (1 << ANSWER_NAK));
+
+    // a packet needs a far-end credit of its class
+    cls = (key % 16 == 0) ? CLASS_EP0 : CLASS_GENERAL;
+    if (credit_maybe(PORT, cls) <= 0 && !credit_loose[PORT])
+      return allowed | (is_setup ? (1 << ANSWER_NONE) : (1 << ANSWER_NAK));
+    if (credit_sure(PORT, cls, now) <= 0 || credit_loose[PORT])
+      allowed |= is_setup ? (1 << ANSWER_NONE) : (1 << ANSWER_NAK);
 
     if (is_setup) begin
       if (surely < MAX_OUT_FRAMES)
@@ -440,7 +497,7 @@ module usb_host #(
       return allowed | (1 << ANSWER_ACK);
 
     flip = record_flip(pending[key]);
-    known = toggle_known[key] && (state == 2 ? flip != 2 : 1);
+    known = toggle_known[key] && learned_ns[key] >= relaxed_until_ns && (state == 2 ? flip != 2 : 1);
     expected_toggle = proxy_toggle[key];
     if (pending[key] != null && flip == 1)
       expected_toggle = pending[key].kind == KIND_SETUP ? 1'b1 : !expected_toggle;
@@ -465,17 +522,18 @@ module usb_host #(
     out_record r;
     accepted  = 0;
     key       = context_key(address, endpoint, 0);
-    context_touch(key);
-    need_ping = pending[key] != null;
+    void'(context_touch(key));
+    need_ping = allocated.exists(key) && pending[key] != null;
     for (int attempt = 0; attempt < tries; attempt++) begin
       if (failed)
         return;
+      void'(context_touch(key));
       if (need_ping && !setup) begin
-        allowed = allowed_out(key, 0, 1, 0);
         ping_transaction(address, endpoint, answer);
+        allowed = allowed_out(key, 0, 1, 0);
         if (((allowed >> answer) & 1) == 0) begin
-          fail($sformatf("port %0d PING to address %0d endpoint %0d got %s, allowed mask %b", PORT, address,
-                         endpoint, answer_name(answer), allowed));
+          fail($sformatf("port %0d PING to address %0d endpoint %0d got %s, allowed mask %b (%s)", PORT, address,
+                         endpoint, answer_name(answer), allowed, context_state(key)));
           return;
         end
         if (answer != ANSWER_ACK) begin
@@ -487,11 +545,12 @@ module usb_host #(
       end
 
       toggle  = setup ? 1'b0 : host_toggle[key];
-      allowed = allowed_out(key, toggle, 0, setup);
       out_transaction(setup ? PID_SETUP : PID_OUT, address, endpoint, toggle, payload, 0, answer);
+      allowed = allowed_out(key, toggle, 0, setup);
       if (((allowed >> answer) & 1) == 0) begin
-        fail($sformatf("port %0d %s to address %0d endpoint %0d with DATA%0d got %s, allowed mask %b", PORT,
-                       setup ? "SETUP" : "OUT", address, endpoint, toggle, answer_name(answer), allowed));
+        fail($sformatf("port %0d %s to address %0d endpoint %0d with DATA%0d got %s, allowed mask %b (%s)", PORT,
+                       setup ? "SETUP" : "OUT", address, endpoint, toggle, answer_name(answer), allowed,
+                       context_state(key)));
         return;
       end
 
@@ -508,16 +567,16 @@ module usb_host #(
         r.may_drop    = relaxed($realtime);
         out_accepted(r);
         outstanding.push_back(r);
+        credit_taken[PORT][endpoint == 0 ? CLASS_EP0 : CLASS_GENERAL]++;
+        if (setup)
+          in_slot0_spoiled(PORT, address);
         pending[key]      = r;
         proxy_toggle[key] = toggle;
         toggle_known[key] = 1;
+        learned_ns[key]   = $realtime;
         host_toggle[key]  = setup ? 1'b1 : !toggle;
-        if (setup) begin
-          int in_key;
-          in_key = context_key(address, 0, 1);
-          context_touch(in_key);
-          in_toggle[in_key] = 1;
-        end
+        if (setup && allocated.exists(context_key(address, 0, 1)))
+          in_toggle[context_key(address, 0, 1)] = 1;
         accepted = 1;
         return;
       end
@@ -526,8 +585,22 @@ module usb_host #(
         resolve(key);
         proxy_toggle[key] = !toggle;
         toggle_known[key] = 1;
+        learned_ns[key]   = $realtime;
         host_toggle[key]  = !toggle;
         return;
+      end
+      // with no answer around a reset the packet may still have reached the tunnel
+      if (answer == ANSWER_NONE) begin
+        r = new();
+        r.port        = PORT;
+        r.address     = address;
+        r.endpoint    = endpoint;
+        r.kind        = setup ? KIND_SETUP : KIND_OUT;
+        r.toggle      = toggle;
+        r.payload     = payload;
+        r.accepted_ns = $realtime;
+        r.may_drop    = 1;
+        out_accepted(r);
       end
       need_ping = 1;
       repeat (10 + $urandom_range(20)) @(posedge clk);
@@ -545,7 +618,12 @@ module usb_host #(
     bit toggle;
     got = 0;
     key = context_key(address, endpoint, 1);
-    context_touch(key);
+    if (!context_touch(key)) begin
+      in_transaction(address, endpoint, 1, answer, toggle, payload);
+      if (answer != ANSWER_NAK)
+        fail($sformatf("port %0d IN with every context in use got %s", PORT, answer_name(answer)));
+      return;
+    end
     for (int attempt = 0; attempt < tries; attempt++) begin
       if (failed)
         return;
@@ -556,15 +634,21 @@ module usb_host #(
                          endpoint, toggle, in_toggle[key]));
           return;
         end
-        if (!acknowledge)
+        if (!acknowledge) begin
+          if (!in_head_matches(PORT, address, endpoint, payload))
+            fail($sformatf("port %0d IN address %0d endpoint %0d: unacknowledged data differs from the oldest sent",
+                           PORT, address, endpoint));
           return;
-        if (toggle == in_toggle[key] || relaxed($realtime)) begin
+        end
+        if (toggle == in_toggle[key]) begin
           in_toggle[key] = !toggle;
           in_arrived(PORT, address, endpoint, payload);
           far[PORT].host_freed[endpoint == 0 ? CLASS_EP0 : CLASS_GENERAL]++;
           got = 1;
           return;
         end
+        // around a reset: a repeat of data the host has already taken, acknowledged and dropped
+
       end
       else if (answer == ANSWER_NONE) begin
         if (!relaxed($realtime) && !in_reset) begin
@@ -572,7 +656,7 @@ module usb_host #(
           return;
         end
       end
-      else if (answer != ANSWER_NAK) begin
+      else if (answer != ANSWER_NAK && !(answer == ANSWER_OTHER && relaxed($realtime))) begin
         fail($sformatf("port %0d IN to address %0d endpoint %0d got %s", PORT, address, endpoint,
                        answer_name(answer)));
         return;
@@ -588,6 +672,7 @@ module usb_host #(
     host_toggle.delete();
     proxy_toggle.delete();
     toggle_known.delete();
+    learned_ns.delete();
     pending.delete();
     in_toggle.delete();
     allocated.delete();
