@@ -349,7 +349,9 @@ foreach name $gate_names {
     }
 }
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $tree_names {*}$tree_options
+# The names go as one plain string, because a list quotes the escaped
+# brackets of clk_tunnel\[N\] in braces and the tree builder then finds no net.
+clock_tree_synthesis -clk_nets [join $tree_names " "] {*}$tree_options
 repair_clock_nets
 
 # Fanout limit on the clock nets
