@@ -317,6 +317,52 @@ Budgets
        PCS, and ``frame_cycles`` is 134 ``link_tx_clk`` cycles. Back-to-back frames are paced by
        the link, one per 1,350 ns with the start word.
 
+Floorplan
+---------
+
+The outline follows from the second synthesis (:doc:`../runs/synthesis_size`). With every flop a scan
+flop the standard cells take 1,345,877 um2 and the eight macros 921,480 um2. At the required 56%
+utilization the core needs 4,048,852 um2. With a 10 um margin on each side and a 3:2 outline,
+(1.5 h - 20)(h - 20) = 4,048,852 gives a die of 2489.76 x 1659.84 um (4.13 mm2), rounded to the
+routing pitches. This outline is fixed in ``flow/floorplan.tcl`` and never grows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Contents
+   * - north band
+     - 77 um high
+     - register block, through path slices, pins of ``ahb_``, ``hclk``, ``core_clk``, resets and test
+   * - south band
+     - 175 um high
+     - the four proxies, each over its UTMI pin group
+   * - west corridor
+     - 60 um wide
+     - wiring from ``thru_`` and the west ends of the streets
+   * - tunnel slices
+     - 940 x 692 um, two rows of two
+     - the two-port prefetch macro at the top with its pins down (R0), the single-port retransmit
+       macro at the bottom right mirrored (MX) with its pins up, and a street of 241 um between
+       them for the tunnel logic and the capture rows
+   * - trunk channel
+     - 110 um wide, between the slice columns
+     - the ``core_clk`` trunk and the wires from the proxies to tunnels 2 and 3
+   * - link unit
+     - 420 um wide, east
+     - mux, framer and receiver, next to the PCS pins
+
+Slice and band sizes are derived in the script from the units' synthesized areas, at 40% density in
+the north band and 50% in the south band. Every macro has a 10 um keep-out. The six regional gates
+are placed fixed at the street centres, the link unit centre and the north band centre before
+global placement. Unit fences guide global placement and are removed before legalization.
+
+The grid has Metal1 rails, Metal5 straps across the macros' Metal4 supply pins (2 um wide at a
+16.8 um pitch) and TopMetal1 straps over the whole block (2.46 um at a 65.6 um pitch), which are
+also the block's supply pins. The block draws nothing on TopMetal2. Signals route on Metal2 to
+Metal5.
+
 Test
 ----
 
