@@ -21,9 +21,9 @@ Views
    * - timing, per corner
      - ``istres_utr_slow_1p08V_125C.lib``, ``istres_utr_fast_1p32V_m40C.lib``, ``istres_utr_typ_1p20V_25C.lib``
    * - netlist
-     - ``istres_utr.v`` (with scan, clock tree and fill removed)
+     - ``istres_utr.v`` (with scan and clock tree, without fill)
    * - parasitics
-     - ``istres_utr_<corner>.spef``
+     - ``istres_utr.spef`` (one extraction with the kit's rules)
    * - constraints
      - ``istres_utr_func.sdc``, ``istres_utr_shift.sdc``
    * - UTMI pin order

@@ -88,3 +88,21 @@ clock-report-bad: $(FLOW_DIR)/3_cts.odb
 	  grep -qF "MISSED: $$line" $(FLOW_DIR)/clock_report_bad.txt || { echo "not reported: $$line"; exit 1; }; \
 	done < $(CLOCK_BAD_CASE)/expected.txt
 	@echo "clock_report rejected the bad database as expected"
+
+# Hand-off views
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+.PHONY: handoff
+handoff: finish
+	mkdir -p $(HANDOFF_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(OPENROAD) -no_init -exit flow/handoff.tcl \
+	    > $(FLOW_DIR)/logs/6_handoff_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/istres_utr.gds
+	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/istres_utr.v
+	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/istres_utr.spef
+	cp $(FLOW_DIR)/final_func.sdc $(HANDOFF_DIR)/istres_utr_func.sdc
+	cp $(FLOW_DIR)/final_shift.sdc $(HANDOFF_DIR)/istres_utr_shift.sdc
+	cp constraints/utmi_pin_order.txt $(HANDOFF_DIR)/utmi_pin_order.txt
+	ls -l $(HANDOFF_DIR)
