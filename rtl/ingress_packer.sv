@@ -93,7 +93,14 @@ module ingress_packer #(
       if (word_done) begin
         gather_q <= 24'd0;
       end else begin
-        gather_q[lane_q*8 +: 8] <= hold_old_q;
+        // Lanes are decoded with constant selects. Yosys turns a write to
+        // gather_q[lane_q*8 +: 8] into a select with a negative base, and
+        // that netlist then writes lane 0 only when simulated in Verilator.
+        for (int lane = 0; lane < 3; lane++) begin
+          if (lane_q == 2'(lane)) begin
+            gather_q[lane*8 +: 8] <= hold_old_q;
+          end
+        end
       end
     end else if (payload) begin
       babble <= 1'b1;
