@@ -62,3 +62,12 @@ Area is standard-cell area without fill. Each row names the record that explains
      - not run
      - 1,446,839 (73,257 cells with ties and repair buffers)
      - :doc:`placement`
+   * - mutants-1
+     - mutation testing
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`mutants`
