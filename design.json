@@ -108,7 +108,13 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle"
+      "+test=idle",
+      "+test=link",
+      "+test=credits",
+      "+test=through",
+      "+test=proxy",
+      "+test=resets",
+      "+test=reset_sweep +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

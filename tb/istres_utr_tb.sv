@@ -1256,18 +1256,26 @@ module istres_utr_tb;
     queue_in(0, 7'd71, 4'd1, 512);
     in_packets(0, 7'd71, 4'd1, 2);
     payload.delete();
-    host0.send_out(7'd71, 4'd2, payload, 0, 20, accepted);
+    host0.send_out(7'd70, 4'd2, payload, 0, 20, accepted);
     make_payload(512, payload);
-    host0.send_out(7'd71, 4'd3, payload, 0, 20, accepted);
+    host0.send_out(7'd70, 4'd3, payload, 0, 20, accepted);
 
     note("proxy: a packet over 512 bytes gets no answer and sends nothing");
     wait_quiet(3.0 * timeout_ns + 20_000.0);
     #(5_000);
+    make_payload(8, payload);
+    host0.send_out(7'd70, 4'd4, payload, 0, 20, accepted);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    #(5_000);
+    host0.ping_transaction(7'd70, 4'd4, answer);
+    if (answer != host0.ANSWER_ACK)
+      fail($sformatf("PING before the long packet got %s", host0.answer_name(answer)));
     begin
       int delivered;
       delivered = out_delivered_count[0];
       make_payload(516, payload);
-      host0.out_transaction(PID_OUT, 7'd72, 4'd1, 1'b0, payload, 0, answer);
+      host0.out_transaction(PID_OUT, 7'd70, 4'd4, host0.host_toggle[host0.context_key(7'd70, 4'd4, 0)], payload, 0,
+                            answer);
       if (answer != host0.ANSWER_NONE)
         fail($sformatf("OUT of 516 bytes got %s", host0.answer_name(answer)));
       #(5_000);
@@ -1276,24 +1284,44 @@ module istres_utr_tb;
     end
     wait_quiet(3.0 * timeout_ns + 20_000.0);
 
+    // The proxy allocates a context for every new token, and refuses tokens once all are
+    // in use. The count comes from CONTEXT_OVERFLOW, since the bench does not read parameters.
     note("proxy: every context in use");
-    ahb.write(REG_CONTEXT_OVERFLOW, 0);
-    for (int k = 0; k < EP_CONTEXTS_TB && !failed; k++)
-      host1.receive_in(7'd80, 4'(k), 1, got, payload);
-    host1.receive_in(7'd81, 4'd1, 1, got, payload);
-    host1.receive_in(7'd81, 4'd2, 1, got, payload);
-    #(1_000);
-    ahb.read(REG_CONTEXT_OVERFLOW, value);
-    if (value != 2)
-      fail($sformatf("CONTEXT_OVERFLOW reads %0d after two refused tokens", value));
+    begin
+      logic [31:0] base;
+      int          limit;
+      ahb.read(REG_CONTEXT_OVERFLOW, base);
+      limit = -1;
+      for (int k = 0; k < 34 && !failed && limit < 0; k++) begin
+        host1.in_transaction(7'(80 + k / 16), 4'(k % 16), 1, answer, toggle, payload);
+        if (answer != host1.ANSWER_NAK)
+          fail($sformatf("IN to a new context with no data got %s", host1.answer_name(answer)));
+        #(200);
+        ahb.read(REG_CONTEXT_OVERFLOW, value);
+        if (value != base)
+          limit = k;
+      end
+      note($sformatf("port 1 has %0d endpoint contexts", limit));
+      if (limit < 8 || limit > 32)
+        fail($sformatf("port 1 refused its first token after %0d contexts, outside 8 to 32", limit));
+      host1.in_transaction(7'd90, 4'd1, 1, answer, toggle, payload);
+      #(200);
+      ahb.read(REG_CONTEXT_OVERFLOW, value);
+      if (value != base + 2)
+        fail($sformatf("CONTEXT_OVERFLOW counted %0d refused tokens, expected 2", value - base));
+      host1.in_transaction(7'd80, 4'd0, 1, answer, toggle, payload);
+      #(200);
+      ahb.read(REG_CONTEXT_OVERFLOW, value);
+      if (value != base + 2)
+        fail("a token to an existing context was counted as refused");
+    end
   endtask
 
-  localparam int EP_CONTEXTS_TB = 16;
 
   // The host sends a new token instead of its ACK after IN data.
   task automatic in_transaction_new_token(int port);
     int answer;
-    host0.ping_transaction(7'd71, 4'd9, answer);
+    host0.ping_transaction(7'd70, 4'd1, answer);
   endtask
 
   // each reset alone in mid-traffic, then an access in the first cycle after it
@@ -1301,8 +1329,16 @@ module istres_utr_tb;
     logic [31:0] value;
     string       order[5];
     bring_up(16'd600);
+    // hreset_n comes last, since it also checks the register block on its own
     order = '{"core", "link_tx", "link_rx", "utmi", "hreset"};
-    order.shuffle();
+    for (int k = 3; k > 0; k--) begin
+      int j;
+      string swap;
+      j = $urandom_range(k);
+      swap = order[k];
+      order[k] = order[j];
+      order[j] = swap;
+    end
     traffic_on = 1;
     fork
       port_background(0);

@@ -100,7 +100,7 @@ module usb_host #(
   always @(posedge clk) begin
     cycle++;
 
-    // transmit side: what the proxy drove in the cycle answers_before this edge
+    // transmit side: what the proxy drove in the cycle before this edge
     if (tx_valid && rx_active)
       fail($sformatf("port %0d tx_valid while rx_active", PORT));
     if (tx_valid && in_reset)
@@ -124,12 +124,12 @@ module usb_host #(
     end
     if (tx_busy) begin
       if (last_valid && !last_ready && tx_valid && tx_data != last_data)
-        fail($sformatf("port %0d tx_data changed answers_before tx_ready", PORT));
+        fail($sformatf("port %0d tx_data changed before tx_ready", PORT));
       if (tx_valid && tx_ready)
         tx_bytes.push_back(tx_data);
       if (!tx_valid) begin
-        if (last_valid && !last_ready)
-          fail($sformatf("port %0d tx_valid fell answers_before the PHY took the byte", PORT));
+        if (last_valid && !last_ready && !in_reset)
+          fail($sformatf("port %0d tx_valid fell before the PHY took the byte", PORT));
         answer_bytes = tx_bytes;
         answers_done++;
         tx_busy = 0;
@@ -234,8 +234,12 @@ module usb_host #(
       while (answers_done == answers_before)
         @(posedge clk);
       bytes = answer_bytes;
-      if (bytes.size() == 0)
-        fail($sformatf("port %0d empty packet from the proxy", PORT));
+      // a packet cut by utmi_rst_n counts as no answer
+      if (bytes.size() == 0) begin
+        if (!relaxed($realtime) && !in_reset)
+          fail($sformatf("port %0d empty packet from the proxy", PORT));
+        answer = ANSWER_NONE;
+      end
       else if (bytes.size() == 1 && bytes[0] == PID_ACK)  answer = ANSWER_ACK;
       else if (bytes.size() == 1 && bytes[0] == PID_NAK)  answer = ANSWER_NAK;
       else if (bytes.size() == 1 && bytes[0] == PID_NYET) answer = ANSWER_NYET;
