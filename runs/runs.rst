@@ -71,3 +71,12 @@ Area is standard-cell area without fill. Each row names the record that explains
      -
      -
      - :doc:`mutants`
+   * - route-1
+     - routed, GDS
+     - -4.834 (core_clk, sign-off)
+     - -162.4 (sign-off, setup)
+     - -0.174 (fast), -1.511 (shift)
+     - 0
+     - 0 router violations
+     - not recorded
+     - :doc:`route1`
