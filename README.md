@@ -14,7 +14,8 @@ with their two-port prefetch macros on top and single-port retransmit macros bel
 channel between the slice columns, the link unit in the east and the proxies along the south edge.
 
 **Status: not signed off.** The design is placed on its frozen outline with every clock met at
-placement, and a first routed layout exists. Open items are listed below and in
+placement, and a first routed layout and GDS exist (run route-1), with timing and clock targets
+still missed. Open items are listed below and in
 [signoff/pending](signoff/pending).
 
 ## Targets and results
@@ -26,13 +27,21 @@ placement, and a first routed layout exists. Open items are listed below and in
 | Utilization at floorplan | 56% | 56.09% (die 2489.76 x 1659.84 um) | place-3, 60b7a07 |
 | core_clk setup at placement (slow corner) | within 5% of the period | +0.022 ns | place-3, 35e19fa |
 | Overflow at global route estimate | 0 | 0 | place-3, 35e19fa |
-| Insertion delay, every clock | at most 2.7 ns | see routed run | route-1 |
-| Skew, every clock | at most 0.6 ns | see routed run | route-1 |
-| Regional gate arrivals | within 150 ps | see routed run | route-1 |
-| core_clk flops behind a regional gate | at least 85% | see routed run | route-1 |
+| Insertion delay, every clock | at most 2.7 ns | core_clk 3.743 ns, utmi_clk 2.879 ns (slow); others at most 1.629 ns (not met) | route-1, f883b46 |
+| Skew, every clock | at most 0.6 ns | core_clk 1.181 ns, utmi_clk 1.071 ns (slow); others at most 0.596 ns (not met) | route-1, f883b46 |
+| Regional gate arrivals | within 150 ps | 141 ps slow, 129 ps fast | route-1, f883b46 |
+| core_clk flops behind a regional gate | at least 85% | 98.0% | route-1, f883b46 |
+| Setup at the slow corner, routed | slack at least 0 | -4.834 ns on core_clk (not met) | route-1, f883b46 |
+| Routing | no overflow, no router violation, no antenna | 0, 0, 0 | route-1, f883b46 |
+| TopMetal2 shapes in the GDS | none | none | route-1, f883b46 |
 | Idle standard-cell power | at most 18% of full load | 20.2%, placed netlist without clock tree or parasitics (an estimate, not met) | power-ratio on place-3 |
 | Static IR drop | at most 3% per rail | not yet run | |
-| Sign-off in both modes at both corners | SIGNOFF PASS | not yet reached | |
+| Sign-off in both modes at both corners | SIGNOFF PASS | not reached: slack, electrical and clocks fail on route-1, decks not yet run | route-1 |
+
+What is open, with its figure, is in [signoff/pending](signoff/pending) and [tb/pending](tb/pending):
+the mutant bars, the through-port bench run, the routed timing, electrical and clock misses, the
+clock report and the power ratio. The routed run's causes and the next steps are in
+[runs/route1.rst](runs/route1.rst).
 
 ## Layout of the repository
 
