@@ -51,7 +51,7 @@ Status
 In the latest run every entry passes except ``test=through``, in which a 131-word through frame
 leaves ``thru_out_`` cut after 53 words. Whether the receiver cuts the frame too early or the sink's
 stall is longer than the receive FIFO's headroom has not been found, and the run stands as a miss in
-``tb/pending``. The bench's AHB master drives the address phase on the clock edge at which the
+``signoff/pending``. The bench's AHB master drives the address phase on the clock edge at which the
 slave samples it, so under Verilator's timing mode the first write of ``REPLAY_TIMEOUT`` is lost.
 The runs go on with the value read back, and the master must move its drives off the edge. The
 mutation run with the first two entries caught 18 of 30 general and 12 of 20 control mutants

@@ -38,7 +38,7 @@ still missed. Open items are listed below and in
 | Static IR drop | at most 3% per rail | not yet run | |
 | Sign-off in both modes at both corners | SIGNOFF PASS | not reached: slack, electrical and clocks fail on route-1, decks not yet run | route-1 |
 
-What is open, with its figure, is in [signoff/pending](signoff/pending) and [tb/pending](tb/pending):
+What is open, with its figure, is in [signoff/pending](signoff/pending):
 the mutant bars, the through-port bench run, the routed timing, electrical and clock misses, the
 clock report and the power ratio. The routed run's causes and the next steps are in
 [runs/route1.rst](runs/route1.rst).
