@@ -113,8 +113,10 @@
       "+test=credits",
       "+test=through",
       "+test=proxy",
-      "+test=resets",
-      "+test=reset_sweep +seed=3"
+      "+test=resets +seed=3",
+      "+test=resets +seed=5",
+      "+test=reset_sweep",
+      "+test=protocol"
     ]
   },
   "spec": "doc/plan.rst",

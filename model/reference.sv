@@ -325,6 +325,7 @@ package istres_reference;
     bit          freeze_ack;
     logic [7:0]  frozen_ack;
     int          window;
+    real         ack_margin_ns;
 
     function new(int unsigned tunnel_index, logic [3:0] hop_count, real timeout, real our_timeout);
       index            = tunnel_index;
@@ -350,6 +351,7 @@ package istres_reference;
       strict_credit    = 1;
       freeze_ack       = 0;
       frozen_ack       = 0;
+      ack_margin_ns    = 4000.0;
       last_sent_ns     = 0;
       nak_sent_ns      = -1.0e12;
       resyncs_received = 0;
@@ -388,6 +390,7 @@ package istres_reference;
       foreach (acked_at_ns[i])
         acked_at_ns[i] = -1.0;
       ack_sent = 0;
+      strict_credit = 1;
       ack_owed    = 0;
       credit_owed = 0;
       nak_owed    = 0;
@@ -606,7 +609,7 @@ package istres_reference;
           else if (d <= 128) begin
             if (history[f.seq()] == null || !history[f.seq()].same_content(f))
               return $sformatf("tunnel %0d replayed sequence %0d with other content", index, f.seq());
-            if (acked_at_ns[f.seq()] >= 0.0 && now - acked_at_ns[f.seq()] > 4000.0)
+            if (acked_at_ns[f.seq()] >= 0.0 && now - acked_at_ns[f.seq()] > ack_margin_ns)
               return $sformatf("tunnel %0d sent sequence %0d again %0.0f ns after its acknowledgment went out",
                                index, f.seq(), now - acked_at_ns[f.seq()]);
             duplicates_received++;

@@ -31,6 +31,13 @@ module ahb_master (
   bit busy;
   initial busy = 0;
 
+  // Drives change 100 ps after the rising edge. A task resumed at the edge and an NBA from
+  // it can reach the slave's flops at that same edge in Verilator, a cycle early.
+  task automatic drive_edge();
+    @(posedge clk);
+    #0.1;
+  endtask
+
   // Back-to-back transfers: each address phase goes out while the previous transfer is in
   // its data phase. waits counts the data-phase cycles with hreadyout low.
   task automatic run(input logic [11:0] address[$], input bit write[$], input logic [2:0] size[$],
@@ -53,15 +60,16 @@ module ahb_master (
       error.push_back(0);
       waits.push_back(0);
     end
-    wait (!busy);
+    while (busy)
+      @(posedge clk);
     busy = 1;
     if (!first_edge_now)
-      @(posedge clk);
-    hsel   <= 1'b1;
-    haddr  <= address[0];
-    htrans <= HTRANS_NONSEQ;
-    hwrite <= write[0];
-    hsize  <= size[0];
+      drive_edge();
+    hsel   = 1'b1;
+    haddr  = address[0];
+    htrans = HTRANS_NONSEQ;
+    hwrite = write[0];
+    hsize  = size[0];
     issued      = 1;
     data_phase  = -1;
     done        = 0;
@@ -73,7 +81,7 @@ module ahb_master (
       ready_now = hreadyout;
       resp_now  = hresp;
       data_now  = hrdata;
-      @(posedge clk);
+      drive_edge();
       if (ready_now) begin
         if (data_phase >= 0) begin
           rdata[data_phase] = data_now;
@@ -86,22 +94,22 @@ module ahb_master (
         data_phase = issued - 1;
         if (issued < n + 1 && data_phase < n) begin
           if (write[data_phase])
-            hwdata <= data[data_phase];
+            hwdata = data[data_phase];
         end
         else
           data_phase = -1;
         if (issued < n) begin
-          hsel   <= 1'b1;
-          haddr  <= address[issued];
-          htrans <= HTRANS_NONSEQ;
-          hwrite <= write[issued];
-          hsize  <= size[issued];
+          hsel   = 1'b1;
+          haddr  = address[issued];
+          htrans = HTRANS_NONSEQ;
+          hwrite = write[issued];
+          hsize  = size[issued];
           issued++;
         end
         else begin
-          hsel   <= 1'b0;
-          htrans <= HTRANS_IDLE;
-          hwrite <= 1'b0;
+          hsel   = 1'b0;
+          htrans = HTRANS_IDLE;
+          hwrite = 1'b0;
           issued = n + 1;
         end
       end

@@ -84,6 +84,36 @@ package istres_bench;
   int          thru_west_count;
   int          thru_truncated_count;
 
+  // Work for the host of a port. Each port has one worker for OUT and one for IN jobs, so
+  // the host tasks are built once per port however often the scenarios call them.
+  localparam int JOB_OUT     = 0;
+  localparam int JOB_IN      = 1;
+  localparam int JOB_IN_ONCE = 2;
+
+  class host_job;
+    int          kind;
+    logic [6:0]  address;
+    logic [3:0]  endpoint;
+    logic [7:0]  payload[$];
+    bit          setup;
+    int          tries;
+    bit          acknowledge;
+    bit          done;
+    bit          result;
+    int          answer;
+
+    function new();
+      done        = 0;
+      result      = 0;
+      setup       = 0;
+      tries       = 400;
+      acknowledge = 1;
+    endfunction
+  endclass
+
+  host_job     out_jobs[4][$];
+  host_job     in_jobs[4][$];
+
   // far zone, one tunnel each
   far_tunnel   far[4];
 
@@ -106,6 +136,7 @@ package istres_bench;
   real         relaxed_until_ns;
   real         tunnel_reset_until_ns;
   real         flush_ns[4];
+  real         in_loss_until_ns;
 
   // bound from a far-end acknowledgment to the proxy seeing it
   localparam real NOTICE_BOUND_NS = 4000.0;
@@ -261,6 +292,7 @@ package istres_bench;
     r.port     = port;
     r.address  = f.address();
     r.endpoint = f.endpoint();
+    r.may_drop = $realtime < in_loss_until_ns;
     f.payload_bytes(r.payload);
     key = endpoint_key(port, r.address, r.endpoint);
     in_expected[key].push_back(r);

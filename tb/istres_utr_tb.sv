@@ -422,7 +422,8 @@ module istres_utr_tb;
     logic [31:0] value;
     #150;
     @(posedge hclk);
-    hreset_n <= 1'b1;
+    #0.1;
+    hreset_n = 1'b1;
     ahb.write(REG_REPLAY_TIMEOUT, {16'h0, timeout_cycles});
     ahb.read(REG_REPLAY_TIMEOUT, value);
     if (value[15:0] != timeout_cycles)
@@ -498,6 +499,18 @@ module istres_utr_tb;
   endfunction
 
   // until the through traffic has crossed and nothing is unacknowledged
+  task automatic wait_port_quiet(int port, real limit_ns);
+    real start;
+    start = $realtime;
+    while ((out_unacked[port].size() != 0 || out_required(port) != 0) && !failed) begin
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("port %0d OUT traffic still open %0.0f ns after the last transfer", port, limit_ns));
+        return;
+      end
+      #500;
+    end
+  endtask
+
   task automatic wait_quiet(real limit_ns);
     real start;
     start = $realtime;
@@ -514,8 +527,10 @@ module istres_utr_tb;
         string open_items;
         open_items = "";
         for (int p = 0; p < 4; p++)
-          open_items = {open_items, $sformatf(" port %0d: %0d expected, %0d unacknowledged, %0d IN at the far end;", p,
-                                              out_expected[p].size(), out_unacked[p].size(), far[p].in_backlog())};
+          open_items = {open_items, $sformatf(" port %0d: %0d expected, %0d unacknowledged, %0d IN at the far end (%0d/%0d waiting, %0d in the ring, %0d sent, credits %0d/%0d used %0d/%0d);",
+                                              p, out_expected[p].size(), out_unacked[p].size(), far[p].in_backlog(),
+                                              far[p].todo[0].size(), far[p].todo[1].size(), far[p].ring.size(), far[p].sent,
+                                              far[p].peer_credit[0], far[p].peer_credit[1], far[p].used[0], far[p].used[1])};
         fail($sformatf("traffic still open %0.0f ns after the last transfer:%s through %0d east %0d west",
                        limit_ns, open_items, thru_to_east.size(), thru_to_west.size()));
         return;
@@ -526,26 +541,130 @@ module istres_utr_tb;
 
   // host side traffic
 
+  task automatic run_job(int port, host_job job);
+    if (job.kind == JOB_OUT)
+      out_jobs[port].push_back(job);
+    else
+      in_jobs[port].push_back(job);
+    while (!job.done)
+      #20;
+  endtask
+
   task automatic host_send_out(int port, logic [6:0] address, logic [3:0] endpoint, logic [7:0] payload[$],
-                               bit setup, output bit accepted);
-    case (port)
-      0: host0.send_out(address, endpoint, payload, setup, 400, accepted);
-      1: host1.send_out(address, endpoint, payload, setup, 400, accepted);
-      2: host2.send_out(address, endpoint, payload, setup, 400, accepted);
-      default: host3.send_out(address, endpoint, payload, setup, 400, accepted);
-    endcase
+                               bit setup, output bit accepted, input int tries = 400);
+    host_job job;
+    job = new();
+    job.kind     = JOB_OUT;
+    job.address  = address;
+    job.endpoint = endpoint;
+    job.payload  = payload;
+    job.setup    = setup;
+    job.tries    = tries;
+    run_job(port, job);
+    accepted = job.result;
   endtask
 
   task automatic host_receive_in(int port, logic [6:0] address, logic [3:0] endpoint, int tries, output bit got,
                                  input bit acknowledge = 1);
-    logic [7:0] payload[$];
-    case (port)
-      0: host0.receive_in(address, endpoint, tries, got, payload, acknowledge);
-      1: host1.receive_in(address, endpoint, tries, got, payload, acknowledge);
-      2: host2.receive_in(address, endpoint, tries, got, payload, acknowledge);
-      default: host3.receive_in(address, endpoint, tries, got, payload, acknowledge);
-    endcase
+    host_job job;
+    job = new();
+    job.kind        = JOB_IN;
+    job.address     = address;
+    job.endpoint    = endpoint;
+    job.tries       = tries;
+    job.acknowledge = acknowledge;
+    run_job(port, job);
+    got = job.result;
   endtask
+
+  task automatic host_in_token(int port, logic [6:0] address, logic [3:0] endpoint, output int answer);
+    host_job job;
+    job = new();
+    job.kind     = JOB_IN_ONCE;
+    job.address  = address;
+    job.endpoint = endpoint;
+    run_job(port, job);
+    answer = job.answer;
+  endtask
+
+  // workers
+  initial forever begin
+    host_job job;
+    while (out_jobs[0].size() == 0) #20;
+    job = out_jobs[0].pop_front();
+    host0.send_out(job.address, job.endpoint, job.payload, job.setup, job.tries, job.result);
+    job.done = 1;
+  end
+  initial forever begin
+    host_job job;
+    while (out_jobs[1].size() == 0) #20;
+    job = out_jobs[1].pop_front();
+    host1.send_out(job.address, job.endpoint, job.payload, job.setup, job.tries, job.result);
+    job.done = 1;
+  end
+  initial forever begin
+    host_job job;
+    while (out_jobs[2].size() == 0) #20;
+    job = out_jobs[2].pop_front();
+    host2.send_out(job.address, job.endpoint, job.payload, job.setup, job.tries, job.result);
+    job.done = 1;
+  end
+  initial forever begin
+    host_job job;
+    while (out_jobs[3].size() == 0) #20;
+    job = out_jobs[3].pop_front();
+    host3.send_out(job.address, job.endpoint, job.payload, job.setup, job.tries, job.result);
+    job.done = 1;
+  end
+
+  initial forever begin
+    host_job    job;
+    bit         toggle;
+    logic [7:0] payload[$];
+    while (in_jobs[0].size() == 0) #20;
+    job = in_jobs[0].pop_front();
+    if (job.kind == JOB_IN)
+      host0.receive_in(job.address, job.endpoint, job.tries, job.result, payload, job.acknowledge);
+    else
+      host0.in_transaction(job.address, job.endpoint, 1, job.answer, toggle, payload);
+    job.done = 1;
+  end
+  initial forever begin
+    host_job    job;
+    bit         toggle;
+    logic [7:0] payload[$];
+    while (in_jobs[1].size() == 0) #20;
+    job = in_jobs[1].pop_front();
+    if (job.kind == JOB_IN)
+      host1.receive_in(job.address, job.endpoint, job.tries, job.result, payload, job.acknowledge);
+    else
+      host1.in_transaction(job.address, job.endpoint, 1, job.answer, toggle, payload);
+    job.done = 1;
+  end
+  initial forever begin
+    host_job    job;
+    bit         toggle;
+    logic [7:0] payload[$];
+    while (in_jobs[2].size() == 0) #20;
+    job = in_jobs[2].pop_front();
+    if (job.kind == JOB_IN)
+      host2.receive_in(job.address, job.endpoint, job.tries, job.result, payload, job.acknowledge);
+    else
+      host2.in_transaction(job.address, job.endpoint, 1, job.answer, toggle, payload);
+    job.done = 1;
+  end
+  initial forever begin
+    host_job    job;
+    bit         toggle;
+    logic [7:0] payload[$];
+    while (in_jobs[3].size() == 0) #20;
+    job = in_jobs[3].pop_front();
+    if (job.kind == JOB_IN)
+      host3.receive_in(job.address, job.endpoint, job.tries, job.result, payload, job.acknowledge);
+    else
+      host3.in_transaction(job.address, job.endpoint, 1, job.answer, toggle, payload);
+    job.done = 1;
+  end
 
   function automatic void hosts_forget();
     host0.forget_contexts();
@@ -692,13 +811,14 @@ module istres_utr_tb;
       "utmi": begin
         utmi_rst_n = 1'b0;
         relaxed_until_ns = now + length_ns + 5_000.0;
-        // the tunnels free every full slot and grant its credit again
+        // the tunnels free every full slot and grant its credit again, also for a frame that
+        // fills a slot while the reset lasts
         for (int t = 0; t < 4; t++) begin
-          for (int c = 0; c < 2; c++)
-            far[t].host_freed[c] += class_slots(c);
+          far[t].strict_credit = 0;
           in_flushed(t);
           credit_loose[t] = 1;
         end
+        in_loss_until_ns = now + length_ns + 3_000.0;
         #(length_ns);
         utmi_rst_n = 1'b1;
         hosts_forget();
@@ -707,7 +827,8 @@ module istres_utr_tb;
         hreset_n = 1'b0;
         #(length_ns);
         @(posedge hclk);
-        hreset_n <= 1'b1;
+        #0.1;
+        hreset_n = 1'b1;
       end
       default: fail($sformatf("no reset named %s", which));
     endcase
@@ -1093,10 +1214,10 @@ module istres_utr_tb;
         #(500);
         for (int k = 0; k < 4; k++)
           queue_in(0, 7'd60, 4'd1, 512);
-        queue_west(16, 4'd1, 0, 0);
         in_packets(0, 7'd60, 4'd1, 4);
       end
     join
+    queue_west(16, 4'd1, 0, 0);
     wait_quiet(20_000.0);
     if (failed) return;
     if (thru_truncated_count != 1)
@@ -1201,7 +1322,7 @@ module istres_utr_tb;
     far_consume_enable[0] = 0;
     far[0].freeze_ack = 1;
     far[0].frozen_ack = far[0].rx_expected;
-    host0.send_out(7'd70, 4'd1, payload, 0, 10, accepted);
+    host_send_out(0, 7'd70, 4'd1, payload, 0, accepted, 10);
     if (!accepted)
       fail("first OUT not accepted");
     #(3000);
@@ -1213,8 +1334,8 @@ module istres_utr_tb;
       fail($sformatf("OUT to a pending context got %s", host0.answer_name(answer)));
 
     note("proxy: three outstanding OUT packets fill the port's queue");
-    host0.send_out(7'd70, 4'd2, payload, 0, 10, accepted);
-    host0.send_out(7'd70, 4'd3, payload, 0, 10, accepted);
+    host_send_out(0, 7'd70, 4'd2, payload, 0, accepted, 10);
+    host_send_out(0, 7'd70, 4'd3, payload, 0, accepted, 10);
     host0.ping_transaction(7'd70, 4'd4, answer);
     if (answer != host0.ANSWER_NAK)
       fail($sformatf("PING with three packets outstanding got %s", host0.answer_name(answer)));
@@ -1231,10 +1352,10 @@ module istres_utr_tb;
     begin
       int delivered;
       delivered = out_delivered_count[0];
-      host0.send_out(7'd70, 4'd1, payload, 0, 20, accepted);
+      host_send_out(0, 7'd70, 4'd1, payload, 0, accepted, 20);
       #(5_000);
       host0.host_toggle[host0.context_key(7'd70, 4'd1, 0)] ^= 1'b1;
-      host0.send_out(7'd70, 4'd1, payload, 0, 20, accepted);
+      host_send_out(0, 7'd70, 4'd1, payload, 0, accepted, 20);
       if (accepted)
         fail("OUT with the wrong toggle was accepted");
       #(5_000);
@@ -1256,15 +1377,15 @@ module istres_utr_tb;
     queue_in(0, 7'd71, 4'd1, 512);
     in_packets(0, 7'd71, 4'd1, 2);
     payload.delete();
-    host0.send_out(7'd70, 4'd2, payload, 0, 20, accepted);
+    host_send_out(0, 7'd70, 4'd2, payload, 0, accepted, 20);
     make_payload(512, payload);
-    host0.send_out(7'd70, 4'd3, payload, 0, 20, accepted);
+    host_send_out(0, 7'd70, 4'd3, payload, 0, accepted, 20);
 
     note("proxy: a packet over 512 bytes gets no answer and sends nothing");
     wait_quiet(3.0 * timeout_ns + 20_000.0);
     #(5_000);
     make_payload(8, payload);
-    host0.send_out(7'd70, 4'd4, payload, 0, 20, accepted);
+    host_send_out(0, 7'd70, 4'd4, payload, 0, accepted, 20);
     wait_quiet(3.0 * timeout_ns + 20_000.0);
     #(5_000);
     host0.ping_transaction(7'd70, 4'd4, answer);
@@ -1293,7 +1414,7 @@ module istres_utr_tb;
       ahb.read(REG_CONTEXT_OVERFLOW, base);
       limit = -1;
       for (int k = 0; k < 34 && !failed && limit < 0; k++) begin
-        host1.in_transaction(7'(80 + k / 16), 4'(k % 16), 1, answer, toggle, payload);
+        host_in_token(1, 7'(80 + k / 16), 4'(k % 16), answer);
         if (answer != host1.ANSWER_NAK)
           fail($sformatf("IN to a new context with no data got %s", host1.answer_name(answer)));
         #(200);
@@ -1304,12 +1425,12 @@ module istres_utr_tb;
       note($sformatf("port 1 has %0d endpoint contexts", limit));
       if (limit < 8 || limit > 32)
         fail($sformatf("port 1 refused its first token after %0d contexts, outside 8 to 32", limit));
-      host1.in_transaction(7'd90, 4'd1, 1, answer, toggle, payload);
+      host_in_token(1, 7'd90, 4'd1, answer);
       #(200);
       ahb.read(REG_CONTEXT_OVERFLOW, value);
       if (value != base + 2)
         fail($sformatf("CONTEXT_OVERFLOW counted %0d refused tokens, expected 2", value - base));
-      host1.in_transaction(7'd80, 4'd0, 1, answer, toggle, payload);
+      host_in_token(1, 7'd80, 4'd0, answer);
       #(200);
       ahb.read(REG_CONTEXT_OVERFLOW, value);
       if (value != base + 2)
@@ -1323,6 +1444,305 @@ module istres_utr_tb;
     int answer;
     host0.ping_transaction(7'd70, 4'd1, answer);
   endtask
+
+  // The counterexamples of the protocol models, each as a scenario.
+
+  // IN tokens for an endpoint with nothing left must get NAK
+  task automatic expect_no_in_data(int port, logic [6:0] address, logic [3:0] endpoint);
+    int answer;
+    for (int k = 0; k < 4 && !failed; k++) begin
+      host_in_token(port, address, endpoint, answer);
+      if (answer != host0.ANSWER_NAK)
+        fail($sformatf("port %0d endpoint %0d answered %s with no data left", port, endpoint,
+                       host0.answer_name(answer)));
+      #(1_000);
+    end
+  endtask
+
+  // M1: an accepted IN frame replayed before our ack arrives is a duplicate
+  task automatic case_m1();
+    note("protocol M1: replay before the acknowledgment");
+    far_side.drop_ours_type[0] = FRAME_CONTROL;
+    far_side.drop_ours[0] = 1000;
+    queue_in(0, 7'd100, 4'd1, 40);
+    while (far[0].sent == 0 && !failed)
+      #100;
+    #(2_000);
+    far[0].pointer = 0;
+    #(3_000);
+    far_side.drop_ours[0] = 0;
+    in_packets(0, 7'd100, 4'd1, 1);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    expect_no_in_data(0, 7'd100, 4'd1);
+    if (far[0].replays_sent == 0)
+      fail("M1: the far end did not replay");
+  endtask
+
+  // M4: the CONTROL frames that return our credits are lost, and the far end must probe
+  task automatic case_m4();
+    real start;
+    note("protocol M4: lost credit in a one-way IN stream");
+    for (int k = 0; k < 3; k++)
+      queue_in(1, 7'd101, 4'd1, 64);
+    start = $realtime;
+    while ((far[1].used[CLASS_GENERAL] != 3 || far[1].sent != 0) && !failed && $realtime - start < 50_000.0)
+      #200;
+    far_side.drop_ours_type[1] = FRAME_CONTROL;
+    far_side.drop_ours[1] = 1000;
+    in_packets(1, 7'd101, 4'd1, 3);
+    #(3_000);
+    far_side.drop_ours[1] = 0;
+    for (int k = 0; k < 3; k++)
+      queue_in(1, 7'd101, 4'd1, 64);
+    in_packets(1, 7'd101, 4'd1, 3);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (far[1].probes_sent == 0)
+      fail("M4: the far end got its credits back without a probe");
+  endtask
+
+  // M5: bulk IN data that the host never reads, then a control transfer
+  task automatic case_m5();
+    real start;
+    note("protocol M5: endpoint 0 behind an unread bulk endpoint");
+    begin
+      logic [7:0] setup_bytes[$];
+      logic [7:0] payload[$];
+      bit         accepted;
+      int         delivered;
+      for (int k = 0; k < 4; k++)
+        queue_in(2, 7'd102, 4'd2, 32);
+      #(10_000);
+      setup_bytes = {8'h80, 8'h06, 8'h00, 8'h02, 8'h00, 8'h00, 8'h09, 8'h00};
+      delivered = out_delivered_count[2];
+      host_send_out(2, 7'd102, 4'd0, setup_bytes, 1, accepted);
+      while (out_delivered_count[2] <= delivered && !failed)
+        #100;
+      queue_in(2, 7'd102, 4'd0, 9);
+      in_packets(2, 7'd102, 4'd0, 1, 400);
+      payload.delete();
+      host_send_out(2, 7'd102, 4'd0, payload, 0, accepted);
+
+      // the OUT form: bulk packets without far-end credit must not hold back a SETUP
+      far_consume_enable[3] = 0;
+      out_packets(3, 7'd103, 3, 32, 3);
+      wait_port_quiet(3, 3.0 * timeout_ns + 20_000.0);
+      #(5_000);
+      begin
+        int answer;
+        make_payload(32, payload);
+        host3.out_transaction(PID_OUT, 7'd103, 4'd4, 1'b0, payload, 0, answer);
+        if (answer != host3.ANSWER_NAK)
+          fail($sformatf("M5: bulk OUT with no far-end credit got %s", host3.answer_name(answer)));
+      end
+      delivered = out_delivered_count[3];
+      host_send_out(3, 7'd103, 4'd0, setup_bytes, 1, accepted);
+      start = $realtime;
+      while (out_delivered_count[3] <= delivered && !failed && $realtime - start < 20_000.0)
+        #100;
+      if (out_delivered_count[3] <= delivered)
+        fail("M5: SETUP stuck behind bulk packets without credit");
+      far_consume_enable[3] = 1;
+      in_packets(2, 7'd102, 4'd2, 4);
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+    end
+  endtask
+
+  // M8: the far end's CONTROL frames with new credits are lost, and our starved tunnel probes
+  task automatic case_m8();
+    real start;
+    note("protocol M8: lost credit in a one-way OUT stream");
+    far_consume_enable[3] = 0;
+    out_packets(3, 7'd104, 3, 16, 3);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    begin
+      int probes;
+      probes = far[3].probes_received;
+      far_side.drop_theirs_type[3] = FRAME_CONTROL;
+      far_side.drop_theirs[3] = 1000;
+      far_consume_enable[3] = 1;
+      #(3_000);
+      fork
+        out_packets(3, 7'd104, 3, 16, 3);
+        begin
+          start = $realtime;
+          while (far[3].probes_received == probes && !failed && $realtime - start < 3.0 * timeout_ns + 10_000.0)
+            #200;
+          if (far[3].probes_received == probes)
+            fail("M8: starved tunnel 3 never probed");
+          far_side.drop_theirs[3] = 0;
+        end
+      join
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+    end
+  endtask
+
+  // M6: a relock while a bulk slot is full flushes it, so three new frames fit
+  task automatic case_m6();
+    note("protocol M6: relock with a full slot");
+    queue_in(0, 7'd105, 4'd1, 20);
+    while (far[0].in_backlog() != 0 && !failed)
+      #200;
+    relock(2000, 1);
+    for (int k = 0; k < 3; k++)
+      queue_in(0, 7'd105, 4'd2, 20);
+    in_packets(0, 7'd105, 4'd2, 3);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    expect_no_in_data(0, 7'd105, 4'd1);
+  endtask
+
+  // M2: both ends resynchronize, the far end misses our RESYNC_ACK and repeats its RESYNC
+  task automatic case_m2();
+    note("protocol M2: repeated RESYNC after both ends resynchronize");
+    for (int t = 0; t < 4; t++) begin
+      far_side.drop_ours_type[t] = FRAME_RESYNC_ACK;
+      far_side.drop_ours[t] = 1;
+    end
+    relock(2000, 0);
+    for (int t = 0; t < 4; t++) begin
+      far_side.drop_ours[t] = 0;
+      far_side.drop_ours_type[t] = 0;
+    end
+    fork
+      out_packets(1, 7'd106, 3, 100, 2);
+      begin
+        for (int k = 0; k < 3; k++)
+          queue_in(2, 7'd106, 4'd3, 100);
+        in_packets(2, 7'd106, 4'd3, 3);
+      end
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+  endtask
+
+  // M7: our CONTROL that ends the far end's hold is lost while only the far end has data
+  task automatic case_m7();
+    real start;
+    note("protocol M7: lost CONTROL after a resync");
+    for (int k = 0; k < 2; k++)
+      queue_in(3, 7'd107, 4'd1, 50);
+    begin
+      int probes;
+      probes = far[3].probes_sent;
+      far_side.drop_ours_type[3] = FRAME_CONTROL;
+      far_side.drop_ours[3] = 1000;
+      fork
+        relock(2000, 3);
+        begin
+          start = $realtime;
+          while (far[3].probes_sent == probes && !failed && $realtime - start < 6.0 * timeout_ns + 30_000.0)
+            #200;
+          far_side.drop_ours[3] = 0;
+          far_side.drop_ours_type[3] = 0;
+        end
+      join
+      if (far[3].probes_sent == probes)
+        fail("M7: the far end never probed while held");
+    end
+    in_packets(3, 7'd107, 4'd1, 2);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+  endtask
+
+  // M3: a RESYNC_ACK from before our core reset must not bring a tunnel up
+  task automatic case_m3();
+    real start;
+    note("protocol M3: stale RESYNC_ACK after a core reset");
+    begin
+      int resyncs_before;
+      for (int t = 0; t < 4; t++)
+        far[t].hold_resync_ack = 1;
+      resyncs_before = resyncs_min();
+      pulse_reset("core", 100.0);
+      start = $realtime;
+      while (resyncs_min() == resyncs_before && !failed && $realtime - start < 3.0 * timeout_ns + 20_000.0)
+        #200;
+      resyncs_before = resyncs_min();
+      pulse_reset("core", 100.0);
+      #(300);
+      for (int t = 0; t < 4; t++)
+        far[t].hold_resync_ack = 0;
+      wait_tunnels_up(resyncs_before);
+    end
+    out_packets(0, 7'd108, 2, 40, 2);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+  endtask
+
+  // P1: the acknowledgment reaches our tunnel around the moment its replay timer expires
+  task automatic case_p1();
+    note("protocol P1: acknowledgment at the replay timeout");
+    far[1].ack_margin_ns = 1200.0;
+    for (int step = 0; step < 9 && !failed; step++) begin
+      real seen;
+      int  accepted_before;
+      accepted_before = far[1].data_accepted;
+      far[1].freeze_ack = 1;
+      far[1].frozen_ack = far[1].rx_expected;
+      out_packets(1, 7'd109, 1, 8, 1);
+      while (far[1].data_accepted == accepted_before && !failed)
+        #20;
+      seen = $realtime;
+      #(timeout_ns - 800.0 + 100.0 * step);
+      far[1].freeze_ack = 0;
+      far[1].ack_owed = 1;
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+    end
+  endtask
+
+  // P2: an acknowledgment arrives in the middle of a replay, and the acknowledged frames
+  task automatic case_p2();
+    real start;
+    // behind it must not go out
+    note("protocol P2: acknowledgment during a replay");
+    begin
+      int replays;
+      far[2].freeze_ack = 1;
+      far[2].frozen_ack = far[2].rx_expected;
+      far[2].ack_margin_ns = 1200.0;
+      out_packets(2, 7'd110, 3, 256, 3);
+      replays = far[2].replays_seen;
+      start = $realtime;
+      while (far[2].replays_seen == replays && !failed && $realtime - start < 3.0 * timeout_ns + 20_000.0)
+        #10;
+      far[2].freeze_ack = 0;
+      far[2].ack_owed = 1;
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      if (far[2].replays_seen == replays)
+        fail("P2: tunnel 2 never replayed with its acknowledgments held back");
+    end
+  endtask
+
+  // M9: everything resynchronized and idle, so nothing is sent and no timer runs
+  task automatic case_m9();
+    note("protocol M9: idle after the cases");
+    begin
+      int frames_before;
+      #(2.0 * timeout_ns);
+      frames_before = 0;
+      for (int t = 0; t < 4; t++)
+        for (int k = 0; k < 5; k++)
+          frames_before += far_side.frames_seen[t][k];
+      #(3.0 * timeout_ns);
+      for (int t = 0; t < 4; t++)
+        for (int k = 0; k < 5; k++)
+          frames_before -= far_side.frames_seen[t][k];
+      if (frames_before != 0)
+        fail($sformatf("M9: %0d frames while every tunnel was idle", -frames_before));
+    end
+  endtask
+
+  task automatic test_protocol();
+    bring_up(16'd500);
+    if (!failed) case_m1();
+    if (!failed) case_m4();
+    if (!failed) case_m5();
+    if (!failed) case_m8();
+    if (!failed) case_m6();
+    if (!failed) case_m2();
+    if (!failed) case_m7();
+    if (!failed) case_m3();
+    if (!failed) case_p1();
+    if (!failed) case_p2();
+    if (!failed) case_m9();
+  endtask
+
 
   // each reset alone in mid-traffic, then an access in the first cycle after it
   task automatic test_resets();
@@ -1434,7 +1854,7 @@ module istres_utr_tb;
     for (int step = 0; step < 24 && !failed; step++) begin
       make_payload(16, payload);
       fork
-        host0.send_out(7'd90, 4'd1, payload, 0, 5, accepted);
+        host_send_out(0, 7'd90, 4'd1, payload, 0, accepted, 5);
         begin
           while (!(host0.send_requests == host0.send_done + 1 && host0.send_bytes.size() > 10
                    && host0.send_index >= host0.send_bytes.size() - 2))
@@ -1451,6 +1871,7 @@ module istres_utr_tb;
   initial begin
     traffic_on = 0;
     thru_loss_until_ns = 0;
+    in_loss_until_ns = 0;
   end
 
   function automatic void summary();
@@ -1505,6 +1926,7 @@ module istres_utr_tb;
       "proxy":       test_proxy();
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
+      "protocol":    test_protocol();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
