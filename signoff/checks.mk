@@ -10,7 +10,8 @@ FINAL_GDS ?= $(FLOW_DIR)/final.gds
 PLACE_ODB ?= $(FLOW_DIR)/2_place.odb
 
 .PHONY: own-checks own-checks-bad scan-flush scan-flush-bad xcheck xcheck-bad \
-        power-ratio power-ratio-bad count-topmetal2 count-topmetal2-bad signoff-run
+        power-ratio power-ratio-bad count-topmetal2 count-topmetal2-bad \
+        check-reset-domains check-reset-domains-bad signoff-run
 
 # Scan shift through every chain
 # Until the routed netlist exists, the chains are flushed on the netlist
@@ -46,6 +47,22 @@ xcheck-bad:
 	  if [ $$status -eq 0 ] || ! grep -q 'UNKNOWN utmi0_tx_valid' $(OWN_DIR)/xcheck_lost_reset.txt; then \
 	    echo "xcheck did not find utmi0_tx_valid unknown"; exit 1; fi
 	@echo "xcheck rejected the RTL without the tx_valid reset"
+
+# No flop cleared asynchronously by another clock domain's reset
+check-reset-domains:
+	$(PYTHON_EXE) scripts/reset_domains.py --design design.json --out $(OWN_DIR)/reset_domains
+
+# The case resets a link_rx_clk flop from the AND of both raw resets and must
+# fail on that flop alone, not on its core_clk neighbour.
+check-reset-domains-bad:
+	@mkdir -p $(OWN_DIR)
+	$(PYTHON_EXE) scripts/reset_domains.py --design tests/cases/reset_domains_bad/design.json \
+	  --out $(OWN_DIR)/reset_domains_bad > $(OWN_DIR)/reset_domains_bad.txt; \
+	  status=$$?; cat $(OWN_DIR)/reset_domains_bad.txt; \
+	  if [ $$status -eq 0 ] || ! grep -q 'FAIL 1 flops on link_rx_clk cleared through u_reset_link_rx_core from core_rst_n' $(OWN_DIR)/reset_domains_bad.txt \
+	    || grep -q 'core_q' $(OWN_DIR)/reset_domains_bad.txt; then \
+	    echo "check-reset-domains did not reject exactly the link_rx_clk flop"; exit 1; fi
+	@echo "check-reset-domains rejected the flop reset from the other domain's raw reset"
 
 # No TopMetal2 in the block
 count-topmetal2:
@@ -91,7 +108,7 @@ define run_steps
 	! grep -q ' FAIL ' $(OWN_DIR)/$(1).summary
 endef
 
-OWN_CHECKS := scan-flush xcheck power-ratio count-topmetal2
+OWN_CHECKS := scan-flush xcheck power-ratio count-topmetal2 check-reset-domains
 own-checks:
 	$(call run_steps,own-checks,$(OWN_CHECKS))
 
