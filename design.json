@@ -7,6 +7,7 @@
     "rtl/clock_control.sv",
     "rtl/clock_gate.sv",
     "rtl/crc32_word.sv",
+    "rtl/crossing_reset.sv",
     "rtl/endpoint_contexts.sv",
     "rtl/event_crossing.sv",
     "rtl/framer.sv",

@@ -6,9 +6,12 @@ module framer
   import istres_pkg::*;
 (
   input  logic        clk,
+  input  logic        clk_free,
   input  logic        rst_n,
   input  logic        link_tx_clk,
   input  logic        link_tx_rst_n,
+  input  logic        core_raw_rst_n,
+  input  logic        link_tx_raw_rst_n,
 
   input  logic        out_valid,
   input  logic [31:0] out_data,
@@ -74,16 +77,19 @@ module framer
   assign framer_ready  = (free_words >= THRU_ROOM);
 
   transmit_fifo u_transmit_fifo (
-    .wr_clk   (clk),
-    .wr_rst_n (rst_n),
-    .wr_valid (fifo_wr_valid),
-    .wr_data  (fifo_wr_data),
-    .wr_free  (free_words),
-    .rd_clk   (link_tx_clk),
-    .rd_rst_n (link_tx_rst_n),
-    .rd_valid (fifo_rd_valid),
-    .rd_data  (fifo_rd_data),
-    .rd_ready (fifo_rd_ready)
+    .wr_clk        (clk),
+    .wr_sync_clk   (clk_free),
+    .wr_rst_n      (rst_n),
+    .wr_peer_rst_n (link_tx_raw_rst_n),
+    .wr_valid      (fifo_wr_valid),
+    .wr_data       (fifo_wr_data),
+    .wr_free       (free_words),
+    .rd_clk        (link_tx_clk),
+    .rd_rst_n      (link_tx_rst_n),
+    .rd_peer_rst_n (core_raw_rst_n),
+    .rd_valid      (fifo_rd_valid),
+    .rd_data       (fifo_rd_data),
+    .rd_ready      (fifo_rd_ready)
   );
 
   // PCS transmit

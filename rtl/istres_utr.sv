@@ -112,18 +112,15 @@ module istres_utr #(
   import istres_pkg::*;
 
   // resets
-  logic core_rst_sync_n;
-  logic utmi_rst_sync_n;
-  logic core_utmi_rst_n;
-  logic utmi_core_rst_n;
-  logic core_link_tx_rst_n;
-  logic link_tx_core_rst_n;
-  logic core_link_rx_rst_n;
-  logic link_rx_core_rst_n;
-  logic core_hclk_rst_n;
-  logic hclk_core_rst_n;
-  logic utmi_hclk_rst_n;
-  logic hclk_utmi_rst_n;
+  // Each domain has its own reset synchroniser, and hclk takes hreset_n
+  // directly. The crossings see the other domain's raw reset only as a
+  // synchronised level (crossing_reset).
+  logic       core_rst_sync_n;
+  logic       utmi_rst_sync_n;
+  logic       link_tx_rst_sync_n;
+  logic       link_rx_rst_sync_n;
+  logic [3:0] tunnel_in_reset;
+  logic [3:0] proxy_in_reset;
 
   reset_sync u_reset_core (
     .clk       (core_clk),
@@ -139,75 +136,18 @@ module istres_utr #(
     .rst_n_out (utmi_rst_sync_n)
   );
 
-  // crossing halves, each from the AND of both raw resets
-  reset_sync u_reset_core_utmi (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n & utmi_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_utmi_rst_n)
-  );
-
-  reset_sync u_reset_utmi_core (
-    .clk       (utmi_clk),
-    .rst_n_in  (core_rst_n & utmi_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (utmi_core_rst_n)
-  );
-
-  reset_sync u_reset_core_link_tx (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n & link_tx_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_link_tx_rst_n)
-  );
-
-  reset_sync u_reset_link_tx_core (
+  reset_sync u_reset_link_tx (
     .clk       (link_tx_clk),
-    .rst_n_in  (core_rst_n & link_tx_rst_n),
+    .rst_n_in  (link_tx_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (link_tx_core_rst_n)
+    .rst_n_out (link_tx_rst_sync_n)
   );
 
-  reset_sync u_reset_core_link_rx (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n & link_rx_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_link_rx_rst_n)
-  );
-
-  reset_sync u_reset_link_rx_core (
+  reset_sync u_reset_link_rx (
     .clk       (link_rx_clk),
-    .rst_n_in  (core_rst_n & link_rx_rst_n),
+    .rst_n_in  (link_rx_rst_n),
     .test_mode (test_mode),
-    .rst_n_out (link_rx_core_rst_n)
-  );
-
-  reset_sync u_reset_core_hclk (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n & hreset_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_hclk_rst_n)
-  );
-
-  reset_sync u_reset_hclk_core (
-    .clk       (hclk),
-    .rst_n_in  (core_rst_n & hreset_n),
-    .test_mode (test_mode),
-    .rst_n_out (hclk_core_rst_n)
-  );
-
-  reset_sync u_reset_utmi_hclk (
-    .clk       (utmi_clk),
-    .rst_n_in  (utmi_rst_n & hreset_n),
-    .test_mode (test_mode),
-    .rst_n_out (utmi_hclk_rst_n)
-  );
-
-  reset_sync u_reset_hclk_utmi (
-    .clk       (hclk),
-    .rst_n_in  (utmi_rst_n & hreset_n),
-    .test_mode (test_mode),
-    .rst_n_out (hclk_utmi_rst_n)
+    .rst_n_out (link_rx_rst_sync_n)
   );
 
   // clocks and gate control
@@ -312,7 +252,7 @@ module istres_utr #(
   ) u_proxy0 (
     .clk              (utmi_clk),
     .rst_n            (utmi_rst_sync_n),
-    .tunnel_in_reset  (~utmi_core_rst_n),
+    .tunnel_in_reset  (tunnel_in_reset[0]),
     .tx_data          (utmi0_tx_data),
     .tx_valid         (utmi0_tx_valid),
     .tx_ready         (utmi0_tx_ready),
@@ -345,37 +285,47 @@ module istres_utr #(
     .WIDTH      (33),
     .DEPTH_LOG2 (5)
   ) u_ingress_fifo0 (
-    .wr_clk      (utmi_clk),
-    .wr_rst_n    (utmi_core_rst_n),
-    .wr_valid    (ingress_wr_valid[0]),
-    .wr_data     (ingress_wr_data[0]),
-    .wr_ready    (ingress_wr_ready[0]),
-    .rd_clk      (clk_tunnel[0]),
-    .rd_sync_clk (core_clk),
-    .rd_rst_n    (core_utmi_rst_n),
-    .rd_valid    (ingress_rd_valid[0]),
-    .rd_data     (ingress_rd_data[0]),
-    .rd_ready    (ingress_rd_ready[0]),
-    .rd_wake     (ingress_wake[0])
+    .wr_clk        (utmi_clk),
+    .wr_sync_clk   (utmi_clk),
+    .wr_rst_n      (utmi_rst_sync_n),
+    .wr_peer_rst_n (core_rst_n),
+    .wr_peer_reset (tunnel_in_reset[0]),
+    .wr_valid      (ingress_wr_valid[0]),
+    .wr_data       (ingress_wr_data[0]),
+    .wr_ready      (ingress_wr_ready[0]),
+    .rd_clk        (clk_tunnel[0]),
+    .rd_sync_clk   (core_clk),
+    .rd_rst_n      (core_rst_sync_n),
+    .rd_peer_rst_n (utmi_rst_n),
+    .rd_peer_reset (proxy_in_reset[0]),
+    .rd_valid      (ingress_rd_valid[0]),
+    .rd_data       (ingress_rd_data[0]),
+    .rd_ready      (ingress_rd_ready[0]),
+    .rd_wake       (ingress_wake[0])
   );
 
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
     .DEPTH_LOG2 (2)
   ) u_notice_fifo0 (
-    .wr_clk      (clk_tunnel[0]),
-    .wr_rst_n    (core_utmi_rst_n),
-    .wr_valid    (notice_wr_valid[0]),
-    .wr_data     (notice_wr_data[0]),
-    .wr_ready    (notice_wr_ready[0]),
-    .rd_clk      (utmi_clk),
-    .rd_sync_clk (utmi_clk),
-    .rd_rst_n    (utmi_core_rst_n),
-    .rd_valid    (notice_rd_valid[0]),
-    .rd_data     (notice_rd_data[0]),
-    .rd_ready    (notice_rd_ready[0]),
+    .wr_clk        (clk_tunnel[0]),
+    .wr_sync_clk   (core_clk),
+    .wr_rst_n      (core_rst_sync_n),
+    .wr_peer_rst_n (utmi_rst_n),
+    .wr_valid      (notice_wr_valid[0]),
+    .wr_data       (notice_wr_data[0]),
+    .wr_ready      (notice_wr_ready[0]),
+    .rd_clk        (utmi_clk),
+    .rd_sync_clk   (utmi_clk),
+    .rd_rst_n      (utmi_rst_sync_n),
+    .rd_peer_rst_n (core_rst_n),
+    .rd_valid      (notice_rd_valid[0]),
+    .rd_data       (notice_rd_data[0]),
+    .rd_ready      (notice_rd_ready[0]),
     /* verilator lint_off PINCONNECTEMPTY */
-    .rd_wake     ()
+    .wr_peer_reset (),
+    .rd_peer_reset (),
+    .rd_wake       ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -383,18 +333,25 @@ module istres_utr #(
     .WIDTH      (2),
     .DEPTH_LOG2 (2)
   ) u_free_fifo0 (
-    .wr_clk      (utmi_clk),
-    .wr_rst_n    (utmi_core_rst_n),
-    .wr_valid    (free_wr_valid[0]),
-    .wr_data     (free_wr_slot[0]),
-    .wr_ready    (free_wr_ready[0]),
-    .rd_clk      (clk_tunnel[0]),
-    .rd_sync_clk (core_clk),
-    .rd_rst_n    (core_utmi_rst_n),
-    .rd_valid    (free_rd_valid[0]),
-    .rd_data     (free_rd_slot[0]),
-    .rd_ready    (free_rd_ready[0]),
-    .rd_wake     (free_wake[0])
+    .wr_clk        (utmi_clk),
+    .wr_sync_clk   (utmi_clk),
+    .wr_rst_n      (utmi_rst_sync_n),
+    .wr_peer_rst_n (core_rst_n),
+    .wr_valid      (free_wr_valid[0]),
+    .wr_data       (free_wr_slot[0]),
+    .wr_ready      (free_wr_ready[0]),
+    .rd_clk        (clk_tunnel[0]),
+    .rd_sync_clk   (core_clk),
+    .rd_rst_n      (core_rst_sync_n),
+    .rd_peer_rst_n (utmi_rst_n),
+    .rd_valid      (free_rd_valid[0]),
+    .rd_data       (free_rd_slot[0]),
+    .rd_ready      (free_rd_ready[0]),
+    .rd_wake       (free_wake[0]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wr_peer_reset (),
+    .rd_peer_reset ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   tunnel #(
@@ -435,7 +392,7 @@ module istres_utr #(
     .replay_timeout    (replay_timeout),
     .enable            (enable),
     .link_up           (link_up),
-    .proxy_in_reset    (~core_utmi_rst_n),
+    .proxy_in_reset    (proxy_in_reset[0]),
     .busy              (tunnel_busy[0]),
     .up                (tunnel_up[0]),
     .replay_started    (replay_started[0])
@@ -467,7 +424,7 @@ module istres_utr #(
   ) u_proxy1 (
     .clk              (utmi_clk),
     .rst_n            (utmi_rst_sync_n),
-    .tunnel_in_reset  (~utmi_core_rst_n),
+    .tunnel_in_reset  (tunnel_in_reset[1]),
     .tx_data          (utmi1_tx_data),
     .tx_valid         (utmi1_tx_valid),
     .tx_ready         (utmi1_tx_ready),
@@ -500,37 +457,47 @@ module istres_utr #(
     .WIDTH      (33),
     .DEPTH_LOG2 (5)
   ) u_ingress_fifo1 (
-    .wr_clk      (utmi_clk),
-    .wr_rst_n    (utmi_core_rst_n),
-    .wr_valid    (ingress_wr_valid[1]),
-    .wr_data     (ingress_wr_data[1]),
-    .wr_ready    (ingress_wr_ready[1]),
-    .rd_clk      (clk_tunnel[1]),
-    .rd_sync_clk (core_clk),
-    .rd_rst_n    (core_utmi_rst_n),
-    .rd_valid    (ingress_rd_valid[1]),
-    .rd_data     (ingress_rd_data[1]),
-    .rd_ready    (ingress_rd_ready[1]),
-    .rd_wake     (ingress_wake[1])
+    .wr_clk        (utmi_clk),
+    .wr_sync_clk   (utmi_clk),
+    .wr_rst_n      (utmi_rst_sync_n),
+    .wr_peer_rst_n (core_rst_n),
+    .wr_peer_reset (tunnel_in_reset[1]),
+    .wr_valid      (ingress_wr_valid[1]),
+    .wr_data       (ingress_wr_data[1]),
+    .wr_ready      (ingress_wr_ready[1]),
+    .rd_clk        (clk_tunnel[1]),
+    .rd_sync_clk   (core_clk),
+    .rd_rst_n      (core_rst_sync_n),
+    .rd_peer_rst_n (utmi_rst_n),
+    .rd_peer_reset (proxy_in_reset[1]),
+    .rd_valid      (ingress_rd_valid[1]),
+    .rd_data       (ingress_rd_data[1]),
+    .rd_ready      (ingress_rd_ready[1]),
+    .rd_wake       (ingress_wake[1])
   );
 
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
     .DEPTH_LOG2 (2)
   ) u_notice_fifo1 (
-    .wr_clk      (clk_tunnel[1]),
-    .wr_rst_n    (core_utmi_rst_n),
-    .wr_valid    (notice_wr_valid[1]),
-    .wr_data     (notice_wr_data[1]),
-    .wr_ready    (notice_wr_ready[1]),
-    .rd_clk      (utmi_clk),
-    .rd_sync_clk (utmi_clk),
-    .rd_rst_n    (utmi_core_rst_n),
-    .rd_valid    (notice_rd_valid[1]),
-    .rd_data     (notice_rd_data[1]),
-    .rd_ready    (notice_rd_ready[1]),
+    .wr_clk        (clk_tunnel[1]),
+    .wr_sync_clk   (core_clk),
+    .wr_rst_n      (core_rst_sync_n),
+    .wr_peer_rst_n (utmi_rst_n),
+    .wr_valid      (notice_wr_valid[1]),
+    .wr_data       (notice_wr_data[1]),
+    .wr_ready      (notice_wr_ready[1]),
+    .rd_clk        (utmi_clk),
+    .rd_sync_clk   (utmi_clk),
+    .rd_rst_n      (utmi_rst_sync_n),
+    .rd_peer_rst_n (core_rst_n),
+    .rd_valid      (notice_rd_valid[1]),
+    .rd_data       (notice_rd_data[1]),
+    .rd_ready      (notice_rd_ready[1]),
     /* verilator lint_off PINCONNECTEMPTY */
-    .rd_wake     ()
+    .wr_peer_reset (),
+    .rd_peer_reset (),
+    .rd_wake       ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -538,18 +505,25 @@ module istres_utr #(
     .WIDTH      (2),
     .DEPTH_LOG2 (2)
   ) u_free_fifo1 (
-    .wr_clk      (utmi_clk),
-    .wr_rst_n    (utmi_core_rst_n),
-    .wr_valid    (free_wr_valid[1]),
-    .wr_data     (free_wr_slot[1]),
-    .wr_ready    (free_wr_ready[1]),
-    .rd_clk      (clk_tunnel[1]),
-    .rd_sync_clk (core_clk),
-    .rd_rst_n    (core_utmi_rst_n),
-    .rd_valid    (free_rd_valid[1]),
-    .rd_data     (free_rd_slot[1]),
-    .rd_ready    (free_rd_ready[1]),
-    .rd_wake     (free_wake[1])
+    .wr_clk        (utmi_clk),
+    .wr_sync_clk   (utmi_clk),
+    .wr_rst_n      (utmi_rst_sync_n),
+    .wr_peer_rst_n (core_rst_n),
+    .wr_valid      (free_wr_valid[1]),
+    .wr_data       (free_wr_slot[1]),
+    .wr_ready      (free_wr_ready[1]),
+    .rd_clk        (clk_tunnel[1]),
+    .rd_sync_clk   (core_clk),
+    .rd_rst_n      (core_rst_sync_n),
+    .rd_peer_rst_n (utmi_rst_n),
+    .rd_valid      (free_rd_valid[1]),
+    .rd_data       (free_rd_slot[1]),
+    .rd_ready      (free_rd_ready[1]),
+    .rd_wake       (free_wake[1]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wr_peer_reset (),
+    .rd_peer_reset ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   tunnel #(
@@ -590,7 +564,7 @@ module istres_utr #(
     .replay_timeout    (replay_timeout),
     .enable            (enable),
     .link_up           (link_up),
-    .proxy_in_reset    (~core_utmi_rst_n),
+    .proxy_in_reset    (proxy_in_reset[1]),
     .busy              (tunnel_busy[1]),
     .up                (tunnel_up[1]),
     .replay_started    (replay_started[1])
@@ -622,7 +596,7 @@ module istres_utr #(
   ) u_proxy2 (
     .clk              (utmi_clk),
     .rst_n            (utmi_rst_sync_n),
-    .tunnel_in_reset  (~utmi_core_rst_n),
+    .tunnel_in_reset  (tunnel_in_reset[2]),
     .tx_data          (utmi2_tx_data),
     .tx_valid         (utmi2_tx_valid),
     .tx_ready         (utmi2_tx_ready),
@@ -655,37 +629,47 @@ module istres_utr #(
     .WIDTH      (33),
     .DEPTH_LOG2 (5)
   ) u_ingress_fifo2 (
-    .wr_clk      (utmi_clk),
-    .wr_rst_n    (utmi_core_rst_n),
-    .wr_valid    (ingress_wr_valid[2]),
-    .wr_data     (ingress_wr_data[2]),
-    .wr_ready    (ingress_wr_ready[2]),
-    .rd_clk      (clk_tunnel[2]),
-    .rd_sync_clk (core_clk),
-    .rd_rst_n    (core_utmi_rst_n),
-    .rd_valid    (ingress_rd_valid[2]),
-    .rd_data     (ingress_rd_data[2]),
-    .rd_ready    (ingress_rd_ready[2]),
-    .rd_wake     (ingress_wake[2])
+    .wr_clk        (utmi_clk),
+    .wr_sync_clk   (utmi_clk),
+    .wr_rst_n      (utmi_rst_sync_n),
+    .wr_peer_rst_n (core_rst_n),
+    .wr_peer_reset (tunnel_in_reset[2]),
+    .wr_valid      (ingress_wr_valid[2]),
+    .wr_data       (ingress_wr_data[2]),
+    .wr_ready      (ingress_wr_ready[2]),
+    .rd_clk        (clk_tunnel[2]),
+    .rd_sync_clk   (core_clk),
+    .rd_rst_n      (core_rst_sync_n),
+    .rd_peer_rst_n (utmi_rst_n),
+    .rd_peer_reset (proxy_in_reset[2]),
+    .rd_valid      (ingress_rd_valid[2]),
+    .rd_data       (ingress_rd_data[2]),
+    .rd_ready      (ingress_rd_ready[2]),
+    .rd_wake       (ingress_wake[2])
   );
 
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
     .DEPTH_LOG2 (2)
   ) u_notice_fifo2 (
-    .wr_clk      (clk_tunnel[2]),
-    .wr_rst_n    (core_utmi_rst_n),
-    .wr_valid    (notice_wr_valid[2]),
-    .wr_data     (notice_wr_data[2]),
-    .wr_ready    (notice_wr_ready[2]),
-    .rd_clk      (utmi_clk),
-    .rd_sync_clk (utmi_clk),
-    .rd_rst_n    (utmi_core_rst_n),
-    .rd_valid    (notice_rd_valid[2]),
-    .rd_data     (notice_rd_data[2]),
-    .rd_ready    (notice_rd_ready[2]),
+    .wr_clk        (clk_tunnel[2]),
+    .wr_sync_clk   (core_clk),
+    .wr_rst_n      (core_rst_sync_n),
+    .wr_peer_rst_n (utmi_rst_n),
+    .wr_valid      (notice_wr_valid[2]),
+    .wr_data       (notice_wr_data[2]),
+    .wr_ready      (notice_wr_ready[2]),
+    .rd_clk        (utmi_clk),
+    .rd_sync_clk   (utmi_clk),
+    .rd_rst_n      (utmi_rst_sync_n),
+    .rd_peer_rst_n (core_rst_n),
+    .rd_valid      (notice_rd_valid[2]),
+    .rd_data       (notice_rd_data[2]),
+    .rd_ready      (notice_rd_ready[2]),
     /* verilator lint_off PINCONNECTEMPTY */
-    .rd_wake     ()
+    .wr_peer_reset (),
+    .rd_peer_reset (),
+    .rd_wake       ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -693,18 +677,25 @@ module istres_utr #(
     .WIDTH      (2),
     .DEPTH_LOG2 (2)
   ) u_free_fifo2 (
-    .wr_clk      (utmi_clk),
-    .wr_rst_n    (utmi_core_rst_n),
-    .wr_valid    (free_wr_valid[2]),
-    .wr_data     (free_wr_slot[2]),
-    .wr_ready    (free_wr_ready[2]),
-    .rd_clk      (clk_tunnel[2]),
-    .rd_sync_clk (core_clk),
-    .rd_rst_n    (core_utmi_rst_n),
-    .rd_valid    (free_rd_valid[2]),
-    .rd_data     (free_rd_slot[2]),
-    .rd_ready    (free_rd_ready[2]),
-    .rd_wake     (free_wake[2])
+    .wr_clk        (utmi_clk),
+    .wr_sync_clk   (utmi_clk),
+    .wr_rst_n      (utmi_rst_sync_n),
+    .wr_peer_rst_n (core_rst_n),
+    .wr_valid      (free_wr_valid[2]),
+    .wr_data       (free_wr_slot[2]),
+    .wr_ready      (free_wr_ready[2]),
+    .rd_clk        (clk_tunnel[2]),
+    .rd_sync_clk   (core_clk),
+    .rd_rst_n      (core_rst_sync_n),
+    .rd_peer_rst_n (utmi_rst_n),
+    .rd_valid      (free_rd_valid[2]),
+    .rd_data       (free_rd_slot[2]),
+    .rd_ready      (free_rd_ready[2]),
+    .rd_wake       (free_wake[2]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wr_peer_reset (),
+    .rd_peer_reset ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   tunnel #(
@@ -745,7 +736,7 @@ module istres_utr #(
     .replay_timeout    (replay_timeout),
     .enable            (enable),
     .link_up           (link_up),
-    .proxy_in_reset    (~core_utmi_rst_n),
+    .proxy_in_reset    (proxy_in_reset[2]),
     .busy              (tunnel_busy[2]),
     .up                (tunnel_up[2]),
     .replay_started    (replay_started[2])
@@ -777,7 +768,7 @@ module istres_utr #(
   ) u_proxy3 (
     .clk              (utmi_clk),
     .rst_n            (utmi_rst_sync_n),
-    .tunnel_in_reset  (~utmi_core_rst_n),
+    .tunnel_in_reset  (tunnel_in_reset[3]),
     .tx_data          (utmi3_tx_data),
     .tx_valid         (utmi3_tx_valid),
     .tx_ready         (utmi3_tx_ready),
@@ -810,37 +801,47 @@ module istres_utr #(
     .WIDTH      (33),
     .DEPTH_LOG2 (5)
   ) u_ingress_fifo3 (
-    .wr_clk      (utmi_clk),
-    .wr_rst_n    (utmi_core_rst_n),
-    .wr_valid    (ingress_wr_valid[3]),
-    .wr_data     (ingress_wr_data[3]),
-    .wr_ready    (ingress_wr_ready[3]),
-    .rd_clk      (clk_tunnel[3]),
-    .rd_sync_clk (core_clk),
-    .rd_rst_n    (core_utmi_rst_n),
-    .rd_valid    (ingress_rd_valid[3]),
-    .rd_data     (ingress_rd_data[3]),
-    .rd_ready    (ingress_rd_ready[3]),
-    .rd_wake     (ingress_wake[3])
+    .wr_clk        (utmi_clk),
+    .wr_sync_clk   (utmi_clk),
+    .wr_rst_n      (utmi_rst_sync_n),
+    .wr_peer_rst_n (core_rst_n),
+    .wr_peer_reset (tunnel_in_reset[3]),
+    .wr_valid      (ingress_wr_valid[3]),
+    .wr_data       (ingress_wr_data[3]),
+    .wr_ready      (ingress_wr_ready[3]),
+    .rd_clk        (clk_tunnel[3]),
+    .rd_sync_clk   (core_clk),
+    .rd_rst_n      (core_rst_sync_n),
+    .rd_peer_rst_n (utmi_rst_n),
+    .rd_peer_reset (proxy_in_reset[3]),
+    .rd_valid      (ingress_rd_valid[3]),
+    .rd_data       (ingress_rd_data[3]),
+    .rd_ready      (ingress_rd_ready[3]),
+    .rd_wake       (ingress_wake[3])
   );
 
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
     .DEPTH_LOG2 (2)
   ) u_notice_fifo3 (
-    .wr_clk      (clk_tunnel[3]),
-    .wr_rst_n    (core_utmi_rst_n),
-    .wr_valid    (notice_wr_valid[3]),
-    .wr_data     (notice_wr_data[3]),
-    .wr_ready    (notice_wr_ready[3]),
-    .rd_clk      (utmi_clk),
-    .rd_sync_clk (utmi_clk),
-    .rd_rst_n    (utmi_core_rst_n),
-    .rd_valid    (notice_rd_valid[3]),
-    .rd_data     (notice_rd_data[3]),
-    .rd_ready    (notice_rd_ready[3]),
+    .wr_clk        (clk_tunnel[3]),
+    .wr_sync_clk   (core_clk),
+    .wr_rst_n      (core_rst_sync_n),
+    .wr_peer_rst_n (utmi_rst_n),
+    .wr_valid      (notice_wr_valid[3]),
+    .wr_data       (notice_wr_data[3]),
+    .wr_ready      (notice_wr_ready[3]),
+    .rd_clk        (utmi_clk),
+    .rd_sync_clk   (utmi_clk),
+    .rd_rst_n      (utmi_rst_sync_n),
+    .rd_peer_rst_n (core_rst_n),
+    .rd_valid      (notice_rd_valid[3]),
+    .rd_data       (notice_rd_data[3]),
+    .rd_ready      (notice_rd_ready[3]),
     /* verilator lint_off PINCONNECTEMPTY */
-    .rd_wake     ()
+    .wr_peer_reset (),
+    .rd_peer_reset (),
+    .rd_wake       ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
@@ -848,18 +849,25 @@ module istres_utr #(
     .WIDTH      (2),
     .DEPTH_LOG2 (2)
   ) u_free_fifo3 (
-    .wr_clk      (utmi_clk),
-    .wr_rst_n    (utmi_core_rst_n),
-    .wr_valid    (free_wr_valid[3]),
-    .wr_data     (free_wr_slot[3]),
-    .wr_ready    (free_wr_ready[3]),
-    .rd_clk      (clk_tunnel[3]),
-    .rd_sync_clk (core_clk),
-    .rd_rst_n    (core_utmi_rst_n),
-    .rd_valid    (free_rd_valid[3]),
-    .rd_data     (free_rd_slot[3]),
-    .rd_ready    (free_rd_ready[3]),
-    .rd_wake     (free_wake[3])
+    .wr_clk        (utmi_clk),
+    .wr_sync_clk   (utmi_clk),
+    .wr_rst_n      (utmi_rst_sync_n),
+    .wr_peer_rst_n (core_rst_n),
+    .wr_valid      (free_wr_valid[3]),
+    .wr_data       (free_wr_slot[3]),
+    .wr_ready      (free_wr_ready[3]),
+    .rd_clk        (clk_tunnel[3]),
+    .rd_sync_clk   (core_clk),
+    .rd_rst_n      (core_rst_sync_n),
+    .rd_peer_rst_n (utmi_rst_n),
+    .rd_valid      (free_rd_valid[3]),
+    .rd_data       (free_rd_slot[3]),
+    .rd_ready      (free_rd_ready[3]),
+    .rd_wake       (free_wake[3]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wr_peer_reset (),
+    .rd_peer_reset ()
+    /* verilator lint_on PINCONNECTEMPTY */
   );
 
   tunnel #(
@@ -900,7 +908,7 @@ module istres_utr #(
     .replay_timeout    (replay_timeout),
     .enable            (enable),
     .link_up           (link_up),
-    .proxy_in_reset    (~core_utmi_rst_n),
+    .proxy_in_reset    (proxy_in_reset[3]),
     .busy              (tunnel_busy[3]),
     .up                (tunnel_up[3]),
     .replay_started    (replay_started[3])
@@ -952,51 +960,56 @@ module istres_utr #(
   );
 
   framer u_framer (
-    .clk           (clk_link),
-    .rst_n         (core_link_tx_rst_n),
-    .link_tx_clk   (link_tx_clk),
-    .link_tx_rst_n (link_tx_core_rst_n),
-    .out_valid     (out_valid),
-    .out_data      (out_data),
-    .out_last      (out_last),
-    .out_start     (out_start),
-    .out_needs_crc (out_needs_crc),
-    .free_words    (free_words),
-    .framer_ready  (framer_ready),
-    .pcs_tx_data   (pcs_tx_data),
-    .pcs_tx_ctrl   (pcs_tx_ctrl),
-    .busy          (framer_busy),
-    .frame_sent    (frame_sent)
+    .clk               (clk_link),
+    .clk_free          (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .link_tx_clk       (link_tx_clk),
+    .link_tx_rst_n     (link_tx_rst_sync_n),
+    .core_raw_rst_n    (core_rst_n),
+    .link_tx_raw_rst_n (link_tx_rst_n),
+    .out_valid         (out_valid),
+    .out_data          (out_data),
+    .out_last          (out_last),
+    .out_start         (out_start),
+    .out_needs_crc     (out_needs_crc),
+    .free_words        (free_words),
+    .framer_ready      (framer_ready),
+    .pcs_tx_data       (pcs_tx_data),
+    .pcs_tx_ctrl       (pcs_tx_ctrl),
+    .busy              (framer_busy),
+    .frame_sent        (frame_sent)
   );
 
   receiver u_receiver (
-    .clk            (clk_link),
-    .clk_free       (core_clk),
-    .rst_n          (core_link_rx_rst_n),
-    .link_rx_clk    (link_rx_clk),
-    .link_rx_rst_n  (link_rx_core_rst_n),
-    .pcs_rx_data    (pcs_rx_data),
-    .pcs_rx_ctrl    (pcs_rx_ctrl),
-    .pcs_rx_valid   (pcs_rx_valid),
-    .pcs_rx_locked  (pcs_rx_locked),
-    .rx_valid       (rx_valid),
-    .rx_data        (rx_data),
-    .rx_first       (rx_first),
-    .rx_tunnel      (rx_tunnel),
-    .rx_end         (rx_end),
-    .rx_crc_ok      (rx_crc_ok),
-    .thru_valid     (rx_thru_valid),
-    .thru_data      (rx_thru_data),
-    .thru_last      (rx_thru_last),
-    .thru_ready     (rx_thru_ready),
-    .link_up        (link_up),
-    .rx_wake        (rx_wake),
-    .thru_wake      (thru_wake),
-    .link_wake      (receiver_link_wake),
-    .crc_error      (crc_error),
-    .thru_truncated (thru_truncated),
-    .frame_received (frame_received),
-    .busy           (receiver_busy)
+    .clk               (clk_link),
+    .clk_free          (core_clk),
+    .rst_n             (core_rst_sync_n),
+    .link_rx_clk       (link_rx_clk),
+    .link_rx_rst_n     (link_rx_rst_sync_n),
+    .core_raw_rst_n    (core_rst_n),
+    .link_rx_raw_rst_n (link_rx_rst_n),
+    .pcs_rx_data       (pcs_rx_data),
+    .pcs_rx_ctrl       (pcs_rx_ctrl),
+    .pcs_rx_valid      (pcs_rx_valid),
+    .pcs_rx_locked     (pcs_rx_locked),
+    .rx_valid          (rx_valid),
+    .rx_data           (rx_data),
+    .rx_first          (rx_first),
+    .rx_tunnel         (rx_tunnel),
+    .rx_end            (rx_end),
+    .rx_crc_ok         (rx_crc_ok),
+    .thru_valid        (rx_thru_valid),
+    .thru_data         (rx_thru_data),
+    .thru_last         (rx_thru_last),
+    .thru_ready        (rx_thru_ready),
+    .link_up           (link_up),
+    .rx_wake           (rx_wake),
+    .thru_wake         (thru_wake),
+    .link_wake         (receiver_link_wake),
+    .crc_error         (crc_error),
+    .thru_truncated    (thru_truncated),
+    .frame_received    (frame_received),
+    .busy              (receiver_busy)
   );
 
   // through path and registers
@@ -1027,8 +1040,6 @@ module istres_utr #(
   reg_block u_reg_block (
     .hclk             (hclk),
     .hreset_n         (hreset_n),
-    .hclk_core_rst_n  (hclk_core_rst_n),
-    .hclk_utmi_rst_n  (hclk_utmi_rst_n),
     .hsel             (ahb_hsel),
     .haddr            (ahb_haddr),
     .htrans           (ahb_htrans),
@@ -1042,7 +1053,8 @@ module istres_utr #(
     .irq              (ahb_irq),
     .core_clk         (core_clk),
     .clk_regs         (clk_regs),
-    .core_rst_n       (core_hclk_rst_n),
+    .core_rst_n       (core_rst_sync_n),
+    .core_raw_rst_n   (core_rst_n),
     .enable           (enable),
     .force_on         (force_on),
     .replay_timeout   (replay_timeout),
@@ -1058,7 +1070,8 @@ module istres_utr #(
     .thru_truncated   (thru_truncated),
     .pcs_rx_locked    (pcs_rx_locked),
     .utmi_clk         (utmi_clk),
-    .utmi_rst_n       (utmi_hclk_rst_n),
+    .utmi_rst_n       (utmi_rst_sync_n),
+    .utmi_raw_rst_n   (utmi_rst_n),
     .context_overflow (context_overflow)
   );
 

@@ -2,12 +2,15 @@
 module receive_fifo (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
+  input  logic        wr_peer_rst_n,
   input  logic        wr_valid,
   input  logic [33:0] wr_data,
 
   input  logic        rd_clk,
   input  logic        rd_sync_clk,
   input  logic        rd_rst_n,
+  input  logic        rd_peer_rst_n,
+  output logic        rd_peer_reset,
   output logic        rd_valid,
   output logic [33:0] rd_data,
   input  logic        rd_ready,
@@ -17,27 +20,76 @@ module receive_fifo (
 
   localparam int DEPTH_LOG2 = 5;
   localparam int DEPTH      = 2 ** DEPTH_LOG2;
+  localparam int STAGES     = 4;
 
   logic [33:0] storage [DEPTH];
 
   logic [5:0] wr_binary;
   logic [5:0] wr_binary_next;
   logic [5:0] wr_gray;
+  logic       push;
+  logic       wr_clear;
+  logic       wr_block;
+  logic       wr_clearing;
+  logic       wr_holding;
 
   logic [5:0] wr_gray_synced;
   logic [5:0] wr_binary_synced;
   logic [5:0] rd_binary;
   logic [5:0] rd_binary_next;
   logic [5:0] rd_gray;
+  logic       rd_clear;
+  logic       rd_block;
+  logic       rd_clearing;
+  logic       rd_holding;
+  logic       rd_reset_wake;
+
+  // reset handshake
+  crossing_reset u_wr_reset (
+    .clk            (wr_clk),
+    .local_clk      (wr_clk),
+    .rst_n          (wr_rst_n),
+    .peer_raw_rst_n (wr_peer_rst_n),
+    .clearing       (wr_clearing),
+    .peer_clearing  (rd_clearing),
+    .holding        (wr_holding),
+    .peer_holding   (rd_holding),
+    .clear          (wr_clear),
+    .block          (wr_block),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .peer_reset     (),
+    .wake           ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  crossing_reset u_rd_reset (
+    .clk            (rd_sync_clk),
+    .local_clk      (rd_clk),
+    .rst_n          (rd_rst_n),
+    .peer_raw_rst_n (rd_peer_rst_n),
+    .clearing       (rd_clearing),
+    .peer_clearing  (wr_clearing),
+    .holding        (rd_holding),
+    .peer_holding   (wr_holding),
+    .clear          (rd_clear),
+    .block          (rd_block),
+    .peer_reset     (rd_peer_reset),
+    .wake           (rd_reset_wake)
+  );
 
   // write side
   // The link side never waits. The core side reads faster than the link
   // writes and cuts a stalled through frame short before the level reaches
   // the top, so there is no full flag and no read pointer on this side.
-  assign wr_binary_next = wr_binary + 6'(wr_valid);
+  // Words that arrive while the handshake blocks this side are dropped.
+  assign push           = wr_valid & ~wr_block;
+  assign wr_binary_next = wr_binary + 6'(push);
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
+      wr_binary <= '0;
+      wr_gray   <= '0;
+    end else if (wr_clear) begin
       wr_binary <= '0;
       wr_gray   <= '0;
     end else begin
@@ -47,14 +99,15 @@ module receive_fifo (
   end
 
   always_ff @(posedge wr_clk) begin
-    if (wr_valid) begin
+    if (push) begin
       storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
     end
   end
 
   // read side, pointer synchroniser on the ungated clock
   cdc_sync #(
-    .WIDTH (6)
+    .WIDTH  (6),
+    .STAGES (STAGES)
   ) u_wr_gray_sync (
     .clk   (rd_sync_clk),
     .rst_n (rd_rst_n),
@@ -72,17 +125,20 @@ module receive_fifo (
     if (!rd_rst_n) begin
       rd_wake <= 1'b0;
     end else begin
-      rd_wake <= (wr_gray_synced != rd_gray);
+      rd_wake <= rd_valid | rd_reset_wake;
     end
   end
 
-  assign rd_valid       = (wr_gray_synced != rd_gray);
+  assign rd_valid       = (wr_gray_synced != rd_gray) & ~rd_block;
   assign rd_data        = storage[rd_binary[DEPTH_LOG2-1:0]];
-  assign rd_level       = wr_binary_synced - rd_binary;
+  assign rd_level       = rd_block ? 6'd0 : wr_binary_synced - rd_binary;
   assign rd_binary_next = rd_binary + 6'(rd_valid && rd_ready);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      rd_binary <= '0;
+      rd_gray   <= '0;
+    end else if (rd_clear) begin
       rd_binary <= '0;
       rd_gray   <= '0;
     end else begin

@@ -12,6 +12,8 @@ module receiver
   input  logic        rst_n,
   input  logic        link_rx_clk,
   input  logic        link_rx_rst_n,
+  input  logic        core_raw_rst_n,
+  input  logic        link_rx_raw_rst_n,
 
   input  logic [31:0] pcs_rx_data,
   input  logic [3:0]  pcs_rx_ctrl,
@@ -49,11 +51,12 @@ module receiver
 
   // A through word that waits for queue space is given up once the receive
   // FIFO holds this many words. The level seen here trails the link side by
-  // up to six words, and the FIFO holds 32.
+  // up to eight words, and the FIFO holds 32.
   localparam logic [5:0] STALL_LIMIT = 6'd22;
 
   logic        entry_valid;
   logic [33:0] entry;
+  logic        link_lost;
 
   logic        fifo_valid;
   logic [33:0] fifo_data;
@@ -145,19 +148,25 @@ module receiver
     .entry         (entry)
   );
 
+  // A link_rx reset reaches the core side as link_lost from the receive FIFO's
+  // handshake, and clears the frame state, the delay line and the through
+  // queue as a synchronous reset would.
   receive_fifo u_receive_fifo (
-    .wr_clk      (link_rx_clk),
-    .wr_rst_n    (link_rx_rst_n),
-    .wr_valid    (entry_valid),
-    .wr_data     (entry),
-    .rd_clk      (clk),
-    .rd_sync_clk (clk_free),
-    .rd_rst_n    (rst_n),
-    .rd_valid    (fifo_valid),
-    .rd_data     (fifo_data),
-    .rd_ready    (fifo_pop),
-    .rd_level    (fifo_level),
-    .rd_wake     (link_wake)
+    .wr_clk        (link_rx_clk),
+    .wr_rst_n      (link_rx_rst_n),
+    .wr_peer_rst_n (core_raw_rst_n),
+    .wr_valid      (entry_valid),
+    .wr_data       (entry),
+    .rd_clk        (clk),
+    .rd_sync_clk   (clk_free),
+    .rd_rst_n      (rst_n),
+    .rd_peer_rst_n (link_rx_raw_rst_n),
+    .rd_peer_reset (link_lost),
+    .rd_valid      (fifo_valid),
+    .rd_data       (fifo_data),
+    .rd_ready      (fifo_pop),
+    .rd_level      (fifo_level),
+    .rd_wake       (link_wake)
   );
 
   cdc_sync u_link_up_sync (
@@ -173,6 +182,9 @@ module receiver
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      check_valid <= 1'b0;
+      level_high  <= 1'b0;
+    end else if (link_lost) begin
       check_valid <= 1'b0;
       level_high  <= 1'b0;
     end else begin
@@ -264,6 +276,12 @@ module receiver
       frame_drop    <= 1'b0;
       frame_tunnel  <= '0;
       remaining     <= '0;
+    end else if (link_lost) begin
+      frame_open    <= 1'b0;
+      frame_through <= 1'b0;
+      frame_drop    <= 1'b0;
+      frame_tunnel  <= '0;
+      remaining     <= '0;
     end else begin
       frame_open    <= frame_open_next;
       frame_through <= frame_through_next;
@@ -298,6 +316,12 @@ module receiver
   // delay line to the tunnel bus
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      line_valid  <= '0;
+      line_end    <= '0;
+      line_first  <= '0;
+      line_ok     <= '0;
+      line_tunnel <= '0;
+    end else if (link_lost) begin
       line_valid  <= '0;
       line_end    <= '0;
       line_first  <= '0;
@@ -339,6 +363,8 @@ module receiver
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      queue_count <= '0;
+    end else if (link_lost) begin
       queue_count <= '0;
     end else begin
       queue_count <= queue_count_next;
@@ -386,6 +412,15 @@ module receiver
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rx_wake        <= '0;
+      thru_wake      <= 1'b0;
+      wake_history   <= '0;
+      thru_valid     <= 1'b0;
+      busy           <= 1'b0;
+      crc_error      <= 1'b0;
+      thru_truncated <= 1'b0;
+      frame_received <= 1'b0;
+    end else if (link_lost) begin
       rx_wake        <= '0;
       thru_wake      <= 1'b0;
       wake_history   <= '0;

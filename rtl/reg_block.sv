@@ -8,8 +8,6 @@ module reg_block
 (
   input  logic        hclk,
   input  logic        hreset_n,
-  input  logic        hclk_core_rst_n,
-  input  logic        hclk_utmi_rst_n,
 
   // AHB-Lite slave
   input  logic        hsel,
@@ -31,6 +29,7 @@ module reg_block
   input  logic        core_clk,
   input  logic        clk_regs,
   input  logic        core_rst_n,
+  input  logic        core_raw_rst_n,
   output logic        enable,
   output logic [5:0]  force_on,
   output logic [15:0] replay_timeout,
@@ -51,6 +50,7 @@ module reg_block
   // events from the proxies
   input  logic        utmi_clk,
   input  logic        utmi_rst_n,
+  input  logic        utmi_raw_rst_n,
   input  logic [3:0]  context_overflow
 );
 
@@ -126,7 +126,7 @@ module reg_block
     .WIDTH (4)
   ) u_up_sync (
     .clk   (hclk),
-    .rst_n (hclk_core_rst_n),
+    .rst_n (hreset_n),
     .d     (tunnel_up),
     .q     (tunnel_up_synced)
   );
@@ -158,58 +158,76 @@ module reg_block
 
   for (genvar tunnel = 0; tunnel < 4; tunnel++) begin : g_tunnel_events
     event_crossing u_replay (
-      .src_clk     (clk_tunnel[tunnel]),
-      .src_rst_n   (core_rst_n),
-      .event_pulse (replay_started[tunnel]),
-      .dst_clk     (hclk),
-      .dst_rst_n   (hclk_core_rst_n),
-      .count       (replay_count[tunnel])
+      .src_clk        (clk_tunnel[tunnel]),
+      .src_sync_clk   (core_clk),
+      .src_rst_n      (core_rst_n),
+      .src_peer_rst_n (hreset_n),
+      .event_pulse    (replay_started[tunnel]),
+      .dst_clk        (hclk),
+      .dst_rst_n      (hreset_n),
+      .dst_peer_rst_n (core_raw_rst_n),
+      .count          (replay_count[tunnel])
     );
 
     event_crossing u_overflow (
-      .src_clk     (utmi_clk),
-      .src_rst_n   (utmi_rst_n),
-      .event_pulse (context_overflow[tunnel]),
-      .dst_clk     (hclk),
-      .dst_rst_n   (hclk_utmi_rst_n),
-      .count       (overflow_count[tunnel])
+      .src_clk        (utmi_clk),
+      .src_sync_clk   (utmi_clk),
+      .src_rst_n      (utmi_rst_n),
+      .src_peer_rst_n (hreset_n),
+      .event_pulse    (context_overflow[tunnel]),
+      .dst_clk        (hclk),
+      .dst_rst_n      (hreset_n),
+      .dst_peer_rst_n (utmi_raw_rst_n),
+      .count          (overflow_count[tunnel])
     );
   end
 
   event_crossing u_sent (
-    .src_clk     (clk_link),
-    .src_rst_n   (core_rst_n),
-    .event_pulse (frame_sent),
-    .dst_clk     (hclk),
-    .dst_rst_n   (hclk_core_rst_n),
-    .count       (sent_count)
+    .src_clk        (clk_link),
+    .src_sync_clk   (core_clk),
+    .src_rst_n      (core_rst_n),
+    .src_peer_rst_n (hreset_n),
+    .event_pulse    (frame_sent),
+    .dst_clk        (hclk),
+    .dst_rst_n      (hreset_n),
+    .dst_peer_rst_n (core_raw_rst_n),
+    .count          (sent_count)
   );
 
   event_crossing u_received (
-    .src_clk     (clk_link),
-    .src_rst_n   (core_rst_n),
-    .event_pulse (frame_received),
-    .dst_clk     (hclk),
-    .dst_rst_n   (hclk_core_rst_n),
-    .count       (received_count)
+    .src_clk        (clk_link),
+    .src_sync_clk   (core_clk),
+    .src_rst_n      (core_rst_n),
+    .src_peer_rst_n (hreset_n),
+    .event_pulse    (frame_received),
+    .dst_clk        (hclk),
+    .dst_rst_n      (hreset_n),
+    .dst_peer_rst_n (core_raw_rst_n),
+    .count          (received_count)
   );
 
   event_crossing u_crc (
-    .src_clk     (clk_link),
-    .src_rst_n   (core_rst_n),
-    .event_pulse (crc_error),
-    .dst_clk     (hclk),
-    .dst_rst_n   (hclk_core_rst_n),
-    .count       (crc_count)
+    .src_clk        (clk_link),
+    .src_sync_clk   (core_clk),
+    .src_rst_n      (core_rst_n),
+    .src_peer_rst_n (hreset_n),
+    .event_pulse    (crc_error),
+    .dst_clk        (hclk),
+    .dst_rst_n      (hreset_n),
+    .dst_peer_rst_n (core_raw_rst_n),
+    .count          (crc_count)
   );
 
   event_crossing u_truncated (
-    .src_clk     (clk_link),
-    .src_rst_n   (core_rst_n),
-    .event_pulse (thru_truncated),
-    .dst_clk     (hclk),
-    .dst_rst_n   (hclk_core_rst_n),
-    .count       (truncated_count)
+    .src_clk        (clk_link),
+    .src_sync_clk   (core_clk),
+    .src_rst_n      (core_rst_n),
+    .src_peer_rst_n (hreset_n),
+    .event_pulse    (thru_truncated),
+    .dst_clk        (hclk),
+    .dst_rst_n      (hreset_n),
+    .dst_peer_rst_n (core_raw_rst_n),
+    .count          (truncated_count)
   );
 
   // counter increments, in register order
@@ -330,14 +348,16 @@ module reg_block
     .WIDTH       (31),
     .RESET_VALUE (CONFIG_RESET)
   ) u_config (
-    .src_clk      (hclk),
-    .src_rst_n    (hclk_core_rst_n),
-    .src_data     ({enable_q, force_on_q, replay_timeout_q, drr_quantum_q}),
-    .dst_clk      (clk_regs),
-    .dst_sync_clk (core_clk),
-    .dst_rst_n    (core_rst_n),
-    .dst_data     (core_config),
-    .dst_wake     (config_wake)
+    .src_clk        (hclk),
+    .src_rst_n      (hreset_n),
+    .src_peer_rst_n (core_raw_rst_n),
+    .src_data       ({enable_q, force_on_q, replay_timeout_q, drr_quantum_q}),
+    .dst_clk        (clk_regs),
+    .dst_sync_clk   (core_clk),
+    .dst_rst_n      (core_rst_n),
+    .dst_peer_rst_n (hreset_n),
+    .dst_data       (core_config),
+    .dst_wake       (config_wake)
   );
 
   assign enable         = core_config[30];

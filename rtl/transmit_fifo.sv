@@ -1,13 +1,18 @@
-// Transmit FIFO from the core clock to link_tx_clk, with a free count on the write side
+// Transmit FIFO from the core clock to link_tx_clk, with a free count on the write side.
+// The read-pointer synchroniser and the reset handshake of the write side run on
+// the ungated core clock (wr_sync_clk).
 module transmit_fifo (
   input  logic        wr_clk,
+  input  logic        wr_sync_clk,
   input  logic        wr_rst_n,
+  input  logic        wr_peer_rst_n,
   input  logic        wr_valid,
   input  logic [32:0] wr_data,
   output logic [5:0]  wr_free,
 
   input  logic        rd_clk,
   input  logic        rd_rst_n,
+  input  logic        rd_peer_rst_n,
   output logic        rd_valid,
   output logic [32:0] rd_data,
   input  logic        rd_ready
@@ -15,6 +20,7 @@ module transmit_fifo (
 
   localparam int DEPTH_LOG2 = 5;
   localparam int DEPTH      = 2 ** DEPTH_LOG2;
+  localparam int STAGES     = 4;
 
   logic [32:0] storage [DEPTH];
 
@@ -23,16 +29,66 @@ module transmit_fifo (
   logic [5:0] wr_gray;
   logic [5:0] rd_gray_synced;
   logic [5:0] rd_binary_synced;
+  logic [5:0] wr_free_q;
+  logic       push;
+  logic       wr_clear;
+  logic       wr_block;
+  logic       wr_clearing;
+  logic       wr_holding;
 
   logic [5:0] rd_binary;
   logic [5:0] rd_binary_next;
   logic [5:0] rd_gray;
   logic [5:0] wr_gray_synced;
+  logic       rd_clear;
+  logic       rd_block;
+  logic       rd_clearing;
+  logic       rd_holding;
+
+  // reset handshake
+  // The write side clears its pointers when the gated link region next runs,
+  // and until then the read side sends idle words.
+  crossing_reset u_wr_reset (
+    .clk            (wr_sync_clk),
+    .local_clk      (wr_clk),
+    .rst_n          (wr_rst_n),
+    .peer_raw_rst_n (wr_peer_rst_n),
+    .clearing       (wr_clearing),
+    .peer_clearing  (rd_clearing),
+    .holding        (wr_holding),
+    .peer_holding   (rd_holding),
+    .clear          (wr_clear),
+    .block          (wr_block),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .peer_reset     (),
+    .wake           ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  crossing_reset u_rd_reset (
+    .clk            (rd_clk),
+    .local_clk      (rd_clk),
+    .rst_n          (rd_rst_n),
+    .peer_raw_rst_n (rd_peer_rst_n),
+    .clearing       (rd_clearing),
+    .peer_clearing  (wr_clearing),
+    .holding        (rd_holding),
+    .peer_holding   (wr_holding),
+    .clear          (rd_clear),
+    .block          (rd_block),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .peer_reset     (),
+    .wake           ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
 
   // write side
   // The writer never overfills: the packet mux checks wr_free before every
-  // frame and every through word, so there is no full flag here.
-  assign wr_binary_next = wr_binary + 6'(wr_valid);
+  // frame and every through word, so there is no full flag here. Words
+  // written while the handshake blocks the write side are dropped.
+  assign push           = wr_valid & ~wr_block;
+  assign wr_binary_next = wr_binary + 6'(push);
+  assign wr_free        = wr_block ? 6'd0 : wr_free_q;
 
   always_comb begin
     for (int position = 0; position < 6; position++) begin
@@ -44,24 +100,29 @@ module transmit_fifo (
     if (!wr_rst_n) begin
       wr_binary <= '0;
       wr_gray   <= '0;
-      wr_free   <= 6'(DEPTH);
+      wr_free_q <= 6'(DEPTH);
+    end else if (wr_clear) begin
+      wr_binary <= '0;
+      wr_gray   <= '0;
+      wr_free_q <= 6'(DEPTH);
     end else begin
       wr_binary <= wr_binary_next;
       wr_gray   <= wr_binary_next ^ (wr_binary_next >> 1);
-      wr_free   <= 6'(DEPTH) - (wr_binary_next - rd_binary_synced);
+      wr_free_q <= 6'(DEPTH) - (wr_binary_next - rd_binary_synced);
     end
   end
 
   always_ff @(posedge wr_clk) begin
-    if (wr_valid) begin
+    if (push) begin
       storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
     end
   end
 
   cdc_sync #(
-    .WIDTH (6)
+    .WIDTH  (6),
+    .STAGES (STAGES)
   ) u_rd_gray_sync (
-    .clk   (wr_clk),
+    .clk   (wr_sync_clk),
     .rst_n (wr_rst_n),
     .d     (rd_gray),
     .q     (rd_gray_synced)
@@ -69,7 +130,8 @@ module transmit_fifo (
 
   // read side
   cdc_sync #(
-    .WIDTH (6)
+    .WIDTH  (6),
+    .STAGES (STAGES)
   ) u_wr_gray_sync (
     .clk   (rd_clk),
     .rst_n (rd_rst_n),
@@ -77,12 +139,15 @@ module transmit_fifo (
     .q     (wr_gray_synced)
   );
 
-  assign rd_valid       = (wr_gray_synced != rd_gray);
+  assign rd_valid       = (wr_gray_synced != rd_gray) & ~rd_block;
   assign rd_data        = storage[rd_binary[DEPTH_LOG2-1:0]];
   assign rd_binary_next = rd_binary + 6'(rd_valid && rd_ready);
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
+      rd_binary <= '0;
+      rd_gray   <= '0;
+    end else if (rd_clear) begin
       rd_binary <= '0;
       rd_gray   <= '0;
     end else begin

@@ -133,8 +133,6 @@ module tunnel
   logic        transmit_busy;
   logic        receive_busy;
 
-  logic        proxy_rst_n;
-  logic        proxy_lost;
   logic        proxy_reset;
 
   logic        notice_load;
@@ -143,28 +141,10 @@ module tunnel
   logic        fill_notice_taken;
   logic        credit_taken;
 
-  // Proxy reset. The crossing reset asserts at any time, possibly while our
-  // clock is stopped, so it sets a sticky flag that is synchronised before
-  // use. The flag clears once we have seen it and the reset has been
-  // released, and the flush mark that the proxy then writes wakes our clock.
-  assign proxy_rst_n = ~proxy_in_reset;
-
-  always_ff @(posedge clk or negedge proxy_rst_n) begin
-    if (!proxy_rst_n) begin
-      proxy_lost <= 1'b1;
-    end else if (proxy_reset) begin
-      proxy_lost <= 1'b0;
-    end
-  end
-
-  cdc_sync #(
-    .WIDTH (1)
-  ) u_proxy_reset_sync (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (proxy_lost),
-    .q     (proxy_reset)
-  );
+  // Proxy reset. The level comes from the ingress FIFO's reset handshake on
+  // the ungated core clock, and it stays high until our gated clock has taken
+  // at least one edge with it, so no sticky flag is needed here.
+  assign proxy_reset = proxy_in_reset;
 
   tunnel_ingress u_ingress (
     .clk            (clk),
