@@ -111,13 +111,25 @@ set_output_delay {*}$hclk_edge -max 5.0 [get_ports {scan_out[9]}]
 set_output_delay {*}$hclk_edge -min 0.0 [get_ports {scan_out[9]}]
 
 # Asynchronous inputs
-# The raw resets are asserted at any time and released through synchronizers in every domain
-# that they clear, the fastest of which is core_clk. Their wires are bounded to one core
-# period (8.695 ns) so that both halves of a crossing enter reset within a cycle of each other.
+# The raw resets are asserted at any time. Each is released through the reset synchronizer of
+# its own domain, and it reaches the crossing halves of the other domains as a level through a
+# two-stage synchronizer. Their wires are bounded to one core period (8.695 ns).
 set raw_resets [get_ports {core_rst_n link_tx_rst_n link_rx_rst_n utmi_rst_n}]
 set_max_delay 8.695 -ignore_clock_latency -from $raw_resets
 # Hold has no meaning against an asynchronous edge.
 set_false_path -hold -from $raw_resets
+
+# The level must block a crossing half before a pointer that the reset cleared in the other
+# half leaves the four-stage pointer synchronizer. The cleared pointer cannot start before the
+# reset reaches its pin, so the level is in time if it arrives within a period of the fastest
+# capturing clock (core_clk, less 0.261 ns uncertainty and setup). The bound of 6 ns leaves
+# about 2 ns. hreset_n is timed as an hclk input and is bounded by the hclk exceptions below.
+set reset_levels [get_pins -hierarchical {*u_level_sync.sync_stage1*/D}]
+set_max_delay 6.0 -ignore_clock_latency -from $raw_resets -to $reset_levels
+# The level synchronizers take the raw resets on D, so the resets get a zero input delay on
+# core_clk, as pcs_rx_locked does below, only to give those endpoints a clocked start point.
+# The maximum delays above still set their budget.
+set_input_delay 0.0 -clock core_clk $raw_resets
 
 # pcs_rx_locked changes at any time and is synchronized on link_rx_clk, core_clk and hclk. It
 # keeps the PCS input budget above, so that its synchronizers are not unconstrained endpoints,
@@ -128,11 +140,12 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_ports pcs_rx_locked]
 set_false_path -hold -from [get_ports pcs_rx_locked]
 
 # Clock domain crossings
-# Every crossing is a Gray pointer, a handshake toggle or a status level into a two-stage
-# synchronizer, or a word that is held while its pointer or toggle crosses. Each direction is
-# bounded to the shorter period of its two clocks, so that a Gray pointer never has two bits
-# in flight at a sampling edge and a held word settles before it is taken. Hold is cut because
-# the clocks have no phase relation.
+# Every crossing is a Gray pointer, a handshake toggle, a reset handshake flag or a status
+# level into a synchronizer, or a word that is held while its pointer or toggle crosses. Each
+# direction is bounded to the shorter period of its two clocks, so that a Gray pointer never
+# has two bits in flight at a sampling edge, a held word settles before it is taken, and a
+# pointer cleared one cycle ahead of its handshake flag is never overtaken by the flag. Hold
+# is cut because the clocks have no phase relation.
 
 # Per-port FIFOs between utmi_clk and core_clk, with pointers both ways.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks utmi_clk] -to [get_clocks core_clk]
@@ -146,18 +159,22 @@ set_max_delay 8.695 -ignore_clock_latency -from [get_clocks link_tx_clk] -to [ge
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_tx_clk]
 set_false_path -hold -from [get_clocks link_tx_clk] -to [get_clocks core_clk]
 
-# Receive FIFO, link_rx_clk to core_clk. Nothing returns, since the receiver never holds back the PCS.
+# Receive FIFO, link_rx_clk to core_clk. Only the core half's reset handshake flags return,
+# since the receiver never holds back the PCS.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks link_rx_clk] -to [get_clocks core_clk]
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_rx_clk]
 set_false_path -hold -from [get_clocks link_rx_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_rx_clk]
 
 # Configuration handshake from hclk, status and event counts back, and hreset_n into the
-# core_clk half of the register crossing.
+# reset level synchronizers of the core_clk halves of the register crossings.
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
-# Event counts from utmi_clk, and hreset_n into the utmi_clk half of that crossing.
+# Event counts from utmi_clk, and hreset_n into the reset level synchronizers of their
+# utmi_clk halves.
 set_max_delay 16.666 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks utmi_clk]
 set_max_delay 16.666 -ignore_clock_latency -from [get_clocks utmi_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks utmi_clk]

@@ -82,14 +82,19 @@ reason = "the PCS lock flag is an outside level with no clock, synchronized on l
 scheme = "reset"
 from = ["core_rst_n", "utmi_rst_n", "link_tx_rst_n", "link_rx_rst_n"]
 modes = ["func"]
-reason = "raw resets are asserted asynchronously and released through a two-stage reset synchronizer in each domain they clear; in shift test_mode blocks them"
+reason = "raw resets are asserted asynchronously and released through the two-stage reset synchronizer of their own domain; the crossing halves of the other domains take them as a level through a two-stage synchronizer (u_level_sync) that blocks and clears the half synchronously; in shift test_mode blocks the reset synchronizers"
 
 [[crossing]]
 scheme = "reset"
 from = ["hreset_n"]
-to = ["u_reset_core_hclk.sync_stage*", "u_reset_utmi_hclk.sync_stage*"]
+to = ["u_reg_block.u_config.u_dst_reset.u_level_sync.sync_stage*", "u_reg_block.*.u_src_reset.u_level_sync.sync_stage*"]
 modes = ["func"]
-reason = "hreset_n is released in step with hclk, so it resets the AHB-Lite slave directly; the core_clk and utmi_clk halves of the hclk crossings take it through their own reset synchronizers"
+reason = "hreset_n is released in step with hclk, so it resets the AHB-Lite slave and the hclk halves of the register crossings directly; the core_clk and utmi_clk halves take it as a level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*_reset.clearing", "*_reset.holding"]
+reason = "reset handshake flags of every crossing half (crossing_reset): clearing is set by the half's own reset and holding rises once the half has cleared its pointers for the other side; each goes into a four-stage synchronizer of the other half"
 
 # Ports that the design ties or leaves unread
 
