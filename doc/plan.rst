@@ -86,8 +86,9 @@ Units
      - busy and wake flag registers, gate enables, the six regional gates
 
 Every SRAM, clock gate, synchronizer and reset synchronizer sits behind a wrapper
-(``sram_sp_512x32``, ``sram_tp_512x32``, ``clock_gate``, ``cdc_sync``, ``reset_sync``), and every
-crossing of words uses ``async_fifo``.
+(``sram_sp_512x32``, ``sram_tp_512x32``, ``clock_gate``, ``cdc_sync``, ``reset_sync``), every
+crossing of words uses ``async_fifo`` or one of the link unit's FIFOs, and every crossing half takes
+the other domain's reset through ``crossing_reset``.
 
 .. include:: units/port_proxy.rst
 .. include:: units/tunnel.rst
@@ -186,11 +187,18 @@ Resets
 ------
 
 There is one reset for each clock. Each is asserted asynchronously and released through a two-stage
-synchronizer in its domain, except ``hreset_n``, which resets the AHB-Lite slave directly because
-the chip releases it synchronously to ``hclk``. Both halves of every crossing take the AND of the two
-raw resets into their own synchronizers, so a reset of either domain empties the crossing at both
-ends and the consumer drops its open packet or frame. In ``shift`` mode ``test_mode`` holds every
-internal reset inactive.
+synchronizer in its domain, except ``hreset_n``, which resets the ``hclk`` flops directly because
+the chip releases it synchronously to ``hclk``. No flop is ever cleared asynchronously by the reset
+of another domain, because a running domain would then see its pointers and flags change between
+clock edges. Each half of a crossing is cleared by its own domain's reset, and it learns of a reset
+at the other end through ``crossing_reset`` (see the wrappers). The other domain's raw reset,
+synchronized in two stages, blocks the half's outputs before any pointer changed by that reset can
+leave its four-stage synchronizer, and the half then clears its pointers on its own clock. A half
+out of its own reset waits until the other half reports that it has cleared, so both ends resume
+empty, also when one clock was stopped during the other's reset. The consumer of a crossing drops
+its open packet or frame on the same synchronized level: the proxies on ``tunnel_in_reset``, the
+tunnels on ``proxy_in_reset`` and the receiver's core side on the receive FIFO's. In ``shift`` mode
+``test_mode`` holds every internal reset inactive.
 
 .. list-table::
    :header-rows: 1
@@ -201,29 +209,40 @@ internal reset inactive.
      - Minimum length
    * - ``core_rst_n``
      - tunnels, mux, framer and receiver core sides, through path, register core side, clock
-       control, every crossing half that meets the core
-     - the proxies see their tunnel in reset, NAK every token, and drop pending contexts, slots and
-       outstanding counts. After release every tunnel resynchronizes with the far end.
+       control, the core half of every crossing
+     - the other half of each crossing blocks and empties. The proxies see ``tunnel_in_reset``,
+       NAK every token, and drop pending contexts, slots and outstanding counts. After release
+       every tunnel resynchronizes with the far end.
      - 100 ns
    * - ``link_tx_rst_n``
-     - the PCS transmit side and the transmit FIFO at both ends
-     - frames in the FIFO are lost, and the far end's replay recovers them
+     - the PCS transmit side and the read half of the transmit FIFO
+     - the write half blocks with ``free_words`` at 0 and empties. Frames in the FIFO are lost, and
+       the far end's replay recovers them.
      - 100 ns
    * - ``link_rx_rst_n``
-     - alignment, the receive FIFO at both ends
-     - frames in flight are lost, and replay recovers them
+     - alignment and the write half of the receive FIFO
+     - the receiver's core side empties the FIFO and drops the frame it holds. Frames in flight
+       are lost, and replay recovers them.
      - 100 ns
    * - ``utmi_rst_n``
-     - the four proxies, every crossing half that meets ``utmi_clk``
-     - tunnels drop a packet whose trailer has not arrived
+     - the four proxies and the ``utmi_clk`` half of every crossing
+     - the tunnels see ``proxy_in_reset`` and drop a packet whose trailer has not arrived
      - 100 ns
    * - ``hreset_n``
-     - the register block and its handshakes at every end
-     - configuration returns to its reset values in every domain
+     - the register block and the ``hclk`` halves of its crossings
+     - the core copy of the configuration returns to its reset values, and the event counters
+       restart from zero
      - 100 ns
 
-100 ns covers six ``utmi_clk`` cycles and five ``hclk`` cycles, which is more than the two
-synchronizer stages and the handshake that each reset must clear in the slowest clock it reaches.
+100 ns covers five edges of the slowest clock (``hclk``), so the two-stage level synchronizer of
+every other domain sees the pulse. The handshake needs no longer pulse, because the reset domain's
+``clearing`` flag stays set until the other half has cleared. After the later release a crossing
+carries words again after about two cycles of the reset domain's synchronizer, five cycles of the
+other clock for ``clearing`` and the clear, five cycles of the reset domain for ``holding``, and
+five cycles of the other clock for the fall of ``clearing``. Between ``utmi_clk`` and ``hclk`` this
+is about 0.3 us. A tunnel takes far longer than that to resynchronize, so no recovery time in this
+table changes. A half whose clock is stopped completes the handshake when its clock runs again, and
+the other half stays blocked until then.
 
 Clocking
 --------
@@ -278,12 +297,12 @@ Gate enables
   A gate's enable is the OR of its region's registered busy flag, its registered wake flags and its
   force-on bit, formed in one core cycle in ``clock_control``. The gate stays open for one more cycle
   after the enable falls. Wake flags come from outside the region and are registered on ungated
-  flops: for a tunnel, its synchronized ingress and slot-free write pointers and a received frame
-  for it (the receiver raises it at least four cycles before the frame's first word reaches the
-  tunnel); for ``u_cg_link``, the synchronized receive FIFO pointer and any tunnel's request; for
-  ``u_cg_regs``, ``thru_in_valid``, a received frame bound for ``thru_out_`` and the synchronized
-  register request. A ready output is driven from a register inside its region, and a region takes a
-  word only in a cycle in which its gate is open.
+  flops: for a tunnel, its synchronized ingress and slot-free write pointers, a clear that their
+  reset handshakes owe, and a received frame for it (the receiver raises it at least four cycles
+  before the frame's first word reaches the tunnel); for ``u_cg_link``, the synchronized receive
+  FIFO pointer and any tunnel's request; for ``u_cg_regs``, ``thru_in_valid``, a received frame
+  bound for ``thru_out_`` and the synchronized register request. A ready output is driven from a
+  register inside its region, and a region takes a word only in a cycle in which its gate is open.
 
   The gate's clock pin is about 1.3 ns ahead of the flag registers, so the enable path has about
   8.695 - 1.3 - 0.261 (uncertainty) - gate setup, or roughly 7 ns.

@@ -16,12 +16,16 @@ Ports
    * - Port
      - Direction
      - Description
-   * - ``clk``, ``rst_n``
+   * - ``clk``, ``clk_free``, ``rst_n``
      - in
-     - gated core clock of ``u_cg_link``, core half of the transmit crossing reset
+     - gated core clock of ``u_cg_link``, ungated ``core_clk`` for the FIFO's synchronizers, core
+       reset
    * - ``link_tx_clk``, ``link_tx_rst_n``
      - in
-     - PCS transmit clock and the ``link_tx_clk`` half of the crossing reset
+     - PCS transmit clock and its domain's reset
+   * - ``core_raw_rst_n``, ``link_tx_raw_rst_n``
+     - in
+     - raw resets, each seen by the other side of the transmit FIFO as a synchronized level
    * - ``out_valid``, ``out_data[31:0]``, ``out_last``, ``out_start``, ``out_needs_crc``
      - in
      - words from the packet mux
@@ -53,9 +57,10 @@ last word is already their CRC. ``frame_sent`` follows the write of the CRC word
 frame's last word, by one cycle.
 
 ``free_words`` is 32 less the distance between the write pointer, including the write of the
-current cycle, and the read pointer as it arrives through two synchronizer flops. It is therefore
-never above the true free count. While the link gate is closed the synchronizer stops too, so after the gate opens
-``free_words`` catches up within two cycles, and in the meantime it only errs low. ``framer_ready``
+current cycle, and the read pointer as it arrives through four synchronizer flops on the ungated
+``clk_free``. It is therefore never above the true free count. The register itself is on ``clk``,
+so after the link gate opens ``free_words`` catches up within one cycle, and in the meantime it
+only errs low. ``framer_ready``
 keeps four entries back because the mux can have three through words in flight when it sees the
 flag.
 
@@ -94,7 +99,9 @@ entries and only moves a through word with ``framer_ready``.
 Reset
 ^^^^^
 
-``rst_n`` and ``link_tx_rst_n`` are each built from both raw resets, so a reset of either domain empties
-the FIFO at both ends. After ``link_tx_rst_n`` the PCS side sends idle words. ``free_words`` resets to
-32, and ``busy``, ``frame_sent`` and the pending CRC word are cleared. The CRC register has no reset,
-since every frame starts it afresh.
+Each side of the transmit FIFO is reset by its own domain, and the FIFO's reset handshake empties
+both ends after a reset of either domain (see ``crossing_reset``). After ``link_tx_rst_n`` the PCS
+side sends idle words, and the core side reports ``free_words`` as 0 until the handshake is done,
+so the mux starts no frame meanwhile. Words of a frame already under way are dropped. ``rst_n``
+sets ``free_words`` to 32 and clears ``busy``, ``frame_sent`` and the pending CRC word. The CRC
+register has no reset, since every frame starts it afresh.

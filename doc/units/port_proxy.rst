@@ -49,7 +49,7 @@ Ports
      - ``utmi_clk`` domain reset, asserted asynchronously, released synchronously
    * - ``tunnel_in_reset``
      - in
-     - high while the core side of the port's crossings is in reset
+     - synchronized level, high while the core side of the ingress FIFO is in reset or clearing
    * - ``tx_data[7:0]``, ``tx_valid``, ``tx_ready``
      - out, out, in
      - UTMI+ transmit, ``tx_data`` and ``tx_valid`` from registers, ``tx_ready`` used unregistered
@@ -339,5 +339,6 @@ Reset
 ``rst_n`` clears every context, slot, queue entry, credit counter and pipeline register, and owes a
 flush mark. ``tx_valid``, ``ingress_valid``, ``free_valid``, ``pref_read`` and ``context_overflow``
 are low and ``tx_data`` is zero during reset. The mark is the first ingress word after reset, and
-every OUT, PING and SETUP is refused until the tunnel's CREDIT notices arrive. The ingress FIFO is reset at the same time from the AND of both
-raw resets, so no partial packet survives on either side.
+every OUT, PING and SETUP is refused until the tunnel's CREDIT notices arrive. The ingress FIFO's
+reset handshake empties it at both ends and holds ``ingress_ready`` low until both sides have
+cleared, so no partial packet survives on either side.

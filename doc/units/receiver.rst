@@ -19,13 +19,16 @@ Ports
      - Description
    * - ``clk``, ``rst_n``
      - in
-     - gated core clock of ``u_cg_link``, core half of the receive crossing reset
+     - gated core clock of ``u_cg_link``, core reset
    * - ``clk_free``
      - in
      - ungated ``core_clk``, for the FIFO pointer synchronizer, ``link_wake`` and ``link_up``
    * - ``link_rx_clk``, ``link_rx_rst_n``
      - in
-     - recovered clock and the ``link_rx_clk`` half of the crossing reset
+     - recovered clock and its domain's reset
+   * - ``core_raw_rst_n``, ``link_rx_raw_rst_n``
+     - in
+     - raw resets, each seen by the other side of the receive FIFO as a synchronized level
    * - ``pcs_rx_data[31:0]``, ``pcs_rx_ctrl[3:0]``, ``pcs_rx_valid``, ``pcs_rx_locked``
      - in
      - PCS receive port, ``pcs_rx_locked`` asynchronous
@@ -183,7 +186,9 @@ Reset
 ^^^^^
 
 ``rst_n`` empties the check stage, the bus stages and the through queue, closes any open frame and
-clears the wake, busy and event registers. ``link_rx_rst_n`` unlocks the aligner. Both halves of the
-crossing reset come from both raw resets, so a reset of either domain empties the FIFO. After a
-reset the aligner needs two idle or start words to lock, and the frame in progress on the link is
-skipped up to the next start word.
+clears the wake, busy and event registers. ``link_rx_rst_n`` unlocks the aligner. Each side of the
+receive FIFO is reset by its own domain, and the FIFO's reset handshake empties both ends after a
+reset of either domain (see ``crossing_reset``). The core side learns of a ``link_rx_rst_n`` as a
+synchronized level, which opens the link gate and clears the same registers as ``rst_n`` on the
+next edge of ``clk``. After a reset the aligner needs two idle or start words to lock, and the
+frame in progress on the link is skipped up to the next start word.

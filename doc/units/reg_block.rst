@@ -4,8 +4,9 @@ reg_block
 ``reg_block`` is the AHB-Lite slave on ``hclk``. It holds the registers listed in :doc:`interface`,
 copies the configuration to the core, and collects status and event counts from the core and the
 proxies. It is reset directly by ``hreset_n``, so a transfer in the first cycle after reset is
-taken. Its crossing logic is reset by the crossing-half resets that the top builds from
-``hreset_n`` and the other domain's reset.
+taken. The ``hclk`` halves of its crossings are reset by ``hreset_n`` too, and the core and
+``utmi_clk`` halves by their own domain's reset. Each crossing learns of a reset at its other end
+through ``crossing_reset``.
 
 Ports
 ^^^^^
@@ -19,9 +20,6 @@ Ports
    * - ``hclk``, ``hreset_n``
      - in
      - AHB clock and reset
-   * - ``hclk_core_rst_n``, ``hclk_utmi_rst_n``
-     - in
-     - ``hclk`` halves of the crossings with the core and with ``utmi_clk``
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``,
        ``hready``
      - in
@@ -34,7 +32,10 @@ Ports
      - registered OR of ``IRQ_STATUS & IRQ_ENABLE``
    * - ``core_clk``, ``clk_regs``, ``core_rst_n``
      - in
-     - ungated and gated core clock, core half of the crossing with ``hclk``
+     - ungated and gated core clock, core reset for the core halves of the crossings
+   * - ``core_raw_rst_n``
+     - in
+     - raw ``core_rst_n``, seen by the ``hclk`` halves as a synchronized level
    * - ``enable``, ``force_on[5:0]``, ``replay_timeout[15:0]``, ``drr_quantum[7:0]``
      - out
      - configuration in the core, held between copies
@@ -58,7 +59,10 @@ Ports
      - asynchronous link state
    * - ``utmi_clk``, ``utmi_rst_n``, ``context_overflow[3:0]``
      - in
-     - proxy events and the ``utmi_clk`` half of that crossing
+     - proxy events, and the reset of the ``utmi_clk`` halves of their crossings
+   * - ``utmi_raw_rst_n``
+     - in
+     - raw ``utmi_rst_n``, seen by the ``hclk`` halves as a synchronized level
 
 AHB-Lite transfers
 ^^^^^^^^^^^^^^^^^^
@@ -77,32 +81,36 @@ Configuration copy
 ^^^^^^^^^^^^^^^^^^
 
 ``CTRL``, ``REPLAY_TIMEOUT`` and ``DRR_QUANTUM`` live on ``hclk``. When their contents differ from
-the copy last sent and no copy is in flight, ``handshake_sync`` loads all three into a held
-register and toggles a request. The request is synchronized on the ungated ``core_clk`` and raises
+the copy last sent and no copy is in flight, ``handshake_sync`` loads all three into a held register
+and toggles a request. The request is synchronized on the ungated ``core_clk`` and raises
 ``config_wake``, which opens the register gate and every tunnel gate. On the next edge of
 ``clk_regs`` the core side takes the held value and toggles its acknowledgment, which returns to
-``hclk`` through another synchronizer. The three registers therefore reach the core together, and
-a value written while a copy is in flight follows once that copy is acknowledged. The core sees a
-write at most 100 ns after its data phase when no copy is in flight, and at most 250 ns after it
-otherwise. Intermediate values of quick successive writes may never reach the core.
+``hclk`` through another synchronizer. The three registers therefore reach the core together, and a
+value written while a copy is in flight follows once that copy is acknowledged. The core sees a
+write at most about 120 ns after its data phase when no copy is in flight, and at most about 310 ns
+after it otherwise, because the request and the acknowledgment each cross in four stages.
+Intermediate values of quick successive writes may never reach the core.
 
 Status and events
 ^^^^^^^^^^^^^^^^^
 
 ``tunnel_up`` and ``pcs_rx_locked`` are levels and cross through two-flop synchronizers. Each event
 source has its own ``event_crossing``: a 3-bit counter on the source's clock, kept in Gray code,
-crosses through ``cdc_sync`` and the ``hclk`` side adds the difference to the 32-bit counter every
-cycle. The source counter runs on the region's own gated clock, so a pulse is counted once however
-the gates open and close. The count is exact as long as fewer than eight events of one source fall
-between two ``hclk`` edges, which always holds because a frame takes at least six cycles of its
-clock. An event
-reaches its counter at most 80 ns after the pulse.
+crosses through a four-stage ``cdc_sync`` and the ``hclk`` side adds the difference to the 32-bit
+counter every cycle. The source counter runs on the region's own gated clock, so a pulse is counted
+once however the gates open and close. The count is exact as long as fewer than eight events of one
+source fall between two ``hclk`` edges, which always holds because a frame takes at least six cycles
+of its clock. An event reaches its counter at most 120 ns after the pulse.
 
 Reset
 ^^^^^
 
-``hreset_n`` returns every register to its reset value and clears ``hrdata`` to 0, and through the crossing-half resets it
-also returns the core copy of the configuration to those values and clears the event crossings. A
-core reset alone clears the core copy and the event crossings, leaves the registers on ``hclk``
-unchanged, and the handshake then sends the configuration again. A ``utmi_rst_n`` alone clears
-only the proxies' event crossings.
+``hreset_n`` returns every register to its reset value and clears ``hrdata`` to 0. The core side of
+the configuration copy sees it as a synchronized level and returns the core copy to those values,
+and the source counters of the event crossings restart from zero. A core reset alone clears the
+core copy and the core event counters, leaves the registers on ``hclk`` unchanged, and the
+handshake then sends the configuration again. A ``utmi_rst_n`` alone clears only the proxies'
+event counters. The ``hclk`` side of an event crossing counts nothing while its source is in reset
+or their handshake is open, and events that the source counts meanwhile are added when it closes,
+so a reset never adds to a counter. A source counter on a gated clock is cleared when its region
+next runs.

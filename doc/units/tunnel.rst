@@ -69,7 +69,8 @@ Ports
      - configuration and the synchronized link state
    * - ``proxy_in_reset``
      - in
-     - high while the core half of the core/utmi crossing reset is asserted (see Proxy reset)
+     - synchronized level on ``core_clk``, high while the ingress FIFO's utmi side is in reset or
+       clearing (see Proxy reset)
    * - ``busy``
      - out
      - registered, high while the tunnel has work (see Clock gating)
@@ -420,11 +421,11 @@ Proxy reset
 ~~~~~~~~~~~
 
 A reset on the utmi side empties the ingress, notice and slot-free FIFOs at both ends, and the
-proxy forgets its contexts, slots and credits. ``proxy_in_reset`` can rise while our clock is
-stopped, so it sets a sticky flag asynchronously, and the flag is synchronized through two flops
-(``u_proxy_reset_sync``) before use. The flag clears once it has been seen after the reset was
-released. The synchronized flag acts for at least three cycles and as long as the reset lasts,
-and in every such cycle the tunnel:
+proxy forgets its contexts, slots and credits. ``proxy_in_reset`` comes from the ingress FIFO's
+reset handshake (``crossing_reset``) on the ungated core clock. It wakes our gate, and it stays
+high until the FIFO's core side has cleared its pointers on our clock and the utmi side has seen
+that, so we always take it on at least one edge, after which ``busy`` keeps our gate open. It acts
+for at least three cycles and as long as the reset lasts, and in every such cycle the tunnel:
 
 * frees every full prefetch slot and adds its credit to the granted count of its class, which owes
   a credit to the peer,

@@ -1,17 +1,18 @@
 Wrappers
 ~~~~~~~~
 
-Every synchronizer, reset synchronizer, clock gate, SRAM macro and word crossing in the block goes
-through one of the modules below, so the flow, the crossing check and scan insertion find them by
-module and instance name.
+Every synchronizer, reset synchronizer, crossing reset, clock gate, SRAM macro and word crossing in
+the block goes through one of the modules below, so the flow, the crossing check and scan insertion
+find them by module and instance name.
 
 cdc_sync
 ^^^^^^^^
 
 ``cdc_sync #(WIDTH, STAGES)`` is a chain of ``STAGES`` flops per bit (2 by default), named
-``sync_stage1``, ``sync_stage2`` and so on. Each bit of ``q`` follows ``d`` two edges of ``clk``
-after ``d`` was captured, and ``rst_n`` clears every stage to 0. It is used only for single-bit
-levels, Gray-coded pointers and request/acknowledge toggles.
+``sync_stage1``, ``sync_stage2`` and so on. Each bit of ``q`` follows ``d`` ``STAGES`` edges of
+``clk`` after ``d`` was captured, and ``rst_n`` clears every stage to 0. It is used only for
+single-bit levels, Gray-coded pointers, request/acknowledge toggles and reset handshake flags.
+Pointers, toggles and handshake flags of a crossing use four stages, and levels two.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,7 @@ levels, Gray-coded pointers and request/acknowledge toggles.
      - Description
    * - ``clk``, ``rst_n``
      - in
-     - destination clock and its reset
+     - destination clock and its own domain's reset
    * - ``d[WIDTH-1:0]``
      - in
      - signal from the other domain
@@ -34,9 +35,8 @@ reset_sync
 
 ``rst_n_out`` falls as soon as ``rst_n_in`` falls, and rises on the second rising edge of ``clk``
 after ``rst_n_in`` has risen. With ``test_mode`` at 1 the raw reset is blocked at the flops and
-``rst_n_out`` is held at 1, so scan shift and capture never see a functional reset. The top feeds
-each crossing half with the AND of both raw resets, so either reset asserts both halves at once
-and each half is released in its own clock.
+``rst_n_out`` is held at 1, so scan shift and capture never see a functional reset. There is one
+per domain except ``hclk``, and it takes only the raw reset of its own domain.
 
 .. list-table::
    :header-rows: 1
@@ -49,13 +49,103 @@ and each half is released in its own clock.
      - clock of the domain that uses the reset
    * - ``rst_n_in``
      - in
-     - raw reset, or the AND of two raw resets
+     - raw reset of the same domain
    * - ``test_mode``
      - in
      - 1 holds ``rst_n_out`` inactive
    * - ``rst_n_out``
      - out
      - reset for the domain, released synchronously
+
+crossing_reset
+^^^^^^^^^^^^^^
+
+Each half of a clock crossing holds one ``crossing_reset``, and the two instances of a crossing
+are wired to each other. The half is cleared asynchronously only by the reset of its own domain.
+The other domain's reset reaches it in two ways. The raw reset goes through a two-stage
+``cdc_sync`` (``u_level_sync``) and blocks the half at once. The other half's ``clearing`` flag,
+which that half's own reset sets, goes through four stages and keeps the block in place after the
+raw reset has gone. While blocked, the half holds its outputs inactive (no valid, no ready, no
+count, no copy) and clears its pointers or toggles on its own clock. One edge after they are
+cleared it raises ``holding``. A half that comes out of its own reset keeps ``clearing`` high, and
+stays blocked, until it sees the other half's ``holding``.
+
+Take a core reset with the ingress FIFO of port 0 busy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core half (read side)
+     - ``utmi_clk`` half (write side)
+   * - ``core_rst_n`` falls
+     - pointers cleared asynchronously, ``clearing`` set
+     - sees the raw reset two edges later: ``wr_ready`` low, ``tunnel_in_reset`` high
+   * - next ``utmi_clk`` edges
+     - blocked, ``rd_valid`` low
+     - write pointer cleared, then ``holding`` raised
+   * - ``holding`` arrives, four core edges later
+     - ``clearing`` falls, FIFO usable (empty)
+     - still blocked
+   * - ``clearing`` low arrives, four ``utmi_clk`` edges later
+     -
+     - block and ``holding`` fall one edge later, ``tunnel_in_reset`` falls
+
+The block must be in place before any pointer bit that the reset changed leaves the four-stage
+pointer synchronizer, including when the first stage goes metastable. With two stages for the
+level and four for the pointer, this holds if the raw reset reaches ``u_level_sync`` no later
+than one period of the capturing clock after it reaches its pin, because the cleared pointer can
+only start after that. The functional constraints bound this wire to 6 ns. Pointers are stable one
+edge before ``holding`` rises or ``clearing`` falls, and both go through as many stages as the
+pointers, so a half that unblocks sees settled pointers. A registered output (``wr_ready``,
+``free_words``, ``rd_wake``) is held one more cycle, so that it is computed once from settled
+pointers before it is used.
+
+The synchronizers and flags run on ``clk``, the ungated clock of the domain, and the pointers on
+``local_clk``, which may be a regional gated clock. ``cleared_q`` on ``local_clk`` records that the
+last ``local_clk`` edge cleared the pointers, which stays true while that clock is stopped, so a
+gated half raises ``holding`` without running. ``wake`` asks for the gate while a clear is owed.
+A half whose clock is stopped altogether learns of the other half's reset when its clock runs
+again. It then sees ``clearing`` and the changed pointers from the same edge, because both have
+been stable for a long time, and the ``holding`` exchange brings both halves to empty before
+either moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - ungated clock of the half's domain, for the synchronizers and flags
+   * - ``local_clk``
+     - in
+     - clock of the half's pointers, gated or not
+   * - ``rst_n``
+     - in
+     - the half's own domain reset
+   * - ``peer_raw_rst_n``
+     - in
+     - raw reset port of the other domain
+   * - ``clearing``, ``holding``
+     - out
+     - handshake flags to the other half
+   * - ``peer_clearing``, ``peer_holding``
+     - in
+     - the other half's flags
+   * - ``clear``
+     - out
+     - synchronous clear of the pointers on ``local_clk``, also given as ``peer_reset``
+   * - ``block``
+     - out
+     - ``clear`` or the half's own ``clearing``: outputs held inactive
+   * - ``peer_reset``
+     - out
+     - level for a consumer that drops an open packet or frame
+   * - ``wake``
+     - out
+     - registered: a clear is owed and ``local_clk`` must run
 
 clock_gate
 ^^^^^^^^^^
@@ -71,9 +161,11 @@ async_fifo
 
 ``async_fifo #(WIDTH, DEPTH_LOG2)`` holds ``2**DEPTH_LOG2`` words in flops of the write domain. The
 read side selects a word with its own pointer, and the write and read pointers cross as Gray codes
-through ``cdc_sync``. The read side may run on a regional gated clock (``rd_clk``). Its write-pointer
-synchronizer and ``rd_wake`` run on the ungated clock of the same domain (``rd_sync_clk``), so a
-stopped region still learns that words are waiting and can ask for its gate to open.
+through four-stage ``cdc_sync`` chains. Either side may run its pointers on a regional gated clock
+(``wr_clk``, ``rd_clk``). The pointer synchronizers, the reset handshake and ``rd_wake`` run on the
+ungated clock of the same domain (``wr_sync_clk``, ``rd_sync_clk``), so a stopped region still
+learns that words are waiting or that the other side was reset. Each side has a
+``crossing_reset`` (``u_wr_reset``, ``u_rd_reset``).
 
 .. list-table::
    :header-rows: 1
@@ -81,24 +173,36 @@ stopped region still learns that words are waiting and can ask for its gate to o
    * - Port
      - Direction
      - Description
-   * - ``wr_clk``, ``wr_rst_n``
+   * - ``wr_clk``, ``wr_sync_clk``
      - in
-     - write clock and its crossing-half reset
+     - write clock, gated or not, and the ungated clock of the write domain
+   * - ``wr_rst_n``
+     - in
+     - reset of the write domain
+   * - ``wr_peer_rst_n``
+     - in
+     - raw reset of the read domain
+   * - ``wr_peer_reset``
+     - out
+     - the read side is in reset or clearing, on ``wr_sync_clk``
    * - ``wr_valid``, ``wr_data[WIDTH-1:0]``
      - in
      - a word is written on a ``wr_clk`` edge with ``wr_valid`` and ``wr_ready`` both 1
    * - ``wr_ready``
      - out
-     - registered not-full flag, 0 during reset
-   * - ``rd_clk``
+     - registered not-full flag, 0 during reset and while the handshake blocks the write side
+   * - ``rd_clk``, ``rd_sync_clk``
      - in
-     - read clock, gated or not
-   * - ``rd_sync_clk``
-     - in
-     - ungated clock of the read domain
+     - read clock, gated or not, and the ungated clock of the read domain
    * - ``rd_rst_n``
      - in
-     - read-side crossing-half reset
+     - reset of the read domain
+   * - ``rd_peer_rst_n``
+     - in
+     - raw reset of the write domain
+   * - ``rd_peer_reset``
+     - out
+     - the write side is in reset or clearing, on ``rd_sync_clk``
    * - ``rd_valid``, ``rd_data[WIDTH-1:0]``
      - out
      - the FIFO is not empty and ``rd_data`` is its oldest word
@@ -107,13 +211,15 @@ stopped region still learns that words are waiting and can ask for its gate to o
      - pops the oldest word on an ``rd_clk`` edge while ``rd_valid`` is 1
    * - ``rd_wake``
      - out
-     - ``rd_valid`` registered on ``rd_sync_clk``
+     - ``rd_valid``, or a clear owed on ``rd_clk``, registered on ``rd_sync_clk``
 
-A word written on ``wr_clk`` edge k shows as ``rd_valid`` two or three ``rd_sync_clk`` edges later,
-and ``rd_wake`` follows one edge after that. A place freed by a pop is seen by ``wr_ready`` three or
-four ``wr_clk`` edges later, because ``wr_ready`` is itself registered. A write while ``wr_ready`` is
-0 is dropped. After either reset both ends start empty, ``wr_ready`` rises on the first ``wr_clk`` edge
-after release, and ``rd_valid`` stays 0 until a new word arrives.
+A word written on ``wr_clk`` edge k shows as ``rd_valid`` four or five ``rd_sync_clk`` edges later,
+and ``rd_wake`` follows one edge after that. A place freed by a pop is seen by ``wr_ready`` five or
+six ``wr_clk`` edges later, because ``wr_ready`` is itself registered. A write while
+``wr_ready`` is 0 is dropped. After a reset of either domain both sides start empty, and neither
+moves until the handshake of ``crossing_reset`` is complete. ``transmit_fifo`` and
+``receive_fifo`` are the link unit's variants, with a free count and a fill level, and they reset
+the same way.
 
 sram_sp_512x32
 ^^^^^^^^^^^^^^
