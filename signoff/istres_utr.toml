@@ -87,9 +87,9 @@ reason = "raw resets are asserted asynchronously and released through the two-st
 [[crossing]]
 scheme = "reset"
 from = ["hreset_n"]
-to = ["u_reg_block.u_config.u_dst_reset.u_level_sync.sync_stage*", "u_reg_block.*.u_src_reset.u_level_sync.sync_stage*"]
+to = ["u_reg_block.*.u_src_reset.u_level_sync.sync_stage*"]
 modes = ["func"]
-reason = "hreset_n is released in step with hclk, so it resets the AHB-Lite slave and the hclk halves of the register crossings directly; the core_clk and utmi_clk halves take it as a level through a two-stage synchronizer"
+reason = "hreset_n is released in step with hclk, so it resets the AHB-Lite slave and the hclk halves of the register crossings directly; the core_clk and utmi_clk halves take it as a level through a two-stage synchronizer, which synthesis shares between the halves of one clock"
 
 [[crossing]]
 scheme = "synchroniser"
