@@ -209,8 +209,11 @@ def main():
     if checked == 0:
         report.append("FAIL no flop with an asynchronous reset found")
         failing = 1
-    report.append("reset-domains: %d flops with asynchronous reset or set, %d %s" % (
-        checked, failing, "FAIL" if failing else "cleared only by their own domain's reset, PASS"))
+    if failing:
+        verdict = "%d cleared from another domain, FAIL" % failing
+    else:
+        verdict = "each cleared only by its own domain's reset, PASS"
+    report.append("reset-domains: %d flops with asynchronous reset or set, %s" % (checked, verdict))
     with open(os.path.join(arguments.out, "report.txt"), "w") as out:
         out.write("\n".join(report) + "\n")
     print("\n".join(report))
