@@ -81,7 +81,8 @@ SerDes PCS (east)
    * - ``pcs_rx_locked``
      - in
      - asynchronous
-     - 1 while the link is up; each rising edge starts a resynchronization of every tunnel
+     - 1 while the link is up; at each rising edge every up tunnel sends a probe (:doc:`plan`,
+       Link loss)
 
 Byte lane 0 (``data[7:0]``) is first in time, and ``ctrl[k]`` marks lane k as a control character.
 

@@ -105,7 +105,8 @@ Link protocol
 Each tunnel runs its own end-to-end protocol with its peer in the far zone. The link delivers frames
 in order. A frame can be lost or corrupted, and a corrupted frame is dropped by the CRC check, so
 both are a loss. The link never reorders or duplicates frames, and a duplicate arises only from a
-replay. The frame format is in :doc:`interface`.
+replay. A loss of lock is treated the same way: to the protocol an outage is a run of frames lost in
+both directions, which the replay recovers. The frame format is in :doc:`interface`.
 
 Sequence and acknowledgment
   DATA frames carry the sequence numbers 0, 1, 2 and so on, modulo 256. Each end keeps the next
@@ -151,12 +152,32 @@ Probes
   with nothing to send, nothing unacknowledged and a credit in both classes runs no timer, so its gate
   closes when the link is idle.
 
+Link loss
+  A tunnel keeps its retransmit ring, sequence numbers, acknowledgment count, credit counts and
+  prefetch slots across a loss of lock. While ``pcs_rx_locked`` is low it goes on as before. It
+  sends frames, which are lost if the far end does not receive them, runs its timer, and takes OUT
+  packets from its proxy and the frames still in the receive FIFO. When the link comes back, an up tunnel sends one probe as soon as it can. The peer
+  answers the NAK by replaying its unacknowledged frames from the oldest, or with a CONTROL frame if
+  it has nothing to replay, so both ends learn the acknowledgments and credits lost in the outage
+  within one round trip. A lost probe is covered by the replay timer and the probe rule above. A
+  tunnel that was resynchronizing when the link went down carries on with its RESYNC sequence. If the
+  far end took a core reset during the outage, its RESYNC restarts us. Only a core reset of either
+  end or the ``ENABLE`` bit therefore loses packets, and every other packet arrives exactly once.
+
+  For example, take an OUT frame with sequence number 7 that the far end has accepted when the link
+  drops, before its acknowledgment is back. We keep frame 7 in the ring. After the link-up our probe
+  makes the far end send a CONTROL frame with acknowledgment 8, which frees it. Had both ends
+  restarted at link-up, frame 7 would have been rejected when replayed as 7, delivered twice when
+  renumbered 0, or lost if the ring was emptied, and the far end would have been granted a full set
+  of credits again while our prefetch slots were still full.
+
 Resynchronization
-  After each core reset, each link-up, each rise of the ``ENABLE`` bit and each received RESYNC, a
-  tunnel restarts: it clears its sequence, acknowledgment, credit and retransmit state, sends FLUSH
-  to its proxy, and drops every ingress word up to the flush mark that the proxy writes in answer.
-  After a reset or link-up it waits one replay timeout, so that nothing of the old exchange is still
-  on the link, and then sends RESYNC every replay timeout until a RESYNC_ACK arrives. RESYNC_ACK
+  After each core reset, each rise of the ``ENABLE`` bit and each received RESYNC, a tunnel
+  restarts: it clears its sequence, acknowledgment, credit and retransmit state, sends FLUSH to its
+  proxy, and drops every ingress word up to the flush mark that the proxy writes in answer. A
+  link-up is not a restart (see Link loss). After a core reset or an ``ENABLE`` rise the tunnel
+  waits one replay timeout, so that nothing of the old exchange is still on the link, and then
+  sends RESYNC every replay timeout until a RESYNC_ACK arrives. RESYNC_ACK
   frames before its first RESYNC, and DATA and CONTROL frames before the RESYNC_ACK, are stale and
   are dropped. On RESYNC_ACK the tunnel is up. An end that receives a RESYNC answers RESYNC_ACK and
   owes a CONTROL frame. After every restart a tunnel holds back DATA frames until a DATA or CONTROL

@@ -15,8 +15,15 @@ Message model
 Each end is a tunnel with a retransmit ring, an ack count, credit counts, two
 prefetch slots and a source of payloads. Each direction of the link is an
 in-order channel of two frames. A frame can be lost at any time, which also
-stands for a CRC error. Either end can take a core reset or a link relock, and
-a relock also empties the frames in flight towards that end.
+stands for a CRC error. Either end can take a core reset at any step, and the
+link can be lost. An outage is one step of the model, in which every frame on
+the link is lost in both directions and each end that is UP owes a probe for
+the link-up, while one that is resynchronizing carries on. Both ends keep
+their state. The tunnels go on sending during a real outage, and every frame
+they send is lost. That is the same as sending the frame after the outage step
+and losing it, so the model needs no state for the outage itself, and a core
+reset inside the outage is the same as one just after it. The RTL sends its
+probe only from UP, just as the model does.
 
 One replay timer per end runs only while the end has work. It runs while
 RESYNCING, while a sent frame is unacknowledged (the replay), and while the end
@@ -35,7 +42,8 @@ error:
 - a credit count beyond the receiver's slots,
 - a prefetch slot written while full,
 - a payload delivered twice, out of order, or skipped without having been
-  discarded by a resynchronization,
+  discarded by a resynchronization, which only a core reset starts, so every
+  payload crosses a link loss exactly once,
 - a retransmit entry freed before the peer accepted its payload, or freed
   twice (this is the OUT toggle flipping twice).
 
@@ -80,7 +88,7 @@ The link model is run in four scenarios.
    * - 1, one-way IN
      - 5 bulk payloads from the far end, none back, so acks and credits
        travel only on CONTROL frames and the sequence numbers wrap
-     - 1
+     - 1 core reset or link loss
    * - 2, two-way at zero credits
      - 2 bulk payloads each way with one credit, so both ends run out, and
        only one frame in flight each way
@@ -88,10 +96,10 @@ The link model is run in four scenarios.
    * - 3, endpoint 0
      - 2 bulk payloads and 1 endpoint 0 payload from the far end, and our host
        never reads the bulk endpoint
-     - 2
+     - 2 core resets or link losses
    * - 4, idle
      - none
-     - 2
+     - 2 core resets or link losses
 
 Pipeline model
 --------------
@@ -113,11 +121,11 @@ Protocol changes
 The model found the following faults in the draft, and the protocol is
 changed as follows.
 
-1. An end holds back DATA after every restart of its state (core reset, link
-   relock or a RESYNC received), and only a DATA or CONTROL frame from the peer
+1. An end holds back DATA after every restart of its state (core reset, a
+   rise of ``ENABLE`` or a RESYNC received), and only a DATA or CONTROL frame from the peer
    releases it. A RESYNC_ACK does not release it, because the peer can still be
    repeating RESYNC when it sends one (M2).
-2. After a core reset or a relock, the end sends its first RESYNC only after
+2. After a core reset or an ``ENABLE`` rise, the end sends its first RESYNC only after
    one replay timeout, and it ignores any RESYNC_ACK that arrives before that
    RESYNC is sent. A RESYNC_ACK still in flight from before the reset would
    otherwise bring it UP while the peer keeps its old state (M3). The replay
@@ -141,9 +149,14 @@ changed as follows.
    The far proxy issues IN tokens only with a credit in hand. With the credit
    taken at sending instead, a bulk frame without credit at the head of the
    queue blocks the endpoint 0 frame behind it (M5).
-6. A relock flushes the end's own proxy slots just as a core reset does.
-   Otherwise the granted counts restart at their initial values while the old
-   slots are still full (M6).
+6. A link loss and the following link-up restart nothing. Both ends keep
+   their rings, sequence numbers, counts and slots, and at link-up an end that
+   is UP sends a probe, so the acks and credits lost in the outage come back
+   within one round trip. The first form of the protocol restarted both ends
+   at every link-up. A frame that the peer had accepted but not yet
+   acknowledged was then dropped from the ring, and one that it had not yet
+   received was lost after the host had seen NYET for it (M6). The earlier
+   repair of that form, flushing the slots at a relock, is no longer needed.
 7. A duplicate DATA frame makes the receiver owe an acknowledgment. With
    this rule switched off (``MODEL_FAULT=4``) scenario 3 passed in the first
    form of the model, because the keepalive also repaired a lost
@@ -238,11 +251,11 @@ scenario given below. The cases are also listed in
        for credit at the head of the queue, and the endpoint 0 frame behind
        it never leaves.
    * - M6
-     - 6 (link), scenario 3
-     - prefetch slot written while full
-     - Our host has not yet read a full bulk slot when the link relocks. The
-       granted count restarts at one and the far end sends into the full
-       slot.
+     - 6 (link, restart at link-up), scenario 1
+     - payload lost by a link loss
+     - The far end queues a payload and the link goes down before the frame
+       leaves. At link-up both ends restart, and the payload is dropped from
+       the ring although no core reset happened.
    * - M7
      - 3 (link, no probe), scenario 3
      - deadlock
@@ -267,13 +280,14 @@ scenario given below. The cases are also listed in
      - An ack moves the base past the send pointer, and the mux then sends
        the acknowledged frame.
 
-M1 to M3, M5 and M6 were run against the first form of the model, with the
-keepalive. M4, M7 and M9 were run on the model with the probe.
+M1 to M3 and M5 were run against the first form of the model, with the
+keepalive. M4, M7 and M9 were run on the model with the probe, and M6 on the
+model with the outage.
 
 Results
 -------
 
-``make model`` on the current models gave the following, 4.7 minutes in
+``make model`` on the current models gave the following, 295 seconds in
 all. Times are wall clock with four threads and include the liveness check.
 
 .. list-table::
@@ -286,29 +300,34 @@ all. Times are wall clock with four threads and include the liveness check.
      - result
    * - link
      - 1
-     - 2,630,136
-     - 61
+     - 3,072,220
+     - 69
      - pass
    * - link
      - 2
      - 2,013,524
-     - 36
+     - 34
      - pass
    * - link
      - 3
-     - 10,989,920
-     - 182
+     - 12,184,166
+     - 190
      - pass
    * - link
      - 4
-     - 51,814
+     - 62,206
      - 1
      - pass
    * - tunnel_pipeline
      - 1
      - 2,552
-     - under 1
+     - 1
      - pass
+
+With the outage, scenario 1 grew from 2,630,136 states and scenario 3 from
+10,989,920, against the model in which a link-up restarted both ends.
+``MODEL_FAULT=6 MODEL_SCENARIOS=1`` stops after 1,716 states with the error of
+M6.
 
 Scenario 4 also passes without any probe (``MODEL_FAULT=3``), since an idle
 pair has nothing for a lost CONTROL frame to hold up.
@@ -319,8 +338,12 @@ Left out
 The models were cut down to stay within five minutes each, and they leave out
 the following.
 
-- Scenario 1 allows one reset, scenario 2 none, and scenarios 3 and 4 two.
-  Scenario 2 also allows only one frame in flight each way. With the probe,
+- Scenario 1 allows one core reset or outage, scenario 2 none, and scenarios 3
+  and 4 two. Scenario 2 also allows only one frame in flight each way, and so
+  never loses the link. An outage spread over several model steps ran past
+  five minutes, in scenario 1 with one core reset and one outage allowed, and
+  in scenario 3 with frames sent and lost during the outage. Both were
+  stopped, which is why the outage is a single step. With the probe,
   scenario 1 with two resets ran past five minutes, and scenario 2 with two
   frames in flight had passed 40 million states when it was stopped. We also
   ran scenario 1 once with two resets and four payloads, which passed with

@@ -576,22 +576,44 @@ ruleset e: EndId do
     tun[e].resync_ack_owed := false;
   end;
 
-  rule "link relock"
-    faults & resets_left > 0
-  ==>
-  begin
-    resets_left := resets_left - 1;
+endruleset;
+
+-- A loss of lock is one step: every frame on the link is lost both ways,
+-- and at the link-up each end that is UP owes a probe, while one that is
+-- resynchronizing carries on. Frames sent during the outage are lost, which
+-- is the same as sending them after this step and losing them, and a core
+-- reset inside the outage is the same as one just after it. An outage
+-- counts against the reset budget. MODEL_FAULT=6 restarts both ends at the
+-- link-up, as the first form of the protocol did.
+rule "link outage"
+  faults & resets_left > 0
+==>
+begin
+  resets_left := resets_left - 1;
+  for e: EndId do
     while link[e].count > 0 do
       pop(e);
     endwhile;
-    restart(e, FAULT != 6);
-    tun[e].mode := RESYNCING;
-    tun[e].hold := FAULT != 2;
-    tun[e].quiet := FAULT = 7;
-    tun[e].resync_ack_owed := false;
-  end;
-
-endruleset;
+  endfor;
+  for e: EndId do
+    if FAULT = 6 then
+      for i: 0..WINDOW-1 do
+        if i < tun[e].count then
+          if !delivered[e][tun[e].ring[i].pay] then
+            error "payload lost by a link loss";
+          endif;
+        endif;
+      endfor;
+      restart(e, true);
+      tun[e].mode := RESYNCING;
+      tun[e].hold := true;
+      tun[e].quiet := false;
+      tun[e].resync_ack_owed := false;
+    elsif tun[e].mode = UP then
+      tun[e].nak_owed := true;
+    endif;
+  endfor;
+end;
 
 rule "faults end"
   faults

@@ -68,7 +68,6 @@ module tunnel
   output logic        replay_started
 );
 
-  logic        active;
   logic        hold;
   logic        restart;
   logic        take_counts;
@@ -169,7 +168,7 @@ module tunnel
   tunnel_ingress u_ingress (
     .clk            (clk),
     .rst_n          (rst_n),
-    .active         (active),
+    .enable         (enable),
     .drain          (drain),
     .in_valid       (in_valid),
     .in_data        (in_data),
@@ -219,7 +218,6 @@ module tunnel
     .commit_ep0           (commit_ep0),
     .mark_seen            (mark_seen),
     .proxy_reset          (proxy_reset),
-    .active               (active),
     .up                   (up),
     .hold                 (hold),
     .restart              (restart),
@@ -267,7 +265,7 @@ module tunnel
     .tx_valid           (tx_valid),
     .tx_data            (tx_data),
     .tx_last            (tx_last),
-    .active             (active),
+    .enable             (enable),
     .up                 (up),
     .hold               (hold),
     .restart            (restart),
@@ -307,7 +305,7 @@ module tunnel
   ) u_receive (
     .clk                  (clk),
     .rst_n                (rst_n),
-    .active               (active),
+    .enable               (enable),
     .up                   (up),
     .restart              (restart),
     .proxy_reset          (proxy_reset),

@@ -4,7 +4,7 @@ module tunnel_ingress
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        active,
+  input  logic        enable,
   input  logic        drain,
 
   input  logic        in_valid,
@@ -63,11 +63,12 @@ module tunnel_ingress
   assign in_ready = start_ok & (~buffer_valid | buffer_drains);
   assign pop      = in_valid & in_ready;
 
-  // A packet that starts while the tunnel is inactive is dropped whole, and
-  // so is every packet that a drain touches. The flush mark is a trailer of
+  // A packet that starts while the tunnel is disabled is dropped whole, and
+  // so is every packet that a drain touches. A link loss drops nothing, since
+  // no flush follows it. The flush mark is a trailer of
   // its own and ends the drain.
   assign mark         = in_data[TRAILER_KIND_LSB +: 2] == KIND_FLUSH_MARK;
-  assign keep         = ~drain & (in_packet ? ~dropping : active);
+  assign keep         = ~drain & (in_packet ? ~dropping : enable);
   assign good_trailer = keep & ~mark & ~in_data[TRAILER_BAD_BIT];
   assign mark_seen    = pop & in_last & mark;
 

@@ -1,9 +1,11 @@
 // Resynchronization state, counts, owed flags and the tunnel's one timer.
-// A restart (reset, link or enable rising, or a received RESYNC) clears the
-// counts and sets hold, and the timer then serves, by state, as the quiet
-// wait before the first RESYNC, the RESYNC repeat, the replay timeout or the
-// probe of a peer that leaves us held with a DATA frame waiting, or without
-// credit. We also keep the proxy's credit mirror and the ingress drain.
+// A restart (reset, a rise of enable or a received RESYNC) clears the counts
+// and sets hold, and the timer then serves, by state, as the quiet wait
+// before the first RESYNC, the RESYNC repeat, the replay timeout or the probe
+// of a peer that leaves us held with a DATA frame waiting, or without credit.
+// A link loss keeps every count and stops nothing, and an up tunnel probes
+// once the link is back. We also keep the proxy's credit mirror and the
+// ingress drain.
 module tunnel_link_state
   import istres_pkg::*;
 (
@@ -43,7 +45,6 @@ module tunnel_link_state
   input  logic        mark_seen,
   input  logic        proxy_reset,
 
-  output logic        active,
   output logic        up,
   output logic        hold,
   output logic        restart,
@@ -74,8 +75,10 @@ module tunnel_link_state
     TIMER_PROBE
   } timer_mode_t;
 
-  logic        active_q;
-  logic        relock;
+  logic        enable_q;
+  logic        link_up_q;
+  logic        enable_rise;
+  logic        link_return;
   logic        resync_received;
   logic        resync_ack_received;
   logic        quiet;
@@ -107,11 +110,16 @@ module tunnel_link_state
   logic        nak_sent;
 
   // restart sources
-  assign active              = link_up & enable;
-  assign relock              = active & ~active_q;
+  assign enable_rise         = enable & ~enable_q;
   assign resync_received     = apply_valid & (apply_type == FRAME_RESYNC);
   assign resync_ack_received = apply_valid & (apply_type == FRAME_RESYNC_ACK);
-  assign restart             = relock | resync_received;
+  assign restart             = enable_rise | resync_received;
+
+  // An outage is only a run of lost frames to the protocol, so we go on
+  // sending meanwhile. When the link comes back, an up tunnel sends a probe,
+  // so that both ends relearn the acks and credits lost meanwhile within one
+  // round trip.
+  assign link_return = link_up & ~link_up_q & enable & up & ~restart;
 
   // counts carried by DATA and CONTROL frames once up
   assign take_counts = apply_valid & up & ((apply_type == FRAME_DATA) | (apply_type == FRAME_CONTROL));
@@ -142,7 +150,7 @@ module tunnel_link_state
 
   // timer
   always_comb begin
-    if (!active) begin
+    if (!enable) begin
       timer_mode = TIMER_OFF;
     end else if (!up) begin
       timer_mode = TIMER_RESYNC;
@@ -186,7 +194,8 @@ module tunnel_link_state
   // protocol state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_q          <= 1'b1;
+      enable_q          <= 1'b1;
+      link_up_q         <= 1'b1;
       up                <= 1'b0;
       quiet             <= 1'b0;
       hold              <= 1'b1;
@@ -211,7 +220,8 @@ module tunnel_link_state
       queued_general    <= '0;
       queued_ep0        <= '0;
     end else begin
-      active_q          <= active;
+      enable_q          <= enable;
+      link_up_q         <= link_up;
 
       // flags that a sent frame clears, unless set again in the same cycle
       if (sent_data || sent_control) begin
@@ -254,6 +264,9 @@ module tunnel_link_state
         resync_owed <= 1'b1;
       end
       if (timer_fire && timer_mode == TIMER_PROBE) begin
+        probe_owed <= 1'b1;
+      end
+      if (link_return) begin
         probe_owed <= 1'b1;
       end
 
@@ -333,7 +346,7 @@ module tunnel_link_state
         resync_ack_owed <= 1'b1;
         credit_owed     <= 1'b1;
       end
-      if (relock) begin
+      if (enable_rise) begin
         up              <= 1'b0;
         quiet           <= 1'b0;
         resync_owed     <= 1'b0;

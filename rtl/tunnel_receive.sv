@@ -10,7 +10,7 @@ module tunnel_receive
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        active,
+  input  logic        enable,
   input  logic        up,
   input  logic        restart,
   input  logic        proxy_reset,
@@ -112,7 +112,7 @@ module tunnel_receive
     end
   end
 
-  assign frame_start = word_valid & word_first & active;
+  assign frame_start = word_valid & word_first & enable;
   assign frame_word  = word_valid & ~word_first & ~word_end & frame_open;
   assign frame_done  = word_end & frame_open;
 

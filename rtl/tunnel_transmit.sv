@@ -35,7 +35,7 @@ module tunnel_transmit
   output logic [31:0] tx_data,
   output logic        tx_last,
 
-  input  logic        active,
+  input  logic        enable,
   input  logic        up,
   input  logic        hold,
   input  logic        restart,
@@ -275,7 +275,7 @@ module tunnel_transmit
   assign data_held   = up & hold & (send_seq != next_seq);
 
   always_comb begin
-    head_exists = active;
+    head_exists = enable;
     head_kind   = SEND_CONTROL;
     if (resync_owed) begin
       head_kind = SEND_RESYNC;

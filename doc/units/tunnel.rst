@@ -91,8 +91,8 @@ the ingress FIFO. The ring holds payload only. The five header words of a DATA f
 the frame table when the frame is sent, so a packet needs no reserved words and no header writes,
 and the H1 counts never pass through the ring. A good trailer commits the packet as the newest
 entry of the frame table, with the next sequence number. A trailer with BAD set, or a packet that
-began while the tunnel was inactive (``enable`` or ``link_up`` low), is dropped, and the write
-address goes back to the start of the packet.
+began while ``enable`` was low, is dropped, and the write address goes back to the start of the
+packet. Packets keep coming in while the link is down, because no FLUSH follows a link loss.
 
 .. list-table:: Frame table entry (four entries, index = sequence number mod 4)
    :header-rows: 1
@@ -149,7 +149,7 @@ When nothing is being sent, the tunnel picks the next frame in this order and ra
      - CONTROL
      - UP and an acknowledgment or credit is owed
 
-Nothing is requested while the tunnel is inactive. Once raised, ``tx_request`` stays high and
+Nothing is requested while ``enable`` is low. Once raised, ``tx_request`` stays high and
 ``tx_length`` holds until ``tx_grant``, and the frame is fixed, with two exceptions that are
 checked when the registered grant takes effect:
 
@@ -207,7 +207,8 @@ Received frames
 
 Every bus input is registered first, because the bus crosses the floorplan from the link region.
 Bus cycles with ``rx_tunnel`` equal to ``TUNNEL`` are taken, the rest are ignored. A frame opens on
-an H0 with ``rx_first`` while the tunnel is active, and each following word is handled in the cycle
+an H0 with ``rx_first`` while ``enable`` is high, also with the link down, since the receive FIFO
+can still hold frames from before the loss. Each following word is handled in the cycle
 after it is on the bus, with no backpressure. ``rx_valid`` may drop between words. The frame closes
 on ``rx_end``, and a word in the ``rx_end`` cycle is not used.
 
@@ -311,10 +312,17 @@ Link state
 
 A restart clears the counts, the frame table, the slots and the owed acknowledgment, credit, NAK
 and probe, sets ``hold``, owes a FLUSH notice and starts the ingress drain. Its sources are reset,
-a rising edge of ``link_up`` and ``enable`` together (relock), and a received RESYNC. A relock
-also sets RESYNCING, clears ``quiet`` and drops an owed RESYNC or RESYNC_ACK, while a received
-RESYNC owes a RESYNC_ACK and a CONTROL frame and keeps the state. The CONTROL goes out once we are
-UP and ends the peer's hold without a probe. A relock in the same cycle as a received RESYNC acts as a relock.
+a rising edge of ``enable``, and a received RESYNC. An ``enable`` rise also sets RESYNCING, clears
+``quiet`` and drops an owed RESYNC or RESYNC_ACK, while a received RESYNC owes a RESYNC_ACK and a
+CONTROL frame and keeps the state. The CONTROL goes out once we are UP and ends the peer's hold
+without a probe. An ``enable`` rise in the same cycle as a received RESYNC acts as an ``enable``
+rise.
+
+A rising edge of ``link_up`` while ``enable`` is high is not a restart. If the tunnel is UP and not
+restarting in that cycle, it owes a probe, so a CONTROL frame with NAK set goes out as soon as the
+transmitter is free. Every count, the frame table and the slots are kept. While ``link_up`` is low
+the tunnel works as usual, because to the protocol the outage is only a run of lost frames. ``clock_control`` wakes every tunnel on any change of
+``link_up``, so a tunnel with its gate closed still sees the edge.
 
 One 16-bit timer serves three purposes, chosen by state. It restarts from 0 whenever its purpose
 changes, on every restart, on every DATA frame sent, on every acknowledgment that moves the
@@ -329,7 +337,7 @@ cycles after it was last sent unless a NAK asks for it.
    * - State
      - Purpose
      - On expiry
-   * - inactive
+   * - ``enable`` low
      - stopped
      -
    * - RESYNCING
@@ -491,16 +499,16 @@ After reset the tunnel is in RESYNCING with ``hold`` set, owes a FLUSH and drain
 ``notice_valid`` from the first clock edge after reset. Because the core reset also resets the
 crossings, the proxy reset flag is seen a few cycles later, which empties the notice register and
 owes the FLUSH again, so a testbench sees one or two FLUSH notices, followed by the CREDIT notices
-for 3 general and 1 endpoint 0 credits. If ``link_up`` and ``enable`` are high, the timer
+for 3 general and 1 endpoint 0 credits. If ``enable`` is high, the timer
 runs the quiet wait, and ``tx_request`` for the first RESYNC rises on the (``replay_timeout`` + 3)th
 clock edge after ``rst_n`` is released. RESYNC is repeated every ``replay_timeout`` + 1 cycles,
 plus the wait for the grant, until a RESYNC_ACK arrives. The tunnel is then UP and sends a CONTROL
 frame with ack 0 and credits 3 and 1. DATA frames go out once the peer's first CONTROL or DATA frame
 has arrived.
 
-If ``link_up`` or ``enable`` is low, the tunnel requests no frame, ignores received frames, drops
-new OUT packets and stops its timer. The rising edge of both together is a relock, which restarts
-the tunnel as above with another FLUSH.
+If ``enable`` is low, the tunnel requests no frame, ignores received frames, drops new OUT packets
+and stops its timer, and its rising edge restarts the tunnel as above with another FLUSH. ``link_up``
+has no effect other than the probe at its rising edge.
 
 Packets that were in the ingress FIFO at a restart are dropped by the drain, so every OUT_ACK
 after a FLUSH belongs to a packet that the proxy queued after it.
