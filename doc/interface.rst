@@ -208,9 +208,26 @@ Through port (west)
      - the neighbour takes a word in each cycle with valid and ready both 1
 
 Both directions are valid/ready streams on ``core_clk``. Valid never waits for ready, and data holds
-while valid is 1 and ready is 0. ``thru_out_`` can end a frame early with a complemented CRC word
-if the neighbour holds ``thru_out_ready`` low longer than the receive FIFO can cover. The frame then
-fails its CRC at the next hop and is counted in ``THRU_TRUNCATED``.
+while valid is 1 and ready is 0. Inside a frame ``thru_in_valid`` may drop, but for at most 32
+cycles at a time, because the far zone ends a frame whose words stop for longer (see below).
+
+A frame that has started on ``thru_out_`` always ends with ``thru_out_last``, except on a core reset.
+It is ended early, with a complemented CRC word as its last word, in these cases:
+
+* The neighbour holds ``thru_out_ready`` low longer than the receive FIFO can cover.
+* The words of the frame stop coming from the link. A loss of lock, or a ``link_rx_rst_n`` pulse,
+  ends the frame within about 20 core cycles, once the neighbour has taken the words ahead of it.
+  A frame whose words stop with the lock held is ended after 192 core cycles (1.67 us) without a
+  word.
+
+A cut frame fails its CRC at the next hop and is counted in ``THRU_TRUNCATED``. If the whole frame is
+still inside the block when it is given up, nothing of it leaves and it is counted the same way.
+
+A core reset of this block resets the through path with the rest of the core. ``thru_out_valid``
+falls at once, even in mid-frame, and no ``thru_out_last`` follows for that frame. The next word
+that the neighbour sees after the reset is the H0 of a new frame. The neighbour must therefore drop
+an unfinished frame from ``thru_out_`` when this block's ``core_rst_n`` is asserted, or end it with
+a bad CRC after its own gap limit.
 
 UTMI+ ports (south)
 -------------------

@@ -224,7 +224,9 @@ internal reset inactive.
      - tunnels, mux, framer and receiver core sides, through path, register core side, clock
        control, every crossing half that meets the core
      - the proxies see their tunnel in reset, NAK every token, and drop pending contexts, slots and
-       outstanding counts. After release every tunnel resynchronizes with the far end.
+       outstanding counts. After release every tunnel resynchronizes with the far end. A through
+       frame on ``thru_out_`` stops in mid-frame without its last word (:doc:`interface`, Through
+       port).
      - 100 ns
    * - ``link_tx_rst_n``
      - the PCS transmit side and the transmit FIFO at both ends
@@ -232,7 +234,8 @@ internal reset inactive.
      - 100 ns
    * - ``link_rx_rst_n``
      - alignment, the receive FIFO at both ends
-     - frames in flight are lost, and replay recovers them
+     - frames in flight are lost, and replay recovers them. An open through frame is ended on
+       ``thru_out_`` with a complemented CRC word.
      - 100 ns
    * - ``utmi_rst_n``
      - the four proxies, every crossing half that meets ``utmi_clk``

@@ -972,7 +972,8 @@ module istres_utr #(
   receiver u_receiver (
     .clk            (clk_link),
     .clk_free       (core_clk),
-    .rst_n          (core_link_rx_rst_n),
+    .rst_n          (core_rst_sync_n),
+    .crossing_rst_n (core_link_rx_rst_n),
     .link_rx_clk    (link_rx_clk),
     .link_rx_rst_n  (link_rx_core_rst_n),
     .pcs_rx_data    (pcs_rx_data),

@@ -3,13 +3,15 @@
 // Frames for this zone go to the tunnel bus through a fixed delay, so that
 // rx_wake leads the first word by four cycles. Frames for other zones leave
 // cut-through on the through bus with the hop decremented and the CRC word
-// corrected, and one that the through path holds up too long is cut short.
+// corrected. A frame that the through path holds up too long, or whose words
+// stop coming, is cut short, so the through bus always sees its end.
 module receiver
   import istres_pkg::*;
 (
   input  logic        clk,
   input  logic        clk_free,
   input  logic        rst_n,
+  input  logic        crossing_rst_n,
   input  logic        link_rx_clk,
   input  logic        link_rx_rst_n,
 
@@ -51,6 +53,16 @@ module receiver
   // FIFO holds this many words. The level seen here trails the link side by
   // up to six words, and the FIFO holds 32.
   localparam logic [5:0] STALL_LIMIT = 6'd22;
+
+  // An open frame whose words stop for this many core cycles is ended. A
+  // healthy frame pauses only for PCS skip cycles and for the idle words of a
+  // through frame whose source had thru_in_valid low, which the interface
+  // limits to 32 cycles per hop.
+  localparam logic [7:0] GAP_LIMIT = 8'd192;
+
+  // Once the lock or the crossing reset shows the source has stopped, a few
+  // cycles are enough for the words already written to come out.
+  localparam logic [7:0] STOP_LIMIT = 8'd8;
 
   logic        entry_valid;
   logic [33:0] entry;
@@ -98,6 +110,13 @@ module receiver
 
   logic        new_frame;
   logic        cut;
+  logic        stop_cut;
+  logic        frame_cut;
+  logic        crossing_in_reset;
+  logic        source_stopped;
+  logic        source_stopped_next;
+  logic [7:0]  gap_count;
+  logic        gap_over;
   logic        in_frame;
   logic        tunnel_frame;
   logic        through_frame;
@@ -152,7 +171,7 @@ module receiver
     .wr_data     (entry),
     .rd_clk      (clk),
     .rd_sync_clk (clk_free),
-    .rd_rst_n    (rst_n),
+    .rd_rst_n    (crossing_rst_n),
     .rd_valid    (fifo_valid),
     .rd_data     (fifo_data),
     .rd_ready    (fifo_pop),
@@ -165,6 +184,15 @@ module receiver
     .rst_n (rst_n),
     .d     (pcs_rx_locked),
     .q     (link_up)
+  );
+
+  // The crossing reset empties the FIFO but leaves the frame state, so that
+  // an open frame can still be ended.
+  cdc_sync u_crossing_sync (
+    .clk   (clk_free),
+    .rst_n (rst_n),
+    .d     (~crossing_rst_n),
+    .q     (crossing_in_reset)
   );
 
   // check stage
@@ -199,13 +227,15 @@ module receiver
   // what the word in the check stage is
   assign new_frame     = check_valid && check_start && !frame_open;
   assign cut           = check_valid && frame_open && (check_start || check_error);
+  assign stop_cut      = !check_valid && frame_open && gap_over;
+  assign frame_cut     = cut || stop_cut;
   assign in_frame      = check_valid && frame_open && !check_start && !check_error;
   assign tunnel_frame  = in_frame && !frame_through;
   assign through_frame = in_frame && frame_through && !frame_drop;
 
   // tunnel bus
   assign emit_word   = (new_frame && !length_bad && header_hop == 4'd0) || (tunnel_frame && !at_crc_word);
-  assign emit_end    = (tunnel_frame && at_crc_word) || (cut && !frame_through);
+  assign emit_end    = (tunnel_frame && at_crc_word) || (frame_cut && !frame_through);
   assign emit_tunnel = new_frame ? header_tunnel : frame_tunnel;
 
   // through bus
@@ -217,7 +247,7 @@ module receiver
   assign give_up       = through_wait && level_high;
   assign push_word     = through_word && !through_wait;
   assign push_crc      = through_frame && at_crc_word;
-  assign push_cut      = (give_up && !through_start) || (cut && frame_through && !frame_drop);
+  assign push_cut      = (give_up && !through_start) || (frame_cut && frame_through && !frame_drop);
   assign push          = push_word || push_crc || push_cut;
 
   // The corrected CRC is the received one XOR the difference that the new hop
@@ -248,12 +278,30 @@ module receiver
       frame_drop_next    = give_up;
       frame_tunnel_next  = header_tunnel;
       remaining_next     = 8'(HEADER_WORDS - 1) + header_length;
-    end else if (cut) begin
+    end else if (frame_cut) begin
       frame_open_next = 1'b0;
     end else if (in_frame && consume) begin
       frame_open_next = !at_crc_word;
       frame_drop_next = frame_drop || give_up;
       remaining_next  = remaining - 8'd1;
+    end
+  end
+
+  // source watch: words of an open frame that stop coming
+  assign gap_over            = (gap_count == GAP_LIMIT) || (source_stopped && gap_count >= STOP_LIMIT);
+  assign source_stopped_next = frame_open_next && (source_stopped || !link_up || crossing_in_reset);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_count      <= '0;
+      source_stopped <= 1'b0;
+    end else begin
+      source_stopped <= source_stopped_next;
+      if (frame_open_next && !check_valid_next) begin
+        gap_count <= gap_count + 8'd1;
+      end else begin
+        gap_count <= '0;
+      end
     end
   end
 
@@ -402,8 +450,9 @@ module receiver
       busy           <= check_valid_next || frame_open_next || emit_word || emit_end ||
                         (|line_valid[DELAY-1:1]) || (|line_end[DELAY-1:1]) ||
                         (queue_count_next != 3'd0);
-      crc_error      <= (new_frame && length_bad) || cut || (tunnel_frame && at_crc_word && !crc_match);
-      thru_truncated <= give_up;
+      crc_error      <= (new_frame && length_bad) || (frame_cut && !frame_through) ||
+                        (tunnel_frame && at_crc_word && !crc_match);
+      thru_truncated <= give_up || (frame_cut && frame_through && !frame_drop);
       frame_received <= tunnel_frame && at_crc_word && crc_match;
     end
   end

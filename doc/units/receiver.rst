@@ -19,7 +19,10 @@ Ports
      - Description
    * - ``clk``, ``rst_n``
      - in
-     - gated core clock of ``u_cg_link``, core half of the receive crossing reset
+     - gated core clock of ``u_cg_link``, core reset
+   * - ``crossing_rst_n``
+     - in
+     - core half of the receive crossing reset, for the read side of the receive FIFO
    * - ``clk_free``
      - in
      - ungated ``core_clk``, for the FIFO pointer synchronizer, ``link_wake`` and ``link_up``
@@ -163,6 +166,40 @@ once with a last word that is the complement of the correct CRC of the words sen
 the next hop, and the rest of it is skipped. A through frame closed as bad by a first word or an
 error entry ends the same way.
 
+Source stop
+^^^^^^^^^^^
+
+A frame that has started on the through bus must end, or the neighbour's mux waits in mid-frame for
+ever. The receiver therefore ends any open frame whose words stop coming. A gap counter runs while a
+frame is open and the check stage is empty, and clears with every word. The frame is closed as by
+an error entry when the counter reaches the limit below. A through frame then ends with the
+complemented CRC word and ``thru_truncated`` pulses, and a hop-0 frame ends with ``rx_end`` and
+``rx_crc_ok`` 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Limit
+   * - words stop, lock held
+     - 192 core cycles (1.67 us)
+   * - ``link_up`` low, or the crossing reset seen, since the frame opened
+     - 8 core cycles
+
+Inside a healthy frame the words come from the FIFO at the link rate. The gaps seen here are one
+or two core cycles (the clock ratio, PCS skip cycles and the pointer synchronizer). Longer gaps
+come only from idle words inside a through frame, where a block upstream had ``thru_in_valid`` low.
+The interface limits such a gap to 32 core cycles, and each block on the way adds only a few cycles
+of synchronizer jitter, so even a frame that has crossed all 15 hops stays well below 192 cycles.
+A larger limit would hold the neighbour's mux longer for nothing.
+
+A loss of lock and a reset of the crossing each tell us that nothing more of the frame will come.
+The words already written before the lock fell still arrive back to back, and the counter starts
+after the last of them, so 8 cycles are enough. The crossing reset is seen through a two-flop
+synchronizer on ``clk_free`` (``u_crossing_sync``). It empties the FIFO but leaves the core side,
+so the frame state survives it and the frame can be ended. When the lock falls while
+``link_rx_clk`` still runs, the aligner's error entry usually closes the frame first.
+
 Events
 ^^^^^^
 
@@ -174,16 +211,19 @@ Events
    * - ``frame_received``
      - hop-0 frame that ends with a good CRC
    * - ``crc_error``
-     - hop-0 frame with a CRC mismatch, frame dropped for a length above 128, or open frame closed
-       by a first word or an error entry
+     - hop-0 frame with a CRC mismatch, frame dropped for a length above 128, or open hop-0 frame
+       closed by a first word, an error entry or a source stop
    * - ``thru_truncated``
-     - through frame cut short or dropped because the through path held it too long
+     - through frame cut short or dropped because the through path held it too long, or cut short
+       by a first word, an error entry or a source stop
 
 Reset
 ^^^^^
 
-``rst_n`` empties the check stage, the bus stages and the through queue, closes any open frame and
-clears the wake, busy and event registers. ``link_rx_rst_n`` unlocks the aligner. Both halves of the
-crossing reset come from both raw resets, so a reset of either domain empties the FIFO. After a
-reset the aligner needs two idle or start words to lock, and the frame in progress on the link is
-skipped up to the next start word.
+``rst_n`` is the core reset. It empties the check stage, the bus stages and the through queue,
+closes any open frame without ending it on either bus, and clears the wake, busy and event
+registers. ``link_rx_rst_n`` unlocks the aligner. Both halves of the crossing reset come from both
+raw resets, so a reset of either domain empties the FIFO. The crossing reset does not touch the rest
+of the core side, and an open frame is ended as a source stop. After a reset the aligner needs two
+idle or start words to lock, and the frame in progress on the link is skipped up to the next start
+word.
