@@ -214,7 +214,12 @@ cycles at a time, because the far zone ends a frame whose words stop for longer 
 A frame that has started on ``thru_out_`` always ends with ``thru_out_last``, except on a core reset.
 It is ended early, with a complemented CRC word as its last word, in these cases:
 
-* The neighbour holds ``thru_out_ready`` low longer than the receive FIFO can cover.
+* The neighbour takes words more slowly than the link delivers them, for longer than the receive
+  FIFO can cover. A single stall of about 25 core cycles does this, and so does a neighbour that
+  is slower on average than the link, once its backlog reaches the FIFO's margin of 22 words. For
+  example, a neighbour that takes a word in four cycles of five (92 million words per second)
+  falls behind a stream of back-to-back through frames at about 0.06 words per core cycle, and a
+  frame is cut after about 400 core cycles of such a stream.
 * The words of the frame stop coming from the link. A loss of lock, or a ``link_rx_rst_n`` pulse,
   ends the frame within about 20 core cycles, once the neighbour has taken the words ahead of it.
   A frame whose words stop with the lock held is ended after 192 core cycles (1.67 us) without a

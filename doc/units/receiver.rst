@@ -98,7 +98,11 @@ through path. The core side sees the fill level through the synchronizer and one
 which puts it up to six words behind the true level. When a through word has waited and the level
 it sees is 22 or more, the through frame is given up (see below), and from then on the core side
 reads at full speed again. The FIFO therefore never holds more than about 28 entries. The 22 words
-cover a through stall of about 25 core cycles, several times the through path's wake-up.
+cover a through stall of about 25 core cycles, several times the through path's wake-up. They also
+cover a neighbour that is slower on average than the link for a while, but not for ever. Frame
+words arrive at up to 100/115 = 0.87 per core cycle, so a neighbour that takes a word in four
+cycles of five loses about 0.06 words per cycle against a stream of back-to-back through frames,
+and the FIFO reaches 22 after about 400 core cycles.
 
 Frame check and routing
 ^^^^^^^^^^^^^^^^^^^^^^^
