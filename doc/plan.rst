@@ -156,13 +156,14 @@ Link loss
   A tunnel keeps its retransmit ring, sequence numbers, acknowledgment count, credit counts and
   prefetch slots across a loss of lock. While ``pcs_rx_locked`` is low it goes on as before. It
   sends frames, which are lost if the far end does not receive them, runs its timer, and takes OUT
-  packets from its proxy and the frames still in the receive FIFO. When the link comes back, an up tunnel sends one probe as soon as it can. The peer
-  answers the NAK by replaying its unacknowledged frames from the oldest, or with a CONTROL frame if
-  it has nothing to replay, so both ends learn the acknowledgments and credits lost in the outage
-  within one round trip. A lost probe is covered by the replay timer and the probe rule above. A
-  tunnel that was resynchronizing when the link went down carries on with its RESYNC sequence. If the
-  far end took a core reset during the outage, its RESYNC restarts us. Only a core reset of either
-  end or the ``ENABLE`` bit therefore loses packets, and every other packet arrives exactly once.
+  packets from its proxy and the frames still in the receive FIFO. When the link comes back, an up
+  tunnel sends one probe as soon as it can. The peer answers the NAK by replaying its unacknowledged
+  frames from the oldest, or with a CONTROL frame if it has nothing to replay, so both ends learn
+  the acknowledgments and credits lost in the outage within one round trip. A lost probe is covered
+  by the replay timer and the probe rule above. A tunnel that was resynchronizing when the link went
+  down carries on with its RESYNC sequence. If the far end took a core reset during the outage, its
+  RESYNC restarts us. Only a core reset of either end or the ``ENABLE`` bit therefore loses packets,
+  and every other packet arrives exactly once.
 
   For example, take an OUT frame with sequence number 7 that the far end has accepted when the link
   drops, before its acknowledgment is back. We keep frame 7 in the ring. After the link-up our probe

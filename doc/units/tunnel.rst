@@ -321,8 +321,9 @@ rise.
 A rising edge of ``link_up`` while ``enable`` is high is not a restart. If the tunnel is UP and not
 restarting in that cycle, it owes a probe, so a CONTROL frame with NAK set goes out as soon as the
 transmitter is free. Every count, the frame table and the slots are kept. While ``link_up`` is low
-the tunnel works as usual, because to the protocol the outage is only a run of lost frames. ``clock_control`` wakes every tunnel on any change of
-``link_up``, so a tunnel with its gate closed still sees the edge.
+the tunnel works as usual, because to the protocol the outage is only a run of lost frames.
+``clock_control`` wakes every tunnel on any change of ``link_up``, so a tunnel with its gate closed
+still sees the edge.
 
 One 16-bit timer serves three purposes, chosen by state. It restarts from 0 whenever its purpose
 changes, on every restart, on every DATA frame sent, on every acknowledgment that moves the
