@@ -116,7 +116,8 @@
       "+test=resets +seed=3",
       "+test=resets +seed=5",
       "+test=reset_sweep",
-      "+test=protocol"
+      "+test=protocol",
+      "+test=outage"
     ]
   },
   "spec": "doc/plan.rst",

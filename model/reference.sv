@@ -249,6 +249,11 @@ package istres_reference;
     return out;
   endfunction
 
+  // An acknowledgment is in our tunnel, and a frame that the tunnel decides on after it is on
+  // the link, within this time after the far end's frame ends, even behind a full frame of
+  // another source.
+  localparam real ACK_ROUND_TRIP_NS = 2_000.0;
+
   // One tunnel of the far zone. It runs the link protocol against our tunnel of the same
   // index and checks every frame it gets from us.
   class far_tunnel;
@@ -292,6 +297,12 @@ package istres_reference;
     bit          gap_made;
     bit          loss_possible;
     bit          expect_resync;
+    bit          resync_allowed;
+    bit          peer_up;
+    bit          link_probe_due;
+    bit          link_probe_owed;
+    real         link_up_ns;
+    real         answer_due_ns;
     bit          hold_resync_ack;
     real         last_probe_ns;
     int          probes_sent;
@@ -299,6 +310,8 @@ package istres_reference;
     int          granted_total[2];
     real         acked_at_ns[256];
     real         last_any_data_ns;
+    real         last_data_start_ns;
+    real         frame_start_ns;
     logic [7:0]  ack_sent;
     real         ack_advanced_ns;
     real         goback_ns;
@@ -312,6 +325,8 @@ package istres_reference;
 
     // statistics for the scenarios
     int          resyncs_received;
+    int          link_probes_received;
+    int          link_probes_sent;
     int          resync_acks_received;
     int          naks_received;
     int          replays_seen;
@@ -339,11 +354,19 @@ package istres_reference;
       hold             = 0;
       loss_possible    = 0;
       expect_resync    = 0;
+      resync_allowed   = 1;
+      peer_up          = 0;
+      link_probe_due   = 0;
+      link_probe_owed  = 0;
+      link_up_ns       = 0;
+      answer_due_ns    = -1.0;
       hold_resync_ack  = 0;
       last_probe_ns    = -1.0e12;
       probes_sent      = 0;
       probes_received  = 0;
       last_any_data_ns = -1.0e12;
+      last_data_start_ns = -1.0e12;
+      frame_start_ns   = 0;
       ack_sent         = 0;
       ack_advanced_ns  = 0;
       goback_ns        = 0;
@@ -355,6 +378,8 @@ package istres_reference;
       last_sent_ns     = 0;
       nak_sent_ns      = -1.0e12;
       resyncs_received = 0;
+      link_probes_received = 0;
+      link_probes_sent = 0;
       resync_acks_received = 0;
       naks_received    = 0;
       replays_seen     = 0;
@@ -402,16 +427,37 @@ package istres_reference;
         history[i] = null;
     endfunction
 
-    // The far end resynchronizes on its own (its reset or a link-up). Like our tunnel it
+    // The far end resynchronizes on its own, as after its core reset. Like our tunnel it
     // waits one timeout before its first RESYNC and takes no RESYNC_ACK until then.
     function void start_resync(real now);
       restart();
+      link_probe_owed = 0;
+      answer_due_ns   = -1.0;
       up              = 0;
       resyncing       = 1;
       quiet           = 0;
       hold            = 1;
       resync_ack_owed = 0;
       resync_sent_ns  = now;
+    endfunction
+
+    // Our side was core-reset or its ENABLE bit rose: a RESYNC is due from our tunnel.
+    function void our_restart();
+      resync_allowed = 1;
+      peer_up        = 0;
+      link_probe_due = 0;
+      answer_due_ns  = -1.0;
+    endfunction
+
+    // The link is back after an outage. Nothing restarts. Each end that is up sends a probe,
+    // and we wait for the one of our tunnel if it was up.
+    function void link_returned(real now);
+      link_up_ns = now;
+      link_probe_due = peer_up;
+      if (up && !resyncing) begin
+        nak_owed        = 1;
+        link_probe_owed = 1;
+      end
     endfunction
 
     function void queue_in(link_frame f);
@@ -435,6 +481,8 @@ package istres_reference;
 
     // one of our DATA frames that the bench threw away on the link
     function void lost(link_frame f);
+      if (f.kind() == FRAME_CONTROL && f.nak())
+        link_probe_due = 0;
       if (f.kind() == FRAME_DATA && up && !resyncing) begin
         any_data      = 1;
         last_data_seq = f.seq();
@@ -508,7 +556,11 @@ package istres_reference;
       case (f.kind())
         FRAME_RESYNC: begin
           resyncs_received++;
+          if (!resync_allowed)
+            return $sformatf("tunnel %0d sent RESYNC with no core reset or ENABLE rise since it came up", index);
           expect_resync   = 0;
+          peer_up         = 0;
+          link_probe_due  = 0;
           restart();
           hold            = 1;
           resync_ack_owed = 1;
@@ -527,6 +579,27 @@ package istres_reference;
         FRAME_CONTROL: begin
           if (expect_resync)
             return $sformatf("tunnel %0d sent CONTROL after its restart before any RESYNC", index);
+          resync_allowed = 0;
+          peer_up        = 1;
+          answer_due_ns  = -1.0;
+          // the probe after a link-up comes outside the probe timer
+          if (f.nak() && link_probe_due) begin
+            link_probe_due = 0;
+            naks_received++;
+            link_probes_received++;
+            if (!up || resyncing)
+              return "";
+            controls_received++;
+            hold = 0;
+            error = take_counts(f, freed);
+            if (error != "")
+              return error;
+            if (sent == 0)
+              credit_owed = 1;
+            else
+              pointer = 0;
+            return "";
+          end
           if (!up || resyncing)
             return "";
           controls_received++;
@@ -554,6 +627,9 @@ package istres_reference;
         FRAME_DATA: begin
           if (expect_resync)
             return $sformatf("tunnel %0d sent DATA after its restart before any RESYNC", index);
+          resync_allowed = 0;
+          peer_up        = 1;
+          answer_due_ns  = -1.0;
           if (!up || resyncing)
             return "";
           if (f.direction() != 0 || (f.usb_kind() != KIND_OUT && f.usb_kind() != KIND_SETUP))
@@ -579,10 +655,16 @@ package istres_reference;
                                  index, f.seq(), rx_expected);
               // A go-back needs a NAK sent since the last one, or else our timer, which restarts
               // at every DATA frame sent and every acknowledgment that moves, must have run out.
-              restart_ns = ack_advanced_ns > last_any_data_ns ? ack_advanced_ns : last_any_data_ns;
-              if (nak_sent_ns < goback_ns - 2000.0 && now - restart_ns < 0.98 * our_timeout_ns)
-                return $sformatf("tunnel %0d replayed sequence %0d %0.0f ns after an acknowledgment and %0.0f ns after its last DATA frame, with no NAK and a timeout of %0.0f ns",
-                                 index, f.seq(), now - ack_advanced_ns, now - last_any_data_ns, our_timeout_ns);
+              // Frames are timed by their start on the link. An acknowledgment counts only if
+              // it was out for a full round trip before the replay started, since one that had
+              // not reached our tunnel when it decided to replay restarted nothing.
+              restart_ns = last_data_start_ns;
+              if (frame_start_ns - ack_advanced_ns > ACK_ROUND_TRIP_NS && ack_advanced_ns > restart_ns)
+                restart_ns = ack_advanced_ns;
+              if (nak_sent_ns < goback_ns - 2000.0 && frame_start_ns - restart_ns < 0.98 * our_timeout_ns)
+                return $sformatf("tunnel %0d replayed sequence %0d %0.0f ns after an acknowledgment and %0.0f ns after its last DATA frame started, with no NAK and a timeout of %0.0f ns",
+                                 index, f.seq(), frame_start_ns - ack_advanced_ns, frame_start_ns - last_data_start_ns,
+                                 our_timeout_ns);
               goback_ns = now;
             end
             else if (!loss_possible)
@@ -592,6 +674,7 @@ package istres_reference;
           last_data_seq = f.seq();
           seen_ns[f.seq()] = now;
           last_any_data_ns = now;
+          last_data_start_ns = frame_start_ns;
           loss_possible = 0;
 
           if (d == 0) begin
@@ -686,6 +769,21 @@ package istres_reference;
       // replay timer
       if (sent > 0 && pointer > 0 && now - oldest_sent_ns > timeout_ns)
         pointer = 0;
+
+      // the probe after a link-up goes ahead of any DATA frame
+      if (link_probe_owed) begin
+        link_probe_owed = 0;
+        link_probes_sent++;
+        f = bare(FRAME_CONTROL);
+        f.word[0][21] = 1'b1;
+        nak_sent_ns = now;
+        stamp(f);
+        ack_owed     = 0;
+        credit_owed  = 0;
+        nak_owed     = 0;
+        last_sent_ns = now;
+        return f;
+      end
 
       // probe while IN data waits for the hold or for credit and nothing is unacknowledged
       if (sent == 0 && !nak_owed && now - last_sent_ns > timeout_ns && data_waiting()) begin

@@ -66,11 +66,13 @@ package istres_bench;
   class thru_record;
     link_frame   frame;
     bit          may_truncate;
+    bit          may_vanish;
     real         sent_ns;
 
     function new(link_frame f);
       frame        = f;
       may_truncate = 0;
+      may_vanish   = 0;
       sent_ns      = $realtime;
     endfunction
   endclass
@@ -83,6 +85,17 @@ package istres_bench;
   int          thru_east_count;
   int          thru_west_count;
   int          thru_truncated_count;
+
+  // Through frames still due on thru_out. One that may be lost whole counts only until it
+  // has had time to cross.
+  function automatic int thru_west_due();
+    int count;
+    count = 0;
+    foreach (thru_to_west[i])
+      if (!thru_to_west[i].may_vanish || $realtime - thru_to_west[i].sent_ns < 5_000.0)
+        count++;
+    return count;
+  endfunction
 
   // Work for the host of a port. Each port has one worker for OUT and one for IN jobs, so
   // the host tasks are built once per port however often the scenarios call them.

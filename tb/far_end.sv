@@ -31,6 +31,11 @@ module far_end (
   bit          thru_loss_allowed;
   real         tx_relaxed_until_ns;
   real         rx_relaxed_until_ns;
+  bit          cut_tx;
+  bit          cut_rx;
+  int          settle_cycles;
+  int          pause_cycles;
+  int          pause_after_words;
 
   // what was seen on pcs_tx
   int          frame_cycles_max;
@@ -59,6 +64,11 @@ module far_end (
     idle_check          = 0;
     tx_relaxed_until_ns = 0;
     rx_relaxed_until_ns = 0;
+    cut_tx              = 0;
+    cut_rx              = 0;
+    settle_cycles       = 0;
+    pause_cycles        = 0;
+    pause_after_words   = -1;
     frame_cycles_max    = 0;
     bad_frames_seen     = 0;
     thru_seen           = 0;
@@ -85,12 +95,17 @@ module far_end (
   logic [31:0] frame_words[$];
   bit          in_frame;
   bit          idle_inside;
+  bit          rx_resume;
   longint      tx_cycle;
   longint      first_word_cycle;
+  int          frames_in_outage[4];
 
   initial begin
-    in_frame = 0;
-    tx_cycle = 0;
+    in_frame  = 0;
+    rx_resume = 0;
+    tx_cycle  = 0;
+    for (int t = 0; t < 4; t++)
+      frames_in_outage[t] = 0;
   end
 
   function automatic bit tx_relaxed();
@@ -119,6 +134,8 @@ module far_end (
     kind = int'(f.kind());
     if (kind >= 1 && kind <= 4)
       frames_seen[t][kind]++;
+    if (!pcs_rx_locked)
+      frames_in_outage[t]++;
     last_tunnel_frame_ns[t] = $realtime;
     if (kind == FRAME_CONTROL) begin
       if (idle_check && last_control_ns[t] >= 0.0 && $realtime - last_control_ns[t] < control_gap_min[t])
@@ -134,6 +151,7 @@ module far_end (
       return;
     end
 
+    far[t].frame_start_ns = $realtime - 10.0 * real'(cycles + 1);
     error = far[t].receive(f, $realtime, verdict, freed);
     if (error != "") begin
       fail(error);
@@ -184,7 +202,10 @@ module far_end (
     is_start = pcs_tx_ctrl == PCS_K_LANE0 && pcs_tx_data == PCS_START;
     is_word  = pcs_tx_ctrl == 4'b0000;
 
-    if (!tx_reset_n) begin
+    if (!tx_reset_n || cut_rx) begin
+      in_frame = 0;
+    end
+    else if (rx_resume && !is_start) begin
       in_frame = 0;
     end
     else if (!is_idle && !is_start && !is_word) begin
@@ -193,6 +214,7 @@ module far_end (
       in_frame = 0;
     end
     else if (is_start) begin
+      rx_resume = 0;
       if (in_frame) begin
         bad_frames_seen++;
         if (!tx_relaxed())
@@ -238,6 +260,13 @@ module far_end (
   logic [3:0]  previous_ctrl;
   int          next_source;
   bit          in_queue_ok;
+  int          words_out;
+
+  // the frame on the wire; its counts reach our tunnel only once its last word is out
+  int          current_source;
+  link_frame   current_frame;
+  bit          current_clean;
+  thru_record  current_thru;
 
   initial begin
     pcs_rx_data   = PCS_IDLE;
@@ -294,8 +323,12 @@ module far_end (
           forward = forwarded(f);
           r = new(forward);
           r.may_truncate = truncate;
+          r.may_vanish   = truncate;
           thru_to_west.push_back(r);
           queue_frame(f, 0);
+          current_source = 4;
+          current_frame  = f;
+          current_thru   = r;
           thru_sent++;
           next_source = 0;
           return;
@@ -321,18 +354,71 @@ module far_end (
             corrupt_theirs[source]--;
             far[source].gap_made = 1;
           end
-          else if ((f.kind() == FRAME_DATA || f.kind() == FRAME_CONTROL) && $realtime >= rx_relaxed_until_ns) begin
-            out_acked(source, f.ack(), $realtime);
-            far[source].ack_delivered(f.ack(), $realtime);
-            for (int c = 0; c < 2; c++)
-              credit_delivered(source, c, far[source].granted_total[c], $realtime);
-          end
           if ($realtime < rx_relaxed_until_ns)
             far[source].gap_made = 1;
           queue_frame(f, corrupt);
+          current_source = source;
+          current_frame  = f;
+          current_clean  = !corrupt;
           return;
         end
       end
+    end
+  endfunction
+
+  // A DATA or CONTROL frame that got through in one piece: our tunnel has its counts now.
+  function automatic void frame_out_done();
+    link_frame f;
+    int        t;
+    f = current_frame;
+    t = current_source;
+    current_frame = null;
+    current_thru  = null;
+    if (t > 3 || !current_clean || $realtime < rx_relaxed_until_ns)
+      return;
+    if (f.kind() != FRAME_DATA && f.kind() != FRAME_CONTROL)
+      return;
+    out_acked(t, f.ack(), $realtime);
+    far[t].ack_delivered(f.ack(), $realtime);
+    for (int c = 0; c < 2; c++)
+      credit_delivered(t, c, far[t].granted_total[c], $realtime);
+    if (f.kind() == FRAME_CONTROL && f.nak() && far[t].up && !far[t].resyncing && far[t].peer_up)
+      far[t].answer_due_ns = $realtime;
+  endfunction
+
+  // The line breaks: the frame on the wire is lost, and with both_ways so is everything our
+  // block sends until the link is back.
+  function automatic void link_cut(bit both_ways);
+    if (current_frame != null) begin
+      if (current_source < 4) begin
+        if (current_frame.kind() == FRAME_DATA)
+          far[current_source].gap_made = 1;
+      end
+      else begin
+        current_thru.may_truncate = 1;
+        current_thru.may_vanish   = 1;
+      end
+      current_frame = null;
+      current_thru  = null;
+    end
+    out_words.delete();
+    out_ctrl.delete();
+    cut_tx = 1;
+    if (both_ways) begin
+      cut_rx   = 1;
+      in_frame = 0;
+      for (int t = 0; t < 4; t++)
+        far[t].loss_possible = 1;
+    end
+  endfunction
+
+  // Our receiver needs a few idle words to align before the first frame.
+  function automatic void link_restore();
+    cut_tx        = 0;
+    settle_cycles = 24;
+    if (cut_rx) begin
+      cut_rx    = 0;
+      rx_resume = 1;
     end
   endfunction
 
@@ -345,11 +431,23 @@ module far_end (
       pcs_rx_valid <= 1'b0;
     end
     else begin
-      if (out_words.size() == 0 && sending && pcs_rx_locked)
+      if (settle_cycles > 0)
+        settle_cycles--;
+      else if (out_words.size() == 0 && sending && pcs_rx_locked && !cut_tx) begin
+        words_out = 0;
         pick_frame();
-      if (out_words.size() > 0) begin
+      end
+      if (out_words.size() > 0 && pause_cycles > 0 && words_out == pause_after_words) begin
+        pause_cycles--;
+        data = PCS_IDLE;
+        ctrl = PCS_K_LANE0;
+      end
+      else if (out_words.size() > 0) begin
         data = out_words.pop_front();
         ctrl = out_ctrl.pop_front();
+        words_out++;
+        if (out_words.size() == 0 && current_frame != null)
+          frame_out_done();
       end
       else begin
         data = PCS_IDLE;

@@ -328,7 +328,7 @@ module istres_utr_tb;
       if (far_consumes)
         for (int t = 0; t < 4; t++)
           for (int c = 0; c < 2; c++)
-            if (far[t] != null && far_consume_enable[t])
+            if (far[t] != null && far_consume_enable[t] && !(c == CLASS_GENERAL && far_hold_general[t]))
               void'(far[t].free_slot(c));
     end
   end
@@ -451,21 +451,114 @@ module istres_utr_tb;
     wait_tunnels_up(0);
   endtask
 
-  // link down and up again: both ends restart every tunnel
-  task automatic relock(int down_ns, int new_rotation);
+  // bound from a link-up to our probe, and from a NAK of the far end to our answer
+  localparam real LINK_PROBE_BOUND_NS = 10_000.0;
+  localparam real NAK_ANSWER_BOUND_NS = 10_000.0;
+
+  // The line breaks: the far end's words stop, and the lock falls 100 ns later. With
+  // both_ways the far end also loses whatever our block sends until the link is back.
+  task automatic link_down(bit both_ways, real lock_delay_ns = 100.0);
+    far_side.link_cut(both_ways);
+    for (int t = 0; t < 4; t++)
+      far[t].answer_due_ns = -1.0;
+    #(lock_delay_ns);
+    pcs_rx_locked_set(0);
+  endtask
+
+  // Nothing restarts at a link-up. Each end that is up probes, so both relearn the counts.
+  task automatic link_back(int new_rotation);
+    far_side.rotation = new_rotation;
+    far_side.link_restore();
+    pcs_rx_locked_set(1);
+    for (int t = 0; t < 4; t++)
+      far[t].link_returned($realtime);
+  endtask
+
+  task automatic relock(int down_ns, int new_rotation, bit both_ways = 1);
+    link_down(both_ways);
+    #(down_ns);
+    link_back(new_rotation);
+    wait_link_probes();
+  endtask
+
+  task automatic wait_link_probes();
+    real start;
+    bit  due;
+    start = $realtime;
+    forever begin
+      due = 0;
+      for (int t = 0; t < 4; t++)
+        if (far[t].link_probe_due)
+          due = 1;
+      if (!due || failed)
+        break;
+      #100;
+    end
+    note($sformatf("link-up probes in after %0.0f ns", $realtime - start));
+  endtask
+
+  // our probe after each link-up, and our answer to each NAK, within their bounds
+  initial begin
+    #1;
+    forever begin
+      #200;
+      for (int t = 0; t < 4; t++) begin
+        if (far[t] == null)
+          continue;
+        if (far[t].link_probe_due && $realtime - far[t].link_up_ns > LINK_PROBE_BOUND_NS)
+          fail($sformatf("tunnel %0d sent no probe within %0.0f ns of the link-up", t, LINK_PROBE_BOUND_NS));
+        if (far_side.drop_ours[t] > 0 || far_side.tx_relaxed() || far_side.cut_rx
+            || $realtime < far_side.rx_relaxed_until_ns)
+          far[t].answer_due_ns = -1.0;
+        if (far[t].answer_due_ns >= 0.0 && $realtime - far[t].answer_due_ns > NAK_ANSWER_BOUND_NS)
+          fail($sformatf("tunnel %0d did not answer the far end's NAK within %0.0f ns", t, NAK_ANSWER_BOUND_NS));
+      end
+    end
+  end
+
+  // A core reset or an ENABLE rise on our side: every tunnel restarts, and whatever was
+  // pending in it may be lost.
+  function automatic void our_tunnels_restart(real now);
+    for (int t = 0; t < 4; t++) begin
+      far[t].our_restart();
+      tunnel_flushed(t, now);
+    end
+  endfunction
+
+  // ENABLE low for a while and back: both ends resynchronize
+  task automatic enable_cycle(real low_ns);
     int resyncs_before;
     resyncs_before = resyncs_min();
-    pcs_rx_locked_set(0);
-    #(down_ns);
-    far_side.rotation = new_rotation;
+    ahb.write(REG_CTRL, 32'h0000_0000);
+    #(low_ns);
     relaxed_until_ns = $realtime + 3.0 * timeout_ns + 30_000.0;
+    ahb.write(REG_CTRL, 32'h0000_0001);
+    our_tunnels_restart($realtime);
     for (int t = 0; t < 4; t++) begin
       far[t].start_resync($realtime);
-      tunnel_flushed(t, $realtime);
       far[t].expect_resync = 1;
     end
-    pcs_rx_locked_set(1);
     wait_tunnels_up(resyncs_before);
+  endtask
+
+  // far end up again with its hold released, after its own restart
+  task automatic wait_far_up(real limit_ns);
+    real start;
+    bit  all_up;
+    start = $realtime;
+    forever begin
+      all_up = 1;
+      for (int t = 0; t < 4; t++)
+        if (!far[t].up || far[t].resyncing || far[t].hold)
+          all_up = 0;
+      if (all_up || failed)
+        break;
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("far tunnels not up %0.0f ns after their restart", $realtime - start));
+        return;
+      end
+      #200;
+    end
   endtask
 
   // every tunnel sent a RESYNC (at least count in all) and is UP with the hold released
@@ -516,7 +609,7 @@ module istres_utr_tb;
     start = $realtime;
     forever begin
       bit quiet;
-      quiet = neighbour.idle() && thru_to_east.size() == 0 && thru_to_west.size() == 0
+      quiet = neighbour.idle() && thru_to_east.size() == 0 && thru_west_due() == 0
               && far_side.thru_inject.size() == 0;
       for (int p = 0; p < 4; p++)
         if (out_unacked[p].size() != 0 || out_required(p) != 0 || far[p].in_backlog() != 0)
@@ -777,8 +870,8 @@ module istres_utr_tb;
         far_side.tx_relaxed_until_ns = now + length_ns + 3_000.0;
         relaxed_until_ns = now + length_ns + 3.0 * timeout_ns + 30_000.0;
         thru_loss_until_ns = now + length_ns + 5_000.0;
+        our_tunnels_restart(now);
         for (int t = 0; t < 4; t++) begin
-          tunnel_flushed(t, now);
           far[t].expect_resync = 1;
           far[t].loss_possible = 1;
         end
@@ -951,6 +1044,52 @@ module istres_utr_tb;
     for (int t = 0; t < 4; t++)
       if (far[t].probes_received != 0)
         fail($sformatf("tunnel %0d probed while idle", t));
+    if (!failed)
+      idle_slot_return();
+  endtask
+
+  // Three bulk IN frames fill the general slots of tunnel 1 and the link goes idle long
+  // enough for its gate to close. The host then reads them, and the slot-free notices
+  // must wake the tunnel and bring the credits back to the far end.
+  task automatic idle_slot_return();
+    int  data_before;
+    int  used;
+    real start;
+    note("idle: slots read after the gate closed");
+    data_before = far_side.frames_seen[1][FRAME_DATA];
+    for (int k = 0; k < 3; k++)
+      queue_in(1, 7'd15, 4'd2, 128);
+    start = $realtime;
+    while ((far[1].used[CLASS_GENERAL] != 3 || far[1].sent != 0) && !failed) begin
+      if ($realtime - start > 20_000.0) begin
+        fail($sformatf("tunnel 1 took %0d of three bulk IN frames, %0d unacknowledged",
+                       far[1].used[CLASS_GENERAL], far[1].sent));
+        return;
+      end
+      #200;
+    end
+    if (far[1].todo[CLASS_GENERAL].size() != 0 || distance(far[1].peer_credit[CLASS_GENERAL], far[1].used[CLASS_GENERAL]) != 0)
+      fail($sformatf("tunnel 1 granted %0d general credits with three slots full", far[1].peer_credit[CLASS_GENERAL]));
+    #(4.0 * timeout_ns);
+    in_packets(1, 7'd15, 4'd2, 3);
+    if (failed) return;
+    start = $realtime;
+    used = far[1].used[CLASS_GENERAL];
+    while (distance(far[1].peer_credit[CLASS_GENERAL], 8'(used)) != 3 && !failed) begin
+      if ($realtime - start > 10_000.0) begin
+        fail($sformatf("far end holds %0d general credits for tunnel 1 %0.0f ns after the host read three slots",
+                       distance(far[1].peer_credit[CLASS_GENERAL], 8'(used)), $realtime - start));
+        return;
+      end
+      #100;
+    end
+    note($sformatf("credits back at the far end %0.0f ns after the last read", $realtime - start));
+    for (int k = 0; k < 3; k++)
+      queue_in(1, 7'd15, 4'd2, 64);
+    in_packets(1, 7'd15, 4'd2, 3);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (far_side.frames_seen[1][FRAME_DATA] != data_before)
+      fail("tunnel 1 sent a DATA frame with no OUT traffic");
   endtask
 
   task automatic test_link();
@@ -1046,11 +1185,25 @@ module istres_utr_tb;
     if (far[0].data_accepted < 270)
       fail($sformatf("tunnel 0 delivered only %0d frames for the wrap", far[0].data_accepted));
 
-    // relock with rotated lanes and PCS skip cycles: every tunnel resynchronizes
+    // Relock with rotated lanes and PCS skip cycles. Nothing restarts: no RESYNC, the
+    // sequence numbers go on, and every tunnel probes once the link is back.
     note("link: relock with rotated lanes");
     far_side.skip_rate = 40;
-    relock(2000, 2);
-    if (failed) return;
+    begin
+      int         resyncs_before;
+      logic [7:0] expected_before[4];
+      resyncs_before = resyncs_min();
+      for (int t = 0; t < 4; t++)
+        expected_before[t] = far[t].rx_expected;
+      relock(2000, 2);
+      if (failed) return;
+      if (resyncs_min() != resyncs_before)
+        fail("a tunnel resynchronized after a relock");
+      for (int t = 0; t < 4; t++)
+        if (far[t].rx_expected != expected_before[t] || far[t].link_probes_received == 0)
+          fail($sformatf("tunnel %0d after the relock: far end expects sequence %0d (before %0d), %0d probes",
+                         t, far[t].rx_expected, expected_before[t], far[t].link_probes_received));
+    end
     fork
       out_packets(1, 7'd41, 3, 200, 2);
       begin
@@ -1145,13 +1298,106 @@ module istres_utr_tb;
       fail($sformatf("tunnel 3 granted %0d endpoint-0 frames with one slot", far[3].used[CLASS_EP0]));
     in_packets(3, 7'd53, 4'd0, 2);
     wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (!failed)
+      credits_control_behind_bulk();
+  endtask
+
+  // Both directions of a bulk endpoint blocked at once on port 3: the host leaves bulk IN
+  // data unread, and the far device takes no more bulk OUT data. A control read on
+  // endpoint 0 must still go through all three stages, while every bulk OUT and PING that
+  // the host keeps sending gets NAK.
+  task automatic credits_control_behind_bulk();
+    logic [7:0] setup_bytes[$];
+    logic [7:0] payload[$];
+    logic [7:0] empty[$];
+    bit         accepted;
+    bit         bulk_stop;
+    int         bulk_tries;
+    int         delivered;
+    real        start;
+    note("credits: control read behind a bulk endpoint blocked both ways");
+
+    // IN: three slots full and a fourth frame ready at the far end, which must not take
+    // it into its ring without a credit
+    for (int k = 0; k < 4; k++)
+      queue_in(3, 7'd54, 4'd2, 256);
+    start = $realtime;
+    while ((far[3].used[CLASS_GENERAL] != 3 || far[3].sent != 0) && !failed && $realtime - start < 30_000.0)
+      #200;
+    if (far[3].todo[CLASS_GENERAL].size() != 1 || far[3].ring.size() != 0)
+      fail($sformatf("far tunnel 3 holds %0d bulk IN frames in its ring and %0d waiting, expected 0 and 1",
+                     far[3].ring.size(), far[3].todo[CLASS_GENERAL].size()));
+
+    // OUT: the far device keeps its general slots, so three packets use up the credits
+    far_hold_general[3] = 1;
+    out_packets(3, 7'd54, 3, 64, 1);
+    wait_port_quiet(3, 3.0 * timeout_ns + 20_000.0);
+    #(5_000);
+    if (far[3].occupied[CLASS_GENERAL] != 3)
+      fail($sformatf("far tunnel 3 holds %0d bulk OUT packets, expected 3", far[3].occupied[CLASS_GENERAL]));
+
+    bulk_stop  = 0;
+    bulk_tries = 0;
+    fork
+      begin
+        int answer;
+        while (!bulk_stop && !failed) begin
+          make_payload(64, payload);
+          host3.out_transaction(PID_OUT, 7'd54, 4'd1, host3.host_toggle[host3.context_key(7'd54, 4'd1, 0)],
+                                payload, 0, answer);
+          if (answer != host3.ANSWER_NAK)
+            fail($sformatf("bulk OUT with no far-end credit got %s", host3.answer_name(answer)));
+          host3.ping_transaction(7'd54, 4'd1, answer);
+          if (answer != host3.ANSWER_NAK)
+            fail($sformatf("bulk PING with no far-end credit got %s", host3.answer_name(answer)));
+          bulk_tries++;
+          #(1_000);
+        end
+      end
+      begin
+        setup_bytes = {8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h40, 8'h00};
+        delivered = out_delivered_count[3];
+        host_send_out(3, 7'd54, 4'd0, setup_bytes, 1, accepted, 20);
+        if (!accepted)
+          fail("SETUP behind the blocked bulk endpoint not accepted");
+        start = $realtime;
+        while (out_delivered_count[3] <= delivered && !failed && $realtime - start < 20_000.0)
+          #100;
+        if (out_delivered_count[3] <= delivered)
+          fail("SETUP behind the blocked bulk endpoint never reached the far end");
+        queue_in(3, 7'd54, 4'd0, 64);
+        in_packets(3, 7'd54, 4'd0, 1, 400);
+        delivered = out_delivered_count[3];
+        host_send_out(3, 7'd54, 4'd0, empty, 0, accepted, 40);
+        if (!accepted)
+          fail("status stage behind the blocked bulk endpoint not accepted");
+        start = $realtime;
+        while (out_delivered_count[3] <= delivered && !failed && $realtime - start < 20_000.0)
+          #100;
+        if (out_delivered_count[3] <= delivered)
+          fail("status stage behind the blocked bulk endpoint never reached the far end");
+        bulk_stop = 1;
+      end
+    join
+    if (failed) return;
+    if (far[3].todo[CLASS_GENERAL].size() != 1)
+      fail("far tunnel 3 sent its fourth bulk IN frame with the slots still full");
+    note($sformatf("credits: %0d bulk OUT and PING pairs refused during the control read", bulk_tries));
+
+    far_hold_general[3] = 0;
+    out_packets(3, 7'd54, 1, 64, 1);
+    in_packets(3, 7'd54, 4'd2, 4);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
   endtask
 
   // per-tunnel consumption by the far device
   bit far_consume_enable[4];
+  bit far_hold_general[4];
   initial
-    for (int t = 0; t < 4; t++)
+    for (int t = 0; t < 4; t++) begin
       far_consume_enable[t] = 1;
+      far_hold_general[t]   = 0;
+    end
 
   task automatic test_through();
     logic [31:0] value;
@@ -1174,15 +1420,41 @@ module istres_utr_tb;
     if (failed) return;
 
     // normal through traffic both ways, with gaps on both sides
+    // thru_out_ready high in nine cycles of ten is still faster than the link
     note("through: both directions with gaps");
     neighbour.valid_gaps = 4;
-    neighbour.ready_gaps = 4;
+    neighbour.ready_gaps = 9;
     for (int k = 0; k < 8; k++) begin
       queue_east($urandom_range(128), 0);
       queue_west($urandom_range(128), 4'(1 + $urandom_range(14)), 0, 0);
     end
     wait_quiet(50_000.0);
     if (failed) return;
+
+    // A neighbour that takes a word in four cycles of five falls behind a stream of long
+    // frames. Frames are then cut with the complemented CRC or dropped whole, and counted.
+    note("through: neighbour slower than the link");
+    begin
+      int west;
+      int cut;
+      reg_read(REG_THRU_TRUNCATED, value);
+      west = thru_west_count;
+      cut  = thru_truncated_count;
+      neighbour.ready_gaps = 4;
+      for (int k = 0; k < 8; k++)
+        queue_west(128, 4'd1, 0, 1);
+      wait_quiet(50_000.0);
+      if (failed) return;
+      neighbour.ready_gaps = 9;
+      #(1_000);
+      reg_read(REG_THRU_TRUNCATED, value);
+      note($sformatf("through: %0d of 8 frames whole, %0d cut, THRU_TRUNCATED %0d", thru_west_count - west,
+                     thru_truncated_count - cut, value));
+      if (thru_truncated_count == cut)
+        fail("no through frame cut with the neighbour slower than the link");
+      if (int'(value) != 8 - (thru_west_count - west))
+        fail($sformatf("THRU_TRUNCATED reads %0d with %0d of 8 frames not whole", value, 8 - (thru_west_count - west)));
+    end
 
     // finding 3: a corrupted through frame in each direction leaves with a bad CRC
     note("through: corrupted frames");
@@ -1200,6 +1472,7 @@ module istres_utr_tb;
     note("through: thru_out_ready held low");
     ahb.write(REG_THRU_TRUNCATED, 0);
     ahb.write(REG_CRC_ERRORS, 0);
+    west = thru_truncated_count;
     queue_west(128, 4'd1, 0, 1);
     fork
       begin
@@ -1220,8 +1493,8 @@ module istres_utr_tb;
     queue_west(16, 4'd1, 0, 0);
     wait_quiet(20_000.0);
     if (failed) return;
-    if (thru_truncated_count != 1)
-      fail($sformatf("%0d through frames cut with thru_out_ready low for 8 us, expected 1", thru_truncated_count));
+    if (thru_truncated_count != west + 1)
+      fail($sformatf("%0d through frames cut with thru_out_ready low for 8 us, expected 1", thru_truncated_count - west));
     #(1_000);
     ahb.read(REG_THRU_TRUNCATED, value);
     if (value != 1)
@@ -1262,6 +1535,8 @@ module istres_utr_tb;
     note("through: tunnels disabled, gates closed");
     ahb.write(REG_CTRL, 32'h0000_0000);
     #(3.0 * timeout_ns);
+    for (int t = 0; t < 4; t++)
+      far[t].answer_due_ns = -1.0;
     east = thru_east_count;
     west = thru_west_count;
     queue_west(6, 4'd2, 0, 0);
@@ -1276,6 +1551,7 @@ module istres_utr_tb;
     begin
       int resyncs_before;
       resyncs_before = resyncs_min();
+      our_tunnels_restart($realtime);
       for (int t = 0; t < 4; t++)
         far[t].start_resync($realtime);
       wait_tunnels_up(resyncs_before);
@@ -1576,28 +1852,41 @@ module istres_utr_tb;
     end
   endtask
 
-  // M6: a relock while a bulk slot is full flushes it, so three new frames fit
+  // M6: the link goes down with a bulk slot full and three payloads queued at the far end
+  // that have not left. Nothing is lost: the slot keeps its data and its credit, so only two
+  // of the new frames fit until the host reads the old one, and all of them arrive once.
   task automatic case_m6();
-    note("protocol M6: relock with a full slot");
+    int used_before;
+    note("protocol M6: link loss with a full slot and payloads queued at the far end");
     queue_in(0, 7'd105, 4'd1, 20);
     while (far[0].in_backlog() != 0 && !failed)
       #200;
-    relock(2000, 1);
+    used_before = far[0].used[CLASS_GENERAL];
+    link_down(1);
     for (int k = 0; k < 3; k++)
       queue_in(0, 7'd105, 4'd2, 20);
+    #(2000);
+    link_back(1);
+    wait_link_probes();
+    #(10_000);
+    if (far[0].used[CLASS_GENERAL] != used_before + 2)
+      fail($sformatf("M6: the far end sent %0d general frames after the relock with one of three slots full",
+                     far[0].used[CLASS_GENERAL] - used_before));
+    in_packets(0, 7'd105, 4'd1, 1);
     in_packets(0, 7'd105, 4'd2, 3);
     wait_quiet(3.0 * timeout_ns + 20_000.0);
     expect_no_in_data(0, 7'd105, 4'd1);
   endtask
 
-  // M2: both ends resynchronize, the far end misses our RESYNC_ACK and repeats its RESYNC
+  // M2: both ends resynchronize (ENABLE on our side), the far end misses our RESYNC_ACK and
+  // repeats its RESYNC
   task automatic case_m2();
     note("protocol M2: repeated RESYNC after both ends resynchronize");
     for (int t = 0; t < 4; t++) begin
       far_side.drop_ours_type[t] = FRAME_RESYNC_ACK;
       far_side.drop_ours[t] = 1;
     end
-    relock(2000, 0);
+    enable_cycle(2000.0);
     for (int t = 0; t < 4; t++) begin
       far_side.drop_ours[t] = 0;
       far_side.drop_ours_type[t] = 0;
@@ -1613,31 +1902,36 @@ module istres_utr_tb;
     wait_quiet(3.0 * timeout_ns + 20_000.0);
   endtask
 
-  // M7: our CONTROL that ends the far end's hold is lost while only the far end has data
+  // M7: the far end takes a core reset during an outage, so it sends RESYNC after the
+  // link-up and our tunnels restart on it. Our CONTROL that ends its hold is lost while only
+  // the far end has DATA queued, and its probe must bring the CONTROL again. Port 3 has
+  // used up its endpoint contexts in M5 and M8, so this runs on port 1.
   task automatic case_m7();
     real start;
-    note("protocol M7: lost CONTROL after a resync");
-    for (int k = 0; k < 2; k++)
-      queue_in(3, 7'd107, 4'd1, 50);
-    begin
-      int probes;
-      probes = far[3].probes_sent;
-      far_side.drop_ours_type[3] = FRAME_CONTROL;
-      far_side.drop_ours[3] = 1000;
-      fork
-        relock(2000, 3);
-        begin
-          start = $realtime;
-          while (far[3].probes_sent == probes && !failed && $realtime - start < 6.0 * timeout_ns + 30_000.0)
-            #200;
-          far_side.drop_ours[3] = 0;
-          far_side.drop_ours_type[3] = 0;
-        end
-      join
-      if (far[3].probes_sent == probes)
-        fail("M7: the far end never probed while held");
+    int  probes;
+    note("protocol M7: far end reset in an outage, our CONTROL after its RESYNC lost");
+    probes = far[1].probes_sent;
+    far_side.drop_ours_type[1] = FRAME_CONTROL;
+    far_side.drop_ours[1] = 1000;
+    link_down(1);
+    #(2000);
+    relaxed_until_ns = $realtime + 3.0 * timeout_ns + 30_000.0;
+    for (int t = 0; t < 4; t++) begin
+      far[t].start_resync($realtime);
+      tunnel_flushed(t, $realtime);
     end
-    in_packets(3, 7'd107, 4'd1, 2);
+    link_back(3);
+    for (int k = 0; k < 2; k++)
+      queue_in(1, 7'd107, 4'd1, 50);
+    start = $realtime;
+    while (far[1].probes_sent == probes && !failed && $realtime - start < 6.0 * timeout_ns + 30_000.0)
+      #200;
+    far_side.drop_ours[1] = 0;
+    far_side.drop_ours_type[1] = 0;
+    if (far[1].probes_sent == probes)
+      fail("M7: the far end never probed while held");
+    wait_far_up(3.0 * timeout_ns + 20_000.0);
+    in_packets(1, 7'd107, 4'd1, 2);
     wait_quiet(3.0 * timeout_ns + 20_000.0);
   endtask
 
@@ -1743,6 +2037,233 @@ module istres_utr_tb;
     if (!failed) case_m9();
   endtask
 
+
+  // Link outages in mid-exchange, and through frames whose source stops
+
+  // A through frame stopped on the link must end on thru_out within about 20 core cycles of a
+  // loss of lock or a link_rx_rst_n, and 192 core cycles after its last word when the words
+  // stop with the lock held. The bench allows 24 cycles for the first and adds them to the second.
+  localparam int THRU_CUT_PROMPT_CYCLES = 24;
+  localparam int THRU_STALL_CYCLES      = 192;
+
+  task automatic test_outage();
+    bring_up(16'd600);
+    if (!failed) outage_mid_exchange();
+    if (!failed) outage_through_rx_reset();
+    if (!failed) outage_through_words_stop();
+    if (!failed) outage_through_from_idle();
+    if (!failed) outage_through_lock();
+  endtask
+
+  // The far end has OUT frame N but its acknowledgment has not come back, tunnel 1 has three
+  // unread slots, and an IN frame for port 2 is on the wire when the line breaks both ways.
+  // After the relock frame N must not arrive twice, the IN frame must reach the host once,
+  // and tunnel 1 must grant nothing beyond its free slots.
+  task automatic outage_mid_exchange();
+    logic [7:0] payload[$];
+    bit         accepted;
+    int         accepted_before;
+    int         delivered_before;
+    real        start;
+    note("outage: link lost between a DATA frame and its acknowledgment");
+
+    for (int k = 0; k < 3; k++)
+      queue_in(1, 7'd61, 4'd2, 100);
+    start = $realtime;
+    while ((far[1].used[CLASS_GENERAL] != 3 || far[1].sent != 0) && !failed && $realtime - start < 20_000.0)
+      #200;
+    if (far[1].used[CLASS_GENERAL] != 3)
+      fail($sformatf("tunnel 1 took %0d of three bulk IN frames", far[1].used[CLASS_GENERAL]));
+
+    far[0].freeze_ack = 1;
+    far[0].frozen_ack = far[0].rx_expected;
+    accepted_before  = far[0].data_accepted;
+    delivered_before = out_delivered_count[0];
+    make_payload(48, payload);
+    host_send_out(0, 7'd60, 4'd1, payload, 0, accepted);
+    while (far[0].data_accepted == accepted_before && !failed)
+      #50;
+
+    queue_in(2, 7'd62, 4'd1, 512);
+    start = $realtime;
+    while (!(far_side.current_frame != null && far_side.current_source == 2 && far_side.words_out >= 60)
+           && !failed && $realtime - start < 20_000.0)
+      @(posedge link_rx_clk);
+    if (far_side.current_source != 2)
+      fail("the IN frame for port 2 never went on the wire");
+    link_down(1);
+    far[0].freeze_ack = 0;
+
+    // the host goes on while the link is down
+    fork
+      begin
+        logic [7:0] more[$];
+        bit         taken;
+        make_payload(60, more);
+        host_send_out(0, 7'd60, 4'd2, more, 0, taken);
+      end
+      begin
+        #(3_000);
+        link_back(1);
+        wait_link_probes();
+      end
+    join
+    if (failed) return;
+
+    in_packets(2, 7'd62, 4'd1, 1);
+    #(5_000);
+    if (distance(far[1].peer_credit[CLASS_GENERAL], far[1].used[CLASS_GENERAL]) != 0)
+      fail($sformatf("tunnel 1 grants %0d general credits after the relock with its three slots unread",
+                     distance(far[1].peer_credit[CLASS_GENERAL], far[1].used[CLASS_GENERAL])));
+    wait_port_quiet(0, 3.0 * timeout_ns + 20_000.0);
+    if (far[0].data_accepted != accepted_before + 2 || out_delivered_count[0] != delivered_before + 2)
+      fail($sformatf("tunnel 0: the far end took %0d new frames for 2 packets", far[0].data_accepted - accepted_before));
+
+    // the acknowledgment of frame N reached the proxy, so the endpoint takes a new packet
+    make_payload(16, payload);
+    host_send_out(0, 7'd60, 4'd1, payload, 0, accepted, 40);
+    in_packets(1, 7'd61, 4'd2, 3);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    note($sformatf("outage: tunnel 0 replays %0d, duplicates at the far end %0d", far[0].replays_seen,
+                   far[0].duplicates_received));
+  endtask
+
+  // A 134-word through frame is half out on thru_out when something stops its source.
+  task automatic through_half_out(output int ended, output int truncated);
+    real start;
+    ended     = neighbour.frames_ended;
+    truncated = thru_truncated_count;
+    queue_west(128, 4'd1, 0, 1);
+    start = $realtime;
+    while (!(neighbour.received.size() >= 60) && !failed && $realtime - start < 20_000.0)
+      @(posedge core_clk);
+    if (neighbour.received.size() < 60)
+      fail("the through frame never reached 60 words on thru_out");
+  endtask
+
+  task automatic expect_through_cut(int ended, int truncated, real since, real bound, string cause);
+    real start;
+    start = $realtime;
+    while (neighbour.frames_ended == ended && !failed && $realtime - start < bound + 20_000.0)
+      @(posedge core_clk);
+    if (failed) return;
+    if (neighbour.frames_ended == ended)
+      fail($sformatf("the through frame stopped by %s never ended on thru_out", cause));
+    else if (thru_truncated_count != truncated + 1)
+      fail($sformatf("the through frame stopped by %s did not end as a cut frame", cause));
+    else if (neighbour.last_end_ns - since > bound)
+      fail($sformatf("the through frame stopped by %s ended %0.0f ns later, bound %0.0f ns", cause,
+                     neighbour.last_end_ns - since, bound));
+    else
+      note($sformatf("through frame cut %0.0f ns after %s", neighbour.last_end_ns - since, cause));
+  endtask
+
+  // frames both ways after a through cut
+  task automatic through_frames_pass();
+    int west;
+    west = thru_west_count;
+    queue_west(40, 4'd1, 0, 0);
+    queue_west(128, 4'd2, 0, 0);
+    queue_east(30, 0);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (thru_west_count != west + 2 && !failed)
+      fail("through frames after the cut did not all arrive whole");
+  endtask
+
+  // link_rx_rst_n in mid-frame; the transmit side must go on meanwhile
+  task automatic outage_through_rx_reset();
+    int  ended;
+    int  truncated;
+    int  data_before;
+    real since;
+    note("outage: through frame cut by link_rx_rst_n");
+    fork
+      out_packets(3, 7'd63, 6, 64, 2);
+      begin
+        through_half_out(ended, truncated);
+        data_before = far_side.frames_seen[3][FRAME_DATA];
+        since = $realtime;
+        pulse_reset("link_rx", 100.0);
+        expect_through_cut(ended, truncated, since, THRU_CUT_PROMPT_CYCLES * core_period, "link_rx_rst_n");
+        while ($realtime < since + 5_000.0)
+          #100;
+        if (far_side.frames_seen[3][FRAME_DATA] == data_before && !failed)
+          fail("tunnel 3 sent no DATA frame in 5 us after link_rx_rst_n");
+      end
+    join
+    through_frames_pass();
+  endtask
+
+  // The far end stops sending in mid-frame with the lock held. A pause of 0.8 of the limit
+  // cuts nothing; a longer one cuts the frame.
+  task automatic outage_through_words_stop();
+    int  ended;
+    int  truncated;
+    int  west;
+    real since;
+    note("outage: words of a through frame stop");
+    west = thru_west_count;
+    far_side.pause_after_words = 61;
+    far_side.pause_cycles = int'(0.8 * THRU_STALL_CYCLES * core_period / 10.0);
+    queue_west(128, 4'd1, 0, 0);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (thru_west_count != west + 1 && !failed)
+      fail("a through frame paused below the stall limit did not arrive whole");
+
+    far_side.pause_cycles = 0;
+    through_half_out(ended, truncated);
+    far_side.link_cut(0);
+    since = $realtime;
+    expect_through_cut(ended, truncated, since, (THRU_STALL_CYCLES + THRU_CUT_PROMPT_CYCLES) * core_period,
+                       "its words stopping");
+    far_side.link_restore();
+    far_side.pause_after_words = -1;
+    through_frames_pass();
+  endtask
+
+  // Every tunnel idle and the receiver idle, so their gates are closed: each frame from
+  // thru_in must still reach the PCS.
+  task automatic outage_through_from_idle();
+    int  east;
+    real start;
+    note("outage: through frames from thru_in with every tunnel idle");
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    for (int k = 0; k < 4 && !failed; k++) begin
+      #(3.0 * timeout_ns + 100.0 * k);
+      east = thru_east_count;
+      queue_east(1 + 40 * k, 0);
+      start = $realtime;
+      while (thru_east_count == east && !failed && $realtime - start < 5_000.0)
+        @(posedge core_clk);
+      if (thru_east_count == east)
+        fail($sformatf("through frame %0d from thru_in did not reach the PCS with every tunnel idle", k));
+    end
+  endtask
+
+  // The lock falls as the words stop. Our transmit side must go on while the lock is low.
+  task automatic outage_through_lock();
+    int  ended;
+    int  truncated;
+    int  frames_before;
+    real since;
+    note("outage: through frame cut by a loss of lock");
+    through_half_out(ended, truncated);
+    frames_before = far_side.frames_in_outage[3];
+    fork
+      out_packets(3, 7'd64, 2, 64, 2);
+      begin
+        since = $realtime;
+        link_down(0, 0.0);
+        expect_through_cut(ended, truncated, since, THRU_CUT_PROMPT_CYCLES * core_period, "the loss of lock");
+        #(6_000);
+        if (far_side.frames_in_outage[3] == frames_before && !failed)
+          fail("tunnel 3 sent nothing on pcs_tx in 6 us with pcs_rx_locked low");
+        link_back(0);
+        wait_link_probes();
+      end
+    join
+    through_frames_pass();
+  endtask
 
   // each reset alone in mid-traffic, then an access in the first cycle after it
   task automatic test_resets();
@@ -1866,6 +2387,22 @@ module istres_utr_tb;
       #(5_000);
       wait_quiet(3.0 * timeout_ns + 20_000.0);
     end
+
+    // The far end's IN frame is 23 words on the wire, so steps of 40 ns from its start word
+    // put the reset before, inside and after its arrival. It must reach the host once.
+    note("reset_sweep: link_rx_rst_n over the arrival of an IN frame");
+    for (int step = 0; step < 8 && !failed; step++) begin
+      real start;
+      queue_in(1, 7'd91, 4'd1, 64);
+      start = $realtime;
+      while (!(far_side.current_frame != null && far_side.current_source == 1 && far_side.words_out > 0)
+             && !failed && $realtime - start < 20_000.0)
+        @(posedge link_rx_clk);
+      #(40.0 * step);
+      pulse_reset("link_rx", 100.0);
+      in_packets(1, 7'd91, 4'd1, 1);
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+    end
   endtask
 
   initial begin
@@ -1926,6 +2463,7 @@ module istres_utr_tb;
       "proxy":       test_proxy();
       "resets":      test_resets();
       "reset_sweep": test_reset_sweep();
+      "outage":      test_outage();
       "protocol":    test_protocol();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase

@@ -37,6 +37,8 @@ module thru_port (
   logic [31:0] received[$];
   int          frames_received;
   int          truncated_received;
+  int          frames_ended;
+  real         last_end_ns;
   bit          last_valid;
   bit          last_ready;
   logic [31:0] last_data;
@@ -52,6 +54,8 @@ module thru_port (
     words_taken        = 0;
     frames_received    = 0;
     truncated_received = 0;
+    frames_ended       = 0;
+    last_end_ns        = 0;
     wait_cycles        = 0;
     in_valid           = 0;
     in_data            = 0;
@@ -139,6 +143,8 @@ module thru_port (
     else if (out_valid && out_ready) begin
       received.push_back(out_data);
       if (out_last) begin
+        frames_ended++;
+        last_end_ns = $realtime;
         frame_arrived();
         received.delete();
       end
@@ -156,6 +162,13 @@ module thru_port (
       out_ready <= 1'b1;
   end
 
+  function automatic bit starts_like(thru_record r);
+    foreach (received[i])
+      if (i < 5 && i < r.frame.word.size() && received[i] != r.frame.word[i])
+        return 0;
+    return 1;
+  endfunction
+
   function automatic void frame_arrived();
     thru_record  r;
     logic [31:0] body[$];
@@ -165,6 +178,9 @@ module thru_port (
       return;
     end
     r = thru_to_west.pop_front();
+    // a frame cut early on the link, or given up whole, may never show up here
+    while (r.may_vanish && thru_to_west.size() > 0 && !starts_like(r))
+      r = thru_to_west.pop_front();
     expected = r.frame.word;
     expected.push_back(r.frame.crc);
     if (received == expected) begin
@@ -180,8 +196,9 @@ module thru_port (
           fail($sformatf("truncated through frame differs from the one sent in word %0d", i));
           return;
         end
-      if (received[received.size() - 1] == crc32_words(body)) begin
-        fail("truncated through frame leaves with a good CRC");
+      if (received[received.size() - 1] != ~crc32_words(body)) begin
+        fail($sformatf("truncated through frame of %0d words ends with %08x, not the complemented CRC %08x",
+                       received.size(), received[received.size() - 1], ~crc32_words(body)));
         return;
       end
       truncated_received++;

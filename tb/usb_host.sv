@@ -631,6 +631,8 @@ module usb_host #(
     for (int attempt = 0; attempt < tries; attempt++) begin
       if (failed)
         return;
+      // a utmi_rst_n during the tries clears the contexts at both ends
+      void'(context_touch(key));
       in_transaction(address, endpoint, acknowledge, answer, toggle, payload);
       if (answer == ANSWER_DATA) begin
         if (toggle != in_toggle[key] && !relaxed($realtime)) begin
