@@ -3,17 +3,18 @@
 // Frames for this zone go to the tunnel bus through a fixed delay, so that
 // rx_wake leads the first word by four cycles. Frames for other zones leave
 // cut-through on the through bus with the hop decremented and the CRC word
-// corrected, and one that the through path holds up too long is cut short.
+// corrected. A frame that the through path holds up too long, or whose words
+// stop coming, is cut short, so the through bus always sees its end.
 module receiver
   import istres_pkg::*;
 (
   input  logic        clk,
   input  logic        clk_free,
   input  logic        rst_n,
-  input  logic        link_rx_clk,
-  input  logic        link_rx_rst_n,
   input  logic        core_raw_rst_n,
   input  logic        link_rx_raw_rst_n,
+  input  logic        link_rx_clk,
+  input  logic        link_rx_rst_n,
 
   input  logic [31:0] pcs_rx_data,
   input  logic [3:0]  pcs_rx_ctrl,
@@ -54,9 +55,18 @@ module receiver
   // up to eight words, and the FIFO holds 32.
   localparam logic [5:0] STALL_LIMIT = 6'd22;
 
+  // An open frame whose words stop for this many core cycles is ended. A
+  // healthy frame pauses only for PCS skip cycles and for the idle words of a
+  // through frame whose source had thru_in_valid low, which the interface
+  // limits to 32 cycles per hop.
+  localparam logic [7:0] GAP_LIMIT = 8'd192;
+
+  // Once the lock or the crossing reset shows the source has stopped, a few
+  // cycles are enough for the words already written to come out.
+  localparam logic [7:0] STOP_LIMIT = 8'd8;
+
   logic        entry_valid;
   logic [33:0] entry;
-  logic        link_lost;
 
   logic        fifo_valid;
   logic [33:0] fifo_data;
@@ -101,6 +111,13 @@ module receiver
 
   logic        new_frame;
   logic        cut;
+  logic        stop_cut;
+  logic        frame_cut;
+  logic        crossing_in_reset;
+  logic        source_stopped;
+  logic        source_stopped_next;
+  logic [7:0]  gap_count;
+  logic        gap_over;
   logic        in_frame;
   logic        tunnel_frame;
   logic        through_frame;
@@ -148,9 +165,8 @@ module receiver
     .entry         (entry)
   );
 
-  // A link_rx reset reaches the core side as link_lost from the receive FIFO's
-  // handshake, and clears the frame state, the delay line and the through
-  // queue as a synchronous reset would.
+  // A link_rx reset empties the FIFO and shows here as crossing_in_reset.
+  // The frame state is kept, so that an open frame can still be ended.
   receive_fifo u_receive_fifo (
     .wr_clk        (link_rx_clk),
     .wr_rst_n      (link_rx_rst_n),
@@ -161,7 +177,7 @@ module receiver
     .rd_sync_clk   (clk_free),
     .rd_rst_n      (rst_n),
     .rd_peer_rst_n (link_rx_raw_rst_n),
-    .rd_peer_reset (link_lost),
+    .rd_peer_reset (crossing_in_reset),
     .rd_valid      (fifo_valid),
     .rd_data       (fifo_data),
     .rd_ready      (fifo_pop),
@@ -182,9 +198,6 @@ module receiver
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      check_valid <= 1'b0;
-      level_high  <= 1'b0;
-    end else if (link_lost) begin
       check_valid <= 1'b0;
       level_high  <= 1'b0;
     end else begin
@@ -211,13 +224,15 @@ module receiver
   // what the word in the check stage is
   assign new_frame     = check_valid && check_start && !frame_open;
   assign cut           = check_valid && frame_open && (check_start || check_error);
+  assign stop_cut      = !check_valid && frame_open && gap_over;
+  assign frame_cut     = cut || stop_cut;
   assign in_frame      = check_valid && frame_open && !check_start && !check_error;
   assign tunnel_frame  = in_frame && !frame_through;
   assign through_frame = in_frame && frame_through && !frame_drop;
 
   // tunnel bus
   assign emit_word   = (new_frame && !length_bad && header_hop == 4'd0) || (tunnel_frame && !at_crc_word);
-  assign emit_end    = (tunnel_frame && at_crc_word) || (cut && !frame_through);
+  assign emit_end    = (tunnel_frame && at_crc_word) || (frame_cut && !frame_through);
   assign emit_tunnel = new_frame ? header_tunnel : frame_tunnel;
 
   // through bus
@@ -229,7 +244,7 @@ module receiver
   assign give_up       = through_wait && level_high;
   assign push_word     = through_word && !through_wait;
   assign push_crc      = through_frame && at_crc_word;
-  assign push_cut      = (give_up && !through_start) || (cut && frame_through && !frame_drop);
+  assign push_cut      = (give_up && !through_start) || (frame_cut && frame_through && !frame_drop);
   assign push          = push_word || push_crc || push_cut;
 
   // The corrected CRC is the received one XOR the difference that the new hop
@@ -260,7 +275,7 @@ module receiver
       frame_drop_next    = give_up;
       frame_tunnel_next  = header_tunnel;
       remaining_next     = 8'(HEADER_WORDS - 1) + header_length;
-    end else if (cut) begin
+    end else if (frame_cut) begin
       frame_open_next = 1'b0;
     end else if (in_frame && consume) begin
       frame_open_next = !at_crc_word;
@@ -269,14 +284,26 @@ module receiver
     end
   end
 
+  // source watch: words of an open frame that stop coming
+  assign gap_over            = (gap_count == GAP_LIMIT) || (source_stopped && gap_count >= STOP_LIMIT);
+  assign source_stopped_next = frame_open_next && (source_stopped || !link_up || crossing_in_reset);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_open    <= 1'b0;
-      frame_through <= 1'b0;
-      frame_drop    <= 1'b0;
-      frame_tunnel  <= '0;
-      remaining     <= '0;
-    end else if (link_lost) begin
+      gap_count      <= '0;
+      source_stopped <= 1'b0;
+    end else begin
+      source_stopped <= source_stopped_next;
+      if (frame_open_next && !check_valid_next) begin
+        gap_count <= gap_count + 8'd1;
+      end else begin
+        gap_count <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_open    <= 1'b0;
       frame_through <= 1'b0;
       frame_drop    <= 1'b0;
@@ -321,12 +348,6 @@ module receiver
       line_first  <= '0;
       line_ok     <= '0;
       line_tunnel <= '0;
-    end else if (link_lost) begin
-      line_valid  <= '0;
-      line_end    <= '0;
-      line_first  <= '0;
-      line_ok     <= '0;
-      line_tunnel <= '0;
     end else begin
       line_valid[1]  <= emit_word;
       line_end[1]    <= emit_end;
@@ -363,8 +384,6 @@ module receiver
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= '0;
-    end else if (link_lost) begin
       queue_count <= '0;
     end else begin
       queue_count <= queue_count_next;
@@ -420,15 +439,6 @@ module receiver
       crc_error      <= 1'b0;
       thru_truncated <= 1'b0;
       frame_received <= 1'b0;
-    end else if (link_lost) begin
-      rx_wake        <= '0;
-      thru_wake      <= 1'b0;
-      wake_history   <= '0;
-      thru_valid     <= 1'b0;
-      busy           <= 1'b0;
-      crc_error      <= 1'b0;
-      thru_truncated <= 1'b0;
-      frame_received <= 1'b0;
     end else begin
       rx_wake        <= rx_wake_next;
       thru_wake      <= thru_wake_next;
@@ -437,8 +447,9 @@ module receiver
       busy           <= check_valid_next || frame_open_next || emit_word || emit_end ||
                         (|line_valid[DELAY-1:1]) || (|line_end[DELAY-1:1]) ||
                         (queue_count_next != 3'd0);
-      crc_error      <= (new_frame && length_bad) || cut || (tunnel_frame && at_crc_word && !crc_match);
-      thru_truncated <= give_up;
+      crc_error      <= (new_frame && length_bad) || (frame_cut && !frame_through) ||
+                        (tunnel_frame && at_crc_word && !crc_match);
+      thru_truncated <= give_up || (frame_cut && frame_through && !frame_drop);
       frame_received <= tunnel_frame && at_crc_word && crc_match;
     end
   end
