@@ -11,8 +11,8 @@ estimate_parasitics -placement
 # at most 8 sinks. The builder runs twice in this session, and the second
 # run stops in characterization (CTS-0065) unless the wire unit is given,
 # and crashes while it writes dummy loads unless they are left out.
-set tree_options {-buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_8
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60
+set tree_options {-buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50
     -distance_between_buffers 100 -wire_unit 18 -dont_use_dummy_load -apply_ndr none}
 
 # Ordinary trees
@@ -332,7 +332,7 @@ foreach name $gate_names {
             set sum_y [expr {$sum_y + [lindex $member 2]}]
             lappend leaf_pins [lindex $member 3]
         }
-        add_buffer sg13g2_buf_4 $free_net($name) $leaf_pins \
+        add_buffer sg13g2_buf_8 $free_net($name) $leaf_pins \
             [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] core_clk_${name}_leaf
     }
     puts "cts: [llength $pins] ungated flops on the $name tap, $clusters leaf buffers"
@@ -353,6 +353,16 @@ estimate_parasitics -placement
 # brackets of clk_tunnel\[N\] in braces and the tree builder then finds no net.
 clock_tree_synthesis -clk_nets [join $tree_names " "] {*}$tree_options
 repair_clock_nets
+
+# Gate drivers
+# The builder puts its root buffer at the centre of the region's sinks, up
+# to 500 um from the gate, and the gate cell (sg13g2_slgcp_1) then drives
+# that wire with a 1.2 ns edge. A strong buffer beside each gate takes the
+# wire instead.
+foreach name $gate_names {
+    set gated_net [[$gate($name) findITerm GCLK] getNet]
+    add_buffer sg13g2_buf_16 $gated_net [input_pins $gated_net] [location $gate($name)] core_clk_${name}_drive
+}
 
 # Fanout limit on the clock nets
 set splits 0
@@ -476,6 +486,43 @@ proc macro_groups {clock root} {
     return $groups
 }
 
+# Leaf slew
+# Small trees and the builder's upper levels reach some registers over a
+# long wire, and sign-off allows 150 ps at their clock pins at the typical
+# corner. Such registers get buffers of their own, four to a buffer.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_buffers 0
+foreach port {core_clk link_tx_clk link_rx_clk utmi_clk hclk} {
+    foreach net [clock_nets_below [[$block findBTerm $port] getNet]] {
+        set slow_pins {}
+        foreach pin [sink_pins_on $net] {
+            if {[get_property [get_pins $pin] slew_max] > 0.2} {
+                lappend slow_pins $pin
+            }
+        }
+        if {[llength $slow_pins] == 0} {
+            continue
+        }
+        set keyed {}
+        foreach pin $slow_pins {
+            lassign [pin_point $pin] x y
+            lappend keyed [list [expr {round($y / 20.0)}] $x $pin]
+        }
+        set keyed [lsort -real -index 1 [lsort -integer -index 0 $keyed]]
+        for {set first 0} {$first < [llength $keyed]} {incr first 4} {
+            set pins {}
+            foreach entry [lrange $keyed $first [expr {$first + 3}]] {
+                lappend pins [lindex $entry 2]
+            }
+            add_buffer sg13g2_buf_8 $net $pins [pin_centre $pins] [$net getName]_leaf
+            incr leaf_buffers
+        }
+    }
+}
+puts "cts: $leaf_buffers buffers for registers with slow clock edges"
+detailed_placement
+
 # Groups of core_clk
 set groups {}
 foreach name $gate_names {
@@ -584,6 +631,51 @@ foreach group $groups {
 }
 puts "cts: $total_pads pad buffers in [llength $groups] groups"
 detailed_placement
+
+# Root delay of the ordinary trees
+# In shift one test clock drives all five trees, so the crossings and the
+# port registers see the difference of the trees' latencies as skew. Each
+# ordinary tree is delayed as a whole at its port, by a chain of buffers,
+# to the mean latency of core_clk. Two rounds correct the stage count.
+proc clock_means {groups latencies} {
+    set sums [dict create]
+    foreach group $groups {
+        set clock [dict get $group clock]
+        set count [llength [dict get $group sinks]]
+        dict incr counts $clock $count
+        set mean [lindex [dict get $latencies [dict get $group label]] 0]
+        dict set sums $clock [expr {([dict exists $sums $clock] ? [dict get $sums $clock] : 0.0) + $mean * $count}]
+    }
+    set means [dict create]
+    dict for {clock sum} $sums {
+        dict set means $clock [expr {$sum / max(1, [dict get $counts $clock])}]
+    }
+    return $means
+}
+
+set root_stage 0.1
+set root_pads [dict create]
+for {set round 0} {$round < 2} {incr round} {
+    set means [clock_means $groups [mean_latencies $groups]]
+    set core_mean [dict get $means core_clk]
+    foreach clock {link_tx_clk link_rx_clk utmi_clk hclk} {
+        set count [expr {int(round(($core_mean - [dict get $means $clock]) / $root_stage))}]
+        set port_net [[$block findBTerm $clock] getNet]
+        set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+        set place [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+            [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+        for {set pad 0} {$pad < $count} {incr pad} {
+            add_buffer sg13g2_buf_8 $port_net [input_pins $port_net] $place ${clock}_root
+            dict incr root_pads $clock
+        }
+    }
+    detailed_placement
+}
+set means [clock_means $groups [mean_latencies $groups]]
+dict for {clock mean} $means {
+    puts [format "cts: %-12s mean latency %.3f ns, %d root buffers" $clock $mean \
+        [expr {[dict exists $root_pads $clock] ? [dict get $root_pads $clock] : 0}]]
+}
 
 write_db $build_dir/3_cts.tree.odb
 

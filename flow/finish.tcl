@@ -20,7 +20,7 @@ if {[info exists ::env(HANDOFF_MODE)]} {
 }
 
 set ::clock_tree_built 1
-load_stage $build_dir/4_route.odb
+load_stage $build_dir/5_eco.odb
 set block [ord::get_db_block]
 
 global_connect
@@ -31,11 +31,8 @@ write_def $build_dir/final.def
 write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $build_dir/final.v
 
 # Figures at both corners from extracted parasitics
-# extract_parasitics alone leaves the timer without them, so they go
-# through a SPEF.
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+# Sign-off's extraction settings, one SPEF a corner.
+extract_signoff_parasitics $build_dir/final
 set_propagated_clock [all_clocks]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

@@ -2,22 +2,26 @@
 
 CTS_INPUTS := $(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl $(FUNC_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/route.tcl $(FUNC_SDC)
-FINISH_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
+ECO_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/eco.tcl $(FUNC_SDC)
+FINISH_INPUTS := $(FLOW_DIR)/5_eco.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
 
 INPUTS_3_cts = $(CTS_INPUTS)
 INPUTS_4_route = $(ROUTE_INPUTS)
+INPUTS_5_eco = $(ECO_INPUTS)
 INPUTS_final = $(FINISH_INPUTS)
 
 # The input hash needs the previous stage's database, so that stage is
 # built first. Only a change of content reruns a stage.
 $(FLOW_DIR)/3_cts.inputs: | $(FLOW_DIR)/2_place.odb
 $(FLOW_DIR)/4_route.inputs: | $(FLOW_DIR)/3_cts.odb
-$(FLOW_DIR)/final.inputs: | $(FLOW_DIR)/4_route.odb
+$(FLOW_DIR)/5_eco.inputs: | $(FLOW_DIR)/4_route.odb
+$(FLOW_DIR)/final.inputs: | $(FLOW_DIR)/5_eco.odb
 
-.PHONY: cts route finish clock-report clock-report-bad
+.PHONY: cts route eco finish clock-report clock-report-bad
 
 cts: $(FLOW_DIR)/3_cts.odb
 route: $(FLOW_DIR)/4_route.odb
+eco: $(FLOW_DIR)/5_eco.odb
 finish: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_func.sdc $(FLOW_DIR)/final_shift.sdc
 
 $(FLOW_DIR)/3_cts.odb: $(FLOW_DIR)/3_cts.inputs
@@ -31,6 +35,13 @@ $(FLOW_DIR)/4_route.odb: $(FLOW_DIR)/4_route.inputs
 	$(PNR_ENV) $(OPENROAD) -no_init -exit flow/route.tcl > $(FLOW_DIR)/logs/4_route.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/4_route.log; exit 1; }
 	@grep -E '^(grt|route):' $(FLOW_DIR)/logs/4_route.log
+
+# Repair on sign-off's parasitics, as a round on the routed database
+$(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PNR_ENV) $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_eco.log; exit 1; }
+	@grep -E '^eco' $(FLOW_DIR)/logs/5_eco.log
 
 # final.odb, final.def and final.v come from one run.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs

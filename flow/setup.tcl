@@ -47,6 +47,13 @@ proc read_timing_views {} {
 # The clock gates are instantiated by hand and sighold has no use here.
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 
+# Repair limit
+# Liberty allows 2.5 ns of slew at the slow corner, which let the resizer
+# leave sg13g2_buf_1 fanout chains of 2 ns slew on the reset and control
+# nets. The flow repairs to a tighter limit of its own; the hand-off
+# constraints do not carry it.
+set flow_max_transition 1.0
+
 # Keep-out around every macro, um
 set macro_halo 10.0
 
@@ -72,19 +79,47 @@ proc set_flow_layers {} {
 
 # Parasitics estimate
 # Per-layer values are the correlation of the kit's OpenROAD platform
-# against extracted parasitics, in kohm and pF per um.
+# against extracted parasitics, in kohm and pF per um. Sign-off extracts
+# with 20 ohm per cut on Via1 to Via4 and 4 ohm on TopVia1, and scales
+# capacitance by 1.12 at the slow corner and 0.88 at the fast one, so the
+# estimate does the same. With the tech LEF's 2 ohm cuts the flow saw
+# neither the slew of long nets nor 1 ns of the routed setup miss.
 proc set_flow_rc {} {
-    set_layer_rc -layer Metal1 -resistance 8.546e-03 -capacitance 1e-10
-    set_layer_rc -layer Metal2 -resistance 2.535e-03 -capacitance 1.691e-04
-    set_layer_rc -layer Metal3 -resistance 1.543e-03 -capacitance 1.828e-04
-    set_layer_rc -layer Metal4 -resistance 6.314e-04 -capacitance 1.665e-04
-    set_layer_rc -layer Metal5 -resistance 6.841e-04 -capacitance 8.574e-05
-    foreach via {Via1 Via2 Via3 Via4} {
-        set_layer_rc -via $via -resistance 2.0e-03
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set_layer_rc -corner $corner -layer Metal1 -resistance 8.546e-03 -capacitance [expr {1e-10 * $scale}]
+        set_layer_rc -corner $corner -layer Metal2 -resistance 2.535e-03 -capacitance [expr {1.691e-04 * $scale}]
+        set_layer_rc -corner $corner -layer Metal3 -resistance 1.543e-03 -capacitance [expr {1.828e-04 * $scale}]
+        set_layer_rc -corner $corner -layer Metal4 -resistance 6.314e-04 -capacitance [expr {1.665e-04 * $scale}]
+        set_layer_rc -corner $corner -layer Metal5 -resistance 6.841e-04 -capacitance [expr {8.574e-05 * $scale}]
+        foreach via {Via1 Via2 Via3 Via4} {
+            set_layer_rc -corner $corner -via $via -resistance 2.0e-02
+        }
+        set_layer_rc -corner $corner -via TopVia1 -resistance 4.0e-03
+        set_wire_rc -corner $corner -signal -resistance 2.073e-03 -capacitance [expr {1.731e-04 * $scale}]
+        set_wire_rc -corner $corner -clock -resistance 2.486e-03 -capacitance [expr {1.448e-04 * $scale}]
     }
-    set_layer_rc -via TopVia1 -resistance 4.0e-04
-    set_wire_rc -signal -resistance 2.073e-03 -capacitance 1.731e-04
-    set_wire_rc -clock -resistance 2.486e-03 -capacitance 1.448e-04
+}
+
+# Extraction as sign-off does it
+# The rules file holds no cut resistance, so the cuts get sign-off's
+# values before extraction, and each corner reads the SPEF with its
+# capacitance scale.
+proc extract_signoff_parasitics {spef_prefix} {
+    define_process_corner -ext_model_index 0 X
+    foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+    write_spef ${spef_prefix}.spef
+    set channel [open ${spef_prefix}.spef]
+    set text [read $channel]
+    close $channel
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set channel [open ${spef_prefix}_$corner.spef w]
+        puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+        close $channel
+        read_spef -corner $corner ${spef_prefix}_$corner.spef
+    }
 }
 
 # Constraints
@@ -111,6 +146,7 @@ proc load_stage {odb} {
     set_flow_layers
     set_flow_rc
     read_constraints $func_sdc
+    set_max_transition $::flow_max_transition [current_design]
 }
 
 # Netlists that split buses into single bits escape the brackets in port

@@ -21,9 +21,8 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Parasitics
-# A routed database is extracted with the kit's rules, a placed one is
-# estimated from placement. extract_parasitics alone leaves the timer
-# without them, so they go through a SPEF.
+# A routed database is extracted as sign-off extracts it, a placed one is
+# estimated from placement.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -32,10 +31,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-    set spef [file rootname $::env(CLOCK_DB)].clock_report.spef
-    write_spef $spef
-    read_spef $spef
+    extract_signoff_parasitics [file rootname $::env(CLOCK_DB)].clock_report
 } else {
     estimate_parasitics -placement
 }
