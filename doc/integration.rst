@@ -45,7 +45,10 @@ chip joins them from TopMetal2 with vias along each strap. The block draws no To
 chip's TopMetal2 straps may pass anywhere over it, and they must keep the kit's wide-metal spacing
 (5 um where a line wider than 5 um runs beside another for more than 50 um). The static IR drop limit
 of 3% per rail is shared between the chip and the block, so the chip's own grid should stay within
-its part of it.
+its part of it. The block's drop is computed with the chip feeding each rail where horizontal
+TopMetal2 straps cross the TopMetal1 straps, one VDD and one VSS strap in every 150 um of height (VDD
+at 75 um, VSS at 150 um and then every 150 um). A chip grid with fewer crossings over the block
+must be analysed again with its own feed points.
 
 Clocks and resets
 -----------------
