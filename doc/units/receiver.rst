@@ -145,8 +145,8 @@ least four cycles. It stays high until the cycle of that frame's ``rx_end``, and
 unless another frame for tunnel N follows.
 
 With the FIFO empty, a frame word on ``pcs_rx_data`` reaches the tunnel bus after three
-``link_rx_clk`` cycles of input register, alignment and sorting, the pointer synchronizer (two or
-three ``clk_free`` cycles), the check stage and the four bus stages.
+``link_rx_clk`` cycles of input register, alignment and sorting, the pointer synchronizer (four or
+five ``clk_free`` cycles), the check stage and the four bus stages.
 
 Through bus
 ^^^^^^^^^^^
@@ -199,9 +199,10 @@ A larger limit would hold the neighbour's mux longer for nothing.
 
 A loss of lock and a reset of the crossing each tell us that nothing more of the frame will come.
 The words already written before the lock fell still arrive back to back, and the counter starts
-after the last of them, so 8 cycles are enough. The crossing reset is seen through a two-flop
-synchronizer on ``clk_free`` (``u_crossing_sync``). It empties the FIFO but leaves the core side,
-so the frame state survives it and the frame can be ended. When the lock falls while
+after the last of them, so 8 cycles are enough. The crossing reset is the receive FIFO's
+``rd_peer_reset`` level, which its ``crossing_reset`` raises two ``clk_free`` edges after
+``link_rx_rst_n`` falls and holds until the handshake is complete. It empties the FIFO but leaves
+the core side, so the frame state survives it and the frame can be ended. When the lock falls while
 ``link_rx_clk`` still runs, the aligner's error entry usually closes the frame first.
 
 Events
