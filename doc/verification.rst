@@ -18,10 +18,26 @@ tunnel frame), the CRC, every header field, the sequence numbers, that a go-back
 NAK or a full replay timeout since the last DATA frame or acknowledgment, that a replayed frame
 carries the content of the original, that no frame goes out again well after its acknowledgment,
 that acknowledgments never run ahead of what was sent, that credits never exceed the free slots
-or the slots the host has read, that NAKs without a gap are probes at most one per timeout, and
-that nothing but a RESYNC follows a core reset or relock. Each OUT frame is matched to the packet
-the host had accepted, and each IN packet the host reads is matched to the frame the far end sent
-for that endpoint, in order and exactly once.
+or the slots the host has read, and that NAKs without a gap are probes at most one per timeout.
+Each OUT frame is matched to the packet the host had accepted, and each IN packet the host reads is
+matched to the frame the far end sent for that endpoint, in order and exactly once.
+
+Restarts and link loss are checked as the plan's section Link loss states. After a core reset or
+an ``ENABLE`` rise nothing but a RESYNC may come first, and a RESYNC at any other time fails the
+run. A relock restarts nothing, so the far end expects our sequence numbers to go on, and each
+tunnel that was up must send its probe within 10 us of the link-up. Every NAK that the far end
+delivers to an up tunnel must be answered by a replay or a CONTROL frame within 10 us. The far end
+times a replay by the start of the frames on the link, and it counts an acknowledgment as having
+restarted our timer only when it left 2 us or more before the replay, because one still on its way
+restarted nothing.
+
+The far end models a line break as the PCS would see it. Its words stop at once, the frame it was
+sending is lost, and 100 ns later ``pcs_rx_locked`` falls. In the runs with an outage both ways it
+also drops whatever our block sends until the link is back. When the link returns, it sends idle
+words for 24 cycles before the next frame, so that our aligner can lock, and each far tunnel that
+is up sends its own probe ahead of any DATA frame. The far end hands the acknowledgment and credits
+of a frame to the scoreboards only when the frame's last word is out, so counts in a frame cut by
+the break are never taken as delivered.
 
 The host model checks every proxy answer against the states the proxy may be in, since the far
 end's acknowledgments and credits reach the proxy with some delay. It follows the pending flags,
@@ -31,11 +47,16 @@ the host packet, as the proxy section of :doc:`plan` states, and never later tha
 keeps ``rx_active`` low one cycle after the last byte and leaves at least ten cycles before a DATA
 packet, within the two rules the proxy section gives for the host side.
 
+The neighbour model checks that ``thru_out_`` holds its word while ready is low, that every
+through frame arrives whole, and that a frame which may be cut arrives as a prefix of the frame
+sent, ending with exactly the complement of the correct CRC of the words before it. A frame cut on
+the link before its first words crossed, or given up whole, may be missing.
+
 Runs
 ----
 
 Every run prints ``BENCH PASS`` as its last line when all checks held. The times are Verilator
-wall times on the development machine.
+wall times in the sign-off run of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -49,83 +70,130 @@ wall times on the development machine.
        ``FIGURE frame_cycles`` and the window ``load_from_ns`` to ``load_to_ns``, checks that the PCS
        carries frames in at least 95% of the cycles while the through source is backlogged
      - 4
-     - passes, ``frame_cycles`` 134, 0.2 s
+     - passes, ``frame_cycles`` 134, 0.1 s
    * - ``test=idle``
      - links up and every tunnel idle for three timeouts, no frame at all on the PCS (no probe,
-       nothing on ``thru_out_``), window ``idle_from_ns`` to ``idle_to_ns``
+       nothing on ``thru_out_``), window ``idle_from_ns`` to ``idle_to_ns``. Then three bulk IN
+       frames fill tunnel 1's general slots, the link stays idle for four timeouts so the gate can
+       close, and the host reads them: the far end must hold three new credits within 10 us and
+       its next three frames must reach the host, with no DATA frame from tunnel 1
      -
      - passes, 0.2 s
    * - ``test=link``
      - a corrupted and a lost IN frame, our DATA frame lost, acknowledgments lost so our replay
        timer fires (``REPLAYS``), duplicate IN frames, 270 frames each way across the sequence wrap
-       with a loss near it, relock with the lanes rotated and PCS skip cycles, ``STATUS``
+       with a loss near it, relock with the lanes rotated and PCS skip cycles (no RESYNC, the far
+       end's expected sequence unchanged, a probe from every tunnel), ``STATUS``
      - 6
-     - passes, 1.1 s
+     - passes, 0.9 s
    * - ``test=credits``
      - an abandoned bulk IN endpoint then a control read on endpoint 0, a one-way stream of
        5,120 IN bytes acknowledged by CONTROL frames alone, two-way at zero credits, the endpoint-0
-       slot full
+       slot full. Then a bulk endpoint blocked both ways on port 3: three unread IN slots with a
+       fourth frame waiting at the far end outside its ring, and the far device holding its
+       general slots after three OUT packets. Every bulk OUT and PING that the host keeps sending
+       must get NAK while SETUP, a 64-byte IN data stage and the status OUT on endpoint 0 go through
      - 1, 5
-     - passes, 0.7 s
+     - passes, 0.9 s
    * - ``test=through``
      - a through frame and a register read with the link down and every gate closed, frames both
-       ways with valid and ready gaps, a corrupted frame each way leaving with the exact corrected
-       (bad) CRC, ``thru_out_ready`` low for 8 us (one frame cut with a complemented CRC and
+       ways with valid gaps and ``thru_out_ready`` high in nine cycles of ten, a neighbour that takes
+       a word in four cycles of five (eight 134-word frames, at least one cut, each cut or dropped
+       frame counted in ``THRU_TRUNCATED``), a corrupted frame each way leaving with the exact
+       corrected (bad) CRC, ``thru_out_ready`` low for 8 us (one frame cut with a complemented CRC and
        counted, tunnel frames behind it delivered), a short stall that cuts nothing, a frame
        offered in each of 16 cycles after the previous one, tunnels disabled with through frames
        both ways
      - 2, 3, 8, 12
-     - fails, see below
+     - passes, 0.3 s
    * - ``test=proxy``
      - bad CRC5, ``rx_error``, SOF, bad CRC16, PING and OUT to a pending context, the three-packet
        queue, toggle mismatch, IN data repeated until acknowledged, zero-length and 512-byte
        packets, a 516-byte packet, every context in use (``CONTEXT_OVERFLOW``)
      -
-     - passes, 0.3 s
+     - passes, 0.2 s
    * - ``test=resets``
      - background traffic on all ports and far-end IN data, then each reset alone for 100 ns in a
        seeded order, a through frame offered right after the core reset, an AHB write and two
        reads in the first ``hclk`` cycle after ``hreset_n`` with the reset values checked, and all
        five resets together; seeds 3 and 5
      - 6, 7, 9
-     - passes with both seeds, 1.9 s
+     - passes with both seeds, 1.0 s each
    * - ``test=reset_sweep``
      - ``utmi_rst_n`` for 100 ns started in 24 steps of 3 ns across the end of an OUT packet, and
-       the next packet must reach the far end alone
+       the next packet must reach the far end alone. ``link_rx_rst_n`` for 100 ns started 0 to
+       280 ns after the start word of a 23-word IN frame in steps of 40 ns, and the frame must
+       reach the host exactly once
      - 7
-     - passes, 0.5 s
+     - passes, 0.6 s
    * - ``test=protocol``
      - the protocol model's cases M1 to M9, P1 and P2 (``tests/cases/protocol_cases.txt``), one
        task each
      - 1, 5, 6
-     - fails in M7, see below
+     - passes, 0.6 s
+   * - ``test=outage``
+     - the link lost both ways for 3 us while the far end holds our OUT frame without having
+       acknowledged it, tunnel 1 has three unread slots and a 512-byte IN frame for port 2 is 60
+       words onto the wire. Afterwards each packet arrives once, the far end holds no credit for
+       tunnel 1 beyond its free slots, and the OUT endpoint takes a new packet. A 134-word through
+       frame 60 words out on ``thru_out_`` is stopped by ``link_rx_rst_n``, by its words stopping
+       with the lock held, and by a loss of lock. Each must end with ``thru_out_last`` and the
+       complemented CRC within the receiver's limit (24 core cycles after a reset or the lock
+       falling, 216 after the words stop), a pause of 0.8 of the limit must cut nothing, frames
+       after each cut must pass, and tunnel 3 must keep sending on ``pcs_tx`` meanwhile. Last,
+       four through frames from ``thru_in_`` with every tunnel idle for three timeouts before each
+       must reach the PCS within 5 us
+     -
+     - passes, 0.2 s
 
-Around each reset the host accepts any answer for a while and learns the toggles again, IN and OUT
-data in flight may be lost, and frames cut on the PCS or the through port are allowed. Outside
-those windows every check is exact.
+Around each core reset, ``ENABLE`` rise, ``link_rx_rst_n``, ``link_tx_rst_n`` and ``utmi_rst_n`` the
+host accepts any answer for a while and learns the toggles again, and IN and OUT data that a
+restart flushes may be lost. Frames cut on the PCS or the through port are allowed there. A relock
+has no such window. Outside those windows every check is exact.
 
-Open results
-------------
+Changes with the link-up rule
+-----------------------------
 
-``test=through`` fails in its second step. With ``thru_out_ready`` low in one cycle of five at
-random, a 100-word through frame leaves ``thru_out_`` cut after 53 words with a complemented CRC.
-The interface section on the through port allows a cut only when the neighbour holds ready low
-longer than the receive FIFO covers, and the receiver section puts that at about 25 core cycles.
-With ready always high the rest of the run passes up to the step with the tunnels disabled.
+The earlier bench restarted both ends at every relock and accepted nothing but a RESYNC from our
+block after it. The relock step of ``test=link`` now expects the state to survive, and three
+protocol cases were adapted:
 
-``test=protocol`` passes M1, M4, M5, M8, M6 and M2, and then in M7 (our CONTROL after a relock lost
-until the far end probes) port 3 never gets its IN data, and the watchdog ends the run at 2.3 ms.
-Whether the bench or the block is at fault has not been found.
+.. list-table::
+   :header-rows: 1
 
-``test=resets`` with seed 1, 2 and 4 still fails in the bench's bookkeeping around resets (an IN
-packet taken as out of order after a ``link_tx_rst_n``, an OUT frame after the reset that the host
-model did not expect, a credit count after a ``utmi_rst_n``), so those seeds are not in the design
-description.
+   * - Case
+     - Before
+     - Now
+   * - M2
+     - both ends resynchronize at a relock
+     - both ends resynchronize at an ``ENABLE`` rise, with our first RESYNC_ACK lost
+   * - M6
+     - a relock flushes a full slot, so three new frames fit
+     - a link loss keeps the full slot and its credit, so two of three new frames fit until the
+       host reads it, and the three payloads queued during the outage all arrive
+   * - M7
+     - our CONTROL after a relock lost until the far end probes
+     - the far end takes a core reset during an outage and sends RESYNC after the link-up, we
+       restart on it, and our CONTROL that ends its hold is lost until it probes
+
+M7 used to hang because it ran on port 3 after M5 and M8 had taken all eight endpoint contexts of
+that port, so every IN token to a new endpoint got NAK. It now runs on port 1. The host model also
+took an IN try that spanned a ``utmi_rst_n`` as a repeat of old data, which made ``test=resets``
+fail with seeds 1, 2 and 4. With both fixed, ``test=resets`` passes with seeds 1 to 8.
+
+The step of ``test=through`` with ``thru_out_ready`` low in one cycle of five expected no cut. A
+neighbour that slow falls behind the link, and the interface now allows the cut, so that neighbour
+is a step of its own in which the cut must happen and be counted, and the step with gaps runs at
+nine cycles of ten.
 
 Not covered
 -----------
 
-The bench does not sweep the core and link resets across their crossings, only ``utmi_rst_n``. It
-does not check the DRR shares between the sources, the exact first-RESYNC timing after a reset, the
-interrupt output, or the ``TX_FRAMES`` and ``RX_FRAMES`` counters. It measures the endpoint-context
-count from ``CONTEXT_OVERFLOW`` instead of assuming it. Coverage has not been measured.
+The bench does not sweep the core and ``link_tx_rst_n`` resets across their crossings, only
+``utmi_rst_n`` and ``link_rx_rst_n``. It does not check the DRR shares between the sources, the
+exact first-RESYNC timing after a reset, the interrupt output, or the ``TX_FRAMES`` and
+``RX_FRAMES`` counters. Clock gates are seen only through their effect at the ports (no frame
+while idle, wake-up from the slot-free notices and from ``thru_in_``). It measures the
+endpoint-context count from ``CONTEXT_OVERFLOW`` instead of assuming it, while the host model
+assumes 16 and so cannot tell a refused context from an empty endpoint. Coverage has not been
+measured.

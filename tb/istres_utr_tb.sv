@@ -870,13 +870,16 @@ module istres_utr_tb;
         far_side.tx_relaxed_until_ns = now + length_ns + 3_000.0;
         relaxed_until_ns = now + length_ns + 3.0 * timeout_ns + 30_000.0;
         thru_loss_until_ns = now + length_ns + 5_000.0;
-        our_tunnels_restart(now);
-        for (int t = 0; t < 4; t++) begin
-          far[t].expect_resync = 1;
+        for (int t = 0; t < 4; t++)
           far[t].loss_possible = 1;
-        end
         thru_to_west.delete();
-        #(length_ns);
+        // A frame whose last words are already past the link_tx_clk reset synchronizer
+        // still ends whole, so the far end expects the RESYNC only from 50 ns on.
+        #(50.0);
+        our_tunnels_restart($realtime);
+        for (int t = 0; t < 4; t++)
+          far[t].expect_resync = 1;
+        #(length_ns - 50.0);
         core_rst_n = 1'b1;
       end
       "link_tx": begin
