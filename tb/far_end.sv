@@ -262,6 +262,18 @@ module far_end (
   bit          in_queue_ok;
   int          words_out;
 
+  // Counts sent while a link_rx_rst_n may have lost them are not taken as delivered, so the
+  // far tunnel sends them again in a CONTROL frame once that window is over.
+  bit          recount[4];
+
+  always @(posedge rx_clk)
+    if ($realtime >= rx_relaxed_until_ns)
+      for (int t = 0; t < 4; t++)
+        if (recount[t] && far[t] != null) begin
+          recount[t] = 0;
+          far[t].ack_owed = 1;
+        end
+
   // the frame on the wire; its counts reach our tunnel only once its last word is out
   int          current_source;
   link_frame   current_frame;
@@ -354,8 +366,10 @@ module far_end (
             corrupt_theirs[source]--;
             far[source].gap_made = 1;
           end
-          if ($realtime < rx_relaxed_until_ns)
+          if ($realtime < rx_relaxed_until_ns) begin
             far[source].gap_made = 1;
+            recount[source] = 1;
+          end
           queue_frame(f, corrupt);
           current_source = source;
           current_frame  = f;

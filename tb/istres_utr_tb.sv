@@ -328,7 +328,7 @@ module istres_utr_tb;
       if (far_consumes)
         for (int t = 0; t < 4; t++)
           for (int c = 0; c < 2; c++)
-            if (far[t] != null && far_consume_enable[t] && !(c == CLASS_GENERAL && far_hold_general[t]))
+            if (far[t] != null && far_consume_enable[t] && !far_hold[t][c])
               void'(far[t].free_slot(c));
     end
   end
@@ -969,12 +969,39 @@ module istres_utr_tb;
         busy_words++;
     end
 
+  // frames on pcs_tx as the far end saw them, and frames it sent to our tunnels
+  function automatic int frames_seen_total();
+    int count;
+    count = far_side.thru_seen + far_side.bad_frames_seen;
+    for (int t = 0; t < 4; t++)
+      for (int k = 1; k < 5; k++)
+        count += far_side.frames_seen[t][k];
+    return count;
+  endfunction
+
+  function automatic int frames_sent_total();
+    int count;
+    count = 0;
+    for (int t = 0; t < 4; t++)
+      count += far_side.frames_sent[t];
+    return count;
+  endfunction
+
   task automatic test_workload();
     real start;
     real stop;
     int  rounds;
+    int  tx_before;
+    int  rx_before;
     rounds = 3;
     bring_up(16'd1024);
+
+    // the frame counters start from a quiet link
+    #(2.0 * timeout_ns);
+    ahb.write(REG_TX_FRAMES, 0);
+    ahb.write(REG_RX_FRAMES, 0);
+    tx_before = frames_seen_total();
+    rx_before = frames_sent_total();
     for (int t = 0; t < 4; t++)
       for (int k = 0; k < rounds; k++)
         queue_in(t, 7'(10 + t), 4'd3, 512);
@@ -1013,6 +1040,21 @@ module istres_utr_tb;
     if (far_side.frame_cycles_max == 0)
       fail("no 512-byte frame seen on pcs_tx");
     $display("FIGURE frame_cycles %0d", far_side.frame_cycles_max);
+
+    // every tunnel is idle after two timeouts, so the counts hold still
+    #(2.0 * timeout_ns);
+    begin
+      logic [31:0] sent;
+      logic [31:0] received;
+      ahb.read(REG_TX_FRAMES, sent);
+      ahb.read(REG_RX_FRAMES, received);
+      note($sformatf("TX_FRAMES %0d, RX_FRAMES %0d", sent, received));
+      if (int'(sent) != frames_seen_total() - tx_before)
+        fail($sformatf("TX_FRAMES reads %0d, the far end saw %0d frames", sent, frames_seen_total() - tx_before));
+      if (int'(received) != frames_sent_total() - rx_before)
+        fail($sformatf("RX_FRAMES reads %0d, the far end sent %0d tunnel frames", received,
+                       frames_sent_total() - rx_before));
+    end
   endtask
 
   // All tunnels up and idle: with credit in both classes no timer runs and nothing is sent.
@@ -1047,8 +1089,43 @@ module istres_utr_tb;
     for (int t = 0; t < 4; t++)
       if (far[t].probes_received != 0)
         fail($sformatf("tunnel %0d probed while idle", t));
+    expect_register(REG_REPLAYS, 0, "REPLAYS with no replay");
+    expect_register(REG_CRC_ERRORS, 0, "CRC_ERRORS with no bad frame");
+    expect_register(REG_THRU_TRUNCATED, 0, "THRU_TRUNCATED with no through frame");
+    expect_register(REG_CONTEXT_OVERFLOW, 0, "CONTEXT_OVERFLOW with no token");
     if (!failed)
       idle_slot_return();
+    if (!failed)
+      idle_utmi_reset();
+  endtask
+
+  // Tunnel 2 idle with its three general slots full and its gate closed, then utmi_rst_n:
+  // the tunnel must free the slots and grant their credits again.
+  task automatic idle_utmi_reset();
+    real start;
+    int  used;
+    note("idle: utmi_rst_n with full slots and the gates closed");
+    for (int k = 0; k < 3; k++)
+      queue_in(2, 7'd16, 4'd2, 64);
+    start = $realtime;
+    while ((far[2].used[CLASS_GENERAL] != 3 || far[2].sent != 0) && !failed && $realtime - start < 20_000.0)
+      #200;
+    #(4.0 * timeout_ns);
+    used = far[2].used[CLASS_GENERAL];
+    pulse_reset("utmi", 100.0);
+    start = $realtime;
+    while (distance(far[2].peer_credit[CLASS_GENERAL], 8'(used)) != 3 && !failed) begin
+      if ($realtime - start > 10_000.0) begin
+        fail($sformatf("far end holds %0d general credits for tunnel 2 %0.0f ns after utmi_rst_n",
+                       distance(far[2].peer_credit[CLASS_GENERAL], 8'(used)), $realtime - start));
+        return;
+      end
+      #100;
+    end
+    for (int k = 0; k < 3; k++)
+      queue_in(2, 7'd16, 4'd2, 64);
+    in_packets(2, 7'd16, 4'd2, 3);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
   endtask
 
   // Three bulk IN frames fill the general slots of tunnel 1 and the link goes idle long
@@ -1147,9 +1224,13 @@ module istres_utr_tb;
     if (far[3].replays_seen == 0)
       fail("tunnel 3 did not replay while its acknowledgments were lost");
     #2000;
+    // every replay so far started with a frame that reached the far end
     ahb.read(REG_REPLAYS, value);
-    if (value == 0)
-      fail("REPLAYS still 0 after a replay timeout");
+    replays = 0;
+    for (int t = 0; t < 4; t++)
+      replays += far[t].replays_seen;
+    if (value == 0 || int'(value) != replays)
+      fail($sformatf("REPLAYS reads %0d, the far end saw %0d go-backs", value, replays));
 
     // duplicates from the far end: it loses our acknowledgments and replays frames we took
     note("link: duplicate IN frames");
@@ -1303,6 +1384,72 @@ module istres_utr_tb;
     wait_quiet(3.0 * timeout_ns + 20_000.0);
     if (!failed)
       credits_control_behind_bulk();
+    if (!failed)
+      fork
+        credits_endpoint0(0);
+        credits_endpoint0(1);
+        credits_endpoint0(2);
+        credits_endpoint0(3);
+      join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+  endtask
+
+  // The far device keeps its endpoint-0 slot, so after one SETUP the proxy has no endpoint-0
+  // credit: OUT and PING to endpoint 0 get NAK and a second SETUP no answer. Once the slot is
+  // free the status stage goes through, and two endpoint-0 IN frames need slot 0 twice.
+  task automatic credits_endpoint0(int port);
+    logic [7:0] setup_bytes[$];
+    logic [7:0] empty[$];
+    logic [6:0] address;
+    bit         accepted;
+    int         answer;
+    int         delivered;
+    real        start;
+    address = 7'(56 + port);
+    setup_bytes = {8'h00, 8'h09, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00};
+    far_hold[port][CLASS_EP0] = 1;
+    delivered = out_delivered_count[port];
+    host_send_out(port, address, 4'd0, setup_bytes, 1, accepted, 20);
+    start = $realtime;
+    while (out_delivered_count[port] == delivered && !failed && $realtime - start < 20_000.0)
+      #100;
+    #(3_000);
+    for (int k = 0; k < 2 && !failed; k++) begin
+      case (port)
+        0: host0.out_transaction(PID_OUT, address, 4'd0, 1'b1, empty, 0, answer);
+        1: host1.out_transaction(PID_OUT, address, 4'd0, 1'b1, empty, 0, answer);
+        2: host2.out_transaction(PID_OUT, address, 4'd0, 1'b1, empty, 0, answer);
+        default: host3.out_transaction(PID_OUT, address, 4'd0, 1'b1, empty, 0, answer);
+      endcase
+      if (answer != host0.ANSWER_NAK)
+        fail($sformatf("port %0d endpoint-0 OUT with no far-end credit got %s", port, host0.answer_name(answer)));
+      case (port)
+        0: host0.ping_transaction(address, 4'd0, answer);
+        1: host1.ping_transaction(address, 4'd0, answer);
+        2: host2.ping_transaction(address, 4'd0, answer);
+        default: host3.ping_transaction(address, 4'd0, answer);
+      endcase
+      if (answer != host0.ANSWER_NAK)
+        fail($sformatf("port %0d endpoint-0 PING with no far-end credit got %s", port, host0.answer_name(answer)));
+      case (port)
+        0: host0.out_transaction(PID_SETUP, address, 4'd0, 1'b0, setup_bytes, 0, answer);
+        1: host1.out_transaction(PID_SETUP, address, 4'd0, 1'b0, setup_bytes, 0, answer);
+        2: host2.out_transaction(PID_SETUP, address, 4'd0, 1'b0, setup_bytes, 0, answer);
+        default: host3.out_transaction(PID_SETUP, address, 4'd0, 1'b0, setup_bytes, 0, answer);
+      endcase
+      if (answer != host0.ANSWER_NONE)
+        fail($sformatf("port %0d SETUP with no far-end credit got %s", port, host0.answer_name(answer)));
+      #(2_000);
+    end
+    if (out_delivered_count[port] != delivered + 1)
+      fail($sformatf("port %0d sent endpoint-0 packets to the far end without credit", port));
+    far_hold[port][CLASS_EP0] = 0;
+    host_send_out(port, address, 4'd0, empty, 0, accepted, 40);
+    if (!accepted)
+      fail($sformatf("port %0d status stage not accepted once the far end freed its slot", port));
+    queue_in(port, address, 4'd0, 16);
+    queue_in(port, address, 4'd0, 24);
+    in_packets(port, address, 4'd0, 2, 400);
   endtask
 
   // Both directions of a bulk endpoint blocked at once on port 3: the host leaves bulk IN
@@ -1332,7 +1479,7 @@ module istres_utr_tb;
                      far[3].ring.size(), far[3].todo[CLASS_GENERAL].size()));
 
     // OUT: the far device keeps its general slots, so three packets use up the credits
-    far_hold_general[3] = 1;
+    far_hold[3][CLASS_GENERAL] = 1;
     out_packets(3, 7'd54, 3, 64, 1);
     wait_port_quiet(3, 3.0 * timeout_ns + 20_000.0);
     #(5_000);
@@ -1387,7 +1534,7 @@ module istres_utr_tb;
       fail("far tunnel 3 sent its fourth bulk IN frame with the slots still full");
     note($sformatf("credits: %0d bulk OUT and PING pairs refused during the control read", bulk_tries));
 
-    far_hold_general[3] = 0;
+    far_hold[3][CLASS_GENERAL] = 0;
     out_packets(3, 7'd54, 1, 64, 1);
     in_packets(3, 7'd54, 4'd2, 4);
     wait_quiet(3.0 * timeout_ns + 20_000.0);
@@ -1395,11 +1542,11 @@ module istres_utr_tb;
 
   // per-tunnel consumption by the far device
   bit far_consume_enable[4];
-  bit far_hold_general[4];
+  bit far_hold[4][2];
   initial
     for (int t = 0; t < 4; t++) begin
       far_consume_enable[t] = 1;
-      far_hold_general[t]   = 0;
+      far_hold[t]           = '{0, 0};
     end
 
   task automatic test_through();
@@ -1715,6 +1862,44 @@ module istres_utr_tb;
       if (value != base + 2)
         fail("a token to an existing context was counted as refused");
     end
+
+    // utmi_rst_n frees every context, and must not show in CONTEXT_OVERFLOW
+    note("proxy: utmi_rst_n clears the contexts and no overflow is counted");
+    ahb.write(REG_CONTEXT_OVERFLOW, 0);
+    pulse_reset("utmi", 100.0);
+    #(2_000);
+    expect_register(REG_CONTEXT_OVERFLOW, 0, "CONTEXT_OVERFLOW after utmi_rst_n");
+    host_in_token(1, 7'd90, 4'd2, answer);
+    if (answer != host1.ANSWER_NAK)
+      fail($sformatf("IN to a new context after utmi_rst_n got %s", host1.answer_name(answer)));
+    #(200);
+    expect_register(REG_CONTEXT_OVERFLOW, 0, "CONTEXT_OVERFLOW after a token to a free context");
+
+    if (!failed)
+      proxy_register_errors();
+  endtask
+
+  // Word transfers to the map only: a byte or halfword access, an unaligned address and an
+  // address past the map get the two-cycle ERROR and change nothing.
+  task automatic proxy_register_errors();
+    logic [31:0] rdata[$];
+    bit          error[$];
+    int          waits[$];
+    note("proxy: register accesses answered with ERROR");
+    ahb.write(REG_DRR_QUANTUM, 32'h0000_0040);
+    ahb.run({REG_DRR_QUANTUM, REG_DRR_QUANTUM, 12'h00D, 12'h034, 12'hFFC, REG_DRR_QUANTUM},
+            {1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0},
+            {3'd0, 3'd1, 3'd2, 3'd2, 3'd2, 3'd2},
+            {32'h0000_0011, 32'h0000_0022, 32'h0000_0033, 32'h0000_0044, 32'h0, 32'h0},
+            rdata, error, waits);
+    for (int i = 0; i < 5; i++)
+      if (!error[i])
+        fail($sformatf("AHB access %0d of the error set answered OKAY", i));
+    if (error[5])
+      fail("AHB word read of DRR_QUANTUM answered ERROR");
+    if (rdata[5] != 32'h0000_0040)
+      fail($sformatf("DRR_QUANTUM reads %08x after refused writes, expected 00000040", rdata[5]));
+    ahb.write(REG_DRR_QUANTUM, 32'h0000_0086);
   endtask
 
 
@@ -2391,6 +2576,29 @@ module istres_utr_tb;
       wait_quiet(3.0 * timeout_ns + 20_000.0);
     end
 
+    // core_rst_n held for 3 us: every proxy sees its tunnel in reset and answers NAK
+    note("reset_sweep: tokens while core_rst_n is held");
+    begin
+      int resyncs_before;
+      resyncs_before = resyncs_min();
+      make_payload(16, payload);
+      fork
+        pulse_reset("core", 3_000.0);
+        begin
+          #(1_000);
+          fork
+            tokens_in_core_reset(0, payload);
+            tokens_in_core_reset(1, payload);
+            tokens_in_core_reset(2, payload);
+            tokens_in_core_reset(3, payload);
+          join
+        end
+      join
+      wait_tunnels_up(resyncs_before);
+      out_packets(0, 7'd92, 2, 16, 2);
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+    end
+
     // The far end's IN frame is 23 words on the wire, so steps of 40 ns from its start word
     // put the reset before, inside and after its arrival. It must reach the host once.
     note("reset_sweep: link_rx_rst_n over the arrival of an IN frame");
@@ -2406,6 +2614,26 @@ module istres_utr_tb;
       in_packets(1, 7'd91, 4'd1, 1);
       wait_quiet(3.0 * timeout_ns + 20_000.0);
     end
+  endtask
+
+  task automatic tokens_in_core_reset(int port, logic [7:0] payload[$]);
+    int answer;
+    case (port)
+      0: host0.out_transaction(PID_OUT, 7'd93, 4'd1, 1'b0, payload, 0, answer);
+      1: host1.out_transaction(PID_OUT, 7'd93, 4'd1, 1'b0, payload, 0, answer);
+      2: host2.out_transaction(PID_OUT, 7'd93, 4'd1, 1'b0, payload, 0, answer);
+      default: host3.out_transaction(PID_OUT, 7'd93, 4'd1, 1'b0, payload, 0, answer);
+    endcase
+    if (answer != host0.ANSWER_NAK)
+      fail($sformatf("port %0d OUT during core_rst_n got %s", port, host0.answer_name(answer)));
+    case (port)
+      0: host0.ping_transaction(7'd93, 4'd1, answer);
+      1: host1.ping_transaction(7'd93, 4'd1, answer);
+      2: host2.ping_transaction(7'd93, 4'd1, answer);
+      default: host3.ping_transaction(7'd93, 4'd1, answer);
+    endcase
+    if (answer != host0.ANSWER_NAK)
+      fail($sformatf("port %0d PING during core_rst_n got %s", port, host0.answer_name(answer)));
   endtask
 
   initial begin
