@@ -1609,7 +1609,7 @@ module istres_utr_tb;
     // finding 3: a corrupted through frame in each direction leaves with a bad CRC
     note("through: corrupted frames");
     neighbour.valid_gaps = 0;
-    neighbour.ready_gaps = 4;
+    neighbour.ready_gaps = 9;
     queue_east(20, 1);
     queue_west(20, 4'd1, 1, 0);
     queue_east(3, 0);
