@@ -68,20 +68,22 @@ wall times in the sign-off run of the bench.
    * - ``test=workload``
      - three 512-byte OUT and IN packets on each port, 16 through frames each way, prints
        ``FIGURE frame_cycles`` and the window ``load_from_ns`` to ``load_to_ns``, checks that the PCS
-       carries frames in at least 95% of the cycles while the through source is backlogged
+       carries frames in at least 95% of the cycles while the through source is backlogged, and
+       ``TX_FRAMES`` and ``RX_FRAMES`` equal to the frames the far end saw and sent
      - 4
      - passes, ``frame_cycles`` 134, 0.1 s
    * - ``test=idle``
      - links up and every tunnel idle for three timeouts, no frame at all on the PCS (no probe,
-       nothing on ``thru_out_``), window ``idle_from_ns`` to ``idle_to_ns``. Then three bulk IN
-       frames fill tunnel 1's general slots, the link stays idle for four timeouts so the gate can
-       close, and the host reads them: the far end must hold three new credits within 10 us and
-       its next three frames must reach the host, with no DATA frame from tunnel 1
+       nothing on ``thru_out_``), window ``idle_from_ns`` to ``idle_to_ns``, every event counter at 0.
+       Then three bulk IN frames fill tunnel 1's general slots, the link stays idle for four
+       timeouts so the gate can close, and the host reads them: the far end must hold three new
+       credits within 10 us and its next three frames must reach the host, with no DATA frame from
+       tunnel 1. The same with tunnel 2 and a ``utmi_rst_n`` instead of the reads
      -
      - passes, 0.2 s
    * - ``test=link``
      - a corrupted and a lost IN frame, our DATA frame lost, acknowledgments lost so our replay
-       timer fires (``REPLAYS``), duplicate IN frames, 270 frames each way across the sequence wrap
+       timer fires (``REPLAYS`` equal to the go-backs the far end saw), duplicate IN frames, 270 frames each way across the sequence wrap
        with a loss near it, relock with the lanes rotated and PCS skip cycles (no RESYNC, the far
        end's expected sequence unchanged, a probe from every tunnel), ``STATUS``
      - 6
@@ -92,15 +94,18 @@ wall times in the sign-off run of the bench.
        slot full. Then a bulk endpoint blocked both ways on port 3: three unread IN slots with a
        fourth frame waiting at the far end outside its ring, and the far device holding its
        general slots after three OUT packets. Every bulk OUT and PING that the host keeps sending
-       must get NAK while SETUP, a 64-byte IN data stage and the status OUT on endpoint 0 go through
+       must get NAK while SETUP, a 64-byte IN data stage and the status OUT on endpoint 0 go through.
+       Last, on every port the far device keeps its endpoint-0 slot after a SETUP: OUT and PING to
+       endpoint 0 get NAK and a second SETUP no answer until the slot is free, and two endpoint-0
+       IN frames follow
      - 1, 5
      - passes, 0.9 s
    * - ``test=through``
      - a through frame and a register read with the link down and every gate closed, frames both
        ways with valid gaps and ``thru_out_ready`` high in nine cycles of ten, a neighbour that takes
        a word in four cycles of five (eight 134-word frames, at least one cut, each cut or dropped
-       frame counted in ``THRU_TRUNCATED``), a corrupted frame each way leaving with the exact
-       corrected (bad) CRC, ``thru_out_ready`` low for 8 us (one frame cut with a complemented CRC and
+       frame counted in ``THRU_TRUNCATED``), then at nine cycles of ten again a corrupted frame
+       each way leaving with the exact corrected (bad) CRC, ``thru_out_ready`` low for 8 us (one frame cut with a complemented CRC and
        counted, tunnel frames behind it delivered), a short stall that cuts nothing, a frame
        offered in each of 16 cycles after the previous one, tunnels disabled with through frames
        both ways
@@ -109,7 +114,9 @@ wall times in the sign-off run of the bench.
    * - ``test=proxy``
      - bad CRC5, ``rx_error``, SOF, bad CRC16, PING and OUT to a pending context, the three-packet
        queue, toggle mismatch, IN data repeated until acknowledged, zero-length and 512-byte
-       packets, a 516-byte packet, every context in use (``CONTEXT_OVERFLOW``)
+       packets, a 516-byte packet, every context in use (``CONTEXT_OVERFLOW``), ``utmi_rst_n``
+       freeing the contexts with no overflow counted, byte, halfword, unaligned and out-of-map
+       register accesses answered with ERROR and changing nothing
      -
      - passes, 0.2 s
    * - ``test=resets``
@@ -121,7 +128,8 @@ wall times in the sign-off run of the bench.
      - passes with both seeds, 1.0 s each
    * - ``test=reset_sweep``
      - ``utmi_rst_n`` for 100 ns started in 24 steps of 3 ns across the end of an OUT packet, and
-       the next packet must reach the far end alone. ``link_rx_rst_n`` for 100 ns started 0 to
+       the next packet must reach the far end alone. ``core_rst_n`` held for 3 us with OUT and PING
+       answered NAK on every port. ``link_rx_rst_n`` for 100 ns started 0 to
        280 ns after the start word of a 23-word IN frame in steps of 40 ns, and the frame must
        reach the host exactly once
      - 7
@@ -183,16 +191,20 @@ fail with seeds 1, 2 and 4. With both fixed, ``test=resets`` passes with seeds 1
 
 The step of ``test=through`` with ``thru_out_ready`` low in one cycle of five expected no cut. A
 neighbour that slow falls behind the link, and the interface now allows the cut, so that neighbour
-is a step of its own in which the cut must happen and be counted, and the step with gaps runs at
-nine cycles of ten.
+is a step of its own in which the cut must happen and be counted, and the other steps run at nine
+cycles of ten.
+
+The far end takes a frame of ours that ends within 50 ns of ``core_rst_n`` falling as one sent
+before the reset, because the words already past the ``link_tx_clk`` reset synchronizer still
+finish it. It repeats its counts in a CONTROL frame after each ``link_rx_rst_n`` window, since the
+bench cannot tell whether a frame sent in the window reached our tunnel.
 
 Not covered
 -----------
 
 The bench does not sweep the core and ``link_tx_rst_n`` resets across their crossings, only
 ``utmi_rst_n`` and ``link_rx_rst_n``. It does not check the DRR shares between the sources, the
-exact first-RESYNC timing after a reset, the interrupt output, or the ``TX_FRAMES`` and
-``RX_FRAMES`` counters. Clock gates are seen only through their effect at the ports (no frame
+exact first-RESYNC timing after a reset, or the interrupt output. Clock gates are seen only through their effect at the ports (no frame
 while idle, wake-up from the slot-free notices and from ``thru_in_``). It measures the
 endpoint-context count from ``CONTEXT_OVERFLOW`` instead of assuming it, while the host model
 assumes 16 and so cannot tell a refused context from an empty endpoint. Coverage has not been

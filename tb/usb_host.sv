@@ -314,8 +314,11 @@ module usb_host #(
     payload.delete();
     toggle = 0;
     if (answer == ANSWER_DATA) begin
+      // a packet cut by utmi_rst_n counts as a bad one
       if (reply.size() < 3) begin
-        fail($sformatf("port %0d data packet of %0d bytes", PORT, reply.size()));
+        if (!relaxed($realtime) && !in_reset)
+          fail($sformatf("port %0d data packet of %0d bytes", PORT, reply.size()));
+        answer = ANSWER_OTHER;
         bus_give();
         return;
       end
