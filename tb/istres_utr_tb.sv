@@ -417,6 +417,16 @@ module istres_utr_tb;
     end
   end
 
+  // the bench's view of REPLAY_TIMEOUT after a write
+  function automatic void set_timeout(logic [15:0] cycles);
+    replay_timeout = cycles;
+    timeout_ns = real'(replay_timeout + 1) * core_period;
+    for (int t = 0; t < 4; t++) begin
+      far[t].timeout_ns     = timeout_ns;
+      far[t].our_timeout_ns = timeout_ns;
+    end
+  endfunction
+
   // release every reset, program the timeout, and wait for each tunnel to come up
   task automatic bring_up(logic [15:0] timeout_cycles, bit lock = 1);
     logic [31:0] value;
@@ -1125,7 +1135,14 @@ module istres_utr_tb;
     for (int k = 0; k < 3; k++)
       queue_in(2, 7'd16, 4'd2, 64);
     in_packets(2, 7'd16, 4'd2, 3);
+
+    // and the ingress crossing works again once the reset window is over
+    while (relaxed($realtime))
+      #500;
+    out_packets(2, 7'd16, 2, 32, 1);
     wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (out_required(2) != 0 || out_delivered_count[2] < 2)
+      fail("tunnel 2 delivered no OUT packet after utmi_rst_n");
   endtask
 
   // Three bulk IN frames fill the general slots of tunnel 1 and the link goes idle long
@@ -2558,6 +2575,8 @@ module istres_utr_tb;
   task automatic test_reset_sweep();
     logic [7:0] payload[$];
     bit         accepted;
+    int         tx_before;
+    int         rx_before;
     bring_up(16'd300);
     note("reset_sweep: utmi_rst_n over the end of an OUT packet");
     for (int step = 0; step < 24 && !failed; step++) begin
@@ -2577,26 +2596,81 @@ module istres_utr_tb;
     end
 
     // core_rst_n held for 3 us: every proxy sees its tunnel in reset and answers NAK
-    note("reset_sweep: tokens while core_rst_n is held");
-    begin
-      int resyncs_before;
+    // A new REPLAY_TIMEOUT written meanwhile must reach the core once the reset is over: the
+    // first RESYNC comes one new timeout after the release. The link is idle, so no frame may
+    // arrive bad, and the frame counters must match the far end. Then two short core resets
+    // with one far-end frame between them, which must be received once only.
+    note("reset_sweep: tokens and a register write while core_rst_n is held");
+    for (int round = 0; round < 2 && !failed; round++) begin
+      int          resyncs_before;
+      real         released;
+      real         first;
+      logic [31:0] value;
+      // the far device frees no slot meanwhile, so the far end sends nothing of its own
+      far_consumes = 0;
+      #(2_000);
       resyncs_before = resyncs_min();
       make_payload(16, payload);
-      fork
-        pulse_reset("core", 3_000.0);
-        begin
-          #(1_000);
-          fork
-            tokens_in_core_reset(0, payload);
-            tokens_in_core_reset(1, payload);
-            tokens_in_core_reset(2, payload);
-            tokens_in_core_reset(3, payload);
-          join
-        end
-      join
+      ahb.write(REG_CRC_ERRORS, 0);
+      ahb.write(REG_TX_FRAMES, 0);
+      ahb.write(REG_RX_FRAMES, 0);
+      tx_before = frames_seen_total();
+      rx_before = frames_sent_total();
+      if (round == 0) begin
+        fork
+          pulse_reset("core", 3_000.0);
+          begin
+            #(1_000);
+            fork
+              tokens_in_core_reset(0, payload);
+              tokens_in_core_reset(1, payload);
+              tokens_in_core_reset(2, payload);
+              tokens_in_core_reset(3, payload);
+              ahb.write(REG_REPLAY_TIMEOUT, 32'd450);
+            join
+          end
+        join
+        released = $realtime;
+        set_timeout(16'd450);
+        while (resyncs_min() == resyncs_before && !failed && $realtime - released < 3.0 * timeout_ns)
+          #50;
+        first = $realtime - released;
+        note($sformatf("first RESYNC %0.0f ns after core_rst_n, timeout %0.0f ns", first, timeout_ns));
+        if (first < 0.95 * timeout_ns || first > 2.5 * timeout_ns)
+          fail($sformatf("first RESYNC %0.0f ns after core_rst_n with REPLAY_TIMEOUT %0.0f ns", first, timeout_ns));
+      end
+      else begin
+        // one far-end frame between two short core resets: the receive FIFO holds just that
+        // frame at the second reset
+        int sent;
+        real start;
+        pulse_reset("core", 100.0);
+        #(500);
+        sent = frames_sent_total();
+        far[0].credit_owed = 1;
+        start = $realtime;
+        while (frames_sent_total() == sent && !failed && $realtime - start < 2_000.0)
+          #20;
+        #(600);
+        pulse_reset("core", 100.0);
+      end
       wait_tunnels_up(resyncs_before);
-      out_packets(0, 7'd92, 2, 16, 2);
+      if (round == 0)
+        out_packets(0, 7'd92, 2, 16, 2);
       wait_quiet(3.0 * timeout_ns + 20_000.0);
+      #(3_000);
+      ahb.read(REG_CRC_ERRORS, value);
+      if (value != 0)
+        fail($sformatf("CRC_ERRORS reads %0d after a core reset with the link idle", value));
+      ahb.read(REG_TX_FRAMES, value);
+      if (int'(value) != frames_seen_total() - tx_before)
+        fail($sformatf("TX_FRAMES reads %0d after the core reset, the far end saw %0d frames", value,
+                       frames_seen_total() - tx_before));
+      ahb.read(REG_RX_FRAMES, value);
+      if (int'(value) != frames_sent_total() - rx_before)
+        fail($sformatf("RX_FRAMES reads %0d after the core reset, the far end sent %0d tunnel frames", value,
+                       frames_sent_total() - rx_before));
+      far_consumes = 1;
     end
 
     // The far end's IN frame is 23 words on the wire, so steps of 40 ns from its start word
