@@ -17,9 +17,9 @@ all: place
 model:
 	bash model/run.sh
 
-# bench, coverage of the design description, mutants
+# design description, bench, code coverage, mutants
 check-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(NUM_THREADS) --out build/signoff_function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out build/signoff_function
 
 # constraints and taps on the placed database
 check-early: place
