@@ -368,6 +368,11 @@ utilization the core needs 4,048,852 um2. With a 10 um margin on each side and a
 (1.5 h - 20)(h - 20) = 4,048,852 gives a die of 2489.76 x 1659.84 um (4.13 mm2), rounded to the
 routing pitches. This outline is fixed in ``flow/floorplan.tcl`` and never grows.
 
+The RTL was frozen at commit 63b2133, with the die outline above: 2489.76 x 1659.84 um, or
+4,132,603 um2. The frozen RTL synthesizes to 61,571 cells and 1,412,565 um2 of standard cells with
+scan flops, which is 57.63% of the core at floorplan. Any later RTL change needs a reason from a
+report, a review or a failing test, and is recorded in ``runs/``.
+
 .. list-table::
    :header-rows: 1
 

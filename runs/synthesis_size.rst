@@ -45,6 +45,17 @@ notice in every ``utmi_clk`` cycle. The second synthesis gave 60,352 cells (60,1
      - 4 entries
      - 60,352
      - 1,131,724
+   * - synth-3, frozen RTL (63b2133)
+     - 8
+     - 4 entries
+     - 61,571
+     - 1,183,729
+
+The third synthesis is of the frozen RTL. The crossing reset handshake (one ``crossing_reset`` in
+each half of every crossing, with four-stage pointer synchronizers) added about 1,000 flops, most of
+them in the register block's event counters (``u_reg_block`` grew from 2,270 to 3,099 cells), and
+the link-loss and source-stop logic a few hundred cells. With scan flops the standard cells take
+1,412,565 um2, 57.63% of the frozen core, against the 56% the outline was sized for.
 
 Not done: no synthesis at other context counts was run on the whole block, and the FIFO depths
 were not reduced, because each is set by a rate or a headroom that the specification derives.
