@@ -30,7 +30,14 @@ proc report_slack {stage} {
 
 # Global route
 # Routing stops here when any edge overflows, since the detailed router
-# spends hours on a congested guide and still fails.
+# spends hours on a congested guide and still fails. The tree, its pads and
+# the SRAMs' hold buffers add about a third to the placed wire length, and
+# with placement's adjustments (0.65 on Metal2, 0.5 on Metal3) the router
+# ended 50 rounds with 5,856 edges over. The route stage leaves it more.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4 0.05
+set_global_routing_layer_adjustment Metal5 0.05
 if {[catch {global_route -congestion_iterations 50 -verbose \
         -congestion_report_file $report_dir/4_route_congestion.rpt} message]} {
     write_db $build_dir/4_route.congested.odb
@@ -40,15 +47,23 @@ if {[catch {global_route -congestion_iterations 50 -verbose \
 # Repair at global route
 # Electrical repair sees the test controls free, setup repair the
 # functional view, and hold repair the scan shift paths as well.
+# A repair that the incremental router stops for congestion (GRT-0232)
+# keeps what it did so far, and the stage goes on to the next one.
+proc guarded {args} {
+    if {[catch {uplevel 1 $args} message]} {
+        puts "grt: $args stopped: $message"
+    }
+}
+
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+guarded repair_design
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.0 -skip_pin_swap
+guarded repair_timing -setup -setup_margin 0.0 -skip_pin_swap
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+guarded repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 if {[catch {global_route -end_incremental -congestion_report_file $report_dir/4_route_incremental_congestion.rpt} message]} {
