@@ -56,7 +56,8 @@ Runs
 ----
 
 Every run prints ``BENCH PASS`` as its last line when all checks held. The times are Verilator
-wall times in the sign-off run of the bench.
+wall times in the sign-off run of the bench, about 6 s for all eleven runs. The mutation figures are
+in :doc:`../runs/mutants`.
 
 .. list-table::
    :header-rows: 1
@@ -71,16 +72,17 @@ wall times in the sign-off run of the bench.
        carries frames in at least 95% of the cycles while the through source is backlogged, and
        ``TX_FRAMES`` and ``RX_FRAMES`` equal to the frames the far end saw and sent
      - 4
-     - passes, ``frame_cycles`` 134, 0.1 s
+     - passes, ``frame_cycles`` 134, 0.3 s
    * - ``test=idle``
      - links up and every tunnel idle for three timeouts, no frame at all on the PCS (no probe,
        nothing on ``thru_out_``), window ``idle_from_ns`` to ``idle_to_ns``, every event counter at 0.
        Then three bulk IN frames fill tunnel 1's general slots, the link stays idle for four
        timeouts so the gate can close, and the host reads them: the far end must hold three new
        credits within 10 us and its next three frames must reach the host, with no DATA frame from
-       tunnel 1. The same with tunnel 2 and a ``utmi_rst_n`` instead of the reads
+       tunnel 1. The same with tunnel 2 and a ``utmi_rst_n`` instead of the reads, followed by two
+       OUT packets on port 2
      -
-     - passes, 0.2 s
+     - passes, 0.3 s
    * - ``test=link``
      - a corrupted and a lost IN frame, our DATA frame lost, acknowledgments lost so our replay
        timer fires (``REPLAYS`` equal to the go-backs the far end saw), duplicate IN frames, 270 frames each way across the sequence wrap
@@ -99,7 +101,7 @@ wall times in the sign-off run of the bench.
        endpoint 0 get NAK and a second SETUP no answer until the slot is free, and two endpoint-0
        IN frames follow
      - 1, 5
-     - passes, 0.9 s
+     - passes, 0.7 s
    * - ``test=through``
      - a through frame and a register read with the link down and every gate closed, frames both
        ways with valid gaps and ``thru_out_ready`` high in nine cycles of ten, a neighbour that takes
@@ -110,7 +112,7 @@ wall times in the sign-off run of the bench.
        offered in each of 16 cycles after the previous one, tunnels disabled with through frames
        both ways
      - 2, 3, 8, 12
-     - passes, 0.3 s
+     - passes, 0.2 s
    * - ``test=proxy``
      - bad CRC5, ``rx_error``, SOF, bad CRC16, PING and OUT to a pending context, the three-packet
        queue, toggle mismatch, IN data repeated until acknowledged, zero-length and 512-byte
@@ -125,15 +127,18 @@ wall times in the sign-off run of the bench.
        reads in the first ``hclk`` cycle after ``hreset_n`` with the reset values checked, and all
        five resets together; seeds 3 and 5
      - 6, 7, 9
-     - passes with both seeds, 1.0 s each
+     - passes with both seeds, about 1.0 s each
    * - ``test=reset_sweep``
      - ``utmi_rst_n`` for 100 ns started in 24 steps of 3 ns across the end of an OUT packet, and
        the next packet must reach the far end alone. ``core_rst_n`` held for 3 us with OUT and PING
-       answered NAK on every port. ``link_rx_rst_n`` for 100 ns started 0 to
+       answered NAK on every port and ``REPLAY_TIMEOUT`` written meanwhile (the first RESYNC one
+       new timeout after the release), then two 100 ns core resets with one far-end frame between
+       them, each time with ``CRC_ERRORS`` at 0 and ``TX_FRAMES`` and ``RX_FRAMES`` equal to what
+       the far end saw and sent. ``link_rx_rst_n`` for 100 ns started 0 to
        280 ns after the start word of a 23-word IN frame in steps of 40 ns, and the frame must
        reach the host exactly once
      - 7
-     - passes, 0.6 s
+     - passes, 0.5 s
    * - ``test=protocol``
      - the protocol model's cases M1 to M9, P1 and P2 (``tests/cases/protocol_cases.txt``), one
        task each
@@ -152,7 +157,7 @@ wall times in the sign-off run of the bench.
        four through frames from ``thru_in_`` with every tunnel idle for three timeouts before each
        must reach the PCS within 5 us
      -
-     - passes, 0.2 s
+     - passes, 0.4 s
 
 Around each core reset, ``ENABLE`` rise, ``link_rx_rst_n``, ``link_tx_rst_n`` and ``utmi_rst_n`` the
 host accepts any answer for a while and learns the toggles again, and IN and OUT data that a
