@@ -61,17 +61,17 @@ or run that covers it. Runs named ``test=...`` are runs of the top-level testben
      - After a core reset in mid-traffic, a tunnel restarts at sequence 0 while the far end expects
        42, and a pending OUT context waits for an acknowledgment that never comes.
      - high
-     - Every tunnel sends RESYNC after each core reset and link-up, repeated until acknowledged, and
-       data moves only after it. The core reset and every received RESYNC flush the proxy's pending
-       contexts and slots.
+     - Every tunnel sends RESYNC after each core reset, repeated until acknowledged, and data moves
+       only after it. The core reset and every received RESYNC flush the proxy's pending contexts
+       and slots. A link loss is not a restart (row 13).
      - Link message model (reset of either end at any step). Bench run ``test=resets`` with a core
        reset in mid-traffic.
    * - 7
      - ``utmi_rst_n`` pulses during an OUT packet. The core side reads stale words, and the words
        already written join the next packet into one frame with a valid CRC.
      - high
-     - Both halves of every crossing are reset from the AND of both raw resets, each through its own
-       synchronizer, and the consumer discards its open packet or frame.
+     - A reset of either domain empties the crossing at both ends through the reset handshake of
+       row 16, and the consumer discards its open packet or frame.
      - Bench runs ``test=resets`` and ``test=reset_sweep``, each reset alone in mid-traffic and at
        every phase of a transfer between clocks.
    * - 8
@@ -115,3 +115,72 @@ or run that covers it. Runs named ``test=...`` are runs of the top-level testben
 One further point was raised and not changed. The cell ceiling of 64,000 lets synthesis reach twice
 the planned 32,000 cells. It stays, because synthesis settings alone move the count by half. The
 planned size is met by choosing ``EP_CONTEXTS``, and that count is reported against 32,000.
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases. Each was turned into a
+directed test, assertion or check and run on the design as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 13
+     - Our OUT frame 7 reaches the far end, and the link drops before its acknowledgment returns. A
+       restart at link-up either replays frame 7 into a far end that now expects 0, renumbers it
+       so it is delivered twice, or empties the ring and loses a frame that was answered NYET.
+       Credits are granted afresh over three slots that the host has not read.
+     - high
+     - Fixed. A link loss no longer restarts a tunnel. Ring, sequence numbers, counts and slots are
+       kept, and an up tunnel sends a probe at link-up, so each end replays from the other's
+       acknowledgment. Only a core reset, an ``ENABLE`` rise or a received RESYNC restarts.
+     - Link message model (a payload lost by a link loss is an error, seen to fail with the old
+       rule). Bench run ``test=outage``.
+   * - 14
+     - A bulk IN endpoint that the host no longer reads fills the three general slots, and the far
+       end holds a fourth bulk frame at its head without credit. Endpoint-0 data queued behind it,
+       and in the OUT direction a SETUP behind an uncredited bulk OUT packet, never go.
+     - high
+     - Already handled. A credit is taken when a packet is queued, so the proxy answers OUT and
+       PING with NAK and SETUP not at all while its class has no far-end credit, and nothing
+       waits in the ring without one. The far end takes an IN frame into its ring only with a
+       credit of its class, by the same rule. Both are now in the test.
+     - Bench run ``test=credits``: three unread IN slots and a fourth bulk frame held at the far
+       end, bulk OUT and PING answered NAK, and a control transfer on endpoint 0 completing.
+   * - 15
+     - A through frame is being forwarded cut-through when the link loses lock or
+       ``link_rx_rst_n`` pulses. Its end never reaches ``thru_out_``, and the neighbour's mux
+       waits in mid-frame and sends nothing, not even its own tunnels' frames.
+     - high
+     - Fixed. The receiver ends an open frame whose source stops, with a complemented CRC word and
+       ``thru_out_last``: 8 core cycles after a loss of lock or a receive crossing reset, and 192
+       cycles after the last word otherwise.
+     - Bench run ``test=outage`` (reset, loss of lock and stopped words in mid-frame, with traffic
+       the other way).
+   * - 16
+     - ``link_rx_rst_n`` falls while the core runs. Through the AND of the raw resets the core
+       half of the receive FIFO clears asynchronously, next to logic that is not in reset. Timing
+       does not check it and RTL simulation shows a clean change. The same holds at every
+       crossing.
+     - high
+     - Fixed. Each half of a crossing is reset only by its own domain. The other domain's reset
+       arrives as a synchronized level that blocks the half and clears it synchronously, and a
+       handshake holds both halves until both are empty (``crossing_reset``).
+     - ``make check-reset-domains`` (found 886 flops cleared from another domain before the fix,
+       none after). Bench runs ``test=resets`` and ``test=reset_sweep``.
+   * - 17
+     - A tunnel has stored three IN frames and its gate has closed when the host reads them. The
+       slot-free notices wait, nothing wakes the tunnel, no credit returns and IN traffic stops. A
+       through frame from ``thru_in_`` likewise finds ``u_cg_link`` closed.
+     - high
+     - Already handled. The synchronized write pointer of each slot-free FIFO is a wake flag of its
+       tunnel, and the through path's request to the mux is a wake flag of ``u_cg_link``.
+     - Bench run ``test=idle`` (three slots read after four idle replay timeouts, credits back
+       within 10 us and more IN frames). Bench run ``test=outage`` (four ``thru_in_`` frames with
+       every tunnel idle reach the PCS).
