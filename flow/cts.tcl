@@ -577,6 +577,13 @@ proc targets {groups latencies} {
     return $found
 }
 
+# The SRAMs want about 1 ns of hold on address and data at the slow corner,
+# and their read data had about 1 ns to spare at most, while the address had
+# 5 ns. Their core_clk pins are clocked 0.9 ns ahead of the registers, which
+# saves most of the hold buffers in front of them and gives the read path
+# the same time.
+set macro_lead 0.9
+
 # A pad stage (sg13g2_buf_4 into the next pad) takes about 0.125 ns at the
 # slow corner, more where it drives a macro pin, and the first pad also
 # unloads a weak driver. Two more rounds correct the count both ways from
@@ -598,6 +605,9 @@ for {set round 0} {$round < 3} {incr round} {
             set step [expr {max(0.05, ($mean - $start) / $pad_count)}]
         }
         set goal [dict get $target $clock]
+        if {$clock eq "core_clk" && [string match *u_macro* $label]} {
+            set goal [expr {$goal - $macro_lead}]
+        }
         if {$clock eq "core_clk"} {
             set count [expr {int(round(($goal - $mean) / $step))}]
         } else {

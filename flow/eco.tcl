@@ -54,6 +54,7 @@ report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_ele
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]
 
+source [file join [file dirname [info script]] grt_adjust.tcl]
 set before [net_signatures]
 set masters [dict create]
 foreach inst [$block getInsts] {

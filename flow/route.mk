@@ -1,9 +1,9 @@
 # Clock tree, routing and finishing of istres_utr
 
 CTS_INPUTS := $(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl $(FUNC_SDC)
-ROUTE_INPUTS := $(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/route.tcl $(FUNC_SDC)
-ECO_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/eco.tcl $(FUNC_SDC)
-FINISH_INPUTS := $(FLOW_DIR)/5_eco.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
+ROUTE_INPUTS := $(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/route.tcl flow/grt_adjust.tcl $(FUNC_SDC)
+ECO_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/eco.tcl flow/grt_adjust.tcl $(FUNC_SDC)
+FINISH_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
 
 INPUTS_3_cts = $(CTS_INPUTS)
 INPUTS_4_route = $(ROUTE_INPUTS)
@@ -15,7 +15,7 @@ INPUTS_final = $(FINISH_INPUTS)
 $(FLOW_DIR)/3_cts.inputs: | $(FLOW_DIR)/2_place.odb
 $(FLOW_DIR)/4_route.inputs: | $(FLOW_DIR)/3_cts.odb
 $(FLOW_DIR)/5_eco.inputs: | $(FLOW_DIR)/4_route.odb
-$(FLOW_DIR)/final.inputs: | $(FLOW_DIR)/5_eco.odb
+$(FLOW_DIR)/final.inputs: | $(FLOW_DIR)/4_route.odb
 
 .PHONY: cts route eco finish clock-report clock-report-bad
 
@@ -36,7 +36,9 @@ $(FLOW_DIR)/4_route.odb: $(FLOW_DIR)/4_route.inputs
 	  || { tail -20 $(FLOW_DIR)/logs/4_route.log; exit 1; }
 	@grep -E '^(grt|route):' $(FLOW_DIR)/logs/4_route.log
 
-# Repair on sign-off's parasitics, as a round on the routed database
+# Repair on sign-off's parasitics, as a round on the routed database. It
+# writes 5_eco.odb beside the routed database and is not yet in the chain
+# to the final layout.
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.inputs
 	@mkdir -p $(FLOW_DIR)/logs
 	$(PNR_ENV) $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco.log 2>&1 \

@@ -30,14 +30,8 @@ proc report_slack {stage} {
 
 # Global route
 # Routing stops here when any edge overflows, since the detailed router
-# spends hours on a congested guide and still fails. The tree, its pads and
-# the SRAMs' hold buffers add about a third to the placed wire length, and
-# with placement's adjustments (0.65 on Metal2, 0.5 on Metal3) the router
-# ended 50 rounds with 5,856 edges over. The route stage leaves it more.
-set_global_routing_layer_adjustment Metal2 0.4
-set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4 0.05
-set_global_routing_layer_adjustment Metal5 0.05
+# spends hours on a congested guide and still fails.
+source [file join [file dirname [info script]] grt_adjust.tcl]
 if {[catch {global_route -congestion_iterations 50 -verbose \
         -congestion_report_file $report_dir/4_route_congestion.rpt} message]} {
     write_db $build_dir/4_route.congested.odb
