@@ -1,11 +1,13 @@
 # Clock tree, routing and finishing of istres_utr
 
 CTS_INPUTS := $(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl $(FUNC_SDC)
-ROUTE_INPUTS := $(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/route.tcl flow/grt_adjust.tcl $(FUNC_SDC)
+GRT_INPUTS := $(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/grt.tcl flow/grt_adjust.tcl $(FUNC_SDC)
+ROUTE_INPUTS := $(FLOW_DIR)/4_grt.odb flow/setup.tcl flow/route.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 ECO_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/eco.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 FINISH_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
 
 INPUTS_3_cts = $(CTS_INPUTS)
+INPUTS_4_grt = $(GRT_INPUTS)
 INPUTS_4_route = $(ROUTE_INPUTS)
 INPUTS_5_eco = $(ECO_INPUTS)
 INPUTS_final = $(FINISH_INPUTS)
@@ -13,13 +15,15 @@ INPUTS_final = $(FINISH_INPUTS)
 # The input hash needs the previous stage's database, so that stage is
 # built first. Only a change of content reruns a stage.
 $(FLOW_DIR)/3_cts.inputs: | $(FLOW_DIR)/2_place.odb
-$(FLOW_DIR)/4_route.inputs: | $(FLOW_DIR)/3_cts.odb
+$(FLOW_DIR)/4_grt.inputs: | $(FLOW_DIR)/3_cts.odb
+$(FLOW_DIR)/4_route.inputs: | $(FLOW_DIR)/4_grt.odb
 $(FLOW_DIR)/5_eco.inputs: | $(FLOW_DIR)/4_route.odb
 $(FLOW_DIR)/final.inputs: | $(FLOW_DIR)/4_route.odb
 
-.PHONY: cts route eco finish clock-report clock-report-bad
+.PHONY: cts grt route eco finish clock-report clock-report-bad
 
 cts: $(FLOW_DIR)/3_cts.odb
+grt: $(FLOW_DIR)/4_grt.odb
 route: $(FLOW_DIR)/4_route.odb
 eco: $(FLOW_DIR)/5_eco.odb
 finish: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_func.sdc $(FLOW_DIR)/final_shift.sdc
@@ -30,11 +34,17 @@ $(FLOW_DIR)/3_cts.odb: $(FLOW_DIR)/3_cts.inputs
 	  || { tail -20 $(FLOW_DIR)/logs/3_cts.log; exit 1; }
 	@grep -E '^cts: (branch|.*mean latency|slow|fast)' $(FLOW_DIR)/logs/3_cts.log
 
+$(FLOW_DIR)/4_grt.odb: $(FLOW_DIR)/4_grt.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PNR_ENV) $(OPENROAD) -no_init -exit flow/grt.tcl > $(FLOW_DIR)/logs/4_grt.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/4_grt.log; exit 1; }
+	@grep -E '^grt:' $(FLOW_DIR)/logs/4_grt.log
+
 $(FLOW_DIR)/4_route.odb: $(FLOW_DIR)/4_route.inputs
 	@mkdir -p $(FLOW_DIR)/logs
 	$(PNR_ENV) $(OPENROAD) -no_init -exit flow/route.tcl > $(FLOW_DIR)/logs/4_route.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/4_route.log; exit 1; }
-	@grep -E '^(grt|route):' $(FLOW_DIR)/logs/4_route.log
+	@grep -E '^route:' $(FLOW_DIR)/logs/4_route.log
 
 # Repair on sign-off's parasitics, as a round on the routed database. It
 # writes 5_eco.odb beside the routed database and is not yet in the chain

@@ -80,3 +80,39 @@ Area is standard-cell area without fill. Each row names the record that explains
      - 0 router violations
      - not recorded
      - :doc:`route1`
+   * - synth-3, frozen RTL (63b2133)
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 1,183,729 (61,571 cells)
+     - :doc:`synthesis_size`
+   * - place-4, frozen RTL, sign-off's parasitics in the estimate
+     - detailed placement, global route estimate
+     - +0.014 (core_clk)
+     - 0
+     - not run
+     - 14
+     - not run
+     - 2,466,443 with macros (61%)
+     - :doc:`route2`
+   * - route-2 A to C, tree without SRAM lead
+     - global route (A stopped with 5,856 edges over)
+     - -2.039 (core_clk, C)
+     - -51.1 (C)
+     - -1.380 slow, -1.231 fast (C)
+     - 0 (B, C)
+     - not run
+     - 2,735,000 with macros (68%) after the tree
+     - :doc:`route2`
+   * - route-2 D, SRAM pins 0.9 ns ahead
+     - global route, then detailed routing
+     - -1.249 (core_clk)
+     - -43.3
+     - -0.949 slow, -1.143 fast
+     - 0
+     - see record
+     - 2,725,582 with macros (67%) after the tree
+     - :doc:`route2`
