@@ -80,3 +80,33 @@ after the tree.
 
 Attempt D went on to detailed routing although its timing was not nearly met, because there was no
 time left in this pass for another placement.
+
+Detailed routing
+----------------
+
+Attempt D's detailed routing first ran on six threads and was stopped after its third round, to
+restart from the saved global-route database on fourteen threads (``flow/grt.tcl`` was split off
+for this). After 241 antenna diodes at global route, the router's violation count fell over the
+first eight rounds as follows:
+
+.. code-block:: none
+
+   47622 28963 28671 8987 5999 4660 3975 3691
+
+The run was still in its ninth round when this pass was recorded, about 75 minutes in, so there is
+no routed database, GDS or sign-off run of the frozen RTL yet. The falling count after the fourth
+round is slow, which fits the crowding seen at global route.
+
+Not run on route-2: detailed routing to the end, the ECO round, extraction, the clock report, the
+sign-off command and the project's layout checks. The figures in ``signoff/pending`` that come from
+sign-off are still route-1's.
+
+Next steps
+----------
+
+- Less area after the tree, so that the router has room: the SRAM lead was the first step; shorter
+  pad chains and the crossing resets shared between halves of one domain pair (about 50,000 um2,
+  an RTL change with this record as its reason) are the next.
+- The ingress FIFO's read mux, whose select fans out through ``sg13g2_buf_1`` chains, was the worst
+  path after the tree (-0.78 ns) and wants a stronger fanout tree or a pipelined select.
+- Route to the end, then the ECO round on sign-off's parasitics and a full sign-off run.
