@@ -19,10 +19,11 @@ place: $(FLOW_DIR)/2_place.odb
 
 # Stage inputs by content
 # A stage reruns only when the hash of its inputs changes, so a fresh
-# checkout or a touched file does not redo hours of work.
+# checkout or a touched file does not redo hours of work. A stage's make
+# settings (SETTINGS_stage) count as inputs too.
 $(FLOW_DIR)/%.inputs: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) > $@.new
+	@{ sha256sum $(INPUTS_$*); $(if $(SETTINGS_$*),echo '$(SETTINGS_$*)';) } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 INPUTS_1_floorplan = $(FLOORPLAN_INPUTS)

@@ -9,6 +9,11 @@ FINISH_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/finish.tcl $(FUNC_S
 INPUTS_3_cts = $(CTS_INPUTS)
 INPUTS_4_grt = $(GRT_INPUTS)
 INPUTS_4_route = $(ROUTE_INPUTS)
+
+# The router's round cap: 64 is the router's own default. A smaller cap
+# gives a first look at a dirty route in bounded time.
+ROUTE_END_ITER ?= 64
+SETTINGS_4_route = ROUTE_END_ITER=$(ROUTE_END_ITER)
 INPUTS_5_eco = $(ECO_INPUTS)
 INPUTS_final = $(FINISH_INPUTS)
 
@@ -42,7 +47,7 @@ $(FLOW_DIR)/4_grt.odb: $(FLOW_DIR)/4_grt.inputs
 
 $(FLOW_DIR)/4_route.odb: $(FLOW_DIR)/4_route.inputs
 	@mkdir -p $(FLOW_DIR)/logs
-	$(PNR_ENV) $(OPENROAD) -no_init -exit flow/route.tcl > $(FLOW_DIR)/logs/4_route.log 2>&1 \
+	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) $(OPENROAD) -no_init -exit flow/route.tcl > $(FLOW_DIR)/logs/4_route.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/4_route.log; exit 1; }
 	@grep -E '^route:' $(FLOW_DIR)/logs/4_route.log
 
