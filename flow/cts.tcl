@@ -11,7 +11,11 @@ estimate_parasitics -placement
 # at most 8 sinks. The builder runs twice in this session, and the second
 # run stops in characterization (CTS-0065) unless the wire unit is given,
 # and crashes while it writes dummy loads unless they are left out.
-set tree_options {-buf_list {sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16
+# The builder's buffers are sg13g2_buf_8 only: with sg13g2_buf_16 in the
+# list and as the root it placed 3,694 of them, 168,000 um2 or five points
+# of utilization, for leaves of at most eight registers. The trunk and the
+# gate drivers, placed by hand below, stay sg13g2_buf_16.
+set tree_options {-buf_list {sg13g2_buf_8} -root_buf sg13g2_buf_8
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50
     -distance_between_buffers 100 -wire_unit 18 -dont_use_dummy_load -apply_ndr none}
 
