@@ -17,7 +17,10 @@ foreach lib $corner_libs {
     read_liberty $lib
 }
 read_db $build_dir/final.odb
-read_spef $build_dir/final.spef
+# The corner's own extraction: finish.tcl writes the typical SPEF and the
+# slow and fast ones with sign-off's capacitance scale.
+set spef [dict get {slow_1p08V_125C final_slow.spef typ_1p20V_25C final.spef fast_1p32V_m40C final_fast.spef} $corner]
+read_spef $build_dir/$spef
 
 set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
