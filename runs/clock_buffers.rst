@@ -63,10 +63,13 @@ so it may come back.
 Tree-2's settings are in ``flow/cts.tcl`` from this record on. Its detailed routing against
 signoff-1's is below.
 
-Detailed routing, first round (capped runs of ``flow/route.tcl``, signoff-1 on eight threads,
-tree-2 on six), router violations:
+Detailed routing (capped runs of ``flow/route.tcl``, signoff-1 on eight threads, tree-2 on six),
+router violations after each round:
 
 .. code-block:: none
 
-   signoff-1  66105
-   tree-2     55858
+   signoff-1  66105 30879 30146 10132 7084 6046 5472 4662
+   tree-2     55858 21392 20165  2709  788  451
+
+Tree-2 was stopped after its sixth round, so that its threads went to a clean-checkout
+``make signoff`` with its settings (signoff-2).
