@@ -116,3 +116,21 @@ Area is standard-cell area without fill. Each row names the record that explains
      - see record
      - 2,725,582 with macros (67%) after the tree
      - :doc:`route2`
+   * - tree-1, tree builder on ``sg13g2_buf_8`` with a ``sg13g2_buf_16`` root
+     - global route
+     - -3.285 (core_clk)
+     - -94.5
+     - -0.417 slow, -0.512 fast
+     - 0
+     - not run
+     - clock buffers 184,664, hold buffers 28,446
+     - :doc:`clock_buffers`
+   * - tree-2, tree builder on ``sg13g2_buf_8`` only
+     - global route, six rounds of detailed routing
+     - -0.640 (core_clk)
+     - -11.3
+     - 0.000 slow, -0.234 fast
+     - 0
+     - 451 router violations after six rounds (stopped)
+     - clock buffers 135,233, hold buffers 26,405
+     - :doc:`clock_buffers`
