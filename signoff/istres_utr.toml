@@ -50,8 +50,8 @@ reason = "transmit FIFO words are read only below the synchronized write pointer
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_receiver.u_receive_fifo.wr_gray"]
-reason = "Gray write pointer of the receive FIFO, link_rx_clk to core_clk"
+from = ["u_receiver.u_receive_fifo.wr_gray", "u_receiver.u_receive_fifo.wr_binary[5]"]
+reason = "Gray write pointer of the receive FIFO, link_rx_clk to core_clk; synthesis keeps the top Gray bit as the equal wr_binary[5]"
 
 [[crossing]]
 scheme = "qualified"
