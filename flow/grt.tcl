@@ -49,21 +49,45 @@ proc guarded {args} {
     }
 }
 
-estimate_parasitics -global_routing
-global_route -start_incremental
-guarded repair_design
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-guarded repair_timing -setup -setup_margin 0.0 -skip_pin_swap
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-guarded repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
-detailed_placement
-check_placement -verbose
-if {[catch {global_route -end_incremental -congestion_report_file $report_dir/4_route_incremental_congestion.rpt} message]} {
-    write_db $build_dir/4_route.congested.odb
-    fail "incremental global route left overflow ($message)"
+# Two rounds: the first repairs on the guides of the whole design; the
+# incremental route that follows moves the repaired cells' nets, and the
+# second round repairs what that move broke. Setup is repaired to a margin,
+# since the detailed router's wires and the antenna diodes take some of it.
+set grt_setup_margin 0.2
+foreach round {1 2} {
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+    if {$round == 1} {
+        guarded repair_design
+    }
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    guarded repair_timing -setup -setup_margin $grt_setup_margin -skip_pin_swap
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
+    guarded repair_timing -hold -hold_margin 0.05 -max_buffer_percent 40
+    detailed_placement
+    check_placement -verbose
+    if {[catch {global_route -end_incremental -congestion_report_file $report_dir/4_route_incremental_congestion.rpt} message]} {
+        write_db $build_dir/4_route.congested.odb
+        fail "incremental global route left overflow ($message)"
+    }
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    estimate_parasitics -global_routing
+    report_slack "grt round $round"
+    unset_case_analysis [get_ports test_mode]
+    unset_case_analysis [get_ports scan_en]
 }
+
+# Antennas
+# Repaired here, on the guides that the detailed router follows, so that
+# the figures below count the diodes and the router starts from this
+# database's own guides.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+global_connect
+check_antennas -report_file $report_dir/4_grt_antenna.rpt
 
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

@@ -10,17 +10,11 @@ file mkdir $report_dir
 source [file join [file dirname [info script]] grt_adjust.tcl]
 
 # Guides
-# The session starts from the repaired database, so the guides are routed
-# again on it.
-if {[catch {global_route -congestion_iterations 50 -congestion_report_file $report_dir/4_route_congestion.rpt} message]} {
-    fail "global route left overflow ($message), see $report_dir/4_route_congestion.rpt"
+# The global-route stage saved its guides, antenna diodes included, in the
+# database, and the router follows them.
+if {![grt::have_routes]} {
+    fail "4_grt.odb holds no global routes"
 }
-
-# Antennas
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
-check_placement -verbose
-global_connect
-check_antennas -report_file $report_dir/4_grt_antenna.rpt
 
 # Filler
 # Plain fill only, because the kit's decap cells break M1.b next to some

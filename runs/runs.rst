@@ -134,3 +134,12 @@ Area is standard-cell area without fill. Each row names the record that explains
      - 451 router violations after six rounds (stopped)
      - clock buffers 135,233, hold buffers 26,405
      - :doc:`clock_buffers`
+   * - grt-2, repair in two rounds and antennas at global route, on signoff-3's tree
+     - global route, eleven rounds of detailed routing (stopped)
+     - -0.175 (core_clk)
+     - -0.52
+     - 0.000 slow, -0.137 fast
+     - 0
+     - 475 router violations after eleven rounds (stopped)
+     - 270 more hold buffers than signoff-3
+     - :doc:`global_route`
