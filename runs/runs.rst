@@ -143,3 +143,30 @@ Area is standard-cell area without fill. Each row names the record that explains
      - 475 router violations after eleven rounds (stopped)
      - 270 more hold buffers than signoff-3
      - :doc:`global_route`
+   * - signoff-1, ``make signoff`` from a clean checkout (0e99c80), ``ROUTE_END_ITER=12``
+     - eleven rounds of detailed routing (stopped)
+     - -7.451 (core_clk, global route)
+     -
+     - -0.414 slow, -0.506 fast (global route)
+     - 0
+     - 2,460 router violations after eleven rounds
+     - clock buffers 218,757
+     - :doc:`signoff`
+   * - signoff-2, ``make signoff`` from a clean checkout (0200bf7)
+     - routed, GDS, sign-off run in part
+     - -2.899 (core_clk, sign-off)
+     - -49.03 (sign-off)
+     - -0.162 slow, -0.148 fast (sign-off)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 2,652,811 with macros (66%)
+     - :doc:`signoff`
+   * - signoff-3, ``make signoff`` from a clean checkout (431fd30)
+     - detailed routing (see record)
+     - -1.275 (core_clk, global route)
+     - -10.26
+     - -0.021 slow, -0.253 fast (global route)
+     - 0
+     - see record
+     -
+     - :doc:`signoff`

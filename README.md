@@ -16,10 +16,14 @@ the south edge.
 
 **Status: not signed off.** The RTL is frozen at commit 63b2133 (die 2489.76 x 1659.84 um,
 4,132,603 um2). Every bench run passes, coverage and the mutant bars are met, and the frozen RTL is
-placed with every clock met at placement. Routing of the frozen RTL (run route-2) reaches global
-route with no overflow but with core_clk setup at -1.249 ns, and the routed timing, clock and
-electrical targets are still missed. No `make signoff` has yet run end to end. Open items are
-listed below and in [signoff/pending](signoff/pending).
+placed with every clock met at placement. `make signoff` has run from a clean checkout to a GDS
+routed without router or antenna violations (signoff-2, 0200bf7), and its sign-off run passed LVS,
+IR drop, power, routing, equivalence, the gate-level bench and most other checks before its build
+folder was lost; routed setup (-2.899 ns), hold, electrical and clock slew were open, and one
+crossing bit was unlisted (since listed). No `make signoff` has yet completed with every check and
+own script reported: signoff-3 (431fd30) was still in detailed routing when this was written. Open
+items are listed below and in [signoff/pending](signoff/pending), and the runs in
+[runs/signoff.rst](runs/signoff.rst).
 
 ## Targets and results
 
@@ -32,24 +36,25 @@ listed below and in [signoff/pending](signoff/pending).
 | Cells | near 32,000 (ceiling 64,000) | 61,571 at `EP_CONTEXTS` = 8 | synth-3, 63b2133 |
 | Utilization at floorplan | 56% | 57.74% on the frozen outline (not met, listed) | place-4, 036fe98 |
 | core_clk setup at placement (slow corner) | within 5% of the period | +0.014 ns | place-4, 036fe98 |
-| Overflow at global route | 0 | 14 at the placement estimate, 0 at the route stage | place-4, route-2 D |
-| core_clk setup at global route (slow corner) | slack at least 0 | -1.249 ns (not met) | route-2 D, 7a6d3be |
-| Hold at global route | slack at least 0 | -0.949 ns slow, -1.143 ns fast on core_clk (not met) | route-2 D, 7a6d3be |
-| Insertion delay, every clock | at most 2.7 ns | 2.80 ns mean at the slow corner after the tree, estimated (not met); route-1 routed: core_clk 3.743 ns | route-2 D tree, route-1 |
+| Overflow at global route | 0 | 0 | signoff-2, signoff-3, grt-2 |
+| core_clk setup at global route (slow corner) | slack at least 0 | -0.175 ns (not met) with repair in two rounds; -1.275 ns in signoff-3 with one | grt-2, 6b1f00e; signoff-3, 431fd30 |
+| Hold at global route | slack at least 0 | 0.000 ns slow, -0.137 ns fast on core_clk (not met) | grt-2, 6b1f00e |
+| Insertion delay, every clock | at most 2.7 ns | core_clk 2.762 ns mean at the slow corner after the tree, estimated (not met); route-1 routed: core_clk 3.743 ns | signoff-3 tree, 431fd30; route-1, f883b46 |
 | Skew, every clock | at most 0.6 ns | route-1 routed: core_clk 1.181 ns (not met); route-2 not yet measured | route-1, f883b46 |
 | Regional gate arrivals | within 150 ps | 141 ps slow, 129 ps fast | route-1, f883b46 |
 | core_clk flops behind a regional gate | at least 85% | 98.0% | route-1, f883b46 |
-| Setup at the slow corner, routed | slack at least 0 | route-1: -4.834 ns on core_clk (not met) | route-1, f883b46 |
-| Routing | no overflow, no router violation, no antenna | route-1: 0, 0, 0 | route-1, f883b46 |
+| Setup at the slow corner, routed | slack at least 0 | -2.899 ns on core_clk, 122 endpoints (sign-off, not met) | signoff-2, 0200bf7 |
+| Routing | no overflow, no router violation, no antenna | 0, 0, 0 | signoff-2, 0200bf7 |
 | TopMetal2 shapes in the GDS | none | none | route-1, f883b46 |
 | Idle standard-cell power | at most 18% of full load | 20.2%, placed netlist without clock tree or parasitics (an estimate, not met) | power-ratio on place-3 |
-| Static IR drop | at most 3% per rail | not yet run (feed points now in the configuration) | |
-| Sign-off in both modes at both corners | SIGNOFF PASS | not reached: slack, electrical and clocks fail on route-1, decks not yet run | route-1 |
+| Static IR drop | at most 3% per rail | sign-off `ir` passed from the TopMetal2 feed points (407 VDD and 380 VSS points); the drop figures were lost with the build folder | signoff-2, 0200bf7 |
+| Sign-off in both modes at both corners | SIGNOFF PASS | not reached: slack, electrical, clocks and crossings failed on signoff-2; mutants, drc and the own checks did not report before its build folder was lost | signoff-2, 0200bf7 |
 
 What is open, with its figure, is in [signoff/pending](signoff/pending): the routed timing,
-electrical and clock misses, the clock report, the power ratio and the utilization at floorplan.
-The causes and next steps are in [runs/route1.rst](runs/route1.rst) and
-[runs/route2.rst](runs/route2.rst).
+electrical and clock misses, the crossing bit not yet read again, the clock report, the power
+ratio and the utilization at floorplan.
+The causes and next steps are in [runs/signoff.rst](runs/signoff.rst),
+[runs/global_route.rst](runs/global_route.rst) and [runs/route2.rst](runs/route2.rst).
 
 ## Layout of the repository
 
