@@ -170,3 +170,12 @@ Area is standard-cell area without fill. Each row names the record that explains
      - see record
      -
      - :doc:`signoff`
+   * - signoff-4, ``make signoff`` from a clean checkout (6b1f00e)
+     - detailed routing (see record)
+     - -0.175 (core_clk, global route)
+     - -0.52
+     - 0.000 slow, -0.137 fast (global route)
+     - 0
+     - see record
+     -
+     - :doc:`signoff`

@@ -38,8 +38,10 @@ Signoff-3
 folder. Stage ends by the databases' times: synthesis and floorplan 22:56, placement 23:16, clock
 tree 23:28, global route 23:37. Placement and the tree gave the same figures as signoff-2
 (core_clk +0.014 ns at placement, 2.762 ns mean latency and -0.450 ns after the tree); global
-route did not: -1.275 ns on core_clk against signoff-2's -0.634 ns, on the same thread count. The
-repair at global route is therefore not repeatable run to run, and a figure from it names its run.
+route did not: -1.275 ns on core_clk against signoff-2's -0.634 ns, on the same thread count.
+Whether the two trees differed below those figures or the repair varied is not known, since
+signoff-2's build folder is lost; signoff-4 (below) repeated grt-2's global route to the
+picosecond from the same tree on another thread count.
 Why the slack is lost after the repair is in :doc:`global_route`.
 
 Detailed routing (the router's default of 64 rounds), violations after each round:
@@ -47,10 +49,32 @@ Detailed routing (the router's default of 64 rounds), violations after each roun
 .. code-block:: none
 
    57886 22938 20888 4239 2169 1547 1143 796 613 428 276 272 142 142 88 86 86 162 77 49 49
-   28 28 27 27 27 21 21 18 18 18 18 18 18
+   28 28 27 27 27 21 21 18 18 18 18 18 18 16 16 16 16
 
-Signoff-2 reached 0 in its fourteenth round; signoff-3 stood at 18 (Metal2 spacing and shorts)
-from its twenty-ninth, at four to five minutes a round while a second build shared the machine.
+Signoff-2 reached 0 in its fourteenth round; signoff-3 stood at 18 to 16 from its twenty-ninth
+(Metal2 spacing and shorts, one Metal3 short and one Metal4 spacing in the 27 of its
+twenty-fourth), at four to five minutes a round while a second build shared the machine. It was
+stopped in its 39th round, with no routed database written, so that its threads went to a CI trial
+and to signoff-4: its remaining rounds and the sign-off run could not end in the time left.
+Signoff-3 therefore reached no sign-off run, and no ``make signoff`` has yet completed.
+
+Signoff-4
+---------
+
+``make signoff NUM_THREADS=8`` in a fresh clone at 6b1f00e (global-route repair in two rounds,
+:doc:`global_route`), started at 02:34 with an empty build folder. Placement and the tree gave
+signoff-3's figures again; global route ended at 03:30 with grt-2's figures exactly:
+
+.. code-block:: none
+
+   grt: slow  core_clk     setup WNS   -0.175 ns  TNS     -0.521 ns
+   grt: fast  core_clk     hold  WNS   -0.137 ns  TNS     -0.354 ns
+   grt: fast  utmi_clk     hold  WNS   -0.068 ns  TNS     -0.321 ns
+
+Its detailed routing started from the saved guides, with 56,482 violations after the first round
+as in grt-2, and was still running when this record was written; it has no routed or sign-off
+figure. Grt-2's routing of the same guides stood at 475 violations after eleven rounds, where
+signoff-3 stood at 276, so the two-round repair may cost the router some rounds.
 
 The ECO stage on signoff-2's layout
 -----------------------------------
