@@ -72,8 +72,8 @@ signoff-3's figures again; global route ended at 03:30 with grt-2's figures exac
    grt: fast  utmi_clk     hold  WNS   -0.068 ns  TNS     -0.321 ns
 
 Its detailed routing started from the saved guides, with 56,482 violations after the first round
-as in grt-2, and was still running when this record was written; it has no routed or sign-off
-figure. Grt-2's routing of the same guides stood at 475 violations after eleven rounds, where
+as in grt-2 (22,716 after the second), and was stopped in its third round for lack of time; it has
+no routed or sign-off figure. Its build folder up to ``4_grt.odb`` was kept. Grt-2's routing of the same guides stood at 475 violations after eleven rounds, where
 signoff-3 stood at 276, so the two-round repair may cost the router some rounds.
 
 The ECO stage on signoff-2's layout

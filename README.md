@@ -22,7 +22,7 @@ IR drop, power, routing, equivalence, the gate-level bench and most other checks
 folder was lost; routed setup (-2.899 ns), hold, electrical and clock slew were open, and one
 crossing bit was unlisted (since listed). No `make signoff` has yet completed with every check and
 own script reported: signoff-3 (431fd30) was stopped in detailed routing at 16 violations, and
-signoff-4 (6b1f00e) was in detailed routing when this was written. Open
+signoff-4 (6b1f00e) was stopped in its third round of detailed routing. Open
 items are listed below and in [signoff/pending](signoff/pending), and the runs in
 [runs/signoff.rst](runs/signoff.rst).
 
