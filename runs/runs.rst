@@ -179,3 +179,21 @@ Area is standard-cell area without fill. Each row names the record that explains
      - see record
      -
      - :doc:`signoff`
+   * - signoff-5, ``make signoff`` at 802addc from signoff-4's stages (6b1f00e), ``ROUTE_END_ITER=12``
+     - routed (13 rounds, capped), GDS, full sign-off run
+     - -2.261 (core_clk, sign-off)
+     - -48.89 (sign-off)
+     - -0.090 slow, -0.081 fast (sign-off, func)
+     - 0
+     - 257 router violations, 35 antenna nets, 59 drc markers, 31 LVS shorts
+     - 1.7416e6 (sign-off figure cell_area_um2)
+     - :doc:`signoff`
+   * - signoff-6, the same route without a cap (802addc)
+     - detailed routing (see record)
+     - -0.175 (core_clk, global route)
+     - -0.52
+     - 0.000 slow, -0.137 fast (global route)
+     - 0
+     - see record
+     -
+     - :doc:`signoff`
