@@ -106,6 +106,12 @@ The flow's last report on the routed layout (``flow/finish.tcl``, its own extrac
    final: fast  core_clk     hold  WNS   -0.045 ns  TNS     -0.064 ns
    final: fast  utmi_clk     hold  WNS   -0.099 ns  TNS     -0.327 ns
 
+.. figure:: pictures/signoff5.png
+
+   Signoff-5's routed layout (``build/flow/final.png`` from ``flow/finish.tcl``, scaled to 1,000
+   pixels): two-port prefetch macros and single-port retransmit macros in two rows of pairs; the router's
+   markers lie near (1,600, 1,100) um and (2,000, 440) um, with the origin at the lower left.
+
 Final database, GDS and hand-off SDC were written by 09:20; the sign-off run started then with
 seven jobs. Its lines as printed (the long item lists shortened here):
 
@@ -148,7 +154,63 @@ seven jobs. Its lines as printed (the long item lists shortened here):
             faults
 
 The run ended at 10:08 (drc took 2,858 s of it, with one of the kit's rule files in one thread for
-about 45 minutes). ``make signoff`` then ran the own checks in order; their results are below.
+about 45 minutes). ``make signoff`` then ran the own checks in order, and ended at 10:35 with
+this summary (``build/own_checks/signoff.summary``; ``finish`` counts the route stage too):
+
+.. code-block:: none
+
+   finish                 pass    9332 s
+   signoff-run            FAIL    2866 s
+   scan-flush             pass       3 s
+   xcheck                 pass       2 s
+   power-ratio            FAIL    1456 s
+   count-topmetal2        pass       3 s
+   check-reset-domains    pass       1 s
+   check-floorplan        FAIL       6 s
+   clock-report           FAIL     102 s
+
+- Scan flush: 15,761 flops, all on the ten chains (five of 1,313 on core_clk, two of 3,604 on
+  utmi_clk, 85 on link_tx_clk, 1,237 on link_rx_clk, 666 on hclk), each traced and flushed.
+- Four-state reset run: resets released by 231 ns, 34 control outputs read in 3,478 samples, none
+  unknown. TopMetal2: 0 shapes in the GDS. Reset domains: 4,723 flops with asynchronous reset or
+  set, each cleared only by its own domain's reset.
+- Power ratio on the final netlist with parasitics, typical corner: idle 26.455 mW, workload
+  73.163 mW, idle 36.2% of full load against 18%. Clock power is 17.736 mW of the idle figure and
+  34.353 mW of the workload's: in idle the tree still draws half of its full-load power. The
+  earlier 20.2% was measured on the placed netlist without a tree.
+- Floorplan: 57.74% against 56%, the listed miss of the frozen outline.
+- Clock report on the routed layout:
+
+.. code-block:: none
+
+   corner clock        registers  insertion   earliest      skew
+   slow   core_clk          6573      3.462      1.807     1.656  FAIL  FAIL
+   slow   hclk               666      2.849      2.665     0.184  FAIL
+   slow   link_rx_clk       1237      2.824      2.431     0.393  FAIL
+   slow   link_tx_clk         85      2.576      2.261     0.315
+   slow   utmi_clk          7212      3.159      2.153     1.005  FAIL  FAIL
+   fast   core_clk          6573      1.638      0.782     0.856  FAIL
+   fast   utmi_clk          7212      1.339      0.939     0.400
+   (fast hclk, link_rx_clk and link_tx_clk left out here: 1.230, 1.196 and 1.140 ns insertion,
+   0.095, 0.116 and 0.127 ns skew, all met)
+
+   gate             slow       fast
+   tunnel0         1.081      0.476
+   tunnel1         1.103      0.487
+   tunnel2         1.026      0.434
+   tunnel3         1.047      0.445
+   link            1.158      0.540
+   regs            1.038      0.438
+   spread          0.132      0.106
+
+   core_clk flops behind a regional gate: 6002 of 6565, 91.4%
+   clock_report: 7 targets missed
+
+  The six regional gates arrive within 132 ps (slow) and 106 ps (fast) of one another, and 91.4%
+  of core_clk flops sit behind them: the trunk plan holds. Insertion delay and skew miss on
+  core_clk and utmi_clk: core_clk's earliest sink is a prefetch macro's port A clock
+  (``u_prefetch_buf0.u_macro/A_CLK``, 1.807 ns) and its latest a flop of tunnel 1's transmit unit
+  (3.462 ns); utmi_clk's latest sinks are in the free and ingress FIFOs.
 
 Static IR drop (``ir``, from the 407 VDD and 380 VSS feed points): 0.18% on VDD and 0.15% on VSS.
 
@@ -184,9 +246,14 @@ signoff-5's through the thirteenth, on another thread count, and then:
 
 .. code-block:: none
 
-   @SIX@
+   166 157 125 124 124 80 70 60 49 39 39 39 39 39 32 31 30 30 27 25 25 25 23 23 23 23 20 19 19
+   18 18 18
 
-@SIXEND@
+It stood at 18 to 20 violations from its 40th round, as signoff-3 had at 16 to 18, and was ended
+in its 46th round (about 10:40) so that the records could land; it wrote no routed database. The
+router thus stalls at a few violations on both global routes; where those last markers lie was not
+read, since the router writes its report only at its end. Signoff-5's markers, 13 rounds in, are in
+the ingress FIFOs of tunnels 3 and 1.
 
 The ECO stage on signoff-2's layout
 -----------------------------------

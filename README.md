@@ -23,7 +23,11 @@ capped at 13 rounds and left 257 router violations, nearly all in the ingress FI
 and 1; routing, drc, lvs and antenna fail on them. Routed setup (-2.261 ns), hold (-0.103 ns),
 electrical and clock pin slew are open. Of the other checks, 21 passed, among them equivalence,
 the gate-level bench, IR drop, power, crossings and the mutants. An earlier run (signoff-2,
-0200bf7) routed clean without a cap. Open items are listed below and in
+0200bf7) routed clean without a cap. Of the own scripts on signoff-5's layout, scan flush (every
+flop on ten chains), the four-state reset run, the TopMetal2 count and the reset domains pass; the
+clock report misses insertion delay and skew on core_clk and utmi_clk (the trunk's six gates arrive
+within 132 ps), idle power is 36.2% of full load, and the floorplan check is the listed
+utilization miss. Open items are listed below and in
 [signoff/pending](signoff/pending), and the runs in [runs/signoff.rst](runs/signoff.rst).
 
 ## Targets and results
@@ -31,6 +35,7 @@ the gate-level bench, IR drop, power, crossings and the mutants. An earlier run 
 | Target | Goal | Result | Run, commit |
 | --- | --- | --- | --- |
 | Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | bench `test=workload`, 2156796 |
+| Scan shift through every chain, final netlist | every flop on a chain, flushed | 15,761 flops on 10 chains, all flushed | signoff-5, 802addc |
 | Bench | every run passes | 11 of 11 | `make check-function`, 036fe98 |
 | Mutants | 26 of 30 general, 14 of 20 control | 26 and 16 | `make check-function`, 036fe98 |
 | Code coverage | 90% of lines and branches | 99.36% and 98.80% | `make check-function`, 8fd5527 |
@@ -40,15 +45,15 @@ the gate-level bench, IR drop, power, crossings and the mutants. An earlier run 
 | Overflow at global route | 0 | 0 | signoff-2, signoff-3, grt-2 |
 | core_clk setup at global route (slow corner) | slack at least 0 | -0.175 ns (not met) with repair in two rounds; -1.275 ns in signoff-3 with one | grt-2, 6b1f00e; signoff-3, 431fd30 |
 | Hold at global route | slack at least 0 | 0.000 ns slow, -0.137 ns fast on core_clk (not met) | grt-2, 6b1f00e |
-| Insertion delay, every clock | at most 2.7 ns | core_clk 2.762 ns mean at the slow corner after the tree, estimated (not met); route-1 routed: core_clk 3.743 ns | signoff-3 tree, 431fd30; route-1, f883b46 |
-| Skew, every clock | at most 0.6 ns | route-1 routed: core_clk 1.181 ns (not met); route-2 not yet measured | route-1, f883b46 |
-| Regional gate arrivals | within 150 ps | 141 ps slow, 129 ps fast | route-1, f883b46 |
-| core_clk flops behind a regional gate | at least 85% | 98.0% | route-1, f883b46 |
+| Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 3.462, utmi_clk 3.159, hclk 2.849, link_rx_clk 2.824 ns (not met); link_tx_clk 2.576 ns | signoff-5, 802addc |
+| Skew, every clock | at most 0.6 ns | routed: core_clk 1.656 ns slow and 0.856 ns fast, utmi_clk 1.005 ns slow (not met); the others met | signoff-5, 802addc |
+| Regional gate arrivals | within 150 ps | 132 ps slow, 106 ps fast (routed) | signoff-5, 802addc |
+| core_clk flops behind a regional gate | at least 85% | 91.4% (6,002 of 6,565, routed) | signoff-5, 802addc |
 | Setup at the slow corner, routed | slack at least 0 | -2.261 ns on core_clk, 105 endpoints (sign-off, not met) | signoff-5, 802addc |
 | Hold, routed, every corner and mode | slack at least 0 | -0.103 ns (shift, slow), -0.081 ns (fast), 3 to 29 endpoints a corner (sign-off, not met) | signoff-5, 802addc |
 | Routing | no overflow, no router violation, no antenna | 0, 257, 35 nets with the route capped at 13 rounds (not met); 0, 0, 0 without a cap | signoff-5, 802addc; signoff-2, 0200bf7 |
-| TopMetal2 shapes in the GDS | none | none | route-1, f883b46 |
-| Idle standard-cell power | at most 18% of full load | 20.2%, placed netlist without clock tree or parasitics (an estimate, not met) | power-ratio on place-3 |
+| TopMetal2 shapes in the GDS | none | none | signoff-5, 802addc |
+| Idle standard-cell power | at most 18% of full load | 36.2% on the final netlist with parasitics (not met; clock power 17.7 of 26.5 mW idle) | signoff-5, 802addc |
 | Static IR drop | at most 3% per rail | 0.18% VDD, 0.15% VSS from the TopMetal2 feed points (407 VDD and 380 VSS points) | signoff-5, 802addc |
 | Sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; failed routing, drc, lvs, antenna (the capped route), crossings (a stale pending row, since removed) and record (no recorded figures yet, since recorded); open slack, clocks, electrical | signoff-5, 802addc |
 
