@@ -102,3 +102,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_frame_cycles"
 max = 134
+
+# Outline, fixed at RTL freeze: a 3:2 die of 2489.76 x 1659.84 um, sized at 56% utilization. It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 4132604
