@@ -184,3 +184,72 @@ directed test, assertion or check and run on the design as it then stood.
      - Bench run ``test=idle`` (three slots read after four idle replay timeouts, credits back
        within 10 us and more IN frames). Bench run ``test=outage`` (four ``thru_in_`` frames with
        every tunnel idle reach the PCS).
+
+Changes after the first full pass
+---------------------------------
+
+The first full sign-off run (signoff-5) froze the RTL and the outline and changed the clocking, the
+through port and the clock tree budgets of the plan. The changed plan was given, with the
+requirements, to a reviewer who had no part in it, who worked cases through it. Each row is now
+fixed in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 18
+     - Row gates that open only on writes take about the same power X out of idle and full load.
+       With signoff-5's 26.5 mW idle and 73.2 mW full load, (26.5 - X) / (73.2 - X) <= 0.18 needs
+       X >= 16.3 mW, 92% of the 17.7 mW idle clock network. Row gates on the transmit and notice
+       FIFOs sit in regions that are already shut in idle and lower only the full-load figure.
+     - high
+     - Gates that close in idle only: one per proxy behind its input registers and line-state
+       detection, one for the receiver after the idle filter, one for the register block. The
+       specification gives a budget per clock domain with full load measured after the gating, the
+       trunks and the gates' own clock pins counted in idle.
+     - ``make power-ratio`` on the routed layout with parasitics, with the per-domain breakdown
+       against the budget.
+   * - 19
+     - The neighbour stops in mid-frame on ``thru_in_``. The transmit FIFO drains in about 37
+       cycles, ``u_cg_link`` closes with the through frame still open, the source-stop count
+       stops with it, and the link stays in mid-frame until unrelated traffic wakes the region.
+     - high
+     - "Through frame open" is a busy flag of ``u_cg_link`` and the through request one of its wake
+       flags. After 192 core cycles without a word the frame is ended with a complemented CRC and
+       counted in ``THRU_TRUNCATED``. One frame after the timeout may be lost, and the end-to-end
+       replay recovers it.
+     - Bench run ``test=thru_stop`` (the neighbour stops in mid-frame with every tunnel idle; the
+       frame ends with a bad CRC within the count and the tunnels go on).
+   * - 20
+     - A neighbour that arbitrates by whole frames, as this block does, holds its ``thru_out_ready``
+       low for about 154 core cycles while a 134-word tunnel frame finishes. Our 32-word receive
+       FIFO then overflows, and under sustained load most through frames and their replays are cut.
+     - high
+     - A buffer of a whole frame does not fit the frozen outline. The interface specification states
+       the bound on our ``thru_in_ready`` low time and the rule for the neighbour's
+       ``thru_out_ready``, and the integration notes repeat both.
+     - Bench runs ``test=workload`` and ``test=through`` (longest ``thru_in_ready`` low time under
+       sustained load against the stated bound, and the stated rule).
+   * - 21
+     - In ``shift`` the one ``test_clk`` reaches every flop. Core leaves near 2.45 ns and an
+       ordinary ``hclk`` or link tree near 0.9 ns give about 1.5 ns of ``test_clk`` skew, and hold
+       padding on every crossing bit in capture.
+     - medium
+     - All five trees are built to one window at the slow corner, with every sink between about
+       2.1 and 2.7 ns.
+     - ``make clock-report`` for ``test_clk`` in ``shift`` at the slow and fast corners, and
+       sign-off hold in ``shift``.
+   * - 22
+     - A link loss on an idle bus: with a register-block gate opened only by bus transfers, no
+       write and no count change reach it, so ``ahb_irq`` stays low and a status read still says
+       that the link is up.
+     - medium
+     - The enable of ``u_reg_block.u_cg_bus`` also covers a completed status handshake, every count
+       update and every interrupt event.
+     - Bench run ``test=irq_idle`` (a link loss with no AHB traffic, then ``ahb_irq`` and a status
+       read).
