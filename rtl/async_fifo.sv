@@ -1,20 +1,25 @@
-// Dual-clock FIFO. Words are stored in write-domain flops and read through a
-// mux on the read side, qualified by Gray-coded pointers that cross through
-// four-flop synchronisers. The write-pointer synchroniser and the wake flag run
-// on the ungated read clock, so a stopped read region still learns of new data.
-// Each half is reset by its own domain only, and a crossing_reset pair blocks
-// and clears the other half through a handshake. Both halves keep their
-// synchronisers and handshake flags on the ungated clock of their domain, so a
-// reset of the other domain blocks a stopped half at once.
+// Dual-clock FIFO with words in write-domain flops, qualified by Gray pointers
+// that cross through four-stage synchronisers on the ungated clock of each
+// side, so a stopped region still learns of new data. A 32-word FIFO reads
+// through registered one-hot word selects instead of a pointer-driven mux.
+// Each side is reset by its own domain only, and the crossing_reset halves
+// that clear and block it for the other domain's reset sit outside, because
+// the FIFOs of one port slice share them.
 module async_fifo #(
   parameter int WIDTH      = 32,
-  parameter int DEPTH_LOG2 = 3
+  parameter int DEPTH_LOG2 = 3,
+  parameter bit ROW_GATES  = 1'b0
 ) (
+  // unused without ROW_GATES
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic             test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   input  logic             wr_clk,
   input  logic             wr_sync_clk,
   input  logic             wr_rst_n,
-  input  logic             wr_peer_rst_n,
-  output logic             wr_peer_reset,
+  input  logic             wr_clear,
+  input  logic             wr_block,
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_ready,
@@ -22,19 +27,31 @@ module async_fifo #(
   input  logic             rd_clk,
   input  logic             rd_sync_clk,
   input  logic             rd_rst_n,
-  input  logic             rd_peer_rst_n,
-  output logic             rd_peer_reset,
+  input  logic             rd_clear,
+  input  logic             rd_block,
+  input  logic             rd_reset_wake,
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
   input  logic             rd_ready,
   output logic             rd_wake
 );
 
-  localparam int DEPTH  = 2 ** DEPTH_LOG2;
-  localparam int PTR    = DEPTH_LOG2 + 1;
-  localparam int STAGES = 4;
+  localparam int DEPTH      = 2 ** DEPTH_LOG2;
+  localparam int PTR        = DEPTH_LOG2 + 1;
+  localparam int STAGES     = 4;
+  localparam int GATED_ROWS = ROW_GATES ? DEPTH : 0;
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  // Each select flop drives one AND term per data bit of its group, and the
+  // kit's Liberty allows a fanout of 8, so the 33-bit ingress word needs five
+  // copies of the select, each serving 7 bits.
+  localparam bit ONE_HOT_READ = (DEPTH == 32);
+  localparam int FANOUT       = 8;
+  localparam int COPIES       = (WIDTH + FANOUT - 1) / FANOUT;
+  localparam int COPY_BITS    = (WIDTH + COPIES - 1) / COPIES;
+
+  // A packed array, because Yosys reads an unpacked one as a memory and
+  // cannot map a memory with a write clock per row.
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic           push;
   logic [PTR-1:0] wr_binary;
@@ -44,54 +61,12 @@ module async_fifo #(
   logic [PTR-1:0] rd_gray_synced;
   logic [PTR-1:0] full_pattern;
   logic           wr_ready_q;
-  logic           wr_clear;
-  logic           wr_block;
-  logic           wr_clearing;
-  logic           wr_holding;
 
   logic           pop;
   logic [PTR-1:0] rd_binary;
   logic [PTR-1:0] rd_binary_next;
   logic [PTR-1:0] rd_gray;
   logic [PTR-1:0] wr_gray_synced;
-  logic           rd_clear;
-  logic           rd_block;
-  logic           rd_clearing;
-  logic           rd_holding;
-  logic           rd_reset_wake;
-
-  // reset handshake
-  crossing_reset u_wr_reset (
-    .clk            (wr_sync_clk),
-    .local_clk      (wr_clk),
-    .rst_n          (wr_rst_n),
-    .peer_raw_rst_n (wr_peer_rst_n),
-    .clearing       (wr_clearing),
-    .peer_clearing  (rd_clearing),
-    .holding        (wr_holding),
-    .peer_holding   (rd_holding),
-    .clear          (wr_clear),
-    .block          (wr_block),
-    .peer_reset     (wr_peer_reset),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .wake           ()
-    /* verilator lint_on PINCONNECTEMPTY */
-  );
-
-  crossing_reset u_rd_reset (
-    .clk            (rd_sync_clk),
-    .local_clk      (rd_clk),
-    .rst_n          (rd_rst_n),
-    .peer_raw_rst_n (rd_peer_rst_n),
-    .clearing       (rd_clearing),
-    .peer_clearing  (wr_clearing),
-    .holding        (rd_holding),
-    .peer_holding   (wr_holding),
-    .clear          (rd_clear),
-    .block          (rd_block),
-    .peer_reset     (rd_peer_reset),
-    .wake           (rd_reset_wake)
-  );
 
   // write side
   assign wr_ready       = wr_ready_q & ~wr_block;
@@ -118,9 +93,32 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+  // storage
+  // With ROW_GATES each word is written on a clock of its own, gated by its
+  // write strobe, in place of an enable mux on every bit.
+  for (genvar row = 0; row < GATED_ROWS; row++) begin : gen_row
+    logic row_write;
+    logic row_clk;
+
+    assign row_write = push && (wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(row));
+
+    clock_gate u_cg_row (
+      .clk         (wr_clk),
+      .enable      (row_write),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      storage[row] <= wr_data;
+    end
+  end
+
+  if (!ROW_GATES) begin : gen_enable
+    always_ff @(posedge wr_clk) begin
+      if (push) begin
+        storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+      end
     end
   end
 
@@ -146,7 +144,6 @@ module async_fifo #(
   );
 
   assign rd_valid       = (wr_gray_synced != rd_gray) & ~rd_block;
-  assign rd_data        = storage[rd_binary[DEPTH_LOG2-1:0]];
   assign pop            = rd_valid & rd_ready;
   assign rd_binary_next = rd_binary + PTR'(pop);
 
@@ -161,6 +158,51 @@ module async_fifo #(
       rd_binary <= rd_binary_next;
       rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
     end
+  end
+
+  // read mux
+  // The select registers follow the next read pointer, clear included, so
+  // rd_data always equals storage[rd_binary].
+  if (ONE_HOT_READ) begin : gen_one_hot
+    logic [DEPTH_LOG2-1:0] select_index;
+    logic [DEPTH-1:0]      select_next;
+
+    assign select_index = rd_clear ? '0 : rd_binary_next[DEPTH_LOG2-1:0];
+    assign select_next  = DEPTH'(1) << select_index;
+
+    for (genvar copy = 0; copy < COPIES; copy++) begin : gen_copy
+      localparam int LOW  = copy * COPY_BITS;
+      localparam int HIGH = ((LOW + COPY_BITS < WIDTH) ? LOW + COPY_BITS : WIDTH) - 1;
+
+      logic [DEPTH-1:0]           select;
+      logic [DEPTH-1:0][HIGH:LOW] term;
+      logic [HIGH:LOW]            part;
+
+      // keep: the copies are equal, and synthesis would merge them otherwise
+      (* keep *)
+      always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+        if (!rd_rst_n) begin
+          select <= DEPTH'(1);
+        end else begin
+          select <= select_next;
+        end
+      end
+
+      for (genvar row = 0; row < DEPTH; row++) begin : gen_term
+        assign term[row] = storage[row][HIGH:LOW] & {(HIGH - LOW + 1){select[row]}};
+      end
+
+      always_comb begin
+        part = '0;
+        for (int row = 0; row < DEPTH; row++) begin
+          part |= term[row];
+        end
+      end
+
+      assign rd_data[HIGH:LOW] = part;
+    end
+  end else begin : gen_index
+    assign rd_data = storage[rd_binary[DEPTH_LOG2-1:0]];
   end
 
   always_ff @(posedge rd_sync_clk or negedge rd_rst_n) begin

@@ -12,6 +12,7 @@ module framer
   input  logic        link_tx_rst_n,
   input  logic        core_raw_rst_n,
   input  logic        link_tx_raw_rst_n,
+  input  logic        scan_en,
 
   input  logic        out_valid,
   input  logic [31:0] out_data,
@@ -76,7 +77,10 @@ module framer
   assign fifo_wr_data  = crc_owed ? {1'b0, ~crc} : {out_start, out_data};
   assign framer_ready  = (free_words >= THRU_ROOM);
 
-  transmit_fifo u_transmit_fifo (
+  transmit_fifo #(
+    .ROW_GATES (1'b0)
+  ) u_transmit_fifo (
+    .test_enable   (scan_en),
     .wr_clk        (clk),
     .wr_sync_clk   (clk_free),
     .wr_rst_n      (rst_n),

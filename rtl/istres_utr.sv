@@ -187,6 +187,15 @@ module istres_utr #(
   logic [3:0][1:0]  free_rd_slot;
   logic [3:0]       free_rd_ready;
   logic [3:0]       free_wake;
+  logic [3:0]       utmi_clearing;
+  logic [3:0]       utmi_holding;
+  logic [3:0]       utmi_clear;
+  logic [3:0]       utmi_block;
+  logic [3:0]       core_clearing;
+  logic [3:0]       core_holding;
+  logic [3:0]       core_clear;
+  logic [3:0]       core_block;
+  logic [3:0]       core_reset_wake;
   logic [3:0]       retx_enable;
   logic [3:0]       retx_write;
   logic [3:0][8:0]  retx_addr;
@@ -281,23 +290,59 @@ module istres_utr #(
     .context_overflow (context_overflow[0])
   );
 
+  // port 0 crossing resets, shared by its three FIFOs
+  crossing_reset u_slice0_utmi_reset (
+    .clk            (utmi_clk),
+    .local_clk      (utmi_clk),
+    .rst_n          (utmi_rst_sync_n),
+    .peer_raw_rst_n (core_rst_n),
+    .clearing       (utmi_clearing[0]),
+    .peer_clearing  (core_clearing[0]),
+    .holding        (utmi_holding[0]),
+    .peer_holding   (core_holding[0]),
+    .clear          (utmi_clear[0]),
+    .block          (utmi_block[0]),
+    .peer_reset     (tunnel_in_reset[0]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wake           ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  crossing_reset u_slice0_core_reset (
+    .clk            (core_clk),
+    .local_clk      (clk_tunnel[0]),
+    .rst_n          (core_rst_sync_n),
+    .peer_raw_rst_n (utmi_rst_n),
+    .clearing       (core_clearing[0]),
+    .peer_clearing  (utmi_clearing[0]),
+    .holding        (core_holding[0]),
+    .peer_holding   (utmi_holding[0]),
+    .clear          (core_clear[0]),
+    .block          (core_block[0]),
+    .peer_reset     (proxy_in_reset[0]),
+    .wake           (core_reset_wake[0])
+  );
+
   async_fifo #(
     .WIDTH      (33),
-    .DEPTH_LOG2 (5)
+    .DEPTH_LOG2 (5),
+    .ROW_GATES  (1'b1)
   ) u_ingress_fifo0 (
+    .test_enable   (scan_en),
     .wr_clk        (utmi_clk),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
-    .wr_peer_rst_n (core_rst_n),
-    .wr_peer_reset (tunnel_in_reset[0]),
+    .wr_clear      (utmi_clear[0]),
+    .wr_block      (utmi_block[0]),
     .wr_valid      (ingress_wr_valid[0]),
     .wr_data       (ingress_wr_data[0]),
     .wr_ready      (ingress_wr_ready[0]),
     .rd_clk        (clk_tunnel[0]),
     .rd_sync_clk   (core_clk),
     .rd_rst_n      (core_rst_sync_n),
-    .rd_peer_rst_n (utmi_rst_n),
-    .rd_peer_reset (proxy_in_reset[0]),
+    .rd_clear      (core_clear[0]),
+    .rd_block      (core_block[0]),
+    .rd_reset_wake (core_reset_wake[0]),
     .rd_valid      (ingress_rd_valid[0]),
     .rd_data       (ingress_rd_data[0]),
     .rd_ready      (ingress_rd_ready[0]),
@@ -306,52 +351,56 @@ module istres_utr #(
 
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
-    .DEPTH_LOG2 (2)
+    .DEPTH_LOG2 (2),
+    .ROW_GATES  (1'b0)
   ) u_notice_fifo0 (
+    .test_enable   (scan_en),
     .wr_clk        (clk_tunnel[0]),
     .wr_sync_clk   (core_clk),
     .wr_rst_n      (core_rst_sync_n),
-    .wr_peer_rst_n (utmi_rst_n),
+    .wr_clear      (core_clear[0]),
+    .wr_block      (core_block[0]),
     .wr_valid      (notice_wr_valid[0]),
     .wr_data       (notice_wr_data[0]),
     .wr_ready      (notice_wr_ready[0]),
     .rd_clk        (utmi_clk),
     .rd_sync_clk   (utmi_clk),
     .rd_rst_n      (utmi_rst_sync_n),
-    .rd_peer_rst_n (core_rst_n),
+    .rd_clear      (utmi_clear[0]),
+    .rd_block      (utmi_block[0]),
+    .rd_reset_wake (1'b0),
     .rd_valid      (notice_rd_valid[0]),
     .rd_data       (notice_rd_data[0]),
     .rd_ready      (notice_rd_ready[0]),
     /* verilator lint_off PINCONNECTEMPTY */
-    .wr_peer_reset (),
-    .rd_peer_reset (),
     .rd_wake       ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
   async_fifo #(
     .WIDTH      (2),
-    .DEPTH_LOG2 (2)
+    .DEPTH_LOG2 (2),
+    .ROW_GATES  (1'b1)
   ) u_free_fifo0 (
+    .test_enable   (scan_en),
     .wr_clk        (utmi_clk),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
-    .wr_peer_rst_n (core_rst_n),
+    .wr_clear      (utmi_clear[0]),
+    .wr_block      (utmi_block[0]),
     .wr_valid      (free_wr_valid[0]),
     .wr_data       (free_wr_slot[0]),
     .wr_ready      (free_wr_ready[0]),
     .rd_clk        (clk_tunnel[0]),
     .rd_sync_clk   (core_clk),
     .rd_rst_n      (core_rst_sync_n),
-    .rd_peer_rst_n (utmi_rst_n),
+    .rd_clear      (core_clear[0]),
+    .rd_block      (core_block[0]),
+    .rd_reset_wake (core_reset_wake[0]),
     .rd_valid      (free_rd_valid[0]),
     .rd_data       (free_rd_slot[0]),
     .rd_ready      (free_rd_ready[0]),
-    .rd_wake       (free_wake[0]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .wr_peer_reset (),
-    .rd_peer_reset ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .rd_wake       (free_wake[0])
   );
 
   tunnel #(
@@ -453,23 +502,59 @@ module istres_utr #(
     .context_overflow (context_overflow[1])
   );
 
+  // port 1 crossing resets, shared by its three FIFOs
+  crossing_reset u_slice1_utmi_reset (
+    .clk            (utmi_clk),
+    .local_clk      (utmi_clk),
+    .rst_n          (utmi_rst_sync_n),
+    .peer_raw_rst_n (core_rst_n),
+    .clearing       (utmi_clearing[1]),
+    .peer_clearing  (core_clearing[1]),
+    .holding        (utmi_holding[1]),
+    .peer_holding   (core_holding[1]),
+    .clear          (utmi_clear[1]),
+    .block          (utmi_block[1]),
+    .peer_reset     (tunnel_in_reset[1]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wake           ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  crossing_reset u_slice1_core_reset (
+    .clk            (core_clk),
+    .local_clk      (clk_tunnel[1]),
+    .rst_n          (core_rst_sync_n),
+    .peer_raw_rst_n (utmi_rst_n),
+    .clearing       (core_clearing[1]),
+    .peer_clearing  (utmi_clearing[1]),
+    .holding        (core_holding[1]),
+    .peer_holding   (utmi_holding[1]),
+    .clear          (core_clear[1]),
+    .block          (core_block[1]),
+    .peer_reset     (proxy_in_reset[1]),
+    .wake           (core_reset_wake[1])
+  );
+
   async_fifo #(
     .WIDTH      (33),
-    .DEPTH_LOG2 (5)
+    .DEPTH_LOG2 (5),
+    .ROW_GATES  (1'b1)
   ) u_ingress_fifo1 (
+    .test_enable   (scan_en),
     .wr_clk        (utmi_clk),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
-    .wr_peer_rst_n (core_rst_n),
-    .wr_peer_reset (tunnel_in_reset[1]),
+    .wr_clear      (utmi_clear[1]),
+    .wr_block      (utmi_block[1]),
     .wr_valid      (ingress_wr_valid[1]),
     .wr_data       (ingress_wr_data[1]),
     .wr_ready      (ingress_wr_ready[1]),
     .rd_clk        (clk_tunnel[1]),
     .rd_sync_clk   (core_clk),
     .rd_rst_n      (core_rst_sync_n),
-    .rd_peer_rst_n (utmi_rst_n),
-    .rd_peer_reset (proxy_in_reset[1]),
+    .rd_clear      (core_clear[1]),
+    .rd_block      (core_block[1]),
+    .rd_reset_wake (core_reset_wake[1]),
     .rd_valid      (ingress_rd_valid[1]),
     .rd_data       (ingress_rd_data[1]),
     .rd_ready      (ingress_rd_ready[1]),
@@ -478,52 +563,56 @@ module istres_utr #(
 
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
-    .DEPTH_LOG2 (2)
+    .DEPTH_LOG2 (2),
+    .ROW_GATES  (1'b0)
   ) u_notice_fifo1 (
+    .test_enable   (scan_en),
     .wr_clk        (clk_tunnel[1]),
     .wr_sync_clk   (core_clk),
     .wr_rst_n      (core_rst_sync_n),
-    .wr_peer_rst_n (utmi_rst_n),
+    .wr_clear      (core_clear[1]),
+    .wr_block      (core_block[1]),
     .wr_valid      (notice_wr_valid[1]),
     .wr_data       (notice_wr_data[1]),
     .wr_ready      (notice_wr_ready[1]),
     .rd_clk        (utmi_clk),
     .rd_sync_clk   (utmi_clk),
     .rd_rst_n      (utmi_rst_sync_n),
-    .rd_peer_rst_n (core_rst_n),
+    .rd_clear      (utmi_clear[1]),
+    .rd_block      (utmi_block[1]),
+    .rd_reset_wake (1'b0),
     .rd_valid      (notice_rd_valid[1]),
     .rd_data       (notice_rd_data[1]),
     .rd_ready      (notice_rd_ready[1]),
     /* verilator lint_off PINCONNECTEMPTY */
-    .wr_peer_reset (),
-    .rd_peer_reset (),
     .rd_wake       ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
   async_fifo #(
     .WIDTH      (2),
-    .DEPTH_LOG2 (2)
+    .DEPTH_LOG2 (2),
+    .ROW_GATES  (1'b1)
   ) u_free_fifo1 (
+    .test_enable   (scan_en),
     .wr_clk        (utmi_clk),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
-    .wr_peer_rst_n (core_rst_n),
+    .wr_clear      (utmi_clear[1]),
+    .wr_block      (utmi_block[1]),
     .wr_valid      (free_wr_valid[1]),
     .wr_data       (free_wr_slot[1]),
     .wr_ready      (free_wr_ready[1]),
     .rd_clk        (clk_tunnel[1]),
     .rd_sync_clk   (core_clk),
     .rd_rst_n      (core_rst_sync_n),
-    .rd_peer_rst_n (utmi_rst_n),
+    .rd_clear      (core_clear[1]),
+    .rd_block      (core_block[1]),
+    .rd_reset_wake (core_reset_wake[1]),
     .rd_valid      (free_rd_valid[1]),
     .rd_data       (free_rd_slot[1]),
     .rd_ready      (free_rd_ready[1]),
-    .rd_wake       (free_wake[1]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .wr_peer_reset (),
-    .rd_peer_reset ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .rd_wake       (free_wake[1])
   );
 
   tunnel #(
@@ -625,23 +714,59 @@ module istres_utr #(
     .context_overflow (context_overflow[2])
   );
 
+  // port 2 crossing resets, shared by its three FIFOs
+  crossing_reset u_slice2_utmi_reset (
+    .clk            (utmi_clk),
+    .local_clk      (utmi_clk),
+    .rst_n          (utmi_rst_sync_n),
+    .peer_raw_rst_n (core_rst_n),
+    .clearing       (utmi_clearing[2]),
+    .peer_clearing  (core_clearing[2]),
+    .holding        (utmi_holding[2]),
+    .peer_holding   (core_holding[2]),
+    .clear          (utmi_clear[2]),
+    .block          (utmi_block[2]),
+    .peer_reset     (tunnel_in_reset[2]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wake           ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  crossing_reset u_slice2_core_reset (
+    .clk            (core_clk),
+    .local_clk      (clk_tunnel[2]),
+    .rst_n          (core_rst_sync_n),
+    .peer_raw_rst_n (utmi_rst_n),
+    .clearing       (core_clearing[2]),
+    .peer_clearing  (utmi_clearing[2]),
+    .holding        (core_holding[2]),
+    .peer_holding   (utmi_holding[2]),
+    .clear          (core_clear[2]),
+    .block          (core_block[2]),
+    .peer_reset     (proxy_in_reset[2]),
+    .wake           (core_reset_wake[2])
+  );
+
   async_fifo #(
     .WIDTH      (33),
-    .DEPTH_LOG2 (5)
+    .DEPTH_LOG2 (5),
+    .ROW_GATES  (1'b1)
   ) u_ingress_fifo2 (
+    .test_enable   (scan_en),
     .wr_clk        (utmi_clk),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
-    .wr_peer_rst_n (core_rst_n),
-    .wr_peer_reset (tunnel_in_reset[2]),
+    .wr_clear      (utmi_clear[2]),
+    .wr_block      (utmi_block[2]),
     .wr_valid      (ingress_wr_valid[2]),
     .wr_data       (ingress_wr_data[2]),
     .wr_ready      (ingress_wr_ready[2]),
     .rd_clk        (clk_tunnel[2]),
     .rd_sync_clk   (core_clk),
     .rd_rst_n      (core_rst_sync_n),
-    .rd_peer_rst_n (utmi_rst_n),
-    .rd_peer_reset (proxy_in_reset[2]),
+    .rd_clear      (core_clear[2]),
+    .rd_block      (core_block[2]),
+    .rd_reset_wake (core_reset_wake[2]),
     .rd_valid      (ingress_rd_valid[2]),
     .rd_data       (ingress_rd_data[2]),
     .rd_ready      (ingress_rd_ready[2]),
@@ -650,52 +775,56 @@ module istres_utr #(
 
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
-    .DEPTH_LOG2 (2)
+    .DEPTH_LOG2 (2),
+    .ROW_GATES  (1'b0)
   ) u_notice_fifo2 (
+    .test_enable   (scan_en),
     .wr_clk        (clk_tunnel[2]),
     .wr_sync_clk   (core_clk),
     .wr_rst_n      (core_rst_sync_n),
-    .wr_peer_rst_n (utmi_rst_n),
+    .wr_clear      (core_clear[2]),
+    .wr_block      (core_block[2]),
     .wr_valid      (notice_wr_valid[2]),
     .wr_data       (notice_wr_data[2]),
     .wr_ready      (notice_wr_ready[2]),
     .rd_clk        (utmi_clk),
     .rd_sync_clk   (utmi_clk),
     .rd_rst_n      (utmi_rst_sync_n),
-    .rd_peer_rst_n (core_rst_n),
+    .rd_clear      (utmi_clear[2]),
+    .rd_block      (utmi_block[2]),
+    .rd_reset_wake (1'b0),
     .rd_valid      (notice_rd_valid[2]),
     .rd_data       (notice_rd_data[2]),
     .rd_ready      (notice_rd_ready[2]),
     /* verilator lint_off PINCONNECTEMPTY */
-    .wr_peer_reset (),
-    .rd_peer_reset (),
     .rd_wake       ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
   async_fifo #(
     .WIDTH      (2),
-    .DEPTH_LOG2 (2)
+    .DEPTH_LOG2 (2),
+    .ROW_GATES  (1'b1)
   ) u_free_fifo2 (
+    .test_enable   (scan_en),
     .wr_clk        (utmi_clk),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
-    .wr_peer_rst_n (core_rst_n),
+    .wr_clear      (utmi_clear[2]),
+    .wr_block      (utmi_block[2]),
     .wr_valid      (free_wr_valid[2]),
     .wr_data       (free_wr_slot[2]),
     .wr_ready      (free_wr_ready[2]),
     .rd_clk        (clk_tunnel[2]),
     .rd_sync_clk   (core_clk),
     .rd_rst_n      (core_rst_sync_n),
-    .rd_peer_rst_n (utmi_rst_n),
+    .rd_clear      (core_clear[2]),
+    .rd_block      (core_block[2]),
+    .rd_reset_wake (core_reset_wake[2]),
     .rd_valid      (free_rd_valid[2]),
     .rd_data       (free_rd_slot[2]),
     .rd_ready      (free_rd_ready[2]),
-    .rd_wake       (free_wake[2]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .wr_peer_reset (),
-    .rd_peer_reset ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .rd_wake       (free_wake[2])
   );
 
   tunnel #(
@@ -797,23 +926,59 @@ module istres_utr #(
     .context_overflow (context_overflow[3])
   );
 
+  // port 3 crossing resets, shared by its three FIFOs
+  crossing_reset u_slice3_utmi_reset (
+    .clk            (utmi_clk),
+    .local_clk      (utmi_clk),
+    .rst_n          (utmi_rst_sync_n),
+    .peer_raw_rst_n (core_rst_n),
+    .clearing       (utmi_clearing[3]),
+    .peer_clearing  (core_clearing[3]),
+    .holding        (utmi_holding[3]),
+    .peer_holding   (core_holding[3]),
+    .clear          (utmi_clear[3]),
+    .block          (utmi_block[3]),
+    .peer_reset     (tunnel_in_reset[3]),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wake           ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  crossing_reset u_slice3_core_reset (
+    .clk            (core_clk),
+    .local_clk      (clk_tunnel[3]),
+    .rst_n          (core_rst_sync_n),
+    .peer_raw_rst_n (utmi_rst_n),
+    .clearing       (core_clearing[3]),
+    .peer_clearing  (utmi_clearing[3]),
+    .holding        (core_holding[3]),
+    .peer_holding   (utmi_holding[3]),
+    .clear          (core_clear[3]),
+    .block          (core_block[3]),
+    .peer_reset     (proxy_in_reset[3]),
+    .wake           (core_reset_wake[3])
+  );
+
   async_fifo #(
     .WIDTH      (33),
-    .DEPTH_LOG2 (5)
+    .DEPTH_LOG2 (5),
+    .ROW_GATES  (1'b1)
   ) u_ingress_fifo3 (
+    .test_enable   (scan_en),
     .wr_clk        (utmi_clk),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
-    .wr_peer_rst_n (core_rst_n),
-    .wr_peer_reset (tunnel_in_reset[3]),
+    .wr_clear      (utmi_clear[3]),
+    .wr_block      (utmi_block[3]),
     .wr_valid      (ingress_wr_valid[3]),
     .wr_data       (ingress_wr_data[3]),
     .wr_ready      (ingress_wr_ready[3]),
     .rd_clk        (clk_tunnel[3]),
     .rd_sync_clk   (core_clk),
     .rd_rst_n      (core_rst_sync_n),
-    .rd_peer_rst_n (utmi_rst_n),
-    .rd_peer_reset (proxy_in_reset[3]),
+    .rd_clear      (core_clear[3]),
+    .rd_block      (core_block[3]),
+    .rd_reset_wake (core_reset_wake[3]),
     .rd_valid      (ingress_rd_valid[3]),
     .rd_data       (ingress_rd_data[3]),
     .rd_ready      (ingress_rd_ready[3]),
@@ -822,52 +987,56 @@ module istres_utr #(
 
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
-    .DEPTH_LOG2 (2)
+    .DEPTH_LOG2 (2),
+    .ROW_GATES  (1'b0)
   ) u_notice_fifo3 (
+    .test_enable   (scan_en),
     .wr_clk        (clk_tunnel[3]),
     .wr_sync_clk   (core_clk),
     .wr_rst_n      (core_rst_sync_n),
-    .wr_peer_rst_n (utmi_rst_n),
+    .wr_clear      (core_clear[3]),
+    .wr_block      (core_block[3]),
     .wr_valid      (notice_wr_valid[3]),
     .wr_data       (notice_wr_data[3]),
     .wr_ready      (notice_wr_ready[3]),
     .rd_clk        (utmi_clk),
     .rd_sync_clk   (utmi_clk),
     .rd_rst_n      (utmi_rst_sync_n),
-    .rd_peer_rst_n (core_rst_n),
+    .rd_clear      (utmi_clear[3]),
+    .rd_block      (utmi_block[3]),
+    .rd_reset_wake (1'b0),
     .rd_valid      (notice_rd_valid[3]),
     .rd_data       (notice_rd_data[3]),
     .rd_ready      (notice_rd_ready[3]),
     /* verilator lint_off PINCONNECTEMPTY */
-    .wr_peer_reset (),
-    .rd_peer_reset (),
     .rd_wake       ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
   async_fifo #(
     .WIDTH      (2),
-    .DEPTH_LOG2 (2)
+    .DEPTH_LOG2 (2),
+    .ROW_GATES  (1'b1)
   ) u_free_fifo3 (
+    .test_enable   (scan_en),
     .wr_clk        (utmi_clk),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
-    .wr_peer_rst_n (core_rst_n),
+    .wr_clear      (utmi_clear[3]),
+    .wr_block      (utmi_block[3]),
     .wr_valid      (free_wr_valid[3]),
     .wr_data       (free_wr_slot[3]),
     .wr_ready      (free_wr_ready[3]),
     .rd_clk        (clk_tunnel[3]),
     .rd_sync_clk   (core_clk),
     .rd_rst_n      (core_rst_sync_n),
-    .rd_peer_rst_n (utmi_rst_n),
+    .rd_clear      (core_clear[3]),
+    .rd_block      (core_block[3]),
+    .rd_reset_wake (core_reset_wake[3]),
     .rd_valid      (free_rd_valid[3]),
     .rd_data       (free_rd_slot[3]),
     .rd_ready      (free_rd_ready[3]),
-    .rd_wake       (free_wake[3]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .wr_peer_reset (),
-    .rd_peer_reset ()
-    /* verilator lint_on PINCONNECTEMPTY */
+    .rd_wake       (free_wake[3])
   );
 
   tunnel #(
@@ -967,6 +1136,7 @@ module istres_utr #(
     .link_tx_rst_n     (link_tx_rst_sync_n),
     .core_raw_rst_n    (core_rst_n),
     .link_tx_raw_rst_n (link_tx_rst_n),
+    .scan_en           (scan_en),
     .out_valid         (out_valid),
     .out_data          (out_data),
     .out_last          (out_last),
@@ -988,6 +1158,7 @@ module istres_utr #(
     .link_rx_rst_n     (link_rx_rst_sync_n),
     .core_raw_rst_n    (core_rst_n),
     .link_rx_raw_rst_n (link_rx_rst_n),
+    .scan_en           (scan_en),
     .pcs_rx_data       (pcs_rx_data),
     .pcs_rx_ctrl       (pcs_rx_ctrl),
     .pcs_rx_valid      (pcs_rx_valid),

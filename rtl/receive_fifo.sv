@@ -1,5 +1,12 @@
 // Receive FIFO from link_rx_clk to the core clock, with a fill level on the read side
-module receive_fifo (
+module receive_fifo #(
+  parameter bit ROW_GATES = 1'b0
+) (
+  // unused without ROW_GATES
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        test_enable,
+  /* verilator lint_on UNUSEDSIGNAL */
+
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        wr_peer_rst_n,
@@ -21,8 +28,17 @@ module receive_fifo (
   localparam int DEPTH_LOG2 = 5;
   localparam int DEPTH      = 2 ** DEPTH_LOG2;
   localparam int STAGES     = 4;
+  localparam int GATED_ROWS = ROW_GATES ? DEPTH : 0;
 
-  logic [33:0] storage [DEPTH];
+  // Five copies of the one-hot read select, each driving the AND terms of 7
+  // of the 34 bits, keep every select flop within the fanout of 8 that the
+  // kit's Liberty allows.
+  localparam int COPIES    = 5;
+  localparam int COPY_BITS = 7;
+
+  // A packed array, because Yosys reads an unpacked one as a memory and
+  // cannot map a memory with a write clock per row.
+  logic [DEPTH-1:0][33:0] storage;
 
   logic [5:0] wr_binary;
   logic [5:0] wr_binary_next;
@@ -43,6 +59,9 @@ module receive_fifo (
   logic       rd_clearing;
   logic       rd_holding;
   logic       rd_reset_wake;
+
+  logic [DEPTH_LOG2-1:0] select_index;
+  logic [DEPTH-1:0]      select_next;
 
   // reset handshake
   crossing_reset u_wr_reset (
@@ -98,9 +117,32 @@ module receive_fifo (
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (push) begin
-      storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+  // storage
+  // With ROW_GATES each word is written on a clock of its own, gated by its
+  // write strobe, in place of an enable mux on every bit.
+  for (genvar row = 0; row < GATED_ROWS; row++) begin : gen_row
+    logic row_write;
+    logic row_clk;
+
+    assign row_write = push && (wr_binary[DEPTH_LOG2-1:0] == DEPTH_LOG2'(row));
+
+    clock_gate u_cg_row (
+      .clk         (wr_clk),
+      .enable      (row_write),
+      .test_enable (test_enable),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      storage[row] <= wr_data;
+    end
+  end
+
+  if (!ROW_GATES) begin : gen_enable
+    always_ff @(posedge wr_clk) begin
+      if (push) begin
+        storage[wr_binary[DEPTH_LOG2-1:0]] <= wr_data;
+      end
     end
   end
 
@@ -130,7 +172,6 @@ module receive_fifo (
   end
 
   assign rd_valid       = (wr_gray_synced != rd_gray) & ~rd_block;
-  assign rd_data        = storage[rd_binary[DEPTH_LOG2-1:0]];
   assign rd_level       = rd_block ? 6'd0 : wr_binary_synced - rd_binary;
   assign rd_binary_next = rd_binary + 6'(rd_valid && rd_ready);
 
@@ -145,6 +186,44 @@ module receive_fifo (
       rd_binary <= rd_binary_next;
       rd_gray   <= rd_binary_next ^ (rd_binary_next >> 1);
     end
+  end
+
+  // read mux
+  // The select registers follow the next read pointer, clear included, so
+  // rd_data always equals the word at rd_binary.
+  assign select_index = rd_clear ? '0 : rd_binary_next[DEPTH_LOG2-1:0];
+  assign select_next  = DEPTH'(1) << select_index;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : gen_copy
+    localparam int LOW  = copy * COPY_BITS;
+    localparam int HIGH = ((LOW + COPY_BITS < 34) ? LOW + COPY_BITS : 34) - 1;
+
+    logic [DEPTH-1:0]           select;
+    logic [DEPTH-1:0][HIGH:LOW] term;
+    logic [HIGH:LOW]            part;
+
+    // keep: the copies are equal, and synthesis would merge them otherwise
+    (* keep *)
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        select <= DEPTH'(1);
+      end else begin
+        select <= select_next;
+      end
+    end
+
+    for (genvar row = 0; row < DEPTH; row++) begin : gen_term
+      assign term[row] = storage[row][HIGH:LOW] & {(HIGH - LOW + 1){select[row]}};
+    end
+
+    always_comb begin
+      part = '0;
+      for (int row = 0; row < DEPTH; row++) begin
+        part |= term[row];
+      end
+    end
+
+    assign rd_data[HIGH:LOW] = part;
   end
 
 endmodule

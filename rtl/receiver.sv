@@ -15,6 +15,7 @@ module receiver
   input  logic        link_rx_raw_rst_n,
   input  logic        link_rx_clk,
   input  logic        link_rx_rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] pcs_rx_data,
   input  logic [3:0]  pcs_rx_ctrl,
@@ -167,7 +168,10 @@ module receiver
 
   // A link_rx reset empties the FIFO and shows here as crossing_in_reset.
   // The frame state is kept, so that an open frame can still be ended.
-  receive_fifo u_receive_fifo (
+  receive_fifo #(
+    .ROW_GATES (1'b1)
+  ) u_receive_fifo (
+    .test_enable   (scan_en),
     .wr_clk        (link_rx_clk),
     .wr_rst_n      (link_rx_rst_n),
     .wr_peer_rst_n (core_raw_rst_n),
