@@ -88,7 +88,9 @@ Units
 Every SRAM, clock gate, synchronizer and reset synchronizer sits behind a wrapper
 (``sram_sp_512x32``, ``sram_tp_512x32``, ``clock_gate``, ``cdc_sync``, ``reset_sync``), every
 crossing of words uses ``async_fifo`` or one of the link unit's FIFOs, and every crossing half takes
-the other domain's reset through ``crossing_reset``.
+the other domain's reset through ``crossing_reset``. The ingress, notice and slot-free FIFOs of a
+port share one ``crossing_reset`` pair, and the 32-word FIFOs read through registered one-hot word
+selects rather than a multiplexer driven by the read pointer.
 
 .. include:: units/port_proxy.rst
 .. include:: units/tunnel.rst
@@ -329,6 +331,13 @@ Gate enables
 
   The gate's clock pin is about 1.3 ns ahead of the flag registers, so the enable path has about
   8.695 - 1.3 - 0.261 (uncertainty) - gate setup, or roughly 7 ns.
+
+Row gates
+  Every word of the ingress and slot-free FIFOs (``utmi_clk``) and of the receive FIFO
+  (``link_rx_clk``) is written on a row gate of its own, a ``clock_gate`` enabled by the word's
+  write strobe with its test enable on ``scan_en``, in place of an enable multiplexer on every bit.
+  The notice and transmit FIFOs are written in core regions that are shut in idle, where row gates
+  would lower only the full-load power, so they have none unless the power budget asks for them.
 
 Budgets
 -------

@@ -36,7 +36,7 @@ reason = "Gray write and read pointers of the per-port FIFOs between utmi_clk an
 [[crossing]]
 scheme = "qualified"
 from = ["u_ingress_fifo*.storage", "u_free_fifo*.storage", "u_notice_fifo*.storage"]
-reason = "FIFO words are read only below the synchronized write pointer, so they are held while they cross"
+reason = "FIFO words are read only below the synchronized write pointer, so they are held while they cross; the ingress words are selected by registered one-hot selects that follow the read pointer"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -94,7 +94,7 @@ reason = "hreset_n is released in step with hclk, so it resets the AHB-Lite slav
 [[crossing]]
 scheme = "synchroniser"
 from = ["*_reset.clearing", "*_reset.holding"]
-reason = "reset handshake flags of every crossing half (crossing_reset): clearing is set by the half's own reset and holding rises once the half has cleared its pointers for the other side; each goes into a four-stage synchronizer of the other half"
+reason = "reset handshake flags of every crossing half (crossing_reset, one pair per port slice for its ingress, notice and slot-free FIFOs): clearing is set by the half's own reset and holding rises once the half has cleared its pointers for the other side; each goes into a four-stage synchronizer of the other half"
 
 # Ports that the design ties or leaves unread
 

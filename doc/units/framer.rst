@@ -26,6 +26,9 @@ Ports
    * - ``core_raw_rst_n``, ``link_tx_raw_rst_n``
      - in
      - raw resets, each seen by the other side of the transmit FIFO as a synchronized level
+   * - ``scan_en``
+     - in
+     - test enable for the transmit FIFO's row gates, which are off (``ROW_GATES`` 0)
    * - ``out_valid``, ``out_data[31:0]``, ``out_last``, ``out_start``, ``out_needs_crc``
      - in
      - words from the packet mux
@@ -95,6 +98,9 @@ word on ``pcs_tx_data``. A through frame whose words arrive with gaps gets idle 
 
 The write side has no full flag, because the packet mux only starts a tunnel frame with 24 free
 entries and only moves a through word with ``framer_ready``.
+
+The PCS side reads the FIFO through registered one-hot word selects (see ``async_fifo`` in the
+wrappers), so the read pointer does not drive the multiplexer in front of ``pcs_tx_data``.
 
 Reset
 ^^^^^

@@ -29,6 +29,9 @@ Ports
    * - ``core_raw_rst_n``, ``link_rx_raw_rst_n``
      - in
      - raw resets, each seen by the other side of the receive FIFO as a synchronized level
+   * - ``scan_en``
+     - in
+     - test enable of the receive FIFO's row gates
    * - ``pcs_rx_data[31:0]``, ``pcs_rx_ctrl[3:0]``, ``pcs_rx_valid``, ``pcs_rx_locked``
      - in
      - PCS receive port, ``pcs_rx_locked`` asynchronous
@@ -103,6 +106,10 @@ cover a neighbour that is slower on average than the link for a while, but not f
 words arrive at up to 100/115 = 0.87 per core cycle, so a neighbour that takes a word in four
 cycles of five loses about 0.06 words per cycle against a stream of back-to-back through frames,
 and the FIFO reaches 22 after about 400 core cycles.
+
+Each of the 32 entries is written on a ``link_rx_clk`` row gate of its own
+(``u_receive_fifo.gen_row[i].u_cg_row``), opened by its write strobe, and the core side reads
+through registered one-hot word selects in five copies, as in ``async_fifo`` (see the wrappers).
 
 Frame check and routing
 ^^^^^^^^^^^^^^^^^^^^^^^

@@ -60,15 +60,16 @@ per domain except ``hclk``, and it takes only the raw reset of its own domain.
 crossing_reset
 ^^^^^^^^^^^^^^
 
-Each half of a clock crossing holds one ``crossing_reset``, and the two instances of a crossing
-are wired to each other. The half is cleared asynchronously only by the reset of its own domain.
-The other domain's reset reaches it in two ways. The raw reset goes through a two-stage
-``cdc_sync`` (``u_level_sync``) and blocks the half at once. The other half's ``clearing`` flag,
-which that half's own reset sets, goes through four stages and keeps the block in place after the
-raw reset has gone. While blocked, the half holds its outputs inactive (no valid, no ready, no
-count, no copy) and clears its pointers or toggles on its own clock. One edge after they are
-cleared it raises ``holding``. A half that comes out of its own reset keeps ``clearing`` high, and
-stays blocked, until it sees the other half's ``holding``.
+Each side of a clock crossing has one ``crossing_reset``, and the two instances of a crossing are
+wired to each other. The FIFOs of one port slice share a pair (see Shared halves below). The half
+is cleared asynchronously only by the reset of its own domain. The other domain's reset reaches it
+in two ways. The raw reset goes through a two-stage ``cdc_sync`` (``u_level_sync``) and blocks
+the half at once. The other half's ``clearing`` flag, which that half's own reset sets, goes
+through four stages and keeps the block in place after the raw reset has gone. While blocked, the
+half holds its outputs inactive (no valid, no ready, no count, no copy) and clears its pointers or
+toggles on its own clock. One edge after they are cleared it raises ``holding``. A half that comes
+out of its own reset keeps ``clearing`` high, and stays blocked, until it sees the other half's
+``holding``.
 
 Take a core reset with the ingress FIFO of port 0 busy:
 
@@ -109,6 +110,31 @@ A half whose clock is stopped altogether learns of the other half's reset when i
 again. It then sees ``clearing`` and the changed pointers from the same edge, because both have
 been stable for a long time, and the ``holding`` exchange brings both halves to empty before
 either moves.
+
+Shared halves
+  The ingress, notice and slot-free FIFOs of a port all cross between ``utmi_clk`` and the core
+  clock of the same tunnel, so each port slice has one pair, ``u_sliceN_utmi_reset`` and
+  ``u_sliceN_core_reset``, whose ``clear`` and ``block`` go to the matching side of all three
+  FIFOs. The handshake stays correct because of three properties of the slice.
+
+  - Separate halves on one side of the three FIFOs would have the same ``clk``, ``rst_n`` and
+    ``peer_raw_rst_n``, so they would compute the same flags and differ only in the cycle in which
+    their synchronizers resolve. One half gives every FIFO the block and the clear on the same edge.
+  - Every pointer that a half clears is on the same ``local_clk``: ``utmi_clk`` on the proxy side,
+    ``clk_tunnel[N]`` on the core side. ``cleared_q`` is therefore true only when the last edge of
+    that clock cleared the pointers of all three FIFOs, and ``holding`` rises only once all three
+    are empty.
+  - Each FIFO keeps its own four-stage pointer synchronizers, and all three see the reset through
+    the same two-stage level, so the block is in place in every FIFO before a changed pointer can
+    come out.
+
+  The core half's ``wake`` goes into ``rd_wake`` of the ingress and slot-free FIFOs, as before, and
+  it now also covers a clear owed to the notice FIFO's write pointers, whose own half had no wake.
+  ``peer_reset`` of the two halves gives ``tunnel_in_reset`` and ``proxy_in_reset``.
+
+  The four slices cannot share one pair, because each core half clears on its own tunnel's gated
+  clock and its ``cleared_q`` says nothing about another tunnel's pointers. The receive and
+  transmit FIFOs are the only crossings between their clocks and keep their pair inside.
 
 .. list-table::
    :header-rows: 1
@@ -159,13 +185,12 @@ decides whether that edge reaches ``gated_clk``. No glitch can appear on ``gated
 async_fifo
 ^^^^^^^^^^
 
-``async_fifo #(WIDTH, DEPTH_LOG2)`` holds ``2**DEPTH_LOG2`` words in flops of the write domain. The
-read side selects a word with its own pointer, and the write and read pointers cross as Gray codes
-through four-stage ``cdc_sync`` chains. Either side may run its pointers on a regional gated clock
-(``wr_clk``, ``rd_clk``). The pointer synchronizers, the reset handshake and ``rd_wake`` run on the
-ungated clock of the same domain (``wr_sync_clk``, ``rd_sync_clk``), so a stopped region still
-learns that words are waiting or that the other side was reset. Each side has a
-``crossing_reset`` (``u_wr_reset``, ``u_rd_reset``).
+``async_fifo #(WIDTH, DEPTH_LOG2, ROW_GATES)`` holds ``2**DEPTH_LOG2`` words in flops of the write
+domain (``storage``). The write and read pointers cross as Gray codes through four-stage
+``cdc_sync`` chains. Either side may run its pointers on a regional gated clock (``wr_clk``,
+``rd_clk``). The pointer synchronizers and ``rd_wake`` run on the ungated clock of the same domain
+(``wr_sync_clk``, ``rd_sync_clk``), so a stopped region still learns that words are waiting. Each
+side takes ``clear`` and ``block`` from the ``crossing_reset`` half of its domain in the port slice.
 
 .. list-table::
    :header-rows: 1
@@ -173,36 +198,33 @@ learns that words are waiting or that the other side was reset. Each side has a
    * - Port
      - Direction
      - Description
+   * - ``test_enable``
+     - in
+     - ``scan_en``, opens every row gate (used with ``ROW_GATES`` only)
    * - ``wr_clk``, ``wr_sync_clk``
      - in
      - write clock, gated or not, and the ungated clock of the write domain
    * - ``wr_rst_n``
      - in
      - reset of the write domain
-   * - ``wr_peer_rst_n``
+   * - ``wr_clear``, ``wr_block``
      - in
-     - raw reset of the read domain
-   * - ``wr_peer_reset``
-     - out
-     - the read side is in reset or clearing, on ``wr_sync_clk``
+     - ``clear`` and ``block`` of the write domain's ``crossing_reset`` half
    * - ``wr_valid``, ``wr_data[WIDTH-1:0]``
      - in
      - a word is written on a ``wr_clk`` edge with ``wr_valid`` and ``wr_ready`` both 1
    * - ``wr_ready``
      - out
-     - registered not-full flag, 0 during reset and while the handshake blocks the write side
+     - registered not-full flag, 0 during reset and while ``wr_block`` is 1
    * - ``rd_clk``, ``rd_sync_clk``
      - in
      - read clock, gated or not, and the ungated clock of the read domain
    * - ``rd_rst_n``
      - in
      - reset of the read domain
-   * - ``rd_peer_rst_n``
+   * - ``rd_clear``, ``rd_block``, ``rd_reset_wake``
      - in
-     - raw reset of the write domain
-   * - ``rd_peer_reset``
-     - out
-     - the write side is in reset or clearing, on ``rd_sync_clk``
+     - ``clear``, ``block`` and ``wake`` of the read domain's ``crossing_reset`` half
    * - ``rd_valid``, ``rd_data[WIDTH-1:0]``
      - out
      - the FIFO is not empty and ``rd_data`` is its oldest word
@@ -211,15 +233,48 @@ learns that words are waiting or that the other side was reset. Each side has a
      - pops the oldest word on an ``rd_clk`` edge while ``rd_valid`` is 1
    * - ``rd_wake``
      - out
-     - ``rd_valid``, or a clear owed on ``rd_clk``, registered on ``rd_sync_clk``
+     - ``rd_valid`` or ``rd_reset_wake``, registered on ``rd_sync_clk``
 
 A word written on ``wr_clk`` edge k shows as ``rd_valid`` four or five ``rd_sync_clk`` edges later,
 and ``rd_wake`` follows one edge after that. A place freed by a pop is seen by ``wr_ready`` five or
 six ``wr_clk`` edges later, because ``wr_ready`` is itself registered. A write while
 ``wr_ready`` is 0 is dropped. After a reset of either domain both sides start empty, and neither
-moves until the handshake of ``crossing_reset`` is complete. ``transmit_fifo`` and
-``receive_fifo`` are the link unit's variants, with a free count and a fill level, and they reset
-the same way.
+moves until the handshake of ``crossing_reset`` is complete.
+
+Row gates
+  With ``ROW_GATES`` set, every word has a ``clock_gate`` of its own (``gen_row[i].u_cg_row``),
+  enabled by its write strobe (``push`` while the write pointer is i), and its flops are written
+  on the gated clock without an enable mux. The ingress and slot-free FIFOs have row gates on
+  ``utmi_clk``. The notice FIFOs are written in a tunnel region that is shut in idle, where row
+  gates would lower only the full-load power, so they have none for now. Setting ``ROW_GATES`` on
+  their instances is the whole change if the power budget asks for them.
+
+  The gate's latch is open while the clock is low, so its enable must settle before the rising edge
+  and hold while the clock is high. The write strobe is decoded from the registered write pointer
+  and the registered flags behind ``push``, a few gates deep. It changes only after the edge that
+  launched it and has nearly a whole ``utmi_clk`` period (16.666 ns) to settle. The gated clock
+  reaches the storage about one leaf level after the ungated flops that launch ``wr_data``, so the
+  storage inputs need that much hold margin in the data path, which the flow's hold repair gives.
+
+One-hot read selects
+  A 32-word FIFO (the ingress FIFOs here) reads through registered one-hot word selects instead of
+  a multiplexer driven by the read pointer. The next read pointer, or word 0 on a clear, is decoded
+  once, and the 32 selects are registered in five copies (``gen_one_hot.gen_copy[c].select``) next
+  to the storage. Copy c drives the AND terms of data bits 7c to 7c + 6, the last one bits 28 to
+  32. Each select flop therefore drives at most 7 loads, within the Liberty's maximum fanout of 8,
+  and fewer copies would exceed it. ``rd_data`` is the OR over all words of word AND select, so no
+  pointer bit reaches the 33-bit read multiplexer. The selects reset to word 0 with ``rd_rst_n``
+  and follow ``rd_binary`` on every ``rd_clk`` edge, so ``rd_data`` equals the word at
+  ``rd_binary`` in every cycle. Synthesis would merge the equal copies (Yosys ``opt_merge``), so
+  their always block carries a ``keep`` attribute.
+
+``transmit_fifo`` and ``receive_fifo`` are the link unit's variants, with a free count and a fill
+level. Each is the only crossing between its two clocks and keeps its ``crossing_reset`` pair
+(``u_wr_reset``, ``u_rd_reset``) inside. Both read through five copies of the one-hot select in the
+same way, 7 bits each (34 bits in the receive FIFO). The receive FIFO has row gates on
+``link_rx_clk`` (``u_receiver.u_receive_fifo.gen_row[i].u_cg_row``). The transmit FIFO has the same
+``ROW_GATES`` parameter, set to 0 in ``framer`` because its words are written in the ``u_cg_link``
+region, and ``scan_en`` already reaches it.
 
 sram_sp_512x32
 ^^^^^^^^^^^^^^
