@@ -77,6 +77,8 @@ module framer
   assign fifo_wr_data  = crc_owed ? {1'b0, ~crc} : {out_start, out_data};
   assign framer_ready  = (free_words >= THRU_ROOM);
 
+  // No row gates yet: the words are written in the u_cg_link region, which
+  // is shut in idle, so they would lower only the full-load power.
   transmit_fifo #(
     .ROW_GATES (1'b0)
   ) u_transmit_fifo (

@@ -111,6 +111,10 @@ module istres_utr #(
 
   import istres_pkg::*;
 
+  // The notice FIFOs are written in the tunnel regions, which are shut in
+  // idle, so their row gates would lower only the full-load power.
+  localparam bit NOTICE_ROW_GATES = 1'b0;
+
   // resets
   // Each domain has its own reset synchroniser, and hclk takes hreset_n
   // directly. The crossings see the other domain's raw reset only as a
@@ -352,7 +356,7 @@ module istres_utr #(
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
     .DEPTH_LOG2 (2),
-    .ROW_GATES  (1'b0)
+    .ROW_GATES  (NOTICE_ROW_GATES)
   ) u_notice_fifo0 (
     .test_enable   (scan_en),
     .wr_clk        (clk_tunnel[0]),
@@ -564,7 +568,7 @@ module istres_utr #(
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
     .DEPTH_LOG2 (2),
-    .ROW_GATES  (1'b0)
+    .ROW_GATES  (NOTICE_ROW_GATES)
   ) u_notice_fifo1 (
     .test_enable   (scan_en),
     .wr_clk        (clk_tunnel[1]),
@@ -776,7 +780,7 @@ module istres_utr #(
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
     .DEPTH_LOG2 (2),
-    .ROW_GATES  (1'b0)
+    .ROW_GATES  (NOTICE_ROW_GATES)
   ) u_notice_fifo2 (
     .test_enable   (scan_en),
     .wr_clk        (clk_tunnel[2]),
@@ -988,7 +992,7 @@ module istres_utr #(
   async_fifo #(
     .WIDTH      (NOTICE_WIDTH),
     .DEPTH_LOG2 (2),
-    .ROW_GATES  (1'b0)
+    .ROW_GATES  (NOTICE_ROW_GATES)
   ) u_notice_fifo3 (
     .test_enable   (scan_en),
     .wr_clk        (clk_tunnel[3]),
