@@ -338,6 +338,8 @@ Row gates
   write strobe with its test enable on ``scan_en``, in place of an enable multiplexer on every bit.
   The notice and transmit FIFOs are written in core regions that are shut in idle, where row gates
   would lower only the full-load power, so they have none unless the power budget asks for them.
+  Synthesis gates only register banks outside ``core_clk`` by itself, so there the row gates would
+  also remove the enable logic of every storage bit (:doc:`../runs/fifo_storage`).
 
 Budgets
 -------

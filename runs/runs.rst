@@ -197,3 +197,12 @@ Area is standard-cell area without fill. Each row names the record that explains
      - see record
      -
      - :doc:`signoff`
+   * - synth-4, FIFO row gates, one-hot read selects, shared crossing resets
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 1,184,564 (58,687 cells)
+     - :doc:`fifo_storage`

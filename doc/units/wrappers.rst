@@ -246,8 +246,8 @@ Row gates
   enabled by its write strobe (``push`` while the write pointer is i), and its flops are written
   on the gated clock without an enable mux. The ingress and slot-free FIFOs have row gates on
   ``utmi_clk``. The notice FIFOs are written in a tunnel region that is shut in idle, where row
-  gates would lower only the full-load power, so they have none for now. Setting ``ROW_GATES`` on
-  their instances is the whole change if the power budget asks for them.
+  gates would lower only the full-load power, so they have none for now. Setting
+  ``NOTICE_ROW_GATES`` in ``istres_utr`` is the whole change if the power budget asks for them.
 
   The gate's latch is open while the clock is low, so its enable must settle before the rising edge
   and hold while the clock is high. The write strobe is decoded from the registered write pointer
@@ -273,8 +273,9 @@ level. Each is the only crossing between its two clocks and keeps its ``crossing
 (``u_wr_reset``, ``u_rd_reset``) inside. Both read through five copies of the one-hot select in the
 same way, 7 bits each (34 bits in the receive FIFO). The receive FIFO has row gates on
 ``link_rx_clk`` (``u_receiver.u_receive_fifo.gen_row[i].u_cg_row``). The transmit FIFO has the same
-``ROW_GATES`` parameter, set to 0 in ``framer`` because its words are written in the ``u_cg_link``
-region, and ``scan_en`` already reaches it.
+``ROW_GATES`` parameter, set to 0 in ``framer`` for the same reason as the notice FIFOs, and
+``scan_en`` already reaches it. Synthesis gates only register banks outside ``core_clk`` by itself,
+so in these two core-side FIFOs row gates would also remove the enable logic of every storage bit.
 
 sram_sp_512x32
 ^^^^^^^^^^^^^^
