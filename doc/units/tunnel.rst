@@ -430,10 +430,11 @@ Proxy reset
 ~~~~~~~~~~~
 
 A reset on the utmi side empties the ingress, notice and slot-free FIFOs at both ends, and the
-proxy forgets its contexts, slots and credits. ``proxy_in_reset`` comes from the ingress FIFO's
-reset handshake (``crossing_reset``) on the ungated core clock. It wakes our gate, and it stays
-high until the FIFO's core side has cleared its pointers on our clock and the utmi side has seen
-that, so we always take it on at least one edge, after which ``busy`` keeps our gate open. It acts
+proxy forgets its contexts, slots and credits. ``proxy_in_reset`` comes from the core half of the
+port slice's reset handshake (``u_sliceN_core_reset``), which the three FIFOs share, on the ungated
+core clock. It wakes our gate, and it stays high until the FIFOs' core sides have cleared their
+pointers on our clock and the utmi side has seen that, so we always take it on at least one edge,
+after which ``busy`` keeps our gate open. It acts
 for at least three cycles and as long as the reset lasts, and in every such cycle the tunnel:
 
 * frees every full prefetch slot and adds its credit to the granted count of its class, which owes
