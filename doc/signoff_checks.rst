@@ -23,9 +23,10 @@ the flow and the signoff command. Each check has a bad input under ``tests/cases
      - the RTL of the design description
      - no control output is X or Z after reset
    * - ``power-ratio``
-     - ``scripts/power_ratio.py``
+     - ``scripts/power_ratio.py``, ``scripts/power_domains.py``
      - ``final.v``, ``final.odb`` and SPEF
-     - idle standard-cell power is at most 18% of full load
+     - idle standard-cell power is at most 18% of full load, and every clock domain is within its
+       idle and full-load budget
    * - ``count-topmetal2``
      - ``scripts/count_topmetal2.py``
      - ``build/flow/final.gds``
@@ -98,7 +99,20 @@ the check. OpenROAD then reads the database (or the netlist), the functional SDC
 and each SAIF at the typical corner, and ``report_power`` gives the groups. Standard-cell
 power is the total less the macro and pad groups.
 
-Limits: glitches are not counted, and the SRAMs' power comes from their Liberty only.
+The same OpenROAD session writes every instance's power with its pins, and
+``scripts/power_domains.py`` sorts it by clock domain: the core_clk trunk, the six regions below
+the regional gates, ``utmi_clk``, ``link_tx_clk``, ``link_rx_clk`` and ``hclk``. Clock domains are
+traced from the clock ports through buffers, inverters and gates. Logic takes the domain of the
+registers that it feeds, else of those that feed it. The units are the clock tree, the registers'
+clock pins (the register's power with its other pins held still), the rest of the registers,
+logic, and the SRAMs apart. Each domain's standard-cell power in both windows is compared with
+``scripts/power_budget.toml``, the budget of the specification (Power). A figure over its budget,
+a domain without a budget or a budget without a measured domain fails the check. The table is
+kept in ``breakdown.txt`` and the free-running sinks with their share of the tree in
+``sinks.txt``.
+
+Limits: glitches are not counted, and the SRAMs' power comes from their Liberty only. The tree's
+power is shared equally among the sinks below it in ``sinks.txt``, not by capacitance.
 
 TopMetal2
 ---------
@@ -126,8 +140,10 @@ Bad inputs
        ``tx_valid`` in ``utmi_transmitter``
      - ``utmi0_tx_valid`` to ``utmi3_tx_valid`` unknown in every sample
    * - ``power-ratio-bad``
-     - the same runs with a limit of 1%
-     - the measured ratio and FAIL
+     - the same runs with a limit of 1%, then the domain check on their output with
+       ``tests/cases/power_budget_tight/budget.toml`` (``link_tx_clk`` at 0.5 mW in idle, every
+       other figure at 100 mW)
+     - the measured ratio and FAIL, then ``link_tx_clk`` in idle as the only figure over its budget
    * - ``count-topmetal2-bad``
      - ``tests/cases/topmetal2_rectangle/make_gds.py`` writes a GDS with one 10 x 60 um
        TopMetal2 rectangle

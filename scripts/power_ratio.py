@@ -11,10 +11,13 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import power_domains  # noqa: E402
 import scan_flush  # noqa: E402
 
 ROOT = scan_flush.ROOT
-RUNS = ("idle", "workload")
+RUNS = power_domains.RUNS
+power_domains.VERDICT = "POWER RATIO FAIL"
+CELLS = power_domains.read_liberty()
 WINDOWS = {"idle": ("idle_from_ns", "idle_to_ns"), "workload": ("load_from_ns", "load_to_ns")}
 MIN_ANNOTATED = 95.0
 PARENTHESIS = re.compile(r"(?<!\\)[()]")
@@ -133,18 +136,11 @@ def window_saif(source, target, start_ns, end_ns):
 
 
 # Power at the typical corner
+# The session also dumps every instance's power for the breakdown by domain.
 def power(run, saif, arguments):
     log_path = os.path.join(arguments.out, run, "power.log")
-    environment = dict(os.environ, POWER_ODB=arguments.odb or "", POWER_NETLIST=arguments.netlist,
-                       POWER_SPEF=arguments.spef or "", POWER_SAIF=saif)
-    with open(log_path, "w") as log:
-        result = subprocess.run(["openroad", "-no_init", "-threads", "2", "-exit",
-                                 os.path.join(ROOT, "scripts/power_ratio.tcl")],
-                                cwd=ROOT, env=environment, stdout=log, stderr=subprocess.STDOUT,
-                                timeout=3600)
+    power_domains.dump(run, saif, arguments, CELLS, 2)
     text = open(log_path).read()
-    if result.returncode != 0:
-        fail(f"{run}: OpenROAD failed, see {log_path}")
     groups = {}
     for group in ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total"):
         match = re.search(rf"^{group}\s+\S+\s+\S+\s+\S+\s+(\S+)", text, re.M)
@@ -169,6 +165,7 @@ def main():
     parser.add_argument("--out", default="build/own_checks/power_ratio")
     parser.add_argument("--limit", type=float, default=float(os.environ.get("POWER_RATIO_LIMIT", "18")))
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--budget", default=os.path.join(ROOT, "scripts/power_budget.toml"))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
 
@@ -215,7 +212,16 @@ def main():
     ratio = 100.0 * results["idle"]["standard"] / results["workload"]["standard"]
     print(f"FIGURE power_idle_pct {ratio:.1f}")
     print(f"power_ratio: idle is {ratio:.1f}% of full-load standard-cell power, limit {arguments.limit:g}%")
-    if ratio > arguments.limit:
+
+    # Each clock domain against its budget
+    clock_ports = [clock["port"] for clock in json.load(open(os.path.join(ROOT, "design.json")))["clocks"]]
+    domains = power_domains.analyse(arguments.out, clock_ports, CELLS)
+    power_domains.print_table(domains)
+    over = power_domains.check_budget(domains, arguments.budget)
+    if over:
+        print(f"power_ratio: {len(over)} domain figures over the budget of {arguments.budget}")
+
+    if ratio > arguments.limit or over:
         print("POWER RATIO FAIL")
         return 1
     print("POWER RATIO PASS")

@@ -87,12 +87,21 @@ POWER_ARGUMENTS = --netlist $(POWER_NETLIST) --odb "$(POWER_ODB)" --spef "$(POWE
 power-ratio:
 	$(PYTHON_EXE) scripts/power_ratio.py $(POWER_ARGUMENTS)
 
+# The tight budget holds link_tx_clk to 0.5 mW in idle and every other domain
+# to 100 mW, so the domain check must reject that one figure alone.
 power-ratio-bad:
 	$(PYTHON_EXE) scripts/power_ratio.py $(POWER_ARGUMENTS) --limit 1 > $(OWN_DIR)/power_ratio_limit.txt; \
 	  status=$$?; cat $(OWN_DIR)/power_ratio_limit.txt; \
 	  if [ $$status -eq 0 ] || ! grep -q 'full-load standard-cell power, limit 1%' $(OWN_DIR)/power_ratio_limit.txt; then \
 	    echo "power-ratio did not reject a ratio over a 1% limit"; exit 1; fi
 	@echo "power-ratio rejected the ratio at a 1% limit"
+	$(PYTHON_EXE) scripts/power_domains.py --out $(OWN_DIR)/power_ratio \
+	  --budget tests/cases/power_budget_tight/budget.toml > $(OWN_DIR)/power_budget_tight.txt; \
+	  status=$$?; grep '^power_domains' $(OWN_DIR)/power_budget_tight.txt; \
+	  if [ $$status -eq 0 ] || [ "$$(grep -c ' over its budget' $(OWN_DIR)/power_budget_tight.txt)" != 1 ] \
+	    || ! grep -q '^power_domains: idle link_tx_clk: .* over its budget of 0.5 mW' $(OWN_DIR)/power_budget_tight.txt; then \
+	    echo "power-ratio did not reject exactly link_tx_clk in idle"; exit 1; fi
+	@echo "power-ratio rejected link_tx_clk over its tight idle budget"
 
 # Step lists with one summary table
 # Every step runs, so that one failure does not hide the next.

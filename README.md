@@ -72,7 +72,7 @@ The causes and next steps are in [runs/signoff.rst](runs/signoff.rst),
 | `model/*.m` | Murphi models of the link protocol and the tunnel pipeline |
 | `constraints/` | SDC for `func` and `shift`, UTMI pin order |
 | `flow/` | Yosys synthesis and the OpenROAD flow, one Tcl file per stage, driven by make |
-| `scripts/` | the project's own checks (floorplan, clock report, scan flush, four-state reset, reset domains, power ratio, TopMetal2) and the IR feed points |
+| `scripts/` | the project's own checks (floorplan, clock report, scan flush, four-state reset, reset domains, power ratio and power by clock domain, TopMetal2) and the IR feed points |
 | `signoff/` | sign-off configuration, locked limits, pending list, own-check targets |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models, verification |
 | `runs/` | run table and records |
