@@ -359,6 +359,203 @@ Budgets
        PCS, and ``frame_cycles`` is 134 ``link_tx_clk`` cycles. Back-to-back frames are paced by
        the link, one per 1,350 ns with the start word.
 
+Power
+-----
+
+Idle standard-cell power must be at most 18% of full load at the typical corner, idle being every
+tunnel idle with the links up and full load the testbench's sustained workload. Signoff-5 measured
+26.46 mW in idle against 73.17 mW at full load, or 36.2%. Its breakdown by clock domain
+(:doc:`../runs/power_breakdown`) shows that the regional gates already stop the core_clk regions,
+and that nearly all of the idle figure is on clocks that never stop. Of the 17.7 mW of clock-tree
+power in idle, 16.9 mW is in trees above every gate, and the reset handshakes of the crossings draw
+6.1 mW with their share of those trees.
+
+Budget
+~~~~~~
+
+Each domain has a budget for idle and for full load, in mW of standard-cell power at the typical
+corner. The idle budgets add up to 11.9 mW, or 17.7% of the estimated full load. ``make
+power-ratio`` checks every domain against ``scripts/power_budget.toml``, which holds the two budget
+columns below, and fails on any figure over its budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Stays on in idle
+     - Idle, signoff-5
+     - Idle, estimate
+     - Idle, budget
+     - Full, signoff-5
+     - Full, estimate
+     - Full, budget
+   * - core_clk trunk
+     - trunk to the six gates and their clock pins, 270 synchronizer and flag registers, four reset
+       handshakes
+     - 5.78
+     - 3.30
+     - 3.4
+     - 5.66
+     - 3.18
+     - 3.4
+   * - core_clk ``tunnel0`` to ``tunnel3``
+     - leakage
+     - 0.004 each
+     - 0.004 each
+     - 0.02 each
+     - 5.34 to 6.80
+     - 5.34 to 6.80
+     - 7.0 each
+   * - core_clk ``link``
+     - leakage
+     - 0.006
+     - 0.006
+     - 0.02
+     - 13.87
+     - 13.87
+     - 14.5
+   * - core_clk ``regs``
+     - leakage
+     - 0.001
+     - 0.001
+     - 0.02
+     - 2.63
+     - 2.63
+     - 2.8
+   * - ``utmi_clk``
+     - 60 input and line-state registers, crossing synchronizers, two reset handshakes, the four
+       proxy gates
+     - 13.28
+     - 2.76
+     - 2.9
+     - 16.38
+     - 14.58
+     - 15.3
+   * - ``link_tx_clk``
+     - everything (85 registers, no gate)
+     - 1.83
+     - 1.83
+     - 1.9
+     - 2.90
+     - 2.90
+     - 3.0
+   * - ``link_rx_clk``
+     - aligner and idle filter (122 registers), one reset handshake, the receiver gate
+     - 3.22
+     - 2.73
+     - 2.8
+     - 5.34
+     - 5.36
+     - 5.6
+   * - ``hclk``
+     - 158 synchronizer registers, two reset handshakes, the register-block gate
+     - 2.32
+     - 0.70
+     - 0.75
+     - 2.30
+     - 0.69
+     - 0.8
+   * - total
+     -
+     - 26.46
+     - 11.34
+     - 11.88
+     - 73.17
+     - 67.30
+     - 73.4
+
+The estimate starts from signoff-5's free-running sinks (registers, macro clock ports and gates
+that nothing above them stops), each with its own power and an equal share of every tree buffer
+above it. A sink that a planned gate stops in idle leaves with its share of the tree, while the
+sinks that stay keep theirs, the trunk's included, and the six new gates add their own clock pins
+(about 0.07 mW). At full load the proxy and receiver gates are taken as open, since the workload
+keeps every port busy, and the register-block gate as closed, since the workload makes no AHB
+transfer. The steps are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Idle (mW)
+     - Full load (mW)
+     - Ratio
+   * - signoff-5, measured
+     - 26.46
+     - 73.17
+     - 36.2%
+   * - gates per proxy, for the receiver and for the register block, slot-free row gates
+     - 19.53
+     - 71.93
+     - 27.2%
+   * - one reset handshake per pair of domains in place of one per crossing half
+     - 14.91
+     - 67.30
+     - 22.2%
+   * - the proxy and receiver gates also clock what only they write or read
+     - 11.34
+     - 67.30
+     - 16.9%
+
+The planned gates alone leave 27.2%, because most of what stays on in idle is outside them. Sharing
+the reset handshakes removes X = 4.6 mW at both loads, and (19.53 - X) / (71.93 - X) gives 22.2%.
+The target is reached only when the proxy and receiver gates also clock the logic that runs only
+for them: for each port the prefetch read register and port B of the prefetch macro, the ingress
+FIFO's write pointers and its 32 row gates, the write side of the slot-free FIFO with its row
+gates and the read pointers of the notice FIFO (3.3 mW), and behind the receiver gate the 32 row
+gates of the receive FIFO (0.27 mW). That gives 16.9%, a margin of 1.1 points or 0.77 mW of idle
+power.
+
+The margin rests on the trees. The estimate takes the tree that is built for the sinks that stay
+on to cost per sink what signoff-5's did. If the builder kept every buffer that now serves any of
+them, trunks included, idle and full load would be 3.9 mW higher and the ratio 21.4%. The two link
+trees cost five times per sink and MHz what the ``hclk`` tree does, and at ``hclk``'s cost they
+would draw about 2.7 mW less, so the free-running trees are where margin can be found.
+
+The ingress and receive FIFO row gates change nothing against signoff-5. Synthesis already infers
+one gate per word there, so that storage has no enable logic left to remove. A gate written in the
+RTL of a proxy has a side effect: the flow infers gates only on registers clocked from a unit's
+clock port, so the 1,780 proxy registers behind signoff-5's 116 inferred gates would get enable
+logic back (about 25,000 um2) and run whenever their proxy is busy (about 14 mW more at full load),
+unless synthesis also infers gates behind the RTL gate.
+
+Row gates on the transmit and notice FIFOs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit FIFO and the four notice FIFOs are core_clk storage behind gates that are shut in
+idle. Row gates there lower only the full-load figure and remove the storage's enable logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row gates
+     - Full load
+     - Standard-cell area
+     - Ratio at 11.34 mW idle
+   * - none
+     - 67.3 mW
+     -
+     - 16.9%
+   * - notice FIFOs, 16 gates for 400 registers
+     - 2.2 mW less
+     - 6,100 um2 less (0.15 points)
+     - 17.4%
+   * - transmit FIFO, 32 gates for 1,056 registers
+     - 5.5 mW less
+     - 16,300 um2 less (0.40 points)
+     - 18.4%
+   * - both
+     - 7.7 mW less
+     - 22,300 um2 less (0.55 points)
+     - 19.0%
+
+Neither is made now. The transmit FIFO gates alone take the estimate over 18%, and the notice FIFO
+gates would spend half of a margin that is smaller than the uncertainty of the trees, for 0.15
+points of area. The area is not needed from them: the floorplan must come down by 0.74 points
+(57.74% to 57%), and sharing the reset handshakes removes about 570 registers, 36,000 um2 or 0.9
+points. They will be made once a measured run after the gating leaves room for them, that is
+idle power at most 18% of the full load less their saving (2.2 mW for the notice FIFOs, 5.5 mW for
+the transmit FIFO).
+
 Floorplan
 ---------
 

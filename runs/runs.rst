@@ -197,3 +197,12 @@ Area is standard-cell area without fill. Each row names the record that explains
      - see record
      -
      - :doc:`signoff`
+   * - power-1, signoff-5's power by clock domain and unit (no rebuild)
+     - power analysis of the final database
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`power_breakdown`
