@@ -206,3 +206,12 @@ Area is standard-cell area without fill. Each row names the record that explains
      -
      - 1,184,564 (58,687 cells)
      - :doc:`fifo_storage`
+   * - power-1, signoff-5's power by clock domain and unit (no rebuild)
+     - power analysis of the final database
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`power_breakdown`
