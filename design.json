@@ -118,7 +118,8 @@
       "+test=resets +seed=5",
       "+test=reset_sweep",
       "+test=protocol",
-      "+test=outage"
+      "+test=outage",
+      "+test=thru_stop"
     ]
   },
   "spec": "doc/plan.rst",

@@ -67,12 +67,14 @@ package istres_bench;
     link_frame   frame;
     bit          may_truncate;
     bit          may_vanish;
+    bit          must_drop;
     real         sent_ns;
 
     function new(link_frame f);
       frame        = f;
       may_truncate = 0;
       may_vanish   = 0;
+      must_drop    = 0;
       sent_ns      = $realtime;
     endfunction
   endclass

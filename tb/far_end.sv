@@ -36,6 +36,7 @@ module far_end (
   int          settle_cycles;
   int          pause_cycles;
   int          pause_after_words;
+  real         open_frame_limit_ns;
 
   // what was seen on pcs_tx
   int          frame_cycles_max;
@@ -49,6 +50,8 @@ module far_end (
   real         control_gap_min[4];
   int          frames_sent[4];
   int          thru_sent;
+  int          thru_cut_seen;
+  real         thru_cut_end_ns;
 
   // through frames to send west through our block
   link_frame   thru_inject[$];
@@ -69,6 +72,9 @@ module far_end (
     settle_cycles       = 0;
     pause_cycles        = 0;
     pause_after_words   = -1;
+    open_frame_limit_ns = 0;
+    thru_cut_seen       = 0;
+    thru_cut_end_ns     = 0;
     frame_cycles_max    = 0;
     bad_frames_seen     = 0;
     thru_seen           = 0;
@@ -98,12 +104,14 @@ module far_end (
   bit          rx_resume;
   longint      tx_cycle;
   longint      first_word_cycle;
+  real         last_word_ns;
   int          frames_in_outage[4];
 
   initial begin
-    in_frame  = 0;
-    rx_resume = 0;
-    tx_cycle  = 0;
+    in_frame     = 0;
+    rx_resume    = 0;
+    tx_cycle     = 0;
+    last_word_ns = 0;
     for (int t = 0; t < 4; t++)
       frames_in_outage[t] = 0;
   end
@@ -163,9 +171,34 @@ module far_end (
     end
   endfunction
 
+  function automatic bit same_header(logic [31:0] words[$], link_frame f);
+    if (words.size() < HEADER_WORDS)
+      return 0;
+    for (int i = 0; i < HEADER_WORDS; i++)
+      if (words[i] != f.word[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // Frames that the mux must drop after a source stop never reach the link.
+  function automatic bit skip_dropped(logic [31:0] words[$]);
+    while (thru_to_east.size() > 0 && thru_to_east[0].must_drop) begin
+      thru_record r;
+      r = thru_to_east.pop_front();
+      if (same_header(words, r.frame)) begin
+        fail($sformatf("through frame %s on pcs_tx, which the mux should have dropped after the source stop",
+                       r.frame.describe()));
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   function automatic void through_frame(link_frame f);
     thru_record r;
     thru_seen++;
+    if (!skip_dropped(f.word))
+      return;
     if (thru_to_east.size() == 0) begin
       fail($sformatf("through frame on pcs_tx that thru_in never took: %s", f.describe()));
       return;
@@ -177,6 +210,40 @@ module far_end (
       fail($sformatf("through frame on pcs_tx differs from the one taken on thru_in: %s against %s",
                      f.describe(), r.frame.describe()));
     thru_east_count++;
+  endfunction
+
+  // A through frame that ended before its length, as the mux ends one whose source stopped:
+  // the words sent must be a prefix of the frame taken on thru_in, followed by exactly the
+  // complement of their CRC. Returns 0 if the frame was not one that the bench let be cut.
+  function automatic bit through_cut(logic [31:0] words[$]);
+    thru_record  r;
+    logic [31:0] body[$];
+    logic [31:0] expected[$];
+    if (words.size() < 5 || words[3][31:16] != THRU_TAG)
+      return 0;
+    if (!skip_dropped(words))
+      return 1;
+    if (thru_to_east.size() == 0 || !thru_to_east[0].may_truncate)
+      return 0;
+    r = thru_to_east.pop_front();
+    expected = r.frame.word;
+    expected.push_back(r.frame.crc);
+    for (int i = 0; i < words.size() - 1; i++)
+      body.push_back(words[i]);
+    foreach (body[i])
+      if (i >= expected.size() || body[i] != expected[i]) begin
+        fail($sformatf("cut through frame on pcs_tx differs from the one taken on thru_in in word %0d", i));
+        return 1;
+      end
+    if (words[words.size() - 1] != ~crc32_words(body)) begin
+      fail($sformatf("through frame of %0d words taken on thru_in stopped after %0d words: pcs_tx idles inside it for %0.0f ns, and its last word %08x is not the complemented CRC %08x",
+                     expected.size(), body.size() + 1, $realtime - last_word_ns, words[words.size() - 1],
+                     ~crc32_words(body)));
+      return 1;
+    end
+    thru_cut_seen++;
+    thru_cut_end_ns = last_word_ns;
+    return 1;
   endfunction
 
   function automatic void frame_done();
@@ -215,7 +282,7 @@ module far_end (
     end
     else if (is_start) begin
       rx_resume = 0;
-      if (in_frame) begin
+      if (in_frame && !through_cut(frame_words)) begin
         bad_frames_seen++;
         if (!tx_relaxed())
           fail($sformatf("start word inside a frame after %0d words", frame_words.size()));
@@ -229,6 +296,17 @@ module far_end (
     else if (is_idle) begin
       if (in_frame && frame_words.size() > 0)
         idle_inside = 1;
+      // with a limit set, a frame whose words stop is closed and judged as a cut
+      if (in_frame && frame_words.size() > 0 && open_frame_limit_ns > 0.0
+          && $realtime - last_word_ns > open_frame_limit_ns) begin
+        in_frame = 0;
+        if (!through_cut(frame_words)) begin
+          bad_frames_seen++;
+          if (!tx_relaxed())
+            fail($sformatf("frame of %0d words open on pcs_tx with no word for %0.0f ns", frame_words.size(),
+                           $realtime - last_word_ns));
+        end
+      end
     end
     else if (is_word) begin
       if (!in_frame) begin
@@ -239,6 +317,7 @@ module far_end (
         if (frame_words.size() == 0)
           first_word_cycle = tx_cycle;
         frame_words.push_back(pcs_tx_data);
+        last_word_ns = $realtime;
         if (frame_words.size() == 1 && pcs_tx_data[7:0] > 8'd128) begin
           if (!tx_relaxed())
             fail($sformatf("frame with payload length %0d on pcs_tx", pcs_tx_data[7:0]));

@@ -2470,6 +2470,124 @@ module istres_utr_tb;
     through_frames_pass();
   endtask
 
+  // Through port source stop
+
+  // The neighbour stops in mid-frame with every tunnel idle. The mux must end the frame on the
+  // link with the complemented CRC within the same 192 cycles (plus the prompt allowance for the
+  // pipeline to pcs_tx), count it, drop what the source sends up to its next last word, and let
+  // the tunnels go on.
+  task automatic test_thru_stop();
+    logic [31:0] value;
+    bring_up(16'd600);
+    ahb.write(REG_THRU_TRUNCATED, 0);
+    ahb.write(REG_IRQ_STATUS, 32'h0000_003F);
+    far_side.open_frame_limit_ns = real'(THRU_STALL_CYCLES + THRU_CUT_PROMPT_CYCLES) * core_period + 1_000.0;
+    if (!failed) thru_stop_round(0, 1);
+    if (!failed) thru_stop_round(1, 2);
+    far_side.open_frame_limit_ns = 0.0;
+    if (failed) return;
+
+    note("thru_stop: tunnel and through traffic after the cuts");
+    for (int t = 0; t < 4; t++)
+      queue_in(t, 7'(10 + t), 4'd3, 512);
+    begin
+      int east;
+      int west;
+      east = thru_east_count;
+      west = thru_west_count;
+      queue_east(128, 0);
+      queue_west(64, 4'd1, 0, 0);
+      fork
+        port_traffic(0, 1, 512);
+        port_traffic(1, 1, 512);
+        port_traffic(2, 1, 512);
+        port_traffic(3, 1, 512);
+      join
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      if (failed) return;
+      for (int p = 0; p < 4; p++)
+        if (out_delivered_count[p] != 1 || in_delivered_count[p] != 1)
+          fail($sformatf("port %0d moved %0d OUT and %0d IN packets after the cuts, expected 1 each", p,
+                         out_delivered_count[p], in_delivered_count[p]));
+      if (thru_east_count != east + 1 || thru_west_count != west + 1)
+        fail("through frames after the cuts did not arrive whole");
+    end
+    expect_register(REG_THRU_TRUNCATED, 2, "THRU_TRUNCATED after two source stops");
+  endtask
+
+  // One stop. With give_up the neighbour drops the rest of the frame and starts a new one, which
+  // the mux must drop whole; otherwise the rest of the frame follows late and is dropped.
+  task automatic thru_stop_round(bit give_up, int truncated);
+    int          cuts;
+    int          east;
+    real         stop_ns;
+    real         bound_ns;
+    logic [31:0] value;
+    note($sformatf("thru_stop: the neighbour stops after 40 words and %s", give_up ? "starts a new frame" :
+                   "sends the rest late"));
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    #(3.0 * timeout_ns);
+    if (failed) return;
+
+    cuts = far_side.thru_cut_seen;
+    neighbour.stop_after_words = 40;
+    neighbour.mark_cut = 1;
+    queue_east(128, 0);
+    while (!neighbour.stopped && !failed)
+      @(posedge core_clk);
+    neighbour.mark_cut = 0;
+    stop_ns  = neighbour.last_taken_ns;
+    bound_ns = real'(THRU_STALL_CYCLES + THRU_CUT_PROMPT_CYCLES) * core_period;
+    while (far_side.thru_cut_seen == cuts && !failed && $realtime - stop_ns < bound_ns + far_side.open_frame_limit_ns + 2_000.0)
+      @(posedge core_clk);
+    if (failed) return;
+    if (far_side.thru_cut_seen == cuts) begin
+      fail($sformatf("through frame stopped on thru_in after 40 words never ended on pcs_tx within %0.0f ns",
+                     $realtime - stop_ns));
+      return;
+    end
+    if (far_side.thru_cut_end_ns - stop_ns > bound_ns) begin
+      fail($sformatf("through frame stopped on thru_in ended on pcs_tx %0.0f ns after its last word, bound %0.0f ns",
+                     far_side.thru_cut_end_ns - stop_ns, bound_ns));
+      return;
+    end
+    note($sformatf("thru_stop: frame ended on pcs_tx with the complemented CRC %0.0f ns after its last word on thru_in",
+                   far_side.thru_cut_end_ns - stop_ns));
+
+    // counted, with its interrupt cause
+    #(200);
+    ahb.read(REG_THRU_TRUNCATED, value);
+    if (value != truncated)
+      fail($sformatf("THRU_TRUNCATED reads %0d after %0d source stops", value, truncated));
+    ahb.read(REG_IRQ_STATUS, value);
+    if (value[3] != 1'b1)
+      fail($sformatf("IRQ_STATUS %08x without THRU_TRUNCATED after a source stop", value));
+    ahb.write(REG_IRQ_STATUS, 32'h0000_0008);
+
+    // late words up to the next thru_in_last are dropped, and the frame after them passes
+    east = thru_east_count;
+    if (give_up) begin
+      neighbour.abandon();
+      neighbour.mark_dropped = 1;
+      queue_east(60, 0);
+    end
+    else
+      neighbour.resume();
+    begin
+      real start;
+      start = $realtime;
+      while (!neighbour.idle() && !failed && $realtime - start < 5_000.0)
+        @(posedge core_clk);
+      if (!neighbour.idle() && !failed)
+        fail("thru_in did not take the words after the source stop");
+    end
+    neighbour.mark_dropped = 0;
+    queue_east(30, 0);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (thru_east_count != east + 1 && !failed)
+      fail($sformatf("%0d through frames reached pcs_tx after the dropped words, expected 1", thru_east_count - east));
+  endtask
+
   // each reset alone in mid-traffic, then an access in the first cycle after it
   task automatic test_resets();
     logic [31:0] value;
@@ -2770,6 +2888,7 @@ module istres_utr_tb;
       "reset_sweep": test_reset_sweep();
       "outage":      test_outage();
       "protocol":    test_protocol();
+      "thru_stop":   test_thru_stop();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -23,6 +23,9 @@ module thru_port (
   int          ready_gaps;
   bit          hold_ready_low;
   int          offer_delay;
+  int          stop_after_words;
+  bit          mark_cut;
+  bit          mark_dropped;
 
   // source
   link_frame   queue[$];
@@ -32,6 +35,8 @@ module thru_port (
   int          frames_taken;
   int          words_taken;
   int          wait_cycles;
+  bit          stopped;
+  real         last_taken_ns;
 
   // sink
   logic [31:0] received[$];
@@ -49,6 +54,11 @@ module thru_port (
     ready_gaps         = 0;
     hold_ready_low     = 0;
     offer_delay        = 0;
+    stop_after_words   = -1;
+    mark_cut           = 0;
+    mark_dropped       = 0;
+    stopped            = 0;
+    last_taken_ns      = 0;
     active             = 0;
     frames_taken       = 0;
     words_taken        = 0;
@@ -86,6 +96,20 @@ module thru_port (
     return queue.size() == 0 && !active;
   endfunction
 
+  // A source that stopped in mid-frame either sends the rest of the frame or, like a
+  // neighbour that was reset, gives it up and goes on with the next one.
+  function automatic void resume();
+    stopped = 0;
+  endfunction
+
+  function automatic void abandon();
+    if (active) begin
+      void'(queue.pop_front());
+      active = 0;
+    end
+    stopped = 0;
+  endfunction
+
   // source
   always @(posedge clk) begin
     bit moved;
@@ -98,14 +122,21 @@ module thru_port (
         link_frame  head;
         head = queue[0];
         r = new(head);
+        r.may_truncate = mark_cut;
+        r.must_drop    = mark_dropped;
         thru_to_east.push_back(r);
       end
       words_taken++;
+      last_taken_ns = $realtime;
       index++;
       if (index == words.size()) begin
         void'(queue.pop_front());
         active = 0;
         frames_taken++;
+      end
+      else if (index == stop_after_words) begin
+        stopped          = 1;
+        stop_after_words = -1;
       end
     end
 
@@ -123,7 +154,7 @@ module thru_port (
 
     if (in_valid && !moved)
       ;
-    else if (active && !(valid_gaps > 0 && $urandom_range(valid_gaps) == 0)) begin
+    else if (active && !stopped && !(valid_gaps > 0 && $urandom_range(valid_gaps) == 0)) begin
       in_valid <= 1'b1;
       in_data  <= words[index];
       in_last  <= index == words.size() - 1;
