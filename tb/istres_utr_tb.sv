@@ -1107,6 +1107,61 @@ module istres_utr_tb;
       idle_slot_return();
     if (!failed)
       idle_utmi_reset();
+    if (!failed)
+      idle_link_loss();
+  endtask
+
+  // STATUS follows pcs_rx_locked at most 60 ns late, IRQ_STATUS takes the change on the next
+  // hclk edge and ahb_irq follows one hclk cycle after that.
+  localparam real IRQ_LINK_BOUND_NS = 60.0 + 2.0 * 20.0;
+
+  // Link loss with no AHB transfer for two timeouts before it: ahb_irq must still rise, and a
+  // STATUS read must show the lock gone while every tunnel stays up.
+  task automatic idle_link_loss();
+    logic [31:0] value;
+    real         since;
+    note("idle: link loss with the bus idle");
+    ahb.write(REG_IRQ_STATUS, 32'h0000_003F);
+    ahb.write(REG_IRQ_ENABLE, 32'h0000_0001);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    #(2.0 * timeout_ns);
+    if (failed) return;
+    if (ahb_irq !== 1'b0) begin
+      fail("ahb_irq high before the link loss");
+      return;
+    end
+    since = $realtime;
+    link_down(0, 0.0);
+    while (ahb_irq !== 1'b1 && $realtime - since < IRQ_LINK_BOUND_NS + 1_000.0)
+      #1;
+    if (ahb_irq !== 1'b1) begin
+      fail($sformatf("ahb_irq still low %0.0f ns after pcs_rx_locked fell with LINK_CHANGE enabled and the bus idle",
+                     $realtime - since));
+      return;
+    end
+    if ($realtime - since > IRQ_LINK_BOUND_NS)
+      fail($sformatf("ahb_irq rose %0.0f ns after pcs_rx_locked fell, bound %0.0f ns", $realtime - since,
+                     IRQ_LINK_BOUND_NS));
+    else
+      note($sformatf("ahb_irq rose %0.0f ns after pcs_rx_locked fell", $realtime - since));
+
+    // a link loss restarts no tunnel (Link loss), so TUNNEL_UP stays set
+    ahb.read(REG_STATUS, value);
+    if (value[8] != 1'b0 || value[3:0] != 4'hF)
+      fail($sformatf("STATUS reads %08x after the link loss, expected LINK_LOCKED 0 and every tunnel up", value));
+    ahb.read(REG_IRQ_STATUS, value);
+    if (value[0] != 1'b1)
+      fail($sformatf("IRQ_STATUS reads %08x after the link loss", value));
+    ahb.write(REG_IRQ_STATUS, 32'h0000_0001);
+    #(2_000);
+    link_back(0);
+    wait_link_probes();
+    ahb.write(REG_IRQ_ENABLE, 0);
+    ahb.write(REG_IRQ_STATUS, 32'h0000_003F);
+    reg_read(REG_STATUS, value);
+    if (value[8] != 1'b1 || value[3:0] != 4'hF)
+      fail($sformatf("STATUS reads %08x after the relock", value));
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
   endtask
 
   // Tunnel 2 idle with its three general slots full and its gate closed, then utmi_rst_n:
