@@ -979,6 +979,88 @@ module istres_utr_tb;
         busy_words++;
     end
 
+  // Longest run of core cycles with a word offered on thru_in and thru_in_ready low. The
+  // interface bounds it by the rest of a tunnel frame and the wait for 24 free transmit words.
+  localparam int THRU_IN_READY_LOW_BOUND = 154;
+
+  bit  thru_in_measure;
+  int  thru_in_wait;
+  int  thru_in_wait_max;
+  real thru_in_wait_max_ns;
+  initial begin
+    thru_in_measure     = 0;
+    thru_in_wait        = 0;
+    thru_in_wait_max    = 0;
+    thru_in_wait_max_ns = 0.0;
+  end
+
+  always @(posedge core_clk)
+    if (core_rst_n && thru_in_measure && thru_in_valid && !thru_in_ready) begin
+      thru_in_wait++;
+      if (thru_in_wait > thru_in_wait_max) begin
+        thru_in_wait_max    = thru_in_wait;
+        thru_in_wait_max_ns = $realtime;
+      end
+    end
+    else
+      thru_in_wait = 0;
+
+  // The neighbour's side of the rule, checked while thru_out_rule is set: thru_out_ready low
+  // for less than the 25 or so cycles that the receive FIFO covers, and never so slow on average
+  // that it falls more than the FIFO's margin of 22 words behind a link that delivers 100/115
+  // words per core cycle. The backlog below grows by that rate in each cycle with a word
+  // offered, falls by each word taken, and empties whenever thru_out_valid is low.
+  localparam int  THRU_OUT_READY_LOW_LIMIT = 24;
+  localparam real THRU_OUT_BACKLOG_LIMIT   = 22.0;
+  localparam real LINK_WORDS_PER_CYCLE     = 100.0 / 115.0;
+
+  bit  thru_out_rule;
+  int  thru_out_wait;
+  int  thru_out_wait_max;
+  real thru_out_backlog;
+  real thru_out_backlog_max;
+  initial begin
+    thru_out_rule        = 0;
+    thru_out_wait        = 0;
+    thru_out_wait_max    = 0;
+    thru_out_backlog     = 0.0;
+    thru_out_backlog_max = 0.0;
+  end
+
+  always @(posedge core_clk)
+    if (core_rst_n && thru_out_rule && thru_out_valid) begin
+      thru_out_backlog += LINK_WORDS_PER_CYCLE;
+      if (thru_out_ready) begin
+        thru_out_backlog -= 1.0;
+        thru_out_wait = 0;
+      end
+      else begin
+        thru_out_wait++;
+        if (thru_out_wait > thru_out_wait_max)
+          thru_out_wait_max = thru_out_wait;
+      end
+      if (thru_out_backlog < 0.0)
+        thru_out_backlog = 0.0;
+      if (thru_out_backlog > thru_out_backlog_max)
+        thru_out_backlog_max = thru_out_backlog;
+    end
+    else begin
+      thru_out_wait    = 0;
+      thru_out_backlog = 0.0;
+    end
+
+  function automatic void thru_out_rule_check();
+    $display("FIGURE thru_out_ready_low_max %0d", thru_out_wait_max);
+    note($sformatf("through: longest neighbour wait %0d cycles, largest backlog against the link %0.1f words",
+                   thru_out_wait_max, thru_out_backlog_max));
+    if (thru_out_wait_max > THRU_OUT_READY_LOW_LIMIT)
+      fail($sformatf("the neighbour held thru_out_ready low for %0d cycles in a step that expects no cut, limit %0d",
+                     thru_out_wait_max, THRU_OUT_READY_LOW_LIMIT));
+    else if (thru_out_backlog_max > THRU_OUT_BACKLOG_LIMIT)
+      fail($sformatf("the neighbour fell %0.1f words behind the link in a step that expects no cut, limit %0.0f",
+                     thru_out_backlog_max, THRU_OUT_BACKLOG_LIMIT));
+  endfunction
+
   // frames on pcs_tx as the far end saw them, and frames it sent to our tunnels
   function automatic int frames_seen_total();
     int count;
@@ -1021,9 +1103,10 @@ module istres_utr_tb;
     end
     start = $realtime;
     $display("FIGURE load_from_ns %0d", int'(start));
-    busy_words   = 0;
-    all_words    = 0;
-    measure_busy = 1;
+    busy_words      = 0;
+    all_words       = 0;
+    measure_busy    = 1;
+    thru_in_measure = 1;
     fork
       port_traffic(0, rounds, 512);
       port_traffic(1, rounds, 512);
@@ -1036,6 +1119,7 @@ module istres_utr_tb;
       end
     join
     wait_quiet(20_000.0);
+    thru_in_measure = 0;
     stop = $realtime;
     $display("FIGURE load_to_ns %0d", int'(stop));
     if (failed) return;
@@ -1050,6 +1134,8 @@ module istres_utr_tb;
     if (far_side.frame_cycles_max == 0)
       fail("no 512-byte frame seen on pcs_tx");
     $display("FIGURE frame_cycles %0d", far_side.frame_cycles_max);
+    note($sformatf("thru_in_ready low for at most %0d core cycles with a word offered (test=through checks the bound)",
+                   thru_in_wait_max));
 
     // every tunnel is idle after two timeouts, so the counts hold still
     #(2.0 * timeout_ns);
@@ -1629,6 +1715,7 @@ module istres_utr_tb;
     // finding 2 first half: link down and every gate closed, then a through frame from the
     // west and a register read
     bring_up(16'd700, 0);
+    thru_out_rule = 1;
     #(5_000);
     note("through: from the idle state with the link down");
     queue_east(4, 0);
@@ -1662,12 +1749,14 @@ module istres_utr_tb;
       reg_read(REG_THRU_TRUNCATED, value);
       west = thru_west_count;
       cut  = thru_truncated_count;
+      thru_out_rule = 0;
       neighbour.ready_gaps = 4;
       for (int k = 0; k < 8; k++)
         queue_west(128, 4'd1, 0, 1);
       wait_quiet(50_000.0);
       if (failed) return;
       neighbour.ready_gaps = 9;
+      thru_out_rule = 1;
       #(1_000);
       reg_read(REG_THRU_TRUNCATED, value);
       note($sformatf("through: %0d of 8 frames whole, %0d cut, THRU_TRUNCATED %0d", thru_west_count - west,
@@ -1701,6 +1790,7 @@ module istres_utr_tb;
         while (!thru_out_valid && !failed)
           @(posedge core_clk);
         repeat (10) @(posedge core_clk);
+        thru_out_rule = 0;
         neighbour.hold_ready_low = 1;
         #(8_000);
         neighbour.hold_ready_low = 0;
@@ -1726,6 +1816,7 @@ module istres_utr_tb;
       fail($sformatf("CRC_ERRORS reads %0d after a truncated through frame", value));
 
     // a short stall does not cut the frame
+    thru_out_rule = 1;
     queue_west(64, 4'd1, 0, 0);
     fork
       begin
@@ -1778,6 +1869,39 @@ module istres_utr_tb;
         far[t].start_resync($realtime);
       wait_tunnels_up(resyncs_before);
     end
+    thru_out_rule = 0;
+    if (!failed)
+      thru_out_rule_check();
+    if (!failed)
+      through_sustained();
+  endtask
+
+  // The workload's traffic with the neighbour sending through frames back to back: the longest
+  // wait on thru_in_ready must stay within the bound that the interface gives the neighbour.
+  task automatic through_sustained();
+    note("through: sustained tunnel load with thru_in backlogged");
+    neighbour.valid_gaps = 0;
+    neighbour.ready_gaps = 9;
+    for (int t = 0; t < 4; t++)
+      for (int k = 0; k < 2; k++)
+        queue_in(t, 7'(10 + t), 4'd3, 512);
+    for (int k = 0; k < 16; k++)
+      queue_east(128, 0);
+    thru_in_wait_max = 0;
+    thru_in_measure  = 1;
+    fork
+      port_traffic(0, 2, 512);
+      port_traffic(1, 2, 512);
+      port_traffic(2, 2, 512);
+      port_traffic(3, 2, 512);
+    join
+    wait_quiet(20_000.0);
+    thru_in_measure = 0;
+    if (failed) return;
+    $display("FIGURE thru_in_ready_low_max %0d", thru_in_wait_max);
+    if (thru_in_wait_max > THRU_IN_READY_LOW_BOUND)
+      fail($sformatf("thru_in_ready low for %0d core cycles with a word offered (until %0.0f ns), bound %0d",
+                     thru_in_wait_max, thru_in_wait_max_ns, THRU_IN_READY_LOW_BOUND));
   endtask
 
 
