@@ -11,7 +11,7 @@ PLACE_ODB ?= $(FLOW_DIR)/2_place.odb
 
 .PHONY: own-checks own-checks-bad scan-flush scan-flush-bad xcheck xcheck-bad \
         power-ratio power-ratio-bad count-topmetal2 count-topmetal2-bad \
-        check-reset-domains check-reset-domains-bad signoff-run
+        check-reset-domains check-reset-domains-bad clock-gates clock-gates-bad signoff-run
 
 # Scan shift through every chain
 # Until the routed netlist exists, the chains are flushed on the netlist
@@ -64,6 +64,24 @@ check-reset-domains-bad:
 	    echo "check-reset-domains did not reject exactly the link_rx_clk flop"; exit 1; fi
 	@echo "check-reset-domains rejected the flop reset from the other domain's raw reset"
 
+# Clock gates closed in idle and opened by each wake source (test=gates with probes)
+# The gates of the proxies, the receiver, the register block and the FIFO rows are
+# probed with CLOCK_GATES_DEFINES=-DNEW_GATES, which fails to build until they exist.
+CLOCK_GATES_DEFINES ?=
+clock-gates:
+	CLOCK_GATES_DEFINES="$(CLOCK_GATES_DEFINES)" NUM_THREADS=$(NUM_THREADS) \
+	  scripts/clock_gates.sh . $(OWN_DIR)/clock_gates
+
+# The case drops the link-change wake of the tunnel gates and must fail on it.
+clock-gates-bad:
+	tests/cases/clock_gates_link_wake/make_case.sh $(OWN_DIR)/clock_gates_link_wake/source
+	CLOCK_GATES_DEFINES="$(CLOCK_GATES_DEFINES)" NUM_THREADS=$(NUM_THREADS) \
+	  scripts/clock_gates.sh $(OWN_DIR)/clock_gates_link_wake/source $(OWN_DIR)/clock_gates_link_wake \
+	  > $(OWN_DIR)/clock_gates_link_wake.txt; status=$$?; cat $(OWN_DIR)/clock_gates_link_wake.txt; \
+	  if [ $$status -eq 0 ] || ! grep -q 'u_cg_tunnel0 did not open for step "pcs_rx_locked falls"' $(OWN_DIR)/clock_gates_link_wake.txt; then \
+	    echo "clock-gates did not find the tunnel gate shut at the link change"; exit 1; fi
+	@echo "clock-gates rejected the RTL without the link-change wake"
+
 # No TopMetal2 in the block
 count-topmetal2:
 	$(PYTHON_EXE) scripts/count_topmetal2.py $(FINAL_GDS)
@@ -108,7 +126,7 @@ define run_steps
 	! grep -q ' FAIL ' $(OWN_DIR)/$(1).summary
 endef
 
-OWN_CHECKS := scan-flush xcheck power-ratio count-topmetal2 check-reset-domains
+OWN_CHECKS := scan-flush xcheck power-ratio count-topmetal2 check-reset-domains clock-gates
 own-checks:
 	$(call run_steps,own-checks,$(OWN_CHECKS))
 

@@ -386,6 +386,47 @@ package istres_bench;
     return in_expected[key].size();
   endfunction
 
+  // Steps of test=gates, for the clock gate probes that a separate check binds into the
+  // testbench. Each step drives one wake source, lets the block settle, and then holds a
+  // quiet window in which every gate must stay closed.
+  typedef enum int {
+    GATE_NONE,
+    GATE_AHB_READ,
+    GATE_AHB_WRITE,
+    GATE_FORCE_ON,
+    GATE_FORCE_OFF,
+    GATE_LINK_DOWN,
+    GATE_LINK_UP,
+    GATE_OUT,
+    GATE_IN,
+    GATE_READ,
+    GATE_LINE_STATE,
+    GATE_RX_ACTIVE,
+    GATE_THRU_IN,
+    GATE_THRU_LINK,
+    GATE_CRC_ERROR
+  } gate_source_t;
+
+  typedef enum int {
+    PHASE_NONE,
+    PHASE_ACTIVE,
+    PHASE_HOLD,
+    PHASE_SETTLE,
+    PHASE_QUIET
+  } gate_phase_t;
+
+  gate_source_t gate_source             = GATE_NONE;
+  gate_phase_t  gate_phase              = PHASE_NONE;
+  int           gate_port               = 0;
+  string        gate_step               = "";
+  int           gate_changes            = 0;
+
+  // words and notices that the block must have written, for the row gates
+  int           ingress_words_written[4] = '{0, 0, 0, 0};
+  int           free_notices_written[4]  = '{0, 0, 0, 0};
+  int           link_words_sent         = 0;
+  int           lock_falls              = 0;
+
   function automatic void clear_scoreboards();
     for (int p = 0; p < 4; p++) begin
       out_expected[p].delete();

@@ -539,6 +539,8 @@ module far_end (
         data = out_words.pop_front();
         ctrl = out_ctrl.pop_front();
         words_out++;
+        if (ctrl == 4'b0000)
+          link_words_sent++;
         if (out_words.size() == 0 && current_frame != null)
           frame_out_done();
       end

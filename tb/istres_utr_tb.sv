@@ -2767,6 +2767,159 @@ module istres_utr_tb;
       fail($sformatf("%0d through frames reached pcs_tx after the dropped words, expected 1", thru_east_count - east));
   endtask
 
+  // Clock gates closed in idle and woken by each source. The run drives only the ports; the
+  // gates themselves are watched by probes that the clock gate check binds into this module.
+
+  task automatic gate_phase_set(gate_phase_t phase);
+    @(negedge core_clk);
+    gate_phase = phase;
+    gate_changes++;
+  endtask
+
+  task automatic gate_begin(gate_source_t source, int port, string what);
+    gate_source = source;
+    gate_port   = port;
+    gate_step   = what;
+    note($sformatf("gates: %s", what));
+    gate_phase_set(PHASE_ACTIVE);
+  endtask
+
+  // the block settles, then every gate must stay closed for one replay timeout
+  task automatic gate_end();
+    gate_phase_set(PHASE_SETTLE);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    #(3.0 * timeout_ns);
+    gate_phase_set(PHASE_QUIET);
+    #(timeout_ns);
+  endtask
+
+  function automatic void host_line_state(int port, logic [1:0] state);
+    case (port)
+      0: host0.idle_line_state = state;
+      1: host1.idle_line_state = state;
+      2: host2.idle_line_state = state;
+      default: host3.idle_line_state = state;
+    endcase
+  endfunction
+
+  task automatic host_sof(int port);
+    logic [7:0] bytes[$];
+    token_bytes(PID_SOF, 7'd9, 4'd2, bytes);
+    case (port)
+      0: host0.send_packet(bytes, 0);
+      1: host1.send_packet(bytes, 0);
+      2: host2.send_packet(bytes, 0);
+      default: host3.send_packet(bytes, 0);
+    endcase
+  endtask
+
+  task automatic test_gates();
+    logic [31:0] value;
+    real         start;
+    watchdog_ns = 6_000_000.0;
+    bring_up(16'd600);
+    gate_step = "bring-up";
+    gate_end();
+
+    gate_begin(GATE_AHB_READ, 0, "AHB read of ID");
+    ahb.read(REG_ID, value);
+    gate_end();
+
+    for (int k = 0; k < 6 && !failed; k++) begin
+      gate_begin(GATE_FORCE_ON, k, $sformatf("CTRL bit %0d (FORCE_ON) set", 8 + k));
+      ahb.write(REG_CTRL, 32'h0000_0001 | (32'h1 << (8 + k)));
+      #(1_000);
+      gate_phase_set(PHASE_HOLD);
+      #(2_000);
+      gate_begin(GATE_FORCE_OFF, k, $sformatf("CTRL bit %0d (FORCE_ON) cleared", 8 + k));
+      ahb.write(REG_CTRL, 32'h0000_0001);
+      gate_end();
+    end
+
+    gate_begin(GATE_LINK_DOWN, 0, "pcs_rx_locked falls");
+    link_down(0);
+    lock_falls++;
+    gate_end();
+    gate_begin(GATE_LINK_UP, 0, "pcs_rx_locked rises");
+    link_back(0);
+    wait_link_probes();
+    gate_end();
+
+    for (int p = 0; p < 4 && !failed; p++)
+      gates_port(p);
+
+    gate_begin(GATE_THRU_IN, 0, "through frame on thru_in");
+    queue_east(20, 0);
+    gate_end();
+    gate_begin(GATE_THRU_LINK, 0, "through frame from the link");
+    queue_west(20, 4'd1, 0, 0);
+    gate_end();
+
+    // an interrupt event with the bus idle
+    gate_begin(GATE_AHB_WRITE, 0, "CRC_ERROR interrupt enabled");
+    ahb.write(REG_IRQ_STATUS, 32'h0000_003F);
+    ahb.write(REG_IRQ_ENABLE, 32'h0000_0004);
+    gate_end();
+    gate_begin(GATE_CRC_ERROR, 1, "corrupted IN frame for tunnel 1");
+    far_side.corrupt_data_only = 1;
+    far_side.corrupt_theirs[1] = 1;
+    queue_in(1, 7'd51, 4'd2, 64);
+    start = $realtime;
+    while (ahb_irq !== 1'b1 && !failed && $realtime - start < 10_000.0)
+      #10;
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq did not rise for a CRC error with the bus idle");
+    in_packets(1, 7'd51, 4'd2, 1);
+    free_notices_written[1]++;
+    far_side.corrupt_data_only = 0;
+    gate_end();
+    gate_begin(GATE_AHB_WRITE, 0, "interrupt cleared");
+    ahb.write(REG_IRQ_ENABLE, 0);
+    ahb.write(REG_IRQ_STATUS, 32'h0000_003F);
+    gate_end();
+
+    gate_step = "end";
+    gate_phase_set(PHASE_NONE);
+    #(100);
+  endtask
+
+  task automatic gates_port(int port);
+    logic [7:0] payload[$];
+    bit         accepted;
+    logic [6:0] address;
+    address = 7'(30 + port);
+
+    gate_begin(GATE_OUT, port, $sformatf("512-byte OUT packet on port %0d", port));
+    make_payload(512, payload);
+    host_send_out(port, address, 4'd1, payload, 0, accepted);
+    if (!accepted)
+      fail($sformatf("port %0d refused an OUT packet with the link idle", port));
+    // the payload words and the trailer
+    ingress_words_written[port] += 512 / 4 + 1;
+    gate_end();
+
+    for (int round = 0; round < 2 && !failed; round++) begin
+      gate_begin(GATE_IN, port, $sformatf("two IN frames for tunnel %0d", port));
+      queue_in(port, address, 4'd2, 64);
+      queue_in(port, address, 4'd2, 64);
+      gate_end();
+      gate_begin(GATE_READ, port, $sformatf("host on port %0d reads them", port));
+      in_packets(port, address, 4'd2, 2);
+      free_notices_written[port] += 2;
+      gate_end();
+    end
+
+    gate_begin(GATE_LINE_STATE, port, $sformatf("line state J on port %0d", port));
+    host_line_state(port, 2'b01);
+    gate_end();
+    gate_begin(GATE_RX_ACTIVE, port, $sformatf("SOF on port %0d", port));
+    host_sof(port);
+    gate_end();
+    gate_begin(GATE_LINE_STATE, port, $sformatf("line state SE0 on port %0d", port));
+    host_line_state(port, 2'b00);
+    gate_end();
+  endtask
+
   // each reset alone in mid-traffic, then an access in the first cycle after it
   task automatic test_resets();
     logic [31:0] value;
@@ -3068,6 +3221,7 @@ module istres_utr_tb;
       "outage":      test_outage();
       "protocol":    test_protocol();
       "thru_stop":   test_thru_stop();
+      "gates":       test_gates();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -43,6 +43,7 @@ module usb_host #(
   int          latency_seen_min;
   int          latency_seen_max;
   int          answers_seen;
+  logic [1:0]  idle_line_state;
 
   longint      cycle;
 
@@ -77,6 +78,7 @@ module usb_host #(
     latency_seen_min = 1000;
     latency_seen_max = -1;
     answers_seen     = 0;
+    idle_line_state  = 2'b00;
     cycle            = 0;
     send_requests    = 0;
     send_done        = 0;
@@ -162,7 +164,7 @@ module usb_host #(
       RX_IDLE: begin
         rx_valid <= 1'b0;
         rx_active <= 1'b0;
-        line_state <= 2'b00;
+        line_state <= idle_line_state;
         if (!tx_busy && !tx_valid)
           idle_cycles++;
         if (send_done != send_requests && idle_cycles >= MIN_GAP && !tx_busy && !tx_valid && !answer_window) begin
@@ -179,7 +181,7 @@ module usb_host #(
         if (send_index == send_bytes.size()) begin
           rx_valid  <= 1'b0;
           rx_active <= 1'b0;
-          line_state <= 2'b00;
+          line_state <= idle_line_state;
           rx_state  = RX_IDLE;
           idle_cycles = 0;
           if (send_needs_answer) begin
