@@ -50,13 +50,18 @@ packet, within the two rules the proxy section gives for the host side.
 The neighbour model checks that ``thru_out_`` holds its word while ready is low, that every
 through frame arrives whole, and that a frame which may be cut arrives as a prefix of the frame
 sent, ending with exactly the complement of the correct CRC of the words before it. A frame cut on
-the link before its first words crossed, or given up whole, may be missing.
+the link before its first words crossed, or given up whole, may be missing. The far end judges a
+through frame from ``thru_in_`` that ends before its length in the same way, when the scenario
+has allowed the cut. As a source, the neighbour can stop in mid-frame after a given word and then
+either send the rest late or give the frame up and go on with the next one, as a neighbour that
+was reset would. A frame that the mux must drop after such a stop fails the run if any of it
+reaches ``pcs_tx``.
 
 Runs
 ----
 
 Every run prints ``BENCH PASS`` as its last line when all checks held. The times are Verilator
-wall times in the sign-off run of the bench, about 6 s for all eleven runs. The mutation figures are
+wall times in the sign-off run of the bench, about 8 s for all twelve runs. The mutation figures are
 in :doc:`../runs/mutants`.
 
 .. list-table::
@@ -70,9 +75,10 @@ in :doc:`../runs/mutants`.
      - three 512-byte OUT and IN packets on each port, 16 through frames each way, prints
        ``FIGURE frame_cycles`` and the window ``load_from_ns`` to ``load_to_ns``, checks that the PCS
        carries frames in at least 95% of the cycles while the through source is backlogged, and
-       ``TX_FRAMES`` and ``RX_FRAMES`` equal to the frames the far end saw and sent
+       ``TX_FRAMES`` and ``RX_FRAMES`` equal to the frames the far end saw and sent. It notes the
+       longest wait on ``thru_in_ready`` during the load, which ``test=through`` checks
      - 4
-     - passes, ``frame_cycles`` 134, 0.3 s
+     - passes, ``frame_cycles`` 134, longest ``thru_in_ready`` wait 642 cycles, 0.3 s
    * - ``test=idle``
      - links up and every tunnel idle for three timeouts, no frame at all on the PCS (no probe,
        nothing on ``thru_out_``), window ``idle_from_ns`` to ``idle_to_ns``, every event counter at 0.
@@ -80,9 +86,11 @@ in :doc:`../runs/mutants`.
        timeouts so the gate can close, and the host reads them: the far end must hold three new
        credits within 10 us and its next three frames must reach the host, with no DATA frame from
        tunnel 1. The same with tunnel 2 and a ``utmi_rst_n`` instead of the reads, followed by two
-       OUT packets on port 2
-     -
-     - passes, 0.3 s
+       OUT packets on port 2. Last, with ``LINK_CHANGE`` enabled and no AHB transfer for two
+       timeouts, ``pcs_rx_locked`` falls: ``ahb_irq`` must rise within 100 ns, and ``STATUS`` must
+       then read ``LINK_LOCKED`` 0 with every ``TUNNEL_UP`` bit still set
+     - 22
+     - passes, ``ahb_irq`` 76 ns after the lock fell, 0.4 s
    * - ``test=link``
      - a corrupted and a lost IN frame, our DATA frame lost, acknowledgments lost so our replay
        timer fires (``REPLAYS`` equal to the go-backs the far end saw), duplicate IN frames, 270 frames each way across the sequence wrap
@@ -110,9 +118,16 @@ in :doc:`../runs/mutants`.
        each way leaving with the exact corrected (bad) CRC, ``thru_out_ready`` low for 8 us (one frame cut with a complemented CRC and
        counted, tunnel frames behind it delivered), a short stall that cuts nothing, a frame
        offered in each of 16 cycles after the previous one, tunnels disabled with through frames
-       both ways
-     - 2, 3, 8, 12
-     - passes, 0.2 s
+       both ways. In every step that expects no cut the neighbour must keep to the interface's rule
+       for ``thru_out_ready``: low for at most 24 cycles at a time, and never more than 22 words
+       behind a link that delivers 100/115 words per core cycle (``FIGURE
+       thru_out_ready_low_max``). Last, two 512-byte OUT and IN packets on every port while the
+       neighbour offers 16 through frames back to back: the longest run of core cycles with
+       ``thru_in_valid`` high and ``thru_in_ready`` low (``FIGURE thru_in_ready_low_max``) must be
+       at most 154
+     - 2, 3, 8, 12, 20
+     - fails in the last step, ``thru_in_ready_low_max`` 490 against 154 (the steps before it
+       pass, ``thru_out_ready_low_max`` 12), 0.4 s
    * - ``test=proxy``
      - bad CRC5, ``rx_error``, SOF, bad CRC16, PING and OUT to a pending context, the three-packet
        queue, toggle mismatch, IN data repeated until acknowledged, zero-length and 512-byte
@@ -158,11 +173,100 @@ in :doc:`../runs/mutants`.
        must reach the PCS within 5 us
      -
      - passes, 0.4 s
+   * - ``test=thru_stop``
+     - with every tunnel idle for three timeouts, the neighbour stops a 134-word frame after 40
+       words. The frame must end on ``pcs_tx`` with exactly the complemented CRC of the words sent,
+       at most 192 + 24 core cycles after its last word on ``thru_in_``, and count in
+       ``THRU_TRUNCATED`` and ``IRQ_STATUS`` bit 3. The neighbour then sends the rest of the frame
+       late, which must be taken and dropped, and a frame after it must pass whole. A second stop
+       is followed by a new frame, which must be dropped whole up to its ``thru_in_last``, and the
+       one after it must pass. Last, a 512-byte OUT and IN packet on every port and a through frame
+       each way
+     - 19
+     - fails, the frame stays open on ``pcs_tx`` with idle words and no end (the mux has no
+       source-stop count yet), 0.1 s
 
 Around each core reset, ``ENABLE`` rise, ``link_rx_rst_n``, ``link_tx_rst_n`` and ``utmi_rst_n`` the
 host accepts any answer for a while and learns the toggles again, and IN and OUT data that a
 restart flushes may be lost. Frames cut on the PCS or the through port are allowed there. A relock
 has no such window. Outside those windows every check is exact.
+
+Two runs fail on the frozen RTL, in the sign-off run of the bench at commit 7fa9251.
+``test=thru_stop`` fails because the mux does not yet end a through frame whose source stops. The
+frame stays open on ``pcs_tx`` with idle words, and every tunnel waits behind it. The last step of
+``test=through`` fails because the bound of 154 cycles on ``thru_in_ready`` counts only the rest
+of one tunnel frame and the wait for 24 free transmit words. The turn visits all four tunnels
+between two visits of the through source, so with all four backlogged up to four 134-word frames,
+each after its own wait for room, can go out while a through word waits. The runs measure 490
+cycles in ``test=through`` and 642 in ``test=workload``, which fits four frames of about 135
+cycles and their waits (the mux's grants were not traced). Either the arbitration must serve the
+through source between tunnel frames, or the stated bound must cover four frames.
+
+Clock gates
+-----------
+
+The sign-off runs see the clock gates only through their effect at the ports, because the bench
+must not reach inside the design (the gate-level runs have no hierarchy). The own check ``make
+clock-gates`` (``scripts/clock_gates.sh``) therefore builds the same bench with probes
+(``scripts/clock_gates.sv``) bound into its top and runs ``test=gates``, which is not one of the
+sign-off runs. The probes name every gate by its path, so a gate that is missing or renamed stops
+the build and fails the check.
+
+``test=gates`` brings the link up with a replay timeout of 600 cycles and then drives one wake
+source per step. After each step the block settles for three timeouts past the end of its traffic,
+and then no gate may pass a single edge for one more timeout. Each step must open the gates below
+and may open others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Gates that must open
+   * - AHB read of ``ID``, or writes of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+     - ``u_cg_bus``
+   * - one ``FORCE_ON`` bit set, for each of the six
+     - its regional gate, which must then pass every ``core_clk`` edge for 2 us, every tunnel
+       gate and ``u_cg_regs`` (configuration copy), ``u_cg_bus``
+   * - the ``FORCE_ON`` bit cleared
+     - every tunnel gate, ``u_cg_regs``, ``u_cg_bus``
+   * - ``pcs_rx_locked`` falls
+     - every tunnel gate, ``u_cg_bus``
+   * - ``pcs_rx_locked`` rises
+     - every tunnel gate, ``u_cg_link``, ``u_cg_receiver``, ``u_cg_bus``
+   * - 512-byte OUT packet on port N
+     - ``u_proxyN.u_cg_proxy``, ``u_cg_tunnelN``, ``u_cg_link``, ``u_cg_receiver``, ``u_cg_bus``
+   * - two IN frames for tunnel N, twice on each port
+     - the same
+   * - the host reads them
+     - ``u_proxyN.u_cg_proxy``, ``u_cg_tunnelN``
+   * - line state J, then an SOF with the line state held, then line state SE0 on port N
+     - ``u_proxyN.u_cg_proxy``
+   * - through frame on ``thru_in_``
+     - ``u_cg_regs``, ``u_cg_link``, ``u_cg_bus``
+   * - through frame from the link
+     - ``u_cg_receiver``, ``u_cg_link``, ``u_cg_regs``
+   * - corrupted IN frame for tunnel 1 with ``CRC_ERROR`` enabled
+     - ``u_cg_receiver``, ``u_cg_link``, ``u_cg_tunnel1``, ``u_cg_bus``, and ``ahb_irq`` must rise
+       with the bus idle
+
+Throughout the run a proxy gate must pass every ``utmi_clk`` edge while that port's ``tx_valid``
+is high, and no two rows of one FIFO may pass the same edge. Each FIFO's row gates must pass
+exactly one edge per word written: in the ingress FIFO the payload words and the trailer of each
+accepted OUT packet, in the slot-free FIFO one notice per IN packet that the host acknowledged,
+and in the receive FIFO every frame word that the far end sent and the error entry of each loss of
+lock. By the end every row must have been written once at least.
+
+The gates in the proxies, the receiver and the register block and the row gates are not in the
+RTL yet, so their probes are built only with ``CLOCK_GATES_DEFINES=-DNEW_GATES``. Built that way on
+the frozen RTL, the build stops and names each missing instance. Without the define the check
+watches the six regional gates and passes at commit 7fa9251 (46 steps and 47 quiet windows, 2.1 s).
+With the define it also passed on a copy of the RTL, not kept, in which the new gates were added
+with simple enables and drove nothing, so the word counts above match the RTL's writes. In that copy,
+receive FIFO row gates that opened on every write failed on rows 0 and 1, and proxy gates without
+the transmit wake failed at the first answer on port 0. A ``u_cg_regs`` held open failed in the
+first quiet window. The kept bad case (``tests/cases/clock_gates_link_wake``, ``make
+clock-gates-bad``) drops the link-change wake of the tunnel gates, and the check fails on
+``u_cg_tunnel0`` at the step where ``pcs_rx_locked`` falls.
 
 Changes with the link-up rule
 -----------------------------
@@ -209,8 +313,9 @@ Not covered
 
 The bench does not sweep the core and ``link_tx_rst_n`` resets across their crossings, only
 ``utmi_rst_n`` and ``link_rx_rst_n``. It does not check the DRR shares between the sources, the
-exact first-RESYNC timing after a reset, or the interrupt output. Clock gates are seen only through their effect at the ports (no frame
-while idle, wake-up from the slot-free notices and from ``thru_in_``). It measures the
-endpoint-context count from ``CONTEXT_OVERFLOW`` instead of assuming it, while the host model
+exact first-RESYNC timing after a reset, or ``ahb_irq`` for causes other than ``LINK_CHANGE``
+and ``CRC_ERROR``. The sign-off runs see the clock gates only through their effect at the ports,
+and the clock gate check does not time a gate's opening against the cycle of its wake flag. It
+measures the endpoint-context count from ``CONTEXT_OVERFLOW`` instead of assuming it, while the host model
 assumes 16 and so cannot tell a refused context from an empty endpoint. Coverage has not been
 measured.

@@ -15,7 +15,7 @@ below, the trunk channel between the slice columns, the link unit in the east an
 the south edge.
 
 **Status: not signed off.** The RTL is frozen at commit 63b2133 (die 2489.76 x 1659.84 um,
-4,132,603 um2). Every bench run passes, coverage and the mutant bars are met, and the frozen RTL is
+4,132,603 um2). Every bench run passed on it, coverage and the mutant bars are met, and the frozen RTL is
 placed with every clock met at placement. `make signoff` has run to a GDS and a full sign-off run
 in both modes at every corner (signoff-5, 802addc, its stages before routing built by signoff-4
 from a clean checkout at 6b1f00e). To report in the time there was, its detailed routing was
@@ -27,7 +27,9 @@ the gate-level bench, IR drop, power, crossings and the mutants. An earlier run 
 flop on ten chains), the four-state reset run, the TopMetal2 count and the reset domains pass; the
 clock report misses insertion delay and skew on core_clk and utmi_clk (the trunk's six gates arrive
 within 132 ps), idle power is 36.2% of full load, and the floorplan check is the listed
-utilization miss. Open items are listed below and in
+utilization miss. The bench steps written since for the changes after the first full pass fail
+on the frozen RTL in two runs (`test=thru_stop` and the last step of `test=through`, see
+[doc/verification.rst](doc/verification.rst)). Open items are listed below and in
 [signoff/pending](signoff/pending), and the runs in [runs/signoff.rst](runs/signoff.rst).
 
 ## Targets and results
@@ -36,7 +38,7 @@ utilization miss. Open items are listed below and in
 | --- | --- | --- | --- |
 | Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | bench `test=workload`, 2156796 |
 | Scan shift through every chain, final netlist | every flop on a chain, flushed | 15,761 flops on 10 chains, all flushed | signoff-5, 802addc |
-| Bench | every run passes | 11 of 11 | `make check-function`, 036fe98 |
+| Bench | every run passes | 11 of 11; with the new steps 10 of 12 (`test=thru_stop`: no source-stop end of a through frame; `test=through`: `thru_in_ready` low 490 cycles against 154) | `make check-function`, 036fe98; `signoff run --only lock,design,bench`, 7fa9251 |
 | Mutants | 26 of 30 general, 14 of 20 control | 26 and 16 | `make check-function`, 036fe98 |
 | Code coverage | 90% of lines and branches | 99.36% and 98.80% | `make check-function`, 8fd5527 |
 | Cells | near 32,000 (ceiling 64,000) | 61,571 at `EP_CONTEXTS` = 8 | synth-3, 63b2133 |
@@ -72,7 +74,7 @@ The causes and next steps are in [runs/signoff.rst](runs/signoff.rst),
 | `model/*.m` | Murphi models of the link protocol and the tunnel pipeline |
 | `constraints/` | SDC for `func` and `shift`, UTMI pin order |
 | `flow/` | Yosys synthesis and the OpenROAD flow, one Tcl file per stage, driven by make |
-| `scripts/` | the project's own checks (floorplan, clock report, scan flush, four-state reset, reset domains, power ratio, TopMetal2) and the IR feed points |
+| `scripts/` | the project's own checks (floorplan, clock report, scan flush, four-state reset, reset domains, power ratio, TopMetal2, clock gate probes) and the IR feed points |
 | `signoff/` | sign-off configuration, locked limits, pending list, own-check targets |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models, verification |
 | `runs/` | run table and records |
