@@ -979,6 +979,88 @@ module istres_utr_tb;
         busy_words++;
     end
 
+  // Longest run of core cycles with a word offered on thru_in and thru_in_ready low. The
+  // interface bounds it by the rest of a tunnel frame and the wait for 24 free transmit words.
+  localparam int THRU_IN_READY_LOW_BOUND = 154;
+
+  bit  thru_in_measure;
+  int  thru_in_wait;
+  int  thru_in_wait_max;
+  real thru_in_wait_max_ns;
+  initial begin
+    thru_in_measure     = 0;
+    thru_in_wait        = 0;
+    thru_in_wait_max    = 0;
+    thru_in_wait_max_ns = 0.0;
+  end
+
+  always @(posedge core_clk)
+    if (core_rst_n && thru_in_measure && thru_in_valid && !thru_in_ready) begin
+      thru_in_wait++;
+      if (thru_in_wait > thru_in_wait_max) begin
+        thru_in_wait_max    = thru_in_wait;
+        thru_in_wait_max_ns = $realtime;
+      end
+    end
+    else
+      thru_in_wait = 0;
+
+  // The neighbour's side of the rule, checked while thru_out_rule is set: thru_out_ready low
+  // for less than the 25 or so cycles that the receive FIFO covers, and never so slow on average
+  // that it falls more than the FIFO's margin of 22 words behind a link that delivers 100/115
+  // words per core cycle. The backlog below grows by that rate in each cycle with a word
+  // offered, falls by each word taken, and empties whenever thru_out_valid is low.
+  localparam int  THRU_OUT_READY_LOW_LIMIT = 24;
+  localparam real THRU_OUT_BACKLOG_LIMIT   = 22.0;
+  localparam real LINK_WORDS_PER_CYCLE     = 100.0 / 115.0;
+
+  bit  thru_out_rule;
+  int  thru_out_wait;
+  int  thru_out_wait_max;
+  real thru_out_backlog;
+  real thru_out_backlog_max;
+  initial begin
+    thru_out_rule        = 0;
+    thru_out_wait        = 0;
+    thru_out_wait_max    = 0;
+    thru_out_backlog     = 0.0;
+    thru_out_backlog_max = 0.0;
+  end
+
+  always @(posedge core_clk)
+    if (core_rst_n && thru_out_rule && thru_out_valid) begin
+      thru_out_backlog += LINK_WORDS_PER_CYCLE;
+      if (thru_out_ready) begin
+        thru_out_backlog -= 1.0;
+        thru_out_wait = 0;
+      end
+      else begin
+        thru_out_wait++;
+        if (thru_out_wait > thru_out_wait_max)
+          thru_out_wait_max = thru_out_wait;
+      end
+      if (thru_out_backlog < 0.0)
+        thru_out_backlog = 0.0;
+      if (thru_out_backlog > thru_out_backlog_max)
+        thru_out_backlog_max = thru_out_backlog;
+    end
+    else begin
+      thru_out_wait    = 0;
+      thru_out_backlog = 0.0;
+    end
+
+  function automatic void thru_out_rule_check();
+    $display("FIGURE thru_out_ready_low_max %0d", thru_out_wait_max);
+    note($sformatf("through: longest neighbour wait %0d cycles, largest backlog against the link %0.1f words",
+                   thru_out_wait_max, thru_out_backlog_max));
+    if (thru_out_wait_max > THRU_OUT_READY_LOW_LIMIT)
+      fail($sformatf("the neighbour held thru_out_ready low for %0d cycles in a step that expects no cut, limit %0d",
+                     thru_out_wait_max, THRU_OUT_READY_LOW_LIMIT));
+    else if (thru_out_backlog_max > THRU_OUT_BACKLOG_LIMIT)
+      fail($sformatf("the neighbour fell %0.1f words behind the link in a step that expects no cut, limit %0.0f",
+                     thru_out_backlog_max, THRU_OUT_BACKLOG_LIMIT));
+  endfunction
+
   // frames on pcs_tx as the far end saw them, and frames it sent to our tunnels
   function automatic int frames_seen_total();
     int count;
@@ -1021,9 +1103,10 @@ module istres_utr_tb;
     end
     start = $realtime;
     $display("FIGURE load_from_ns %0d", int'(start));
-    busy_words   = 0;
-    all_words    = 0;
-    measure_busy = 1;
+    busy_words      = 0;
+    all_words       = 0;
+    measure_busy    = 1;
+    thru_in_measure = 1;
     fork
       port_traffic(0, rounds, 512);
       port_traffic(1, rounds, 512);
@@ -1036,6 +1119,7 @@ module istres_utr_tb;
       end
     join
     wait_quiet(20_000.0);
+    thru_in_measure = 0;
     stop = $realtime;
     $display("FIGURE load_to_ns %0d", int'(stop));
     if (failed) return;
@@ -1050,6 +1134,8 @@ module istres_utr_tb;
     if (far_side.frame_cycles_max == 0)
       fail("no 512-byte frame seen on pcs_tx");
     $display("FIGURE frame_cycles %0d", far_side.frame_cycles_max);
+    note($sformatf("thru_in_ready low for at most %0d core cycles with a word offered (test=through checks the bound)",
+                   thru_in_wait_max));
 
     // every tunnel is idle after two timeouts, so the counts hold still
     #(2.0 * timeout_ns);
@@ -1107,6 +1193,61 @@ module istres_utr_tb;
       idle_slot_return();
     if (!failed)
       idle_utmi_reset();
+    if (!failed)
+      idle_link_loss();
+  endtask
+
+  // STATUS follows pcs_rx_locked at most 60 ns late, IRQ_STATUS takes the change on the next
+  // hclk edge and ahb_irq follows one hclk cycle after that.
+  localparam real IRQ_LINK_BOUND_NS = 60.0 + 2.0 * 20.0;
+
+  // Link loss with no AHB transfer for two timeouts before it: ahb_irq must still rise, and a
+  // STATUS read must show the lock gone while every tunnel stays up.
+  task automatic idle_link_loss();
+    logic [31:0] value;
+    real         since;
+    note("idle: link loss with the bus idle");
+    ahb.write(REG_IRQ_STATUS, 32'h0000_003F);
+    ahb.write(REG_IRQ_ENABLE, 32'h0000_0001);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    #(2.0 * timeout_ns);
+    if (failed) return;
+    if (ahb_irq !== 1'b0) begin
+      fail("ahb_irq high before the link loss");
+      return;
+    end
+    since = $realtime;
+    link_down(0, 0.0);
+    while (ahb_irq !== 1'b1 && $realtime - since < IRQ_LINK_BOUND_NS + 1_000.0)
+      #1;
+    if (ahb_irq !== 1'b1) begin
+      fail($sformatf("ahb_irq still low %0.0f ns after pcs_rx_locked fell with LINK_CHANGE enabled and the bus idle",
+                     $realtime - since));
+      return;
+    end
+    if ($realtime - since > IRQ_LINK_BOUND_NS)
+      fail($sformatf("ahb_irq rose %0.0f ns after pcs_rx_locked fell, bound %0.0f ns", $realtime - since,
+                     IRQ_LINK_BOUND_NS));
+    else
+      note($sformatf("ahb_irq rose %0.0f ns after pcs_rx_locked fell", $realtime - since));
+
+    // a link loss restarts no tunnel (Link loss), so TUNNEL_UP stays set
+    ahb.read(REG_STATUS, value);
+    if (value[8] != 1'b0 || value[3:0] != 4'hF)
+      fail($sformatf("STATUS reads %08x after the link loss, expected LINK_LOCKED 0 and every tunnel up", value));
+    ahb.read(REG_IRQ_STATUS, value);
+    if (value[0] != 1'b1)
+      fail($sformatf("IRQ_STATUS reads %08x after the link loss", value));
+    ahb.write(REG_IRQ_STATUS, 32'h0000_0001);
+    #(2_000);
+    link_back(0);
+    wait_link_probes();
+    ahb.write(REG_IRQ_ENABLE, 0);
+    ahb.write(REG_IRQ_STATUS, 32'h0000_003F);
+    reg_read(REG_STATUS, value);
+    if (value[8] != 1'b1 || value[3:0] != 4'hF)
+      fail($sformatf("STATUS reads %08x after the relock", value));
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
   endtask
 
   // Tunnel 2 idle with its three general slots full and its gate closed, then utmi_rst_n:
@@ -1574,6 +1715,7 @@ module istres_utr_tb;
     // finding 2 first half: link down and every gate closed, then a through frame from the
     // west and a register read
     bring_up(16'd700, 0);
+    thru_out_rule = 1;
     #(5_000);
     note("through: from the idle state with the link down");
     queue_east(4, 0);
@@ -1607,12 +1749,14 @@ module istres_utr_tb;
       reg_read(REG_THRU_TRUNCATED, value);
       west = thru_west_count;
       cut  = thru_truncated_count;
+      thru_out_rule = 0;
       neighbour.ready_gaps = 4;
       for (int k = 0; k < 8; k++)
         queue_west(128, 4'd1, 0, 1);
       wait_quiet(50_000.0);
       if (failed) return;
       neighbour.ready_gaps = 9;
+      thru_out_rule = 1;
       #(1_000);
       reg_read(REG_THRU_TRUNCATED, value);
       note($sformatf("through: %0d of 8 frames whole, %0d cut, THRU_TRUNCATED %0d", thru_west_count - west,
@@ -1646,6 +1790,7 @@ module istres_utr_tb;
         while (!thru_out_valid && !failed)
           @(posedge core_clk);
         repeat (10) @(posedge core_clk);
+        thru_out_rule = 0;
         neighbour.hold_ready_low = 1;
         #(8_000);
         neighbour.hold_ready_low = 0;
@@ -1671,6 +1816,7 @@ module istres_utr_tb;
       fail($sformatf("CRC_ERRORS reads %0d after a truncated through frame", value));
 
     // a short stall does not cut the frame
+    thru_out_rule = 1;
     queue_west(64, 4'd1, 0, 0);
     fork
       begin
@@ -1723,6 +1869,39 @@ module istres_utr_tb;
         far[t].start_resync($realtime);
       wait_tunnels_up(resyncs_before);
     end
+    thru_out_rule = 0;
+    if (!failed)
+      thru_out_rule_check();
+    if (!failed)
+      through_sustained();
+  endtask
+
+  // The workload's traffic with the neighbour sending through frames back to back: the longest
+  // wait on thru_in_ready must stay within the bound that the interface gives the neighbour.
+  task automatic through_sustained();
+    note("through: sustained tunnel load with thru_in backlogged");
+    neighbour.valid_gaps = 0;
+    neighbour.ready_gaps = 9;
+    for (int t = 0; t < 4; t++)
+      for (int k = 0; k < 2; k++)
+        queue_in(t, 7'(10 + t), 4'd3, 512);
+    for (int k = 0; k < 16; k++)
+      queue_east(128, 0);
+    thru_in_wait_max = 0;
+    thru_in_measure  = 1;
+    fork
+      port_traffic(0, 2, 512);
+      port_traffic(1, 2, 512);
+      port_traffic(2, 2, 512);
+      port_traffic(3, 2, 512);
+    join
+    wait_quiet(20_000.0);
+    thru_in_measure = 0;
+    if (failed) return;
+    $display("FIGURE thru_in_ready_low_max %0d", thru_in_wait_max);
+    if (thru_in_wait_max > THRU_IN_READY_LOW_BOUND)
+      fail($sformatf("thru_in_ready low for %0d core cycles with a word offered (until %0.0f ns), bound %0d",
+                     thru_in_wait_max, thru_in_wait_max_ns, THRU_IN_READY_LOW_BOUND));
   endtask
 
 
@@ -2470,6 +2649,277 @@ module istres_utr_tb;
     through_frames_pass();
   endtask
 
+  // Through port source stop
+
+  // The neighbour stops in mid-frame with every tunnel idle. The mux must end the frame on the
+  // link with the complemented CRC within the same 192 cycles (plus the prompt allowance for the
+  // pipeline to pcs_tx), count it, drop what the source sends up to its next last word, and let
+  // the tunnels go on.
+  task automatic test_thru_stop();
+    logic [31:0] value;
+    bring_up(16'd600);
+    ahb.write(REG_THRU_TRUNCATED, 0);
+    ahb.write(REG_IRQ_STATUS, 32'h0000_003F);
+    far_side.open_frame_limit_ns = real'(THRU_STALL_CYCLES + THRU_CUT_PROMPT_CYCLES) * core_period + 1_000.0;
+    if (!failed) thru_stop_round(0, 1);
+    if (!failed) thru_stop_round(1, 2);
+    far_side.open_frame_limit_ns = 0.0;
+    if (failed) return;
+
+    note("thru_stop: tunnel and through traffic after the cuts");
+    for (int t = 0; t < 4; t++)
+      queue_in(t, 7'(10 + t), 4'd3, 512);
+    begin
+      int east;
+      int west;
+      east = thru_east_count;
+      west = thru_west_count;
+      queue_east(128, 0);
+      queue_west(64, 4'd1, 0, 0);
+      fork
+        port_traffic(0, 1, 512);
+        port_traffic(1, 1, 512);
+        port_traffic(2, 1, 512);
+        port_traffic(3, 1, 512);
+      join
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      if (failed) return;
+      for (int p = 0; p < 4; p++)
+        if (out_delivered_count[p] != 1 || in_delivered_count[p] != 1)
+          fail($sformatf("port %0d moved %0d OUT and %0d IN packets after the cuts, expected 1 each", p,
+                         out_delivered_count[p], in_delivered_count[p]));
+      if (thru_east_count != east + 1 || thru_west_count != west + 1)
+        fail("through frames after the cuts did not arrive whole");
+    end
+    expect_register(REG_THRU_TRUNCATED, 2, "THRU_TRUNCATED after two source stops");
+  endtask
+
+  // One stop. With give_up the neighbour drops the rest of the frame and starts a new one, which
+  // the mux must drop whole; otherwise the rest of the frame follows late and is dropped.
+  task automatic thru_stop_round(bit give_up, int truncated);
+    int          cuts;
+    int          east;
+    real         stop_ns;
+    real         bound_ns;
+    logic [31:0] value;
+    note($sformatf("thru_stop: the neighbour stops after 40 words and %s", give_up ? "starts a new frame" :
+                   "sends the rest late"));
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    #(3.0 * timeout_ns);
+    if (failed) return;
+
+    cuts = far_side.thru_cut_seen;
+    neighbour.stop_after_words = 40;
+    neighbour.mark_cut = 1;
+    queue_east(128, 0);
+    while (!neighbour.stopped && !failed)
+      @(posedge core_clk);
+    neighbour.mark_cut = 0;
+    stop_ns  = neighbour.last_taken_ns;
+    bound_ns = real'(THRU_STALL_CYCLES + THRU_CUT_PROMPT_CYCLES) * core_period;
+    while (far_side.thru_cut_seen == cuts && !failed && $realtime - stop_ns < bound_ns + far_side.open_frame_limit_ns + 2_000.0)
+      @(posedge core_clk);
+    if (failed) return;
+    if (far_side.thru_cut_seen == cuts) begin
+      fail($sformatf("through frame stopped on thru_in after 40 words never ended on pcs_tx within %0.0f ns",
+                     $realtime - stop_ns));
+      return;
+    end
+    if (far_side.thru_cut_end_ns - stop_ns > bound_ns) begin
+      fail($sformatf("through frame stopped on thru_in ended on pcs_tx %0.0f ns after its last word, bound %0.0f ns",
+                     far_side.thru_cut_end_ns - stop_ns, bound_ns));
+      return;
+    end
+    note($sformatf("thru_stop: frame ended on pcs_tx with the complemented CRC %0.0f ns after its last word on thru_in",
+                   far_side.thru_cut_end_ns - stop_ns));
+
+    // counted, with its interrupt cause
+    #(200);
+    ahb.read(REG_THRU_TRUNCATED, value);
+    if (value != truncated)
+      fail($sformatf("THRU_TRUNCATED reads %0d after %0d source stops", value, truncated));
+    ahb.read(REG_IRQ_STATUS, value);
+    if (value[3] != 1'b1)
+      fail($sformatf("IRQ_STATUS %08x without THRU_TRUNCATED after a source stop", value));
+    ahb.write(REG_IRQ_STATUS, 32'h0000_0008);
+
+    // late words up to the next thru_in_last are dropped, and the frame after them passes
+    east = thru_east_count;
+    if (give_up) begin
+      neighbour.abandon();
+      neighbour.mark_dropped = 1;
+      queue_east(60, 0);
+    end
+    else
+      neighbour.resume();
+    begin
+      real start;
+      start = $realtime;
+      while (!neighbour.idle() && !failed && $realtime - start < 5_000.0)
+        @(posedge core_clk);
+      if (!neighbour.idle() && !failed)
+        fail("thru_in did not take the words after the source stop");
+    end
+    neighbour.mark_dropped = 0;
+    queue_east(30, 0);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (thru_east_count != east + 1 && !failed)
+      fail($sformatf("%0d through frames reached pcs_tx after the dropped words, expected 1", thru_east_count - east));
+  endtask
+
+  // Clock gates closed in idle and woken by each source. The run drives only the ports; the
+  // gates themselves are watched by probes that the clock gate check binds into this module.
+
+  task automatic gate_phase_set(gate_phase_t phase);
+    @(negedge core_clk);
+    gate_phase = phase;
+    gate_changes++;
+  endtask
+
+  task automatic gate_begin(gate_source_t source, int port, string what);
+    gate_source = source;
+    gate_port   = port;
+    gate_step   = what;
+    note($sformatf("gates: %s", what));
+    gate_phase_set(PHASE_ACTIVE);
+  endtask
+
+  // the block settles, then every gate must stay closed for one replay timeout
+  task automatic gate_end();
+    gate_phase_set(PHASE_SETTLE);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    #(3.0 * timeout_ns);
+    gate_phase_set(PHASE_QUIET);
+    #(timeout_ns);
+  endtask
+
+  function automatic void host_line_state(int port, logic [1:0] state);
+    case (port)
+      0: host0.idle_line_state = state;
+      1: host1.idle_line_state = state;
+      2: host2.idle_line_state = state;
+      default: host3.idle_line_state = state;
+    endcase
+  endfunction
+
+  task automatic host_sof(int port);
+    logic [7:0] bytes[$];
+    token_bytes(PID_SOF, 7'd9, 4'd2, bytes);
+    case (port)
+      0: host0.send_packet(bytes, 0);
+      1: host1.send_packet(bytes, 0);
+      2: host2.send_packet(bytes, 0);
+      default: host3.send_packet(bytes, 0);
+    endcase
+  endtask
+
+  task automatic test_gates();
+    logic [31:0] value;
+    real         start;
+    watchdog_ns = 6_000_000.0;
+    bring_up(16'd600);
+    gate_step = "bring-up";
+    gate_end();
+
+    gate_begin(GATE_AHB_READ, 0, "AHB read of ID");
+    ahb.read(REG_ID, value);
+    gate_end();
+
+    for (int k = 0; k < 6 && !failed; k++) begin
+      gate_begin(GATE_FORCE_ON, k, $sformatf("CTRL bit %0d (FORCE_ON) set", 8 + k));
+      ahb.write(REG_CTRL, 32'h0000_0001 | (32'h1 << (8 + k)));
+      #(1_000);
+      gate_phase_set(PHASE_HOLD);
+      #(2_000);
+      gate_begin(GATE_FORCE_OFF, k, $sformatf("CTRL bit %0d (FORCE_ON) cleared", 8 + k));
+      ahb.write(REG_CTRL, 32'h0000_0001);
+      gate_end();
+    end
+
+    gate_begin(GATE_LINK_DOWN, 0, "pcs_rx_locked falls");
+    link_down(0);
+    lock_falls++;
+    gate_end();
+    gate_begin(GATE_LINK_UP, 0, "pcs_rx_locked rises");
+    link_back(0);
+    wait_link_probes();
+    gate_end();
+
+    for (int p = 0; p < 4 && !failed; p++)
+      gates_port(p);
+
+    gate_begin(GATE_THRU_IN, 0, "through frame on thru_in");
+    queue_east(20, 0);
+    gate_end();
+    gate_begin(GATE_THRU_LINK, 0, "through frame from the link");
+    queue_west(20, 4'd1, 0, 0);
+    gate_end();
+
+    // an interrupt event with the bus idle
+    gate_begin(GATE_AHB_WRITE, 0, "CRC_ERROR interrupt enabled");
+    ahb.write(REG_IRQ_STATUS, 32'h0000_003F);
+    ahb.write(REG_IRQ_ENABLE, 32'h0000_0004);
+    gate_end();
+    gate_begin(GATE_CRC_ERROR, 1, "corrupted IN frame for tunnel 1");
+    far_side.corrupt_data_only = 1;
+    far_side.corrupt_theirs[1] = 1;
+    queue_in(1, 7'd51, 4'd2, 64);
+    start = $realtime;
+    while (ahb_irq !== 1'b1 && !failed && $realtime - start < 10_000.0)
+      #10;
+    if (ahb_irq !== 1'b1)
+      fail("ahb_irq did not rise for a CRC error with the bus idle");
+    in_packets(1, 7'd51, 4'd2, 1);
+    free_notices_written[1]++;
+    far_side.corrupt_data_only = 0;
+    gate_end();
+    gate_begin(GATE_AHB_WRITE, 0, "interrupt cleared");
+    ahb.write(REG_IRQ_ENABLE, 0);
+    ahb.write(REG_IRQ_STATUS, 32'h0000_003F);
+    gate_end();
+
+    gate_step = "end";
+    gate_phase_set(PHASE_NONE);
+    #(100);
+  endtask
+
+  task automatic gates_port(int port);
+    logic [7:0] payload[$];
+    bit         accepted;
+    logic [6:0] address;
+    address = 7'(30 + port);
+
+    gate_begin(GATE_OUT, port, $sformatf("512-byte OUT packet on port %0d", port));
+    make_payload(512, payload);
+    host_send_out(port, address, 4'd1, payload, 0, accepted);
+    if (!accepted)
+      fail($sformatf("port %0d refused an OUT packet with the link idle", port));
+    // the payload words and the trailer
+    ingress_words_written[port] += 512 / 4 + 1;
+    gate_end();
+
+    for (int round = 0; round < 2 && !failed; round++) begin
+      gate_begin(GATE_IN, port, $sformatf("two IN frames for tunnel %0d", port));
+      queue_in(port, address, 4'd2, 64);
+      queue_in(port, address, 4'd2, 64);
+      gate_end();
+      gate_begin(GATE_READ, port, $sformatf("host on port %0d reads them", port));
+      in_packets(port, address, 4'd2, 2);
+      free_notices_written[port] += 2;
+      gate_end();
+    end
+
+    gate_begin(GATE_LINE_STATE, port, $sformatf("line state J on port %0d", port));
+    host_line_state(port, 2'b01);
+    gate_end();
+    gate_begin(GATE_RX_ACTIVE, port, $sformatf("SOF on port %0d", port));
+    host_sof(port);
+    gate_end();
+    gate_begin(GATE_LINE_STATE, port, $sformatf("line state SE0 on port %0d", port));
+    host_line_state(port, 2'b00);
+    gate_end();
+  endtask
+
   // each reset alone in mid-traffic, then an access in the first cycle after it
   task automatic test_resets();
     logic [31:0] value;
@@ -2770,6 +3220,8 @@ module istres_utr_tb;
       "reset_sweep": test_reset_sweep();
       "outage":      test_outage();
       "protocol":    test_protocol();
+      "thru_stop":   test_thru_stop();
+      "gates":       test_gates();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
