@@ -118,19 +118,43 @@ clock-report-bad: $(FLOW_DIR)/3_cts.odb
 	@echo "clock_report rejected the bad database as expected"
 
 # Hand-off views
-HANDOFF_DIR := build/handoff
+# Each timing view is written in a session of its own, one corner at a time.
+HANDOFF_DIR ?= $(FLOW_DIR)/../handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,istres_utr.gds istres_utr.v istres_utr_func.sdc istres_utr_shift.sdc \
+  utmi_pin_order.txt $(foreach corner,$(HANDOFF_CORNERS),istres_utr_$(corner).spef))
+HANDOFF_VIEWS := $(HANDOFF_COPIES) $(HANDOFF_DIR)/istres_utr.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/istres_utr_$(corner).lib)
+
 .PHONY: handoff
-handoff: finish
-	mkdir -p $(HANDOFF_DIR)
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner $(OPENROAD) -no_init -exit flow/handoff.tcl \
-	    > $(FLOW_DIR)/logs/6_handoff_$$corner.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_handoff_$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/istres_utr.gds
-	cp $(FLOW_DIR)/final.v $(HANDOFF_DIR)/istres_utr.v
-	cp $(FLOW_DIR)/final.spef $(HANDOFF_DIR)/istres_utr.spef
-	cp $(FLOW_DIR)/final_func.sdc $(HANDOFF_DIR)/istres_utr_func.sdc
-	cp $(FLOW_DIR)/final_shift.sdc $(HANDOFF_DIR)/istres_utr_shift.sdc
-	cp constraints/utmi_pin_order.txt $(HANDOFF_DIR)/utmi_pin_order.txt
-	ls -l $(HANDOFF_DIR)
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
+
+# The netlist and the SPEF files come from the run that writes final.odb.
+$(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef: $(FLOW_DIR)/final.odb
+
+$(HANDOFF_DIR)/istres_utr.gds: $(FLOW_DIR)/final.gds
+$(HANDOFF_DIR)/istres_utr.v: $(FLOW_DIR)/final.v
+$(HANDOFF_DIR)/istres_utr_func.sdc: $(FLOW_DIR)/final_func.sdc
+$(HANDOFF_DIR)/istres_utr_shift.sdc: $(FLOW_DIR)/final_shift.sdc
+$(HANDOFF_DIR)/utmi_pin_order.txt: constraints/utmi_pin_order.txt
+$(HANDOFF_DIR)/istres_utr_slow_1p08V_125C.spef: $(FLOW_DIR)/final_slow.spef
+$(HANDOFF_DIR)/istres_utr_typ_1p20V_25C.spef: $(FLOW_DIR)/final.spef
+$(HANDOFF_DIR)/istres_utr_fast_1p32V_m40C.spef: $(FLOW_DIR)/final_fast.spef
+$(HANDOFF_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_INPUTS := $(FLOW_DIR)/final.odb flow/setup.tcl flow/handoff.tcl
+
+$(HANDOFF_DIR)/istres_utr.lef: $(HANDOFF_INPUTS)
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) $(OPENROAD) -no_init -exit flow/handoff.tcl > $(FLOW_DIR)/logs/6_handoff_abstract.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/6_handoff_abstract.log; exit 1; }
+	@grep '^handoff:' $(FLOW_DIR)/logs/6_handoff_abstract.log
+
+$(HANDOFF_DIR)/istres_utr_%.lib: $(HANDOFF_INPUTS) $(FLOW_DIR)/final.spef $(FLOW_DIR)/final_slow.spef $(FLOW_DIR)/final_fast.spef $(FUNC_SDC)
+	@mkdir -p $(@D) $(FLOW_DIR)/logs
+	$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* $(OPENROAD) -no_init -exit flow/handoff.tcl > $(FLOW_DIR)/logs/6_handoff_$*.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/6_handoff_$*.log; exit 1; }
+	@grep '^handoff:' $(FLOW_DIR)/logs/6_handoff_$*.log
