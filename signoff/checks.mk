@@ -11,7 +11,7 @@ PLACE_ODB ?= $(FLOW_DIR)/2_place.odb
 
 .PHONY: own-checks own-checks-bad scan-flush scan-flush-bad xcheck xcheck-bad \
         power-ratio power-ratio-bad count-topmetal2 count-topmetal2-bad \
-        check-reset-domains check-reset-domains-bad signoff-run
+        check-reset-domains check-reset-domains-bad check-handoff check-handoff-bad signoff-run
 
 # Scan shift through every chain
 # Until the routed netlist exists, the chains are flushed on the netlist
@@ -94,6 +94,26 @@ power-ratio-bad:
 	    echo "power-ratio did not reject a ratio over a 1% limit"; exit 1; fi
 	@echo "power-ratio rejected the ratio at a 1% limit"
 
+# Hand-off views read back as the chip reads them
+HANDOFF_FLOORPLAN ?= $(FLOW_DIR)/1_floorplan.odb
+HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --floorplan $(HANDOFF_FLOORPLAN) --limits signoff/istres_utr.limits.toml
+
+check-handoff: handoff
+	NUM_THREADS=$(NUM_THREADS) $(HANDOFF_CHECK) --views $(HANDOFF_DIR) --out $(OWN_DIR)/check_handoff
+
+# The broken copy must fail on every one of its faults.
+HANDOFF_BAD_CASE := tests/cases/handoff_bad
+check-handoff-bad: handoff
+	@mkdir -p $(OWN_DIR)
+	$(PYTHON_EXE) $(HANDOFF_BAD_CASE)/break_views.py $(HANDOFF_DIR) $(OWN_DIR)/handoff_bad/views
+	NUM_THREADS=$(NUM_THREADS) $(HANDOFF_CHECK) --views $(OWN_DIR)/handoff_bad/views --out $(OWN_DIR)/handoff_bad/check \
+	  > $(OWN_DIR)/handoff_bad.txt; status=$$?; grep -E 'MISMATCH|ERROR|check_handoff' $(OWN_DIR)/handoff_bad.txt; \
+	  if [ $$status -ne 1 ]; then echo "check_handoff did not reject the broken views (exit $$status)"; exit 1; fi
+	@while read -r line; do \
+	  grep -qF "MISMATCH: $$line" $(OWN_DIR)/handoff_bad.txt || { echo "not reported: $$line"; exit 1; }; \
+	done < $(HANDOFF_BAD_CASE)/expected.txt
+	@echo "check_handoff rejected the broken views as expected"
+
 # Step lists with one summary table
 # Every step runs, so that one failure does not hide the next.
 define run_steps
@@ -108,7 +128,7 @@ define run_steps
 	! grep -q ' FAIL ' $(OWN_DIR)/$(1).summary
 endef
 
-OWN_CHECKS := scan-flush xcheck power-ratio count-topmetal2 check-reset-domains
+OWN_CHECKS := scan-flush xcheck power-ratio count-topmetal2 check-reset-domains check-handoff
 own-checks:
 	$(call run_steps,own-checks,$(OWN_CHECKS))
 
