@@ -4,30 +4,169 @@ Integration notes
 istres-utr is handed over as one hard block. This page lists what the chip needs to place, power,
 clock and time it. Ports and registers are in :doc:`interface`.
 
-Views
------
+Hand-off views
+--------------
 
-``make handoff`` builds every view from the repository into ``build/handoff/``.
+``make handoff`` writes every view from the final database (``final.odb`` and the files written
+with it) into ``build/handoff/``, or ``$(FLOW_DIR)/../handoff`` for another build folder. On the
+signoff-5 database it took about 5 minutes with two threads.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
+     - Made by
+     - Corner
    * - layout
      - ``istres_utr.gds``
+     - KLayout, streaming ``final.def`` with the kit's cell and SRAM layouts
+     - none
    * - abstract
      - ``istres_utr.lef``
-   * - timing, per corner
-     - ``istres_utr_slow_1p08V_125C.lib``, ``istres_utr_fast_1p32V_m40C.lib``, ``istres_utr_typ_1p20V_25C.lib``
+     - ``write_abstract_lef -bloat_occupied_layers``, without its TopMetal1 obstruction
+     - none
+   * - timing model
+     - ``istres_utr_slow_1p08V_125C.lib``, ``istres_utr_typ_1p20V_25C.lib``,
+       ``istres_utr_fast_1p32V_m40C.lib``
+     - ``write_timing_model``, one OpenROAD session for each corner with that corner's SPEF
+     - the file's
    * - netlist
-     - ``istres_utr.v`` (with scan and clock tree, without fill)
+     - ``istres_utr.v``
+     - ``write_verilog``, with scan and clock tree, without fill
+     - none
    * - parasitics
-     - ``istres_utr.spef`` (one extraction with the kit's rules)
+     - ``istres_utr_slow_1p08V_125C.spef``, ``istres_utr_typ_1p20V_25C.spef``,
+       ``istres_utr_fast_1p32V_m40C.spef``
+     - one OpenRCX extraction with the kit's rules, capacitance scaled by 1.12 for slow and 0.88
+       for fast as sign-off does
+     - the file's
    * - constraints
      - ``istres_utr_func.sdc``, ``istres_utr_shift.sdc``
+     - ``write_sdc`` after reading ``constraints/func.sdc`` or ``constraints/shift.sdc`` with the
+       mode's case analysis, every reference pin resolved
+     - none
    * - UTMI pin order
      - ``utmi_pin_order.txt``
+     - a copy of ``constraints/utmi_pin_order.txt``
+     - none
+
+The abstract obstructs Metal1 to Metal5 over the whole outline and has its supply pins on
+TopMetal1. The tool also obstructs TopMetal1, over the pins, so that obstruction is taken out.
+
+Each timing model is written from the functional constraints in a session with only its own corner
+loaded. With several corners loaded, the fast model gets the slow corner's clock-to-output, which
+hides hold misses at the chip. The model has setup and hold arcs for every input, one
+clock-to-output table for every output over the load beyond the pin, and the shortest and longest
+clock insertion on each clock pin. It carries no port delay and no derate. Three things are done
+around ``write_timing_model``, because its output was wrong without them:
+
+- The constraints are read without ``set_driving_cell`` and ``set_load``. The driver on the clock
+  ports counted into every arc, and the board's 20 fF was added to every load index.
+- Each output gets its own net's wire capacitance as a load, and the SPEF is read again before
+  the model is written. The tool leaves that wire out, which made the clock-to-output up to
+  0.15 ns early at the slow corner of signoff-5.
+- ``VDD`` and ``VSS``, which the tool lists as signal inputs, become power and ground pins.
+
+The library comment gives the mean clock arrival at the registers of each clock, from which the
+port budgets count (see Timing below). At the slow corner of signoff-5 it was 2.466 ns for
+``core_clk``, 2.187 ns for ``link_tx_clk``, 2.535 ns for ``link_rx_clk``, 2.492 ns for
+``utmi_clk`` and 2.565 ns for ``hclk``.
+
+Note these limits of the timing models:
+
+- A clock-to-output arc has one delay, the latest. The earliest routed clock-to-output of signoff-5
+  was up to 44 ps earlier at the fast corner (71 ps at the slow one), so hold on the block's outputs
+  must keep that margin at the chip.
+- The raw resets and ``pcs_rx_locked`` have plain setup arcs to every clock that samples them. Their
+  maximum delay is not in the model, so the chip must time them as asynchronous inputs.
+- The arcs carry no derate, while sign-off derates the block's own paths by 5% early and late. The
+  chip must keep that margin on the port paths, which was 0.41 ns at the slow corner on
+  ``thru_in_data[20]`` of signoff-5 (see below).
+- Ports that the design ties or leaves unread, and ``test_mode`` and ``scan_en``, which are held at
+  0 in ``func``, have no arcs.
+
+Integrator's check
+~~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` reads the views back as the chip would and fails on any mismatch. It is one
+of the own checks that ``make signoff`` runs, and ``make check-handoff-bad`` runs it on a broken
+copy of the views. The script is ``scripts/check_handoff.py``. It runs OpenSTA in a session for each
+corner on the netlist, that corner's SPEF and the kit's Liberty, and another with the timing model
+in a chip netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compared
+     - Against
+     - Passes when
+   * - pin names and directions in the LEF, the GDS labels, each Liberty model and the netlist
+     - the ports of the floorplan database
+     - every view has the same 379 signal pins with the same directions
+   * - edge and layer of each pin in the LEF and the GDS, and the UTMI order
+     - the floorplan database and ``utmi_pin_order.txt``
+     - same edge and layer, LEF and GDS shapes equal, each UTMI group west to east
+   * - supply pins
+     - LEF, GDS and Liberty with each other
+     - ``VDD`` and ``VSS`` on the same TopMetal1 shapes, power and ground pins in every model
+   * - obstructions and TopMetal2
+     - LEF and GDS
+     - Metal1 to Metal5 obstructed over the outline, nothing else, no TopMetal2 shape
+   * - every port, pin, cell, net and clock named in both SDC files
+     - the netlist
+     - all found
+   * - every setup, hold, clock-to-output and clock tree arc of each model
+     - an STA of the netlist at that corner under the model's conditions
+     - within 5 ps (clock-to-output 10 ps), no arc or path on one side only
+   * - mean clock arrival in each library comment
+     - the same STA
+     - within 10 ps
+   * - each model in a chip netlist, with the limits' port budgets, driver, load and clock
+       uncertainty counted from the mean clock arrival
+     - the budgets in ``signoff/istres_utr.limits.toml``
+     - setup and hold slack of every port at least 0, output hold also with the earliest routed
+       clock-to-output
+   * - clock-to-output of the three models
+     - each other
+     - slowest at the slow corner and fastest at the fast one
+
+The model is written without derates, so the budget check is derate-free. Sign-off times the same
+ports with 5% derates on the block's own netlist. The asynchronous inputs are left out of the
+budgets.
+
+On the signoff-5 database the check passed in about 5 minutes with two threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest arc difference
+     - Worst setup slack to a budget
+     - Worst hold slack to a budget
+   * - slow
+     - 6.5 ps
+     - 0.005 ns (``thru_in_data[20]``)
+     - 0.385 ns (``pcs_tx_data[21]``)
+   * - typical
+     - 4.9 ps
+     - 1.795 ns (``thru_in_data[20]``)
+     - 0.220 ns (``pcs_tx_data[21]``)
+   * - fast
+     - 2.9 ps
+     - 2.805 ns (``thru_in_data[20]``)
+     - 0.109 ns (``utmi3_tx_data[3]``, earliest clock-to-output)
+
+``thru_in_data[20]`` meets its 3.9 ns input budget by only 5 ps at the slow corner without derates.
+With the hand-off constraints as they are (5% derates, board driver), an STA of the hand-off
+netlist at the slow corner gives it -0.408 ns, and ``thru_in_data[15]`` -0.392 ns.
+
+The broken copy drops ``ahb_irq`` from the LEF and moves ``utmi1_tx_valid`` to its north edge,
+delays one setup arc of the slow model by 0.2 ns, gives the fast model the slow clock-to-output of
+``pcs_tx_data[5]``, adds a TopMetal2 rectangle to the GDS and names a flop that does not exist in
+the shift constraints. The check reported all six faults (``tests/cases/handoff_bad/expected.txt``)
+in about 5 minutes. For the views of another build folder, give ``FLOW_DIR`` to either target; the
+check then reads that folder's ``1_floorplan.odb`` as well.
 
 Outline and pins
 ----------------
@@ -60,5 +199,5 @@ released synchronously to ``hclk``. The others may be released at any time.
 Timing
 ------
 
-Port budgets count from the mean clock arrival at the block's port registers, which is in the timing
-views. Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with 20 fF.
+Port budgets count from the mean clock arrival at the block's registers, which each timing model
+gives in its library comment. Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with 20 fF.

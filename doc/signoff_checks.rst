@@ -2,10 +2,11 @@ Own sign-off checks
 ===================
 
 The signoff command judges timing, layout, decks and function. Four targets of the
-requirements are not among its checks, so we measure them with short scripts of our own.
-``make own-checks`` runs all four and prints one table, and ``make signoff`` runs them after
-the flow and the signoff command. Each check has a bad input under ``tests/cases/``, and
-``make own-checks-bad`` passes only when every check rejects its own.
+requirements are not among its checks, so we measure them with short scripts of our own, and one
+more reads the hand-off views back as the chip would. ``make own-checks`` runs them all and
+prints one table, and ``make signoff`` runs them after the flow and the signoff command. Each
+check has a bad input under ``tests/cases/``, and ``make own-checks-bad`` passes only when every
+check rejects its own.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +31,11 @@ the flow and the signoff command. Each check has a bad input under ``tests/cases
      - ``scripts/count_topmetal2.py``
      - ``build/flow/final.gds``
      - the block draws no TopMetal2 shape
+   * - ``check-handoff``
+     - ``scripts/check_handoff.py``
+     - the views in ``build/handoff/`` and ``1_floorplan.odb``
+     - the views agree with each other, with an STA of the netlist and with the port budgets
+       (:doc:`integration`, Integrator's check)
 
 Scan flush
 ----------
@@ -132,3 +138,6 @@ Bad inputs
      - ``tests/cases/topmetal2_rectangle/make_gds.py`` writes a GDS with one 10 x 60 um
        TopMetal2 rectangle
      - one shape on 134/0 and FAIL
+   * - ``check-handoff-bad``
+     - ``tests/cases/handoff_bad/break_views.py`` copies the views with six faults
+     - a mismatch for each fault, as listed in ``tests/cases/handoff_bad/expected.txt``

@@ -72,7 +72,7 @@ The causes and next steps are in [runs/signoff.rst](runs/signoff.rst),
 | `model/*.m` | Murphi models of the link protocol and the tunnel pipeline |
 | `constraints/` | SDC for `func` and `shift`, UTMI pin order |
 | `flow/` | Yosys synthesis and the OpenROAD flow, one Tcl file per stage, driven by make |
-| `scripts/` | the project's own checks (floorplan, clock report, scan flush, four-state reset, reset domains, power ratio, TopMetal2) and the IR feed points |
+| `scripts/` | the project's own checks (floorplan, clock report, scan flush, four-state reset, reset domains, power ratio, TopMetal2, hand-off views) and the IR feed points |
 | `signoff/` | sign-off configuration, locked limits, pending list, own-check targets |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, protocol models, verification |
 | `runs/` | run table and records |
@@ -91,7 +91,8 @@ that fails under a row of its own name in `signoff/pending` is a listed miss, pr
 row's reason, and does not fail CI. The floorplan check is one now (utilization 57.74% against 56%).
 On the development machine CI took about 45 minutes, most of it placement. `make signoff` rebuilds everything
 to GDS and runs every check of the sign-off command in both modes, then the project's own checks.
-It takes hours. `make handoff` writes the integrator's views to `build/handoff/`, and `make model`
+It takes hours. `make handoff` writes the integrator's views to `build/handoff/` (about 5 minutes from
+the final database), `make check-handoff` reads them back as the chip would, and `make model`
 runs the protocol models (outside CI). Stages are redone only when the content of their inputs
 changes. Thread counts are pinned by `NUM_THREADS` (8 by default).
 
