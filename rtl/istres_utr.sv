@@ -252,6 +252,7 @@ module istres_utr #(
   ) u_proxy0 (
     .clk              (utmi_clk),
     .rst_n            (utmi_rst_sync_n),
+    .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[0]),
     .tx_data          (utmi0_tx_data),
     .tx_valid         (utmi0_tx_valid),
@@ -424,6 +425,7 @@ module istres_utr #(
   ) u_proxy1 (
     .clk              (utmi_clk),
     .rst_n            (utmi_rst_sync_n),
+    .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[1]),
     .tx_data          (utmi1_tx_data),
     .tx_valid         (utmi1_tx_valid),
@@ -596,6 +598,7 @@ module istres_utr #(
   ) u_proxy2 (
     .clk              (utmi_clk),
     .rst_n            (utmi_rst_sync_n),
+    .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[2]),
     .tx_data          (utmi2_tx_data),
     .tx_valid         (utmi2_tx_valid),
@@ -768,6 +771,7 @@ module istres_utr #(
   ) u_proxy3 (
     .clk              (utmi_clk),
     .rst_n            (utmi_rst_sync_n),
+    .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[3]),
     .tx_data          (utmi3_tx_data),
     .tx_valid         (utmi3_tx_valid),

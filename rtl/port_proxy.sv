@@ -5,7 +5,8 @@
 // go to the tunnel through the ingress FIFO, and a context stays pending until
 // the tunnel reports the link acknowledgment, which is also when its toggle moves.
 // We accept a packet only with a far-end credit of its class, mirrored from the
-// tunnel's CREDIT notices.
+// tunnel's CREDIT notices. Everything behind the input registers runs on the
+// proxy's own clock gate, which closes when the port and its tunnel are quiet.
 module port_proxy
   import istres_pkg::*;
 #(
@@ -13,6 +14,7 @@ module port_proxy
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic                    tunnel_in_reset,
 
   // UTMI+
@@ -79,9 +81,50 @@ module port_proxy
   assign term_select = 1'b0;
   assign suspend_m   = 1'b1;
 
-  // line_state and the spare notice bit carry nothing here
+  // the spare notice bit carries nothing here
   logic unused_inputs;
-  assign unused_inputs = ^{line_state, notice_data[10]};
+  assign unused_inputs = notice_data[10];
+
+  // clock gate
+  // The enable is an OR of registered flags, and the gate stays open one cycle
+  // after the last of them falls, so a pulse raised on the last busy edge is
+  // cleared again. Notices are taken only on edges that the region sees.
+  logic       clk_proxy;
+  logic [1:0] line_state_q;
+  logic [1:0] line_last_q;
+  logic       line_change_q;
+  logic       notice_wake_q;
+  logic       receiver_busy;
+  logic       transmitter_busy;
+  logic       packer_busy;
+  logic       proxy_flags;
+  logic       gate_held_q;
+  logic       gate_on;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_state_q  <= 2'd0;
+      line_last_q   <= 2'd0;
+      line_change_q <= 1'b0;
+      notice_wake_q <= 1'b0;
+      gate_held_q   <= 1'b1;
+    end else begin
+      line_state_q  <= line_state;
+      line_last_q   <= line_state_q;
+      line_change_q <= line_state_q != line_last_q;
+      notice_wake_q <= notice_valid;
+      gate_held_q   <= proxy_flags;
+    end
+  end
+
+  assign gate_on = proxy_flags | gate_held_q;
+
+  clock_gate u_cg_proxy (
+    .clk         (clk),
+    .enable      (gate_on),
+    .test_enable (scan_en),
+    .gated_clk   (clk_proxy)
+  );
 
   // receive
   logic [7:0] byte_data;
@@ -100,7 +143,8 @@ module port_proxy
   logic       line_idle;
 
   utmi_receiver u_receiver (
-    .clk            (clk),
+    .clk            (clk_proxy),
+    .clk_free       (clk),
     .rst_n          (rst_n),
     .rx_data        (rx_data),
     .rx_valid       (rx_valid),
@@ -119,23 +163,28 @@ module port_proxy
     .packet_damaged (packet_damaged),
     .ack_packet     (ack_packet),
     .turnaround     (turnaround),
-    .line_idle      (line_idle)
+    .line_idle      (line_idle),
+    .busy           (receiver_busy)
   );
 
   // notices
+  // A notice is taken only with notice_ready, so scan_en holding the gate
+  // open never takes one twice.
   logic [1:0] notice_type;
+  logic       notice_take;
   logic       slot_fill;
   logic       out_ack;
   logic       flush;
   logic       credit;
   logic       clear;
 
-  assign notice_ready = 1'b1;
+  assign notice_ready = gate_on;
+  assign notice_take  = notice_valid && notice_ready;
   assign notice_type  = notice_data[NOTICE_TYPE_LSB +: 2];
-  assign slot_fill    = notice_valid && notice_type == NOTICE_SLOT_FILL;
-  assign out_ack      = notice_valid && notice_type == NOTICE_OUT_ACK;
-  assign flush        = notice_valid && notice_type == NOTICE_FLUSH;
-  assign credit       = notice_valid && notice_type == NOTICE_CREDIT;
+  assign slot_fill    = notice_take && notice_type == NOTICE_SLOT_FILL;
+  assign out_ack      = notice_take && notice_type == NOTICE_OUT_ACK;
+  assign flush        = notice_take && notice_type == NOTICE_FLUSH;
+  assign credit       = notice_take && notice_type == NOTICE_CREDIT;
   assign clear        = flush || tunnel_in_reset;
 
   // context and slot lookup
@@ -159,7 +208,7 @@ module port_proxy
   logic [EP_CONTEXTS-1:0] flush_flip;
   logic [EP_CONTEXTS-1:0] flush_set;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_proxy or negedge rst_n) begin
     if (!rst_n) begin
       lookup_valid_q <= 1'b0;
     end else begin
@@ -173,7 +222,7 @@ module port_proxy
   endpoint_contexts #(
     .EP_CONTEXTS (EP_CONTEXTS)
   ) u_contexts (
-    .clk           (clk),
+    .clk           (clk_proxy),
     .rst_n         (rst_n),
     .lookup        (token_valid),
     .address       (token_address),
@@ -194,7 +243,7 @@ module port_proxy
   );
 
   slot_table u_slots (
-    .clk           (clk),
+    .clk           (clk_proxy),
     .rst_n         (rst_n),
     .clear         (clear),
     .fill          (slot_fill),
@@ -253,7 +302,7 @@ module port_proxy
 
   assign push_position = queue_count_q - QUEUE_WIDTH'(pop);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_proxy or negedge rst_n) begin
     if (!rst_n) begin
       queue_count_q <= '0;
     end else if (clear) begin
@@ -263,7 +312,7 @@ module port_proxy
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_proxy) begin
     for (int entry = 0; entry < MAX_OUT_FRAMES; entry++) begin
       if (push && QUEUE_WIDTH'(entry) == push_position) begin
         queue_index_q[entry] <= context_index;
@@ -284,7 +333,7 @@ module port_proxy
   assign token_ep0  = token_endpoint == 4'd0;
   assign has_credit = token_ep0 ? credit_ep0_q != 3'd0 : credit_general_q != 3'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_proxy or negedge rst_n) begin
     if (!rst_n) begin
       credit_general_q <= 3'd0;
       credit_ep0_q     <= 3'd0;
@@ -298,7 +347,6 @@ module port_proxy
   end
 
   // token decision
-  logic packer_busy;
   logic open_for_out;
   logic out_ok;
   logic in_data;
@@ -307,7 +355,7 @@ module port_proxy
   assign out_ok       = open_for_out && !pending;
   assign in_data      = (context_hit || !context_full) && slot_hit && !tunnel_in_reset;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_proxy or negedge rst_n) begin
     if (!rst_n) begin
       context_overflow <= 1'b0;
     end else begin
@@ -347,7 +395,7 @@ module port_proxy
   assign set_partner   = push && is_setup;
   assign setup_release = set_partner && ep0_match;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_proxy or negedge rst_n) begin
     if (!rst_n) begin
       out_state_q <= OUT_IDLE;
       accepted_q  <= 1'b0;
@@ -386,7 +434,7 @@ module port_proxy
   ingress_packer #(
     .INDEX_WIDTH (INDEX_WIDTH)
   ) u_packer (
-    .clk           (clk),
+    .clk           (clk_proxy),
     .rst_n         (rst_n),
     .clear         (tunnel_in_reset),
     .flush         (flush),
@@ -435,7 +483,7 @@ module port_proxy
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_proxy or negedge rst_n) begin
     if (!rst_n) begin
       answer_valid_q  <= 1'b0;
       answer_kind_q   <= ANSWER_NAK;
@@ -471,7 +519,7 @@ module port_proxy
   end
 
   utmi_transmitter u_transmitter (
-    .clk           (clk),
+    .clk           (clk_proxy),
     .rst_n         (rst_n),
     .prepare       (decide && token_kind == TOKEN_IN && in_data),
     .prepare_slot  (slot),
@@ -486,14 +534,15 @@ module port_proxy
     .tx_ready      (tx_ready),
     .pref_read     (pref_read),
     .pref_addr     (pref_addr),
-    .pref_rdata    (pref_rdata)
+    .pref_rdata    (pref_rdata),
+    .busy          (transmitter_busy)
   );
 
   // host handshake after IN data
   logic ack_wait_q;
   logic slot_owned_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_proxy or negedge rst_n) begin
     if (!rst_n) begin
       ack_wait_q   <= 1'b0;
       slot_owned_q <= 1'b0;
@@ -514,7 +563,7 @@ module port_proxy
   assign release_slot = host_ack && slot_owned_q && !clear;
 
   // slot-free notice
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_proxy or negedge rst_n) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
       free_slot  <= 2'd0;
@@ -527,5 +576,12 @@ module port_proxy
       free_valid <= 1'b0;
     end
   end
+
+  // gate flags
+  // Each term is a register. A tunnel reset holds the gate open so that the
+  // queue, credits and slots are cleared, and a notice opens it for the edge
+  // that takes the notice.
+  assign proxy_flags = receiver_busy | lookup_valid_q | transmitter_busy | packer_busy | ingress_valid |
+                       free_valid | notice_wake_q | tunnel_in_reset | line_change_q;
 
 endmodule

@@ -1,10 +1,12 @@
-// UTMI+ receive side of the proxy. Every UTMI input is registered at the pin, and
-// tokens are checked by PID and CRC5 and leave one cycle after their last byte
-// reached the input register. Bytes after the PID run through CRC16, so a data
-// packet is judged when rx_active falls. We count quiet cycles after the last
-// byte to give every answer the same start time.
+// UTMI+ receive side of the proxy. Every UTMI input is registered at the pin on
+// the free clock, and the rest runs on the proxy's gated clock. Tokens are
+// checked by PID and CRC5 and leave one cycle after their last byte reached the
+// input register. Bytes after the PID run through CRC16, so a data packet is
+// judged when rx_active falls. We count quiet cycles after the last byte to give
+// every answer the same start time.
 module utmi_receiver (
   input  logic       clk,
+  input  logic       clk_free,
   input  logic       rst_n,
 
   input  logic [7:0] rx_data,
@@ -28,7 +30,8 @@ module utmi_receiver (
   output logic       ack_packet,
 
   output logic       turnaround,
-  output logic       line_idle
+  output logic       line_idle,
+  output logic       busy
 );
 
   localparam logic [1:0] TOKEN_OUT   = 2'd0;
@@ -53,7 +56,7 @@ module utmi_receiver (
   logic       error_q;
   logic       active_delay_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk_free or negedge rst_n) begin
     if (!rst_n) begin
       valid_q        <= 1'b0;
       active_q       <= 1'b0;
@@ -67,7 +70,7 @@ module utmi_receiver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_free) begin
     data_q <= rx_data;
   end
 
@@ -187,5 +190,10 @@ module utmi_receiver (
 
   assign turnaround = quiet_q == 3'd4;
   assign line_idle  = !active_delay_q;
+
+  // gate flags
+  // A packet, its end and the token it leaves behind, then the quiet count up
+  // to the answer. Each term is a register or the count short of its end.
+  assign busy = active_q | active_delay_q | valid_q | error_q | token_valid | (quiet_q != 3'd7);
 
 endmodule

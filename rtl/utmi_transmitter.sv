@@ -25,7 +25,9 @@ module utmi_transmitter (
 
   output logic        pref_read,
   output logic [8:0]  pref_addr,
-  input  logic [31:0] pref_rdata
+  input  logic [31:0] pref_rdata,
+
+  output logic        busy
 );
 
   // slot reads
@@ -66,6 +68,10 @@ module utmi_transmitter (
       end
     end
   end
+
+  // Slot reads in flight and the packet on the bus. The buffer only moves with
+  // reads and with tx_ready, so nothing else needs the clock.
+  assign busy = tx_valid | pref_read | (|read_delay_q);
 
   // byte sequence
   typedef enum logic [1:0] {

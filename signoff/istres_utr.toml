@@ -110,11 +110,6 @@ reason = "only the lane-0 K flag is used: idle and start words carry their contr
 
 [[allow]]
 what = "unread_input"
-names = ["utmi*_line_state"]
-reason = "the proxies take packets only from rx_active and rx_valid and do not watch the bus state"
-
-[[allow]]
-what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and no register field lies above bit 15"
 
