@@ -990,6 +990,7 @@ module istres_utr #(
     .rst_n             (core_rst_sync_n),
     .link_rx_clk       (link_rx_clk),
     .link_rx_rst_n     (link_rx_rst_sync_n),
+    .scan_en           (scan_en),
     .core_raw_rst_n    (core_rst_n),
     .link_rx_raw_rst_n (link_rx_rst_n),
     .pcs_rx_data       (pcs_rx_data),

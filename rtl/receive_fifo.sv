@@ -1,10 +1,12 @@
 // Receive FIFO from link_rx_clk to the core clock, with a fill level on the read side
 module receive_fifo (
   input  logic        wr_clk,
+  input  logic        wr_sync_clk,
   input  logic        wr_rst_n,
   input  logic        wr_peer_rst_n,
   input  logic        wr_valid,
   input  logic [33:0] wr_data,
+  output logic        wr_clear,
 
   input  logic        rd_clk,
   input  logic        rd_sync_clk,
@@ -28,7 +30,6 @@ module receive_fifo (
   logic [5:0] wr_binary_next;
   logic [5:0] wr_gray;
   logic       push;
-  logic       wr_clear;
   logic       wr_block;
   logic       wr_clearing;
   logic       wr_holding;
@@ -46,7 +47,7 @@ module receive_fifo (
 
   // reset handshake
   crossing_reset u_wr_reset (
-    .clk            (wr_clk),
+    .clk            (wr_sync_clk),
     .local_clk      (wr_clk),
     .rst_n          (wr_rst_n),
     .peer_raw_rst_n (wr_peer_rst_n),

@@ -4,7 +4,9 @@
 // rx_wake leads the first word by four cycles. Frames for other zones leave
 // cut-through on the through bus with the hop decremented and the CRC word
 // corrected. A frame that the through path holds up too long, or whose words
-// stop coming, is cut short, so the through bus always sees its end.
+// stop coming, is cut short, so the through bus always sees its end. On the
+// link side the FIFO's write side sits behind its own clock gate, which opens
+// only for words that pass the idle filter.
 module receiver
   import istres_pkg::*;
 (
@@ -15,6 +17,7 @@ module receiver
   input  logic        link_rx_raw_rst_n,
   input  logic        link_rx_clk,
   input  logic        link_rx_rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] pcs_rx_data,
   input  logic [3:0]  pcs_rx_ctrl,
@@ -67,6 +70,8 @@ module receiver
 
   logic        entry_valid;
   logic [33:0] entry;
+  logic        write_clear;
+  logic        clk_rx_write;
 
   logic        fifo_valid;
   logic [33:0] fifo_data;
@@ -165,14 +170,28 @@ module receiver
     .entry         (entry)
   );
 
+  // write side gate
+  // Idle words never reach the FIFO, so in idle this gate stays shut. It opens
+  // for every entry, the lock-loss error entry included, and in every cycle in
+  // which the reset handshake clears the write pointer, so the handshake keeps
+  // the timing it has on a free clock.
+  clock_gate u_cg_receiver (
+    .clk         (link_rx_clk),
+    .enable      (entry_valid | write_clear),
+    .test_enable (scan_en),
+    .gated_clk   (clk_rx_write)
+  );
+
   // A link_rx reset empties the FIFO and shows here as crossing_in_reset.
   // The frame state is kept, so that an open frame can still be ended.
   receive_fifo u_receive_fifo (
-    .wr_clk        (link_rx_clk),
+    .wr_clk        (clk_rx_write),
+    .wr_sync_clk   (link_rx_clk),
     .wr_rst_n      (link_rx_rst_n),
     .wr_peer_rst_n (core_raw_rst_n),
     .wr_valid      (entry_valid),
     .wr_data       (entry),
+    .wr_clear      (write_clear),
     .rd_clk        (clk),
     .rd_sync_clk   (clk_free),
     .rd_rst_n      (rst_n),
