@@ -1045,6 +1045,7 @@ module istres_utr #(
   reg_block u_reg_block (
     .hclk             (hclk),
     .hreset_n         (hreset_n),
+    .scan_en          (scan_en),
     .hsel             (ahb_hsel),
     .haddr            (ahb_haddr),
     .htrans           (ahb_htrans),

@@ -2,12 +2,16 @@
 // state, and read data is taken from each register's next value so that a read
 // right behind a write returns the new contents. Configuration is copied to
 // the core by a request/acknowledge handshake, and status and event counts come
-// back through synchronisers and Gray-coded event counters.
+// back through synchronisers and Gray-coded event counters. The registers sit
+// behind a clock gate of their own. The address phase, the synchronisers and
+// the crossing halves stay on the free hclk, and the gate opens for a data
+// phase, a status change or a counted event.
 module reg_block
   import istres_pkg::*;
 (
   input  logic        hclk,
   input  logic        hreset_n,
+  input  logic        scan_en,
 
   // AHB-Lite slave
   input  logic        hsel,
@@ -88,15 +92,18 @@ module reg_block
   assign good_read  = transfer & ~hwrite & ~bad_access;
   assign good_write = transfer & hwrite & ~bad_access;
 
-  // data phase of a write
+  // data phase
+  logic       transfer_q;
   logic       write_q;
   logic [3:0] write_index_q;
 
   always_ff @(posedge hclk or negedge hreset_n) begin
     if (!hreset_n) begin
+      transfer_q    <= 1'b0;
       write_q       <= 1'b0;
       write_index_q <= '0;
     end else begin
+      transfer_q    <= transfer;
       write_q       <= good_write;
       write_index_q <= index;
     end
@@ -115,6 +122,33 @@ module reg_block
       hreadyout <= 1'b1;
     end
   end
+
+  // register clock gate
+  // Every flag is a register or the difference of two, so the enable is
+  // settled early in the hclk cycle. One more edge after the last flag lets
+  // irq follow a change of IRQ_STATUS or IRQ_ENABLE.
+  logic clk_bus;
+  logic status_change;
+  logic event_seen;
+  logic bus_flags;
+  logic bus_held_q;
+
+  assign bus_flags = transfer_q | status_change | event_seen;
+
+  always_ff @(posedge hclk or negedge hreset_n) begin
+    if (!hreset_n) begin
+      bus_held_q <= 1'b1;
+    end else begin
+      bus_held_q <= bus_flags;
+    end
+  end
+
+  clock_gate u_cg_bus (
+    .clk         (hclk),
+    .enable      (bus_flags | bus_held_q),
+    .test_enable (scan_en),
+    .gated_clk   (clk_bus)
+  );
 
   // status from the core and the PHY side
   logic [3:0] tunnel_up_synced;
@@ -138,7 +172,9 @@ module reg_block
     .q     (locked_synced)
   );
 
-  always_ff @(posedge hclk or negedge hreset_n) begin
+  // The copies follow on the register clock, so a difference holds the gate
+  // open until they have caught up.
+  always_ff @(posedge clk_bus or negedge hreset_n) begin
     if (!hreset_n) begin
       tunnel_up_q <= '0;
       locked_q    <= 1'b0;
@@ -270,6 +306,9 @@ module reg_block
   assign irq_enable_next     = (write_q & (write_index_q == INDEX_IRQ_ENABLE)) ? hwdata[5:0]
                                                                                : irq_enable_q;
 
+  assign status_change = irq_set[0] | irq_set[1];
+  assign event_seen    = |{sent_count, received_count, crc_count, truncated_count, replay_count, overflow_count};
+
   assign irq_set[0] = locked_synced ^ locked_q;
   assign irq_set[1] = |(tunnel_up_synced ^ tunnel_up_q);
   assign irq_set[2] = |crc_count;
@@ -289,7 +328,7 @@ module reg_block
     assign counter_next[counter] = (cleared ? 32'd0 : counter_q[counter]) + 32'(increment[counter]);
   end
 
-  always_ff @(posedge hclk or negedge hreset_n) begin
+  always_ff @(posedge clk_bus or negedge hreset_n) begin
     if (!hreset_n) begin
       enable_q         <= CONFIG_RESET[30];
       force_on_q       <= '0;
