@@ -1,7 +1,9 @@
 // On the core side the framer runs CRC-32 over each tunnel frame from the
 // packet mux, appends the CRC word, and writes {start flag, word} into the
-// transmit FIFO. On link_tx_clk it reads the FIFO and puts a start word ahead
-// of every frame and idle words between frames onto the PCS.
+// transmit FIFO. A through frame that the mux cuts short ends with the
+// complement of the correct CRC instead. On link_tx_clk it reads the FIFO and
+// puts a start word ahead of every frame and idle words between frames onto
+// the PCS.
 module framer
   import istres_pkg::*;
 (
@@ -18,6 +20,7 @@ module framer
   input  logic        out_last,
   input  logic        out_start,
   input  logic        out_needs_crc,
+  input  logic        out_cut,
   output logic [5:0]  free_words,
   output logic        framer_ready,
 
@@ -67,13 +70,15 @@ module framer
       frame_sent <= 1'b0;
     end else begin
       crc_owed   <= out_valid && out_last && out_needs_crc;
-      busy       <= out_valid || crc_owed;
-      frame_sent <= (out_valid && out_last && !out_needs_crc) || crc_owed;
+      busy       <= out_valid || crc_owed || out_cut;
+      frame_sent <= (out_valid && out_last && !out_needs_crc) || crc_owed || out_cut;
     end
   end
 
-  assign fifo_wr_valid = out_valid || crc_owed;
-  assign fifo_wr_data  = crc_owed ? {1'b0, ~crc} : {out_start, out_data};
+  // A cut comes at least 192 cycles after the last word that went out, so it
+  // never meets a word or a CRC word in the same cycle.
+  assign fifo_wr_valid = out_valid || crc_owed || out_cut;
+  assign fifo_wr_data  = (crc_owed || out_cut) ? {1'b0, crc ^ {32{crc_owed}}} : {out_start, out_data};
   assign framer_ready  = (free_words >= THRU_ROOM);
 
   transmit_fifo u_transmit_fifo (

@@ -245,6 +245,8 @@ module istres_utr #(
   logic             frame_received;
   logic             crc_error;
   logic             thru_truncated;
+  logic             thru_stopped;
+  logic             out_cut;
 
   // port 0
   port_proxy #(
@@ -958,9 +960,11 @@ module istres_utr #(
     .out_last      (out_last),
     .out_start     (out_start),
     .out_needs_crc (out_needs_crc),
+    .out_cut       (out_cut),
     .free_words    (free_words),
     .framer_ready  (framer_ready),
-    .busy          (mux_busy)
+    .busy          (mux_busy),
+    .thru_stopped  (thru_stopped)
   );
 
   framer u_framer (
@@ -976,6 +980,7 @@ module istres_utr #(
     .out_last          (out_last),
     .out_start         (out_start),
     .out_needs_crc     (out_needs_crc),
+    .out_cut           (out_cut),
     .free_words        (free_words),
     .framer_ready      (framer_ready),
     .pcs_tx_data       (pcs_tx_data),
@@ -1074,6 +1079,7 @@ module istres_utr #(
     .frame_received   (frame_received),
     .crc_error        (crc_error),
     .thru_truncated   (thru_truncated),
+    .thru_stopped     (thru_stopped),
     .pcs_rx_locked    (pcs_rx_locked),
     .utmi_clk         (utmi_clk),
     .utmi_rst_n       (utmi_rst_sync_n),

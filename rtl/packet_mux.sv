@@ -2,7 +2,9 @@
 // path (source 4). The turn visits each source in order, adds the quantum once
 // per visit, and serves whole frames while the head frame fits the deficit. A
 // tunnel frame starts only with room for it in the transmit FIFO and then moves
-// one word per cycle, while through words move one at a time under ready.
+// one word per cycle, while through words move one at a time under ready. A
+// through frame whose words stop coming is ended on the link with a bad CRC, and
+// the rest of it is dropped when it turns up.
 module packet_mux
   import istres_pkg::*;
 (
@@ -28,10 +30,12 @@ module packet_mux
   output logic             out_last,
   output logic             out_start,
   output logic             out_needs_crc,
+  output logic             out_cut,
   input  logic [5:0]       free_words,
   input  logic             framer_ready,
 
-  output logic             busy
+  output logic             busy,
+  output logic             thru_stopped
 );
 
   localparam logic [2:0] THRU_SOURCE = 3'd4;
@@ -39,6 +43,10 @@ module packet_mux
   // A 134-word frame gains at most 20 entries in the transmit FIFO while it is
   // written, so 24 free entries leave room for the words still in flight.
   localparam logic [5:0] FRAME_ROOM = 6'd24;
+
+  // An open through frame is ended in its 192nd cycle in a row without a word,
+  // the receiver's limit for the same case. The interface allows gaps of 32.
+  localparam logic [7:0] GAP_LIMIT = 8'd192;
 
   logic [3:0]       request_q;
   logic [3:0][7:0]  length_q;
@@ -50,6 +58,13 @@ module packet_mux
   logic       sending;
   logic       first_pending;
   logic       thru_in_frame;
+  logic       thru_offer;
+  logic       thru_gap;
+  logic       source_stop;
+  logic       dropping;
+  logic       dropping_next;
+  logic       drop_move;
+  logic [7:0] gap_count;
 
   logic [1:0] tunnel_index;
   logic       at_thru;
@@ -86,19 +101,43 @@ module packet_mux
                                  : tunnel_deficit[tunnel_index] + 9'(drr_quantum);
   assign thru_credit   = visited ? thru_deficit
                                  : thru_deficit + $signed({2'b00, drr_quantum});
+  assign thru_offer    = thru_valid && !dropping;
   assign tunnel_fits   = ({1'b0, length_q[tunnel_index]} <= tunnel_credit);
   assign room          = (free_words >= FRAME_ROOM);
 
   // arbitration
   assign start_tunnel = !sending && !at_thru && request_q[tunnel_index] && tunnel_fits && room;
   assign wait_room    = !sending && !at_thru && request_q[tunnel_index] && tunnel_fits && !room;
-  assign start_thru   = !sending && at_thru && thru_valid && (thru_credit > 0);
+  assign start_thru   = !sending && at_thru && thru_offer && (thru_credit > 0);
   assign advance      = !sending && !start_tunnel && !wait_room && !start_thru;
 
   assign tunnel_move  = sending && !at_thru && tx_valid[tunnel_index];
   assign thru_move    = sending && at_thru && thru_valid && thru_ready;
   assign finish       = (tunnel_move && tx_last[tunnel_index]) || (thru_move && thru_last);
-  assign sending_next = start_tunnel || start_thru || (sending && !finish);
+  assign sending_next = start_tunnel || start_thru || (sending && !finish && !source_stop);
+
+  // source stop
+  // Words that come after the stop belong to the cut frame, or to the first
+  // frame of a neighbour that was reset. Both are dropped up to their last
+  // word, and the end-to-end replay recovers them.
+  assign thru_gap      = sending && at_thru && !thru_valid;
+  assign source_stop   = thru_gap && (gap_count == GAP_LIMIT - 8'd1);
+  assign drop_move     = dropping && thru_valid && thru_ready;
+  assign dropping_next = source_stop || (dropping && !(drop_move && thru_last));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_count    <= '0;
+      dropping     <= 1'b0;
+      out_cut      <= 1'b0;
+      thru_stopped <= 1'b0;
+    end else begin
+      gap_count    <= thru_gap ? gap_count + 8'd1 : 8'd0;
+      dropping     <= dropping_next;
+      out_cut      <= source_stop && thru_in_frame;
+      thru_stopped <= source_stop;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -130,7 +169,7 @@ module packet_mux
         tunnel_deficit[tunnel_index] <= tunnel_credit;
       end
     end else if (!sending) begin
-      thru_deficit <= thru_valid ? thru_credit : '0;
+      thru_deficit <= thru_offer ? thru_credit : '0;
     end else if (thru_move) begin
       thru_deficit <= thru_deficit - 10'sd1;
     end
@@ -146,10 +185,12 @@ module packet_mux
       busy          <= 1'b0;
     end else begin
       tx_grant      <= start_tunnel ? 4'(1 << tunnel_index) : 4'd0;
-      thru_ready    <= sending_next && at_thru && framer_ready;
+      thru_ready    <= (sending_next && at_thru && framer_ready) || dropping_next;
       first_pending <= start_tunnel || (first_pending && !tunnel_move);
       if (thru_move) begin
         thru_in_frame <= !thru_last;
+      end else if (source_stop) begin
+        thru_in_frame <= 1'b0;
       end
       busy          <= sending_next || (|request_q) || thru_valid;
     end

@@ -49,6 +49,7 @@ module reg_block
   input  logic        frame_received,
   input  logic        crc_error,
   input  logic        thru_truncated,
+  input  logic        thru_stopped,
   input  logic        pcs_rx_locked,
 
   // events from the proxies
@@ -254,12 +255,27 @@ module reg_block
     .count          (crc_count)
   );
 
+  // The receiver and the mux each end through frames. When both do so in the
+  // same cycle, the second count waits one cycle.
+  logic truncated_pending;
+  logic truncated_event;
+
+  assign truncated_event = thru_truncated | thru_stopped | truncated_pending;
+
+  always_ff @(posedge clk_link or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      truncated_pending <= 1'b0;
+    end else begin
+      truncated_pending <= (thru_truncated & thru_stopped) | (truncated_pending & (thru_truncated | thru_stopped));
+    end
+  end
+
   event_crossing u_truncated (
     .src_clk        (clk_link),
     .src_sync_clk   (core_clk),
     .src_rst_n      (core_rst_n),
     .src_peer_rst_n (hreset_n),
-    .event_pulse    (thru_truncated),
+    .event_pulse    (truncated_event),
     .dst_clk        (hclk),
     .dst_rst_n      (hreset_n),
     .dst_peer_rst_n (core_raw_rst_n),
