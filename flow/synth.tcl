@@ -59,10 +59,12 @@ techmap
 opt -fast
 
 # Clock gates outside core_clk
-# Inferred gates go only on banks clocked from these ports. The core domain keeps the six
-# regional gates of the RTL and no more, to hold its insertion delay. A unit's clock input
-# is found by tracing the top-level clock net to the unit's port. clockgate takes whole
-# modules, so the enables of every other register are turned into muxes first.
+# Inferred gates go only on banks clocked from these ports, directly or through a gate of the
+# RTL that hangs on them (the proxy, receiver and register gates), so such banks get a second
+# gate below the first. The core domain keeps the six regional gates of the RTL and no more, to
+# hold its insertion delay. A unit's clock input is found by tracing the top-level clock net to
+# the unit's port. clockgate takes whole modules, so the enables of every other register are
+# turned into muxes first.
 select -none
 foreach clock {utmi_clk link_tx_clk link_rx_clk hclk} {
   foreach cell [split [string trim [tee -q -s result.string select -list $top/w:$clock %co $top/c:u_* %i]] \n] {
@@ -73,6 +75,8 @@ foreach clock {utmi_clk link_tx_clk link_rx_clk hclk} {
       set found [tee -q -s result.string select -list $top/w:$clock "%co:+\[$port\]" $top/c:$instance %i]
       if {[string trim $found] ne ""} {
         select -add =$module/w:$port "%co:+\[C\]" "=$module/t:\$_*DFF*" %i
+        select -add =$module/w:$port "%co:+\[CLK\]" =$module/t:sg13g2_slgcp_1 %i \
+          "%co:+\[GCLK\]" "%co:+\[C\]" "=$module/t:\$_*DFF*" %i
       }
     }
   }
