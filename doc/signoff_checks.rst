@@ -30,6 +30,11 @@ the flow and the signoff command. Each check has a bad input under ``tests/cases
      - ``scripts/count_topmetal2.py``
      - ``build/flow/final.gds``
      - the block draws no TopMetal2 shape
+   * - ``gate-dual``
+     - ``scripts/gate_dual.sh``
+     - the RTL of the proxy, the receiver and the register block
+     - with its clock gate working, each unit drives the same outputs in every cycle as with the gate
+       held open
 
 Scan flush
 ----------
@@ -108,6 +113,40 @@ datatypes) through the whole hierarchy. Zero is required. If shapes are found, i
 reports the spacing rules TM2.b (2 um) and TM2.bR (5 um beside a line wider than 5 um over a
 parallel run of more than 50 um).
 
+Clock gates against open gates
+------------------------------
+
+The gates of the proxies, the receiver's write side and the register block open only on their
+flags, so a flag that is missing loses an edge that the unit needed. The bench would notice that
+only if its traffic met the case. ``scripts/gate_dual.sh`` therefore builds each unit twice in one
+Verilator model, feeds both copies the same random stimulus, holds the second copy's gate open
+through ``scan_en``, and compares every output in every cycle. The gate cell is the model in
+``scripts/scan_flush.v``. Stimulus is driven on the falling clock edge, because Verilator lets a
+gated flop see a value driven at the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Stimulus
+   * - ``port_proxy`` (``scripts/gate_dual_proxy.sv``), 2,000,000 ``utmi_clk`` cycles
+     - IN, OUT, SETUP, PING and SOF tokens with good and bad CRC5, data packets with good and bad
+       CRC16, ACKs, ``rx_error``, ``line_state`` changes, notices of every type held until
+       ``notice_ready``, random ``tx_ready``, ``ingress_ready`` and ``free_ready``, tunnel resets
+       and port resets
+   * - ``receiver`` (``scripts/gate_dual_receiver.sv``), 2,000,000 ``link_rx_clk`` cycles
+     - frames of random length and hop, idle runs, control garbage, ``pcs_rx_valid`` gaps, losses of
+       lock, ``thru_ready`` stalls, core and ``link_rx`` resets
+   * - ``reg_block`` (``scripts/gate_dual_regs.sv``), 1,000,000 ``hclk`` cycles
+     - good and bad AHB-Lite transfers to every address, event pulses on the core and
+       ``utmi_clk`` sides, status changes, resets of all three domains
+
+Each unit runs with seeds 1 and 2, and the check also prints how often the gate was shut, so that a
+run in which the gate never closes is seen.
+
+Limits: the core side of the receiver and the event sources run on free clocks here, and the
+stimulus is random within each interface's rules, not the protocol of the bench.
+
 Bad inputs
 ----------
 
@@ -132,3 +171,7 @@ Bad inputs
      - ``tests/cases/topmetal2_rectangle/make_gds.py`` writes a GDS with one 10 x 60 um
        TopMetal2 rectangle
      - one shape on 134/0 and FAIL
+   * - ``gate-dual-bad``
+     - ``tests/cases/gate_dual_lost_flag/make_case.sh`` copies the RTL and drops
+       ``tunnel_in_reset`` from the proxy's gate flags
+     - the proxy's outputs differ in both seeds, and the receiver and register block pass

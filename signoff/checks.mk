@@ -11,7 +11,7 @@ PLACE_ODB ?= $(FLOW_DIR)/2_place.odb
 
 .PHONY: own-checks own-checks-bad scan-flush scan-flush-bad xcheck xcheck-bad \
         power-ratio power-ratio-bad count-topmetal2 count-topmetal2-bad \
-        check-reset-domains check-reset-domains-bad signoff-run
+        check-reset-domains check-reset-domains-bad gate-dual gate-dual-bad signoff-run
 
 # Scan shift through every chain
 # Until the routed netlist exists, the chains are flushed on the netlist
@@ -47,6 +47,20 @@ xcheck-bad:
 	  if [ $$status -eq 0 ] || ! grep -q 'UNKNOWN utmi0_tx_valid' $(OWN_DIR)/xcheck_lost_reset.txt; then \
 	    echo "xcheck did not find utmi0_tx_valid unknown"; exit 1; fi
 	@echo "xcheck rejected the RTL without the tx_valid reset"
+
+# The proxy, receiver and register gates change no output in any cycle
+gate-dual:
+	scripts/gate_dual.sh . $(OWN_DIR)/gate_dual
+
+# Without tunnel_in_reset among its flags the proxy must differ from its open-gate twin.
+gate-dual-bad:
+	tests/cases/gate_dual_lost_flag/make_case.sh $(OWN_DIR)/gate_dual_lost_flag/source
+	scripts/gate_dual.sh $(OWN_DIR)/gate_dual_lost_flag/source $(OWN_DIR)/gate_dual_lost_flag \
+	  > $(OWN_DIR)/gate_dual_lost_flag.txt; status=$$?; cat $(OWN_DIR)/gate_dual_lost_flag.txt; \
+	  if [ $$status -eq 0 ] || ! grep -q 'gate-dual proxy: FAIL' $(OWN_DIR)/gate_dual_lost_flag.txt \
+	    || grep -q 'gate-dual receiver: FAIL\|gate-dual regs: FAIL' $(OWN_DIR)/gate_dual_lost_flag.txt; then \
+	    echo "gate-dual did not reject exactly the proxy without its tunnel reset flag"; exit 1; fi
+	@echo "gate-dual rejected the proxy without its tunnel reset flag"
 
 # No flop cleared asynchronously by another clock domain's reset
 check-reset-domains:
@@ -108,7 +122,7 @@ define run_steps
 	! grep -q ' FAIL ' $(OWN_DIR)/$(1).summary
 endef
 
-OWN_CHECKS := scan-flush xcheck power-ratio count-topmetal2 check-reset-domains
+OWN_CHECKS := scan-flush xcheck power-ratio count-topmetal2 check-reset-domains gate-dual
 own-checks:
 	$(call run_steps,own-checks,$(OWN_CHECKS))
 
