@@ -57,6 +57,24 @@ The five functional clocks are asynchronous to one another. In ``shift`` the tes
 drives all five clock ports. Each reset must stay low for at least 100 ns. ``hreset_n`` must be
 released synchronously to ``hclk``. The others may be released at any time.
 
+Through port
+------------
+
+The neighbouring link block on ``thru_in_`` and ``thru_out_`` must keep to the limits of
+:doc:`interface` (Through port), repeated here because they bind the chip:
+
+* Our ``thru_in_ready`` can stay low for up to 642 core cycles (5.6 us) in a row while all four
+  tunnels send, with ``DRR_QUANTUM`` at its reset value of 134 or more. A smaller quantum makes
+  the wait longer.
+* The neighbour's ``thru_out_ready`` must not stay low for more than 25 core cycles in a row inside
+  a frame, and must take words at least at the link's rate on average. Beyond that our receiver
+  cuts the frame with a bad CRC.
+
+A neighbour built like this block does not meet the second rule while its own tunnels are busy, so
+a chain of such blocks cuts through frames under sustained load, and the tunnels' end-to-end replay
+recovers them. A neighbour whose ``thru_in_valid`` stays low for 192 core cycles inside a frame has
+that frame ended by us, and loses the words that follow up to its next ``thru_in_last``.
+
 Timing
 ------
 

@@ -208,14 +208,50 @@ Through port (west)
      - the neighbour takes a word in each cycle with valid and ready both 1
 
 Both directions are valid/ready streams on ``core_clk``. Valid never waits for ready, and data holds
-while valid is 1 and ready is 0. Inside a frame ``thru_in_valid`` may drop, but for at most 32
-cycles at a time, because the far zone ends a frame whose words stop for longer (see below).
+while valid is 1 and ready is 0. Inside a frame ``thru_in_valid`` may drop for a few cycles, within
+the limit below.
+
+Waits on the through port
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Through frames from ``thru_in_`` share the link with the four tunnels by deficit round robin, and the
+through path holds only four words. A frame that arrives just after the mux's turn has passed the
+through source therefore waits for one frame of each tunnel, and ``thru_in_ready`` stays low
+meanwhile. With every tunnel holding a 512-byte frame, each of those takes 135 link words (its start
+word, 133 words and the CRC word), or 155 core cycles, because the link paces them. With the drain of
+the through frame ahead of them, ``thru_in_ready`` stays low for at most 642 core cycles (5.6 us) in
+a row, as long as ``DRR_QUANTUM`` is 134 or more. The neighbour must keep to these limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal of the neighbour
+     - Limit
+     - Beyond it
+   * - ``thru_in_valid`` low inside a frame
+     - at most 32 core cycles in a row, because every hop on the way passes the gap on as idle
+       words and the far zone ends a frame whose words stop for 192 cycles
+     - at 192 cycles this block ends the frame on the link (below)
+   * - ``thru_out_ready`` low inside a frame
+     - at most 25 core cycles in a row, and on average at least the link's rate of 0.87 words per
+       core cycle
+     - the receiver cuts the frame (below)
+
+The figures come from ``tests/thru_ready/run.sh``. It runs the mux, framer and through path with
+four tunnels that always hold a 133-word frame, which gives the 642 cycles, and 165, 325 and 483
+cycles with one, two and three such tunnels. A ``DRR_QUANTUM`` below 134 makes the through source
+wait for more rounds, 678 cycles at 16 and 1,283 at 1. It also runs the receiver and through path on
+a stream of back-to-back through frames, where a single stall of ``thru_out_ready`` cut a frame at 28
+core cycles and never at 27 or less, over eight starting phases. Note that a neighbour built like
+this block breaks the ``thru_out_ready`` rule while its tunnels are busy. Between two such blocks,
+through frames are therefore cut under sustained load, and the tunnels' replay at the far zone
+recovers them.
 
 A frame that has started on ``thru_out_`` always ends with ``thru_out_last``, except on a core reset.
 It is ended early, with a complemented CRC word as its last word, in these cases:
 
 * The neighbour takes words more slowly than the link delivers them, for longer than the receive
-  FIFO can cover. A single stall of about 25 core cycles does this, and so does a neighbour that
+  FIFO can cover. A single stall of 28 core cycles does this (above), and so does a neighbour that
   is slower on average than the link, once its backlog reaches the FIFO's margin of 22 words. For
   example, a neighbour that takes a word in four cycles of five (92 million words per second)
   falls behind a stream of back-to-back through frames at about 0.06 words per core cycle, and a
@@ -227,6 +263,12 @@ It is ended early, with a complemented CRC word as its last word, in these cases
 
 A cut frame fails its CRC at the next hop and is counted in ``THRU_TRUNCATED``. If the whole frame is
 still inside the block when it is given up, nothing of it leaves and it is counted the same way.
+
+A frame from ``thru_in_`` ends on the link with its own last word, except when its words stop for
+192 core cycles (1.67 us) while the mux serves it. The block then ends it on the link with a
+complemented CRC word, counts it in ``THRU_TRUNCATED``, and drops the words that follow up to and
+including the next ``thru_in_last``. A neighbour that is reset in mid-frame therefore loses that
+frame and the next one, and the tunnels behind the mux go on.
 
 A core reset of this block resets the through path with the rest of the core. ``thru_out_valid``
 falls at once, even in mid-frame, and no ``thru_out_last`` follows for that frame. The next word
@@ -263,7 +305,7 @@ high-speed mode only.
      - the packet is bad, and is dropped
    * - ``utmiN_line_state[1:0]``
      - in
-     - line state, registered and not otherwise used in high-speed operation
+     - line state, registered; a change opens the proxy's clock gate, and it is not otherwise used
    * - ``utmiN_op_mode[1:0]``, ``utmiN_xcvr_select[1:0]``, ``utmiN_term_select``, ``utmiN_suspend_m``
      - out
      - 0, 0, 0 and 1 after reset: normal operation, high speed, not suspended

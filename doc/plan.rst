@@ -51,7 +51,7 @@ Units
      - Function
    * - ``port_proxy``
      - ``u_proxy0`` to ``u_proxy3``
-     - ``utmi_clk``
+     - ``utmi_clk``, behind ``u_cg_proxy`` past the input registers
      - UTMI+ receive and transmit, CRC5 and CRC16, endpoint contexts and toggles, token answers,
        OUT packets into the ingress FIFO, IN data from the prefetch buffer
    * - ``tunnel``
@@ -62,14 +62,16 @@ Units
    * - ``packet_mux``
      - ``u_packet_mux``
      - ``core_clk`` behind ``u_cg_link``
-     - deficit round robin over the four tunnels and the through path
+     - deficit round robin over the four tunnels and the through path, end of a through frame
+       whose source stops
    * - ``framer``
      - ``u_framer``
      - ``core_clk`` behind ``u_cg_link``, then ``link_tx_clk``
      - CRC-32, 32-word transmit FIFO, start and idle words on the PCS
    * - ``receiver``
      - ``u_receiver``
-     - ``link_rx_clk``, then ``core_clk`` behind ``u_cg_link``
+     - ``link_rx_clk`` (FIFO write side behind ``u_cg_receiver``), then ``core_clk`` behind
+       ``u_cg_link``
      - alignment, idle filtering, receive FIFO, CRC-32 check, routing by hop field, through CRC
        correction
    * - ``through_path``
@@ -78,7 +80,7 @@ Units
      - skid buffer at the west edge and register slices to and from the east
    * - ``reg_block``
      - ``u_reg_block``
-     - ``hclk``, core side behind ``u_cg_regs``
+     - ``hclk`` (registers behind ``u_cg_bus``), core side behind ``u_cg_regs``
      - AHB-Lite slave, configuration, status, counters, interrupt, gate force-on bits
    * - ``clock_control``
      - ``u_clock_control``
@@ -329,6 +331,48 @@ Gate enables
 
   The gate's clock pin is about 1.3 ns ahead of the flag registers, so the enable path has about
   8.695 - 1.3 - 0.261 (uncertainty) - gate setup, or roughly 7 ns.
+
+Gates in the other domains
+  ``utmi_clk``, ``link_rx_clk`` and ``hclk`` run without pause, and the logic on them waits for most
+  of the time, so the proxies, the receiver's write side and the register block each have a gate of
+  their own. Each is a ``clock_gate`` inside its unit, with its test enable on ``scan_en``. Unlike a
+  regional gate, its enable is not registered once more in a controller. It is the OR of flags that
+  are registers, or a short function of registers, on the free clock, and the cell latches it while
+  the clock is low, so the gate passes the edge at the end of the cycle in which a flag is 1.
+  Whatever must see an event while a gate is shut stays on the free clock: input and address-phase
+  registers, synchronizers, the crossing halves' flags and the flag registers themselves.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Gate
+       - Behind it
+       - Opened by
+       - On the free clock
+     * - ``u_proxyN.u_cg_proxy``, ``utmi_clk``
+       - the whole proxy past its UTMI input registers (563 of 582 flops)
+       - the input registers of ``rx_active``, ``rx_valid`` and ``rx_error``, a ``line_state``
+         change, a notice waiting, ``tunnel_in_reset``, a token on its way to its answer, a packet
+         being sent, words waiting for a FIFO, and one more cycle after the last of these
+       - UTMI input registers, ``line_state`` registers, the notice flag, the hold register
+     * - ``u_receiver.u_cg_receiver``, ``link_rx_clk``
+       - write pointer and storage of the receive FIFO (1,100 flops)
+       - an entry from the aligner (every word but idle and start words, and the error entry when
+         the lock falls), and the clear of the write half's reset handshake
+       - aligner, lock synchronizer, the write half's handshake flags and synchronizers
+     * - ``u_reg_block.u_cg_bus``, ``hclk``
+       - configuration, ``IRQ_STATUS``, ``IRQ_ENABLE``, counters, ``ahb_irq``, status copies
+         (241 flops)
+       - the data phase of an AHB transfer, a status level that differs from its copy, a count
+         from an event crossing, and one more cycle after the last of these
+       - address-phase registers and ``hrdata``, synchronizers, the ``hclk`` halves of the event
+         crossings and of the configuration handshake
+
+  The flop counts are those of the synthesis recorded in :doc:`../runs/clock_gates`. Synthesis
+  adds enable gates of its own below these three for banks with a write enable, as it does on the
+  free clocks (``flow/synth.tcl``), so such a bank hangs on two gates in series. In idle, with no
+  USB packet, no notice, no frame on the link and no bus transfer, none of the three passes an edge.
+  The unit sections give the flags in full.
 
 Budgets
 -------

@@ -89,6 +89,15 @@ Area is standard-cell area without fill. Each row names the record that explains
      -
      - 1,183,729 (61,571 cells)
      - :doc:`synthesis_size`
+   * - synth-gates, clock gates in the proxies, receiver and register block
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 1,189,603 (62,230 cells)
+     - :doc:`clock_gates`
    * - place-4, frozen RTL, sign-off's parasitics in the estimate
      - detailed placement, global route estimate
      - +0.014 (core_clk)

@@ -6,7 +6,9 @@ clock_control
 every gate it ORs the region's busy flag, its wake flags and its force-on bit, and registers the
 result as ``enable``. The gate latches ``enable`` ORed with ``enable`` of the previous cycle, so it
 stays open one cycle after the last flag falls. The flags themselves come from registers, so the
-enable path is one OR and one flop, which fits the 7 ns left after the gate's clock lead.
+enable path is one OR and one flop, which fits the 7 ns left after the gate's clock lead. The gates
+of the other clock domains (in the proxies, the receiver and the register block) sit in their own
+units and are described there.
 
 Ports
 ^^^^^
@@ -59,7 +61,7 @@ Flags and gates
      - ingress FIFO ``rd_wake``, slot-free FIFO ``rd_wake``, receiver ``rx_wake[N]``, a configuration
        copy in flight, any change of ``link_up``
    * - ``u_cg_link``
-     - mux, framer or receiver ``busy``
+     - mux, framer or receiver ``busy`` (the mux's includes an open through frame)
      - receiver ``link_wake``, any tunnel's ``tx_request``, a through word waiting for the mux
    * - ``u_cg_regs``
      - through path ``busy``
@@ -70,6 +72,10 @@ edges at the ends of cycles n + 1 and n + 2. A flag held from cycle n to cycle m
 from the end of cycle n + 1 to the end of cycle m + 2. A unit that raises a busy flag must keep
 it at 1 in every cycle in which it still has to see an edge, and an event pulse must fall while
 its region is still clocked, or it would be seen again when the gate next opens.
+
+The mux's ``busy`` is 1 while a through frame is open, also while its source sends nothing, so the
+link gate stays open while the mux counts the 192 cycles after which it ends such a frame. The
+through word waiting for the mux is the through path's registered ``mux_valid``.
 
 ``link_on_next`` is the gate's latched enable for the coming edge. ``regs_stays_on`` is the
 register gate's ``enable``, which also guarantees the edge after the coming one, so a ready or

@@ -29,6 +29,9 @@ Ports
    * - ``out_valid``, ``out_data[31:0]``, ``out_last``, ``out_start``, ``out_needs_crc``
      - in
      - words from the packet mux
+   * - ``out_cut``
+     - in
+     - the mux ends the open through frame, whose source has stopped
    * - ``free_words[5:0]``
      - out
      - register, free FIFO entries as seen from the core side, 0 to 32
@@ -55,6 +58,13 @@ the inverted CRC register is written as the CRC word, least significant byte in 
 keeps that cycle free. Through frames (``out_needs_crc`` 0) are written as they come, since their
 last word is already their CRC. ``frame_sent`` follows the write of the CRC word, or of a through
 frame's last word, by one cycle.
+
+The CRC register runs over through frames too. When the mux gives up a through frame whose source
+stopped, it raises ``out_cut`` in a cycle without a word, and the framer writes the CRC register
+itself, not inverted, as the frame's last word. That word is the complement of the correct CRC of
+the words sent, the same word that the receiver puts at the end of a through frame it cuts, so the
+frame fails at the next hop. ``frame_sent`` counts it like any other frame. The cut comes at least
+192 cycles after the last word sent, so it never meets a word or a CRC word in its cycle.
 
 ``free_words`` is 32 less the distance between the write pointer, including the write of the
 current cycle, and the read pointer as it arrives through four synchronizer flops on the ungated

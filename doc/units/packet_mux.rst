@@ -4,7 +4,8 @@ packet_mux
 The packet mux picks the next frame for the link from five sources: the four tunnels (sources 0 to
 3) and the through path (source 4). It shares the link among them by deficit round robin, and
 passes the words of the chosen frame to the framer, one per cycle, from a single output register.
-It runs on the link region's gated core clock (``u_cg_link``).
+A through frame whose source stops in mid-frame is ended on the link after 192 cycles. The mux runs
+on the link region's gated core clock (``u_cg_link``).
 
 Ports
 ^^^^^
@@ -42,12 +43,18 @@ The per-tunnel buses are packed arrays indexed by tunnel, so ``tx_length[N]`` is
    * - ``out_valid``, ``out_data[31:0]``, ``out_last``, ``out_start``, ``out_needs_crc``
      - out
      - registered word for the framer, with its first-word, last-word and CRC flags
+   * - ``out_cut``
+     - out
+     - register, one-cycle pulse: the framer ends the open through frame with a bad CRC word
    * - ``free_words[5:0]``, ``framer_ready``
      - in
      - free transmit FIFO entries (0 to 32) and the through-word room flag from the framer
    * - ``busy``
      - out
      - register, a frame is being sent or a source is waiting
+   * - ``thru_stopped``
+     - out
+     - register, one-cycle pulse for each through frame ended after its source stopped
 
 Arbitration
 ^^^^^^^^^^^
@@ -98,9 +105,37 @@ Through frames
 While it serves the through source, the mux sets ``thru_ready`` whenever ``framer_ready`` was 1 in the
 cycle before, and moves one word per cycle for which ``thru_valid`` and ``thru_ready`` are both 1. The
 first word after a ``thru_last`` has ``out_start``, and ``out_needs_crc`` is 0. A through frame is
-never split: once its first word has moved, the mux stays with the through source until
+never split. Once its first word has moved, the mux stays with the through source until
 ``thru_last``, even when ``thru_valid`` drops in between (the PCS then sends idle words inside the
-frame) or the deficit runs out.
+frame) or the deficit runs out. Only a source that stops ends it early (below).
+
+The through source waits its turn like a tunnel. A through frame whose first word arrives just
+after the turn has left source 4 waits for one frame from each tunnel that has one, so the through
+path fills and ``thru_in_ready`` stays low meanwhile. :doc:`interface` gives the longest such wait.
+
+Source stop
+^^^^^^^^^^^
+
+A neighbour that is reset in mid-frame never sends the rest of its frame, and a mux waiting for it
+would hold back all four tunnels. The mux therefore counts the cycles in a row in which it serves an
+open through frame and ``thru_valid`` is 0. In the 192nd such cycle, the receiver's limit for the
+same case, it ends the frame:
+
+* the frame is closed, ``sending`` falls and the turn moves on in the next cycle
+* ``out_cut`` pulses, and the framer writes the complement of the correct CRC of the words sent as
+  the frame's last word, so the frame fails its check at the next hop
+* ``thru_stopped`` pulses once, which ``THRU_TRUNCATED`` and its interrupt bit count
+
+From then on the mux drops every word that the through path offers, with ``thru_ready`` held at 1,
+up to and including the next word with ``thru_last``, and only then takes the through source into
+the round again. The words dropped are the rest of the cut frame if the source was only slow, or the
+first frame of a neighbour that was reset, which loses one more frame that way. The end-to-end
+replay of the tunnel at the far zone recovers both. Gaps inside a healthy frame stay far below the
+limit (:doc:`interface`, Through port).
+
+An open through frame keeps ``busy`` at 1, so the link gate stays open while the count runs. The
+dropping itself raises no busy flag. A word offered by the through path wakes the link region
+(``clock_control``), and the mux takes it on that edge.
 
 Registers
 ^^^^^^^^^
@@ -132,6 +167,14 @@ Registers
      - 10
      - 0
      - two's complement, from -512 to 511
+   * - gap count
+     - 8
+     - 0
+     - cycles in a row without a through word in an open through frame
+   * - dropping
+     - 1
+     - 0
+     - words are dropped up to the next ``thru_last``
 
 Corner cases
 ^^^^^^^^^^^^
@@ -151,9 +194,12 @@ Corner cases
      - ``thru_ready`` is 0 and the mux waits
    * - through frame longer than 512 words
      - the through deficit wraps once, which costs fairness in that round only
+   * - ``thru_valid`` low for 192 cycles inside a through frame
+     - the frame is ended with a bad CRC and counted, and its rest is dropped (Source stop)
 
 Reset
 ^^^^^
 
 ``rst_n`` clears the turn to source 0, every deficit, the request registers, ``tx_grant``,
-``thru_ready``, ``out_valid`` and ``busy``. ``out_data`` has no reset.
+``thru_ready``, ``out_valid``, ``busy``, the gap count, the dropping flag, ``out_cut`` and
+``thru_stopped``. ``out_data`` has no reset.

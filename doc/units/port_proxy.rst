@@ -8,7 +8,8 @@ credits. OUT and SETUP data are packed
 into 32-bit words for the tunnel's ingress FIFO, and IN data is read from the tunnel's prefetch
 buffer on port B. Every answer starts exactly 7 ``utmi_clk`` cycles after the last byte of the host
 packet that it answers. There is one proxy per port (``u_proxy0`` to ``u_proxy3``), all on
-``utmi_clk``.
+``utmi_clk``. Past its input registers each proxy runs on its own clock gate, which is shut while the
+port and its tunnel have nothing for it.
 
 .. list-table:: Modules of the proxy
    :header-rows: 1
@@ -19,8 +20,8 @@ packet that it answers. There is one proxy per port (``u_proxy0`` to ``u_proxy3`
      - token decision, OUT data stage, answer timing, outstanding OUT queue, credit mirror,
        notices, slot-free notices
    * - ``utmi_receiver``
-     - input registers, packet framing, PID and CRC5 check of tokens, CRC16 of data packets,
-       quiet-cycle counter
+     - input registers (on the free clock), packet framing, PID and CRC5 check of tokens, CRC16 of
+       data packets, quiet-cycle counter
    * - ``utmi_transmitter``
      - output registers, handshakes, IN data from a prefetch slot with its CRC16
    * - ``endpoint_contexts``
@@ -47,6 +48,9 @@ Ports
    * - ``rst_n``
      - in
      - ``utmi_clk`` domain reset, asserted asynchronously, released synchronously
+   * - ``scan_en``
+     - in
+     - test enable of the proxy's clock gate
    * - ``tunnel_in_reset``
      - in
      - synchronized level, high while the core side of the ingress FIFO is in reset or clearing
@@ -56,7 +60,7 @@ Ports
        as the load enable of the transmit registers
    * - ``rx_data[7:0]``, ``rx_valid``, ``rx_active``, ``rx_error``, ``line_state[1:0]``
      - in
-     - UTMI+ receive, registered at the pins (``line_state`` is not used)
+     - UTMI+ receive, registered at the pins (``line_state`` only opens the clock gate)
    * - ``op_mode[1:0]``, ``xcvr_select[1:0]``, ``term_select``, ``suspend_m``
      - out
      - constant 0, 0, 0 and 1 (normal operation, high speed, never suspended)
@@ -65,7 +69,7 @@ Ports
      - write side of the ingress FIFO, ``ingress_last`` marks the trailer
    * - ``notice_valid``, ``notice_data[25:0]``, ``notice_ready``
      - in, in, out
-     - read side of the notice FIFO, ``notice_ready`` is always 1
+     - read side of the notice FIFO, ``notice_ready`` is 1 while the clock gate is open
    * - ``free_valid``, ``free_slot[1:0]``, ``free_ready``
      - out, out, in
      - write side of the slot-free FIFO
@@ -308,7 +312,8 @@ Notices
 The two credit counters are 3 bits wide. The tunnel sends at most 3 general and 1 endpoint 0
 credits beyond the packets it has committed, so they never pass 4.
 
-A notice is taken in every cycle that ``notice_valid`` is high. A slot-free notice stays on
+A notice is taken in every cycle in which ``notice_valid`` is high and the clock gate is open. A
+notice that finds the gate shut opens it and is taken one cycle later. A slot-free notice stays on
 ``free_valid`` until ``free_ready``. The free FIFO cannot be full then, because the tunnel must read
 a slot's free notice before it can fill and the proxy free that slot again.
 
@@ -333,12 +338,56 @@ Special cases
    * - new token instead of the host's ACK
      - the slot is kept and sent again on the next IN
 
+Clock gate
+~~~~~~~~~~
+
+The proxy clock passes a clock gate (``u_cg_proxy``, a ``clock_gate`` with its test enable on
+``scan_en``). Everything of the proxy runs behind it except these registers, which stay on the free
+``utmi_clk``: the UTMI input registers, two registers of ``line_state`` and its change flag, the
+registered ``notice_valid`` and the hold register below. Of the 582 flops of a proxy with 8 contexts,
+563 are behind the gate (synth-gates in :doc:`../runs/clock_gates`), and synthesis adds its own
+enable gates below it for the banks that have a write enable.
+
+The gate's enable is the OR of the flags in the table, each a register, and of a hold register that
+repeats the OR of the previous cycle. The gate latches it while ``utmi_clk`` is low, so an edge
+passes in every cycle in which a flag is 1 and in the cycle after the last one falls. That extra
+edge clears the one-cycle pulses (``token_valid``, ``context_overflow``) that the last busy edge
+raised.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Covers
+   * - input registers of ``rx_active``, ``rx_valid`` and ``rx_error``, and ``rx_active`` of the
+       cycle before
+     - a packet from the host and its end
+   * - ``line_state`` changed
+     - the bus leaving or entering idle, ahead of ``rx_active``
+   * - ``notice_valid`` of the cycle before
+     - a notice from the tunnel
+   * - ``tunnel_in_reset``
+     - clearing the queue, credits and slots while the tunnel is in reset
+   * - ``token_valid``, lookup register, quiet count below 7
+     - a token on its way to its answer, and the answer waiting for its start cycle
+   * - ``tx_valid``, ``pref_read``, prefetch reads in flight
+     - a packet on ``tx_data`` and the reads of its slot
+   * - ``ingress_valid``, ``free_valid``, and the packer's partial word, trailer and flush mark
+     - words waiting for ``ingress_ready`` or ``free_ready``
+
+Every other register of the proxy changes only when one of these flags is 1, so a shut gate loses
+nothing. A token's first byte opens the gate in the cycle in which it is in the input register, so
+the pipeline and the answer timing above are the same as on a free clock. The proxy takes a notice
+only on an edge that it sees, because ``notice_ready`` is the gate's enable. In idle (no packet, no
+notice, no tunnel reset) the proxy clock has no edge.
+
 Reset
 ~~~~~
 
 ``rst_n`` clears every context, slot, queue entry, credit counter and pipeline register, and owes a
 flush mark. ``tx_valid``, ``ingress_valid``, ``free_valid``, ``pref_read`` and ``context_overflow``
 are low and ``tx_data`` is zero during reset. The mark is the first ingress word after reset, and
-every OUT, PING and SETUP is refused until the tunnel's CREDIT notices arrive. The ingress FIFO's
-reset handshake empties it at both ends and holds ``ingress_ready`` low until both sides have
+every OUT, PING and SETUP is refused until the tunnel's CREDIT notices arrive. The hold register
+resets to 1, and the owed flush mark keeps the gate open until the mark is written. The ingress
+FIFO's reset handshake empties it at both ends and holds ``ingress_ready`` low until both sides have
 cleared, so no partial packet survives on either side.

@@ -6,7 +6,8 @@ through the receive FIFO (``receive_fifo``, 32 entries) to the core clock. On th
 ``u_cg_link``, it checks each frame and routes it by its hop field. A frame for this zone (hop 0)
 goes to the tunnels on a shared bus, and a frame for another zone leaves cut-through on the through
 bus with its hop field decremented and its CRC word corrected. The receiver never holds back the
-PCS.
+PCS. On the link side, the FIFO's write side runs on a clock gate of its own that idle words never
+open.
 
 Ports
 ^^^^^
@@ -26,6 +27,9 @@ Ports
    * - ``link_rx_clk``, ``link_rx_rst_n``
      - in
      - recovered clock and its domain's reset
+   * - ``scan_en``
+     - in
+     - test enable of the write-side clock gate
    * - ``core_raw_rst_n``, ``link_rx_raw_rst_n``
      - in
      - raw resets, each seen by the other side of the receive FIFO as a synchronized level
@@ -91,8 +95,8 @@ the word.
 Receive FIFO
 ^^^^^^^^^^^^
 
-The FIFO is written on ``link_rx_clk`` and read on ``clk``, with Gray pointers and the write pointer
-synchronizer on ``clk_free``. It has no full flag. The core side reads one entry per cycle at 115
+The FIFO is written on ``link_rx_clk`` behind the write-side gate (below) and read on ``clk``, with
+Gray pointers and the write pointer synchronizer on ``clk_free``. It has no full flag. The core side reads one entry per cycle at 115
 MHz, faster than the link can write, so the FIFO only fills while the core side waits for the
 through path. The core side sees the fill level through the synchronizer and one more register,
 which puts it up to six words behind the true level. When a through word has waited and the level
@@ -103,6 +107,28 @@ cover a neighbour that is slower on average than the link for a while, but not f
 words arrive at up to 100/115 = 0.87 per core cycle, so a neighbour that takes a word in four
 cycles of five loses about 0.06 words per cycle against a stream of back-to-back through frames,
 and the FIFO reaches 22 after about 400 core cycles.
+
+Write-side gate
+^^^^^^^^^^^^^^^
+
+The write pointer and the storage of the receive FIFO (1,100 flops in synth-gates) run on
+``u_cg_receiver``, a ``clock_gate`` on ``link_rx_clk`` with its test enable on ``scan_en``. Its
+enable is the aligner's write strobe ORed with the clear of the write half's reset handshake:
+
+* every entry (a frame word, an error entry, or the error entry that closes a frame when the lock
+  falls)
+* ``wr_clear`` of the receive FIFO, which clears the write pointer after a reset of the core side
+
+With the clear in the enable, the pointer is cleared on the same edges as on a free clock, and the
+reset handshake keeps its timing.
+
+The aligner, the lock synchronizer, and the write half's ``crossing_reset`` with its synchronizers
+stay on the free ``link_rx_clk``. The FIFO takes that clock on its ``wr_sync_clk`` port and gives out
+``wr_clear`` for the enable. The write strobe is a compare on the aligner's word register, a few gate
+levels, which leaves most of the 10 ns period for the enable path. The link carries idle words
+whenever it has no frame, and those never reach the FIFO, so on an idle link the gate is shut and
+only the aligner's registers are clocked. Synthesis adds its own gate per storage word below this
+one.
 
 Frame check and routing
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -227,8 +253,8 @@ Reset
 
 ``rst_n`` is the core reset. It empties the check stage, the bus stages and the through queue,
 closes any open frame without ending it on either bus, and clears the wake, busy and event
-registers. ``link_rx_rst_n`` unlocks the aligner. Each side of the receive FIFO is reset by its own
-domain, and the FIFO's reset handshake empties both ends after a reset of either domain (see
+registers. ``link_rx_rst_n`` unlocks the aligner and clears the write pointer without a clock edge. Each side
+of the receive FIFO is reset by its own domain, and the FIFO's reset handshake empties both ends after a reset of either domain (see
 ``crossing_reset``). The core side learns of a ``link_rx_rst_n`` as a synchronized level, which
 opens the link gate and empties the FIFO. The rest of the core side is not cleared, and an open
 frame is ended as a source stop. After a reset the aligner needs two idle or start words to lock,

@@ -6,7 +6,8 @@ copies the configuration to the core, and collects status and event counts from 
 proxies. It is reset directly by ``hreset_n``, so a transfer in the first cycle after reset is
 taken. The ``hclk`` halves of its crossings are reset by ``hreset_n`` too, and the core and
 ``utmi_clk`` halves by their own domain's reset. Each crossing learns of a reset at its other end
-through ``crossing_reset``.
+through ``crossing_reset``. The registers themselves run on a clock gate of the block, which opens
+for a bus transfer, a status change or a counted event.
 
 Ports
 ^^^^^
@@ -20,6 +21,9 @@ Ports
    * - ``hclk``, ``hreset_n``
      - in
      - AHB clock and reset
+   * - ``scan_en``
+     - in
+     - test enable of the register clock gate
    * - ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``,
        ``hready``
      - in
@@ -54,6 +58,9 @@ Ports
    * - ``frame_received``, ``crc_error``, ``thru_truncated``
      - in
      - receiver events
+   * - ``thru_stopped``
+     - in
+     - mux event, a frame from ``thru_in_`` ended after its source stopped
    * - ``pcs_rx_locked``
      - in
      - asynchronous link state
@@ -91,6 +98,38 @@ write at most about 120 ns after its data phase when no copy is in flight, and a
 after it otherwise, because the request and the acknowledgment each cross in four stages.
 Intermediate values of quick successive writes may never reach the core.
 
+Clock gate
+^^^^^^^^^^
+
+The configuration registers, ``IRQ_STATUS``, ``IRQ_ENABLE``, the six counters, ``irq`` and the
+registered copies of the two status levels (241 flops in synth-gates) run on ``u_cg_bus``, a ``clock_gate`` on
+``hclk`` with its test enable on ``scan_en``. The slave answers with no wait state, so every
+register that the address phase loads stays on the free ``hclk``. Those are the write strobe and
+index, the error response, ``hreadyout`` and ``hrdata``, and a gate for them would need the
+unregistered bus inputs in its enable. ``hrdata`` is loaded from the registers' next values, which
+are logic, so a read returns the same value whether the gate opens or not. The synchronizers, the
+``hclk`` halves of the event crossings and the source half of the configuration handshake stay on
+the free clock too, because they must see events while the registers are shut.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flag
+     - Opens the gate for
+   * - a transfer in the cycle before (address phase taken)
+     - the data phase, in which a write takes effect
+   * - a synchronized status level that differs from its copy
+     - ``IRQ_STATUS`` bits 0 and 1 and the copy itself
+   * - a count from any event crossing
+     - the counters and ``IRQ_STATUS`` bits 2 to 5
+
+The enable is the OR of these flags and of a hold register that repeats them one cycle later, so
+``irq`` follows a change of ``IRQ_STATUS`` or ``IRQ_ENABLE`` on the edge after it. The flags are
+registers, the difference of two registers, or an event crossing's count (a Gray decode and a 3-bit
+subtraction on registers), which leaves most of the 20 ns period for the enable. A link loss on an
+idle bus therefore still raises ``irq`` and shows in ``STATUS``. A counter or ``IRQ_STATUS`` can
+change only with one of the flags, so a shut gate loses no event.
+
 Status and events
 ^^^^^^^^^^^^^^^^^
 
@@ -101,6 +140,11 @@ counter every cycle. The source counter runs on the region's own gated clock, so
 once however the gates open and close. The count is exact as long as fewer than eight events of one
 source fall between two ``hclk`` edges, which always holds because a frame takes at least six cycles
 of its clock. An event reaches its counter at most 120 ns after the pulse.
+
+``THRU_TRUNCATED`` counts the through frames that the receiver ends early (``thru_truncated``) and
+those that the mux ends after their source stopped (``thru_stopped``). Both pulses come from the link
+region, and they share one event crossing. When both come in the same cycle, the second one is held
+for one cycle in a register on ``clk_link``, so it is still counted.
 
 Reset
 ^^^^^

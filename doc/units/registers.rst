@@ -74,7 +74,7 @@ writes, and writes to read-only registers are ignored with an OKAY response.
      - ``THRU_TRUNCATED``
      - RC
      - ``0x0000_0000``
-     - through frames ended early by the receiver
+     - through frames ended early by the block, either direction
    * - ``0x030``
      - ``CONTEXT_OVERFLOW``
      - RC
