@@ -258,6 +258,8 @@ module istres_utr #(
   logic             frame_received;
   logic             crc_error;
   logic             thru_truncated;
+  logic             thru_stopped;
+  logic             out_cut;
 
   // port 0
   port_proxy #(
@@ -265,6 +267,7 @@ module istres_utr #(
   ) u_proxy0 (
     .clk              (utmi_clk),
     .rst_n            (utmi_rst_sync_n),
+    .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[0]),
     .tx_data          (utmi0_tx_data),
     .tx_valid         (utmi0_tx_valid),
@@ -477,6 +480,7 @@ module istres_utr #(
   ) u_proxy1 (
     .clk              (utmi_clk),
     .rst_n            (utmi_rst_sync_n),
+    .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[1]),
     .tx_data          (utmi1_tx_data),
     .tx_valid         (utmi1_tx_valid),
@@ -689,6 +693,7 @@ module istres_utr #(
   ) u_proxy2 (
     .clk              (utmi_clk),
     .rst_n            (utmi_rst_sync_n),
+    .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[2]),
     .tx_data          (utmi2_tx_data),
     .tx_valid         (utmi2_tx_valid),
@@ -901,6 +906,7 @@ module istres_utr #(
   ) u_proxy3 (
     .clk              (utmi_clk),
     .rst_n            (utmi_rst_sync_n),
+    .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[3]),
     .tx_data          (utmi3_tx_data),
     .tx_valid         (utmi3_tx_valid),
@@ -1127,9 +1133,11 @@ module istres_utr #(
     .out_last      (out_last),
     .out_start     (out_start),
     .out_needs_crc (out_needs_crc),
+    .out_cut       (out_cut),
     .free_words    (free_words),
     .framer_ready  (framer_ready),
-    .busy          (mux_busy)
+    .busy          (mux_busy),
+    .thru_stopped  (thru_stopped)
   );
 
   framer u_framer (
@@ -1146,6 +1154,7 @@ module istres_utr #(
     .out_last          (out_last),
     .out_start         (out_start),
     .out_needs_crc     (out_needs_crc),
+    .out_cut           (out_cut),
     .free_words        (free_words),
     .framer_ready      (framer_ready),
     .pcs_tx_data       (pcs_tx_data),
@@ -1160,6 +1169,7 @@ module istres_utr #(
     .rst_n             (core_rst_sync_n),
     .link_rx_clk       (link_rx_clk),
     .link_rx_rst_n     (link_rx_rst_sync_n),
+    .scan_en           (scan_en),
     .core_raw_rst_n    (core_rst_n),
     .link_rx_raw_rst_n (link_rx_rst_n),
     .scan_en           (scan_en),
@@ -1215,6 +1225,7 @@ module istres_utr #(
   reg_block u_reg_block (
     .hclk             (hclk),
     .hreset_n         (hreset_n),
+    .scan_en          (scan_en),
     .hsel             (ahb_hsel),
     .haddr            (ahb_haddr),
     .htrans           (ahb_htrans),
@@ -1243,6 +1254,7 @@ module istres_utr #(
     .frame_received   (frame_received),
     .crc_error        (crc_error),
     .thru_truncated   (thru_truncated),
+    .thru_stopped     (thru_stopped),
     .pcs_rx_locked    (pcs_rx_locked),
     .utmi_clk         (utmi_clk),
     .utmi_rst_n       (utmi_rst_sync_n),
