@@ -147,6 +147,10 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 20
 # the fences before it buffers and legalizes, so that repair buffers and the
 # cells of no unit are never pushed out of a region. Clock control, reset
 # synchronisers and top-level glue go to the channel and the west gap.
+# A fence's macros join its group as fixed members. Global placement sees
+# only the members of a fence, so without them it takes the whole slice for
+# free rows, spreads a fifth of the tunnel's cells over the two macros, and
+# legalization piles those cells up along the macro edges.
 proc unit_region {block dbu name box patterns} {
     lassign $box llx lly urx ury
     set region [odb::dbRegion_create $block $name]
@@ -156,7 +160,7 @@ proc unit_region {block dbu name box patterns} {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
             continue
         }
         foreach pattern $patterns {

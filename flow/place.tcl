@@ -89,14 +89,24 @@ repair_design
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Ingress FIFO spacing
+# The storage rows and read multiplexers of the ingress FIFOs are the
+# block's densest pins. A free site on each side of their cells keeps at
+# least one open Metal2 track next to each of them. Global placement counted
+# the same sites as padding, so the area is already there.
+set_placement_padding -instances [get_cells u_ingress_fifo*] -left 1 -right 1
+
 # Detailed placement
-# A failed legalization leaves its database behind for inspection.
+# A failed legalization leaves its database behind for inspection. The
+# swaps of improve_placement break a few of the paddings, so legalization
+# runs once more after them.
 if {[catch {detailed_placement} message]} {
     write_db $build_dir/2_place.failed.odb
     fail "detailed placement: $message"
 }
 optimize_mirroring
 improve_placement
+detailed_placement
 check_placement -verbose
 
 # Setup repair
