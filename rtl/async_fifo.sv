@@ -41,12 +41,12 @@ module async_fifo #(
   localparam int STAGES     = 4;
   localparam int GATED_ROWS = ROW_GATES ? DEPTH : 0;
 
-  // Each select flop drives one AND term per data bit of its group, and the
-  // kit's Liberty allows a fanout of 8, so the 33-bit ingress word needs five
-  // copies of the select, each serving 7 bits.
+  // Two copies of the select, one for each half of the word, sit next to the
+  // storage. The resizer splits each copy's 17 AND terms into buffered groups
+  // within the kit's fanout of 8, at a sixth of the area of a scan flop per
+  // further copy.
   localparam bit ONE_HOT_READ = (DEPTH == 32);
-  localparam int FANOUT       = 8;
-  localparam int COPIES       = (WIDTH + FANOUT - 1) / FANOUT;
+  localparam int COPIES       = 2;
   localparam int COPY_BITS    = (WIDTH + COPIES - 1) / COPIES;
 
   // A packed array, because Yosys reads an unpacked one as a memory and

@@ -32,11 +32,10 @@ module receive_fifo #(
   localparam int STAGES     = 4;
   localparam int GATED_ROWS = ROW_GATES ? DEPTH : 0;
 
-  // Five copies of the one-hot read select, each driving the AND terms of 7
-  // of the 34 bits, keep every select flop within the fanout of 8 that the
-  // kit's Liberty allows.
-  localparam int COPIES    = 5;
-  localparam int COPY_BITS = 7;
+  // One copy of the one-hot read select: the resizer buffers its fanout.
+  // This read path is short, and every further copy costs 32 scan flops.
+  localparam int COPIES    = 1;
+  localparam int COPY_BITS = 34;
 
   // A packed array, because Yosys reads an unpacked one as a memory and
   // cannot map a memory with a write clock per row.

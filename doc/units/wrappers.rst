@@ -259,10 +259,11 @@ Row gates
 One-hot read selects
   A 32-word FIFO (the ingress FIFOs here) reads through registered one-hot word selects instead of
   a multiplexer driven by the read pointer. The next read pointer, or word 0 on a clear, is decoded
-  once, and the 32 selects are registered in five copies (``gen_one_hot.gen_copy[c].select``) next
-  to the storage. Copy c drives the AND terms of data bits 7c to 7c + 6, the last one bits 28 to
-  32. Each select flop therefore drives at most 7 loads, within the Liberty's maximum fanout of 8,
-  and fewer copies would exceed it. ``rd_data`` is the OR over all words of word AND select, so no
+  once, and the 32 selects are registered in two copies (``gen_one_hot.gen_copy[c].select``) next
+  to the storage. Copy 0 drives the AND terms of data bits 0 to 16 and copy 1 those of bits 17 to
+  32. The resizer splits each select net into buffered groups within the Liberty's maximum fanout
+  of 8. A copy per 8 loads would take 96 more scan flops per FIFO (about 6,600 um2) for what three
+  buffers do at a sixth of that. ``rd_data`` is the OR over all words of word AND select, so no
   pointer bit reaches the 33-bit read multiplexer. The selects reset to word 0 with ``rd_rst_n``
   and follow ``rd_binary`` on every ``rd_clk`` edge, so ``rd_data`` equals the word at
   ``rd_binary`` in every cycle. Synthesis would merge the equal copies (Yosys ``opt_merge``), so
@@ -270,8 +271,8 @@ One-hot read selects
 
 ``transmit_fifo`` and ``receive_fifo`` are the link unit's variants, with a free count and a fill
 level. Each is the only crossing between its two clocks and keeps its ``crossing_reset`` pair
-(``u_wr_reset``, ``u_rd_reset``) inside. Both read through five copies of the one-hot select in the
-same way, 7 bits each (34 bits in the receive FIFO). The receive FIFO has row gates on
+(``u_wr_reset``, ``u_rd_reset``) inside. Both read through one copy of the one-hot select in the
+same way, since their read paths were never long and each further copy costs 32 scan flops. The receive FIFO has row gates on
 ``link_rx_clk`` (``u_receiver.u_receive_fifo.gen_row[i].u_cg_row``). The transmit FIFO has the same
 ``ROW_GATES`` parameter, set to 0 in ``framer`` for the same reason as the notice FIFOs, and
 ``scan_en`` already reaches it. Synthesis gates only register banks outside ``core_clk`` by itself,
