@@ -188,7 +188,7 @@ foreach tunnel {0 1 2 3} {
     unit_region $block $dbu tunnel$tunnel \
         [list $slice_llx $slice_lly [expr {$slice_llx + $slice_width}] [expr {$slice_lly + $slice_height}]] \
         [list u_tunnel$tunnel.* u_ingress_fifo$tunnel.* u_notice_fifo$tunnel.* u_free_fifo$tunnel.* \
-            u_retx_buf$tunnel.* u_prefetch_buf$tunnel.*]
+            u_retx_buf$tunnel.* u_prefetch_buf$tunnel.* u_slice${tunnel}_utmi_reset.* u_slice${tunnel}_core_reset.*]
 }
 unit_region $block $dbu link [list $link_llx $rows_lly $core_urx $rows_ury] \
     {u_packet_mux.* u_framer.* u_receiver.*}
