@@ -339,7 +339,8 @@ Row gates
   (``link_rx_clk``) is written on a row gate of its own, a ``clock_gate`` enabled by the word's
   write strobe with its test enable on ``scan_en``, in place of an enable multiplexer on every bit.
   The notice and transmit FIFOs are written in core regions that are shut in idle, where row gates
-  would lower only the full-load power, so they have none unless the power budget asks for them.
+  lower only the full-load power. The notice FIFOs have them for their area, and the transmit FIFO
+  has none unless the power budget leaves room for them (see Power).
   Synthesis gates only register banks outside ``core_clk`` by itself, so there the row gates would
   also remove the enable logic of every storage bit (:doc:`../runs/fifo_storage`).
 
@@ -603,13 +604,12 @@ idle. Row gates there lower only the full-load figure and remove the storage's e
      - 22,300 um2 less (0.55 points)
      - 19.0%
 
-Neither is made now. The transmit FIFO gates alone take the estimate over 18%, and the notice FIFO
-gates would spend half of a margin that is smaller than the uncertainty of the trees, for 0.15
-points of area. The area is not needed from them: the floorplan must come down by 0.74 points
-(57.74% to 57%), and sharing the reset handshakes removes about 570 registers, 36,000 um2 or 0.9
-points. They will be made once a measured run after the gating leaves room for them, that is
-idle power at most 18% of the full load less their saving (2.2 mW for the notice FIFOs, 5.5 mW for
-the transmit FIFO).
+The notice FIFO gates are made and the transmit FIFO gates are not. The transmit FIFO gates alone
+take the estimate over 18%. The floorplan must come down from 57.74% to 57%, and with the shared
+reset halves of the port slices and fewer read-select copies synthesis (synth-5) still placed at
+57.11%, so the 6,100 um2 of the notice FIFO gates are needed, at 0.5 points of the estimated ratio.
+The transmit FIFO gates will be made only once a measured run after the gating leaves room for
+them, that is idle power at most 18% of the full load less 5.5 mW.
 
 Floorplan
 ---------

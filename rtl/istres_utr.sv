@@ -111,9 +111,9 @@ module istres_utr #(
 
   import istres_pkg::*;
 
-  // The notice FIFOs are written in the tunnel regions, which are shut in
-  // idle, so their row gates would lower only the full-load power.
-  localparam bit NOTICE_ROW_GATES = 1'b0;
+  // Row gates on the notice FIFOs lower only the full-load power, since the
+  // tunnel regions are shut in idle, but the floorplan needs their area.
+  localparam bit NOTICE_ROW_GATES = 1'b1;
 
   // resets
   // Each domain has its own reset synchroniser, and hclk takes hreset_n
