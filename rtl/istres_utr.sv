@@ -1172,7 +1172,6 @@ module istres_utr #(
     .scan_en           (scan_en),
     .core_raw_rst_n    (core_rst_n),
     .link_rx_raw_rst_n (link_rx_rst_n),
-    .scan_en           (scan_en),
     .pcs_rx_data       (pcs_rx_data),
     .pcs_rx_ctrl       (pcs_rx_ctrl),
     .pcs_rx_valid      (pcs_rx_valid),
