@@ -202,9 +202,9 @@ Through port
 The neighbouring link block on ``thru_in_`` and ``thru_out_`` must keep to the limits of
 :doc:`interface` (Through port), repeated here because they bind the chip:
 
-* Our ``thru_in_ready`` can stay low for up to 642 core cycles (5.6 us) in a row while all four
-  tunnels send, with ``DRR_QUANTUM`` at its reset value of 134 or more. A smaller quantum makes
-  the wait longer.
+* Our ``thru_in_ready`` can stay low for up to 165 core cycles (1.4 us) in a row, the time of one
+  tunnel frame and its wait for room in the transmit FIFO, however many tunnels send, with
+  ``DRR_QUANTUM`` at its reset value of 134 or more. A smaller quantum makes the wait longer.
 * The neighbour's ``thru_out_ready`` must not stay low for more than 25 core cycles in a row inside
   a frame, and must take words at least at the link's rate on average. Beyond that our receiver
   cuts the frame with a bad CRC.

@@ -214,13 +214,22 @@ the limit below.
 Waits on the through port
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Through frames from ``thru_in_`` share the link with the four tunnels by deficit round robin, and the
-through path holds only four words. A frame that arrives just after the mux's turn has passed the
-through source therefore waits for one frame of each tunnel, and ``thru_in_ready`` stays low
-meanwhile. With every tunnel holding a 512-byte frame, each of those takes 135 link words (its start
-word, 133 words and the CRC word), or 155 core cycles, because the link paces them. With the drain of
-the through frame ahead of them, ``thru_in_ready`` stays low for at most 642 core cycles (5.6 us) in
-a row, as long as ``DRR_QUANTUM`` is 134 or more. The neighbour must keep to these limits:
+Through frames from ``thru_in_`` share the link with the four tunnels, and the through path holds
+only four words. The mux serves the through source whenever a frame ends and a through word is
+waiting, except right after another through frame while a tunnel has a frame ready. A through word
+therefore waits behind at most one tunnel frame, and ``thru_in_ready`` stays low meanwhile.
+
+The longest wait follows a through frame that has filled the transmit FIFO. The mux feeds through
+words while at least 4 entries are free and may have three more on their way, so as little as one
+entry can be left when the free count shows the last of them, 2 cycles after that word moved. The
+tunnel frame that takes the next slot starts only with 24 entries free, and the link needs 230 ns,
+or 27 core cycles, to drain the other 23. From its start the tunnel frame holds the mux for 136
+cycles: the start itself, the grant register and the tunnel's own register ahead of its first word,
+and 133 words.
+The mux turns to the through source in the next cycle, while the framer writes the CRC word, and
+``thru_in_ready`` follows as many cycles later as it fell after the last through word. So
+``thru_in_ready`` stays low for at most 2 + 27 + 136 = 165 core cycles (1.4 us) in a row, as long
+as ``DRR_QUANTUM`` is 134 or more. The neighbour must keep to these limits:
 
 .. list-table::
    :header-rows: 1
@@ -238,9 +247,11 @@ a row, as long as ``DRR_QUANTUM`` is 134 or more. The neighbour must keep to the
      - the receiver cuts the frame (below)
 
 The figures come from ``tests/thru_ready/run.sh``. It runs the mux, framer and through path with
-four tunnels that always hold a 133-word frame, which gives the 642 cycles, and 165, 325 and 483
-cycles with one, two and three such tunnels. A ``DRR_QUANTUM`` below 134 makes the through source
-wait for more rounds, 678 cycles at 16 and 1,283 at 1. It also runs the receiver and through path on
+one to four tunnels that always hold a 133-word frame, and the neighbour sending 134-word through
+frames back to back. The longest wait is 160 cycles with any number of busy tunnels, where the
+transmit FIFO had 5 free entries at the end of the through frame, not 1. A ``DRR_QUANTUM`` below
+134 makes the turn pass the tunnels several times to build up their credit, and the wait grows to
+170 cycles at 16 and 666 at 1. It also runs the receiver and through path on
 a stream of back-to-back through frames, where a single stall of ``thru_out_ready`` cut a frame at 28
 core cycles and never at 27 or less, over eight starting phases. Note that a neighbour built like
 this block breaks the ``thru_out_ready`` rule while its tunnels are busy. Between two such blocks,

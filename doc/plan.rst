@@ -62,8 +62,8 @@ Units
    * - ``packet_mux``
      - ``u_packet_mux``
      - ``core_clk`` behind ``u_cg_link``
-     - deficit round robin over the four tunnels and the through path, end of a through frame
-       whose source stops
+     - deficit round robin over the four tunnels, the through path served after every tunnel
+       frame, end of a through frame whose source stops
    * - ``framer``
      - ``u_framer``
      - ``core_clk`` behind ``u_cg_link``, then ``link_tx_clk``

@@ -1,10 +1,12 @@
-// Deficit round robin over the four tunnels (sources 0 to 3) and the through
-// path (source 4). The turn visits each source in order, adds the quantum once
-// per visit, and serves whole frames while the head frame fits the deficit. A
+// Deficit round robin over the four tunnels, with the through path served
+// between frames. Whenever a frame ends and a through word is waiting, the
+// through frame goes next, unless the frame that ended was itself a through
+// frame and a tunnel has one ready, so the through source never waits behind
+// more than one tunnel frame and the tunnels keep every other frame slot. A
 // tunnel frame starts only with room for it in the transmit FIFO and then moves
 // one word per cycle, while through words move one at a time under ready. A
-// through frame whose words stop coming is ended on the link with a bad CRC, and
-// the rest of it is dropped when it turns up.
+// through frame whose words stop coming is ended on the link with a bad CRC,
+// and the rest of it is dropped when it turns up.
 module packet_mux
   import istres_pkg::*;
 (
@@ -38,8 +40,6 @@ module packet_mux
   output logic             thru_stopped
 );
 
-  localparam logic [2:0] THRU_SOURCE = 3'd4;
-
   // A 134-word frame gains at most 20 entries in the transmit FIFO while it is
   // written, so 24 free entries leave room for the words still in flight.
   localparam logic [5:0] FRAME_ROOM = 6'd24;
@@ -51,14 +51,15 @@ module packet_mux
   logic [3:0]       request_q;
   logic [3:0][7:0]  length_q;
   logic [3:0][8:0]  tunnel_deficit;
-  logic signed [9:0] thru_deficit;
 
-  logic [2:0] turn;
+  logic [1:0] turn;
   logic       visited;
   logic       sending;
+  logic       thru_slot;
   logic       first_pending;
   logic       thru_in_frame;
   logic       thru_offer;
+  logic       thru_first;
   logic       thru_gap;
   logic       source_stop;
   logic       dropping;
@@ -66,16 +67,14 @@ module packet_mux
   logic       drop_move;
   logic [7:0] gap_count;
 
-  logic [1:0] tunnel_index;
   logic       at_thru;
+  logic       choosing;
   logic [8:0] tunnel_credit;
   logic       tunnel_fits;
   logic       room;
-  logic signed [9:0] thru_credit;
 
   logic start_tunnel;
   logic start_thru;
-  logic wait_room;
   logic advance;
   logic tunnel_move;
   logic thru_move;
@@ -93,34 +92,36 @@ module packet_mux
     end
   end
 
-  // source under the turn
-  assign at_thru      = (turn == THRU_SOURCE);
-  assign tunnel_index = turn[1:0];
+  // source for the next frame
+  // thru_slot tells whether the last frame started was a through frame. A
+  // tunnel that fits but finds no room holds the turn, and a through frame
+  // may still go ahead of it.
+  assign thru_offer = thru_valid && !dropping;
+  assign thru_first = thru_offer && !(thru_slot && (|request_q));
+  assign at_thru    = sending ? thru_slot : thru_first;
+  assign choosing   = !sending && !thru_first;
 
-  assign tunnel_credit = visited ? tunnel_deficit[tunnel_index]
-                                 : tunnel_deficit[tunnel_index] + 9'(drr_quantum);
-  assign thru_credit   = visited ? thru_deficit
-                                 : thru_deficit + $signed({2'b00, drr_quantum});
-  assign thru_offer    = thru_valid && !dropping;
-  assign tunnel_fits   = ({1'b0, length_q[tunnel_index]} <= tunnel_credit);
+  // tunnel under the turn
+  assign tunnel_credit = visited ? tunnel_deficit[turn]
+                                 : tunnel_deficit[turn] + 9'(drr_quantum);
+  assign tunnel_fits   = ({1'b0, length_q[turn]} <= tunnel_credit);
   assign room          = (free_words >= FRAME_ROOM);
 
   // arbitration
-  assign start_tunnel = !sending && !at_thru && request_q[tunnel_index] && tunnel_fits && room;
-  assign wait_room    = !sending && !at_thru && request_q[tunnel_index] && tunnel_fits && !room;
-  assign start_thru   = !sending && at_thru && thru_offer && (thru_credit > 0);
-  assign advance      = !sending && !start_tunnel && !wait_room && !start_thru;
+  assign start_tunnel = choosing && request_q[turn] && tunnel_fits && room;
+  assign start_thru   = !sending && thru_first;
+  assign advance      = choosing && !(request_q[turn] && tunnel_fits);
 
-  assign tunnel_move  = sending && !at_thru && tx_valid[tunnel_index];
-  assign thru_move    = sending && at_thru && thru_valid && thru_ready;
-  assign finish       = (tunnel_move && tx_last[tunnel_index]) || (thru_move && thru_last);
+  assign tunnel_move  = sending && !thru_slot && tx_valid[turn];
+  assign thru_move    = sending && thru_slot && thru_valid && thru_ready;
+  assign finish       = (tunnel_move && tx_last[turn]) || (thru_move && thru_last);
   assign sending_next = start_tunnel || start_thru || (sending && !finish && !source_stop);
 
   // source stop
   // Words that come after the stop belong to the cut frame, or to the first
   // frame of a neighbour that was reset. Both are dropped up to their last
   // word, and the end-to-end replay recovers them.
-  assign thru_gap      = sending && at_thru && !thru_valid;
+  assign thru_gap      = sending && thru_slot && !thru_valid;
   assign source_stop   = thru_gap && (gap_count == GAP_LIMIT - 8'd1);
   assign drop_move     = dropping && thru_valid && thru_ready;
   assign dropping_next = source_stop || (dropping && !(drop_move && thru_last));
@@ -141,15 +142,19 @@ module packet_mux
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn    <= '0;
-      visited <= 1'b0;
-      sending <= 1'b0;
+      turn      <= '0;
+      visited   <= 1'b0;
+      sending   <= 1'b0;
+      thru_slot <= 1'b0;
     end else begin
       sending <= sending_next;
+      if (start_tunnel || start_thru) begin
+        thru_slot <= start_thru;
+      end
       if (advance) begin
-        turn    <= at_thru ? 3'd0 : turn + 3'd1;
+        turn    <= turn + 2'd1;
         visited <= 1'b0;
-      end else if (!sending) begin
+      end else if (choosing) begin
         visited <= 1'b1;
       end
     end
@@ -159,19 +164,14 @@ module packet_mux
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tunnel_deficit <= '0;
-      thru_deficit   <= '0;
-    end else if (!sending && !at_thru) begin
-      if (!request_q[tunnel_index]) begin
-        tunnel_deficit[tunnel_index] <= '0;
+    end else if (choosing) begin
+      if (!request_q[turn]) begin
+        tunnel_deficit[turn] <= '0;
       end else if (start_tunnel) begin
-        tunnel_deficit[tunnel_index] <= tunnel_credit - 9'(length_q[tunnel_index]);
+        tunnel_deficit[turn] <= tunnel_credit - 9'(length_q[turn]);
       end else begin
-        tunnel_deficit[tunnel_index] <= tunnel_credit;
+        tunnel_deficit[turn] <= tunnel_credit;
       end
-    end else if (!sending) begin
-      thru_deficit <= thru_offer ? thru_credit : '0;
-    end else if (thru_move) begin
-      thru_deficit <= thru_deficit - 10'sd1;
     end
   end
 
@@ -184,7 +184,7 @@ module packet_mux
       thru_in_frame <= 1'b0;
       busy          <= 1'b0;
     end else begin
-      tx_grant      <= start_tunnel ? 4'(1 << tunnel_index) : 4'd0;
+      tx_grant      <= start_tunnel ? 4'(1 << turn) : 4'd0;
       thru_ready    <= (sending_next && at_thru && framer_ready) || dropping_next;
       first_pending <= start_tunnel || (first_pending && !tunnel_move);
       if (thru_move) begin
@@ -205,14 +205,14 @@ module packet_mux
       out_needs_crc <= 1'b0;
     end else begin
       out_valid     <= tunnel_move || thru_move;
-      out_last      <= at_thru ? thru_last : tx_last[tunnel_index];
-      out_start     <= at_thru ? !thru_in_frame : first_pending;
-      out_needs_crc <= !at_thru;
+      out_last      <= thru_slot ? thru_last : tx_last[turn];
+      out_start     <= thru_slot ? !thru_in_frame : first_pending;
+      out_needs_crc <= !thru_slot;
     end
   end
 
   always_ff @(posedge clk) begin
-    out_data <= at_thru ? thru_data : tx_data[tunnel_index];
+    out_data <= thru_slot ? thru_data : tx_data[turn];
   end
 
 endmodule

@@ -980,8 +980,8 @@ module istres_utr_tb;
     end
 
   // Longest run of core cycles with a word offered on thru_in and thru_in_ready low. The
-  // interface bounds it by the rest of a tunnel frame and the wait for 24 free transmit words.
-  localparam int THRU_IN_READY_LOW_BOUND = 154;
+  // interface bounds it by one tunnel frame and its wait for 24 free transmit words.
+  localparam int THRU_IN_READY_LOW_BOUND = 165;
 
   bit  thru_in_measure;
   int  thru_in_wait;

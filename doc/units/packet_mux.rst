@@ -2,8 +2,9 @@ packet_mux
 ~~~~~~~~~~
 
 The packet mux picks the next frame for the link from five sources: the four tunnels (sources 0 to
-3) and the through path (source 4). It shares the link among them by deficit round robin, and
-passes the words of the chosen frame to the framer, one per cycle, from a single output register.
+3) and the through path (source 4). The tunnels share the link by deficit round robin, and the
+through path gets the slot after every tunnel frame when it has a word waiting. The mux passes the
+words of the chosen frame to the framer, one per cycle, from a single output register.
 A through frame whose source stops in mid-frame is ended on the link after 192 cycles. The mux runs
 on the link region's gated core clock (``u_cg_link``).
 
@@ -59,20 +60,26 @@ The per-tunnel buses are packed arrays indexed by tunnel, so ``tx_length[N]`` is
 Arbitration
 ^^^^^^^^^^^
 
-A turn pointer visits the sources in the order 0, 1, 2, 3, 4 and back to 0. On the first cycle of a
-visit to a source that has work, ``drr_quantum`` is added to its deficit counter. The mux then serves
-the source as long as it fits:
+Each time the link is free for a new frame, the mux first looks at the through source. A through
+frame goes next when the through path offers a word, unless the frame that went last was also a
+through frame and some tunnel has ``tx_request`` set. In that case, and whenever no through word
+waits, the slot goes to the tunnels. A register (``thru_slot``) holds the kind of the last frame
+started. Through frames therefore take at most every other slot while the tunnels have work, and
+follow one another without a gap while the tunnels are idle. Transit traffic goes first, as is
+usual on a ring, so the neighbour never waits for more than one tunnel frame.
 
-* A tunnel fits when ``tx_length`` is at most its deficit. The mux grants the frame, subtracts its
-  length and, when the frame has ended, looks at the same tunnel again.
-* The through source fits while its deficit is above zero. A through frame is charged one per word
-  moved, so its deficit can go below zero and the debt carries into the next round.
+Among themselves the tunnels keep a deficit round robin. A turn pointer visits them in the order
+0, 1, 2, 3 and back to 0. On the first cycle of a visit to a tunnel with a request, ``drr_quantum``
+is added to its deficit counter. The tunnel fits when ``tx_length`` is at most its deficit. The mux
+then grants the frame, subtracts its length and, when the frame has ended (and a through frame has
+gone, if one was waiting), looks at the same tunnel again. When the tunnel does not fit, its
+remaining deficit is kept and the turn moves on. A tunnel without a request at its visit has its
+deficit cleared, so an idle tunnel does not build up credit. Each visit without a grant takes one
+cycle. A through frame does not move the turn, so the round goes on where it stopped. With the
+reset quantum of 134, a tunnel sends one frame of up to 134 words per round.
 
-When the source does not fit, its remaining deficit is kept and the turn moves on. A source that
-has no work at its visit (``tx_request`` low, or ``thru_valid`` low) has its deficit cleared, so an
-idle source does not build up credit. Each visit without a grant takes one cycle, so a full round
-with nothing to send takes five cycles. With the reset quantum of 134, a tunnel sends one frame of
-up to 134 words per round.
+Through frames carry no deficit. Their share is set by the alternation alone, so with every source
+backlogged the through path gets half the frame slots and each tunnel an eighth.
 
 ``tx_request`` and ``tx_length`` are registered on entry, and the grant is registered again, so a
 request seen in cycle r is granted in cycle r + 2 at the earliest. The tunnel must hold
@@ -107,11 +114,12 @@ cycle before, and moves one word per cycle for which ``thru_valid`` and ``thru_r
 first word after a ``thru_last`` has ``out_start``, and ``out_needs_crc`` is 0. A through frame is
 never split. Once its first word has moved, the mux stays with the through source until
 ``thru_last``, even when ``thru_valid`` drops in between (the PCS then sends idle words inside the
-frame) or the deficit runs out. Only a source that stops ends it early (below).
+frame). Only a source that stops ends it early (below).
 
-The through source waits its turn like a tunnel. A through frame whose first word arrives just
-after the turn has left source 4 waits for one frame from each tunnel that has one, so the through
-path fills and ``thru_in_ready`` stays low meanwhile. :doc:`interface` gives the longest such wait.
+A through word that arrives just after a tunnel frame has started waits for the rest of that
+frame, and one that arrives during a through frame waits for that frame and one tunnel frame with
+its wait for room. The through path fills meanwhile and ``thru_in_ready`` stays low.
+:doc:`interface` gives the longest such wait, 165 core cycles.
 
 Source stop
 ^^^^^^^^^^^
@@ -121,14 +129,14 @@ would hold back all four tunnels. The mux therefore counts the cycles in a row i
 open through frame and ``thru_valid`` is 0. In the 192nd such cycle, the receiver's limit for the
 same case, it ends the frame:
 
-* the frame is closed, ``sending`` falls and the turn moves on in the next cycle
+* the frame is closed, ``sending`` falls and the tunnels get the next slot
 * ``out_cut`` pulses, and the framer writes the complement of the correct CRC of the words sent as
   the frame's last word, so the frame fails its check at the next hop
 * ``thru_stopped`` pulses once, which ``THRU_TRUNCATED`` and its interrupt bit count
 
 From then on the mux drops every word that the through path offers, with ``thru_ready`` held at 1,
-up to and including the next word with ``thru_last``, and only then takes the through source into
-the round again. The words dropped are the rest of the cut frame if the source was only slow, or the
+up to and including the next word with ``thru_last``, and only then offers the through source a
+slot again. The words dropped are the rest of the cut frame if the source was only slow, or the
 first frame of a neighbour that was reset, which loses one more frame that way. The end-to-end
 replay of the tunnel at the far zone recovers both. Gaps inside a healthy frame stay far below the
 limit (:doc:`interface`, Through port).
@@ -148,9 +156,9 @@ Registers
      - Reset
      - Description
    * - turn
-     - 3
+     - 2
      - 0
-     - source under the turn pointer
+     - tunnel under the turn pointer
    * - visited
      - 1
      - 0
@@ -158,15 +166,15 @@ Registers
    * - sending
      - 1
      - 0
-     - a frame of the source under the turn is in progress
+     - a frame is in progress
+   * - thru_slot
+     - 1
+     - 0
+     - the last frame started (the one in progress while ``sending``) is a through frame
    * - tunnel deficit (x4)
      - 9
      - 0
      - unsigned, at most 255 plus the quantum
-   * - through deficit
-     - 10
-     - 0
-     - two's complement, from -512 to 511
    * - gap count
      - 8
      - 0
@@ -185,21 +193,21 @@ Corner cases
    * - Case
      - Behaviour
    * - ``drr_quantum`` is 0
-     - no source ever fits and nothing is sent, so the register must not be written with 0
+     - no tunnel ever fits, and after the first through frame nothing more is sent while a tunnel
+       has a request, so the register must not be written with 0
    * - the granted frame is shorter than ``tx_length`` (a restart in the tunnel)
      - the frame ends on ``tx_last``, and the deficit is charged with ``tx_length``
    * - ``free_words`` below 24 at a tunnel's visit
-     - the turn stays at the tunnel, with the quantum added once, until there is room
+     - the turn stays at the tunnel, with the quantum added once, until there is room. A through
+       word that arrives meanwhile goes first, if the last frame was a tunnel frame
    * - ``framer_ready`` low while serving the through source
      - ``thru_ready`` is 0 and the mux waits
-   * - through frame longer than 512 words
-     - the through deficit wraps once, which costs fairness in that round only
    * - ``thru_valid`` low for 192 cycles inside a through frame
      - the frame is ended with a bad CRC and counted, and its rest is dropped (Source stop)
 
 Reset
 ^^^^^
 
-``rst_n`` clears the turn to source 0, every deficit, the request registers, ``tx_grant``,
+``rst_n`` clears the turn to tunnel 0, ``thru_slot``, every deficit, the request registers, ``tx_grant``,
 ``thru_ready``, ``out_valid``, ``busy``, the gap count, the dropping flag, ``out_cut`` and
 ``thru_stopped``. ``out_data`` has no reset.

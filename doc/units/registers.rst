@@ -34,7 +34,7 @@ writes, and writes to read-only registers are ignored with an OKAY response.
      - ``DRR_QUANTUM``
      - RW
      - ``0x0000_0086``
-     - ``[7:0]`` words added to a backlogged mux source's deficit each round (134)
+     - ``[7:0]`` words added to a backlogged tunnel's deficit in the mux each round (134)
    * - ``0x010``
      - ``STATUS``
      - RO
