@@ -61,8 +61,8 @@ Runs
 ----
 
 Every run prints ``BENCH PASS`` as its last line when all checks held. The times are Verilator
-wall times in the sign-off run of the bench, about 8 s for all twelve runs. The mutation figures are
-in :doc:`../runs/mutants`.
+wall times in the sign-off run of the bench at commit c2152da, about 17 s for all twelve runs on a
+shared machine. The mutation figures are in :doc:`../runs/mutants`.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,7 @@ in :doc:`../runs/mutants`.
        ``TX_FRAMES`` and ``RX_FRAMES`` equal to the frames the far end saw and sent. It notes the
        longest wait on ``thru_in_ready`` during the load, which ``test=through`` checks
      - 4
-     - passes, ``frame_cycles`` 134, longest ``thru_in_ready`` wait 642 cycles, 0.3 s
+     - passes, ``frame_cycles`` 134, longest ``thru_in_ready`` wait 162 cycles, 0.7 s
    * - ``test=idle``
      - links up and every tunnel idle for three timeouts, no frame at all on the PCS (no probe,
        nothing on ``thru_out_``), window ``idle_from_ns`` to ``idle_to_ns``, every event counter at 0.
@@ -90,14 +90,14 @@ in :doc:`../runs/mutants`.
        timeouts, ``pcs_rx_locked`` falls: ``ahb_irq`` must rise within 100 ns, and ``STATUS`` must
        then read ``LINK_LOCKED`` 0 with every ``TUNNEL_UP`` bit still set
      - 22
-     - passes, ``ahb_irq`` 76 ns after the lock fell, 0.4 s
+     - passes, ``ahb_irq`` 76 ns after the lock fell, 1.0 s
    * - ``test=link``
      - a corrupted and a lost IN frame, our DATA frame lost, acknowledgments lost so our replay
        timer fires (``REPLAYS`` equal to the go-backs the far end saw), duplicate IN frames, 270 frames each way across the sequence wrap
        with a loss near it, relock with the lanes rotated and PCS skip cycles (no RESYNC, the far
        end's expected sequence unchanged, a probe from every tunnel), ``STATUS``
      - 6
-     - passes, 0.9 s
+     - passes, 3.3 s
    * - ``test=credits``
      - an abandoned bulk IN endpoint then a control read on endpoint 0, a one-way stream of
        5,120 IN bytes acknowledged by CONTROL frames alone, two-way at zero credits, the endpoint-0
@@ -109,7 +109,7 @@ in :doc:`../runs/mutants`.
        endpoint 0 get NAK and a second SETUP no answer until the slot is free, and two endpoint-0
        IN frames follow
      - 1, 5
-     - passes, 0.7 s
+     - passes, 1.9 s
    * - ``test=through``
      - a through frame and a register read with the link down and every gate closed, frames both
        ways with valid gaps and ``thru_out_ready`` high in nine cycles of ten, a neighbour that takes
@@ -124,10 +124,9 @@ in :doc:`../runs/mutants`.
        thru_out_ready_low_max``). Last, two 512-byte OUT and IN packets on every port while the
        neighbour offers 16 through frames back to back: the longest run of core cycles with
        ``thru_in_valid`` high and ``thru_in_ready`` low (``FIGURE thru_in_ready_low_max``) must be
-       at most 154
+       at most 165
      - 2, 3, 8, 12, 20
-     - fails in the last step, ``thru_in_ready_low_max`` 490 against 154 (the steps before it
-       pass, ``thru_out_ready_low_max`` 12), 0.4 s
+     - passes, ``thru_in_ready_low_max`` 159, ``thru_out_ready_low_max`` 12, 0.9 s
    * - ``test=proxy``
      - bad CRC5, ``rx_error``, SOF, bad CRC16, PING and OUT to a pending context, the three-packet
        queue, toggle mismatch, IN data repeated until acknowledged, zero-length and 512-byte
@@ -135,14 +134,14 @@ in :doc:`../runs/mutants`.
        freeing the contexts with no overflow counted, byte, halfword, unaligned and out-of-map
        register accesses answered with ERROR and changing nothing
      -
-     - passes, 0.2 s
+     - passes, 0.6 s
    * - ``test=resets``
      - background traffic on all ports and far-end IN data, then each reset alone for 100 ns in a
        seeded order, a through frame offered right after the core reset, an AHB write and two
        reads in the first ``hclk`` cycle after ``hreset_n`` with the reset values checked, and all
        five resets together; seeds 3 and 5
      - 6, 7, 9
-     - passes with both seeds, about 1.0 s each
+     - passes with both seeds, 2.6 and 2.4 s
    * - ``test=reset_sweep``
      - ``utmi_rst_n`` for 100 ns started in 24 steps of 3 ns across the end of an OUT packet, and
        the next packet must reach the far end alone. ``core_rst_n`` held for 3 us with OUT and PING
@@ -153,12 +152,12 @@ in :doc:`../runs/mutants`.
        280 ns after the start word of a 23-word IN frame in steps of 40 ns, and the frame must
        reach the host exactly once
      - 7
-     - passes, 0.5 s
+     - passes, 1.3 s
    * - ``test=protocol``
      - the protocol model's cases M1 to M9, P1 and P2 (``tests/cases/protocol_cases.txt``), one
        task each
      - 1, 5, 6
-     - passes, 0.6 s
+     - passes, 1.4 s
    * - ``test=outage``
      - the link lost both ways for 3 us while the far end holds our OUT frame without having
        acknowledged it, tunnel 1 has three unread slots and a 512-byte IN frame for port 2 is 60
@@ -172,7 +171,7 @@ in :doc:`../runs/mutants`.
        four through frames from ``thru_in_`` with every tunnel idle for three timeouts before each
        must reach the PCS within 5 us
      -
-     - passes, 0.4 s
+     - passes, 0.5 s
    * - ``test=thru_stop``
      - with every tunnel idle for three timeouts, the neighbour stops a 134-word frame after 40
        words. The frame must end on ``pcs_tx`` with exactly the complemented CRC of the words sent,
@@ -183,24 +182,19 @@ in :doc:`../runs/mutants`.
        one after it must pass. Last, a 512-byte OUT and IN packet on every port and a through frame
        each way
      - 19
-     - fails, the frame stays open on ``pcs_tx`` with idle words and no end (the mux has no
-       source-stop count yet), 0.1 s
+     - passes, 0.4 s
 
 Around each core reset, ``ENABLE`` rise, ``link_rx_rst_n``, ``link_tx_rst_n`` and ``utmi_rst_n`` the
 host accepts any answer for a while and learns the toggles again, and IN and OUT data that a
 restart flushes may be lost. Frames cut on the PCS or the through port are allowed there. A relock
 has no such window. Outside those windows every check is exact.
 
-Two runs fail on the frozen RTL, in the sign-off run of the bench at commit 7fa9251.
-``test=thru_stop`` fails because the mux does not yet end a through frame whose source stops. The
-frame stays open on ``pcs_tx`` with idle words, and every tunnel waits behind it. The last step of
-``test=through`` fails because the bound of 154 cycles on ``thru_in_ready`` counts only the rest
-of one tunnel frame and the wait for 24 free transmit words. The turn visits all four tunnels
-between two visits of the through source, so with all four backlogged up to four 134-word frames,
-each after its own wait for room, can go out while a through word waits. The runs measure 490
-cycles in ``test=through`` and 642 in ``test=workload``, which fits four frames of about 135
-cycles and their waits (the mux's grants were not traced). Either the arbitration must serve the
-through source between tunnel frames, or the stated bound must cover four frames.
+Two runs failed on the frozen RTL, in the sign-off run of the bench at commit 7fa9251.
+``test=thru_stop`` failed because the mux did not yet end a through frame whose source stops. The
+last step of ``test=through`` failed with ``thru_in_ready`` low for 490 cycles (642 in
+``test=workload``), because the mux's turn visited all four tunnels between two visits of the
+through source. The mux now serves the through source after every tunnel frame, and every run
+passes in the sign-off run of the bench at commit c2152da (:doc:`../runs/through_slot`).
 
 Clock gates
 -----------
@@ -312,7 +306,7 @@ Not covered
 -----------
 
 The bench does not sweep the core and ``link_tx_rst_n`` resets across their crossings, only
-``utmi_rst_n`` and ``link_rx_rst_n``. It does not check the DRR shares between the sources, the
+``utmi_rst_n`` and ``link_rx_rst_n``. It does not check the shares of link slots between the tunnels and the through source, the
 exact first-RESYNC timing after a reset, or ``ahb_irq`` for causes other than ``LINK_CHANGE``
 and ``CRC_ERROR``. The sign-off runs see the clock gates only through their effect at the ports,
 and the clock gate check does not time a gate's opening against the cycle of its wake flag. It

@@ -4,6 +4,12 @@ Mutation runs
 Current run
 -----------
 
+At commit c2152da, after the merge of the clock gates and FIFO row gates and the change of the mux's
+arbitration, ``signoff run signoff/istres_utr.toml --only coverage,mutants -j 3`` (678 s) caught 25
+of 30 general mutants and 16 of 20 in control logic, so the general bar is missed by one. The mux's
+survivor below went with the old arbitration, and two new survivors came with the gate and FIFO
+changes (:doc:`through_slot`). The rest of this section is the run before those changes.
+
 With all eleven bench runs passing, ``signoff run signoff/istres_utr.toml --only
 design,bench,mutants -j 4`` (default draw, 411 s for the mutants on four threads) caught 26 of 30
 general mutants and 16 of 20 in control logic, against bars of 26 and 14. The bench itself took

@@ -224,3 +224,12 @@ Area is standard-cell area without fill. Each row names the record that explains
      -
      -
      - :doc:`power_breakdown`
+   * - synth-mux, through source after every tunnel frame (c2152da)
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 1,190,401 (59,273 cells)
+     - :doc:`through_slot`
