@@ -112,6 +112,10 @@ module gate_dual_receiver;
     end
   end
 
+  // scan_en also opens the receive FIFO's row gates, which would then write every row on every
+  // edge, so the open copy keeps their test enable low and only its receiver gate is held open.
+  initial force g_dut[1].u_receiver.u_receive_fifo.test_enable = 1'b0;
+
   int seed;
   initial begin
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
