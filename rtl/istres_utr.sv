@@ -155,6 +155,12 @@ module istres_utr #(
   );
 
   // clocks and gate control
+  // clk_proxy is the gated clock of each proxy. The utmi_clk sides of its
+  // slice's FIFOs and port B of its prefetch macro run on it, and only their
+  // synchronisers and the slice's reset handshake flags stay on utmi_clk.
+  // The handshake's clear reaches the proxy as tunnel_in_reset, which opens
+  // the gate, so the slice's pointers are cleared on clk_proxy.
+  logic [3:0]       clk_proxy;
   logic [3:0]       clk_tunnel;
   logic             clk_link;
   logic             clk_regs;
@@ -269,6 +275,7 @@ module istres_utr #(
     .rst_n            (utmi_rst_sync_n),
     .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[0]),
+    .clk_gated        (clk_proxy[0]),
     .tx_data          (utmi0_tx_data),
     .tx_valid         (utmi0_tx_valid),
     .tx_ready         (utmi0_tx_ready),
@@ -300,7 +307,7 @@ module istres_utr #(
   // port 0 crossing resets, shared by its three FIFOs
   crossing_reset u_slice0_utmi_reset (
     .clk            (utmi_clk),
-    .local_clk      (utmi_clk),
+    .local_clk      (clk_proxy[0]),
     .rst_n          (utmi_rst_sync_n),
     .peer_raw_rst_n (core_rst_n),
     .clearing       (utmi_clearing[0]),
@@ -336,7 +343,7 @@ module istres_utr #(
     .ROW_GATES  (1'b1)
   ) u_ingress_fifo0 (
     .test_enable   (scan_en),
-    .wr_clk        (utmi_clk),
+    .wr_clk        (clk_proxy[0]),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
     .wr_clear      (utmi_clear[0]),
@@ -370,7 +377,7 @@ module istres_utr #(
     .wr_valid      (notice_wr_valid[0]),
     .wr_data       (notice_wr_data[0]),
     .wr_ready      (notice_wr_ready[0]),
-    .rd_clk        (utmi_clk),
+    .rd_clk        (clk_proxy[0]),
     .rd_sync_clk   (utmi_clk),
     .rd_rst_n      (utmi_rst_sync_n),
     .rd_clear      (utmi_clear[0]),
@@ -390,7 +397,7 @@ module istres_utr #(
     .ROW_GATES  (1'b1)
   ) u_free_fifo0 (
     .test_enable   (scan_en),
-    .wr_clk        (utmi_clk),
+    .wr_clk        (clk_proxy[0]),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
     .wr_clear      (utmi_clear[0]),
@@ -468,7 +475,7 @@ module istres_utr #(
     .write_a (pref_write[0]),
     .addr_a  (pref_addr[0]),
     .wdata_a (pref_wdata[0]),
-    .clk_b   (utmi_clk),
+    .clk_b   (clk_proxy[0]),
     .read_b  (pref_read[0]),
     .addr_b  (pref_read_addr[0]),
     .rdata_b (pref_rdata[0])
@@ -482,6 +489,7 @@ module istres_utr #(
     .rst_n            (utmi_rst_sync_n),
     .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[1]),
+    .clk_gated        (clk_proxy[1]),
     .tx_data          (utmi1_tx_data),
     .tx_valid         (utmi1_tx_valid),
     .tx_ready         (utmi1_tx_ready),
@@ -513,7 +521,7 @@ module istres_utr #(
   // port 1 crossing resets, shared by its three FIFOs
   crossing_reset u_slice1_utmi_reset (
     .clk            (utmi_clk),
-    .local_clk      (utmi_clk),
+    .local_clk      (clk_proxy[1]),
     .rst_n          (utmi_rst_sync_n),
     .peer_raw_rst_n (core_rst_n),
     .clearing       (utmi_clearing[1]),
@@ -549,7 +557,7 @@ module istres_utr #(
     .ROW_GATES  (1'b1)
   ) u_ingress_fifo1 (
     .test_enable   (scan_en),
-    .wr_clk        (utmi_clk),
+    .wr_clk        (clk_proxy[1]),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
     .wr_clear      (utmi_clear[1]),
@@ -583,7 +591,7 @@ module istres_utr #(
     .wr_valid      (notice_wr_valid[1]),
     .wr_data       (notice_wr_data[1]),
     .wr_ready      (notice_wr_ready[1]),
-    .rd_clk        (utmi_clk),
+    .rd_clk        (clk_proxy[1]),
     .rd_sync_clk   (utmi_clk),
     .rd_rst_n      (utmi_rst_sync_n),
     .rd_clear      (utmi_clear[1]),
@@ -603,7 +611,7 @@ module istres_utr #(
     .ROW_GATES  (1'b1)
   ) u_free_fifo1 (
     .test_enable   (scan_en),
-    .wr_clk        (utmi_clk),
+    .wr_clk        (clk_proxy[1]),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
     .wr_clear      (utmi_clear[1]),
@@ -681,7 +689,7 @@ module istres_utr #(
     .write_a (pref_write[1]),
     .addr_a  (pref_addr[1]),
     .wdata_a (pref_wdata[1]),
-    .clk_b   (utmi_clk),
+    .clk_b   (clk_proxy[1]),
     .read_b  (pref_read[1]),
     .addr_b  (pref_read_addr[1]),
     .rdata_b (pref_rdata[1])
@@ -695,6 +703,7 @@ module istres_utr #(
     .rst_n            (utmi_rst_sync_n),
     .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[2]),
+    .clk_gated        (clk_proxy[2]),
     .tx_data          (utmi2_tx_data),
     .tx_valid         (utmi2_tx_valid),
     .tx_ready         (utmi2_tx_ready),
@@ -726,7 +735,7 @@ module istres_utr #(
   // port 2 crossing resets, shared by its three FIFOs
   crossing_reset u_slice2_utmi_reset (
     .clk            (utmi_clk),
-    .local_clk      (utmi_clk),
+    .local_clk      (clk_proxy[2]),
     .rst_n          (utmi_rst_sync_n),
     .peer_raw_rst_n (core_rst_n),
     .clearing       (utmi_clearing[2]),
@@ -762,7 +771,7 @@ module istres_utr #(
     .ROW_GATES  (1'b1)
   ) u_ingress_fifo2 (
     .test_enable   (scan_en),
-    .wr_clk        (utmi_clk),
+    .wr_clk        (clk_proxy[2]),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
     .wr_clear      (utmi_clear[2]),
@@ -796,7 +805,7 @@ module istres_utr #(
     .wr_valid      (notice_wr_valid[2]),
     .wr_data       (notice_wr_data[2]),
     .wr_ready      (notice_wr_ready[2]),
-    .rd_clk        (utmi_clk),
+    .rd_clk        (clk_proxy[2]),
     .rd_sync_clk   (utmi_clk),
     .rd_rst_n      (utmi_rst_sync_n),
     .rd_clear      (utmi_clear[2]),
@@ -816,7 +825,7 @@ module istres_utr #(
     .ROW_GATES  (1'b1)
   ) u_free_fifo2 (
     .test_enable   (scan_en),
-    .wr_clk        (utmi_clk),
+    .wr_clk        (clk_proxy[2]),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
     .wr_clear      (utmi_clear[2]),
@@ -894,7 +903,7 @@ module istres_utr #(
     .write_a (pref_write[2]),
     .addr_a  (pref_addr[2]),
     .wdata_a (pref_wdata[2]),
-    .clk_b   (utmi_clk),
+    .clk_b   (clk_proxy[2]),
     .read_b  (pref_read[2]),
     .addr_b  (pref_read_addr[2]),
     .rdata_b (pref_rdata[2])
@@ -908,6 +917,7 @@ module istres_utr #(
     .rst_n            (utmi_rst_sync_n),
     .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[3]),
+    .clk_gated        (clk_proxy[3]),
     .tx_data          (utmi3_tx_data),
     .tx_valid         (utmi3_tx_valid),
     .tx_ready         (utmi3_tx_ready),
@@ -939,7 +949,7 @@ module istres_utr #(
   // port 3 crossing resets, shared by its three FIFOs
   crossing_reset u_slice3_utmi_reset (
     .clk            (utmi_clk),
-    .local_clk      (utmi_clk),
+    .local_clk      (clk_proxy[3]),
     .rst_n          (utmi_rst_sync_n),
     .peer_raw_rst_n (core_rst_n),
     .clearing       (utmi_clearing[3]),
@@ -975,7 +985,7 @@ module istres_utr #(
     .ROW_GATES  (1'b1)
   ) u_ingress_fifo3 (
     .test_enable   (scan_en),
-    .wr_clk        (utmi_clk),
+    .wr_clk        (clk_proxy[3]),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
     .wr_clear      (utmi_clear[3]),
@@ -1009,7 +1019,7 @@ module istres_utr #(
     .wr_valid      (notice_wr_valid[3]),
     .wr_data       (notice_wr_data[3]),
     .wr_ready      (notice_wr_ready[3]),
-    .rd_clk        (utmi_clk),
+    .rd_clk        (clk_proxy[3]),
     .rd_sync_clk   (utmi_clk),
     .rd_rst_n      (utmi_rst_sync_n),
     .rd_clear      (utmi_clear[3]),
@@ -1029,7 +1039,7 @@ module istres_utr #(
     .ROW_GATES  (1'b1)
   ) u_free_fifo3 (
     .test_enable   (scan_en),
-    .wr_clk        (utmi_clk),
+    .wr_clk        (clk_proxy[3]),
     .wr_sync_clk   (utmi_clk),
     .wr_rst_n      (utmi_rst_sync_n),
     .wr_clear      (utmi_clear[3]),
@@ -1107,7 +1117,7 @@ module istres_utr #(
     .write_a (pref_write[3]),
     .addr_a  (pref_addr[3]),
     .wdata_a (pref_wdata[3]),
-    .clk_b   (utmi_clk),
+    .clk_b   (clk_proxy[3]),
     .read_b  (pref_read[3]),
     .addr_b  (pref_read_addr[3]),
     .rdata_b (pref_rdata[3])

@@ -17,6 +17,10 @@ module port_proxy
   input  logic                    scan_en,
   input  logic                    tunnel_in_reset,
 
+  // The proxy's gated clock, for the port slice's FIFO halves and prefetch
+  // port B that only the proxy writes or reads.
+  output logic                    clk_gated,
+
   // UTMI+
   output logic [7:0]              tx_data,
   output logic                    tx_valid,
@@ -89,7 +93,6 @@ module port_proxy
   // The enable is an OR of registered flags, and the gate stays open one cycle
   // after the last of them falls, so a pulse raised on the last busy edge is
   // cleared again. Notices are taken only on edges that the region sees.
-  logic       clk_proxy;
   logic [1:0] line_state_q;
   logic [1:0] line_last_q;
   logic       line_change_q;
@@ -123,7 +126,7 @@ module port_proxy
     .clk         (clk),
     .enable      (gate_on),
     .test_enable (scan_en),
-    .gated_clk   (clk_proxy)
+    .gated_clk   (clk_gated)
   );
 
   // receive
@@ -143,7 +146,7 @@ module port_proxy
   logic       line_idle;
 
   utmi_receiver u_receiver (
-    .clk            (clk_proxy),
+    .clk            (clk_gated),
     .clk_free       (clk),
     .rst_n          (rst_n),
     .rx_data        (rx_data),
@@ -208,7 +211,7 @@ module port_proxy
   logic [EP_CONTEXTS-1:0] flush_flip;
   logic [EP_CONTEXTS-1:0] flush_set;
 
-  always_ff @(posedge clk_proxy or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       lookup_valid_q <= 1'b0;
     end else begin
@@ -222,7 +225,7 @@ module port_proxy
   endpoint_contexts #(
     .EP_CONTEXTS (EP_CONTEXTS)
   ) u_contexts (
-    .clk           (clk_proxy),
+    .clk           (clk_gated),
     .rst_n         (rst_n),
     .lookup        (token_valid),
     .address       (token_address),
@@ -243,7 +246,7 @@ module port_proxy
   );
 
   slot_table u_slots (
-    .clk           (clk_proxy),
+    .clk           (clk_gated),
     .rst_n         (rst_n),
     .clear         (clear),
     .fill          (slot_fill),
@@ -302,7 +305,7 @@ module port_proxy
 
   assign push_position = queue_count_q - QUEUE_WIDTH'(pop);
 
-  always_ff @(posedge clk_proxy or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       queue_count_q <= '0;
     end else if (clear) begin
@@ -312,7 +315,7 @@ module port_proxy
     end
   end
 
-  always_ff @(posedge clk_proxy) begin
+  always_ff @(posedge clk_gated) begin
     for (int entry = 0; entry < MAX_OUT_FRAMES; entry++) begin
       if (push && QUEUE_WIDTH'(entry) == push_position) begin
         queue_index_q[entry] <= context_index;
@@ -333,7 +336,7 @@ module port_proxy
   assign token_ep0  = token_endpoint == 4'd0;
   assign has_credit = token_ep0 ? credit_ep0_q != 3'd0 : credit_general_q != 3'd0;
 
-  always_ff @(posedge clk_proxy or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       credit_general_q <= 3'd0;
       credit_ep0_q     <= 3'd0;
@@ -355,7 +358,7 @@ module port_proxy
   assign out_ok       = open_for_out && !pending;
   assign in_data      = (context_hit || !context_full) && slot_hit && !tunnel_in_reset;
 
-  always_ff @(posedge clk_proxy or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       context_overflow <= 1'b0;
     end else begin
@@ -395,7 +398,7 @@ module port_proxy
   assign set_partner   = push && is_setup;
   assign setup_release = set_partner && ep0_match;
 
-  always_ff @(posedge clk_proxy or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       out_state_q <= OUT_IDLE;
       accepted_q  <= 1'b0;
@@ -434,7 +437,7 @@ module port_proxy
   ingress_packer #(
     .INDEX_WIDTH (INDEX_WIDTH)
   ) u_packer (
-    .clk           (clk_proxy),
+    .clk           (clk_gated),
     .rst_n         (rst_n),
     .clear         (tunnel_in_reset),
     .flush         (flush),
@@ -483,7 +486,7 @@ module port_proxy
     end
   end
 
-  always_ff @(posedge clk_proxy or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       answer_valid_q  <= 1'b0;
       answer_kind_q   <= ANSWER_NAK;
@@ -519,7 +522,7 @@ module port_proxy
   end
 
   utmi_transmitter u_transmitter (
-    .clk           (clk_proxy),
+    .clk           (clk_gated),
     .rst_n         (rst_n),
     .prepare       (decide && token_kind == TOKEN_IN && in_data),
     .prepare_slot  (slot),
@@ -542,7 +545,7 @@ module port_proxy
   logic ack_wait_q;
   logic slot_owned_q;
 
-  always_ff @(posedge clk_proxy or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       ack_wait_q   <= 1'b0;
       slot_owned_q <= 1'b0;
@@ -563,7 +566,7 @@ module port_proxy
   assign release_slot = host_ack && slot_owned_q && !clear;
 
   // slot-free notice
-  always_ff @(posedge clk_proxy or negedge rst_n) begin
+  always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
       free_slot  <= 2'd0;
@@ -579,8 +582,10 @@ module port_proxy
 
   // gate flags
   // Each term is a register. A tunnel reset holds the gate open so that the
-  // queue, credits and slots are cleared, and a notice opens it for the edge
-  // that takes the notice.
+  // queue, credits and slots are cleared, and with them the slice's FIFO
+  // pointers on clk_gated, and a notice opens it for the edge that takes the
+  // notice. Every push of ingress_valid or free_valid and every prefetch read
+  // up to its capture is a flag too, so the slice sees each of them.
   assign proxy_flags = receiver_busy | lookup_valid_q | transmitter_busy | packer_busy | ingress_valid |
                        free_valid | notice_wake_q | tunnel_in_reset | line_change_q;
 

@@ -18,8 +18,11 @@ build() {
     > "$out_dir/$top.build.log" 2>&1 || { tail -20 "$out_dir/$top.build.log"; exit 1; }
 }
 
-build gate_dual_proxy $cells "$rtl"/{istres_pkg,usb_crc5,usb_crc16,utmi_receiver,utmi_transmitter,endpoint_contexts,slot_table,ingress_packer,port_proxy,clock_gate}.sv \
-  scripts/gate_dual_proxy.sv
+# The proxy runs with its port slice, port B of the prefetch macro included.
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+build gate_dual_proxy $cells "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  "$rtl"/{istres_pkg,usb_crc5,usb_crc16,utmi_receiver,utmi_transmitter,endpoint_contexts,slot_table,ingress_packer,port_proxy}.sv \
+  "$rtl"/{cdc_sync,crossing_reset,async_fifo,sram_tp_512x32,clock_gate}.sv scripts/gate_dual_proxy.sv
 build gate_dual_receiver $cells "$rtl"/{istres_pkg,cdc_sync,crossing_reset,crc32_word,pcs_aligner,receive_fifo,receiver,clock_gate}.sv \
   scripts/gate_dual_receiver.sv
 build gate_dual_regs $cells "$rtl"/{istres_pkg,cdc_sync,crossing_reset,handshake_sync,event_crossing,reg_block,clock_gate}.sv \
