@@ -297,7 +297,8 @@ Clocking
    * - ``utmi_clk``
      - 16.666 ns
      - USB PHY PLL, south
-     - four proxies, port B of the prefetch macros
+     - four proxies, the ``utmi_clk`` sides of the port slices' FIFOs, port B of the prefetch
+       macros
    * - ``hclk``
      - 20 ns
      - fabric clock, north
@@ -335,9 +336,10 @@ Gate enables
   8.695 - 1.3 - 0.261 (uncertainty) - gate setup, or roughly 7 ns.
 
 Row gates
-  Every word of the ingress and slot-free FIFOs (``utmi_clk``) and of the receive FIFO
-  (``link_rx_clk``) is written on a row gate of its own, a ``clock_gate`` enabled by the word's
-  write strobe with its test enable on ``scan_en``, in place of an enable multiplexer on every bit.
+  Every word of the ingress and slot-free FIFOs (``utmi_clk``, below the proxy gate of the port)
+  and of the receive FIFO (``link_rx_clk``, below the receiver gate) is written on a row gate of its
+  own, a ``clock_gate`` enabled by the word's write strobe with its test enable on ``scan_en``, in
+  place of an enable multiplexer on every bit.
   The notice and transmit FIFOs are written in core regions that are shut in idle, where row gates
   lower only the full-load power. The notice FIFOs have them for their area, and the transmit FIFO
   has none unless the power budget leaves room for them (see Power).
@@ -362,13 +364,17 @@ Gates in the other domains
        - Opened by
        - On the free clock
      * - ``u_proxyN.u_cg_proxy``, ``utmi_clk``
-       - the whole proxy past its UTMI input registers (563 of 582 flops)
+       - the whole proxy past its UTMI input registers (563 of 582 flops), and in its port slice
+         the write sides of the ingress and slot-free FIFOs with their 36 row gates, the read
+         pointers of the notice FIFO, ``cleared_q`` of ``u_sliceN_utmi_reset``, and port B of the
+         prefetch macro with its capture register (1,683 flops in all)
        - the input registers of ``rx_active``, ``rx_valid`` and ``rx_error``, a ``line_state``
          change, a notice waiting, ``tunnel_in_reset``, a token on its way to its answer, a packet
          being sent, words waiting for a FIFO, and one more cycle after the last of these
-       - UTMI input registers, ``line_state`` registers, the notice flag, the hold register
+       - UTMI input registers, ``line_state`` registers, the notice flag, the hold register, the
+         slice's pointer synchronizers and its ``utmi_clk`` reset handshake flags
      * - ``u_receiver.u_cg_receiver``, ``link_rx_clk``
-       - write pointer and storage of the receive FIFO (1,100 flops)
+       - write pointer, 32 row gates and storage of the receive FIFO (1,100 flops)
        - an entry from the aligner (every word but idle and start words, and the error entry when
          the lock falls), and the clear of the write half's reset handshake
        - aligner, lock synchronizer, the write half's handshake flags and synchronizers
@@ -380,11 +386,34 @@ Gates in the other domains
        - address-phase registers and ``hrdata``, synchronizers, the ``hclk`` halves of the event
          crossings and of the configuration handshake
 
-  The flop counts are those of the synthesis recorded in :doc:`../runs/clock_gates`. Synthesis
+  The flop counts are those of synth-gates and synth-slice in :doc:`../runs/clock_gates`. Synthesis
   adds enable gates of its own below these three for banks with a write enable, as it does on the
-  free clocks (``flow/synth.tcl``), so such a bank hangs on two gates in series. In idle, with no
-  USB packet, no notice, no frame on the link and no bus transfer, none of the three passes an edge.
-  The unit sections give the flags in full.
+  free clocks (``flow/synth.tcl``), so such a bank hangs on two gates in series, as do the FIFO
+  rows. In idle, with no USB packet, no notice, no frame on the link and no bus transfer, none of
+  the three passes an edge. The unit sections give the flags in full.
+
+  The proxy gives its gated clock out as ``clk_gated``, and the top runs on it what only the proxy
+  writes or reads in its slice. The FIFOs keep their pointer synchronizers on the free clock
+  (``wr_sync_clk``, ``rd_sync_clk``), and the slice's reset half keeps its flags there, so a shut
+  proxy still learns of notices and resets. Each transfer happens on an edge that the gate passes:
+
+  - A push into the ingress or slot-free FIFO needs ``ingress_valid`` or ``free_valid``, and both
+    are gate flags.
+  - A pop from the notice FIFO needs ``notice_ready``, which is the gate's enable itself.
+  - The clear of the slice's reset handshake is ``tunnel_in_reset``, which is a flag too, so the
+    clear opens the gate as it does for the receiver. ``cleared_q`` of the reset half runs on the
+    gated clock with the pointers that it reports on.
+  - A prefetch read needs two edges, the one that ends the ``pref_read`` cycle (the macro reads)
+    and the next (the capture register loads). ``pref_read`` and the read in flight are flags.
+
+  A write side's ``wr_ready`` is registered on the gated clock and may be stale while the gate is
+  shut. It is read only with ``ingress_valid`` or ``free_valid`` at 1, and then the edge before was
+  open and updated it, so the proxy sees the same ``wr_ready`` as on a free clock.
+
+  For the clock tree, port B of each prefetch macro now has its clock pin below a gate,
+  ``u_proxyN.u_cg_proxy``, and the gated net runs from the proxy band up into the tunnel's slice,
+  where the FIFO rows sit. ``flow/cts.tcl`` finds sinks through gates, as it does for the core_clk
+  macro pins below the regional gates, but no tree has yet been built with these sinks.
 
 Budgets
 -------
@@ -554,12 +583,15 @@ transfer. The steps are:
 
 The planned gates alone leave 27.2%, because most of what stays on in idle is outside them. Sharing
 the reset handshakes removes X = 4.6 mW at both loads, and (19.53 - X) / (71.93 - X) gives 22.2%.
-The target is reached only when the proxy and receiver gates also clock the logic that runs only
-for them: for each port the prefetch read register and port B of the prefetch macro, the ingress
-FIFO's write pointers and its 32 row gates, the write side of the slot-free FIFO with its row
-gates and the read pointers of the notice FIFO (3.3 mW), and behind the receiver gate the 32 row
-gates of the receive FIFO (0.27 mW). That gives 16.9%, a margin of 1.1 points or 0.77 mW of idle
-power.
+The estimate reaches the target only because the proxy and receiver gates also clock the logic
+that runs only for them. Behind each proxy gate are the prefetch read register and port B of the
+prefetch macro, the ingress FIFO's write pointers and its 32 row gates, the write side of the
+slot-free FIFO with its row gates and the read pointers of the notice FIFO (3.3 mW). Behind the
+receiver gate are the 32 row gates of the receive FIFO (0.27 mW). That gives 16.9%, a margin of 1.1
+points or 0.77 mW of idle power. Both are in the RTL (Clocking). What is left on the free
+``utmi_clk`` is 392 flops and the four proxy gates, against 616 flops, 148 gates and the four port B
+clock pins before (synth-slice in :doc:`../runs/clock_gates`). The ratio remains an estimate until
+it is measured on a routed database.
 
 The margin rests on the trees. The estimate takes the tree that is built for the sinks that stay
 on to cost per sink what signoff-5's did. If the builder kept every buffer that now serves any of

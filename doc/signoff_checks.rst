@@ -149,11 +149,12 @@ gated flop see a value driven at the rising edge.
 
    * - Unit
      - Stimulus
-   * - ``port_proxy`` (``scripts/gate_dual_proxy.sv``), 2,000,000 ``utmi_clk`` cycles
+   * - ``port_proxy`` with its port slice (``scripts/gate_dual_proxy.sv``), 2,000,000 ``utmi_clk``
+       cycles
      - IN, OUT, SETUP, PING and SOF tokens with good and bad CRC5, data packets with good and bad
-       CRC16, ACKs, ``rx_error``, ``line_state`` changes, notices of every type held until
-       ``notice_ready``, random ``tx_ready``, ``ingress_ready`` and ``free_ready``, tunnel resets
-       and port resets
+       CRC16, ACKs, ``rx_error``, ``line_state`` changes, random ``tx_ready``, and on a free core
+       clock notices of every type into the notice FIFO, pops of the ingress and slot-free FIFOs
+       with long stalls, prefetch writes on port A, core resets and port resets
    * - ``receiver`` (``scripts/gate_dual_receiver.sv``), 2,000,000 ``link_rx_clk`` cycles
      - frames of random length and hop, idle runs, control garbage, ``pcs_rx_valid`` gaps, losses of
        lock, ``thru_ready`` stalls, core and ``link_rx`` resets
@@ -164,8 +165,23 @@ gated flop see a value driven at the rising edge.
 Each unit runs with seeds 1 and 2, and the check also prints how often the gate was shut, so that a
 run in which the gate never closes is seen.
 
-Limits: the core side of the receiver and the event sources run on free clocks here, and the
-stimulus is random within each interface's rules, not the protocol of the bench.
+The proxy runs with its port slice (the three FIFOs, the slice's ``crossing_reset`` pair and the
+prefetch wrapper with the kit's model of the two-port macro), wired as in ``istres_utr``, so the
+slice's ``utmi_clk`` side runs on the proxy's gated clock. Besides the proxy's outputs, the check compares in every
+cycle each push into the ingress and slot-free FIFOs, each pop from the notice FIFO,
+``tunnel_in_reset`` and, on the core clock, the read side of each FIFO, the notice FIFO's
+``wr_ready`` and ``proxy_in_reset``. A write side's ``wr_ready`` is compared only through the pushes,
+since the gated copy updates it only on its own edges.
+
+A held test enable would also open every FIFO row gate and write every row on every edge, so row
+gates keep their test enable low in both copies. The slice's FIFOs take it from the harness, and in
+the receiver, whose FIFO takes ``scan_en`` inside the unit, the open copy has it forced low.
+
+Limits: the core side of the receiver and of the proxy's slice and the event sources run on free
+clocks here, and the stimulus is random within each interface's rules, not the protocol of the
+bench. The slot-free FIFO never fills in these runs (nor, by the slot protocol, in the design), so
+a slot-free notice that waits for ``free_ready`` is not exercised. A copy without ``free_valid``
+among the proxy's flags passed both seeds.
 
 Bad inputs
 ----------

@@ -256,8 +256,9 @@ accepted OUT packet, in the slot-free FIFO one notice per IN packet that the hos
 and in the receive FIFO every frame word that the far end sent and the error entry of each loss of
 lock. By the end every row must have been written once at least.
 
-The gates in the proxies, the receiver and the register block and the row gates are not in the
-RTL yet, so their probes are built only with ``CLOCK_GATES_DEFINES=-DNEW_GATES``. Built that way on
+The probes of the gates in the proxies, the receiver and the register block and of the row gates
+were written before the RTL had those gates, so they are built only with
+``CLOCK_GATES_DEFINES=-DNEW_GATES``. Built that way on
 the frozen RTL, the build stops and names each missing instance. Without the define the check
 watches the six regional gates and passes at commit 7fa9251 (46 steps and 47 quiet windows, 2.1 s).
 With the define it also passed on a copy of the RTL, not kept, in which the new gates were added
@@ -267,6 +268,10 @@ the transmit wake failed at the first answer on port 0. A ``u_cg_regs`` held ope
 first quiet window. The kept bad case (``tests/cases/clock_gates_link_wake``, ``make
 clock-gates-bad``) drops the link-change wake of the tunnel gates, and the check fails on
 ``u_cg_tunnel0`` at the step where ``pcs_rx_locked`` falls.
+
+The RTL now has all of these gates, with the ingress and slot-free rows below the proxy gates and
+the receive rows below the receiver gate. Built with the define, the check passes on it with 46
+steps, 47 quiet windows, 12 gates and the FIFO rows (:doc:`../runs/clock_gates`).
 
 Changes with the link-up rule
 -----------------------------

@@ -224,3 +224,12 @@ Area is standard-cell area without fill. Each row names the record that explains
      -
      -
      - :doc:`power_breakdown`
+   * - synth-slice, the utmi_clk side of each port slice behind its proxy gate
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 1,154,326 (57,936 cells), the same as before it
+     - :doc:`clock_gates`

@@ -81,7 +81,7 @@ check-reset-domains-bad:
 
 # Clock gates closed in idle and opened by each wake source (test=gates with probes)
 # The gates of the proxies, the receiver, the register block and the FIFO rows are
-# probed with CLOCK_GATES_DEFINES=-DNEW_GATES, which fails to build until they exist.
+# probed only with CLOCK_GATES_DEFINES=-DNEW_GATES.
 CLOCK_GATES_DEFINES ?=
 clock-gates:
 	CLOCK_GATES_DEFINES="$(CLOCK_GATES_DEFINES)" NUM_THREADS=$(NUM_THREADS) \

@@ -9,7 +9,7 @@ into 32-bit words for the tunnel's ingress FIFO, and IN data is read from the tu
 buffer on port B. Every answer starts exactly 7 ``utmi_clk`` cycles after the last byte of the host
 packet that it answers. There is one proxy per port (``u_proxy0`` to ``u_proxy3``), all on
 ``utmi_clk``. Past its input registers each proxy runs on its own clock gate, which is shut while the
-port and its tunnel have nothing for it.
+port and its tunnel have nothing for it, and so does the ``utmi_clk`` side of its port slice.
 
 .. list-table:: Modules of the proxy
    :header-rows: 1
@@ -54,6 +54,9 @@ Ports
    * - ``tunnel_in_reset``
      - in
      - synchronized level, high while the core side of the ingress FIFO is in reset or clearing
+   * - ``clk_gated``
+     - out
+     - the proxy's gated clock, for the ``utmi_clk`` side of its port slice
    * - ``tx_data[7:0]``, ``tx_valid``, ``tx_ready``
      - out, out, in
      - UTMI+ transmit, ``tx_data`` and ``tx_valid`` from registers, ``tx_ready`` used unregistered
@@ -75,7 +78,7 @@ Ports
      - write side of the slot-free FIFO
    * - ``pref_read``, ``pref_addr[8:0]``, ``pref_rdata[31:0]``
      - out, out, in
-     - port B of the prefetch buffer, data two cycles after the request
+     - port B of the prefetch buffer on ``clk_gated``, data two cycles after the request
    * - ``context_overflow``
      - out
      - one-cycle pulse when a token finds no context and none is free
@@ -348,6 +351,40 @@ registered ``notice_valid`` and the hold register below. Of the 582 flops of a p
 563 are behind the gate (synth-gates in :doc:`../runs/clock_gates`), and synthesis adds its own
 enable gates below it for the banks that have a write enable.
 
+The gated clock leaves the proxy as ``clk_gated``. In the top it also clocks what only the proxy
+writes or reads in its port slice, which is another 1,120 flops, 36 row gates and one macro clock
+pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - On ``clk_gated``
+     - Stays on the free ``utmi_clk``
+   * - ``u_ingress_fifoN``
+     - write pointers, ``wr_ready``, the 32 row gates and the storage (``wr_clk``)
+     - read pointer synchronizer (``wr_sync_clk``)
+   * - ``u_free_fifoN``
+     - write pointers, ``wr_ready``, the 4 row gates and the storage (``wr_clk``)
+     - read pointer synchronizer (``wr_sync_clk``)
+   * - ``u_notice_fifoN``
+     - read pointers (``rd_clk``)
+     - write pointer synchronizer (``rd_sync_clk``)
+   * - ``u_sliceN_utmi_reset``
+     - ``cleared_q`` (``local_clk``)
+     - the level synchronizer, the handshake flags and their synchronizers (``clk``)
+   * - ``u_prefetch_bufN``
+     - port B of the macro and the read capture register (``clk_b``)
+     -
+
+The flags below cover every transfer with the slice. A push needs ``ingress_valid`` or
+``free_valid``, a pop needs ``notice_ready``, which is the gate's enable, and the clear of the
+slice's pointers is ``tunnel_in_reset``. A prefetch read needs the edge that ends its ``pref_read``
+cycle, on which the macro reads, and the next, on which the capture register loads, and the
+transmitter keeps both reads in flight among its flags. The write sides register ``wr_ready`` on
+``clk_gated``, so it can be out of date while the gate is shut, but the proxy reads it only while
+``ingress_valid`` or ``free_valid`` is 1, and the edge before such a cycle always passes.
+
 The gate's enable is the OR of the flags in the table, each a register, and of a hold register that
 repeats the OR of the previous cycle. The gate latches it while ``utmi_clk`` is low, so an edge
 passes in every cycle in which a flag is 1 and in the cycle after the last one falls. That extra
@@ -367,16 +404,17 @@ raised.
    * - ``notice_valid`` of the cycle before
      - a notice from the tunnel
    * - ``tunnel_in_reset``
-     - clearing the queue, credits and slots while the tunnel is in reset
+     - clearing the queue, credits and slots, and the slice's FIFO pointers, while the tunnel is in
+       reset
    * - ``token_valid``, lookup register, quiet count below 7
      - a token on its way to its answer, and the answer waiting for its start cycle
    * - ``tx_valid``, ``pref_read``, prefetch reads in flight
-     - a packet on ``tx_data`` and the reads of its slot
+     - a packet on ``tx_data`` and the reads of its slot, with the read and capture edges of port B
    * - ``ingress_valid``, ``free_valid``, and the packer's partial word, trailer and flush mark
-     - words waiting for ``ingress_ready`` or ``free_ready``
+     - words waiting for ``ingress_ready`` or ``free_ready``, and their push into the FIFO
 
 Every other register of the proxy changes only when one of these flags is 1, so a shut gate loses
-nothing. A token's first byte opens the gate in the cycle in which it is in the input register, so
+nothing. The same holds for the slice's registers on ``clk_gated``, apart from ``wr_ready`` above. A token's first byte opens the gate in the cycle in which it is in the input register, so
 the pipeline and the answer timing above are the same as on a free clock. The proxy takes a notice
 only on an edge that it sees, because ``notice_ready`` is the gate's enable. In idle (no packet, no
 notice, no tunnel reset) the proxy clock has no edge.

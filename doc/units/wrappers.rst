@@ -120,10 +120,10 @@ Shared halves
   - Separate halves on one side of the three FIFOs would have the same ``clk``, ``rst_n`` and
     ``peer_raw_rst_n``, so they would compute the same flags and differ only in the cycle in which
     their synchronizers resolve. One half gives every FIFO the block and the clear on the same edge.
-  - Every pointer that a half clears is on the same ``local_clk``: ``utmi_clk`` on the proxy side,
-    ``clk_tunnel[N]`` on the core side. ``cleared_q`` is therefore true only when the last edge of
-    that clock cleared the pointers of all three FIFOs, and ``holding`` rises only once all three
-    are empty.
+  - Every pointer that a half clears is on the same ``local_clk``: the proxy's gated clock
+    (``clk_proxy[N]``) on the proxy side, ``clk_tunnel[N]`` on the core side. ``cleared_q`` is
+    therefore true only when the last edge of that clock cleared the pointers of all three FIFOs,
+    and ``holding`` rises only once all three are empty.
   - Each FIFO keeps its own four-stage pointer synchronizers, and all three see the reset through
     the same two-stage level, so the block is in place in every FIFO before a changed pointer can
     come out.
@@ -244,17 +244,18 @@ moves until the handshake of ``crossing_reset`` is complete.
 Row gates
   With ``ROW_GATES`` set, every word has a ``clock_gate`` of its own (``gen_row[i].u_cg_row``),
   enabled by its write strobe (``push`` while the write pointer is i), and its flops are written
-  on the gated clock without an enable mux. The ingress and slot-free FIFOs have row gates on
-  ``utmi_clk``. The notice FIFOs are written in a tunnel region that is shut in idle, where row
-  gates would lower only the full-load power, so they have none for now. Setting
-  ``NOTICE_ROW_GATES`` in ``istres_utr`` is the whole change if the power budget asks for them.
+  on the gated clock without an enable mux. The ingress and slot-free FIFOs have row gates below
+  the proxy gate of their port. The notice FIFOs are written in a tunnel region that is shut in
+  idle, where row gates lower only the full-load power, and have them for their area
+  (``NOTICE_ROW_GATES`` in ``istres_utr``).
 
   The gate's latch is open while the clock is low, so its enable must settle before the rising edge
   and hold while the clock is high. The write strobe is decoded from the registered write pointer
   and the registered flags behind ``push``, a few gates deep. It changes only after the edge that
-  launched it and has nearly a whole ``utmi_clk`` period (16.666 ns) to settle. The gated clock
-  reaches the storage about one leaf level after the ungated flops that launch ``wr_data``, so the
-  storage inputs need that much hold margin in the data path, which the flow's hold repair gives.
+  launched it and has nearly a whole ``utmi_clk`` period (16.666 ns) to settle. The storage clock
+  passes the row gate and can arrive up to one gate level after the clock of the flops that launch
+  ``wr_data``, so the storage inputs need that much hold margin in the data path, which the flow's
+  hold repair gives.
 
 One-hot read selects
   A 32-word FIFO (the ingress FIFOs here) reads through registered one-hot word selects instead of
@@ -310,8 +311,10 @@ sram_tp_512x32
 
 The two-port wrapper holds ``RM_IHPSG13_2P_512x32_c2_bm_bist`` as ``u_macro``. Port A only writes
 (``A_MEN`` is ``write_a``, ``A_WEN`` is 1, ``A_REN`` is 0) on ``clk_a``, the tunnel's gated clock.
-Port B only reads (``B_MEN`` is ``read_b``, ``B_REN`` is 1) on ``clk_b``, which is ``utmi_clk``,
+Port B only reads (``B_MEN`` is ``read_b``, ``B_REN`` is 1) on ``clk_b``, the proxy's gated clock,
 and its output is captured in a register on ``clk_b``. A read requested in ``clk_b`` cycle k returns
-its word in cycle k + 2, as for the single-port wrapper. A read and a write of the same address
-within one period of either clock give an undefined read word. The slot protocol never does this,
-because a slot is written only while it is free and read only while it is full.
+its word in cycle k + 2, as for the single-port wrapper. With a gated ``clk_b`` the edges that end
+cycles k and k + 1 must both pass, and the word then stays in the capture register until the next
+edge. A read and a write of the same address within one period of either clock give an undefined
+read word. The slot protocol never does this, because a slot is written only while it is free and
+read only while it is full.
