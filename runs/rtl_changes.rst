@@ -1,0 +1,56 @@
+RTL changes after freeze
+========================
+
+The RTL was frozen at 63b2133 and signed off in part by signoff-5. The changes below were made
+after that, each for a figure of a run or a finding of the design review, and together, so that
+synthesis and placement run once on the new RTL. Each row names the record with the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Change
+     - Reason
+     - Record
+   * - Clock gates of the proxies (``u_proxyN.u_cg_proxy``), the receiver's write side
+       (``u_receiver.u_cg_receiver``) and the register block (``u_reg_block.u_cg_bus``), closed in
+       idle, test enable on ``scan_en``
+     - Signoff-5's idle standard-cell power was 36.2% of full load (26.455 of 73.163 mW), 17.736 mW
+       of it in the clock network, against at most 18%. Design review row 18: gates that open only
+       on writes cannot reach the target.
+     - :doc:`power_breakdown` (power-1, the breakdown by domain and unit and the budget),
+       :doc:`clock_gates` (synth-gates)
+   * - The register block's gate also opens on a completed status handshake, a count update and an
+       interrupt event
+     - Design review row 22: a link loss on an idle bus would leave ``ahb_irq`` low.
+     - :doc:`clock_gates`; bench run ``test=idle`` (link loss with no AHB traffic)
+   * - Row gates on every word of the ingress, slot-free, receive and notice FIFO storage
+     - The plan's area recovery and power. The ingress and receive rows were already gated by
+       synthesis in signoff-5, so they change nothing there; the slot-free and notice rows are new.
+       The notice rows are made for their 6,100 um2 (floorplan 57.11% without them).
+     - :doc:`fifo_storage` (synth-4), the Power section of the specification
+   * - Registered one-hot read selects next to the storage, two copies in the ingress FIFOs and one in
+       the transmit and receive FIFOs
+     - Signoff-5's worst setup path, ``u_ingress_fifo3.rd_binary[0]`` to
+       ``u_tunnel3.u_ingress.buffer_data[28]`` at -2.261 ns, through the pointer's fanout buffers
+       and the 32-way read multiplexer, in the cells where the router stalled.
+     - :doc:`fifo_storage`
+   * - One ``crossing_reset`` pair per port slice (``u_sliceN_utmi_reset``, ``u_sliceN_core_reset``)
+       for its ingress, notice and slot-free FIFOs, in place of one pair per FIFO
+     - Signoff-5 placed at 57.74% against 56% within a point inside the frozen outline, and the
+       always-on handshakes drew 6.1 mW at both loads (power-1).
+     - :doc:`fifo_storage`, wrappers section of the specification
+   * - ``packet_mux`` ends an open ``thru_in_`` frame after 192 core cycles without a word, with a
+       complemented CRC, counted in ``THRU_TRUNCATED``, and drops words up to the next
+       ``thru_in_last``; an open through frame keeps ``u_cg_link`` open
+     - Design review row 19: a neighbour that stops in mid-frame would leave the link in mid-frame
+       with ``u_cg_link`` shut.
+     - :doc:`clock_gates`; bench run ``test=thru_stop``
+   * - Synthesis infers enable gates below the gates of the RTL
+     - The first synthesis of the gated RTL gave 67,472 cells, over the ceiling of 64,000.
+     - :doc:`clock_gates`
+
+Synthesis after these changes (synth-5, ``make synth`` at a18433e): 57,936 cells, 15,895 flops and
+2,075,806 um2 with the macros, against the corrected plan of about 61,600 cells and the ceiling of
+64,000 (58,772 cells before the notice row gates). ``make floorplan`` then gave 56.95% against 56%
+within one point (57.11% without the notice row gates).
