@@ -2,11 +2,29 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # Post-route repair on sign-off's parasitics
 # The routed database is extracted as sign-off extracts it, and slew,
-# capacitance, setup and hold are repaired on those figures. Only the nets
-# whose pins were added, resized or moved lose their wires and are routed
-# again.
+# capacitance, setup and hold are repaired on those figures at the slow and
+# fast corners. Only the nets whose pins were added, resized or moved lose
+# their wires and are routed again.
+# OpenSTA holds one mode's constraints, so a round runs once for func
+# (electrical, setup and hold) and once for shift (hold on test_clk, whose
+# paths cross the domains). A round with nothing to repair writes its input
+# unchanged and routes nothing.
 set ::clock_tree_built 1
-load_stage $build_dir/4_route.odb
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build_dir/4_route.odb"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build_dir/5_eco.odb"}]
+set stage "eco $eco_mode"
+if {$eco_mode eq "shift"} {
+    set ::env(SIGNOFF_MODE) shift
+    read_timing_views
+    read_db $eco_in
+    set_flow_layers
+    set_flow_rc
+    read_constraints $root_dir/constraints/shift.sdc
+    set_max_transition $::flow_max_transition [current_design]
+} else {
+    load_stage $eco_in
+}
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
@@ -16,7 +34,9 @@ file mkdir $report_dir
 proc net_signatures {} {
     set signatures [dict create]
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL" && [$net getSigType] ne "CLOCK"} {
+        # Every net but the supplies: tie, reset and scan nets move with
+        # their cells too, and a wire left on a moved pin stops the router.
+        if {[$net getSigType] in {POWER GROUND}} {
             continue
         }
         set pins {}
@@ -46,13 +66,56 @@ proc report_eco_slack {stage} {
     }
 }
 
-extract_signoff_parasitics $build_dir/4_route_rc
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-report_eco_slack "eco before"
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_electrical_before.rpt
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
+# Functional mode as sign-off times it
+proc functional_case {on} {
+    global eco_mode
+    if {$eco_mode ne "func"} {
+        return
+    }
+    foreach port {test_mode scan_en} {
+        if {$on} {
+            set_case_analysis 0 [get_ports $port]
+        } else {
+            unset_case_analysis [get_ports $port]
+        }
+    }
+}
+
+proc count_misses {} {
+    set count 0
+    foreach corner {slow fast} {
+        foreach kind {max min} {
+            incr count [llength [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max 0]]
+        }
+    }
+    return $count
+}
+
+# Parasitics
+# The extraction reorders the wires in the database, and the router then
+# finds slanted steps (DRT-1010) and a million violations in its first
+# round. The extraction before the repair therefore runs in a session of its
+# own (ECO_EXTRACT=1), and the repair reads its SPEF.
+set spef_prefix $build_dir/5_eco_${eco_mode}_rc
+if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
+    extract_signoff_parasitics $spef_prefix
+    exit 0
+}
+read_signoff_parasitics $spef_prefix
+functional_case 1
+report_eco_slack "$stage before"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_${eco_mode}_electrical_before.rpt
+set misses [count_misses]
+functional_case 0
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [regexp -all -line {VIOLATED} [sta::redirect_string_end]]
+if {$misses == 0 && ($eco_mode ne "func" || $electrical == 0)} {
+    puts "$stage: nothing to repair, database unchanged"
+    file copy -force $eco_in $eco_out
+    exit 0
+}
 
 source [file join [file dirname [info script]] grt_adjust.tcl]
 set before [net_signatures]
@@ -64,13 +127,17 @@ remove_fillers
 global_route -start_incremental
 
 # Repairs
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+# Shift mode repairs hold only: its setup has 40 ns, and its slew and load
+# are those of the functional round.
+if {$eco_mode eq "func"} {
+    repair_design -slew_margin 10 -cap_margin 10
+    functional_case 1
+    repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+    functional_case 0
+} else {
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+}
 
 # Legalization
 # Cells that kept their master are locked, so that only new and resized
@@ -102,36 +169,38 @@ dict for {name pins} $after {
         incr rerouted
     }
 }
-puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/5_eco_congestion.rpt
+puts "$stage: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/5_eco_${eco_mode}_congestion.rpt
 
+# The router's round cap is the route stage's (ROUTE_END_ITER).
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $report_dir/5_eco_${eco_mode}_drc.rpt -droute_end_iter $end_iter -verbose 1
 
-set antenna_nets [check_antennas -report_file $report_dir/5_eco_antenna.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/5_eco_${eco_mode}_antenna.rpt]
 for {set round 0} {$round < 2 && $antenna_nets > 0} {incr round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-    set antenna_nets [check_antennas -report_file $report_dir/5_eco_antenna.rpt]
+    detailed_route -output_drc $report_dir/5_eco_${eco_mode}_drc.rpt -droute_end_iter $end_iter -verbose 1
+    set antenna_nets [check_antennas -report_file $report_dir/5_eco_${eco_mode}_antenna.rpt]
 }
-puts "eco: $antenna_nets nets over the antenna ratio"
+puts "$stage: $antenna_nets nets over the antenna ratio"
 
 set violations 0
-if {[file exists $report_dir/5_eco_drc.rpt]} {
-    set channel [open $report_dir/5_eco_drc.rpt]
+if {[file exists $report_dir/5_eco_${eco_mode}_drc.rpt]} {
+    set channel [open $report_dir/5_eco_${eco_mode}_drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
-puts "eco: $violations router violations"
-write_db $build_dir/5_eco.odb
+puts "$stage: $violations router violations"
+write_db $eco_out
 
 # Figures after the round
-extract_signoff_parasitics $build_dir/5_eco_rc
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-report_eco_slack "eco after"
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_electrical_after.rpt
+# The database is written, so the extraction may reorder the wires now.
+extract_signoff_parasitics $build_dir/5_eco_${eco_mode}_after_rc
+functional_case 1
+report_eco_slack "$stage after"
+report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_${eco_mode}_electrical_after.rpt

@@ -4,7 +4,7 @@ CTS_INPUTS := $(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl $(FUNC_SDC)
 GRT_INPUTS := $(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/grt.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/4_grt.odb flow/setup.tcl flow/route.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 ECO_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/eco.tcl flow/grt_adjust.tcl $(FUNC_SDC)
-FINISH_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
+FINISH_INPUTS := $(FLOW_DIR)/5_eco.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
 
 INPUTS_3_cts = $(CTS_INPUTS)
 INPUTS_4_grt = $(GRT_INPUTS)
@@ -14,6 +14,7 @@ INPUTS_4_route = $(ROUTE_INPUTS)
 # gives a first look at a dirty route in bounded time.
 ROUTE_END_ITER ?= 64
 SETTINGS_4_route = ROUTE_END_ITER=$(ROUTE_END_ITER)
+SETTINGS_5_eco = ROUTE_END_ITER=$(ROUTE_END_ITER)
 INPUTS_5_eco = $(ECO_INPUTS)
 INPUTS_final = $(FINISH_INPUTS)
 
@@ -23,7 +24,7 @@ $(FLOW_DIR)/3_cts.inputs: | $(FLOW_DIR)/2_place.odb
 $(FLOW_DIR)/4_grt.inputs: | $(FLOW_DIR)/3_cts.odb
 $(FLOW_DIR)/4_route.inputs: | $(FLOW_DIR)/4_grt.odb
 $(FLOW_DIR)/5_eco.inputs: | $(FLOW_DIR)/4_route.odb
-$(FLOW_DIR)/final.inputs: | $(FLOW_DIR)/4_route.odb
+$(FLOW_DIR)/final.inputs: | $(FLOW_DIR)/5_eco.odb
 
 .PHONY: cts grt route eco finish clock-report clock-report-bad
 
@@ -51,14 +52,24 @@ $(FLOW_DIR)/4_route.odb: $(FLOW_DIR)/4_route.inputs
 	  || { tail -20 $(FLOW_DIR)/logs/4_route.log; exit 1; }
 	@grep -E '^route:' $(FLOW_DIR)/logs/4_route.log
 
-# Repair on sign-off's parasitics, as a round on the routed database. It
-# writes 5_eco.odb beside the routed database and is not yet in the chain
-# to the final layout.
+# Repair on sign-off's parasitics, as rounds on the routed database: one in
+# func, then one in shift on its result. A round with nothing to repair
+# copies its input.
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.inputs
 	@mkdir -p $(FLOW_DIR)/logs
-	$(PNR_ENV) $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/5_eco.log; exit 1; }
-	@grep -E '^eco' $(FLOW_DIR)/logs/5_eco.log
+	$(PNR_ENV) ECO_EXTRACT=1 ECO_MODE=func ECO_IN=$(abspath $(FLOW_DIR))/4_route.odb \
+	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco_func_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_eco_func_extract.log; exit 1; }
+	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) ECO_MODE=func ECO_IN=$(abspath $(FLOW_DIR))/4_route.odb ECO_OUT=$(abspath $(FLOW_DIR))/5_eco_func.odb \
+	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco_func.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_eco_func.log; exit 1; }
+	$(PNR_ENV) ECO_EXTRACT=1 ECO_MODE=shift ECO_IN=$(abspath $(FLOW_DIR))/5_eco_func.odb \
+	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco_shift_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_eco_shift_extract.log; exit 1; }
+	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) ECO_MODE=shift ECO_IN=$(abspath $(FLOW_DIR))/5_eco_func.odb ECO_OUT=$(abspath $(FLOW_DIR))/5_eco.odb \
+	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco_shift.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_eco_shift.log; exit 1; }
+	@grep -hE '^eco' $(FLOW_DIR)/logs/5_eco_func.log $(FLOW_DIR)/logs/5_eco_shift.log
 
 # final.odb, final.def and final.v come from one run.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs

@@ -118,6 +118,12 @@ proc extract_signoff_parasitics {spef_prefix} {
         set channel [open ${spef_prefix}_$corner.spef w]
         puts -nonewline $channel [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
         close $channel
+    }
+    read_signoff_parasitics $spef_prefix
+}
+
+proc read_signoff_parasitics {spef_prefix} {
+    foreach corner {slow fast} {
         read_spef -corner $corner ${spef_prefix}_$corner.spef
     }
 }
