@@ -28,7 +28,8 @@ check-early: place
 # CI: every step runs, then one summary line
 # A step that fails and has a row of its own name in signoff/pending is a
 # listed miss: it is printed with the row's reason and does not fail CI.
-CI_STEPS := check-function synth place check-early check-floorplan check-floorplan-bad
+CI_STEPS := check-function clock-gates clock-gates-bad gate-dual gate-dual-bad synth place check-early \
+  check-floorplan check-floorplan-bad
 ci:
 	@passed=0; failed=0; listed=0; failures=""; \
 	for step in $(CI_STEPS); do \

@@ -80,9 +80,9 @@ check-reset-domains-bad:
 	@echo "check-reset-domains rejected the flop reset from the other domain's raw reset"
 
 # Clock gates closed in idle and opened by each wake source (test=gates with probes)
-# The gates of the proxies, the receiver, the register block and the FIFO rows are
-# probed only with CLOCK_GATES_DEFINES=-DNEW_GATES.
-CLOCK_GATES_DEFINES ?=
+# NEW_GATES adds the gates of the proxies, the receiver, the register block and the
+# FIFO rows to the six regional gates.
+CLOCK_GATES_DEFINES ?= -DNEW_GATES
 clock-gates:
 	CLOCK_GATES_DEFINES="$(CLOCK_GATES_DEFINES)" NUM_THREADS=$(NUM_THREADS) \
 	  scripts/clock_gates.sh . $(OWN_DIR)/clock_gates
