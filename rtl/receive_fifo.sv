@@ -32,6 +32,11 @@ module receive_fifo #(
   localparam int STAGES     = 4;
   localparam int GATED_ROWS = ROW_GATES ? DEPTH : 0;
 
+  // One copy of the one-hot read select: the resizer buffers its fanout.
+  // This read path is short, and every further copy costs 32 scan flops.
+  localparam int COPIES    = 1;
+  localparam int COPY_BITS = 34;
+
   // A packed array, because Yosys reads an unpacked one as a memory and
   // cannot map a memory with a write clock per row.
   logic [DEPTH-1:0][33:0] storage;
@@ -54,6 +59,9 @@ module receive_fifo #(
   logic       rd_clearing;
   logic       rd_holding;
   logic       rd_reset_wake;
+
+  logic [DEPTH_LOG2-1:0] select_index;
+  logic [DEPTH-1:0]      select_next;
 
   // reset handshake
   crossing_reset u_wr_reset (
@@ -181,6 +189,41 @@ module receive_fifo #(
   end
 
   // read mux
-  assign rd_data = storage[rd_binary[DEPTH_LOG2-1:0]];
+  // The select registers follow the next read pointer, clear included, so
+  // rd_data always equals the word at rd_binary.
+  assign select_index = rd_clear ? '0 : rd_binary_next[DEPTH_LOG2-1:0];
+  assign select_next  = DEPTH'(1) << select_index;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : gen_copy
+    localparam int LOW  = copy * COPY_BITS;
+    localparam int HIGH = ((LOW + COPY_BITS < 34) ? LOW + COPY_BITS : 34) - 1;
+
+    logic [DEPTH-1:0]           select;
+    logic [DEPTH-1:0][HIGH:LOW] term;
+    logic [HIGH:LOW]            part;
+
+    // keep: the copies are equal, and synthesis would merge them otherwise
+    (* keep *)
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        select <= DEPTH'(1);
+      end else begin
+        select <= select_next;
+      end
+    end
+
+    for (genvar row = 0; row < DEPTH; row++) begin : gen_term
+      assign term[row] = storage[row][HIGH:LOW] & {(HIGH - LOW + 1){select[row]}};
+    end
+
+    always_comb begin
+      part = '0;
+      for (int row = 0; row < DEPTH; row++) begin
+        part |= term[row];
+      end
+    end
+
+    assign rd_data[HIGH:LOW] = part;
+  end
 
 endmodule

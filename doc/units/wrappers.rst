@@ -272,8 +272,8 @@ One-hot read selects
 
 ``transmit_fifo`` and ``receive_fifo`` are the link unit's variants, with a free count and a fill
 level. Each is the only crossing between its two clocks and keeps its ``crossing_reset`` pair
-(``u_wr_reset``, ``u_rd_reset``) inside. Both read through the read pointer's multiplexer: their read paths were never
-long, and the floorplan needed the area of their select flops. The receive FIFO has row gates on
+(``u_wr_reset``, ``u_rd_reset``) inside. Both read through one copy of the one-hot select in the
+same way, since their read paths were never long and each further copy costs 32 scan flops. The receive FIFO has row gates on
 ``link_rx_clk`` (``u_receiver.u_receive_fifo.gen_row[i].u_cg_row``). The transmit FIFO has the same
 ``ROW_GATES`` parameter, set to 0 in ``framer`` for the same reason as the notice FIFOs, and
 ``scan_en`` already reaches it. Synthesis gates only register banks outside ``core_clk`` by itself,
