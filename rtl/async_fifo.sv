@@ -41,12 +41,12 @@ module async_fifo #(
   localparam int STAGES     = 4;
   localparam int GATED_ROWS = ROW_GATES ? DEPTH : 0;
 
-  // Two copies of the select, one for each half of the word, sit next to the
-  // storage. The resizer splits each copy's 17 AND terms into buffered groups
-  // within the kit's fanout of 8, at a sixth of the area of a scan flop per
-  // further copy.
+  // One register of word selects sits next to the storage, and the resizer
+  // splits its 33 AND terms into buffered groups within the kit's fanout of 8.
+  // Each further copy would cost 32 scan flops, which the floorplan has no
+  // room for.
   localparam bit ONE_HOT_READ = (DEPTH == 32);
-  localparam int COPIES       = 2;
+  localparam int COPIES       = 1;
   localparam int COPY_BITS    = (WIDTH + COPIES - 1) / COPIES;
 
   // A packed array, because Yosys reads an unpacked one as a memory and

@@ -260,11 +260,11 @@ Row gates
 One-hot read selects
   A 32-word FIFO (the ingress FIFOs here) reads through registered one-hot word selects instead of
   a multiplexer driven by the read pointer. The next read pointer, or word 0 on a clear, is decoded
-  once, and the 32 selects are registered in two copies (``gen_one_hot.gen_copy[c].select``) next
-  to the storage. Copy 0 drives the AND terms of data bits 0 to 16 and copy 1 those of bits 17 to
-  32. The resizer splits each select net into buffered groups within the Liberty's maximum fanout
-  of 8. A copy per 8 loads would take 96 more scan flops per FIFO (about 6,600 um2) for what three
-  buffers do at a sixth of that. ``rd_data`` is the OR over all words of word AND select, so no
+  once, and the 32 selects are registered in one register (``gen_one_hot.gen_copy[0].select``)
+  next to the storage. The resizer splits each select net into buffered groups within the
+  Liberty's maximum fanout of 8, so the selects are duplicated by buffers, not flops: a copy of the
+  register costs 32 scan flops (about 2,000 um2) per FIFO, and the floorplan has no room for
+  them (:doc:`../runs/rtl_changes`). ``rd_data`` is the OR over all words of word AND select, so no
   pointer bit reaches the 33-bit read multiplexer. The selects reset to word 0 with ``rd_rst_n``
   and follow ``rd_binary`` on every ``rd_clk`` edge, so ``rd_data`` equals the word at
   ``rd_binary`` in every cycle. Synthesis would merge the equal copies (Yosys ``opt_merge``), so
