@@ -50,7 +50,32 @@ synthesis and placement run once on the new RTL. Each row names the record with 
      - The first synthesis of the gated RTL gave 67,472 cells, over the ceiling of 64,000.
      - :doc:`clock_gates`
 
-Synthesis after these changes (synth-5, ``make synth`` at a18433e): 57,936 cells, 15,895 flops and
-2,075,806 um2 with the macros, against the corrected plan of about 61,600 cells and the ceiling of
-64,000 (58,772 cells before the notice row gates). ``make floorplan`` then gave 56.95% against 56%
-within one point (57.11% without the notice row gates).
+The area came back in steps, each read at floorplan with ``check-floorplan`` (at most 57%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Cells
+     - Utilization
+   * - synth-5 (a18433e)
+     - row gates, five select copies cut to two in the ingress and one in the transmit and receive
+       FIFOs, notice row gates on
+     - 57,936
+     - 56.95% (floorplan log; 57.11% without the notice row gates)
+   * - synth-6 (f9f5e4e)
+     - through source after every tunnel frame, proxy gate over its slice
+     - 57,829
+     - 57.02%
+   * - (5440751, reverted)
+     - transmit and receive FIFOs back on the pointer's multiplexer
+     - 58,981
+     - 57.23%
+   * - synth-7 (d4224a2)
+     - one ingress select register
+     - 57,565
+     - 56.81%
+
+Synth-7 is the RTL of record: 57,565 cells, 15,757 flops and 1,145,938 um2 of standard cells,
+against the corrected plan of about 61,600 cells and the ceiling of 64,000.

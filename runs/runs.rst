@@ -242,3 +242,48 @@ Area is standard-cell area without fill. Each row names the record that explains
      -
      - 1,154,326 (57,936 cells), the same as before it
      - :doc:`clock_gates`
+   * - synth-6, the RTL changes after freeze with the proxy gate over its slice (f9f5e4e)
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 1,152,742 (57,829 cells)
+     - :doc:`rtl_changes`
+   * - place-6, synth-6 with the tunnel fences holding their macros (f9f5e4e, 4 threads)
+     - placement, global route estimate
+     - -0.001 (core_clk)
+     - -0.001
+     - not run
+     - 0
+     - not run
+     - 57.02% at floorplan
+     - :doc:`closure`
+   * - grt-3, place-6's netlist with signoff-5's tree builder (development build, 4 threads)
+     - global route
+     - 0.000 (every clock, after two repair rounds)
+     - 0
+     - 0.000 slow and fast
+     - 0
+     - not run
+     -
+     - :doc:`closure`
+   * - route-3, grt-3 without a router cap (8 threads)
+     - detailed routing, antenna rounds
+     - not extracted
+     -
+     -
+     - 0
+     - 0 router violations in round 5
+     -
+     - :doc:`closure`
+   * - synth-7, one ingress select register (d4224a2)
+     - synthesis, floorplan
+     - not timed
+     -
+     -
+     -
+     -
+     - 1,145,938 (57,565 cells), 56.81% at floorplan
+     - :doc:`rtl_changes`

@@ -1,0 +1,70 @@
+Closure runs after the RTL changes
+==================================
+
+Signoff-5's detailed routing stalled with its violations in the ingress FIFOs of tunnels 3 and 1,
+where its worst setup path also ran. Two changes went in before the next layout: the RTL changes of
+:doc:`rtl_changes` (registered one-hot read selects in the ingress FIFOs among them), and in the
+flow the tunnel fences take their two macros as fixed members, so that global placement no longer
+spreads a fifth of each tunnel over its macros, and the ingress FIFO cells keep a free site on each
+side in legalization (``flow/floorplan.tcl``, ``flow/place.tcl``; on signoff-5's netlist the
+placement's congestion estimate fell from 14 to 0 overflowing edges and the wire from 7.31 to
+6.62 m). The clock tree builder was signoff-5's.
+
+These runs were made in the development build folder with 4 threads up to global route and 8 for
+detailed routing, on synth-6 (f9f5e4e, 57,829 cells, two ingress select copies). The last area step
+(d4224a2, one copy, synth-7) came after them, so they are not the run of record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - signoff-5 (frozen RTL)
+     - place-6, grt-3, route-3 (synth-6)
+   * - Utilization at floorplan (``check-floorplan``)
+     - 57.74%
+     - 57.02% (56.81% on synth-7)
+   * - core_clk setup at placement, slow corner
+     - +0.014 ns (place-4)
+     - -0.001 ns
+   * - Overflow at global route
+     - 0
+     - 0 (7.41 m of wire)
+   * - Setup and hold at global route, slow and fast
+     - core_clk -0.175 ns setup, -0.137 ns fast hold (grt-2)
+     - no miss on any clock after the second repair round
+   * - Router violations by round
+     - 56,482, 22,716, 20,946, 3,986, 2,576, ... 257 at round 13 (capped); 18 to 20 from round 40
+       in the uncapped twin
+     - 41,487, 12,326, 10,271, 230, 0 at round 5
+   * - Time to a clean route
+     - not reached
+     - about 35 minutes of router rounds, 8 threads
+
+After the first repair round of grt-3 the fast corner missed hold on ``utmi_clk`` (-0.125 ns, TNS
+-4.958 ns), core_clk (-0.065 ns) and link_tx_clk (-0.031 ns); the second round repaired all of it.
+
+The router's violations no longer gather in one place, and it reached zero in its fifth round,
+where signoff-5 stood at 2,576. The cause was the placement as much as the read multiplexer:
+without the macros in their fences the placer packed a fifth of each tunnel along the macro edges,
+and the ingress FIFO storage next to them had no free Metal2 track between its cells.
+
+ECO stage
+---------
+
+The ECO stage (``flow/eco.tcl``) was first tried on signoff-5's routed layout, which still had its
+257 router violations, with the router capped at one round. Run in one session with the
+extraction, the router stopped on slanted wire steps (DRT-1010), and with the ports' and macros'
+nets routed again it counted 1,233,282 violations after its first round, against 112 at 30% of a
+first round on the same layout without any change. The extraction reorders the wires in the
+database, so it now runs in a session of its own and the repair reads its SPEF. The func round
+then repaired slow setup from -2.369 to -0.270 ns and fast hold to +0.050 ns at its estimate and
+routed 1,561 changed nets again. Its router rounds ended at 48,781 and 27,165 violations, the
+second where the run was stopped: an ECO reruns the router's first passes over the whole block.
+It has not yet run on a clean route.
+
+Not run
+-------
+
+No clock tree of the new builder, no ECO on a clean route, no finish, GDS or sign-off run on the
+new RTL. The clock trees of route-3 are signoff-5's builder's, so the clock report's insertion and
+skew targets are not expected to hold on it.

@@ -4,34 +4,34 @@ istres-utr is the USB 2.0 tunnel router of a zonal SerDes bridge. It carries fou
 ports (UTMI+, 60 MHz) across the bridge's 32-bit, 100 MHz serial link to a far zone, with
 per-tunnel sequence numbers, go-back-N replay, credits and prefetched IN data, and it forwards
 frames for other zones between the link and a through port. It is one flat block on IHP SG13G2:
-61,571 cells after synthesis, eight SRAM macros, a 115 MHz core clock on a planned trunk with six
+57,565 cells after synthesis, eight SRAM macros, a 115 MHz core clock on a planned trunk with six
 regional clock gates, five asynchronous clocks, and two modes (`func` and scan `shift`).
 
-![placed layout](runs/pictures/place.png)
+![placed layout](runs/pictures/place6.png)
 
-The picture is the placed design of the frozen RTL (run place-4 in [runs](runs/runs.rst)): the
-four tunnel slices with their two-port prefetch macros on top and single-port retransmit macros
-below, the trunk channel between the slice columns, the link unit in the east and the proxies along
-the south edge.
+The picture is the placed design of the RTL after the changes that followed the first full pass
+(run place-6 in [runs](runs/runs.rst), synth-6 at f9f5e4e): the four tunnel slices with their
+two-port prefetch macros on top and single-port retransmit macros below, the trunk channel between
+the slice columns, the link unit in the east and the proxies along the south edge.
 
-**Status: not signed off.** The RTL is frozen at commit 63b2133 (die 2489.76 x 1659.84 um,
-4,132,603 um2). Every bench run passed on it, coverage and the mutant bars are met, and the frozen RTL is
-placed with every clock met at placement. `make signoff` has run to a GDS and a full sign-off run
-in both modes at every corner (signoff-5, 802addc, its stages before routing built by signoff-4
-from a clean checkout at 6b1f00e). To report in the time there was, its detailed routing was
-capped at 13 rounds and left 257 router violations, nearly all in the ingress FIFOs of tunnels 3
-and 1; routing, drc, lvs and antenna fail on them. Routed setup (-2.261 ns), hold (-0.103 ns),
-electrical and clock pin slew are open. Of the other checks, 21 passed, among them equivalence,
-the gate-level bench, IR drop, power, crossings and the mutants. An earlier run (signoff-2,
-0200bf7) routed clean without a cap. Of the own scripts on signoff-5's layout, scan flush (every
-flop on ten chains), the four-state reset run, the TopMetal2 count and the reset domains pass; the
-clock report misses insertion delay and skew on core_clk and utmi_clk (the trunk's six gates arrive
-within 132 ps), idle power is 36.2% of full load, and the floorplan check is the listed
-utilization miss. The bench steps written since for the changes after the first full pass failed
-on the frozen RTL in two runs (`test=thru_stop` and the last step of `test=through`); with the
-source-stop end and the through source served after every tunnel frame, all twelve runs pass (see
-[doc/verification.rst](doc/verification.rst)). Open items are listed below and in
-[signoff/pending](signoff/pending), and the runs in [runs/signoff.rst](runs/signoff.rst).
+**Status: not signed off.** The RTL was frozen at 63b2133 and the outline with it (die 2489.76 x
+1659.84 um, 4,132,603 um2). The first full pass, signoff-5 (802addc), ran `make signoff` to a GDS
+and a full sign-off run in both modes at every corner, with its detailed routing capped at 13
+rounds: SIGNOFF FAIL on the 257 router violations that the cap left in the ingress FIFOs of tunnels
+3 and 1 (routing, drc, lvs, antenna), with routed setup (-2.261 ns), hold (-0.103 ns), electrical
+and clock pin slew open, idle power at 36.2% of full load and the clock trees over their insertion
+and skew targets. Since then the RTL has changed after freeze, each change for a figure of that run
+or a design review finding ([runs/rtl_changes.rst](runs/rtl_changes.rst)): clock gates in the
+proxies, the receiver and the register block that close in idle, row gates on the FIFO storage,
+registered one-hot read selects in the ingress FIFOs, shared crossing-reset halves per port slice,
+the through port's source-stop timeout and the through source served after every tunnel frame.
+Every bench run passes on it (twelve runs), and the clock gate probes and the gate-dual check pass.
+Synthesis gives 57,565 cells (synth-7, d4224a2) and the floorplan 56.81%. On the netlist before
+the last area step (synth-6, f9f5e4e) placement met every clock but core_clk (-0.001 ns) and the
+global route met setup and hold at both corners with no overflow (grt-3). The flow has a new ECO
+stage after routing and placement groups for the tunnels. No sign-off run has been made on the new
+RTL yet. Open items are listed below and in [signoff/pending](signoff/pending), and the runs in
+[runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -39,15 +39,15 @@ source-stop end and the through source served after every tunnel frame, all twel
 | --- | --- | --- | --- |
 | Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | bench `test=workload`, 2156796 |
 | Scan shift through every chain, final netlist | every flop on a chain, flushed | 15,761 flops on 10 chains, all flushed | signoff-5, 802addc |
-| Bench | every run passes | 12 of 12, `thru_in_ready` low at most 159 cycles in `test=through` against 165 | `signoff run --only lock,design,bench`, c2152da |
+| Bench | every run passes | 12 of 12 runs (19 items), `thru_in_ready` low at most 159 cycles in `test=through` against the stated 165 | `signoff run --only lock,design,bench` in the CI trial of d4224a2 |
 | Mutants | 26 of 30 general, 14 of 20 control | 25 (not met, listed) and 16 | `signoff run --only coverage,mutants`, c2152da |
 | Code coverage | 90% of lines and branches | 99.33% and 98.98% | `signoff run --only coverage,mutants`, c2152da |
-| Cells | near 32,000 (ceiling 64,000) | 61,571 at `EP_CONTEXTS` = 8 | synth-3, 63b2133 |
-| Utilization at floorplan | 56% | 57.74% on the frozen outline (not met, listed) | place-4, 036fe98 |
-| core_clk setup at placement (slow corner) | within 5% of the period | +0.014 ns | place-4, 036fe98 |
-| Overflow at global route | 0 | 0 | signoff-2, signoff-3, grt-2 |
-| core_clk setup at global route (slow corner) | slack at least 0 | -0.175 ns (not met) with repair in two rounds; -1.275 ns in signoff-3 with one | grt-2, 6b1f00e; signoff-3, 431fd30 |
-| Hold at global route | slack at least 0 | 0.000 ns slow, -0.137 ns fast on core_clk (not met) | grt-2, 6b1f00e |
+| Cells | about 61,600 as corrected after the first full pass (ceiling 64,000) | 57,565 at `EP_CONTEXTS` = 8 | synth-7, d4224a2 |
+| Utilization at floorplan | 56% within one point | 56.81% (`check-floorplan`) | synth-7, d4224a2 |
+| core_clk setup at placement (slow corner) | within 5% of the period | -0.001 ns, every other clock met | place-6, f9f5e4e |
+| Overflow at global route | 0 | 0 | grt-3 (synth-6 netlist) |
+| Setup at global route (slow corner) | slack at least 0 | no miss on any clock after the second repair round (WNS 0.000 ns) | grt-3 (synth-6 netlist) |
+| Hold at global route | slack at least 0 | no miss at the slow and fast corners on any clock (WNS 0.000 ns) | grt-3 (synth-6 netlist) |
 | Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 3.462, utmi_clk 3.159, hclk 2.849, link_rx_clk 2.824 ns (not met); link_tx_clk 2.576 ns | signoff-5, 802addc |
 | Skew, every clock | at most 0.6 ns | routed: core_clk 1.656 ns slow and 0.856 ns fast, utmi_clk 1.005 ns slow (not met); the others met | signoff-5, 802addc |
 | Regional gate arrivals | within 150 ps | 132 ps slow, 106 ps fast (routed) | signoff-5, 802addc |
@@ -55,16 +55,17 @@ source-stop end and the through source served after every tunnel frame, all twel
 | Setup at the slow corner, routed | slack at least 0 | -2.261 ns on core_clk, 105 endpoints (sign-off, not met) | signoff-5, 802addc |
 | Hold, routed, every corner and mode | slack at least 0 | -0.103 ns (shift, slow), -0.081 ns (fast), 3 to 29 endpoints a corner (sign-off, not met) | signoff-5, 802addc |
 | Routing | no overflow, no router violation, no antenna | 0, 257, 35 nets with the route capped at 13 rounds (not met); 0, 0, 0 without a cap | signoff-5, 802addc; signoff-2, 0200bf7 |
+| Clock gates closed in idle, opened by each wake source | every gate | 12 gates and the FIFO rows, 46 wake steps (`make clock-gates`) | CI trial of d4224a2 |
 | TopMetal2 shapes in the GDS | none | none | signoff-5, 802addc |
-| Idle standard-cell power | at most 18% of full load | 36.2% on the final netlist with parasitics (not met; clock power 17.7 of 26.5 mW idle) | signoff-5, 802addc |
+| Idle standard-cell power | at most 18% of full load | 36.2% on signoff-5's final netlist with parasitics (not met; clock power 17.7 of 26.5 mW idle); the budget estimates 17.4% for the gated RTL, not yet measured | signoff-5, 802addc; power-1 |
 | Static IR drop | at most 3% per rail | 0.18% VDD, 0.15% VSS from the TopMetal2 feed points (407 VDD and 380 VSS points) | signoff-5, 802addc |
 | Sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; failed routing, drc, lvs, antenna (the capped route), crossings (a stale pending row, since removed) and record (no recorded figures yet, since recorded); open slack, clocks, electrical | signoff-5, 802addc |
 
 What is open, with its figure, is in [signoff/pending](signoff/pending): the routed timing,
 electrical and clock misses, the capped route's router, drc, LVS and antenna misses, the clock
-report, the power ratio and the utilization at floorplan.
+report, the power ratio and the mutant bar. The routed figures are signoff-5's, on the frozen RTL.
 The causes and next steps are in [runs/signoff.rst](runs/signoff.rst),
-[runs/global_route.rst](runs/global_route.rst) and [runs/route2.rst](runs/route2.rst).
+[runs/rtl_changes.rst](runs/rtl_changes.rst) and [runs/closure.rst](runs/closure.rst).
 
 ## Layout of the repository
 
@@ -88,11 +89,11 @@ The test command is
     make ci
 
 It runs the sign-off command on the design description, the testbench, code coverage and the
-mutants, then synthesis, floorplan and placement, the early sign-off on the placed database, and the
-floorplan check with its bad case. It prints one line `N passed, N failed, N listed misses`. A step
-that fails under a row of its own name in `signoff/pending` is a listed miss, printed with the
-row's reason, and does not fail CI. The floorplan check is one now (utilization 57.74% against 56%).
-On the development machine CI took about 45 minutes, most of it placement. `make signoff` rebuilds everything
+mutants, the clock gate probes and the gate-dual check with their bad cases, then synthesis,
+floorplan and placement, the early sign-off on the placed database, and the floorplan check with
+its bad case. It prints one line `N passed, N failed, N listed misses`. A step that fails under a
+row of its own name in `signoff/pending` is a listed miss, printed with the row's reason, and does
+not fail CI. On the development machine CI took about 45 minutes, most of it placement. `make signoff` rebuilds everything
 to GDS and runs every check of the sign-off command in both modes, then the project's own checks.
 It takes hours. `make handoff` writes the integrator's views to `build/handoff/` (about 5 minutes from
 the final database), `make check-handoff` reads them back as the chip would, and `make model`
