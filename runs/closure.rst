@@ -38,10 +38,15 @@ detailed routing, on synth-6 (f9f5e4e, 57,829 cells, two ingress select copies).
      - 41,487, 12,326, 10,271, 230, 0 at round 5
    * - Time to a clean route
      - not reached
-     - about 35 minutes of router rounds, 8 threads
+     - 55 minutes with three antenna rounds, 8 threads: 0 router violations, 0 nets over the
+       antenna ratio (``route:`` lines of the route log)
 
 After the first repair round of grt-3 the fast corner missed hold on ``utmi_clk`` (-0.125 ns, TNS
 -4.958 ns), core_clk (-0.065 ns) and link_tx_clk (-0.031 ns); the second round repaired all of it.
+
+.. image:: pictures/route3.png
+
+The picture is route-3's routed layout (``4_route.odb``, TopMetal1 hidden).
 
 The router's violations no longer gather in one place, and it reached zero in its fifth round,
 where signoff-5 stood at 2,576. The cause was the placement as much as the read multiplexer:

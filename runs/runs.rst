@@ -287,3 +287,12 @@ Area is standard-cell area without fill. Each row names the record that explains
      -
      - 1,145,938 (57,565 cells), 56.81% at floorplan
      - :doc:`rtl_changes`
+   * - place-7, synth-7 in the CI trial of 082e3aa (fresh clone, 8 threads)
+     - placement, global route estimate
+     - +0.058 (core_clk)
+     - 0
+     - not run
+     - 0
+     - not run
+     - 56.81% at floorplan
+     - :doc:`closure`

@@ -26,12 +26,13 @@ proxies, the receiver and the register block that close in idle, row gates on th
 registered one-hot read selects in the ingress FIFOs, shared crossing-reset halves per port slice,
 the through port's source-stop timeout and the through source served after every tunnel frame.
 Every bench run passes on it (twelve runs), and the clock gate probes and the gate-dual check pass.
-Synthesis gives 57,565 cells (synth-7, d4224a2) and the floorplan 56.81%. On the netlist before
-the last area step (synth-6, f9f5e4e) placement met every clock but core_clk (-0.001 ns) and the
-global route met setup and hold at both corners with no overflow (grt-3). The flow has a new ECO
-stage after routing and placement groups for the tunnels. No sign-off run has been made on the new
-RTL yet. Open items are listed below and in [signoff/pending](signoff/pending), and the runs in
-[runs/runs.rst](runs/runs.rst).
+Synthesis gives 57,565 cells (synth-7, d4224a2), the floorplan 56.81%, and placement meets every
+clock (core_clk +0.058 ns, place-7). On the netlist before the last area step (synth-6, f9f5e4e)
+the global route met setup and hold at both corners with no overflow (grt-3), and detailed routing
+without a cap reached 0 router violations in its fifth round and 0 antenna nets (route-3). The flow
+has a new ECO stage after routing and placement groups for the tunnels. No sign-off run has been
+made on the new RTL yet. Open items are listed below and in [signoff/pending](signoff/pending), and
+the runs in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -44,7 +45,7 @@ RTL yet. Open items are listed below and in [signoff/pending](signoff/pending), 
 | Code coverage | 90% of lines and branches | 99.33% and 98.98% | `signoff run --only coverage,mutants`, c2152da |
 | Cells | about 61,600 as corrected after the first full pass (ceiling 64,000) | 57,565 at `EP_CONTEXTS` = 8 | synth-7, d4224a2 |
 | Utilization at floorplan | 56% within one point | 56.81% (`check-floorplan`) | synth-7, d4224a2 |
-| core_clk setup at placement (slow corner) | within 5% of the period | -0.001 ns, every other clock met | place-6, f9f5e4e |
+| core_clk setup at placement (slow corner) | within 5% of the period | +0.058 ns, every clock met | place-7, the CI trial of 082e3aa (synth-7) |
 | Overflow at global route | 0 | 0 | grt-3 (synth-6 netlist) |
 | Setup at global route (slow corner) | slack at least 0 | no miss on any clock after the second repair round (WNS 0.000 ns) | grt-3 (synth-6 netlist) |
 | Hold at global route | slack at least 0 | no miss at the slow and fast corners on any clock (WNS 0.000 ns) | grt-3 (synth-6 netlist) |
@@ -93,7 +94,8 @@ mutants, the clock gate probes and the gate-dual check with their bad cases, the
 floorplan and placement, the early sign-off on the placed database, and the floorplan check with
 its bad case. It prints one line `N passed, N failed, N listed misses`. A step that fails under a
 row of its own name in `signoff/pending` is a listed miss, printed with the row's reason, and does
-not fail CI. On the development machine CI took about 45 minutes, most of it placement. `make signoff` rebuilds everything
+not fail CI. A trial on a fresh clone with an empty home folder took about 80 minutes on the
+development machine while other runs shared it, most of it placement. `make signoff` rebuilds everything
 to GDS and runs every check of the sign-off command in both modes, then the project's own checks.
 It takes hours. `make handoff` writes the integrator's views to `build/handoff/` (about 5 minutes from
 the final database), `make check-handoff` reads them back as the chip would, and `make model`
