@@ -156,13 +156,15 @@ proc stitch_scan_chains {} {
             if {[dict exists $done $inst]} {
                 continue
             }
+            # A synchroniser goes into one chain whole, so that no chain
+            # ends between two of its stages.
             set group [expr {[dict exists $sync_order $inst] ? [dict get $sync_order $inst] : [list $inst]}]
+            set slot [expr {min($count - 1, $index * $count / $total)}]
             foreach member $group {
                 if {[dict exists $done $member]} {
                     continue
                 }
                 dict set done $member 1
-                set slot [expr {min($count - 1, $index * $count / $total)}]
                 lset chain_members $slot [concat [lindex $chain_members $slot] [list $member]]
                 incr index
             }
