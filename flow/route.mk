@@ -96,11 +96,15 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.odb $(FLOW_DIR)/klayout.lyt
 	mv $(FLOW_DIR)/final.tmp.gds $@
 
 # Clock report
-# By default on the final database; CLOCK_DB names another.
+# By default on the final database; CLOCK_DB names another. func runs
+# first, so that shift reads its extraction.
 CLOCK_DB ?= $(FLOW_DIR)/final.odb
 clock-report: $(CLOCK_DB)
-	CLOCK_DB=$(CLOCK_DB) $(PNR_ENV) $(OPENROAD) -no_init -exit scripts/clock_report.tcl 2>&1 \
-	  | grep -v -E '^\[(INFO|WARNING)|^OpenROAD|^Features|^This program|^Components' ; exit $${PIPESTATUS[0]}
+	@status=0; for mode in func shift; do \
+	  CLOCK_MODE=$$mode CLOCK_DB=$(CLOCK_DB) $(PNR_ENV) $(OPENROAD) -no_init -exit scripts/clock_report.tcl 2>&1 \
+	    | grep -v -E '^\[(INFO|WARNING)|^OpenROAD|^Features|^This program|^Components'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
+	done; exit $$status
 
 # The report must reject a tree whose link gate is clocked late and name
 # every missed target in the expected list.
@@ -109,9 +113,12 @@ clock-report-bad: $(FLOW_DIR)/3_cts.odb
 	CTS_DB=$(FLOW_DIR)/3_cts.odb BAD_DB=$(FLOW_DIR)/clock_report_bad.odb $(PNR_ENV) \
 	  $(OPENROAD) -no_init -exit $(CLOCK_BAD_CASE)/break.tcl > $(FLOW_DIR)/logs/clock_report_bad.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/clock_report_bad.log; exit 1; }
-	CLOCK_DB=$(FLOW_DIR)/clock_report_bad.odb $(PNR_ENV) $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
-	  > $(FLOW_DIR)/clock_report_bad.txt 2>&1; status=$$?; grep -E 'MISSED|clock_report' $(FLOW_DIR)/clock_report_bad.txt; \
-	  if [ $$status -eq 0 ]; then echo "clock_report passed a bad database"; exit 1; fi
+	@rm -f $(FLOW_DIR)/clock_report_bad.txt; for mode in func shift; do \
+	  CLOCK_MODE=$$mode CLOCK_DB=$(FLOW_DIR)/clock_report_bad.odb $(PNR_ENV) $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	    > $(FLOW_DIR)/clock_report_bad.$$mode.txt 2>&1; status=$$?; cat $(FLOW_DIR)/clock_report_bad.$$mode.txt >> $(FLOW_DIR)/clock_report_bad.txt; \
+	  grep -E 'MISSED|clock_report' $(FLOW_DIR)/clock_report_bad.$$mode.txt; \
+	  if [ $$status -eq 0 ]; then echo "clock_report passed a bad database in $$mode"; exit 1; fi; \
+	done
 	@while read -r line; do \
 	  grep -qF "MISSED: $$line" $(FLOW_DIR)/clock_report_bad.txt || { echo "not reported: $$line"; exit 1; }; \
 	done < $(CLOCK_BAD_CASE)/expected.txt

@@ -9,20 +9,34 @@ set min_gated_share 85.0
 if {![info exists ::env(CLOCK_DB)] || ![file exists $::env(CLOCK_DB)]} {
     fail "CLOCK_DB must name a database with a clock tree"
 }
+
+# Mode
+# In shift the one test clock reaches every sink of the five trees, so its
+# skew spans the domains. The regional gates and the gated share are
+# figures of func.
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    fail "CLOCK_MODE must be func or shift, not $mode"
+}
 read_timing_views
 read_db $::env(CLOCK_DB)
 set block [ord::get_db_block]
 set_flow_layers
 set_flow_rc
 set ::clock_tree_built 1
-read_constraints $func_sdc
+if {$mode eq "func"} {
+    read_constraints $func_sdc
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    read_constraints [file join $root_dir constraints shift.sdc]
+}
 set_propagated_clock [all_clocks]
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # Parasitics
 # A routed database is extracted as sign-off extracts it, a placed one is
-# estimated from placement.
+# estimated from placement. The shift run reads the func run's extraction
+# where it is newer than the database.
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -30,8 +44,15 @@ foreach net [$block getNets] {
         break
     }
 }
-if {$routed} {
-    extract_signoff_parasitics [file rootname $::env(CLOCK_DB)].clock_report
+set spef_prefix [file rootname $::env(CLOCK_DB)].clock_report
+set extracted [expr {[file exists ${spef_prefix}_slow.spef] && [file exists ${spef_prefix}_fast.spef]
+    && [file mtime ${spef_prefix}_fast.spef] >= [file mtime $::env(CLOCK_DB)]}]
+if {$routed && $mode eq "shift" && $extracted} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner ${spef_prefix}_$corner.spef
+    }
+} elseif {$routed} {
+    extract_signoff_parasitics $spef_prefix
 } else {
     estimate_parasitics -placement
 }
@@ -106,74 +127,80 @@ foreach corner {slow fast} {
 puts [join $extremes \n]
 puts ""
 
-# Regional gates
-set gate_names {tunnel0 tunnel1 tunnel2 tunnel3 link regs}
-puts [format "%-10s %10s %10s" gate slow fast]
-foreach corner {slow fast} {
-    set gate_arrivals($corner) {}
-}
-foreach name $gate_names {
-    set pin [get_pins u_clock_control.u_cg_$name.u_cell/CLK]
+if {$mode eq "func"} {
+    # Regional gates
+    set gate_names {tunnel0 tunnel1 tunnel2 tunnel3 link regs}
+    puts [format "%-10s %10s %10s" gate slow fast]
+    foreach corner {slow fast} {
+        set gate_arrivals($corner) {}
+    }
+    foreach name $gate_names {
+        set pin [get_pins u_clock_control.u_cg_$name.u_cell/CLK]
+        set row {}
+        foreach corner {slow fast} {
+            set time [dict get [arrivals $pin $corner] core_clk]
+            lappend gate_arrivals($corner) $time
+            lappend row $time
+        }
+        puts [format "%-10s %10.3f %10.3f" $name {*}$row]
+    }
     set row {}
     foreach corner {slow fast} {
-        set time [dict get [arrivals $pin $corner] core_clk]
-        lappend gate_arrivals($corner) $time
-        lappend row $time
+        set spread [expr {[tcl::mathfunc::max {*}$gate_arrivals($corner)] - [tcl::mathfunc::min {*}$gate_arrivals($corner)]}]
+        lappend row $spread [check "$corner gate spread" $spread $max_gate_spread max]
     }
-    puts [format "%-10s %10.3f %10.3f" $name {*}$row]
-}
-set row {}
-foreach corner {slow fast} {
-    set spread [expr {[tcl::mathfunc::max {*}$gate_arrivals($corner)] - [tcl::mathfunc::min {*}$gate_arrivals($corner)]}]
-    lappend row $spread [check "$corner gate spread" $spread $max_gate_spread max]
-}
-puts [format "%-10s %10.3f %-4s %5.3f %s" spread {*}$row]
-puts ""
+    puts [format "%-10s %10.3f %-4s %5.3f %s" spread {*}$row]
+    puts ""
 
-# Gated share of core_clk flops
-# A flop is behind a regional gate when its clock net leads back through
-# buffers and inverters to one of the six gates.
-proc clock_driver {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
+    # Gated share of core_clk flops
+    # A flop is behind a regional gate when its clock net leads back through
+    # buffers, inverters and other gates to one of the six. A gate below a
+    # regional gate is part of that region's tree.
+    proc clock_driver {net} {
+        for {set depth 0} {$depth < 64} {incr depth} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                return ""
+            }
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[regexp {^u_clock_control\.u_cg_[a-z0-9]+\.u_cell$} [$inst getName]]} {
+                return [$inst getName]
+            }
+            if {[$master findMTerm GCLK] ne "NULL"} {
+                set net [[$inst findITerm CLK] getNet]
+            } elseif {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]} {
+                set net [[$inst findITerm A] getNet]
+            } else {
+                return ""
+            }
         }
-        set inst [$driver getInst]
-        set master [$inst getMaster]
-        if {[$master findMTerm GCLK] ne "NULL"} {
-            return [$inst getName]
-        }
-        if {![regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]} {
-            return ""
-        }
-        set net [[$inst findITerm A] getNet]
+        return ""
     }
-    return ""
-}
 
-set core_flops 0
-set gated_flops 0
-foreach pin $register_pins {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[[$inst getMaster] isBlock] || ![dict exists [arrivals $pin slow] core_clk]} {
-        continue
+    set core_flops 0
+    set gated_flops 0
+    foreach pin $register_pins {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock] || ![dict exists [arrivals $pin slow] core_clk]} {
+            continue
+        }
+        incr core_flops
+        set gate [clock_driver [[sta::sta_to_db_pin $pin] getNet]]
+        if {[regexp {^u_clock_control\.u_cg_[a-z0-9]+\.u_cell$} $gate]} {
+            incr gated_flops
+        }
     }
-    incr core_flops
-    set gate [clock_driver [[sta::sta_to_db_pin $pin] getNet]]
-    if {[regexp {^u_clock_control\.u_cg_[a-z0-9]+\.u_cell$} $gate]} {
-        incr gated_flops
-    }
+    set share [expr {$core_flops ? 100.0 * $gated_flops / $core_flops : 0.0}]
+    puts [format "core_clk flops behind a regional gate: %d of %d, %.1f%% %s" $gated_flops $core_flops $share \
+        [check "gated share" $share $min_gated_share min]]
 }
-set share [expr {$core_flops ? 100.0 * $gated_flops / $core_flops : 0.0}]
-puts [format "core_clk flops behind a regional gate: %d of %d, %.1f%% %s" $gated_flops $core_flops $share \
-    [check "gated share" $share $min_gated_share min]]
 
 if {[llength $failures] > 0} {
     foreach failure $failures {
         puts "MISSED: $failure"
     }
-    puts "clock_report: [llength $failures] targets missed"
+    puts "clock_report: [llength $failures] targets missed in $mode"
     exit 1
 }
-puts "clock_report: every clock target met"
+puts "clock_report: every clock target met in $mode"
