@@ -65,11 +65,31 @@ database, so it now runs in a session of its own and the repair reads its SPEF. 
 then repaired slow setup from -2.369 to -0.270 ns and fast hold to +0.050 ns at its estimate and
 routed 1,561 changed nets again. Its router rounds ended at 48,781 and 27,165 violations, the
 second where the run was stopped: an ECO reruns the router's first passes over the whole block.
-It has not yet run on a clean route.
+On route-3's clean layout (``flow/eco.tcl`` run by hand in the development build, 8 threads, with
+the router uncapped) the func round gave:
+
+.. code-block:: none
+
+   eco func before: slow  setup WNS   -0.134 ns, 2 endpoints
+   eco func before: slow  hold  WNS   -0.074 ns, 22 endpoints
+   eco func before: fast  hold  WNS   -0.068 ns, 36 endpoints
+   eco func: 710 nets to route again
+   eco func: 0 nets over the antenna ratio
+   eco func: 0 router violations
+   eco func after: slow  setup WNS   -0.092 ns, 1 endpoints
+   eco func after: slow  hold  WNS    0.000 ns, 0 endpoints
+   eco func after: fast  hold  WNS    0.000 ns, 0 endpoints
+
+Its router went from 2,335 violations in the first round to 0 in the fourth, about 25 minutes
+with its antenna round. The one setup miss left ends on
+``u_reg_block.g_tunnel_events[3].u_replay.u_src_reset.u_level_sync.sync_stage1/D``, the first
+stage of a reset level synchronizer, which the next run must look at: such a path crosses from
+another domain's reset and should be timed as the crossing's exception says, or met. Ten pins
+stay over the flow's own 1.0 ns slew limit (1.22 ns, the through path's enable tree), which is
+tighter than the Liberty's. The shift round was started after it and is not recorded here.
 
 Not run
 -------
 
-No clock tree of the new builder, no ECO on a clean route, no finish, GDS or sign-off run on the
-new RTL. The clock trees of route-3 are signoff-5's builder's, so the clock report's insertion and
+No clock tree of the new builder, no finish, GDS or sign-off run on the new RTL. The clock trees of route-3 are signoff-5's builder's, so the clock report's insertion and
 skew targets are not expected to hold on it.
