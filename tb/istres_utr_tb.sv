@@ -2072,7 +2072,75 @@ module istres_utr_tb;
     expect_register(REG_CONTEXT_OVERFLOW, 0, "CONTEXT_OVERFLOW after a token to a free context");
 
     if (!failed)
+      proxy_disabled_reset();
+    if (!failed)
       proxy_register_errors();
+  endtask
+
+  // With ENABLE low a tunnel drops every new OUT packet, so none of them takes a place in its
+  // frame table. A utmi_rst_n then gives each proxy back every credit that the far end granted,
+  // and a new packet must be accepted. The dropped packets never reach the far end.
+  task automatic proxy_disabled_reset();
+    logic [7:0] payload[$];
+    int         resyncs_before;
+    note("proxy: OUT packets with the tunnels disabled, then utmi_rst_n");
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    ahb.write(REG_CTRL, 32'h0000_0000);
+    #(1_000);
+    for (int t = 0; t < 4; t++)
+      far[t].answer_due_ns = -1.0;
+    make_payload(32, payload);
+    fork
+      disabled_out(0, 7'd96, 3, payload);
+      disabled_out(1, 7'd96, 3, payload);
+      disabled_out(2, 7'd96, 3, payload);
+      disabled_out(3, 7'd96, 3, payload);
+    join
+    #(2_000);
+    pulse_reset("utmi", 100.0);
+    #(NOTICE_BOUND_NS + 1_000.0);
+    fork
+      disabled_out(0, 7'd97, 1, payload);
+      disabled_out(1, 7'd97, 1, payload);
+      disabled_out(2, 7'd97, 1, payload);
+      disabled_out(3, 7'd97, 1, payload);
+    join
+    #(2_000);
+
+    resyncs_before = resyncs_min();
+    relaxed_until_ns = $realtime + 3.0 * timeout_ns + 30_000.0;
+    ahb.write(REG_CTRL, 32'h0000_0001);
+    our_tunnels_restart($realtime);
+    for (int t = 0; t < 4; t++) begin
+      far[t].start_resync($realtime);
+      far[t].expect_resync = 1;
+    end
+    wait_tunnels_up(resyncs_before);
+    while (relaxed($realtime) && !failed)
+      #500;
+    fork
+      out_packets(0, 7'd98, 2, 32, 2);
+      out_packets(1, 7'd98, 2, 32, 2);
+      out_packets(2, 7'd98, 2, 32, 2);
+      out_packets(3, 7'd98, 2, 32, 2);
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+  endtask
+
+  // OUT packets to fresh endpoints of one address, each of which must be accepted
+  task automatic disabled_out(int port, logic [6:0] address, int count, logic [7:0] payload[$]);
+    int answer;
+    for (int k = 0; k < count && !failed; k++) begin
+      case (port)
+        0: host0.out_transaction(PID_OUT, address, 4'(1 + k), 1'b0, payload, 0, answer);
+        1: host1.out_transaction(PID_OUT, address, 4'(1 + k), 1'b0, payload, 0, answer);
+        2: host2.out_transaction(PID_OUT, address, 4'(1 + k), 1'b0, payload, 0, answer);
+        default: host3.out_transaction(PID_OUT, address, 4'(1 + k), 1'b0, payload, 0, answer);
+      endcase
+      if (answer != host0.ANSWER_NYET)
+        fail($sformatf("port %0d OUT %0d of %0d with the tunnels disabled got %s, expected NYET", port, k + 1,
+                       count, host0.answer_name(answer)));
+    end
   endtask
 
   // Word transfers to the map only: a byte or halfword access, an unaligned address and an
@@ -3138,7 +3206,82 @@ module istres_utr_tb;
       in_packets(1, 7'd91, 4'd1, 1);
       wait_quiet(3.0 * timeout_ns + 20_000.0);
     end
+
+    if (!failed)
+      sweep_link_tx_shut();
   endtask
+
+  // words other than idle on pcs_tx while the link_tx step watches
+  bit link_tx_watch;
+  int link_tx_words;
+  initial begin
+    link_tx_watch = 0;
+    link_tx_words = 0;
+  end
+
+  always @(posedge link_tx_clk)
+    if (link_tx_watch && link_tx_rst_n && !(pcs_tx_ctrl == PCS_K_LANE0 && pcs_tx_data == PCS_IDLE))
+      link_tx_words++;
+
+  // A through frame offered back to back fills the transmit FIFO, and the link region's gate
+  // closes a few cycles after the mux has written its last word, while the FIFO still drains.
+  // link_tx_rst_n then comes with words left in the FIFO and the write side's clock stopped.
+  // The words are lost, pcs_tx must idle until new traffic wakes the region, and the traffic
+  // after it must pass whole with no relaxed window.
+  localparam real LINK_TX_QUIET_NS = 2_000.0;
+
+  task automatic sweep_link_tx_shut();
+    note("reset_sweep: link_tx_rst_n with words in the transmit FIFO and the link gate shut");
+    for (int step = 0; step < 4 && !failed; step++) begin
+      int  east;
+      int  taken;
+      real released;
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      #(2.0 * timeout_ns);
+      east  = thru_east_count;
+      taken = neighbour.frames_taken;
+      queue_east(128, 0);
+      while (neighbour.frames_taken == taken && !failed)
+        @(posedge core_clk);
+      #(110.0 + 30.0 * step);
+      pulse_reset("link_tx", 100.0);
+      released = $realtime;
+
+      // the frame was cut on pcs_tx, so the far end may not see it
+      thru_to_east.delete();
+      far_side.tx_relaxed_until_ns = released;
+      thru_loss_until_ns = released;
+      relaxed_until_ns = released;
+      link_tx_words = 0;
+      link_tx_watch = 1;
+      #(LINK_TX_QUIET_NS);
+      link_tx_watch = 0;
+      if (link_tx_words != 0) begin
+        fail($sformatf("%0d words on pcs_tx in the %0.0f ns after link_tx_rst_n with nothing offered",
+                       link_tx_words, LINK_TX_QUIET_NS));
+        return;
+      end
+      if (thru_east_count != east) begin
+        fail("the through frame arrived whole, so the transmit FIFO was empty at link_tx_rst_n");
+        return;
+      end
+
+      // the link recovers: a through frame, an OUT packet on every port and an IN frame
+      queue_east(16, 0);
+      fork
+        out_packets(0, 7'd94, 1, 64, 1);
+        out_packets(1, 7'd94, 1, 64, 1);
+        out_packets(2, 7'd94, 1, 64, 1);
+        out_packets(3, 7'd94, 1, 64, 1);
+      join
+      queue_in(step, 7'd94, 4'd2, 32);
+      in_packets(step, 7'd94, 4'd2, 1);
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      if (thru_east_count != east + 1)
+        fail("through frame after link_tx_rst_n not delivered");
+    end
+  endtask
+
 
   task automatic tokens_in_core_reset(int port, logic [7:0] payload[$]);
     int answer;
