@@ -24,6 +24,9 @@ module istres_utr_tb;
 
   localparam logic [3:0] FAR_HOP = 4'd0;
 
+  // endpoint contexts per proxy as the block is built, since the bench cannot read its parameter
+  localparam int EP_CONTEXTS = 8;
+
   // clocks
   real    core_period;
   real    core_high;
@@ -253,25 +256,25 @@ module istres_utr_tb;
   logic utmi_in_reset;
   assign utmi_in_reset = !utmi_rst_n;
 
-  usb_host #(.PORT(0)) host0 (
+  usb_host #(.PORT(0), .EP_CONTEXTS(EP_CONTEXTS)) host0 (
     .clk (utmi_clk), .tx_data (utmi_tx_data[0]), .tx_valid (utmi_tx_valid[0]), .tx_ready (utmi_tx_ready[0]),
     .rx_data (utmi_rx_data[0]), .rx_valid (utmi_rx_valid[0]), .rx_active (utmi_rx_active[0]),
     .rx_error (utmi_rx_error[0]), .line_state (utmi_line_state[0]), .op_mode (utmi_op_mode[0]),
     .xcvr_select (utmi_xcvr_select[0]), .term_select (utmi_term_select[0]), .suspend_m (utmi_suspend_m[0]),
     .in_reset (utmi_in_reset));
-  usb_host #(.PORT(1)) host1 (
+  usb_host #(.PORT(1), .EP_CONTEXTS(EP_CONTEXTS)) host1 (
     .clk (utmi_clk), .tx_data (utmi_tx_data[1]), .tx_valid (utmi_tx_valid[1]), .tx_ready (utmi_tx_ready[1]),
     .rx_data (utmi_rx_data[1]), .rx_valid (utmi_rx_valid[1]), .rx_active (utmi_rx_active[1]),
     .rx_error (utmi_rx_error[1]), .line_state (utmi_line_state[1]), .op_mode (utmi_op_mode[1]),
     .xcvr_select (utmi_xcvr_select[1]), .term_select (utmi_term_select[1]), .suspend_m (utmi_suspend_m[1]),
     .in_reset (utmi_in_reset));
-  usb_host #(.PORT(2)) host2 (
+  usb_host #(.PORT(2), .EP_CONTEXTS(EP_CONTEXTS)) host2 (
     .clk (utmi_clk), .tx_data (utmi_tx_data[2]), .tx_valid (utmi_tx_valid[2]), .tx_ready (utmi_tx_ready[2]),
     .rx_data (utmi_rx_data[2]), .rx_valid (utmi_rx_valid[2]), .rx_active (utmi_rx_active[2]),
     .rx_error (utmi_rx_error[2]), .line_state (utmi_line_state[2]), .op_mode (utmi_op_mode[2]),
     .xcvr_select (utmi_xcvr_select[2]), .term_select (utmi_term_select[2]), .suspend_m (utmi_suspend_m[2]),
     .in_reset (utmi_in_reset));
-  usb_host #(.PORT(3)) host3 (
+  usb_host #(.PORT(3), .EP_CONTEXTS(EP_CONTEXTS)) host3 (
     .clk (utmi_clk), .tx_data (utmi_tx_data[3]), .tx_valid (utmi_tx_valid[3]), .tx_ready (utmi_tx_ready[3]),
     .rx_data (utmi_rx_data[3]), .rx_valid (utmi_rx_valid[3]), .rx_active (utmi_rx_active[3]),
     .rx_error (utmi_rx_error[3]), .line_state (utmi_line_state[3]), .op_mode (utmi_op_mode[3]),
@@ -2045,8 +2048,8 @@ module istres_utr_tb;
           limit = k;
       end
       note($sformatf("port 1 has %0d endpoint contexts", limit));
-      if (limit < 8 || limit > 32)
-        fail($sformatf("port 1 refused its first token after %0d contexts, outside 8 to 32", limit));
+      if (limit != EP_CONTEXTS)
+        fail($sformatf("port 1 refused its first token after %0d contexts, built with %0d", limit, EP_CONTEXTS));
       host_in_token(1, 7'd90, 4'd1, answer);
       #(200);
       ahb.read(REG_CONTEXT_OVERFLOW, value);
@@ -2073,6 +2076,8 @@ module istres_utr_tb;
 
     if (!failed)
       proxy_disabled_reset();
+    if (!failed)
+      proxy_context_overflow();
     if (!failed)
       proxy_register_errors();
   endtask
@@ -2125,6 +2130,62 @@ module istres_utr_tb;
       out_packets(3, 7'd98, 2, 32, 2);
     join
     wait_quiet(3.0 * timeout_ns + 20_000.0);
+  endtask
+
+  // A host that addresses more endpoints than the proxy has contexts. With every context in
+  // use, a token that misses is refused (NAK, no answer for a SETUP) and counted in
+  // CONTEXT_OVERFLOW, and the endpoints that hold a context go on working.
+  task automatic proxy_context_overflow();
+    logic [7:0]  payload[$];
+    logic [31:0] base;
+    int          answer;
+    bit          accepted;
+    note("proxy: a host addresses more endpoints than there are contexts");
+    pulse_reset("utmi", 100.0);
+    while (relaxed($realtime) && !failed)
+      #500;
+    ahb.read(REG_CONTEXT_OVERFLOW, base);
+    for (int k = 0; k < EP_CONTEXTS / 2 && !failed; k++) begin
+      make_payload(32, payload);
+      host_send_out(2, 7'd60, 4'(1 + k), payload, 0, accepted, 40);
+      if (!accepted)
+        fail($sformatf("OUT to endpoint %0d not accepted with contexts free", 1 + k));
+    end
+    for (int k = 0; k < EP_CONTEXTS / 2 && !failed; k++) begin
+      host_in_token(2, 7'd61, 4'(1 + k), answer);
+      if (answer != host2.ANSWER_NAK)
+        fail($sformatf("IN to endpoint %0d with no data got %s", 1 + k, host2.answer_name(answer)));
+    end
+    #(200);
+    expect_register(REG_CONTEXT_OVERFLOW, base, "CONTEXT_OVERFLOW with every context just taken");
+
+    // one token of each kind to an endpoint without a context
+    make_payload(8, payload);
+    host_in_token(2, 7'd62, 4'd1, answer);
+    if (answer != host2.ANSWER_NAK)
+      fail($sformatf("IN with every context in use got %s", host2.answer_name(answer)));
+    host2.out_transaction(PID_OUT, 7'd62, 4'd2, 1'b0, payload, 0, answer);
+    if (answer != host2.ANSWER_NAK)
+      fail($sformatf("OUT with every context in use got %s", host2.answer_name(answer)));
+    host2.ping_transaction(7'd62, 4'd3, answer);
+    if (answer != host2.ANSWER_NAK)
+      fail($sformatf("PING with every context in use got %s", host2.answer_name(answer)));
+    host2.out_transaction(PID_SETUP, 7'd63, 4'd0, 1'b0, payload, 0, answer);
+    if (answer != host2.ANSWER_NONE)
+      fail($sformatf("SETUP with every context in use got %s", host2.answer_name(answer)));
+    #(200);
+    expect_register(REG_CONTEXT_OVERFLOW, base + 4, "CONTEXT_OVERFLOW after four refused tokens");
+
+    // the endpoints with a context go on, and the refused OUT never reaches the far end
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    make_payload(48, payload);
+    host_send_out(2, 7'd60, 4'd1, payload, 0, accepted, 40);
+    if (!accepted)
+      fail("OUT to an endpoint that holds a context not accepted with every context in use");
+    queue_in(2, 7'd61, 4'd1, 64);
+    in_packets(2, 7'd61, 4'd1, 1);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    expect_register(REG_CONTEXT_OVERFLOW, base + 4, "CONTEXT_OVERFLOW after traffic on the held contexts");
   endtask
 
   // OUT packets to fresh endpoints of one address, each of which must be accepted

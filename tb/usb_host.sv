@@ -288,6 +288,7 @@ module usb_host #(
     logic [7:0] bytes[$];
     logic [7:0] reply[$];
     bus_take();
+    void'(context_touch(context_key(address, endpoint, 0)));
     token(pid, address, endpoint, 0);
     data_bytes(toggle, payload, bytes);
     if (corrupt)
@@ -300,6 +301,7 @@ module usb_host #(
   task automatic ping_transaction(input logic [6:0] address, input logic [3:0] endpoint, output int answer);
     logic [7:0] reply[$];
     bus_take();
+    void'(context_touch(context_key(address, endpoint, 0)));
     token(PID_PING, address, endpoint, 1);
     wait_answer(answer, reply);
     bus_give();
@@ -311,6 +313,7 @@ module usb_host #(
     logic [15:0] crc;
     logic [7:0]  ack[$];
     bus_take();
+    void'(context_touch(context_key(address, endpoint, 1)));
     token(PID_IN, address, endpoint, 1);
     wait_answer(answer, reply);
     payload.delete();
