@@ -7,25 +7,14 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
 # Tree settings
-# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters are
-# at most 8 sinks. The builder runs twice in this session, and the second
-# run stops in characterization (CTS-0065) unless the wire unit is given,
-# and crashes while it writes dummy loads unless they are left out.
-# The builder's buffers are sg13g2_buf_8 only: with sg13g2_buf_16 in the
-# list and as the root it placed 3,694 of them, 168,000 um2 or five points
-# of utilization, for leaves of at most eight registers. The trunk and the
-# gate drivers, placed by hand below, stay sg13g2_buf_16.
-set tree_options {-buf_list {sg13g2_buf_8} -root_buf sg13g2_buf_8
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 50
-    -distance_between_buffers 100 -wire_unit 18 -dont_use_dummy_load -apply_ndr none}
-
-# Ordinary trees
-# link_tx_clk, link_rx_clk, utmi_clk and hclk are built first, with core_clk
-# taken out of the constraints, so that the builder sees their inferred
-# gates and balances the gated registers against the free ones.
-delete_clock [get_clocks core_clk]
-clock_tree_synthesis {*}$tree_options
-read_constraints $func_sdc
+# In shift one test clock drives all five ports, so every sink of every
+# clock aims at the same arrival at the slow corner. The kit's fanout limit
+# of 8 holds on clock nets too.
+set clock_ports {core_clk utmi_clk link_tx_clk link_rx_clk hclk}
+set clock_target 2.35
+set max_fanout 8
+set trunk_cell sg13g2_buf_16
+set trunk_stage_length 600.0
 
 proc location {inst} {
     global dbu
@@ -35,6 +24,18 @@ proc location {inst} {
 
 proc pin_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc iterm_point {iterm} {
+    global dbu
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc port_point {port} {
+    global block dbu
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
 proc input_pins {net} {
@@ -47,96 +48,7 @@ proc input_pins {net} {
     return $pins
 }
 
-# Clock nets below a root, through buffers, inverters and clock gates
-proc clock_nets_below {root} {
-    set found {}
-    set queue [list $root]
-    while {[llength $queue] > 0} {
-        set queue [lassign $queue net]
-        if {$net in $found} {
-            continue
-        }
-        lappend found $net
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            set output NULL
-            if {[$master findMTerm GCLK] ne "NULL"} {
-                set output [$inst findITerm GCLK]
-            } elseif {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]} {
-                set output [$inst findITerm [expr {[$master findMTerm X] ne "NULL" ? "X" : "Y"}]]
-            }
-            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-                lappend queue [$output getNet]
-            }
-        }
-    }
-    return $found
-}
-
-# Regional gates
-set gate_names {tunnel0 tunnel1 tunnel2 tunnel3 link regs}
-set core_net [$block findNet core_clk]
-foreach name $gate_names {
-    set gate($name) [$block findInst u_clock_control.u_cg_$name.u_cell]
-    if {$gate($name) eq "NULL"} {
-        fail "regional gate u_cg_$name not found"
-    }
-    if {[[$gate($name) findITerm CLK] getNet] ne $core_net} {
-        fail "u_cg_$name is not clocked from core_clk"
-    }
-}
-
-# Synthesis leaves a feedthrough buffer on each gated clock where it leaves
-# clock_control. It is removed so that the tree starts at the gate.
-set feedthroughs {}
-foreach name $gate_names {
-    foreach iterm [[[$gate($name) findITerm GCLK] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            lappend feedthroughs [$inst getName]
-        }
-    }
-}
-if {[llength $feedthroughs] > 0} {
-    remove_buffers {*}$feedthroughs
-}
-
-# Ungated core flops
-# Every flop on the free clock joins the tap of the nearest regional gate,
-# where it gets a buffer of its own in place of the gate.
-set free_pins [dict create]
-foreach iterm [$core_net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [string match u_clock_control.u_cg_*.u_cell [$inst getName]]} {
-        continue
-    }
-    lassign [location $inst] x y
-    set nearest ""
-    foreach name $gate_names {
-        lassign [location $gate($name)] gx gy
-        set distance [expr {hypot($x - $gx, $y - $gy)}]
-        if {$nearest eq "" || $distance < $best} {
-            set nearest $name
-            set best $distance
-        }
-    }
-    dict lappend free_pins $nearest [pin_name $iterm]
-}
-
-# Trunk geometry
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
-set split_y 0.0
-foreach tunnel {0 1 2 3} {
-    set split_y [expr {$split_y + [lindex [location $gate(tunnel$tunnel)] 1] / 4}]
-}
-set split [list $pin_x $split_y]
-
+# Macros and their keep-outs
 set blocked {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -159,7 +71,44 @@ proc is_blocked {x y} {
     return 0
 }
 
-# Point at a distance along a path of corner points
+# A place on a macro or its keep-out moves to the nearest edge of it.
+proc free_place {place} {
+    global blocked
+    lassign $place x y
+    foreach box $blocked {
+        lassign $box llx lly urx ury
+        if {$x > $llx && $x < $urx && $y > $lly && $y < $ury} {
+            set moves [list [list [expr {$x - $llx}] $llx $y] [list [expr {$urx - $x}] $urx $y] \
+                [list [expr {$y - $lly}] $x $lly] [list [expr {$ury - $y}] $x $ury]]
+            lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+        }
+    }
+    return [list $x $y]
+}
+
+# insert_buffer appends a number to the names it is given, so the new
+# instance is taken from its return value. Returns the new net.
+proc add_buffer {cell net loads place name {verbose 0}} {
+    set place [free_place $place]
+    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $loads \
+        -location $place -buffer_name $name -net_name ${name}_net]]
+    set output [[$inst findITerm X] getNet]
+    if {$verbose} {
+        puts [format "cts: %-28s at %7.1f %7.1f drives %s" [$inst getName] {*}$place [$output getName]]
+    }
+    return $output
+}
+
+proc path_length {path} {
+    set total 0.0
+    set previous [lindex $path 0]
+    foreach point [lrange $path 1 end] {
+        set total [expr {$total + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+        set previous $point
+    }
+    return $total
+}
+
 proc point_along {path distance} {
     set previous [lindex $path 0]
     foreach point [lrange $path 1 end] {
@@ -176,126 +125,125 @@ proc point_along {path distance} {
     return [lindex $path end]
 }
 
-proc path_length {path} {
-    set total 0.0
-    set previous [lindex $path 0]
-    foreach point [lrange $path 1 end] {
-        set total [expr {$total + abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
-        set previous $point
-    }
-    return $total
-}
+# Trunk nets get the double-width rule below.
+set trunk_nets {}
 
-# insert_buffer appends a number to the names it is given, so the new
-# instance is taken from its return value.
-proc add_buffer {cell net loads place name} {
-    set inst [sta::sta_to_db_inst [insert_buffer -buffer_cell $cell -net [$net getName] -load_pins $loads \
-        -location $place -buffer_name $name -net_name ${name}_net]]
-    set output [[$inst findITerm X] getNet]
-    puts [format "cts: %-28s at %7.1f %7.1f drives %s" [$inst getName] {*}$place [$output getName]]
-    return $output
-}
-
-proc pin_point {pin} {
-    global dbu
-    set box [[[ord::get_db_block] findITerm $pin] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-proc pin_centre {pins} {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-        lassign [pin_point $pin] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
-}
-
-# The builder's root buffers can drive up to 32 loads, beyond the kit's
-# fanout limit of 8. Such a net's loads are split, in row order, among new
-# buffers of at most eight loads each, and the split repeats while the net
-# still has too many.
-proc split_fanout {net} {
-    set count 0
-    while {[llength [input_pins $net]] > 8} {
-        set keyed {}
-        foreach pin [input_pins $net] {
-            lassign [pin_point $pin] x y
-            lappend keyed [list [expr {round($y / 20.0)}] $x $pin]
-        }
-        set keyed [lsort -real -index 1 [lsort -integer -index 0 $keyed]]
-        for {set first 0} {$first < [llength $keyed]} {incr first 8} {
-            set pins {}
-            foreach entry [lrange $keyed $first [expr {$first + 7}]] {
-                lappend pins [lindex $entry 2]
-            }
-            add_buffer sg13g2_buf_8 $net $pins [pin_centre $pins] [$net getName]_split
-            incr count
-        }
-    }
-    return $count
-}
-
-# A chain of equally spaced buffers along a path, the last one at its end.
-# A buffer that would land on a macro or its keep-out slides along the path
-# to the nearest free place. Returns the net that the last buffer drives.
-proc buffer_chain {net loads path stages cell prefix} {
+# A chain of equally spaced trunk buffers along a path, the last one at its
+# end, at least one and about one for each stage length. The loads move to the last buffer, whose net is
+# returned.
+proc buffer_chain {net loads path prefix {stages 0}} {
+    global trunk_cell trunk_stage_length trunk_nets
     set length [path_length $path]
+    if {$stages == 0} {
+        set stages [expr {max(1, int(round($length / $trunk_stage_length)))}]
+    }
     for {set stage 1} {$stage <= $stages} {incr stage} {
-        set target [expr {$length * $stage / $stages}]
-        for {set offset 0} {$offset < $length} {incr offset 5} {
-            set ahead [expr {min($target + $offset, $length)}]
-            set behind [expr {max($target - $offset, 0.0)}]
-            if {![is_blocked {*}[point_along $path $ahead]]} {
-                set place [point_along $path $ahead]
-                break
-            }
-            if {![is_blocked {*}[point_along $path $behind]]} {
-                set place [point_along $path $behind]
-                break
-            }
-        }
-        set net [add_buffer $cell $net $loads $place ${prefix}_$stage]
+        set net [add_buffer $trunk_cell $net $loads [point_along $path [expr {$length * $stage / $stages}]] \
+            ${prefix}_$stage 1]
+        lappend trunk_nets $net
     }
     return $net
 }
 
-# Inferred gates
-# sg13g2_slgcp_1 is weak, and the builder puts the root of a gate's subtree
-# among its registers, which can be far from the gate. After extraction one
-# such gate took 0.8 ns, so each inferred gate gets a buffer beside it.
-foreach clock {link_tx_clk link_rx_clk utmi_clk hclk} {
-    foreach net [clock_nets_below [[$block findBTerm $clock] getNet]] {
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL" && [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
-            add_buffer sg13g2_buf_8 $net [input_pins $net] [location [$driver getInst]] [[$driver getInst] getName]_drive
+# Clock gates and inverters pass the clock on, and the net behind one is a
+# tree of its own.
+proc clock_output {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master findMTerm GCLK] ne "NULL"} {
+        return [expr {[[$iterm getMTerm] getName] eq "CLK" ? [$inst findITerm GCLK] : "NULL"}]
+    }
+    if {[regexp {^sg13g2_inv_[0-9]+$} [$master getName]]} {
+        return [$inst findITerm Y]
+    }
+    return NULL
+}
+
+proc is_buffer {inst} {
+    return [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+# Buffers left on the clock nets by synthesis or placement
+proc clock_buffers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [expr {[is_buffer $inst] ? [$inst findITerm X] : [clock_output $iterm]}]
+        if {[is_buffer $inst]} {
+            lappend found [$inst getName]
+        }
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend found {*}[clock_buffers [$output getNet]]
         }
     }
+    return $found
 }
 
-# Trunk
-# Large buffers from the pin down the channel to the split point. Each load
-# list is taken again before a chain, since insert_buffer moves the pins to
-# the new net.
-set trunk_cell sg13g2_buf_16
-set all_loads {}
-foreach iterm [$core_net getITerms] {
-    if {[$iterm isInputSignal]} {
-        lappend all_loads [pin_name $iterm]
+set old_buffers {}
+foreach port $clock_ports {
+    lappend old_buffers {*}[clock_buffers [[$block findBTerm $port] getNet]]
+}
+if {[llength $old_buffers] > 0} {
+    remove_buffers {*}$old_buffers
+}
+puts "cts: [llength $old_buffers] buffers removed from the clock nets"
+
+# Regional gates
+set gate_names {tunnel0 tunnel1 tunnel2 tunnel3 link regs}
+set core_net [$block findNet core_clk]
+foreach name $gate_names {
+    set gate($name) [$block findInst u_clock_control.u_cg_$name.u_cell]
+    if {$gate($name) eq "NULL"} {
+        fail "regional gate u_cg_$name not found"
+    }
+    if {[[$gate($name) findITerm CLK] getNet] ne $core_net} {
+        fail "u_cg_$name is not clocked from core_clk"
     }
 }
-set entry_y [expr {$pin_y > $split_y ? $pin_y - 15 : $pin_y + 15}]
-set entry_net [add_buffer $trunk_cell $core_net $all_loads [list $pin_x $entry_y] core_clk_trunk_0]
-set trunk_stages [expr {max(2, int(ceil(abs($entry_y - $split_y) / 330.0)))}]
-set split_net [buffer_chain $entry_net $all_loads [list [list $pin_x $entry_y] $split] $trunk_stages $trunk_cell core_clk_trunk]
 
-# Branches
-# Six branches of two stages each, an L from the split point, first along
-# the channel and then along the street or band of its gate. The second
-# buffer is the tap: it drives the gate and the free-clock buffer beside it.
-set branch_stages 2
+# Ungated core loads
+# Every other load of core_clk joins the tap of the nearest regional gate,
+# where a buffer stands in for the gate.
+set free_pins [dict create]
+foreach iterm [$core_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match u_clock_control.u_cg_*.u_cell [$inst getName]]} {
+        continue
+    }
+    lassign [iterm_point $iterm] x y
+    set nearest ""
+    foreach name $gate_names {
+        lassign [location $gate($name)] gx gy
+        set distance [expr {hypot($x - $gx, $y - $gy)}]
+        if {$nearest eq "" || $distance < $best} {
+            set nearest $name
+            set best $distance
+        }
+    }
+    dict lappend free_pins $nearest [pin_name $iterm]
+}
+
+# Core trunk
+# From the pin down the channel to the split point level with the middle of
+# the tunnel gates.
+lassign [port_point core_clk] pin_x pin_y
+set split_y 0.0
+foreach tunnel {0 1 2 3} {
+    set split_y [expr {$split_y + [lindex [location $gate(tunnel$tunnel)] 1] / 4}]
+}
+set split [list $pin_x $split_y]
+lappend trunk_nets $core_net
+set entry_y [expr {$pin_y > $split_y ? $pin_y - 15 : $pin_y + 15}]
+set entry_net [buffer_chain $core_net [input_pins $core_net] [list [list $pin_x $pin_y] [list $pin_x $entry_y]] core_clk_entry]
+set split_net [buffer_chain $entry_net [input_pins $entry_net] [list [list $pin_x $entry_y] $split] core_clk_trunk]
+
+# Core branches
+# Six branches of two stages each, an L from the split point along the
+# channel and then along the street or band of the gate. The last buffer is
+# the tap, which drives the gate and the free-clock buffer beside it.
 foreach name $gate_names {
     lassign [location $gate($name)] gx gy
     set path [list $split [list $pin_x $gy] [list $gx $gy]]
@@ -303,392 +251,675 @@ foreach name $gate_names {
     if {[dict exists $free_pins $name]} {
         lappend loads {*}[dict get $free_pins $name]
     }
-    set tap_net($name) [buffer_chain $split_net $loads $path $branch_stages $trunk_cell core_clk_$name]
+    set tap_net($name) [buffer_chain $split_net $loads $path core_clk_$name 2]
     puts [format "cts: branch %-8s %6.1f um" $name [path_length $path]]
+    if {[dict exists $free_pins $name]} {
+        set free_net($name) [add_buffer sg13g2_buf_8 $tap_net($name) [dict get $free_pins $name] [location $gate($name)] \
+            core_clk_${name}_free 1]
+    }
 }
 
-# Free-clock leaves
-# The tree builder skips a net that a buffer already drives, so the ungated
-# flops of each tap get their leaf buffers here, at most eight flops each,
-# clustered along the row order.
-foreach name $gate_names {
-    if {![dict exists $free_pins $name]} {
+# utmi_clk trunk
+# From the south pin into the proxy band, along the band to the four proxy
+# taps, and up the channel to the four tunnel slices. A sink in the band
+# belongs to the proxy of its quarter of the core width, any other to the
+# slice of the nearest tunnel gate. Each tap sits at the centre of its sinks.
+set utmi_net [$block findNet utmi_clk]
+set core_box [$block getCoreArea]
+set core_llx [expr {[$core_box xMin] / double($dbu)}]
+set core_width [expr {([$core_box xMax] - [$core_box xMin]) / double($dbu)}]
+set band_top Inf
+foreach box $blocked {
+    set band_top [expr {min($band_top, [lindex $box 1])}]
+}
+set utmi_loads [dict create]
+foreach iterm [$utmi_net getITerms] {
+    if {![$iterm isInputSignal]} {
         continue
     }
-    set pins [dict get $free_pins $name]
-    lassign [location $gate($name)] gx gy
-    set free_net($name) [add_buffer sg13g2_buf_8 $tap_net($name) $pins [list $gx $gy] core_clk_${name}_free]
-    set keyed {}
-    foreach pin $pins {
-        lassign [location [$block findInst [file dirname $pin]]] x y
-        lappend keyed [list [expr {round($y / 20.0)}] $x $y $pin]
-    }
-    set keyed [lsort -real -index 1 [lsort -integer -index 0 $keyed]]
-    set clusters [expr {int(ceil([llength $keyed] / 8.0))}]
-    set size [expr {int(ceil(double([llength $keyed]) / $clusters))}]
-    for {set first 0} {$first < [llength $keyed]} {incr first $size} {
-        set members [lrange $keyed $first [expr {$first + $size - 1}]]
-        set sum_x 0.0
-        set sum_y 0.0
-        set leaf_pins {}
-        foreach member $members {
-            set sum_x [expr {$sum_x + [lindex $member 1]}]
-            set sum_y [expr {$sum_y + [lindex $member 2]}]
-            lappend leaf_pins [lindex $member 3]
+    lassign [iterm_point $iterm] x y
+    if {$y < $band_top} {
+        set tap proxy[expr {min(3, max(0, int(($x - $core_llx) / ($core_width / 4))))}]
+    } else {
+        set best Inf
+        foreach tunnel {0 1 2 3} {
+            lassign [location $gate(tunnel$tunnel)] gx gy
+            if {hypot($x - $gx, $y - $gy) < $best} {
+                set best [expr {hypot($x - $gx, $y - $gy)}]
+                set tap slice$tunnel
+            }
         }
-        add_buffer sg13g2_buf_8 $free_net($name) $leaf_pins \
-            [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]] core_clk_${name}_leaf
     }
-    puts "cts: [llength $pins] ungated flops on the $name tap, $clusters leaf buffers"
+    dict lappend utmi_loads $tap [list [pin_name $iterm] $x $y]
 }
+foreach tap [dict keys $utmi_loads] {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach load [dict get $utmi_loads $tap] {
+        lassign $load pin x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins $pin
+    }
+    set count [llength $pins]
+    set tap_place($tap) [free_place [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]]
+    set tap_pins($tap) $pins
+}
+
+lassign [port_point utmi_clk] utmi_x utmi_y
+set band_y 0.0
+set proxies [lsort [lsearch -all -inline [dict keys $utmi_loads] proxy*]]
+foreach tap $proxies {
+    set band_y [expr {$band_y + [lindex $tap_place($tap) 1] / [llength $proxies]}]
+}
+set band_split [list $utmi_x $band_y]
+lappend trunk_nets $utmi_net
+set band_net [buffer_chain $utmi_net [input_pins $utmi_net] [list [list $utmi_x $utmi_y] $band_split] utmi_clk_trunk]
+foreach tap $proxies {
+    lassign $tap_place($tap) tx ty
+    set path [list $band_split [list $tx $band_y] $tap_place($tap)]
+    set utmi_tap_net($tap) [buffer_chain $band_net $tap_pins($tap) $path utmi_clk_$tap]
+    puts [format "cts: branch %-8s %6.1f um" $tap [path_length $path]]
+}
+
+# Slices by rows, south first. The channel trunk climbs from row to row.
+set slices {}
+foreach tap [lsearch -all -inline [dict keys $utmi_loads] slice*] {
+    lappend slices [list $tap {*}$tap_place($tap)]
+}
+set slices [lsort -real -index 2 $slices]
+set rows {}
+foreach slice $slices {
+    if {[llength $rows] > 0 && abs([lindex $slice 2] - [lindex [lindex $rows end] 0 2]) < 200} {
+        lset rows end [concat [lindex $rows end] [list $slice]]
+    } else {
+        lappend rows [list $slice]
+    }
+}
+set from_net $band_net
+set from_point $band_split
+set path_head [list $band_split [list $pin_x $band_y]]
+for {set row 0} {$row < [llength $rows]} {incr row} {
+    set row_y 0.0
+    set loads {}
+    foreach later_row [lrange $rows $row end] {
+        foreach slice $later_row {
+            lappend loads {*}$tap_pins([lindex $slice 0])
+        }
+    }
+    foreach slice [lindex $rows $row] {
+        set row_y [expr {$row_y + [lindex $slice 2] / [llength [lindex $rows $row]]}]
+    }
+    set row_point [list $pin_x $row_y]
+    set row_net [buffer_chain $from_net $loads [concat $path_head [list $row_point]] utmi_clk_row$row]
+    foreach slice [lindex $rows $row] {
+        lassign $slice tap tx ty
+        set path [list $row_point [list $tx $row_y] [list $tx $ty]]
+        set utmi_tap_net($tap) [buffer_chain $row_net $tap_pins($tap) $path utmi_clk_$tap]
+        puts [format "cts: branch %-8s %6.1f um" $tap [expr {[path_length $path] + [path_length [concat $path_head [list $row_point]]]}]]
+    }
+    set from_net $row_net
+    set path_head [list $row_point]
+}
+
+# Subtrees
+# Below a root net the sinks are clustered level by level, at most eight
+# to a buffer, so that every sink has the same number of stages above it.
+# A gate or inverter on the net is built first and joins the level of its
+# own depth plus one. Each level's clusters may span twice as far as the
+# last one, up to 1,000 um, and the last buffer drives the root's top level
+# from beside the root driver.
+set leaf_span 200.0
+set max_span 1000.0
+set reach 500.0
+set skip_length 1300.0
+set cell_load {sg13g2_buf_4 0.03 sg13g2_buf_8 0.2 sg13g2_buf_16 Inf}
+array set input_cap {sg13g2_buf_4 0.0035 sg13g2_buf_8 0.008 sg13g2_buf_16 0.016}
+set wire_cap 0.000145
+
+proc bounds {points} {
+    set xs {}
+    set ys {}
+    foreach point $points {
+        lappend xs [lindex $point 1]
+        lappend ys [lindex $point 2]
+    }
+    return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+proc span {points} {
+    lassign [bounds $points] llx lly urx ury
+    return [expr {$urx - $llx + $ury - $lly}]
+}
+
+proc radius {points place} {
+    lassign $place x y
+    set farthest 0.0
+    foreach point $points {
+        set farthest [expr {max($farthest, abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y))}]
+    }
+    return $farthest
+}
+
+proc centre {items} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $items {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
+# Items are {pin x y height capacitance climbed}. Clusters are cut along
+# their longer side, at the median by count where there are too many and
+# at the widest gap where they spread too far.
+proc partition {items limit} {
+    global max_fanout
+    set count [llength $items]
+    if {$count <= 1 || ($count <= $max_fanout && [span $items] <= $limit)} {
+        return [list $items]
+    }
+    lassign [bounds $items] llx lly urx ury
+    set axis [expr {$urx - $llx >= $ury - $lly ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    if {$count > $max_fanout} {
+        set clusters [expr {int(ceil(double($count) / $max_fanout))}]
+        set cut [expr {int(round(double($count) * int(ceil($clusters / 2.0)) / $clusters))}]
+    } else {
+        set cut 1
+        set widest -1.0
+        for {set index 1} {$index < $count} {incr index} {
+            set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $index
+            }
+        }
+    }
+    return [concat [partition [lrange $sorted 0 [expr {$cut - 1}]] $limit] [partition [lrange $sorted $cut end] $limit]]
+}
+
+# Load of a buffer: its pins and a wire of 1.3 times the bounding box with
+# the driver
+proc tree_load {items place} {
+    global wire_cap
+    set load 0.0
+    foreach item $items {
+        set load [expr {$load + [lindex $item 4]}]
+    }
+    return [expr {$load + $wire_cap * 1.3 * [span [concat $items [list [list - {*}$place]]]]}]
+}
+
+# The smallest buffer whose load stays within its share
+proc tree_cell {items place} {
+    global cell_load
+    set load [tree_load $items $place]
+    foreach {cell limit} $cell_load {
+        if {$load <= $limit} {
+            return $cell
+        }
+    }
+}
+
+# Levels of a tree on these items, by the same clustering and climbing,
+# for a tree deep enough for steps of at most the reach
+proc tree_levels {items place} {
+    global max_fanout leaf_span max_span reach
+    lassign $place root_x root_y
+    set levels [expr {int(ceil([radius $items $place] / $reach))}]
+    set level 1
+    while {1} {
+        set current {}
+        set rest {}
+        foreach item $items {
+            if {[lindex $item 3] < $level} {
+                lappend current $item
+            } else {
+                lappend rest $item
+            }
+        }
+        if {[llength $rest] == 0 && [llength $current] <= $max_fanout && $level >= $levels
+            && [radius $current $place] <= $leaf_span * 2 ** ($level - 1)} {
+            return $level
+        }
+        set items $rest
+        foreach cluster [partition $current [expr {min($leaf_span * 2 ** ($level - 1), $max_span)}]] {
+            lassign [centre $cluster] x y
+            if {[llength $cluster] == 1} {
+                set share [expr {1.0 / max(1, $levels - $level + 1)}]
+                set x [expr {$x + $share * ($root_x - $x)}]
+                set y [expr {$y + $share * ($root_y - $y)}]
+            }
+            lappend items [list - $x $y $level 0]
+        }
+        incr level
+    }
+}
+
+# Groups: every root net with the sinks below it, for balancing
+set groups {}
+set buffer_count 0
+
+proc build_tree {net place label depth} {
+    global max_fanout leaf_span max_span reach skip_length input_cap groups buffer_count
+    set items {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [clock_output $iterm]
+        lassign [iterm_point $iterm] x y
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lassign [build_tree [$output getNet] [location $inst] [$inst getName] [expr {$depth + 1}]] height below
+            incr height
+            lappend sinks {*}$below
+        } else {
+            set height 0
+            lappend sinks [pin_name $iterm]
+        }
+        lappend items [list [pin_name $iterm] $x $y $height 0.004 0.0]
+    }
+    if {[llength $items] == 0} {
+        return [list 0 {}]
+    }
+
+    # A lone item climbs toward the root by an equal share of the way at
+    # each level left, so that an outlying sink gets repeaters instead of
+    # one long wire at the top. The tree is made deep enough for steps of
+    # at most the reach.
+    lassign $place root_x root_y
+    set levels [tree_levels $items $place]
+    set level 1
+    while {1} {
+        set current {}
+        set rest {}
+        foreach item $items {
+            if {[lindex $item 3] < $level} {
+                lappend current $item
+            } else {
+                lappend rest $item
+            }
+        }
+        if {[llength $rest] == 0 && [llength $current] <= $max_fanout && $level >= $levels
+            && [radius $current $place] <= $leaf_span * 2 ** ($level - 1)} {
+            set cell [tree_cell $current $place]
+            set pins {}
+            foreach item $current {
+                lappend pins [lindex $item 0]
+            }
+            set top [add_buffer $cell $net $pins $place ${label}_drive]
+            incr buffer_count
+            break
+        }
+        set items $rest
+        foreach cluster [partition $current [expr {min($leaf_span * 2 ** ($level - 1), $max_span)}]] {
+            set point [centre $cluster]
+            set cell ""
+            set height $level
+            set climbed 0.0
+            if {[llength $cluster] == 1} {
+                set share [expr {1.0 / max(1, $levels - $level + 1)}]
+                lassign $point x y
+                set point [list [expr {$x + $share * ($root_x - $x)}] [expr {$y + $share * ($root_y - $y)}]]
+                set step [expr {$share * (abs($root_x - $x) + abs($root_y - $y))}]
+                if {$step > 250} {
+                    set cell sg13g2_buf_16
+                } elseif {$step > 100} {
+                    set cell sg13g2_buf_8
+                }
+                # A long climb loses about a stage in wire delay for every
+                # skip length, so it skips a level.
+                set climbed [expr {[lindex $cluster 0 5] + $step}]
+                if {$climbed >= $skip_length} {
+                    incr height
+                    set climbed [expr {$climbed - $skip_length}]
+                }
+            }
+            set point [free_place $point]
+            if {$cell eq ""} {
+                set cell [tree_cell $cluster $point]
+            }
+            set pins {}
+            foreach item $cluster {
+                lappend pins [lindex $item 0]
+            }
+            set output [add_buffer $cell $net $pins $point ${label}_l$level]
+            set inst [[$output getFirstOutput] getInst]
+            lappend items [list [pin_name [$inst findITerm A]] {*}$point $height $input_cap($cell) $climbed]
+            incr buffer_count
+        }
+        incr level
+    }
+    lappend groups [dict create label $label net $net top $top place $place depth $depth sinks $sinks pads {}]
+    return [list $level $sinks]
+}
+
+set roots {}
+foreach name $gate_names {
+    lappend roots [list [[$gate($name) findITerm GCLK] getNet] [location $gate($name)] core_clk_$name]
+    if {[info exists free_net($name)]} {
+        lappend roots [list $free_net($name) [location $gate($name)] core_clk_${name}_free]
+    }
+}
+foreach tap [lsort [array names utmi_tap_net]] {
+    lappend roots [list $utmi_tap_net($tap) $tap_place($tap) utmi_clk_$tap]
+}
+foreach port {link_tx_clk link_rx_clk hclk} {
+    lappend roots [list [[$block findBTerm $port] getNet] [port_point $port] $port]
+}
+foreach root $roots {
+    lassign $root net place label
+    lassign [build_tree $net $place $label 0] height sinks
+    puts [format "cts: %-24s %5d sinks, %d levels" $label [llength $sinks] $height]
+}
+puts "cts: $buffer_count tree buffers"
 detailed_placement
 
-# Regional trees
-# Below each gate an ordinary tree. A net behind a gate that is left off
-# the list would get no tree.
-set tree_names {}
-foreach name $gate_names {
-    foreach net [clock_nets_below [[$gate($name) findITerm GCLK] getNet]] {
-        lappend tree_names [$net getName]
+# Trunk rule and layers
+# The trunks and branches are wired at twice the width and spacing on
+# Metal4 and Metal5. Only the trunk and branch nets are marked as clock
+# nets, so that the global router keeps them and no other net to the clock
+# layers of the global-route adjustments. A buffer inserted on a net takes
+# over its rule and type, so the marks are set again after the pads.
+create_ndr -name clock_trunk -width {Metal4 *2 Metal5 *2} -spacing {Metal4 *2 Metal5 *2}
+set trunk_nets [lsort -unique $trunk_nets]
+proc mark_nets {net} {
+    global trunk_nets
+    if {$net in $trunk_nets} {
+        $net setSigType CLOCK
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    } else {
+        $net setSigType SIGNAL
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [expr {[is_buffer $inst] ? [$inst findITerm X] : [clock_output $iterm]}]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            mark_nets [$output getNet]
+        }
     }
 }
-estimate_parasitics -placement
-# The names go as one plain string, because a list quotes the escaped
-# brackets of clk_tunnel\[N\] in braces and the tree builder then finds no net.
-clock_tree_synthesis -clk_nets [join $tree_names " "] {*}$tree_options
-repair_clock_nets
-
-# Gate drivers
-# The builder puts its root buffer at the centre of the region's sinks, up
-# to 500 um from the gate, and the gate cell (sg13g2_slgcp_1) then drives
-# that wire with a 1.2 ns edge. A strong buffer beside each gate takes the
-# wire instead.
-foreach name $gate_names {
-    set gated_net [[$gate($name) findITerm GCLK] getNet]
-    add_buffer sg13g2_buf_16 $gated_net [input_pins $gated_net] [location $gate($name)] core_clk_${name}_drive
+foreach port $clock_ports {
+    mark_nets [[$block findBTerm $port] getNet]
 }
+puts "cts: [llength $trunk_nets] trunk nets on the double-width rule"
 
-# Fanout limit on the clock nets
-set splits 0
-foreach port {core_clk link_tx_clk link_rx_clk utmi_clk hclk} {
-    foreach net [clock_nets_below [[$block findBTerm $port] getNet]] {
-        incr splits [split_fanout $net]
-    }
-}
-puts "cts: $splits buffers split clock nets over the fanout limit"
-detailed_placement
-
-# Latency balance
-# Regions of very different size get trees of different depth, the
-# free-clock leaves are shallower still, and the builder hangs macros and
-# clock gates on a shallow tree of their own. Every such group gets a chain
-# of pad buffers at its root that brings its mean latency at the slow corner
-# within half a stage of its clock's target, so that skew stays within the
-# limit. A macro is a group of its own, padded at its clock pin.
+# Global route
+# The trees are balanced on global-route parasitics. The placement estimate
+# gives every clock net the wire values of Metal2 and Metal3, which made a
+# 1.4 mm trunk net 0.2 ns slower than on double-width Metal4 and the long
+# upper nets of the link_rx_clk tree up to 0.15 ns slower than the global
+# route found them. Changes after this route are routed incrementally.
+source $flow_dir/grt_adjust.tcl
+global_route -congestion_iterations 50 -allow_congestion
 set_propagated_clock [all_clocks]
 
-proc clock_arrival {pin corner} {
-    set vertex [lindex [$pin vertices] 0]
+proc start_changes {} {
+    global_route -start_incremental
+}
+
+proc finish_changes {} {
+    detailed_placement
+    if {[catch {global_route -end_incremental} message]} {
+        puts "cts: incremental global route stopped: $message"
+    }
+}
+
+# Arrivals
+# Latest rising arrival at a pin, in ns
+proc clock_arrival {pin {corner slow}} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
     set arrival ""
     set paths [$vertex path_iterator rise max]
     while {[$paths has_next]} {
         set path [$paths next]
         set tag [$path tag]
         if {[lindex $tag 1] eq $corner && [lindex $tag 4] eq "^"} {
-            set arrival [$path arrival]
+            set arrival [expr {[$path arrival] * 1e9}]
         }
     }
     $paths finish
     return $arrival
 }
 
-# Register and macro clock pins below a net; macros only with macros set
-proc sink_pins {root {macros 0}} {
-    set pins {}
-    foreach net [clock_nets_below $root] {
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {[$iterm isInputSignal] && [$master findMTerm GCLK] eq "NULL"
-                && ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]
-                && (!$macros || [$master isBlock])} {
-                lappend pins [pin_name $iterm]
-            }
-        }
-    }
-    return $pins
-}
-
-# Mean, earliest and latest arrival of each group at the slow corner, in ns
-proc mean_latencies {groups} {
-    estimate_parasitics -placement
+proc update_arrivals {} {
+    estimate_parasitics -global_routing
     sta::worst_slack_cmd max
-    set latencies {}
-    foreach group $groups {
-        set arrivals {}
-        foreach pin [dict get $group sinks] {
-            set arrival [clock_arrival [get_pins $pin] slow]
-            if {$arrival ne ""} {
-                lappend arrivals [expr {$arrival * 1e9}]
-            }
-        }
-        if {[llength $arrivals] == 0} {
-            set arrivals 0.0
-        }
-        dict set latencies [dict get $group label] [list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
-            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-    }
-    return $latencies
 }
 
-# Pads go between the root's driver and the group's loads on it, the newest
-# one nearest the driver. A pad that drives registers itself is a stronger
-# cell among them, to hold the clock slew at the pins. Returns the group with
-# its new head and pads.
-proc add_pads {group count} {
-    dict with group {
-        for {set pad 0} {$pad < $count} {incr pad} {
-            if {[llength $pads] == 0 && $head eq $sinks} {
-                set output [add_buffer sg13g2_buf_8 $root $head [pin_centre $head] ${label}_pad]
-            } else {
-                set output [add_buffer sg13g2_buf_4 $root $head $place ${label}_pad]
-            }
-            set name [[[$output getFirstOutput] getInst] getName]
-            lappend pads $name
-            set head [list $name/A]
+proc mean_arrival {pins} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            set sum [expr {$sum + $arrival}]
+            incr count
         }
     }
-    return $group
+    return [expr {$count ? $sum / $count : ""}]
 }
 
-# Labels get a serial number, since leaves of one clock share a prefix.
-set group_serial 0
-proc make_group {clock label root head place sinks} {
-    global group_serial
-    incr group_serial
-    return [dict create clock $clock label ${label}_$group_serial root $root head $head place $place sinks $sinks pads {}]
-}
-
-proc sink_pins_on {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && [$master findMTerm GCLK] eq "NULL"
-            && ![regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]} {
-            lappend pins [pin_name $iterm]
-        }
+# Pads go at a root, between its driver and its loads, so that the whole
+# group below moves. Each one drives a single buffer input.
+set pad_stage 0.12
+proc add_pads {net place count label} {
+    set pads {}
+    for {set pad 0} {$pad < $count} {incr pad} {
+        set output [add_buffer sg13g2_buf_4 $net [input_pins $net] $place ${label}_pad]
+        lappend pads [[[$output getFirstOutput] getInst] getName]
     }
-    return $pins
+    return $pads
 }
 
-proc macro_groups {clock root} {
-    set groups {}
-    foreach pin [sink_pins $root 1] {
-        set iterm [[ord::get_db_block] findITerm $pin]
-        set label [[$iterm getInst] getName]_[[$iterm getMTerm] getName]
-        lappend groups [make_group $clock $label [$iterm getNet] [list $pin] [pin_point $pin] [list $pin]]
-    }
-    return $groups
-}
-
-# Leaf slew
-# Small trees and the builder's upper levels reach some registers over a
-# long wire, and sign-off allows 150 ps at their clock pins at the typical
-# corner. Such registers get buffers of their own, four to a buffer.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set leaf_buffers 0
-foreach port {core_clk link_tx_clk link_rx_clk utmi_clk hclk} {
-    foreach net [clock_nets_below [[$block findBTerm $port] getNet]] {
-        set slow_pins {}
-        foreach pin [sink_pins_on $net] {
-            if {[get_property [get_pins $pin] slew_max] > 0.2} {
-                lappend slow_pins $pin
-            }
-        }
-        if {[llength $slow_pins] == 0} {
-            continue
-        }
-        set keyed {}
-        foreach pin $slow_pins {
-            lassign [pin_point $pin] x y
-            lappend keyed [list [expr {round($y / 20.0)}] $x $pin]
-        }
-        set keyed [lsort -real -index 1 [lsort -integer -index 0 $keyed]]
-        for {set first 0} {$first < [llength $keyed]} {incr first 4} {
-            set pins {}
-            foreach entry [lrange $keyed $first [expr {$first + 3}]] {
-                lappend pins [lindex $entry 2]
-            }
-            add_buffer sg13g2_buf_8 $net $pins [pin_centre $pins] [$net getName]_leaf
-            incr leaf_buffers
-        }
-    }
-}
-puts "cts: $leaf_buffers buffers for registers with slow clock edges"
-detailed_placement
-
-# Groups of core_clk
-set groups {}
+# Gate arrivals
+# Where the six regional gates spread by more than a pad, the early ones get
+# pads at their clock pins.
+update_arrivals
+set gate_arrivals {}
 foreach name $gate_names {
-    set root [[$gate($name) findITerm GCLK] getNet]
-    set sinks {}
-    foreach pin [sink_pins $root] {
-        if {![[[[$block findITerm $pin] getInst] getMaster] isBlock]} {
-            lappend sinks $pin
+    lappend gate_arrivals [clock_arrival [pin_name [$gate($name) findITerm CLK]]]
+}
+set latest_gate [tcl::mathfunc::max {*}$gate_arrivals]
+start_changes
+set gate_spread [expr {$latest_gate - [tcl::mathfunc::min {*}$gate_arrivals]}]
+foreach name $gate_names arrival $gate_arrivals {
+    set count [expr {$gate_spread > $pad_stage ? int(round(($latest_gate - $arrival) / $pad_stage)) : 0}]
+    if {$count > 0} {
+        set clock_pin [pin_name [$gate($name) findITerm CLK]]
+        for {set pad 0} {$pad < $count} {incr pad} {
+            set net [[$block findITerm $clock_pin] getNet]
+            add_buffer sg13g2_buf_4 $net [list $clock_pin] [location $gate($name)] core_clk_${name}_gate_pad
         }
     }
-    lappend groups [make_group core_clk core_clk_$name $root [input_pins $root] [location $gate($name)] $sinks]
-    lappend groups {*}[macro_groups core_clk $root]
-    if {[info exists free_net($name)]} {
-        lappend groups [make_group core_clk core_clk_${name}_free $free_net($name) [input_pins $free_net($name)] \
-            [location $gate($name)] [sink_pins $free_net($name)]]
-    }
+    puts [format "cts: gate %-8s %.3f ns, %d pads" $name $arrival $count]
 }
+finish_changes
 
-# Groups of the ordinary trees
-# The builder balances these trees as a whole, but its register tree spans
-# the die and leaves early leaves behind. Each net that drives registers or
-# macros is a group here, padded on its register pins only.
-foreach clock {link_tx_clk link_rx_clk utmi_clk hclk} {
-    foreach net [clock_nets_below [[$block findBTerm $clock] getNet]] {
-        set pins [sink_pins_on $net]
-        if {[llength $pins] == 0} {
-            continue
+# Balance
+# Groups are lifted to the target from the top down, the roots below the
+# trunks first and then the gates below them, each in two rounds: the
+# second corrects the count from the delay that the first round's pads gave.
+set max_depth 0
+foreach group $groups {
+    set max_depth [expr {max($max_depth, [dict get $group depth])}]
+}
+# The target is raised to the latest root below the trunks where that one
+# is later, so that no root stays behind the others.
+update_arrivals
+set target $clock_target
+foreach group $groups {
+    if {[dict get $group depth] == 0} {
+        set mean [mean_arrival [dict get $group sinks]]
+        if {$mean ne "" && $mean > $target} {
+            set target $mean
+            set latest_root [dict get $group label]
         }
-        set driver [$net getFirstOutput]
-        set place [expr {$driver eq "NULL" ? [location [[$block findITerm [lindex $pins 0]] getInst]] \
-            : [location [$driver getInst]]}]
-        lappend groups [make_group $clock ${clock}_leaf $net $pins $place $pins]
     }
 }
-puts "cts: [llength $groups] groups to balance"
+if {$target > $clock_target} {
+    puts [format "cts: target raised to %.3f ns by %s" $target $latest_root]
+}
+set total_pads 0
+for {set depth 0} {$depth <= $max_depth} {incr depth} {
+    for {set round 0} {$round < 2} {incr round} {
+        update_arrivals
+        start_changes
+        set balanced {}
+        foreach group $groups {
+            if {[dict get $group depth] == $depth} {
+                set mean [mean_arrival [dict get $group sinks]]
+                set pads [dict get $group pads]
+                if {$round == 0} {
+                    dict set group before $mean
+                }
+                set step $pad_stage
+                if {[llength $pads] > 0 && $mean > [dict get $group before]} {
+                    set step [expr {max(0.06, ($mean - [dict get $group before]) / [llength $pads])}]
+                }
+                if {$mean ne ""} {
+                    set count [expr {int(round(($target - $mean) / $step))}]
+                    if {$count > 0} {
+                        dict lappend group pads {*}[add_pads [dict get $group net] [dict get $group place] $count [dict get $group label]]
+                        incr total_pads $count
+                    } elseif {$count < 0 && [llength $pads] > 0} {
+                        set surplus [lrange $pads end-[expr {min(-$count, [llength $pads]) - 1}] end]
+                        remove_buffers {*}$surplus
+                        dict set group pads [lrange $pads 0 end-[llength $surplus]]
+                        incr total_pads -[llength $surplus]
+                    }
+                }
+            }
+            lappend balanced $group
+        }
+        set groups $balanced
+        finish_changes
+    }
+}
+puts "cts: $total_pads pad buffers in [llength $groups] groups"
 
-# Targets
-# The core groups are brought up to the deepest one. In the ordinary trees
-# lifting every leaf to the deepest one would break the insertion target, so
-# a leaf is lifted only as far as its earliest pin needs to come within
-# 0.4 ns of the clock's latest pin, and never past that latest pin.
-proc targets {groups latencies} {
+# Subtrees
+# Each load of a group's top buffer heads a subtree. One that arrives early
+# on its group's mean, such as an outlying sink on a lone chain, gets pads
+# of its own in front of it.
+proc sinks_below {iterm} {
+    set inst [$iterm getInst]
+    set output [expr {[is_buffer $inst] ? [$inst findITerm X] : [clock_output $iterm]}]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return [list [pin_name $iterm]]
+    }
     set found {}
-    foreach group $groups {
-        set clock [dict get $group clock]
-        lassign [dict get $latencies [dict get $group label]] mean earliest latest
-        set value [expr {$clock eq "core_clk" ? $mean : $latest}]
-        if {![dict exists $found $clock] || $value > [dict get $found $clock]} {
-            dict set found $clock $value
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend found {*}[sinks_below $load]
         }
     }
     return $found
 }
 
-# The SRAMs want about 1 ns of hold on address and data at the slow corner,
-# and their read data had about 1 ns to spare at most, while the address had
-# 5 ns. Their core_clk pins are clocked 0.9 ns ahead of the registers, which
-# saves most of the hold buffers in front of them and gives the read path
-# the same time.
-set macro_lead 0.9
-
-# A pad stage (sg13g2_buf_4 into the next pad) takes about 0.125 ns at the
-# slow corner, more where it drives a macro pin, and the first pad also
-# unloads a weak driver. Two more rounds correct the count both ways from
-# the delay that each group's pads gave.
-set stage 0.125
-set before [mean_latencies $groups]
-set target [targets $groups $before]
-set latencies $before
-for {set round 0} {$round < 3} {incr round} {
-    set balanced {}
-    foreach group $groups {
-        set label [dict get $group label]
-        set clock [dict get $group clock]
-        lassign [dict get $latencies $label] mean earliest latest
-        set pad_count [llength [dict get $group pads]]
-        set step $stage
-        set start [lindex [dict get $before $label] 0]
-        if {$pad_count > 0 && $mean > $start} {
-            set step [expr {max(0.05, ($mean - $start) / $pad_count)}]
-        }
-        set goal [dict get $target $clock]
-        if {$clock eq "core_clk" && [string match *u_macro* $label]} {
-            set goal [expr {$goal - $macro_lead}]
-        }
-        if {$clock eq "core_clk"} {
-            set count [expr {int(round(($goal - $mean) / $step))}]
-        } else {
-            set lift [expr {int(ceil(($goal - 0.4 - $earliest) / $step - 0.2))}]
-            set room [expr {int(floor(($goal - $latest) / $step + 0.2))}]
-            set count [expr {$latest > $goal + 0.06 ? -1 : max(0, min($lift, $room))}]
-        }
-        if {$count > 0} {
-            set group [add_pads $group $count]
-        } elseif {$count < 0 && $pad_count > 0} {
-            set surplus [lrange [dict get $group pads] end-[expr {min(-$count, $pad_count) - 1}] end]
-            set head [input_pins [[[$block findInst [lindex $surplus 0]] findITerm X] getNet]]
-            remove_buffers {*}$surplus
-            dict set group pads [lrange [dict get $group pads] 0 end-[llength $surplus]]
-            dict set group head $head
-        }
-        lappend balanced $group
-    }
-    set groups $balanced
-    set latencies [mean_latencies $groups]
-}
-set total_pads 0
+update_arrivals
+set subtree_pads {}
 foreach group $groups {
-    set label [dict get $group label]
-    set pad_count [llength [dict get $group pads]]
-    incr total_pads $pad_count
-    if {[dict get $group clock] eq "core_clk"} {
-        puts [format "cts: %-32s mean latency %.3f ns, %2d pad buffers, now %.3f ns" $label \
-            [lindex [dict get $before $label] 0] $pad_count [lindex [dict get $latencies $label] 0]]
+    set group_mean [mean_arrival [dict get $group sinks]]
+    if {$group_mean eq ""} {
+        continue
     }
-}
-puts "cts: $total_pads pad buffers in [llength $groups] groups"
-detailed_placement
-
-# Root delay of the ordinary trees
-# In shift one test clock drives all five trees, so the crossings and the
-# port registers see the difference of the trees' latencies as skew. Each
-# ordinary tree is delayed as a whole at its port, by a chain of buffers,
-# to the mean latency of core_clk. Two rounds correct the stage count.
-proc clock_means {groups latencies} {
-    set sums [dict create]
-    foreach group $groups {
-        set clock [dict get $group clock]
-        set count [llength [dict get $group sinks]]
-        dict incr counts $clock $count
-        set mean [lindex [dict get $latencies [dict get $group label]] 0]
-        dict set sums $clock [expr {([dict exists $sums $clock] ? [dict get $sums $clock] : 0.0) + $mean * $count}]
-    }
-    set means [dict create]
-    dict for {clock sum} $sums {
-        dict set means $clock [expr {$sum / max(1, [dict get $counts $clock])}]
-    }
-    return $means
-}
-
-set root_stage 0.1
-set root_pads [dict create]
-for {set round 0} {$round < 2} {incr round} {
-    set means [clock_means $groups [mean_latencies $groups]]
-    set core_mean [dict get $means core_clk]
-    foreach clock {link_tx_clk link_rx_clk utmi_clk hclk} {
-        set count [expr {int(round(($core_mean - [dict get $means $clock]) / $root_stage))}]
-        set port_net [[$block findBTerm $clock] getNet]
-        set pin_box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
-        set place [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
-            [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
-        for {set pad 0} {$pad < $count} {incr pad} {
-            add_buffer sg13g2_buf_8 $port_net [input_pins $port_net] $place ${clock}_root
-            dict incr root_pads $clock
+    foreach iterm [[dict get $group top] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set mean [mean_arrival [sinks_below $iterm]]
+        if {$mean eq ""} {
+            continue
+        }
+        set count [expr {int(floor(($group_mean - $mean) / $pad_stage + 0.3))}]
+        if {$count > 0} {
+            lappend subtree_pads [list [pin_name $iterm] $count [iterm_point $iterm] [dict get $group label]]
         }
     }
-    detailed_placement
 }
-set means [clock_means $groups [mean_latencies $groups]]
-dict for {clock mean} $means {
-    puts [format "cts: %-12s mean latency %.3f ns, %d root buffers" $clock $mean \
-        [expr {[dict exists $root_pads $clock] ? [dict get $root_pads $clock] : 0}]]
+set total 0
+start_changes
+foreach entry $subtree_pads {
+    lassign $entry pin count place label
+    for {set pad 0} {$pad < $count} {incr pad} {
+        add_buffer sg13g2_buf_4 [[$block findITerm $pin] getNet] [list $pin] $place ${label}_subtree_pad
+    }
+    incr total $count
+}
+puts "cts: $total pad buffers in front of [llength $subtree_pads] subtrees"
+finish_changes
+foreach port $clock_ports {
+    mark_nets [[$block findBTerm $port] getNet]
+}
+
+# Tree report
+# Arrival of every sink at both corners, by clock and for all clocks
+# together as the test clock sees them in shift, and the slowest edge.
+update_arrivals
+set all_sinks {}
+foreach group $groups {
+    if {[dict get $group depth] == 0} {
+        lappend all_sinks {*}[dict get $group sinks]
+    }
+}
+foreach corner {slow fast} {
+    set by_clock [dict create]
+    foreach pin $all_sinks {
+        set vertex [lindex [[get_pins $pin] vertices] 0]
+        set paths [$vertex path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            set tag [$path tag]
+            if {[lindex $tag 1] eq $corner && [lindex $tag 4] eq "^"} {
+                set arrival [expr {[$path arrival] * 1e9}]
+                dict lappend by_clock [lindex $tag 3] $arrival
+                dict lappend by_clock all $arrival
+            }
+        }
+        $paths finish
+    }
+    foreach clock [concat $clock_ports all] {
+        set arrivals [dict get $by_clock $clock]
+        set earliest [tcl::mathfunc::min {*}$arrivals]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        puts [format "cts: %-5s %-12s %5d sinks, mean latency %.3f ns, %.3f to %.3f, skew %.3f" $corner $clock \
+            [llength $arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $earliest $latest \
+            [expr {$latest - $earliest}]]
+    }
+}
+foreach group $groups {
+    if {[dict get $group depth] == 0} {
+        set arrivals {}
+        foreach pin [dict get $group sinks] {
+            lappend arrivals [clock_arrival $pin]
+        }
+        puts [format "cts: %-24s mean latency %.3f ns, %.3f to %.3f, %d pads" [dict get $group label] \
+            [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] \
+            [tcl::mathfunc::max {*}$arrivals] [llength [dict get $group pads]]]
+    }
+}
+set worst_slew 0.0
+foreach pin $all_sinks {
+    set slew [get_property [get_pins $pin] slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin $pin
+    }
+}
+puts [format "cts: slowest clock edge %.3f ns at %s" $worst_slew $worst_pin]
+foreach name $gate_names {
+    puts [format "cts: gate %-8s now %.3f ns" $name [clock_arrival [pin_name [$gate($name) findITerm CLK]]]]
 }
 
 write_db $build_dir/3_cts.tree.odb

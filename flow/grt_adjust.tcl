@@ -7,3 +7,9 @@ set_global_routing_layer_adjustment Metal2 0.4
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
+
+# Clock layers
+# The trunk and branch nets, the only nets that the tree stage marks as
+# clock nets, are kept to Metal4 and Metal5, where their double-width rule
+# applies.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock Metal4-Metal5
