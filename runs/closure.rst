@@ -86,7 +86,10 @@ with its antenna round. The one setup miss left ends on
 stage of a reset level synchronizer, which the next run must look at: such a path crosses from
 another domain's reset and should be timed as the crossing's exception says, or met. Ten pins
 stay over the flow's own 1.0 ns slew limit (1.22 ns, the through path's enable tree), which is
-tighter than the Liberty's. The shift round was started after it and is not recorded here.
+tighter than the Liberty's. The shift round that followed on its result repaired hold on
+``test_clk`` from -0.195 ns (slow, 11 endpoints) and -0.122 ns (fast, 20 endpoints) to no miss at
+either corner, routed its 138 changed nets to 0 violations and 0 antenna nets, and left no setup
+miss in ``shift``.
 
 Not run
 -------
