@@ -30,9 +30,12 @@ Synthesis gives 57,565 cells (synth-7, d4224a2), the floorplan 56.81%, and place
 clock (core_clk +0.058 ns, place-7). On the netlist before the last area step (synth-6, f9f5e4e)
 the global route met setup and hold at both corners with no overflow (grt-3), and detailed routing
 without a cap reached 0 router violations in its fifth round and 0 antenna nets (route-3). The flow
-has a new ECO stage after routing and placement groups for the tunnels. No sign-off run has been
-made on the new RTL yet. Open items are listed below and in [signoff/pending](signoff/pending), and
-the runs in [runs/runs.rst](runs/runs.rst).
+has a new ECO stage after routing, whose func and shift rounds on route-3 met hold at both corners
+and left one setup endpoint at -0.092 ns, placement groups for the tunnels, and a new clock tree
+builder that puts every sink of the five clocks between 2.204 and 2.585 ns at the slow corner at
+its tree stage on signoff-5's netlist ([runs/clock_trees.rst](runs/clock_trees.rst)); route-3 still
+used the old builder. No sign-off run has been made on the new RTL yet. Open items are listed below
+and in [signoff/pending](signoff/pending), and the runs in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
