@@ -19,7 +19,7 @@ detailed routing, on synth-6 (f9f5e4e, 57,829 cells, two ingress select copies).
 
    * - Stage
      - signoff-5 (frozen RTL)
-     - place-6, grt-3, route-3 (synth-6)
+     - place-8, grt-4, route-4 (synth-6)
    * - Utilization at floorplan (``check-floorplan``)
      - 57.74%
      - 57.02% (56.81% on synth-7)
@@ -41,12 +41,12 @@ detailed routing, on synth-6 (f9f5e4e, 57,829 cells, two ingress select copies).
      - 55 minutes with three antenna rounds, 8 threads: 0 router violations, 0 nets over the
        antenna ratio (``route:`` lines of the route log)
 
-After the first repair round of grt-3 the fast corner missed hold on ``utmi_clk`` (-0.125 ns, TNS
+After the first repair round of grt-4 the fast corner missed hold on ``utmi_clk`` (-0.125 ns, TNS
 -4.958 ns), core_clk (-0.065 ns) and link_tx_clk (-0.031 ns); the second round repaired all of it.
 
-.. image:: pictures/route3.png
+.. image:: pictures/route4.png
 
-The picture is route-3's routed layout (``4_route.odb``, TopMetal1 hidden).
+The picture is route-4's routed layout (``4_route.odb``, TopMetal1 hidden).
 
 The router's violations no longer gather in one place, and it reached zero in its fifth round,
 where signoff-5 stood at 2,576. The cause was the placement as much as the read multiplexer:
@@ -65,7 +65,7 @@ database, so it now runs in a session of its own and the repair reads its SPEF. 
 then repaired slow setup from -2.369 to -0.270 ns and fast hold to +0.050 ns at its estimate and
 routed 1,561 changed nets again. Its router rounds ended at 48,781 and 27,165 violations, the
 second where the run was stopped: an ECO reruns the router's first passes over the whole block.
-On route-3's clean layout (``flow/eco.tcl`` run by hand in the development build, 8 threads, with
+On route-4's clean layout (``flow/eco.tcl`` run by hand in the development build, 8 threads, with
 the router uncapped) the func round gave:
 
 .. code-block:: none
@@ -94,5 +94,5 @@ miss in ``shift``.
 Not run
 -------
 
-No clock tree of the new builder, no finish, GDS or sign-off run on the new RTL. The clock trees of route-3 are signoff-5's builder's, so the clock report's insertion and
+No clock tree of the new builder, no finish, GDS or sign-off run on the new RTL. The clock trees of route-4 are signoff-5's builder's, so the clock report's insertion and
 skew targets are not expected to hold on it.

@@ -251,7 +251,7 @@ Area is standard-cell area without fill. Each row names the record that explains
      -
      - 1,152,742 (57,829 cells)
      - :doc:`rtl_changes`
-   * - place-6, synth-6 with the tunnel fences holding their macros (f9f5e4e, 4 threads)
+   * - place-8, synth-6 with the tunnel fences holding their macros (f9f5e4e, 4 threads)
      - placement, global route estimate
      - -0.001 (core_clk)
      - -0.001
@@ -260,7 +260,7 @@ Area is standard-cell area without fill. Each row names the record that explains
      - not run
      - 57.02% at floorplan
      - :doc:`closure`
-   * - grt-3, place-6's netlist with signoff-5's tree builder (development build, 4 threads)
+   * - grt-4, place-8's netlist with signoff-5's tree builder (development build, 4 threads)
      - global route
      - 0.000 (every clock, after two repair rounds)
      - 0
@@ -269,7 +269,7 @@ Area is standard-cell area without fill. Each row names the record that explains
      - not run
      -
      - :doc:`closure`
-   * - route-3, grt-3 without a router cap (8 threads)
+   * - route-4, grt-4 without a router cap (8 threads)
      - detailed routing, antenna rounds
      - not extracted
      -
@@ -287,7 +287,7 @@ Area is standard-cell area without fill. Each row names the record that explains
      -
      - 1,145,938 (57,565 cells), 56.81% at floorplan
      - :doc:`rtl_changes`
-   * - place-7, synth-7 in the CI trial of 082e3aa (fresh clone, 8 threads)
+   * - place-9, synth-7 in the CI trial of 082e3aa (fresh clone, 8 threads)
      - placement, global route estimate
      - +0.058 (core_clk)
      - 0

@@ -10,7 +10,7 @@ regional clock gates, five asynchronous clocks, and two modes (`func` and scan `
 ![placed layout](runs/pictures/place6.png)
 
 The picture is the placed design of the RTL after the changes that followed the first full pass
-(run place-6 in [runs](runs/runs.rst), synth-6 at f9f5e4e): the four tunnel slices with their
+(run place-8 in [runs](runs/runs.rst), synth-6 at f9f5e4e): the four tunnel slices with their
 two-port prefetch macros on top and single-port retransmit macros below, the trunk channel between
 the slice columns, the link unit in the east and the proxies along the south edge.
 
@@ -27,13 +27,13 @@ registered one-hot read selects in the ingress FIFOs, shared crossing-reset halv
 the through port's source-stop timeout and the through source served after every tunnel frame.
 Every bench run passes on it (twelve runs), and the clock gate probes and the gate-dual check pass.
 Synthesis gives 57,565 cells (synth-7, d4224a2), the floorplan 56.81%, and placement meets every
-clock (core_clk +0.058 ns, place-7). On the netlist before the last area step (synth-6, f9f5e4e)
-the global route met setup and hold at both corners with no overflow (grt-3), and detailed routing
-without a cap reached 0 router violations in its fifth round and 0 antenna nets (route-3). The flow
-has a new ECO stage after routing, whose func and shift rounds on route-3 met hold at both corners
+clock (core_clk +0.058 ns, place-9). On the netlist before the last area step (synth-6, f9f5e4e)
+the global route met setup and hold at both corners with no overflow (grt-4), and detailed routing
+without a cap reached 0 router violations in its fifth round and 0 antenna nets (route-4). The flow
+has a new ECO stage after routing, whose func and shift rounds on route-4 met hold at both corners
 and left one setup endpoint at -0.092 ns, placement groups for the tunnels, and a new clock tree
 builder that puts every sink of the five clocks between 2.204 and 2.585 ns at the slow corner at
-its tree stage on signoff-5's netlist ([runs/clock_trees.rst](runs/clock_trees.rst)); route-3 still
+its tree stage on signoff-5's netlist ([runs/clock_trees.rst](runs/clock_trees.rst)); route-4 still
 used the old builder. No sign-off run has been made on the new RTL yet. Open items are listed below
 and in [signoff/pending](signoff/pending), and the runs in [runs/runs.rst](runs/runs.rst).
 
@@ -48,10 +48,10 @@ and in [signoff/pending](signoff/pending), and the runs in [runs/runs.rst](runs/
 | Code coverage | 90% of lines and branches | 99.33% and 98.98% | `signoff run --only coverage,mutants`, c2152da |
 | Cells | about 61,600 as corrected after the first full pass (ceiling 64,000) | 57,565 at `EP_CONTEXTS` = 8 | synth-7, d4224a2 |
 | Utilization at floorplan | 56% within one point | 56.81% (`check-floorplan`) | synth-7, d4224a2 |
-| core_clk setup at placement (slow corner) | within 5% of the period | +0.058 ns, every clock met | place-7, the CI trial of 082e3aa (synth-7) |
-| Overflow at global route | 0 | 0 | grt-3 (synth-6 netlist) |
-| Setup at global route (slow corner) | slack at least 0 | no miss on any clock after the second repair round (WNS 0.000 ns) | grt-3 (synth-6 netlist) |
-| Hold at global route | slack at least 0 | no miss at the slow and fast corners on any clock (WNS 0.000 ns) | grt-3 (synth-6 netlist) |
+| core_clk setup at placement (slow corner) | within 5% of the period | +0.058 ns, every clock met | place-9, the CI trial of 082e3aa (synth-7) |
+| Overflow at global route | 0 | 0 | grt-4 (synth-6 netlist) |
+| Setup at global route (slow corner) | slack at least 0 | no miss on any clock after the second repair round (WNS 0.000 ns) | grt-4 (synth-6 netlist) |
+| Hold at global route | slack at least 0 | no miss at the slow and fast corners on any clock (WNS 0.000 ns) | grt-4 (synth-6 netlist) |
 | Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 3.462, utmi_clk 3.159, hclk 2.849, link_rx_clk 2.824 ns (not met); link_tx_clk 2.576 ns | signoff-5, 802addc |
 | Skew, every clock | at most 0.6 ns | routed: core_clk 1.656 ns slow and 0.856 ns fast, utmi_clk 1.005 ns slow (not met); the others met | signoff-5, 802addc |
 | Regional gate arrivals | within 150 ps | 132 ps slow, 106 ps fast (routed) | signoff-5, 802addc |
