@@ -403,7 +403,9 @@ report, a review or a failing test, and is recorded in ``runs/``.
 Slice and band sizes are derived in the script from the units' synthesized areas, at 40% density in
 the north band and 50% in the south band. Every macro has a 10 um keep-out. The six regional gates
 are placed fixed at the street centres, the link unit centre and the north band centre before
-global placement. Unit fences guide global placement and are removed before legalization.
+global placement. Unit fences guide global placement and are removed before legalization. A
+tunnel's fence holds its two macros as fixed members, so that the placer spreads the tunnel over the
+free rows only. Legalization keeps one free site on each side of every ingress FIFO cell.
 
 The grid has Metal1 rails, Metal5 straps across the macros' Metal4 supply pins (2 um wide at a
 16.8 um pitch) and TopMetal1 straps over the whole block (2.46 um at a 65.6 um pitch), which are

@@ -45,6 +45,15 @@ $(FLOW_DIR)/2_place.odb: $(FLOW_DIR)/2_place.inputs
 	  || { tail -20 $(FLOW_DIR)/logs/2_place.log; exit 1; }
 	@grep '^place:' $(FLOW_DIR)/logs/2_place.log
 
+# Routing congestion map of a placed database, by default the one after the
+# clock tree; CONGESTION_DB names another. The picture and map are written
+# beside the database.
+CONGESTION_DB ?= $(FLOW_DIR)/3_cts.odb
+.PHONY: congestion-map
+congestion-map:
+	CONGESTION_DB=$(CONGESTION_DB) $(PNR_ENV) $(OPENROAD) -no_init -exit scripts/congestion_map.tcl 2>&1 \
+	  | grep -E '^(congestion:|ERROR)'; exit $${PIPESTATUS[0]}
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/2_place.odb
 	FLOORPLAN_DB=$(FLOW_DIR)/1_floorplan.odb PLACE_DB=$(FLOW_DIR)/2_place.odb \

@@ -197,3 +197,22 @@ Area is standard-cell area without fill. Each row names the record that explains
      - see record
      -
      - :doc:`signoff`
+   * - place-5, tunnel fences hold their macros and ingress FIFO cells keep a free site, on
+       signoff-5's netlist
+     - routed (cap of ten rounds, clean after five), flow's extraction
+     - -0.095 (core_clk, flow's extraction); met at global route
+     - -0.165
+     - -0.046 slow, -0.052 fast (flow's extraction)
+     - 0
+     - 0 router violations, 1 antenna net
+     - 2,653,154 with macros (66%)
+     - :doc:`fences`
+   * - place-6, as place-5 with each synchronizer whole in one scan chain
+     - routed (cap of ten rounds, clean after six), flow's extraction
+     - -0.741 (core_clk, flow's extraction); -0.503 at global route
+     - -2.814
+     - -0.160 slow, -0.079 fast (utmi_clk, flow's extraction)
+     - 0
+     - 0 router violations, 0 antenna nets
+     - 2,659,762 with macros (66%)
+     - :doc:`fences`
