@@ -250,8 +250,11 @@ package istres_bench;
     end
     r = out_expected[port][pick];
     out_expected[port].delete(pick);
+    // A packet skipped here was lost with a flush, so the host stops counting it as outstanding.
     for (int i = 0; i < pick && i < out_expected[port].size(); i++)
       if (out_expected[port][i].may_drop && !same_packet(out_expected[port][i], f, bytes)) begin
+        if (out_expected[port][i].flushed_ns < 0)
+          out_expected[port][i].flushed_ns = now;
         out_expected[port].delete(i);
         i--;
         pick--;

@@ -88,12 +88,16 @@ module istres_utr_tb;
     end
   end
 
+  // utmi_stop holds utmi_clk low, as a PHY that stops its clock would
+  bit utmi_stop;
+
   initial begin
-    utmi_clk = 0;
+    utmi_clk  = 0;
+    utmi_stop = 0;
     wait (seeded);
     #($urandom_range(16000) / 1000.0);
     forever begin
-      #8.333 utmi_clk = 1;
+      #8.333 utmi_clk = !utmi_stop;
       #8.333 utmi_clk = 0;
     end
   end
@@ -3252,6 +3256,9 @@ module istres_utr_tb;
       far_consumes = 1;
     end
 
+    if (!failed)
+      sweep_core_over_out();
+
     // The far end's IN frame is 23 words on the wire, so steps of 40 ns from its start word
     // put the reset before, inside and after its arrival. It must reach the host once.
     note("reset_sweep: link_rx_rst_n over the arrival of an IN frame");
@@ -3270,6 +3277,47 @@ module istres_utr_tb;
 
     if (!failed)
       sweep_link_tx_shut();
+    if (!failed)
+      sweep_utmi_clock_stop();
+  endtask
+
+  // utmi_clk stops while the handshakes of a core reset are open, and a second reset comes
+  // before it runs again: another core reset, then utmi_rst_n itself. The utmi halves finish
+  // the handshakes once their clock runs, and every port moves data both ways afterwards.
+  task automatic sweep_utmi_clock_stop();
+    string second[2];
+    second = '{"core", "utmi"};
+    for (int round = 0; round < 2 && !failed; round++) begin
+      int resyncs_before;
+      note($sformatf("reset_sweep: utmi_clk stopped over a core reset, then a %s reset", second[round]));
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      #(2.0 * timeout_ns);
+      resyncs_before = resyncs_min();
+      utmi_stop = 1;
+      #(500);
+      pulse_reset("core", 100.0);
+      #(1_000);
+      pulse_reset(second[round], 100.0);
+      #(2_000);
+      utmi_stop = 0;
+      wait_tunnels_up(resyncs_before);
+      while (relaxed($realtime) && !failed)
+        #500;
+      // the endpoints of the link_tx step, so that no port runs out of contexts
+      for (int t = 0; t < 4; t++)
+        queue_in(t, 7'd94, 4'd2, 48);
+      fork
+        out_packets(0, 7'd94, 2, 48, 1);
+        out_packets(1, 7'd94, 2, 48, 1);
+        out_packets(2, 7'd94, 2, 48, 1);
+        out_packets(3, 7'd94, 2, 48, 1);
+        in_packets(0, 7'd94, 4'd2, 1);
+        in_packets(1, 7'd94, 4'd2, 1);
+        in_packets(2, 7'd94, 4'd2, 1);
+        in_packets(3, 7'd94, 4'd2, 1);
+      join
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+    end
   endtask
 
   // words other than idle on pcs_tx while the link_tx step watches
@@ -3343,6 +3391,33 @@ module istres_utr_tb;
     end
   endtask
 
+
+  // core_rst_n for 100 ns started in 12 steps of 16 ns from the last bytes of an OUT packet, so
+  // that it falls before, while and after the trailer is written and crosses into the tunnel.
+  // The packet may be lost with the restart, and the next one must reach the far end once.
+  task automatic sweep_core_over_out();
+    logic [7:0] payload[$];
+    bit         accepted;
+    note("reset_sweep: core_rst_n over the end of an OUT packet");
+    for (int step = 0; step < 12 && !failed; step++) begin
+      int resyncs_before;
+      resyncs_before = resyncs_min();
+      make_payload(16, payload);
+      fork
+        host_send_out(0, 7'd92, 4'd1, payload, 0, accepted, 5);
+        begin
+          while (!(host0.send_requests == host0.send_done + 1 && host0.send_bytes.size() > 10
+                   && host0.send_index >= host0.send_bytes.size() - 2))
+            @(posedge utmi_clk);
+          #(16.0 * step);
+          pulse_reset("core", 100.0);
+        end
+      join
+      wait_tunnels_up(resyncs_before);
+      out_packets(0, 7'd92, 1, 16, 1);
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+    end
+  endtask
 
   task automatic tokens_in_core_reset(int port, logic [7:0] payload[$]);
     int answer;
