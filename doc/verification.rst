@@ -40,7 +40,10 @@ of a frame to the scoreboards only when the frame's last word is out, so counts 
 the break are never taken as delivered.
 
 The host model checks every proxy answer against the states the proxy may be in, since the far
-end's acknowledgments and credits reach the proxy with some delay. It follows the pending flags,
+end's acknowledgments and credits reach the proxy with some delay. It keeps a table of the eight
+endpoint contexts per port that the block is built with (``EP_CONTEXTS``), taking one for every
+token it sends, as the proxy does, and expects NAK (no answer for SETUP) for an endpoint without a
+context once all eight are in use. It follows the pending flags,
 the toggles (which move on an OUT_ACK or a flush), the three-packet queue and the proxy's mirror of
 the far-end credits. Every answer must start exactly 7 ``utmi_clk`` cycles after the last byte of
 the host packet, as the proxy section of :doc:`plan` states, and never later than 8. The PHY model
@@ -61,8 +64,9 @@ Runs
 ----
 
 Every run prints ``BENCH PASS`` as its last line when all checks held. The times are Verilator
-wall times in the sign-off run of the bench at commit c2152da, about 17 s for all twelve runs on a
-shared machine. The mutation figures are in :doc:`../runs/mutants`.
+wall times in the sign-off run of the bench at commit 53d8c04, about 24 s for all twelve runs on a
+machine shared with other runs (about 17 s at c2152da). The mutation figures are in
+:doc:`../runs/mutants`.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +82,7 @@ shared machine. The mutation figures are in :doc:`../runs/mutants`.
        ``TX_FRAMES`` and ``RX_FRAMES`` equal to the frames the far end saw and sent. It notes the
        longest wait on ``thru_in_ready`` during the load, which ``test=through`` checks
      - 4
-     - passes, ``frame_cycles`` 134, longest ``thru_in_ready`` wait 162 cycles, 0.7 s
+     - passes, ``frame_cycles`` 134, longest ``thru_in_ready`` wait 162 cycles, 0.8 s
    * - ``test=idle``
      - links up and every tunnel idle for three timeouts, no frame at all on the PCS (no probe,
        nothing on ``thru_out_``), window ``idle_from_ns`` to ``idle_to_ns``, every event counter at 0.
@@ -97,7 +101,7 @@ shared machine. The mutation figures are in :doc:`../runs/mutants`.
        with a loss near it, relock with the lanes rotated and PCS skip cycles (no RESYNC, the far
        end's expected sequence unchanged, a probe from every tunnel), ``STATUS``
      - 6
-     - passes, 3.3 s
+     - passes, 4.5 s
    * - ``test=credits``
      - an abandoned bulk IN endpoint then a control read on endpoint 0, a one-way stream of
        5,120 IN bytes acknowledged by CONTROL frames alone, two-way at zero credits, the endpoint-0
@@ -109,7 +113,7 @@ shared machine. The mutation figures are in :doc:`../runs/mutants`.
        endpoint 0 get NAK and a second SETUP no answer until the slot is free, and two endpoint-0
        IN frames follow
      - 1, 5
-     - passes, 1.9 s
+     - passes, 2.4 s
    * - ``test=through``
      - a through frame and a register read with the link down and every gate closed, frames both
        ways with valid gaps and ``thru_out_ready`` high in nine cycles of ten, a neighbour that takes
@@ -126,38 +130,50 @@ shared machine. The mutation figures are in :doc:`../runs/mutants`.
        ``thru_in_valid`` high and ``thru_in_ready`` low (``FIGURE thru_in_ready_low_max``) must be
        at most 165
      - 2, 3, 8, 12, 20
-     - passes, ``thru_in_ready_low_max`` 159, ``thru_out_ready_low_max`` 12, 0.9 s
+     - passes, ``thru_in_ready_low_max`` 159, ``thru_out_ready_low_max`` 12, 1.1 s
    * - ``test=proxy``
      - bad CRC5, ``rx_error``, SOF, bad CRC16, PING and OUT to a pending context, the three-packet
        queue, toggle mismatch, IN data repeated until acknowledged, zero-length and 512-byte
-       packets, a 516-byte packet, every context in use (``CONTEXT_OVERFLOW``), ``utmi_rst_n``
-       freeing the contexts with no overflow counted, byte, halfword, unaligned and out-of-map
-       register accesses answered with ERROR and changing nothing
+       packets, a 516-byte packet, every context in use (port 1 refuses its ninth and counts it in
+       ``CONTEXT_OVERFLOW``), ``utmi_rst_n`` freeing the contexts with no overflow counted. With
+       ``ENABLE`` low three OUT packets on every port get NYET and are dropped by the tunnels, so
+       after a ``utmi_rst_n`` each proxy holds every credit again and a fourth packet gets NYET.
+       A host that addresses more endpoints than there are contexts: port 2 fills its eight with
+       four OUT and four IN endpoints, then IN, OUT and PING to new endpoints get NAK and SETUP no
+       answer, each counted once, and the endpoints that hold a context still move data. Last,
+       byte, halfword, unaligned and out-of-map register accesses answered with ERROR and changing
+       nothing
      -
-     - passes, 0.6 s
+     - passes, 1.2 s
    * - ``test=resets``
      - background traffic on all ports and far-end IN data, then each reset alone for 100 ns in a
        seeded order, a through frame offered right after the core reset, an AHB write and two
        reads in the first ``hclk`` cycle after ``hreset_n`` with the reset values checked, and all
        five resets together; seeds 3 and 5
      - 6, 7, 9
-     - passes with both seeds, 2.6 and 2.4 s
+     - passes with both seeds, 3.0 and 4.6 s
    * - ``test=reset_sweep``
      - ``utmi_rst_n`` for 100 ns started in 24 steps of 3 ns across the end of an OUT packet, and
        the next packet must reach the far end alone. ``core_rst_n`` held for 3 us with OUT and PING
        answered NAK on every port and ``REPLAY_TIMEOUT`` written meanwhile (the first RESYNC one
        new timeout after the release), then two 100 ns core resets with one far-end frame between
        them, each time with ``CRC_ERRORS`` at 0 and ``TX_FRAMES`` and ``RX_FRAMES`` equal to what
-       the far end saw and sent. ``link_rx_rst_n`` for 100 ns started 0 to
-       280 ns after the start word of a 23-word IN frame in steps of 40 ns, and the frame must
-       reach the host exactly once
+       the far end saw and sent. ``core_rst_n`` for 100 ns started in 12 steps of 16 ns from the
+       last bytes of an OUT packet, and the next packet must reach the far end once.
+       ``link_rx_rst_n`` for 100 ns started 0 to 280 ns after the start word of a 23-word IN frame
+       in steps of 40 ns, and the frame must reach the host exactly once. ``link_tx_rst_n`` four
+       times while the transmit FIFO still holds 5 to 14 words of a through frame and
+       ``u_cg_link`` has shut: the frame is lost, ``pcs_tx`` must carry only idle words for 2 us,
+       and then a through frame, an OUT packet on every port and an IN frame must pass with no
+       relaxed window. Last, ``utmi_clk`` held low over a core reset and a second reset (another
+       core reset, then ``utmi_rst_n``), after which every port moves data both ways
      - 7
-     - passes, 1.3 s
+     - passes, 2.8 s
    * - ``test=protocol``
      - the protocol model's cases M1 to M9, P1 and P2 (``tests/cases/protocol_cases.txt``), one
        task each
      - 1, 5, 6
-     - passes, 1.4 s
+     - passes, 1.6 s
    * - ``test=outage``
      - the link lost both ways for 3 us while the far end holds our OUT frame without having
        acknowledged it, tunnel 1 has three unread slots and a 512-byte IN frame for port 2 is 60
@@ -171,7 +187,7 @@ shared machine. The mutation figures are in :doc:`../runs/mutants`.
        four through frames from ``thru_in_`` with every tunnel idle for three timeouts before each
        must reach the PCS within 5 us
      -
-     - passes, 0.5 s
+     - passes, 0.6 s
    * - ``test=thru_stop``
      - with every tunnel idle for three timeouts, the neighbour stops a 134-word frame after 40
        words. The frame must end on ``pcs_tx`` with exactly the complemented CRC of the words sent,
@@ -302,14 +318,66 @@ before the reset, because the words already past the ``link_tx_clk`` reset synch
 finish it. It repeats its counts in a CONTROL frame after each ``link_rx_rst_n`` window, since the
 bench cannot tell whether a frame sent in the window reached our tunnel.
 
+Resets
+------
+
+The plan's resets section asks for each reset alone at its minimum length, alone and together,
+from a random start state, in each cycle of a transfer between clocks, and an access in the first
+cycle after each ends, and it lets a half whose clock is stopped finish the handshake when the
+clock runs again. The table says where the bench does each and what is missing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Where
+     - Covered
+   * - each reset alone for 100 ns
+     - ``test=resets``, all five in a seeded order
+     - yes
+   * - all five together for 100 ns
+     - ``test=resets``
+     - yes
+   * - from a random start state
+     - ``test=resets`` starts each reset 3 to 7 us apart into traffic on every port and far-end
+       IN data, with seeds 3 and 5
+     - in part: two seeds, and the state at the reset is neither chosen nor recorded
+   * - in each cycle of a transfer between clocks
+     - ``test=reset_sweep``: ``utmi_rst_n`` in steps of 3 ns over the end of an OUT packet (about
+       four ``utmi_clk`` cycles), ``core_rst_n`` in steps of 16 ns over the same (about 22 core
+       cycles), ``link_rx_rst_n`` in steps of 40 ns over an IN frame's arrival, ``link_tx_rst_n``
+       at four points 30 ns apart while the transmit FIFO drains
+     - in part: the core and ``link_rx_rst_n`` steps are longer than one cycle of the faster
+       clock, ``link_tx_rst_n`` is not swept across a frame's start, and ``hreset_n`` is not swept
+       across a configuration copy or an event count
+   * - an access in the first cycle after the reset
+     - ``hreset_n``: an AHB write and two reads in the first ``hclk`` cycle. ``core_rst_n``: a
+       through frame offered in the first core cycle
+     - not for ``utmi_rst_n``, ``link_rx_rst_n`` and ``link_tx_rst_n``, which only the background
+       traffic of ``test=resets`` meets at random
+   * - a clock that stops inside a handshake, then a second reset
+     - ``test=reset_sweep``: ``utmi_clk`` held low over a core reset, then another core reset or
+       ``utmi_rst_n`` before it runs again. ``u_cg_link`` shut at ``link_tx_rst_n``, a gated clock
+       that runs again only with new traffic
+     - in part: ``core_clk``, ``hclk`` and the link clocks never stop, and the gated case has no
+       second reset
+
+The ``link_tx_rst_n`` step needs words in the transmit FIFO and ``u_cg_link`` shut, which the
+bench cannot see at the ports. The through frame is offered back to back so that the FIFO is
+nearly full when the mux writes its last word, and the reset comes 110 to 200 ns after the
+neighbour's last word. A probe in a copy of the bench, not kept, showed 14, 11, 8 and 5 words in
+the FIFO and the gate's enable low at the four resets at commit bef9df9, and no ``clk_link`` edge
+until the next traffic. The step itself checks that the frame did not arrive whole, so an empty
+FIFO fails it, but a gate that stayed open would not.
+
 Not covered
 -----------
 
-The bench does not sweep the core and ``link_tx_rst_n`` resets across their crossings, only
-``utmi_rst_n`` and ``link_rx_rst_n``. It does not check the shares of link slots between the tunnels and the through source, the
-exact first-RESYNC timing after a reset, or ``ahb_irq`` for causes other than ``LINK_CHANGE``
-and ``CRC_ERROR``. The sign-off runs see the clock gates only through their effect at the ports,
-and the clock gate check does not time a gate's opening against the cycle of its wake flag. It
-measures the endpoint-context count from ``CONTEXT_OVERFLOW`` instead of assuming it, while the host model
-assumes 16 and so cannot tell a refused context from an empty endpoint. Coverage has not been
-measured.
+The resets that the table above leaves out are not covered. The bench does not check the shares
+of link slots between the tunnels and the through source, the exact first-RESYNC timing after a
+reset, or ``ahb_irq`` for causes other than ``LINK_CHANGE`` and ``CRC_ERROR``. The sign-off runs see
+the clock gates only through their effect at the ports, and the clock gate check does not time a
+gate's opening against the cycle of its wake flag. The host model takes the eight contexts per
+port as built, since the bench cannot read ``EP_CONTEXTS``, and ``test=proxy`` fails if port 1
+refuses a token at any other count. Line and branch coverage are in :doc:`coverage`, and were not
+measured again with the steps added here.

@@ -4,13 +4,117 @@ Mutation runs
 Current run
 -----------
 
-At commit c2152da, after the merge of the clock gates and FIFO row gates and the change of the mux's
-arbitration, ``signoff run signoff/istres_utr.toml --only coverage,mutants -j 3`` (678 s) caught 25
-of 30 general mutants and 16 of 20 in control logic, so the general bar is missed by one. The mux's
-survivor below went with the old arbitration, and two new survivors came with the gate and FIFO
-changes (:doc:`through_slot`). The rest of this section is the run before those changes.
+At commit 53d8c04, ``signoff run signoff/istres_utr.toml --only lock,design,bench,mutants -j 3``
+caught 27 of 30 general mutants and 16 of 20 in control logic, against bars of 26 and 14. The
+mutants took 705 s and the bench 237 s, build included, on a machine shared with other runs (a
+load of about 15). The same command gave the same counts at 13d086f (673 s), the first commit with
+the two steps below. At 8a4a52c (the RTL of c2152da with the FIFO read-select change) it caught 25
+and 16 in 635 s, with the five general survivors below. The draw is the default one and the RTL
+is the same in all three runs, so the added bench steps made the difference.
 
-With all eleven bench runs passing, ``signoff run signoff/istres_utr.toml --only
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - 8a4a52c
+     - 53d8c04
+     - Bar
+   * - general
+     - 25 of 30
+     - 27 of 30
+     - 26
+   * - control
+     - 16 of 20
+     - 16 of 20
+     - 14
+
+.. code-block:: text
+
+   PASS  bench        19 of 19 items passed, 237 s
+   FAIL  mutants      2 of 3 items passed, 705 s
+           fail pending/all: nothing fails under the pending row istres_utr:mutants:all: remove the row
+
+The failing item is the open row for the general bar in the pending list, which no longer has
+anything under it and is to be removed there. The three general survivors are those of
+``clock_gate.sv``, ``tunnel.sv:362`` and ``handshake_sync.sv:79`` below.
+
+General survivors at 8a4a52c
+----------------------------
+
+Two survivors now fail a bench step written from the specification. Each was first made by hand
+in a copy of the RTL under the build folder, with the bench built on the copy, and the step was
+seen to fail there and to pass on the design. The other three have a written argument, and for
+them the copies were also run through all twelve runs of the bench of bef9df9 with a probe that
+folds every output port change, with its time, into one hash.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Answer
+   * - ``tunnel_ingress.sv:77``, ``in_packet`` of tunnel 1's ingress stuck at 1
+     - caught by ``test=proxy``. With ``ENABLE`` low each port accepts three OUT packets, which a
+       tunnel drops, so after a ``utmi_rst_n`` the proxy is told again of all three credits and a
+       fourth packet gets NYET. The mutant keeps packets that start while ``ENABLE`` is low and
+       commits them, so the tunnel counts them as queued and tells the proxy of no credit: port 1
+       answers NAK
+   * - ``crossing_reset.sv``, ``cleared_q`` of the transmit FIFO's write half inverted
+     - caught by ``test=reset_sweep``. ``link_tx_rst_n`` comes while the FIFO holds words and
+       ``u_cg_link`` has shut. The write half must not report ``holding`` before its clock has
+       cleared the pointers. The mutant reports it at once, the read side restarts from 0 against
+       the old write pointer and sends stale words 88 ns after the release (``frame word 177fbf26
+       on pcs_tx with no start word``)
+   * - ``clock_gate.sv``, clock pin of the row gate of word 20 in ``u_ingress_fifo3`` inverted
+     - equivalent at the ports, below
+   * - ``tunnel.sv:362``, ``proxy_reset`` left out of tunnel 2's ``busy``
+     - equivalent at the ports, below
+   * - ``handshake_sync.sv:79``, ``src_block`` left out of the configuration handshake's ``idle``
+     - not equivalent, but only in timing that the specification leaves open, below
+
+Row gate clock inverted
+  The cell's latch then opens while ``utmi_clk`` is high, so it holds the word-20 write strobe
+  of the current cycle and passes a rising edge to the row at the falling edge of ``utmi_clk``.
+  The strobe and ``wr_data`` come from registers on the rising edge, so the row takes the same word
+  in the same cycle, half a period early. The read side can select word 20 only after the write
+  pointer that covers it has crossed four synchronizer stages, and the writer reaches word 20
+  again only after the read pointer has passed it, so nothing reads the row in that half period.
+  A write pointer cleared by ``utmi_rst_n`` between the two edges leaves a word that is written
+  again before it is read. The output hash of all twelve runs equals the design's.
+
+``proxy_reset`` out of ``busy``
+  The tunnel sets ``flush_owed`` on every edge on which it sees ``proxy_reset``, and ``flush_owed``
+  cannot clear while ``proxy_reset`` is high, because the FLUSH notice loads only without it.
+  ``flush_owed`` is itself a term of ``busy``, so ``busy`` differs only on the first such edge. If
+  that edge is the last one of the gate's hold, the gate skips one edge until the reset
+  handshake's ``wake`` opens it again. A probe saw this once, at 10.9 us in ``test=resets`` with
+  seed 3. A tunnel whose ``busy`` was 0 has no timer, frame or notice running, every action on
+  ``proxy_reset`` is a level repeated on each edge for at least three cycles, and every input that
+  could arrive in that cycle is a wake flag of the gate. The output hash of all twelve runs equals
+  the design's, including that run.
+
+``src_block`` out of the configuration ``idle``
+  ``src_clear`` already takes priority in the same register, so the mutant matters only while the
+  ``hclk`` half is in its own ``clearing`` after ``hreset_n`` and the core half has nothing to
+  clear, about four ``hclk`` cycles. A configuration write in that time is taken at once instead
+  of after the handshake, and the core gets it up to about 100 ns earlier. A value written and
+  overwritten in that window also reaches the core, which the design skips. The registers section
+  allows both (a bound of about 120 ns or 310 ns on the latency, and "intermediate values of quick
+  successive writes may never reach the core"), so no check from the specification tells them
+  apart. The output hash differs in every run, from the first ``thru_in_ready`` pulse of the
+  register region after the first reset (one core cycle earlier at 538 ns in ``test=idle``), and
+  every run passes.
+
+Control survivors
+-----------------
+
+The four control survivors of the earlier run below survive in both runs, and the control bar is
+met, so they were not looked into again.
+
+Earlier runs
+------------
+
+At c2152da, ``signoff run signoff/istres_utr.toml --only coverage,mutants -j 3`` (678 s) caught 25
+and 16, with the survivors listed above. Before the clock gates and the mux change, with all eleven bench runs passing, ``signoff run signoff/istres_utr.toml --only
 design,bench,mutants -j 4`` (default draw, 411 s for the mutants on four threads) caught 26 of 30
 general mutants and 16 of 20 in control logic, against bars of 26 and 14. The bench itself took
 56 s in that run, build included, and the eleven runs about 6 s of simulation together.
@@ -59,8 +163,8 @@ bench had not made before:
      - ``test=reset_sweep``: one far-end frame between two short core resets must count once in
        ``RX_FRAMES``
 
-Survivors
----------
+Survivors of that run
+~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1

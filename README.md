@@ -40,7 +40,7 @@ source-stop end and the through source served after every tunnel frame, all twel
 | Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | bench `test=workload`, 2156796 |
 | Scan shift through every chain, final netlist | every flop on a chain, flushed | 15,761 flops on 10 chains, all flushed | signoff-5, 802addc |
 | Bench | every run passes | 12 of 12, `thru_in_ready` low at most 159 cycles in `test=through` against 165 | `signoff run --only lock,design,bench`, c2152da |
-| Mutants | 26 of 30 general, 14 of 20 control | 25 (not met, listed) and 16 | `signoff run --only coverage,mutants`, c2152da |
+| Mutants | 26 of 30 general, 14 of 20 control | 27 and 16 | `signoff run --only lock,design,bench,mutants`, 53d8c04 |
 | Code coverage | 90% of lines and branches | 99.33% and 98.98% | `signoff run --only coverage,mutants`, c2152da |
 | Cells | near 32,000 (ceiling 64,000) | 61,571 at `EP_CONTEXTS` = 8 | synth-3, 63b2133 |
 | Utilization at floorplan | 56% | 57.74% on the frozen outline (not met, listed) | place-4, 036fe98 |
