@@ -43,8 +43,8 @@ and in [signoff/pending](signoff/pending), and the runs in [runs/runs.rst](runs/
 | --- | --- | --- | --- |
 | Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | bench `test=workload`, 2156796 |
 | Scan shift through every chain, final netlist | every flop on a chain, flushed | 15,761 flops on 10 chains, all flushed | signoff-5, 802addc |
-| Bench | every run passes | 12 of 12 runs (19 items), `thru_in_ready` low at most 159 cycles in `test=through` against the stated 165 | `signoff run --only lock,design,bench` in the CI trial of d4224a2 |
-| Mutants | 26 of 30 general, 14 of 20 control | 25 (not met, listed) and 16 | `signoff run --only coverage,mutants`, c2152da |
+| Bench | every run passes | 12 of 12, `thru_in_ready` low at most 159 cycles in `test=through` against 165 | `signoff run --only lock,design,bench`, c2152da |
+| Mutants | 26 of 30 general, 14 of 20 control | 27 and 16 | `signoff run --only lock,design,bench,mutants`, 53d8c04 |
 | Code coverage | 90% of lines and branches | 99.33% and 98.98% | `signoff run --only coverage,mutants`, c2152da |
 | Cells | about 61,600 as corrected after the first full pass (ceiling 64,000) | 57,565 at `EP_CONTEXTS` = 8 | synth-7, d4224a2 |
 | Utilization at floorplan | 56% within one point | 56.81% (`check-floorplan`) | synth-7, d4224a2 |
@@ -67,7 +67,7 @@ and in [signoff/pending](signoff/pending), and the runs in [runs/runs.rst](runs/
 
 What is open, with its figure, is in [signoff/pending](signoff/pending): the routed timing,
 electrical and clock misses, the capped route's router, drc, LVS and antenna misses, the clock
-report, the power ratio and the mutant bar. The routed figures are signoff-5's, on the frozen RTL.
+report and the power ratio. The routed figures are signoff-5's, on the frozen RTL.
 The causes and next steps are in [runs/signoff.rst](runs/signoff.rst),
 [runs/rtl_changes.rst](runs/rtl_changes.rst) and [runs/closure.rst](runs/closure.rst).
 
