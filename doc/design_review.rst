@@ -227,7 +227,8 @@ fixed in the specification.
        frame ends with a bad CRC within the count and the tunnels go on).
    * - 20
      - A neighbour that arbitrates by whole frames, as this block does, holds its ``thru_out_ready``
-       low for about 154 core cycles while a 134-word tunnel frame finishes. Our 32-word receive
+       low for about 154 core cycles while a 134-word tunnel frame finishes (our own bound, derived
+       later in the interface specification, is 165). Our 32-word receive
        FIFO then overflows, and under sustained load most through frames and their replays are cut.
      - high
      - A buffer of a whole frame does not fit the frozen outline. The interface specification states
@@ -251,5 +252,5 @@ fixed in the specification.
      - medium
      - The enable of ``u_reg_block.u_cg_bus`` also covers a completed status handshake, every count
        update and every interrupt event.
-     - Bench run ``test=irq_idle`` (a link loss with no AHB traffic, then ``ahb_irq`` and a status
-       read).
+     - A step of bench run ``test=idle`` (a link loss with no AHB traffic, then ``ahb_irq`` and a
+       status read).

@@ -192,9 +192,82 @@ must be analysed again with its own feed points.
 Clocks and resets
 -----------------
 
-The five functional clocks are asynchronous to one another. In ``shift`` the tester's 25 MHz clock
-drives all five clock ports. Each reset must stay low for at least 100 ns. ``hreset_n`` must be
-released synchronously to ``hclk``. The others may be released at any time.
+The five functional clocks are asynchronous to one another, so the chip needs no phase relation
+between them and no balancing between their sources.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Source
+     - Edge
+   * - ``core_clk``
+     - 8.695 ns (115 MHz)
+     - chip PLL
+     - north
+   * - ``utmi_clk``
+     - 16.666 ns (60 MHz)
+     - USB PHY PLL, shared by the four ports
+     - south
+   * - ``link_tx_clk``
+     - 10 ns
+     - SerDes transmit PLL
+     - east
+   * - ``link_rx_clk``
+     - 10 ns, within 300 ppm of ``link_tx_clk``
+     - SerDes recovered clock
+     - east
+   * - ``hclk``
+     - 20 ns
+     - fabric clock
+     - north
+
+Every clock port is a single load inside the block (the first trunk or tree buffer). The
+insertion delay from each port to the registers is in the timing models and in the trunk record
+(:doc:`../runs/run_of_record`).
+
+There is one active-low reset for each clock. Each must stay low for at least 100 ns, which is
+five ``hclk`` cycles, so that every other domain's level synchronizer sees it. ``hreset_n`` must be
+released synchronously to ``hclk``, since it clears the ``hclk`` flops directly. The other four
+are synchronized inside the block and may be asserted and released at any time and in any order.
+No order between the resets is needed at power-up. It is enough that all five are low together
+for 100 ns with every clock running, and that each clock runs within its period before its reset
+is released. A clock that is stopped while another domain is reset is allowed. The crossings to
+it stay blocked until it runs again, and then finish their reset handshake.
+
+After the last release, each crossing carries words again within about 0.3 us, and each tunnel
+then resynchronizes with the far end, which takes far longer. The register block takes an AHB
+transfer in the first ``hclk`` cycle after ``hreset_n`` rises.
+
+Test mode
+---------
+
+Scan is full: every flop is on one of ten chains, and each chain stays in one clock domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+   * - ``scan_in[0]`` to ``scan_in[4]``
+     - ``core_clk``
+   * - ``scan_in[5]``, ``scan_in[6]``
+     - ``utmi_clk``
+   * - ``scan_in[7]``
+     - ``link_tx_clk``
+   * - ``scan_in[8]``
+     - ``link_rx_clk``
+   * - ``scan_in[9]``
+     - ``hclk``
+
+For test, the chip drives its 25 MHz test clock (40 ns) into all five clock ports and holds
+``test_mode`` at 1, which keeps every internal reset inactive. ``scan_en`` at 1 shifts the chains
+and opens every clock gate. With ``scan_en`` at 0 one capture cycle runs in the ``func`` paths.
+The ``shift`` constraints of the hand-off time the chains at the test clock. Because one test
+clock reaches every sink of the five trees, the trees are built to one insertion window, and the
+skew of ``test_clk`` across the domains is reported with the other clocks. In functional use,
+``test_mode`` and ``scan_en`` must be tied to 0 and ``scan_in`` may be left at any level.
 
 Through port
 ------------

@@ -436,7 +436,9 @@ Budgets
      - at most 8 ``utmi_clk`` cycles from the last token byte to ``tx_valid``; the cycle table is
        in the proxy section
    * - core clock insertion
-     - about 0.8 ns trunk, 0.25 ns gate, 0.8 ns tree, within 2.7 ns; skew within 0.6 ns
+     - about 1.0 ns to the regional gates, 0.25 ns through a gate and 1.2 ns below it, within
+       2.7 ns, with every sink between about 2.1 and 2.7 ns and skew within 0.6 ns (Clock trees,
+       below)
    * - throughput
      - the mux moves one word per core cycle within a frame, so a 512-byte frame (134 words) leaves
        in 134 core cycles. The 100 MHz link drains 116.5 words meanwhile, and the 32-word transmit

@@ -117,6 +117,14 @@ clock-report: $(CLOCK_DB)
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; exit $$status
 
+# Trunks and branches as built: driver, place, loads, routed length by layer
+# and rule of every trunk net, and each branch from its port to its gate
+TRUNK_DB ?= $(FLOW_DIR)/final.odb
+.PHONY: trunk-record
+trunk-record: $(TRUNK_DB)
+	TRUNK_DB=$(TRUNK_DB) TRUNK_OUT=$(abspath $(FLOW_DIR))/../own_checks $(PNR_ENV) $(OPENROAD) -no_init -exit scripts/trunk_record.tcl 2>&1 \
+	  | grep -v -E '^\[(INFO|WARNING)|^OpenROAD|^Features|^This program|^Components'; exit $${PIPESTATUS[0]}
+
 # The report must reject a tree whose link gate is clocked late and name
 # every missed target in the expected list.
 CLOCK_BAD_CASE := tests/cases/clock_report_bad
