@@ -787,16 +787,17 @@ for {set depth 0} {$depth <= $max_depth} {incr depth} {
                 if {[llength $pads] > 0 && $mean > [dict get $group before]} {
                     set step [expr {max(0.06, ($mean - [dict get $group before]) / [llength $pads])}]
                 }
+                # The first round stops short of the target, so that the second
+                # only adds. Removing pads during the incremental route crashed
+                # the global router (remove_buffers on synth-7).
                 if {$mean ne ""} {
-                    set count [expr {int(round(($target - $mean) / $step))}]
+                    set share [expr {$round == 0 ? 0.8 : 1.0}]
+                    set count [expr {int(floor($share * ($target - $mean) / $step + ($round == 0 ? 0.0 : 0.5)))}]
                     if {$count > 0} {
                         dict lappend group pads {*}[add_pads [dict get $group net] [dict get $group place] $count [dict get $group label]]
                         incr total_pads $count
-                    } elseif {$count < 0 && [llength $pads] > 0} {
-                        set surplus [lrange $pads end-[expr {min(-$count, [llength $pads]) - 1}] end]
-                        remove_buffers {*}$surplus
-                        dict set group pads [lrange $pads 0 end-[llength $surplus]]
-                        incr total_pads -[llength $surplus]
+                    } elseif {$count < 0 && $round == 1} {
+                        puts [format "cts: %s %.3f ns over the target after its pads" [dict get $group label] [expr {$mean - $target}]]
                     }
                 }
             }
