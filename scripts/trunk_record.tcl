@@ -92,7 +92,7 @@ foreach net $trunk_nets {
         }
         set inst [$iterm getInst]
         if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
-            lappend gates [$inst getName]
+            lappend gates [regsub {\.u_cell$} [$inst getName] ""]
         }
         foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [lsearch -exact $trunk_nets [$out getNet]] >= 0} {
