@@ -20,7 +20,7 @@ if {[info exists ::env(HANDOFF_MODE)]} {
 }
 
 set ::clock_tree_built 1
-load_stage $build_dir/5_eco.odb
+load_stage $build_dir/5_eco_last.odb
 set block [ord::get_db_block]
 
 global_connect

@@ -4,7 +4,8 @@ CTS_INPUTS := $(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl flow/grt_adjus
 GRT_INPUTS := $(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/grt.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/4_grt.odb flow/setup.tcl flow/route.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 ECO_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/eco.tcl flow/grt_adjust.tcl $(FUNC_SDC)
-FINISH_INPUTS := $(FLOW_DIR)/5_eco.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
+ECO_LAST_INPUTS := $(FLOW_DIR)/5_eco.odb flow/setup.tcl flow/eco.tcl flow/grt_adjust.tcl $(FUNC_SDC)
+FINISH_INPUTS := $(FLOW_DIR)/5_eco_last.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
 
 INPUTS_3_cts = $(CTS_INPUTS)
 INPUTS_4_grt = $(GRT_INPUTS)
@@ -16,6 +17,8 @@ ROUTE_END_ITER ?= 64
 SETTINGS_4_route = ROUTE_END_ITER=$(ROUTE_END_ITER)
 SETTINGS_5_eco = ROUTE_END_ITER=$(ROUTE_END_ITER)
 INPUTS_5_eco = $(ECO_INPUTS)
+SETTINGS_5_eco_last = ROUTE_END_ITER=$(ROUTE_END_ITER)
+INPUTS_5_eco_last = $(ECO_LAST_INPUTS)
 INPUTS_final = $(FINISH_INPUTS)
 
 # The input hash needs the previous stage's database, so that stage is
@@ -24,14 +27,15 @@ $(FLOW_DIR)/3_cts.inputs: | $(FLOW_DIR)/2_place.odb
 $(FLOW_DIR)/4_grt.inputs: | $(FLOW_DIR)/3_cts.odb
 $(FLOW_DIR)/4_route.inputs: | $(FLOW_DIR)/4_grt.odb
 $(FLOW_DIR)/5_eco.inputs: | $(FLOW_DIR)/4_route.odb
-$(FLOW_DIR)/final.inputs: | $(FLOW_DIR)/5_eco.odb
+$(FLOW_DIR)/5_eco_last.inputs: | $(FLOW_DIR)/5_eco.odb
+$(FLOW_DIR)/final.inputs: | $(FLOW_DIR)/5_eco_last.odb
 
 .PHONY: cts grt route eco finish clock-report clock-report-bad
 
 cts: $(FLOW_DIR)/3_cts.odb
 grt: $(FLOW_DIR)/4_grt.odb
 route: $(FLOW_DIR)/4_route.odb
-eco: $(FLOW_DIR)/5_eco.odb
+eco: $(FLOW_DIR)/5_eco_last.odb
 finish: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.gds $(FLOW_DIR)/final_func.sdc $(FLOW_DIR)/final_shift.sdc
 
 $(FLOW_DIR)/3_cts.odb: $(FLOW_DIR)/3_cts.inputs
@@ -70,6 +74,21 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.inputs
 	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco_shift.log 2>&1 \
 	  || { tail -20 $(FLOW_DIR)/logs/5_eco_shift.log; exit 1; }
 	@grep -hE '^eco' $(FLOW_DIR)/logs/5_eco_func.log $(FLOW_DIR)/logs/5_eco_shift.log
+
+# A last func round on the shift round's result. Rerouting the repaired nets
+# moves other paths too: on the first run of this chain the func round's
+# 340 rerouted nets left a through-port input at -0.005 ns that was met
+# before it. The round writes its parasitics and reports under the func
+# round's names, and its own log.
+$(FLOW_DIR)/5_eco_last.odb: $(FLOW_DIR)/5_eco_last.inputs
+	@mkdir -p $(FLOW_DIR)/logs
+	$(PNR_ENV) ECO_EXTRACT=1 ECO_MODE=func ECO_IN=$(abspath $(FLOW_DIR))/5_eco.odb \
+	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco_last_extract.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_eco_last_extract.log; exit 1; }
+	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) ECO_MODE=func ECO_IN=$(abspath $(FLOW_DIR))/5_eco.odb ECO_OUT=$(abspath $(FLOW_DIR))/5_eco_last.odb \
+	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco_last.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/5_eco_last.log; exit 1; }
+	@grep -hE '^eco' $(FLOW_DIR)/logs/5_eco_last.log
 
 # final.odb, final.def and final.v come from one run.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
