@@ -176,7 +176,24 @@ global_route -end_incremental -congestion_report_file $report_dir/5_eco_${eco_mo
 set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-detailed_route -output_drc $report_dir/5_eco_${eco_mode}_drc.rpt -droute_end_iter $end_iter -verbose 1
+
+# The router's last iterations can break a trunk net that the ECO did not
+# touch (DRT-0206, "pin not visited", on four double-width trunk nets in a
+# shift round). The trunk nets then lose their wires and are routed again
+# on their stored guides.
+if {[catch {detailed_route -output_drc $report_dir/5_eco_${eco_mode}_drc.rpt -droute_end_iter $end_iter -verbose 1} message]} {
+    puts "$stage: router stopped ($message), trunk nets routed again"
+    set trunk_count 0
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr trunk_count
+        }
+    }
+    puts "$stage: $trunk_count trunk nets without wires"
+    detailed_route -output_drc $report_dir/5_eco_${eco_mode}_drc.rpt -droute_end_iter $end_iter -verbose 1
+}
 
 set antenna_nets [check_antennas -report_file $report_dir/5_eco_${eco_mode}_antenna.rpt]
 for {set round 0} {$round < 2 && $antenna_nets > 0} {incr round} {
