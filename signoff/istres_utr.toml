@@ -44,6 +44,11 @@ from = ["u_framer.u_transmit_fifo.wr_gray", "u_framer.u_transmit_fifo.wr_binary[
 reason = "Gray pointers of the transmit FIFO, core_clk to link_tx_clk and back; synthesis keeps the top Gray bit as the equal wr_binary[5]"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_framer.u_transmit_fifo.rd_binary[5]", "u_free_fifo*.rd_binary", "u_notice_fifo*.rd_binary"]
+reason = "top bit of the Gray read pointers of the transmit, slot-free and notice FIFOs, which synthesis keeps as the equal top bit of the binary pointer"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_framer.u_transmit_fifo.storage"]
 reason = "transmit FIFO words are read only below the synchronized write pointer"
