@@ -36,6 +36,7 @@ module far_end (
   int          settle_cycles;
   int          pause_cycles;
   int          pause_after_words;
+  int          noise_words;
   real         open_frame_limit_ns;
 
   // what was seen on pcs_tx
@@ -72,6 +73,7 @@ module far_end (
     settle_cycles       = 0;
     pause_cycles        = 0;
     pause_after_words   = -1;
+    noise_words         = 0;
     open_frame_limit_ns = 0;
     thru_cut_seen       = 0;
     thru_cut_end_ns     = 0;
@@ -526,6 +528,8 @@ module far_end (
     else begin
       if (settle_cycles > 0)
         settle_cycles--;
+      else if (noise_words > 0)
+        ;
       else if (out_words.size() == 0 && sending && pcs_rx_locked && !cut_tx) begin
         words_out = 0;
         pick_frame();
@@ -534,6 +538,12 @@ module far_end (
         pause_cycles--;
         data = PCS_IDLE;
         ctrl = PCS_K_LANE0;
+      end
+      else if (out_words.size() == 0 && noise_words > 0) begin
+        // a PCS that is still settling delivers words that are neither idle nor start
+        data = $urandom();
+        ctrl = 4'b0000;
+        noise_words--;
       end
       else if (out_words.size() > 0) begin
         data = out_words.pop_front();

@@ -2570,6 +2570,7 @@ module istres_utr_tb;
     if (!failed) outage_through_words_stop();
     if (!failed) outage_through_from_idle();
     if (!failed) outage_through_lock();
+    if (!failed) outage_one_control_word();
   endtask
 
   // The far end has OUT frame N but its acknowledgment has not come back, tunnel 1 has three
@@ -2779,6 +2780,39 @@ module istres_utr_tb;
         wait_link_probes();
       end
     join
+    through_frames_pass();
+  endtask
+
+  // After a link-up the PCS delivers a few words that are neither idle nor start, then a start
+  // word and a through frame with no idle before it. One control character does not lock the
+  // aligner, which needs two in a row in the same lane, so none of that frame may leave on
+  // thru_out. The idle words after it lock the aligner, and the frames after them pass.
+  task automatic outage_one_control_word();
+    int  west;
+    int  ended;
+    int  truncated;
+    real start;
+    note("outage: a through frame behind one control character after the link-up");
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    link_down(0);
+    #(1_000);
+    west      = thru_west_count;
+    ended     = neighbour.frames_ended;
+    truncated = thru_truncated_count;
+    queue_west(16, 4'd1, 0, 1);
+    far_side.next_source = 4;
+    far_side.noise_words = 12;
+    far_side.cut_tx = 0;
+    pcs_rx_locked_set(1);
+    for (int t = 0; t < 4; t++)
+      far[t].link_returned($realtime);
+    start = $realtime;
+    while (far_side.thru_inject.size() != 0 && !failed && $realtime - start < 2_000.0)
+      @(posedge link_rx_clk);
+    #(5_000);
+    if (neighbour.frames_ended != ended || thru_west_count != west || thru_truncated_count != truncated)
+      fail("a through frame whose start word was the only control character since the link-up left on thru_out");
+    wait_link_probes();
     through_frames_pass();
   endtask
 
