@@ -53,6 +53,8 @@ module far_end (
   int          thru_sent;
   int          thru_cut_seen;
   real         thru_cut_end_ns;
+  real         seen_end_ns[$];
+  real         sent_end_ns[$];
 
   // through frames to send west through our block
   link_frame   thru_inject[$];
@@ -256,6 +258,7 @@ module far_end (
       f.word.push_back(frame_words[i]);
     f.crc = frame_words[frame_words.size() - 1];
     cycles = int'(tx_cycle - first_word_cycle) + 1;
+    seen_end_ns.push_back($realtime);
     if (f.word[3][31:16] == THRU_TAG)
       through_frame(f);
     else
@@ -469,6 +472,8 @@ module far_end (
     t = current_source;
     current_frame = null;
     current_thru  = null;
+    if (t <= 3)
+      sent_end_ns.push_back($realtime);
     if (t > 3 || !current_clean || $realtime < rx_relaxed_until_ns)
       return;
     if (f.kind() != FRAME_DATA && f.kind() != FRAME_CONTROL)

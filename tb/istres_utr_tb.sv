@@ -3115,7 +3115,7 @@ module istres_utr_tb;
           reset_alone(order[k]);
         end
         #(5_000);
-        note("resets: all five together");
+        note($sformatf("resets: all five together, %s", start_state()));
         all_resets_together();
         #(5_000);
         traffic_on = 0;
@@ -3129,7 +3129,7 @@ module istres_utr_tb;
     logic [31:0] rdata[$];
     bit          error[$];
     int          waits[$];
-    note($sformatf("resets: %s alone", which));
+    note($sformatf("resets: %s alone, %s", which, start_state()));
     case (which)
       "hreset": begin
         ahb.write(REG_DRR_QUANTUM, 32'h0000_0090);
@@ -3167,6 +3167,24 @@ module istres_utr_tb;
       default: ;
     endcase
   endtask
+
+  // what is under way at the ports when a reset starts
+  function automatic string start_state();
+    string text;
+    text = "UTMI ports";
+    for (int p = 0; p < 4; p++)
+      text = {text, utmi_rx_active[p] ? " rx" : (utmi_tx_valid[p] ? " tx" : " -")};
+    if (far_side.current_frame != null && far_side.out_words.size() > 0)
+      text = {text, $sformatf(", far end %0d words into a frame from source %0d", far_side.words_out,
+                              far_side.current_source)};
+    else
+      text = {text, ", far end idle"};
+    text = {text, far_side.in_frame ? ", pcs_tx in a frame" : ", pcs_tx idle"};
+    text = {text, thru_in_valid ? ", thru_in offered" : ""};
+    text = {text, thru_out_valid ? ", thru_out offered" : ""};
+    text = {text, ahb_htrans[1] ? ", AHB transfer" : ""};
+    return text;
+  endfunction
 
   // a through frame offered in the first core cycle after the reset ends
   task automatic offer_thru_word_now();
@@ -3293,17 +3311,17 @@ module istres_utr_tb;
     if (!failed)
       sweep_core_over_out();
 
-    // The far end's IN frame is 23 words on the wire, so steps of 40 ns from its start word
+    // The far end's IN frame is 23 words on the wire, so steps of 8 ns from its start word
     // put the reset before, inside and after its arrival. It must reach the host once.
     note("reset_sweep: link_rx_rst_n over the arrival of an IN frame");
-    for (int step = 0; step < 8 && !failed; step++) begin
+    for (int step = 0; step < 36 && !failed; step++) begin
       real start;
       queue_in(1, 7'd91, 4'd1, 64);
       start = $realtime;
       while (!(far_side.current_frame != null && far_side.current_source == 1 && far_side.words_out > 0)
              && !failed && $realtime - start < 20_000.0)
         @(posedge link_rx_clk);
-      #(40.0 * step);
+      #(8.0 * step);
       pulse_reset("link_rx", 100.0);
       in_packets(1, 7'd91, 4'd1, 1);
       wait_quiet(3.0 * timeout_ns + 20_000.0);
@@ -3312,7 +3330,257 @@ module istres_utr_tb;
     if (!failed)
       sweep_link_tx_shut();
     if (!failed)
+      sweep_first_cycle_access();
+    if (!failed)
+      sweep_hreset_copy();
+    if (!failed)
+      sweep_hreset_count();
+    if (!failed)
       sweep_utmi_clock_stop();
+  endtask
+
+  // hreset_n started in 20 steps of 8 ns after writes of REPLAY_TIMEOUT and DRR_QUANTUM, over
+  // their copy to the core. Both read their reset values after the release, and the bench's
+  // timeout, written in the first hclk cycle after it, reads back. Last, with the acknowledgments
+  // for tunnel 3 lost for one and a half timeouts, tunnel 3 must replay, and the far end checks
+  // that the go-back waited a full timeout: the core must hold the bench's value, neither the
+  // 150 of the cut copies nor the reset value.
+  task automatic sweep_hreset_copy();
+    logic [31:0] rdata[$];
+    bit          error[$];
+    int          waits[$];
+    int          replays_before;
+    logic [31:0] timeout_word;
+    timeout_word = {16'h0, replay_timeout};
+    note("reset_sweep: hreset_n over a configuration copy");
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    for (int step = 0; step < 20 && !failed; step++) begin
+      ahb.write(REG_REPLAY_TIMEOUT, 32'd150);
+      ahb.write(REG_DRR_QUANTUM, 32'h0000_0090);
+      #(8.0 * step);
+      pulse_reset("hreset", 100.0);
+      ahb.run({REG_REPLAY_TIMEOUT, REG_DRR_QUANTUM, REG_REPLAY_TIMEOUT, REG_REPLAY_TIMEOUT},
+              {1'b0, 1'b0, 1'b1, 1'b0}, {3'd2, 3'd2, 3'd2, 3'd2}, {32'h0, 32'h0, timeout_word, 32'h0},
+              rdata, error, waits, 1);
+      if (error[0] || error[1] || error[2] || error[3])
+        fail("AHB access right after hreset_n answered ERROR");
+      else if (rdata[0] != 32'h0000_1000 || rdata[1] != 32'h0000_0086)
+        fail($sformatf("REPLAY_TIMEOUT %08x and DRR_QUANTUM %08x after hreset_n, reset values 00001000 and 00000086",
+                       rdata[0], rdata[1]));
+      else if (rdata[3] != {16'h0, replay_timeout})
+        fail($sformatf("REPLAY_TIMEOUT written in the first cycle after hreset_n reads %08x", rdata[3]));
+    end
+    if (failed) return;
+
+    replays_before = far[3].replays_seen;
+    far_side.drop_theirs[3] = 1000;
+    fork
+      out_packets(3, 7'd95, 2, 40, 1);
+      begin
+        #(1.5 * timeout_ns + 3000.0);
+        far_side.drop_theirs[3] = 0;
+      end
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (far[3].replays_seen == replays_before && !failed)
+      fail("tunnel 3 did not replay with its acknowledgments lost after the hreset_n sweep");
+  endtask
+
+  // hreset_n started in 25 steps of 8 ns from the start word of our DATA frame for an OUT
+  // packet, so that it falls before, while and after the frame's TX_FRAMES event and the
+  // RX_FRAMES events of the far end's answers cross to hclk. The counters restart from zero, and
+  // an event inside the reset or the crossing handshake after it (about 0.3 us) may be lost. So
+  // TX_FRAMES must hold at least the frames that ended at the far end 500 ns or more after the
+  // release, and at most those that ended after the reset fell. RX_FRAMES must hold at least the
+  // far end's frames that left the wire 400 ns or more after the release, and at most those that
+  // left it after 200 ns before the reset fell. Afterwards both count exactly again.
+  task automatic sweep_hreset_count();
+    logic [7:0]  payload[$];
+    logic [31:0] value;
+    bit          accepted;
+    int          tx_before;
+    int          rx_before;
+    note("reset_sweep: hreset_n over a TX_FRAMES and RX_FRAMES event");
+    for (int step = 0; step < 25 && !failed; step++) begin
+      real fell;
+      real released;
+      int  lowest;
+      int  highest;
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      #(1_000);
+      make_payload(16, payload);
+      fork
+        host_send_out(0, 7'd95, 4'd1, payload, 0, accepted);
+        begin
+          while (!(pcs_tx_ctrl == PCS_K_LANE0 && pcs_tx_data == PCS_START) && !failed)
+            @(posedge link_tx_clk);
+          #(8.0 * step);
+          fell = $realtime;
+          pulse_reset("hreset", 100.0);
+          released = $realtime;
+          ahb.write(REG_REPLAY_TIMEOUT, {16'h0, replay_timeout});
+        end
+      join
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      #(2_000);
+      ahb.read(REG_TX_FRAMES, value);
+      lowest  = ends_after(far_side.seen_end_ns, released + 500.0);
+      highest = ends_after(far_side.seen_end_ns, fell);
+      if (int'(value) < lowest || int'(value) > highest)
+        fail($sformatf("TX_FRAMES reads %0d after hreset_n, expected %0d to %0d", value, lowest, highest));
+      ahb.read(REG_RX_FRAMES, value);
+      lowest  = ends_after(far_side.sent_end_ns, released + 400.0);
+      highest = ends_after(far_side.sent_end_ns, fell - 200.0);
+      if (int'(value) < lowest || int'(value) > highest)
+        fail($sformatf("RX_FRAMES reads %0d after hreset_n, expected %0d to %0d", value, lowest, highest));
+    end
+    if (failed) return;
+
+    ahb.write(REG_TX_FRAMES, 0);
+    ahb.write(REG_RX_FRAMES, 0);
+    tx_before = frames_seen_total();
+    rx_before = frames_sent_total();
+    port_round(7'd95);
+    #(2_000);
+    ahb.read(REG_TX_FRAMES, value);
+    if (int'(value) != frames_seen_total() - tx_before)
+      fail($sformatf("TX_FRAMES reads %0d after the hreset_n sweep, the far end saw %0d frames", value,
+                     frames_seen_total() - tx_before));
+    ahb.read(REG_RX_FRAMES, value);
+    if (int'(value) != frames_sent_total() - rx_before)
+      fail($sformatf("RX_FRAMES reads %0d after the hreset_n sweep, the far end sent %0d frames", value,
+                     frames_sent_total() - rx_before));
+  endtask
+
+  // An access at the ports in the first cycle after utmi_rst_n, link_rx_rst_n and
+  // link_tx_rst_n. After utmi_rst_n the proxies refuse OUT, PING and SETUP until the tunnels'
+  // CREDIT notices arrive and hold no slot, so a token that starts in the first utmi_clk cycle
+  // gets NAK or no answer, SETUP never an answer. A far-end IN frame whose start word comes in
+  // the first link_rx_clk cycle may be lost with the aligner still unlocked, and the replay must
+  // bring it to the host once. A through frame and an OUT packet offered in the first core cycle
+  // after link_tx_rst_n wait for the handshake and leave on pcs_tx whole.
+  task automatic sweep_first_cycle_access();
+    logic [7:0] payload[$];
+    int         east;
+    real        released;
+
+    note("reset_sweep: a token on every port in the first utmi_clk cycle after utmi_rst_n");
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    make_payload(16, payload);
+    host0.send_hold = 1;
+    host1.send_hold = 1;
+    host2.send_hold = 1;
+    host3.send_hold = 1;
+    @(posedge utmi_clk);
+    #(2.0);
+    utmi_rst_n = 1'b0;
+    relaxed_until_ns = $realtime + 5_100.0;
+    for (int t = 0; t < 4; t++) begin
+      far[t].strict_credit = 0;
+      in_flushed(t);
+      credit_loose[t] = 1;
+    end
+    in_loss_until_ns = $realtime + 3_100.0;
+    hosts_forget();
+    fork
+      first_token(0, PID_PING, payload);
+      first_token(1, PID_OUT, payload);
+      first_token(2, PID_IN, payload);
+      first_token(3, PID_SETUP, payload);
+      begin
+        #(100.0);
+        utmi_rst_n = 1'b1;
+        host0.send_hold = 0;
+        host1.send_hold = 0;
+        host2.send_hold = 0;
+        host3.send_hold = 0;
+      end
+    join
+    while (relaxed($realtime) && !failed)
+      #500;
+    port_round(7'd95);
+
+    note("reset_sweep: a far-end IN frame in the first link_rx_clk cycle after link_rx_rst_n");
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    far_side.sending = 0;
+    queue_in(1, 7'd95, 4'd3, 64);
+    @(posedge link_rx_clk);
+    #(3.0);
+    fork
+      pulse_reset("link_rx", 100.0);
+      begin
+        #(100.0);
+        far_side.sending = 1;
+      end
+    join
+    in_packets(1, 7'd95, 4'd3, 1);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+
+    note("reset_sweep: a through frame and an OUT packet in the first core cycle after link_tx_rst_n");
+    east = thru_east_count;
+    @(posedge link_tx_clk);
+    #(3.0);
+    pulse_reset("link_tx", 100.0);
+    released = $realtime;
+    far_side.tx_relaxed_until_ns = released;
+    thru_loss_until_ns = released;
+    relaxed_until_ns = released;
+    queue_east(16, 0);
+    out_packets(0, 7'd95, 1, 64, 1);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (thru_east_count != east + 1 && !failed)
+      fail("through frame offered in the first core cycle after link_tx_rst_n not delivered whole");
+  endtask
+
+  task automatic first_token(int port, logic [7:0] pid, logic [7:0] payload[$]);
+    int         answer;
+    bit         toggle;
+    logic [7:0] data[$];
+    case (pid)
+      PID_PING:
+        case (port)
+          0: host0.ping_transaction(7'd95, 4'd1, answer);
+          1: host1.ping_transaction(7'd95, 4'd1, answer);
+          2: host2.ping_transaction(7'd95, 4'd1, answer);
+          default: host3.ping_transaction(7'd95, 4'd1, answer);
+        endcase
+      PID_IN:
+        case (port)
+          0: host0.in_transaction(7'd95, 4'd1, 1'b1, answer, toggle, data);
+          1: host1.in_transaction(7'd95, 4'd1, 1'b1, answer, toggle, data);
+          2: host2.in_transaction(7'd95, 4'd1, 1'b1, answer, toggle, data);
+          default: host3.in_transaction(7'd95, 4'd1, 1'b1, answer, toggle, data);
+        endcase
+      default:
+        case (port)
+          0: host0.out_transaction(pid, 7'd95, 4'(pid != PID_SETUP), 1'b0, payload, 0, answer);
+          1: host1.out_transaction(pid, 7'd95, 4'(pid != PID_SETUP), 1'b0, payload, 0, answer);
+          2: host2.out_transaction(pid, 7'd95, 4'(pid != PID_SETUP), 1'b0, payload, 0, answer);
+          default: host3.out_transaction(pid, 7'd95, 4'(pid != PID_SETUP), 1'b0, payload, 0, answer);
+        endcase
+    endcase
+    note($sformatf("port %0d token %02x in the first utmi_clk cycle after utmi_rst_n: %s", port, pid,
+                   host0.answer_name(answer)));
+    if (answer != host0.ANSWER_NONE && (answer != host0.ANSWER_NAK || pid == PID_SETUP))
+      fail($sformatf("port %0d token %02x in the first utmi_clk cycle after utmi_rst_n got %s", port, pid,
+                     host0.answer_name(answer)));
+  endtask
+
+  // OUT and IN data on every port
+  task automatic port_round(logic [6:0] address);
+    for (int t = 0; t < 4; t++)
+      queue_in(t, address, 4'd2, 48);
+    fork
+      out_packets(0, address, 1, 48, 1);
+      out_packets(1, address, 1, 48, 1);
+      out_packets(2, address, 1, 48, 1);
+      out_packets(3, address, 1, 48, 1);
+      in_packets(0, address, 4'd2, 1);
+      in_packets(1, address, 4'd2, 1);
+      in_packets(2, address, 4'd2, 1);
+      in_packets(3, address, 4'd2, 1);
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
   endtask
 
   // utmi_clk stops while the handshakes of a core reset are open, and a second reset comes
@@ -3370,7 +3638,8 @@ module istres_utr_tb;
   // closes a few cycles after the mux has written its last word, while the FIFO still drains.
   // link_tx_rst_n then comes with words left in the FIFO and the write side's clock stopped.
   // The words are lost, pcs_tx must idle until new traffic wakes the region, and the traffic
-  // after it must pass whole with no relaxed window.
+  // after it must pass whole with no relaxed window. In the last two steps a second reset comes
+  // while the write side still waits for its clock: link_tx_rst_n again, then core_rst_n.
   localparam real LINK_TX_QUIET_NS = 2_000.0;
 
   task automatic sweep_link_tx_shut();
@@ -3409,6 +3678,23 @@ module istres_utr_tb;
         return;
       end
 
+      // second reset with the link gate still shut
+      if (step == 2) begin
+        note("reset_sweep: a second link_tx_rst_n before the link gate opens");
+        pulse_reset("link_tx", 100.0);
+        released = $realtime;
+        far_side.tx_relaxed_until_ns = released;
+        thru_loss_until_ns = released;
+        relaxed_until_ns = released;
+      end
+      else if (step == 3) begin
+        int resyncs_before;
+        note("reset_sweep: core_rst_n before the link gate opens");
+        resyncs_before = resyncs_min();
+        pulse_reset("core", 100.0);
+        wait_tunnels_up(resyncs_before);
+      end
+
       // the link recovers: a through frame, an OUT packet on every port and an IN frame
       queue_east(16, 0);
       fork
@@ -3426,14 +3712,14 @@ module istres_utr_tb;
   endtask
 
 
-  // core_rst_n for 100 ns started in 12 steps of 16 ns from the last bytes of an OUT packet, so
+  // core_rst_n for 100 ns started in 24 steps of 8 ns from the last bytes of an OUT packet, so
   // that it falls before, while and after the trailer is written and crosses into the tunnel.
   // The packet may be lost with the restart, and the next one must reach the far end once.
   task automatic sweep_core_over_out();
     logic [7:0] payload[$];
     bit         accepted;
     note("reset_sweep: core_rst_n over the end of an OUT packet");
-    for (int step = 0; step < 12 && !failed; step++) begin
+    for (int step = 0; step < 24 && !failed; step++) begin
       int resyncs_before;
       resyncs_before = resyncs_min();
       make_payload(16, payload);
@@ -3443,7 +3729,7 @@ module istres_utr_tb;
           while (!(host0.send_requests == host0.send_done + 1 && host0.send_bytes.size() > 10
                    && host0.send_index >= host0.send_bytes.size() - 2))
             @(posedge utmi_clk);
-          #(16.0 * step);
+          #(8.0 * step);
           pulse_reset("core", 100.0);
         end
       join
@@ -3480,10 +3766,13 @@ module istres_utr_tb;
   end
 
   function automatic void summary();
-    note($sformatf("answers %0d/%0d/%0d/%0d, latency %0d..%0d utmi_clk cycles",
-                   host0.answers_seen, host1.answers_seen, host2.answers_seen, host3.answers_seen,
-                   min4(host0.latency_seen_min, host1.latency_seen_min, host2.latency_seen_min, host3.latency_seen_min),
-                   max4(host0.latency_seen_max, host1.latency_seen_max, host2.latency_seen_max, host3.latency_seen_max)));
+    note($sformatf("answers %0d/%0d/%0d/%0d", host0.answers_seen, host1.answers_seen, host2.answers_seen,
+                   host3.answers_seen));
+    note($sformatf("proxy latency shortest..longest per port: 0 %s, 1 %s, 2 %s, 3 %s utmi_clk cycles, bound %0d",
+                   latency_range(host0.latency_seen_min, host0.latency_seen_max),
+                   latency_range(host1.latency_seen_min, host1.latency_seen_max),
+                   latency_range(host2.latency_seen_min, host2.latency_seen_max),
+                   latency_range(host3.latency_seen_min, host3.latency_seen_max), PROXY_LATENCY_MAX));
     for (int t = 0; t < 4; t++)
       note($sformatf("tunnel %0d: OUT %0d packets %0d bytes, IN %0d packets %0d bytes, frames seen %0d/%0d/%0d/%0d, sent %0d, replays %0d seen %0d sent, NAKs %0d, duplicates %0d",
                      t, out_delivered_count[t], out_delivered_bytes[t], in_delivered_count[t], in_delivered_bytes[t],
@@ -3495,22 +3784,20 @@ module istres_utr_tb;
                    thru_east_count, thru_west_count, thru_truncated_count, far_side.bad_frames_seen));
   endfunction
 
-  function automatic int min4(int a, int b, int c, int d);
-    int m;
-    m = a;
-    if (b < m) m = b;
-    if (c < m) m = c;
-    if (d < m) m = d;
-    return m;
+  function automatic int ends_after(real ends[$], real since);
+    int count;
+    count = 0;
+    foreach (ends[i])
+      if (ends[i] >= since)
+        count++;
+    return count;
   endfunction
 
-  function automatic int max4(int a, int b, int c, int d);
-    int m;
-    m = a;
-    if (b > m) m = b;
-    if (c > m) m = c;
-    if (d > m) m = d;
-    return m;
+  // a port that answered nothing shows a dash
+  function automatic string latency_range(int shortest, int longest);
+    if (longest < 0)
+      return "-";
+    return $sformatf("%0d..%0d", shortest, longest);
   endfunction
 
   initial begin

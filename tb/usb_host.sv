@@ -38,6 +38,7 @@ module usb_host #(
 
   // PHY settings that the scenario may change
   int          proxy_latency;
+  bit          send_hold;
   bit          rx_stalls;
   bit          tx_stalls;
   int          latency_seen_min;
@@ -73,6 +74,7 @@ module usb_host #(
 
   initial begin
     proxy_latency    = PROXY_LATENCY;
+    send_hold        = 0;
     rx_stalls        = 1;
     tx_stalls        = 1;
     latency_seen_min = 1000;
@@ -167,7 +169,8 @@ module usb_host #(
         line_state <= idle_line_state;
         if (!tx_busy && !tx_valid)
           idle_cycles++;
-        if (send_done != send_requests && idle_cycles >= MIN_GAP && !tx_busy && !tx_valid && !answer_window) begin
+        if (send_done != send_requests && idle_cycles >= MIN_GAP && !tx_busy && !tx_valid && !answer_window
+            && !send_hold) begin
           rx_active  <= 1'b1;
           line_state <= 2'b01;
           send_index = 0;
