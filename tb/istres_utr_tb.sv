@@ -3337,6 +3337,8 @@ module istres_utr_tb;
       sweep_hreset_count();
     if (!failed)
       sweep_utmi_clock_stop();
+    if (!failed)
+      sweep_link_tx_frame_start();
   endtask
 
   // hreset_n started in 20 steps of 8 ns after writes of REPLAY_TIMEOUT and DRR_QUANTUM, over
@@ -3450,6 +3452,50 @@ module istres_utr_tb;
     if (int'(value) != frames_sent_total() - rx_before)
       fail($sformatf("RX_FRAMES reads %0d after the hreset_n sweep, the far end sent %0d frames", value,
                      frames_sent_total() - rx_before));
+  endtask
+
+  // A first through frame with no reset shows when its start word leaves. Then link_tx_rst_n
+  // is started in 24 steps of 8 ns from the cycle in which the neighbour offers the frame, so
+  // that it falls before the mux takes the first word, while the first words are in the
+  // transmit FIFO, and after the start word has left. Words of a frame under way are dropped, so
+  // after the release pcs_tx must carry no frame word without its start word, the frame arrives
+  // whole or not at all, and a through frame and an OUT packet after it pass.
+  task automatic sweep_link_tx_frame_start();
+    note("reset_sweep: link_tx_rst_n over the start of a through frame");
+    for (int step = 0; step < 25 && !failed; step++) begin
+      int  east;
+      real offered;
+      real released;
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      east = thru_east_count;
+      @(posedge core_clk);
+      #(1.0);
+      offered = $realtime;
+      queue_east(64, 0);
+      if (step == 0) begin
+        while (!(pcs_tx_ctrl == PCS_K_LANE0 && pcs_tx_data == PCS_START) && !failed)
+          @(posedge link_tx_clk);
+        note($sformatf("start word on pcs_tx %0.0f ns after the offer", $realtime - offered));
+        wait_quiet(3.0 * timeout_ns + 20_000.0);
+        continue;
+      end
+      #(8.0 * (step - 1));
+      note($sformatf("reset_sweep: link_tx_rst_n %0.0f ns after the offer", $realtime - offered));
+      pulse_reset("link_tx", 100.0);
+      released = $realtime;
+      far_side.tx_relaxed_until_ns = released;
+      relaxed_until_ns = released;
+      thru_loss_until_ns = released;
+      #(3_000);
+      if (thru_east_count == east)
+        thru_to_east.delete();
+      east = thru_east_count;
+      queue_east(16, 0);
+      out_packets(step % 4, 7'd95, 1, 64, 1);
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      if (thru_east_count != east + 1 && !failed)
+        fail("through frame after link_tx_rst_n not delivered whole");
+    end
   endtask
 
   // An access at the ports in the first cycle after utmi_rst_n, link_rx_rst_n and
