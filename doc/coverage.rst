@@ -2,8 +2,11 @@ Code coverage
 =============
 
 The sign-off command measures line and branch coverage of the RTL over every run of the top-level
-testbench (``signoff run signoff/istres_utr.toml --only lock,design,bench,coverage``). On the frozen
-RTL (63b2133) with the bench at 2156796, every run passed and coverage reached:
+testbench. At commit 23489f8 (the RTL of dbd85b4 with the reset steps added to the bench),
+``signoff run signoff/istres_utr.toml --only lock,design,bench,coverage -j 3 --out build/s_cov``
+passed every run and reached the figures below in 285 s, with the bench taking 279 s, build
+included. On the frozen RTL (63b2133) with the bench at 2156796 the same check gave 1,554 of 1,564
+lines and 661 of 669 branches.
 
 .. list-table::
    :header-rows: 1
@@ -13,20 +16,24 @@ RTL (63b2133) with the bench at 2156796, every run passed and coverage reached:
      - Result
      - Bar
    * - Lines
-     - 1,554 of 1,564
-     - 99.36%
+     - 1,619 of 1,630
+     - 99.33%
      - 90%
    * - Branches
-     - 661 of 669
-     - 98.80%
+     - 677 of 684
+     - 98.98%
      - 90%
 
 Six points in constant functions or in code that parameters switch off are not counted, and there
 is no exclusion. ``make check-function`` runs the same check in CI.
 
-The eight branches that no run reaches are listed below with their line, as the check reported
-them. None was excluded. They were not studied further, so whether each is reachable at the ports
-is not settled here.
+The seven branches that no run reaches are listed below with their line, as the check reported
+them at 23489f8, so the line numbers follow the RTL of that commit. None was excluded. They were not
+studied further, so whether each is reachable at the ports is not settled here. Against the list on the
+frozen RTL, the two branches of the register block (``irq_clear`` and the ``IRQ_STATUS`` read) are
+now reached, and the transmitter's spoil branch is new in it: no run has a flush or tunnel reset
+while a proxy is already sending IN data. Whether that branch was reached on the frozen RTL was not
+looked up.
 
 .. list-table::
    :header-rows: 1
@@ -37,24 +44,21 @@ is not settled here.
    * - ``ingress_packer.sv:160``
      - if
      - ``end else if (word_done && !free) begin``
-   * - ``port_proxy.sv:368``
+   * - ``port_proxy.sv:419``
      - else
      - ``if (data_pid) begin``
-   * - ``port_proxy.sv:525``
+   * - ``port_proxy.sv:577``
      - cond_then
      - ``free_slot <= setup_release ? 2'd0 : slot;``
-   * - ``reg_block.sv:281``
-     - cond_then
-     - ``assign irq_clear = (write_q & (write_index_q == INDEX_IRQ_STATUS)) ? hwdata[5:0] : 6'd0;``
-   * - ``reg_block.sv:324``
-     - case
-     - ``INDEX_IRQ_STATUS: read_value = {26'd0, irq_status_next};``
    * - ``slot_table.sv:86``
      - if
      - ``if (release_ep0) begin``
    * - ``tunnel_transmit.sv:225``
      - cond_then
      - ``send_next = step_lags ? new_acked : send_plus_one;``
-   * - ``utmi_transmitter.sv:198``
+   * - ``utmi_transmitter.sv:159``
+     - if
+     - ``if (spoil && in_packet_q) begin``
+   * - ``utmi_transmitter.sv:204``
      - else
      - ``end else if (stored_q == 2'd1) begin``

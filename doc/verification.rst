@@ -64,9 +64,9 @@ Runs
 ----
 
 Every run prints ``BENCH PASS`` as its last line when all checks held. The times are Verilator
-wall times in the sign-off run of the bench at commit 53d8c04, about 24 s for all twelve runs on a
-machine shared with other runs (about 17 s at c2152da). The mutation figures are in
-:doc:`../runs/mutants`.
+wall times in the sign-off run of the bench at commit 23489f8, about 25 s for all twelve runs on a
+machine shared with other runs (about 24 s at 53d8c04, before the reset steps added there). The
+mutation figures are in :doc:`../runs/mutants`.
 
 .. list-table::
    :header-rows: 1
@@ -82,7 +82,7 @@ machine shared with other runs (about 17 s at c2152da). The mutation figures are
        ``TX_FRAMES`` and ``RX_FRAMES`` equal to the frames the far end saw and sent. It notes the
        longest wait on ``thru_in_ready`` during the load, which ``test=through`` checks
      - 4
-     - passes, ``frame_cycles`` 134, longest ``thru_in_ready`` wait 162 cycles, 0.8 s
+     - passes, ``frame_cycles`` 134, longest ``thru_in_ready`` wait 162 cycles, 0.7 s
    * - ``test=idle``
      - links up and every tunnel idle for three timeouts, no frame at all on the PCS (no probe,
        nothing on ``thru_out_``), window ``idle_from_ns`` to ``idle_to_ns``, every event counter at 0.
@@ -101,7 +101,7 @@ machine shared with other runs (about 17 s at c2152da). The mutation figures are
        with a loss near it, relock with the lanes rotated and PCS skip cycles (no RESYNC, the far
        end's expected sequence unchanged, a probe from every tunnel), ``STATUS``
      - 6
-     - passes, 4.5 s
+     - passes, 3.1 s
    * - ``test=credits``
      - an abandoned bulk IN endpoint then a control read on endpoint 0, a one-way stream of
        5,120 IN bytes acknowledged by CONTROL frames alone, two-way at zero credits, the endpoint-0
@@ -113,7 +113,7 @@ machine shared with other runs (about 17 s at c2152da). The mutation figures are
        endpoint 0 get NAK and a second SETUP no answer until the slot is free, and two endpoint-0
        IN frames follow
      - 1, 5
-     - passes, 2.4 s
+     - passes, 2.3 s
    * - ``test=through``
      - a through frame and a register read with the link down and every gate closed, frames both
        ways with valid gaps and ``thru_out_ready`` high in nine cycles of ten, a neighbour that takes
@@ -130,7 +130,7 @@ machine shared with other runs (about 17 s at c2152da). The mutation figures are
        ``thru_in_valid`` high and ``thru_in_ready`` low (``FIGURE thru_in_ready_low_max``) must be
        at most 165
      - 2, 3, 8, 12, 20
-     - passes, ``thru_in_ready_low_max`` 159, ``thru_out_ready_low_max`` 12, 1.1 s
+     - passes, ``thru_in_ready_low_max`` 159, ``thru_out_ready_low_max`` 12, 0.9 s
    * - ``test=proxy``
      - bad CRC5, ``rx_error``, SOF, bad CRC16, PING and OUT to a pending context, the three-packet
        queue, toggle mismatch, IN data repeated until acknowledged, zero-length and 512-byte
@@ -144,36 +144,51 @@ machine shared with other runs (about 17 s at c2152da). The mutation figures are
        byte, halfword, unaligned and out-of-map register accesses answered with ERROR and changing
        nothing
      -
-     - passes, 1.2 s
+     - passes, 1.1 s
    * - ``test=resets``
      - background traffic on all ports and far-end IN data, then each reset alone for 100 ns in a
        seeded order, a through frame offered right after the core reset, an AHB write and two
        reads in the first ``hclk`` cycle after ``hreset_n`` with the reset values checked, and all
-       five resets together; seeds 3 and 5
+       five resets together; seeds 3 and 5. The log notes what is under way at the ports when
+       each reset starts
      - 6, 7, 9
-     - passes with both seeds, 3.0 and 4.6 s
+     - passes with both seeds, 4.2 and 4.5 s
    * - ``test=reset_sweep``
      - ``utmi_rst_n`` for 100 ns started in 24 steps of 3 ns across the end of an OUT packet, and
        the next packet must reach the far end alone. ``core_rst_n`` held for 3 us with OUT and PING
        answered NAK on every port and ``REPLAY_TIMEOUT`` written meanwhile (the first RESYNC one
        new timeout after the release), then two 100 ns core resets with one far-end frame between
        them, each time with ``CRC_ERRORS`` at 0 and ``TX_FRAMES`` and ``RX_FRAMES`` equal to what
-       the far end saw and sent. ``core_rst_n`` for 100 ns started in 12 steps of 16 ns from the
+       the far end saw and sent. ``core_rst_n`` for 100 ns started in 24 steps of 8 ns from the
        last bytes of an OUT packet, and the next packet must reach the far end once.
        ``link_rx_rst_n`` for 100 ns started 0 to 280 ns after the start word of a 23-word IN frame
-       in steps of 40 ns, and the frame must reach the host exactly once. ``link_tx_rst_n`` four
+       in steps of 8 ns, and the frame must reach the host exactly once. ``link_tx_rst_n`` four
        times while the transmit FIFO still holds 5 to 14 words of a through frame and
        ``u_cg_link`` has shut: the frame is lost, ``pcs_tx`` must carry only idle words for 2 us,
        and then a through frame, an OUT packet on every port and an IN frame must pass with no
-       relaxed window. Last, ``utmi_clk`` held low over a core reset and a second reset (another
-       core reset, then ``utmi_rst_n``), after which every port moves data both ways
+       relaxed window. In the third and fourth of these a second ``link_tx_rst_n`` or a
+       ``core_rst_n`` comes before the traffic that opens the gate. Then an access in the first
+       cycle after ``utmi_rst_n``, ``link_rx_rst_n`` and ``link_tx_rst_n`` (see Resets).
+       ``hreset_n`` started in 20 steps of 8 ns after writes of ``REPLAY_TIMEOUT`` (150) and
+       ``DRR_QUANTUM``: both read their reset values, the bench's timeout written in the first
+       ``hclk`` cycle reads back, and at the end tunnel 3 must replay with its acknowledgments
+       lost, no sooner than the bench's timeout. ``hreset_n`` started in 25 steps of 8 ns from the
+       start word of a DATA frame: ``TX_FRAMES`` and ``RX_FRAMES`` must each lie between the
+       frames that ended after the reset fell and those that ended after the handshake that
+       follows the release (400 or 500 ns), and both count exactly afterwards.
+       ``utmi_clk`` held low over a core reset and a second reset (another core reset, then
+       ``utmi_rst_n``), after which every port moves data both ways. Last, ``link_tx_rst_n``
+       started in 24 steps of 8 ns from the offer of a 64-word through frame, over its first
+       words in the transmit FIFO and its start word on ``pcs_tx``: no frame word may follow the
+       release without its start word, and a through frame and an OUT packet must pass after it
      - 7
-     - passes, 2.8 s
+     - fails in the last step (Resets). The steps before it pass, 5.3 s at 23489f8, which did not
+       have that step
    * - ``test=protocol``
      - the protocol model's cases M1 to M9, P1 and P2 (``tests/cases/protocol_cases.txt``), one
        task each
      - 1, 5, 6
-     - passes, 1.6 s
+     - passes, 1.5 s
    * - ``test=outage``
      - the link lost both ways for 3 us while the far end holds our OUT frame without having
        acknowledged it, tunnel 1 has three unread slots and a 512-byte IN frame for port 2 is 60
@@ -183,11 +198,14 @@ machine shared with other runs (about 17 s at c2152da). The mutation figures are
        with the lock held, and by a loss of lock. Each must end with ``thru_out_last`` and the
        complemented CRC within the receiver's limit (24 core cycles after a reset or the lock
        falling, 216 after the words stop), a pause of 0.8 of the limit must cut nothing, frames
-       after each cut must pass, and tunnel 3 must keep sending on ``pcs_tx`` meanwhile. Last,
+       after each cut must pass, and tunnel 3 must keep sending on ``pcs_tx`` meanwhile. Then
        four through frames from ``thru_in_`` with every tunnel idle for three timeouts before each
-       must reach the PCS within 5 us
+       must reach the PCS within 5 us. Last, the link comes up with twelve words that are neither
+       idle nor start, followed at once by a start word and a through frame: the aligner has seen
+       one control character, which does not lock it, so nothing of that frame may leave on
+       ``thru_out_``, and the frames after the idle words must pass
      -
-     - passes, 0.6 s
+     - passes, 0.7 s
    * - ``test=thru_stop``
      - with every tunnel idle for three timeouts, the neighbour stops a 134-word frame after 40
        words. The frame must end on ``pcs_tx`` with exactly the complemented CRC of the words sent,
@@ -198,7 +216,7 @@ machine shared with other runs (about 17 s at c2152da). The mutation figures are
        one after it must pass. Last, a 512-byte OUT and IN packet on every port and a through frame
        each way
      - 19
-     - passes, 0.4 s
+     - passes, 0.2 s
 
 Around each core reset, ``ENABLE`` rise, ``link_rx_rst_n``, ``link_tx_rst_n`` and ``utmi_rst_n`` the
 host accepts any answer for a while and learns the toggles again, and IN and OUT data that a
@@ -211,6 +229,54 @@ last step of ``test=through`` failed with ``thru_in_ready`` low for 490 cycles (
 ``test=workload``), because the mux's turn visited all four tunnels between two visits of the
 through source. The mux now serves the through source after every tunnel frame, and every run
 passes in the sign-off run of the bench at commit c2152da (:doc:`../runs/through_slot`).
+
+Proxy response time
+-------------------
+
+The host model times every answer of a proxy in ``utmi_clk`` cycles, from the last byte of the
+host's packet to the first cycle with ``tx_valid``. The proxy section of :doc:`plan` specifies 7
+cycles and a bound of 8. A run fails on any answer later than 8 (``PROXY_LATENCY_MAX``) or other
+than 7, and each run ends with one note line that gives the shortest and longest answer per port:
+
+.. code-block:: text
+
+   proxy latency shortest..longest per port: 0 7..7, 1 7..7, 2 7..7, 3 7..7 utmi_clk cycles, bound 8
+
+The figures below are from the sign-off run of the bench at commit 23489f8 (``signoff run
+signoff/istres_utr.toml --only lock,design,bench,mutants -j 3 --out build/s_mut``). Every answer
+of every port came after exactly 7 cycles. ``test=idle`` has no answer on ports 0 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Answers in ``test=workload``
+     - Shortest and longest there
+     - Answers in all twelve runs
+     - Shortest and longest in all twelve
+   * - 0
+     - 7
+     - 7 and 7
+     - 1,743
+     - 7 and 7
+   * - 1
+     - 7
+     - 7 and 7
+     - 900
+     - 7 and 7
+   * - 2
+     - 7
+     - 7 and 7
+     - 676
+     - 7 and 7
+   * - 3
+     - 7
+     - 7 and 7
+     - 674
+     - 7 and 7
+
+The sustained workload gives only seven answers per port, so the twelve runs together carry the
+figure. Answers given in a relaxed window after a reset are timed the same way.
 
 Clock gates
 -----------
@@ -345,27 +411,37 @@ clock runs again. The table says where the bench does each and what is missing.
      - yes
    * - from a random start state
      - ``test=resets`` starts each reset 3 to 7 us apart into traffic on every port and far-end
-       IN data, with seeds 3 and 5
-     - in part: two seeds, and the state at the reset is neither chosen nor recorded
+       IN data, with seeds 3 and 5, and notes what is under way at the ports when each starts
+       (``resets: core alone, UTMI ports rx rx tx rx, far end idle, pcs_tx in a frame``)
+     - in part: two seeds, and the state is recorded but not chosen
    * - in each cycle of a transfer between clocks
      - ``test=reset_sweep``: ``utmi_rst_n`` in steps of 3 ns over the end of an OUT packet (about
-       four ``utmi_clk`` cycles), ``core_rst_n`` in steps of 16 ns over the same (about 22 core
-       cycles), ``link_rx_rst_n`` in steps of 40 ns over an IN frame's arrival, ``link_tx_rst_n``
-       at four points 30 ns apart while the transmit FIFO drains
-     - in part: the core and ``link_rx_rst_n`` steps are longer than one cycle of the faster
-       clock, ``link_tx_rst_n`` is not swept across a frame's start, and ``hreset_n`` is not swept
-       across a configuration copy or an event count
+       four ``utmi_clk`` cycles), ``core_rst_n`` in 24 steps of 8 ns over the same, ``link_rx_rst_n``
+       in 36 steps of 8 ns over an IN frame's arrival, ``link_tx_rst_n`` in 24 steps of 8 ns over
+       the start of a through frame and at four points 30 ns apart while the transmit FIFO drains,
+       ``hreset_n`` in 20 steps of 8 ns over a configuration copy and in 25 steps of 8 ns over a
+       ``TX_FRAMES`` and ``RX_FRAMES`` event
+     - yes for the crossings named here, each in steps shorter than a cycle of the faster clock
+       (8.695 ns), but the ``link_tx_rst_n`` sweep over a frame's start fails on the design
+       (below). Other crossings (notices, slot-free notices, prefetch reads, status) are met only
+       at random by ``test=resets``
    * - an access in the first cycle after the reset
-     - ``hreset_n``: an AHB write and two reads in the first ``hclk`` cycle. ``core_rst_n``: a
-       through frame offered in the first core cycle
-     - not for ``utmi_rst_n``, ``link_rx_rst_n`` and ``link_tx_rst_n``, which only the background
-       traffic of ``test=resets`` meets at random
+     - ``hreset_n``: an AHB write and two reads in the first ``hclk`` cycle (``test=resets``), and
+       a write and reads in the first cycle of each ``hreset_n`` step. ``core_rst_n``: a through
+       frame offered in the first core cycle. ``utmi_rst_n``: a PING, OUT, IN and SETUP token
+       starting in the first ``utmi_clk`` cycle on ports 0 to 3, which must get NAK or no answer
+       (SETUP no answer; at 23489f8 the first three got NAK), then data both ways on every port.
+       ``link_rx_rst_n``: a far-end IN frame whose start word is in the first ``link_rx_clk``
+       cycle, which must reach the host once.
+       ``link_tx_rst_n``: a through frame and an OUT packet offered in the first core cycle, which
+       must leave on ``pcs_tx`` whole with no relaxed window
+     - yes
    * - a clock that stops inside a handshake, then a second reset
      - ``test=reset_sweep``: ``utmi_clk`` held low over a core reset, then another core reset or
        ``utmi_rst_n`` before it runs again. ``u_cg_link`` shut at ``link_tx_rst_n``, a gated clock
-       that runs again only with new traffic
-     - in part: ``core_clk``, ``hclk`` and the link clocks never stop, and the gated case has no
-       second reset
+       that runs again only with new traffic, followed in two of the four steps by a second
+       ``link_tx_rst_n`` or a ``core_rst_n`` before that traffic
+     - in part: ``core_clk``, ``hclk`` and the link clocks never stop
 
 The ``link_tx_rst_n`` step needs words in the transmit FIFO and ``u_cg_link`` shut, which the
 bench cannot see at the ports. The through frame is offered back to back so that the FIFO is
@@ -375,14 +451,38 @@ the FIFO and the gate's enable low at the four resets at commit bef9df9, and no 
 until the next traffic. The step itself checks that the frame did not arrive whole, so an empty
 FIFO fails it, but a gate that stayed open would not.
 
+The last step of ``test=reset_sweep`` fails on the design. Without a reset the frame's start word
+leaves 129 ns after the neighbour offers it. With ``link_tx_rst_n`` started 0 to 40 ns after the
+offer the frame passes whole, and at 48 ns the run stops:
+
+.. code-block:: text
+
+   [983618000] reset_sweep: link_tx_rst_n 48 ns after the offer
+   [983903000] BENCH FAIL: frame word 2c4f3472 on pcs_tx with no start word
+
+The word leaves about 185 ns after the release. Reading the RTL, and not proved, the transmit
+FIFO drops only the words written while its handshake blocks the write side, and the packet mux
+then goes on with the rest of the through frame, which the framer writes without a start flag, so
+the PCS side sends it with no start word. The framer section of the specification says that words
+of a frame already under way are dropped, and the interface shows every frame after a start word.
+A tunnel frame cut the same way would leave its rest in the same way. A receiver built like ours
+skips frame words outside a frame, so the far end loses the frame as the specification expects,
+but a PCS or far end that checks the framing would see a framing error. The step stays in and
+the run fails, and the mutation and coverage figures are from 23489f8, the commit before the step,
+since the mutation check needs every run to pass.
+
 Not covered
 -----------
 
-The resets that the table above leaves out are not covered. The bench does not check the shares
+The resets that the table above leaves out are not covered. Between the reset and the bench's
+rewrite, the core's copy of the configuration after an ``hreset_n`` step is seen only through the
+replay at the end of the sweep, and the counter steps allow for events lost in the reset and the
+handshake after it, so they catch a count that is wrong afterwards but not one event lost or
+doubled inside that window. The bench does not check the shares
 of link slots between the tunnels and the through source, the exact first-RESYNC timing after a
 reset, or ``ahb_irq`` for causes other than ``LINK_CHANGE`` and ``CRC_ERROR``. The sign-off runs see
 the clock gates only through their effect at the ports, and the clock gate check does not time a
 gate's opening against the cycle of its wake flag. The host model takes the eight contexts per
 port as built, since the bench cannot read ``EP_CONTEXTS``, and ``test=proxy`` fails if port 1
-refuses a token at any other count. Line and branch coverage are in :doc:`coverage`, and were not
-measured again with the steps added here.
+refuses a token at any other count. Line and branch coverage are in :doc:`coverage`, measured at
+23489f8 without the failing ``link_tx_rst_n`` step.

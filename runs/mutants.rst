@@ -4,13 +4,12 @@ Mutation runs
 Current run
 -----------
 
-At commit 53d8c04, ``signoff run signoff/istres_utr.toml --only lock,design,bench,mutants -j 3``
-caught 27 of 30 general mutants and 16 of 20 in control logic, against bars of 26 and 14. The
-mutants took 705 s and the bench 237 s, build included, on a machine shared with other runs (a
-load of about 15). The same command gave the same counts at 13d086f (673 s), the first commit with
-the two steps below. At 8a4a52c (the RTL of c2152da with the FIFO read-select change) it caught 25
-and 16 in 635 s, with the five general survivors below. The draw is the default one and the RTL
-is the same in all three runs, so the added bench steps made the difference.
+At commit 23489f8, ``signoff run signoff/istres_utr.toml --only lock,design,bench,mutants -j 3
+--out build/s_mut`` caught 27 of 30 general mutants and 17 of 20 in control logic, against bars of
+26 and 14. The mutants took 633 s and the bench 250 s, build included, on a machine shared with
+other runs. The draw is the default one. The RTL is that of dbd85b4, where the same command caught
+27 and 16 in 572 s (bench 176 s), so the new step of ``test=outage`` made the difference. The
+earlier figures were 27 and 16 at 53d8c04 (705 s) and 25 and 16 at 8a4a52c (635 s).
 
 .. list-table::
    :header-rows: 1
@@ -18,25 +17,37 @@ is the same in all three runs, so the added bench steps made the difference.
    * - Draw
      - 8a4a52c
      - 53d8c04
+     - dbd85b4
+     - 23489f8
      - Bar
    * - general
      - 25 of 30
+     - 27 of 30
+     - 27 of 30
      - 27 of 30
      - 26
    * - control
      - 16 of 20
      - 16 of 20
+     - 16 of 20
+     - 17 of 20
      - 14
 
 .. code-block:: text
 
-   PASS  bench        19 of 19 items passed, 237 s
-   FAIL  mutants      2 of 3 items passed, 705 s
-           fail pending/all: nothing fails under the pending row istres_utr:mutants:all: remove the row
+   PASS  bench        19 of 19 items passed, 250 s
+   PASS  mutants      2 of 2 items passed, 633 s
+           note: survivor 99 (control): rtl/port_proxy.sv:494: 'decide && token_kind == TOKEN_IN' inverted as the condition of 'end else if (decide && token_kind == TOKEN_IN) begin', in the logic of u_proxy2.answer_toggle_q
+           note: survivor 100 (control): rtl/tunnel_transmit.sv:443: u_tunnel0.u_transmit.retx_enable is never reset
+           note: survivor 101 (control): rtl/ingress_packer.sv:129: the value after 'open_q <= 1'b0;' stuck at 0, in the logic of u_proxy1.u_packer.open_q
 
-The failing item is the open row for the general bar in the pending list, which no longer has
-anything under it and is to be removed there. The three general survivors are those of
-``clock_gate.sv``, ``tunnel.sv:362`` and ``handshake_sync.sv:79`` below.
+The three general survivors are those of ``clock_gate.sv``, ``tunnel.sv:362`` and
+``handshake_sync.sv:79`` below, and the three control survivors are discussed after them.
+
+The commit after 23489f8 adds a last step to ``test=reset_sweep`` (``link_tx_rst_n`` over the start
+of a through frame) that fails on the design, as the Resets section of :doc:`../doc/verification`
+describes. The check needs every run to pass with no mutant on, so it was not run there, and the
+figures above are those of the bench without that step.
 
 General survivors at 8a4a52c
 ----------------------------
@@ -104,11 +115,82 @@ Row gate clock inverted
   register region after the first reset (one core cycle earlier at 538 ns in ``test=idle``), and
   every run passes.
 
-Control survivors
------------------
+Control survivors at dbd85b4
+----------------------------
 
-The four control survivors of the earlier run below survive in both runs, and the control bar is
-met, so they were not looked into again.
+The same command at dbd85b4 (the RTL of 53d8c04 with the proxy and FIFO changes merged since)
+caught 27 of 30 and 16 of 20 in 572 s, with the three general survivors above and the four control
+survivors of the earlier runs, now placed at ``pcs_aligner.sv:97``, ``port_proxy.sv:494``,
+``tunnel_transmit.sv:443`` and ``ingress_packer.sv:129``. Each was made by hand in one copy of the
+RTL under the build folder, switched on by a plusarg of its own and only in the instance that the
+check drew, and the bench was built on that copy with a probe that folds every change of an output
+port, with its time, into one hash. With no plusarg the copy is the design. The flop that is never
+reset was started at all ones, as the check's runs start it (``+verilator+rand+reset+1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Answer
+   * - ``pcs_aligner.sv:97``, ``last_lane_valid`` set by any valid word once locked
+     - caught by ``test=outage``. After a link-up the PCS delivers twelve words that are neither
+       idle nor start and then, with no idle word, a start word and a through frame. One control
+       character must not lock the aligner, so the frame must not leave on ``thru_out_``. The
+       mutant takes the lane of the start word as confirmed by the words before it, locks on it and
+       forwards the frame (``a through frame whose start word was the only control character since
+       the link-up left on thru_out``)
+   * - ``port_proxy.sv:494``, the IN decision's condition inverted for ``answer_toggle_q`` of
+       proxy 2
+     - equivalent at the ports, below
+   * - ``tunnel_transmit.sv:443``, ``retx_enable`` of tunnel 0 never reset
+     - equivalent at the ports, below
+   * - ``ingress_packer.sv:129``, ``open_q`` of proxy 1's packer stuck at 0
+     - no difference at the ports in any run, but only by a timing argument, below
+
+The copy was built with the bench of 23489f8, and all twelve runs were made on it with no plusarg
+and with each of the four, 60 runs in all. For the last three every run passed with the same
+output hash as without the mutant, for example ``20231580e5822d45`` after 9,142 output changes in
+``test=reset_sweep`` and ``10c4a8637e8bad1b`` after 8,187 in ``test=workload``. With the aligner
+mutant ``test=outage`` fails, and ``test=reset_sweep`` passes with another hash, probably because
+its ``link_rx_rst_n`` steps let the aligner lock one control character early, which no check of
+that run can see.
+
+IN toggle register loaded outside the decision
+  The mutant loads ``answer_toggle_q`` with ``context_toggle`` on every edge of the proxy's gated
+  clock except the IN decision, where it holds. The register is read only when ``fire`` starts an
+  answer, several cycles after the decision, and the gate passes at least the edge after the
+  decision, since it stays open one cycle after ``lookup_valid_q``. So the mutant answers with the
+  toggle of a cycle after the decision instead of the one at the decision, and these are the same:
+  the lookup result (``hit``, the selected context) is held until the next token, which the host
+  cannot send before the answer, and the toggle of an IN context moves only on the host's ACK
+  after the data, on a SETUP accepted on its partner endpoint, or at its allocation, where the
+  output is the initial toggle of the held token. OUT_ACK notices and flushes touch only contexts
+  in the outstanding queue, which are OUT contexts, and a context index is reused only after
+  ``rst_n``, which empties the queue too.
+
+Retransmit enable without reset
+  The flop is loaded with ``read_now | write_valid`` on every edge of the tunnel's clock, and both
+  are 0 while the core is in reset, so it differs from the design only from the reset (or power-up)
+  until the next edge of that clock. In that time the macro sees its enable with ``retx_write``, which keeps its
+  reset, at 0, so the mutant adds one read of address 0. The transmit side takes ``retx_rdata``
+  only at word 5 and later of a frame, three edges after the read that it issued for that word,
+  so the stray word is overwritten before any use, and no write can come from it.
+
+Packer flush mark ahead of an open packet
+  ``open_q`` is used only to hold the owed flush mark behind a packet that is being written. Stuck
+  at 0, the mark leaves as soon as the output register is free, ahead of the rest of a packet that
+  was open when a FLUSH notice or ``tunnel_in_reset`` came. That packet is lost in both cases, since
+  the same clear marks it lost and its trailer carries BAD. The tunnel's drain then ends at the
+  early mark, the rest of the packet is written into the ring and dropped at the BAD trailer by
+  moving the write pointer back, and nothing is committed. What changes is time: the tunnel can
+  send a FLUSH that it held back for the mark, and after it the CREDIT and SLOT_FILL notices, up to
+  one packet earlier. Only the proxy acts on them, and its port is busy with the open packet until
+  its end. In the design the mark follows the trailer by one word, and the chain from there to the
+  proxy's new credit is three FIFO crossings (the mark, the FLUSH notice and the CREDIT notice),
+  about 250 to 300 ns by our estimate, while
+  the next token of that port is decided no sooner than about 380 ns after the packet's last byte
+  (the NAK, the host's gap of eight cycles and the token). We did not prove that the chain always
+  ends first, so this survivor stays open as an estimate and not a proof.
 
 Earlier runs
 ------------

@@ -43,9 +43,10 @@ and in [signoff/pending](signoff/pending), and the runs in [runs/runs.rst](runs/
 | --- | --- | --- | --- |
 | Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | bench `test=workload`, 2156796 |
 | Scan shift through every chain, final netlist | every flop on a chain, flushed | 15,761 flops on 10 chains, all flushed | signoff-5, 802addc |
-| Bench | every run passes | 12 of 12, `thru_in_ready` low at most 159 cycles in `test=through` against 165 | `signoff run --only lock,design,bench`, c2152da |
-| Mutants | 26 of 30 general, 14 of 20 control | 27 and 16 | `signoff run --only lock,design,bench,mutants`, 53d8c04 |
-| Code coverage | 90% of lines and branches | 99.33% and 98.98% | `signoff run --only coverage,mutants`, c2152da |
+| Bench | every run passes | 12 of 12 at 23489f8, `thru_in_ready` low at most 159 cycles in `test=through` against 165; since the next commit `test=reset_sweep` fails in its last step, `link_tx_rst_n` over the start of a frame (verification plan, Resets) | `signoff run --only lock,design,bench,mutants`, 23489f8 |
+| Proxy answer latency | at most 8 `utmi_clk` cycles (7 specified) | 7 on every port, 3,993 answers over the twelve runs | `signoff run --only lock,design,bench,mutants`, 23489f8 |
+| Mutants | 26 of 30 general, 14 of 20 control | 27 and 17 | `signoff run --only lock,design,bench,mutants`, 23489f8 |
+| Code coverage | 90% of lines and branches | 99.33% and 98.98% | `signoff run --only lock,design,bench,coverage`, 23489f8 |
 | Cells | about 61,600 as corrected after the first full pass (ceiling 64,000) | 57,565 at `EP_CONTEXTS` = 8 | synth-7, d4224a2 |
 | Utilization at floorplan | 56% within one point | 56.81% (`check-floorplan`) | synth-7, d4224a2 |
 | core_clk setup at placement (slow corner) | within 5% of the period | +0.058 ns, every clock met | place-9, the CI trial of 082e3aa (synth-7) |
