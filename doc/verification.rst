@@ -468,8 +468,11 @@ of a frame already under way are dropped, and the interface shows every frame af
 A tunnel frame cut the same way would leave its rest in the same way. A receiver built like ours
 skips frame words outside a frame, so the far end loses the frame as the specification expects,
 but a PCS or far end that checks the framing would see a framing error. The step stays in and
-the run fails, and the mutation and coverage figures are from 23489f8, the commit before the step,
-since the mutation check needs every run to pass.
+the run fails. At 2a7b78f, ``signoff run signoff/istres_utr.toml --only
+lock,design,bench,mutants,coverage -j 3 --out build/s_head`` fails the bench on
+``run/test=reset_sweep`` (the same word order, ``frame word a9fedfda``, 48 ns step) and stops the
+coverage and mutation checks with an error, since both need every run to pass. Their figures are
+therefore from 23489f8, the commit before the step.
 
 Not covered
 -----------
@@ -484,5 +487,8 @@ reset, or ``ahb_irq`` for causes other than ``LINK_CHANGE`` and ``CRC_ERROR``. T
 the clock gates only through their effect at the ports, and the clock gate check does not time a
 gate's opening against the cycle of its wake flag. The host model takes the eight contexts per
 port as built, since the bench cannot read ``EP_CONTEXTS``, and ``test=proxy`` fails if port 1
-refuses a token at any other count. Line and branch coverage are in :doc:`coverage`, measured at
+refuses a token at any other count. In a trial version of the new ``test=reset_sweep`` steps, which
+used more endpoints, the proxy of port 3 answered NAK 400 times to an OUT for what the host model
+counted as its eighth endpoint, after the tokens in the first cycle after ``utmi_rst_n``. The steps now reuse their endpoints, so no port fills its contexts in that run, and
+the cause of the difference was not found. Line and branch coverage are in :doc:`coverage`, measured at
 23489f8 without the failing ``link_tx_rst_n`` step.
