@@ -457,10 +457,11 @@ offer the frame passes whole, and at 48 ns the run stops:
 
 .. code-block:: text
 
-   [983618000] reset_sweep: link_tx_rst_n 48 ns after the offer
-   [983903000] BENCH FAIL: frame word 2c4f3472 on pcs_tx with no start word
+   [984009000] reset_sweep: link_tx_rst_n 48 ns after the offer
+   [984293000] BENCH FAIL: frame word a9fedfda on pcs_tx with no start word
 
-The word leaves about 185 ns after the release. Reading the RTL, and not proved, the transmit
+The word leaves about 185 ns after the release, and a build of the same bench with every
+uninitialised flop at one fails at the same step. Reading the RTL, and not proved, the transmit
 FIFO drops only the words written while its handshake blocks the write side, and the packet mux
 then goes on with the rest of the through frame, which the framer writes without a start flag, so
 the PCS side sends it with no start word. The framer section of the specification says that words
@@ -470,8 +471,8 @@ skips frame words outside a frame, so the far end loses the frame as the specifi
 but a PCS or far end that checks the framing would see a framing error. The step stays in and
 the run fails. At 2a7b78f, ``signoff run signoff/istres_utr.toml --only
 lock,design,bench,mutants,coverage -j 3 --out build/s_head`` fails the bench on
-``run/test=reset_sweep`` (the same word order, ``frame word a9fedfda``, 48 ns step) and stops the
-coverage and mutation checks with an error, since both need every run to pass. Their figures are
+``run/test=reset_sweep`` with the lines above and stops the coverage and mutation checks with an
+error, since both need every run to pass. Their figures are
 therefore from 23489f8, the commit before the step.
 
 Not covered
