@@ -466,14 +466,14 @@ FIFO drops only the words written while its handshake blocks the write side, and
 then goes on with the rest of the through frame, which the framer writes without a start flag, so
 the PCS side sends it with no start word. The framer section of the specification says that words
 of a frame already under way are dropped, and the interface shows every frame after a start word.
-A tunnel frame cut the same way would leave its rest in the same way. A receiver built like ours
+A tunnel frame cut the same way probably leaves its rest the same way, which no step tries. A receiver built like ours
 skips frame words outside a frame, so the far end loses the frame as the specification expects,
 but a PCS or far end that checks the framing would see a framing error. The step stays in and
 the run fails. At 2a7b78f, ``signoff run signoff/istres_utr.toml --only
 lock,design,bench,mutants,coverage -j 3 --out build/s_head`` fails the bench on
 ``run/test=reset_sweep`` with the lines above and stops the coverage and mutation checks with an
-error, since both need every run to pass. Their figures are
-therefore from 23489f8, the commit before the step.
+error, since both need every run to pass. Their figures are therefore from 23489f8, the commit
+before the step.
 
 Not covered
 -----------
