@@ -36,6 +36,7 @@ module far_end (
   int          settle_cycles;
   int          pause_cycles;
   int          pause_after_words;
+  int          noise_words;
   real         open_frame_limit_ns;
 
   // what was seen on pcs_tx
@@ -52,6 +53,8 @@ module far_end (
   int          thru_sent;
   int          thru_cut_seen;
   real         thru_cut_end_ns;
+  real         seen_end_ns[$];
+  real         sent_end_ns[$];
 
   // through frames to send west through our block
   link_frame   thru_inject[$];
@@ -72,6 +75,7 @@ module far_end (
     settle_cycles       = 0;
     pause_cycles        = 0;
     pause_after_words   = -1;
+    noise_words         = 0;
     open_frame_limit_ns = 0;
     thru_cut_seen       = 0;
     thru_cut_end_ns     = 0;
@@ -254,6 +258,7 @@ module far_end (
       f.word.push_back(frame_words[i]);
     f.crc = frame_words[frame_words.size() - 1];
     cycles = int'(tx_cycle - first_word_cycle) + 1;
+    seen_end_ns.push_back($realtime);
     if (f.word[3][31:16] == THRU_TAG)
       through_frame(f);
     else
@@ -467,6 +472,8 @@ module far_end (
     t = current_source;
     current_frame = null;
     current_thru  = null;
+    if (t <= 3)
+      sent_end_ns.push_back($realtime);
     if (t > 3 || !current_clean || $realtime < rx_relaxed_until_ns)
       return;
     if (f.kind() != FRAME_DATA && f.kind() != FRAME_CONTROL)
@@ -526,6 +533,8 @@ module far_end (
     else begin
       if (settle_cycles > 0)
         settle_cycles--;
+      else if (noise_words > 0)
+        ;
       else if (out_words.size() == 0 && sending && pcs_rx_locked && !cut_tx) begin
         words_out = 0;
         pick_frame();
@@ -534,6 +543,12 @@ module far_end (
         pause_cycles--;
         data = PCS_IDLE;
         ctrl = PCS_K_LANE0;
+      end
+      else if (out_words.size() == 0 && noise_words > 0) begin
+        // a PCS that is still settling delivers words that are neither idle nor start
+        data = $urandom();
+        ctrl = 4'b0000;
+        noise_words--;
       end
       else if (out_words.size() > 0) begin
         data = out_words.pop_front();
