@@ -158,7 +158,8 @@ foreach name $all_nets {
 emit ""
 
 # Branches from the port to each sink
-emit [format "%-10s %-28s %7s %9s %9s %9s  %s" clock sink stages length "Metal4-5" "share" "default-rule length"]
+# The wire of a branch is that of every net on its way, shared nets whole.
+emit [format "%-10s %-28s %7s %9s %9s %9s  %s" clock sink stages "net wire" "Metal4-5" "share" "default-rule wire"]
 foreach item $chains {
     lassign $item clock name chain
     set total 0.0
