@@ -41,10 +41,16 @@ module framer
   logic        crc_owed;
 
   logic        fifo_wr_valid;
+  logic        fifo_write;
+  logic        fifo_blocked;
   logic [32:0] fifo_wr_data;
   logic        fifo_rd_valid;
   logic [32:0] fifo_rd_data;
   logic        fifo_rd_ready;
+
+  logic        frame_end;
+  logic        frame_open;
+  logic        discarding;
 
   logic        start_sent;
   logic        send_start;
@@ -82,6 +88,23 @@ module framer
   assign fifo_wr_data  = (crc_owed || out_cut) ? {1'b0, crc ^ {32{crc_owed}}} : {out_start, out_data};
   assign framer_ready  = (free_words >= THRU_ROOM);
 
+  // frame cut by the FIFO's reset handshake
+  // The FIFO drops only the words that come while it is blocked. We drop the
+  // rest of that frame too, up to its last word or CRC word, because after the
+  // handshake it would go out without its start word.
+  assign frame_end  = (out_valid && out_last && !out_needs_crc) || crc_owed || out_cut;
+  assign fifo_write = fifo_wr_valid && !discarding;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_open <= 1'b0;
+      discarding <= 1'b0;
+    end else begin
+      frame_open <= (frame_open || out_valid) && !frame_end;
+      discarding <= (discarding || (fifo_blocked && (frame_open || fifo_wr_valid))) && !frame_end;
+    end
+  end
+
   // No row gates yet: the words are written in the u_cg_link region, which
   // is shut in idle, so they would lower only the full-load power.
   transmit_fifo #(
@@ -92,9 +115,10 @@ module framer
     .wr_sync_clk   (clk_free),
     .wr_rst_n      (rst_n),
     .wr_peer_rst_n (link_tx_raw_rst_n),
-    .wr_valid      (fifo_wr_valid),
+    .wr_valid      (fifo_write),
     .wr_data       (fifo_wr_data),
     .wr_free       (free_words),
+    .wr_blocked    (fifo_blocked),
     .rd_clk        (link_tx_clk),
     .rd_rst_n      (link_tx_rst_n),
     .rd_peer_rst_n (core_raw_rst_n),

@@ -16,6 +16,7 @@ module transmit_fifo #(
   input  logic        wr_valid,
   input  logic [32:0] wr_data,
   output logic [5:0]  wr_free,
+  output logic        wr_blocked,
 
   input  logic        rd_clk,
   input  logic        rd_rst_n,
@@ -107,6 +108,7 @@ module transmit_fifo #(
   assign push           = wr_valid & ~wr_block;
   assign wr_binary_next = wr_binary + 6'(push);
   assign wr_free        = wr_block ? 6'd0 : wr_free_q;
+  assign wr_blocked     = wr_block;
 
   always_comb begin
     for (int position = 0; position < 6; position++) begin
