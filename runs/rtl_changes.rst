@@ -79,3 +79,48 @@ The area came back in steps, each read at floorplan with ``check-floorplan`` (at
 
 Synth-7 is the RTL of record: 57,565 cells, 15,757 flops and 1,145,938 um2 of standard cells,
 against the corrected plan of about 61,600 cells and the ceiling of 64,000.
+
+Cut frame after link_tx_rst_n
+-----------------------------
+
+The last step of ``test=reset_sweep`` starts ``link_tx_rst_n`` in 24 steps of 8 ns from the offer
+of a 64-word through frame. From 48 ns on, the run stopped at 2a7b78f with:
+
+.. code-block:: text
+
+   [984009000] reset_sweep: link_tx_rst_n 48 ns after the offer
+   [984293000] BENCH FAIL: frame word a9fedfda on pcs_tx with no start word
+
+The transmit FIFO dropped only the words that came while its reset handshake blocked the write
+side. While blocked, ``free_words`` is 0, so the mux held the through frame, and once the handshake
+was over it sent the rest, which the framer wrote without a start flag. The PCS side then sent
+those words with no start word ahead of them. The framer section of the specification asks for
+the whole rest of the frame to be dropped.
+
+We now keep two flags in the framer on the link region's clock. ``frame_open`` is set by a word
+from the mux and cleared by the frame's last FIFO word (a through frame's last word, a tunnel
+frame's CRC word or the cut word). ``discarding`` is set when the FIFO is blocked (its new output
+``wr_blocked``) while a frame is open or a word is offered, and it suppresses every write up to
+and including that last word. The mux, ``free_words``, ``framer_ready``, ``busy`` and
+``frame_sent`` are unchanged, so the through port and the ``u_cg_link`` flags behave as before.
+Neither flag can change while no frame is open, and while one is open the mux keeps the link
+region running, so the gate needs no new flag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 2a7b78f
+     - After the change
+   * - ``--only lock,design,bench`` (``build/s_bench``)
+     - bench fails on ``test=reset_sweep``
+     - 19 of 19 runs pass, 173 s
+   * - ``make clock-gates NUM_THREADS=3``
+     - not run here
+     - CLOCK GATES PASS, 46 steps, 47 quiet windows, 18 min 11 s
+   * - ``make gate-dual``
+     - not run here
+     - GATE-DUAL PASS, 0 cycles differ on every seed, 2 min 1 s
+
+No bench step cuts a tunnel frame this way, so the dropping of a tunnel frame's rest and its CRC
+word is argued from the RTL only. ``TX_FRAMES`` still counts a frame that was dropped.
