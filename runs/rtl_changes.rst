@@ -121,6 +121,10 @@ region running, so the gate needs no new flag.
    * - ``make gate-dual``
      - not run here
      - GATE-DUAL PASS, 0 cycles differ on every seed, 2 min 1 s
+   * - ``--only lock,design,bench,coverage,mutants`` (``build/s_mut``)
+     - coverage and mutants stop, since the bench fails
+     - mutants 27 of 30 general and 17 of 20 control, coverage 99.33% of lines and 98.98% of
+       branches, 14 min 20 s
 
 No bench step cuts a tunnel frame this way, so the dropping of a tunnel frame's rest and its CRC
 word is argued from the RTL only. ``TX_FRAMES`` still counts a frame that was dropped.
