@@ -182,8 +182,8 @@ mutation figures are in :doc:`../runs/mutants`.
        words in the transmit FIFO and its start word on ``pcs_tx``: no frame word may follow the
        release without its start word, and a through frame and an OUT packet must pass after it
      - 7
-     - fails in the last step (Resets). The steps before it pass, 5.3 s at 23489f8, which did not
-       have that step
+     - passes at 70a6a71. Its last step failed on the RTL before the framer change of that
+       branch (Resets)
    * - ``test=protocol``
      - the protocol model's cases M1 to M9, P1 and P2 (``tests/cases/protocol_cases.txt``), one
        task each
@@ -422,8 +422,8 @@ clock runs again. The table says where the bench does each and what is missing.
        ``hreset_n`` in 20 steps of 8 ns over a configuration copy and in 25 steps of 8 ns over a
        ``TX_FRAMES`` and ``RX_FRAMES`` event
      - yes for the crossings named here, each in steps shorter than a cycle of the faster clock
-       (8.695 ns), but the ``link_tx_rst_n`` sweep over a frame's start fails on the design
-       (below). Other crossings (notices, slot-free notices, prefetch reads, status) are met only
+       (8.695 ns). The ``link_tx_rst_n`` sweep over a frame's start failed on the RTL until the
+       framer change (below). Other crossings (notices, slot-free notices, prefetch reads, status) are met only
        at random by ``test=resets``
    * - an access in the first cycle after the reset
      - ``hreset_n``: an AHB write and two reads in the first ``hclk`` cycle (``test=resets``), and
@@ -451,29 +451,22 @@ the FIFO and the gate's enable low at the four resets at commit bef9df9, and no 
 until the next traffic. The step itself checks that the frame did not arrive whole, so an empty
 FIFO fails it, but a gate that stayed open would not.
 
-The last step of ``test=reset_sweep`` fails on the design. Without a reset the frame's start word
-leaves 129 ns after the neighbour offers it. With ``link_tx_rst_n`` started 0 to 40 ns after the
-offer the frame passes whole, and at 48 ns the run stops:
+The last step of ``test=reset_sweep`` failed on the RTL of signoff-6. Without a reset the frame's
+start word leaves 129 ns after the neighbour offers it. With ``link_tx_rst_n`` started 0 to 40 ns
+after the offer the frame passed whole, and at 48 ns the run stopped:
 
 .. code-block:: text
 
    [984009000] reset_sweep: link_tx_rst_n 48 ns after the offer
    [984293000] BENCH FAIL: frame word a9fedfda on pcs_tx with no start word
 
-The word leaves about 185 ns after the release, and a build of the same bench with every
-uninitialised flop at one fails at the same step. Reading the RTL, and not proved, the transmit
-FIFO drops only the words written while its handshake blocks the write side, and the packet mux
-then goes on with the rest of the through frame, which the framer writes without a start flag, so
-the PCS side sends it with no start word. The framer section of the specification says that words
-of a frame already under way are dropped, and the interface shows every frame after a start word.
-A tunnel frame cut the same way probably leaves its rest the same way, which no step tries. A receiver built like ours
-skips frame words outside a frame, so the far end loses the frame as the specification expects,
-but a PCS or far end that checks the framing would see a framing error. The step stays in and
-the run fails. At 2a7b78f, ``signoff run signoff/istres_utr.toml --only
-lock,design,bench,mutants,coverage -j 3 --out build/s_head`` fails the bench on
-``run/test=reset_sweep`` with the lines above and stops the coverage and mutation checks with an
-error, since both need every run to pass. Their figures are therefore from 23489f8, the commit
-before the step.
+The transmit FIFO dropped only the words written while its handshake blocked the write side, and
+the packet mux then went on with the rest of the through frame, which the framer wrote without a
+start flag. The framer section of the specification says that words of a frame already under way
+are dropped. The framer now drops every word of a cut frame up to its last word
+(:doc:`../runs/rtl_changes`), and at 70a6a71 the sign-off bench passes all 19 items and the
+coverage and mutation checks run again. A tunnel frame cut the same way is dropped by the same
+logic, but no step cuts one, so that case is argued from the RTL only.
 
 Not covered
 -----------
