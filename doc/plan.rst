@@ -321,6 +321,49 @@ Regional gates
   flag registers of ``clock_control``) hang on branches of the same depth as the gated leaves, so
   they stay within the skew target without hold padding.
 
+Clock trees
+  Every sink of the five clocks, macro clock pins included, is built to one window at the slow
+  corner, between about 2.1 and 2.7 ns, because in ``shift`` the one ``test_clk`` reaches all of
+  them. ``flow/cts.tcl`` places the trunks itself. ``core_clk`` runs from its north pin through
+  ``sg13g2_buf_16`` stages about 600 um apart to a split point in the trunk channel, then on six
+  branches to the regional gates. ``utmi_clk`` runs from its south pin along the proxy band to
+  the four proxy gates, and up the channel in rows to taps in the four slices. Trunk and branch
+  nets carry a rule of double width and spacing on Metal4 and Metal5. Below the gates, trees of
+  at most eight loads a buffer are built and then padded at their roots to the common target.
+
+  On signoff-6c (:doc:`../runs/signoff6`) the trunk was built as follows.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure
+       - Slow
+       - Fast
+     * - regional gate clock pins, ``u_cg_tunnel0`` to ``u_cg_tunnel3``, ``u_cg_regs``,
+         ``u_cg_link``
+       - 0.708, 0.713, 0.706, 0.723, 0.715, 0.808 ns (spread 101 ps)
+       - 0.326, 0.327, 0.324, 0.331, 0.329, 0.384 ns (61 ps)
+     * - insertion and skew, ``core_clk``
+       - 2.606 ns, 0.498 ns
+       - 1.126 ns, 0.213 ns
+     * - insertion and skew, ``utmi_clk``
+       - 2.549 ns, 0.544 ns
+       - 1.160 ns, 0.285 ns
+     * - insertion and skew, ``hclk``, ``link_tx_clk``, ``link_rx_clk``
+       - 2.431, 2.394, 2.382 ns; at most 0.329 ns
+       - 1.017, 1.066, 1.042 ns; at most 0.193 ns
+     * - ``test_clk`` in ``shift``, all 15,769 sinks
+       - 2.005 to 2.606 ns, skew 0.602 ns (target 0.6)
+       - 0.850 to 1.160 ns, skew 0.310 ns
+     * - ``core_clk`` flops behind a regional gate
+       - 6,156 of 6,611 (93.1%)
+       -
+
+  The ``core_clk`` trunk has 15 nets on the double-width rule, each branch four ``sg13g2_buf_16``
+  stages from the pin to its gate, and 97.7 to 99.0% of the wire on a branch's way is on Metal4
+  and Metal5 (``make trunk-record``). The ``utmi_clk`` trunk has 14 nets, two to four stages to
+  each proxy gate or slice tap, with 90.3 to 98.5% on Metal4 and Metal5.
+
 Gate enables
   A gate's enable is the OR of its region's registered busy flag, its registered wake flags and its
   force-on bit, formed in one core cycle in ``clock_control``. The gate stays open for one more cycle

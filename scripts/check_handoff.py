@@ -3,6 +3,7 @@
 import argparse
 import fnmatch
 import os
+from collections import Counter
 import re
 import subprocess
 import sys
@@ -287,7 +288,13 @@ def table_value(table, load):
     for position, point in enumerate(index):
         if abs(point - load) < 1e-9:
             return values[position]
-    raise CannotRun(f"load {load} pF is not a point of the model's tables {index}")
+    # Between two points the value is interpolated, as the timer reads a one-dimensional table.
+    for position in range(len(index) - 1):
+        low, high = index[position], index[position + 1]
+        if low < load < high:
+            share = (load - low) / (high - low)
+            return values[position] + share * (values[position + 1] - values[position])
+    raise CannotRun(f"load {load} pF lies outside the model's tables {index}")
 
 
 # GDS layout
@@ -824,11 +831,13 @@ def main():
         corner_values = {}
         for corner in CORNERS:
             _, _, model, trees, means = models[corner]
-            # Output arcs are compared at the table point nearest the board's load.
-            indexes = {tuple(model[key][0]) for key in model if key[0] == "clock_to_output"}
-            if len(indexes) != 1:
-                raise CannotRun(f"{corner}: the clock-to-output tables do not share one load index")
-            index_load = min(indexes.pop(), key=lambda point: abs(point - board_load))
+            # Output arcs are compared at the point nearest the board's load in the load index
+            # that most clock-to-output tables share. Outputs with a strong driver (scan_out)
+            # get an index of their own, where that load is interpolated.
+            indexes = Counter(tuple(model[key][0]) for key in model if key[0] == "clock_to_output")
+            if not indexes:
+                raise CannotRun(f"{corner}: the model has no clock-to-output table")
+            index_load = min(indexes.most_common(1)[0][0], key=lambda point: abs(point - board_load))
             clock_of_port = {source: name for name, clock in clocks.items() for source in clock["sources"]}
             pairs = sorted({(key[1], clock_of_port[key[2]]) for key in model
                             if key[0] in ("setup", "hold") and key[2] in clock_of_port})

@@ -50,7 +50,7 @@ fast = replace_once(fast, arc, lambda match: match.group(1) + slow_values, "cloc
 
 # Shift constraints: a reference pin that the netlist does not have
 shift = (views / "istres_utr_shift.sdc").read_text()
-shift = replace_once(shift, r"u_ingress_fifo0\.storage\[11\]\[18\]/CLK", "u_ingress_fifo0.storage[11][81]/CLK",
+shift = replace_once(shift, r"u_clock_control\.enable_q\[3\]/CLK", "u_clock_control.enable_q[9]/CLK",
                      "reference pin in the shift constraints")
 (bad / "istres_utr_shift.sdc").write_text(shift)
 
