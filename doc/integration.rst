@@ -157,6 +157,38 @@ On the signoff-5 database the check passed in about 5 minutes with two threads:
      - 2.805 ns (``thru_in_data[20]``)
      - 0.109 ns (``utmi3_tx_data[3]``, earliest clock-to-output)
 
+On signoff-6c's views (``make handoff`` at c5174d9, about 7 minutes with three threads) the
+check read every pin, SDC object and budget, and reported 5 mismatches, all on ``scan_out[0]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean clock arrival, ``core_clk`` and ``utmi_clk``
+     - Largest arc difference
+     - Worst setup slack to a budget
+     - Worst hold slack to a budget
+   * - slow
+     - 2.138 and 2.108 ns
+     - 18.5 ps (``scan_out[0]``)
+     - 0.706 ns (``thru_in_data[21]``)
+     - 0.441 ns (``hreset_n``)
+   * - typical
+     - 1.360 and 1.356 ns
+     - 13.5 ps (``scan_out[0]``)
+     - 2.239 ns (``thru_in_data[21]``)
+     - 0.255 ns (``hreset_n``)
+   * - fast
+     - 0.925 and 0.930 ns
+     - 14.6 ps (``scan_out[0]``)
+     - 3.081 ns (``thru_in_data[21]``)
+     - 0.155 ns (``pcs_tx_data[16]``, earliest clock-to-output)
+
+The driver of ``scan_out[0]`` drives a long net, and ``write_timing_model`` gives it a load index
+of its own (0.001 to 0.6 pF). At the board's 20 fF the model interpolates between 0.001 and
+0.0468 pF and reads 10 to 19 ps later than the routed netlist, against the check's 5 ps. This is
+pessimistic for setup at the chip and optimistic for hold by that much, on a scan output only.
+
 ``thru_in_data[20]`` meets its 3.9 ns input budget by only 5 ps at the slow corner without derates.
 With the hand-off constraints as they are (5% derates, board driver), an STA of the hand-off
 netlist at the slow corner gives it -0.408 ns, and ``thru_in_data[15]`` -0.392 ns.
@@ -292,3 +324,27 @@ Timing
 
 Port budgets count from the mean clock arrival at the block's registers, which each timing model
 gives in its library comment. Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with 20 fF.
+
+Open items
+----------
+
+The block is not signed off. These items are open on the latest layout (signoff-6b and -6c in
+:doc:`../runs/signoff6`), each also in ``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - capacitance at a prefetch macro output
+     - ``u_prefetch_buf2.u_macro/B_DOUT[2]`` 66.83 fF against 64 fF at the slow corner
+   * - trunk nets in the ECO stage
+     - the shift round's second routing pass left three trunk nets open (signoff-6b); routed again
+       in a fresh session they pass routing, LVS and extraction (signoff-6c)
+   * - ``test_clk`` skew in ``shift``
+     - 0.602 ns against 0.6 ns at the slow corner
+   * - timing model of ``scan_out[0]``
+     - clock-to-output up to 19 ps later than routed (above)
+   * - run of record
+     - no uninterrupted ``make signoff`` has reached the end on the current RTL, and the framer
+       change after signoff-6 is not in any layout yet
