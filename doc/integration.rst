@@ -341,6 +341,10 @@ The block is not signed off. These items are open on the latest layout (signoff-
    * - trunk nets in the ECO stage
      - the shift round's second routing pass left three trunk nets open (signoff-6b); routed again
        in a fresh session they pass routing, LVS and extraction (signoff-6c)
+   * - idle power
+     - 19.4% of full load against 18% (idle 10.315 mW, full load 53.079 mW of standard cells at the
+       typical corner, SRAMs 0.003 and 3.222 mW apart); the ``core_clk`` trunk and ``hclk`` are
+       over their idle budgets
    * - ``test_clk`` skew in ``shift``
      - 0.602 ns against 0.6 ns at the slow corner
    * - timing model of ``scan_out[0]``

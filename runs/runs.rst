@@ -315,3 +315,30 @@ Area is standard-cell area without fill. Each row names the record that explains
      - 0 router violations, 0 antenna nets
      - 2,659,762 with macros (66%)
      - :doc:`fences`
+   * - signoff-6, ``make signoff`` from a clean checkout (9b86868), 10 threads
+     - ECO shift round (router stopped with DRT-0206 on four trunk nets)
+     - -0.005 after the func round (flow's extraction); met at global route
+     -
+     - met after the func round; -0.062 fast in shift before its round
+     - 0
+     - 0 router violations after routing and after the func round
+     - not written
+     - :doc:`signoff6`
+   * - signoff-6b, signoff-6 continued from its func round (6ff3059, de889dd)
+     - sign-off
+     - met (sign-off, three trunk nets partly extracted)
+     - 0
+     - met (sign-off)
+     - 0
+     - three trunk nets open, 9 M4.d markers at their stubs
+     - 1,640,200 (sign-off's cell area)
+     - :doc:`signoff6`
+   * - signoff-6c, signoff-6b with the three open nets routed again (c5174d9)
+     - checks named in its record
+     - +0.321 (sign-off)
+     - 0
+     - +0.030 (sign-off)
+     - 0
+     - clean (drc, routing, antenna, lvs)
+     - as signoff-6b
+     - :doc:`signoff6`

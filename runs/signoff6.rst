@@ -131,6 +131,118 @@ before the bench changes of 746e301). Slack and clocks were judged with the thre
 partly extracted, so their figures for the core trunk and the ``utmi_clk`` trunk are not
 trustworthy, and they are not counted as met here.
 
+Signoff-6c, the open trunk nets routed again
+--------------------------------------------
+
+In a fresh session on signoff-6b's ``5_eco_last.odb``, the three open nets lost their wires and
+``detailed_route`` routed them again on their stored guides (2 threads, 3 violations in its first
+round and 0 in its second). The final DEF then has the missing Metal4 segment, for example from
+1072.80, 1187.76 um to 1072.80, 1313.34 um on ``core_clk_trunk_1_net11361``. The database went
+through ``make finish`` and the GDS in a copy of the build folder at c5174d9, and ``signoff run
+signoff/istres_utr.toml --only routing,lvs,parasitics,slack,clocks,electrical,antenna,crossings,drc
+-j 6`` judged it:
+
+.. code-block:: none
+
+   PASS  antenna      1 of 1 items passed, 94 s
+   PASS  crossings    16 of 16 items passed, 108 s
+   PASS  parasitics   3 of 3 items passed, 224 s
+   FAIL  electrical   17 of 19 items passed, 224 s
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_prefetch_buf2.u_macro/B_DOUT[2] 66.83 fF (at most 64)
+   PASS  slack        42 of 42 items passed, 226 s
+   PASS  clocks       22 of 22 items passed, 486 s
+   PASS  routing      6 of 6 items passed, 495 s
+   PASS  lvs          11 of 11 items passed, 1006 s
+   PASS  drc          3 of 3 items passed, 4075 s
+   figures: wire_length_um=5.3719e+06 period_ns=8.695 setup_slack_ns=0.32101 hold_slack_ns=0.029657
+   SIGNOFF FAIL istres_utr (not signed off): 8 passed; failed: electrical; not run: lock, design, ...
+
+The clock report on the same database (``make clock-report``) met every ``func`` target and
+missed one in ``shift`` by 2 ps:
+
+.. code-block:: none
+
+   corner clock        registers  insertion   earliest      skew
+   slow   core_clk          6619      2.606      2.108     0.498
+   slow   hclk               668      2.431      2.242     0.189
+   slow   link_rx_clk       1237      2.382      2.053     0.329
+   slow   link_tx_clk        117      2.394      2.218     0.176
+   slow   utmi_clk          7128      2.549      2.005     0.544
+   fast   core_clk          6619      1.126      0.913     0.213
+   fast   utmi_clk          7128      1.160      0.875     0.285
+   gate             slow       fast
+   spread          0.101      0.061
+   core_clk flops behind a regional gate: 6156 of 6611, 93.1%
+   slow   test_clk         15769      2.606      2.005     0.602  FAIL
+   MISSED: slow test_clk skew 0.602 against max 0.6
+
+The latest ``test_clk`` sink is ``u_ingress_fifo0.rd_gray[5]`` (``core_clk``, tunnel 0's region,
+whose group the builder left 0.33 ns over the target at its tree stage) and the earliest
+``u_proxy3.u_transmitter.crc_q[0]`` (``utmi_clk``). ``make trunk-record`` gave the trunk as built
+(the Clocking section of the specification has the table). Of the own checks, count-topmetal2,
+check-reset-domains and check-floorplan passed on signoff-6c, and scan-flush and xcheck on
+signoff-6b, whose netlist is the same. The hand-off views of signoff-6c, read back by ``make
+check-handoff``, gave 5 mismatches on ``scan_out[0]``'s timing model (the integration notes have
+the figures), and ``make check-handoff-bad`` rejected the broken copy of those views as expected.
+``make power-ratio`` on signoff-6c's final netlist with the flow's typical SPEF (63 minutes, most
+of it compiling the gate-level bench) measured idle at 19.4% of full load against 18%:
+
+.. code-block:: none
+
+   run                 window ns annotated sequential  combinat.    clock    macro std cells  mW
+   idle          28132-58132        100.0%      5.247      0.021    5.047    0.003    10.315
+   workload      28241-87021        100.0%     29.777      4.934   18.372    3.222    53.079
+   power_ratio: idle is 19.4% of full-load standard-cell power, limit 18%
+   power_domains: idle core_clk/trunk: 4.605 mW over its budget of 3.4 mW
+   power_domains: idle hclk: 1.280 mW over its budget of 0.75 mW
+   power_domains: full core_clk/trunk: 4.460 mW over its budget of 3.4 mW
+   power_domains: full hclk: 1.302 mW over its budget of 0.8 mW
+
+Every other domain is within its budget in idle and at full load: each gated ``core_clk`` region
+draws at most 0.006 mW in idle, ``utmi_clk`` 2.128 mW against 2.9, ``link_rx_clk`` 1.267 against
+2.8 and ``link_tx_clk`` 1.016 against 1.9. The ``core_clk`` trunk draws 2.309 mW in its buffers
+and wires and 1.842 mW in the clock pins of the ungated flops, gates included, against the
+estimate of 3.4 mW in all; the double-width wires and the pads that lift every group to the common
+window were not in that estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-5 (frozen RTL)
+     - signoff-6c
+   * - Router violations, open nets, antenna nets
+     - 257, 31 shorts in LVS, 35
+     - 0, 0, 0
+   * - Setup at the slow corner (sign-off)
+     - -2.261 ns, 105 endpoints
+     - met
+   * - Hold in func and shift, every corner (sign-off)
+     - -0.103 ns
+     - met
+   * - Slew and capacitance misses
+     - 23 and 10 at the slow corner
+     - 0 and 1
+   * - Clock pin slew at typical
+     - 586.8 ps on 12 pins
+     - met
+   * - Insertion, core_clk and utmi_clk, slow
+     - 3.462 and 3.159 ns
+     - 2.606 and 2.549 ns
+   * - Skew, core_clk and utmi_clk, slow
+     - 1.656 and 1.005 ns
+     - 0.498 and 0.544 ns
+   * - Regional gate spread, slow
+     - 132 ps
+     - 101 ps
+   * - Idle power against full load
+     - 36.2%
+     - 19.4% (10.315 of 53.079 mW)
+
+.. image:: pictures/signoff6.png
+
+The picture is signoff-6c's routed layout (``final.png`` of its finish stage, TopMetal1 hidden).
+
 What failed or went unchecked
 -----------------------------
 
@@ -140,5 +252,6 @@ What failed or went unchecked
   wires in place and rerouting only the nets that the shift round changed, or by finding what the
   shift round's hold buffers do to the trunk's Metal4 and Metal5 wires near 1110, 1188 um.
 - The capacitance miss at the prefetch macro output is not repaired by the ECO rounds.
-- The clock report, power ratio, floorplan and hand-off checks of signoff-6b ran on a layout with
-  open trunk nets.
+- Signoff-6c was judged by the checks named above only. The others (bench, equivalence,
+  gate-level simulation, ir, power and the rest) ran on signoff-6b, whose netlist is the same.
+- The ``test_clk`` skew in ``shift`` (0.602 ns against 0.6).
