@@ -7,70 +7,61 @@ frames for other zones between the link and a through port. It is one flat block
 57,565 cells after synthesis, eight SRAM macros, a 115 MHz core clock on a planned trunk with six
 regional clock gates, five asynchronous clocks, and two modes (`func` and scan `shift`).
 
-![placed layout](runs/pictures/place6.png)
+![routed layout](runs/pictures/signoff6.png)
 
-The picture is the placed design of the RTL after the changes that followed the first full pass
-(run place-8 in [runs](runs/runs.rst), synth-6 at f9f5e4e): the four tunnel slices with their
-two-port prefetch macros on top and single-port retransmit macros below, the trunk channel between
-the slice columns, the link unit in the east and the proxies along the south edge.
+The picture is the routed layout of signoff-6c (TopMetal1 hidden): the four tunnel slices with
+their two-port prefetch macros on top and single-port retransmit macros below, the trunk channel
+between the slice columns, the link unit in the east and the proxies along the south edge.
 
-**Status: not signed off.** The RTL was frozen at 63b2133 and the outline with it (die 2489.76 x
-1659.84 um, 4,132,603 um2). The first full pass, signoff-5 (802addc), ran `make signoff` to a GDS
-and a full sign-off run in both modes at every corner, with its detailed routing capped at 13
-rounds: SIGNOFF FAIL on the 257 router violations that the cap left in the ingress FIFOs of tunnels
-3 and 1 (routing, drc, lvs, antenna), with routed setup (-2.261 ns), hold (-0.103 ns), electrical
-and clock pin slew open, idle power at 36.2% of full load and the clock trees over their insertion
-and skew targets. Since then the RTL has changed after freeze, each change for a figure of that run
-or a design review finding ([runs/rtl_changes.rst](runs/rtl_changes.rst)): clock gates in the
-proxies, the receiver and the register block that close in idle, row gates on the FIFO storage,
-registered one-hot read selects in the ingress FIFOs, shared crossing-reset halves per port slice,
-the through port's source-stop timeout and the through source served after every tunnel frame.
-Every bench run passes on it (twelve runs), and the clock gate probes and the gate-dual check pass.
-Synthesis gives 57,565 cells (synth-7, d4224a2), the floorplan 56.81%, and placement meets every
-clock (core_clk +0.058 ns, place-9). On the netlist before the last area step (synth-6, f9f5e4e)
-the global route met setup and hold at both corners with no overflow (grt-4), and detailed routing
-without a cap reached 0 router violations in its fifth round and 0 antenna nets (route-4). The flow
-has a new ECO stage after routing, whose func and shift rounds on route-4 met hold at both corners
-and left one setup endpoint at -0.092 ns, placement groups for the tunnels, and a new clock tree
-builder that puts every sink of the five clocks between 2.204 and 2.585 ns at the slow corner at
-its tree stage on signoff-5's netlist ([runs/clock_trees.rst](runs/clock_trees.rst)); route-4 still
-used the old builder. No sign-off run has been made on the new RTL yet. Open items are listed below
-and in [signoff/pending](signoff/pending), and the runs in [runs/runs.rst](runs/runs.rst).
+**Status: not signed off.** The RTL was frozen at 63b2133 and changed after freeze for the
+findings of the first full pass (signoff-5) and of later tests, each with its reason in
+[runs/rtl_changes.rst](runs/rtl_changes.rst). The outline is frozen at 2489.76 x 1659.84 um. The
+first layout of the changed RTL is signoff-6 ([runs/signoff6.rst](runs/signoff6.rst)). Its
+`make signoff` from a clean checkout of 9b86868 stopped in the ECO stage's shift round, where the
+router broke four double-width trunk nets. The chain was continued from its databases (signoff-6b)
+and the three trunk nets that a second routing pass had left open were routed again in a fresh
+session (signoff-6c). On signoff-6c the sign-off command passed slack (setup and hold in both modes
+at every corner), clocks, routing, antenna, DRC, LVS, parasitics and crossings, and failed
+electrical on one pin. Idle power is 19.4% of full load against 18%. The own clock report met every target in `func` and missed the `test_clk` skew in
+`shift` by 2 ps. No run of record exists yet, since no uninterrupted `make signoff` has reached
+the end, and the ECO chain still breaks the trunk. Since signoff-6 the framer drops the rest of a
+frame that a `link_tx_rst_n` cuts, for a bench step that failed on the RTL of signoff-6. Open items
+are listed below and in [signoff/pending](signoff/pending), and the runs in
+[runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
 | Target | Goal | Result | Run, commit |
 | --- | --- | --- | --- |
-| Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | bench `test=workload`, 2156796 |
-| Scan shift through every chain, final netlist | every flop on a chain, flushed | 15,761 flops on 10 chains, all flushed | signoff-5, 802addc |
-| Bench | every run passes | 12 of 12 at 23489f8, `thru_in_ready` low at most 159 cycles in `test=through` against 165; since the next commit `test=reset_sweep` fails in its last step, `link_tx_rst_n` over the start of a frame (verification plan, Resets) | `signoff run --only lock,design,bench,mutants`, 23489f8 |
-| Proxy answer latency | at most 8 `utmi_clk` cycles (7 specified) | 7 on every port, 3,993 answers over the twelve runs | `signoff run --only lock,design,bench,mutants`, 23489f8 |
-| Mutants | 26 of 30 general, 14 of 20 control | 27 and 17 | `signoff run --only lock,design,bench,mutants`, 23489f8 |
-| Code coverage | 90% of lines and branches | 99.33% and 98.98% | `signoff run --only lock,design,bench,coverage`, 23489f8 |
-| Cells | about 61,600 as corrected after the first full pass (ceiling 64,000) | 57,565 at `EP_CONTEXTS` = 8 | synth-7, d4224a2 |
-| Utilization at floorplan | 56% within one point | 56.81% (`check-floorplan`) | synth-7, d4224a2 |
-| core_clk setup at placement (slow corner) | within 5% of the period | +0.058 ns, every clock met | place-9, the CI trial of 082e3aa (synth-7) |
-| Overflow at global route | 0 | 0 | grt-4 (synth-6 netlist) |
-| Setup at global route (slow corner) | slack at least 0 | no miss on any clock after the second repair round (WNS 0.000 ns) | grt-4 (synth-6 netlist) |
-| Hold at global route | slack at least 0 | no miss at the slow and fast corners on any clock (WNS 0.000 ns) | grt-4 (synth-6 netlist) |
-| Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 3.462, utmi_clk 3.159, hclk 2.849, link_rx_clk 2.824 ns (not met); link_tx_clk 2.576 ns | signoff-5, 802addc |
-| Skew, every clock | at most 0.6 ns | routed: core_clk 1.656 ns slow and 0.856 ns fast, utmi_clk 1.005 ns slow (not met); the others met | signoff-5, 802addc |
-| Regional gate arrivals | within 150 ps | 132 ps slow, 106 ps fast (routed) | signoff-5, 802addc |
-| core_clk flops behind a regional gate | at least 85% | 91.4% (6,002 of 6,565, routed) | signoff-5, 802addc |
-| Setup at the slow corner, routed | slack at least 0 | -2.261 ns on core_clk, 105 endpoints (sign-off, not met) | signoff-5, 802addc |
-| Hold, routed, every corner and mode | slack at least 0 | -0.103 ns (shift, slow), -0.081 ns (fast), 3 to 29 endpoints a corner (sign-off, not met) | signoff-5, 802addc |
-| Routing | no overflow, no router violation, no antenna | 0, 257, 35 nets with the route capped at 13 rounds (not met); 0, 0, 0 without a cap | signoff-5, 802addc; signoff-2, 0200bf7 |
+| Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | bench `test=workload`, 23489f8 |
+| Bench | every run passes | 12 of 12 (19 items), `thru_in_ready` low at most 159 cycles in `test=through` against 165, `thru_out_ready` low at most 12 | `signoff run --only lock,design,bench,coverage,mutants`, 70a6a71 |
+| Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, 3,993 answers over the twelve runs | `signoff run --only lock,design,bench,mutants`, 23489f8 |
+| Mutants | 26 of 30 general, 14 of 20 control | 27 and 17 | `signoff run --only lock,design,bench,coverage,mutants`, 70a6a71 |
+| Code coverage | 90% of lines and branches | 99.33% and 98.98% | `signoff run --only lock,design,bench,coverage,mutants`, 70a6a71 |
+| Cells | about 61,600 as corrected after the first full pass (ceiling 64,000) | 57,565 at `EP_CONTEXTS` = 8 (signoff-6); 57,615 with the framer change (15,759 flops) | signoff-6 (synth-7 netlist), 9b86868; CI trial of 4ae5b94 |
+| Die area | at most 4,132,604 um2 | 4,132,603 um2 (2489.76 x 1659.84 um) | signoff-6, 9b86868 |
+| Utilization at floorplan | 56% within one point | 56.70% (floorplan stage); 56.81% (`check-floorplan`) | signoff-6, 9b86868; synth-7, d4224a2 |
+| core_clk setup at placement (slow corner) | within 5% of the period | +0.058 ns, every clock met | signoff-6, 9b86868 |
+| Overflow at global route | 0 | 0, setup and hold met at slow and fast | signoff-6, 9b86868 |
+| Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 2.606, utmi_clk 2.549, hclk 2.431, link_tx_clk 2.394, link_rx_clk 2.382 ns (`make clock-report`) | signoff-6c, c5174d9 |
+| Skew, every clock | at most 0.6 ns | routed, slow: core_clk 0.498, utmi_clk 0.544 ns, the others at most 0.329 ns; `test_clk` in `shift` 0.602 ns (not met) | signoff-6c, c5174d9 |
+| Regional gate arrivals | within 150 ps | 0.706 to 0.808 ns slow (101 ps), 61 ps fast | signoff-6c, c5174d9 |
+| core_clk flops behind a regional gate | at least 85% | 93.1% (6,156 of 6,611) | signoff-6c, c5174d9 |
+| core_clk trunk | Metal4 and Metal5 at double width and spacing | 15 trunk nets on the double-width rule, 97.7 to 99.0% of each branch's wire on Metal4 and Metal5 (`make trunk-record`) | signoff-6c, c5174d9 |
+| Setup and hold, routed, both modes, every corner | slack at least 0 | met: worst setup +0.321 ns, worst hold +0.030 ns (sign-off slack, 42 of 42 items) | signoff-6c, c5174d9 |
+| Electrical | no slew, capacitance or fanout miss | one capacitance miss: `u_prefetch_buf2.u_macro/B_DOUT[2]` 66.83 fF against 64 fF at the slow corner (not met) | signoff-6c, c5174d9 |
+| Clock pin slew | at most 150 ps at typical | met (sign-off clocks, 22 of 22 items) | signoff-6c, c5174d9 |
+| Routing | no router violation, no open, no antenna | met on signoff-6c; signoff-6b had three trunk nets open after the ECO's second routing pass (not met in the chain) | signoff-6c and signoff-6b, c5174d9 and de889dd |
+| DRC and LVS | clean | clean on signoff-6c (3 of 3 drc items, 11 of 11 lvs items); signoff-6b failed both on the open trunk nets | signoff-6c, c5174d9 |
 | Clock gates closed in idle, opened by each wake source | every gate | 12 gates and the FIFO rows, 46 wake steps (`make clock-gates`) | CI trial of d4224a2 |
-| TopMetal2 shapes in the GDS | none | none | signoff-5, 802addc |
-| Idle standard-cell power | at most 18% of full load | 36.2% on signoff-5's final netlist with parasitics (not met; clock power 17.7 of 26.5 mW idle); the budget estimates 17.4% for the gated RTL, not yet measured | signoff-5, 802addc; power-1 |
-| Static IR drop | at most 3% per rail | 0.18% VDD, 0.15% VSS from the TopMetal2 feed points (407 VDD and 380 VSS points) | signoff-5, 802addc |
-| Sign-off in both modes at both corners | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; failed routing, drc, lvs, antenna (the capped route), crossings (a stale pending row, since removed) and record (no recorded figures yet, since recorded); open slack, clocks, electrical | signoff-5, 802addc |
+| Scan shift through every chain, final netlist | every flop on a chain, flushed | 15,757 flops on 10 chains, all flushed (`make scan-flush`) | signoff-6b, de889dd |
+| TopMetal2 shapes in the GDS | none | none (`make count-topmetal2`) | signoff-6c, c5174d9 |
+| Idle standard-cell power | at most 18% of full load | 19.4% (idle 10.315 mW, full load 53.079 mW of standard cells, typical corner, flow's SPEF, bench idle run and sustained workload; SRAM 0.003 and 3.222 mW apart) (not met); over the per-domain budget: `core_clk` trunk 4.605 mW idle against 3.4, `hclk` 1.280 against 0.75 | signoff-6c, c5174d9 |
+| Static IR drop | at most 3% per rail | passed (sign-off ir) from the TopMetal2 feed points (407 VDD and 380 VSS points) | signoff-6b, de889dd |
+| Sign-off in both modes at both corners | SIGNOFF PASS | not reached: no uninterrupted run; signoff-6b failed routing, lvs, parasitics (the open trunk nets), electrical and crossings (since listed); signoff-6c, the checks run on it, failed electrical only | signoff-6b, signoff-6c |
 
-What is open, with its figure, is in [signoff/pending](signoff/pending): the routed timing,
-electrical and clock misses, the capped route's router, drc, LVS and antenna misses, the clock
-report and the power ratio. The routed figures are signoff-5's, on the frozen RTL.
-The causes and next steps are in [runs/signoff.rst](runs/signoff.rst),
-[runs/rtl_changes.rst](runs/rtl_changes.rst) and [runs/closure.rst](runs/closure.rst).
+What is open, with its figure, is in [signoff/pending](signoff/pending). The causes and next steps
+are in [runs/signoff6.rst](runs/signoff6.rst).
 
 ## Layout of the repository
 
@@ -98,10 +89,11 @@ mutants, the clock gate probes and the gate-dual check with their bad cases, the
 floorplan and placement, the early sign-off on the placed database, and the floorplan check with
 its bad case. It prints one line `N passed, N failed, N listed misses`. A step that fails under a
 row of its own name in `signoff/pending` is a listed miss, printed with the row's reason, and does
-not fail CI. A trial on a fresh clone with an empty home folder took about 80 minutes on the
-development machine while other runs shared it, most of it placement. `make signoff` rebuilds everything
+not fail CI. A trial on a fresh clone of 4ae5b94 with `CI=true` and an empty home folder printed `10 passed,
+0 failed, 0 listed misses` in 90 minutes while other runs shared the machine, most of it placement
+(core_clk +0.005 ns, `check-floorplan` 56.81%). `make signoff` rebuilds everything
 to GDS and runs every check of the sign-off command in both modes, then the project's own checks.
-It takes hours. `make handoff` writes the integrator's views to `build/handoff/` (about 5 minutes from
+It takes hours. `make clock-report` and `make trunk-record` give the clock trees and the trunk as built, and `make handoff` writes the integrator's views to `build/handoff/` (about 5 minutes from
 the final database), `make check-handoff` reads them back as the chip would, and `make model`
 runs the protocol models (outside CI). Stages are redone only when the content of their inputs
 changes. Thread counts are pinned by `NUM_THREADS` (8 by default).
