@@ -66,6 +66,50 @@ proc report_eco_slack {stage} {
     }
 }
 
+# Macro outputs over their capacitance limit
+# repair_design does not buffer a macro's output (one SRAM data output was
+# at 66.8 fF against its 64 fF limit after two rounds). Each macro output
+# pin that the checker lists gets a buffer next to it, which leaves the
+# pin one short wire and one buffer input.
+proc buffer_macro_outputs {} {
+    set block [ord::get_db_block]
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set count 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+            continue
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        # At the pin's own location, so that the placer moves it only to
+        # the nearest free site.
+        lassign [$iterm getAvgXY] found x y
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name macro_out_buf_$count -net_name macro_out_net_$count
+        # The buffer is the pin's one load now.
+        set loads {}
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load getInst] ne $inst} {
+                lappend loads "[[$load getInst] getName] at [[$load getInst] getLocation]"
+            }
+        }
+        puts "eco: buffer on macro output $inst_name/$pin_name, its loads now: [join $loads {, }]"
+        incr count
+    }
+    return $count
+}
+
 # Functional mode as sign-off times it
 proc functional_case {on} {
     global eco_mode
@@ -91,6 +135,49 @@ proc count_misses {} {
     }
     return $count
 }
+
+# A session after a router stop (ECO_REROUTE names a file of nets): its
+# input is the stopped session's database, written just before its
+# detailed_route, and the named nets lose their wires and are routed with
+# the rest.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]
+set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
+
+proc route_or_stop {} {
+    global stage report_dir eco_mode end_iter eco_out
+    # The router can break a trunk net that the ECO did not touch
+    # (DRT-0206, "checkConnectivity error", on four double-width trunk nets
+    # in a shift round; a second detailed_route in the same session left
+    # three of them open). The database as it was before this route is
+    # written, and the make recipe routes it again in a fresh session with
+    # the broken nets' wires destroyed.
+    write_db $eco_out.before_route.odb
+    if {[catch {detailed_route -output_drc $report_dir/5_eco_${eco_mode}_drc.rpt -droute_end_iter $end_iter -verbose 1} message]} {
+        puts "$stage: router stopped ($message)"
+        exit 3
+    }
+}
+
+if {$reroute ne ""} {
+    set block [ord::get_db_block]
+    set channel [open $reroute]
+    set names [split [string trim [read $channel]] "\n"]
+    close $channel
+    set count 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            puts "$stage: net $name not found"
+            exit 1
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr count
+    }
+    puts "$stage: router stopped before, $count broken nets routed again in a fresh session: [join $names { }]"
+    route_or_stop
+} else {
 
 # Parasitics
 # The extraction reorders the wires in the database, and the router then
@@ -131,6 +218,7 @@ global_route -start_incremental
 # are those of the functional round.
 if {$eco_mode eq "func"} {
     repair_design -slew_margin 10 -cap_margin 10
+    puts "$stage: [buffer_macro_outputs] macro outputs buffered"
     functional_case 1
     repair_timing -setup -setup_margin 0.05 -skip_pin_swap
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
@@ -172,27 +260,9 @@ dict for {name pins} $after {
 puts "$stage: $rerouted nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/5_eco_${eco_mode}_congestion.rpt
 
-# The router's round cap is the route stage's (ROUTE_END_ITER).
-set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
-
-# The router's last iterations can break a trunk net that the ECO did not
-# touch (DRT-0206, "pin not visited", on four double-width trunk nets in a
-# shift round). The trunk nets then lose their wires and are routed again
-# on their stored guides.
-if {[catch {detailed_route -output_drc $report_dir/5_eco_${eco_mode}_drc.rpt -droute_end_iter $end_iter -verbose 1} message]} {
-    puts "$stage: router stopped ($message), trunk nets routed again"
-    set trunk_count 0
-    foreach net [$block getNets] {
-        set rule [$net getNonDefaultRule]
-        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr trunk_count
-        }
-    }
-    puts "$stage: $trunk_count trunk nets without wires"
-    detailed_route -output_drc $report_dir/5_eco_${eco_mode}_drc.rpt -droute_end_iter $end_iter -verbose 1
+route_or_stop
 }
 
 set antenna_nets [check_antennas -report_file $report_dir/5_eco_${eco_mode}_antenna.rpt]
@@ -201,7 +271,7 @@ for {set round 0} {$round < 2 && $antenna_nets > 0} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
-    detailed_route -output_drc $report_dir/5_eco_${eco_mode}_drc.rpt -droute_end_iter $end_iter -verbose 1
+    route_or_stop
     set antenna_nets [check_antennas -report_file $report_dir/5_eco_${eco_mode}_antenna.rpt]
 }
 puts "$stage: $antenna_nets nets over the antenna ratio"

@@ -3,8 +3,8 @@
 CTS_INPUTS := $(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 GRT_INPUTS := $(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/grt.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/4_grt.odb flow/setup.tcl flow/route.tcl flow/grt_adjust.tcl $(FUNC_SDC)
-ECO_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/eco.tcl flow/grt_adjust.tcl $(FUNC_SDC)
-ECO_LAST_INPUTS := $(FLOW_DIR)/5_eco.odb flow/setup.tcl flow/eco.tcl flow/grt_adjust.tcl $(FUNC_SDC)
+ECO_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC)
+ECO_LAST_INPUTS := $(FLOW_DIR)/5_eco.odb flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC)
 FINISH_INPUTS := $(FLOW_DIR)/5_eco_last.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
 
 INPUTS_3_cts = $(CTS_INPUTS)
@@ -60,20 +60,10 @@ $(FLOW_DIR)/4_route.odb: $(FLOW_DIR)/4_route.inputs
 # func, then one in shift on its result. A round with nothing to repair
 # copies its input.
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.inputs
-	@mkdir -p $(FLOW_DIR)/logs
-	$(PNR_ENV) ECO_EXTRACT=1 ECO_MODE=func ECO_IN=$(abspath $(FLOW_DIR))/4_route.odb \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco_func_extract.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/5_eco_func_extract.log; exit 1; }
-	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) ECO_MODE=func ECO_IN=$(abspath $(FLOW_DIR))/4_route.odb ECO_OUT=$(abspath $(FLOW_DIR))/5_eco_func.odb \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco_func.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/5_eco_func.log; exit 1; }
-	$(PNR_ENV) ECO_EXTRACT=1 ECO_MODE=shift ECO_IN=$(abspath $(FLOW_DIR))/5_eco_func.odb \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco_shift_extract.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/5_eco_shift_extract.log; exit 1; }
-	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) ECO_MODE=shift ECO_IN=$(abspath $(FLOW_DIR))/5_eco_func.odb ECO_OUT=$(abspath $(FLOW_DIR))/5_eco.odb \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco_shift.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/5_eco_shift.log; exit 1; }
-	@grep -hE '^eco' $(FLOW_DIR)/logs/5_eco_func.log $(FLOW_DIR)/logs/5_eco_shift.log
+	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh func \
+	  $(abspath $(FLOW_DIR))/4_route.odb $(abspath $(FLOW_DIR))/5_eco_func.odb 5_eco_func
+	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh shift \
+	  $(abspath $(FLOW_DIR))/5_eco_func.odb $(abspath $(FLOW_DIR))/5_eco.odb 5_eco_shift
 
 # A last func round on the shift round's result. Rerouting the repaired nets
 # moves other paths too: on the first run of this chain the func round's
@@ -81,14 +71,8 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.inputs
 # before it. The round writes its parasitics and reports under the func
 # round's names, and its own log.
 $(FLOW_DIR)/5_eco_last.odb: $(FLOW_DIR)/5_eco_last.inputs
-	@mkdir -p $(FLOW_DIR)/logs
-	$(PNR_ENV) ECO_EXTRACT=1 ECO_MODE=func ECO_IN=$(abspath $(FLOW_DIR))/5_eco.odb \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco_last_extract.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/5_eco_last_extract.log; exit 1; }
-	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) ECO_MODE=func ECO_IN=$(abspath $(FLOW_DIR))/5_eco.odb ECO_OUT=$(abspath $(FLOW_DIR))/5_eco_last.odb \
-	  $(OPENROAD) -no_init -exit flow/eco.tcl > $(FLOW_DIR)/logs/5_eco_last.log 2>&1 \
-	  || { tail -20 $(FLOW_DIR)/logs/5_eco_last.log; exit 1; }
-	@grep -hE '^eco' $(FLOW_DIR)/logs/5_eco_last.log
+	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh func \
+	  $(abspath $(FLOW_DIR))/5_eco.odb $(abspath $(FLOW_DIR))/5_eco_last.odb 5_eco_last
 
 # final.odb, final.def and final.v come from one run.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs

@@ -9,7 +9,7 @@ FINAL_ODB ?= $(FLOW_DIR)/final.odb
 FINAL_GDS ?= $(FLOW_DIR)/final.gds
 PLACE_ODB ?= $(FLOW_DIR)/2_place.odb
 
-.PHONY: own-checks own-checks-bad scan-flush scan-flush-bad xcheck xcheck-bad \
+.PHONY: own-checks own-checks-bad signoff-steps scan-flush scan-flush-bad xcheck xcheck-bad \
         power-ratio power-ratio-bad count-topmetal2 count-topmetal2-bad \
         check-reset-domains check-reset-domains-bad clock-gates clock-gates-bad gate-dual gate-dual-bad \
         check-handoff check-handoff-bad signoff-run
@@ -177,14 +177,25 @@ own-checks:
 own-checks-bad:
 	$(call run_steps,own-checks-bad,$(addsuffix -bad,$(OWN_CHECKS)))
 
-# Sign-off: the flow to GDS, the signoff command in both modes, then the
-# own checks, the floorplan check and the clock report
+# Sign-off: the flow to GDS, then the signoff command beside the own checks,
+# the floorplan check and the clock report. The command takes NUM_THREADS
+# and the own checks one to four more, so NUM_THREADS=11 fills the 15 cores.
+# RECORD=1 (the run of record) writes runs/signoff.csv from the run.
 # Only SIGNOFF PASS counts here: OPEN exits 0 but leaves pending rows.
+SIGNOFF_FLAGS := $(if $(RECORD),--record)
 signoff-run:
 	@mkdir -p $(OWN_DIR)
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_THREADS) --out build/signoff/istres_utr 2>&1 | tee $(OWN_DIR)/signoff_run.log
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(NUM_THREADS) --out build/signoff/istres_utr 2>&1 | tee $(OWN_DIR)/signoff_run.log
 	@tail -n 1 $(OWN_DIR)/signoff_run.log | grep -q '^SIGNOFF PASS'
 
-SIGNOFF_STEPS := finish signoff-run $(OWN_CHECKS) check-floorplan clock-report
-signoff:
-	$(call run_steps,signoff,$(SIGNOFF_STEPS))
+SIGNOFF_STEPS := $(OWN_CHECKS) check-floorplan clock-report
+signoff-steps:
+	$(call run_steps,signoff-steps,$(SIGNOFF_STEPS))
+
+signoff: finish
+	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/signoff.summary
+	@( start=$$(date +%s); 	  if $(MAKE) --no-print-directory signoff-run > $(OWN_DIR)/signoff_run.out 2>&1; then result=pass; else result=FAIL; fi; 	  printf '%-22s %-5s %6d s\n' signoff-run $$result $$(( $$(date +%s) - start )) > $(OWN_DIR)/signoff_run.summary ) & \
+	$(MAKE) --no-print-directory signoff-steps; wait; \
+	cat $(OWN_DIR)/signoff_run.summary $(OWN_DIR)/signoff-steps.summary > $(OWN_DIR)/signoff.summary; \
+	echo "=== signoff summary"; cat $(OWN_DIR)/signoff.summary; tail -n 1 $(OWN_DIR)/signoff_run.log; \
+	! grep -q ' FAIL ' $(OWN_DIR)/signoff.summary
