@@ -3,8 +3,8 @@
 CTS_INPUTS := $(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 GRT_INPUTS := $(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/grt.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/4_grt.odb flow/setup.tcl flow/route.tcl flow/grt_adjust.tcl $(FUNC_SDC)
-ECO_INPUTS := $(FLOW_DIR)/4_route.odb flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC)
-ECO_LAST_INPUTS := $(FLOW_DIR)/5_eco.odb flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC)
+ECO_INPUTS := $(FLOW_DIR)/4_route.odb flow/route.mk flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC)
+ECO_LAST_INPUTS := $(FLOW_DIR)/5_eco.odb flow/route.mk flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC)
 FINISH_INPUTS := $(FLOW_DIR)/5_eco_last.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
 
 INPUTS_3_cts = $(CTS_INPUTS)
@@ -70,9 +70,15 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.inputs
 # 340 rerouted nets left a through-port input at -0.005 ns that was met
 # before it. The round writes its parasitics and reports under the func
 # round's names, and its own log.
+# A last shift round follows it: on signoff-7 the shift round's router
+# stopped, and after the fresh-session route of three trunk nets the round's
+# own figures gave 7 shift hold endpoints at -0.019 ns at the fast corner,
+# which no later round repaired. The recipe is an input of both stages.
 $(FLOW_DIR)/5_eco_last.odb: $(FLOW_DIR)/5_eco_last.inputs
 	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh func \
-	  $(abspath $(FLOW_DIR))/5_eco.odb $(abspath $(FLOW_DIR))/5_eco_last.odb 5_eco_last
+	  $(abspath $(FLOW_DIR))/5_eco.odb $(abspath $(FLOW_DIR))/5_eco_last_func.odb 5_eco_last
+	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh shift \
+	  $(abspath $(FLOW_DIR))/5_eco_last_func.odb $(abspath $(FLOW_DIR))/5_eco_last.odb 5_eco_last_shift
 
 # final.odb, final.def and final.v come from one run.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
