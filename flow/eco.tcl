@@ -66,46 +66,69 @@ proc report_eco_slack {stage} {
     }
 }
 
-# Macro outputs over their capacitance limit
+# Macro outputs near their capacitance limit
 # repair_design does not buffer a macro's output (one SRAM data output was
-# at 66.8 fF against its 64 fF limit after two rounds). Each macro output
-# pin that the checker lists gets a buffer next to it, which leaves the
-# pin one short wire and one buffer input.
+# at 66.8 fF against its 64 fF limit after two rounds, and on signoff-7 one
+# at 64.08 fF that the round saw just under the limit: a repair buffer
+# 230 um away). Each macro output whose net carries more than 90% of the
+# macro's slow-corner Liberty limit gets a buffer at the pin, which leaves
+# the pin one short wire and one buffer input.
+proc macro_cap_limit {master} {
+    global slow_libs
+    set limit Inf
+    foreach lib $slow_libs {
+        if {[string match "*${master}_*" [file tail $lib]]} {
+            set channel [open $lib]
+            foreach {- value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} [read $channel]] {
+                set limit [expr {min($limit, $value)}]
+            }
+            close $channel
+        }
+    }
+    return $limit
+}
+
+proc net_capacitance {pin_name} {
+    sta::redirect_string_begin
+    report_net -corner slow -digits 5 [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    set text [sta::redirect_string_end]
+    if {![regexp {Total capacitance:\s*[0-9.]+-([0-9.]+)} $text -> cap]} {
+        fail "no capacitance reported for the net of $pin_name"
+    }
+    return $cap
+}
+
 proc buffer_macro_outputs {} {
     set block [ord::get_db_block]
-    sta::redirect_string_begin
-    report_check_types -max_capacitance -violators
-    set text [sta::redirect_string_end]
     set count 0
-    foreach line [split $text "\n"] {
-        if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
             continue
         }
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
-            continue
+        set limit [macro_cap_limit [$master getName]]
+        if {$limit == Inf} {
+            fail "no capacitance limit for [$master getName]"
         }
-        set iterm [$inst findITerm $pin_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set net [$iterm getNet]
-        # At the pin's own location, so that the placer moves it only to
-        # the nearest free site.
-        lassign [$iterm getAvgXY] found x y
-        set dbu [$block getDbUnitsPerMicron]
-        insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_4 \
-            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name macro_out_buf_$count -net_name macro_out_net_$count
-        # The buffer is the pin's one load now.
-        set loads {}
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load getInst] ne $inst} {
-                lappend loads "[[$load getInst] getName] at [[$load getInst] getLocation]"
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
             }
+            set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+            set cap [net_capacitance $pin_name]
+            if {$cap <= 0.9 * $limit} {
+                continue
+            }
+            # At the pin's own location, so that the placer moves it only to
+            # the nearest free site.
+            lassign [$iterm getAvgXY] found x y
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_4 \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name macro_out_buf_$count -net_name macro_out_net_$count
+            puts [format "eco: buffer on macro output %s, %.1f fF against %.1f fF" $pin_name [expr {$cap * 1000}] [expr {$limit * 1000}]]
+            incr count
         }
-        puts "eco: buffer on macro output $inst_name/$pin_name, its loads now: [join $loads {, }]"
-        incr count
     }
     return $count
 }

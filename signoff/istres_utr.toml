@@ -40,8 +40,8 @@ reason = "FIFO words are read only below the synchronized write pointer, so they
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_framer.u_transmit_fifo.wr_gray", "u_framer.u_transmit_fifo.wr_binary[5]", "u_framer.u_transmit_fifo.rd_gray"]
-reason = "Gray pointers of the transmit FIFO, core_clk to link_tx_clk and back; synthesis keeps the top Gray bit as the equal wr_binary[5]"
+from = ["u_framer.u_transmit_fifo.wr_gray", "u_framer.u_transmit_fifo.rd_gray"]
+reason = "Gray pointers of the transmit FIFO, core_clk to link_tx_clk and back (the read pointer's top bit is in the entry below)"
 
 [[crossing]]
 scheme = "synchroniser"
