@@ -98,9 +98,9 @@ proc net_capacitance {pin_name} {
     return $cap
 }
 
-proc buffer_macro_outputs {} {
+proc macro_outputs_near_limit {} {
     set block [ord::get_db_block]
-    set count 0
+    set found {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![$master isBlock]} {
@@ -116,19 +116,28 @@ proc buffer_macro_outputs {} {
             }
             set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
             set cap [net_capacitance $pin_name]
-            if {$cap <= 0.9 * $limit} {
-                continue
+            if {$cap > 0.9 * $limit} {
+                lappend found [list $iterm $pin_name $cap $limit]
             }
-            # At the pin's own location, so that the placer moves it only to
-            # the nearest free site.
-            lassign [$iterm getAvgXY] found x y
-            set dbu [$block getDbUnitsPerMicron]
-            insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_4 \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-                -buffer_name macro_out_buf_$count -net_name macro_out_net_$count
-            puts [format "eco: buffer on macro output %s, %.1f fF against %.1f fF" $pin_name [expr {$cap * 1000}] [expr {$limit * 1000}]]
-            incr count
         }
+    }
+    return $found
+}
+
+proc buffer_macro_outputs {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set count 0
+    foreach entry [macro_outputs_near_limit] {
+        lassign $entry iterm pin_name cap limit
+        # At the pin's own location, so that the placer moves it only to
+        # the nearest free site.
+        lassign [$iterm getAvgXY] found x y
+        insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_4 \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name macro_out_buf_$count -net_name macro_out_net_$count
+        puts [format "eco: buffer on macro output %s, %.1f fF against %.1f fF" $pin_name [expr {$cap * 1000}] [expr {$limit * 1000}]]
+        incr count
     }
     return $count
 }
@@ -221,6 +230,9 @@ functional_case 0
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [regexp -all -line {VIOLATED} [sta::redirect_string_end]]
+if {$eco_mode eq "func"} {
+    incr electrical [llength [macro_outputs_near_limit]]
+}
 if {$misses == 0 && ($eco_mode ne "func" || $electrical == 0)} {
     puts "$stage: nothing to repair, database unchanged"
     file copy -force $eco_in $eco_out
