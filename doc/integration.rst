@@ -157,41 +157,43 @@ On the signoff-5 database the check passed in about 5 minutes with two threads:
      - 2.805 ns (``thru_in_data[20]``)
      - 0.109 ns (``utmi3_tx_data[3]``, earliest clock-to-output)
 
-On signoff-6c's views (``make handoff`` at c5174d9, about 7 minutes with three threads) the
-check read every pin, SDC object and budget, and reported 5 mismatches, all on ``scan_out[0]``:
+On signoff-7's views (``make handoff`` in the run of record, 51de029) the check read every pin
+(379 signal pins in the netlist, LEF, GDS and floorplan), every object of both SDC files (none
+missing) and every budget, and found the views in agreement. The database had the three open trunk
+nets of the run (Open items), so its views are for integration trials only.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Mean clock arrival, ``core_clk`` and ``utmi_clk``
-     - Largest arc difference
+     - Largest arc difference, model against routed netlist
      - Worst setup slack to a budget
      - Worst hold slack to a budget
    * - slow
-     - 2.138 and 2.108 ns
-     - 18.5 ps (``scan_out[0]``)
-     - 0.706 ns (``thru_in_data[21]``)
-     - 0.441 ns (``hreset_n``)
+     - 4.6 ps
+     - 0.590 ns (``thru_in_data[3]``)
+     - 0.431 ns (``pcs_tx_data[29]``, earliest clock-to-output)
    * - typical
-     - 1.360 and 1.356 ns
-     - 13.5 ps (``scan_out[0]``)
-     - 2.239 ns (``thru_in_data[21]``)
-     - 0.255 ns (``hreset_n``)
+     - 3.0 ps
+     - 2.155 ns (``thru_in_data[3]``)
+     - 0.245 ns (``pcs_tx_data[29]``, earliest clock-to-output)
    * - fast
-     - 0.925 and 0.930 ns
-     - 14.6 ps (``scan_out[0]``)
-     - 3.081 ns (``thru_in_data[21]``)
-     - 0.155 ns (``pcs_tx_data[16]``, earliest clock-to-output)
+     - 2.3 ps
+     - 3.027 ns (``thru_in_data[3]``)
+     - 0.141 ns (``pcs_tx_data[29]``, earliest clock-to-output)
 
-The driver of ``scan_out[0]`` drives a long net, and ``write_timing_model`` gives it a load index
-of its own (0.001 to 0.6 pF). At the board's 20 fF the model interpolates between 0.001 and
-0.0468 pF and reads 10 to 19 ps later than the routed netlist, against the check's 5 ps. This is
-pessimistic for setup at the chip and optimistic for hold by that much, on a scan output only.
+The models' clock-to-output is the latest; the routed netlist's earliest is up to 102.8 ps sooner
+at the slow corner (``scan_out[5]``) and 52.9 ps at the fast corner (``utmi2_tx_valid``), which a
+hold check at the chip against the model does not see. 46 budgeted ports have no timed path in the
+models, and the five asynchronous inputs (``core_rst_n``, ``link_rx_rst_n``, ``link_tx_rst_n``,
+``pcs_rx_locked``, ``utmi_rst_n``) are left out of the budgets. On signoff-6c's views the model of
+``scan_out[0]`` read 10 to 19 ps later than the routed netlist (its driver had a load index of its
+own, a ``sg13g2_buf_2``); on signoff-7 its output driver is a ``sg13g2_buf_1`` like those of the other scan
+outputs.
 
-``thru_in_data[20]`` meets its 3.9 ns input budget by only 5 ps at the slow corner without derates.
-With the hand-off constraints as they are (5% derates, board driver), an STA of the hand-off
-netlist at the slow corner gives it -0.408 ns, and ``thru_in_data[15]`` -0.392 ns.
+On signoff-6c, ``thru_in_data[20]`` met its 3.9 ns input budget by only 5 ps at the slow corner without derates.
+With the hand-off constraints as they are (5% derates, board driver), an STA of that hand-off
+netlist at the slow corner gave it -0.408 ns, and ``thru_in_data[15]`` -0.392 ns.
 
 The broken copy drops ``ahb_irq`` from the LEF and moves ``utmi1_tx_valid`` to its north edge,
 delays one setup arc of the slow model by 0.2 ns, gives the fast model the slow clock-to-output of
@@ -328,27 +330,28 @@ gives in its library comment. Inputs are timed with a ``sg13g2_buf_4`` driver an
 Open items
 ----------
 
-The block is not signed off. These items are open on the latest layout (signoff-6b and -6c in
-:doc:`../runs/signoff6`), each also in ``signoff/pending``:
+The block is not signed off. These items are open on the run of record, signoff-7
+(:doc:`../runs/signoff7`), each also in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
+   * - trunk nets after the ECO rounds
+     - three double-width trunk nets open (``core_clk_trunk_1_net11379``,
+       ``utmi_clk_trunk_1_net11398``, ``utmi_clk_row0_1_net11404``), failing routing, LVS,
+       parasitics and DRC (5 minimum-area markers at their stubs); routed again from their guides
+       in a fresh session they pass routing, LVS and extraction (signoff-7c)
    * - capacitance at a prefetch macro output
-     - ``u_prefetch_buf2.u_macro/B_DOUT[2]`` 66.83 fF against 64 fF at the slow corner
-   * - trunk nets in the ECO stage
-     - the shift round's second routing pass left three trunk nets open (signoff-6b); routed again
-       in a fresh session they pass routing, LVS and extraction (signoff-6c)
+     - ``u_prefetch_buf1.u_macro/B_DOUT[29]`` 64.08 fF against 64 fF at the slow corner; buffered
+       on signoff-7d, which passed electrical
+   * - a stale crossing item in the sign-off configuration
+     - mended after signoff-7; signoff-7c and -7d passed crossings
    * - idle power
-     - 19.4% of full load against 18% (idle 10.315 mW, full load 53.079 mW of standard cells at the
-       typical corner, SRAMs 0.003 and 3.222 mW apart); the ``core_clk`` trunk and ``hclk`` are
-       over their idle budgets
+     - 19.6% of full load against 18% (idle 10.454 mW, full load 53.309 mW of standard cells at the
+       typical corner, SRAMs 0.003 and 3.222 mW apart); the ``core_clk`` trunk (4.704 against 3.4
+       mW) and ``hclk`` (1.268 against 0.75 mW) are over their idle budgets
    * - ``test_clk`` skew in ``shift``
-     - 0.602 ns against 0.6 ns at the slow corner
-   * - timing model of ``scan_out[0]``
-     - clock-to-output up to 19 ps later than routed (above)
-   * - run of record
-     - no uninterrupted ``make signoff`` has reached the end on the current RTL, and the framer
-       change after signoff-6 is not in any layout yet
+     - 0.665 ns against 0.6 ns at the slow corner (``hclk`` at 2.670 ns against ``utmi_clk`` at
+       2.005 ns); every ``func`` clock target is met

@@ -175,6 +175,26 @@ proc count_misses {} {
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : ""}]
 set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 
+# Trunk nets
+# An incremental detailed route breaks double-width trunk nets that no
+# repair touched, and reports neither a violation nor a connectivity error
+# (signoff-7: three trunk nets open after the shift round and again after a
+# later round that rerouted 6 nets; the same three nets routed from their
+# guides with no wires left passed routing and LVS). Every round therefore
+# routes the trunk nets from their guides, before its first detailed_route.
+proc unroute_trunk_nets {} {
+    global stage
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq "clock_trunk" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
+    }
+    puts "$stage: $count trunk nets routed again from their guides"
+}
+
 proc route_or_stop {} {
     global stage report_dir eco_mode end_iter eco_out
     # The router can break a trunk net that the ECO did not touch
@@ -208,6 +228,7 @@ if {$reroute ne ""} {
         incr count
     }
     puts "$stage: router stopped before, $count broken nets routed again in a fresh session: [join $names { }]"
+    unroute_trunk_nets
     route_or_stop
 } else {
 
@@ -297,6 +318,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_eco_${eco_mo
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
+unroute_trunk_nets
 route_or_stop
 }
 

@@ -342,3 +342,44 @@ Area is standard-cell area without fill. Each row names the record that explains
      - clean (drc, routing, antenna, lvs)
      - as signoff-6b
      - :doc:`signoff6`
+   * - signoff-7, ``make signoff NUM_THREADS=11 RECORD=1`` from a clean checkout (51de029), the
+       run of record
+     - sign-off, uninterrupted
+     - +0.115 (sign-off)
+     - 0
+     - +0.050 (sign-off)
+     - 0
+     - three trunk nets open after the ECO rounds (routing, lvs, parasitics), 5 M4.d and M5.d
+       markers at their stubs (drc)
+     - 1,628,400 (sign-off's cell area)
+     - :doc:`signoff7`
+   * - signoff-7c, signoff-7's last ECO database with the three open nets routed again in a
+       fresh session (84432b5, by hand)
+     - checks named in its record
+     - +0.115 (sign-off)
+     - 0
+     - +0.035 (sign-off)
+     - 0
+     - clean (routing, antenna, lvs); drc not run
+     - as signoff-7
+     - :doc:`signoff7`
+   * - signoff-7d, signoff-7c with one more func round that buffered two macro outputs (84432b5,
+       by hand)
+     - checks named in its record
+     - met (sign-off slack)
+     - 0
+     - met (sign-off slack)
+     - 0
+     - the same three trunk nets open again
+     - as signoff-7
+     - :doc:`signoff7`
+   * - signoff-7e, signoff-7c with the func round of signoff-7d routing every trunk net from its
+       guides (by hand)
+     - checks named in its record
+     - met (sign-off slack)
+     - 0
+     - met (sign-off slack)
+     - 0
+     - clean (routing, antenna), lvs; drc not run
+     - as signoff-7
+     - :doc:`signoff7`
