@@ -67,23 +67,30 @@ module istres_utr_tb;
     end
   end
 
+  // link_tx_stop holds link_tx_clk low
+  bit link_tx_stop;
+
   initial begin
-    link_tx_clk = 0;
+    link_tx_clk  = 0;
+    link_tx_stop = 0;
     wait (seeded);
     #($urandom_range(9000) / 1000.0);
     forever begin
-      #5.000 link_tx_clk = 1;
+      #5.000 link_tx_clk = !link_tx_stop;
       #5.000 link_tx_clk = 0;
     end
   end
 
-  // recovered clock 300 ppm slow against link_tx_clk
+  // recovered clock 300 ppm slow against link_tx_clk, held low by link_rx_stop
+  bit link_rx_stop;
+
   initial begin
-    link_rx_clk = 0;
+    link_rx_clk  = 0;
+    link_rx_stop = 0;
     wait (seeded);
     #($urandom_range(9000) / 1000.0);
     forever begin
-      #5.001 link_rx_clk = 1;
+      #5.001 link_rx_clk = !link_rx_stop;
       #5.002 link_rx_clk = 0;
     end
   end
@@ -102,12 +109,16 @@ module istres_utr_tb;
     end
   end
 
+  // hclk_stop holds hclk low
+  bit hclk_stop;
+
   initial begin
-    hclk = 0;
+    hclk      = 0;
+    hclk_stop = 0;
     wait (seeded);
     #($urandom_range(19000) / 1000.0);
     forever begin
-      #10.000 hclk = 1;
+      #10.000 hclk = !hclk_stop;
       #10.000 hclk = 0;
     end
   end
@@ -3339,6 +3350,10 @@ module istres_utr_tb;
       sweep_utmi_clock_stop();
     if (!failed)
       sweep_link_tx_frame_start();
+    if (!failed)
+      sweep_link_tx_tunnel_frame();
+    if (!failed)
+      sweep_clock_stop_second_reset();
   endtask
 
   // hreset_n started in 20 steps of 8 ns after writes of REPLAY_TIMEOUT and DRR_QUANTUM, over
@@ -3498,6 +3513,187 @@ module istres_utr_tb;
     end
   endtask
 
+  // A tunnel frame cut the same way. link_tx_rst_n starts in ten steps of 8 ns from the start
+  // word of a 66-word DATA frame, while the mux still writes the frame and its first words wait
+  // in the transmit FIFO, and at two later points. No frame word may follow the release without
+  // its start word, and the frame must not reach the far end whole before the tunnel's replay,
+  // which must bring the packet over once. A through frame and a new packet from the same tunnel
+  // pass afterwards.
+  task automatic sweep_link_tx_tunnel_frame();
+    logic [7:0] payload[$];
+    bit         accepted;
+    note("reset_sweep: link_tx_rst_n over a tunnel frame in the transmit FIFO");
+    for (int step = 0; step < 12 && !failed; step++) begin
+      int  port;
+      int  data_before;
+      int  delivered;
+      int  east;
+      real after;
+      real released;
+      port  = step % 4;
+      after = step < 10 ? 8.0 * step : (step == 10 ? 300.0 : 560.0);
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      data_before = far_side.frames_seen[port][FRAME_DATA];
+      delivered   = out_delivered_count[port];
+      make_payload(240, payload);
+      fork
+        host_send_out(port, 7'd95, 4'd1, payload, 0, accepted, 5);
+        begin
+          while (!(pcs_tx_ctrl == PCS_K_LANE0 && pcs_tx_data == PCS_START) && !failed)
+            @(posedge link_tx_clk);
+          #(after);
+          note($sformatf("reset_sweep: link_tx_rst_n %0.0f ns after the start word of tunnel %0d", after, port));
+          pulse_reset("link_tx", 100.0);
+          released = $realtime;
+          far_side.tx_relaxed_until_ns = released;
+          relaxed_until_ns = released;
+          thru_loss_until_ns = released;
+        end
+      join
+      if (failed) return;
+      if (!accepted) begin
+        fail($sformatf("port %0d OUT packet for the cut tunnel frame not accepted", port));
+        return;
+      end
+
+      // the cut frame is gone, and the replay comes only after a timeout
+      if ($realtime < released + 1_200.0)
+        #(released + 1_200.0 - $realtime);
+      if (far_side.frames_seen[port][FRAME_DATA] != data_before) begin
+        fail($sformatf("tunnel %0d DATA frame cut by link_tx_rst_n arrived whole", port));
+        return;
+      end
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      if (out_delivered_count[port] != delivered + 1 && !failed) begin
+        fail($sformatf("tunnel %0d packet of the cut frame delivered %0d times", port,
+                       out_delivered_count[port] - delivered));
+        return;
+      end
+
+      east = thru_east_count;
+      queue_east(16, 0);
+      out_packets(port, 7'd95, 1, 64, 1);
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      if (thru_east_count != east + 1 && !failed)
+        fail("through frame after the cut tunnel frame not delivered whole");
+      if (out_delivered_count[port] != delivered + 2 && !failed)
+        fail($sformatf("tunnel %0d packet after the cut tunnel frame not delivered", port));
+    end
+  endtask
+
+  // A clock stops while the reset handshakes of its crossings are open, and a second reset
+  // comes before it runs again. The halves on the stopped clock must finish their handshakes
+  // when it returns, and traffic through every crossing must pass afterwards.
+  // - link_rx_clk: the far end sends nothing while it is stopped, so RX_FRAMES, cleared before
+  //   the stop, must equal the far end's frames exactly. A receive FIFO whose stopped write half
+  //   kept its old pointer would hand old frames to the core again.
+  // - link_tx_clk: a transmit FIFO half that kept its old pointer would send old words.
+  // - hclk: the core copy of the configuration returns to its reset values at the core reset,
+  //   and the stopped half must send REPLAY_TIMEOUT again, so tunnel 3 must replay in time with
+  //   its acknowledgments lost. The two rounds with a second core reset differ in the parity of
+  //   the copies sent before, since a copy can be taken again by chance of the toggle's parity.
+  //   hreset_n is released on an hclk edge, so the clock runs again inside it.
+  task automatic sweep_clock_stop_second_reset();
+    localparam int ROUNDS = 7;
+    string       stopped[ROUNDS];
+    string       first[ROUNDS];
+    string       second[ROUNDS];
+    logic [31:0] value;
+    stopped = '{"link_rx_clk", "link_rx_clk", "link_rx_clk", "link_tx_clk", "hclk", "hclk", "hclk"};
+    first   = '{"core", "core", "link_rx", "core", "core", "core", "core"};
+    second  = '{"link_rx", "core", "core", "core", "core", "core", "hreset"};
+    for (int round = 0; round < ROUNDS && !failed; round++) begin
+      int resyncs_before;
+      int tx_before;
+      int rx_before;
+      int west;
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+      if (round == 5)
+        ahb.write(REG_DRR_QUANTUM, 32'h0000_0087);
+      #(2.0 * timeout_ns);
+      note($sformatf("reset_sweep: %s stopped over %s_rst_n, then %s", stopped[round], first[round],
+                     second[round] == "hreset" ? "hreset_n" : {second[round], "_rst_n"}));
+      ahb.write(REG_RX_FRAMES, 0);
+      rx_before = frames_sent_total();
+      resyncs_before = resyncs_min();
+      case (stopped[round])
+        "link_rx_clk": link_rx_stop = 1;
+        "link_tx_clk": link_tx_stop = 1;
+        default:       hclk_stop = 1;
+      endcase
+      #(500);
+      pulse_reset(first[round], 100.0);
+      #(1_000);
+      if (second[round] == "hreset") begin
+        fork
+          pulse_reset("hreset", 100.0);
+          begin
+            #(1_000);
+            hclk_stop = 0;
+          end
+        join
+        ahb.write(REG_REPLAY_TIMEOUT, {16'h0, replay_timeout});
+      end
+      else begin
+        pulse_reset(second[round], 100.0);
+        #(2_000);
+        link_rx_stop = 0;
+        link_tx_stop = 0;
+        hclk_stop    = 0;
+      end
+      wait_tunnels_up(resyncs_before);
+      while (relaxed($realtime) && !failed)
+        #500;
+      if (failed) return;
+
+      if (stopped[round] != "hclk") begin
+        west = thru_west_count;
+        queue_west(32, 4'd1, 0, 0);
+        port_round(7'd94);
+        if (thru_west_count != west + 1 && !failed)
+          fail($sformatf("through frame from the link not delivered after the %s stop", stopped[round]));
+        #(2_000);
+        if (stopped[round] == "link_rx_clk") begin
+          ahb.read(REG_RX_FRAMES, value);
+          if (int'(value) != frames_sent_total() - rx_before && !failed)
+            fail($sformatf("RX_FRAMES reads %0d over the link_rx_clk stop, the far end sent %0d frames", value,
+                           frames_sent_total() - rx_before));
+        end
+      end
+      else begin
+        int replays_before;
+        int dropped;
+        ahb.write(REG_TX_FRAMES, 0);
+        ahb.write(REG_RX_FRAMES, 0);
+        tx_before = frames_seen_total();
+        rx_before = frames_sent_total();
+        replays_before = far[3].replays_seen;
+        far_side.drop_theirs[3] = 1000;
+        fork
+          out_packets(3, 7'd94, 1, 40, 1);
+          begin
+            #(1.5 * timeout_ns + 3000.0);
+            dropped = 1000 - far_side.drop_theirs[3];
+            far_side.drop_theirs[3] = 0;
+          end
+        join
+        wait_quiet(3.0 * timeout_ns + 20_000.0);
+        if (far[3].replays_seen == replays_before && !failed)
+          fail("tunnel 3 did not replay with its acknowledgments lost after the hclk stop");
+        #(2_000);
+        ahb.read(REG_TX_FRAMES, value);
+        if (int'(value) != frames_seen_total() - tx_before && !failed)
+          fail($sformatf("TX_FRAMES reads %0d after the hclk stop, the far end saw %0d frames", value,
+                         frames_seen_total() - tx_before));
+        ahb.read(REG_RX_FRAMES, value);
+        if (int'(value) != frames_sent_total() - rx_before - dropped && !failed)
+          fail($sformatf("RX_FRAMES reads %0d after the hclk stop, the far end sent %0d frames and dropped %0d",
+                         value, frames_sent_total() - rx_before, dropped));
+      end
+    end
+    ahb.write(REG_DRR_QUANTUM, 32'h0000_0086);
+  endtask
+
   // An access at the ports in the first cycle after utmi_rst_n, link_rx_rst_n and
   // link_tx_rst_n. After utmi_rst_n the proxies refuse OUT, PING and SETUP until the tunnels'
   // CREDIT notices arrive and hold no slot, so a token that starts in the first utmi_clk cycle
@@ -3545,6 +3741,8 @@ module istres_utr_tb;
     while (relaxed($realtime) && !failed)
       #500;
     port_round(7'd95);
+    if (!failed)
+      first_token_context();
 
     note("reset_sweep: a far-end IN frame in the first link_rx_clk cycle after link_rx_rst_n");
     wait_quiet(3.0 * timeout_ns + 20_000.0);
@@ -3610,6 +3808,42 @@ module istres_utr_tb;
     if (answer != host0.ANSWER_NONE && (answer != host0.ANSWER_NAK || pid == PID_SETUP))
       fail($sformatf("port %0d token %02x in the first utmi_clk cycle after utmi_rst_n got %s", port, pid,
                      host0.answer_name(answer)));
+  endtask
+
+  // The SETUP in the first utmi_clk cycle took a context on port 3, answered or not, and
+  // port_round took two more, so five new endpoints fill the eight. A sixth is refused and
+  // counted once, and the first SETUP's endpoint still holds its context. A utmi_rst_n then
+  // frees them for the later steps.
+  task automatic first_token_context();
+    logic [7:0]  payload[$];
+    logic [31:0] base;
+    int          answer;
+    bit          accepted;
+    note("reset_sweep: port 3 fills its contexts after the token in the first utmi_clk cycle");
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    ahb.read(REG_CONTEXT_OVERFLOW, base);
+    make_payload(16, payload);
+    for (int k = 0; k < EP_CONTEXTS - 3 && !failed; k++) begin
+      host_send_out(3, 7'd95, 4'(3 + k), payload, 0, accepted, 40);
+      if (!accepted && !failed)
+        fail($sformatf("port 3 OUT to endpoint %0d not accepted with %0d contexts taken", 3 + k, 3 + k));
+    end
+    if (failed) return;
+    host3.out_transaction(PID_OUT, 7'd95, 4'(3 + EP_CONTEXTS - 3), 1'b0, payload, 0, answer);
+    if (answer != host3.ANSWER_NAK)
+      fail($sformatf("port 3 OUT to a ninth endpoint after the first-cycle SETUP got %s", host3.answer_name(answer)));
+    #(200);
+    expect_register(REG_CONTEXT_OVERFLOW, base + 1, "CONTEXT_OVERFLOW after the ninth endpoint on port 3");
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    make_payload(8, payload);
+    host_send_out(3, 7'd95, 4'd0, payload, 1, accepted, 40);
+    if (!accepted && !failed)
+      fail("port 3 SETUP to the endpoint of the first-cycle SETUP not accepted with every context in use");
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    expect_register(REG_CONTEXT_OVERFLOW, base + 1, "CONTEXT_OVERFLOW after the SETUP on a held context");
+    pulse_reset("utmi", 100.0);
+    while (relaxed($realtime) && !failed)
+      #500;
   endtask
 
   // OUT and IN data on every port
