@@ -3585,8 +3585,10 @@ module istres_utr_tb;
   // comes before it runs again. The halves on the stopped clock must finish their handshakes
   // when it returns, and traffic through every crossing must pass afterwards.
   // - link_rx_clk: the far end sends nothing while it is stopped, so RX_FRAMES, cleared before
-  //   the stop, must equal the far end's frames exactly. A receive FIFO whose stopped write half
-  //   kept its old pointer would hand old frames to the core again.
+  //   the stop, may not exceed the frames the far end sent, and may miss only those sent before
+  //   its relaxed window after link_rx_rst_n ends, while our aligner may still be unlocked. A
+  //   receive FIFO whose stopped write half kept its old pointer would hand old frames to the
+  //   core again.
   // - link_tx_clk: a transmit FIFO half that kept its old pointer would send old words.
   // - hclk: the core copy of the configuration returns to its reset values at the core reset,
   //   and the stopped half must send REPLAY_TIMEOUT again, so tunnel 3 must replay in time with
@@ -3603,6 +3605,7 @@ module istres_utr_tb;
     first   = '{"core", "core", "link_rx", "core", "core", "core", "core"};
     second  = '{"link_rx", "core", "core", "core", "core", "core", "hreset"};
     for (int round = 0; round < ROUNDS && !failed; round++) begin
+      real stopped_at;
       int resyncs_before;
       int tx_before;
       int rx_before;
@@ -3616,6 +3619,7 @@ module istres_utr_tb;
       ahb.write(REG_RX_FRAMES, 0);
       rx_before = frames_sent_total();
       resyncs_before = resyncs_min();
+      stopped_at = $realtime;
       case (stopped[round])
         "link_rx_clk": link_rx_stop = 1;
         "link_tx_clk": link_tx_stop = 1;
@@ -3647,6 +3651,8 @@ module istres_utr_tb;
       if (failed) return;
 
       if (stopped[round] != "hclk") begin
+        real clean_from;
+        clean_from = far_side.rx_relaxed_until_ns > stopped_at ? far_side.rx_relaxed_until_ns : stopped_at;
         west = thru_west_count;
         queue_west(32, 4'd1, 0, 0);
         port_round(7'd94);
@@ -3654,10 +3660,14 @@ module istres_utr_tb;
           fail($sformatf("through frame from the link not delivered after the %s stop", stopped[round]));
         #(2_000);
         if (stopped[round] == "link_rx_clk") begin
+          int lowest;
+          int highest;
+          lowest  = ends_after(far_side.sent_end_ns, clean_from);
+          highest = frames_sent_total() - rx_before;
           ahb.read(REG_RX_FRAMES, value);
-          if (int'(value) != frames_sent_total() - rx_before && !failed)
-            fail($sformatf("RX_FRAMES reads %0d over the link_rx_clk stop, the far end sent %0d frames", value,
-                           frames_sent_total() - rx_before));
+          if ((int'(value) < lowest || int'(value) > highest) && !failed)
+            fail($sformatf("RX_FRAMES reads %0d over the link_rx_clk stop, the far end sent %0d to %0d frames",
+                           value, lowest, highest));
         end
       end
       else begin
