@@ -177,13 +177,18 @@ mutation figures are in :doc:`../runs/mutants`.
        frames that ended after the reset fell and those that ended after the handshake that
        follows the release (400 or 500 ns), and both count exactly afterwards.
        ``utmi_clk`` held low over a core reset and a second reset (another core reset, then
-       ``utmi_rst_n``), after which every port moves data both ways. Last, ``link_tx_rst_n``
+       ``utmi_rst_n``), after which every port moves data both ways. ``link_tx_rst_n``
        started in 24 steps of 8 ns from the offer of a 64-word through frame, over its first
        words in the transmit FIFO and its start word on ``pcs_tx``: no frame word may follow the
-       release without its start word, and a through frame and an OUT packet must pass after it
+       release without its start word, and a through frame and an OUT packet must pass after it.
+       The same for a tunnel frame: ``link_tx_rst_n`` started in ten steps of 8 ns from the start
+       word of a 66-word DATA frame and 300 and 560 ns after it, and the frame must not reach the
+       far end whole before the tunnel's replay, which delivers the packet once. Last,
+       ``link_rx_clk``, ``link_tx_clk`` or ``hclk`` held low over a reset and a second reset in
+       seven rounds (Resets)
      - 7
-     - passes at 70a6a71. Its last step failed on the RTL before the framer change of that
-       branch (Resets)
+     - passes (:ref:`bench-figures`). Its through-frame step failed on the RTL before the framer
+       change (Resets)
    * - ``test=protocol``
      - the protocol model's cases M1 to M9, P1 and P2 (``tests/cases/protocol_cases.txt``), one
        task each
@@ -418,7 +423,8 @@ clock runs again. The table says where the bench does each and what is missing.
      - ``test=reset_sweep``: ``utmi_rst_n`` in steps of 3 ns over the end of an OUT packet (about
        four ``utmi_clk`` cycles), ``core_rst_n`` in 24 steps of 8 ns over the same, ``link_rx_rst_n``
        in 36 steps of 8 ns over an IN frame's arrival, ``link_tx_rst_n`` in 24 steps of 8 ns over
-       the start of a through frame and at four points 30 ns apart while the transmit FIFO drains,
+       the start of a through frame, in ten steps of 8 ns from the start word of a tunnel frame and
+       at four points 30 ns apart while the transmit FIFO drains,
        ``hreset_n`` in 20 steps of 8 ns over a configuration copy and in 25 steps of 8 ns over a
        ``TX_FRAMES`` and ``RX_FRAMES`` event
      - yes for the crossings named here, each in steps shorter than a cycle of the faster clock
@@ -430,7 +436,8 @@ clock runs again. The table says where the bench does each and what is missing.
        a write and reads in the first cycle of each ``hreset_n`` step. ``core_rst_n``: a through
        frame offered in the first core cycle. ``utmi_rst_n``: a PING, OUT, IN and SETUP token
        starting in the first ``utmi_clk`` cycle on ports 0 to 3, which must get NAK or no answer
-       (SETUP no answer; at 23489f8 the first three got NAK), then data both ways on every port.
+       (SETUP no answer; the first three get NAK), then data both ways on every port. Port 3 then
+       fills its eight contexts, the first SETUP's included, and must refuse a ninth endpoint.
        ``link_rx_rst_n``: a far-end IN frame whose start word is in the first ``link_rx_clk``
        cycle, which must reach the host once.
        ``link_tx_rst_n``: a through frame and an OUT packet offered in the first core cycle, which
@@ -438,10 +445,11 @@ clock runs again. The table says where the bench does each and what is missing.
      - yes
    * - a clock that stops inside a handshake, then a second reset
      - ``test=reset_sweep``: ``utmi_clk`` held low over a core reset, then another core reset or
-       ``utmi_rst_n`` before it runs again. ``u_cg_link`` shut at ``link_tx_rst_n``, a gated clock
+       ``utmi_rst_n`` before it runs again. ``link_rx_clk``, ``link_tx_clk`` and ``hclk`` held low
+       in the same way (table below). ``u_cg_link`` shut at ``link_tx_rst_n``, a gated clock
        that runs again only with new traffic, followed in two of the four steps by a second
        ``link_tx_rst_n`` or a ``core_rst_n`` before that traffic
-     - in part: ``core_clk``, ``hclk`` and the link clocks never stop
+     - in part: ``core_clk`` never stops, and ``link_tx_clk`` stops over core resets only
 
 The ``link_tx_rst_n`` step needs words in the transmit FIFO and ``u_cg_link`` shut, which the
 bench cannot see at the ports. The through frame is offered back to back so that the FIFO is
@@ -465,8 +473,131 @@ the packet mux then went on with the rest of the through frame, which the framer
 start flag. The framer section of the specification says that words of a frame already under way
 are dropped. The framer now drops every word of a cut frame up to its last word
 (:doc:`../runs/rtl_changes`), and at 70a6a71 the sign-off bench passes all 19 items and the
-coverage and mutation checks run again. A tunnel frame cut the same way is dropped by the same
-logic, but no step cuts one, so that case is argued from the RTL only.
+coverage and mutation checks run again.
+
+A tunnel frame cut the same way is dropped by the same logic, and a step now shows it. The OUT
+packet of 240 bytes makes a 66-word DATA frame, which the mux writes in about 66 core cycles, so
+with ``link_tx_rst_n`` started up to 72 ns after its start word the handshake (about 260 ns from
+the fall) ends while the mux is still writing, and the rest of the frame reaches the framer after
+it. At 300 ns the handshake ends after the last word, and at 560 ns every word is written and,
+by the rates of the two clocks, about ten wait in the FIFO. After each cut the far end must not see the frame whole within 1.2 us of the
+release, which is before the replay timeout, and the tunnel's replay must then deliver the packet
+exactly once. In a copy of the RTL under the build folder with the framer's drop removed
+(``fifo_write`` equal to ``fifo_wr_valid``), the step, built alone into a copy of the bench, failed
+at its first step, 160 ns after the release:
+
+.. code-block:: text
+
+   [8773000] reset_sweep: link_tx_rst_n 0 ns after the start word of tunnel 0
+   [9033000] BENCH FAIL: frame word c03fcf10 on pcs_tx with no start word
+
+Clocks that stop
+^^^^^^^^^^^^^^^^
+
+The specification allows a clock to stop while another domain is reset. The crossings to it stay
+blocked until it runs again, and then finish their reset handshake. The last step of
+``test=reset_sweep`` holds a clock low from 500 ns before the first reset until 2 us after the
+second (for ``hreset_n``, until 1 us after its fall, since it is released on an ``hclk`` edge),
+waits for every tunnel to resynchronize, and then checks the traffic below. The far end's own
+models run on the link clocks, so they stop with them and send or watch nothing meanwhile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock held low
+     - Resets while it is low
+     - Checked afterwards
+   * - ``link_rx_clk``
+     - ``core_rst_n`` then ``link_rx_rst_n``, ``core_rst_n`` twice, ``link_rx_rst_n`` then
+       ``core_rst_n``
+     - a through frame to ``thru_out_``, OUT and IN data on every port, and ``RX_FRAMES``, cleared
+       before the stop, at most the tunnel frames the far end sent since, so no old frame is read
+       again. It may miss only frames sent before the far end's relaxed window after
+       ``link_rx_rst_n`` ends (3 us from the release), while our aligner may be unlocked
+   * - ``link_tx_clk``
+     - ``core_rst_n`` twice
+     - the same traffic, with no old word on ``pcs_tx``
+   * - ``hclk``
+     - ``core_rst_n`` twice (two rounds), ``core_rst_n`` then ``hreset_n``
+     - an OUT packet on port 3 with the far end's frames to tunnel 3 dropped for 1.5 timeouts, so
+       tunnel 3 must replay within the wait of three timeouts, which it does only with the
+       bench's ``REPLAY_TIMEOUT`` back in the core copy (the reset value is 4,096 cycles), and
+       ``TX_FRAMES`` and ``RX_FRAMES`` exact over it
+
+A core reset returns the core copy of the configuration to its reset values, and the ``hclk``
+half must send it again once it runs. Whether a copy is taken again also depends on the parity of
+the request toggle at the stop, so the two rounds with two core resets are separated by a write of
+``DRR_QUANTUM``, which makes one copy, and one of them has each parity.
+
+Each round was tried against a scratch change of ``crossing_reset`` in which ``clearing`` falls
+one cycle after the half's own reset, without waiting for the other half to report ``holding``.
+With that change in the receive FIFO only, the step built alone failed in its first round, since
+the stopped write half kept its pointer and the core read old frames again:
+
+.. code-block:: text
+
+   [9342000] reset_sweep: link_rx_clk stopped over core_rst_n, then link_rx_rst_n
+   [31561000] BENCH FAIL: RX_FRAMES reads 33 over the link_rx_clk stop, the far end sent 20 to 28 frames
+
+With the same change in the transmit FIFO only, the run passed the three ``link_rx_clk`` rounds
+and failed in the ``link_tx_clk`` round, where the stopped read half sent old words after the
+restart:
+
+.. code-block:: text
+
+   [138335000] reset_sweep: link_tx_clk stopped over core_rst_n, then core_rst_n
+   [142273000] BENCH FAIL: tunnel 1 sent CONTROL after its restart before any RESYNC
+
+With it in the configuration handshake only, the first ``hclk`` round passed, because the core
+took the held word again on the toggle's parity, and the second failed. The core kept the reset
+value of ``REPLAY_TIMEOUT``, so the tunnels resynchronized only after the long timeout:
+
+.. code-block:: text
+
+   [243975000] reset_sweep: hclk stopped over core_rst_n, then core_rst_n
+   [275721000] BENCH FAIL: tunnels not up 28000 ns after a reset or relock
+
+The step built alone passes on the design. These copies of the RTL and of the bench are under the
+build folder and are not kept.
+
+Contexts after utmi_rst_n
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In a trial version of the reset steps, which used more endpoints, the proxy of port 3 answered
+NAK 400 times to an OUT for what the host model counted as its eighth endpoint, after the tokens
+in the first cycle after ``utmi_rst_n``. We reproduced it in a copy of the bench, not kept, in
+which the host model cleared its context table when ``utmi_rst_n`` rose, as ``pulse_reset`` does,
+and not while it was low, as the committed step does. The tokens of the first cycle had by then
+taken their contexts in the host model, so clearing the table at the release threw them away. The
+proxies had taken the same contexts, and a probe of port 3's valid bits read ``11111111`` with
+the host model at seven. Port 3 then refused the new endpoint and counted it in
+``CONTEXT_OVERFLOW``. With the table cleared while the reset is low, both count eight and only the
+ninth endpoint is refused.
+
+The design is right by the proxy section of the specification. A token that misses takes the
+lowest free context in its cycle 3 whatever the answer, contexts are freed only by the proxy's
+reset, and with every context in use a new endpoint gets NAK (no answer for a SETUP) and is
+counted. A token that starts in the first ``utmi_clk`` cycle after ``utmi_rst_n`` is still
+decoded (the PING, OUT and IN of the step are answered with NAK), and it leaves its context behind
+even though it is refused. The refusal comes from the credit mirror, which is empty until the
+tunnel's CREDIT notices arrive. ``tunnel_in_reset`` stays low, because a ``utmi_rst_n`` alone does
+not reset the core half of the crossing. A copy of the RTL in which a token took no context while
+``tunnel_in_reset`` was high passed the step, which agrees.
+
+The step now checks that rule. After the tokens of the first cycle and a round of data on every
+port, port 3 holds three contexts (the SETUP's, an OUT and an IN), five new OUT endpoints must be
+accepted, a ninth endpoint must get NAK and add exactly one to ``CONTEXT_OVERFLOW``, and a SETUP to
+the first SETUP's endpoint must still be accepted. A ``utmi_rst_n`` then frees the contexts for the
+later steps. In a copy of the RTL in which only a token with credit takes a context, the step,
+built alone into a copy of the bench, failed:
+
+.. code-block:: text
+
+   [17416000] BENCH FAIL: port 3 OUT to a ninth endpoint after the first-cycle SETUP got NYET
+
+The host model had hidden the difference for 400 tries because after a ``utmi_rst_n`` it accepts
+NAK for every OUT and PING until the next tunnel restart, as its mirror of the credits is not
+followed meanwhile (Not covered).
 
 Not covered
 -----------
@@ -481,8 +612,11 @@ reset, or ``ahb_irq`` for causes other than ``LINK_CHANGE`` and ``CRC_ERROR``. T
 the clock gates only through their effect at the ports, and the clock gate check does not time a
 gate's opening against the cycle of its wake flag. The host model takes the eight contexts per
 port as built, since the bench cannot read ``EP_CONTEXTS``, and ``test=proxy`` fails if port 1
-refuses a token at any other count. In a trial version of the new ``test=reset_sweep`` steps, which
-used more endpoints, the proxy of port 3 answered NAK 400 times to an OUT for what the host model
-counted as its eighth endpoint, after the tokens in the first cycle after ``utmi_rst_n``. The steps now reuse their endpoints, so no port fills its contexts in that run, and
-the cause of the difference was not found. Line and branch coverage are in :doc:`coverage`, measured at
-23489f8 without the failing ``link_tx_rst_n`` step.
+refuses a token at any other count. ``pulse_reset`` clears the host model's context table when
+``utmi_rst_n`` rises, so a token that a host starts just before the release and that reaches the
+proxy just after it would leave the proxy one context ahead of the model. No step starts a token
+there on purpose, and ``test=resets`` meets it only at random with three endpoints per port, far
+from the limit. After a ``utmi_rst_n`` the host model accepts NAK for every OUT and PING until
+the next tunnel restart, so a proxy that refused such tokens wrongly in that time would show only
+as a retry limit. ``core_clk`` is never stopped, and ``link_tx_clk`` is stopped over core resets
+only. Line and branch coverage are in :doc:`coverage`.
