@@ -463,9 +463,9 @@ the FIFO and the gate's enable low at the four resets at commit bef9df9, and no 
 until the next traffic. The step itself checks that the frame did not arrive whole, so an empty
 FIFO fails it, but a gate that stayed open would not.
 
-The last step of ``test=reset_sweep`` failed on the RTL of signoff-6. Without a reset the frame's
-start word leaves 129 ns after the neighbour offers it. With ``link_tx_rst_n`` started 0 to 40 ns
-after the offer the frame passed whole, and at 48 ns the run stopped:
+The ``link_tx_rst_n`` step over a through frame's start failed on the RTL of signoff-6. Without a
+reset the frame's start word leaves 129 ns after the neighbour offers it. With ``link_tx_rst_n``
+started 0 to 40 ns after the offer the frame passed whole, and at 48 ns the run stopped:
 
 .. code-block:: text
 
@@ -484,9 +484,9 @@ packet of 240 bytes makes a 66-word DATA frame, which the mux writes in about 66
 with ``link_tx_rst_n`` started up to 72 ns after its start word the handshake (about 260 ns from
 the fall) ends while the mux is still writing, and the rest of the frame reaches the framer after
 it. At 300 ns the handshake ends after the last word, and at 560 ns every word is written and,
-by the rates of the two clocks, about ten wait in the FIFO. After each cut the far end must not see the frame whole within 1.2 us of the
-release, which is before the replay timeout, and the tunnel's replay must then deliver the packet
-exactly once. In a copy of the RTL under the build folder with the framer's drop removed
+by the rates of the two clocks, about ten wait in the FIFO. After each cut the far end must not
+see the frame whole within 1.2 us of the release, which is before the replay timeout, and the
+tunnel's replay must then deliver the packet exactly once. In a copy of the RTL under the build folder with the framer's drop removed
 (``fifo_write`` equal to ``fifo_wr_valid``), the step, built alone into a copy of the bench, failed
 at its first step, 160 ns after the release:
 
@@ -569,9 +569,10 @@ Contexts after utmi_rst_n
 
 In a trial version of the reset steps, which used more endpoints, the proxy of port 3 answered
 NAK 400 times to an OUT for what the host model counted as its eighth endpoint, after the tokens
-in the first cycle after ``utmi_rst_n``. We reproduced it in a copy of the bench, not kept, in
-which the host model cleared its context table when ``utmi_rst_n`` rose, as ``pulse_reset`` does,
-and not while it was low, as the committed step does. The tokens of the first cycle had by then
+in the first cycle after ``utmi_rst_n``. The trial was not kept. We reproduced the same failure
+in a copy of the bench, not kept either, in which the host model cleared its context table when
+``utmi_rst_n`` rose, as ``pulse_reset`` does, and not while it was low, as the committed step
+does. That the trial did the same is our reading of the symptom. The tokens of the first cycle had by then
 taken their contexts in the host model, so clearing the table at the release threw them away. The
 proxies had taken the same contexts, and a probe of port 3's valid bits read ``11111111`` with
 the host model at seven. Port 3 then refused the new endpoint and counted it in
