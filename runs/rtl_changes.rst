@@ -126,5 +126,6 @@ region running, so the gate needs no new flag.
      - mutants 27 of 30 general and 17 of 20 control, coverage 99.33% of lines and 98.98% of
        branches, 14 min 20 s
 
-No bench step cuts a tunnel frame this way, so the dropping of a tunnel frame's rest and its CRC
-word is argued from the RTL only. ``TX_FRAMES`` still counts a frame that was dropped.
+When the change was made, no bench step cut a tunnel frame this way. Since 7252c91 a step of
+``test=reset_sweep`` does, and it fails with the drop removed (Resets in the verification plan).
+``TX_FRAMES`` still counts a frame that was dropped.
