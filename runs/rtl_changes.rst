@@ -127,5 +127,5 @@ region running, so the gate needs no new flag.
        branches, 14 min 20 s
 
 When the change was made, no bench step cut a tunnel frame this way. Since 7252c91 a step of
-``test=reset_sweep`` does, and it fails with the drop removed (Resets in the verification plan).
+``test=reset_sweep`` does, and it fails with the drop removed (Resets in :doc:`../doc/verification`).
 ``TX_FRAMES`` still counts a frame that was dropped.
