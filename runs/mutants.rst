@@ -4,12 +4,14 @@ Mutation runs
 Current run
 -----------
 
-At commit 23489f8, ``signoff run signoff/istres_utr.toml --only lock,design,bench,mutants -j 3
+At commit 7252c91, ``signoff run signoff/istres_utr.toml --only lock,design,bench,mutants -j 3
 --out build/s_mut`` caught 27 of 30 general mutants and 17 of 20 in control logic, against bars of
-26 and 14. The mutants took 633 s and the bench 250 s, build included, on a machine shared with
-other runs. The draw is the default one. The RTL is that of dbd85b4, where the same command caught
-27 and 16 in 572 s (bench 176 s), so the new step of ``test=outage`` made the difference. The
-earlier figures were 27 and 16 at 53d8c04 (705 s) and 25 and 16 at 8a4a52c (635 s).
+26 and 14. The mutants took 743 s and the bench 269 s, build included, on a machine shared with
+other runs. The draw is the default one. The run was made from 1f30385, whose RTL and bench are
+those of 7252c91. The RTL is that of the framer change (70a6a71, 27 and 17), and the bench has the
+tunnel-frame, context and clock-stop steps of ``test=reset_sweep``, which changed neither the draw
+nor the survivors. The earlier figures were 27 and 17 at 23489f8 (633 s), 27 and 16 at dbd85b4
+(572 s) and 53d8c04 (705 s), and 25 and 16 at 8a4a52c (635 s).
 
 .. list-table::
    :header-rows: 1
@@ -19,9 +21,11 @@ earlier figures were 27 and 16 at 53d8c04 (705 s) and 25 and 16 at 8a4a52c (635 
      - 53d8c04
      - dbd85b4
      - 23489f8
+     - 7252c91
      - Bar
    * - general
      - 25 of 30
+     - 27 of 30
      - 27 of 30
      - 27 of 30
      - 27 of 30
@@ -31,23 +35,24 @@ earlier figures were 27 and 16 at 53d8c04 (705 s) and 25 and 16 at 8a4a52c (635 
      - 16 of 20
      - 16 of 20
      - 17 of 20
+     - 17 of 20
      - 14
 
 .. code-block:: text
 
-   PASS  bench        19 of 19 items passed, 250 s
-   PASS  mutants      2 of 2 items passed, 633 s
+   PASS  bench        19 of 19 items passed, 269 s
+   PASS  mutants      2 of 2 items passed, 743 s
            note: survivor 99 (control): rtl/port_proxy.sv:494: 'decide && token_kind == TOKEN_IN' inverted as the condition of 'end else if (decide && token_kind == TOKEN_IN) begin', in the logic of u_proxy2.answer_toggle_q
            note: survivor 100 (control): rtl/tunnel_transmit.sv:443: u_tunnel0.u_transmit.retx_enable is never reset
            note: survivor 101 (control): rtl/ingress_packer.sv:129: the value after 'open_q <= 1'b0;' stuck at 0, in the logic of u_proxy1.u_packer.open_q
 
 The three general survivors are those of ``clock_gate.sv``, ``tunnel.sv:362`` and
-``handshake_sync.sv:79`` below, and the three control survivors are discussed after them.
-
-The commit after 23489f8 adds a last step to ``test=reset_sweep`` (``link_tx_rst_n`` over the start
-of a through frame) that fails on the design, as the Resets section of :doc:`../doc/verification`
-describes. The check needs every run to pass with no mutant on, so it was not run there, and the
-figures above are those of the bench without that step.
+``handshake_sync.sv:79`` below, and the three control survivors are discussed after them. The
+scratch changes that the new steps were tried on (the framer's drop removed, a context taken only
+with credit, and a ``crossing_reset`` that stops clearing early) are not drawn as such, so they
+count only in the verification plan. The draw has two mutants near them, ``framer.sv:95`` (the
+frame end of through and tunnel frames stuck at 0) and ``crossing_reset.sv:86`` (the transmit
+FIFO's write-side ``cleared_q`` inverted), and ``test=reset_sweep`` catches both, as before.
 
 General survivors at 8a4a52c
 ----------------------------
