@@ -480,15 +480,18 @@ are dropped. The framer now drops every word of a cut frame up to its last word
 coverage and mutation checks run again.
 
 A tunnel frame cut the same way is dropped by the same logic, and a step now shows it. The OUT
-packet of 240 bytes makes a 66-word DATA frame, which the mux writes in about 66 core cycles, so
-with ``link_tx_rst_n`` started up to 72 ns after its start word the handshake (about 260 ns from
-the fall) ends while the mux is still writing, and the rest of the frame reaches the framer after
-it. At 300 ns the handshake ends after the last word, and at 560 ns every word is written and,
-by the rates of the two clocks, about ten wait in the FIFO. After each cut the far end must not
-see the frame whole within 1.2 us of the release, which is before the replay timeout, and the
-tunnel's replay must then deliver the packet exactly once. In a copy of the RTL under the build folder with the framer's drop removed
-(``fifo_write`` equal to ``fifo_wr_valid``), the step, built alone into a copy of the bench, failed
-at its first step, 160 ns after the release:
+packet of 240 bytes makes a 66-word DATA frame, which the mux writes in about 66 core cycles
+(about 570 ns). With ``link_tx_rst_n`` started up to 300 ns after the start word, the handshake
+ends while the mux is still writing, and the rest of the frame reaches the framer after it. At
+560 ns every word is written and, by the rates of the two clocks, about ten wait in the FIFO.
+After each cut the far end must not see the frame whole within 1.2 us of the release, which is
+before the replay timeout, and the tunnel's replay must then deliver the packet exactly once.
+
+In a copy of the RTL under the build folder with the framer's drop removed (``fifo_write`` equal
+to ``fifo_wr_valid``), each point of the step was run alone in a copy of the bench, not kept.
+The first eleven failed, each with a frame word on ``pcs_tx`` without its start word 260 to 280
+ns after the reset fell, and the 560 ns point passed, since nothing of that frame is written
+after the handshake. The first point gave:
 
 .. code-block:: text
 
