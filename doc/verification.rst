@@ -627,4 +627,8 @@ there on purpose, and ``test=resets`` meets it only at random with three endpoin
 from the limit. After a ``utmi_rst_n`` the host model accepts NAK for every OUT and PING until
 the next tunnel restart, so a proxy that refused such tokens wrongly in that time would show only
 as a retry limit. ``core_clk`` is never stopped, and ``link_tx_clk`` is stopped over core resets
-only. Line and branch coverage are in :doc:`coverage`.
+only. While a clock is stopped the bench checks nothing at that domain's ports, and with
+``link_rx_clk`` stopped ``pcs_rx_locked`` stays high, where a real PCS would probably drop it. Over
+a ``link_rx_clk`` stop with ``link_rx_rst_n``, ``RX_FRAMES`` is held only to a range, so one frame
+lost by the receiver after the aligner has locked would not be seen there. Line and branch
+coverage are in :doc:`coverage`.
