@@ -629,6 +629,6 @@ the next tunnel restart, so a proxy that refused such tokens wrongly in that tim
 as a retry limit. ``core_clk`` is never stopped, and ``link_tx_clk`` is stopped over core resets
 only. While a clock is stopped the bench checks nothing at that domain's ports, and with
 ``link_rx_clk`` stopped ``pcs_rx_locked`` stays high, where a real PCS would probably drop it. Over
-a ``link_rx_clk`` stop with ``link_rx_rst_n``, ``RX_FRAMES`` is held only to a range, so one frame
-lost by the receiver after the aligner has locked would not be seen there. Line and branch
+a ``link_rx_clk`` stop with ``link_rx_rst_n``, ``RX_FRAMES`` is held only to a range, so a frame
+lost inside the far end's relaxed window after the aligner had locked would not be seen there. Line and branch
 coverage are in :doc:`coverage`.
