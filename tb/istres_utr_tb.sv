@@ -57,12 +57,16 @@ module istres_utr_tb;
     core_low  = core_period - core_high;
   end
 
+  // core_stop holds core_clk low
+  bit core_stop;
+
   initial begin
-    core_clk = 0;
+    core_clk  = 0;
+    core_stop = 0;
     wait (seeded);
     #($urandom_range(8000) / 1000.0);
     forever begin
-      #(core_low) core_clk = 1;
+      #(core_low) core_clk = !core_stop;
       #(core_high) core_clk = 0;
     end
   end
@@ -3590,28 +3594,32 @@ module istres_utr_tb;
   //   receive FIFO whose stopped write half kept its old pointer would hand old frames to the
   //   core again.
   // - link_tx_clk: a transmit FIFO half that kept its old pointer would send old words.
+  // - core_clk: it stops over resets of the other domains, and the tunnels do not restart, so
+  //   OUT and IN data, through frames both ways and the frame counters must go on exactly.
   // - hclk: the core copy of the configuration returns to its reset values at the core reset,
   //   and the stopped half must send REPLAY_TIMEOUT again, so tunnel 3 must replay in time with
   //   its acknowledgments lost. The two rounds with a second core reset differ in the parity of
   //   the copies sent before, since a copy can be taken again by chance of the toggle's parity.
   //   hreset_n is released on an hclk edge, so the clock runs again inside it.
   task automatic sweep_clock_stop_second_reset();
-    localparam int ROUNDS = 7;
+    localparam int ROUNDS = 9;
     string       stopped[ROUNDS];
     string       first[ROUNDS];
     string       second[ROUNDS];
     logic [31:0] value;
-    stopped = '{"link_rx_clk", "link_rx_clk", "link_rx_clk", "link_tx_clk", "hclk", "hclk", "hclk"};
-    first   = '{"core", "core", "link_rx", "core", "core", "core", "core"};
-    second  = '{"link_rx", "core", "core", "core", "core", "core", "hreset"};
+    stopped = '{"link_rx_clk", "link_rx_clk", "link_rx_clk", "link_tx_clk", "core_clk", "core_clk", "hclk", "hclk",
+                "hclk"};
+    first   = '{"core", "core", "link_rx", "core", "utmi", "link_tx", "core", "core", "core"};
+    second  = '{"link_rx", "core", "core", "core", "link_rx", "utmi", "core", "core", "hreset"};
     for (int round = 0; round < ROUNDS && !failed; round++) begin
       real stopped_at;
       int resyncs_before;
       int tx_before;
       int rx_before;
       int west;
+      int east;
       wait_quiet(3.0 * timeout_ns + 20_000.0);
-      if (round == 5)
+      if (round == 7)
         ahb.write(REG_DRR_QUANTUM, 32'h0000_0087);
       #(2.0 * timeout_ns);
       note($sformatf("reset_sweep: %s stopped over %s_rst_n, then %s", stopped[round], first[round],
@@ -3620,9 +3628,12 @@ module istres_utr_tb;
       rx_before = frames_sent_total();
       resyncs_before = resyncs_min();
       stopped_at = $realtime;
+      ahb.write(REG_TX_FRAMES, 0);
+      tx_before = frames_seen_total();
       case (stopped[round])
         "link_rx_clk": link_rx_stop = 1;
         "link_tx_clk": link_tx_stop = 1;
+        "core_clk":    core_stop = 1;
         default:       hclk_stop = 1;
       endcase
       #(500);
@@ -3643,9 +3654,11 @@ module istres_utr_tb;
         #(2_000);
         link_rx_stop = 0;
         link_tx_stop = 0;
+        core_stop    = 0;
         hclk_stop    = 0;
       end
-      wait_tunnels_up(resyncs_before);
+      if (first[round] == "core")
+        wait_tunnels_up(resyncs_before);
       while (relaxed($realtime) && !failed)
         #500;
       if (failed) return;
@@ -3654,11 +3667,21 @@ module istres_utr_tb;
         real clean_from;
         clean_from = far_side.rx_relaxed_until_ns > stopped_at ? far_side.rx_relaxed_until_ns : stopped_at;
         west = thru_west_count;
+        east = thru_east_count;
         queue_west(32, 4'd1, 0, 0);
+        queue_east(16, 0);
         port_round(7'd94);
         if (thru_west_count != west + 1 && !failed)
           fail($sformatf("through frame from the link not delivered after the %s stop", stopped[round]));
+        if (thru_east_count != east + 1 && !failed)
+          fail($sformatf("through frame to the link not delivered after the %s stop", stopped[round]));
         #(2_000);
+        if (stopped[round] == "core_clk") begin
+          ahb.read(REG_TX_FRAMES, value);
+          if (int'(value) != frames_seen_total() - tx_before && !failed)
+            fail($sformatf("TX_FRAMES reads %0d over the core_clk stop, the far end saw %0d frames", value,
+                           frames_seen_total() - tx_before));
+        end
         if (stopped[round] == "link_rx_clk") begin
           int lowest;
           int highest;
