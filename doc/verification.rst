@@ -188,8 +188,8 @@ figures are in :doc:`../runs/mutants`.
        The same for a tunnel frame: ``link_tx_rst_n`` started in ten steps of 8 ns from the start
        word of a 66-word DATA frame and 300 and 560 ns after it, and the frame must not reach the
        far end whole before the tunnel's replay, which delivers the packet once. Last,
-       ``link_rx_clk``, ``link_tx_clk`` or ``hclk`` held low over a reset and a second reset in
-       seven rounds (Resets)
+       ``link_rx_clk``, ``link_tx_clk``, ``core_clk`` or ``hclk`` held low over a reset and a
+       second reset in nine rounds (Resets)
      - 7
      - passes at 7252c91, 10.9 s. Its through-frame step failed on the RTL before the framer
        change (Resets)
@@ -449,11 +449,12 @@ clock runs again. The table says where the bench does each and what is missing.
      - yes
    * - a clock that stops inside a handshake, then a second reset
      - ``test=reset_sweep``: ``utmi_clk`` held low over a core reset, then another core reset or
-       ``utmi_rst_n`` before it runs again. ``link_rx_clk``, ``link_tx_clk`` and ``hclk`` held low
-       in the same way (table below). ``u_cg_link`` shut at ``link_tx_rst_n``, a gated clock
+       ``utmi_rst_n`` before it runs again. ``link_rx_clk``, ``link_tx_clk``, ``core_clk`` and
+       ``hclk`` held low in the same way (table below). ``u_cg_link`` shut at ``link_tx_rst_n``, a gated clock
        that runs again only with new traffic, followed in two of the four steps by a second
        ``link_tx_rst_n`` or a ``core_rst_n`` before that traffic
-     - in part: ``core_clk`` never stops, and ``link_tx_clk`` stops over core resets only
+     - in part: ``link_tx_clk`` stops over core resets only, ``core_clk`` over ``utmi_rst_n``,
+       ``link_rx_rst_n`` and ``link_tx_rst_n`` only
 
 The ``link_tx_rst_n`` step needs words in the transmit FIFO and ``u_cg_link`` shut, which the
 bench cannot see at the ports. The through frame is offered back to back so that the FIFO is
@@ -524,6 +525,10 @@ models run on the link clocks, so they stop with them and send or watch nothing 
    * - ``link_tx_clk``
      - ``core_rst_n`` twice
      - the same traffic, with no old word on ``pcs_tx``
+   * - ``core_clk``
+     - ``utmi_rst_n`` then ``link_rx_rst_n``, ``link_tx_rst_n`` then ``utmi_rst_n``
+     - the same traffic, no tunnel restart, and ``TX_FRAMES``, cleared before the stop, equal to
+       the frames the far end saw
    * - ``hclk``
      - ``core_rst_n`` twice (two rounds), ``core_rst_n`` then ``hreset_n``
      - an OUT packet on port 3 with the far end's frames to tunnel 3 dropped for 1.5 timeouts, so
@@ -555,7 +560,17 @@ restart:
    [138335000] reset_sweep: link_tx_clk stopped over core_rst_n, then core_rst_n
    [142273000] BENCH FAIL: tunnel 1 sent CONTROL after its restart before any RESYNC
 
-With it in the configuration handshake only, the first ``hclk`` round passed, because the core
+With it in the crossings of the port slices only (``u_sliceN_utmi_reset`` and
+``u_sliceN_core_reset``), the rounds up to the first ``core_clk`` round passed, because both
+halves ran through every core reset. With ``core_clk`` stopped the core half missed the
+``utmi_rst_n``, and the tunnel read old words from the ingress FIFO and sent an old packet again:
+
+.. code-block:: text
+
+   [189995000] reset_sweep: core_clk stopped over utmi_rst_n, then link_rx_rst_n
+   [194433000] BENCH FAIL: tunnel 0 delivered an OUT frame that no host sent: type 1 hop 0 tunnel 0 nak 0 class 0 length 12 seq 1 ack 1 credits 4/1 h2 bc280030
+
+With it in the configuration handshake only, the ``hclk`` round with the first parity passed, because the core
 took the held word again on the toggle's parity, and the second failed. The core kept the reset
 value of ``REPLAY_TIMEOUT``, so the tunnels resynchronized only after the long timeout:
 
@@ -563,6 +578,10 @@ value of ``REPLAY_TIMEOUT``, so the tunnels resynchronized only after the long t
 
    [243975000] reset_sweep: hclk stopped over core_rst_n, then core_rst_n
    [275721000] BENCH FAIL: tunnels not up 28000 ns after a reset or relock
+
+The copies with the changes in the FIFOs and the handshake were run before the ``core_clk``
+rounds were added, so their round numbers and times are those of seven rounds. The copy with the
+change in the port slices and the design itself were run with all nine.
 
 The step built alone passes on the design. These copies of the RTL and of the bench are under the
 build folder and are not kept.
@@ -626,8 +645,8 @@ proxy just after it would leave the proxy one context ahead of the model. No ste
 there on purpose, and ``test=resets`` meets it only at random with three endpoints per port, far
 from the limit. After a ``utmi_rst_n`` the host model accepts NAK for every OUT and PING until
 the next tunnel restart, so a proxy that refused such tokens wrongly in that time would show only
-as a retry limit. ``core_clk`` is never stopped, and ``link_tx_clk`` is stopped over core resets
-only. While a clock is stopped the bench checks nothing at that domain's ports, and with
+as a retry limit. ``link_tx_clk`` is stopped over core resets only, and ``core_clk`` over
+``utmi_rst_n``, ``link_rx_rst_n`` and ``link_tx_rst_n`` only. While a clock is stopped the bench checks nothing at that domain's ports, and with
 ``link_rx_clk`` stopped ``pcs_rx_locked`` stays high, where a real PCS would probably drop it. Over
 a ``link_rx_clk`` stop with ``link_rx_rst_n``, ``RX_FRAMES`` is held only to a range, so a frame
 lost inside the far end's relaxed window after the aligner had locked would not be seen there. Line and branch
