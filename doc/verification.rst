@@ -506,7 +506,7 @@ The specification allows a clock to stop while another domain is reset. The cros
 blocked until it runs again, and then finish their reset handshake. The last step of
 ``test=reset_sweep`` holds a clock low from 500 ns before the first reset until 2 us after the
 second (for ``hreset_n``, until 1 us after its fall, since it is released on an ``hclk`` edge),
-waits for every tunnel to resynchronize, and then checks the traffic below. The far end's own
+waits for every tunnel to resynchronize after a core reset, and then checks the traffic below. The far end's own
 models run on the link clocks, so they stop with them and send or watch nothing meanwhile.
 
 .. list-table::
@@ -563,15 +563,16 @@ restart:
 With it in the crossings of the port slices only (``u_sliceN_utmi_reset`` and
 ``u_sliceN_core_reset``), the rounds up to the first ``core_clk`` round passed, because both
 halves ran through every core reset. With ``core_clk`` stopped the core half missed the
-``utmi_rst_n``, and the tunnel read old words from the ingress FIFO and sent an old packet again:
+``utmi_rst_n``, and by our reading the tunnel took old words from the ingress FIFO and sent them
+as a packet again:
 
 .. code-block:: text
 
    [189995000] reset_sweep: core_clk stopped over utmi_rst_n, then link_rx_rst_n
    [194433000] BENCH FAIL: tunnel 0 delivered an OUT frame that no host sent: type 1 hop 0 tunnel 0 nak 0 class 0 length 12 seq 1 ack 1 credits 4/1 h2 bc280030
 
-With it in the configuration handshake only, the ``hclk`` round with the first parity passed, because the core
-took the held word again on the toggle's parity, and the second failed. The core kept the reset
+With it in the configuration handshake only, the ``hclk`` round with the first parity passed,
+because the core took the held word again on the toggle's parity, and the second failed. The core kept the reset
 value of ``REPLAY_TIMEOUT``, so the tunnels resynchronized only after the long timeout:
 
 .. code-block:: text
