@@ -66,10 +66,12 @@ Runs
 Every run prints ``BENCH PASS`` as its last line when all checks held. The times are Verilator
 wall times in the sign-off run of the bench at commit 23489f8, about 25 s for all twelve runs on a
 machine shared with other runs (about 24 s at 53d8c04, before the reset steps added there), except
-for ``test=reset_sweep``. Its last steps were added at 7252c91, where ``signoff run
+for ``test=reset_sweep``. Its last steps were added at 7252c91 and 209cbb8, where ``signoff run
 signoff/istres_utr.toml --only lock,design,bench -j 3 --out build/s_bench`` passed 19 of 19 items
-in 173 s with the build. The twelve runs took 33.6 s together there, ``test=reset_sweep`` 10.9 s
-of it, on a machine with a load average of about 11, against the limit of 40 s. The mutation
+in 173 s with the build. The twelve runs took 27.2 s together there, ``test=reset_sweep`` 7.6 s
+of it, on a machine with a load average of about 10, against the limit of 40 s. The same check at
+7252c91, before the ``core_clk`` rounds, measured 33.6 s and 10.9 s at a similar load, so the
+figure moves by several seconds with the machine. The mutation
 figures are in :doc:`../runs/mutants`.
 
 .. list-table::
@@ -191,7 +193,7 @@ figures are in :doc:`../runs/mutants`.
        ``link_rx_clk``, ``link_tx_clk``, ``core_clk`` or ``hclk`` held low over a reset and a
        second reset in nine rounds (Resets)
      - 7
-     - passes at 7252c91, 10.9 s. Its through-frame step failed on the RTL before the framer
+     - passes at 209cbb8, 7.6 s. Its through-frame step failed on the RTL before the framer
        change (Resets)
    * - ``test=protocol``
      - the protocol model's cases M1 to M9, P1 and P2 (``tests/cases/protocol_cases.txt``), one
@@ -251,7 +253,7 @@ than 7, and each run ends with one note line that gives the shortest and longest
 
    proxy latency shortest..longest per port: 0 7..7, 1 7..7, 2 7..7, 3 7..7 utmi_clk cycles, bound 8
 
-The figures below are from the sign-off run of the bench at commit 7252c91 (``signoff run
+The figures below are from the sign-off run of the bench at commit 209cbb8 (``signoff run
 signoff/istres_utr.toml --only lock,design,bench -j 3 --out build/s_bench``). Every answer
 of every port came after exactly 7 cycles. ``test=idle`` has no answer on ports 0 and 3.
 
@@ -266,22 +268,22 @@ of every port came after exactly 7 cycles. ``test=idle`` has no answer on ports 
    * - 0
      - 7
      - 7 and 7
-     - 1,782
+     - 1,785
      - 7 and 7
    * - 1
      - 7
      - 7 and 7
-     - 939
+     - 948
      - 7 and 7
    * - 2
      - 7
      - 7 and 7
-     - 717
+     - 723
      - 7 and 7
    * - 3
      - 7
      - 7 and 7
-     - 725
+     - 730
      - 7 and 7
 
 The sustained workload gives only seven answers per port, so the twelve runs together carry the

@@ -41,7 +41,7 @@ Figures are from signoff-7 (51de029) unless the row names another run.
 | --- | --- | --- | --- |
 | Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | signoff-7 bench, 51de029 |
 | Bench | every run passes | 19 of 19 items; `thru_in_ready` low at most 159 cycles in `test=through` against 165, `thru_out_ready` low at most 12 | signoff-7, 51de029 |
-| Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, 4,163 answers over the twelve runs | `signoff run --only lock,design,bench`, 7252c91 |
+| Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, 4,186 answers over the twelve runs | `signoff run --only lock,design,bench`, 209cbb8 |
 | Mutants | 26 of 30 general, 14 of 20 control | 27 and 17 | signoff-7, 51de029 |
 | Code coverage | 90% of lines and branches | 99.33% and 98.98% | signoff-7, 51de029 |
 | Cells | about 61,600 as corrected after the first full pass (ceiling 64,000) | 57,607 at `EP_CONTEXTS` = 8 (sign-off's count) | signoff-7, 51de029 |
