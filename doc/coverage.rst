@@ -2,11 +2,12 @@ Code coverage
 =============
 
 The sign-off command measures line and branch coverage of the RTL over every run of the top-level
-testbench. At commit 7252c91 (the RTL of the framer change with the tunnel-frame, context and
+testbench. At commit 209cbb8 (the RTL of the framer change with the tunnel-frame, context and
 clock-stop steps added to ``test=reset_sweep``), ``signoff run signoff/istres_utr.toml --only
 lock,design,bench,coverage -j 3 --out build/s_cov`` passed every run and reached the figures below
-in 313 s, with the bench taking 305 s, build included, on a machine shared with other runs. At
-23489f8, before the framer change, the same check gave 1,619 of 1,630 lines and 677 of 684
+in 336 s, with the bench taking 320 s, build included, on a machine shared with other runs. The
+same check gave the same figures at 7252c91, before the ``core_clk`` rounds (313 s). At 23489f8,
+before the framer change, the same check gave 1,619 of 1,630 lines and 677 of 684
 branches in 285 s. On the frozen RTL (63b2133) with the bench at 2156796 it gave 1,554 of 1,564
 lines and 661 of 669 branches.
 
@@ -30,7 +31,7 @@ Six points in constant functions or in code that parameters switch off are not c
 is no exclusion. ``make check-function`` runs the same check in CI.
 
 The seven branches that no run reaches are listed below with their line, as the check reported
-them at 7252c91. They are the same seven as at 23489f8, and the new steps reach none of them.
+them at 209cbb8. They are the same seven as at 23489f8, and the new steps reach none of them.
 None was excluded. They were not studied further, so whether each is reachable at the ports is
 not settled here. Against the list on the
 frozen RTL, the two branches of the register block (``irq_clear`` and the ``IRQ_STATUS`` read) are
