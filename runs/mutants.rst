@@ -4,14 +4,14 @@ Mutation runs
 Current run
 -----------
 
-At commit 7252c91, ``signoff run signoff/istres_utr.toml --only lock,design,bench,mutants -j 3
+At commit 209cbb8, ``signoff run signoff/istres_utr.toml --only lock,design,bench,mutants -j 3
 --out build/s_mut`` caught 27 of 30 general mutants and 17 of 20 in control logic, against bars of
-26 and 14. The mutants took 743 s and the bench 269 s, build included, on a machine shared with
-other runs. The draw is the default one. The run was made from 1f30385, whose RTL and bench are
-those of 7252c91. The RTL is that of the framer change (70a6a71, 27 and 17), and the bench has the
-tunnel-frame, context and clock-stop steps of ``test=reset_sweep``, which changed neither the draw
-nor the survivors. The earlier figures were 27 and 17 at 23489f8 (633 s), 27 and 16 at dbd85b4
-(572 s) and 53d8c04 (705 s), and 25 and 16 at 8a4a52c (635 s).
+26 and 14. The mutants took 809 s and the bench 319 s, build included, on a machine shared with
+other runs. The draw is the default one. The RTL is that of the framer change (70a6a71, 27 and
+17), and the bench has the tunnel-frame, context and clock-stop steps of ``test=reset_sweep``,
+which changed neither the draw nor the survivors. The same check at 7252c91, before the
+``core_clk`` rounds, also gave 27 and 17 (743 s). The earlier figures were 27 and 17 at 23489f8
+(633 s), 27 and 16 at dbd85b4 (572 s) and 53d8c04 (705 s), and 25 and 16 at 8a4a52c (635 s).
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +21,7 @@ nor the survivors. The earlier figures were 27 and 17 at 23489f8 (633 s), 27 and
      - 53d8c04
      - dbd85b4
      - 23489f8
-     - 7252c91
+     - 209cbb8
      - Bar
    * - general
      - 25 of 30
@@ -40,8 +40,8 @@ nor the survivors. The earlier figures were 27 and 17 at 23489f8 (633 s), 27 and
 
 .. code-block:: text
 
-   PASS  bench        19 of 19 items passed, 269 s
-   PASS  mutants      2 of 2 items passed, 743 s
+   PASS  bench        19 of 19 items passed, 319 s
+   PASS  mutants      2 of 2 items passed, 809 s
            note: survivor 99 (control): rtl/port_proxy.sv:494: 'decide && token_kind == TOKEN_IN' inverted as the condition of 'end else if (decide && token_kind == TOKEN_IN) begin', in the logic of u_proxy2.answer_toggle_q
            note: survivor 100 (control): rtl/tunnel_transmit.sv:443: u_tunnel0.u_transmit.retx_enable is never reset
            note: survivor 101 (control): rtl/ingress_packer.sv:129: the value after 'open_q <= 1'b0;' stuck at 0, in the logic of u_proxy1.u_packer.open_q
