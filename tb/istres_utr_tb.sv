@@ -3844,9 +3844,9 @@ module istres_utr_tb;
   endtask
 
   // The SETUP in the first utmi_clk cycle took a context on port 3, answered or not, and
-  // port_round took two more, so five new endpoints fill the eight. A sixth is refused and
-  // counted once, and the first SETUP's endpoint still holds its context. A utmi_rst_n then
-  // frees them for the later steps.
+  // port_round took two more, so five new endpoints fill the eight. A sixth new one, the
+  // ninth context, is refused and counted once, and the first SETUP's endpoint still holds its
+  // context. A utmi_rst_n then frees them for the later steps.
   task automatic first_token_context();
     logic [7:0]  payload[$];
     logic [31:0] base;
