@@ -157,10 +157,10 @@ On the signoff-5 database the check passed in about 5 minutes with two threads:
      - 2.805 ns (``thru_in_data[20]``)
      - 0.109 ns (``utmi3_tx_data[3]``, earliest clock-to-output)
 
-On signoff-7's views (``make handoff`` in the run of record, 51de029) the check read every pin
-(379 signal pins in the netlist, LEF, GDS and floorplan), every object of both SDC files (none
-missing) and every budget, and found the views in agreement. The database had the three open trunk
-nets of the run (Open items), so its views are for integration trials only.
+On signoff-8's views (``make handoff`` in the run of record, 9c07782, which the sign-off command
+passed) the check read every pin (379 signal pins in the netlist, LEF, GDS and floorplan), every
+object of both SDC files (none missing) and every budget, and found the views in agreement. These
+are the views of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -171,24 +171,24 @@ nets of the run (Open items), so its views are for integration trials only.
      - Worst hold slack to a budget
    * - slow
      - 4.6 ps
-     - 0.590 ns (``thru_in_data[3]``)
+     - 0.619 ns (``thru_in_data[3]``)
      - 0.431 ns (``pcs_tx_data[29]``, earliest clock-to-output)
    * - typical
      - 3.0 ps
-     - 2.155 ns (``thru_in_data[3]``)
+     - 2.186 ns (``thru_in_data[3]``)
      - 0.245 ns (``pcs_tx_data[29]``, earliest clock-to-output)
    * - fast
      - 2.3 ps
-     - 3.027 ns (``thru_in_data[3]``)
+     - 3.055 ns (``thru_in_data[3]``)
      - 0.141 ns (``pcs_tx_data[29]``, earliest clock-to-output)
 
-The models' clock-to-output is the latest; the routed netlist's earliest is up to 102.8 ps sooner
-at the slow corner (``scan_out[5]``) and 52.9 ps at the fast corner (``utmi2_tx_valid``), which a
+The models' clock-to-output is the latest; the routed netlist's earliest is up to 105.9 ps sooner
+at the slow corner and 64.9 ps at the fast corner (both ``scan_out[5]``), which a
 hold check at the chip against the model does not see. 46 budgeted ports have no timed path in the
 models, and the five asynchronous inputs (``core_rst_n``, ``link_rx_rst_n``, ``link_tx_rst_n``,
 ``pcs_rx_locked``, ``utmi_rst_n``) are left out of the budgets. On signoff-6c's views the model of
 ``scan_out[0]`` read 10 to 19 ps later than the routed netlist (its driver had a load index of its
-own, a ``sg13g2_buf_2``); on signoff-7 its output driver is a ``sg13g2_buf_1`` like those of the other scan
+own, a ``sg13g2_buf_2``); since signoff-7 its output driver is a ``sg13g2_buf_1`` like those of the other scan
 outputs.
 
 On signoff-6c, ``thru_in_data[20]`` met its 3.9 ns input budget by only 5 ps at the slow corner without derates.
@@ -212,6 +212,14 @@ block on Metal1 to Metal5.
 
 Power
 -----
+
+On signoff-8 the sign-off power check reads 38.05 mW for the bench's sustained workload at the
+typical corner. The project's own breakdown of the same run (``make power-ratio``, the final
+netlist with the flow's typical SPEF) gives 53.335 mW of standard cells and 3.222 mW of SRAM at
+full load, and 10.481 mW and 0.003 mW in the bench's idle run. The two methods differ in how they
+annotate activity, and the cause of the difference was not looked into, so the chip's supply
+budget should take the larger figure. The budget by clock domain is in :doc:`plan` (Power) and the
+measured breakdown in :doc:`../runs/signoff8`.
 
 The supply pins are the TopMetal1 straps, which run over the whole block at a 65.6 um pitch. The
 chip joins them from TopMetal2 with vias along each strap. The block draws no TopMetal2, so the
@@ -330,28 +338,16 @@ gives in its library comment. Inputs are timed with a ``sg13g2_buf_4`` driver an
 Open items
 ----------
 
-The block is not signed off. These items are open on the run of record, signoff-7
-(:doc:`../runs/signoff7`), each also in ``signoff/pending``:
+The sign-off command passed the run of record, signoff-8 (:doc:`../runs/signoff8`), in both modes
+at every corner and with the release bars. One target that the command does not measure is
+missed, and it is in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - trunk nets after the ECO rounds
-     - three double-width trunk nets open (``core_clk_trunk_1_net11379``,
-       ``utmi_clk_trunk_1_net11398``, ``utmi_clk_row0_1_net11404``), failing routing, LVS,
-       parasitics and DRC (5 minimum-area markers at their stubs); routed again from their guides
-       in a fresh session they pass routing, LVS and extraction (signoff-7c)
-   * - capacitance at a prefetch macro output
-     - ``u_prefetch_buf1.u_macro/B_DOUT[29]`` 64.08 fF against 64 fF at the slow corner; buffered
-       on signoff-7d, which passed electrical
-   * - a stale crossing item in the sign-off configuration
-     - mended after signoff-7; signoff-7c and -7d passed crossings
    * - idle power
-     - 19.6% of full load against 18% (idle 10.454 mW, full load 53.309 mW of standard cells at the
-       typical corner, SRAMs 0.003 and 3.222 mW apart); the ``core_clk`` trunk (4.704 against 3.4
+     - 19.7% of full load against 18% (idle 10.481 mW, full load 53.335 mW of standard cells at the
+       typical corner, SRAMs 0.003 and 3.222 mW apart); the ``core_clk`` trunk (4.714 against 3.4
        mW) and ``hclk`` (1.268 against 0.75 mW) are over their idle budgets
-   * - ``test_clk`` skew in ``shift``
-     - 0.665 ns against 0.6 ns at the slow corner (``hclk`` at 2.670 ns against ``utmi_clk`` at
-       2.005 ns); every ``func`` clock target is met

@@ -331,10 +331,8 @@ Clock trees
   nets carry a rule of double width and spacing on Metal4 and Metal5. Below the gates, trees of
   at most eight loads a buffer are built and then padded at their roots to the common target.
 
-  On signoff-7, the run of record (:doc:`../runs/signoff7`), the trunk was built as follows. The
-  figures are from the routed database, on which three trunk nets were open
-  (``core_clk_trunk_1_net11379``, ``utmi_clk_trunk_1_net11398``, ``utmi_clk_row0_1_net11404``):
-  the sinks below them are timed on partial parasitics.
+  On signoff-8, the run of record (:doc:`../runs/signoff8`), the trunk was built as follows. The
+  figures are from the routed database (``make clock-report`` and ``make trunk-record``).
 
   .. list-table::
      :header-rows: 1
@@ -344,30 +342,31 @@ Clock trees
        - Fast
      * - regional gate clock pins, ``u_cg_tunnel0`` to ``u_cg_tunnel3``, ``u_cg_link``,
          ``u_cg_regs``
-       - 0.673, 0.668, 0.672, 0.638, 0.760, 0.645 ns (spread 122 ps)
-       - 0.305, 0.304, 0.305, 0.272, 0.357, 0.276 ns (85 ps)
+       - 0.697, 0.689, 0.710, 0.709, 0.786, 0.715 ns (spread 97 ps)
+       - 0.313, 0.311, 0.332, 0.331, 0.370, 0.334 ns (58 ps)
      * - insertion and skew, ``core_clk``
-       - 2.624 ns, 0.402 ns
-       - 1.151 ns, 0.192 ns
+       - 2.649 ns, 0.402 ns
+       - 1.160 ns, 0.188 ns
      * - insertion and skew, ``utmi_clk``
-       - 2.483 ns, 0.478 ns
-       - 1.123 ns, 0.245 ns
+       - 2.611 ns, 0.497 ns
+       - 1.189 ns, 0.263 ns
      * - insertion and skew, ``hclk``, ``link_tx_clk``, ``link_rx_clk``
-       - 2.670, 2.571, 2.517 ns; at most 0.344 ns
-       - 1.118, 1.094, 1.074 ns; at most 0.162 ns
+       - 2.670, 2.578, 2.517 ns; at most 0.344 ns
+       - 1.118, 1.096, 1.074 ns; at most 0.162 ns
      * - ``test_clk`` in ``shift``, all 15,771 sinks
-       - 2.005 to 2.670 ns, skew 0.665 ns (target 0.6, missed)
-       - 0.878 to 1.151 ns, skew 0.273 ns
+       - 2.114 to 2.670 ns, skew 0.556 ns
+       - 0.913 to 1.189 ns, skew 0.276 ns
      * - ``core_clk`` flops behind a regional gate
        - 6,158 of 6,613 (93.1%)
        -
 
   The ``core_clk`` trunk has 15 nets on the double-width rule, each branch four ``sg13g2_buf_16``
-  stages from the pin to its gate. From the pin to the tunnel and register gates 98.6 to 98.7% of
-  the wire is on Metal4 and Metal5; the link gate's branch has 78.5%, its first branch net running
-  620 of 705 um on Metal3 (``make trunk-record``). The ``utmi_clk`` trunk has 14 nets, two to four
-  stages to each proxy gate or slice tap, with 97.2 to 99.2% on Metal4 and Metal5. On signoff-6c the
-  gate spread was 101 ps and the ``test_clk`` skew 0.602 ns (:doc:`../runs/signoff6`).
+  stages from the pin to its gate. From the pin to the tunnel and register gates 98.6 to 98.8% of
+  the wire is on Metal4 and Metal5. The link gate's branch has 81.4%, because its first branch net
+  runs 572 of 708 um on Metal3. The ``utmi_clk`` trunk has 14 nets, two to four stages to each
+  proxy gate or slice tap, with 98.8 to 99.4% on Metal4 and Metal5. On signoff-7, with the same
+  trees and three trunk nets left open by its ECO rounds, the ``test_clk`` skew read 0.665 ns
+  (:doc:`../runs/signoff7`).
 
 Gate enables
   A gate's enable is the OR of its region's registered busy flag, its registered wake flags and its

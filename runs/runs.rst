@@ -383,3 +383,13 @@ Area is standard-cell area without fill. Each row names the record that explains
      - clean (routing, antenna), lvs; drc not run
      - as signoff-7
      - :doc:`signoff7`
+   * - signoff-8, ``make signoff NUM_THREADS=11 RECORD=1`` from a clean checkout (9c07782), the
+       run of record
+     - sign-off, uninterrupted; SIGNOFF PASS, and PASS with the release bars
+     - +0.215 (sign-off)
+     - 0
+     - +0.061 (sign-off)
+     - 0
+     - clean (routing, antenna, lvs, drc)
+     - 1,627,900 (sign-off's cell area)
+     - :doc:`signoff8`
