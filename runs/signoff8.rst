@@ -169,6 +169,73 @@ and sustained workload:
    power_domains: full core_clk/trunk: 4.567 mW over its budget of 3.4 mW
    power_domains: full hclk: 1.290 mW over its budget of 0.8 mW
 
+By clock domain, in mW of standard cells at the typical corner, against the specification's
+budget (``scripts/power_budget.toml``), with SRAM power apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Idle
+     - Idle budget
+     - Full load
+     - Full-load budget
+     - SRAM, idle and full load
+   * - ``core_clk`` trunk and ungated flops
+     - 4.714
+     - 3.4 (over)
+     - 4.567
+     - 3.4 (over)
+     - 0, 0
+   * - ``core_clk``, tunnels 0 to 3
+     - 0.003 each
+     - 0.02 each
+     - 4.986, 4.571, 4.924, 4.500
+     - 7.0 each
+     - 0.001 each; 0.583, 0.553, 0.587, 0.547
+   * - ``core_clk``, link
+     - 0.006
+     - 0.02
+     - 11.900
+     - 14.5
+     - 0, 0
+   * - ``core_clk``, register block
+     - 0.001
+     - 0.02
+     - 2.372
+     - 2.8
+     - 0, 0
+   * - ``utmi_clk``
+     - 2.156
+     - 2.9
+     - 9.502
+     - 15.3
+     - 0.001, 0.953
+   * - ``link_rx_clk``
+     - 1.254
+     - 2.8
+     - 3.424
+     - 5.6
+     - 0, 0
+   * - ``link_tx_clk``
+     - 1.070
+     - 1.9
+     - 1.303
+     - 3.0
+     - 0, 0
+   * - ``hclk``
+     - 1.268
+     - 0.75 (over)
+     - 1.290
+     - 0.8 (over)
+     - 0, 0
+   * - total
+     - 10.482
+     -
+     - 53.338
+     -
+     - 0.003, 3.222
+
 The figures are within 0.03 mW of signoff-7's in every domain. Idle power is set by the clock
 trees that no gate shuts (5.213 mW) and the clock pins of the always-on flops (4.213 mW), in the
 run's per-domain breakdown; the ECO buffers do not change it.
