@@ -104,10 +104,10 @@ mutants, the clock gate probes and the gate-dual check with their bad cases, the
 floorplan and placement, the early sign-off on the placed database, and the floorplan check with
 its bad case. It prints one line `N passed, N failed, N listed misses`. A step that fails under a
 row of its own name in `signoff/pending` is a listed miss, printed with the row's reason, and does
-not fail CI. A trial on a fresh clone of 51de029 with `CI=true` and an empty home folder printed `10 passed,
-0 failed, 0 listed misses` in 80 minutes at low priority beside the run of record. `make signoff` rebuilds everything
+not fail CI. A trial on a fresh clone of 7f9b98f with `CI=true` and an empty home folder printed `10 passed,
+0 failed, 0 listed misses` in 67 minutes at low priority; the commits after it change only records and documents. `make signoff` rebuilds everything
 to GDS and runs every check of the sign-off command in both modes beside the project's own checks
-(`NUM_THREADS=11` fills 15 cores; `RECORD=1` writes `runs/signoff.csv`). It takes about 4 hours. `make clock-report` and `make trunk-record` give the clock trees and the trunk as built, and `make handoff` writes the integrator's views to `build/handoff/` (about 5 minutes from
+(`NUM_THREADS=11` fills 15 cores; `RECORD=1` writes `runs/signoff.csv`). It took 4 hours 10 minutes on signoff-8. `make clock-report` and `make trunk-record` give the clock trees and the trunk as built, and `make handoff` writes the integrator's views to `build/handoff/` (about 5 minutes from
 the final database), `make check-handoff` reads them back as the chip would, and `make model`
 runs the protocol models (outside CI). Stages are redone only when the content of their inputs
 changes. Thread counts are pinned by `NUM_THREADS` (8 by default).
