@@ -58,7 +58,7 @@ Figures are from signoff-8 (9c07782), the run of record, except where a row name
 | Scan shift through every chain, final netlist | every flop on a chain, flushed | passed, 15,759 flops on 10 chains (`make scan-flush`) | signoff-8, 9c07782 |
 | TopMetal2 shapes in the GDS | none | none (`make count-topmetal2`) | signoff-8, 9c07782 |
 | Hand-off views read back | pins, directions, sides, SDC objects and port timing agree | the views agree; model arcs within 4.6 ps of the routed netlist, worst budget slack +0.619 ns setup and +0.141 ns hold (`make check-handoff`) | signoff-8, 9c07782 |
-| Idle standard-cell power | at most 18% of full load | 19.7% (idle 10.481 mW, full load 53.335 mW of standard cells, typical corner, flow's SPEF, bench idle run and sustained workload; SRAM 0.003 and 3.222 mW apart) (not met); over the per-domain budget: `core_clk` trunk 4.714 mW idle against 3.4, `hclk` 1.268 against 0.75 | signoff-8, 9c07782 |
+| Idle standard-cell power | at most 18% of full load | 19.7% (best of the attempts 19.4% on signoff-6c; idle 10.481 mW, full load 53.335 mW of standard cells, typical corner, flow's SPEF, bench idle run and sustained workload; SRAM 0.003 and 3.222 mW apart) (not met); over the per-domain budget: `core_clk` trunk 4.714 mW idle against 3.4, `hclk` 1.268 against 0.75 | signoff-8, 9c07782 |
 | Static IR drop | at most 3% per rail | 0.053% VDD, 0.055% VSS (sign-off ir) from the TopMetal2 feed points (407 VDD and 380 VSS points) | signoff-8, 9c07782 |
 | Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, SIGNOFF PASS, 29 checks | signoff-8, 9c07782 |
 
