@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was given, with the requirements alone, to reviewers who had no part in it. They worked
-ordinary traffic, limits, errors and mode changes through it, and recomputed its budgets. Each row is
+ordinary traffic, limits, errors and mode changes through it, and recomputed its budgets. Rows 23
+to 27 are from the review of the shared reset handshakes and the wider register-block gate, which
+a reviewer saw with the requirements and the Resets, Clocking and Power sections alone. Each row is
 a fault they could show with a failing case, the fix that is now in the specification, and the test
 or run that covers it. Runs named ``test=...`` are runs of the top-level testbench
 (:doc:`verification`).
@@ -254,3 +256,45 @@ fixed in the specification.
        update and every interrupt event.
      - A step of bench run ``test=idle`` (a link loss with no AHB traffic, then ``ahb_irq`` and a
        status read).
+   * - 23
+     - Shared reset halves, then ``link_tx_rst_n`` alone with every gate shut. The transmit FIFO's
+       ``core_clk`` half blocks and owes a clear on ``clk_link``, but nothing in the link region's
+       wake list carries it, so ``holding`` never rises and ``free_words`` stays at 0 until a tunnel
+       happens to ask to send. (The receive FIFO's half already wakes it through ``rd_wake``.)
+     - high
+     - The transmit FIFO's ``core_clk`` half gives its ``wake`` (``wr_reset_wake``) to the link
+       region's wake flags, as the register block's half does with ``reset_wake``.
+     - Bench run ``test=reset_sweep`` (``link_tx_rst_n`` alone, then traffic). No bench step holds
+       every gate shut over the reset and then reads ``free_words`` without traffic.
+   * - 24
+     - The power estimate for the shared halves counts each removed flop's share of every free
+       tree buffer above it, trunk and pads included, which stay for the gates and the registers
+       that remain. About 0.25 mW of the removed 1.02 mW of tree share is above the leaves.
+     - low
+     - Only the leaf level's share is counted, and a low figure with the flops' own power alone
+       is given.
+     - ``make power-estimate`` at global route and ``make power-ratio`` on the run of record.
+   * - 25
+     - The enable budget takes a gate's clock pin to lead the flag registers by 1.3 ns. Signoff-8's
+       gate pins arrive at 0.689 to 0.786 ns and the core sinks at 2.248 to 2.649 ns, a lead of
+       1.46 to 1.96 ns, so the budget is about 6.3 ns, not 7 ns.
+     - low
+     - The specification gives the measured lead and budget.
+     - Sign-off slack on the enable paths at both corners.
+   * - 26
+     - Figures of the plan against its own table: 37 handshake halves where there are 38 (19 pairs),
+       1.70 mW of handshake flops where the row also holds the reset synchronizers, and pads and
+       gate flags quoted without saying which rows they add.
+     - low
+     - Figures corrected and each quoted with the rows it adds.
+     - The breakdown record (:doc:`../runs/power_causes`).
+   * - 27
+     - Wording. "Raises ``wake`` for each local clock whose last edge did not clear" reads as a
+       wake forever after any run. The ``u_cg_bus`` row omits the new wakes, the count of new
+       ``cleared_q`` flops is wrong, and after scan shift ``cleared_q`` holds scan data.
+     - low
+     - ``wake`` is raised only while ``clear`` is high. The ``u_cg_bus`` row lists every flag, the
+       count is given per clock, and the specification says that the chip applies every reset
+       before ``func``.
+     - ``make gate-dual`` (the register block with its six regions gated, each reset alone and
+       together, and a case without each wake).

@@ -372,15 +372,19 @@ Gate enables
   A gate's enable is the OR of its region's registered busy flag, its registered wake flags and its
   force-on bit, formed in one core cycle in ``clock_control``. The gate stays open for one more cycle
   after the enable falls. Wake flags come from outside the region and are registered on ungated
-  flops: for a tunnel, its synchronized ingress and slot-free write pointers, a clear that their
-  reset handshakes owe, and a received frame for it (the receiver raises it at least four cycles
-  before the frame's first word reaches the tunnel); for ``u_cg_link``, the synchronized receive
-  FIFO pointer and any tunnel's request; for ``u_cg_regs``, ``thru_in_valid``, a received frame
-  bound for ``thru_out_`` and the synchronized register request. A ready output is driven from a
-  register inside its region, and a region takes a word only in a cycle in which its gate is open.
+  flops: for a tunnel, its synchronized ingress and slot-free write pointers, a clear that the
+  slice's reset handshake owes, and a received frame for it (the receiver raises it at least four
+  cycles before the frame's first word reaches the tunnel); for ``u_cg_link``, the synchronized
+  receive FIFO pointer, a clear that the transmit or receive FIFO's handshake owes, and any
+  tunnel's request; for ``u_cg_regs``, ``thru_in_valid``, a received frame bound for ``thru_out_``
+  and the synchronized register request. A clear that the register block's ``core_clk`` half owes
+  wakes each of the six regions (``reset_wake``). A ready output is driven from a register inside
+  its region, and a region takes a word only in a cycle in which its gate is open.
 
-  The gate's clock pin is about 1.3 ns ahead of the flag registers, so the enable path has about
-  8.695 - 1.3 - 0.261 (uncertainty) - gate setup, or roughly 7 ns.
+  The gate's clock pin is ahead of the flag registers by the depth of the tree below it. On
+  signoff-8 the gate pins arrived at 0.689 to 0.786 ns and the core sinks at 2.248 to 2.649 ns at
+  the slow corner, so the lead is 1.46 to 1.96 ns, and the enable path has about 8.695 + 0.689 -
+  2.649 - 0.261 (uncertainty) - gate setup, or roughly 6.3 ns.
 
 Row gates
   Every word of the ingress and slot-free FIFOs (``utmi_clk``, below the proxy gate of the port)
@@ -426,12 +430,14 @@ Gates in the other domains
          the lock falls), and the clear of the write half's reset handshake
        - aligner, lock synchronizer, the write half's handshake flags and synchronizers
      * - ``u_reg_block.u_cg_bus``, ``hclk``
-       - configuration, ``IRQ_STATUS``, ``IRQ_ENABLE``, counters, ``ahb_irq``, status copies
-         (241 flops)
+       - configuration, ``IRQ_STATUS``, ``IRQ_ENABLE``, counters, ``ahb_irq``, status copies,
+         stages three and four of the event synchronizers and the event copies
+         (``dst_binary_q``), the ``clk_bus`` flags of the two ``hclk`` handshake halves
        - the data phase of an AHB transfer, a status level that differs from its copy, a count
-         from an event crossing, and one more cycle after the last of these
-       - address-phase registers and ``hrdata``, synchronizers, the ``hclk`` halves of the event
-         crossings and of the configuration handshake
+         from an event crossing, a difference between stages of an event synchronizer, a clear
+         that an ``hclk`` handshake half owes, and one more cycle after the last of these
+       - address-phase registers and ``hrdata``, the first two stages of every synchronizer, the
+         two ``hclk`` handshake halves and the configuration handshake's source side
 
   The flop counts are those of synth-gates and synth-slice in :doc:`../runs/clock_gates`. Synthesis
   adds enable gates of its own below these three for banks with a write enable, as it does on the
@@ -654,6 +660,166 @@ RTL of a proxy has a side effect: the flow infers gates only on registers clocke
 clock port, so the 1,780 proxy registers behind signoff-5's 116 inferred gates would get enable
 logic back (about 25,000 um2) and run whenever their proxy is busy (about 14 mW more at full load),
 unless synthesis also infers gates behind the RTL gate.
+
+Idle power after signoff-8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Signoff-8 measured 10.481 mW in idle against 53.335 mW at full load, or 19.7%. Nearly all of the
+idle figure is in cells that never stop, and each mW that leaves them leaves both figures, so the
+ratio becomes (10.481 - x) / (53.335 - x). It reaches 18% at x = 1.07 mW and 17% at x = 1.70 mW.
+We plan for at least 1.7 mW, so that the activity windows and the extraction of the next run do
+not decide the result.
+
+``scripts/power_causes.py`` groups every always-on instance of signoff-8 by cause
+(:doc:`../runs/power_causes`). A register's row is its own power. The tree rows are the buffers
+themselves, and the second column shares each free tree buffer among the registers below it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause, idle, mW
+     - ``core_clk``
+     - ``utmi_clk``
+     - ``link_rx_clk``
+     - ``link_tx_clk``
+     - ``hclk``
+   * - leaf levels of the free trees
+     - 1.695
+     - 0.766
+     - 0.501
+     - 0.520
+     - 0.442
+   * - trunk and branch buffers, other tree cells
+     - 0.442
+     - 0.170
+     -
+     -
+     -
+   * - pads to the common window, between groups and for balance
+     - 0.269
+     - 0.171
+     - 0.047
+     - 0.037
+     - 0.028
+   * - synchronizer flops (with their tree share)
+     - 1.244 (1.329)
+     - 0.507 (0.467)
+     - 0.009 (0.007)
+     - 0.105 (0.090)
+     - 0.346 (0.192)
+   * - reset-handshake flops (with their tree share)
+     - 0.941 (0.883)
+     - 0.273 (0.242)
+     - 0.066 (0.205)
+     - 0.070 (0.181)
+     - 0.350 (0.197)
+   * - gate-enable flags and gate clock pins
+     - 0.122
+     - 0.036
+     - 0.005
+     -
+     - 0.002
+   * - AHB slave and register file
+     -
+     - 0.052
+     -
+     -
+     - 0.099
+   * - other free registers (UTMI inputs, aligner, PCS side)
+     -
+     - 0.168
+     - 0.368
+     - 0.337
+     -
+
+The reset handshakes are the one group that does no work in idle. There are 38 ``crossing_reset``
+halves (19 pairs) with 494 flops, which draw 1.67 mW of their own and 1.40 mW of tree share (the
+table's row also holds the four reset synchronizers). Thirteen pairs sit in the register block, one
+for each event crossing and one for the configuration handshake, and four in the port slices, all
+between the same pairs of clocks with the same resets.
+
+Changes
+  Each change below is judged from the cause table. A removed flop takes its own power and its
+  share of the leaf level that drives it, since a leaf buffer goes once its loads have gone. The
+  trunk, branch and pad buffers above the leaves still serve the gates and the registers that stay,
+  so their share is not counted. The low figure counts the flops' own power only.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Change
+       - Flops off the free clocks
+       - Removed, mW (low)
+     * - one handshake pair for the four port slices (``u_slice_core_reset``,
+         ``u_slice_utmi_reset``)
+       - 81
+       - 0.51 (0.31)
+     * - one pair between ``core_clk`` and ``hclk`` in the register block for the eight event
+         crossings from the core and the configuration handshake (``u_core_reset``,
+         ``u_bus_core_reset``)
+       - 184
+       - 1.10 (0.67)
+     * - one pair between ``utmi_clk`` and ``hclk`` for the four overflow crossings
+         (``u_utmi_reset``, ``u_bus_utmi_reset``)
+       - 72
+       - 0.29 (0.18)
+     * - the destination copies of the event crossings (``dst_binary_q``) behind ``u_cg_bus``
+       - 36
+       - 0.12 (0.08)
+     * - stages three and four of the event synchronizers behind ``u_cg_bus``, which a difference
+         between any two stages opens
+       - 72
+       - 0.24 (0.16)
+     * - total
+       - 445
+       - 2.26 (1.40)
+
+  With x = 2.26 mW the ratio is 8.22 / 51.08, or 16.1%, and with the low figure 9.08 / 51.94, or
+  17.5%. The low figure assumes that no leaf buffer goes, which the tree builder's fanout of eight
+  rules out, so we expect the first. The shared halves keep one ``cleared_q`` for each local clock.
+  That puts ten on gated ``core_clk`` regions (four in the slice pair, six in the register block),
+  four on the proxy clocks, two on ``clk_bus`` and one on ``hclk``, where there were 13 on ``hclk``.
+  The event synchronizers keep four stages from ``src_gray`` to the count, so the crossing argument
+  of Resets is unchanged.
+
+Candidates left out
+  - The later stages of the pointer synchronizers on ``core_clk`` (1.24 mW and 1.33 mW of tree
+    share) could run on the regional gates and wake them from the second stage. A regional gate's
+    enable is registered once more in ``clock_control``, so every wake from idle would take one
+    more cycle, and the crossing argument of all seven FIFOs changes. It waits for an attempt of
+    its own and is the largest lever left.
+  - Pads to the common window are 0.28 mW over the five trees. A clock multiplexer at each root
+    would add a cell to every functional clock path and a new ``shift`` path to every sink, for
+    about an eighth of the planned saving. The pads between groups of one clock (0.2 mW) and for
+    balance (0.07 mW) are needed in ``func`` as well.
+  - Smaller leaf drivers saved about 0.8 mW on signoff-7's trial but added pads and 40 ps of clock
+    edge time, and the changes above remove leaves as well.
+  - The gate-enable flags (0.14 mW, and 0.02 mW of gate clock pins) open the gates, so they cannot
+    sit behind them. The AHB address phase is 0.007 mW. Every other ``hclk`` register of the
+    register file is behind ``u_cg_bus`` already.
+  - ``core_clk`` has no free register other than synchronizers, handshake halves and gate flags.
+    None of them changes only while its region's gate is open, except the handshake halves that
+    the changes remove. What stays free on ``core_clk`` is about 325 flops, against 455 today:
+    246 synchronizer flops (240 of the FIFO pointers, 4 of the configuration request, 2 of the
+    link state), four handshake halves with about 51 flops (transmit FIFO, receive FIFO, slices,
+    register block), 2 reset synchronizer flops and 22 gate flags (13 in ``clock_control``, 9
+    ``rd_wake``).
+
+Gate wakes
+  While a shared ``core_clk`` half's ``clear`` is high, it raises ``wake`` for each local clock
+  whose last edge did not clear. The slice pair's wakes go to the tunnels as before
+  (``core_reset_wake``). The register block's ``core_clk`` half wakes the four tunnels, the link
+  region and the register region (``reset_wake``). The per-crossing halves had no wake, and a
+  source counter was cleared only when its region next ran for another reason. The transmit FIFO's
+  ``core_clk`` half now wakes the link region as well, so a ``link_tx_rst_n`` in idle no longer
+  leaves ``free_words`` at 0 until a tunnel asks to send. ``u_cg_bus`` also opens on the
+  ``clk_bus`` wake of each ``hclk`` half, so that ``dst_binary_q`` clears under a block, and on a
+  difference between stages of an event synchronizer. After scan shift, ``cleared_q`` and the
+  later synchronizer stages hold scan data, so the chip applies every reset before ``func``, as it
+  must for every other register.
+
+  The register block's gate gets about 110 more sinks and the free ``hclk`` tree fewer. ``hclk``
+  insertion was 2.670 ns on signoff-8 against 2.7, so the clock tree stage must show it again.
 
 Row gates on the transmit and notice FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

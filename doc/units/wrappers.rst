@@ -12,7 +12,9 @@ cdc_sync
 ``sync_stage1``, ``sync_stage2`` and so on. Each bit of ``q`` follows ``d`` ``STAGES`` edges of
 ``clk`` after ``d`` was captured, and ``rst_n`` clears every stage to 0. It is used only for
 single-bit levels, Gray-coded pointers, request/acknowledge toggles and reset handshake flags.
-Pointers, toggles and handshake flags of a crossing use four stages, and levels two.
+Pointers, toggles and handshake flags of a crossing use four stages, and levels two. The Gray
+counts of the event crossings pass two stages of ``cdc_sync`` on the free ``hclk`` and two more registers
+on the register block's gated clock (``event_crossing``), so they too pass four stages.
 
 .. list-table::
    :header-rows: 1
@@ -112,29 +114,67 @@ been stable for a long time, and the ``holding`` exchange brings both halves to 
 either moves.
 
 Shared halves
-  The ingress, notice and slot-free FIFOs of a port all cross between ``utmi_clk`` and the core
-  clock of the same tunnel, so each port slice has one pair, ``u_sliceN_utmi_reset`` and
-  ``u_sliceN_core_reset``, whose ``clear`` and ``block`` go to the matching side of all three
-  FIFOs. The handshake stays correct because of three properties of the slice.
+  Every crossing between one pair of clocks takes its ``clear`` and ``block`` from one pair of
+  halves, because separate halves would compute the same flags. There are five pairs in the block.
 
-  - Separate halves on one side of the three FIFOs would have the same ``clk``, ``rst_n`` and
-    ``peer_raw_rst_n``, so they would compute the same flags and differ only in the cycle in which
-    their synchronizers resolve. One half gives every FIFO the block and the clear on the same edge.
-  - Every pointer that a half clears is on the same ``local_clk``: the proxy's gated clock
-    (``clk_proxy[N]``) on the proxy side, ``clk_tunnel[N]`` on the core side. ``cleared_q`` is
-    therefore true only when the last edge of that clock cleared the pointers of all three FIFOs,
-    and ``holding`` rises only once all three are empty.
-  - Each FIFO keeps its own four-stage pointer synchronizers, and all three see the reset through
-    the same two-stage level, so the block is in place in every FIFO before a changed pointer can
-    come out.
+  .. list-table::
+     :header-rows: 1
 
-  The core half's ``wake`` goes into ``rd_wake`` of the ingress and slot-free FIFOs, as before, and
-  it now also covers a clear owed to the notice FIFO's write pointers, whose own half had no wake.
-  ``peer_reset`` of the two halves gives ``tunnel_in_reset`` and ``proxy_in_reset``.
+     * - Pair
+       - Clocks
+       - Crossings
+       - Local clocks of each half
+     * - ``u_slice_utmi_reset``, ``u_slice_core_reset``
+       - ``utmi_clk``, ``core_clk``
+       - the ingress, notice and slot-free FIFOs of the four ports
+       - ``clk_proxy[0]`` to ``[3]``; ``clk_tunnel[0]`` to ``[3]``
+     * - ``u_reg_block.u_bus_core_reset``, ``u_reg_block.u_core_reset``
+       - ``hclk``, ``core_clk``
+       - the configuration handshake and the eight event crossings from the core (replays of each
+         tunnel, frames sent and received, CRC errors, truncated through frames)
+       - ``clk_bus`` and ``hclk``; ``clk_tunnel[0]`` to ``[3]``, ``clk_link``, ``clk_regs``
+     * - ``u_reg_block.u_bus_utmi_reset``, ``u_reg_block.u_utmi_reset``
+       - ``hclk``, ``utmi_clk``
+       - the four context overflow crossings
+       - ``clk_bus``; ``utmi_clk``
+     * - ``u_wr_reset``, ``u_rd_reset`` in ``transmit_fifo``
+       - ``core_clk``, ``link_tx_clk``
+       - the transmit FIFO, whose ``core_clk`` half wakes the link region (``wr_reset_wake``)
+       - ``clk_link``; ``link_tx_clk``
+     * - ``u_wr_reset``, ``u_rd_reset`` in ``receive_fifo``
+       - ``link_rx_clk``, ``core_clk``
+       - the receive FIFO
+       - the receiver's gated clock; ``clk_link``
 
-  The four slices cannot share one pair, because each core half clears on its own tunnel's gated
-  clock and its ``cleared_q`` says nothing about another tunnel's pointers. The receive and
-  transmit FIFOs are the only crossings between their clocks and keep their pair inside.
+  The handshake stays correct for every crossing behind a shared pair for three reasons.
+
+  - Separate halves on one side would have the same ``clk``, ``rst_n`` and ``peer_raw_rst_n``, so
+    they would compute the same flags and differ only in the cycle in which their synchronizers
+    resolve. One half gives every crossing the block and the clear on the same edge.
+  - The pointers, toggles and counts that a half clears may run on several local clocks. The half
+    keeps one ``cleared_q`` on each of them (``g_local[i].cleared_q``, parameter ``LOCALS``), and
+    ``holding`` rises only when all of them are true. ``holding`` therefore still means that the
+    last edge of every local clock cleared what it holds, and a stopped local clock keeps its flag
+    as before. ``wake[i]`` asks for the gate of local clock ``i`` while its clear is owed.
+  - Each crossing keeps its own four-stage synchronizers for pointers, counts and toggles, and all
+    of them see the reset through the same two-stage level, so the block is in place in every
+    crossing before a changed pointer can come out.
+
+  The slice pair's core half gives ``wake[i]`` to ``rd_wake`` of the ingress and slot-free FIFOs of
+  tunnel ``i``, which also covers a clear owed to the notice FIFO's write pointers. ``peer_reset`` of
+  the two halves gives ``tunnel_in_reset`` and ``proxy_in_reset`` of all four ports. The register
+  block's ``core_clk`` half gives its six wakes as ``reset_wake`` to the four tunnels, the link
+  region and the register region, and each ``hclk`` half's wake for ``clk_bus`` opens
+  ``u_cg_bus``.
+
+  Take ``hreset_n`` alone, with the core idle and every regional gate shut. ``u_core_reset`` sees
+  the raw reset two ``core_clk`` edges later and raises ``clear``, which holds the event counters
+  and the configuration copy at their reset values. A ``cleared_q`` is false where its region ran
+  since the last clear, and while ``clear`` is high each false one raises ``wake`` for its region,
+  so that region runs once and clears. ``holding`` rises when all six are true. The ``hclk`` half's ``clearing`` falls
+  four ``hclk`` edges after that, and ``clear`` of the core half falls about four ``core_clk`` edges
+  later, so both halves resume empty. Before the change each event crossing had a half of its own
+  with no wake, and its counter was cleared when its region next ran for another reason.
 
 .. list-table::
    :header-rows: 1
@@ -145,9 +185,9 @@ Shared halves
    * - ``clk``
      - in
      - ungated clock of the half's domain, for the synchronizers and flags
-   * - ``local_clk``
+   * - ``local_clk[LOCALS-1:0]``
      - in
-     - clock of the half's pointers, gated or not
+     - clocks of the pointers that the half clears, gated or not
    * - ``rst_n``
      - in
      - the half's own domain reset
@@ -169,9 +209,9 @@ Shared halves
    * - ``peer_reset``
      - out
      - level for a consumer that drops an open packet or frame
-   * - ``wake``
+   * - ``wake[LOCALS-1:0]``
      - out
-     - registered: a clear is owed and ``local_clk`` must run
+     - registered, one per local clock: a clear is owed and that clock must run
 
 clock_gate
 ^^^^^^^^^^
