@@ -125,6 +125,14 @@ kept in ``breakdown.txt`` and the free-running sinks with their share of the tre
 Limits: glitches are not counted, and the SRAMs' power comes from their Liberty only. The tree's
 power is shared equally among the sinks below it in ``sinks.txt``, not by capacitance.
 
+``make power-estimate`` runs the same script on the global-route database before any detailed
+route. It writes the netlist of ``4_grt.odb``, simulates it as above, and in place of a SPEF has
+OpenROAD estimate the parasitics from the global-route guides with the flow's per-layer values at
+the typical corner (``--estimate global_routing``). It is held to 17%, a point under the target,
+for what extraction and the ECO rounds may add. It judges a change before routing and is not a
+sign-off figure. ``scripts/power_causes.py`` sorts the always-on instances of either run by cause
+(tree levels, pads, synchronizers, reset handshakes, gate flags, register file).
+
 TopMetal2
 ---------
 
@@ -159,8 +167,9 @@ gated flop see a value driven at the rising edge.
      - frames of random length and hop, idle runs, control garbage, ``pcs_rx_valid`` gaps, losses of
        lock, ``thru_ready`` stalls, core and ``link_rx`` resets
    * - ``reg_block`` (``scripts/gate_dual_regs.sv``), 1,000,000 ``hclk`` cycles
-     - good and bad AHB-Lite transfers to every address, event pulses on the core and
-       ``utmi_clk`` sides, status changes, resets of all three domains
+     - good and bad AHB-Lite transfers to every address, event pulses from the six core regions
+       and the ``utmi_clk`` side, status changes, each set of the three domain resets in
+       mid-traffic and with every gate shut
 
 Each unit runs with seeds 1 and 2, and the check also prints how often the gate was shut, so that a
 run in which the gate never closes is seen.
@@ -173,6 +182,20 @@ cycle each push into the ingress and slot-free FIFOs, each pop from the notice F
 ``wr_ready`` and ``proxy_in_reset``. A write side's ``wr_ready`` is compared only through the pushes,
 since the gated copy updates it only on its own edges.
 
+The two copies of the register block share one model of the six core region gates, so that
+only ``u_cg_bus`` differs between them. A region's enable is registered once on ``core_clk`` from
+random activity of the region and the gated copy's ``reset_wake`` bit for it, and for the tunnels
+and the register region also from its ``config_wake``, and it drives a ``clock_gate`` cell. Events
+pulse only in cycles whose edge the region's clock passes. Every output, ``reset_wake`` included,
+is compared at each falling edge of ``hclk`` and ``core_clk``. Each set of the three resets is
+asserted and released in random order, once in mid-traffic and once with the bus, the regions and
+the events stopped, so that only the reset wakes and the configuration copy can open a region. The
+stopped case resets twice with a configuration write between. Within 80 core cycles of the last
+release, the clear and clearing flags of all four handshake halves and ``reset_wake`` of the gated
+copy must be low, or the run fails. The bound allows three synchronised steps of at most nine
+``hclk`` cycles each and about a quarter more. The longest handshake in seeds 1 and 2 took 35 core
+cycles.
+
 A held test enable would also open every FIFO row gate and write every row on every edge, so row
 gates keep their test enable low in both copies. The slice's FIFOs take it from the harness, and in
 the receiver, whose FIFO takes ``scan_en`` inside the unit, the open copy has it forced low.
@@ -181,7 +204,10 @@ Limits: the core side of the receiver and of the proxy's slice and the event sou
 clocks here, and the stimulus is random within each interface's rules, not the protocol of the
 bench. The slot-free FIFO never fills in these runs (nor, by the slot protocol, in the design), so
 a slot-free notice that waits for ``free_ready`` is not exercised. A copy without ``free_valid``
-among the proxy's flags passed both seeds.
+among the proxy's flags passed both seeds. The register block's region model leaves out
+``force_on`` and the cycle that the top's gates stay open after their last flag. A wake missing
+from the top's region gates would show only as a late reset handshake, and the configuration copy
+has no bound of its own.
 
 Bad inputs
 ----------
@@ -216,3 +242,17 @@ Bad inputs
      - ``tests/cases/gate_dual_lost_flag/make_case.sh`` copies the RTL and drops
        ``tunnel_in_reset`` from the proxy's gate flags
      - the proxy's outputs differ in both seeds, and the receiver and register block pass
+   * - ``gate-dual-bad``
+     - ``tests/cases/gate_dual_bus_clear/make_case.sh`` copies the RTL and drops ``bus_clear``
+       from the flags of the register block's gate
+     - the register block's outputs differ in both seeds and its handshakes run past the bound
+       with a bus half's clear high and its peer still clearing, and the proxy and receiver pass
+   * - ``gate-dual-bad``
+     - ``tests/cases/gate_dual_count_wake/make_case.sh`` drops ``count_wake`` from the same flags
+     - the register block's outputs differ in both seeds, first ``irq``, and the proxy and
+       receiver pass
+   * - ``gate-dual-bad``
+     - ``tests/cases/gate_dual_region_reset_wake/make_case.sh`` leaves the register block's
+       ``reset_wake`` undriven
+     - no output differs, but in both seeds handshakes run past the bound with the core half's
+       clear high and the region gates shut, and the proxy and receiver pass

@@ -5,11 +5,15 @@
 // clears its pointers on local_clk and raises holding. A half coming out of
 // its own reset keeps clearing high, and stays blocked, until it sees the other
 // half holding, so a half whose clock was stopped during the other's reset
-// catches up before either side moves again.
-module crossing_reset (
-  input  logic clk,
-  input  logic local_clk,
-  input  logic rst_n,
+// catches up before either side moves again. One half can serve every
+// crossing between its two clocks: it keeps one cleared flag for each local
+// clock and raises holding only when all of them are set.
+module crossing_reset #(
+  parameter int LOCALS = 1
+) (
+  input  logic              clk,
+  input  logic [LOCALS-1:0] local_clk,
+  input  logic              rst_n,
   input  logic peer_raw_rst_n,
 
   output logic clearing,
@@ -17,10 +21,10 @@ module crossing_reset (
   output logic holding,
   input  logic peer_holding,
 
-  output logic clear,
-  output logic block,
-  output logic peer_reset,
-  output logic wake
+  output logic              clear,
+  output logic              block,
+  output logic              peer_reset,
+  output logic [LOCALS-1:0] wake
 );
 
   // Pointer and toggle synchronisers of a crossing have this many stages.
@@ -31,7 +35,7 @@ module crossing_reset (
   logic peer_holding_synced;
   logic request;
   logic request_q;
-  logic cleared_q;
+  logic [LOCALS-1:0] cleared;
 
   // other domain, fast level and handshake flags
   // The raw reset goes through two stages, two fewer than a pointer, so the
@@ -72,23 +76,29 @@ module crossing_reset (
     if (!rst_n) begin
       request_q <= 1'b0;
       holding   <= 1'b0;
-      wake      <= 1'b0;
+      wake      <= '0;
     end else begin
       request_q <= request;
-      holding   <= request & cleared_q;
-      wake      <= clear & ~cleared_q;
+      holding   <= request & (&cleared);
+      wake      <= {LOCALS{clear}} & ~cleared;
     end
   end
 
-  // cleared_q says that the last local_clk edge cleared the pointers. The
-  // pointers can only change on a later local_clk edge, so it stays true
-  // while local_clk is stopped.
-  always_ff @(posedge local_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cleared_q <= 1'b1;
-    end else begin
-      cleared_q <= clear;
+  // cleared_q[i] says that the last edge of local_clk[i] cleared the pointers
+  // on that clock. They can only change on a later edge of it, so the flag
+  // stays true while that clock is stopped.
+  for (genvar index = 0; index < LOCALS; index++) begin : g_local
+    logic cleared_q;
+
+    always_ff @(posedge local_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        cleared_q <= 1'b1;
+      end else begin
+        cleared_q <= clear;
+      end
     end
+
+    assign cleared[index] = cleared_q;
   end
 
   // own reset, held until the other half has cleared

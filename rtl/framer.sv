@@ -29,6 +29,7 @@ module framer
   output logic [3:0]  pcs_tx_ctrl,
 
   output logic        busy,
+  output logic        reset_wake,
   output logic        frame_sent
 );
 
@@ -119,6 +120,7 @@ module framer
     .wr_data       (fifo_wr_data),
     .wr_free       (free_words),
     .wr_blocked    (fifo_blocked),
+    .wr_reset_wake (reset_wake),
     .rd_clk        (link_tx_clk),
     .rd_rst_n      (link_tx_rst_n),
     .rd_peer_rst_n (core_raw_rst_n),

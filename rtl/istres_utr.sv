@@ -157,7 +157,7 @@ module istres_utr #(
   // clocks and gate control
   // clk_proxy is the gated clock of each proxy. The utmi_clk sides of its
   // slice's FIFOs and port B of its prefetch macro run on it, and only their
-  // synchronisers and the slice's reset handshake flags stay on utmi_clk.
+  // synchronisers and the slices' reset handshake flags stay on utmi_clk.
   // The handshake's clear reaches the proxy as tunnel_in_reset, which opens
   // the gate, so the slice's pointers are cleared on clk_proxy.
   logic [3:0]       clk_proxy;
@@ -197,15 +197,22 @@ module istres_utr #(
   logic [3:0][1:0]  free_rd_slot;
   logic [3:0]       free_rd_ready;
   logic [3:0]       free_wake;
-  logic [3:0]       utmi_clearing;
-  logic [3:0]       utmi_holding;
+  logic             slice_utmi_clearing;
+  logic             slice_utmi_holding;
+  logic             slice_utmi_clear;
+  logic             slice_utmi_block;
+  logic             slice_utmi_peer_reset;
+  logic             slice_core_clearing;
+  logic             slice_core_holding;
+  logic             slice_core_clear;
+  logic             slice_core_block;
+  logic             slice_core_peer_reset;
   logic [3:0]       utmi_clear;
   logic [3:0]       utmi_block;
-  logic [3:0]       core_clearing;
-  logic [3:0]       core_holding;
   logic [3:0]       core_clear;
   logic [3:0]       core_block;
   logic [3:0]       core_reset_wake;
+  logic [5:0]       reg_reset_wake;
   logic [3:0]       retx_enable;
   logic [3:0]       retx_write;
   logic [3:0][8:0]  retx_addr;
@@ -244,6 +251,7 @@ module istres_utr #(
   logic             framer_busy;
   logic             receiver_busy;
   logic             receiver_link_wake;
+  logic             framer_reset_wake;
   logic             thru_wake;
   logic             out_valid;
   logic [31:0]      out_data;
@@ -266,6 +274,53 @@ module istres_utr #(
   logic             thru_truncated;
   logic             thru_stopped;
   logic             out_cut;
+
+  // port slice crossing resets
+  // Every ingress, notice and slot-free FIFO crosses between utmi_clk and
+  // core_clk, so the four slices share one pair, with a cleared flag for the
+  // gated clock of each proxy and each tunnel.
+  crossing_reset #(
+    .LOCALS (4)
+  ) u_slice_utmi_reset (
+    .clk            (utmi_clk),
+    .local_clk      (clk_proxy),
+    .rst_n          (utmi_rst_sync_n),
+    .peer_raw_rst_n (core_rst_n),
+    .clearing       (slice_utmi_clearing),
+    .peer_clearing  (slice_core_clearing),
+    .holding        (slice_utmi_holding),
+    .peer_holding   (slice_core_holding),
+    .clear          (slice_utmi_clear),
+    .block          (slice_utmi_block),
+    .peer_reset     (slice_utmi_peer_reset),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .wake           ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  crossing_reset #(
+    .LOCALS (4)
+  ) u_slice_core_reset (
+    .clk            (core_clk),
+    .local_clk      (clk_tunnel),
+    .rst_n          (core_rst_sync_n),
+    .peer_raw_rst_n (utmi_rst_n),
+    .clearing       (slice_core_clearing),
+    .peer_clearing  (slice_utmi_clearing),
+    .holding        (slice_core_holding),
+    .peer_holding   (slice_utmi_holding),
+    .clear          (slice_core_clear),
+    .block          (slice_core_block),
+    .peer_reset     (slice_core_peer_reset),
+    .wake           (core_reset_wake)
+  );
+
+  assign utmi_clear      = {4{slice_utmi_clear}};
+  assign utmi_block      = {4{slice_utmi_block}};
+  assign tunnel_in_reset = {4{slice_utmi_peer_reset}};
+  assign core_clear      = {4{slice_core_clear}};
+  assign core_block      = {4{slice_core_block}};
+  assign proxy_in_reset  = {4{slice_core_peer_reset}};
 
   // port 0
   port_proxy #(
@@ -302,39 +357,6 @@ module istres_utr #(
     .pref_addr        (pref_read_addr[0]),
     .pref_rdata       (pref_rdata[0]),
     .context_overflow (context_overflow[0])
-  );
-
-  // port 0 crossing resets, shared by its three FIFOs
-  crossing_reset u_slice0_utmi_reset (
-    .clk            (utmi_clk),
-    .local_clk      (clk_proxy[0]),
-    .rst_n          (utmi_rst_sync_n),
-    .peer_raw_rst_n (core_rst_n),
-    .clearing       (utmi_clearing[0]),
-    .peer_clearing  (core_clearing[0]),
-    .holding        (utmi_holding[0]),
-    .peer_holding   (core_holding[0]),
-    .clear          (utmi_clear[0]),
-    .block          (utmi_block[0]),
-    .peer_reset     (tunnel_in_reset[0]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .wake           ()
-    /* verilator lint_on PINCONNECTEMPTY */
-  );
-
-  crossing_reset u_slice0_core_reset (
-    .clk            (core_clk),
-    .local_clk      (clk_tunnel[0]),
-    .rst_n          (core_rst_sync_n),
-    .peer_raw_rst_n (utmi_rst_n),
-    .clearing       (core_clearing[0]),
-    .peer_clearing  (utmi_clearing[0]),
-    .holding        (core_holding[0]),
-    .peer_holding   (utmi_holding[0]),
-    .clear          (core_clear[0]),
-    .block          (core_block[0]),
-    .peer_reset     (proxy_in_reset[0]),
-    .wake           (core_reset_wake[0])
   );
 
   async_fifo #(
@@ -518,39 +540,6 @@ module istres_utr #(
     .context_overflow (context_overflow[1])
   );
 
-  // port 1 crossing resets, shared by its three FIFOs
-  crossing_reset u_slice1_utmi_reset (
-    .clk            (utmi_clk),
-    .local_clk      (clk_proxy[1]),
-    .rst_n          (utmi_rst_sync_n),
-    .peer_raw_rst_n (core_rst_n),
-    .clearing       (utmi_clearing[1]),
-    .peer_clearing  (core_clearing[1]),
-    .holding        (utmi_holding[1]),
-    .peer_holding   (core_holding[1]),
-    .clear          (utmi_clear[1]),
-    .block          (utmi_block[1]),
-    .peer_reset     (tunnel_in_reset[1]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .wake           ()
-    /* verilator lint_on PINCONNECTEMPTY */
-  );
-
-  crossing_reset u_slice1_core_reset (
-    .clk            (core_clk),
-    .local_clk      (clk_tunnel[1]),
-    .rst_n          (core_rst_sync_n),
-    .peer_raw_rst_n (utmi_rst_n),
-    .clearing       (core_clearing[1]),
-    .peer_clearing  (utmi_clearing[1]),
-    .holding        (core_holding[1]),
-    .peer_holding   (utmi_holding[1]),
-    .clear          (core_clear[1]),
-    .block          (core_block[1]),
-    .peer_reset     (proxy_in_reset[1]),
-    .wake           (core_reset_wake[1])
-  );
-
   async_fifo #(
     .WIDTH      (33),
     .DEPTH_LOG2 (5),
@@ -732,39 +721,6 @@ module istres_utr #(
     .context_overflow (context_overflow[2])
   );
 
-  // port 2 crossing resets, shared by its three FIFOs
-  crossing_reset u_slice2_utmi_reset (
-    .clk            (utmi_clk),
-    .local_clk      (clk_proxy[2]),
-    .rst_n          (utmi_rst_sync_n),
-    .peer_raw_rst_n (core_rst_n),
-    .clearing       (utmi_clearing[2]),
-    .peer_clearing  (core_clearing[2]),
-    .holding        (utmi_holding[2]),
-    .peer_holding   (core_holding[2]),
-    .clear          (utmi_clear[2]),
-    .block          (utmi_block[2]),
-    .peer_reset     (tunnel_in_reset[2]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .wake           ()
-    /* verilator lint_on PINCONNECTEMPTY */
-  );
-
-  crossing_reset u_slice2_core_reset (
-    .clk            (core_clk),
-    .local_clk      (clk_tunnel[2]),
-    .rst_n          (core_rst_sync_n),
-    .peer_raw_rst_n (utmi_rst_n),
-    .clearing       (core_clearing[2]),
-    .peer_clearing  (utmi_clearing[2]),
-    .holding        (core_holding[2]),
-    .peer_holding   (utmi_holding[2]),
-    .clear          (core_clear[2]),
-    .block          (core_block[2]),
-    .peer_reset     (proxy_in_reset[2]),
-    .wake           (core_reset_wake[2])
-  );
-
   async_fifo #(
     .WIDTH      (33),
     .DEPTH_LOG2 (5),
@@ -944,39 +900,6 @@ module istres_utr #(
     .pref_addr        (pref_read_addr[3]),
     .pref_rdata       (pref_rdata[3]),
     .context_overflow (context_overflow[3])
-  );
-
-  // port 3 crossing resets, shared by its three FIFOs
-  crossing_reset u_slice3_utmi_reset (
-    .clk            (utmi_clk),
-    .local_clk      (clk_proxy[3]),
-    .rst_n          (utmi_rst_sync_n),
-    .peer_raw_rst_n (core_rst_n),
-    .clearing       (utmi_clearing[3]),
-    .peer_clearing  (core_clearing[3]),
-    .holding        (utmi_holding[3]),
-    .peer_holding   (core_holding[3]),
-    .clear          (utmi_clear[3]),
-    .block          (utmi_block[3]),
-    .peer_reset     (tunnel_in_reset[3]),
-    /* verilator lint_off PINCONNECTEMPTY */
-    .wake           ()
-    /* verilator lint_on PINCONNECTEMPTY */
-  );
-
-  crossing_reset u_slice3_core_reset (
-    .clk            (core_clk),
-    .local_clk      (clk_tunnel[3]),
-    .rst_n          (core_rst_sync_n),
-    .peer_raw_rst_n (utmi_rst_n),
-    .clearing       (core_clearing[3]),
-    .peer_clearing  (utmi_clearing[3]),
-    .holding        (core_holding[3]),
-    .peer_holding   (utmi_holding[3]),
-    .clear          (core_clear[3]),
-    .block          (core_block[3]),
-    .peer_reset     (proxy_in_reset[3]),
-    .wake           (core_reset_wake[3])
   );
 
   async_fifo #(
@@ -1170,6 +1093,7 @@ module istres_utr #(
     .pcs_tx_data       (pcs_tx_data),
     .pcs_tx_ctrl       (pcs_tx_ctrl),
     .busy              (framer_busy),
+    .reset_wake        (framer_reset_wake),
     .frame_sent        (frame_sent)
   );
 
@@ -1255,6 +1179,7 @@ module istres_utr #(
     .replay_timeout   (replay_timeout),
     .drr_quantum      (drr_quantum),
     .config_wake      (config_wake),
+    .reset_wake       (reg_reset_wake),
     .clk_tunnel       (clk_tunnel),
     .clk_link         (clk_link),
     .tunnel_up        (tunnel_up),
@@ -1272,10 +1197,10 @@ module istres_utr #(
   );
 
   // gate flags
-  assign tunnel_wake = ingress_wake | free_wake | rx_wake | {4{config_wake}};
+  assign tunnel_wake = ingress_wake | free_wake | rx_wake | {4{config_wake}} | reg_reset_wake[3:0];
   assign link_busy   = mux_busy | framer_busy | receiver_busy;
-  assign link_wake   = receiver_link_wake | (|tx_request) | mux_thru_valid;
-  assign regs_wake   = thru_in_valid | thru_wake | config_wake;
+  assign link_wake   = receiver_link_wake | framer_reset_wake | (|tx_request) | mux_thru_valid | reg_reset_wake[4];
+  assign regs_wake   = thru_in_valid | thru_wake | config_wake | reg_reset_wake[5];
 
   clock_control u_clock_control (
     .clk           (core_clk),

@@ -2,10 +2,12 @@
 // state, and read data is taken from each register's next value so that a read
 // right behind a write returns the new contents. Configuration is copied to
 // the core by a request/acknowledge handshake, and status and event counts come
-// back through synchronisers and Gray-coded event counters. The registers sit
-// behind a clock gate of their own. The address phase, the synchronisers and
-// the crossing halves stay on the free hclk, and the gate opens for a data
-// phase, a status change or a counted event.
+// back through synchronisers and Gray-coded event counters. All crossings
+// between hclk and one other clock share one pair of reset handshake halves.
+// The registers and the event copies sit behind a clock gate of their own. The
+// address phase, the first synchroniser stages and the handshake halves stay
+// on the free hclk, and the gate opens for a data phase, a status change, a
+// count on its way or a handshake clear.
 module reg_block
   import istres_pkg::*;
 (
@@ -39,6 +41,7 @@ module reg_block
   output logic [15:0] replay_timeout,
   output logic [7:0]  drr_quantum,
   output logic        config_wake,
+  output logic [5:0]  reset_wake,
 
   // status and events from the core regions
   input  logic [3:0]  clk_tunnel,
@@ -133,8 +136,10 @@ module reg_block
   logic event_seen;
   logic bus_flags;
   logic bus_held_q;
+  logic bus_clear;
+  logic count_wake;
 
-  assign bus_flags = transfer_q | status_change | event_seen;
+  assign bus_flags = transfer_q | status_change | event_seen | count_wake | bus_clear;
 
   always_ff @(posedge hclk or negedge hreset_n) begin
     if (!hreset_n) begin
@@ -185,6 +190,100 @@ module reg_block
     end
   end
 
+  // reset handshakes, one pair for each other clock
+  // The hclk halves clear the event copies on clk_bus, whose gate stays open
+  // while either clears, so it passes the same edges as a free clock would.
+  // The core half clears the event counters and the configuration copy in
+  // all six regions, so it keeps a cleared flag per region and wakes those
+  // that still owe a clear.
+  logic       bus_core_clear;
+  logic       bus_core_block;
+  logic       bus_core_clearing;
+  logic       bus_core_holding;
+  logic       core_clear;
+  logic       core_block;
+  logic       core_clearing;
+  logic       core_holding;
+  logic       bus_utmi_clear;
+  logic       bus_utmi_block;
+  logic       bus_utmi_clearing;
+  logic       bus_utmi_holding;
+  logic       utmi_clear;
+  logic       utmi_clearing;
+  logic       utmi_holding;
+
+  crossing_reset #(
+    .LOCALS (2)
+  ) u_bus_core_reset (
+    .clk            (hclk),
+    .local_clk      ({hclk, clk_bus}),
+    .rst_n          (hreset_n),
+    .peer_raw_rst_n (core_raw_rst_n),
+    .clearing       (bus_core_clearing),
+    .peer_clearing  (core_clearing),
+    .holding        (bus_core_holding),
+    .peer_holding   (core_holding),
+    .clear          (bus_core_clear),
+    .block          (bus_core_block),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .peer_reset     (),
+    .wake           ()
+    /* verilator lint_on PINCONNECTEMPTY */
+  );
+
+  crossing_reset #(
+    .LOCALS (6)
+  ) u_core_reset (
+    .clk            (core_clk),
+    .local_clk      ({clk_regs, clk_link, clk_tunnel}),
+    .rst_n          (core_rst_n),
+    .peer_raw_rst_n (hreset_n),
+    .clearing       (core_clearing),
+    .peer_clearing  (bus_core_clearing),
+    .holding        (core_holding),
+    .peer_holding   (bus_core_holding),
+    .clear          (core_clear),
+    .block          (core_block),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .peer_reset     (),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .wake           (reset_wake)
+  );
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  crossing_reset u_bus_utmi_reset (
+    .clk            (hclk),
+    .local_clk      (clk_bus),
+    .rst_n          (hreset_n),
+    .peer_raw_rst_n (utmi_raw_rst_n),
+    .clearing       (bus_utmi_clearing),
+    .peer_clearing  (utmi_clearing),
+    .holding        (bus_utmi_holding),
+    .peer_holding   (utmi_holding),
+    .clear          (bus_utmi_clear),
+    .block          (bus_utmi_block),
+    .peer_reset     (),
+    .wake           ()
+  );
+
+  crossing_reset u_utmi_reset (
+    .clk            (utmi_clk),
+    .local_clk      (utmi_clk),
+    .rst_n          (utmi_rst_n),
+    .peer_raw_rst_n (hreset_n),
+    .clearing       (utmi_clearing),
+    .peer_clearing  (bus_utmi_clearing),
+    .holding        (utmi_holding),
+    .peer_holding   (bus_utmi_holding),
+    .clear          (utmi_clear),
+    .block          (),
+    .peer_reset     (),
+    .wake           ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  assign bus_clear = bus_core_clear | bus_utmi_clear;
+
   // event counts
   logic [3:0][2:0] replay_count;
   logic [3:0][2:0] overflow_count;
@@ -192,67 +291,78 @@ module reg_block
   logic [2:0]      received_count;
   logic [2:0]      crc_count;
   logic [2:0]      truncated_count;
+  logic [3:0]      replay_wake;
+  logic [3:0]      overflow_wake;
+  logic            sent_wake;
+  logic            received_wake;
+  logic            crc_wake;
+  logic            truncated_wake;
 
   for (genvar tunnel = 0; tunnel < 4; tunnel++) begin : g_tunnel_events
     event_crossing u_replay (
-      .src_clk        (clk_tunnel[tunnel]),
-      .src_sync_clk   (core_clk),
-      .src_rst_n      (core_rst_n),
-      .src_peer_rst_n (hreset_n),
-      .event_pulse    (replay_started[tunnel]),
-      .dst_clk        (hclk),
-      .dst_rst_n      (hreset_n),
-      .dst_peer_rst_n (core_raw_rst_n),
-      .count          (replay_count[tunnel])
+      .src_clk      (clk_tunnel[tunnel]),
+      .src_rst_n    (core_rst_n),
+      .src_clear    (core_clear),
+      .event_pulse  (replay_started[tunnel]),
+      .dst_clk      (clk_bus),
+      .dst_sync_clk (hclk),
+      .dst_rst_n    (hreset_n),
+      .dst_block    (bus_core_block),
+      .count        (replay_count[tunnel]),
+      .dst_wake     (replay_wake[tunnel])
     );
 
     event_crossing u_overflow (
-      .src_clk        (utmi_clk),
-      .src_sync_clk   (utmi_clk),
-      .src_rst_n      (utmi_rst_n),
-      .src_peer_rst_n (hreset_n),
-      .event_pulse    (context_overflow[tunnel]),
-      .dst_clk        (hclk),
-      .dst_rst_n      (hreset_n),
-      .dst_peer_rst_n (utmi_raw_rst_n),
-      .count          (overflow_count[tunnel])
+      .src_clk      (utmi_clk),
+      .src_rst_n    (utmi_rst_n),
+      .src_clear    (utmi_clear),
+      .event_pulse  (context_overflow[tunnel]),
+      .dst_clk      (clk_bus),
+      .dst_sync_clk (hclk),
+      .dst_rst_n    (hreset_n),
+      .dst_block    (bus_utmi_block),
+      .count        (overflow_count[tunnel]),
+      .dst_wake     (overflow_wake[tunnel])
     );
   end
 
   event_crossing u_sent (
-    .src_clk        (clk_link),
-    .src_sync_clk   (core_clk),
-    .src_rst_n      (core_rst_n),
-    .src_peer_rst_n (hreset_n),
-    .event_pulse    (frame_sent),
-    .dst_clk        (hclk),
-    .dst_rst_n      (hreset_n),
-    .dst_peer_rst_n (core_raw_rst_n),
-    .count          (sent_count)
+    .src_clk      (clk_link),
+    .src_rst_n    (core_rst_n),
+    .src_clear    (core_clear),
+    .event_pulse  (frame_sent),
+    .dst_clk      (clk_bus),
+    .dst_sync_clk (hclk),
+    .dst_rst_n    (hreset_n),
+    .dst_block    (bus_core_block),
+    .count        (sent_count),
+    .dst_wake     (sent_wake)
   );
 
   event_crossing u_received (
-    .src_clk        (clk_link),
-    .src_sync_clk   (core_clk),
-    .src_rst_n      (core_rst_n),
-    .src_peer_rst_n (hreset_n),
-    .event_pulse    (frame_received),
-    .dst_clk        (hclk),
-    .dst_rst_n      (hreset_n),
-    .dst_peer_rst_n (core_raw_rst_n),
-    .count          (received_count)
+    .src_clk      (clk_link),
+    .src_rst_n    (core_rst_n),
+    .src_clear    (core_clear),
+    .event_pulse  (frame_received),
+    .dst_clk      (clk_bus),
+    .dst_sync_clk (hclk),
+    .dst_rst_n    (hreset_n),
+    .dst_block    (bus_core_block),
+    .count        (received_count),
+    .dst_wake     (received_wake)
   );
 
   event_crossing u_crc (
-    .src_clk        (clk_link),
-    .src_sync_clk   (core_clk),
-    .src_rst_n      (core_rst_n),
-    .src_peer_rst_n (hreset_n),
-    .event_pulse    (crc_error),
-    .dst_clk        (hclk),
-    .dst_rst_n      (hreset_n),
-    .dst_peer_rst_n (core_raw_rst_n),
-    .count          (crc_count)
+    .src_clk      (clk_link),
+    .src_rst_n    (core_rst_n),
+    .src_clear    (core_clear),
+    .event_pulse  (crc_error),
+    .dst_clk      (clk_bus),
+    .dst_sync_clk (hclk),
+    .dst_rst_n    (hreset_n),
+    .dst_block    (bus_core_block),
+    .count        (crc_count),
+    .dst_wake     (crc_wake)
   );
 
   // The receiver and the mux each end through frames. When both do so in the
@@ -271,16 +381,19 @@ module reg_block
   end
 
   event_crossing u_truncated (
-    .src_clk        (clk_link),
-    .src_sync_clk   (core_clk),
-    .src_rst_n      (core_rst_n),
-    .src_peer_rst_n (hreset_n),
-    .event_pulse    (truncated_event),
-    .dst_clk        (hclk),
-    .dst_rst_n      (hreset_n),
-    .dst_peer_rst_n (core_raw_rst_n),
-    .count          (truncated_count)
+    .src_clk      (clk_link),
+    .src_rst_n    (core_rst_n),
+    .src_clear    (core_clear),
+    .event_pulse  (truncated_event),
+    .dst_clk      (clk_bus),
+    .dst_sync_clk (hclk),
+    .dst_rst_n    (hreset_n),
+    .dst_block    (bus_core_block),
+    .count        (truncated_count),
+    .dst_wake     (truncated_wake)
   );
+
+  assign count_wake = |{replay_wake, overflow_wake, sent_wake, received_wake, crc_wake, truncated_wake};
 
   // counter increments, in register order
   logic [COUNTERS-1:0][4:0] increment;
@@ -403,16 +516,18 @@ module reg_block
     .WIDTH       (31),
     .RESET_VALUE (CONFIG_RESET)
   ) u_config (
-    .src_clk        (hclk),
-    .src_rst_n      (hreset_n),
-    .src_peer_rst_n (core_raw_rst_n),
-    .src_data       ({enable_q, force_on_q, replay_timeout_q, drr_quantum_q}),
-    .dst_clk        (clk_regs),
-    .dst_sync_clk   (core_clk),
-    .dst_rst_n      (core_rst_n),
-    .dst_peer_rst_n (hreset_n),
-    .dst_data       (core_config),
-    .dst_wake       (config_wake)
+    .src_clk      (hclk),
+    .src_rst_n    (hreset_n),
+    .src_clear    (bus_core_clear),
+    .src_block    (bus_core_block),
+    .src_data     ({enable_q, force_on_q, replay_timeout_q, drr_quantum_q}),
+    .dst_clk      (clk_regs),
+    .dst_sync_clk (core_clk),
+    .dst_rst_n    (core_rst_n),
+    .dst_clear    (core_clear),
+    .dst_block    (core_block),
+    .dst_data     (core_config),
+    .dst_wake     (config_wake)
   );
 
   assign enable         = core_config[30];

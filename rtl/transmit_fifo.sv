@@ -17,6 +17,7 @@ module transmit_fifo #(
   input  logic [32:0] wr_data,
   output logic [5:0]  wr_free,
   output logic        wr_blocked,
+  output logic        wr_reset_wake,
 
   input  logic        rd_clk,
   input  logic        rd_rst_n,
@@ -65,8 +66,8 @@ module transmit_fifo #(
   logic [DEPTH-1:0]      select_next;
 
   // reset handshake
-  // The write side clears its pointers when the gated link region next runs,
-  // and until then the read side sends idle words.
+  // The write side's wake opens the link region's gate so that it clears its
+  // pointers, and until then the read side sends idle words.
   crossing_reset u_wr_reset (
     .clk            (wr_sync_clk),
     .local_clk      (wr_clk),
@@ -80,7 +81,7 @@ module transmit_fifo #(
     .block          (wr_block),
     /* verilator lint_off PINCONNECTEMPTY */
     .peer_reset     (),
-    .wake           ()
+    .wake           (wr_reset_wake)
     /* verilator lint_on PINCONNECTEMPTY */
   );
 

@@ -129,3 +129,43 @@ region running, so the gate needs no new flag.
 When the change was made, no bench step cut a tunnel frame this way. Since 7252c91 a step of
 ``test=reset_sweep`` does, and it fails with the drop removed (Resets in :doc:`../doc/verification`).
 ``TX_FRAMES`` still counts a frame that was dropped.
+
+Power recovery after signoff-8
+------------------------------
+
+Signoff-8, the run of record of release 1.0, missed one target: idle standard-cell power was 19.7%
+of full load against at most 18% (:doc:`signoff8`). Its breakdown by cause
+(:doc:`power_causes`) showed that the reset handshakes do no work in idle and still hold 494 free
+flops, and the specification's Power section (Idle power after signoff-8) plans the changes below
+from it. The design review of that plan added rows 23 to 27 of :doc:`../doc/design_review`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - ``crossing_reset`` keeps one ``cleared_q`` and one ``wake`` per local clock (parameter
+       ``LOCALS``), and ``holding`` waits for all of them
+     - One half can then serve crossings whose pointers run on several gated clocks.
+     - Bench, ``make gate-dual``
+   * - One handshake pair for the four port slices (``u_slice_utmi_reset``,
+       ``u_slice_core_reset``) in place of four
+     - 81 free flops, about 0.51 mW at both loads
+     - Bench (``test=reset_sweep``), ``make gate-dual``
+   * - In the register block one pair between ``hclk`` and ``core_clk`` and one between ``hclk``
+       and ``utmi_clk`` in place of 13 pairs; ``event_crossing`` and ``handshake_sync`` take
+       ``clear`` and ``block`` from them; the ``core_clk`` half wakes the six regions
+       (``reset_wake``)
+     - 256 free flops, about 1.39 mW
+     - Bench, ``make gate-dual`` (regions gated, a case without ``reset_wake``)
+   * - The event copies (``dst_binary_q``) and stages three and four of the event synchronizers on
+       ``clk_bus``; ``u_cg_bus`` opens on a stage difference and while either ``hclk`` half
+       clears
+     - 108 free flops, about 0.36 mW
+     - Bench (``test=idle``, counters), ``make gate-dual`` (cases without each flag)
+   * - The transmit FIFO's ``core_clk`` half wakes the link region (``wr_reset_wake`` through
+       ``framer``)
+     - Design review row 23
+     - Bench (``test=reset_sweep``)

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Usage: scripts/gate_dual.sh [SOURCE_ROOT] [OUT_DIR]
 # Each unit with a clock gate of its own runs twice on one stimulus, gate working and gate held
-# open by scan_en, and every output must agree in every cycle.
+# open by scan_en, and every output must agree in every cycle. The register block's run also
+# requires its reset handshakes to end within a bound.
 set -euo pipefail
 
 source_root=${1:-.}
@@ -28,11 +29,11 @@ build gate_dual_receiver $cells "$rtl"/{istres_pkg,cdc_sync,crossing_reset,crc32
 build gate_dual_regs $cells "$rtl"/{istres_pkg,cdc_sync,crossing_reset,handshake_sync,event_crossing,reg_block,clock_gate}.sv \
   scripts/gate_dual_regs.sv
 
-# A run that prints no verdict fails as well.
+# A run that prints no verdict, or is stopped after an hour, fails as well.
 status=0
 for top in gate_dual_proxy gate_dual_receiver gate_dual_regs; do
   for seed in 1 2; do
-    "$out_dir/$top/$top" +seed=$seed > "$out_dir/$top.seed$seed.log" 2>&1 || true
+    timeout 3600 "$out_dir/$top/$top" +seed=$seed > "$out_dir/$top.seed$seed.log" 2>&1 || true
     grep '^gate-dual' "$out_dir/$top.seed$seed.log" | grep -v 'outputs differ' || true
     grep -q '^gate-dual [a-z]*: PASS' "$out_dir/$top.seed$seed.log" || status=1
   done

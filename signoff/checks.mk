@@ -10,7 +10,7 @@ FINAL_GDS ?= $(FLOW_DIR)/final.gds
 PLACE_ODB ?= $(FLOW_DIR)/2_place.odb
 
 .PHONY: own-checks own-checks-bad signoff-steps scan-flush scan-flush-bad xcheck xcheck-bad \
-        power-ratio power-ratio-bad count-topmetal2 count-topmetal2-bad \
+        power-ratio power-ratio-bad power-estimate count-topmetal2 count-topmetal2-bad \
         check-reset-domains check-reset-domains-bad clock-gates clock-gates-bad gate-dual gate-dual-bad \
         check-handoff check-handoff-bad signoff-run
 
@@ -49,19 +49,31 @@ xcheck-bad:
 	    echo "xcheck did not find utmi0_tx_valid unknown"; exit 1; fi
 	@echo "xcheck rejected the RTL without the tx_valid reset"
 
-# The proxy, receiver and register gates change no output in any cycle
+# The proxy, receiver and register gates change no output in any cycle, and the register block's
+# reset handshakes end within their bound
 gate-dual:
 	scripts/gate_dual.sh . $(OWN_DIR)/gate_dual
 
-# Without tunnel_in_reset among its flags the proxy must differ from its open-gate twin.
+# Each case must fail its unit in both seeds while the other units pass: the proxy without
+# tunnel_in_reset among its flags, the register block without bus_clear or count_wake among its
+# flags, and the register block with reset_wake undriven. The last must also miss the bound on its
+# reset handshakes, since with one model of the region gates in both copies it changes no output.
 gate-dual-bad:
-	tests/cases/gate_dual_lost_flag/make_case.sh $(OWN_DIR)/gate_dual_lost_flag/source
-	scripts/gate_dual.sh $(OWN_DIR)/gate_dual_lost_flag/source $(OWN_DIR)/gate_dual_lost_flag \
-	  > $(OWN_DIR)/gate_dual_lost_flag.txt; status=$$?; cat $(OWN_DIR)/gate_dual_lost_flag.txt; \
-	  if [ $$status -eq 0 ] || ! grep -q 'gate-dual proxy: FAIL' $(OWN_DIR)/gate_dual_lost_flag.txt \
-	    || grep -q 'gate-dual receiver: FAIL\|gate-dual regs: FAIL' $(OWN_DIR)/gate_dual_lost_flag.txt; then \
-	    echo "gate-dual did not reject exactly the proxy without its tunnel reset flag"; exit 1; fi
-	@echo "gate-dual rejected the proxy without its tunnel reset flag"
+	@failed=0; \
+	for entry in gate_dual_lost_flag:proxy gate_dual_bus_clear:regs gate_dual_count_wake:regs \
+	             gate_dual_region_reset_wake:regs:late; do \
+	  IFS=: read -r name unit reason <<< "$$entry"; echo "gate-dual-bad: $$name"; \
+	  tests/cases/$$name/make_case.sh $(OWN_DIR)/$$name/source || exit 1; \
+	  scripts/gate_dual.sh $(OWN_DIR)/$$name/source $(OWN_DIR)/$$name > $(OWN_DIR)/$$name.txt; status=$$?; \
+	  cat $(OWN_DIR)/$$name.txt; \
+	  fails=$$(grep -c "^gate-dual $$unit: FAIL" $(OWN_DIR)/$$name.txt); \
+	  others=$$(grep '^gate-dual [a-z]*: PASS' $(OWN_DIR)/$$name.txt | grep -vc "^gate-dual $$unit:"); \
+	  late=$$(grep -c "^gate-dual $$unit: .* [1-9][0-9]* over the bound" $(OWN_DIR)/$$name.txt); \
+	  if [ $$status -eq 0 ] || [ "$$fails" -ne 2 ] || [ "$$others" -ne 4 ] || { [ "$$reason" = late ] && [ "$$late" -ne 2 ]; }; then \
+	    echo "gate-dual did not reject exactly $$unit in $$name"; failed=1; \
+	  else echo "gate-dual rejected $$unit in $$name"; fi; \
+	done; \
+	exit $$failed
 
 # No flop cleared asynchronously by another clock domain's reset
 check-reset-domains:
@@ -135,6 +147,18 @@ power-ratio-bad:
 	    || ! grep -q '^power_domains: idle link_tx_clk: .* over its budget of 0.5 mW' $(OWN_DIR)/power_budget_tight.txt; then \
 	    echo "power-ratio did not reject exactly link_tx_clk in idle"; exit 1; fi
 	@echo "power-ratio rejected link_tx_clk over its tight idle budget"
+
+# Idle against full load on the global-route database, with the flow's
+# parasitics estimate, to judge a change before detailed routing. It is held
+# to 17%, a point under the target, for what extraction may add.
+$(OWN_DIR)/4_grt.v: $(FLOW_DIR)/4_grt.odb scripts/scan_flush.tcl
+	@mkdir -p $(@D)
+	SCAN_DB=$(FLOW_DIR)/4_grt.odb SCAN_NETLIST=$@ openroad -no_init -exit scripts/scan_flush.tcl > $(OWN_DIR)/4_grt_netlist.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/4_grt_netlist.log; exit 1; }
+
+power-estimate: $(OWN_DIR)/4_grt.v
+	$(PYTHON_EXE) scripts/power_ratio.py --netlist $(OWN_DIR)/4_grt.v --odb $(FLOW_DIR)/4_grt.odb \
+	  --estimate global_routing --limit 17 --threads $(NUM_THREADS) --out $(OWN_DIR)/power_estimate
 
 # Hand-off views read back as the chip reads them
 HANDOFF_FLOORPLAN ?= $(FLOW_DIR)/1_floorplan.odb

@@ -92,14 +92,14 @@ reason = "raw resets are asserted asynchronously and released through the two-st
 [[crossing]]
 scheme = "reset"
 from = ["hreset_n"]
-to = ["u_reg_block.*.u_src_reset.u_level_sync.sync_stage*"]
+to = ["u_reg_block.u_core_reset.u_level_sync.sync_stage*", "u_reg_block.u_utmi_reset.u_level_sync.sync_stage*"]
 modes = ["func"]
-reason = "hreset_n is released in step with hclk, so it resets the AHB-Lite slave and the hclk halves of the register crossings directly; the core_clk and utmi_clk halves take it as a level through a two-stage synchronizer, which synthesis shares between the halves of one clock"
+reason = "hreset_n is released in step with hclk, so it resets the AHB-Lite slave and the hclk halves of the register crossings directly; the core_clk and utmi_clk halves of the register block's two shared handshake pairs take it as a level through a two-stage synchronizer each"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*_reset.clearing", "*_reset.holding"]
-reason = "reset handshake flags of every crossing half (crossing_reset, one pair per port slice for its ingress, notice and slot-free FIFOs): clearing is set by the half's own reset and holding rises once the half has cleared its pointers for the other side; each goes into a four-stage synchronizer of the other half"
+reason = "reset handshake flags of every crossing half (crossing_reset, one pair for each pair of clocks: the four port slices' FIFOs, hclk with core_clk and with utmi_clk in the register block, the transmit and the receive FIFO): clearing is set by the half's own reset and holding rises once the half has cleared its pointers on every local clock for the other side; each goes into a four-stage synchronizer of the other half"
 
 # Ports that the design ties or leaves unread
 
@@ -123,6 +123,11 @@ reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and no regist
 # chip's assumed TopMetal2 straps with the block's TopMetal1 supply straps.
 [power]
 mode = "func"
+# Full load is the workload run's sustained window, which the run prints as
+# figures; the bring-up and the quiet link around it are left out.
+workload = "test=workload"
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"
 sources.VDD = [
     ["TopMetal1", 2420.88, 75.00],
     ["TopMetal1", 2420.88, 225.00],

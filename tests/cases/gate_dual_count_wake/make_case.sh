@@ -1,0 +1,14 @@
+#!/usr/bin/env bash
+# Usage: tests/cases/gate_dual_count_wake/make_case.sh OUT_DIR
+# Copies the RTL without count_wake among the flags of the register block's gate.
+set -euo pipefail
+
+out_dir=$1
+rm -rf "$out_dir"
+mkdir -p "$out_dir"
+cp -r rtl design.json "$out_dir/"
+sed -i '/assign bus_flags =/s/ | count_wake//' "$out_dir/rtl/reg_block.sv"
+if cmp -s rtl/reg_block.sv "$out_dir/rtl/reg_block.sv"; then
+  echo "make_case: count_wake was not found among the flags of reg_block.sv"
+  exit 1
+fi
