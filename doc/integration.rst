@@ -210,16 +210,22 @@ Metal5. Each UTMI port's pins form one group on the south edge, in the PHY order
 ``constraints/utmi_pin_order.txt``, west to east, port 0 westmost. The chip routes nothing over the
 block on Metal1 to Metal5.
 
+The GDS carries no metal fill. The standard-cell rows are filled with the kit's plain fill cells,
+but no fill shapes are drawn on the metal and TopMetal layers, and the sign-off DRC did not check
+density. Metal fill and the density rules are therefore left to the chip, which fills the block's
+area together with the rest of the die and checks density over the whole chip.
+
 Power
 -----
 
-On signoff-8 the sign-off power check reads 38.05 mW for the bench's sustained workload at the
-typical corner. The project's own breakdown of the same run (``make power-ratio``, the final
-netlist with the flow's typical SPEF) gives 53.335 mW of standard cells and 3.222 mW of SRAM at
-full load, and 10.481 mW and 0.003 mW in the bench's idle run. The two methods differ in how they
-annotate activity, and the cause of the difference was not looked into, so the chip's supply
-budget should take the larger figure. The budget by clock domain is in :doc:`plan` (Power) and the
-measured breakdown in :doc:`../runs/signoff8`.
+The chip should budget 56.6 mW for the block under sustained load: 53.3 mW of standard cells and
+3.2 mW of SRAM at the typical corner (1.20 V, 25 C), from the bench's sustained workload window with
+the extracted parasitics of the final layout (signoff-8, ``make power-ratio``). With the same
+activity the fast corner draws 68.4 mW, which is the figure for sizing the supply. Idle, with every
+tunnel idle and the links up, is 10.5 mW of standard cells. The sign-off power check of signoff-8
+read 38.05 mW because it averaged the whole workload run, bring-up and quiet link included, and
+not its load window (:doc:`../runs/power_causes`). The budget by clock domain is in :doc:`plan`
+(Power).
 
 The supply pins are the TopMetal1 straps, which run over the whole block at a 65.6 um pitch. The
 chip joins them from TopMetal2 with vias along each strap. The block draws no TopMetal2, so the
@@ -309,7 +315,9 @@ and opens every clock gate. With ``scan_en`` at 0 one capture cycle runs in the 
 The ``shift`` constraints of the hand-off time the chains at the test clock. Because one test
 clock reaches every sink of the five trees, the trees are built to one insertion window, and the
 skew of ``test_clk`` across the domains is reported with the other clocks. In functional use,
-``test_mode`` and ``scan_en`` must be tied to 0 and ``scan_in`` may be left at any level.
+``test_mode`` and ``scan_en`` must be tied to 0 and ``scan_in`` may be left at any level. After a
+scan test every register, the reset handshakes' flags included, holds scan data, so the chip applies
+all five resets as at power-up before it returns to ``func``.
 
 Through port
 ------------

@@ -435,7 +435,7 @@ Gates in the other domains
          (``dst_binary_q``), the ``clk_bus`` flags of the two ``hclk`` handshake halves
        - the data phase of an AHB transfer, a status level that differs from its copy, a count
          from an event crossing, a difference between stages of an event synchronizer, a clear
-         that an ``hclk`` handshake half owes, and one more cycle after the last of these
+         of either ``hclk`` handshake half, and one more cycle after the last of these
        - address-phase registers and ``hrdata``, the first two stages of every synchronizer, the
          two ``hclk`` handshake halves and the configuration handshake's source side
 
@@ -812,9 +812,11 @@ Gate wakes
   region and the register region (``reset_wake``). The per-crossing halves had no wake, and a
   source counter was cleared only when its region next ran for another reason. The transmit FIFO's
   ``core_clk`` half now wakes the link region as well, so a ``link_tx_rst_n`` in idle no longer
-  leaves ``free_words`` at 0 until a tunnel asks to send. ``u_cg_bus`` also opens on the
-  ``clk_bus`` wake of each ``hclk`` half, so that ``dst_binary_q`` clears under a block, and on a
-  difference between stages of an event synchronizer. After scan shift, ``cleared_q`` and the
+  leaves ``free_words`` at 0 until a tunnel asks to send. ``u_cg_bus`` also stays open
+  while either ``hclk`` half clears, so that ``dst_binary_q`` clears under a block on the same edge
+  as on a free clock, and it opens on a difference between stages of an event synchronizer. Both
+  flags are functions of registers, so the gated copies pass exactly the edges that a free clock
+  would. After scan shift, ``cleared_q`` and the
   later synchronizer stages hold scan data, so the chip applies every reset before ``func``, as it
   must for every other register.
 

@@ -63,8 +63,14 @@ if {$violations == 0} {
 } else {
     puts "route: antenna rounds skipped, the route has $violations router violations"
 }
+# Nets still over the ratio after three rounds go on to the ECO rounds,
+# which repair antennas after each of their routes, and sign-off reads the
+# database after the last of them.
 set antenna_nets [check_antennas -report_file $report_dir/4_route_antenna.rpt]
 puts "route: $antenna_nets nets over the antenna ratio"
+if {$antenna_nets > 0} {
+    puts "route: the ECO rounds repair the $antenna_nets antenna nets left here"
+}
 puts "route: $violations router violations"
 
 write_db $build_dir/4_route.odb

@@ -69,7 +69,7 @@ phase flags, and that of ``utmi_clk`` the source counters of the overflow crossi
 The leaf levels are the largest group, 3.9 mW over the five clocks. They serve the free registers
 and go with them, so they are not a cause of their own: a register that moves behind a gate takes
 its tree share with it. Among the registers, the reset handshakes are the one group that does no
-work in idle. There are 37 ``crossing_reset`` halves with 494 flops, 1.67 mW of their own and
+work in idle. There are 38 ``crossing_reset`` halves (19 pairs) with 494 flops, 1.67 mW of their own and
 1.40 mW of tree share. Thirteen pairs are in the register block, one per event crossing and one for
 the configuration handshake, and four are in the port slices. Per half the figures are:
 
@@ -104,3 +104,70 @@ specification uses these figures is in its Power section (Idle power after signo
 
 Not done: the breakdown was not repeated on another run, and the tree share is an even split of
 each buffer among its sinks, not a measurement.
+
+Sign-off's power figure against the own breakdown
+-------------------------------------------------
+
+On signoff-8 the sign-off power check gave 38.05 mW for the workload and ``make power-ratio`` gave
+53.335 mW of standard cells and 3.222 mW of SRAM, 56.558 mW in all. We read the check's own
+report and help, and changed one input at a time in OpenROAD sessions on signoff-8's final
+database, starting from the own check's settings (which gave 56.558 mW again). We did not run the
+sign-off command for this.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Sign-off power check
+     - ``make power-ratio``
+   * - Activity
+     - Verilator on the final netlist, its own toggle count, whole ``test=workload`` run, 0 to
+       104,961 ns
+     - Verilator on the final netlist, SAIF, the run's load window, 28,241 to 87,021 ns
+   * - Corner and parasitics
+     - typical, the extracted typical SPEF
+     - typical, the same SPEF (equal apart from its date line)
+   * - Standard-cell Liberty
+     - the flow platform's copy (revision 0.1.3)
+     - the kit's copy (revision 0.1.4), which the flow uses
+   * - Clocks in the power session
+     - none defined, so clock nets take their real slews
+     - ``func.sdc``, ideal clocks
+   * - What the figure holds
+     - standard cells and SRAM together (SRAM 1.324 mW)
+     - standard cells, with SRAM apart
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step from the own figure to sign-off's
+     - Total (mW)
+     - Standard cells (mW)
+     - SRAM (mW)
+   * - load window to the whole run
+     - -17.829
+     - -15.926
+     - -1.903
+   * - kit Liberty to the platform's copy
+     - -0.325
+     - -0.325
+     - 0
+   * - ideal clocks to no clocks
+     - -0.365
+     - -0.365
+     - 0
+   * - left over
+     - +0.011
+     - +0.006
+     - +0.005
+
+The activity itself agrees: of 276,022 pins, 213,781 match within 1% and 61,423 differ by one
+toggle over the whole run. Nearly all of the difference is the averaging span. The whole run
+includes about 44% of bring-up and quiet link, which draws 16.0 mW on average. The other two
+steps differ by under 0.7 mW together. In the load window the fast corner gives 68.35 mW and the
+slow corner 46.73 mW with the same activity.
+
+The sign-off configuration now names the workload's load window for the power check
+(``[power]`` ``from_ns`` and ``to_ns`` from the run's ``load_from_ns`` and ``load_to_ns``
+figures), so that its figure and the own breakdown describe the same sustained load. The static
+IR drop check takes the same, higher power.

@@ -162,6 +162,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--odb", default="")
     parser.add_argument("--spef", default="")
+    parser.add_argument("--estimate", choices=("global_routing", "placement"),
+                        help="estimate parasitics on --odb instead of reading a SPEF")
     parser.add_argument("--out", default="build/own_checks/power_ratio")
     parser.add_argument("--limit", type=float, default=float(os.environ.get("POWER_RATIO_LIMIT", "18")))
     parser.add_argument("--threads", type=int, default=4)
@@ -172,6 +174,9 @@ def main():
     for path in (arguments.netlist, arguments.odb, arguments.spef):
         if path and not os.path.exists(path):
             fail(f"no {path}")
+    if arguments.estimate and (arguments.spef or not arguments.odb):
+        fail("--estimate needs --odb and no --spef")
+    os.environ["POWER_ESTIMATE"] = arguments.estimate or ""
     period_ns = json.load(open(os.path.join(ROOT, "design.json")))["clocks"][0]["period_ns"]
 
     binary = build(arguments.netlist, arguments.out, arguments.threads)
@@ -192,8 +197,9 @@ def main():
         results = dict(zip(RUNS, pool.map(lambda run: power(run, saif_files[run], arguments), RUNS)))
 
     # Standard cells are every group but the macros and pads.
+    kind = f"{arguments.estimate} estimate" if arguments.estimate else "extracted"
     print(f"power_ratio: {arguments.netlist}, typical corner, "
-          f"{'with' if results['idle']['parasitics'] else 'without'} parasitics")
+          f"{kind + ' parasitics' if results['idle']['parasitics'] else 'without parasitics'}")
     print(f"{'run':<9} {'window ns':>19} {'annotated':>9} {'sequential':>10} {'combinat.':>10} "
           f"{'clock':>8} {'macro':>8} {'std cells':>9}  mW")
     for run in RUNS:

@@ -23,8 +23,24 @@ if {$::env(POWER_ODB) ne ""} {
 set ::env(SIGNOFF_MODE) func
 read_sdc constraints/func.sdc
 
+# Parasitics: the extracted SPEF, or at the clock tree and global route
+# stages the flow's estimate from the guides, with the typical corner's
+# capacitance unscaled
 if {$::env(POWER_SPEF) ne ""} {
     read_spef $::env(POWER_SPEF)
+} elseif {[info exists ::env(POWER_ESTIMATE)] && $::env(POWER_ESTIMATE) ne ""} {
+    foreach {layer resistance capacitance} {Metal1 8.546e-03 1e-10 Metal2 2.535e-03 1.691e-04
+        Metal3 1.543e-03 1.828e-04 Metal4 6.314e-04 1.665e-04 Metal5 6.841e-04 8.574e-05} {
+        set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -via $via -resistance 2.0e-02
+    }
+    set_layer_rc -via TopVia1 -resistance 4.0e-03
+    set_wire_rc -signal -resistance 2.073e-03 -capacitance 1.731e-04
+    set_wire_rc -clock -resistance 2.486e-03 -capacitance 1.448e-04
+    estimate_parasitics -$::env(POWER_ESTIMATE)
+    puts "power_ratio: note: parasitics estimated from $::env(POWER_ESTIMATE)"
 } else {
     puts "power_ratio: note: no parasitics, pin loads only"
 }

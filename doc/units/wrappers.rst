@@ -164,8 +164,8 @@ Shared halves
   tunnel ``i``, which also covers a clear owed to the notice FIFO's write pointers. ``peer_reset`` of
   the two halves gives ``tunnel_in_reset`` and ``proxy_in_reset`` of all four ports. The register
   block's ``core_clk`` half gives its six wakes as ``reset_wake`` to the four tunnels, the link
-  region and the register region, and each ``hclk`` half's wake for ``clk_bus`` opens
-  ``u_cg_bus``.
+  region and the register region. ``u_cg_bus`` stays open while either ``hclk`` half clears, so
+  the ``clk_bus`` flags of those halves follow their ``clear`` as on a free clock.
 
   Take ``hreset_n`` alone, with the core idle and every regional gate shut. ``u_core_reset`` sees
   the raw reset two ``core_clk`` edges later and raises ``clear``, which holds the event counters
