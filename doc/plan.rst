@@ -514,9 +514,10 @@ Budget
 ~~~~~~
 
 Each domain has a budget for idle and for full load, in mW of standard-cell power at the typical
-corner. The idle budgets add up to 11.9 mW, or 17.7% of the estimated full load. ``make
-power-ratio`` checks every domain against ``scripts/power_budget.toml``, which holds the two budget
-columns below, and fails on any figure over its budget.
+corner. The table below is the budget that was set after signoff-5, whose idle budgets add up to
+11.9 mW, or 17.7% of the estimated full load. ``make power-ratio`` checks every domain against
+``scripts/power_budget.toml`` and fails on any figure over its budget. Since the shared reset
+handshakes that file holds the budget of Idle power after signoff-8, below.
 
 .. list-table::
    :header-rows: 1
@@ -822,6 +823,68 @@ Gate wakes
 
   The register block's gate gets about 110 more sinks and the free ``hclk`` tree fewer. ``hclk``
   insertion was 2.670 ns on signoff-8 against 2.7, so the clock tree stage must show it again.
+
+Budget after the change
+  The changes move power between domains, so the budget is set again from the global-route
+  estimate of the changed design (:doc:`../runs/power_recovery`). The ``core_clk`` trunk keeps its
+  trunk, branches and pointer synchronizers and stays above its old allocation of 3.4 mW, while
+  every other free domain comes well under its own. The idle budgets now add up to 10.13 mW against
+  11.88 before. Full-load budgets stay as they were but for the ``core_clk`` trunk.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Domain
+       - Idle, signoff-8
+       - Idle, estimate at global route
+       - Idle, budget
+       - Full, estimate at global route
+       - Full, budget
+     * - ``core_clk`` trunk and free flops
+       - 4.714
+       - 4.088
+       - 4.3
+       - 3.978
+       - 4.2
+     * - ``core_clk`` regions, each
+       - 0.001 to 0.006
+       - 0.001 to 0.006
+       - 0.02
+       - 2.39 to 12.20
+       - 7.0, link 14.5, regs 2.8
+     * - ``utmi_clk``
+       - 2.156
+       - 2.005
+       - 2.3
+       - 9.595
+       - 15.3
+     * - ``link_rx_clk``
+       - 1.254
+       - 1.199
+       - 1.5
+       - 3.413
+       - 5.6
+     * - ``link_tx_clk``
+       - 1.070
+       - 1.100
+       - 1.3
+       - 1.357
+       - 3.0
+     * - ``hclk``
+       - 1.268
+       - 0.500
+       - 0.6
+       - 0.599
+       - 0.8
+     * - total
+       - 10.482
+       - 8.911
+       - 10.13
+       - 53.131
+       -
+
+  The next lever on the ``core_clk`` trunk is the split of the pointer synchronizers (Candidates
+  left out, above).
 
 Row gates on the transmit and notice FIFOs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

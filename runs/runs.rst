@@ -393,3 +393,13 @@ Area is standard-cell area without fill. Each row names the record that explains
      - clean (routing, antenna, lvs, drc)
      - 1,627,900 (sign-off's cell area)
      - :doc:`signoff8`
+   * - power-9, the shared reset handshakes and the wider register-block gate (5f7a717 but for one
+       register-block gate flag), clock tree and global route at 6 threads
+     - global route; power estimate 16.8% (signoff-8's global route by the same estimate 19.6%)
+     - -0.034 (estimate)
+     - -0.066
+     - met (estimate)
+     - 0
+     - not routed
+     - 2,051,052 at synthesis (57,274 cells)
+     - :doc:`power_recovery`
