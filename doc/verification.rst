@@ -652,5 +652,13 @@ as a retry limit. ``link_tx_clk`` is stopped over core resets only, and ``core_c
 ``utmi_rst_n``, ``link_rx_rst_n`` and ``link_tx_rst_n`` only. While a clock is stopped the bench checks nothing at that domain's ports, and with
 ``link_rx_clk`` stopped ``pcs_rx_locked`` stays high, where a real PCS would probably drop it. Over
 a ``link_rx_clk`` stop with ``link_rx_rst_n``, ``RX_FRAMES`` is held only to a range, so a frame
-lost inside the far end's relaxed window after the aligner had locked would not be seen there. Line and branch
+lost inside the far end's relaxed window after the aligner had locked would not be seen there.
+
+No step checks the cycle in which a crossing carries its first word after a reset handshake, so a
+block that ends one cycle early (``request_q`` of the slices' shared half stuck at 0) or a
+configuration copy started while its block is up (``src_block`` of ``u_config`` stuck at 0)
+survives as a mutant (:doc:`../runs/mutants`). No step holds every gate shut over
+``link_tx_rst_n`` and then reads ``free_words`` without traffic, so the link region's wake from the
+transmit FIFO's half is seen only through the traffic that follows. The register block's handshakes
+with every region shut are bounded by ``make gate-dual``, not by the bench. Line and branch
 coverage are in :doc:`coverage`.

@@ -4,6 +4,31 @@ Mutation runs
 Current run
 -----------
 
+At commit 2e894be, with the shared reset handshakes and the wider register-block gate, the CI
+trial's ``check-function`` (``--only lock,design,bench,coverage,mutants -j 4``) caught 26 of 30
+general mutants and 17 of 20 in control logic, with coverage at 99.33% of lines and 98.98% of
+branches. The mutants took 658 s beside a sign-off run. The change redrew the mutants of the edited
+files, and two new general survivors came with it:
+
+.. code-block:: text
+
+   note: survivor 24 (all): rtl/crossing_reset.sv:75: u_slice_core_reset.request_q stuck at 0
+   note: survivor 28 (all): rtl/handshake_sync.sv:37: u_reg_block.u_config.src_block stuck at 0 in '~src_block', in the logic of u_reg_block.u_config.idle
+
+``request_q`` holds the block one cycle after the request falls, so that registered outputs are
+computed once from settled pointers. With it stuck at 0 the slices' FIFOs unblock a cycle earlier,
+which the bench does not see. ``src_block`` keeps the configuration's source from starting a copy
+while the other side is in reset; the copy is cleared by the same handshake, so the bench sees no
+difference either. Both want a bench step that checks the exact cycle of the first word after a
+reset, and the bench is locked for this change, so they stay survivors here. The other five
+survivors are those below (``clock_gate.sv``, ``tunnel.sv:362``, ``port_proxy.sv:494``,
+``tunnel_transmit.sv:443``, ``ingress_packer.sv:129``). One intermediate draw, before the
+register-block gate was opened for a whole clear, also left the inverted ``wake`` of
+``u_bus_utmi_reset`` as a control survivor, since a gate that opens too often changes no output.
+
+Earlier runs
+------------
+
 At commit 209cbb8, ``signoff run signoff/istres_utr.toml --only lock,design,bench,mutants -j 3
 --out build/s_mut`` caught 27 of 30 general mutants and 17 of 20 in control logic, against bars of
 26 and 14. The mutants took 809 s and the bench 319 s, build included, on a machine shared with

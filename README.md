@@ -102,15 +102,28 @@ The test command is
 It runs the sign-off command on the design description, the testbench, code coverage and the
 mutants, the clock gate probes and the gate-dual check with their bad cases, then synthesis,
 floorplan and placement, the early sign-off on the placed database, and the floorplan check with
-its bad case. It prints one line `N passed, N failed, N listed misses`. A step that fails under a
-row of its own name in `signoff/pending` is a listed miss, printed with the row's reason, and does
-not fail CI. A trial on a fresh clone of 7f9b98f with `CI=true` and an empty home folder printed `10 passed,
-0 failed, 0 listed misses` in 67 minutes at low priority; the commits after it change only records and documents. `make signoff` rebuilds everything
-to GDS and runs every check of the sign-off command in both modes beside the project's own checks
-(`NUM_THREADS=11` fills 15 cores; `RECORD=1` writes `runs/signoff.csv`). It took 4 hours 10 minutes on signoff-8. `make clock-report` and `make trunk-record` give the clock trees and the trunk as built, and `make handoff` writes the integrator's views to `build/handoff/` (about 5 minutes from
-the final database), `make check-handoff` reads them back as the chip would, and `make model`
-runs the protocol models (outside CI). Stages are redone only when the content of their inputs
-changes. Thread counts are pinned by `NUM_THREADS` (8 by default).
+its bad case. The steps run in four lanes side by side (the function checks, the clock gate probes
+with gate-dual, the probes' bad case, and the flow), and each step's output is printed in order at
+the end with one line `N passed, N failed, N listed misses`. A step that fails under a row of its
+own name in `signoff/pending` is a listed miss, printed with the row's reason, and does not fail
+CI. A trial on a fresh clone of 2e894be with `CI=true` and an empty home folder printed `10 passed,
+0 failed, 0 listed misses` in 30 minutes at low priority, beside a sign-off run on the same
+machine; the commits after it change only records, documents and the power budget.
+
+`make signoff` rebuilds everything to GDS and runs every check of the sign-off command in both
+modes beside the project's own checks (`NUM_THREADS=11` fills 15 cores; `RECORD=1` writes
+`runs/signoff.csv`). It took 4 hours 10 minutes on signoff-8. `make power-estimate` gives the idle
+power ratio on the global-route database with estimated parasitics, to judge a change before
+detailed routing. `make clock-report` and `make trunk-record` give the clock trees and the trunk as
+built, `make handoff` writes the integrator's views to `build/handoff/` (about 5 minutes from the
+final database), `make check-handoff` reads them back as the chip would, and `make model` runs the
+protocol models (outside CI). Stages are redone only when the content of their inputs changes.
+
+Thread counts are pinned by `NUM_THREADS` (8 by default), because placement, the clock trees and
+the router give other results at another count. Runs repeat exactly only on one machine: a rebuild
+of 19507ad on a second machine of the same kind at the same thread count met the same figures
+within the record's tolerance (SIGNOFF PASS, setup +0.219 ns, hold +0.059 ns, idle power 19.7%), but
+its router and ECO rounds took other steps.
 
 ## Tools
 
