@@ -5,6 +5,15 @@ One row per run that decided something. Slack is at the slow corner (``slow_1p08
 derates and the SDC's uncertainty, functional mode, before the clock tree with ideal clocks.
 Area is standard-cell area without fill. Each row names the record that explains it.
 
+A run repeats exactly only on the same machine at the same thread count. A rebuild of 19507ad
+(``make signoff NUM_THREADS=11``, 150 minutes) on a second machine of the same kind met signoff-8's
+figures within the record's tolerance (SIGNOFF PASS with 30 checks, setup +0.219 ns, hold +0.059
+ns, idle power 19.7%, ``test_clk`` skew in ``shift`` 0.557 ns, gate spread 99 ps), but its router
+went 33,559, 9,665, 7,999, 140, 4, 3, 3, 0 violations, it left one antenna net after the route
+stage's three antenna rounds, which the ECO shift round cleared, and its ECO func round buffered no
+macro output where signoff-8 buffered six. The route stage now says how many antenna nets it leaves
+to the ECO rounds, which repair antennas after each of their routes.
+
 .. list-table::
    :header-rows: 1
 
