@@ -2,16 +2,17 @@ Power recovery: the shared reset handshakes at global route
 ===========================================================
 
 The change planned in the specification (Power, Idle power after signoff-8) was judged on a trial
-database before any detailed route. The trial, power-9, ran synthesis, floorplan and placement at
-8 threads and the clock tree and global route at 6 threads (``make power-estimate NUM_THREADS=6``,
-which redid both stages because the thread count is one of their settings). Its RTL is that of
-5f7a717 with one difference: the register-block gate still opened for a handshake clear through the
-``hclk`` halves' registered wakes, one edge later than the final RTL, which opens it for the whole
-clear. That moves three flops and no tree.
+database before any detailed route. The trial, power-9, has the RTL of 5f7a717. It ran synthesis,
+floorplan and placement at 8 threads and the clock tree and global route at 6 threads (``make
+power-estimate NUM_THREADS=6``). An earlier trial on the RTL before the last register-block gate
+flag (the gate then opened for a handshake clear one edge late, through registered wakes) reached
+the clock tree stage and is compared below.
 
-Synthesis gave 57,274 cells and 15,431 flops, 328 fewer than signoff-8, and the floorplan 56.17%.
-Placement met every clock (``core_clk`` +0.013 ns), and global route left no overflow, with
-``core_clk`` at -0.034 ns at the slow corner on the estimate, against -0.007 ns on signoff-8.
+Synthesis gave 57,177 cells and 15,429 flops, 330 fewer than signoff-8, and the floorplan 56.16%.
+Placement ended at -0.012 ns on ``core_clk`` (within 5% of the period), and global route left no
+overflow, with ``core_clk`` at -0.034 ns at the slow corner on the estimate, against -0.007 ns on
+signoff-8. Signoff-9, the run that followed from a clean checkout at 11 threads, gave the same
+placement, clock tree and global route figures to the last digit.
 
 Power estimate
 --------------
@@ -114,8 +115,10 @@ clock far from its gate (the event counters and the shared half's ``cleared_q`` 
 signoff-8 the tree stage read 0.689 ns over all sinks and the routed database 0.556 ns, so the
 routed run must show whether ``core_clk`` stays within 0.6 ns.
 
-A first clock tree at 8 threads on the same placement gave ``core_clk`` 0.587 ns and all sinks
-0.836 ns, so these figures move with the thread count as much as with the design.
+The earlier trial, on its own placement, gave ``core_clk`` 0.587 ns and all sinks 0.836 ns at this
+stage. A tree built on power-9's placement with the target at 2.5 ns in place of 2.35 ns (by hand,
+not in the flow) gave ``core_clk`` 2.326 to 2.684 ns (skew 0.358) and all sinks 2.165 to 2.841 ns
+(0.677), with 316 root pads, close to signoff-8's tree stage.
 
 Not done: no detailed route on power-9; the clock report on the global-route databases ran on
 placement parasitics, which put signoff-8's ``core_clk`` at 3.108 ns, far from its routed 2.649 ns,

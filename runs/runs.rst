@@ -402,13 +402,13 @@ to the ECO rounds, which repair antennas after each of their routes.
      - clean (routing, antenna, lvs, drc)
      - 1,627,900 (sign-off's cell area)
      - :doc:`signoff8`
-   * - power-9, the shared reset handshakes and the wider register-block gate (5f7a717 but for one
-       register-block gate flag), clock tree and global route at 6 threads
+   * - power-9, the shared reset handshakes and the wider register-block gate (RTL of 5f7a717),
+       clock tree and global route at 6 threads
      - global route; power estimate 16.8% (signoff-8's global route by the same estimate 19.6%)
      - -0.034 (estimate)
      - -0.066
      - met (estimate)
      - 0
      - not routed
-     - 2,051,052 at synthesis (57,274 cells)
+     - 2,050,593 at synthesis (57,177 cells)
      - :doc:`power_recovery`
