@@ -346,16 +346,27 @@ gives in its library comment. Inputs are timed with a ``sg13g2_buf_4`` driver an
 Open items
 ----------
 
-The sign-off command passed the run of record, signoff-8 (:doc:`../runs/signoff8`), in both modes
-at every corner and with the release bars. One target that the command does not measure is
-missed, and it is in ``signoff/pending``:
+The hand-off views are those of release 1.0. The sign-off command passed its run of record,
+signoff-8 (:doc:`../runs/signoff8`), in both modes at every corner and with the release bars. One
+target that the command does not measure is missed in it, and the change that meets it has not
+passed sign-off yet. Each item is in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - idle power
+   * - idle power, release 1.0
      - 19.7% of full load against 18% (idle 10.481 mW, full load 53.335 mW of standard cells at the
-       typical corner, SRAMs 0.003 and 3.222 mW apart); the ``core_clk`` trunk (4.714 against 3.4
-       mW) and ``hclk`` (1.268 against 0.75 mW) are over their idle budgets
+       typical corner, SRAMs 0.003 and 3.222 mW apart)
+   * - idle power, main
+     - 16.8% on signoff-9 (idle 8.766 of 52.137 mW), with the reset handshakes shared per pair of
+       clocks (:doc:`../runs/signoff9`)
+   * - setup slack, main
+     - signoff-9 misses setup by 1.986 ns on 87 endpoints behind the slices' shared reset half
+   * - clock pin slew, main
+     - signoff-9 has one clock pin at 154 ps against 150 ps at typical
+
+Views with the power recovery will come with release 1.1, from a run of record that passes every
+item above. The views of release 1.0 do not carry it: their interfaces and timing budgets are the
+same, but the idle figure is 1.0's.

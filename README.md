@@ -4,7 +4,7 @@ istres-utr is the USB 2.0 tunnel router of a zonal SerDes bridge. It carries fou
 ports (UTMI+, 60 MHz) across the bridge's 32-bit, 100 MHz serial link to a far zone, with
 per-tunnel sequence numbers, go-back-N replay, credits and prefetched IN data, and it forwards
 frames for other zones between the link and a through port. It is one flat block on IHP SG13G2:
-57,607 cells after synthesis, eight SRAM macros, a 115 MHz core clock on a planned trunk with six
+57,607 cells after synthesis in release 1.0, eight SRAM macros, a 115 MHz core clock on a planned trunk with six
 regional clock gates, five asynchronous clocks, and two modes (`func` and scan `shift`).
 
 ![routed layout](runs/pictures/signoff8.png)
@@ -14,19 +14,22 @@ tunnel slices with their two-port prefetch macros on top and single-port retrans
 the trunk channel between the slice columns, the link unit in the east and the proxies along the
 south edge.
 
-**Status: SIGNOFF PASS from the sign-off command; one own target missed.** The run of record is
-signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)): `make signoff NUM_THREADS=11 RECORD=1` from a
-clean checkout of 9c07782 with an empty build folder, uninterrupted, 4 hours 10 minutes from
-synthesis to the last own check. The sign-off command passed all 28 of its checks in both modes
-at every corner (routing, DRC, LVS, antenna, parasitics, slack, electrical, clocks, crossings,
-bench, gate-level simulation, equivalence, coverage, mutants, IR drop, power and the rest), and
-`signoff run --release` on the same build passed with the release bars. Every own check passed
-except the idle power ratio: idle standard-cell power is 19.7% of full load against 18%, missed on
-three different attempts (signoff-5, -6c and -7) and listed in [signoff/pending](signoff/pending).
-The `test_clk` skew in `shift`, missed on signoff-7 with three trunk nets open, is met (0.556 ns
-against 0.6). So the block is not signed off at every target of its specification. The RTL changed
-after freeze as listed in [runs/rtl_changes.rst](runs/rtl_changes.rst); the outline is frozen at
-2489.76 x 1659.84 um. The runs are in [runs/runs.rst](runs/runs.rst).
+**Status: release 1.0 is signed off by the sign-off command with one own target missed; main
+carries the power recovery that meets it, not yet signed off.** The run of record of release 1.0
+is signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)): `make signoff NUM_THREADS=11 RECORD=1` from
+a clean checkout of 9c07782 with an empty build folder, uninterrupted, 4 hours 10 minutes. The
+sign-off command passed all 28 of its checks in both modes at every corner, and `signoff run
+--release` on the same build passed with the release bars. Every own check passed except the idle
+power ratio, 19.7% of full load against 18%.
+
+Since then main shares one reset handshake pair between all crossings of one pair of clocks and
+puts more of the register block behind its gate ([runs/rtl_changes.rst](runs/rtl_changes.rst),
+the specification's Power section). Signoff-9 ([runs/signoff9.rst](runs/signoff9.rst)), the full
+run of 2e894be, measured idle power at 16.8% of full load on its final layout, but the sign-off
+command failed it on setup slack (-1.986 ns on 87 endpoints behind the slices' shared reset half,
+after the ECO rounds' repairs) and on one clock pin's slew (154 ps against 150). These and the
+power ratio are listed in [signoff/pending](signoff/pending). The outline is frozen at 2489.76 x
+1659.84 um. The runs are in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
@@ -58,7 +61,7 @@ Figures are from signoff-8 (9c07782), the run of record, except where a row name
 | Scan shift through every chain, final netlist | every flop on a chain, flushed | passed, 15,759 flops on 10 chains (`make scan-flush`) | signoff-8, 9c07782 |
 | TopMetal2 shapes in the GDS | none | none (`make count-topmetal2`) | signoff-8, 9c07782 |
 | Hand-off views read back | pins, directions, sides, SDC objects and port timing agree | the views agree; model arcs within 4.6 ps of the routed netlist, worst budget slack +0.619 ns setup and +0.141 ns hold (`make check-handoff`) | signoff-8, 9c07782 |
-| Idle standard-cell power | at most 18% of full load | 19.7% (best of the attempts 19.4% on signoff-6c; idle 10.481 mW, full load 53.335 mW of standard cells, typical corner, flow's SPEF, bench idle run and sustained workload; SRAM 0.003 and 3.222 mW apart) (not met); over the per-domain budget: `core_clk` trunk 4.714 mW idle against 3.4, `hclk` 1.268 against 0.75 | signoff-8, 9c07782 |
+| Idle standard-cell power | at most 18% of full load | release 1.0: 19.7% (idle 10.481 mW, full load 53.335 mW of standard cells, typical corner, flow's SPEF, bench idle run and sustained workload; SRAM 0.003 and 3.222 mW apart) (not met). Main: 16.8% on signoff-9 (idle 8.766 of 52.137 mW), a run that failed sign-off on slack and clocks | signoff-8, 9c07782; signoff-9, 2e894be |
 | Static IR drop | at most 3% per rail | 0.053% VDD, 0.055% VSS (sign-off ir) from the TopMetal2 feed points (407 VDD and 380 VSS points) | signoff-8, 9c07782 |
 | Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, SIGNOFF PASS, 29 checks | signoff-8, 9c07782 |
 
@@ -77,6 +80,9 @@ specification: idle standard-cell power is 19.7% of full load against 18%, misse
 attempts, and stays listed in [signoff/pending](signoff/pending). `runs/signoff.csv` holds
 signoff-8's figures (written by `--record`). The integration notes are in
 [doc/integration.rst](doc/integration.rst).
+
+Release 1.1 is not made yet. It is to carry the power recovery on main once a run of record from
+one commit passes sign-off and every own check; signoff-9 did not (slack and clocks).
 
 ## Layout of the repository
 
