@@ -366,6 +366,9 @@ passed sign-off yet. Each item is in ``signoff/pending``:
      - signoff-9 misses setup by 1.986 ns on 87 endpoints behind the slices' shared reset half
    * - clock pin slew, main
      - signoff-9 has one clock pin at 154 ps against 150 ps at typical
+   * - clock insertion and skew, main
+     - signoff-9: ``core_clk`` 2.703 ns and 0.600 ns, ``utmi_clk`` 2.824 ns and 0.876 ns, against
+       2.7 and 0.6 ns
 
 Views with the power recovery will come with release 1.1, from a run of record that passes every
 item above. The views of release 1.0 do not carry it: their interfaces and timing budgets are the

@@ -414,11 +414,12 @@ to the ECO rounds, which repair antennas after each of their routes.
      - :doc:`power_recovery`
    * - signoff-9, ``make signoff NUM_THREADS=11 RECORD=1`` from a clean checkout (2e894be), the
        shared reset handshakes
-     - sign-off, uninterrupted; SIGNOFF FAIL on slack and clocks; idle power 16.8%
+     - sign-off, uninterrupted; SIGNOFF FAIL on slack and clocks; idle power 16.8%; clock report
+       missed (utmi_clk skew 0.876 ns)
      - -1.986 (sign-off)
      - -88.26
      - met (sign-off)
      - 0
-     - clean (routing, antenna, lvs)
-     - 2,050,593 at synthesis (57,177 cells)
+     - clean (routing, antenna, lvs, drc)
+     - 1,624,300 (sign-off's cell area)
      - :doc:`signoff9`

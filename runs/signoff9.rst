@@ -53,9 +53,18 @@ Sign-off
            fail slew/func/typ_1p20V_25C: 154.42 ps (at most 150), u_free_fifo3.u_wr_gray_sync.sync_stage1[1]/CLK; 1 of 15429 pins over
            fail slew/shift/typ_1p20V_25C: 154.42 ps (at most 150), u_free_fifo3.u_wr_gray_sync.sync_stage1[1]/CLK; 1 of 15429 pins over
 
+.. code-block:: none
+
+   figures: ... synth_cells=57169 cell_area_um2=1.6243e+06 wire_length_um=5.5211e+06 power_mw=54.427 setup_slack_ns=-1.9855 hold_slack_ns=0.056522
+   SIGNOFF FAIL istres_utr (not signed off): 26 passed; failed: slack, clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
 Design, size, structure, antenna, equiv, placement, grid, parasitics, electrical, corners,
 crossings (16 of 16 with the shared pairs), bench, coverage, macros, routing, constrained,
-exceptions, sdc, gatesim, power, mutants, LVS, IR and rtl passed.
+exceptions, sdc, gatesim, power, mutants, LVS, IR, rtl, DRC (3 of 3, 3,099 s) and goals passed.
+Hold was met at +0.057 ns. The power check now averages the workload's load window, as the
+configuration of 2e894be asks, and reads 54.427 mW with the SRAMs, against 55.359 mW of the own
+breakdown (52.137 mW of standard cells and 3.222 mW of SRAM); on signoff-8 it averaged the whole
+run and read 38.05 mW (:doc:`power_causes`).
 
 Every failing endpoint starts at the level synchronizer of the slices' shared ``core_clk`` half.
 Its ``clear`` now reaches the FIFOs and tunnels of all four slices, about 2 mm apart, where each
@@ -142,6 +151,44 @@ Idle fell by 1.72 mW and full load by 1.20 mW, so the ratio went from 19.7% to 1
 expected 2.26 mW (1.40 mW on the flops' own power alone) and 16.1%. The global-route estimate of
 power-9 read 16.8% as well.
 
+Own checks
+----------
+
+.. code-block:: none
+
+   scan-flush             pass      95 s
+   xcheck                 pass       2 s
+   power-ratio            FAIL    2311 s
+   count-topmetal2        pass       3 s
+   check-reset-domains    pass       1 s
+   clock-gates            pass     926 s
+   gate-dual              pass      89 s
+   check-handoff          pass     652 s
+   check-floorplan        pass       6 s
+   clock-report           FAIL     148 s
+
+The clock report on the routed database missed four targets in ``func`` and two in ``shift``:
+
+.. code-block:: none
+
+   corner clock        registers  insertion   earliest      skew
+   slow   core_clk          6497      2.703      2.103     0.600  FAIL  FAIL
+   slow   hclk               537      2.508      2.225     0.283
+   slow   link_rx_clk       1237      2.377      1.997     0.380
+   slow   link_tx_clk        117      2.389      2.094     0.294
+   slow   utmi_clk          7053      2.824      1.948     0.876  FAIL  FAIL
+   slow core_clk: latest u_tunnel1.u_ingress.buffer_data[14]/CLK, earliest u_slice_core_reset.g_local[2].cleared_q/CLK
+   slow utmi_clk: latest u_free_fifo3.storage[1]/CLK, earliest u_proxy3.queue_count_q[0]/CLK
+   slow   test_clk         15441      2.824      1.948     0.876  FAIL  FAIL
+   core_clk flops behind a regional gate: 6155 of 6489, 94.9%
+
+The regional gates arrived within 114 ps (slow) and 70 ps (fast). ``core_clk`` is 3 ps over the
+insertion limit and at the skew limit. The ``utmi_clk`` miss is the slot-free FIFO of slice 3: its
+storage is the latest sink, and a ``core_clk`` synchronizer of the same FIFO has the one clock pin
+over the slew limit. At the tree stage the target stayed at 2.35 ns, so the shallow groups sat
+about 0.16 ns lower than on signoff-8 while the deep gated subtrees did not, which is where the
+skew grew (:doc:`power_recovery`).
+
 Against signoff-8
 -----------------
 
@@ -160,6 +207,12 @@ Against signoff-8
    * - Clock pin slew at typical
      - 114.3 ps
      - 154.4 ps on one pin
+   * - Insertion and skew, ``core_clk`` and ``utmi_clk``, slow (routed)
+     - 2.649 and 2.611 ns; 0.402 and 0.497 ns
+     - 2.703 and 2.824 ns; 0.600 and 0.876 ns
+   * - ``test_clk`` skew in ``shift``, slow
+     - 0.556 ns
+     - 0.876 ns
    * - Tree stage, ``core_clk`` and all sinks, slow
      - skew 0.267 and 0.689 ns
      - skew 0.514 and 0.677 ns
@@ -184,11 +237,14 @@ Next
 - The ECO rounds' repairs must see the extracted parasitics, or be skipped when the round's own
   extraction shows nothing to repair, so that they cannot add a miss.
 - The clock trees: at a 2.35 ns target the gated subtrees that are late by their depth set the
-  skew; a tree at 2.5 ns on the same placement brought ``core_clk`` to 0.358 ns
-  (:doc:`power_recovery`).
+  skew; a tree at 2.5 ns on the same placement brought ``core_clk`` to 0.358 ns at the tree stage
+  (:doc:`power_recovery`), but its latest sink was at 2.841 ns there, so the deep subtrees under
+  the proxy gates (slot-free and ingress FIFO rows) need a tree of their own nearer their sinks
+  before the target can rise.
 
 What failed or went unchecked
 -----------------------------
 
-- Sign-off slack and clocks, above. ``runs/signoff.csv`` was not taken from this run.
+- Sign-off slack and clocks, and the own clock report, above. ``runs/signoff.csv`` was not taken
+  from this run.
 - ``make power-ratio`` failed on the old domain budget; the ratio itself passed.

@@ -27,8 +27,9 @@ puts more of the register block behind its gate ([runs/rtl_changes.rst](runs/rtl
 the specification's Power section). Signoff-9 ([runs/signoff9.rst](runs/signoff9.rst)), the full
 run of 2e894be, measured idle power at 16.8% of full load on its final layout, but the sign-off
 command failed it on setup slack (-1.986 ns on 87 endpoints behind the slices' shared reset half,
-after the ECO rounds' repairs) and on one clock pin's slew (154 ps against 150). These and the
-power ratio are listed in [signoff/pending](signoff/pending). The outline is frozen at 2489.76 x
+after the ECO rounds' repairs) and on one clock pin's slew (154 ps against 150), and its own clock
+report missed insertion and skew on `core_clk` and `utmi_clk` (2.824 ns and 0.876 ns at worst).
+These and the power ratio are listed in [signoff/pending](signoff/pending). The outline is frozen at 2489.76 x
 1659.84 um. The runs are in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
