@@ -113,9 +113,10 @@ its bad case. The steps run in four lanes side by side (the function checks, the
 with gate-dual, the probes' bad case, and the flow), and each step's output is printed in order at
 the end with one line `N passed, N failed, N listed misses`. A step that fails under a row of its
 own name in `signoff/pending` is a listed miss, printed with the row's reason, and does not fail
-CI. A trial on a fresh clone of 2e894be with `CI=true` and an empty home folder printed `10 passed,
-0 failed, 0 listed misses` in 30 minutes at low priority, beside a sign-off run on the same
-machine; the commits after it change only records, documents and the power budget.
+CI. A trial on a fresh clone of daa09db with `CI=true` and an empty home folder printed `10 passed,
+0 failed, 0 listed misses` in 29 minutes at low priority, beside a sign-off run on the same
+machine (2e894be took 30 minutes the same way); the commits after it change only records,
+documents and a row of `signoff/pending` that the sign-off command does not read.
 
 `make signoff` rebuilds everything to GDS and runs every check of the sign-off command in both
 modes beside the project's own checks (`NUM_THREADS=11` fills 15 cores; `RECORD=1` writes
