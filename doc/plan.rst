@@ -329,7 +329,20 @@ Clock trees
   branches to the regional gates. ``utmi_clk`` runs from its south pin along the proxy band to
   the four proxy gates, and up the channel in rows to taps in the four slices. Trunk and branch
   nets carry a rule of double width and spacing on Metal4 and Metal5. Below the gates, trees of
-  at most eight loads a buffer are built and then padded at their roots to the common target.
+  at most eight loads a buffer are built and then padded at their roots to the common target
+  (2.35 ns at the tree stage, on global-route parasitics), with four rules that signoff-9's
+  misses gave (:doc:`../runs/signoff9`):
+
+  - No pad takes a group's latest sink past a cap of 2.55 ns. A group whose mean is below the
+    target but whose deep rows are late keeps those rows where they are.
+  - Every subtree whose earliest sink is below the window (the cap less 0.45 ns) gets pads in
+    front of it, as many as its latest sink allows under the cap, and one that cannot take enough
+    is searched below. Pads go in front of buffers and gates, never of a single register.
+  - A gate's loads more than 600 um from it get a tree and a group of their own at the centre of
+    their spread, fed by a chain of ``sg13g2_buf_16`` about 600 um apart. Each proxy gate in the
+    pad band also clocks the storage rows of its slot-free FIFO in the slice above.
+  - A lone register climbs at most 80 um to its leaf buffer, so that no register hangs on a long
+    leaf wire.
 
   On signoff-8, the run of record (:doc:`../runs/signoff8`), the trunk was built as follows. The
   figures are from the routed database (``make clock-report`` and ``make trunk-record``).

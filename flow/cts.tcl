@@ -463,6 +463,23 @@ proc tree_cell {items place} {
     }
 }
 
+# Share of the way to the root that a lone item climbs at a level: an equal
+# share of the levels left, and at the first level no more than the leaf
+# reach, so that a register never hangs on a long leaf wire. On signoff-9 a
+# lone synchronizer of the slot-free FIFO of slice 3 sat 300 um from its
+# leaf buffer, and its clock pin was the one over the slew limit (154 ps at
+# typical).
+set leaf_reach 80.0
+proc climb_share {level levels x y root_x root_y} {
+    global leaf_reach
+    set share [expr {1.0 / max(1, $levels - $level + 1)}]
+    set distance [expr {abs($root_x - $x) + abs($root_y - $y)}]
+    if {$level == 1 && $share * $distance > $leaf_reach} {
+        set share [expr {$leaf_reach / $distance}]
+    }
+    return $share
+}
+
 # Levels of a tree on these items, by the same clustering and climbing,
 # for a tree deep enough for steps of at most the reach
 proc tree_levels {items place} {
@@ -488,7 +505,7 @@ proc tree_levels {items place} {
         foreach cluster [partition $current [expr {min($leaf_span * 2 ** ($level - 1), $max_span)}]] {
             lassign [centre $cluster] x y
             if {[llength $cluster] == 1} {
-                set share [expr {1.0 / max(1, $levels - $level + 1)}]
+                set share [climb_share $level $levels $x $y $root_x $root_y]
                 set x [expr {$x + $share * ($root_x - $x)}]
                 set y [expr {$y + $share * ($root_y - $y)}]
             }
@@ -502,10 +519,46 @@ proc tree_levels {items place} {
 set groups {}
 set buffer_count 0
 
+# Far loads of a gate
+# A gate's loads that lie more than the far reach from it get a tree and a
+# group of their own, at the centre of their spread, fed from the gate by a
+# chain of large buffers about one trunk stage apart. On signoff-9 the gate
+# of each proxy in the pad band also clocked the storage rows of its
+# slot-free FIFO in the slice above, 800 um away: one tree spanned both, its
+# top wire ran 1.7 mm, and its sinks arrived from 1.95 ns (the proxy's own
+# registers) to 2.82 ns (the FIFO rows), the latest and the earliest
+# utmi_clk sinks of the run. As groups of their own, each part is lifted to
+# the target by itself.
+set far_reach 600.0
+set far_span 500.0
+
+# Spatial clusters of at most the span, cut at the widest gap along the
+# longer side, however many items they hold
+proc spread_clusters {items limit} {
+    if {[llength $items] <= 1 || [span $items] <= $limit} {
+        return [list $items]
+    }
+    lassign [bounds $items] llx lly urx ury
+    set axis [expr {$urx - $llx >= $ury - $lly ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set cut 1
+    set widest -1.0
+    for {set index 1} {$index < [llength $sorted]} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    return [concat [spread_clusters [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
+        [spread_clusters [lrange $sorted $cut end] $limit]]
+}
+
 proc build_tree {net place label depth} {
-    global max_fanout leaf_span max_span reach skip_length input_cap groups buffer_count
+    global far_reach far_span trunk_stage_length
     set items {}
     set sinks {}
+    set item_sinks [dict create]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
@@ -516,16 +569,65 @@ proc build_tree {net place label depth} {
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
             lassign [build_tree [$output getNet] [location $inst] [$inst getName] [expr {$depth + 1}]] height below
             incr height
-            lappend sinks {*}$below
         } else {
             set height 0
-            lappend sinks [pin_name $iterm]
+            set below [list [pin_name $iterm]]
         }
+        lappend sinks {*}$below
+        dict set item_sinks [pin_name $iterm] $below
         lappend items [list [pin_name $iterm] $x $y $height 0.004 0.0]
     }
     if {[llength $items] == 0} {
         return [list 0 {}]
     }
+    if {$depth > 0} {
+        lassign $place root_x root_y
+        set near {}
+        set far {}
+        foreach item $items {
+            if {abs([lindex $item 1] - $root_x) + abs([lindex $item 2] - $root_y) > $far_reach} {
+                lappend far $item
+            } else {
+                lappend near $item
+            }
+        }
+        if {[llength $near] > 0 && [llength $far] > 0} {
+            set part 0
+            foreach cluster [spread_clusters $far $far_span] {
+                set centre [free_place [centre $cluster]]
+                set pins {}
+                set part_sinks {}
+                foreach item $cluster {
+                    lappend pins [lindex $item 0]
+                    lappend part_sinks {*}[dict get $item_sinks [lindex $item 0]]
+                }
+                set path [list $place [list [lindex $centre 0] $root_y] $centre]
+                set stages [expr {max(1, int(round([path_length $path] / $trunk_stage_length)))}]
+                set part_net $net
+                for {set stage 1} {$stage <= $stages} {incr stage} {
+                    set part_net [add_buffer sg13g2_buf_16 $part_net $pins \
+                        [point_along $path [expr {[path_length $path] * $stage / $stages}]] ${label}_far${part}_$stage]
+                }
+                lassign [build_levels $part_net $centre ${label}_far$part $depth $cluster $part_sinks] part_height
+                puts [format "cts: %s far part %d: %d loads %.0f um away, %d chain buffers, %d levels" \
+                    $label $part [llength $cluster] [path_length $path] $stages $part_height]
+                incr part
+            }
+            set near_sinks {}
+            foreach item $near {
+                lappend near_sinks {*}[dict get $item_sinks [lindex $item 0]]
+            }
+            # The group holds the near sinks only; the tree above counts
+            # them all.
+            lassign [build_levels $net $place $label $depth $near $near_sinks] height
+            return [list $height $sinks]
+        }
+    }
+    return [build_levels $net $place $label $depth $items $sinks]
+}
+
+proc build_levels {net place label depth items sinks} {
+    global max_fanout leaf_span max_span reach skip_length input_cap groups buffer_count
 
     # A lone item climbs toward the root by an equal share of the way at
     # each level left, so that an outlying sink gets repeaters instead of
@@ -562,8 +664,8 @@ proc build_tree {net place label depth} {
             set height $level
             set climbed 0.0
             if {[llength $cluster] == 1} {
-                set share [expr {1.0 / max(1, $levels - $level + 1)}]
                 lassign $point x y
+                set share [climb_share $level $levels $x $y $root_x $root_y]
                 set point [list [expr {$x + $share * ($root_x - $x)}] [expr {$y + $share * ($root_y - $y)}]]
                 set step [expr {$share * (abs($root_x - $x) + abs($root_y - $y))}]
                 if {$step > 250} {
@@ -697,6 +799,17 @@ proc update_arrivals {} {
     sta::worst_slack_cmd max
 }
 
+proc latest_arrival {pins} {
+    set latest ""
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
 proc mean_arrival {pins} {
     set sum 0.0
     set count 0
@@ -750,6 +863,11 @@ finish_changes
 # Groups are lifted to the target from the top down, the roots below the
 # trunks first and then the gates below them, each in two rounds: the
 # second corrects the count from the delay that the first round's pads gave.
+# No pad takes a group's latest sink past the cap: on signoff-9 the tunnel 1
+# group got four pads for its mean, its deep rows then arrived at 2.70 ns on
+# the routed database, and core_clk met neither its insertion nor its skew
+# limit. The early parts of a capped group are lifted below.
+set clock_cap 2.55
 set max_depth 0
 foreach group $groups {
     set max_depth [expr {max($max_depth, [dict get $group depth])}]
@@ -793,6 +911,11 @@ for {set depth 0} {$depth <= $max_depth} {incr depth} {
                 if {$mean ne ""} {
                     set share [expr {$round == 0 ? 0.8 : 1.0}]
                     set count [expr {int(floor($share * ($target - $mean) / $step + ($round == 0 ? 0.0 : 0.5)))}]
+                    set room [expr {int(floor(($clock_cap - [latest_arrival [dict get $group sinks]]) / $step))}]
+                    if {$count > $room} {
+                        puts [format "cts: %s capped at %d pads for %d" [dict get $group label] [expr {max(0, $room)}] $count]
+                        set count $room
+                    }
                     if {$count > 0} {
                         dict lappend group pads {*}[add_pads [dict get $group net] [dict get $group place] $count [dict get $group label]]
                         incr total_pads $count
@@ -809,10 +932,15 @@ for {set depth 0} {$depth <= $max_depth} {incr depth} {
 }
 puts "cts: $total_pads pad buffers in [llength $groups] groups"
 
-# Subtrees
-# Each load of a group's top buffer heads a subtree. One that arrives early
-# on its group's mean, such as an outlying sink on a lone chain, gets pads
-# of its own in front of it.
+# Early subtrees
+# Every sink of every clock should arrive within one window below the cap,
+# since in shift one test clock drives them all. From each root down, a
+# subtree whose earliest sink is below the window gets pads in front of it,
+# as many as its latest sink allows under the cap; a subtree that cannot
+# take enough is searched below. Pads go in front of buffers and gates only,
+# never of a single register. Two passes: the second corrects the first
+# from the delay that its pads gave.
+set clock_window 0.45
 proc sinks_below {iterm} {
     set inst [$iterm getInst]
     set output [expr {[is_buffer $inst] ? [$inst findITerm X] : [clock_output $iterm]}]
@@ -828,38 +956,75 @@ proc sinks_below {iterm} {
     return $found
 }
 
-update_arrivals
-set subtree_pads {}
-foreach group $groups {
-    set group_mean [mean_arrival [dict get $group sinks]]
-    if {$group_mean eq ""} {
-        continue
-    }
-    foreach iterm [[dict get $group top] getITerms] {
+proc early_subtrees {net offset} {
+    global arrivals clock_cap clock_window pad_stage
+    set found {}
+    foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
-        set mean [mean_arrival [sinks_below $iterm]]
-        if {$mean eq ""} {
+        set inst [$iterm getInst]
+        set output [expr {[is_buffer $inst] ? [$inst findITerm X] : [clock_output $iterm]}]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
             continue
         }
-        set count [expr {int(floor(($group_mean - $mean) / $pad_stage + 0.3))}]
+        set earliest Inf
+        set latest -Inf
+        foreach pin [sinks_below $iterm] {
+            if {[dict exists $arrivals $pin]} {
+                set earliest [expr {min($earliest, [dict get $arrivals $pin] + $offset)}]
+                set latest [expr {max($latest, [dict get $arrivals $pin] + $offset)}]
+            }
+        }
+        if {$earliest == Inf || $earliest >= $clock_cap - $clock_window} {
+            continue
+        }
+        set count [expr {min(int(ceil(($clock_cap - $clock_window - $earliest) / $pad_stage)), \
+            int(floor(($clock_cap - $latest) / $pad_stage)))}]
+        set count [expr {max(0, $count)}]
         if {$count > 0} {
-            lappend subtree_pads [list [pin_name $iterm] $count [iterm_point $iterm] [dict get $group label]]
+            lappend found [list [pin_name $iterm] $count [iterm_point $iterm]]
+        }
+        if {$earliest + $count * $pad_stage < $clock_cap - $clock_window} {
+            lappend found {*}[early_subtrees [$output getNet] [expr {$offset + $count * $pad_stage}]]
         }
     }
+    return $found
 }
-set total 0
-start_changes
-foreach entry $subtree_pads {
-    lassign $entry pin count place label
-    for {set pad 0} {$pad < $count} {incr pad} {
-        add_buffer sg13g2_buf_4 [[$block findITerm $pin] getNet] [list $pin] $place ${label}_subtree_pad
+
+set all_sinks {}
+foreach group $groups {
+    if {[dict get $group depth] == 0} {
+        lappend all_sinks {*}[dict get $group sinks]
     }
-    incr total $count
 }
-puts "cts: $total pad buffers in front of [llength $subtree_pads] subtrees"
-finish_changes
+for {set pass 0} {$pass < 2} {incr pass} {
+    update_arrivals
+    set arrivals [dict create]
+    foreach pin $all_sinks {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne ""} {
+            dict set arrivals $pin $arrival
+        }
+    }
+    set lifts {}
+    foreach group $groups {
+        if {[dict get $group depth] == 0} {
+            lappend lifts {*}[early_subtrees [dict get $group net] 0.0]
+        }
+    }
+    set total 0
+    start_changes
+    foreach entry $lifts {
+        lassign $entry pin count place
+        for {set pad 0} {$pad < $count} {incr pad} {
+            add_buffer sg13g2_buf_4 [[$block findITerm $pin] getNet] [list $pin] $place early_pad
+        }
+        incr total $count
+    }
+    finish_changes
+    puts "cts: pass $pass: $total pad buffers in front of [llength $lifts] early subtrees"
+}
 foreach port $clock_ports {
     mark_nets [[$block findBTerm $port] getNet]
 }

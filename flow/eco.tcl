@@ -157,10 +157,10 @@ proc functional_case {on} {
     }
 }
 
-proc count_misses {} {
+proc count_misses {{kinds {max min}}} {
     set count 0
     foreach corner {slow fast} {
-        foreach kind {max min} {
+        foreach kind $kinds {
             incr count [llength [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
                 -endpoint_path_count 1 -slack_max 0]]
         }
@@ -246,15 +246,19 @@ read_signoff_parasitics $spef_prefix
 functional_case 1
 report_eco_slack "$stage before"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_${eco_mode}_electrical_before.rpt
-set misses [count_misses]
+set setup_misses [count_misses max]
+set hold_misses [count_misses min]
+set misses [expr {$setup_misses + $hold_misses}]
 functional_case 0
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set electrical [regexp -all -line {VIOLATED} [sta::redirect_string_end]]
+set near_limit 0
 if {$eco_mode eq "func"} {
-    incr electrical [llength [macro_outputs_near_limit]]
+    set near_limit [llength [macro_outputs_near_limit]]
 }
-if {$misses == 0 && ($eco_mode ne "func" || $electrical == 0)} {
+puts "$stage: $setup_misses setup and $hold_misses hold endpoints missed, $electrical slew or capacitance misses, $near_limit macro outputs near their limit"
+if {$misses == 0 && ($eco_mode ne "func" || $electrical + $near_limit == 0)} {
     puts "$stage: nothing to repair, database unchanged"
     file copy -force $eco_in $eco_out
     exit 0
@@ -272,12 +276,32 @@ global_route -start_incremental
 # Repairs
 # Shift mode repairs hold only: its setup has 40 ns, and its slew and load
 # are those of the functional round.
+# Each repair runs only where the extracted figures before the round show a
+# miss of its kind. After the detailed route the resizer has no estimated
+# parasitics (EST-0027) and times every net that it creates or changes on
+# the library's wire-load models: on signoff-9, whose routed database
+# missed nothing, the func round ran only for ten macro outputs near their
+# limit, yet its electrical and setup repairs put sg13g2_buf_1 cells on the
+# long clear net of a shared reset half and left -1.344 ns on 230
+# endpoints, which the last func round made worse.
 if {$eco_mode eq "func"} {
-    repair_design -slew_margin 10 -cap_margin 10
+    if {$electrical > 0} {
+        repair_design -slew_margin 10 -cap_margin 10
+    } else {
+        puts "$stage: no slew or capacitance miss, no electrical repair"
+    }
     puts "$stage: [buffer_macro_outputs] macro outputs buffered"
     functional_case 1
-    repair_timing -setup -setup_margin 0.05 -skip_pin_swap
-    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+    if {$setup_misses > 0} {
+        repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+    } else {
+        puts "$stage: no setup miss, no setup repair"
+    }
+    if {$hold_misses > 0} {
+        repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+    } else {
+        puts "$stage: no hold miss, no hold repair"
+    }
     functional_case 0
 } else {
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
