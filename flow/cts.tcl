@@ -592,6 +592,16 @@ proc build_tree {net place label depth} {
             }
         }
         if {[llength $near] > 0 && [llength $far] > 0} {
+            # The gate itself (sg13g2_slgcp_1) drives only the near tree's
+            # top buffer and one buffer beside it for the far parts; each
+            # part's chain starts beside the gate too. Fed from the gate
+            # directly, the long chain wires of one proxy gate put its far
+            # sinks near 4.4 ns on a trial.
+            set far_pins {}
+            foreach item $far {
+                lappend far_pins [lindex $item 0]
+            }
+            set far_net [add_buffer sg13g2_buf_16 $net $far_pins $place ${label}_far]
             set part 0
             foreach cluster [spread_clusters $far $far_span] {
                 set centre [free_place [centre $cluster]]
@@ -603,8 +613,8 @@ proc build_tree {net place label depth} {
                 }
                 set path [list $place [list [lindex $centre 0] $root_y] $centre]
                 set stages [expr {max(1, int(round([path_length $path] / $trunk_stage_length)))}]
-                set part_net $net
-                for {set stage 1} {$stage <= $stages} {incr stage} {
+                set part_net $far_net
+                for {set stage 0} {$stage <= $stages} {incr stage} {
                     set part_net [add_buffer sg13g2_buf_16 $part_net $pins \
                         [point_along $path [expr {[path_length $path] * $stage / $stages}]] ${label}_far${part}_$stage]
                 }
@@ -940,7 +950,7 @@ puts "cts: $total_pads pad buffers in [llength $groups] groups"
 # take enough is searched below. Pads go in front of buffers and gates only,
 # never of a single register. Two passes: the second corrects the first
 # from the delay that its pads gave.
-set clock_window 0.45
+set clock_window 0.42
 proc sinks_below {iterm} {
     set inst [$iterm getInst]
     set output [expr {[is_buffer $inst] ? [$inst findITerm X] : [clock_output $iterm]}]
