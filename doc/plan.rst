@@ -338,10 +338,9 @@ Clock trees
   - Every subtree whose earliest sink is below the window (the cap less 0.42 ns) gets pads in
     front of it, as many as its latest sink allows under the cap, and one that cannot take enough
     is searched below. Pads go in front of buffers and gates, never of a single register.
-  - A gate's loads more than 600 um from it get a tree and a group of their own at the centre of
-    their spread, fed by a chain of ``sg13g2_buf_16`` about 600 um apart that starts beside the
-    gate, behind one buffer for all far parts. Each proxy gate in the pad band also clocks FIFO
-    storage rows in the slices, up to 2.3 mm away.
+  - A tree net whose pins spread over more than 500 um is wired like the trunk, on Metal4 and
+    Metal5 at double width. Each proxy gate in the pad band also clocks FIFO storage rows in the
+    slices, up to 2.3 mm away.
   - A lone register climbs at most 80 um to its leaf buffer, so that no register hangs on a long
     leaf wire.
 

@@ -519,43 +519,7 @@ proc tree_levels {items place} {
 set groups {}
 set buffer_count 0
 
-# Far loads of a gate
-# A gate's loads that lie more than the far reach from it get a tree and a
-# group of their own, at the centre of their spread, fed from the gate by a
-# chain of large buffers about one trunk stage apart. On signoff-9 the gate
-# of each proxy in the pad band also clocked the storage rows of its
-# slot-free FIFO in the slice above, 800 um away: one tree spanned both, its
-# top wire ran 1.7 mm, and its sinks arrived from 1.95 ns (the proxy's own
-# registers) to 2.82 ns (the FIFO rows), the latest and the earliest
-# utmi_clk sinks of the run. As groups of their own, each part is lifted to
-# the target by itself.
-set far_reach 600.0
-set far_span 500.0
-
-# Spatial clusters of at most the span, cut at the widest gap along the
-# longer side, however many items they hold
-proc spread_clusters {items limit} {
-    if {[llength $items] <= 1 || [span $items] <= $limit} {
-        return [list $items]
-    }
-    lassign [bounds $items] llx lly urx ury
-    set axis [expr {$urx - $llx >= $ury - $lly ? 1 : 2}]
-    set sorted [lsort -real -index $axis $items]
-    set cut 1
-    set widest -1.0
-    for {set index 1} {$index < [llength $sorted]} {incr index} {
-        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
-        if {$gap > $widest} {
-            set widest $gap
-            set cut $index
-        }
-    }
-    return [concat [spread_clusters [lrange $sorted 0 [expr {$cut - 1}]] $limit] \
-        [spread_clusters [lrange $sorted $cut end] $limit]]
-}
-
 proc build_tree {net place label depth} {
-    global far_reach far_span trunk_stage_length
     set items {}
     set sinks {}
     set item_sinks [dict create]
@@ -579,59 +543,6 @@ proc build_tree {net place label depth} {
     }
     if {[llength $items] == 0} {
         return [list 0 {}]
-    }
-    if {$depth > 0} {
-        lassign $place root_x root_y
-        set near {}
-        set far {}
-        foreach item $items {
-            if {abs([lindex $item 1] - $root_x) + abs([lindex $item 2] - $root_y) > $far_reach} {
-                lappend far $item
-            } else {
-                lappend near $item
-            }
-        }
-        if {[llength $near] > 0 && [llength $far] > 0} {
-            # The gate itself (sg13g2_slgcp_1) drives only the near tree's
-            # top buffer and one buffer beside it for the far parts; each
-            # part's chain starts beside the gate too. Fed from the gate
-            # directly, the long chain wires of one proxy gate put its far
-            # sinks near 4.4 ns on a trial.
-            set far_pins {}
-            foreach item $far {
-                lappend far_pins [lindex $item 0]
-            }
-            set far_net [add_buffer sg13g2_buf_16 $net $far_pins $place ${label}_far]
-            set part 0
-            foreach cluster [spread_clusters $far $far_span] {
-                set centre [free_place [centre $cluster]]
-                set pins {}
-                set part_sinks {}
-                foreach item $cluster {
-                    lappend pins [lindex $item 0]
-                    lappend part_sinks {*}[dict get $item_sinks [lindex $item 0]]
-                }
-                set path [list $place [list [lindex $centre 0] $root_y] $centre]
-                set stages [expr {max(1, int(round([path_length $path] / $trunk_stage_length)))}]
-                set part_net $far_net
-                for {set stage 0} {$stage <= $stages} {incr stage} {
-                    set part_net [add_buffer sg13g2_buf_16 $part_net $pins \
-                        [point_along $path [expr {[path_length $path] * $stage / $stages}]] ${label}_far${part}_$stage]
-                }
-                lassign [build_levels $part_net $centre ${label}_far$part $depth $cluster $part_sinks] part_height
-                puts [format "cts: %s far part %d: %d loads %.0f um away, %d chain buffers, %d levels" \
-                    $label $part [llength $cluster] [path_length $path] $stages $part_height]
-                incr part
-            }
-            set near_sinks {}
-            foreach item $near {
-                lappend near_sinks {*}[dict get $item_sinks [lindex $item 0]]
-            }
-            # The group holds the near sinks only; the tree above counts
-            # them all.
-            lassign [build_levels $net $place $label $depth $near $near_sinks] height
-            return [list $height $sinks]
-        }
     }
     return [build_levels $net $place $label $depth $items $sinks]
 }
@@ -730,6 +641,47 @@ foreach root $roots {
 }
 puts "cts: $buffer_count tree buffers"
 detailed_placement
+
+# Long tree nets
+# A tree net whose pins spread over more than the long span is wired like
+# the trunk, on Metal4 and Metal5 at double width. Each proxy gate in the pad
+# band also clocks FIFO storage rows in the slices, up to 2.3 mm away: on
+# signoff-9 the latest utmi_clk sinks (2.82 ns) hung below a 1.7 mm net of
+# that tree with a 0.405 ns slew at its end, and the global router keeps
+# other tree nets on Metal2 and Metal3. A tree trial with chains of large
+# buffers to such far loads instead put them near 3.8 ns.
+set long_span 500.0
+proc net_spread {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        lappend points [list - {*}[iterm_point $iterm]]
+    }
+    return [expr {[llength $points] > 1 ? [span $points] : 0.0}]
+}
+proc long_tree_nets {net} {
+    global long_span trunk_nets
+    set found 0
+    if {$net ni $trunk_nets && [net_spread $net] > $long_span} {
+        lappend trunk_nets $net
+        incr found
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [expr {[is_buffer $inst] ? [$inst findITerm X] : [clock_output $iterm]}]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            incr found [long_tree_nets [$output getNet]]
+        }
+    }
+    return $found
+}
+set long_count 0
+foreach port $clock_ports {
+    incr long_count [long_tree_nets [[$block findBTerm $port] getNet]]
+}
+puts "cts: $long_count tree nets over $long_span um on the trunk rule"
 
 # Trunk rule and layers
 # The trunks and branches are wired at twice the width and spacing on
