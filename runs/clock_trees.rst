@@ -142,3 +142,65 @@ from the same walk over every sink's path (a one-off script that is not kept).
 In short, for ``core_clk`` the cause is long upper-level nets of the tree builder and a gate stage
 with a long driver net; for the other clocks, the chains and pads that padded every group to a late
 ``core_clk``.
+
+Trials after signoff-9
+----------------------
+
+Signoff-9's routed clock report missed ``core_clk`` (2.703 ns insertion, 0.600 ns skew) and
+``utmi_clk`` (2.824 ns, 0.876 ns), and one clock pin was at 154 ps against 150 ps at typical
+(:doc:`signoff9`). The sinks and their tree paths were read on that run's ``final.odb`` with its own
+SPEF at the slow corner:
+
+- The latest ``utmi_clk`` sinks, ``u_free_fifo3.storage[0]`` and ``[1]`` at 2.824 ns, hang below
+  ``u_proxy3.u_cg_proxy``, the proxy's gate in the pad band, about 800 um from the FIFO rows in the
+  slice. The gate's top buffer (``sg13g2_buf_16``) drove a level buffer 1.7 mm away (0.405 ns slew
+  at its input), and the row gate's clock pin saw 0.361 ns. The earliest ``utmi_clk`` sinks,
+  ``u_proxy3.queue_count_q[0]`` and its neighbours at 1.948 ns, hang below the same gate, beside
+  it.
+- The latest ``core_clk`` sink, ``u_tunnel1.u_ingress.buffer_data[14]`` at 2.703 ns, is in the
+  tunnel 1 group, which had four pads at its root for its mean although its deep rows were late.
+- The clock pin over the slew limit, ``u_free_fifo3.u_wr_gray_sync.sync_stage1[1]``, was a lone
+  register 300 um from its leaf buffer (0.222 ns slew at the slow corner).
+- Of 15,429 sinks, 22 were later than 2.7 ns and 47 earlier than 2.1 ns.
+
+Two tree trials followed on signoff-9's placement (``make power-estimate NUM_THREADS=4`` and
+``NUM_THREADS=8`` in a working build, stopped after the tree stage's report), both with a cap of
+2.55 ns on the pads, early subtrees lifted into a window below the cap, and lone registers within
+80 um of their leaf buffer. Both also gave each gate's loads more than 600 um away a tree and a
+group of their own behind a chain of ``sg13g2_buf_16``:
+
+- With the chains fed from the gate (``sg13g2_slgcp_1``) directly, the mean of the ``utmi_clk``
+  proxy 3 group read 4.367 ns before its pads, and the trial was stopped there.
+- With one buffer beside the gate for all far parts, the tree stage read:
+
+.. code-block:: none
+
+   cts: slow  core_clk      6497 sinks, mean latency 2.387 ns, 2.147 to 2.557, skew 0.410
+   cts: slow  utmi_clk      7053 sinks, mean latency 2.919 ns, 2.223 to 3.787, skew 1.564
+   cts: slow  link_tx_clk    117 sinks, mean latency 2.412 ns, 2.267 to 2.426, skew 0.159
+   cts: slow  link_rx_clk   1237 sinks, mean latency 2.529 ns, 2.159 to 2.975, skew 0.816
+   cts: slow  hclk           537 sinks, mean latency 2.600 ns, 2.210 to 2.953, skew 0.743
+   cts: slowest clock edge 0.101 ns at u_prefetch_buf1.u_macro/B_CLK
+
+``core_clk`` came within its window and the slowest edge within the limit, but the far parts of
+the proxy gates (up to 2.3 mm from the gate, four chain stages) and of gates in the ``link_rx_clk``
+and ``hclk`` trees arrived up to 3.8 ns. The separate far parts were taken out again; tree nets
+that spread over 500 um go on the trunk rule (Metal4 and Metal5, double width) instead, and the
+cap, the window and the leaf reach stay. With that builder (c6d8f8a, ``make power-estimate
+NUM_THREADS=4`` on the same placement), 104 tree nets went on the trunk rule and the tree stage
+read, on global-route parasitics:
+
+.. code-block:: none
+
+   cts: pass 0: 21 pad buffers in front of 9 early subtrees
+   cts: slow  core_clk      6497 sinks, mean latency 2.404 ns, 2.191 to 2.592, skew 0.400
+   cts: slow  utmi_clk      7053 sinks, mean latency 2.360 ns, 2.165 to 2.553, skew 0.388
+   cts: slow  link_tx_clk    117 sinks, mean latency 2.403 ns, 2.230 to 2.419, skew 0.188
+   cts: slow  link_rx_clk   1237 sinks, mean latency 2.349 ns, 2.210 to 2.578, skew 0.368
+   cts: slow  hclk           537 sinks, mean latency 2.449 ns, 2.247 to 2.504, skew 0.257
+   cts: slow  all          15441 sinks, mean latency 2.381 ns, 2.165 to 2.592, skew 0.426
+   cts: fast  all          15441 sinks, mean latency 1.028 ns, 0.917 to 1.161, skew 0.244
+   cts: slowest clock edge 0.103 ns at u_prefetch_buf1.u_macro/B_CLK
+
+Signoff-9's tree stage had read 2.031 to 2.708 ns for all sinks (skew 0.677 ns) and a slowest
+edge of 0.179 ns, at ``u_free_fifo3.u_wr_gray_sync.sync_stage1[1]``.
