@@ -423,3 +423,14 @@ to the ECO rounds, which repair antennas after each of their routes.
      - clean (routing, antenna, lvs, drc)
      - 1,624,300 (sign-off's cell area)
      - :doc:`signoff9`
+   * - tree-10, the tree builder of c6d8f8a (pad cap, early-subtree window, leaf reach, long tree
+       nets on the trunk rule) on signoff-9's placement, ``make power-estimate NUM_THREADS=4``
+     - global route; power estimate 16.6% (idle 8.754 of 52.881 mW); tree stage all sinks 2.165 to
+       2.592 ns slow (skew 0.426 ns), slowest edge 0.103 ns
+     - met (estimate)
+     - 0
+     - met (estimate)
+     - 0
+     - not routed
+     - 2,050,593 at synthesis (57,177 cells)
+     - :doc:`clock_trees`
