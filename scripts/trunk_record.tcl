@@ -82,6 +82,39 @@ foreach net [$block getNets] {
 if {[llength $trunk_nets] == 0} {
     fail "no net carries the clock_trunk rule"
 }
+
+# The trunk proper
+# The tree stage also puts tree nets that spread over 500 um on the rule.
+# The trunk is what the ports reach through sg13g2_buf_16 stages on nets of
+# the rule; tree buffers (pads, the free-clock buffer beside each gate) and
+# gates end it.
+set ruled $trunk_nets
+set trunk_nets {}
+proc follow_trunk {net} {
+    global ruled trunk_nets
+    if {[lsearch -exact $ruled $net] < 0 || [lsearch -exact $trunk_nets $net] >= 0} {
+        return
+    }
+    lappend trunk_nets $net
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_buf_16]} {
+            continue
+        }
+        set output [[$iterm getInst] findITerm X]
+        if {[$output getNet] ne "NULL"} {
+            follow_trunk [$output getNet]
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getNet] ne "NULL"} {
+        follow_trunk [$bterm getNet]
+    }
+}
+set tree_ruled [expr {[llength $ruled] - [llength $trunk_nets]}]
+if {[llength $trunk_nets] == 0} {
+    fail "no clock port reaches a net of the clock_trunk rule"
+}
 set sinks {}
 foreach net $trunk_nets {
     set feeds_trunk 0
@@ -178,4 +211,4 @@ foreach item $chains {
         $total $upper $share $plain]
 }
 close $report
-puts "trunk_record: [llength $all_nets] nets, [llength $chains] branches, written to $out_dir/trunk_record.txt"
+puts "trunk_record: [llength $all_nets] nets, [llength $chains] branches, $tree_ruled tree nets below the taps on the same rule, written to $out_dir/trunk_record.txt"
