@@ -349,7 +349,7 @@ Open items
 The hand-off views are those of release 1.0. The sign-off command passed its run of record,
 signoff-8 (:doc:`../runs/signoff8`), in both modes at every corner and with the release bars. One
 target that the command does not measure is missed in it, and the change that meets it has not
-passed sign-off yet. Each item is in ``signoff/pending``:
+yet passed a run of record. Each open item is in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -360,15 +360,15 @@ passed sign-off yet. Each item is in ``signoff/pending``:
      - 19.7% of full load against 18% (idle 10.481 mW, full load 53.335 mW of standard cells at the
        typical corner, SRAMs 0.003 and 3.222 mW apart)
    * - idle power, main
-     - 16.8% on signoff-9 (idle 8.766 of 52.137 mW), with the reset handshakes shared per pair of
-       clocks (:doc:`../runs/signoff9`)
-   * - setup slack, main
-     - signoff-9 misses setup by 1.986 ns on 87 endpoints behind the slices' shared reset half
-   * - clock pin slew, main
-     - signoff-9 has one clock pin at 154 ps against 150 ps at typical
-   * - clock insertion and skew, main
-     - signoff-9: ``core_clk`` 2.703 ns and 0.600 ns, ``utmi_clk`` 2.824 ns and 0.876 ns, against
-       2.7 and 0.6 ns
+     - 16.6% on signoff-10 (idle 8.558 of 51.690 mW), whose power-ratio check passed
+       (:doc:`../runs/signoff10`)
+   * - clock skew, main
+     - signoff-10: ``utmi_clk`` 0.682 ns at the slow corner against 0.6 ns, and ``test_clk`` in
+       ``shift`` the same; insertion within 2.7 ns on every clock
+
+Signoff-10 passed every item of every sign-off check (setup +0.042 ns, hold +0.063 ns), but its
+verdict failed on two rows of ``signoff/pending`` left from signoff-9, which have been removed
+since. It is not a run of record, and no views were delivered from it.
 
 Views with the power recovery will come with release 1.1, from a run of record that passes every
 item above. The views of release 1.0 do not carry it: their interfaces and timing budgets are the

@@ -434,3 +434,14 @@ to the ECO rounds, which repair antennas after each of their routes.
      - not routed
      - 2,050,593 at synthesis (57,177 cells)
      - :doc:`clock_trees`
+   * - signoff-10, ``make signoff NUM_THREADS=11 RECORD=1`` from a clean checkout (c6d8f8a), the
+       ECO gate and the tree builder of tree-10
+     - sign-off, uninterrupted; SIGNOFF FAIL only on two pending rows left from signoff-9 (every
+       item passed); idle power 16.6%; clock report missed ``utmi_clk`` skew (0.682 ns)
+     - +0.042 (sign-off)
+     - 0
+     - +0.063 (sign-off)
+     - 0
+     - clean (routing, antenna, lvs, drc)
+     - 1,624,600 (sign-off's cell area)
+     - :doc:`signoff10`

@@ -25,11 +25,16 @@ power ratio, 19.7% of full load against 18%.
 Since then main shares one reset handshake pair between all crossings of one pair of clocks and
 puts more of the register block behind its gate ([runs/rtl_changes.rst](runs/rtl_changes.rst),
 the specification's Power section). Signoff-9 ([runs/signoff9.rst](runs/signoff9.rst)), the full
-run of 2e894be, measured idle power at 16.8% of full load on its final layout, but the sign-off
-command failed it on setup slack (-1.986 ns on 87 endpoints behind the slices' shared reset half,
-after the ECO rounds' repairs) and on one clock pin's slew (154 ps against 150), and its own clock
-report missed insertion and skew on `core_clk` and `utmi_clk` (2.824 ns and 0.876 ns at worst).
-These and the power ratio are listed in [signoff/pending](signoff/pending). The outline is frozen at 2489.76 x
+run of 2e894be, measured idle power at 16.8% of full load but failed sign-off on setup slack and one
+clock pin's slew. Signoff-10 ([runs/signoff10.rst](runs/signoff10.rst)), the full run of c6d8f8a
+with the ECO rounds' repairs gated on their own extraction and a reworked clock tree builder,
+passed every item of every sign-off check (setup +0.042 ns, hold +0.063 ns, clock pin slew
+54.2 ps, DRC and LVS clean) and every own check but one, with idle power at 16.6% of full load.
+Its verdict was nevertheless SIGNOFF FAIL, because `signoff/pending` still held the rows for
+signoff-9's slack and clock misses and the command fails a row under which nothing fails; those
+rows are now gone. Its own clock report missed `utmi_clk` skew, 0.682 ns against 0.6 (and
+`test_clk` in `shift`, the same sinks).
+That skew and the power ratio of release 1.0 are listed in [signoff/pending](signoff/pending). The outline is frozen at 2489.76 x
 1659.84 um. The runs are in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
@@ -62,7 +67,7 @@ Figures are from signoff-8 (9c07782), the run of record, except where a row name
 | Scan shift through every chain, final netlist | every flop on a chain, flushed | passed, 15,759 flops on 10 chains (`make scan-flush`) | signoff-8, 9c07782 |
 | TopMetal2 shapes in the GDS | none | none (`make count-topmetal2`) | signoff-8, 9c07782 |
 | Hand-off views read back | pins, directions, sides, SDC objects and port timing agree | the views agree; model arcs within 4.6 ps of the routed netlist, worst budget slack +0.619 ns setup and +0.141 ns hold (`make check-handoff`) | signoff-8, 9c07782 |
-| Idle standard-cell power | at most 18% of full load | release 1.0: 19.7% (idle 10.481 mW, full load 53.335 mW of standard cells, typical corner, flow's SPEF, bench idle run and sustained workload; SRAM 0.003 and 3.222 mW apart) (not met). Main: 16.8% on signoff-9 (idle 8.766 of 52.137 mW), a run that failed sign-off on slack and clocks | signoff-8, 9c07782; signoff-9, 2e894be |
+| Idle standard-cell power | at most 18% of full load | release 1.0: 19.7% (idle 10.481 mW, full load 53.335 mW of standard cells, typical corner, flow's SPEF, bench idle run and sustained workload; SRAM 0.003 and 3.222 mW apart) (not met). Main: 16.6% on signoff-10 (idle 8.558 of 51.690 mW), a run that is not a run of record (stale pending rows, `utmi_clk` skew 0.682 ns) | signoff-8, 9c07782; signoff-10, c6d8f8a |
 | Static IR drop | at most 3% per rail | 0.053% VDD, 0.055% VSS (sign-off ir) from the TopMetal2 feed points (407 VDD and 380 VSS points) | signoff-8, 9c07782 |
 | Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, SIGNOFF PASS, 29 checks | signoff-8, 9c07782 |
 
@@ -83,7 +88,8 @@ signoff-8's figures (written by `--record`). The integration notes are in
 [doc/integration.rst](doc/integration.rst).
 
 Release 1.1 is not made yet. It is to carry the power recovery on main once a run of record from
-one commit passes sign-off and every own check; signoff-9 did not (slack and clocks).
+one commit passes sign-off and every own check; signoff-9 did not (slack and clocks), nor did
+signoff-10 (two stale pending rows, and the own clock report's `utmi_clk` skew).
 
 ## Layout of the repository
 
