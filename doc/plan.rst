@@ -344,6 +344,11 @@ Clock trees
   - A lone register climbs at most 80 um to its leaf buffer, so that no register hangs on a long
     leaf wire.
 
+  The global-route estimate reads some trees slower than the routed database does, so after the
+  first ECO rounds a clock round on the extracted routed database puts pads in front of the
+  subtrees whose earliest register is more than 0.55 ns before the latest register of all clocks,
+  never in front of a regional gate or its trunk (:doc:`../runs/clock_trees`).
+
   On signoff-8, the run of record (:doc:`../runs/signoff8`), the trunk was built as follows. The
   figures are from the routed database (``make clock-report`` and ``make trunk-record``).
 

@@ -5,6 +5,8 @@ source [file join [file dirname [info script]] setup.tcl]
 # capacitance, setup and hold are repaired on those figures at the slow and
 # fast corners. Only the nets whose pins were added, resized or moved lose
 # their wires and are routed again.
+# A clock round (ECO_MODE=clock) puts pads in front of early clock
+# subtrees instead; see "Clock round" below.
 # OpenSTA holds one mode's constraints, so a round runs once for func
 # (electrical, setup and hold) and once for shift (hold on test_clk, whose
 # paths cross the domains). A round with nothing to repair writes its input
@@ -145,7 +147,7 @@ proc buffer_macro_outputs {} {
 # Functional mode as sign-off times it
 proc functional_case {on} {
     global eco_mode
-    if {$eco_mode ne "func"} {
+    if {$eco_mode ni {func clock}} {
         return
     }
     foreach port {test_mode scan_en} {
@@ -166,6 +168,155 @@ proc count_misses {{kinds {max min}}} {
         }
     }
     return $count
+}
+
+# Clock round (ECO_MODE=clock)
+# The tree stage lifts early subtrees into its window on global-route
+# parasitics, which read some trees slower than the routed database does:
+# on signoff-10 the registers beside the proxy 2 gate arrived at 1.962 ns
+# routed against 2.168 ns at the tree stage, and utmi_clk skew was 0.682 ns
+# against 0.6. This round reads the arrivals on the extracted routed
+# database at the slow corner and puts sg13g2_buf_4 pads in front of every
+# subtree whose earliest register is more than the window below the latest
+# register of all clocks (in shift one test clock reaches them all), as many
+# as its own latest register allows, and searches below one that cannot take
+# enough. Pads go in front of buffers and gates, never of a single register,
+# and never in front of a regional gate, whose arrivals are held within
+# 150 ps of each other.
+set clock_window [expr {[info exists ::env(ECO_CLOCK_WINDOW)] ? $::env(ECO_CLOCK_WINDOW) : 0.55}]
+set clock_pad 0.12
+
+proc latest_clock_arrival {pin} {
+    set arrival ""
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        set tag [$path tag]
+        if {[lindex $tag 1] eq "slow" && [lindex $tag 4] eq "^"} {
+            set time [expr {[$path arrival] * 1e9}]
+            if {$arrival eq "" || $time > $arrival} {
+                set arrival $time
+            }
+        }
+    }
+    $paths finish
+    return $arrival
+}
+
+proc clock_pass_output {iterm} {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} [$master getName]]} {
+        set output [$inst findITerm X]
+        return [expr {$output ne "NULL" ? $output : [$inst findITerm Y]}]
+    }
+    if {[$master findMTerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        return [$inst findITerm GCLK]
+    }
+    return NULL
+}
+
+proc clock_registers_below {iterm} {
+    global register_arrival
+    set output [clock_pass_output $iterm]
+    if {$output eq "NULL" || $output eq "" || [$output getNet] eq "NULL"} {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        return [expr {[dict exists $register_arrival $name] ? [list [dict get $register_arrival $name]] : {}}]
+    }
+    set found {}
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend found {*}[clock_registers_below $load]
+        }
+    }
+    return $found
+}
+
+proc early_clock_subtrees {net offset low high} {
+    global clock_pad above_gates
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [clock_pass_output $iterm]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set below [clock_registers_below $iterm]
+        if {[llength $below] == 0} {
+            continue
+        }
+        set earliest [expr {[tcl::mathfunc::min {*}$below] + $offset}]
+        set latest [expr {[tcl::mathfunc::max {*}$below] + $offset}]
+        if {$earliest >= $low} {
+            continue
+        }
+        set count 0
+        if {![dict exists $above_gates [$inst getName]]} {
+            set count [expr {max(0, min(int(ceil(($low - $earliest) / $clock_pad)), int(floor(($high - $latest) / $clock_pad))))}]
+        }
+        if {$count > 0} {
+            lappend found [list "[$inst getName]/[[$iterm getMTerm] getName]" $count $earliest $latest]
+        }
+        if {$earliest + $count * $clock_pad < $low} {
+            lappend found {*}[early_clock_subtrees [$output getNet] [expr {$offset + $count * $clock_pad}] $low $high]
+        }
+    }
+    return $found
+}
+
+proc plan_clock_pads {} {
+    global register_arrival clock_window stage
+    sta::worst_slack_cmd max
+    set register_arrival [dict create]
+    foreach pin [sta::all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
+            continue
+        }
+        set arrival [latest_clock_arrival $pin]
+        if {$arrival ne ""} {
+            set iterm [sta::sta_to_db_pin $pin]
+            dict set register_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $arrival
+        }
+    }
+    set arrivals [dict values $register_arrival]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set low [expr {$high - $clock_window}]
+    puts [format "%s: %d registers, %.3f to %.3f ns at the slow corner, window from %.3f ns" $stage \
+        [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] $high $low]
+    # The regional gates and every trunk buffer on their way from the port
+    global above_gates
+    set above_gates [dict create]
+    foreach name {tunnel0 tunnel1 tunnel2 tunnel3 link regs} {
+        set inst [[ord::get_db_block] findInst u_clock_control.u_cg_$name.u_cell]
+        if {$inst eq "NULL"} {
+            fail "regional gate u_cg_$name not found"
+        }
+        while {$inst ne ""} {
+            dict set above_gates [$inst getName] 1
+            set input [$inst findITerm CLK]
+            if {$input eq "NULL"} {
+                set input [$inst findITerm A]
+            }
+            set net [$input getNet]
+            set inst ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set inst [$iterm getInst]
+                }
+            }
+        }
+    }
+    set plan {}
+    foreach port {core_clk utmi_clk link_tx_clk link_rx_clk hclk} {
+        set bterm [[ord::get_db_block] findBTerm $port]
+        lappend plan {*}[early_clock_subtrees [$bterm getNet] 0.0 $low $high]
+    }
+    return $plan
 }
 
 # A session after a router stop (ECO_REROUTE names a file of nets): its
@@ -258,6 +409,15 @@ if {$eco_mode eq "func"} {
     set near_limit [llength [macro_outputs_near_limit]]
 }
 puts "$stage: $setup_misses setup and $hold_misses hold endpoints missed, $electrical slew or capacitance misses, $near_limit macro outputs near their limit"
+set clock_plan {}
+if {$eco_mode eq "clock"} {
+    set clock_plan [plan_clock_pads]
+    foreach entry $clock_plan {
+        lassign $entry pin count earliest latest
+        puts [format "%s: %d pads in front of %s (registers %.3f to %.3f ns)" $stage $count $pin $earliest $latest]
+    }
+    set misses [llength $clock_plan]
+}
 if {$misses == 0 && ($eco_mode ne "func" || $electrical + $near_limit == 0)} {
     puts "$stage: nothing to repair, database unchanged"
     file copy -force $eco_in $eco_out
@@ -303,6 +463,21 @@ if {$eco_mode eq "func"} {
         puts "$stage: no hold miss, no hold repair"
     }
     functional_case 0
+} elseif {$eco_mode eq "clock"} {
+    set total 0
+    foreach entry $clock_plan {
+        lassign $entry pin count
+        for {set pad 0} {$pad < $count} {incr pad} {
+            set iterm [$block findITerm $pin]
+            set box [$iterm getBBox]
+            set dbu [$block getDbUnitsPerMicron]
+            insert_buffer -net [[$iterm getNet] getName] -load_pins [list $pin] -buffer_cell sg13g2_buf_4 \
+                -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+                -buffer_name eco_clock_pad -net_name eco_clock_pad_net
+            incr total
+        }
+    }
+    puts "$stage: $total pads in front of [llength $clock_plan] early subtrees"
 } else {
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 }

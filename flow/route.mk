@@ -4,7 +4,8 @@ CTS_INPUTS := $(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl flow/grt_adjus
 GRT_INPUTS := $(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/grt.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/4_grt.odb flow/setup.tcl flow/route.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 ECO_INPUTS := $(FLOW_DIR)/4_route.odb flow/route.mk flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC)
-ECO_LAST_INPUTS := $(FLOW_DIR)/5_eco.odb flow/route.mk flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC)
+ECO_CLOCK_INPUTS := $(FLOW_DIR)/5_eco.odb flow/route.mk flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC)
+ECO_LAST_INPUTS := $(FLOW_DIR)/5_eco_clock.odb flow/route.mk flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC)
 FINISH_INPUTS := $(FLOW_DIR)/5_eco_last.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
 
 INPUTS_3_cts = $(CTS_INPUTS)
@@ -17,6 +18,8 @@ ROUTE_END_ITER ?= 64
 SETTINGS_4_route = ROUTE_END_ITER=$(ROUTE_END_ITER)
 SETTINGS_5_eco = ROUTE_END_ITER=$(ROUTE_END_ITER)
 INPUTS_5_eco = $(ECO_INPUTS)
+SETTINGS_5_eco_clock = ROUTE_END_ITER=$(ROUTE_END_ITER)
+INPUTS_5_eco_clock = $(ECO_CLOCK_INPUTS)
 SETTINGS_5_eco_last = ROUTE_END_ITER=$(ROUTE_END_ITER)
 INPUTS_5_eco_last = $(ECO_LAST_INPUTS)
 INPUTS_final = $(FINISH_INPUTS)
@@ -27,7 +30,8 @@ $(FLOW_DIR)/3_cts.inputs: | $(FLOW_DIR)/2_place.odb
 $(FLOW_DIR)/4_grt.inputs: | $(FLOW_DIR)/3_cts.odb
 $(FLOW_DIR)/4_route.inputs: | $(FLOW_DIR)/4_grt.odb
 $(FLOW_DIR)/5_eco.inputs: | $(FLOW_DIR)/4_route.odb
-$(FLOW_DIR)/5_eco_last.inputs: | $(FLOW_DIR)/5_eco.odb
+$(FLOW_DIR)/5_eco_clock.inputs: | $(FLOW_DIR)/5_eco.odb
+$(FLOW_DIR)/5_eco_last.inputs: | $(FLOW_DIR)/5_eco_clock.odb
 $(FLOW_DIR)/final.inputs: | $(FLOW_DIR)/5_eco_last.odb
 
 .PHONY: cts grt route eco finish clock-report clock-report-bad
@@ -65,7 +69,14 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.inputs
 	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh shift \
 	  $(abspath $(FLOW_DIR))/5_eco_func.odb $(abspath $(FLOW_DIR))/5_eco.odb 5_eco_shift
 
-# A last func round on the shift round's result. Rerouting the repaired nets
+# A clock round on the shift round's result: pads in front of the subtrees
+# that the extracted routed database puts early (flow/eco.tcl, clock). On
+# signoff-10, without it, utmi_clk skew was 0.682 ns against 0.6.
+$(FLOW_DIR)/5_eco_clock.odb: $(FLOW_DIR)/5_eco_clock.inputs
+	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh clock \
+	  $(abspath $(FLOW_DIR))/5_eco.odb $(abspath $(FLOW_DIR))/5_eco_clock.odb 5_eco_clock
+
+# A last func round on the clock round's result. Rerouting the repaired nets
 # moves other paths too: on the first run of this chain the func round's
 # 340 rerouted nets left a through-port input at -0.005 ns that was met
 # before it. The round writes its parasitics and reports under the func
@@ -76,7 +87,7 @@ $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.inputs
 # which no later round repaired. The recipe is an input of both stages.
 $(FLOW_DIR)/5_eco_last.odb: $(FLOW_DIR)/5_eco_last.inputs
 	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh func \
-	  $(abspath $(FLOW_DIR))/5_eco.odb $(abspath $(FLOW_DIR))/5_eco_last_func.odb 5_eco_last
+	  $(abspath $(FLOW_DIR))/5_eco_clock.odb $(abspath $(FLOW_DIR))/5_eco_last_func.odb 5_eco_last
 	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh shift \
 	  $(abspath $(FLOW_DIR))/5_eco_last_func.odb $(abspath $(FLOW_DIR))/5_eco_last.odb 5_eco_last_shift
 

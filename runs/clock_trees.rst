@@ -204,3 +204,44 @@ read, on global-route parasitics:
 
 Signoff-9's tree stage had read 2.031 to 2.708 ns for all sinks (skew 0.677 ns) and a slowest
 edge of 0.179 ns, at ``u_free_fifo3.u_wr_gray_sync.sync_stage1[1]``.
+
+A clock round on the routed database
+------------------------------------
+
+Signoff-10's routed clock report missed ``utmi_clk`` skew (0.682 ns against 0.6): 118 of the 129
+registers more than 0.6 ns before the latest one sat beside the proxy 2 gate, whose tree the
+global-route estimate had read about 0.15 to 0.2 ns slower than the routed database
+(:doc:`signoff10`). ``flow/eco.tcl`` has a clock round (``ECO_MODE=clock``) for this: on the
+extracted routed database it reads every register's clock arrival at the slow corner, and from
+each clock port down puts ``sg13g2_buf_4`` pads in front of the subtrees whose earliest register
+is more than 0.55 ns before the latest register of all clocks, as many as the subtree's own latest
+register allows. No pad goes in front of a regional gate or of the trunk buffers on its way.
+
+It was tried once on signoff-10's last ECO database (``5_eco_last.odb``, ``bash flow/eco_round.sh
+clock`` in a working folder, eight threads), and ``make clock-report``'s script was run on its
+result:
+
+.. code-block:: none
+
+   eco clock: 15441 registers, 1.962 to 2.644 ns at the slow corner, window from 2.094 ns
+   eco clock: 7 pads in front of 7 early subtrees
+   eco clock: 0 nets over the antenna ratio
+   eco clock: 0 router violations
+   eco clock after: slow  setup WNS   -0.033 ns, 1 endpoints
+   eco clock after: slow  hold  WNS    0.000 ns, 0 endpoints
+
+   corner clock        registers  insertion   earliest      skew
+   slow   core_clk          6497      2.661      2.130     0.531
+   slow   hclk               537      2.588      2.334     0.255
+   slow   link_rx_clk       1237      2.488      2.106     0.382
+   slow   link_tx_clk        117      2.257      2.153     0.104
+   slow   utmi_clk          7053      2.632      2.132     0.499
+   spread          0.094      0.057
+   clock_report: every clock target met in func
+   slow   test_clk         15441      2.661      2.106     0.554
+   clock_report: every clock target met in shift
+
+The round left one setup endpoint at -0.033 ns at the slow corner, and ``core_clk`` insertion rose
+from 2.604 to 2.661 ns (the trunk nets are routed again from their guides in every round). In the
+flow the clock round now runs after the first func and shift rounds and before the last ones, so
+that the last func round repairs such a miss; no full run has been made with it yet.
