@@ -33,7 +33,10 @@ passed every item of every sign-off check (setup +0.042 ns, hold +0.063 ns, cloc
 Its verdict was nevertheless SIGNOFF FAIL, because `signoff/pending` still held the rows for
 signoff-9's slack and clock misses and the command fails a row under which nothing fails; those
 rows are now gone. Its own clock report missed `utmi_clk` skew, 0.682 ns against 0.6 (and
-`test_clk` in `shift`, the same sinks).
+`test_clk` in `shift`, the same sinks). Main now adds a clock round on the routed database
+between the ECO rounds, which on signoff-10's last ECO database brought `utmi_clk` skew to
+0.499 ns and `test_clk` in `shift` to 0.554 ns with every clock target met
+([runs/clock_trees.rst](runs/clock_trees.rst)); no full run has been made with it yet.
 That skew and the power ratio of release 1.0 are listed in [signoff/pending](signoff/pending). The outline is frozen at 2489.76 x
 1659.84 um. The runs are in [runs/runs.rst](runs/runs.rst).
 
