@@ -122,10 +122,10 @@ its bad case. The steps run in four lanes side by side (the function checks, the
 with gate-dual, the probes' bad case, and the flow), and each step's output is printed in order at
 the end with one line `N passed, N failed, N listed misses`. A step that fails under a row of its
 own name in `signoff/pending` is a listed miss, printed with the row's reason, and does not fail
-CI. A trial on a fresh clone of daa09db with `CI=true` and an empty home folder printed `10 passed,
-0 failed, 0 listed misses` in 29 minutes at low priority, beside a sign-off run on the same
-machine (2e894be took 30 minutes the same way); the commits after it change only records,
-documents and a row of `signoff/pending` that the sign-off command does not read.
+CI. A trial on a fresh clone of 12ffc46 with `CI=true` and an empty home folder printed `10 passed,
+0 failed, 0 listed misses` in 40 minutes at low priority, beside a clock round trial on the same
+machine (daa09db took 29 minutes the same way beside a sign-off run); the commits after it change
+the ECO stages and the records, which no CI step runs or reads.
 
 `make signoff` rebuilds everything to GDS and runs every check of the sign-off command in both
 modes beside the project's own checks (`NUM_THREADS=11` fills 15 cores; `RECORD=1` writes
