@@ -245,3 +245,27 @@ The round left one setup endpoint at -0.033 ns at the slow corner, and ``core_cl
 from 2.604 to 2.661 ns (the trunk nets are routed again from their guides in every round). In the
 flow the clock round now runs after the first func and shift rounds and before the last ones, so
 that the last func round repairs such a miss; no full run has been made with it yet.
+
+The whole chain was then run once in a working build on the placement and tree of tree-10
+(``make clock-report NUM_THREADS=11`` at 632c9e7, from the detailed route on; not a clean run):
+the func and shift rounds, the clock round (5 pads), the last func and shift rounds (setup and
+hold met after each at both corners) and the finish stage, whose own timing met every clock. The
+clock report on its ``final.odb``:
+
+.. code-block:: none
+
+   corner clock        registers  insertion   earliest      skew
+   slow   core_clk          6497      2.661      2.092     0.569
+   slow   hclk               537      2.588      2.334     0.255
+   slow   link_rx_clk       1237      2.488      2.106     0.382
+   slow   link_tx_clk        117      2.257      2.153     0.104
+   slow   utmi_clk          7053      2.639      2.083     0.556
+   spread          0.094      0.057
+   clock_report: every clock target met in func
+   slow   test_clk         15441      2.661      2.083     0.578
+   clock_report: every clock target met in shift
+
+The margins are thin (``core_clk`` skew 0.569 ns, ``test_clk`` 0.578 ns against 0.6; insertion
+2.661 ns against 2.7), because the last rounds route the trunk and long tree nets again and move
+the arrivals that the clock round set. The sign-off command and the other own checks were not run
+on this build.
