@@ -45,7 +45,7 @@ reason = "Gray pointers of the transmit FIFO, core_clk to link_tx_clk and back (
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_framer.u_transmit_fifo.rd_binary[5]", "u_free_fifo*.rd_binary", "u_notice_fifo*.rd_binary"]
+from = ["u_framer.u_transmit_fifo.rd_binary[5]", "u_free_fifo*.rd_binary[2]", "u_notice_fifo*.rd_binary[2]"]
 reason = "top bit of the Gray read pointers of the transmit, slot-free and notice FIFOs, which synthesis keeps as the equal top bit of the binary pointer"
 
 [[crossing]]
