@@ -282,7 +282,12 @@ are synchronized inside the block and may be asserted and released at any time a
 No order between the resets is needed at power-up. It is enough that all five are low together
 for 100 ns with every clock running, and that each clock runs within its period before its reset
 is released. A clock that is stopped while another domain is reset is allowed. The crossings to
-it stay blocked until it runs again, and then finish their reset handshake.
+it stay blocked until it runs again, and then finish their reset handshake. Frames that arrive
+while ``core_clk`` is stopped are lost, and the far zone's replay recovers them.
+
+A ``utmi_rst_n`` loses the IN data in the prefetch slots of all four ports and the OUT packets
+that have not yet reached a tunnel's frame table. The endpoint contexts of all four ports start
+again, toggles included. OUT packets already in a frame table still reach the far zone.
 
 After the last release, each crossing carries words again within about 0.3 us, and each tunnel
 then resynchronizes with the far end, which takes far longer. The register block takes an AHB
@@ -310,9 +315,12 @@ Scan is full: every flop is on one of ten chains, and each chain stays in one cl
      - ``hclk``
 
 For test, the chip drives its 25 MHz test clock (40 ns) into all five clock ports and holds
-``test_mode`` at 1, which keeps every internal reset inactive. ``scan_en`` at 1 shifts the chains
+``test_mode`` at 1, which keeps the four synchronized resets inactive. ``hreset_n`` is not blocked by
+``test_mode``, so the chip holds it at 1 in shift and capture. ``scan_en`` at 1 shifts the chains
 and opens every clock gate. With ``scan_en`` at 0 one capture cycle runs in the ``func`` paths.
-The ``shift`` constraints of the hand-off time the chains at the test clock. Because one test
+The chip must deliver the test clock to the five clock ports within 0.2 ns of one another, because
+the ``shift`` constraints time the capture paths between two domains against that skew (each port's
+source latency anywhere from 0 to 0.2 ns). The ``shift`` constraints of the hand-off time the chains at the test clock. Because one test
 clock reaches every sink of the five trees, the trees are built to one insertion window, and the
 skew of ``test_clk`` across the domains is reported with the other clocks. In functional use,
 ``test_mode`` and ``scan_en`` must be tied to 0 and ``scan_in`` may be left at any level. After a
@@ -328,9 +336,10 @@ The neighbouring link block on ``thru_in_`` and ``thru_out_`` must keep to the l
 * Our ``thru_in_ready`` can stay low for up to 165 core cycles (1.4 us) in a row, the time of one
   tunnel frame and its wait for room in the transmit FIFO, however many tunnels send, with
   ``DRR_QUANTUM`` at its reset value of 134 or more. A smaller quantum makes the wait longer.
-* The neighbour's ``thru_out_ready`` must not stay low for more than 25 core cycles in a row inside
-  a frame, and must take words at least at the link's rate on average. Beyond that our receiver
-  cuts the frame with a bad CRC.
+* Inside a frame on ``thru_out_``, the neighbour's backlog must stay below 22 words, counted from
+  any cycle of the frame as the words that the link delivers at 0.87 per core cycle less the words
+  it takes. A single stall of 25 core cycles takes 21.7 of them. Beyond that our receiver cuts the
+  frame with a bad CRC.
 
 A neighbour built like this block does not meet the second rule while its own tunnels are busy, so
 a chain of such blocks cuts through frames under sustained load, and the tunnels' end-to-end replay

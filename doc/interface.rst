@@ -5,6 +5,9 @@ This is what the chip sees of istres-utr at its ports and registers. Every outpu
 inside the block next to its pin, and every input is registered at its pin edge before it is used,
 except the asynchronous ``pcs_rx_locked`` and the resets, which go through synchronizers.
 
+The top level has one parameter, the number of endpoint contexts in each port's proxy.
+``EP_CONTEXTS``, 8 to 32, is 8 in the delivered block.
+
 Clocks, resets and test
 -----------------------
 
@@ -42,7 +45,7 @@ Clocks, resets and test
    * - ``test_mode``
      - in
      - north
-     - 1 in scan shift and capture: every internal reset held inactive
+     - 1 in scan shift and capture, holds every reset but ``hreset_n`` inactive
    * - ``scan_en``
      - in
      - north
@@ -167,7 +170,7 @@ Frame format
      - kind: 0 OUT, 1 SETUP, 2 IN
    * -
      - [16:10]
-     - 0 on the link (the tunnel may keep its own tag here, which the far end ignores)
+     - sent as 0, ignored when received
    * -
      - [9:0]
      - byte count, 0 to 512
@@ -241,9 +244,10 @@ as ``DRR_QUANTUM`` is 134 or more. The neighbour must keep to these limits:
      - at most 32 core cycles in a row, because every hop on the way passes the gap on as idle
        words and the far zone ends a frame whose words stop for 192 cycles
      - at 192 cycles this block ends the frame on the link (below)
-   * - ``thru_out_ready`` low inside a frame
-     - at most 25 core cycles in a row, and on average at least the link's rate of 0.87 words per
-       core cycle
+   * - ``thru_out_ready`` inside a frame
+     - a backlog below 22 words, the backlog being the words that the link delivers at 0.87 per
+       core cycle less the words taken, counted from any cycle of the frame. The receiver covers
+       22 words at any point of a frame, and a single stall of 25 core cycles takes 21.7 of them.
      - the receiver cuts the frame (below)
 
 The figures come from ``tests/thru_ready/run.sh``. It runs the mux, framer and through path with
@@ -285,7 +289,9 @@ A core reset of this block resets the through path with the rest of the core. ``
 falls at once, even in mid-frame, and no ``thru_out_last`` follows for that frame. The next word
 that the neighbour sees after the reset is the H0 of a new frame. The neighbour must therefore drop
 an unfinished frame from ``thru_out_`` when this block's ``core_rst_n`` is asserted, or end it with
-a bad CRC after its own gap limit.
+a bad CRC after its own gap limit. In the other direction, after a core reset the next word on
+``thru_in_`` starts a frame, so the rest of a frame that the reset cut goes out as a frame of its
+own and fails its CRC at the next hop.
 
 UTMI+ ports (south)
 -------------------

@@ -167,8 +167,8 @@ Link loss
   the acknowledgments and credits lost in the outage within one round trip. A lost probe is covered
   by the replay timer and the probe rule above. A tunnel that was resynchronizing when the link went
   down carries on with its RESYNC sequence. If the far end took a core reset during the outage, its
-  RESYNC restarts us. Only a core reset of either end or the ``ENABLE`` bit therefore loses packets,
-  and every other packet arrives exactly once.
+  RESYNC restarts us. Only a core reset of either end, ``utmi_rst_n`` or the ``ENABLE`` bit
+  therefore loses packets, and every other packet arrives exactly once.
 
   For example, take an OUT frame with sequence number 7 that the far end has accepted when the link
   drops, before its acknowledgment is back. We keep frame 7 in the ring. After the link-up our probe
@@ -202,9 +202,9 @@ Flushes
   A restart loses the packets that were pending. The host has already seen NYET for them and moved
   its toggle, so a flush flips the toggle of every pending OUT context and sets that of a pending
   SETUP context to 1, then clears pending. IN data that the proxy is sending when a flush arrives is
-  finished with an inverted CRC16, so the host sees a bad packet and asks again. A good SETUP frees
-  slot 0 if it holds data for the same device, because that data belonged to the previous control
-  transfer.
+  finished with an inverted CRC16, so the host sees a bad packet and asks again. A good SETUP to
+  endpoint 0 frees slot 0 if it holds data for the same address, because that data belonged to the
+  previous control transfer.
 
 The message model and the pipeline model of this protocol, their sizes and what they found are in
 :doc:`protocol_model`.
@@ -223,8 +223,7 @@ leave its four-stage synchronizer, and the half then clears its pointers on its 
 out of its own reset waits until the other half reports that it has cleared, so both ends resume
 empty, also when one clock was stopped during the other's reset. The consumer of a crossing drops
 its open packet or frame on the same synchronized level: the proxies on ``tunnel_in_reset``, the
-tunnels on ``proxy_in_reset`` and the receiver's core side on the receive FIFO's. In ``shift`` mode
-``test_mode`` holds every internal reset inactive.
+tunnels on ``proxy_in_reset`` and the receiver's core side on the receive FIFO's.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +252,8 @@ tunnels on ``proxy_in_reset`` and the receiver's core side on the receive FIFO's
      - 100 ns
    * - ``utmi_rst_n``
      - the four proxies and the ``utmi_clk`` half of every crossing
-     - the tunnels see ``proxy_in_reset`` and drop a packet whose trailer has not arrived
+     - the tunnels see ``proxy_in_reset``, free every full prefetch slot and drain the ingress
+       FIFO (tunnel, Proxy reset)
      - 100 ns
    * - ``hreset_n``
      - the register block and the ``hclk`` halves of its crossings
@@ -516,6 +516,17 @@ Budgets
        FIFO gains 17.5. A frame starts only with at least 24 free words, so it never pauses on the
        PCS, and ``frame_cycles`` is 134 ``link_tx_clk`` cycles. Back-to-back frames are paced by
        the link, one per 1,350 ns with the start word.
+   * - link round trip
+     - a far zone one hop away answers a frame in the H1 of its next frame, which takes effect
+       after that frame's CRC word. With every FIFO at its deepest and a frame of the far end
+       already under way, the round trip is three 135-word frames on the link (4,050 ns), two
+       transmit FIFOs of 32 words (640 ns), two receive paths of about 130 ns with 28 words
+       ahead in the receive FIFO (760 ns) and the grant and framer stages of both ends (130 ns).
+       That is 5,580 ns, or 642 core cycles. Each full-length frame that the far end's mux sends
+       ahead of the answer adds 155 cycles, and with all five of its sources busy there are
+       seven, for about 1,730 cycles. The SerDes and the channel add their latency in both
+       directions. ``REPLAY_TIMEOUT`` must exceed the round trip, and its reset value of 4,096
+       leaves 20 us of it for the SerDes and the channel.
 
 Power
 -----
@@ -681,7 +692,7 @@ logic back (about 25,000 um2) and run whenever their proxy is busy (about 14 mW 
 unless synthesis also infers gates behind the RTL gate.
 
 Idle power after signoff-8
-~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Signoff-8 measured 10.481 mW in idle against 53.335 mW at full load, or 19.7%. Nearly all of the
 idle figure is in cells that never stop, and each mW that leaves them leaves both figures, so the
@@ -998,7 +1009,9 @@ Test
 ----
 
 Full scan covers every flop. In ``shift`` the test clock drives all five clock ports, ``test_mode``
-holds every internal reset inactive through ``reset_sync``, and ``scan_en`` opens every clock gate.
+holds the four synchronized resets inactive through ``reset_sync``, and ``scan_en`` opens every
+clock gate. ``hreset_n`` is not blocked by ``test_mode``, so the chip holds it at 1 in shift and
+capture.
 Ten chains each stay inside one clock domain: five in ``core_clk``, two in ``utmi_clk`` and one each
 in ``link_tx_clk``, ``link_rx_clk`` and ``hclk``. No chain ends on a synchronizer's first stage. The
 chains are stitched by location after global placement. In the RTL, ``scan_in`` is unread and

@@ -116,12 +116,12 @@ Reset
 ^^^^^
 
 Each side of the transmit FIFO is reset by its own domain, and the FIFO's reset handshake empties
-both ends after a reset of either domain (see ``crossing_reset``). After ``link_tx_rst_n`` the PCS
-side sends idle words, and the core side reports ``free_words`` as 0 until the handshake is done,
-so the mux starts no frame meanwhile. A frame already under way when the handshake blocks the
-write side is dropped from there up to its last word, the CRC word of a tunnel frame or the cut
-word included. Once the handshake is over, the mux and the through port move the rest of that
-frame as usual, but none of it is written. ``frame_sent`` and ``TX_FRAMES`` still count the
-frame, and the next frame starts with its start word. ``rst_n`` sets ``free_words`` to 32 and
-clears ``busy``, ``frame_sent``, the pending CRC word and the dropping of a cut frame. The CRC
-register has no reset, since every frame starts it afresh.
+both ends after a reset of either domain (see ``crossing_reset``). ``pcs_tx_`` carries idle words
+from the assertion of ``link_tx_rst_n``, and the core side reports ``free_words`` as 0 until the
+handshake is done, so the mux starts no frame meanwhile. A frame already under way when the
+handshake blocks the write side is dropped from there up to its last word, the CRC word of a
+tunnel frame or the cut word included. Once the handshake is over, the mux and the through port
+move the rest of that frame as usual, but none of it is written. ``frame_sent`` and ``TX_FRAMES``
+still count the frame, and the next frame starts with its start word. ``rst_n`` sets
+``free_words`` to 32 and clears ``busy``, ``frame_sent``, the pending CRC word and the dropping of
+a cut frame. The CRC register has no reset, since every frame starts it afresh.

@@ -83,7 +83,7 @@ Ports
      - out
      - one-cycle pulse when a token finds no context and none is free
 
-The parameter ``EP_CONTEXTS`` (8 to 32, 16 by default) sets the number of contexts.
+The number of contexts is the top-level parameter ``EP_CONTEXTS`` (:doc:`interface`).
 
 Answers
 ~~~~~~~
@@ -135,8 +135,11 @@ packet. This holds under two rules for the host side, which a testbench must kee
 * The DATA packet after an OUT or SETUP token has its PID on ``rx_data`` no earlier than cycle 3
   after the last token byte. A real high-speed host leaves more than 10 cycles here.
 
-A further byte or ``rx_error`` before the answer starts cancels it. The table shows the pipeline
-for an IN token answered with data, counted from the last token byte in cycle 0.
+Cycle 4 is also the last cycle in which ``rx_active`` of a further packet, a further byte or
+``rx_error`` cancels the answer. Every input is registered at its pin and the answer is started in
+cycle 6, so one that comes in cycle 5 or later finds the answer started, and the answer goes out in
+full. The table shows the pipeline for an IN token answered with data, counted from the last token
+byte in cycle 0.
 
 .. list-table:: IN token to DATA packet
    :header-rows: 1
@@ -286,9 +289,10 @@ never freed except by ``rst_n``.
      - the context of each queued OUT packet flips, the context of each queued SETUP goes to 1
 
 A flushed packet was answered NYET or ACK, so the host has already moved its toggle, and we move
-ours as the OUT_ACK would have. Its data is lost with the resynchronization. A good accepted
-SETUP also frees slot 0 if it is full with data for the same address and endpoint 0, with a
-slot-free notice for slot 0, because that data belonged to the previous control transfer.
+ours as the OUT_ACK would have. Its data is lost with the resynchronization. A good SETUP to
+endpoint 0 frees slot 0 if it holds data for the same address, because that data belonged to the
+previous control transfer. This happens when the SETUP is accepted, with a slot-free notice for
+slot 0.
 
 Notices come in the order of the packets, because the tunnel sends its DATA frames and frees them in
 that order. The proxy therefore takes the SETUP or OUT kind from the head of its queue and the

@@ -93,10 +93,10 @@ and toggles a request. The request is synchronized on the ungated ``core_clk`` a
 ``config_wake``, which opens the register gate and every tunnel gate. On the next edge of
 ``clk_regs`` the core side takes the held value and toggles its acknowledgment, which returns to
 ``hclk`` through another synchronizer. The three registers therefore reach the core together, and a
-value written while a copy is in flight follows once that copy is acknowledged. The core sees a
-write at most about 120 ns after its data phase when no copy is in flight, and at most about 310 ns
-after it otherwise, because the request and the acknowledgment each cross in four stages.
-Intermediate values of quick successive writes may never reach the core.
+value written while a copy is in flight follows once that copy is acknowledged. The request and the
+acknowledgment each cross in four stages, which sets the delays given in :doc:`interface`
+(Timing of the core-side registers). Intermediate values of quick successive writes may never reach
+the core.
 
 Clock gate
 ^^^^^^^^^^
@@ -139,7 +139,7 @@ crosses through a four-stage ``cdc_sync`` and the ``hclk`` side adds the differe
 counter every cycle. The source counter runs on the region's own gated clock, so a pulse is counted
 once however the gates open and close. The count is exact as long as fewer than eight events of one
 source fall between two ``hclk`` edges, which always holds because a frame takes at least six cycles
-of its clock. An event reaches its counter at most 120 ns after the pulse.
+of its clock.
 
 ``THRU_TRUNCATED`` counts the through frames that the receiver ends early (``thru_truncated``) and
 those that the mux ends after their source stopped (``thru_stopped``). Both pulses come from the link

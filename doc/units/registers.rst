@@ -29,7 +29,9 @@ writes, and writes to read-only registers are ignored with an OKAY response.
      - ``REPLAY_TIMEOUT``
      - RW
      - ``0x0000_1000``
-     - ``[15:0]`` replay and RESYNC repeat timeout in core cycles (4,096)
+     - ``[15:0]`` replay and RESYNC repeat timeout in core cycles (4,096). It must exceed the
+       round trip to the far zone in core cycles, which is at least 1,730 for a far zone one hop
+       away, plus the SerDes and channel latency of both directions (:doc:`plan`, Budgets).
    * - ``0x00C``
      - ``DRR_QUANTUM``
      - RW
@@ -81,7 +83,8 @@ writes, and writes to read-only registers are ignored with an OKAY response.
      - ``0x0000_0000``
      - tokens refused because no endpoint context was free, all four ports
 
-RC marks the six counters. They count modulo 2\ :sup:`32`, and a write of any value clears them.
+RC marks the six counters. They count modulo 2\ :sup:`32`, a write of any value clears them, and a
+read leaves them unchanged.
 
 Fields
 ~~~~~~
@@ -106,7 +109,8 @@ Fields
    * - ``STATUS``
      - [3:0]
      - ``TUNNEL_UP``
-     - tunnel N has finished its resynchronization and is up
+     - tunnel N has finished its resynchronization and is up. The bit keeps its value while
+       ``ENABLE`` is 0 and clears when ``ENABLE`` rises.
    * -
      - [8]
      - ``LINK_LOCKED``
@@ -139,13 +143,40 @@ Fields
 ``ahb_irq`` is 1 one ``hclk`` cycle after a bit is 1 in both ``IRQ_STATUS`` and ``IRQ_ENABLE``,
 and falls one cycle after the last such bit is cleared or disabled.
 
+``LINK_CHANGE`` and ``TUNNEL_CHANGE`` compare the status with a copy that ``hreset_n`` sets to 0,
+so the first values after ``hreset_n`` count as changes. A locked link sets ``LINK_CHANGE``, and a
+tunnel that is up sets ``TUNNEL_CHANGE``, on the third ``hclk`` edge after the release.
+
 Timing of the core-side registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``CTRL``, ``REPLAY_TIMEOUT`` and ``DRR_QUANTUM`` are read back at once from ``hclk``, but the core
-uses a copy. The three are copied together, at most 100 ns after a write when no copy is in
-flight and at most 250 ns after it otherwise. ``STATUS`` follows the core at most 60 ns late, and
-a counter has counted an event at most 80 ns after it occurred in the core or in a proxy.
+uses a copy. The three are copied together. The bounds below follow from the synchronizers (four
+stages for the copy and for events, two for status), with one extra period for the first stage to
+resolve, and from the periods of ``core_clk`` (8.695 ns), ``utmi_clk`` (16.667 ns) and ``hclk``
+(20 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - What
+     - Bound
+     - Made up of
+   * - core copy of a write, no copy in flight
+     - 81 ns after the end of the data phase
+     - one ``hclk`` cycle to start the copy, five ``core_clk`` cycles through the synchronizer and
+       two for the register gate to open
+   * - core copy of a write, a copy in flight
+     - 242 ns after the end of the data phase
+     - the copy in flight (61 ns), its acknowledgment back to ``hclk`` and the start of the new
+       copy (120 ns), and the new copy (61 ns)
+   * - ``STATUS`` after a change in the core or of ``pcs_rx_locked``
+     - 60 ns
+     - three ``hclk`` cycles
+   * - a counter after an event pulse in the core or in a proxy
+     - 137 ns after the pulse rises
+     - one source cycle into the Gray counter (at most 16.7 ns, in a proxy), then six ``hclk``
+       cycles through the synchronizer into the counter
 
 When requests meet
 ~~~~~~~~~~~~~~~~~~
@@ -175,4 +206,4 @@ When requests meet
    * - ``core_rst_n`` alone
      - the registers on ``hclk`` keep their values and the counters keep their counts. The core
        starts from the reset configuration and receives the register contents again within
-       250 ns of the release.
+       270 ns of the release.
