@@ -7,6 +7,14 @@ create_clock -name test_clk -period 40.0 [get_ports {core_clk link_tx_clk link_r
 set_clock_uncertainty -setup 1.2 [get_clocks test_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
 
+# Skew between the five clock ports
+# The chip's test clock reaches the five ports within 0.2 ns of one another.
+# Each port's source latency lies anywhere in that window, so a capture path
+# between two ports loses up to 0.2 ns, while a path within one port gets the
+# window back as common clock pessimism.
+set_clock_latency -source -early 0.0 [get_ports {core_clk link_tx_clk link_rx_clk utmi_clk hclk}]
+set_clock_latency -source -late 0.2 [get_ports {core_clk link_tx_clk link_rx_clk utmi_clk hclk}]
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -14,10 +22,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # Test controls
-# Shift mode: every internal reset is held inactive by its synchronizer.
+# Shift mode: the four synchronized resets are held inactive by test_mode.
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: scan flops take their scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# Test mode blocks only the four synchronized resets, so the chip holds
+# hreset_n at 1 in shift and capture.
+set_case_analysis 1 [get_ports hreset_n]
 
 # Board drive and load
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
