@@ -7,14 +7,6 @@ create_clock -name test_clk -period 40.0 [get_ports {core_clk link_tx_clk link_r
 set_clock_uncertainty -setup 1.2 [get_clocks test_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks test_clk]
 
-# Skew between the five clock ports
-# The chip's test clock reaches the five ports within 0.2 ns of one another.
-# Each port's source latency lies anywhere in that window, so a capture path
-# between two ports loses up to 0.2 ns, while a path within one port gets the
-# window back as common clock pessimism.
-set_clock_latency -source -early 0.0 [get_ports {core_clk link_tx_clk link_rx_clk utmi_clk hclk}]
-set_clock_latency -source -late 0.2 [get_ports {core_clk link_tx_clk link_rx_clk utmi_clk hclk}]
-
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

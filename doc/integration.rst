@@ -318,9 +318,7 @@ For test, the chip drives its 25 MHz test clock (40 ns) into all five clock port
 ``test_mode`` at 1, which keeps the four synchronized resets inactive. ``hreset_n`` is not blocked by
 ``test_mode``, so the chip holds it at 1 in shift and capture. ``scan_en`` at 1 shifts the chains
 and opens every clock gate. With ``scan_en`` at 0 one capture cycle runs in the ``func`` paths.
-The chip must deliver the test clock to the five clock ports within 0.2 ns of one another, because
-the ``shift`` constraints time the capture paths between two domains against that skew (each port's
-source latency anywhere from 0 to 0.2 ns). The ``shift`` constraints of the hand-off time the chains at the test clock. Because one test
+The ``shift`` constraints of the hand-off time the chains at the test clock. Because one test
 clock reaches every sink of the five trees, the trees are built to one insertion window, and the
 skew of ``test_clk`` across the domains is reported with the other clocks. In functional use,
 ``test_mode`` and ``scan_en`` must be tied to 0 and ``scan_in`` may be left at any level. After a

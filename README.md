@@ -37,8 +37,7 @@ rows are now gone. Its own clock report missed `utmi_clk` skew, 0.682 ns against
 between the ECO rounds, which on signoff-10's last ECO database brought `utmi_clk` skew to
 0.499 ns and `test_clk` in `shift` to 0.554 ns with every clock target met
 ([runs/clock_trees.rst](runs/clock_trees.rst)); no full run has been made with it yet.
-The `shift` constraints now time capture paths between two clock ports against 0.2 ns of skew
-between the five ports and hold `hreset_n` at 1, which the integration notes ask of the chip; no
+The `shift` constraints now hold `hreset_n` at 1, as the integration notes ask of the chip; no
 layout has been timed with them yet.
 That skew and the power ratio of release 1.0 are listed in [signoff/pending](signoff/pending). The outline is frozen at 2489.76 x
 1659.84 um. The runs are in [runs/runs.rst](runs/runs.rst).
