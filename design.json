@@ -34,6 +34,7 @@
     "rtl/tunnel_transmit.sv",
     "rtl/usb_crc16.sv",
     "rtl/usb_crc5.sv",
+    "rtl/usb_link_state.sv",
     "rtl/utmi_receiver.sv",
     "rtl/utmi_transmitter.sv"
   ],

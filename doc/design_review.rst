@@ -298,3 +298,111 @@ fixed in the specification.
        before ``func``.
      - ``make gate-dual`` (the register block with its six regions gated, each reset alone and
        together, and a case without each wake).
+
+Mends at the ports
+------------------
+
+The plan for the mends at the block's ports was given, with the specification, to a reviewer who
+had no part in it, who worked cases through it. Each row is now fixed in the specification, and
+the steps named are those of the Proxy-side steps in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 28
+     - The host takes IN data A, and its ACK reaches the proxy damaged. A restart that comes after
+       A's second CRC16 byte was loaded, but before the plan counted A as sent, finds a packet that
+       is no longer spoiled in a slot that is not yet in doubt. The slot is emptied, and new data B
+       on that endpoint goes out with the PID that the host has already taken and is dropped as a
+       repeat. A slot that was kept would never have been freed either, because a host ACK after a
+       FLUSH freed no slot.
+     - medium
+     - A slot is in doubt from the cycle in which the second CRC16 byte of a good DATA packet from
+       it is loaded, where the window that spoils a packet ends, until it is emptied. A restart
+       other than the one that answers a bus reset keeps every slot in doubt with its data and the
+       context's toggle, and empties the others with slot-free notices. A clean host ACK after the
+       restart flips the toggle and frees the slot as usual. The tunnel's record of full slots
+       outlives the restart, and its granted counts start at the free slots of the record.
+     - Bench run ``test=proxy``, step ``proxy_damaged_ack_restart`` on port 3 (A taken with a
+       damaged ACK, a RESYNC from the far end, A again with the same PID, then B). No bench step
+       places a restart on the last bytes of an IN data packet, so the start of the window is not
+       exercised.
+   * - 29
+     - The plan took an endpoint-0 answer as stale while our tunnel still held an unacknowledged
+       SETUP to its device. The answer to an abandoned SETUP is lost once, and the far end replays
+       it after it has taken the second SETUP. The replay's H1 acknowledges that SETUP, so nothing
+       is unacknowledged when the frame takes effect, and the old answer reaches the host as the
+       data stage of the new transfer.
+     - high
+     - In a DATA frame from the far zone, H3[7:0] is the far end's acknowledgment count when it
+       built the frame, and a replay keeps it. Each tunnel keeps four entries, each with a device
+       address and the sequence number of the latest SETUP to its endpoint 0. An endpoint-0 IN
+       frame whose address has an entry at or after its H3 (modulo 256, a difference below 128) is
+       stale. It is accepted on the link but fills no slot, and its endpoint-0 credit is granted
+       again at once. A restart clears the table.
+     - Bench run ``test=proxy``, steps ``proxy_stale_answer`` on port 2 (the answer leaves after
+       the second SETUP with an older H3) and ``proxy_stale_answer_lost`` on port 3 (the second
+       SETUP lost once, then the answer lost once and replayed). The steps use one device at a
+       time, so the fifth address, which takes the oldest entry, is not met.
+   * - 30
+     - The plan carried a bus reset to the far zone as a BUS_RESET DATA frame in sequence. That
+       frame waits behind the OUT frames already in the ring and needs an endpoint-0 credit, which
+       a far device that holds its endpoint-0 slot does not give back. A restart in that time
+       discards it with the ring, so the far devices keep their addresses and toggles while the
+       host enumerates them again.
+     - high
+     - A bus reset restarts the port's tunnel. The proxy clears every context and writes a bus
+       reset mark (``KIND_BUS_RESET``, a single trailer word) into the ingress FIFO. The tunnel
+       pops the mark in any state, also during a drain or with the frame table full, restarts as
+       for an ``ENABLE`` rise, and after the quiet wait sets the bus reset flag H0[19] in each
+       RESYNC until a RESYNC_ACK arrives. The flag survives a restart by a RESYNC or ``ENABLE``.
+       On such a RESYNC the far zone returns every device behind the tunnel to address 0 with its
+       toggles at DATA0.
+     - Bench run ``test=idle``, step ``idle_link_states`` with ``link_reset_port`` on all four
+       ports, and from high speed on port 1. Each tunnel must send exactly one restart with the
+       flag, and OUT and IN must start again at DATA0. No bench step gives a bus reset with packets
+       queued, without an endpoint-0 credit, or while a restart is still pending.
+   * - 31
+     - After a bus reset, IN data that the far end sent before it learnt of the reset is still on
+       the link. It arrives after the proxy has cleared its contexts, fills a slot and reaches the
+       host as data of a device that was just reset.
+     - high
+     - Frames from the far end before the RESYNC_ACK are dropped as after any restart, so no IN
+       data from before the bus reset fills a slot. The FLUSH that answers the bus reset empties
+       every slot, in doubt or not, with slot-free notices. From the reset until that FLUSH no OUT
+       or SETUP is accepted, and IN and PING get NAK.
+     - Bench run ``test=idle``, the same step, with IN data left in a slot before the reset. An IN
+       to it must get NAK, and the scoreboard fails the run on any IN data sent before the reset.
+       No bench step has an IN frame on the link when the bus reset comes.
+   * - 32
+     - With a fixed age of about 1.1 ms, prefetched data of an interrupt endpoint that the host
+       polls slowly (a high-speed hub at up to 256 ms) is freed and lost whenever another endpoint
+       of the port asks for a general slot in between.
+     - high
+     - Slot 0 is stale after ``SLOT0_AGE_TICKS`` (2) ticks without a read, and slots 1 to 3 after
+       ``SLOT_AGE`` ticks. ``SLOT_AGE`` is a register at ``0x034`` with ticks of 65,536
+       ``utmi_clk`` cycles (1.09 ms), reset value 255 (about 278 ms) and 0 for never, written only
+       while ``ENABLE`` is 0. The age restarts at each fill and each IN read, and a stale slot is
+       freed only by an IN of its class that finds no filled slot for its own endpoint.
+     - Bench run ``test=idle``, step ``idle_slot_ageing`` on ports 2 and 3 with ``SLOT_AGE`` 1.
+       The new data must arrive no sooner than 2 ticks (slot 0) or 1 tick (slots 1 to 3) after the
+       unread data was sent, and no later than one tick more. No bench step runs with the reset
+       value or 0, or polls an interrupt endpoint slowly.
+   * - 33
+     - The queue holds four packets and a SETUP takes an endpoint-0 credit even without one, so
+       four SETUPs queued while the far device holds its endpoint-0 slot take the proxy's counter
+       to -4, below the -2 that the plan allowed.
+     - low
+     - The proxy's credit counters are 4-bit signed, the endpoint-0 counter can reach -4, and OUT
+       and PING need it above 0. The tunnel reads the endpoint-0 differences of its queued and told
+       counts against the peer's count as signed.
+     - Bench run ``test=credits``, step ``credits_endpoint0`` on every port. With the far device
+       holding its endpoint-0 slot, OUT and PING to endpoint 0 get NAK, four more SETUPs are
+       answered ACK (credit -4) and a fifth gets no answer, and all five SETUPs arrive once the
+       slot is free.

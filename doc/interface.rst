@@ -125,7 +125,8 @@ Frame format
      - type: 1 DATA, 2 CONTROL, 3 RESYNC, 4 RESYNC_ACK
    * -
      - [27:24]
-     - hop count, 0 for this zone
+     - hop count. A frame arrives for this zone with 0, and our tunnels send ``FAR_HOP``
+       (``CTRL``), the number of zones between us and the far zone
    * -
      - [23:22]
      - tunnel
@@ -136,7 +137,10 @@ Frame format
      - [20]
      - credit class: 1 endpoint 0, 0 general
    * -
-     - [19:8]
+     - [19]
+     - bus reset flag, in a RESYNC only: the host reset the bus of this tunnel's port
+   * -
+     - [18:8]
      - 0
    * -
      - [7:0]
@@ -174,9 +178,16 @@ Frame format
    * -
      - [9:0]
      - byte count, 0 to 512
-   * - H3, H4
+   * - H3
+     - [7:0]
+     - in a DATA frame from the far zone, the far end's acknowledgment count when it built the
+       frame, kept in a replay. This block sends 0
+   * -
+     - [31:8]
+     - 0
+   * - H4
      - [31:0]
-     - 0, carried unchanged by through forwarding
+     - 0
    * - payload
      -
      - bytes in order, first byte in lane 0, last word padded with zeros
@@ -187,6 +198,11 @@ Frame format
 
 All counts are modulo 256. A through frame leaves with its hop count decremented and its CRC word
 corrected by the change, so a frame that arrived corrupted is still bad at the next hop.
+
+H3 and H4 are carried unchanged by through forwarding. A tunnel whose port saw a bus reset sets
+the bus reset flag in each RESYNC until a RESYNC_ACK arrives. On such a RESYNC the far zone returns
+every device behind the tunnel to address 0 with its toggles at DATA0, and it restarts as for any
+RESYNC.
 
 Through port (west)
 -------------------
@@ -225,13 +241,13 @@ therefore waits behind at most one tunnel frame, and ``thru_in_ready`` stays low
 The longest wait follows a through frame that has filled the transmit FIFO. The mux feeds through
 words while at least 4 entries are free and may have three more on their way, so as little as one
 entry can be left when the free count shows the last of them, 2 cycles after that word moved. The
-tunnel frame that takes the next slot starts only with 24 entries free, and the link needs 230 ns,
-or 27 core cycles, to drain the other 23. From its start the tunnel frame holds the mux for 136
+tunnel frame that takes the next slot starts only with 18 entries free, and the link needs 170 ns,
+or 20 core cycles, to drain the other 17. From its start the tunnel frame holds the mux for 136
 cycles: the start itself, the grant register and the tunnel's own register ahead of its first word,
 and 133 words.
 The mux turns to the through source in the next cycle, while the framer writes the CRC word, and
 ``thru_in_ready`` follows as many cycles later as it fell after the last through word. So
-``thru_in_ready`` stays low for at most 2 + 27 + 136 = 165 core cycles (1.4 us) in a row, as long
+``thru_in_ready`` stays low for at most 2 + 20 + 136 = 158 core cycles (1.37 us) in a row, as long
 as ``DRR_QUANTUM`` is 134 or more. The neighbour must keep to these limits:
 
 .. list-table::
@@ -250,27 +266,28 @@ as ``DRR_QUANTUM`` is 134 or more. The neighbour must keep to these limits:
        22 words at any point of a frame, and a single stall of 25 core cycles takes 21.7 of them.
      - the receiver cuts the frame (below)
 
-The figures come from ``tests/thru_ready/run.sh``. It runs the mux, framer and through path with
-one to four tunnels that always hold a 133-word frame, and the neighbour sending 134-word through
-frames back to back. The longest wait is 160 cycles with any number of busy tunnels, where the
-transmit FIFO had 5 free entries at the end of the through frame, not 1. A ``DRR_QUANTUM`` below
-134 makes the turn pass the tunnels several times to build up their credit, and the wait grows to
-170 cycles at 16 and 666 at 1. It also runs the receiver and through path on
-a stream of back-to-back through frames, where a single stall of ``thru_out_ready`` cut a frame at 28
-core cycles and never at 27 or less, over eight starting phases. Note that a neighbour built like
-this block breaks the ``thru_out_ready`` rule while its tunnels are busy. Between two such blocks,
-through frames are therefore cut under sustained load, and the tunnels' replay at the far zone
-recovers them.
+The figures come from ``tests/thru_ready/run.sh``. It runs the mux, framer and through path with one
+to four tunnels that always hold a 133-word frame, and the neighbour sending 134-word through frames
+back to back. The longest wait is 158 cycles with any number of busy tunnels, the bound above. A
+``DRR_QUANTUM`` below 134 makes the turn pass the tunnels several times to build up their credit,
+and the wait grows to 170 cycles at 16 and 666 at 1. It also runs the receiver and through path on a
+stream of back-to-back through frames, where a single stall of ``thru_out_ready`` cut a frame at 30
+core cycles and never at 29 or less, over eight starting phases. At the start of a frame on an idle
+link the margin is smallest, and there a single stall of 26 core cycles never cuts (receiver, Stall
+margin). Note that a neighbour built like this block breaks the ``thru_out_ready`` rule while its
+tunnels are busy. Between two such blocks, through frames are therefore cut under sustained load,
+and the tunnels' replay at the far zone recovers them.
 
 A frame that has started on ``thru_out_`` always ends with ``thru_out_last``, except on a core reset.
 It is ended early, with a complemented CRC word as its last word, in these cases:
 
 * The neighbour takes words more slowly than the link delivers them, for longer than the receive
-  FIFO can cover. A single stall of 28 core cycles does this (above), and so does a neighbour that
-  is slower on average than the link, once its backlog reaches the FIFO's margin of 22 words. For
-  example, a neighbour that takes a word in four cycles of five (92 million words per second)
-  falls behind a stream of back-to-back through frames at about 0.06 words per core cycle, and a
-  frame is cut after about 400 core cycles of such a stream.
+  FIFO can cover. A single stall of 27 core cycles at a frame's start, or of 30 in a stream of
+  frames, can do this (above), and so does a neighbour that is slower on average than the link,
+  once its backlog passes the FIFO's margin of 22 words. For example, a neighbour that takes a word
+  in four cycles of five (92 million words per second) falls behind a stream of back-to-back
+  through frames at about 0.07 words per core cycle, and a frame is cut after about 400 core cycles
+  of such a stream.
 * The words of the frame stop coming from the link. A loss of lock, or a ``link_rx_rst_n`` pulse,
   ends the frame within about 20 core cycles, once the neighbour has taken the words ahead of it.
   A frame whose words stop with the lock held is ended after 192 core cycles (1.67 us) without a

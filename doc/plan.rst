@@ -131,17 +131,27 @@ Replay
 Credits
   Our end has four prefetch slots per tunnel. Slot 0 is kept for endpoint 0 (class 1), and slots 1
   to 3 are general (class 0). The far end may send an IN DATA frame of a class only while the credits
-  we granted in that class exceed the frames of that class it has sent. Granted counts start at 1 and
-  3 after a resynchronization and grow by one for each slot that the host has read and acknowledged.
-  The same rule holds the other way for OUT frames and the far end's slots. A replay uses no new
-  credit.
+  we granted in that class exceed the frames of that class it has sent. The same rule holds the
+  other way for OUT frames and the far end's slots. A replay uses no new credit.
 
-  A credit is taken when a packet is queued, not when its frame is sent. The tunnel passes every
-  credit that the far end grants to its proxy as a CREDIT notice, and the proxy keeps one counter for
-  each class. OUT and PING get NAK (and SETUP no answer) while the counter of their class is zero, so
-  every packet in the ring already owns a far-end credit. A bulk frame waiting for credit at the head
-  of the ring would otherwise hold back an endpoint-0 frame behind it, which the reserved slot is
-  meant to prevent.
+  Each tunnel keeps a record of its full slots, from the frame that fills a slot to the proxy's
+  slot-free notice for it. The record outlives a resynchronization, because the proxy may keep a
+  slot whose data the host may already have taken (see Flushes). After a resynchronization the
+  granted count of each class starts at the number of its slots that are free in the record, and
+  it grows by one with each slot-free notice. Neither end assumes a starting value for the other's
+  counts. Each takes them from the H1 of the other's RESYNC or RESYNC_ACK and counts its own frames
+  of each class from 0. A core reset, or a reset of the proxy's side of the port slice, starts the
+  record with every slot full, and the proxy frees the empty ones with slot-free notices once the
+  reset has ended.
+
+  A credit is taken when a packet is queued. The tunnel passes every credit that the far end grants
+  to its proxy as a CREDIT notice, and the proxy keeps one counter for each class. OUT and PING get
+  NAK while the counter of their class is zero, so a bulk frame never waits for credit in the ring,
+  where it would hold back an endpoint-0 frame behind it. A SETUP must always be answered, so the
+  proxy accepts it without a credit and its endpoint-0 counter may go below zero. The tunnel sends
+  a DATA frame for the first time only while the far end has granted more credits of its class than
+  it has been sent frames of that class, and a frame that waits for credit holds back the frames
+  behind it, since DATA frames leave in sequence order.
 
 CONTROL frames
   A tunnel that owes an acknowledgment, a credit or a NAK and has no eligible DATA frame sends a
@@ -178,17 +188,23 @@ Link loss
   of credits again while our prefetch slots were still full.
 
 Resynchronization
-  After each core reset, each rise of the ``ENABLE`` bit and each received RESYNC, a tunnel
-  restarts: it clears its sequence, acknowledgment, credit and retransmit state, sends FLUSH to its
-  proxy, and drops every ingress word up to the flush mark that the proxy writes in answer. A
-  link-up is not a restart (see Link loss). After a core reset or an ``ENABLE`` rise the tunnel
-  waits one replay timeout, so that nothing of the old exchange is still on the link, and then
-  sends RESYNC every replay timeout until a RESYNC_ACK arrives. RESYNC_ACK
-  frames before its first RESYNC, and DATA and CONTROL frames before the RESYNC_ACK, are stale and
-  are dropped. On RESYNC_ACK the tunnel is up. An end that receives a RESYNC answers RESYNC_ACK and
-  owes a CONTROL frame. After every restart a tunnel holds back DATA frames until a DATA or CONTROL
-  frame arrives from the peer. Because the link is in order, no late repeat of a RESYNC can follow
-  such a frame, so a repeat never wipes data already exchanged.
+  After each core reset, each rise of the ``ENABLE`` bit, each bus reset on its port and each
+  received RESYNC, a tunnel restarts: it clears its sequence, acknowledgment and retransmit state,
+  starts its credit counts again as Credits states, sends FLUSH to its proxy, and drops every
+  ingress word up to the flush mark that the proxy writes in answer. A link-up is not a restart (see
+  Link loss). After a core reset, an ``ENABLE`` rise or a bus reset the tunnel waits one replay
+  timeout, so that nothing of the old exchange is still on the link, and then sends RESYNC every
+  replay timeout until a RESYNC_ACK arrives. RESYNC_ACK frames before its first RESYNC, and DATA and
+  CONTROL frames before the RESYNC_ACK, are stale and are dropped. On RESYNC_ACK the tunnel is up.
+  An end that receives a RESYNC answers RESYNC_ACK and owes a CONTROL frame. After every restart a
+  tunnel holds back DATA frames until a DATA or CONTROL frame arrives from the peer. Because the
+  link is in order, no late repeat of a RESYNC can follow such a frame, so a repeat never wipes data
+  already exchanged.
+
+  A bus reset restarts the port's tunnel as an ``ENABLE`` rise does, and the tunnel's RESYNCs carry
+  the bus reset flag until a RESYNC_ACK arrives. The far zone then resets every device behind the
+  tunnel, and every IN frame that it built before the bus reset is dropped as stale with the rest
+  of the old exchange.
 
 Toggles
   An accepted OUT or SETUP packet makes its context pending. OUT is answered NYET and SETUP ACK, and
@@ -197,6 +213,17 @@ Toggles
   frame keeps its sequence number and is dropped by the far end as a duplicate, so no toggle changes
   twice. An OUT packet whose toggle does not match is answered ACK and dropped, as USB requires for a
   retry. IN data is sent as DATA0 or DATA1 by the IN context's toggle, which flips on the host's ACK.
+  The tunnel passes the far device's toggle of each IN frame (H2) to the proxy with the frame's
+  SLOT_FILL notice.
+
+  An answer on endpoint 0 that the far device gave before the far end took the latest SETUP to that
+  device belongs to a control transfer the host has given up, and it must not reach the host as
+  data of the new one. The far end acknowledges a SETUP before it answers it, and it sends in H3 of
+  each DATA frame its acknowledgment count at the time it built the frame. The tunnel keeps the
+  sequence number of the latest SETUP to endpoint 0 of each of up to four device addresses, and
+  drops an endpoint-0 IN DATA frame whose H3 is not beyond the SETUP to its address. Such a frame
+  is still accepted on the link (acknowledged and counted in sequence), and since it fills no slot
+  its credit is granted again at once.
 
 Flushes
   A restart loses the packets that were pending. The host has already seen NYET for them and moved
@@ -252,8 +279,8 @@ tunnels on ``proxy_in_reset`` and the receiver's core side on the receive FIFO's
      - 100 ns
    * - ``utmi_rst_n``
      - the four proxies and the ``utmi_clk`` half of every crossing
-     - the tunnels see ``proxy_in_reset``, free every full prefetch slot and drain the ingress
-       FIFO (tunnel, Proxy reset)
+     - the tunnels see ``proxy_in_reset``, hold every prefetch slot until the proxy's slot-free
+       notice for it and drain the ingress FIFO (tunnel, Proxy reset)
      - 100 ns
    * - ``hreset_n``
      - the register block and the ``hclk`` halves of its crossings
@@ -513,7 +540,7 @@ Budgets
    * - throughput
      - the mux moves one word per core cycle within a frame, so a 512-byte frame (134 words) leaves
        in 134 core cycles. The 100 MHz link drains 116.5 words meanwhile, and the 32-word transmit
-       FIFO gains 17.5. A frame starts only with at least 24 free words, so it never pauses on the
+       FIFO gains 17.5. A frame starts only with at least 18 free words, so it never pauses on the
        PCS, and ``frame_cycles`` is 134 ``link_tx_clk`` cycles. Back-to-back frames are paced by
        the link, one per 1,350 ns with the start word.
    * - link round trip

@@ -3,7 +3,9 @@
 // rx_active falls, so every byte waits in a two-byte delay line first. A data
 // word that finds the output register still full is dropped and the packet
 // marked lost, while the partial word and the trailer wait for ingress_ready.
-// A flush marks the open packet lost and queues a flush mark behind it.
+// A flush marks the open packet lost and queues a flush mark behind it. We
+// also decode the three standard requests of a SETUP that move toggles, and
+// write the single-word bus reset mark when the proxy asks for it.
 module ingress_packer #(
   parameter int INDEX_WIDTH = 4
 ) (
@@ -29,6 +31,14 @@ module ingress_packer #(
   output logic                   babble,
   output logic                   complete,
   output logic                   busy,
+
+  // standard request, valid with finish
+  output logic [1:0]             request,
+  output logic [3:0]             request_endpoint,
+  output logic                   request_in,
+
+  input  logic                   reset_request,
+  output logic                   reset_sent,
 
   output logic                   ingress_valid,
   output logic [31:0]            ingress_data,
@@ -107,6 +117,31 @@ module ingress_packer #(
     end
   end
 
+  // standard request decode
+  // The first word holds bmRequestType, bRequest and wValue, and a halt needs
+  // wValue 0 (ENDPOINT_HALT). When an eight-byte packet ends, wIndex is still
+  // in the output register as the low byte of the second word, because
+  // nothing else is loaded there until the trailer.
+  logic [1:0]  request_q;
+  logic [31:0] first_word;
+
+  assign first_word = {hold_old_q, gather_q};
+
+  always_ff @(posedge clk) begin
+    if (word_done && count_q == 10'd3) begin
+      unique case (first_word[15:0])
+        16'h0102: request_q <= first_word[31:16] == 16'h0000 ? REQUEST_HALT : REQUEST_NONE;
+        16'h0900: request_q <= REQUEST_CONFIG;
+        16'h0B01: request_q <= REQUEST_INTERFACE;
+        default:  request_q <= REQUEST_NONE;
+      endcase
+    end
+  end
+
+  assign request          = count_q == 10'd8 ? request_q : REQUEST_NONE;
+  assign request_endpoint = ingress_data[3:0];
+  assign request_in       = ingress_data[7];
+
   // closing words
   logic partial_q;
   logic trailer_q;
@@ -114,11 +149,14 @@ module ingress_packer #(
   logic open_q;
   logic mark_q;
   logic send_mark;
+  logic send_reset;
   logic free;
 
-  assign free      = !ingress_valid || ingress_ready;
-  assign busy      = partial_q || trailer_q || mark_q;
-  assign send_mark = mark_q && !open_q && !partial_q && !trailer_q;
+  assign free       = !ingress_valid || ingress_ready;
+  assign busy       = partial_q || trailer_q || mark_q;
+  assign send_mark  = mark_q && !open_q && !partial_q && !trailer_q;
+  assign send_reset = reset_request && !mark_q && !open_q && !partial_q && !trailer_q && !flush && !clear;
+  assign reset_sent = free && send_reset;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -209,7 +247,7 @@ module ingress_packer #(
     end else if (clear) begin
       ingress_valid <= 1'b0;
     end else if (free) begin
-      ingress_valid <= word_done || partial_q || trailer_q || send_mark;
+      ingress_valid <= word_done || partial_q || trailer_q || send_mark || send_reset;
       ingress_last  <= !word_done && !partial_q;
     end
   end
@@ -222,8 +260,10 @@ module ingress_packer #(
         ingress_data <= {8'd0, gather_q};
       end else if (trailer_q) begin
         ingress_data <= trailer;
-      end else begin
+      end else if (send_mark) begin
         ingress_data <= {KIND_FLUSH_MARK, 30'd0};
+      end else if (send_reset) begin
+        ingress_data <= {KIND_BUS_RESET, 30'd0};
       end
     end
   end

@@ -225,6 +225,7 @@ module istres_utr #(
   logic [3:0][8:0]  pref_read_addr;
   logic [3:0][31:0] pref_rdata;
   logic [3:0]       context_overflow;
+  logic [7:0]       slot_age;
 
   // tunnels to the mux, receiver to the tunnels
   logic [3:0]       tx_request;
@@ -243,6 +244,7 @@ module istres_utr #(
   logic [3:0]       tunnel_up;
   logic [3:0]       replay_started;
   logic             enable;
+  logic [3:0]       far_hop;
   logic [15:0]      replay_timeout;
   logic [7:0]       drr_quantum;
 
@@ -330,6 +332,7 @@ module istres_utr #(
     .rst_n            (utmi_rst_sync_n),
     .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[0]),
+    .slot_age         (slot_age),
     .clk_gated        (clk_proxy[0]),
     .tx_data          (utmi0_tx_data),
     .tx_valid         (utmi0_tx_valid),
@@ -476,6 +479,7 @@ module istres_utr #(
     .rx_crc_ok         (rx_crc_ok),
     .replay_timeout    (replay_timeout),
     .enable            (enable),
+    .far_hop           (far_hop),
     .link_up           (link_up),
     .proxy_in_reset    (proxy_in_reset[0]),
     .busy              (tunnel_busy[0]),
@@ -511,6 +515,7 @@ module istres_utr #(
     .rst_n            (utmi_rst_sync_n),
     .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[1]),
+    .slot_age         (slot_age),
     .clk_gated        (clk_proxy[1]),
     .tx_data          (utmi1_tx_data),
     .tx_valid         (utmi1_tx_valid),
@@ -657,6 +662,7 @@ module istres_utr #(
     .rx_crc_ok         (rx_crc_ok),
     .replay_timeout    (replay_timeout),
     .enable            (enable),
+    .far_hop           (far_hop),
     .link_up           (link_up),
     .proxy_in_reset    (proxy_in_reset[1]),
     .busy              (tunnel_busy[1]),
@@ -692,6 +698,7 @@ module istres_utr #(
     .rst_n            (utmi_rst_sync_n),
     .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[2]),
+    .slot_age         (slot_age),
     .clk_gated        (clk_proxy[2]),
     .tx_data          (utmi2_tx_data),
     .tx_valid         (utmi2_tx_valid),
@@ -838,6 +845,7 @@ module istres_utr #(
     .rx_crc_ok         (rx_crc_ok),
     .replay_timeout    (replay_timeout),
     .enable            (enable),
+    .far_hop           (far_hop),
     .link_up           (link_up),
     .proxy_in_reset    (proxy_in_reset[2]),
     .busy              (tunnel_busy[2]),
@@ -873,6 +881,7 @@ module istres_utr #(
     .rst_n            (utmi_rst_sync_n),
     .scan_en          (scan_en),
     .tunnel_in_reset  (tunnel_in_reset[3]),
+    .slot_age         (slot_age),
     .clk_gated        (clk_proxy[3]),
     .tx_data          (utmi3_tx_data),
     .tx_valid         (utmi3_tx_valid),
@@ -1019,6 +1028,7 @@ module istres_utr #(
     .rx_crc_ok         (rx_crc_ok),
     .replay_timeout    (replay_timeout),
     .enable            (enable),
+    .far_hop           (far_hop),
     .link_up           (link_up),
     .proxy_in_reset    (proxy_in_reset[3]),
     .busy              (tunnel_busy[3]),
@@ -1176,6 +1186,7 @@ module istres_utr #(
     .core_raw_rst_n   (core_rst_n),
     .enable           (enable),
     .force_on         (force_on),
+    .far_hop          (far_hop),
     .replay_timeout   (replay_timeout),
     .drr_quantum      (drr_quantum),
     .config_wake      (config_wake),
@@ -1193,7 +1204,8 @@ module istres_utr #(
     .utmi_clk         (utmi_clk),
     .utmi_rst_n       (utmi_rst_sync_n),
     .utmi_raw_rst_n   (utmi_rst_n),
-    .context_overflow (context_overflow)
+    .context_overflow (context_overflow),
+    .slot_age         (slot_age)
   );
 
   // gate flags

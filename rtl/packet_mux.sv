@@ -40,9 +40,11 @@ module packet_mux
   output logic             thru_stopped
 );
 
-  // A 134-word frame gains at most 20 entries in the transmit FIFO while it is
-  // written, so 24 free entries leave room for the words still in flight.
-  localparam logic [5:0] FRAME_ROOM = 6'd24;
+  // A 134-word frame gains at most 16 entries in the transmit FIFO while it is
+  // written, so 18 free entries leave room for it and for the word still on
+  // its way. From 21 up the link runs dry between back-to-back frames,
+  // because free_words trails the reads by about five words.
+  localparam logic [5:0] FRAME_ROOM = 6'd18;
 
   // An open through frame is ended in its 192nd cycle in a row without a word,
   // the receiver's limit for the same case. The interface allows gaps of 32.
@@ -75,6 +77,7 @@ module packet_mux
 
   logic start_tunnel;
   logic start_thru;
+  logic after_tunnel;
   logic advance;
   logic tunnel_move;
   logic thru_move;
@@ -99,7 +102,10 @@ module packet_mux
   assign thru_offer = thru_valid && !dropping;
   assign thru_first = thru_offer && !(thru_slot && (|request_q));
   assign at_thru    = sending ? thru_slot : thru_first;
-  assign choosing   = !sending && !thru_first;
+  // In the first cycle after a tunnel frame, request_q still shows the request
+  // that the grant took down, because the tunnel raises its next one in the
+  // cycle after tx_last. The turn and the deficit wait out that cycle.
+  assign choosing   = !sending && !thru_first && !after_tunnel;
 
   // tunnel under the turn
   assign tunnel_credit = visited ? tunnel_deficit[turn]
@@ -142,12 +148,14 @@ module packet_mux
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn      <= '0;
-      visited   <= 1'b0;
-      sending   <= 1'b0;
-      thru_slot <= 1'b0;
+      turn         <= '0;
+      visited      <= 1'b0;
+      sending      <= 1'b0;
+      thru_slot    <= 1'b0;
+      after_tunnel <= 1'b0;
     end else begin
-      sending <= sending_next;
+      sending      <= sending_next;
+      after_tunnel <= finish && !thru_slot;
       if (start_tunnel || start_thru) begin
         thru_slot <= start_thru;
       end

@@ -3,10 +3,11 @@
 // lookup, decision) and its answer starts exactly seven cycles after its last
 // byte: NAK, ACK, NYET, or IN data read from a prefetch slot. OUT and SETUP data
 // go to the tunnel through the ingress FIFO, and a context stays pending until
-// the tunnel reports the link acknowledgment, which is also when its toggle moves.
-// We accept a packet only with a far-end credit of its class, mirrored from the
-// tunnel's CREDIT notices. Everything behind the input registers runs on the
-// proxy's own clock gate, which closes when the port and its tunnel are quiet.
+// the tunnel reports the link acknowledgment, which is also when its toggle and
+// any standard request of a SETUP take effect. The link state module runs the
+// attach, bus reset and suspend on the free clock, and everything behind the
+// input registers runs on the proxy's own clock gate, which closes when the
+// port and its tunnel are quiet.
 module port_proxy
   import istres_pkg::*;
 #(
@@ -16,6 +17,9 @@ module port_proxy
   input  logic                    rst_n,
   input  logic                    scan_en,
   input  logic                    tunnel_in_reset,
+
+  // SLOT_AGE register field, synchronized to clk
+  input  logic [7:0]              slot_age,
 
   // The proxy's gated clock, for the port slice's FIFO halves and prefetch
   // port B that only the proxy writes or reads.
@@ -60,7 +64,8 @@ module port_proxy
 );
 
   localparam int INDEX_WIDTH = $clog2(EP_CONTEXTS);
-  localparam int QUEUE_WIDTH = $clog2(MAX_OUT_FRAMES + 1);
+  localparam int QUEUE_WIDTH = $clog2(OUT_QUEUE_ENTRIES + 1);
+  localparam int TICK_WIDTH  = $clog2(SLOT_AGE_TICK_CYCLES);
 
   localparam logic [1:0] TOKEN_OUT   = 2'd0;
   localparam logic [1:0] TOKEN_IN    = 2'd1;
@@ -78,16 +83,12 @@ module port_proxy
   localparam logic [7:0] PID_DATA0 = 8'hC3;
   localparam logic [7:0] PID_DATA1 = 8'h4B;
 
-  // High-speed, normal operation, never suspended. These stay constant because
-  // suspend_m low would stop the PHY clock that this block runs on.
-  assign op_mode     = 2'b00;
-  assign xcvr_select = 2'b00;
-  assign term_select = 1'b0;
-  assign suspend_m   = 1'b1;
-
-  // the spare notice bit carries nothing here
-  logic unused_inputs;
-  assign unused_inputs = notice_data[10];
+  // Queue entry kinds. NONE is a packet that may change no context any more,
+  // and REQUEST a SETUP with a standard request.
+  localparam logic [1:0] ENTRY_NONE    = 2'd0;
+  localparam logic [1:0] ENTRY_OUT     = 2'd1;
+  localparam logic [1:0] ENTRY_SETUP   = 2'd2;
+  localparam logic [1:0] ENTRY_REQUEST = 2'd3;
 
   // clock gate
   // The enable is an OR of registered flags, and the gate stays open one cycle
@@ -132,6 +133,7 @@ module port_proxy
   // receive
   logic [7:0] byte_data;
   logic       activity;
+  logic       line_active;
   logic       token_valid;
   logic [1:0] token_kind;
   logic [6:0] token_address;
@@ -155,6 +157,7 @@ module port_proxy
     .rx_error       (rx_error),
     .byte_data      (byte_data),
     .activity       (activity),
+    .active         (line_active),
     .token_valid    (token_valid),
     .token_kind     (token_kind),
     .token_address  (token_address),
@@ -168,6 +171,25 @@ module port_proxy
     .turnaround     (turnaround),
     .line_idle      (line_idle),
     .busy           (receiver_busy)
+  );
+
+  // link state, on the free clock
+  logic chirp;
+  logic packets_on;
+  logic bus_reset;
+
+  usb_link_state u_link_state (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .line_state  (line_state_q),
+    .rx_active   (line_active),
+    .op_mode     (op_mode),
+    .xcvr_select (xcvr_select),
+    .term_select (term_select),
+    .suspend_m   (suspend_m),
+    .chirp       (chirp),
+    .packets_on  (packets_on),
+    .bus_reset   (bus_reset)
   );
 
   // notices
@@ -193,94 +215,183 @@ module port_proxy
   // context and slot lookup
   logic                   lookup_valid_q;
   logic                   decide;
+  logic                   token_ep0;
   logic                   context_hit;
   logic                   context_full;
   logic [INDEX_WIDTH-1:0] context_index;
   logic                   context_toggle;
+  logic                   context_unsynchronized;
   logic                   allocate;
   logic                   host_ack;
+  logic                   load_selected;
+  logic                   load_toggle;
   logic                   set_partner;
+  logic                   partner_overflow;
   logic                   setup_ack;
-  logic                   pop;
+  logic                   out_acked;
+  logic                   request_apply;
+  logic [EP_CONTEXTS-1:0] request_hit;
+  logic                   request_cancel;
   logic                   slot_hit;
   logic [1:0]             slot;
   logic [9:0]             slot_count;
-  logic                   release_slot;
+  logic                   slot_toggle;
   logic                   ep0_match;
-  logic                   setup_release;
+  logic                   slot_read;
+  logic                   slot_sent;
+  logic                   age_tick;
+  logic [3:0]             release_slots;
+  logic [3:0]             slot_full;
+  logic [3:0]             slot_doubt;
+  logic [3:0]             slot_stale;
   logic [EP_CONTEXTS-1:0] flush_flip;
   logic [EP_CONTEXTS-1:0] flush_set;
 
+  // Tokens that arrive while the port chirps, reverts or is suspended are
+  // not answered.
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       lookup_valid_q <= 1'b0;
     end else begin
-      lookup_valid_q <= token_valid && !activity;
+      lookup_valid_q <= token_valid && !activity && packets_on;
     end
   end
 
-  assign decide   = lookup_valid_q && !activity;
-  assign allocate = decide && !context_hit && !context_full;
+  assign decide    = lookup_valid_q && !activity;
+  assign allocate  = decide && !context_hit && !context_full;
+  assign token_ep0 = token_endpoint == 4'd0;
+
+  // outstanding queue, declared here for the context updates
+  logic [INDEX_WIDTH-1:0] queue_index_q [OUT_QUEUE_ENTRIES];
+  logic [1:0]             queue_kind_q  [OUT_QUEUE_ENTRIES];
+  logic [QUEUE_WIDTH-1:0] queue_count_q;
+  logic                   pop;
+  logic                   request_capture;
+  logic [1:0]             packer_request;
+  logic [3:0]             packer_request_endpoint;
+  logic                   packer_request_in;
+
+  assign pop           = out_ack && queue_count_q != '0;
+  assign out_acked     = pop && queue_kind_q[0] == ENTRY_OUT;
+  assign setup_ack     = pop && queue_kind_q[0][1];
+  assign request_apply = pop && queue_kind_q[0] == ENTRY_REQUEST;
 
   endpoint_contexts #(
     .EP_CONTEXTS (EP_CONTEXTS)
   ) u_contexts (
-    .clk           (clk_gated),
-    .rst_n         (rst_n),
-    .lookup        (token_valid),
-    .address       (token_address),
-    .endpoint      (token_endpoint),
-    .direction_in  (token_kind == TOKEN_IN),
-    .hit           (context_hit),
-    .full          (context_full),
-    .index         (context_index),
-    .toggle        (context_toggle),
-    .allocate      (allocate),
-    .flip_selected (host_ack),
-    .set_partner   (set_partner),
-    .notice_flip   (pop && !setup_ack),
-    .notice_set    (setup_ack),
-    .notice_index  (notice_data[NOTICE_CONTEXT_LSB +: INDEX_WIDTH]),
-    .flush_flip    (flush_flip),
-    .flush_set     (flush_set)
+    .clk              (clk_gated),
+    .rst_n            (rst_n),
+    .lookup           (token_valid),
+    .address          (token_address),
+    .endpoint         (token_endpoint),
+    .direction_in     (token_kind == TOKEN_IN),
+    .hit              (context_hit),
+    .full             (context_full),
+    .index            (context_index),
+    .toggle           (context_toggle),
+    .unsynchronized   (context_unsynchronized),
+    .allocate         (allocate),
+    .load_selected    (load_selected),
+    .load_toggle      (load_toggle),
+    .set_partner      (set_partner),
+    .partner_overflow (partner_overflow),
+    .notice_flip      (out_acked),
+    .notice_set       (setup_ack),
+    .notice_index     (notice_data[NOTICE_CONTEXT_LSB +: INDEX_WIDTH]),
+    .request_capture  (request_capture),
+    .request_kind     (packer_request),
+    .request_endpoint (packer_request_endpoint),
+    .request_in       (packer_request_in),
+    .request_apply    (request_apply),
+    .request_clear    (clear || bus_reset),
+    .request_hit      (request_hit),
+    .flush_flip       (flush_flip),
+    .flush_set        (flush_set),
+    .bus_reset        (bus_reset)
   );
 
   slot_table u_slots (
     .clk           (clk_gated),
     .rst_n         (rst_n),
-    .clear         (clear),
     .fill          (slot_fill),
     .fill_slot     (notice_data[NOTICE_SLOT_LSB +: 2]),
     .fill_address  (notice_data[NOTICE_ADDR_LSB +: 7]),
     .fill_endpoint (notice_data[NOTICE_ENDPOINT_LSB +: 4]),
     .fill_count    (notice_data[NOTICE_COUNT_LSB +: 10]),
+    .fill_toggle   (notice_data[NOTICE_TOGGLE_BIT]),
     .lookup        (token_valid && token_kind == TOKEN_IN),
     .address       (token_address),
     .endpoint      (token_endpoint),
     .hit           (slot_hit),
     .slot          (slot),
     .count         (slot_count),
+    .toggle        (slot_toggle),
     .ep0_match     (ep0_match),
-    .release_slot  (release_slot),
-    .release_ep0   (setup_release)
+    .read          (slot_read),
+    .sent          (slot_sent),
+    .tick          (age_tick),
+    .age_limit     (slot_age),
+    .release_slots (release_slots),
+    .restart       (clear),
+    .full          (slot_full),
+    .doubt         (slot_doubt),
+    .stale         (slot_stale)
   );
 
-  // outstanding OUT and SETUP packets, oldest first
-  logic [INDEX_WIDTH-1:0] queue_index_q [MAX_OUT_FRAMES];
-  logic [MAX_OUT_FRAMES-1:0] queue_setup_q;
-  logic [QUEUE_WIDTH-1:0] queue_count_q;
-  logic                   push;
-  logic                   pending;
-  logic                   room;
+  // slot age tick
+  // The tick counter runs on the free clock while a slot is full, and its last
+  // count opens the gate for the edge that ages the slots.
+  logic [TICK_WIDTH-1:0] tick_count_q;
 
-  assign pop       = out_ack && queue_count_q != '0;
-  assign setup_ack = pop && queue_setup_q[0];
-  assign room      = queue_count_q < QUEUE_WIDTH'(MAX_OUT_FRAMES);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_count_q <= '0;
+    end else if (slot_full == 4'd0) begin
+      tick_count_q <= '0;
+    end else begin
+      tick_count_q <= tick_count_q + TICK_WIDTH'(1);
+    end
+  end
+
+  assign age_tick = tick_count_q == '1;
+
+  // outstanding OUT and SETUP packets, oldest first
+  logic                   push;
+  logic [1:0]             push_kind;
+  logic                   pending;
+  logic                   room_out;
+  logic                   room_setup;
+  logic                   is_setup;
+  logic [QUEUE_WIDTH-1:0] push_position;
+
+  assign room_out      = queue_count_q < QUEUE_WIDTH'(MAX_OUT_FRAMES);
+  assign room_setup    = queue_count_q < QUEUE_WIDTH'(OUT_QUEUE_ENTRIES);
+  assign push_position = queue_count_q - QUEUE_WIDTH'(pop);
+
+  // Standard requests count only on the default control pipe. A request
+  // cancels the flip of every OUT packet queued behind its SETUP for a context
+  // that it acts on, including one queued in the same cycle, because the host
+  // sent those before the request completed.
+  assign request_capture = push && is_setup && token_ep0 && packer_request != REQUEST_NONE;
+  assign request_cancel  = request_apply && request_hit[context_index];
+
+  always_comb begin
+    if (request_capture) begin
+      push_kind = ENTRY_REQUEST;
+    end else if (is_setup) begin
+      push_kind = ENTRY_SETUP;
+    end else if (request_cancel) begin
+      push_kind = ENTRY_NONE;
+    end else begin
+      push_kind = ENTRY_OUT;
+    end
+  end
 
   always_comb begin
     pending = 1'b0;
-    for (int entry = 0; entry < MAX_OUT_FRAMES; entry++) begin
-      if (QUEUE_WIDTH'(entry) < queue_count_q && queue_index_q[entry] == context_index) begin
+    for (int entry = 0; entry < OUT_QUEUE_ENTRIES; entry++) begin
+      if (QUEUE_WIDTH'(entry) < queue_count_q && queue_kind_q[entry] != ENTRY_NONE &&
+          queue_index_q[entry] == context_index) begin
         pending = 1'b1;
       end
     end
@@ -291,19 +402,15 @@ module port_proxy
   always_comb begin
     flush_flip = '0;
     flush_set  = '0;
-    for (int entry = 0; entry < MAX_OUT_FRAMES; entry++) begin
+    for (int entry = 0; entry < OUT_QUEUE_ENTRIES; entry++) begin
       for (int ctx = 0; ctx < EP_CONTEXTS; ctx++) begin
         if (clear && QUEUE_WIDTH'(entry) < queue_count_q && queue_index_q[entry] == INDEX_WIDTH'(ctx)) begin
-          flush_flip[ctx] = flush_flip[ctx] | !queue_setup_q[entry];
-          flush_set[ctx]  = flush_set[ctx] | queue_setup_q[entry];
+          flush_flip[ctx] = flush_flip[ctx] | (queue_kind_q[entry] == ENTRY_OUT);
+          flush_set[ctx]  = flush_set[ctx] | queue_kind_q[entry][1];
         end
       end
     end
   end
-
-  logic [QUEUE_WIDTH-1:0] push_position;
-
-  assign push_position = queue_count_q - QUEUE_WIDTH'(pop);
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
@@ -315,54 +422,94 @@ module port_proxy
     end
   end
 
+  // A bus reset leaves every queued packet without a context.
   always_ff @(posedge clk_gated) begin
-    for (int entry = 0; entry < MAX_OUT_FRAMES; entry++) begin
+    for (int entry = 0; entry < OUT_QUEUE_ENTRIES; entry++) begin
       if (push && QUEUE_WIDTH'(entry) == push_position) begin
         queue_index_q[entry] <= context_index;
-        queue_setup_q[entry] <= token_kind == TOKEN_SETUP;
-      end else if (pop && entry < MAX_OUT_FRAMES - 1) begin
+        queue_kind_q[entry]  <= push_kind;
+      end else if (pop && entry < OUT_QUEUE_ENTRIES - 1) begin
         queue_index_q[entry] <= queue_index_q[entry + 1];
-        queue_setup_q[entry] <= queue_setup_q[entry + 1];
+        queue_kind_q[entry]  <= queue_kind_q[entry + 1];
+        if (request_apply && queue_kind_q[entry + 1] == ENTRY_OUT && request_hit[queue_index_q[entry + 1]]) begin
+          queue_kind_q[entry] <= ENTRY_NONE;
+        end
+      end
+      if (bus_reset) begin
+        queue_kind_q[entry] <= ENTRY_NONE;
       end
     end
   end
 
   // credit mirror, endpoint 0 is its own class
-  logic [2:0] credit_general_q;
-  logic [2:0] credit_ep0_q;
-  logic       token_ep0;
-  logic       has_credit;
+  // A SETUP takes a credit without having one, so both counters are signed
+  // and can go below zero while SETUPs wait in the tunnel.
+  logic signed [3:0] credit_general_q;
+  logic signed [3:0] credit_ep0_q;
+  logic              has_credit;
 
-  assign token_ep0  = token_endpoint == 4'd0;
-  assign has_credit = token_ep0 ? credit_ep0_q != 3'd0 : credit_general_q != 3'd0;
+  assign has_credit = token_ep0 ? credit_ep0_q > 4'sd0 : credit_general_q > 4'sd0;
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
-      credit_general_q <= 3'd0;
-      credit_ep0_q     <= 3'd0;
+      credit_general_q <= 4'sd0;
+      credit_ep0_q     <= 4'sd0;
     end else if (clear) begin
-      credit_general_q <= 3'd0;
-      credit_ep0_q     <= 3'd0;
+      credit_general_q <= 4'sd0;
+      credit_ep0_q     <= 4'sd0;
     end else begin
-      credit_general_q <= credit_general_q + 3'(credit && !notice_data[NOTICE_CLASS_BIT]) - 3'(push && !token_ep0);
-      credit_ep0_q     <= credit_ep0_q + 3'(credit && notice_data[NOTICE_CLASS_BIT]) - 3'(push && token_ep0);
+      credit_general_q <= credit_general_q + 4'(credit && !notice_data[NOTICE_CLASS_BIT]) - 4'(push && !token_ep0);
+      credit_ep0_q     <= credit_ep0_q + 4'(credit && notice_data[NOTICE_CLASS_BIT]) - 4'(push && token_ep0);
+    end
+  end
+
+  // bus reset
+  // The bus reset mark makes the tunnel restart, and the FLUSH that answers
+  // it ends the restart here. A tunnel reset before that may have cleared the
+  // mark from the ingress FIFO, so it is written again.
+  logic reset_owed_q;
+  logic reset_sent;
+  logic restart_pending_q;
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_owed_q      <= 1'b0;
+      restart_pending_q <= 1'b0;
+    end else if (bus_reset) begin
+      reset_owed_q      <= 1'b1;
+      restart_pending_q <= 1'b1;
+    end else begin
+      if (tunnel_in_reset && restart_pending_q) begin
+        reset_owed_q <= 1'b1;
+      end else if (reset_sent) begin
+        reset_owed_q <= 1'b0;
+      end
+      if (flush && !reset_owed_q) begin
+        restart_pending_q <= 1'b0;
+      end
     end
   end
 
   // token decision
+  logic available;
+  logic ready_for_data;
   logic open_for_out;
   logic out_ok;
+  logic setup_ok;
   logic in_data;
 
-  assign open_for_out = (context_hit || !context_full) && room && has_credit && !tunnel_in_reset && !packer_busy;
-  assign out_ok       = open_for_out && !pending;
-  assign in_data      = (context_hit || !context_full) && slot_hit && !tunnel_in_reset;
+  assign available      = context_hit || !context_full;
+  assign ready_for_data = available && !tunnel_in_reset && !packer_busy && !restart_pending_q;
+  assign open_for_out   = ready_for_data && room_out && has_credit;
+  assign out_ok         = open_for_out && !pending;
+  assign setup_ok       = ready_for_data && room_setup;
+  assign in_data        = available && slot_hit && !tunnel_in_reset && !restart_pending_q;
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       context_overflow <= 1'b0;
     end else begin
-      context_overflow <= decide && !context_hit && context_full;
+      context_overflow <= (decide && !context_hit && context_full) || partner_overflow;
     end
   end
 
@@ -376,10 +523,10 @@ module port_proxy
   out_state_t out_state_q;
   logic       accepted_q;
   logic       expected_q;
+  logic       any_toggle;
   logic       capturing_q;
   logic       capture_start;
   logic       data_end;
-  logic       is_setup;
   logic       packer_lost;
   logic       packer_babble;
   logic       packer_complete;
@@ -390,14 +537,16 @@ module port_proxy
 
   assign is_setup      = token_kind == TOKEN_SETUP;
   assign packet_kind   = is_setup ? KIND_SETUP : KIND_OUT;
-  assign capture_start = out_state_q == OUT_WAIT && data_pid && accepted_q && data_toggle == expected_q;
+  assign any_toggle    = !is_setup && context_unsynchronized;
+  assign capture_start = out_state_q == OUT_WAIT && data_pid && accepted_q && (data_toggle == expected_q || any_toggle);
   assign data_end      = out_state_q == OUT_RECEIVE && packet_end;
   assign damaged       = packet_damaged || (capturing_q && (packer_babble || !packer_complete));
   assign lost          = packer_lost || clear;
   assign push          = data_end && capturing_q && !damaged && !lost;
   assign set_partner   = push && is_setup;
-  assign setup_release = set_partner && ep0_match;
 
+  // An unsynchronized OUT context takes whatever toggle the packet has, and
+  // the context is still selected when the DATA packet comes.
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       out_state_q <= OUT_IDLE;
@@ -406,11 +555,11 @@ module port_proxy
       capturing_q <= 1'b0;
     end else if (decide && (token_kind == TOKEN_OUT || token_kind == TOKEN_SETUP)) begin
       out_state_q <= OUT_WAIT;
-      accepted_q  <= is_setup ? open_for_out : out_ok;
+      accepted_q  <= is_setup ? setup_ok : out_ok;
       expected_q  <= !is_setup && context_toggle;
     end else begin
       // a flush before the data takes back the credit that the token saw
-      if (clear) begin
+      if (clear || bus_reset) begin
         accepted_q <= 1'b0;
       end
       unique case (out_state_q)
@@ -420,6 +569,9 @@ module port_proxy
               out_state_q <= OUT_RECEIVE;
             end else begin
               out_state_q <= OUT_IDLE;
+            end
+            if (capture_start) begin
+              expected_q <= data_toggle;
             end
             capturing_q <= capture_start;
           end
@@ -437,28 +589,33 @@ module port_proxy
   ingress_packer #(
     .INDEX_WIDTH (INDEX_WIDTH)
   ) u_packer (
-    .clk           (clk_gated),
-    .rst_n         (rst_n),
-    .clear         (tunnel_in_reset),
-    .flush         (flush),
-    .start         (capture_start),
-    .byte_valid    (payload_valid && capturing_q && out_state_q == OUT_RECEIVE),
-    .byte_data     (byte_data),
-    .finish        (data_end && capturing_q),
-    .finish_bad    (packet_damaged),
-    .kind          (packet_kind),
-    .address       (token_address),
-    .endpoint      (token_endpoint),
-    .toggle        (expected_q),
-    .context_index (context_index),
-    .lost          (packer_lost),
-    .babble        (packer_babble),
-    .complete      (packer_complete),
-    .busy          (packer_busy),
-    .ingress_valid (ingress_valid),
-    .ingress_data  (ingress_data),
-    .ingress_last  (ingress_last),
-    .ingress_ready (ingress_ready)
+    .clk              (clk_gated),
+    .rst_n            (rst_n),
+    .clear            (tunnel_in_reset),
+    .flush            (flush),
+    .start            (capture_start),
+    .byte_valid       (payload_valid && capturing_q && out_state_q == OUT_RECEIVE),
+    .byte_data        (byte_data),
+    .finish           (data_end && capturing_q),
+    .finish_bad       (packet_damaged),
+    .kind             (packet_kind),
+    .address          (token_address),
+    .endpoint         (token_endpoint),
+    .toggle           (data_toggle),
+    .context_index    (context_index),
+    .lost             (packer_lost),
+    .babble           (packer_babble),
+    .complete         (packer_complete),
+    .busy             (packer_busy),
+    .request          (packer_request),
+    .request_endpoint (packer_request_endpoint),
+    .request_in       (packer_request_in),
+    .reset_request    (reset_owed_q),
+    .reset_sent       (reset_sent),
+    .ingress_valid    (ingress_valid),
+    .ingress_data     (ingress_data),
+    .ingress_last     (ingress_last),
+    .ingress_ready    (ingress_ready)
   );
 
   // answer register
@@ -486,6 +643,7 @@ module port_proxy
     end
   end
 
+  // IN data from an unsynchronized context goes out with the far device's toggle.
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       answer_valid_q  <= 1'b0;
@@ -494,7 +652,7 @@ module port_proxy
     end else if (decide && token_kind == TOKEN_IN) begin
       answer_valid_q  <= 1'b1;
       answer_kind_q   <= in_data ? ANSWER_DATA : ANSWER_NAK;
-      answer_toggle_q <= context_toggle;
+      answer_toggle_q <= context_unsynchronized ? slot_toggle : context_toggle;
     end else if (decide && token_kind == TOKEN_PING) begin
       answer_valid_q <= 1'b1;
       answer_kind_q  <= out_ok ? ANSWER_ACK : ANSWER_NAK;
@@ -506,11 +664,13 @@ module port_proxy
     end
   end
 
-  assign fire = answer_valid_q && turnaround && line_idle;
+  assign fire      = answer_valid_q && turnaround && line_idle;
+  assign slot_read = decide && token_kind == TOKEN_IN && in_data;
 
   // transmit
   logic [7:0] answer_pid;
   logic       spoiled;
+  logic       packet_sent;
 
   always_comb begin
     case (answer_kind_q)
@@ -524,7 +684,7 @@ module port_proxy
   utmi_transmitter u_transmitter (
     .clk           (clk_gated),
     .rst_n         (rst_n),
-    .prepare       (decide && token_kind == TOKEN_IN && in_data),
+    .prepare       (slot_read),
     .prepare_slot  (slot),
     .prepare_count (slot_count),
     .start         (fire),
@@ -532,6 +692,8 @@ module port_proxy
     .start_data    (answer_kind_q == ANSWER_DATA),
     .spoil         (clear),
     .spoiled       (spoiled),
+    .sent          (packet_sent),
+    .chirp         (chirp),
     .tx_data       (tx_data),
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),
@@ -542,51 +704,102 @@ module port_proxy
   );
 
   // host handshake after IN data
+  // A restart that empties the slot during the packet spoils it, so a clean
+  // ACK always finds the slot that was sent, kept in doubt if a restart came
+  // after the packet.
   logic ack_wait_q;
-  logic slot_owned_q;
+  logic release_slot;
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
-      ack_wait_q   <= 1'b0;
-      slot_owned_q <= 1'b0;
+      ack_wait_q <= 1'b0;
     end else if (fire && answer_kind_q == ANSWER_DATA) begin
-      ack_wait_q   <= 1'b1;
-      slot_owned_q <= 1'b1;
-    end else begin
-      if (packet_end) begin
-        ack_wait_q <= 1'b0;
-      end
-      if (packet_end || clear) begin
-        slot_owned_q <= 1'b0;
+      ack_wait_q <= 1'b1;
+    end else if (packet_end || bus_reset) begin
+      ack_wait_q <= 1'b0;
+    end
+  end
+
+  // An unsynchronized IN context takes the frame's toggle when the data goes out.
+  assign slot_sent     = packet_sent;
+  assign host_ack      = ack_packet && ack_wait_q && !spoiled;
+  assign release_slot  = host_ack;
+  assign load_selected = host_ack || (push && !is_setup) || (slot_read && context_unsynchronized);
+  assign load_toggle   = host_ack ? !answer_toggle_q : slot_read ? slot_toggle : expected_q;
+
+  // slot release
+  // The status stage or a new control transfer to a device ends its data in
+  // slot 0. An IN that finds nothing for its endpoint frees the stale slots of
+  // its class, which the host has stopped reading. The restart after a bus
+  // reset empties every slot.
+  logic [3:0] token_slot;
+  logic [3:0] class_slots;
+  logic       ep0_release;
+  logic       stale_release;
+
+  assign token_slot    = 4'(1 << slot);
+  assign class_slots   = token_ep0 ? 4'b0001 : 4'b1110;
+  assign ep0_release   = decide && token_kind != TOKEN_IN && token_ep0 && ep0_match;
+  assign stale_release = decide && token_kind == TOKEN_IN && !slot_hit;
+
+  always_comb begin
+    release_slots = '0;
+    if (release_slot) begin
+      release_slots = release_slots | token_slot;
+    end
+    if (ep0_release) begin
+      release_slots = release_slots | 4'b0001;
+    end
+    if (stale_release) begin
+      release_slots = release_slots | (slot_stale & class_slots);
+    end
+    if (clear && restart_pending_q) begin
+      release_slots = 4'b1111;
+    end
+  end
+
+  // slot-free notices
+  // Every slot that we empty is owed a notice, including those that a flush
+  // empties. While the tunnel is in reset it forgets our slots, so every slot
+  // that is empty then is owed one once the reset ends, all four after rst_n.
+  // The owed notices go out straight from their register, lowest slot first.
+  logic [3:0] free_owed_q;
+  logic [3:0] freed;
+  logic [3:0] free_taken;
+
+  assign freed      = (release_slots & slot_full) | (flush ? slot_full & ~slot_doubt : 4'd0);
+  assign free_valid = free_owed_q != 4'd0 && !tunnel_in_reset;
+  assign free_taken = free_valid && free_ready ? 4'(1 << free_slot) : 4'd0;
+
+  always_comb begin
+    free_slot = 2'd0;
+    for (int i = 3; i >= 0; i--) begin
+      if (free_owed_q[i]) begin
+        free_slot = 2'(i);
       end
     end
   end
 
-  assign host_ack     = ack_packet && ack_wait_q && !spoiled;
-  assign release_slot = host_ack && slot_owned_q && !clear;
-
-  // slot-free notice
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
-      free_valid <= 1'b0;
-      free_slot  <= 2'd0;
+      free_owed_q <= 4'b1111;
     end else if (tunnel_in_reset) begin
-      free_valid <= 1'b0;
-    end else if (release_slot || setup_release) begin
-      free_valid <= 1'b1;
-      free_slot  <= setup_release ? 2'd0 : slot;
-    end else if (free_ready) begin
-      free_valid <= 1'b0;
+      free_owed_q <= ~(slot_full & slot_doubt & ~release_slots);
+    end else begin
+      free_owed_q <= (free_owed_q & ~free_taken) | freed;
     end
   end
 
   // gate flags
-  // Each term is a register. A tunnel reset holds the gate open so that the
-  // queue, credits and slots are cleared, and with them the slice's FIFO
-  // pointers on clk_gated, and a notice opens it for the edge that takes the
-  // notice. Every push of ingress_valid or free_valid and every prefetch read
-  // up to its capture is a flag too, so the slice sees each of them.
+  // Each term is a register or a decode of registers. A tunnel reset holds the
+  // gate open so that the queue, credits and slots are cleared, and with them
+  // the slice's FIFO pointers on clk_gated, and a notice opens it for the edge
+  // that takes the notice. Every push of ingress_valid or free_valid and every
+  // prefetch read up to its capture is a flag too, so the slice sees each of
+  // them. The link state's chirp and bus reset, the owed bus reset mark and
+  // the age tick are the rest.
   assign proxy_flags = receiver_busy | lookup_valid_q | transmitter_busy | packer_busy | ingress_valid |
-                       free_valid | notice_wake_q | tunnel_in_reset | line_change_q;
+                       (free_owed_q != 4'd0) | notice_wake_q | tunnel_in_reset | line_change_q |
+                       chirp | bus_reset | reset_owed_q | age_tick;
 
 endmodule

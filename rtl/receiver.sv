@@ -54,9 +54,10 @@ module receiver
   localparam int QUEUE = 4;
 
   // A through word that waits for queue space is given up once the receive
-  // FIFO holds this many words. The level seen here trails the link side by
-  // up to eight words, and the FIFO holds 32.
-  localparam logic [5:0] STALL_LIMIT = 6'd22;
+  // FIFO level seen here reaches this. The true level is then at most six
+  // words higher (four cycles of pointer synchronizer, the level register and
+  // one more write), so the 32 entries never overflow.
+  localparam logic [5:0] STALL_LIMIT = 6'd24;
 
   // An open frame whose words stop for this many core cycles is ended. A
   // healthy frame pauses only for PCS skip cycles and for the idle words of a
@@ -151,7 +152,6 @@ module receiver
   logic [2:0]             queue_count;
   logic [2:0]             queue_count_next;
   logic                   queue_pop;
-  logic [2:0]             wake_history;
 
   logic [3:0]  rx_wake_next;
   logic        thru_wake_next;
@@ -451,11 +451,13 @@ module receiver
                           (frame_open_next && frame_through_next && !frame_drop_next) ||
                           (queue_count_next != 3'd0);
 
+  // thru_valid need not wait for the register gate to open. The through path's
+  // ready is a register there that rises only on an edge of that gate, so a
+  // word moves the first cycle it can, and fewer words back up at a frame's start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_wake        <= '0;
       thru_wake      <= 1'b0;
-      wake_history   <= '0;
       thru_valid     <= 1'b0;
       busy           <= 1'b0;
       crc_error      <= 1'b0;
@@ -464,8 +466,7 @@ module receiver
     end else begin
       rx_wake        <= rx_wake_next;
       thru_wake      <= thru_wake_next;
-      wake_history   <= {wake_history[1:0], thru_wake};
-      thru_valid     <= (queue_count_next != 3'd0) && (&{wake_history, thru_wake});
+      thru_valid     <= (queue_count_next != 3'd0);
       busy           <= check_valid_next || frame_open_next || emit_word || emit_end ||
                         (|line_valid[DELAY-1:1]) || (|line_end[DELAY-1:1]) ||
                         (queue_count_next != 3'd0);

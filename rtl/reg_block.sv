@@ -38,6 +38,7 @@ module reg_block
   input  logic        core_raw_rst_n,
   output logic        enable,
   output logic [5:0]  force_on,
+  output logic [3:0]  far_hop,
   output logic [15:0] replay_timeout,
   output logic [7:0]  drr_quantum,
   output logic        config_wake,
@@ -55,11 +56,12 @@ module reg_block
   input  logic        thru_stopped,
   input  logic        pcs_rx_locked,
 
-  // events from the proxies
+  // proxies: events in, slot age limit out on utmi_clk
   input  logic        utmi_clk,
   input  logic        utmi_rst_n,
   input  logic        utmi_raw_rst_n,
-  input  logic [3:0]  context_overflow
+  input  logic [3:0]  context_overflow,
+  output logic [7:0]  slot_age
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4955_5452;
@@ -77,10 +79,11 @@ module reg_block
   localparam logic [3:0] INDEX_REPLAYS          = 4'd10;
   localparam logic [3:0] INDEX_THRU_TRUNCATED   = 4'd11;
   localparam logic [3:0] INDEX_CONTEXT_OVERFLOW = 4'd12;
+  localparam logic [3:0] INDEX_SLOT_AGE         = 4'd13;
 
   localparam int COUNTERS = 6;
 
-  localparam logic [30:0] CONFIG_RESET = {1'b1, 6'd0, REPLAY_TIMEOUT_RESET, DRR_QUANTUM_RESET};
+  localparam logic [34:0] CONFIG_RESET = {1'b1, 6'd0, FAR_HOP_RESET, REPLAY_TIMEOUT_RESET, DRR_QUANTUM_RESET};
 
   // address phase
   logic       transfer;
@@ -92,7 +95,7 @@ module reg_block
   assign transfer   = hsel & htrans[1] & hready;
   assign index      = haddr[5:2];
   assign bad_access = (hsize != 3'b010) | (haddr[1:0] != 2'b00) | (haddr[11:6] != 6'd0)
-                    | (index > INDEX_CONTEXT_OVERFLOW);
+                    | (index > INDEX_SLOT_AGE);
   assign good_read  = transfer & ~hwrite & ~bad_access;
   assign good_write = transfer & hwrite & ~bad_access;
 
@@ -412,10 +415,14 @@ module reg_block
   logic                      enable_next;
   logic [5:0]                force_on_q;
   logic [5:0]                force_on_next;
+  logic [3:0]                far_hop_q;
+  logic [3:0]                far_hop_next;
   logic [15:0]               replay_timeout_q;
   logic [15:0]               replay_timeout_next;
   logic [7:0]                drr_quantum_q;
   logic [7:0]                drr_quantum_next;
+  logic [7:0]                slot_age_q;
+  logic [7:0]                slot_age_next;
   logic [5:0]                irq_set;
   logic [5:0]                irq_clear;
   logic [5:0]                irq_status_q;
@@ -428,12 +435,15 @@ module reg_block
   assign ctrl_write          = write_q & (write_index_q == INDEX_CTRL);
   assign enable_next         = ctrl_write ? hwdata[0] : enable_q;
   assign force_on_next       = ctrl_write ? hwdata[13:8] : force_on_q;
+  assign far_hop_next        = ctrl_write ? hwdata[19:16] : far_hop_q;
   assign replay_timeout_next = (write_q & (write_index_q == INDEX_REPLAY_TIMEOUT)) ? hwdata[15:0]
                                                                                   : replay_timeout_q;
   assign drr_quantum_next    = (write_q & (write_index_q == INDEX_DRR_QUANTUM)) ? hwdata[7:0]
                                                                                 : drr_quantum_q;
   assign irq_enable_next     = (write_q & (write_index_q == INDEX_IRQ_ENABLE)) ? hwdata[5:0]
                                                                                : irq_enable_q;
+  assign slot_age_next       = (write_q & (write_index_q == INDEX_SLOT_AGE)) ? hwdata[7:0]
+                                                                             : slot_age_q;
 
   assign status_change = irq_set[0] | irq_set[1];
   assign event_seen    = |{sent_count, received_count, crc_count, truncated_count, replay_count, overflow_count};
@@ -459,10 +469,12 @@ module reg_block
 
   always_ff @(posedge clk_bus or negedge hreset_n) begin
     if (!hreset_n) begin
-      enable_q         <= CONFIG_RESET[30];
+      enable_q         <= CONFIG_RESET[34];
       force_on_q       <= '0;
+      far_hop_q        <= FAR_HOP_RESET;
       replay_timeout_q <= REPLAY_TIMEOUT_RESET;
       drr_quantum_q    <= DRR_QUANTUM_RESET;
+      slot_age_q       <= SLOT_AGE_RESET;
       irq_status_q     <= '0;
       irq_enable_q     <= '0;
       counter_q        <= '0;
@@ -470,8 +482,10 @@ module reg_block
     end else begin
       enable_q         <= enable_next;
       force_on_q       <= force_on_next;
+      far_hop_q        <= far_hop_next;
       replay_timeout_q <= replay_timeout_next;
       drr_quantum_q    <= drr_quantum_next;
+      slot_age_q       <= slot_age_next;
       irq_status_q     <= irq_status_next;
       irq_enable_q     <= irq_enable_next;
       counter_q        <= counter_next;
@@ -485,7 +499,7 @@ module reg_block
   always_comb begin
     unique case (index)
       INDEX_ID:               read_value = ID_VALUE;
-      INDEX_CTRL:             read_value = {18'd0, force_on_next, 7'd0, enable_next};
+      INDEX_CTRL:             read_value = {12'd0, far_hop_next, 2'd0, force_on_next, 7'd0, enable_next};
       INDEX_REPLAY_TIMEOUT:   read_value = {16'd0, replay_timeout_next};
       INDEX_DRR_QUANTUM:      read_value = {24'd0, drr_quantum_next};
       INDEX_STATUS:           read_value = {23'd0, locked_synced, 4'd0, tunnel_up_synced};
@@ -497,6 +511,7 @@ module reg_block
       INDEX_REPLAYS:          read_value = counter_next[3];
       INDEX_THRU_TRUNCATED:   read_value = counter_next[4];
       INDEX_CONTEXT_OVERFLOW: read_value = counter_next[5];
+      INDEX_SLOT_AGE:         read_value = {24'd0, slot_age_next};
       default:                read_value = 32'd0;
     endcase
   end
@@ -510,17 +525,17 @@ module reg_block
   end
 
   // configuration to the core
-  logic [30:0] core_config;
+  logic [34:0] core_config;
 
   handshake_sync #(
-    .WIDTH       (31),
+    .WIDTH       (35),
     .RESET_VALUE (CONFIG_RESET)
   ) u_config (
     .src_clk      (hclk),
     .src_rst_n    (hreset_n),
     .src_clear    (bus_core_clear),
     .src_block    (bus_core_block),
-    .src_data     ({enable_q, force_on_q, replay_timeout_q, drr_quantum_q}),
+    .src_data     ({enable_q, force_on_q, far_hop_q, replay_timeout_q, drr_quantum_q}),
     .dst_clk      (clk_regs),
     .dst_sync_clk (core_clk),
     .dst_rst_n    (core_rst_n),
@@ -530,8 +545,21 @@ module reg_block
     .dst_wake     (config_wake)
   );
 
-  assign enable         = core_config[30];
-  assign force_on       = core_config[29:24];
+  // slot age limit to the proxies
+  // The field is quasi-static: software writes it only while ENABLE is 0, so
+  // each bit crosses on its own through two stages.
+  cdc_sync #(
+    .WIDTH (8)
+  ) u_slot_age_sync (
+    .clk   (utmi_clk),
+    .rst_n (utmi_rst_n),
+    .d     (slot_age_q),
+    .q     (slot_age)
+  );
+
+  assign enable         = core_config[34];
+  assign force_on       = core_config[33:28];
+  assign far_hop        = core_config[27:24];
   assign replay_timeout = core_config[23:8];
   assign drr_quantum    = core_config[7:0];
 

@@ -1,9 +1,10 @@
 // One tunnel of the link protocol. OUT and SETUP packets become DATA frames
 // whose payload waits in the retransmit ring until the peer acknowledges
-// them, and received IN DATA frames go into the prefetch slots. The link
-// state block runs resynchronization, the counts and the timer, and this
-// level joins the blocks, sends their notices to the proxy in order and
-// notices when the proxy side was reset.
+// them, and received IN DATA frames go into the prefetch slots. A bus reset
+// mark from the proxy restarts the tunnel. The link state block runs
+// resynchronization, the counts and the timer, and this level joins the
+// blocks, sends their notices to the proxy in order and notices when the
+// proxy side was reset.
 module tunnel
   import istres_pkg::*;
 #(
@@ -59,6 +60,7 @@ module tunnel
   // configuration
   input  logic [15:0] replay_timeout,
   input  logic        enable,
+  input  logic [3:0]  far_hop,
   input  logic        link_up,
   input  logic        proxy_in_reset,
 
@@ -89,6 +91,8 @@ module tunnel
   logic        credit_notice_ep0;
   logic        drain;
   logic        mark_seen;
+  logic        bus_reset_seen;
+  logic        bus_reset_pending;
   logic        commit_ep0;
   logic        commit_general;
 
@@ -114,8 +118,14 @@ module tunnel
   logic        ack_notice_valid;
   logic [4:0]  ack_notice_context;
 
-  logic [1:0]  grant_general;
+  logic        grant_general;
   logic        grant_ep0;
+  logic [1:0]  record_free_general;
+  logic        record_free_ep0;
+  logic [6:0]  in_address;
+  logic [7:0]  in_built;
+  logic        built_stale;
+  logic        setup_renewed;
   logic        apply_valid;
   logic [3:0]  apply_type;
   logic        apply_nak;
@@ -163,6 +173,7 @@ module tunnel
     .commit_start   (commit_start),
     .commit_trailer (commit_trailer),
     .mark_seen      (mark_seen),
+    .bus_reset_seen (bus_reset_seen),
     .ingress_busy   (ingress_busy)
   );
 
@@ -192,11 +203,14 @@ module tunnel
     .data_held         (data_held),
     .grant_general        (grant_general),
     .grant_ep0            (grant_ep0),
+    .record_free_general  (record_free_general),
+    .record_free_ep0      (record_free_ep0),
     .flush_taken          (flush_taken),
     .credit_taken         (credit_taken),
     .commit_general       (commit_general),
     .commit_ep0           (commit_ep0),
     .mark_seen            (mark_seen),
+    .bus_reset_seen       (bus_reset_seen),
     .proxy_reset          (proxy_reset),
     .up                   (up),
     .hold                 (hold),
@@ -212,6 +226,7 @@ module tunnel
     .credit_ep0_ok        (credit_ep0_ok),
     .resync_owed          (resync_owed),
     .resync_ack_owed      (resync_ack_owed),
+    .bus_reset_pending    (bus_reset_pending),
     .nak_owed             (nak_owed),
     .counts_owed          (counts_owed),
     .flush_owed           (flush_owed),
@@ -246,6 +261,7 @@ module tunnel
     .tx_data            (tx_data),
     .tx_last            (tx_last),
     .enable             (enable),
+    .far_hop            (far_hop),
     .up                 (up),
     .hold               (hold),
     .restart            (restart),
@@ -260,9 +276,14 @@ module tunnel
     .credit_ep0_ok      (credit_ep0_ok),
     .resync_owed        (resync_owed),
     .resync_ack_owed    (resync_ack_owed),
+    .bus_reset_pending  (bus_reset_pending),
     .nak_owed           (nak_owed),
     .counts_owed        (counts_owed),
     .proxy_reset        (proxy_reset),
+    .in_address         (in_address),
+    .in_built           (in_built),
+    .built_stale        (built_stale),
+    .setup_renewed      (setup_renewed),
     .ack_progress       (ack_progress),
     .unacknowledged     (unacknowledged),
     .data_held       (data_held),
@@ -304,6 +325,8 @@ module tunnel
     .free_ready           (free_ready),
     .grant_general        (grant_general),
     .grant_ep0            (grant_ep0),
+    .record_free_general  (record_free_general),
+    .record_free_ep0      (record_free_ep0),
     .apply_valid          (apply_valid),
     .apply_type           (apply_type),
     .apply_nak            (apply_nak),
@@ -313,6 +336,10 @@ module tunnel
     .apply_accepted       (apply_accepted),
     .apply_behind         (apply_behind),
     .apply_ahead          (apply_ahead),
+    .in_address           (in_address),
+    .in_built             (in_built),
+    .built_stale          (built_stale),
+    .setup_renewed        (setup_renewed),
     .fill_notice_valid    (fill_notice_valid),
     .fill_notice_data     (fill_notice_data),
     .fill_notice_taken    (fill_notice_taken),

@@ -22,6 +22,7 @@ module tunnel_ingress
   output logic [8:0]  commit_start,
   output logic [31:0] commit_trailer,
   output logic        mark_seen,
+  output logic        bus_reset_seen,
 
   output logic        ingress_busy
 );
@@ -42,6 +43,7 @@ module tunnel_ingress
   logic        keep;
   logic        good_trailer;
   logic        mark;
+  logic        bus_reset_mark;
 
   // one-word buffer in front of the ring port
   assign write_valid    = buffer_valid & ~buffer_trailer;
@@ -56,9 +58,9 @@ module tunnel_ingress
   assign buffer_drains = buffer_trailer | write_taken;
 
   // New packets wait while the frame table is full, or while a commit is
-  // still on its way to the table. A drain never waits, because it commits
-  // nothing.
-  assign start_ok = in_packet | drain | ~(table_full | commit);
+  // still on its way to the table. A drain and a mark never wait, because
+  // they commit nothing, so a bus reset is taken even with the table full.
+  assign start_ok = in_packet | drain | (in_last & (mark | bus_reset_mark)) | ~(table_full | commit);
 
   assign in_ready = start_ok & (~buffer_valid | buffer_drains);
   assign pop      = in_valid & in_ready;
@@ -66,13 +68,25 @@ module tunnel_ingress
   // A packet that starts while the tunnel is disabled is dropped whole, and
   // so is every packet that a drain touches. A link loss drops nothing, since
   // no flush follows it. The flush mark is a trailer of
-  // its own and ends the drain.
-  assign mark         = in_data[TRAILER_KIND_LSB +: 2] == KIND_FLUSH_MARK;
-  assign keep         = ~drain & (in_packet ? ~dropping : enable);
-  assign good_trailer = keep & ~mark & ~in_data[TRAILER_BAD_BIT];
-  assign mark_seen    = pop & in_last & mark;
+  // its own and ends the drain. The bus reset mark is one as well, and it
+  // restarts the tunnel whether or not a drain is under way.
+  assign mark           = in_data[TRAILER_KIND_LSB +: 2] == KIND_FLUSH_MARK;
+  assign bus_reset_mark = in_data[TRAILER_KIND_LSB +: 2] == KIND_BUS_RESET;
+  assign keep           = ~drain & (in_packet ? ~dropping : enable);
+  assign good_trailer   = keep & ~mark & ~bus_reset_mark & ~in_data[TRAILER_BAD_BIT];
+  assign mark_seen      = pop & in_last & mark;
 
-  assign ingress_busy = buffer_valid;
+  assign ingress_busy = buffer_valid | bus_reset_seen;
+
+  // The restart comes one cycle after the pop, since the drain that it starts
+  // feeds back into in_ready.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_reset_seen <= 1'b0;
+    end else begin
+      bus_reset_seen <= pop & in_last & bus_reset_mark;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

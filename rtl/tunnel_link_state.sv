@@ -1,11 +1,13 @@
 // Resynchronization state, counts, owed flags and the tunnel's one timer.
-// A restart (reset, a rise of enable or a received RESYNC) clears the counts
-// and sets hold, and the timer then serves, by state, as the quiet wait
-// before the first RESYNC, the RESYNC repeat, the replay timeout or the probe
-// of a peer that leaves us held with a DATA frame waiting, or without credit.
-// A link loss keeps every count and stops nothing, and an up tunnel probes
-// once the link is back. We also keep the proxy's credit mirror and the
-// ingress drain.
+// A restart (reset, a rise of enable, a bus reset on our port or a received
+// RESYNC) clears the counts and sets hold. Our granted counts start again
+// from the slots that are free, the peer's come with its RESYNC or
+// RESYNC_ACK, and a bus reset rides as a flag on our RESYNC. The timer
+// serves, by state, as the quiet wait before the first RESYNC, the RESYNC
+// repeat, the replay timeout or the probe of a peer that leaves us held with
+// a DATA frame waiting, or without credit. A link loss keeps every count and
+// stops nothing, and an up tunnel probes once the link is back. We also keep
+// the proxy's credit mirror and the ingress drain.
 module tunnel_link_state
   import istres_pkg::*;
 (
@@ -36,13 +38,16 @@ module tunnel_link_state
   input  logic        nak_answer,
   input  logic        data_held,
 
-  input  logic [1:0]  grant_general,
+  input  logic        grant_general,
   input  logic        grant_ep0,
+  input  logic [1:0]  record_free_general,
+  input  logic        record_free_ep0,
   input  logic        flush_taken,
   input  logic        credit_taken,
   input  logic        commit_general,
   input  logic        commit_ep0,
   input  logic        mark_seen,
+  input  logic        bus_reset_seen,
   input  logic        proxy_reset,
 
   output logic        up,
@@ -59,6 +64,7 @@ module tunnel_link_state
   output logic        credit_ep0_ok,
   output logic        resync_owed,
   output logic        resync_ack_owed,
+  output logic        bus_reset_pending,
   output logic        nak_owed,
   output logic        counts_owed,
   output logic        flush_owed,
@@ -78,6 +84,8 @@ module tunnel_link_state
   logic        enable_q;
   logic        link_up_q;
   logic        enable_rise;
+  logic        resync_start;
+  logic        resync_done;
   logic        link_return;
   logic        resync_received;
   logic        resync_ack_received;
@@ -99,6 +107,8 @@ module tunnel_link_state
   logic [7:0]  queued_general_next;
   logic [7:0]  queued_ep0_next;
   logic        awaiting_mark;
+  logic [7:0]  untold_ep0;
+  logic [7:0]  unqueued_ep0;
   logic        starved;
   logic        probe_wanted;
 
@@ -113,7 +123,9 @@ module tunnel_link_state
   assign enable_rise         = enable & ~enable_q;
   assign resync_received     = apply_valid & (apply_type == FRAME_RESYNC);
   assign resync_ack_received = apply_valid & (apply_type == FRAME_RESYNC_ACK);
-  assign restart             = enable_rise | resync_received;
+  assign resync_start        = enable_rise | bus_reset_seen;
+  assign resync_done         = resync_ack_received & ~up & quiet;
+  assign restart             = resync_start | resync_received;
 
   // An outage is only a run of lost frames to the protocol, so we go on
   // sending meanwhile. When the link comes back, an up tunnel sends a probe,
@@ -124,21 +136,28 @@ module tunnel_link_state
   // counts carried by DATA and CONTROL frames once up
   assign take_counts = apply_valid & up & ((apply_type == FRAME_DATA) | (apply_type == FRAME_CONTROL));
 
+  // A new frame waits for credit, so used never passes the peer's count.
+  // The proxy queues a SETUP without credit, which can put queued and told
+  // ahead of the peer's endpoint-0 count, and those two differences are
+  // read as signed.
+  assign untold_ep0   = peer_ep0 - told_ep0;
+  assign unqueued_ep0 = peer_ep0 - queued_ep0;
+
   assign credit_general_ok = (peer_general != used_general);
   assign credit_ep0_ok     = (peer_ep0 != used_ep0);
   assign counts_owed       = ack_owed | credit_owed;
   assign nak_owed          = nak_needed | probe_owed;
 
   // Every credit the peer grants is passed on to the proxy, which spends it
-  // when it accepts a packet. After a restart the initial 3 and 1 go out at
-  // once, so packets can wait in the ring while we are held.
-  assign credit_notice_ep0   = (told_ep0 != peer_ep0);
-  assign credit_notice_valid = credit_notice_ep0 | (told_general != peer_general);
+  // when it accepts a packet.
+  assign credit_notice_ep0   = (untold_ep0 != 8'd0) & ~untold_ep0[7];
+  assign credit_notice_valid = credit_notice_ep0 | (peer_general != told_general);
 
   // A class is starved when every credit the peer granted is taken by a
-  // packet. The proxy then refuses that class, so no DATA frame shows the
-  // need, and a lost CONTROL frame with new credit would never be repeated.
-  assign starved = (queued_general == peer_general) | (queued_ep0 == peer_ep0);
+  // packet. The proxy then refuses OUT and PING of that class, so no DATA
+  // frame may show the need, and a lost CONTROL frame with new credit would
+  // never be repeated. A frame that waits for credit starves its class too.
+  assign starved = (queued_general == peer_general) | (unqueued_ep0 == 8'd0) | unqueued_ep0[7];
 
   assign queued_general_next = queued_general + 8'(commit_general);
   assign queued_ep0_next     = queued_ep0 + 8'(commit_ep0);
@@ -200,10 +219,10 @@ module tunnel_link_state
       quiet             <= 1'b0;
       hold              <= 1'b1;
       rx_expected       <= '0;
-      granted_general   <= 8'd3;
-      granted_ep0       <= 8'd1;
-      peer_general      <= 8'd3;
-      peer_ep0          <= 8'd1;
+      granted_general   <= '0;
+      granted_ep0       <= '0;
+      peer_general      <= '0;
+      peer_ep0          <= '0;
       used_general      <= '0;
       used_ep0          <= '0;
       ack_owed          <= 1'b0;
@@ -213,6 +232,7 @@ module tunnel_link_state
       probe_owed        <= 1'b0;
       resync_owed       <= 1'b0;
       resync_ack_owed   <= 1'b0;
+      bus_reset_pending <= 1'b0;
       flush_owed        <= 1'b1;
       awaiting_mark     <= 1'b0;
       told_general      <= '0;
@@ -272,10 +292,8 @@ module tunnel_link_state
 
       // our slots returned by the host
       granted_general <= granted_general + 8'(grant_general);
-      if (grant_ep0) begin
-        granted_ep0 <= granted_ep0 + 8'd1;
-      end
-      if (grant_general != 2'd0 || grant_ep0) begin
+      granted_ep0     <= granted_ep0 + 8'(grant_ep0);
+      if (grant_general || grant_ep0) begin
         credit_owed <= 1'b1;
       end
 
@@ -288,9 +306,12 @@ module tunnel_link_state
       end
 
       // received frames
-      if (resync_ack_received && !up && quiet) begin
-        up          <= 1'b1;
-        credit_owed <= 1'b1;
+      if (resync_done) begin
+        up                <= 1'b1;
+        credit_owed       <= 1'b1;
+        bus_reset_pending <= 1'b0;
+        peer_general      <= apply_credit_general;
+        peer_ep0          <= apply_credit_ep0;
       end
       if (take_counts) begin
         hold         <= 1'b0;
@@ -325,10 +346,10 @@ module tunnel_link_state
       if (restart) begin
         hold            <= 1'b1;
         rx_expected     <= '0;
-        granted_general <= 8'd3;
-        granted_ep0     <= 8'd1;
-        peer_general    <= 8'd3;
-        peer_ep0        <= 8'd1;
+        granted_general <= 8'(record_free_general);
+        granted_ep0     <= 8'(record_free_ep0);
+        peer_general    <= resync_received ? apply_credit_general : 8'd0;
+        peer_ep0        <= resync_received ? apply_credit_ep0 : 8'd0;
         used_general    <= '0;
         used_ep0        <= '0;
         ack_owed        <= 1'b0;
@@ -346,11 +367,14 @@ module tunnel_link_state
         resync_ack_owed <= 1'b1;
         credit_owed     <= 1'b1;
       end
-      if (enable_rise) begin
+      if (resync_start) begin
         up              <= 1'b0;
         quiet           <= 1'b0;
         resync_owed     <= 1'b0;
         resync_ack_owed <= 1'b0;
+      end
+      if (bus_reset_seen) begin
+        bus_reset_pending <= 1'b1;
       end
     end
   end

@@ -1,8 +1,11 @@
 // Received frames for this tunnel, prefetch slots and slot notices.
 // Each word on the shared bus is handled in its own cycle. The slot of an
 // in-sequence DATA frame is chosen at H1 and payload goes straight into
-// port A, but the slot only becomes full, and the header only takes effect
-// in the cycle after rx_end, when the CRC was good.
+// port A, but the header only takes effect, and the slot only becomes full,
+// in the cycle after rx_end, when the CRC was good and the frame does not
+// answer an earlier SETUP than the latest. The record of full slots outlives
+// a restart, so the granted counts can start again from the slots that are
+// free.
 module tunnel_receive
   import istres_pkg::*;
 #(
@@ -30,8 +33,10 @@ module tunnel_receive
   input  logic        free_valid,
   input  logic [1:0]  free_slot,
   output logic        free_ready,
-  output logic [1:0]  grant_general,
+  output logic        grant_general,
   output logic        grant_ep0,
+  output logic [1:0]  record_free_general,
+  output logic        record_free_ep0,
 
   output logic        apply_valid,
   output logic [3:0]  apply_type,
@@ -42,6 +47,10 @@ module tunnel_receive
   output logic        apply_accepted,
   output logic        apply_behind,
   output logic        apply_ahead,
+  output logic [6:0]  in_address,
+  output logic [7:0]  in_built,
+  input  logic        built_stale,
+  input  logic        setup_renewed,
 
   output logic        fill_notice_valid,
   output logic [25:0] fill_notice_data,
@@ -60,12 +69,20 @@ module tunnel_receive
   logic [6:0]  payload_offset;
 
   logic [3:0]  slot_full;
+  logic        built_stale_q;
+  logic        in_stale;
+  logic [3:0]  slot_full_next;
+  logic [3:0]  credit_out;
+  logic [3:0]  credit_out_next;
   logic [1:0]  fill_queue    [4];
+  logic [3:0]  fill_untold;
+  logic [3:0]  fill_untold_next;
   logic [2:0]  fill_write;
   logic [2:0]  fill_read;
   logic [6:0]  slot_address  [4];
   logic [3:0]  slot_endpoint [4];
   logic [9:0]  slot_count    [4];
+  logic        slot_toggle   [4];
 
   logic        bus_mine;
   logic        word_valid;
@@ -85,7 +102,11 @@ module tunnel_receive
   logic        slot_found;
   logic [1:0]  chosen_slot;
   logic        fill;
+  logic        drop;
   logic        free_hit;
+  logic        free_grant;
+  logic [3:0]  fill_slots;
+  logic [3:0]  free_slots;
   logic [1:0]  fill_slot;
 
   // The bus comes from the link region across the floorplan, so every input
@@ -149,7 +170,7 @@ module tunnel_receive
       apply_ahead    <= 1'b0;
     end else begin
       apply_valid    <= frame_done & word_good;
-      apply_accepted <= frame_done & word_good & accepting;
+      apply_accepted <= frame_done & word_good & accepting & ~proxy_reset;
       if (frame_start) begin
         frame_open     <= 1'b1;
         position       <= 3'd1;
@@ -173,7 +194,9 @@ module tunnel_receive
         frame_open <= 1'b0;
         accepting  <= 1'b0;
       end
-      if (restart) begin
+      // A frame still on its way keeps no slot across a restart or a proxy
+      // reset, so the peer sends it again.
+      if (restart || proxy_reset) begin
         accepting <= 1'b0;
       end
     end
@@ -192,12 +215,29 @@ module tunnel_receive
     end
   end
 
+  // stale answers
+  // An endpoint-0 frame always goes to slot 0, so its address is there by
+  // the time H3 comes. H3 decides, and a SETUP to the same address that is
+  // committed before the frame takes effect makes it stale as well.
+  assign in_address = slot_address[0];
+  assign in_built   = word[H3_BUILT_ACK_LSB +: 8];
+  assign in_stale   = frame_class & (built_stale_q | setup_renewed);
+
+  always_ff @(posedge clk) begin
+    if (frame_word && position == 3'd3) begin
+      built_stale_q <= built_stale | setup_renewed;
+    end else if (setup_renewed) begin
+      built_stale_q <= 1'b1;
+    end
+  end
+
   // H2 goes straight to the chosen slot, which is free and has no notice
   always_ff @(posedge clk) begin
     if (frame_word && position == 3'd2 && accepting) begin
       slot_address[accept_slot]  <= word[H2_ADDR_LSB +: 7];
       slot_endpoint[accept_slot] <= word[H2_ENDPOINT_LSB +: 4];
       slot_count[accept_slot]    <= word[H2_COUNT_LSB +: 10];
+      slot_toggle[accept_slot]   <= word[H2_TOGGLE_BIT];
     end
   end
 
@@ -219,22 +259,48 @@ module tunnel_receive
   end
 
   // slot states
-  assign fill       = frame_done & word_good & accepting;
+  // A stale answer is taken on the link but fills no slot, so its credit goes
+  // straight back to the peer.
+  assign fill       = apply_accepted & ~in_stale;
+  assign drop       = apply_accepted & in_stale;
   assign free_ready = 1'b1;
   assign free_hit   = free_valid & slot_full[free_slot];
+  assign free_grant = free_hit & ~credit_out[free_slot];
+  assign fill_slots = fill ? 4'(1 << accept_slot) : 4'd0;
+  assign free_slots = free_hit ? 4'(1 << free_slot) : 4'd0;
 
-  // A slot-free notice for a slot that is not full comes from before a
-  // flush, so it is dropped and grants no credit. A proxy reset frees every
-  // full slot at once, since the proxy no longer knows them.
+  // Only endpoint-0 answers are stale, and slot 0 was free when one was
+  // taken, so its drop never meets a slot-free notice for slot 0.
+  assign grant_ep0     = (free_grant & (free_slot == 2'd0)) | drop;
+  assign grant_general = free_grant & (free_slot != 2'd0);
+
+  // Fill notices not yet loaded when a restart comes are dropped, and the
+  // proxy never learns of their slots, so the restart empties those slots.
+  assign fill_untold_next = fill_untold & ~(fill_notice_taken ? 4'(1 << fill_slot) : 4'd0);
+
+  // A proxy reset marks every slot full until the proxy's notice for it comes
+  // back. A slot that was free then has its credit with the peer already, so
+  // credit_out keeps its notice from granting a second one. A restart starts
+  // the peer's credits afresh and clears credit_out.
   always_comb begin
     if (proxy_reset) begin
-      grant_ep0     = slot_full[0];
-      grant_general = 2'(slot_full[1]) + 2'(slot_full[2]) + 2'(slot_full[3]);
+      slot_full_next = '1;
+    end else if (restart) begin
+      slot_full_next = slot_full & ~free_slots & ~fill_untold_next;
     end else begin
-      grant_ep0     = free_hit & (free_slot == 2'd0);
-      grant_general = 2'(free_hit & (free_slot != 2'd0));
+      slot_full_next = (slot_full & ~free_slots) | fill_slots;
+    end
+    if (restart) begin
+      credit_out_next = '0;
+    end else if (proxy_reset) begin
+      credit_out_next = credit_out | (~slot_full & ~fill_slots);
+    end else begin
+      credit_out_next = credit_out & ~free_slots;
     end
   end
+
+  assign record_free_ep0     = ~slot_full_next[0];
+  assign record_free_general = 2'(!slot_full_next[1]) + 2'(!slot_full_next[2]) + 2'(!slot_full_next[3]);
 
   // Fill notices leave in the order the slots were filled, because the proxy
   // serves an endpoint's slots oldest first.
@@ -247,30 +313,34 @@ module tunnel_receive
     end
   end
 
+  // The record starts with every slot full, and the proxy's notices free them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_full  <= '0;
+      slot_full   <= '1;
+      credit_out  <= '0;
+      fill_untold <= '0;
+    end else begin
+      slot_full   <= slot_full_next;
+      credit_out  <= credit_out_next;
+      fill_untold <= (restart || proxy_reset) ? 4'd0 : (fill_untold_next | fill_slots);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       fill_write <= '0;
       fill_read  <= '0;
     end else if (restart) begin
-      slot_full  <= '0;
       fill_write <= '0;
       fill_read  <= '0;
+    end else if (proxy_reset) begin
+      fill_read <= fill_write;
     end else begin
-      if (proxy_reset) begin
-        slot_full <= '0;
-        fill_read <= fill_write;
-      end else begin
-        if (free_hit) begin
-          slot_full[free_slot] <= 1'b0;
-        end
-        if (fill_notice_taken) begin
-          fill_read <= fill_read + 3'd1;
-        end
+      if (fill_notice_taken) begin
+        fill_read <= fill_read + 3'd1;
       end
       if (fill) begin
-        slot_full[accept_slot] <= 1'b1;
-        fill_write             <= fill_write + 3'd1;
+        fill_write <= fill_write + 3'd1;
       end
     end
   end
@@ -282,6 +352,7 @@ module tunnel_receive
     fill_notice_data[NOTICE_ADDR_LSB +: 7]     = slot_address[fill_slot];
     fill_notice_data[NOTICE_ENDPOINT_LSB +: 4] = slot_endpoint[fill_slot];
     fill_notice_data[NOTICE_COUNT_LSB +: 10]   = slot_count[fill_slot];
+    fill_notice_data[NOTICE_TOGGLE_BIT]        = slot_toggle[fill_slot];
   end
 
   assign receive_busy = frame_open | apply_valid | fill_notice_valid;

@@ -3,7 +3,9 @@
 // holds only their payload: header words are built from the table when the
 // frame is sent, with the current ack and credit counts in H1. Once
 // tx_request is raised the chosen frame is held until tx_grant, and the
-// payload is read from the ring three cycles ahead of tx_data.
+// payload is read from the ring three cycles ahead of tx_data. The latest
+// SETUP to endpoint 0 of up to four addresses is kept here too, for the
+// receive side's check of stale answers.
 module tunnel_transmit
   import istres_pkg::*;
 #(
@@ -36,6 +38,7 @@ module tunnel_transmit
   output logic        tx_last,
 
   input  logic        enable,
+  input  logic [3:0]  far_hop,
   input  logic        up,
   input  logic        hold,
   input  logic        restart,
@@ -50,10 +53,16 @@ module tunnel_transmit
   input  logic        credit_ep0_ok,
   input  logic        resync_owed,
   input  logic        resync_ack_owed,
+  input  logic        bus_reset_pending,
   input  logic        nak_owed,
   input  logic        counts_owed,
 
   input  logic        proxy_reset,
+
+  input  logic [6:0]  in_address,
+  input  logic [7:0]  in_built,
+  output logic        built_stale,
+  output logic        setup_renewed,
 
   output logic        ack_progress,
   output logic        unacknowledged,
@@ -85,7 +94,6 @@ module tunnel_transmit
 
   // frame table
   logic [8:0]  entry_start    [4];
-  logic [7:0]  entry_length   [4];
   logic [4:0]  entry_context  [4];
   logic [6:0]  entry_address  [4];
   logic [3:0]  entry_endpoint [4];
@@ -103,7 +111,7 @@ module tunnel_transmit
   logic        ack_skip;
 
   logic [9:0]  commit_count;
-  logic [7:0]  commit_length;
+  logic        commit_setup;
 
   // frame choice
   logic [1:0]  head_index;
@@ -154,19 +162,24 @@ module tunnel_transmit
   logic [7:0]  replay_left;
 
   // table commit
+  // The length in words is not kept, since the byte count gives it.
+  function automatic logic [7:0] payload_words(logic [9:0] count);
+    return count[9:2] + 8'(count[1:0] != 2'd0);
+  endfunction
+
   assign commit_count   = commit_trailer[TRAILER_COUNT_LSB +: 10];
-  assign commit_length  = commit_count[9:2] + 8'(commit_count[1:0] != 2'd0);
   assign table_full     = (next_seq[2] != notice_seq[2]) & (next_seq[1:0] == notice_seq[1:0]);
+
+  assign commit_setup   = commit & (commit_trailer[TRAILER_KIND_LSB +: 2] == KIND_SETUP);
 
   always_ff @(posedge clk) begin
     if (commit) begin
       entry_start[next_seq[1:0]]    <= commit_start;
-      entry_length[next_seq[1:0]]   <= commit_length;
       entry_context[next_seq[1:0]]  <= commit_trailer[TRAILER_CONTEXT_LSB +: 5];
       entry_address[next_seq[1:0]]  <= commit_trailer[TRAILER_ADDR_LSB +: 7];
       entry_endpoint[next_seq[1:0]] <= commit_trailer[TRAILER_ENDPOINT_LSB +: 4];
       entry_toggle[next_seq[1:0]]   <= commit_trailer[TRAILER_TOGGLE_BIT];
-      entry_setup[next_seq[1:0]]    <= (commit_trailer[TRAILER_KIND_LSB +: 2] == KIND_SETUP);
+      entry_setup[next_seq[1:0]]    <= commit_setup;
     end
   end
 
@@ -234,6 +247,118 @@ module tunnel_transmit
   assign ack_skip           = ack_pending & entry_silent[notice_seq[1:0]];
   assign ack_notice_valid   = ack_pending & ~entry_silent[notice_seq[1:0]];
   assign ack_notice_context = entry_context[notice_seq[1:0]];
+
+  // stale answers on endpoint 0
+  // An IN answer whose H3 is not beyond the latest SETUP to its address was
+  // built before the peer took that SETUP. Entries that an answer has passed
+  // can never match again, since the peer builds frames in order, and they
+  // are always the oldest, so they need no retire and are replaced first.
+  // The oldest entry is retired once next_seq is 128 past it, before a wrap
+  // could make it match a newer frame.
+  logic [3:0] setup_valid;
+  logic [6:0] setup_address [4];
+  logic [7:0] setup_seq     [4];
+  logic [5:0] setup_order;
+  logic [3:0] setup_hit;
+  logic [3:0] setup_found;
+  logic [3:0] setup_oldest;
+  logic [3:0] setup_free;
+  logic [3:0] setup_write;
+  logic       setup_aged;
+  logic [6:0] oldest_seq;
+  logic [7:0] found_seq;
+  logic [7:0] found_ahead;
+  logic [6:0] commit_address;
+  logic       commit_control;
+
+  assign commit_address = commit_trailer[TRAILER_ADDR_LSB +: 7];
+  assign commit_control = commit_setup & (commit_trailer[TRAILER_ENDPOINT_LSB +: 4] == 4'd0);
+
+  // setup_order holds one bit for each pair of entries (0-1, 0-2, 0-3, 1-2,
+  // 1-3, 2-3), set while the lower entry was written first.
+  function automatic int pair(int first, int second);
+    return (first == 0) ? second - 1 : first + second;
+  endfunction
+
+  always_comb begin
+    found_seq  = '0;
+    oldest_seq = '0;
+    for (int index = 0; index < 4; index++) begin
+      setup_hit[index]    = setup_valid[index] && setup_address[index] == commit_address;
+      setup_found[index]  = setup_valid[index] && setup_address[index] == in_address;
+      setup_oldest[index] = setup_valid[index];
+      for (int other = 0; other < 4; other++) begin
+        if (other < index && setup_valid[other] && setup_order[pair(other, index)]) begin
+          setup_oldest[index] = 1'b0;
+        end
+        if (other > index && setup_valid[other] && !setup_order[pair(index, other)]) begin
+          setup_oldest[index] = 1'b0;
+        end
+      end
+      if (setup_found[index]) begin
+        found_seq = found_seq | setup_seq[index];
+      end
+      if (setup_oldest[index]) begin
+        oldest_seq = oldest_seq | setup_seq[index][6:0];
+      end
+    end
+  end
+
+  assign setup_aged = (oldest_seq == next_seq[6:0]);
+
+  // A new SETUP takes the entry of its address, else a free one, else the
+  // oldest.
+  always_comb begin
+    setup_free = '0;
+    for (int index = 3; index >= 0; index--) begin
+      if (!setup_valid[index]) begin
+        setup_free = 4'(1 << index);
+      end
+    end
+    if (setup_hit != 4'd0) begin
+      setup_write = setup_hit;
+    end else if (setup_free != 4'd0) begin
+      setup_write = setup_free;
+    end else begin
+      setup_write = setup_oldest;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      setup_valid <= '0;
+      setup_order <= '0;
+    end else if (restart) begin
+      setup_valid <= '0;
+    end else begin
+      setup_valid <= (setup_valid & ~(setup_aged ? setup_oldest : 4'd0)) |
+                     (commit_control ? setup_write : 4'd0);
+      if (commit_control) begin
+        for (int first = 0; first < 3; first++) begin
+          for (int second = first + 1; second < 4; second++) begin
+            if (setup_write[first]) begin
+              setup_order[pair(first, second)] <= 1'b0;
+            end else if (setup_write[second]) begin
+              setup_order[pair(first, second)] <= 1'b1;
+            end
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 4; index++) begin
+      if (commit_control && setup_write[index]) begin
+        setup_address[index] <= commit_address;
+        setup_seq[index]     <= next_seq;
+      end
+    end
+  end
+
+  assign found_ahead   = found_seq - in_built;
+  assign built_stale   = (setup_found != 4'd0) & ~found_ahead[7];
+  assign setup_renewed = commit_control & (commit_address == in_address);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,7 +445,7 @@ module tunnel_transmit
       frozen_seq   <= send_seq;
       frozen_stale <= restart;
       if (head_kind == SEND_DATA) begin
-        tx_length <= 8'(HEADER_WORDS) + entry_length[head_index];
+        tx_length <= 8'(HEADER_WORDS) + payload_words(entry_count[head_index]);
       end else begin
         tx_length <= 8'(HEADER_WORDS);
       end
@@ -358,7 +483,7 @@ module tunnel_transmit
     unique case (grant_kind)
       SEND_DATA: begin
         grant_class  = frozen_class;
-        grant_length = entry_length[frozen_index];
+        grant_length = payload_words(entry_count[frozen_index]);
       end
       SEND_CONTROL: begin
         grant_nak = nak_owed;
@@ -370,6 +495,8 @@ module tunnel_transmit
 
   always_comb begin
     grant_header = '0;
+    grant_header[H0_HOP_LSB +: 4]      = far_hop;
+    grant_header[H0_BUS_RESET_BIT]     = (grant_kind == SEND_RESYNC) & bus_reset_pending;
     grant_header[H0_TUNNEL_LSB +: 2]   = TUNNEL_FIELD;
     grant_header[H0_NAK_BIT]           = grant_nak;
     grant_header[H0_CLASS_BIT]         = grant_class;

@@ -16,6 +16,7 @@ module utmi_receiver (
 
   output logic [7:0] byte_data,
   output logic       activity,
+  output logic       active,
 
   output logic       token_valid,
   output logic [1:0] token_kind,
@@ -76,6 +77,7 @@ module utmi_receiver (
 
   assign byte_data  = data_q;
   assign activity   = valid_q | error_q;
+  assign active     = active_q;
 
   // position in the packet
   logic [1:0] position_q;

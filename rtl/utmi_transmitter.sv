@@ -4,6 +4,7 @@
 // word registers absorb the two-cycle read latency while tx_ready pauses, and
 // the CRC16 follows the last data byte. A spoil request during the packet
 // inverts the CRC16, so the host drops data that the tunnel may be refilling.
+// While the link state asks for a chirp we hold tx_valid with 0x00.
 module utmi_transmitter (
   input  logic        clk,
   input  logic        rst_n,
@@ -18,6 +19,9 @@ module utmi_transmitter (
 
   input  logic        spoil,
   output logic        spoiled,
+  output logic        sent,
+
+  input  logic        chirp,
 
   output logic [7:0]  tx_data,
   output logic        tx_valid,
@@ -77,7 +81,8 @@ module utmi_transmitter (
   typedef enum logic [1:0] {
     SEND_DATA,
     SEND_CRC_LOW,
-    SEND_LAST
+    SEND_LAST,
+    SEND_CHIRP
   } phase_t;
 
   phase_t      phase_q;
@@ -115,6 +120,12 @@ module utmi_transmitter (
       phase_q     <= SEND_LAST;
       remaining_q <= 10'd0;
       lane_q      <= 2'd0;
+    end else if (chirp) begin
+      tx_valid <= 1'b1;
+      phase_q  <= SEND_CHIRP;
+    end else if (phase_q == SEND_CHIRP) begin
+      tx_valid <= 1'b0;
+      phase_q  <= SEND_LAST;
     end else if (prepare) begin
       remaining_q <= prepare_count;
       lane_q      <= 2'd0;
@@ -137,6 +148,7 @@ module utmi_transmitter (
         end
         SEND_CRC_LOW: phase_q <= SEND_LAST;
         SEND_LAST:    tx_valid <= 1'b0;
+        SEND_CHIRP:   ;
       endcase
     end
   end
@@ -144,6 +156,7 @@ module utmi_transmitter (
   // The window runs from the prepare to the load of the last CRC byte, so a
   // packet that the host has already received whole keeps its handshake.
   assign corrupt = spoiled | spoil;
+  assign sent    = advance && phase_q == SEND_CRC_LOW && !corrupt;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -164,6 +177,8 @@ module utmi_transmitter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tx_data <= 8'd0;
+    end else if (chirp) begin
       tx_data <= 8'd0;
     end else if (start) begin
       tx_data <= start_pid;

@@ -169,3 +169,146 @@ from it. The design review of that plan added rows 23 to 27 of :doc:`../doc/desi
        ``framer``)
      - Design review row 23
      - Bench (``test=reset_sweep``)
+
+Mends at the ports
+------------------
+
+The changes below mend faults found at the block's ports, in the USB toggles, the prefetch slots
+and SETUP, attach and bus reset, the hop count, the mux's pacing and fairness and the through
+stalls. The specification describes them in the plan's Credits, Resynchronization and Toggles,
+the interface's Frame format, and the sections of the proxy, tunnel, packet mux, receiver and
+registers. The design review of the plan for them added rows 28 to 33 of
+:doc:`../doc/design_review`. Each new bench step named in the table failed on the RTL of 1fb4aa2
+(the same RTL as at 695e46a) and passes with these changes, and :doc:`../doc/verification` gives
+the failure lines (Link-side steps and Proxy-side steps). The link-state step stopped at the attach on the old RTL, so its bus reset,
+suspend and resume have run only on the new RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - New ``usb_link_state`` (``u_link_state`` in each proxy, on the free ``utmi_clk``) for attach
+       at full speed, bus reset, chirp, the host chirp handshake, revert, suspend and resume. It
+       drives ``op_mode``, ``xcvr_select``, ``term_select`` and ``suspend_m`` from its registers,
+       tokens are answered only while ``packets_on`` is high, and the transmitter holds
+       ``tx_valid`` with 0x00 while ``chirp`` is high. ``utmi_receiver`` passes its registered
+       ``rx_active`` on, and the file is added to the design's file list
+     - The ports could not attach to a host, and a bus reset was not seen (USB 2.0 7.1.5.2,
+       7.1.7.5). The PHY controls were constant.
+     - Bench run ``test=idle``, step ``idle_link_states`` (attach on every port, bus reset with the
+       handshake, suspend and resume on port 0, reset from high speed on port 1)
+   * - On the ``bus_reset`` pulse the proxy clears every context and the collected requests,
+       leaves its queued packets without a context, owes a ``KIND_BUS_RESET`` mark
+       (``ingress_packer``) and holds a pending restart, in which no OUT or SETUP is accepted and
+       IN and PING get NAK. The FLUSH that ends it empties every slot. ``tunnel_ingress`` takes the
+       mark even with the frame table full and restarts one cycle later, and ``tunnel_transmit``
+       sets H0[19] in each RESYNC while ``bus_reset_pending`` is set
+     - A bus reset reached neither the proxy's contexts nor the far devices (USB 2.0 9.1.1.3).
+       Design review rows 30 and 31.
+     - Bench run ``test=idle``, ``link_reset_port`` on all four ports and from high speed on
+       port 1
+   * - ``ingress_packer`` decodes ClearFeature(ENDPOINT_HALT), SetConfiguration and SetInterface in
+       a SETUP to endpoint 0. ``endpoint_contexts`` collects the device's contexts when the SETUP
+       is queued and applies the request at that SETUP's OUT_ACK (queue kind ``ENTRY_REQUEST``),
+       and OUT packets queued behind it lose their flip. SetInterface marks the contexts
+       unsynchronized, so an OUT takes either toggle and IN data goes out with the far device's
+       toggle, which the tunnel passes in bit 10 of SLOT_FILL. The trailer carries the received
+       toggle
+     - Toggles were not reset by ClearFeature(ENDPOINT_HALT), SetConfiguration or SetInterface
+       (USB 2.0 9.4.5, 9.1.1.5).
+     - Bench run ``test=proxy``, steps ``proxy_clear_halt`` (port 0), ``proxy_set_configuration``
+       (port 1) and ``proxy_set_interface`` (port 2)
+   * - A good accepted SETUP to (a, e) allocates the missing IN context (a, e) at toggle 1, and
+       pulses ``context_overflow`` when none is free
+     - The first control transfer on an endpoint other than 0 went out as DATA0 (USB 2.0 8.5.3).
+     - Bench run ``test=proxy``, step ``proxy_control_endpoint3`` (port 1)
+   * - A doubt bit per slot in ``slot_table``, set when the transmitter loads the second CRC16
+       byte of a packet that is not spoiled (``sent``). A FLUSH or ``tunnel_in_reset`` empties only
+       the slots not in doubt, and a clean host ACK frees the slot that was sent, also after a
+       restart
+     - A host ACK received damaged, then a restart, lost the next IN data as a repeat (USB 2.0
+       8.6.4). Design review row 28.
+     - Bench run ``test=proxy``, step ``proxy_damaged_ack_restart`` (port 3)
+   * - The tunnel's record of full slots (``slot_full`` in ``tunnel_receive``) outlives a restart
+       and starts with every slot full at reset. Granted counts start at its free slots, and the
+       peer's counts come from its RESYNC or RESYNC_ACK (0 until then). The proxy owes a slot-free
+       notice for every slot it empties, at a FLUSH too, for every empty slot after
+       ``tunnel_in_reset`` and for all four after ``rst_n`` (``free_owed_q``). At a proxy reset
+       the tunnel marks every slot full, with ``credit_out`` for the free ones, and takes no frame
+       still arriving
+     - A slot kept in doubt keeps its credit, and granted counts fixed at 3 and 1 after a restart
+       would grant a credit for a slot that is still full. Design review row 28.
+     - Bench run ``test=proxy``, step ``proxy_damaged_ack_restart``. The proxy reset is also met by
+       the older ``utmi_rst_n`` step of ``test=idle`` (``idle_utmi_reset``), which passed before
+   * - ``tunnel_transmit`` keeps four entries of device address and sequence number of the latest
+       SETUP to endpoint 0, cleared by a restart, the oldest retired once ``next_seq`` is 128 past
+       it. ``tunnel_receive`` compares the H3[7:0] of each endpoint-0 IN frame with its address's
+       entry (``built_stale``), and also drops the frame when a SETUP to that address is committed
+       before it takes effect (``setup_renewed``). A stale frame is accepted on the link, fills no
+       slot and grants its endpoint-0 credit again
+     - A stale answer was taken as the data stage of the next control read (USB 2.0 8.5.3).
+       Design review row 29.
+     - Bench run ``test=proxy``, steps ``proxy_stale_answer`` (port 2) and
+       ``proxy_stale_answer_lost`` (port 3, both cases)
+   * - A good OUT, PING or SETUP token to (a, 0) frees slot 0 when it holds data for a, and an IN
+       token that finds no filled slot for its endpoint frees the stale slots of its class.
+       ``slot_table`` keeps an age per slot, restarted by a fill or a read. A 16-bit tick counter
+       on the free clock ages the slots every 65,536 cycles while one is full, and its last count
+       opens the proxy gate. Slot 0 is stale after ``SLOT0_AGE_TICKS`` (2), slots 1 to 3 after
+       ``SLOT_AGE``
+     - Slots that the host would not read were never freed, and transfers to other devices and
+       endpoints waited on them (USB 2.0 8.5.3.3). Design review row 32.
+     - Bench run ``test=proxy``, step ``proxy_status_frees_slot`` (port 0). Bench run
+       ``test=idle``, step ``idle_slot_ageing`` (ports 2 and 3)
+   * - The outstanding queue has ``OUT_QUEUE_ENTRIES`` (4) entries. OUT and PING need fewer than 3
+       queued and a credit, a SETUP fewer than 4 and no credit. The credit counters are 4-bit
+       signed. ``tunnel_link_state`` reads the endpoint-0 differences of the told and queued counts
+       against the peer's as signed, for the CREDIT notices and the starved class
+     - A SETUP without credit got no answer, and host controllers gave the transfer up (USB 2.0
+       8.4.6.4). Design review row 33.
+     - Bench run ``test=credits``, steps ``credits_endpoint0`` and ``credits_slow_control`` (every
+       port)
+   * - ``CTRL[19:16]`` ``FAR_HOP`` (reset 0), copied to the core with the other configuration
+       fields (35 bits), and sent by every tunnel in H0[27:24] of each frame
+     - Tunnel frames always carried hop 0, so a far zone several hops away never came up.
+     - Bench run ``test=link``, step ``link_far_hop`` (``FAR_HOP`` 2, then 0)
+   * - ``SLOT_AGE`` at ``0x034`` (RW, reset 0xFF), which reaches the proxies through a two-stage
+       synchronizer per bit on ``utmi_clk`` (``u_slot_age_sync``). Accesses from ``0x038`` up get
+       ERROR
+     - Design review row 32. The age of slots 1 to 3 is set by software, and the reset value
+       covers a hub polled at 256 ms. The field is written only while ``ENABLE`` is 0, so it
+       crosses bit by bit.
+     - Bench run ``test=idle``, step ``idle_slot_ageing``, with ``SLOT_AGE`` written to 1 while
+       ``ENABLE`` is 0. The register error step of ``test=proxy`` now takes ``0x038`` as the first
+       address outside the map
+   * - ``packet_mux`` starts a tunnel frame at 18 free words of the transmit FIFO (``FRAME_ROOM``,
+       was 24)
+     - Idle words between backlogged tunnel frames. ``free_words`` trails the reads by four to five
+       words, and 18 leaves one entry against overflow and two levels against an idle link
+       (packet_mux, Tunnel frames).
+     - Bench run ``test=workload``, step ``workload_back_to_back`` (13 frames exactly 135 link
+       cycles apart)
+   * - ``packet_mux`` does not choose in the cycle after a tunnel frame's last word
+       (``after_tunnel``), so the turn and the deficit stay with that tunnel until its next
+       request can be seen
+     - Deficit round robin lost a tunnel's deficit after each frame, because ``request_q`` still
+       showed the request that the grant had taken down.
+     - Bench run ``test=workload``, step ``workload_deficit_visit``
+   * - The receiver gives a waiting through word up at a receive FIFO level of 24 (``STALL_LIMIT``,
+       was 22)
+     - A stall within the limit at the start of a through frame cut it. At 24 the FIFO still holds
+       at most 30 of its 32 entries (receiver, Stall margin).
+     - Bench run ``test=through``, step ``through_start_stalls``
+   * - ``thru_valid`` is set in the cycle after the queue takes a word, no longer after four cycles
+       of ``thru_wake`` (``wake_history`` removed)
+     - The same stall. The through path takes a word only once its register gate has opened, so
+       the wait was not needed, and without it fewer words back up at a frame's start.
+     - Bench run ``test=through``, step ``through_start_stalls``
+   * - ``tunnel_transmit`` keeps no frame length in its table and derives it from the byte count
+     - The byte count already gives the length, so the four 8-bit length registers of each tunnel
+       are saved.
+     - No new step. The far end checks the length of every DATA frame against its byte count in
+       every run

@@ -78,22 +78,52 @@ deficit cleared, so an idle tunnel does not build up credit. Each visit without 
 cycle. A through frame does not move the turn, so the round goes on where it stopped. With the
 reset quantum of 134, a tunnel sends one frame of up to 134 words per round.
 
+A tunnel's next request passes two registers before the mux can see it. With ``tx_last`` in cycle
+L, the tunnel's ``tx_request`` is high in L + 1 and ``request_q`` in L + 2, while ``request_q``
+in L + 1 still shows the request that the grant took down. The mux therefore does not choose in
+L + 1 (register ``after_tunnel``) and keeps the turn and the deficit. In L + 2 it grants again if
+the request is there and the deficit covers it, and otherwise moves on as above. A through word
+that waits in L + 1 still goes first. For example, with a quantum of 134, a tunnel that replays
+three frames of 10, 15 and 21 words sends all three in one visit, even while another tunnel waits
+with a 133-word frame.
+
 Through frames carry no deficit. Their share is set by the alternation alone, so with every source
 backlogged the through path gets half the frame slots and each tunnel an eighth.
 
 ``tx_request`` and ``tx_length`` are registered on entry, and the grant is registered again, so a
 request seen in cycle r is granted in cycle r + 2 at the earliest. The tunnel must hold
 ``tx_request`` until it sees ``tx_grant``, and must not raise it again before the cycle after its
-``tx_last``.
+``tx_last``. A request raised later than that cycle finds the turn gone.
 
 Tunnel frames
 ^^^^^^^^^^^^^
 
-A tunnel frame is granted only when ``free_words`` is at least 24. Until then the turn waits at the
-tunnel. While the mux writes a 134-word frame and its CRC word in 135 core cycles, the link drains
-at least 115 of them, so the frame adds at most 20 entries, and 24 free entries leave room for it
-and for the few words still on their way. The FIFO therefore never runs dry inside a tunnel frame,
-and never overflows.
+A tunnel frame is granted only when ``free_words`` is at least 18. Until then the turn waits at the
+tunnel. The level lies between two limits, both taken from the pipeline for the longest frame of
+134 words (five header words, 128 payload words and the CRC word).
+
+Overflow sets the lower limit. ``free_words`` is registered from the write pointer, so in the grant
+cycle c it shows every write up to c - 1, and the CRC word of the frame before can be written in c
+itself. With F entries shown free the FIFO therefore holds at most 33 - F words in cycle c. The
+grant register and the tunnel's register put H0 into the FIFO in c + 4 and the CRC word in
+c + 137. In those 137 core cycles (1,191 ns with the core clock 300 ppm fast) the link, 300 ppm
+slow, has at least 119 cycles. One of them carries the start word, so it reads at least 118
+words, and the FIFO holds at most 33 - F + 134 - 118 = 49 - F words. That fits the 32 entries for
+F of 17 or more.
+
+An empty link between back-to-back frames sets the upper limit. ``free_words`` trails the reads by
+four to five words, because the read pointer crosses a four-stage synchronizer on the core clock
+and the count is registered, so at a grant with F shown free at least 32 - F - 5 words are still
+to be read. The new H0 is readable on the link side about 75 ns after the grant (four core cycles
+to the FIFO, then the four-stage write pointer synchronizer on ``link_tx_clk``), and the link
+reads 7 or 8 words in that time. The link therefore stays busy for F up to about 20. In a
+simulation of the mux and framer with four backlogged tunnels, 20 left no idle word between
+frames at any clock phase or at 300 ppm either way, and 21 left one idle word before most frames.
+
+We take 18, which leaves one entry to spare against overflow and two levels against an idle link.
+Back-to-back tunnel frames then leave with no idle word between them, one per 135 link cycles, and
+a tunnel frame never waits for room once it has started. The same simulation, with through frames
+between the tunnel frames, never filled more than 26 entries.
 
 After ``tx_grant`` the mux takes every word with ``tx_valid`` from the granted tunnel, from the
 cycle after the grant on, and ends the frame on ``tx_last``. A word taken in cycle w is on
@@ -119,7 +149,7 @@ frame). Only a source that stops ends it early (below).
 A through word that arrives just after a tunnel frame has started waits for the rest of that
 frame, and one that arrives during a through frame waits for that frame and one tunnel frame with
 its wait for room. The through path fills meanwhile and ``thru_in_ready`` stays low.
-:doc:`interface` gives the longest such wait, 165 core cycles.
+:doc:`interface` gives the longest such wait, 158 core cycles.
 
 Source stop
 ^^^^^^^^^^^
@@ -163,6 +193,10 @@ Registers
      - 1
      - 0
      - the quantum has been added for this visit
+   * - after_tunnel
+     - 1
+     - 0
+     - the cycle after a tunnel frame's last word, in which the mux does not choose
    * - sending
      - 1
      - 0
@@ -197,7 +231,7 @@ Corner cases
        has a request, so the register must not be written with 0
    * - the granted frame is shorter than ``tx_length`` (a restart in the tunnel)
      - the frame ends on ``tx_last``, and the deficit is charged with ``tx_length``
-   * - ``free_words`` below 24 at a tunnel's visit
+   * - ``free_words`` below 18 at a tunnel's visit
      - the turn stays at the tunnel, with the quantum added once, until there is room. A through
        word that arrives meanwhile goes first, if the last frame was a tunnel frame
    * - ``framer_ready`` low while serving the through source
@@ -208,6 +242,6 @@ Corner cases
 Reset
 ^^^^^
 
-``rst_n`` clears the turn to tunnel 0, ``thru_slot``, every deficit, the request registers, ``tx_grant``,
-``thru_ready``, ``out_valid``, ``busy``, the gap count, the dropping flag, ``out_cut`` and
-``thru_stopped``. ``out_data`` has no reset.
+``rst_n`` clears the turn to tunnel 0, ``thru_slot``, ``after_tunnel``, every deficit, the request
+registers, ``tx_grant``, ``thru_ready``, ``out_valid``, ``busy``, the gap count, the dropping flag,
+``out_cut`` and ``thru_stopped``. ``out_data`` has no reset.

@@ -29,13 +29,10 @@ Ports
      - recovered clock and its domain's reset
    * - ``scan_en``
      - in
-     - test enable of the write-side clock gate
+     - test enable of the write-side clock gate and of the receive FIFO's row gates
    * - ``core_raw_rst_n``, ``link_rx_raw_rst_n``
      - in
      - raw resets, each seen by the other side of the receive FIFO as a synchronized level
-   * - ``scan_en``
-     - in
-     - test enable of the receive FIFO's row gates
    * - ``pcs_rx_data[31:0]``, ``pcs_rx_ctrl[3:0]``, ``pcs_rx_valid``, ``pcs_rx_locked``
      - in
      - PCS receive port, ``pcs_rx_locked`` asynchronous
@@ -99,17 +96,17 @@ Receive FIFO
 ^^^^^^^^^^^^
 
 The FIFO is written on ``link_rx_clk`` behind the write-side gate (below) and read on ``clk``, with
-Gray pointers and the write pointer synchronizer on ``clk_free``. It has no full flag. The core side reads one entry per cycle at 115
-MHz, faster than the link can write, so the FIFO only fills while the core side waits for the
-through path. The core side sees the fill level through the synchronizer and one more register,
-which puts it up to six words behind the true level. When a through word has waited and the level
-it sees is 22 or more, the through frame is given up (see below), and from then on the core side
-reads at full speed again. The FIFO therefore never holds more than about 28 entries. The 22 words
-cover a through stall of about 25 core cycles, several times the through path's wake-up. They also
-cover a neighbour that is slower on average than the link for a while, but not for ever. Frame
-words arrive at up to 100/115 = 0.87 per core cycle, so a neighbour that takes a word in four
-cycles of five loses about 0.06 words per cycle against a stream of back-to-back through frames,
-and the FIFO reaches 22 after about 400 core cycles.
+Gray pointers and the write pointer synchronizer on ``clk_free``. It has no full flag. The core side
+reads one entry per cycle at 115 MHz, faster than the link can write, so the FIFO only fills while
+the core side waits for the through path. The core side sees the fill level through the
+synchronizer and one more register, which puts it three to six words behind the true level while
+words arrive. When a through word has waited and the level it sees is 24 or more, the through
+frame is given up (see Stall margin below), and from then on the core side reads at full speed
+again. The FIFO therefore never holds more than 30 entries. The same level also covers a neighbour
+that is slower on average than the link for a while, but not for ever. Frame words arrive at up to
+100/115 = 0.87 per core cycle, so a neighbour that takes a word in four cycles of five falls behind
+a stream of back-to-back through frames by about 0.07 words per cycle, and a frame is cut about
+400 core cycles after the first word is offered.
 
 Each of the 32 entries is written on a ``link_rx_clk`` row gate of its own
 (``u_receive_fifo.gen_row[i].u_cg_row``), opened by its write strobe, and the core side reads
@@ -191,16 +188,39 @@ arrived with a bad CRC leaves with a bad CRC. A through frame's own CRC is not c
 not counted.
 
 ``thru_wake`` rises in the cycle in which a through H0 enters the check stage and stays high while
-the frame is open or the queue holds words. ``thru_valid`` is set only after ``thru_wake`` has been
-high for four cycles, and it holds, with its data, until the word is taken.
+the frame is open or the queue holds words. ``thru_valid`` is set in the cycle after the queue
+takes a word, and it holds, with its data, until the word is taken. It does not wait for the
+register gate, because ``through_path`` takes a word only on its registered ``rx_ready``, which
+rises once that gate has opened for ``thru_wake``. With both gates shut before the frame, H0 is on
+``thru_out_`` five cycles after it enters the check stage.
 
 One queue entry is kept for a frame's last word, so a started frame can always be closed. A through
 word waits in the check stage while the queue has fewer than two free entries. If it is still
-waiting when the FIFO level reaches 22, the receiver gives the frame up and ``thru_truncated``
+waiting when the FIFO level seen reaches 24, the receiver gives the frame up and ``thru_truncated``
 pulses. If none of the frame has left, the whole frame is dropped. Otherwise the frame is closed at
 once with a last word that is the complement of the correct CRC of the words sent, so it fails at
 the next hop, and the rest of it is skipped. A through frame closed as bad by a first word or an
 error entry ends the same way.
+
+Stall margin
+^^^^^^^^^^^^
+
+The give-up level of 24 keeps the receive FIFO from overflowing with two entries to spare. The
+level seen misses at most four words still in the synchronizer and one more in its register, and
+one more word arrives before the core side reads faster, so the FIFO holds at most 24 + 6 = 30 of
+its 32 entries.
+
+The same level lets the neighbour stall ``thru_out_ready`` for 25 core cycles anywhere in a frame.
+Downstream of the FIFO the block holds eight words: the check stage, three queue entries (the
+fourth is kept for the last word) and the two slices of ``through_path``. While words arrive the
+level seen is at least three words low, so nothing is given up with 26 words or fewer in the FIFO,
+and the block holds 34 words before a cut. The start of a frame is the worst point. When H0 enters
+the check stage, about six more words are already in the FIFO (the write pointer synchronizer and
+the link gate's wake), and when word 0 is first offered on ``thru_out_`` about ten words are inside
+the block. A stall of S cycles from there brings in 0.87 S more, and 10 + 0.87 S stays within 34
+for S up to 27, so a stall of 25 cycles leaves two words to spare. Later in a frame the path has
+worked off part of that backlog at 0.13 words per cycle. A single stall of 26 core cycles never
+cuts a frame, wherever it starts, and one of 27 can cut at a frame's start.
 
 Source stop
 ^^^^^^^^^^^

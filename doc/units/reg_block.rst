@@ -40,7 +40,8 @@ Ports
    * - ``core_raw_rst_n``
      - in
      - raw ``core_rst_n``, seen by the ``hclk`` halves as a synchronized level
-   * - ``enable``, ``force_on[5:0]``, ``replay_timeout[15:0]``, ``drr_quantum[7:0]``
+   * - ``enable``, ``force_on[5:0]``, ``far_hop[3:0]``, ``replay_timeout[15:0]``,
+       ``drr_quantum[7:0]``
      - out
      - configuration in the core, held between copies
    * - ``config_wake``
@@ -67,6 +68,9 @@ Ports
    * - ``utmi_clk``, ``utmi_rst_n``, ``context_overflow[3:0]``
      - in
      - proxy events, and the reset of the ``utmi_clk`` halves of their crossings
+   * - ``slot_age[7:0]``
+     - out
+     - ``SLOT_AGE`` for the four proxies, on ``utmi_clk``
    * - ``utmi_raw_rst_n``
      - in
      - raw ``utmi_rst_n``, seen by the ``hclk`` halves as a synchronized level
@@ -80,23 +84,32 @@ phase from the value each register will hold after that edge, which includes a w
 phase is in the same cycle, so a read right behind a write returns the written value.
 
 A transfer with ``hsize`` other than word, with ``haddr[1:0]`` not zero, or to an address above
-``0x030`` gets the two-cycle ERROR response and changes no register. ``hresp`` is 1 for two cycles, and
-``hreadyout`` is 0 in the first of them and 1 in the second. ``htrans`` of IDLE or BUSY is answered OKAY
-with no wait state.
+``0x034`` gets the two-cycle ERROR response and changes no register. ``hresp`` is 1 for two cycles,
+and ``hreadyout`` is 0 in the first of them and 1 in the second. ``htrans`` of IDLE or BUSY is
+answered OKAY with no wait state.
 
 Configuration copy
 ^^^^^^^^^^^^^^^^^^
 
 ``CTRL``, ``REPLAY_TIMEOUT`` and ``DRR_QUANTUM`` live on ``hclk``. When their contents differ from
-the copy last sent and no copy is in flight, ``handshake_sync`` loads all three into a held register
-and toggles a request. The request is synchronized on the ungated ``core_clk`` and raises
+the copy last sent and no copy is in flight, ``handshake_sync`` loads the fields of all three (35
+bits: ``ENABLE``, ``FORCE_ON``, ``FAR_HOP``, ``REPLAY_TIMEOUT`` and ``DRR_QUANTUM``) into a held
+register and toggles a request. The request is synchronized on the ungated ``core_clk`` and raises
 ``config_wake``, which opens the register gate and every tunnel gate. On the next edge of
 ``clk_regs`` the core side takes the held value and toggles its acknowledgment, which returns to
 ``hclk`` through another synchronizer. The three registers therefore reach the core together, and a
 value written while a copy is in flight follows once that copy is acknowledged. The request and the
-acknowledgment each cross in four stages, which sets the delays given in :doc:`interface`
-(Timing of the core-side registers). Intermediate values of quick successive writes may never reach
-the core.
+acknowledgment each cross in four stages, which sets the delays given in :doc:`interface` (Timing of
+the core-side registers). Intermediate values of quick successive writes may never reach the core.
+
+Slot age
+^^^^^^^^
+
+``SLOT_AGE`` goes to the proxies without a handshake. Each bit passes a two-stage ``cdc_sync`` on
+``utmi_clk``, reset by ``utmi_rst_n``, and the one copy serves all four proxies. The bits of a
+new value can arrive in different cycles, so software writes the field only while ``ENABLE`` is 0,
+as the register table says. For two cycles after ``utmi_rst_n`` the proxies see 0, which ages
+nothing.
 
 Clock gate
 ^^^^^^^^^^

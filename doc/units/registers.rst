@@ -3,7 +3,7 @@ Registers
 
 The registers are 32-bit words on the AHB-Lite port, at ``haddr`` offsets within the block's 4 KB
 window. Only word transfers to the addresses below are accepted. Any other size, an address with
-``haddr[1:0]`` not zero, or an address from ``0x034`` upwards gets the two-cycle ERROR response and
+``haddr[1:0]`` not zero, or an address from ``0x038`` upwards gets the two-cycle ERROR response and
 changes nothing. Reads and writes complete with no wait state. Reserved bits read as 0 and ignore
 writes, and writes to read-only registers are ignored with an OKAY response.
 
@@ -24,7 +24,7 @@ writes, and writes to read-only registers are ignored with an OKAY response.
      - ``CTRL``
      - RW
      - ``0x0000_0001``
-     - tunnel enable and gate force-on bits
+     - tunnel enable, gate force-on bits and the far zone's distance
    * - ``0x008``
      - ``REPLAY_TIMEOUT``
      - RW
@@ -82,6 +82,14 @@ writes, and writes to read-only registers are ignored with an OKAY response.
      - RC
      - ``0x0000_0000``
      - tokens refused because no endpoint context was free, all four ports
+   * - ``0x034``
+     - ``SLOT_AGE``
+     - RW
+     - ``0x0000_00FF``
+     - ``[7:0]`` ticks of 65,536 ``utmi_clk`` cycles (1.09 ms) that a filled prefetch slot of 1 to
+       3 waits unread before an IN token for another endpoint may free it, 0 for never (255, about
+       278 ms). Write it only while ``ENABLE`` is 0, because each bit reaches the proxies on its
+       own
 
 RC marks the six counters. They count modulo 2\ :sup:`32`, a write of any value clears them, and a
 read leaves them unchanged.
@@ -106,6 +114,13 @@ Fields
      - ``FORCE_ON``
      - holds a regional gate open (bits 8 to 11 for tunnels 0 to 3, bit 12 for the link unit, bit
        13 for the registers and the through path)
+   * -
+     - [19:16]
+     - ``FAR_HOP``
+     - zones between this block and the far zone, sent as the hop count of every frame that the
+       tunnels send (0 when the far zone is at the other end of our own link, 1 when it is two
+       hops away). The far zone must be set to the same distance. The tunnels use it from the core
+       copy of ``CTRL``, and a frame already on its way keeps the value it was sent with.
    * - ``STATUS``
      - [3:0]
      - ``TUNNEL_UP``
@@ -151,10 +166,12 @@ Timing of the core-side registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``CTRL``, ``REPLAY_TIMEOUT`` and ``DRR_QUANTUM`` are read back at once from ``hclk``, but the core
-uses a copy. The three are copied together. The bounds below follow from the synchronizers (four
-stages for the copy and for events, two for status), with one extra period for the first stage to
-resolve, and from the periods of ``core_clk`` (8.695 ns), ``utmi_clk`` (16.667 ns) and ``hclk``
-(20 ns).
+uses a copy, and the three are copied together. ``SLOT_AGE`` is not copied. Each of its bits
+reaches the proxies through a two-stage synchronizer on ``utmi_clk``, which is why it may be
+written only while ``ENABLE`` is 0. The bounds below follow from the synchronizers (four stages
+for the copy and for events, two for status and ``SLOT_AGE``), with one extra period for the first
+stage to resolve, and from the periods of ``core_clk`` (8.695 ns), ``utmi_clk`` (16.667 ns) and
+``hclk`` (20 ns).
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +190,9 @@ resolve, and from the periods of ``core_clk`` (8.695 ns), ``utmi_clk`` (16.667 n
    * - ``STATUS`` after a change in the core or of ``pcs_rx_locked``
      - 60 ns
      - three ``hclk`` cycles
+   * - ``SLOT_AGE`` at the proxies after a write
+     - 50 ns after the end of the data phase
+     - three ``utmi_clk`` cycles
    * - a counter after an event pulse in the core or in a proxy
      - 137 ns after the pulse rises
      - one source cycle into the Gray counter (at most 16.7 ns, in a proxy), then six ``hclk``

@@ -6,9 +6,10 @@ its proxy into DATA frames, keeps each frame until the peer acknowledges it, and
 oldest unacknowledged frame when the replay timer runs out or a NAK arrives. In the other direction
 it takes the frames that the receiver routes to it, writes new IN data into a free prefetch slot and
 tells the proxy when the slot is full. CONTROL, RESYNC and RESYNC_ACK frames carry the counts and
-the resynchronization. The tunnel also passes every credit that the peer grants on to the proxy,
-which accepts a packet from the host only with a credit of its class in hand. There are four
-tunnels (``u_tunnel0`` to ``u_tunnel3``), each on the gated clock of its own ``u_cg_tunnelN``.
+the resynchronization, and a bus reset on the port restarts the tunnel. The tunnel also passes
+every credit that the peer grants on to the proxy, which accepts OUT and PING from the host only
+with a credit of its class in hand. There are four tunnels (``u_tunnel0`` to ``u_tunnel3``), each on
+the gated clock of its own ``u_cg_tunnelN``.
 
 .. list-table:: Modules of the tunnel
    :header-rows: 1
@@ -64,9 +65,9 @@ Ports
    * - ``rx_valid``, ``rx_data[31:0]``, ``rx_first``, ``rx_tunnel[1:0]``, ``rx_end``, ``rx_crc_ok``
      - in
      - the receiver's shared bus
-   * - ``replay_timeout[15:0]``, ``enable``, ``link_up``
+   * - ``replay_timeout[15:0]``, ``enable``, ``far_hop[3:0]``, ``link_up``
      - in
-     - configuration and the synchronized link state
+     - configuration (``far_hop`` is ``CTRL.FAR_HOP``) and the synchronized link state
    * - ``proxy_in_reset``
      - in
      - synchronized level on ``core_clk``, high while the ingress FIFO's utmi side is in reset or
@@ -102,19 +103,22 @@ packet. Packets keep coming in while the link is down, because no FLUSH follows 
      - Source
    * - start address in the ring
      - write address of the first payload word
-   * - length in words
-     - byte count from the trailer, rounded up to whole words
    * - context index
      - trailer bits 16:12, returned in the OUT_ACK notice
    * - address, endpoint, toggle, kind, byte count
-     - trailer, sent in H2. The class is 1 for endpoint 0 and 0 otherwise
+     - trailer, sent in H2. The class is 1 for endpoint 0 and 0 otherwise, and the length in
+       words is the byte count rounded up
 
-The proxy has at most ``MAX_OUT_FRAMES`` (3) packets outstanding, so in normal operation at most
-three entries are in use and one packet is being written. A new packet waits in the ingress FIFO
-while all four entries are in use. An entry stays in use until its OUT_ACK notice has been loaded,
-so four packets of at most 128 words fill the ring exactly and never overwrite a live frame. This
-relies on the proxy writing at most 128 payload words per packet, which its packer ensures by
-taking no byte past the 512th.
+The proxy counts a packet as outstanding from the moment it accepts it until it has processed the
+packet's OUT_ACK notice, and it has at most four outstanding (``OUT_QUEUE_ENTRIES``), no more than
+three of them OUT. A table entry is freed earlier, when the OUT_ACK notice is loaded, so the four
+entries always have room for the proxy's packets. A new packet starts into the ring only while an
+entry is free and otherwise waits in the ingress FIFO, which happens only behind the frames of a
+proxy that was reset. A flush or bus reset mark commits nothing and is taken even while every entry
+is in use, for example when the host resets the bus while four packets wait for their
+acknowledgment. At most four packets of at most 128 words are therefore in the ring, which fill it
+exactly and never overwrite a live frame. This relies on the proxy writing at most 128 payload words
+per packet, which its packer ensures by taking no byte past the 512th.
 
 The ring has one port. A read for a frame being sent always wins, and a payload word waits in a
 one-word buffer of ``tunnel_ingress`` until a cycle without a read. The trailer leaves the buffer
@@ -173,7 +177,7 @@ used, and the frame starts one cycle later.
      - Notes
    * - g + 2
      - H0
-     - type, tunnel, NAK, class, L
+     - type, hop (``far_hop``), tunnel, NAK, class, bus reset flag (RESYNC only), L
    * - g + 3
      - H1
      - seq (0 except DATA), then ack, general credit and endpoint-0 credit as they are in cycle g + 2
@@ -197,8 +201,10 @@ from flops, and the payload goes from the wrapper's capture register through one
 ``tx_data``.
 
 A DATA frame at the highest sequence number sent so far is new and uses one credit of its class. A
-replay uses none. The proxy already holds a credit for every packet it writes (see Credits for the
-proxy), so this check never holds a frame back in normal operation, and we keep it only as a guard.
+replay uses none. The proxy holds a credit for every OUT packet it writes, but it accepts a SETUP
+without one, so an endpoint-0 frame can wait here for the peer's credit, and the frames behind it
+wait with it. While it waits, its class counts as starved and the timer probes the peer (Link
+state).
 Sending a DATA or CONTROL frame clears the owed acknowledgment and credit, and a CONTROL frame also
 clears the owed NAK and probe. An event that sets one of these flags in the same cycle
 wins, so the next frame carries it.
@@ -216,11 +222,11 @@ on ``rx_end``, and a word in the ``rx_end`` cycle is not used.
 At H1 the sequence number is compared with ``rx_expected``. An in-sequence DATA frame in state UP
 gets a slot at once: slot 0 for class 1, else the lowest free slot of 1 to 3. If that slot is full
 the frame is not taken. H2 goes into the slot's notice fields, and payload word i is presented to
-port A at address ``slot*128 + i`` two cycles after it is on the bus. At ``rx_end`` with ``rx_crc_ok`` the
-slot becomes full and its SLOT_FILL notice is queued. A bad CRC leaves the slot free, and its
-partial data is overwritten by the next frame.
+port A at address ``slot*128 + i`` two cycles after it is on the bus.
 
-The header takes effect two cycles after ``rx_end``, and only with ``rx_crc_ok``.
+The header takes effect two cycles after ``rx_end``, and only with ``rx_crc_ok``. In the same cycle
+the slot of an accepted frame becomes full and its SLOT_FILL notice is queued. A bad CRC leaves
+the slot free, and its partial data is overwritten by the next frame.
 
 .. list-table::
    :header-rows: 1
@@ -229,10 +235,10 @@ The header takes effect two cycles after ``rx_end``, and only with ``rx_crc_ok``
      - In RESYNCING
      - In UP
    * - RESYNC
-     - restart, RESYNC_ACK and CONTROL owed
-     - restart, RESYNC_ACK and CONTROL owed
+     - restart with the peer's counts taken, RESYNC_ACK and CONTROL owed
+     - restart with the peer's counts taken, RESYNC_ACK and CONTROL owed
    * - RESYNC_ACK
-     - UP and CONTROL owed, if the quiet wait is over, else dropped
+     - UP, the peer's counts taken and CONTROL owed, if the quiet wait is over, else dropped
      - dropped
    * - CONTROL
      - dropped
@@ -247,6 +253,33 @@ The header takes effect two cycles after ``rx_end``, and only with ``rx_crc_ok``
      - dropped
      - as CONTROL, dropped, NAK owed
 
+An accepted IN frame for endpoint 0 can be a stale answer, one that the far device gave to a
+control transfer that the host has since replaced with a new SETUP. The peer acknowledges a SETUP
+before it answers it, and it puts into H3[7:0] of each DATA frame its acknowledgment count at the
+time it built the frame, which a replay keeps. We keep a table of four entries, each with a device
+address and the sequence number of the latest SETUP frame to endpoint 0 of that address. A
+committed SETUP to endpoint 0 updates the entry of its address, or takes a free entry, or else the
+entry with the oldest SETUP. A SETUP to another endpoint is not entered.
+
+The check is made when H3 arrives, against the address in H2. An IN frame of class 1 is stale when
+its address has an entry whose sequence number is at or after H3 (the difference, modulo 256, is
+below 128), and also when a SETUP to its address is committed between H3 and the cycle in which the
+frame takes effect. A stale frame is accepted on the link as usual (``rx_expected`` moves and an
+ack is owed), but slot 0 stays free, no SLOT_FILL is queued and its endpoint-0 credit goes back to
+the granted count at once.
+
+Take a SETUP to (5, 0) sent as frame 7. An IN frame for (5, 0) with H3 7 was built before the peer
+took frame 7 and is dropped, even when a replay of it carries ack 8 in H1. The next IN frame for
+(5, 0) has H3 8 or more, answers our SETUP and fills slot 0.
+
+The peer builds its frames in sequence order, so once an accepted frame has an H3 beyond an
+entry, no later frame can match that entry. Such entries are always the oldest ones, and they are
+the first to be replaced, so they need no retire of their own. The oldest entry is retired when
+``next_seq`` is 128 past it. H3 never passes ``next_seq``, so up to that point an answer built
+after the SETUP always has an H3 beyond the entry, and a control transfer with many OUT packets in
+its data stage cannot wrap the sequence numbers and make its own status answer look stale. A
+restart clears the table.
+
 An ack A sets the acknowledged pointer to A, and every frame before A is freed and gets an OUT_ACK
 notice. If the send pointer is behind A it moves to A, so acknowledged frames are not replayed.
 Credit fields are taken as they are, since the link keeps frames in order and every frame carries
@@ -254,19 +287,34 @@ its sender's current counts.
 
 A NAK moves the send pointer back to the acknowledged pointer and starts a replay, unless a replay
 is already under way. A NAK that finds nothing unacknowledged, after the ack of its own frame, owes
-a CONTROL frame instead, which answers the peer's probe with our current counts. A replay is under way from its start until every frame that had been sent at
-that time is acknowledged. A NAK in that time was made before the peer saw the replayed frames, and
-obeying it would send them twice in a row. A frame lost during a replay is therefore recovered by
-the replay timer.
+a CONTROL frame instead, which answers the peer's probe with our current counts. A replay is under
+way from its start until every frame that had been sent at that time is acknowledged. A NAK in that
+time was made before the peer saw the replayed frames, and obeying it would send them twice in a
+row. A frame lost during a replay is therefore recovered by the replay timer.
 
 We send a NAK once for each gap. An ahead frame owes a NAK unless one has been sent since
 ``rx_expected`` last moved, and an accepted frame clears both the owed NAK and that record. The
 NAK that was owed when the gap filled is no longer sent, because its ack would point at frames
 already on their way.
 
-A slot-free notice for a full slot empties it and adds one to the granted count of its class
-(slot 0 endpoint 0, slots 1 to 3 general), which owes a credit. A notice for a slot that is not
-full is from before a flush and is dropped.
+Slot record
+~~~~~~~~~~~
+
+``slot_full`` records which slots hold data that the proxy has not yet given back, from the cycle a
+frame fills a slot to the proxy's slot-free notice for it. A slot-free notice for a full slot
+empties it and adds one to the granted count of its class (slot 0 endpoint 0, slots 1 to 3
+general), which owes a credit. A notice for a slot that is not full is dropped.
+
+The record is kept across a restart, because the proxy keeps a slot whose data may have reached the
+host and frees it only after the host has acknowledged it, or writes a slot-free notice for it at
+the FLUSH. A restart empties only the slots whose SLOT_FILL notice had not been loaded, since the
+proxy never learns of those. The granted counts then start at the free slots of the record, so
+after a restart with slot 0 and slot 2 full the tunnel grants 2 general credits and no endpoint-0
+credit, and each later slot-free notice adds one.
+
+After reset the record has every slot full and the granted counts are 0. The proxy writes a
+slot-free notice for each of its empty slots once its reset or ``tunnel_in_reset`` has ended, and
+each of them frees a slot and grants its credit. A proxy reset works the same way (see Proxy reset).
 
 Link state
 ~~~~~~~~~~
@@ -290,14 +338,14 @@ Link state
      - 0
      - next sequence number expected from the peer
    * - granted general, endpoint 0
-     - 3, 1
+     - 0, 0 after reset, the free slots of the record after a restart
      - credits granted to the peer, sent in H1
    * - peer general, endpoint 0
-     - 3, 1
-     - credits granted by the peer, from its H1
+     - 0, 0, or the counts of the RESYNC that restarts us
+     - credits granted by the peer, from the H1 of its RESYNC, RESYNC_ACK, CONTROL and DATA frames
    * - used general, endpoint 0
      - 0, 0
-     - new DATA frames sent per class. A class has credit while used differs from peer
+     - new DATA frames sent per class. A class has credit while peer is ahead of used
    * - sequence pointers
      - 0
      - acknowledged, send, highest sent, next free, next OUT_ACK notice
@@ -310,14 +358,18 @@ Link state
    * - awaiting mark
      - 0
      - a FLUSH notice went out and its flush mark has not arrived
+   * - bus reset pending
+     - 0 after reset, kept by other restarts
+     - our RESYNC carries the bus reset flag, from a bus reset mark until the RESYNC_ACK
 
-A restart clears the counts, the frame table, the slots and the owed acknowledgment, credit, NAK
-and probe, sets ``hold``, owes a FLUSH notice and starts the ingress drain. Its sources are reset,
-a rising edge of ``enable``, and a received RESYNC. An ``enable`` rise also sets RESYNCING, clears
-``quiet`` and drops an owed RESYNC or RESYNC_ACK, while a received RESYNC owes a RESYNC_ACK and a
-CONTROL frame and keeps the state. The CONTROL goes out once we are UP and ends the peer's hold
-without a probe. An ``enable`` rise in the same cycle as a received RESYNC acts as an ``enable``
-rise.
+A restart clears the counts (the granted counts start at the free slots of the record), the frame
+table, the SLOT_FILL notices not yet loaded with their slots, and the owed acknowledgment, credit,
+NAK and probe, sets ``hold``, owes a FLUSH notice and starts the ingress drain. Its sources are
+reset, a rising edge of ``enable``, a bus reset mark from the proxy and a received RESYNC. An
+``enable`` rise or a bus reset mark also sets RESYNCING, clears ``quiet`` and drops an owed RESYNC
+or RESYNC_ACK, while a received RESYNC owes a RESYNC_ACK and a CONTROL frame and keeps the state.
+The CONTROL goes out once we are UP and ends the peer's hold without a probe. An ``enable`` rise in
+the same cycle as a received RESYNC acts as an ``enable`` rise.
 
 A rising edge of ``link_up`` while ``enable`` is high is not a restart. If the tunnel is UP and not
 restarting in that cycle, it owes a probe, so a CONTROL frame with NAK set goes out as soon as the
@@ -355,9 +407,14 @@ cycles after it was last sent unless a NAK asks for it.
      - stopped
      -
 
-A class is starved when the queued count of the class equals the peer's granted count, so the proxy
-has no credit left for it. The quiet wait makes sure that a RESYNC_ACK that answers a RESYNC from
-before the restart has arrived and been dropped before our first RESYNC goes out.
+The counts run modulo 256. A class is starved when the queued count of the class has reached the
+peer's granted count, so the proxy has no credit left for it. The proxy queues a SETUP without a
+credit, so in the endpoint-0 class the queued and told counts can pass the peer's count by up to
+four, and these two differences are read as signed. Every other count stays at or behind the count
+it is compared with, because a new frame waits for credit and the proxy queues OUT only with a
+credit in hand, so an equality compare is enough there. The quiet wait makes sure that a RESYNC_ACK
+that answers a RESYNC from before the restart has arrived and been dropped before our first RESYNC
+goes out.
 
 The probe repairs a lost CONTROL frame from the side that has work. If the CONTROL that would end
 our hold is lost, our waiting DATA frame makes us probe, and the peer answers the NAK with a CONTROL
@@ -373,7 +430,7 @@ Notices are loaded into the ``notice_data`` register whenever it is empty or tak
 then OUT_ACK in sequence order, then SLOT_FILL in the order the slots were filled, then CREDIT
 (endpoint 0 before general). Nothing but the FLUSH leaves while a FLUSH is owed. A restart drops
 the OUT_ACK and SLOT_FILL notices not yet loaded, because the FLUSH behind them clears the same
-state in the proxy.
+state in the proxy, and it empties the slots of the SLOT_FILL notices that it drops.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +440,7 @@ state in the proxy.
      - Other fields
    * - SLOT_FILL
      - 0
-     - 23:22 slot, 21:15 address, 14:11 endpoint, 9:0 byte count, from the frame's H2
+     - 23:22 slot, 21:15 address, 14:11 endpoint, 10 toggle, 9:0 byte count, from the frame's H2
    * - OUT_ACK
      - 1
      - 15:11 context index
@@ -397,15 +454,17 @@ state in the proxy.
 Credits for the proxy
 ~~~~~~~~~~~~~~~~~~~~~
 
-We send one CREDIT notice for each credit of the peer, so the proxy can refuse packets that
-would have to wait for credit in the ring. The told count of a class goes up by one with each
-CREDIT notice loaded, and a notice is owed while it differs from the peer's granted count. A
-restart sets both told counts to 0 while the peer's counts go back to 3 and 1, so right after the
-FLUSH the proxy gets 3 general and 1 endpoint 0 credits, before the peer's first frame arrives.
-Packets accepted in that time wait in the ring until ``hold`` clears. Every later increase of the
-peer's H1 counts gives one more notice per step. The proxy spends a credit for every packet it
-queues, and we count the packets committed to the frame table per class, so the proxy's credit
-plus the packets still in the ingress FIFO always equals told minus queued.
+We send one CREDIT notice for each credit of the peer, so the proxy can refuse packets that would
+have to wait for credit in the ring. The told count of a class goes up by one with each CREDIT
+notice loaded, and a notice is owed while the peer's granted count is ahead of it. A restart sets
+the told counts to 0 and takes the peer's counts from its RESYNC or RESYNC_ACK (0 until then), so
+the proxy gets its first CREDIT notices after the FLUSH, once the resynchronization is done, and
+each later increase of the peer's H1 counts gives one more notice per step. The proxy spends a
+credit for every packet it queues, a SETUP included, and we count the packets committed to the frame
+table per class, so the proxy's credit plus the packets still in the ingress FIFO always equals told
+minus queued. The proxy's endpoint-0 credit can therefore be below zero, and told can then be ahead
+of the peer's count after a proxy reset (below), in which case no notice is owed until the peer's
+count has passed it.
 
 Flush and the ingress drain
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -423,8 +482,23 @@ on the first mark popped after the FLUSH notice was loaded. Only one FLUSH is ou
 restart comes while we still wait for a mark, the next FLUSH is held back until that mark
 arrives, because the packets between the two marks belong to the flushed proxy as well. A mark
 that arrives when no FLUSH is out, for example the one written after a proxy reset, is dropped.
-Since the proxy has no credit between a flush and the next CREDIT notice, and CREDIT notices come
-after the FLUSH, no packet is ever lost between two marks.
+Every packet ahead of a mark was accepted before the proxy took the FLUSH that the mark answers,
+so that FLUSH has already cleared it in the proxy, and no packet that the proxy still counts as
+queued is ever drained.
+
+Bus reset
+~~~~~~~~~
+
+When the host resets the bus of our port, the proxy clears its contexts and writes a bus reset mark
+into the ingress FIFO, a single trailer word of kind ``KIND_BUS_RESET`` with every other bit 0. The
+tunnel pops it in any state, also during a drain or with the frame table full, and restarts one
+cycle later as for an ``enable`` rise. Every queued packet is discarded with the frame table, a
+FLUSH goes to the proxy, and after the quiet wait our RESYNCs carry the bus reset flag (H0[19])
+until a RESYNC_ACK arrives. The far zone then returns the devices behind the tunnel to their default
+state. The flag survives a restart by a received RESYNC or by ``enable``, so it still reaches the
+far zone, and only a core reset clears it. Frames from the peer that come before the RESYNC_ACK are
+dropped as after any restart, so no IN data from before the bus reset fills a slot afterwards. With
+``enable`` low the restart and the FLUSH happen at once, and the RESYNC waits for ``enable``.
 
 Proxy reset
 ~~~~~~~~~~~
@@ -437,18 +511,24 @@ pointers on our clock and the utmi side has seen that, so we always take it on a
 after which ``busy`` keeps our gate open. It acts
 for at least three cycles and as long as the reset lasts, and in every such cycle the tunnel:
 
-* frees every full prefetch slot and adds its credit to the granted count of its class, which owes
-  a credit to the peer,
-* drops the SLOT_FILL notices not yet loaded and empties the notice register,
+* marks every prefetch slot full, and marks each slot that was free as having its credit with the
+  peer already (``credit_out``),
+* takes no frame that is still arriving (it is not acknowledged, and the peer sends it again),
+* drops the SLOT_FILL notices not yet loaded and empties the notice register, so a slot filled
+  in one of these cycles stays full without a notice,
 * marks every frame in the table silent, so it is acknowledged on the link but gives no OUT_ACK,
 * sets the told counts to the queued counts, so the proxy is told again of every credit not taken
   by a frame in the table,
 * owes a FLUSH and drains the ingress FIFO.
 
-When the flag has fallen, the FLUSH goes out, then the SLOT_FILL notices of slots filled since,
-then the CREDIT notices. The link state, the frame table and the sequence numbers are kept. The
-flush mark that the proxy writes when its reset ends also wakes our clock, which is how a tunnel
-whose gate was closed learns of the reset.
+When the flag has fallen, the FLUSH goes out, then the CREDIT notices. The link state, the frame
+table and the sequence numbers are kept. The proxy then writes a slot-free notice for each of its
+four slots, which are all empty. The notice for a slot with ``credit_out`` empties it without a
+credit, because the peer holds that credit already, and the notice for a slot that held data
+empties it and grants its credit again. Until its notice arrives no frame can fill a slot, so a
+notice written before the reset ended never meets data filled after it. The flush mark that the
+proxy writes when its reset ends also wakes our clock, which is how a tunnel whose gate was closed
+learns of the reset. A restart clears ``credit_out``, because the peer's credits start afresh.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -484,16 +564,21 @@ Same-cycle events
      - RESYNC_ACK is sent instead
    * - restart during a frame being sent
      - the frame is finished as it started
-   * - restart and ``rx_end`` of an accepted frame
+   * - restart as an accepted frame takes effect
      - the slot stays free and no SLOT_FILL is queued
    * - slot-free notice and a fill of the same slot
      - cannot happen in normal operation, the fill wins
    * - proxy reset and a fill
-     - the filled slot stays full and its SLOT_FILL follows the FLUSH
+     - the slot stays full without a SLOT_FILL, and the proxy's notice after the reset empties it
+       and grants its credit
+   * - stale answer and a slot-free notice for a general slot in one cycle
+     - both credits are granted (slot 0 was free when the stale answer was taken, so its notice
+       cannot come then)
    * - proxy reset and a frame commit
      - the frame is committed silent
    * - restart and a proxy reset
-     - the restart wins, the told counts go to 0
+     - the restart wins, the told counts go to 0, every slot is full in the record and the granted
+       counts start at 0
 
 Reset and resynchronization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -501,13 +586,14 @@ Reset and resynchronization
 After reset the tunnel is in RESYNCING with ``hold`` set, owes a FLUSH and drains. The FLUSH is on
 ``notice_valid`` from the first clock edge after reset. Because the core reset also resets the
 crossings, the proxy reset flag is seen a few cycles later, which empties the notice register and
-owes the FLUSH again, so a testbench sees one or two FLUSH notices, followed by the CREDIT notices
-for 3 general and 1 endpoint 0 credits. If ``enable`` is high, the timer
+owes the FLUSH again, so a testbench sees one or two FLUSH notices. The CREDIT notices follow once
+the peer's RESYNC_ACK has arrived. If ``enable`` is high, the timer
 runs the quiet wait, and ``tx_request`` for the first RESYNC rises on the (``replay_timeout`` + 3)th
 clock edge after ``rst_n`` is released. RESYNC is repeated every ``replay_timeout`` + 1 cycles,
 plus the wait for the grant, until a RESYNC_ACK arrives. The tunnel is then UP and sends a CONTROL
-frame with ack 0 and credits 3 and 1. DATA frames go out once the peer's first CONTROL or DATA frame
-has arrived.
+frame with ack 0 and the credits that the proxy's slot-free notices have granted by then (3 and 1
+once all four have arrived). DATA frames go out once the peer's first CONTROL or DATA frame has
+arrived.
 
 If ``enable`` is low, the tunnel requests no frame, ignores received frames, drops new OUT packets
 and stops its timer, and its rising edge restarts the tunnel as above with another FLUSH. ``link_up``
