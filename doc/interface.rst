@@ -339,10 +339,12 @@ high-speed mode only.
      - the packet is bad, and is dropped
    * - ``utmiN_line_state[1:0]``
      - in
-     - line state, registered; a change opens the proxy's clock gate, and it is not otherwise used
+     - line state, registered; the link state machine reads it for bus reset, chirps, suspend and
+       resume, and a change opens the proxy's clock gate
    * - ``utmiN_op_mode[1:0]``, ``utmiN_xcvr_select[1:0]``, ``utmiN_term_select``, ``utmiN_suspend_m``
      - out
-     - 0, 0, 0 and 1 after reset: normal operation, high speed, not suspended
+     - set by the link state machine (:doc:`integration`, USB ports and software); after reset 00,
+       01, 1 and 1, full speed with the pull-up on and not suspended
 
 The proxy answers a token within at most 8 ``utmi_clk`` cycles from the cycle in which its last
 byte is on ``rx_data`` to the first cycle of ``tx_valid``. The exact latency is in :doc:`plan`,

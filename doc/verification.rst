@@ -20,7 +20,12 @@ carries the content of the original, that no frame goes out again well after its
 that acknowledgments never run ahead of what was sent, that credits never exceed the free slots
 or the slots the host has read, and that NAKs without a gap are probes at most one per timeout.
 Each OUT frame is matched to the packet the host had accepted, and each IN packet the host reads is
-matched to the frame the far end sent for that endpoint, in order and exactly once.
+matched to the frame the far end sent for that endpoint, in order and exactly once. After every
+restart the far end takes our granted counts from the H1 of our RESYNC or RESYNC_ACK and assumes
+none of its own. It puts its acknowledgment count at the time it builds an IN DATA frame into
+H3[7:0], which a replay keeps. It accepts a RESYNC with the bus reset flag only after a bus reset
+on that port, and then returns every far device of the tunnel to DATA0. A SETUP that our tunnel
+holds for credit may arrive late, but never before the far end has granted that credit.
 
 Restarts and link loss are checked as the plan's section Link loss states. After a core reset or
 an ``ENABLE`` rise nothing but a RESYNC may come first, and a RESYNC at any other time fails the
@@ -43,12 +48,19 @@ The host model checks every proxy answer against the states the proxy may be in,
 end's acknowledgments and credits reach the proxy with some delay. It keeps a table of the eight
 endpoint contexts per port that the block is built with (``EP_CONTEXTS``), taking one for every
 token it sends, as the proxy does, and expects NAK (no answer for SETUP) for an endpoint without a
-context once all eight are in use. It follows the pending flags,
-the toggles (which move on an OUT_ACK or a flush), the three-packet queue and the proxy's mirror of
-the far-end credits. Every answer must start exactly 7 ``utmi_clk`` cycles after the last byte of
+context once all eight are in use. It follows the pending flags, the toggles (which move on an
+OUT_ACK, a flush or a standard request), the queue of three OUT packets with room for one more
+SETUP, and the proxy's mirror of the far-end credits, which a SETUP does not need. Every answer must start exactly 7 ``utmi_clk`` cycles after the last byte of
 the host packet, as the proxy section of :doc:`plan` states, and never later than 8. The PHY model
 keeps ``rx_active`` low one cycle after the last byte and leaves at least ten cycles before a DATA
 packet, within the two rules the proxy section gives for the host side.
+
+The PHY model shows the bus on ``line_state``: J while the bus is idle with the full-speed pull-up
+on (``term_select`` 1), SE0 while it is idle in high speed, K while the proxy chirps (``op_mode``
+10 with ``tx_valid``), and otherwise whatever the host drives (the reset SE0, its K and J chirps, a
+resume K). Only the four sets of PHY controls of a high-speed device are allowed (full speed,
+chirp, high speed and suspended), and 3 us of SE0 on a port attached at full speed fail the run
+unless the step meant a bus reset.
 
 The neighbour model checks that ``thru_out_`` holds its word while ready is low, that every
 through frame arrives whole, and that a frame which may be cut arrives as a prefix of the frame
@@ -63,16 +75,26 @@ reaches ``pcs_tx``.
 Runs
 ----
 
-Every run prints ``BENCH PASS`` as its last line when all checks held. The times are Verilator
-wall times in the sign-off run of the bench at commit 23489f8, about 25 s for all twelve runs on a
-machine shared with other runs (about 24 s at 53d8c04, before the reset steps added there), except
-for ``test=reset_sweep``. Its last steps were added at 7252c91 and 209cbb8, where ``signoff run
-signoff/istres_utr.toml --only lock,design,bench -j 3 --out build/s_bench`` passed 19 of 19 items
-in 173 s with the build. The twelve runs took 27.2 s together there, ``test=reset_sweep`` 7.6 s
-of it, on a machine with a load average of about 10, against the limit of 40 s. The same check at
-7252c91, before the ``core_clk`` rounds, measured 33.6 s and 10.9 s at a similar load, so the
-figure moves by several seconds with the machine. The mutation
-figures are in :doc:`../runs/mutants`.
+Every run prints ``BENCH PASS`` as its last line when all checks held. The figures in the Status
+column come from the bench check of the sign-off command on the working tree of commit 67f3cba's
+RTL with the extended bench, which passed 19 of 19 items in 575 s. For each run the column gives
+the simulated time and the CPU time that Verilator reports. Sign-off runs the twelve four at a
+time, and this check ran beside a layout job (load average about 11), so the times are those of a
+loaded machine. Together the twelve runs took 96 s for 11.7 ms of simulated time.
+
+That is more than the aim of 40 s for all twelve runs, mostly because of the link-state steps of
+``test=idle``. They are 5.9 ms of its 6.1 ms and so nearly all of its 47.7 s. USB 2.0 sets their
+length, because a device detects suspend, or a bus reset from high speed, only after 3 ms of bus
+idle, and each reset handshake lasts over 1 ms (1.1 ms of chirp K and six host chirps of 40 us).
+The bench simulates about 120 us per second in this check, 128 us in ``test=idle``.
+
+Sign-off builds the bench with ``OPT_FAST=-O1 OPT_GLOBAL=-O1``. Each test runs from an initial
+block of its own, so that Verilator makes a C++ function of each. With every test inlined into the
+one function of the main initial block, the build took about half an hour. In the check above
+Verilator's own step took 16 s and the first runs started 8 min 22 s after it began. The logs do
+not time the C++ compile. Since the runs follow the build four at a time, the check's 575 s less
+its longest run (47.7 s) bound the build at 527 s. The mutation figures are in
+:doc:`../runs/mutants`.
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +108,10 @@ figures are in :doc:`../runs/mutants`.
        ``FIGURE frame_cycles`` and the window ``load_from_ns`` to ``load_to_ns``, checks that the PCS
        carries frames in at least 95% of the cycles while the through source is backlogged, and
        ``TX_FRAMES`` and ``RX_FRAMES`` equal to the frames the far end saw and sent. It notes the
-       longest wait on ``thru_in_ready`` during the load, which ``test=through`` checks
+       longest wait on ``thru_in_ready`` during the load, which ``test=through`` checks. Then
+       the steps for mux pacing and deficit round robin (Link-side steps)
      - 4
-     - passes, ``frame_cycles`` 134, longest ``thru_in_ready`` wait 162 cycles, 0.7 s
+     - passes, ``frame_cycles`` 134, longest ``thru_in_ready`` wait 158 cycles, 231 us in 2.5 s
    * - ``test=idle``
      - links up and every tunnel idle for three timeouts, no frame at all on the PCS (no probe,
        nothing on ``thru_out_``), window ``idle_from_ns`` to ``idle_to_ns``, every event counter at 0.
@@ -98,16 +121,18 @@ figures are in :doc:`../runs/mutants`.
        tunnel 1. The same with tunnel 2 and a ``utmi_rst_n`` instead of the reads, followed by two
        OUT packets on port 2. Last, with ``LINK_CHANGE`` enabled and no AHB transfer for two
        timeouts, ``pcs_rx_locked`` falls: ``ahb_irq`` must rise within 100 ns, and ``STATUS`` must
-       then read ``LINK_LOCKED`` 0 with every ``TUNNEL_UP`` bit still set
+       then read ``LINK_LOCKED`` 0 with every ``TUNNEL_UP`` bit still set. Then the link states
+       and the slots that the host leaves (Proxy-side steps)
      - 22
-     - passes, ``ahb_irq`` 76 ns after the lock fell, 1.0 s
+     - passes, ``ahb_irq`` 76 ns after the lock fell, 6.11 ms in 47.7 s
    * - ``test=link``
      - a corrupted and a lost IN frame, our DATA frame lost, acknowledgments lost so our replay
        timer fires (``REPLAYS`` equal to the go-backs the far end saw), duplicate IN frames, 270 frames each way across the sequence wrap
        with a loss near it, relock with the lanes rotated and PCS skip cycles (no RESYNC, the far
-       end's expected sequence unchanged, a probe from every tunnel), ``STATUS``
+       end's expected sequence unchanged, a probe from every tunnel), ``STATUS``, and last the
+       ``FAR_HOP`` step (Link-side steps)
      - 6
-     - passes, 3.1 s
+     - passes, 647 us in 5.4 s
    * - ``test=credits``
      - an abandoned bulk IN endpoint then a control read on endpoint 0, a one-way stream of
        5,120 IN bytes acknowledged by CONTROL frames alone, two-way at zero credits, the endpoint-0
@@ -115,11 +140,11 @@ figures are in :doc:`../runs/mutants`.
        fourth frame waiting at the far end outside its ring, and the far device holding its
        general slots after three OUT packets. Every bulk OUT and PING that the host keeps sending
        must get NAK while SETUP, a 64-byte IN data stage and the status OUT on endpoint 0 go through.
-       Last, on every port the far device keeps its endpoint-0 slot after a SETUP: OUT and PING to
-       endpoint 0 get NAK and a second SETUP no answer until the slot is free, and two endpoint-0
-       IN frames follow
+       Then on every port the far device keeps its endpoint-0 slot after a SETUP: OUT and PING to
+       endpoint 0 get NAK, further SETUPs wait in the tunnel until the slot is free, and two
+       endpoint-0 IN frames follow. Last, the slow control reads (Proxy-side steps)
      - 1, 5
-     - passes, 2.3 s
+     - passes, 516 us in 4.1 s
    * - ``test=through``
      - a through frame and a register read with the link down and every gate closed, frames both
        ways with valid gaps and ``thru_out_ready`` high in nine cycles of ten, a neighbour that takes
@@ -134,9 +159,9 @@ figures are in :doc:`../runs/mutants`.
        thru_out_ready_low_max``). Last, two 512-byte OUT and IN packets on every port while the
        neighbour offers 16 through frames back to back: the longest run of core cycles with
        ``thru_in_valid`` high and ``thru_in_ready`` low (``FIGURE thru_in_ready_low_max``) must be
-       at most 165
+       at most 158. Then the stalls at a frame's start (Link-side steps)
      - 2, 3, 8, 12, 20
-     - passes, ``thru_in_ready_low_max`` 159, ``thru_out_ready_low_max`` 12, 0.9 s
+     - passes, ``thru_in_ready_low_max`` 158, ``thru_out_ready_low_max`` 12, 216 us in 2.4 s
    * - ``test=proxy``
      - bad CRC5, ``rx_error``, SOF, bad CRC16, PING and OUT to a pending context, the three-packet
        queue, toggle mismatch, IN data repeated until acknowledged, zero-length and 512-byte
@@ -144,13 +169,15 @@ figures are in :doc:`../runs/mutants`.
        ``CONTEXT_OVERFLOW``), ``utmi_rst_n`` freeing the contexts with no overflow counted. With
        ``ENABLE`` low three OUT packets on every port get NYET and are dropped by the tunnels, so
        after a ``utmi_rst_n`` each proxy holds every credit again and a fourth packet gets NYET.
-       A host that addresses more endpoints than there are contexts: port 2 fills its eight with
-       four OUT and four IN endpoints, then IN, OUT and PING to new endpoints get NAK and SETUP no
-       answer, each counted once, and the endpoints that hold a context still move data. Last,
-       byte, halfword, unaligned and out-of-map register accesses answered with ERROR and changing
-       nothing
+       A host that addresses more endpoints than there are contexts: every port fills its eight at
+       once with four OUT and four IN endpoints. Then one port after another sends IN, OUT and PING
+       to new endpoints, which get NAK, and a SETUP, which gets no answer, and ``CONTEXT_OVERFLOW``
+       must have grown by exactly four after each port. The endpoints that hold a context still
+       move data. Last, byte, halfword, unaligned and out-of-map register accesses answered with
+       ERROR and changing nothing. Then the steps for standard requests, restarts, stale answers,
+       the status stage and the SETUP table (Proxy-side steps)
      -
-     - passes, 1.1 s
+     - passes, 448 us in 3.3 s
    * - ``test=resets``
      - background traffic on all ports and far-end IN data, then each reset alone for 100 ns in a
        seeded order, a through frame offered right after the core reset, an AHB write and two
@@ -158,7 +185,7 @@ figures are in :doc:`../runs/mutants`.
        five resets together; seeds 3 and 5. The log notes what is under way at the ports when
        each reset starts
      - 6, 7, 9
-     - passes with both seeds, 4.2 and 4.5 s
+     - passes with both seeds, 657 and 661 us in 6.0 and 6.6 s
    * - ``test=reset_sweep``
      - ``utmi_rst_n`` for 100 ns started in 24 steps of 3 ns across the end of an OUT packet, and
        the next packet must reach the far end alone. ``core_rst_n`` held for 3 us with OUT and PING
@@ -193,13 +220,13 @@ figures are in :doc:`../runs/mutants`.
        ``link_rx_clk``, ``link_tx_clk``, ``core_clk`` or ``hclk`` held low over a reset and a
        second reset in nine rounds (Resets)
      - 7
-     - passes at 209cbb8, 7.6 s. Its through-frame step failed on the RTL before the framer
+     - passes, 1.78 ms in 14.4 s. Its through-frame step failed on the RTL before the framer
        change (Resets)
    * - ``test=protocol``
      - the protocol model's cases M1 to M9, P1 and P2 (``tests/cases/protocol_cases.txt``), one
        task each
      - 1, 5, 6
-     - passes, 1.5 s
+     - passes, 245 us in 2.5 s
    * - ``test=outage``
      - the link lost both ways for 3 us while the far end holds our OUT frame without having
        acknowledged it, tunnel 1 has three unread slots and a 512-byte IN frame for port 2 is 60
@@ -216,7 +243,7 @@ figures are in :doc:`../runs/mutants`.
        one control character, which does not lock it, so nothing of that frame may leave on
        ``thru_out_``, and the frames after the idle words must pass
      -
-     - passes, 0.7 s
+     - passes, 145 us in 1.1 s
    * - ``test=thru_stop``
      - with every tunnel idle for three timeouts, the neighbour stops a 134-word frame after 40
        words. The frame must end on ``pcs_tx`` with exactly the complemented CRC of the words sent,
@@ -227,7 +254,7 @@ figures are in :doc:`../runs/mutants`.
        one after it must pass. Last, a 512-byte OUT and IN packet on every port and a through frame
        each way
      - 19
-     - passes, 0.2 s
+     - passes, 71 us in 0.4 s
 
 Around each core reset, ``ENABLE`` rise, ``link_rx_rst_n``, ``link_tx_rst_n`` and ``utmi_rst_n`` the
 host accepts any answer for a while and learns the toggles again, and IN and OUT data that a
@@ -240,6 +267,226 @@ last step of ``test=through`` failed with ``thru_in_ready`` low for 490 cycles (
 ``test=workload``), because the mux's turn visited all four tunnels between two visits of the
 through source. The mux now serves the through source after every tunnel frame, and every run
 passes in the sign-off run of the bench at commit c2152da (:doc:`../runs/through_slot`).
+
+Link-side steps
+^^^^^^^^^^^^^^^
+
+Four steps check the packet mux, the through path of the receiver and the ``FAR_HOP`` field of
+``CTRL``. A monitor in the testbench logs every tunnel frame on ``pcs_tx`` with the
+``link_tx_clk`` cycle of its start word and the idle words before and inside it. Through frames are
+told apart by the bench's tag in H3 and are left out. In the messages a frame is named by its
+tunnel and its place among that tunnel's frames of the step, so 0a, 0b and 0c are tunnel 0's first
+three.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Step
+   * - ``test=link``
+     - ``FAR_HOP`` is written with ``ENABLE`` low, the far end is set to the same distance, and
+       ``ENABLE`` rises, so both ends resynchronize. With ``FAR_HOP`` 2, every frame of our tunnels
+       must carry hop 2, each tunnel must send at least one RESYNC, RESYNC_ACK, CONTROL and DATA
+       frame, and every port then moves two OUT packets and one IN packet. ``CTRL`` must read the
+       field back. The same round follows with 0
+   * - ``test=workload``
+     - every tunnel holds one 512-byte OUT packet (a 134-word frame) that the far end never
+       acknowledges, with ``REPLAY_TIMEOUT`` 2 and ``DRR_QUANTUM`` 134, so all four request at
+       all times. 13 frames in a row must start exactly 135 link cycles apart, with no idle word
+       between or inside them
+   * - ``test=workload``
+     - tunnel 0 holds three OUT frames of 10 to 21 words and tunnel 1 three of 134 words, none
+       acknowledged, with ``REPLAY_TIMEOUT`` 600 and ``DRR_QUANTUM`` 134. Whenever tunnel 0 sends
+       its first or second frame, the next frame on ``pcs_tx`` must be its next one (0a 0b 0c in
+       one visit)
+   * - ``test=through``
+     - 22 through frames from the far end, one at a time across an idle link, with hop 1 to 15 and
+       60 to 128 payload words. The neighbour holds ``thru_out_ready`` low once for each frame, for
+       25 core cycles from the cycle in which word 0, 1 or 5 is first offered, or from 16 to 34 core
+       cycles after the far end put the start word on ``pcs_rx``. Every frame must arrive whole and
+       ``THRU_TRUNCATED`` must stay at 0
+
+Whether tunnel 1 requests while tunnel 0 sends depends on the two replay timers, which the bench
+cannot see. The deficit step therefore runs until tunnel 0 has sent its three frames twice between
+two frames of one round of tunnel 1 (1a 0a 0b 0c 1b), which shows that tunnel 1 was waiting, and it
+fails if that takes more than 100 us. The replay timeout of 600 cycles lets each tunnel send all of
+its frames before it goes back. A shorter one made tunnel 1 go back to 1a before 1b could leave.
+In both workload steps the far end drops its own frames to the tunnels under test. When it stops,
+a tunnel may still send the replay that it had requested, up to four 134-word frames later, so the
+far end allows a repeat up to 7.4 us after an acknowledgment there, and 4 us elsewhere.
+
+Each step failed on the RTL of commit 1fb4aa2, run with the bench of that commit and the step
+added. The deficit step comes after the pacing step in its run, so it was run first in a copy of
+the bench, not kept.
+
+.. code-block:: text
+
+   [639713000] BENCH FAIL: pcs_tx: tunnel 0 frame of type 3 with hop 0, FAR_HOP 2
+   [143623000] BENCH FAIL: pcs_tx: 4 idle words between frames 2a and 3a, which start 139 link cycles apart, with all four tunnels backlogged
+   [157233000] BENCH FAIL: pcs_tx: tunnel 0 sent its three short frames in more than one visit: 1a 1b 1c 0a 0b 0c 1a 1b 0a 1c 0b 0c 1a
+   [149127000] through: stall from word 0
+   [149579000] BENCH FAIL: through frame on thru_out (8 words) differs from the one sent (82 words) from word 7, last word 39cba5b1, CRC of the words before it c6345a4e
+
+On the changed RTL all four pass. The pacing step sees one frame per 135.0 link cycles, and
+``thru_in_ready_low_max`` is 158 in ``test=through``, the interface's bound. The four steps add
+about 2 s to the twelve runs (0.4 to 1.2 s in ``test=workload``, 0.4 to 0.6 s in ``test=link``
+and 0.8 to 1.0 s in ``test=through``, measured against the same bench without them on a machine
+with a load average of about 6).
+
+Proxy-side steps
+^^^^^^^^^^^^^^^^
+
+These steps check the proxies' toggles after standard requests and restarts, stale answers to an
+abandoned control transfer, the tunnels' tables of SETUPs, the release of slots that the host will
+not read, SETUP without credit, and the link states of a port. The far end plays the far devices
+here: each keeps the IN toggle of its endpoints, starts the data or status stage of a control
+transfer with DATA1, follows ClearFeature(ENDPOINT_HALT), SetConfiguration and SetInterface, and
+can take a set time to empty a slot. Each port runs its own step at the same time as the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Port
+     - Step
+   * - ``test=proxy``
+     - 0
+     - bulk OUT to (a, 1) and IN from (a, 2), then ClearFeature(ENDPOINT_HALT) for OUT 1 with its
+       status stage: the next OUT with DATA0 must reach the far end. Then the same for IN 2, whose
+       next data must come as DATA0
+   * - ``test=proxy``
+     - 1
+     - the same with SetConfiguration(1) for both endpoints
+   * - ``test=proxy``
+     - 2
+     - a device with two interfaces (OUT 1 and IN 2, OUT 3 and IN 4), all four at DATA1, then
+       SetInterface on the first. The host sends DATA0 on 1 and DATA1 on 3, and the far device
+       sends DATA0 on 2 and DATA1 on 4. All four must get through, twice in a row
+   * - ``test=proxy``
+     - 3
+     - IN data A taken by the host with its ACK damaged (``rx_error``), then a RESYNC from the far
+       end and new data B. The host must get A again with the same PID, drop it as a repeat, and
+       then take B
+   * - ``test=proxy``
+     - 1
+     - the first control read and the first control write on endpoint 3 of two devices: the data
+       stage and the zero-length status packet must come as DATA1
+   * - ``test=proxy``
+     - 2, 3
+     - a control read given up after three NAKs and a second SETUP to the same device. The answer to
+       the first SETUP must never reach the host, and the host must get the answer to the second.
+       On port 2 the answer leaves the far end after the second SETUP but carries an older count in
+       H3. On port 3 the first frame with the second SETUP is lost, so the answer leaves before it
+       and acknowledges only the first SETUP. Then the answer itself is lost once, and the far end
+       replays it after it has taken the second SETUP. In both cases on port 3 the host must get
+       NAK meanwhile, and our tunnel must grant the slot back within 10 us without a read
+   * - ``test=proxy``
+     - 0
+     - a control read to device A whose data the host takes with a damaged ACK, then the status
+       stage, then a control read to device B, whose SETUP waits for a far-end credit so that only
+       slot 0 can hold B's answer back
+   * - ``test=proxy``
+     - 0, 1, 3
+     - after a ``utmi_rst_n``, the SetInterface step of port 2 on the three other ports at once,
+       since each proxy decodes the requests of its own port
+   * - ``test=proxy``
+     - 0 to 3
+     - the SETUP table of each tunnel, which keeps the latest SETUP of four devices, in six rounds
+       on every port at once. Each round starts with a ``utmi_rst_n``, which frees the contexts
+       and must leave the table. The rounds send SETUPs to devices 121 to 124 and then to 122
+       again, then to 125 and 126, which must take the entries of 121 and 123, and then four
+       rounds of four new devices each (101 to 104 and 105 to 108, twice), which replace the
+       whole table. After each round the far end sends, oldest first, an answer for every device
+       that the table must hold, built (H3) just before that device's latest SETUP. Our tunnel
+       must take each answer on the link and grant its endpoint-0 credit back within 10 us, and
+       the host's IN to the device must get NAK. In the last round the devices then answer their
+       SETUPs and the status stages follow
+   * - ``test=credits``
+     - 0 to 3
+     - with the far device holding its endpoint-0 slot, OUT and PING to endpoint 0 get NAK while
+       four more SETUPs are answered ACK (credit -4) and a fifth gets no answer. Then four control
+       reads back to back on every port with a far device that takes 10 to 30 us for each
+       endpoint-0 packet. Each SETUP follows the status handshake by three idle cycles and must be
+       answered ACK at the first try
+   * - ``test=idle``
+     - 0 to 3
+     - every port attached at full speed (``xcvr_select`` 01, ``term_select`` 1, ``line_state``
+       J). After a bulk OUT and IN on each, and IN data left in a slot, a bus reset with the
+       high-speed handshake on all four: the chirp K must start 2.5 to 100 us into the SE0 and last
+       1 ms at least, and high-speed terminations may come only after three K J pairs of host
+       chirps (40 us each). Each tunnel must then send exactly one restart with the bus reset flag
+       (H0[19]), the old slot must be empty, and OUT and IN must start again at DATA0
+   * - ``test=idle``
+     - 0, 2
+     - 20 us after the bus resets every port sends one SOF, and then all four idle in high speed
+       at once. Ports 0 and 2 must revert to full speed 3.0 to 3.125 ms after their last packet,
+       lower ``suspend_m`` only then and with the line at J, raise it within 10 us of a resume K
+       of 50 us, and be in high speed again 2 us after the K. Their slots age meanwhile, with
+       ``SLOT_AGE`` 1. Port 0 leaves three bulk IN endpoints unread in slots 1 to 3, and port 2
+       gives up a control read to device A once its answer has reached slot 0. The unread data is
+       sent during the idle time, so that it can first go stale 50 us after the port is back in
+       high speed. After the resume, data for a fourth bulk endpoint on port 0, and a control read
+       to device B on port 2, must arrive no sooner than the slots' age (2 ticks for slot 0, 1 for
+       the others) after the first unread data was sent, and no later than one tick and 50 us
+       more after the last
+   * - ``test=idle``
+     - 1, 3
+     - the same idle time ends in a bus reset from high speed, which takes the same revert, a
+       chirp 100 us to 1 ms after it, and the checks of the first reset again
+
+The host model takes over the toggles that the requests reinitialize once the SETUP's
+acknowledgment can have reached the proxy. Before that it allows either answer to an OUT, but the
+step then requires the packet to be delivered, so a dropped packet still fails. No endpoint-0
+answer that the far end sent before the host's SETUP to that device may reach the host, and
+neither may an answer built (H3) before the far end took the latest SETUP to the device, or one
+built while a SETUP that the host took more than 2 us earlier was still on its way.
+
+Each step in the list below failed on the RTL of commit 695e46a, which has the same RTL as
+1fb4aa2. Every step was run alone in a copy of the bench, not kept, that starts it right after the
+links come up, with ClearFeature(ENDPOINT_HALT) for the IN endpoint as a step of its own. Without
+the ``SLOT_AGE`` register on that RTL, the third slot step set only the bench's age. In the full runs on that RTL
+``test=proxy`` stops at SetConfiguration on port 1, ``test=credits`` at the first SETUP without
+credit and ``test=idle`` at the attach.
+
+.. code-block:: text
+
+   ClearFeature, OUT     [20399000] BENCH FAIL: port 0 OUT to address 111 endpoint 1 with DATA0 got ACK, allowed mask 00000000000000000000000000001000 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
+   ClearFeature, IN      [19949000] BENCH FAIL: port 0 IN address 111 endpoint 2: DATA1, expected DATA0
+   SetConfiguration      [20399000] BENCH FAIL: port 1 OUT to address 112 endpoint 1 with DATA0 got ACK, allowed mask 00000000000000000000000000001000 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
+   SetInterface          [25449000] BENCH FAIL: port 2 OUT to address 113 endpoint 1 with DATA0 got ACK, allowed mask 00000000000000000000000000001000 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
+   damaged ACK, restart  [21966000] BENCH FAIL: port 3 IN address 114 endpoint 1: DATA0, expected DATA1
+   endpoint 3            [10916000] BENCH FAIL: port 1 IN address 115 endpoint 3: DATA0, expected DATA1
+   stale, port 2         [13383000] BENCH FAIL: port 2 address 117 endpoint 0: IN data of 64 bytes reached the host, though the far end sent it before a later SETUP or bus reset was acknowledged
+   stale, SETUP lost     [15533000] BENCH FAIL: port 3 address 120 endpoint 0: IN data of 64 bytes reached the host, though the far end sent it before a later SETUP or bus reset was acknowledged
+   stale, answer lost    [52681000] BENCH FAIL: port 3 address 120 endpoint 0: IN data of 64 bytes reached the host, though the far end sent it before a later SETUP or bus reset was acknowledged
+   status stage          [305176000] BENCH FAIL: port 0 IN packet 1 of 1 from endpoint 0 never arrived
+   slot 0 given up       [8651347000] BENCH FAIL: port 2 IN packet 1 of 1 from endpoint 0 never arrived
+   slots 1 to 3 unread   [8660767000] BENCH FAIL: port 3 IN packet 1 of 1 from endpoint 4 never arrived
+   slow control reads    [29632000] BENCH FAIL: port 3 SETUP to address 59 endpoint 0 with DATA0 got no answer, allowed mask 00000000000000000000000000000010 (pending 1 state 1 acked 28997 flushed -1, outstanding 0..1, credit -1..0 of class 1)
+   link states           [8307000] BENCH FAIL: port 0 not attached at full speed after utmi_rst_n: op_mode 00 xcvr_select 00 term_select 0 suspend_m 1, line state 00
+
+On the old RTL the link-state step cannot get past the attach, because nothing there drives the
+PHY controls. The steps after it (bus reset, suspend, resume and the reset from high speed) have
+run only on the changed RTL, where every step passes. The two slot lines come from the bench of
+that time, which ran the slot steps on ports 2 and 3 with SOFs every 125 us, before they moved
+into the suspend windows of ports 0 and 2.
+
+Four steps were added or extended after this list was made, and none of them was run on the old
+RTL. The SETUP table step is new. SetInterface now also runs on ports 0, 1 and 3, the context
+overflow step on all four ports (it was on port 2 alone), and the idle time of the link-state step
+on all four ports at once, with suspend on ports 0 and 2 and the reset from high speed on ports 1
+and 3 (they were on ports 0 and 1). We made these to catch mutants of the changed RTL that the
+bench had let through (:doc:`../runs/mutants`): the SETUP table's age order (``setup_order`` of
+tunnel 2), the SetInterface decode of proxy 0, the idle timer of proxy 2's link state
+(``activity`` in ``timer_load``) and the ``CONTEXT_OVERFLOW`` count of proxy 0. With each of them
+the extended bench fails:
+
+.. code-block:: text
+
+   SETUP table, tunnel 2      [380321000] BENCH FAIL: tunnel 2 granted no credit of class 1 within 10 us of the stale answer
+   SetInterface, proxy 0      [342786000] BENCH FAIL: port 0 OUT to address 113 endpoint 1 with DATA0 got ACK, allowed mask 00000000000000000000000000001100 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
+   idle timer, proxy 2        [4821824000] BENCH FAIL: port 2 suspend: full-speed revert 3200.0 us after the bus went idle, expected 3000 to 3125 us (op_mode 00 xcvr_select 00 term_select 0 suspend_m 1)
+   CONTEXT_OVERFLOW, proxy 0  [201881000] BENCH FAIL: CONTEXT_OVERFLOW after four refused tokens on port 0: register 030 reads 00000000, expected 00000004
 
 Proxy response time
 -------------------
@@ -660,5 +907,14 @@ configuration copy started while its block is up (``src_block`` of ``u_config`` 
 survives as a mutant (:doc:`../runs/mutants`). No step holds every gate shut over
 ``link_tx_rst_n`` and then reads ``free_words`` without traffic, so the link region's wake from the
 transmit FIFO's half is seen only through the traffic that follows. The register block's handshakes
-with every region shut are bounded by ``make gate-dual``, not by the bench. Line and branch
-coverage are in :doc:`coverage`.
+with every region shut are bounded by ``make gate-dual``, not by the bench.
+
+The link-state steps use one kind of host: chirps of 40 us, a resume K of 50 us rather than the
+20 ms of USB 2.0, and SOFs whose frame numbers nobody checks. A full-speed host that lets the chirp
+window expire, a K at the revert sample, SE1, and a bus reset while a restart is still pending are
+not driven. Only the attach of that step could run on the old RTL. Slot ageing runs with
+``SLOT_AGE`` 1 only, not with its reset value or 0. SetInterface is checked
+on a device whose other interface keeps its toggles, which the proxy follows only because it marks
+every endpoint unsynchronized. The host model allows either answer to an OUT until the
+acknowledgment of a SETUP with a standard request can have reached the proxy, so a request applied
+late but within that bound passes. Line and branch coverage are in :doc:`coverage`.

@@ -27,6 +27,11 @@ package istres_reference;
   localparam int PROXY_LATENCY_MAX = 8;
   localparam int PROXY_LATENCY     = 7;
 
+  // standard requests that reinitialize data toggles (bmRequestType, bRequest)
+  localparam logic [15:0] REQUEST_CLEAR_HALT    = 16'h0201;
+  localparam logic [15:0] REQUEST_SET_CONFIG    = 16'h0009;
+  localparam logic [15:0] REQUEST_SET_INTERFACE = 16'h010B;
+
   // credit classes and their slots at each end
   localparam int CLASS_GENERAL = 0;
   localparam int CLASS_EP0     = 1;
@@ -139,17 +144,21 @@ package istres_reference;
   class link_frame;
     logic [31:0] word[$];
     logic [31:0] crc;
+    // acknowledgment count of the far end when it built the frame, if the scenario sets it
+    int          built_ack;
 
     function new();
-      word = {};
-      crc  = '0;
+      word      = {};
+      crc       = '0;
+      built_ack = -1;
     endfunction
 
     function link_frame copy();
       link_frame f;
       f = new();
-      f.word = word;
-      f.crc  = crc;
+      f.word      = word;
+      f.crc       = crc;
+      f.built_ack = built_ack;
       return f;
     endfunction
 
@@ -169,6 +178,8 @@ package istres_reference;
     function bit         toggle();        return word[2][19];    endfunction
     function logic [1:0] usb_kind();      return word[2][18:17]; endfunction
     function logic [9:0] byte_count();    return word[2][9:0];   endfunction
+    function bit         bus_reset();     return word[0][19];    endfunction
+    function logic [7:0] built();         return word[3][7:0];   endfunction
 
     function logic [31:0] good_crc();
       return crc32_words(word);
@@ -342,6 +353,17 @@ package istres_reference;
     int          window;
     real         ack_margin_ns;
 
+    // Far devices: the IN toggle of each address and endpoint, the endpoints of each
+    // interface, and how long the device takes to empty a slot of each class.
+    bit          device_toggle[int];
+    int          interface_endpoints[int];
+    int          bus_resets_taken;
+    bit          bus_reset_due;
+    bit          bus_reset_seen;
+    real         take_min_ns[2];
+    real         take_max_ns[2];
+    real         take_due_ns[2][$];
+
     function new(int unsigned tunnel_index, logic [3:0] hop_count, real timeout, real our_timeout);
       index            = tunnel_index;
       hop              = hop_count;
@@ -388,6 +410,13 @@ package istres_reference;
       duplicates_received = 0;
       controls_received = 0;
       frames_received  = 0;
+      bus_resets_taken = 0;
+      bus_reset_due    = 0;
+      bus_reset_seen   = 0;
+      for (int c = 0; c < 2; c++) begin
+        take_min_ns[c] = 0.0;
+        take_max_ns[c] = 0.0;
+      end
       foreach (seen_ns[i])
         seen_ns[i] = 0;
       restart();
@@ -403,9 +432,12 @@ package istres_reference;
       pointer     = 0;
       base        = 0;
       rx_expected = 0;
+      // Our tunnel may keep slots in doubt across a restart, so its grants are known only
+      // from the first H1 that it sends afterwards.
       for (int c = 0; c < 2; c++) begin
-        peer_credit[c] = (c == CLASS_EP0) ? 8'd1 : 8'd3;
+        peer_credit[c] = 8'd0;
         used[c]        = 0;
+        take_due_ns[c].delete();
         granted[c]     = (c == CLASS_EP0) ? 8'd1 : 8'd3;
         received[c]    = 0;
         occupied[c]    = 0;
@@ -460,8 +492,58 @@ package istres_reference;
       end
     endfunction
 
+    // IN data from a far device carries the device's toggle, which flips with each packet
     function void queue_in(link_frame f);
+      int key;
+      key = int'(f.address()) * 16 + int'(f.endpoint());
+      if (!device_toggle.exists(key))
+        device_toggle[key] = (f.endpoint() == 0);
+      queue_in_toggle(f, device_toggle[key]);
+      device_toggle[key] = !device_toggle[key];
+    endfunction
+
+    // IN data that the device made with this toggle, earlier than the device state shows
+    function void queue_in_toggle(link_frame f, bit toggle);
+      f.word[2][19] = toggle;
       todo[f.cls()].push_back(f);
+    endfunction
+
+    // endpoint mask of an interface; without an entry every endpoint but 0 belongs to it
+    function int interface_mask(logic [6:0] address, logic [7:0] number);
+      int key;
+      key = int'(address) * 256 + int'(number);
+      return interface_endpoints.exists(key) ? interface_endpoints[key] : 32'h0000_FFFE;
+    endfunction
+
+    // A SETUP reaches the device: its data or status stage starts with DATA1, and the
+    // standard requests below return IN toggles to DATA0.
+    function void device_setup(link_frame f);
+      logic [7:0] bytes[$];
+      logic [6:0] address;
+      int         mask;
+      address = f.address();
+      device_toggle[int'(address) * 16 + int'(f.endpoint())] = 1;
+      f.payload_bytes(bytes);
+      if (bytes.size() != 8)
+        return;
+      mask = 0;
+      case ({bytes[0], bytes[1]})
+        REQUEST_CLEAR_HALT:
+          if (bytes[2] == 0 && bytes[3] == 0 && bytes[4][7])
+            mask = 1 << bytes[4][3:0];
+        REQUEST_SET_CONFIG:    mask = 32'h0000_FFFE;
+        REQUEST_SET_INTERFACE: mask = interface_mask(address, bytes[4]);
+        default: ;
+      endcase
+      for (int e = 1; e < 16; e++)
+        if (mask[e])
+          device_toggle[int'(address) * 16 + e] = 0;
+    endfunction
+
+    // a device that needs between min_ns and max_ns for each packet of a class
+    function void take_time(int c, real min_ns, real max_ns);
+      take_min_ns[c] = min_ns;
+      take_max_ns[c] = max_ns;
     endfunction
 
     function int in_backlog();
@@ -472,6 +554,11 @@ package istres_reference;
     function bit free_slot(int c);
       if (occupied[c] == 0)
         return 0;
+      if (take_due_ns[c].size() > 0) begin
+        if (take_due_ns[c][0] > $realtime)
+          return 0;
+        void'(take_due_ns[c].pop_front());
+      end
       occupied[c]--;
       granted[c]++;
       granted_total[c]++;
@@ -488,6 +575,17 @@ package istres_reference;
         last_data_seq = f.seq();
         seen_ns[f.seq()] = 0;
       end
+    endfunction
+
+    // After a restart each end takes the other's granted counts from its RESYNC or RESYNC_ACK.
+    function string take_restart_counts(link_frame f);
+      for (int c = 0; c < 2; c++) begin
+        if (distance(f.credit(c), 8'd0) < 0 || distance(f.credit(c), 8'd0) > class_slots(c))
+          return $sformatf("tunnel %0d restarts with %0d credits of class %0d granted, beyond its %0d slots", index,
+                           f.credit(c), c, class_slots(c));
+        peer_credit[c] = f.credit(c);
+      end
+      return "";
     endfunction
 
     // acknowledgment and credit fields of a frame from our tunnel
@@ -542,7 +640,7 @@ package istres_reference;
 
       if (f.hop() != hop)
         return $sformatf("tunnel %0d frame with hop %0d, expected %0d", index, f.hop(), hop);
-      if (f.word[0][19:8] != 0)
+      if (f.word[0][18:8] != 0 || (f.bus_reset() && f.kind() != FRAME_RESYNC))
         return $sformatf("tunnel %0d frame with reserved H0 bits %03x", index, f.word[0][19:8]);
       if (f.word[3] != 0 || f.word[4] != 0)
         return $sformatf("tunnel %0d frame with H3 %08x H4 %08x", index, f.word[3], f.word[4]);
@@ -556,12 +654,25 @@ package istres_reference;
       case (f.kind())
         FRAME_RESYNC: begin
           resyncs_received++;
-          if (!resync_allowed)
+          // a RESYNC that a bus reset on the port caused resets every device behind the tunnel
+          if (f.bus_reset()) begin
+            if (!bus_reset_due)
+              return $sformatf("tunnel %0d sent RESYNC with the bus-reset flag and no bus reset on its port", index);
+            if (!bus_reset_seen)
+              bus_resets_taken++;
+            bus_reset_seen = 1;
+          end
+          else if (!resync_allowed)
             return $sformatf("tunnel %0d sent RESYNC with no core reset or ENABLE rise since it came up", index);
           expect_resync   = 0;
           peer_up         = 0;
           link_probe_due  = 0;
           restart();
+          if (f.bus_reset())
+            device_toggle.delete();
+          error = take_restart_counts(f);
+          if (error != "")
+            return error;
           hold            = 1;
           resync_ack_owed = 1;
           credit_owed     = 1;
@@ -573,12 +684,19 @@ package istres_reference;
             resyncing   = 0;
             up          = 1;
             credit_owed = 1;
+            error = take_restart_counts(f);
+            if (error != "")
+              return error;
           end
         end
 
         FRAME_CONTROL: begin
           if (expect_resync)
             return $sformatf("tunnel %0d sent CONTROL after its restart before any RESYNC", index);
+          if (bus_reset_seen) begin
+            bus_reset_due  = 0;
+            bus_reset_seen = 0;
+          end
           resync_allowed = 0;
           peer_up        = 1;
           answer_due_ns  = -1.0;
@@ -627,6 +745,10 @@ package istres_reference;
         FRAME_DATA: begin
           if (expect_resync)
             return $sformatf("tunnel %0d sent DATA after its restart before any RESYNC", index);
+          if (bus_reset_seen) begin
+            bus_reset_due  = 0;
+            bus_reset_seen = 0;
+          end
           resync_allowed = 0;
           peer_up        = 1;
           answer_due_ns  = -1.0;
@@ -685,6 +807,10 @@ package istres_reference;
             rx_expected++;
             received[c]++;
             occupied[c]++;
+            if (take_max_ns[c] > 0.0)
+              take_due_ns[c].push_back(now + take_min_ns[c] + (take_max_ns[c] - take_min_ns[c]) * real'($urandom_range(1000)) / 1000.0);
+            if (f.usb_kind() == KIND_SETUP)
+              device_setup(f);
             ack_owed = 1;
             data_accepted++;
             verdict = 1;
@@ -749,7 +875,7 @@ package istres_reference;
       if (resync_ack_owed && !hold_resync_ack) begin
         resync_ack_owed = 0;
         f = bare(FRAME_RESYNC_ACK);
-        f.seal();
+        stamp(f);
         last_sent_ns = now;
         return f;
       end
@@ -759,7 +885,7 @@ package istres_reference;
           quiet          = 1;
           resync_sent_ns = now;
           f = bare(FRAME_RESYNC);
-          f.seal();
+          stamp(f);
           last_sent_ns = now;
           return f;
         end
@@ -810,6 +936,7 @@ package istres_reference;
           if (todo[c].size() > 0 && ring.size() < window && distance(peer_credit[c], used[c]) > 0) begin
             f = todo[c].pop_front();
             f.word[1][31:24] = base + 8'(ring.size());
+            f.word[3][7:0]   = f.built_ack >= 0 ? 8'(f.built_ack) : rx_expected;
             used[c]++;
             ring.push_back(f.copy());
             if (sent == 0)

@@ -56,11 +56,27 @@ package istres_bench;
     logic [3:0]  endpoint;
     logic [7:0]  payload[$];
     bit          may_drop;
+    bit          stale;
+    bit          credited;
+    real         sent_ns;
 
     function new();
       may_drop = 0;
+      stale    = 0;
+      credited = 0;
+      sent_ns  = $realtime;
     endfunction
   endclass
+
+  // A filled slot that no IN token reads is freed by the next IN token of its class that finds
+  // nothing for its own endpoint, once it has waited its ticks of 65,536 utmi_clk cycles: 2 for
+  // slot 0, SLOT_AGE for the others (255 after reset).
+  localparam real SLOT_AGE_TICK_NS = 65536.0 * 16.666;
+  int             slot_age_ticks   = 255;
+
+  function automatic real slot_age_ns(int endpoint);
+    return SLOT_AGE_TICK_NS * real'(endpoint == 0 ? 2 : slot_age_ticks);
+  endfunction
 
   // A through frame on its way across the block, east or west.
   class thru_record;
@@ -156,8 +172,12 @@ package istres_bench;
   // bound from a far-end acknowledgment to the proxy seeing it
   localparam real NOTICE_BOUND_NS = 4000.0;
 
+  // bound from the host's handshake for a SETUP to its sequence number in the tunnel
+  localparam real SETUP_NUMBERED_NS = 2000.0;
+
   // Far-end credits as our proxies see them: the running grant of each class since the last
-  // restart, logged when a frame carrying it got through, and the packets taken against it.
+  // restart, logged when a frame carrying it got through (from the far end's RESYNC or
+  // RESYNC_ACK on after a restart), and the packets taken against it.
   int          credit_count[4][2][$];
   real         credit_time[4][2][$];
   int          credit_taken[4][2];
@@ -167,7 +187,7 @@ package istres_bench;
     for (int c = 0; c < 2; c++) begin
       credit_count[port][c].delete();
       credit_time[port][c].delete();
-      credit_count[port][c].push_back(c == CLASS_EP0 ? 1 : 3);
+      credit_count[port][c].push_back(0);
       credit_time[port][c].push_back(now);
       credit_taken[port][c] = 0;
     end
@@ -250,6 +270,8 @@ package istres_bench;
     end
     r = out_expected[port][pick];
     out_expected[port].delete(pick);
+    if (r.kind == istres_pkg::KIND_SETUP)
+      latest_setup[port * 128 + int'(r.address)] = f.seq();
     // A packet skipped here was lost with a flush, so the host stops counting it as outstanding.
     for (int i = 0; i < pick && i < out_expected[port].size(); i++)
       if (out_expected[port][i].may_drop && !same_packet(out_expected[port][i], f, bytes)) begin
@@ -296,6 +318,9 @@ package istres_bench;
         out_unacked[port][i].flushed_ns = now;
     out_unacked[port].delete();
     credit_restart(port, now);
+    foreach (latest_setup[key])
+      if (key / 128 == port)
+        latest_setup.delete(key);
     foreach (in_expected[key])
       if (key / 2048 == port)
         foreach (in_expected[key][i])
@@ -303,18 +328,99 @@ package istres_bench;
     flush_ns[port] = now;
   endfunction
 
+  // sequence number of the latest SETUP frame to each device, per port, since the last restart
+  logic [7:0]  latest_setup[int];
+
+  // An endpoint-0 IN frame that the far end built (H3) before it had accepted the latest SETUP
+  // to the same device answers a transfer that the host has abandoned. 2: our tunnel surely
+  // knows that SETUP and drops the answer, 1: it may know it already, 0: neither. After a bus
+  // reset nothing sent before the far end's restart can reach a slot.
+  function automatic int answer_staleness(int port, link_frame f);
+    int key;
+    int staleness;
+    if (far[port].bus_reset_due)
+      return 2;
+    if (f.endpoint() != 0)
+      return 0;
+    key = port * 128 + int'(f.address());
+    if (latest_setup.exists(key) && distance(latest_setup[key], f.built()) >= 0)
+      return 2;
+    // A SETUP that has not reached the far end yet comes after whatever the far end builds now,
+    // and our tunnel numbers it within a few cycles of the host's handshake.
+    staleness = 0;
+    foreach (out_expected[port][i])
+      if (out_expected[port][i].kind == istres_pkg::KIND_SETUP && out_expected[port][i].address == f.address()) begin
+        if (!out_expected[port][i].may_drop && out_expected[port][i].accepted_ns > flush_ns[port]
+            && $realtime - out_expected[port][i].accepted_ns > SETUP_NUMBERED_NS)
+          return 2;
+        staleness = 1;
+      end
+    return staleness;
+  endfunction
+
+  // The host took a SETUP to (address, 0): no endpoint-0 data that the far end has sent so far
+  // may reach it, whether it sits in slot 0 (which the SETUP frees) or is still on the link
+  // (built before the far end saw this SETUP). Each gives its credit back without a read.
+  function automatic void in_setup_taken(int port, logic [6:0] address);
+    int key;
+    key = endpoint_key(port, address, 4'd0);
+    if (in_expected.exists(key))
+      foreach (in_expected[key][i]) begin
+        if (!in_expected[key][i].credited)
+          far[port].host_freed[CLASS_EP0]++;
+        in_expected[key][i].credited = 1;
+        in_expected[key][i].may_drop = 1;
+        in_expected[key][i].stale    = 1;
+      end
+  endfunction
+
   function automatic void in_queued(int port, link_frame f);
     in_record r;
     int       key;
+    int       staleness;
+    int       cls;
     r = new();
     r.port     = port;
     r.address  = f.address();
     r.endpoint = f.endpoint();
     r.may_drop = $realtime < in_loss_until_ns;
     f.payload_bytes(r.payload);
+    // a dropped answer gives its credit back at once, with no read by the host
+    staleness = answer_staleness(port, f);
+    if (staleness > 0) begin
+      r.may_drop = 1;
+      r.stale    = staleness == 2;
+      r.credited = 1;
+      cls        = f.cls();
+      far[port].host_freed[cls]++;
+    end
     key = endpoint_key(port, r.address, r.endpoint);
     in_expected[key].push_back(r);
     in_frames_queued[port]++;
+  endfunction
+
+  // A bus reset restarts the port's tunnel and empties every slot, so IN data sent before it
+  // must never reach the host. Its queued packets are lost.
+  function automatic void in_bus_reset(int port, real now);
+    tunnel_flushed(port, now);
+    far[port].bus_reset_due = 1;
+    foreach (in_expected[key])
+      if (key / 2048 == port)
+        foreach (in_expected[key][i])
+          in_expected[key][i].stale = 1;
+  endfunction
+
+  // IN data that the block will free by ageing, with its credit
+  function automatic void in_aged(int port, logic [6:0] address, logic [3:0] endpoint);
+    int key;
+    key = endpoint_key(port, address, endpoint);
+    if (in_expected.exists(key))
+      foreach (in_expected[key][i]) begin
+        if (!in_expected[key][i].credited)
+          far[port].host_freed[endpoint == 0]++;
+        in_expected[key][i].credited = 1;
+        in_expected[key][i].may_drop = 1;
+      end
   endfunction
 
   // IN data in the slots of a port that lost them
@@ -347,9 +453,14 @@ package istres_bench;
         return;
       end
       r = in_expected[key].pop_front();
+      if (r.payload == bytes && r.stale) begin
+        fail($sformatf("port %0d address %0d endpoint %0d: IN data of %0d bytes reached the host, though the far end sent it before a later SETUP or bus reset was acknowledged",
+                       port, address, endpoint, bytes.size()));
+        return;
+      end
       if (r.payload == bytes)
         break;
-      if (!r.may_drop) begin
+      if (!r.may_drop && $realtime - r.sent_ns < slot_age_ns(int'(endpoint))) begin
         fail($sformatf("port %0d address %0d endpoint %0d: IN data of %0d bytes differs from the %0d bytes sent",
                        port, address, endpoint, bytes.size(), r.payload.size()));
         return;
@@ -373,12 +484,16 @@ package istres_bench;
     return 0;
   endfunction
 
-  // a good SETUP frees slot 0 if it holds endpoint-0 data for the same device
+  // A good SETUP, OUT or PING to endpoint 0 frees slot 0 if it holds data for the same device.
+  // The slot may hold it already, so its credit may come back without a read.
   function automatic void in_slot0_spoiled(int port, logic [6:0] address);
     int key;
     key = endpoint_key(port, address, 4'd0);
-    if (in_expected.exists(key) && in_expected[key].size() > 0)
+    if (in_expected.exists(key) && in_expected[key].size() > 0 && !in_expected[key][0].credited) begin
       in_expected[key][0].may_drop = 1;
+      in_expected[key][0].credited = 1;
+      far[port].host_freed[CLASS_EP0]++;
+    end
   endfunction
 
   function automatic int in_waiting(int port, logic [6:0] address, logic [3:0] endpoint);

@@ -18,6 +18,7 @@ module far_end (
   import istres_bench::*;
 
   // scenario knobs
+  logic [3:0]  far_hop;
   int          skip_rate;
   int          rotation;
   bit          sending;
@@ -62,6 +63,7 @@ module far_end (
   bit          thru_inject_truncate[$];
 
   initial begin
+    far_hop             = 4'd0;
     thru_loss_allowed   = 0;
     skip_rate           = 2000;
     rotation            = 0;
@@ -163,6 +165,8 @@ module far_end (
       return;
     end
 
+    // our tunnels address the far zone by its distance
+    far[t].hop = far_hop;
     far[t].frame_start_ns = $realtime - 10.0 * real'(cycles + 1);
     error = far[t].receive(f, $realtime, verdict, freed);
     if (error != "") begin
@@ -476,6 +480,11 @@ module far_end (
       sent_end_ns.push_back($realtime);
     if (t > 3 || !current_clean || $realtime < rx_relaxed_until_ns)
       return;
+    if (f.kind() == FRAME_RESYNC || f.kind() == FRAME_RESYNC_ACK) begin
+      for (int c = 0; c < 2; c++)
+        credit_delivered(t, c, far[t].granted_total[c], $realtime);
+      return;
+    end
     if (f.kind() != FRAME_DATA && f.kind() != FRAME_CONTROL)
       return;
     out_acked(t, f.ack(), $realtime);

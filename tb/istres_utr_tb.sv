@@ -20,6 +20,7 @@ module istres_utr_tb;
   localparam logic [11:0] REG_REPLAYS          = 12'h028;
   localparam logic [11:0] REG_THRU_TRUNCATED   = 12'h02C;
   localparam logic [11:0] REG_CONTEXT_OVERFLOW = 12'h030;
+  localparam logic [11:0] REG_SLOT_AGE         = 12'h034;
   localparam logic [31:0] ID_VALUE             = 32'h4955_5452;
 
   localparam logic [3:0] FAR_HOP = 4'd0;
@@ -891,6 +892,12 @@ module istres_utr_tb;
 
   // resets
 
+  // Resets that overlap keep the longest relaxed window of any of them.
+  function automatic void relax_until(real until_ns);
+    if (until_ns > relaxed_until_ns)
+      relaxed_until_ns = until_ns;
+  endfunction
+
   // Assert a reset for length_ns and release it. hreset_n is released on an hclk edge as the
   // chip does; the others are released at any phase.
   task automatic pulse_reset(string which, real length_ns);
@@ -900,7 +907,7 @@ module istres_utr_tb;
       "core": begin
         core_rst_n = 1'b0;
         far_side.tx_relaxed_until_ns = now + length_ns + 3_000.0;
-        relaxed_until_ns = now + length_ns + 3.0 * timeout_ns + 30_000.0;
+        relax_until(now + length_ns + 3.0 * timeout_ns + 30_000.0);
         thru_loss_until_ns = now + length_ns + 5_000.0;
         for (int t = 0; t < 4; t++)
           far[t].loss_possible = 1;
@@ -920,14 +927,14 @@ module istres_utr_tb;
         thru_loss_until_ns = now + length_ns + 3_000.0;
         for (int t = 0; t < 4; t++)
           far[t].loss_possible = 1;
-        relaxed_until_ns = now + length_ns + 2.0 * timeout_ns + 10_000.0;
+        relax_until(now + length_ns + 2.0 * timeout_ns + 10_000.0);
         #(length_ns);
         link_tx_rst_n = 1'b1;
       end
       "link_rx": begin
         link_rx_rst_n = 1'b0;
         far_side.rx_relaxed_until_ns = now + length_ns + 3_000.0;
-        relaxed_until_ns = now + length_ns + 2.0 * timeout_ns + 10_000.0;
+        relax_until(now + length_ns + 2.0 * timeout_ns + 10_000.0);
         thru_loss_until_ns = now + length_ns + 3_000.0;
         foreach (thru_to_west[i])
           thru_to_west[i].may_truncate = 1;
@@ -938,7 +945,7 @@ module istres_utr_tb;
       end
       "utmi": begin
         utmi_rst_n = 1'b0;
-        relaxed_until_ns = now + length_ns + 5_000.0;
+        relax_until(now + length_ns + 5_000.0);
         // the tunnels free every full slot and grant its credit again, also for a frame that
         // fills a slot while the reset lasts
         for (int t = 0; t < 4; t++) begin
@@ -1002,8 +1009,8 @@ module istres_utr_tb;
     end
 
   // Longest run of core cycles with a word offered on thru_in and thru_in_ready low. The
-  // interface bounds it by one tunnel frame and its wait for 24 free transmit words.
-  localparam int THRU_IN_READY_LOW_BOUND = 165;
+  // interface bounds it by one tunnel frame and its wait for 18 free transmit words.
+  localparam int THRU_IN_READY_LOW_BOUND = 158;
 
   bit  thru_in_measure;
   int  thru_in_wait;
@@ -1101,6 +1108,103 @@ module istres_utr_tb;
     return count;
   endfunction
 
+  // Tunnel frames on pcs_tx in the order they leave, with the idle words around them, for the
+  // pacing, arbitration and hop steps. Through frames carry the bench's tag in H3 and are left out.
+  class sent_frame;
+    longint      start;
+    logic [31:0] h0;
+    logic [7:0]  seq;
+    int          words;
+    int          idle_before;
+    int          idle_inside;
+    bit          through;
+
+    function logic [1:0] tunnel();
+      return h0[23:22];
+    endfunction
+  endclass
+
+  bit          tx_log_on;
+  sent_frame   tx_log[$];
+  sent_frame   tx_open;
+  longint      tx_cycle;
+  int          tx_idle_run;
+  bit          tx_hop_check;
+  logic [3:0]  tx_hop;
+  int          tx_hop_frames[4][5];
+
+  initial begin
+    tx_log_on    = 0;
+    tx_cycle     = 0;
+    tx_idle_run  = 0;
+    tx_hop_check = 0;
+    tx_hop       = 4'd0;
+  end
+
+  function automatic void tx_hop_clear(logic [3:0] hop);
+    tx_hop = hop;
+    for (int t = 0; t < 4; t++)
+      for (int k = 0; k < 5; k++)
+        tx_hop_frames[t][k] = 0;
+  endfunction
+
+  function automatic void tx_frame_done(sent_frame f);
+    if (f.through)
+      return;
+    if (tx_hop_check) begin
+      if (f.h0[27:24] != tx_hop)
+        fail($sformatf("pcs_tx: tunnel %0d frame of type %0d with hop %0d, FAR_HOP %0d", f.tunnel(), f.h0[31:28],
+                       f.h0[27:24], tx_hop));
+      else if (f.h0[31:28] >= 1 && f.h0[31:28] <= 4) begin
+        int t;
+        int kind;
+        t    = int'(f.tunnel());
+        kind = int'(f.h0[31:28]);
+        tx_hop_frames[t][kind]++;
+      end
+    end
+    if (tx_log_on)
+      tx_log.push_back(f);
+  endfunction
+
+  always @(posedge link_tx_clk) begin
+    tx_cycle++;
+    if (!link_tx_rst_n) begin
+      tx_open     = null;
+      tx_idle_run = 0;
+    end
+    else if (pcs_tx_ctrl == PCS_K_LANE0 && pcs_tx_data == PCS_START) begin
+      tx_open = new();
+      tx_open.start       = tx_cycle;
+      tx_open.idle_before = tx_idle_run;
+      tx_idle_run = 0;
+    end
+    else if (pcs_tx_ctrl == PCS_K_LANE0 && pcs_tx_data == PCS_IDLE) begin
+      if (tx_open != null)
+        tx_open.idle_inside++;
+      else
+        tx_idle_run++;
+    end
+    else if (pcs_tx_ctrl == 4'b0000 && tx_open != null) begin
+      tx_open.words++;
+      if (tx_open.words == 1)
+        tx_open.h0 = pcs_tx_data;
+      else if (tx_open.words == 2)
+        tx_open.seq = pcs_tx_data[31:24];
+      else if (tx_open.words == 4)
+        tx_open.through = pcs_tx_data[31:16] == THRU_TAG;
+      if (tx_open.words == HEADER_WORDS + int'(tx_open.h0[7:0]) + 1) begin
+        tx_frame_done(tx_open);
+        tx_open = null;
+      end
+    end
+  end
+
+  // the frame of tunnel t with sequence base + n shows as 0a, 0b, ...
+  function automatic string frame_name(sent_frame f, logic [7:0] base[4]);
+    return $sformatf("%0d%c", f.tunnel(), 8'("a" + int'(8'(f.seq - base[f.tunnel()]))));
+  endfunction
+
   task automatic test_workload();
     real start;
     real stop;
@@ -1173,6 +1277,187 @@ module istres_utr_tb;
         fail($sformatf("RX_FRAMES reads %0d, the far end sent %0d tunnel frames", received,
                        frames_sent_total() - rx_before));
     end
+    if (!failed)
+      workload_back_to_back();
+    if (!failed)
+      workload_deficit_visit();
+  endtask
+
+  // Replays that never end: the far end drops every frame to the given tunnels, so nothing is
+  // acknowledged, and the bench's replay timeout follows the register. A tunnel may still send the
+  // replay that it requested before the acknowledgment came back, and with four tunnels backlogged
+  // that is up to four 134-word frames later, so the far end allows that much here.
+  logic [15:0] timeout_saved;
+
+  task automatic unacknowledged_start(bit tunnels[4], logic [15:0] timeout_cycles);
+    timeout_saved = replay_timeout;
+    ahb.write(REG_DRR_QUANTUM, 32'd134);
+    ahb.write(REG_REPLAY_TIMEOUT, {16'h0, timeout_cycles});
+    set_timeout(timeout_cycles);
+    for (int t = 0; t < 4; t++)
+      if (tunnels[t]) begin
+        far_side.drop_theirs[t] = 1_000_000;
+        far[t].ack_margin_ns    = 4.0 * 1350.0 + 2000.0;
+      end
+  endtask
+
+  task automatic unacknowledged_end();
+    for (int t = 0; t < 4; t++)
+      far_side.drop_theirs[t] = 0;
+    wait_quiet(40_000.0);
+    #(2_000);
+    ahb.write(REG_REPLAY_TIMEOUT, {16'h0, timeout_saved});
+    #(400);
+    set_timeout(timeout_saved);
+    for (int t = 0; t < 4; t++)
+      far[t].ack_margin_ns = 4000.0;
+  endtask
+
+  task automatic wait_replays(int tunnel, int count, real limit_ns);
+    int  seen_before;
+    real start;
+    seen_before = far[tunnel].duplicates_received;
+    start       = $realtime;
+    while (far[tunnel].duplicates_received < seen_before + count && !failed)
+      if ($realtime - start > limit_ns) begin
+        fail($sformatf("tunnel %0d replayed %0d frames in %0.0f ns with nothing acknowledged, expected %0d",
+                       tunnel, far[tunnel].duplicates_received - seen_before, limit_ns, count));
+        return;
+      end
+      else
+        #200;
+  endtask
+
+  // Every tunnel holds one 134-word DATA frame that is never acknowledged, and a replay timeout of
+  // 2 cycles keeps all four requesting. The frames must leave back to back at the link's pace, one
+  // per 135 link cycles with the start word, and no idle word may come between or inside them.
+  task automatic workload_back_to_back();
+    bit         tunnels[4];
+    logic [7:0] base[4];
+    note("workload: four tunnels backlogged with replays");
+    wait_quiet(20_000.0);
+    tunnels = '{1, 1, 1, 1};
+    unacknowledged_start(tunnels, 16'd2);
+    fork
+      out_packets(0, 7'd70, 1, 512, 1);
+      out_packets(1, 7'd71, 1, 512, 1);
+      out_packets(2, 7'd72, 1, 512, 1);
+      out_packets(3, 7'd73, 1, 512, 1);
+    join
+    fork
+      wait_replays(0, 1, 40_000.0);
+      wait_replays(1, 1, 40_000.0);
+      wait_replays(2, 1, 40_000.0);
+      wait_replays(3, 1, 40_000.0);
+    join
+    for (int t = 0; t < 4; t++)
+      base[t] = far[t].rx_expected - 8'd1;
+    if (failed) return;
+
+    tx_log.delete();
+    tx_log_on = 1;
+    while (tx_log.size() < 13 && !failed)
+      @(posedge link_tx_clk);
+    tx_log_on = 0;
+    foreach (tx_log[i]) begin
+      if (tx_log[i].h0[31:28] != FRAME_DATA || tx_log[i].h0[7:0] != 8'd128)
+        fail($sformatf("pcs_tx: frame %s of type %0d with %0d payload words among the backlogged replays",
+                       frame_name(tx_log[i], base), tx_log[i].h0[31:28], tx_log[i].h0[7:0]));
+      else if (tx_log[i].idle_inside != 0)
+        fail($sformatf("pcs_tx: %0d idle words inside frame %s", tx_log[i].idle_inside, frame_name(tx_log[i], base)));
+      else if (i > 0 && (tx_log[i].idle_before != 0 || tx_log[i].start - tx_log[i - 1].start != 135))
+        fail($sformatf("pcs_tx: %0d idle words between frames %s and %s, which start %0d link cycles apart, with all four tunnels backlogged",
+                       tx_log[i].idle_before, frame_name(tx_log[i - 1], base), frame_name(tx_log[i], base),
+                       tx_log[i].start - tx_log[i - 1].start));
+      if (failed) return;
+    end
+    note($sformatf("workload: %0d frames back to back, one per %0.1f link cycles", tx_log.size(),
+                   real'(tx_log[tx_log.size() - 1].start - tx_log[0].start) / real'(tx_log.size() - 1)));
+    unacknowledged_end();
+  endtask
+
+  // Deficit round robin over replays. Tunnel 0 holds three DATA frames of 10 to 21 words and
+  // tunnel 1 three of 134, and nothing is acknowledged. With DRR_QUANTUM 134 tunnel 0 has room
+  // for all three in one visit, so whenever it sends its first or second frame the next frame on
+  // pcs_tx must be its following one (0a 0b 0c, never 0a 1a 0b). The replay timeout of 600 cycles
+  // lets each tunnel send all three before it goes back. A round of tunnel 0 between two frames
+  // of one round of tunnel 1 (1a 0a 0b 0c 1b) shows that tunnel 1 was requesting meanwhile, and
+  // the step needs two of those.
+  task automatic workload_deficit_visit();
+    bit         tunnels[4];
+    logic [7:0] base[4];
+    logic [7:0] payload[$];
+    bit         accepted;
+    int         accepted_before[2];
+    int         rounds;
+    int         contended;
+    int         checked;
+    real        start;
+    string      order;
+    note("workload: deficit round robin over replays");
+    wait_quiet(20_000.0);
+    tunnels = '{1, 1, 0, 0};
+    unacknowledged_start(tunnels, 16'd600);
+    for (int t = 0; t < 4; t++)
+      base[t] = far[t].rx_expected;
+    for (int t = 0; t < 2; t++)
+      accepted_before[t] = far[t].data_accepted;
+    fork
+      for (int k = 0; k < 3 && !failed; k++) begin
+        make_payload(13 + $urandom_range(47), payload);
+        host_send_out(0, 7'd70, 4'(1 + k), payload, 0, accepted);
+      end
+      out_packets(1, 7'd71, 3, 512, 3);
+    join
+    start = $realtime;
+    for (int t = 0; t < 2; t++)
+      while (far[t].data_accepted < accepted_before[t] + 3 && !failed)
+        if ($realtime - start > 40_000.0) begin
+          fail($sformatf("tunnel %0d sent %0d of its three DATA frames", t, far[t].data_accepted - accepted_before[t]));
+          return;
+        end
+        else
+          #200;
+    wait_replays(0, 3, 40_000.0);
+    if (failed) return;
+
+    tx_log.delete();
+    tx_log_on = 1;
+    rounds    = 0;
+    contended = 0;
+    checked   = 0;
+    order     = "";
+    start     = $realtime;
+    while (contended < 2 && !failed) begin
+      @(posedge link_tx_clk);
+      if (tx_log.size() < checked + 5)
+        continue;
+      order = {order, " ", frame_name(tx_log[checked], base)};
+      if (tx_log[checked].tunnel() == 0) begin
+        int n;
+        n = int'(8'(tx_log[checked].seq - base[0]));
+        if (n < 2 && (tx_log[checked + 1].tunnel() != 0 || tx_log[checked + 1].seq != tx_log[checked].seq + 8'd1)) begin
+          for (int i = checked + 1; i < tx_log.size(); i++)
+            order = {order, " ", frame_name(tx_log[i], base)};
+          fail($sformatf("pcs_tx: tunnel 0 sent its three short frames in more than one visit:%s", order));
+          return;
+        end
+        if (n == 0 && checked > 0 && tx_log[checked - 1].tunnel() == 1 && tx_log[checked + 3].tunnel() == 1
+            && tx_log[checked + 3].seq == tx_log[checked - 1].seq + 8'd1)
+          contended++;
+        if (n == 0)
+          rounds++;
+      end
+      checked++;
+      if ($realtime - start > 100_000.0) begin
+        fail($sformatf("pcs_tx: tunnel 1 was requesting during only %0d of %0d rounds of tunnel 0 in %0.0f ns:%s",
+                       contended, rounds, $realtime - start, order));
+        return;
+      end
+    end
+    tx_log_on = 0;
+    note($sformatf("workload: order on pcs_tx%s", order));
+    unacknowledged_end();
   endtask
 
   // All tunnels up and idle: with credit in both classes no timer runs and nothing is sent.
@@ -1217,6 +1502,8 @@ module istres_utr_tb;
       idle_utmi_reset();
     if (!failed)
       idle_link_loss();
+    if (!failed)
+      idle_link_states();
   endtask
 
   // STATUS follows pcs_rx_locked at most 60 ns late, IRQ_STATUS takes the change on the next
@@ -1480,6 +1767,61 @@ module istres_utr_tb;
     reg_read(REG_STATUS, value);
     if (value[3:0] != 4'hF || value[8] != 1'b1)
       fail($sformatf("STATUS reads %08x with every tunnel up and the link locked", value));
+    if (!failed)
+      link_far_hop();
+  endtask
+
+  // The far zone several hops away. FAR_HOP (CTRL[19:16]) goes into H0 of every frame that a
+  // tunnel sends, so with 2 the RESYNC, RESYNC_ACK, CONTROL and DATA frames of all four tunnels
+  // carry hop 2 and the tunnels come up with a far end at that distance, and with 0 they carry 0.
+  // The field is changed with ENABLE low, and the rise restarts both ends.
+  task automatic link_far_hop();
+    link_hop_round(4'd2);
+    if (!failed)
+      link_hop_round(4'd0);
+  endtask
+
+  task automatic hop_traffic(int port);
+    out_packets(port, 7'(44 + port), 2, 24, 1);
+    queue_in(port, 7'(44 + port), 4'd2, 40);
+    in_packets(port, 7'(44 + port), 4'd2, 1);
+  endtask
+
+  task automatic link_hop_round(logic [3:0] hop);
+    int resyncs_before;
+    note($sformatf("link: far zone at hop %0d", hop));
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    ahb.write(REG_CTRL, {12'h000, hop, 16'h0000});
+    #(2_000);
+    far_side.far_hop = hop;
+    tx_hop_clear(hop);
+    tx_hop_check = 1;
+    resyncs_before = resyncs_min();
+    relaxed_until_ns = $realtime + 3.0 * timeout_ns + 30_000.0;
+    ahb.write(REG_CTRL, {12'h000, hop, 16'h0001});
+    our_tunnels_restart($realtime);
+    for (int t = 0; t < 4; t++)
+      far[t].start_resync($realtime);
+    wait_tunnels_up(resyncs_before);
+    if (failed) return;
+
+    // DATA both ways, so our tunnels also send CONTROL frames with their acknowledgments
+    fork
+      hop_traffic(0);
+      hop_traffic(1);
+      hop_traffic(2);
+      hop_traffic(3);
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    tx_hop_check = 0;
+    if (failed) return;
+    for (int t = 0; t < 4; t++)
+      for (int k = FRAME_DATA; k <= FRAME_RESYNC_ACK; k++)
+        if (tx_hop_frames[t][k] == 0) begin
+          fail($sformatf("pcs_tx: no frame of type %0d from tunnel %0d with hop %0d", k, t, hop));
+          return;
+        end
+    expect_register(REG_CTRL, {12'h000, hop, 16'h0001}, "CTRL with FAR_HOP");
   endtask
 
   task automatic test_credits();
@@ -1572,11 +1914,22 @@ module istres_utr_tb;
         credits_endpoint0(3);
       join
     wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (!failed) begin
+      note("credits: back-to-back control reads with a slow far device");
+      fork
+        credits_slow_control(0);
+        credits_slow_control(1);
+        credits_slow_control(2);
+        credits_slow_control(3);
+      join
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+    end
   endtask
 
   // The far device keeps its endpoint-0 slot, so after one SETUP the proxy has no endpoint-0
-  // credit: OUT and PING to endpoint 0 get NAK and a second SETUP no answer. Once the slot is
-  // free the status stage goes through, and two endpoint-0 IN frames need slot 0 twice.
+  // credit: OUT and PING to endpoint 0 get NAK. Four more SETUPs are still taken, and they wait
+  // in the tunnel until the slot is free, while a fifth finds the queue full. Then the status
+  // stage goes through, and two endpoint-0 IN frames need slot 0 twice.
   task automatic credits_endpoint0(int port);
     logic [7:0] setup_bytes[$];
     logic [7:0] empty[$];
@@ -1611,19 +1964,33 @@ module istres_utr_tb;
       endcase
       if (answer != host0.ANSWER_NAK)
         fail($sformatf("port %0d endpoint-0 PING with no far-end credit got %s", port, host0.answer_name(answer)));
-      case (port)
-        0: host0.out_transaction(PID_SETUP, address, 4'd0, 1'b0, setup_bytes, 0, answer);
-        1: host1.out_transaction(PID_SETUP, address, 4'd0, 1'b0, setup_bytes, 0, answer);
-        2: host2.out_transaction(PID_SETUP, address, 4'd0, 1'b0, setup_bytes, 0, answer);
-        default: host3.out_transaction(PID_SETUP, address, 4'd0, 1'b0, setup_bytes, 0, answer);
-      endcase
-      if (answer != host0.ANSWER_NONE)
-        fail($sformatf("port %0d SETUP with no far-end credit got %s", port, host0.answer_name(answer)));
+      host_send_out(port, address, 4'd0, setup_bytes, 1, accepted, 1);
+      if (!accepted)
+        fail($sformatf("port %0d SETUP with no far-end credit not answered ACK", port));
       #(2_000);
     end
+
+    // Two more fill the queue, with the endpoint-0 credit at -4, and a fifth finds no room.
+    for (int k = 0; k < 2 && !failed; k++) begin
+      host_send_out(port, address, 4'd0, setup_bytes, 1, accepted, 1);
+      if (!accepted)
+        fail($sformatf("port %0d SETUP with %0d packets queued not answered ACK", port, 2 + k));
+    end
+    case (port)
+      0: host0.out_transaction(PID_SETUP, address, 4'd0, 1'b0, setup_bytes, 0, answer);
+      1: host1.out_transaction(PID_SETUP, address, 4'd0, 1'b0, setup_bytes, 0, answer);
+      2: host2.out_transaction(PID_SETUP, address, 4'd0, 1'b0, setup_bytes, 0, answer);
+      default: host3.out_transaction(PID_SETUP, address, 4'd0, 1'b0, setup_bytes, 0, answer);
+    endcase
+    if (answer != host0.ANSWER_NONE && !failed)
+      fail($sformatf("port %0d SETUP with four packets queued got %s", port, host0.answer_name(answer)));
+    #(2_000);
     if (out_delivered_count[port] != delivered + 1)
       fail($sformatf("port %0d sent endpoint-0 packets to the far end without credit", port));
     far_hold[port][CLASS_EP0] = 0;
+    wait_delivered(port, "SETUP held for credit");
+    if (out_delivered_count[port] != delivered + 5)
+      fail($sformatf("port %0d delivered %0d of five SETUPs", port, out_delivered_count[port] - delivered));
     host_send_out(port, address, 4'd0, empty, 0, accepted, 40);
     if (!accepted)
       fail($sformatf("port %0d status stage not accepted once the far end freed its slot", port));
@@ -1896,6 +2263,8 @@ module istres_utr_tb;
       thru_out_rule_check();
     if (!failed)
       through_sustained();
+    if (!failed)
+      through_start_stalls();
   endtask
 
   // The workload's traffic with the neighbour sending through frames back to back: the longest
@@ -1924,6 +2293,64 @@ module istres_utr_tb;
     if (thru_in_wait_max > THRU_IN_READY_LOW_BOUND)
       fail($sformatf("thru_in_ready low for %0d core cycles with a word offered (until %0.0f ns), bound %0d",
                      thru_in_wait_max, thru_in_wait_max_ns, THRU_IN_READY_LOW_BOUND));
+  endtask
+
+  // One stall of thru_out_ready of 25 core cycles, the most that the interface allows, near the
+  // start of a through frame that crosses an idle link: from the cycle in which word 0, 1 or 5 is
+  // first offered, or 16 to 34 core cycles after the start word left the far end. Each frame
+  // (hop 1 to 15, 60 to 128 payload words) must arrive whole, and THRU_TRUNCATED stays at 0.
+  localparam int THRU_OUT_STALL_CYCLES = 25;
+
+  task automatic through_start_stalls();
+    int stall_words[3] = '{0, 1, 5};
+    int west;
+    int stalls;
+    note("through: a 25-cycle stall at the start of a frame");
+    neighbour.valid_gaps = 0;
+    neighbour.ready_gaps = 0;
+    ahb.write(REG_THRU_TRUNCATED, 0);
+    for (int k = 0; k < 3 + 19 && !failed; k++) begin
+      real start;
+      #(2_000 + $urandom_range(9000) / 1000.0);
+      west   = thru_west_count;
+      stalls = neighbour.stalls_done;
+      note(k < 3 ? $sformatf("through: stall from word %0d", stall_words[k])
+                 : $sformatf("through: stall from %0d core cycles after the start word", 16 + k - 3));
+      if (k < 3) begin
+        neighbour.stall_word   = stall_words[k];
+        neighbour.stall_cycles = THRU_OUT_STALL_CYCLES;
+      end
+      queue_west(60 + $urandom_range(68), 4'(1 + $urandom_range(14)), 0, 0);
+      if (k >= 3) begin
+        wait_through_start();
+        repeat (16 + k - 3) @(posedge core_clk);
+        #0.5;
+        neighbour.stall(THRU_OUT_STALL_CYCLES);
+      end
+      start = $realtime;
+      while (thru_west_count != west + 1 && !failed) begin
+        if ($realtime - start > 10_000.0) begin
+          fail("through frame with a 25-cycle stall never arrived on thru_out");
+          return;
+        end
+        @(posedge core_clk);
+      end
+      if (neighbour.stalls_done != stalls + 1)
+        fail("the stall never started");
+    end
+    neighbour.stall_word = -1;
+    neighbour.ready_gaps = 9;
+    wait_quiet(20_000.0);
+    expect_register(REG_THRU_TRUNCATED, 0, "THRU_TRUNCATED after single stalls of 25 cycles");
+  endtask
+
+  // the start word of the far end's through frame, just after it is put on pcs_rx
+  task automatic wait_through_start();
+    do begin
+      @(posedge link_rx_clk);
+      #0.1;
+    end while (!(pcs_rx_valid && pcs_rx_ctrl == PCS_K_LANE0 && pcs_rx_data == PCS_START
+                 && far_side.current_source == 4) && !failed);
   endtask
 
 
@@ -2099,6 +2526,12 @@ module istres_utr_tb;
       proxy_context_overflow();
     if (!failed)
       proxy_register_errors();
+    if (!failed)
+      proxy_defect_steps();
+    if (!failed)
+      proxy_set_interface_others();
+    if (!failed)
+      proxy_setup_table();
   endtask
 
   // With ENABLE low a tunnel drops every new OUT packet, so none of them takes a place in its
@@ -2153,58 +2586,89 @@ module istres_utr_tb;
 
   // A host that addresses more endpoints than the proxy has contexts. With every context in
   // use, a token that misses is refused (NAK, no answer for a SETUP) and counted in
-  // CONTEXT_OVERFLOW, and the endpoints that hold a context go on working.
+  // CONTEXT_OVERFLOW, and the endpoints that hold a context go on working. Every port fills its
+  // contexts at once, and then the ports refuse their tokens one after the other, so that the
+  // count shows each proxy's own.
   task automatic proxy_context_overflow();
-    logic [7:0]  payload[$];
     logic [31:0] base;
-    int          answer;
-    bit          accepted;
-    note("proxy: a host addresses more endpoints than there are contexts");
+    note("proxy: a host addresses more endpoints than there are contexts, on every port");
     pulse_reset("utmi", 100.0);
     while (relaxed($realtime) && !failed)
       #500;
     ahb.read(REG_CONTEXT_OVERFLOW, base);
-    for (int k = 0; k < EP_CONTEXTS / 2 && !failed; k++) begin
-      make_payload(32, payload);
-      host_send_out(2, 7'd60, 4'(1 + k), payload, 0, accepted, 40);
-      if (!accepted)
-        fail($sformatf("OUT to endpoint %0d not accepted with contexts free", 1 + k));
-    end
-    for (int k = 0; k < EP_CONTEXTS / 2 && !failed; k++) begin
-      host_in_token(2, 7'd61, 4'(1 + k), answer);
-      if (answer != host2.ANSWER_NAK)
-        fail($sformatf("IN to endpoint %0d with no data got %s", 1 + k, host2.answer_name(answer)));
-    end
+    fork
+      contexts_fill(0);
+      contexts_fill(1);
+      contexts_fill(2);
+      contexts_fill(3);
+    join
     #(200);
     expect_register(REG_CONTEXT_OVERFLOW, base, "CONTEXT_OVERFLOW with every context just taken");
+    for (int p = 0; p < 4 && !failed; p++) begin
+      contexts_refused(p);
+      #(200);
+      expect_register(REG_CONTEXT_OVERFLOW, base + 4 * (p + 1),
+                      $sformatf("CONTEXT_OVERFLOW after four refused tokens on port %0d", p));
+    end
 
-    // one token of each kind to an endpoint without a context
+    // the refused OUT packets never reach the far end
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    fork
+      contexts_held(0);
+      contexts_held(1);
+      contexts_held(2);
+      contexts_held(3);
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    expect_register(REG_CONTEXT_OVERFLOW, base + 16, "CONTEXT_OVERFLOW after traffic on the held contexts");
+  endtask
+
+  // every context of the port taken, half by OUT packets and half by IN tokens
+  task automatic contexts_fill(int port);
+    logic [7:0] payload[$];
+    int         answer;
+    bit         accepted;
+    for (int k = 0; k < EP_CONTEXTS / 2 && !failed; k++) begin
+      make_payload(32, payload);
+      host_send_out(port, 7'd60, 4'(1 + k), payload, 0, accepted, 40);
+      if (!accepted)
+        fail($sformatf("port %0d OUT to endpoint %0d not accepted with contexts free", port, 1 + k));
+    end
+    for (int k = 0; k < EP_CONTEXTS / 2 && !failed; k++) begin
+      host_in_token(port, 7'd61, 4'(1 + k), answer);
+      if (answer != host0.ANSWER_NAK)
+        fail($sformatf("port %0d IN to endpoint %0d with no data got %s", port, 1 + k, host0.answer_name(answer)));
+    end
+  endtask
+
+  // one token of each kind to an endpoint without a context
+  task automatic contexts_refused(int port);
+    logic [7:0] payload[$];
+    int         answer;
     make_payload(8, payload);
-    host_in_token(2, 7'd62, 4'd1, answer);
-    if (answer != host2.ANSWER_NAK)
-      fail($sformatf("IN with every context in use got %s", host2.answer_name(answer)));
-    host2.out_transaction(PID_OUT, 7'd62, 4'd2, 1'b0, payload, 0, answer);
-    if (answer != host2.ANSWER_NAK)
-      fail($sformatf("OUT with every context in use got %s", host2.answer_name(answer)));
-    host2.ping_transaction(7'd62, 4'd3, answer);
-    if (answer != host2.ANSWER_NAK)
-      fail($sformatf("PING with every context in use got %s", host2.answer_name(answer)));
-    host2.out_transaction(PID_SETUP, 7'd63, 4'd0, 1'b0, payload, 0, answer);
-    if (answer != host2.ANSWER_NONE)
-      fail($sformatf("SETUP with every context in use got %s", host2.answer_name(answer)));
-    #(200);
-    expect_register(REG_CONTEXT_OVERFLOW, base + 4, "CONTEXT_OVERFLOW after four refused tokens");
+    host_in_token(port, 7'd62, 4'd1, answer);
+    if (answer != host0.ANSWER_NAK)
+      fail($sformatf("port %0d IN with every context in use got %s", port, host0.answer_name(answer)));
+    host_out_once(port, PID_OUT, 7'd62, 4'd2, payload, answer);
+    if (answer != host0.ANSWER_NAK)
+      fail($sformatf("port %0d OUT with every context in use got %s", port, host0.answer_name(answer)));
+    host_ping(port, 7'd62, 4'd3, answer);
+    if (answer != host0.ANSWER_NAK)
+      fail($sformatf("port %0d PING with every context in use got %s", port, host0.answer_name(answer)));
+    host_out_once(port, PID_SETUP, 7'd63, 4'd0, payload, answer);
+    if (answer != host0.ANSWER_NONE)
+      fail($sformatf("port %0d SETUP with every context in use got %s", port, host0.answer_name(answer)));
+  endtask
 
-    // the endpoints with a context go on, and the refused OUT never reaches the far end
-    wait_quiet(3.0 * timeout_ns + 20_000.0);
+  task automatic contexts_held(int port);
+    logic [7:0] payload[$];
+    bit         accepted;
     make_payload(48, payload);
-    host_send_out(2, 7'd60, 4'd1, payload, 0, accepted, 40);
+    host_send_out(port, 7'd60, 4'd1, payload, 0, accepted, 40);
     if (!accepted)
-      fail("OUT to an endpoint that holds a context not accepted with every context in use");
-    queue_in(2, 7'd61, 4'd1, 64);
-    in_packets(2, 7'd61, 4'd1, 1);
-    wait_quiet(3.0 * timeout_ns + 20_000.0);
-    expect_register(REG_CONTEXT_OVERFLOW, base + 4, "CONTEXT_OVERFLOW after traffic on the held contexts");
+      fail($sformatf("port %0d OUT to an endpoint that holds a context not accepted with every context in use", port));
+    queue_in(port, 7'd61, 4'd1, 64);
+    in_packets(port, 7'd61, 4'd1, 1);
   endtask
 
   // OUT packets to fresh endpoints of one address, each of which must be accepted
@@ -2231,7 +2695,7 @@ module istres_utr_tb;
     int          waits[$];
     note("proxy: register accesses answered with ERROR");
     ahb.write(REG_DRR_QUANTUM, 32'h0000_0040);
-    ahb.run({REG_DRR_QUANTUM, REG_DRR_QUANTUM, 12'h00D, 12'h034, 12'hFFC, REG_DRR_QUANTUM},
+    ahb.run({REG_DRR_QUANTUM, REG_DRR_QUANTUM, 12'h00D, 12'h038, 12'hFFC, REG_DRR_QUANTUM},
             {1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 1'b0},
             {3'd0, 3'd1, 3'd2, 3'd2, 3'd2, 3'd2},
             {32'h0000_0011, 32'h0000_0022, 32'h0000_0033, 32'h0000_0044, 32'h0, 32'h0},
@@ -2251,6 +2715,787 @@ module istres_utr_tb;
   task automatic in_transaction_new_token(int port);
     int answer;
     host0.ping_transaction(7'd70, 4'd1, answer);
+  endtask
+
+  // Per-port access to the host models for the steps below
+
+  task automatic host_take_damaged(int port, logic [6:0] address, logic [3:0] endpoint, output bit got);
+    logic [7:0] payload[$];
+    case (port)
+      0: host0.receive_in(address, endpoint, 400, got, payload, 1, 1);
+      1: host1.receive_in(address, endpoint, 400, got, payload, 1, 1);
+      2: host2.receive_in(address, endpoint, 400, got, payload, 1, 1);
+      default: host3.receive_in(address, endpoint, 400, got, payload, 1, 1);
+    endcase
+    if (!got && !failed)
+      fail($sformatf("port %0d IN data for address %0d endpoint %0d never arrived", port, address, endpoint));
+  endtask
+
+  // one DATA0 packet after the token, or one PING, with the proxy's answer
+  task automatic host_out_once(int port, logic [7:0] pid, logic [6:0] address, logic [3:0] endpoint,
+                               logic [7:0] payload[$], output int answer);
+    case (port)
+      0: host0.out_transaction(pid, address, endpoint, 1'b0, payload, 0, answer);
+      1: host1.out_transaction(pid, address, endpoint, 1'b0, payload, 0, answer);
+      2: host2.out_transaction(pid, address, endpoint, 1'b0, payload, 0, answer);
+      default: host3.out_transaction(pid, address, endpoint, 1'b0, payload, 0, answer);
+    endcase
+  endtask
+
+  task automatic host_ping(int port, logic [6:0] address, logic [3:0] endpoint, output int answer);
+    case (port)
+      0: host0.ping_transaction(address, endpoint, answer);
+      1: host1.ping_transaction(address, endpoint, answer);
+      2: host2.ping_transaction(address, endpoint, answer);
+      default: host3.ping_transaction(address, endpoint, answer);
+    endcase
+  endtask
+
+  task automatic host_link(int port, string action, real argument, output string error);
+    case (port)
+      0: case (action)
+           "reset":    host0.bus_reset(argument, error);
+           "reset_hs": host0.bus_reset_from_high_speed(argument, error);
+           "suspend":  host0.expect_suspend(error);
+           default:    host0.resume(argument, error);
+         endcase
+      1: case (action)
+           "reset":    host1.bus_reset(argument, error);
+           "reset_hs": host1.bus_reset_from_high_speed(argument, error);
+           "suspend":  host1.expect_suspend(error);
+           default:    host1.resume(argument, error);
+         endcase
+      2: case (action)
+           "reset":    host2.bus_reset(argument, error);
+           "reset_hs": host2.bus_reset_from_high_speed(argument, error);
+           "suspend":  host2.expect_suspend(error);
+           default:    host2.resume(argument, error);
+         endcase
+      default: case (action)
+           "reset":    host3.bus_reset(argument, error);
+           "reset_hs": host3.bus_reset_from_high_speed(argument, error);
+           "suspend":  host3.expect_suspend(error);
+           default:    host3.resume(argument, error);
+         endcase
+    endcase
+    if (error != "" && !failed)
+      fail($sformatf("port %0d %s: %s", port, action, error));
+  endtask
+
+  function automatic void host_min_gap(int port, int cycles);
+    case (port)
+      0: host0.min_gap = cycles;
+      1: host1.min_gap = cycles;
+      2: host2.min_gap = cycles;
+      default: host3.min_gap = cycles;
+    endcase
+  endfunction
+
+  function automatic string host_controls(int port, output bit full_speed, output bit high_speed);
+    case (port)
+      0: begin full_speed = host0.full_speed(); high_speed = host0.high_speed(); return host0.controls(); end
+      1: begin full_speed = host1.full_speed(); high_speed = host1.high_speed(); return host1.controls(); end
+      2: begin full_speed = host2.full_speed(); high_speed = host2.high_speed(); return host2.controls(); end
+      default: begin full_speed = host3.full_speed(); high_speed = host3.high_speed(); return host3.controls(); end
+    endcase
+  endfunction
+
+  // end of the host's last packet on the port
+  function automatic real host_idle_since(int port);
+    case (port)
+      0: return host0.packet_end_ns;
+      1: return host1.packet_end_ns;
+      2: return host2.packet_end_ns;
+      default: return host3.packet_end_ns;
+    endcase
+  endfunction
+
+  // until every packet that the proxy accepted has reached the far end
+  task automatic wait_delivered(int port, string what);
+    real start;
+    start = $realtime;
+    while (out_required(port) != 0 && !failed) begin
+      if ($realtime - start > 3.0 * timeout_ns + 20_000.0) begin
+        fail($sformatf("port %0d %s never reached the far end", port, what));
+        return;
+      end
+      #100;
+    end
+  endtask
+
+  // SETUP, its acknowledgment, and the far device's zero-length status packet
+  task automatic control_no_data(int port, logic [6:0] address, logic [3:0] endpoint, logic [7:0] request[$]);
+    bit accepted;
+    host_send_out(port, address, endpoint, request, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d SETUP to address %0d not accepted", port, address));
+    wait_delivered(port, "SETUP");
+    queue_in(port, address, endpoint, 0);
+    in_packets(port, address, endpoint, 1, 400);
+    // the proxy applies the request with the SETUP's acknowledgment, which has reached it
+    // once the status packet has
+    #(NOTICE_BOUND_NS + 1_000.0);
+  endtask
+
+  task automatic bulk_out(int port, logic [6:0] address, logic [3:0] endpoint);
+    logic [7:0] payload[$];
+    bit         accepted;
+    int         delivered;
+    delivered = out_delivered_count[port];
+    make_payload(24 + $urandom_range(40), payload);
+    host_send_out(port, address, endpoint, payload, 0, accepted, 40);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d OUT to address %0d endpoint %0d not taken as new data", port, address, endpoint));
+    wait_port_quiet(port, 3.0 * timeout_ns + 20_000.0);
+    if (out_delivered_count[port] != delivered + 1 && !failed)
+      fail($sformatf("port %0d OUT to address %0d endpoint %0d not delivered", port, address, endpoint));
+  endtask
+
+  task automatic bulk_in(int port, logic [6:0] address, logic [3:0] endpoint);
+    queue_in(port, address, endpoint, 16 + $urandom_range(48));
+    in_packets(port, address, endpoint, 1);
+  endtask
+
+  // Standard requests reinitialize toggles: after each one the host sends DATA0 on the OUT
+  // endpoint and expects DATA0 on the IN endpoint, and the data must be delivered.
+  task automatic proxy_clear_halt(int port);
+    logic [6:0] address;
+    address = 7'd111;
+    note($sformatf("proxy: ClearFeature(ENDPOINT_HALT) on port %0d", port));
+    bulk_out(port, address, 4'd1);
+    bulk_in(port, address, 4'd2);
+    control_no_data(port, address, 4'd0, '{8'h02, 8'h01, 8'h00, 8'h00, 8'h01, 8'h00, 8'h00, 8'h00});
+    bulk_out(port, address, 4'd1);
+    control_no_data(port, address, 4'd0, '{8'h02, 8'h01, 8'h00, 8'h00, 8'h82, 8'h00, 8'h00, 8'h00});
+    bulk_in(port, address, 4'd2);
+  endtask
+
+  task automatic proxy_set_configuration(int port);
+    logic [6:0] address;
+    address = 7'd112;
+    note($sformatf("proxy: SetConfiguration on port %0d", port));
+    bulk_out(port, address, 4'd1);
+    bulk_in(port, address, 4'd2);
+    control_no_data(port, address, 4'd0, '{8'h00, 8'h09, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    bulk_out(port, address, 4'd1);
+    bulk_in(port, address, 4'd2);
+  endtask
+
+  // Interface 0 holds OUT 1 and IN 2, interface 1 OUT 3 and IN 4, all four at DATA1. After
+  // SetInterface on interface 0 the host starts 1 and 2 at DATA0 and goes on with DATA1 on 3 and
+  // 4. The proxy cannot tell the interfaces apart, so it must take the next packet on each OUT
+  // endpoint whatever its toggle and send the toggle of the far device on each IN endpoint.
+  task automatic proxy_set_interface(int port);
+    logic [6:0] address;
+    address = 7'd113;
+    note($sformatf("proxy: SetInterface on port %0d", port));
+    far[port].interface_endpoints[int'(address) * 256] = 32'h0000_0006;
+    far[port].interface_endpoints[int'(address) * 256 + 1] = 32'h0000_0018;
+    bulk_out(port, address, 4'd1);
+    bulk_in(port, address, 4'd2);
+    bulk_out(port, address, 4'd3);
+    bulk_in(port, address, 4'd4);
+    control_no_data(port, address, 4'd0, '{8'h01, 8'h0B, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    for (int k = 0; k < 2 && !failed; k++) begin
+      bulk_out(port, address, 4'd1);
+      bulk_out(port, address, 4'd3);
+      bulk_in(port, address, 4'd2);
+      bulk_in(port, address, 4'd4);
+    end
+  endtask
+
+  // The host takes IN data A but its ACK reaches the proxy damaged, and then the far end
+  // restarts the tunnel. New data B sent after the restart must reach the host, after the
+  // repeat of A that the host drops.
+  task automatic proxy_damaged_ack_restart(int port);
+    logic [6:0] address;
+    bit         got;
+    real        start;
+    address = 7'd114;
+    note($sformatf("proxy: damaged host ACK, then a RESYNC from the far end on port %0d", port));
+    queue_in(port, address, 4'd1, 48);
+    host_take_damaged(port, address, 4'd1, got);
+    if (failed) return;
+    #(2_000);
+    far[port].start_resync($realtime);
+    tunnel_flushed(port, $realtime);
+    wait_far_up(3.0 * timeout_ns + 20_000.0);
+    queue_in(port, address, 4'd1, 60);
+    start = $realtime;
+    while ((far[port].in_backlog() != 0) && !failed) begin
+      if ($realtime - start > 3.0 * timeout_ns + 20_000.0) begin
+        fail($sformatf("tunnel %0d did not take IN data after the restart", port));
+        return;
+      end
+      #200;
+    end
+    in_packets(port, address, 4'd1, 1, 400);
+  endtask
+
+  // A first control transfer on endpoint 3: the data stage and the status packet of a
+  // no-data transfer both start with DATA1.
+  task automatic proxy_control_endpoint3(int port);
+    logic [7:0] empty[$];
+    bit         accepted;
+    note($sformatf("proxy: control transfers on endpoint 3 on port %0d", port));
+    host_send_out(port, 7'd115, 4'd3, '{8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h12, 8'h00}, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d SETUP to endpoint 3 not accepted", port));
+    wait_delivered(port, "SETUP to endpoint 3");
+    queue_in(port, 7'd115, 4'd3, 18);
+    in_packets(port, 7'd115, 4'd3, 1, 400);
+    host_send_out(port, 7'd115, 4'd3, empty, 0, accepted, 40);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d status stage on endpoint 3 not accepted", port));
+    control_no_data(port, 7'd116, 4'd3, '{8'h40, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+  endtask
+
+  // The far device builds its answer to a first SETUP before the second SETUP reaches the far
+  // end, so the frame's H3 shows an acknowledgment count short of the second SETUP, while its H1
+  // acknowledges it. The answer must never reach the host, which gets the answer to the second.
+  task automatic proxy_stale_answer(int port);
+    logic [6:0] address;
+    logic [7:0] empty[$];
+    link_frame  stale;
+    bit         accepted;
+    int         answer;
+    int         built;
+    address = 7'd117;
+    note($sformatf("proxy: stale answer to an abandoned SETUP on port %0d", port));
+    host_send_out(port, address, 4'd0, '{8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h40, 8'h00}, 1, accepted, 20);
+    wait_delivered(port, "first SETUP");
+    for (int k = 0; k < 3 && !failed; k++) begin
+      host_in_token(port, address, 4'd0, answer);
+      if (answer != host0.ANSWER_NAK)
+        fail($sformatf("port %0d IN before the answer got %s", port, host0.answer_name(answer)));
+    end
+    built = int'(far[port].rx_expected);
+    host_send_out(port, address, 4'd0, '{8'h80, 8'h06, 8'h00, 8'h02, 8'h00, 8'h00, 8'h40, 8'h00}, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d second SETUP not accepted", port));
+    wait_delivered(port, "second SETUP");
+    stale = in_frame(port, address, 4'd0, 64);
+    stale.built_ack = built;
+    far[port].queue_in_toggle(stale, 1'b1);
+    queue_in(port, address, 4'd0, 64);
+    in_packets(port, address, 4'd0, 1, 400);
+    host_send_out(port, address, 4'd0, empty, 0, accepted, 40);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d status stage after the stale answer not accepted", port));
+  endtask
+
+  // until the proxy surely holds a far-end credit of the class
+  task automatic wait_credit(int port, int cls);
+    real start;
+    start = $realtime;
+    while (credit_sure(port, cls, $realtime) <= 0 && !failed)
+      if ($realtime - start > 3.0 * timeout_ns + 20_000.0) begin
+        fail($sformatf("port %0d holds no far-end credit of class %0d", port, cls));
+        return;
+      end
+      else
+        #200;
+  endtask
+
+  // The answer to a first SETUP leaves the far end before the second SETUP reaches it, because
+  // our first frame with that SETUP is lost, so the answer acknowledges only the first SETUP. It
+  // must be dropped and its credit granted back, and after our replay of the second SETUP the
+  // host gets the answer to that one. When replayed is set, the answer itself is lost once instead
+  // and the far end replays it after it has taken the second SETUP, so the replay acknowledges the
+  // second SETUP and only its H3 shows that it is stale.
+  task automatic proxy_stale_answer_lost(int port, logic [6:0] address, bit replayed);
+    logic [7:0] empty[$];
+    link_frame  stale;
+    bit         accepted;
+    int         answer;
+    int         replays;
+    int         taken;
+    bit         got;
+    real        far_timeout;
+    real        start;
+    if (replayed)
+      note($sformatf("proxy: stale answer to an abandoned SETUP, lost once and replayed, on port %0d", port));
+    else
+      note($sformatf("proxy: stale answer to an abandoned SETUP, second SETUP lost once, on port %0d", port));
+    host_send_out(port, address, 4'd0, '{8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h40, 8'h00}, 1, accepted, 20);
+    wait_delivered(port, "first SETUP");
+    for (int k = 0; k < 3 && !failed; k++) begin
+      host_in_token(port, address, 4'd0, answer);
+      if (answer != host0.ANSWER_NAK)
+        fail($sformatf("port %0d IN before the answer got %s", port, host0.answer_name(answer)));
+    end
+    if (failed) return;
+
+    // The far zone's own replay timeout is made long enough for the second SETUP to arrive first.
+    far_timeout = far[port].timeout_ns;
+    if (replayed) begin
+      far[port].timeout_ns = 40_000.0;
+      far_side.drop_theirs_type[port] = FRAME_DATA;
+      far_side.drop_theirs[port]      = 1;
+      stale = in_frame(port, address, 4'd0, 64);
+      far[port].queue_in_toggle(stale, 1'b1);
+      start = $realtime;
+      while (far_side.drop_theirs[port] != 0 && !failed && $realtime - start < 20_000.0)
+        #100;
+      if (far_side.drop_theirs[port] != 0)
+        fail($sformatf("far tunnel %0d never sent the answer to the first SETUP", port));
+      far_side.drop_theirs_type[port] = 0;
+      replays = far[port].replays_sent;
+    end
+    else begin
+      far_side.drop_ours_type[port] = FRAME_DATA;
+      far_side.drop_ours[port]      = 1;
+    end
+    host_send_out(port, address, 4'd0, '{8'h80, 8'h06, 8'h00, 8'h02, 8'h00, 8'h00, 8'h40, 8'h00}, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d second SETUP not accepted", port));
+    if (!replayed) begin
+      start = $realtime;
+      while (far_side.drop_ours[port] != 0 && !failed && $realtime - start < 20_000.0)
+        #100;
+      if (far_side.drop_ours[port] != 0)
+        fail($sformatf("tunnel %0d sent no frame with the second SETUP", port));
+      far_side.drop_ours_type[port] = 0;
+      #(SETUP_NUMBERED_NS);
+      stale = in_frame(port, address, 4'd0, 64);
+      taken = far[port].data_accepted;
+      far[port].queue_in_toggle(stale, 1'b1);
+      start = $realtime;
+      while (far[port].todo[CLASS_EP0].size() != 0 && !failed && $realtime - start < 20_000.0)
+        #100;
+      if (far[port].todo[CLASS_EP0].size() != 0 || far[port].data_accepted != taken)
+        fail($sformatf("far tunnel %0d did not send the answer before our replay of the second SETUP", port));
+    end
+    else begin
+      wait_delivered(port, "second SETUP");
+      if (far[port].replays_sent != replays && !failed)
+        fail($sformatf("far tunnel %0d replayed before the second SETUP arrived", port));
+    end
+    if (failed) return;
+
+    // Our tunnel takes the stale answer on the link and grants its slot again at once. The host
+    // polls meanwhile and must get NAK.
+    far_gone(port, "the stale answer");
+    host_receive_in(port, address, 4'd0, 20, got);
+    if (got && !failed)
+      fail($sformatf("port %0d IN data before the answer to the second SETUP was sent", port));
+    wait_far_credit(port, CLASS_EP0);
+    far[port].timeout_ns = far_timeout;
+    wait_delivered(port, "second SETUP");
+    queue_in(port, address, 4'd0, 64);
+    in_packets(port, address, 4'd0, 1, 400);
+    host_send_out(port, address, 4'd0, empty, 0, accepted, 40);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d status stage after the stale answer not accepted", port));
+  endtask
+
+  // until the far end has sent every IN frame that it holds and our tunnel has acknowledged it
+  task automatic far_gone(int port, string what);
+    real start;
+    start = $realtime;
+    while (far[port].in_backlog() != 0 && !failed)
+      if ($realtime - start > 3.0 * timeout_ns + 60_000.0) begin
+        fail($sformatf("tunnel %0d never acknowledged %s", port, what));
+        return;
+      end
+      else
+        #200;
+  endtask
+
+  // until the far end holds a credit of the class from our tunnel
+  task automatic wait_far_credit(int port, int cls);
+    real start;
+    start = $realtime;
+    while (distance(far[port].peer_credit[cls], 8'(far[port].used[cls])) <= 0 && !failed)
+      if ($realtime - start > 10_000.0) begin
+        fail($sformatf("tunnel %0d granted no credit of class %0d within 10 us of the stale answer", port, cls));
+        return;
+      end
+      else
+        #200;
+  endtask
+
+  // Device A's data is taken with a damaged ACK, and the status stage's OUT must free slot 0,
+  // so that a control read to device B completes.
+  task automatic proxy_status_frees_slot(int port);
+    logic [7:0] setup_bytes[$];
+    logic [7:0] empty[$];
+    bit         accepted;
+    bit         got;
+    note($sformatf("proxy: status stage after a damaged ACK, then another device on port %0d", port));
+    setup_bytes = '{8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h12, 8'h00};
+    host_send_out(port, 7'd118, 4'd0, setup_bytes, 1, accepted, 20);
+    wait_delivered(port, "SETUP to device A");
+    queue_in(port, 7'd118, 4'd0, 18);
+    host_take_damaged(port, 7'd118, 4'd0, got);
+    host_send_out(port, 7'd118, 4'd0, empty, 0, accepted, 40);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d status stage to device A not accepted", port));
+    // The far device takes the status packet, and B's SETUP waits for the credit that it grants,
+    // so that only slot 0 can hold B's answer back.
+    wait_delivered(port, "status stage to device A");
+    wait_credit(port, CLASS_EP0);
+    host_send_out(port, 7'd119, 4'd0, setup_bytes, 1, accepted, 20);
+    wait_delivered(port, "SETUP to device B");
+    queue_in(port, 7'd119, 4'd0, 18);
+    in_packets(port, 7'd119, 4'd0, 1, 400);
+    host_send_out(port, 7'd119, 4'd0, empty, 0, accepted, 40);
+  endtask
+
+  // a utmi_rst_n first, since the steps before have used up the contexts of port 2
+  task automatic proxy_defect_steps();
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    pulse_reset("utmi", 100.0);
+    while (relaxed($realtime) && !failed)
+      #500;
+    fork
+      begin
+        proxy_clear_halt(0);
+        if (!failed) proxy_status_frees_slot(0);
+      end
+      begin
+        proxy_set_configuration(1);
+        if (!failed) proxy_control_endpoint3(1);
+      end
+      begin
+        proxy_set_interface(2);
+        if (!failed) proxy_stale_answer(2);
+      end
+      begin
+        proxy_damaged_ack_restart(3);
+        if (!failed) proxy_stale_answer_lost(3, 7'd120, 0);
+        if (!failed) proxy_stale_answer_lost(3, 7'd120, 1);
+      end
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+  endtask
+
+  // Each proxy decodes the requests of its own port, so SetInterface runs on the three ports
+  // that did not have it above.
+  task automatic proxy_set_interface_others();
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    pulse_reset("utmi", 100.0);
+    while (relaxed($realtime) && !failed)
+      #500;
+    fork
+      proxy_set_interface(0);
+      proxy_set_interface(1);
+      proxy_set_interface(3);
+    join
+  endtask
+
+  // The stale test keeps the latest SETUP of four devices per tunnel, and a SETUP to a fifth
+  // device takes the entry of the oldest. Devices 121 to 124 get a SETUP each and 122 a second
+  // one, so 121 and 123 are the oldest when 125 and 126 come. Four rounds of four new devices
+  // then each replace the whole table in age order. After each round, the answers that the
+  // devices of the table built before their latest SETUP must all be dropped. Every round starts
+  // with a utmi_rst_n to free the contexts (eight hold four devices), which leaves the tables
+  // alone.
+  task automatic proxy_setup_table();
+    logic [6:0] devices[$];
+    note("proxy: stale answers after SETUPs to more devices than the table holds, on every port");
+    setup_table_round('{7'd121, 7'd122, 7'd123, 7'd124, 7'd122}, '{7'd121, 7'd123, 7'd124, 7'd122}, 0);
+    setup_table_round('{7'd125, 7'd126}, '{7'd124, 7'd122, 7'd125, 7'd126}, 0);
+    for (int round = 0; round < 4 && !failed; round++) begin
+      devices.delete();
+      for (int k = 0; k < 4; k++)
+        devices.push_back(7'(101 + 4 * (round % 2) + k));
+      setup_table_round(devices, devices, round == 3);
+    end
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+  endtask
+
+  // one round on every port at once
+  task automatic setup_table_round(logic [6:0] setups[$], logic [6:0] kept[$], bit answered);
+    if (failed) return;
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    pulse_reset("utmi", 100.0);
+    while (relaxed($realtime) && !failed)
+      #500;
+    fork
+      setup_table_port(0, setups, kept, answered);
+      setup_table_port(1, setups, kept, answered);
+      setup_table_port(2, setups, kept, answered);
+      setup_table_port(3, setups, kept, answered);
+    join
+  endtask
+
+  // the far end's acknowledgment count just before each device's latest SETUP
+  int setup_built[int];
+
+  task automatic setup_only(int port, logic [6:0] address);
+    bit accepted;
+    setup_built[port * 128 + int'(address)] = int'(far[port].rx_expected);
+    host_send_out(port, address, 4'd0, '{8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h12, 8'h00}, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d SETUP to device %0d not accepted", port, address));
+    wait_delivered(port, $sformatf("SETUP to device %0d", address));
+  endtask
+
+  // With answered set, the devices then answer their SETUPs and take the status stage.
+  task automatic setup_table_port(int port, logic [6:0] setups[$], logic [6:0] kept[$], bit answered);
+    logic [7:0] empty[$];
+    link_frame  stale;
+    bit         accepted;
+    int         answer;
+    foreach (setups[i])
+      setup_only(port, setups[i]);
+
+    // in the order the far device built them, oldest first
+    foreach (kept[i]) begin
+      if (failed) return;
+      stale = in_frame(port, kept[i], 4'd0, 40);
+      stale.built_ack = setup_built[port * 128 + int'(kept[i])];
+      far[port].queue_in_toggle(stale, 1'b1);
+      far_gone(port, $sformatf("the stale answer of device %0d", kept[i]));
+      wait_far_credit(port, CLASS_EP0);
+      host_in_token(port, kept[i], 4'd0, answer);
+      if (answer != host0.ANSWER_NAK && !failed)
+        fail($sformatf("port %0d IN to device %0d after its stale answer got %s", port, kept[i],
+                       host0.answer_name(answer)));
+    end
+
+    if (answered)
+      foreach (kept[i]) begin
+        if (failed) return;
+        queue_in(port, kept[i], 4'd0, 18);
+        in_packets(port, kept[i], 4'd0, 1, 400);
+        host_send_out(port, kept[i], 4'd0, empty, 0, accepted, 40);
+        if (!accepted && !failed)
+          fail($sformatf("port %0d status stage to device %0d not accepted", port, kept[i]));
+      end
+  endtask
+
+  // Back-to-back control reads while the far device takes 10 to 30 us for each endpoint-0
+  // packet. The status stage's OUT uses the endpoint-0 credit, and the next SETUP, three cycles
+  // after its handshake, must still be answered ACK at the first try.
+  task automatic credits_slow_control(int port);
+    logic [7:0] setup_bytes[$];
+    logic [7:0] empty[$];
+    logic [6:0] address;
+    bit         accepted;
+    // the device of the step before, whose endpoint-0 contexts exist
+    address = 7'(56 + port);
+    setup_bytes = '{8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h12, 8'h00};
+    far[port].take_time(CLASS_EP0, 10_000.0, 30_000.0);
+    host_min_gap(port, 3);
+    for (int k = 0; k < 4 && !failed; k++) begin
+      host_send_out(port, address, 4'd0, setup_bytes, 1, accepted, 1);
+      if (!accepted) begin
+        fail($sformatf("port %0d SETUP of control read %0d not answered ACK", port, k + 1));
+        break;
+      end
+      wait_delivered(port, "SETUP");
+      #(10_000 + $urandom_range(20_000));
+      queue_in(port, address, 4'd0, 18);
+      in_packets(port, address, 4'd0, 1, 2000);
+      host_send_out(port, address, 4'd0, empty, 0, accepted, 400);
+    end
+    host_min_gap(port, 8);
+    wait_delivered(port, "status stage");
+    far[port].take_time(CLASS_EP0, 0.0, 0.0);
+  endtask
+
+  // host timing of the link-state steps
+  localparam real HOST_CHIRP_NS = 40_000.0;
+  localparam real RESUME_K_NS   = 50_000.0;
+
+  // A port that idles into suspend and resumes at once is back in high speed this long after its
+  // last packet: 180,600 cycles of idle, the 125 us revert and the resume K.
+  localparam real RESUMED_NS = 180_600.0 * 16.666 + 125_000.0 + RESUME_K_NS;
+
+  // Slots that the host will not read, filled while the port idles into suspend. With control
+  // set the host abandons a control read to device A once its answer is in slot 0 and then reads
+  // device B. Otherwise it leaves three bulk IN endpoints in slots 1 to 3 and then reads a fourth.
+  // The old data arrives late enough in the idle time that it is still fresh when the port has
+  // resumed, so the first reads must leave it. Each read must complete once the old slots have
+  // aged, no sooner than their ticks after the old data was sent and no later than one tick more.
+  task automatic idle_slot_ageing(int port, bit control);
+    logic [7:0] setup_bytes[$];
+    logic [7:0] empty[$];
+    logic [6:0] address;
+    logic [3:0] endpoint;
+    bit         accepted;
+    real        first_sent;
+    real        last_sent;
+    real        start;
+    real        age;
+    real        fill_delay;
+    address = control ? 7'd6 : 7'd8;
+    setup_bytes = '{8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h12, 8'h00};
+    if (control) begin
+      host_send_out(port, address, 4'd0, setup_bytes, 1, accepted, 20);
+      wait_delivered(port, "SETUP to device A");
+    end
+    fork
+      begin
+        string error;
+        host_link(port, "suspend", 0.0, error);
+        if (!failed) host_link(port, "resume", RESUME_K_NS, error);
+      end
+      // sent so that it can be stale 50 us after the port is back at the earliest
+      begin
+        fill_delay = host_idle_since(port) + RESUMED_NS + 50_000.0 - slot_age_ns(control ? 0 : 1) - $realtime;
+        if (fill_delay > 0.0)
+          #(fill_delay);
+        if (control)
+          queue_in(port, address, 4'd0, 18);
+        else
+          for (int e = 1; e <= 3; e++)
+            queue_in(port, address, 4'(e), 32);
+        start = $realtime;
+        while (far[port].in_backlog() != 0 && !failed && $realtime - start < 30_000.0)
+          #200;
+        if (far[port].in_backlog() != 0)
+          fail($sformatf("tunnel %0d did not take the IN data that the host leaves", port));
+      end
+    join
+    if (failed) return;
+    first_sent = $realtime;
+    last_sent  = 0.0;
+    for (int e = 0; e <= 3; e++) begin
+      int key;
+      key = endpoint_key(port, address, 4'(e));
+      if (in_expected.exists(key))
+        foreach (in_expected[key][i]) begin
+          if (in_expected[key][i].sent_ns < first_sent) first_sent = in_expected[key][i].sent_ns;
+          if (in_expected[key][i].sent_ns > last_sent) last_sent = in_expected[key][i].sent_ns;
+        end
+    end
+    if (control) begin
+      in_aged(port, address, 4'd0);
+      host_send_out(port, 7'd7, 4'd0, setup_bytes, 1, accepted, 20);
+      wait_delivered(port, "SETUP to device B");
+      address  = 7'd7;
+      endpoint = 4'd0;
+    end
+    else begin
+      for (int e = 1; e <= 3; e++)
+        in_aged(port, address, 4'(e));
+      endpoint = 4'd4;
+    end
+    queue_in(port, address, endpoint, 18);
+    in_packets(port, address, endpoint, 1, 12000);
+    if (failed) return;
+    age = $realtime - first_sent;
+    note($sformatf("port %0d: new data in %0.1f us after the first unread data was sent, %0.1f us after the last",
+                   port, age / 1000.0, ($realtime - last_sent) / 1000.0));
+    if (age < slot_age_ns(control ? 0 : 1))
+      fail($sformatf("port %0d freed an unread slot %0.1f us after its data was sent, at least %0.1f us", port,
+                     age / 1000.0, slot_age_ns(control ? 0 : 1) / 1000.0));
+    if ($realtime - last_sent > slot_age_ns(control ? 0 : 1) + SLOT_AGE_TICK_NS + 50_000.0)
+      fail($sformatf("port %0d new data only %0.1f us after the unread data was sent, at most %0.1f us", port,
+                     ($realtime - last_sent) / 1000.0, (slot_age_ns(control ? 0 : 1) + SLOT_AGE_TICK_NS) / 1000.0));
+    if (control)
+      host_send_out(port, address, 4'd0, empty, 0, accepted, 40);
+  endtask
+
+  // Link states on all four ports: attached at full speed after utmi_rst_n, a bus reset with the
+  // high-speed handshake that also restarts the contexts and the far devices, and then one idle
+  // time on every port at once. Ports 0 and 2 go into suspend and back by resume while their old
+  // slots age, and ports 1 and 3 take a bus reset from high speed.
+  task automatic idle_link_states();
+    int  resets_before[4];
+    bit  full_speed;
+    bit  high_speed;
+    string state;
+    watchdog_ns = $realtime + 12_000_000.0;
+    note("idle: attach, bus reset with the high-speed handshake, suspend, resume");
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    for (int p = 0; p < 4 && !failed; p++) begin
+      state = host_controls(p, full_speed, high_speed);
+      if (!full_speed || utmi_line_state[p] != 2'b01)
+        fail($sformatf("port %0d not attached at full speed after utmi_rst_n: %s, line state %b", p, state,
+                       utmi_line_state[p]));
+    end
+    if (failed) return;
+
+    // Slots 1 to 3 age after one tick here. SLOT_AGE may change only with the tunnels disabled.
+    begin
+      int resyncs_before;
+      resyncs_before = resyncs_min();
+      ahb.write(REG_CTRL, 32'h0000_0000);
+      ahb.write(REG_SLOT_AGE, 32'h0000_0001);
+      slot_age_ticks = 1;
+      #(2_000);
+      relaxed_until_ns = $realtime + 3.0 * timeout_ns + 30_000.0;
+      ahb.write(REG_CTRL, 32'h0000_0001);
+      our_tunnels_restart($realtime);
+      for (int t = 0; t < 4; t++) begin
+        far[t].start_resync($realtime);
+        far[t].expect_resync = 1;
+      end
+      wait_tunnels_up(resyncs_before);
+      while (relaxed($realtime) && !failed)
+        #500;
+    end
+
+    // contexts before the reset: both toggles moved, a slot left full
+    fork
+      begin bulk_out(0, 7'd5, 4'd1); bulk_in(0, 7'd5, 4'd2); queue_in(0, 7'd5, 4'd3, 40); end
+      begin bulk_out(1, 7'd5, 4'd1); bulk_in(1, 7'd5, 4'd2); queue_in(1, 7'd5, 4'd3, 40); end
+      begin bulk_out(2, 7'd5, 4'd1); bulk_in(2, 7'd5, 4'd2); queue_in(2, 7'd5, 4'd3, 40); end
+      begin bulk_out(3, 7'd5, 4'd1); bulk_in(3, 7'd5, 4'd2); queue_in(3, 7'd5, 4'd3, 40); end
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    if (failed) return;
+
+    note("idle: bus reset on every port");
+    for (int p = 0; p < 4; p++)
+      resets_before[p] = far[p].bus_resets_taken;
+    fork
+      link_reset_port(0, "reset", resets_before[0]);
+      link_reset_port(1, "reset", resets_before[1]);
+      link_reset_port(2, "reset", resets_before[2]);
+      link_reset_port(3, "reset", resets_before[3]);
+    join
+    if (failed) return;
+
+    // Each port gets one SOF 20 us later, so that its revert is timed from a packet well after
+    // it entered high speed.
+    note("idle: suspend, resume and slot ageing on ports 0 and 2, bus reset from high speed on ports 1 and 3");
+    #(20_000);
+    fork
+      host_sof(0);
+      host_sof(1);
+      host_sof(2);
+      host_sof(3);
+    join
+    fork
+      idle_slot_ageing(0, 0);
+      link_reset_port(1, "reset_hs", far[1].bus_resets_taken);
+      idle_slot_ageing(2, 1);
+      link_reset_port(3, "reset_hs", far[3].bus_resets_taken);
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+  endtask
+
+  // A bus reset on one port restarts its tunnel with a RESYNC that carries the bus-reset flag,
+  // once, and afterwards the contexts start again (OUT at DATA0 taken as new, IN data at DATA0,
+  // the old slot empty).
+  task automatic link_reset_port(int port, string action, int resets_before);
+    string error;
+    int    answer;
+    real   start;
+    host_link(port, action, HOST_CHIRP_NS, error);
+    if (failed) return;
+    start = $realtime;
+    while ((far[port].bus_reset_due || far[port].hold || !far[port].up) && !failed
+           && $realtime - start < 3.0 * timeout_ns + 20_000.0)
+      #200;
+    if (far[port].bus_resets_taken != resets_before + 1 || far[port].bus_reset_due) begin
+      string after;
+      after = "our tunnel is back";
+      if (far[port].bus_reset_due)
+        after = "no frame from our tunnel after it";
+      fail($sformatf("far tunnel %0d saw %0d restarts for a bus reset, and %s", port,
+                     far[port].bus_resets_taken - resets_before, after));
+    end
+    host_in_token(port, 7'd5, 4'd3, answer);
+    if (answer != host0.ANSWER_NAK && !failed)
+      fail($sformatf("port %0d IN to a slot filled before the bus reset got %s", port, host0.answer_name(answer)));
+    bulk_out(port, 7'd5, 4'd1);
+    bulk_in(port, 7'd5, 4'd2);
   endtask
 
   // The counterexamples of the protocol models, each as a scenario.
@@ -2355,12 +3600,13 @@ module istres_utr_tb;
     end
   endtask
 
-  // M8: the far end's CONTROL frames with new credits are lost, and our starved tunnel probes
+  // M8: the far end's CONTROL frames with new credits are lost, and our starved tunnel probes.
+  // Two endpoints keep port 3 within its contexts, since the SETUP of M5 took an IN context too.
   task automatic case_m8();
     real start;
     note("protocol M8: lost credit in a one-way OUT stream");
     far_consume_enable[3] = 0;
-    out_packets(3, 7'd104, 3, 16, 3);
+    out_packets(3, 7'd104, 3, 16, 2);
     wait_quiet(3.0 * timeout_ns + 20_000.0);
     begin
       int probes;
@@ -2370,7 +3616,7 @@ module istres_utr_tb;
       far_consume_enable[3] = 1;
       #(3_000);
       fork
-        out_packets(3, 7'd104, 3, 16, 3);
+        out_packets(3, 7'd104, 3, 16, 2);
         begin
           start = $realtime;
           while (far[3].probes_received == probes && !failed && $realtime - start < 3.0 * timeout_ns + 10_000.0)
@@ -2975,12 +4221,14 @@ module istres_utr_tb;
     #(timeout_ns);
   endtask
 
-  function automatic void host_line_state(int port, logic [1:0] state);
+  // The host drives K on an idle port, or lets the bus go back to idle. A long SE0 would be a
+  // bus reset on a port attached at full speed.
+  function automatic void host_line_state(int port, bit drive_k);
     case (port)
-      0: host0.idle_line_state = state;
-      1: host1.idle_line_state = state;
-      2: host2.idle_line_state = state;
-      default: host3.idle_line_state = state;
+      0: if (drive_k) host0.drive_line(host0.LINE_K); else host0.release_line();
+      1: if (drive_k) host1.drive_line(host1.LINE_K); else host1.release_line();
+      2: if (drive_k) host2.drive_line(host2.LINE_K); else host2.release_line();
+      default: if (drive_k) host3.drive_line(host3.LINE_K); else host3.release_line();
     endcase
   endfunction
 
@@ -3091,14 +4339,14 @@ module istres_utr_tb;
       gate_end();
     end
 
-    gate_begin(GATE_LINE_STATE, port, $sformatf("line state J on port %0d", port));
-    host_line_state(port, 2'b01);
+    gate_begin(GATE_LINE_STATE, port, $sformatf("line state K on port %0d", port));
+    host_line_state(port, 1);
+    gate_end();
+    gate_begin(GATE_LINE_STATE, port, $sformatf("line state idle on port %0d", port));
+    host_line_state(port, 0);
     gate_end();
     gate_begin(GATE_RX_ACTIVE, port, $sformatf("SOF on port %0d", port));
     host_sof(port);
-    gate_end();
-    gate_begin(GATE_LINE_STATE, port, $sformatf("line state SE0 on port %0d", port));
-    host_line_state(port, 2'b00);
     gate_end();
   endtask
 
@@ -3873,7 +5121,8 @@ module istres_utr_tb;
     if (!accepted && !failed)
       fail("port 3 SETUP to the endpoint of the first-cycle SETUP not accepted with every context in use");
     wait_quiet(3.0 * timeout_ns + 20_000.0);
-    expect_register(REG_CONTEXT_OVERFLOW, base + 1, "CONTEXT_OVERFLOW after the SETUP on a held context");
+    // the SETUP is taken, and its IN context, which it must allocate, is counted as refused
+    expect_register(REG_CONTEXT_OVERFLOW, base + 2, "CONTEXT_OVERFLOW after the SETUP on a held context");
     pulse_reset("utmi", 100.0);
     while (relaxed($realtime) && !failed)
       #500;
@@ -4037,7 +5286,7 @@ module istres_utr_tb;
       resyncs_before = resyncs_min();
       make_payload(16, payload);
       fork
-        host_send_out(0, 7'd92, 4'd1, payload, 0, accepted, 5);
+        host_send_out(0, 7'd92, 4'd1, payload, 0, accepted, 40);
         begin
           while (!(host0.send_requests == host0.send_done + 1 && host0.send_bytes.size() > 10
                    && host0.send_index >= host0.send_bytes.size() - 2))
@@ -4113,6 +5362,93 @@ module istres_utr_tb;
     return $sformatf("%0d..%0d", shortest, longest);
   endfunction
 
+  bit test_go = 0;
+  bit test_done = 0;
+  initial begin
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      test_done = 1;
+    end
+  end
+  initial begin
+    wait (test_go);
+    if (test_name == "idle") begin
+      test_idle();
+      test_done = 1;
+    end
+  end
+  initial begin
+    wait (test_go);
+    if (test_name == "link") begin
+      test_link();
+      test_done = 1;
+    end
+  end
+  initial begin
+    wait (test_go);
+    if (test_name == "credits") begin
+      test_credits();
+      test_done = 1;
+    end
+  end
+  initial begin
+    wait (test_go);
+    if (test_name == "through") begin
+      test_through();
+      test_done = 1;
+    end
+  end
+  initial begin
+    wait (test_go);
+    if (test_name == "proxy") begin
+      test_proxy();
+      test_done = 1;
+    end
+  end
+  initial begin
+    wait (test_go);
+    if (test_name == "resets") begin
+      test_resets();
+      test_done = 1;
+    end
+  end
+  initial begin
+    wait (test_go);
+    if (test_name == "reset_sweep") begin
+      test_reset_sweep();
+      test_done = 1;
+    end
+  end
+  initial begin
+    wait (test_go);
+    if (test_name == "outage") begin
+      test_outage();
+      test_done = 1;
+    end
+  end
+  initial begin
+    wait (test_go);
+    if (test_name == "protocol") begin
+      test_protocol();
+      test_done = 1;
+    end
+  end
+  initial begin
+    wait (test_go);
+    if (test_name == "thru_stop") begin
+      test_thru_stop();
+      test_done = 1;
+    end
+  end
+  initial begin
+    wait (test_go);
+    if (test_name == "gates") begin
+      test_gates();
+      test_done = 1;
+    end
+  end
+
   initial begin
     failed = 0;
     relaxed_until_ns = 0;
@@ -4122,21 +5458,14 @@ module istres_utr_tb;
       test_name = "workload";
     note($sformatf("test %s, seed %0d, core_clk period %0.3f ns", test_name, seed, core_period));
 
-    case (test_name)
-      "workload":    test_workload();
-      "idle":        test_idle();
-      "link":        test_link();
-      "credits":     test_credits();
-      "through":     test_through();
-      "proxy":       test_proxy();
-      "resets":      test_resets();
-      "reset_sweep": test_reset_sweep();
-      "outage":      test_outage();
-      "protocol":    test_protocol();
-      "thru_stop":   test_thru_stop();
-      "gates":       test_gates();
-      default:    fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Each test runs from an initial block of its own below, so that the
+    // simulator builds each as a function of its own.
+    if (!(test_name inside {"workload", "idle", "link", "credits", "through", "proxy", "resets", "reset_sweep", "outage", "protocol", "thru_stop", "gates"}))
+      fail($sformatf("unknown test %s", test_name));
+    else begin
+      test_go = 1;
+      wait (test_done);
+    end
 
     summary();
     if (!failed) begin

@@ -27,6 +27,12 @@ module thru_port (
   bit          mark_cut;
   bit          mark_dropped;
 
+  // one stall of out_ready, armed for a word of the next frame or started by stall()
+  int          stall_word;
+  int          stall_cycles;
+  int          stall_left;
+  int          stalls_done;
+
   // source
   link_frame   queue[$];
   logic [31:0] words[$];
@@ -57,6 +63,10 @@ module thru_port (
     stop_after_words   = -1;
     mark_cut           = 0;
     mark_dropped       = 0;
+    stall_word         = -1;
+    stall_cycles       = 0;
+    stall_left         = 0;
+    stalls_done        = 0;
     stopped            = 0;
     last_taken_ns      = 0;
     active             = 0;
@@ -185,12 +195,31 @@ module thru_port (
     last_data  = out_data;
     last_last  = out_last;
 
-    if (hold_ready_low)
+    if (stall_left > 0)
+      stall_left--;
+    if (hold_ready_low || stall_left > 0)
       out_ready <= 1'b0;
     else if (ready_gaps > 0)
       out_ready <= $urandom_range(ready_gaps) != 0;
     else
       out_ready <= 1'b1;
+  end
+
+  // out_ready low for exactly cycles edges from the next one on. Call it just after an edge.
+  task automatic stall(int cycles);
+    out_ready   = 1'b0;
+    stall_left  = cycles;
+    stalls_done++;
+  endtask
+
+  // An armed stall starts in the cycle in which its word is first offered. A word shows on
+  // out_data just after the edge that took the one before it, so we look half a nanosecond later.
+  always @(posedge clk) begin
+    #0.5;
+    if (reset_n && stall_word >= 0 && out_valid && received.size() == stall_word) begin
+      stall_word = -1;
+      stall(stall_cycles);
+    end
   end
 
   function automatic bit starts_like(thru_record r);

@@ -26,7 +26,14 @@ module usb_host #(
   import istres_bench::*;
 
   localparam int ANSWER_WAIT = 24;
-  localparam int MIN_GAP     = 8;
+
+  // line states and their bus meaning
+  localparam logic [1:0] LINE_SE0 = 2'b00;
+  localparam logic [1:0] LINE_J   = 2'b01;
+  localparam logic [1:0] LINE_K   = 2'b10;
+
+  // SE0 this long on a full-speed port is a bus reset to the device (3.0 us)
+  localparam int SE0_RESET_CYCLES = 180;
 
   // answer codes of the host tasks
   localparam int ANSWER_NONE  = 0;
@@ -44,7 +51,19 @@ module usb_host #(
   int          latency_seen_min;
   int          latency_seen_max;
   int          answers_seen;
-  logic [1:0]  idle_line_state;
+  int          min_gap;
+
+  // the bus: what the host drives, and the device's chirp
+  bit          host_signalling;
+  logic [1:0]  host_line;
+  bit          reset_meant;
+  bit          chirp_on;
+  real         chirp_start_ns;
+  real         chirp_end_ns;
+  int          se0_cycles;
+  real         packet_end_ns;
+  bit          sof_on;
+  logic [10:0] sof_frame;
 
   longint      cycle;
 
@@ -80,7 +99,17 @@ module usb_host #(
     latency_seen_min = 1000;
     latency_seen_max = -1;
     answers_seen     = 0;
-    idle_line_state  = 2'b00;
+    min_gap          = 8;
+    host_signalling  = 0;
+    host_line        = LINE_SE0;
+    reset_meant      = 0;
+    chirp_on         = 0;
+    chirp_start_ns   = -1.0;
+    chirp_end_ns     = -1.0;
+    se0_cycles       = 0;
+    packet_end_ns    = 0.0;
+    sof_on           = 0;
+    sof_frame        = 0;
     cycle            = 0;
     send_requests    = 0;
     send_done        = 0;
@@ -100,8 +129,19 @@ module usb_host #(
     line_state       = 2'b00;
   end
 
+  // Line state as the PHY sees the bus: the device's chirp K over anything the host drives, and
+  // with the bus idle J while the full-speed pull-up is on, SE0 otherwise.
+  function automatic logic [1:0] bus_line();
+    if (chirp_on)
+      return LINE_K;
+    if (host_signalling)
+      return host_line;
+    return term_select === 1'b1 ? LINE_J : LINE_SE0;
+  endfunction
+
   // PHY
   always @(posedge clk) begin
+    bit chirping;
     cycle++;
 
     // transmit side: what the proxy drove in the cycle before this edge
@@ -109,7 +149,22 @@ module usb_host #(
       fail($sformatf("port %0d tx_valid while rx_active", PORT));
     if (tx_valid && in_reset)
       fail($sformatf("port %0d tx_valid while utmi_rst_n is asserted", PORT));
-    if (tx_valid && !tx_busy) begin
+
+    // op_mode 10 with tx_valid is the device's chirp, not a packet
+    chirping = tx_valid && op_mode === 2'b10 && !tx_busy;
+    if (chirping) begin
+      if (tx_data !== 8'h00)
+        fail($sformatf("port %0d chirp with tx_data %02x", PORT, tx_data));
+      if (!chirp_on)
+        chirp_start_ns = $realtime;
+      chirp_on = 1;
+    end
+    else if (chirp_on) begin
+      chirp_on     = 0;
+      chirp_end_ns = $realtime;
+    end
+
+    if (tx_valid && !tx_busy && !chirping) begin
       int latency;
       latency = int'(cycle - 1 - last_byte_cycle);
       tx_busy = 1;
@@ -153,7 +208,7 @@ module usb_host #(
         tx_ready <= !(tx_stalls && $urandom_range(15) == 0);
     end
     else
-      tx_ready <= 1'b0;
+      tx_ready <= chirping;
 
     if (answer_window && !tx_busy && !tx_valid && cycle - last_byte_cycle > ANSWER_WAIT) begin
       answer_window    = 0;
@@ -166,11 +221,11 @@ module usb_host #(
       RX_IDLE: begin
         rx_valid <= 1'b0;
         rx_active <= 1'b0;
-        line_state <= idle_line_state;
+        line_state <= bus_line();
         if (!tx_busy && !tx_valid)
           idle_cycles++;
-        if (send_done != send_requests && idle_cycles >= MIN_GAP && !tx_busy && !tx_valid && !answer_window
-            && !send_hold) begin
+        if (send_done != send_requests && idle_cycles >= min_gap && !tx_busy && !tx_valid && !answer_window
+            && !send_hold && !host_signalling) begin
           rx_active  <= 1'b1;
           line_state <= 2'b01;
           send_index = 0;
@@ -184,9 +239,10 @@ module usb_host #(
         if (send_index == send_bytes.size()) begin
           rx_valid  <= 1'b0;
           rx_active <= 1'b0;
-          line_state <= idle_line_state;
+          line_state <= bus_line();
           rx_state  = RX_IDLE;
           idle_cycles = 0;
+          packet_end_ns = $realtime;
           if (send_needs_answer) begin
             answer_window    = 1;
             answer_timed_out = 0;
@@ -210,12 +266,251 @@ module usb_host #(
     endcase
   end
 
-  // PHY controls after reset
+  // PHY controls
+
+  function automatic string controls();
+    return $sformatf("op_mode %b xcvr_select %b term_select %b suspend_m %b", op_mode, xcvr_select, term_select,
+                     suspend_m);
+  endfunction
+
+  function automatic bit full_speed();
+    return op_mode === 2'b00 && xcvr_select === 2'b01 && term_select === 1'b1 && suspend_m === 1'b1;
+  endfunction
+
+  function automatic bit chirp_mode();
+    return op_mode === 2'b10 && xcvr_select === 2'b00 && term_select === 1'b1 && suspend_m === 1'b1;
+  endfunction
+
+  function automatic bit high_speed();
+    return op_mode === 2'b00 && xcvr_select === 2'b00 && term_select === 1'b0 && suspend_m === 1'b1;
+  endfunction
+
+  function automatic bit suspended();
+    return op_mode === 2'b00 && xcvr_select === 2'b01 && term_select === 1'b1 && suspend_m === 1'b0;
+  endfunction
+
+  // Only the four combinations of a high-speed device are allowed, and SE0 on an attached
+  // full-speed port must come from a bus reset that the scenario means.
   always @(posedge clk) begin
-    if (!in_reset && cycle > 200 && (op_mode !== 2'b00 || xcvr_select !== 2'b00 || term_select !== 1'b0 || suspend_m !== 1'b1))
-      fail($sformatf("port %0d PHY controls op_mode %b xcvr_select %b term_select %b suspend_m %b",
-                     PORT, op_mode, xcvr_select, term_select, suspend_m));
+    if (!in_reset && cycle > 200 && !full_speed() && !chirp_mode() && !high_speed() && !suspended())
+      fail($sformatf("port %0d PHY controls %s", PORT, controls()));
+    if (!in_reset && line_state == LINE_SE0 && xcvr_select === 2'b01 && term_select === 1'b1 && !reset_meant) begin
+      se0_cycles++;
+      if (se0_cycles == SE0_RESET_CYCLES)
+        fail($sformatf("port %0d SE0 for 3 us on an attached full-speed port, which the device takes for a bus reset",
+                       PORT));
+    end
+    else
+      se0_cycles = 0;
   end
+
+  // microframe SOF every 125 us, so that a high-speed port stays out of suspend
+  always begin
+    repeat (7500) @(posedge clk);
+    if (sof_on && !in_reset) begin
+      bus_take();
+      token(PID_SOF, sof_frame[6:0], sof_frame[10:7], 0);
+      bus_give();
+      sof_frame++;
+    end
+  end
+
+  // Host signalling. Each task returns an empty text when the device behaved as USB 2.0 and
+  // UTMI+ require, or else what went wrong.
+
+  function automatic void drive_line(logic [1:0] state);
+    host_signalling = 1;
+    host_line       = state;
+  endfunction
+
+  function automatic void release_line();
+    host_signalling = 0;
+  endfunction
+
+  // The bus reset's SE0 is on. The device must chirp K between chirp_after_ns and chirp_by_ns
+  // after since_ns for 1.0 ms at least, and select high-speed terminations only after three
+  // K J pairs of the host. The host then ends the reset in high-speed idle.
+  task automatic chirp_handshake(input real since_ns, input real chirp_after_ns, input real chirp_by_ns,
+                                 input real host_chirp_ns, output string error);
+    real k_start;
+    real k_length;
+    real chirp_begin;
+    real switched;
+    int  chirps;
+    error = "";
+    while (!chirp_on && $realtime - since_ns < chirp_by_ns && !failed)
+      @(posedge clk);
+    if (!chirp_on) begin
+      error = $sformatf("no chirp K within %0.1f us (%s)", chirp_by_ns / 1000.0, controls());
+      return;
+    end
+    k_start = chirp_start_ns;
+    if (k_start - since_ns < chirp_after_ns) begin
+      error = $sformatf("chirp K %0.2f us into the SE0, earliest %0.2f us", (k_start - since_ns) / 1000.0,
+                        chirp_after_ns / 1000.0);
+      return;
+    end
+    while (chirp_on && !failed) begin
+      @(posedge clk);
+      if (chirp_on && !chirp_mode()) begin
+        error = $sformatf("chirp K with %s", controls());
+        return;
+      end
+      if ($realtime - k_start > 7_000_000.0) begin
+        error = "chirp K still on after 7 ms";
+        return;
+      end
+    end
+    k_length = chirp_end_ns - k_start;
+    if (k_length < 1_000_000.0) begin
+      error = $sformatf("chirp K of %0.1f us, at least 1000 us", k_length / 1000.0);
+      return;
+    end
+    @(posedge clk);
+    if (!chirp_mode()) begin
+      error = $sformatf("%s after the chirp K, before the host's chirps", controls());
+      return;
+    end
+
+    // host chirps, K then J, until the device has switched and a pair is complete
+    #(10_000.0);
+    chirps   = 0;
+    switched = -1.0;
+    while (chirps < 16 && !failed) begin
+      drive_line(chirps % 2 == 0 ? LINE_K : LINE_J);
+      chirp_begin = $realtime;
+      while ($realtime - chirp_begin < host_chirp_ns) begin
+        @(posedge clk);
+        if (switched < 0.0 && term_select === 1'b0) begin
+          switched = $realtime;
+          if (chirps < 5 || $realtime - chirp_begin < 2_500.0) begin
+            error = $sformatf("high-speed terminations %0.2f us into host chirp %0d, before K J K J K J",
+                              ($realtime - chirp_begin) / 1000.0, chirps + 1);
+            return;
+          end
+        end
+      end
+      chirps++;
+      if (switched >= 0.0 && chirps % 2 == 0)
+        break;
+    end
+    drive_line(LINE_SE0);
+    if (switched < 0.0) begin
+      error = $sformatf("no high-speed terminations after %0d host chirps (%s)", chirps, controls());
+      return;
+    end
+    repeat (4) @(posedge clk);
+    if (!high_speed()) begin
+      error = $sformatf("%s after the handshake, expected high speed", controls());
+      return;
+    end
+    release_line();
+    note($sformatf("port %0d: chirp K %0.1f us, high speed after %0d host chirps", PORT, k_length / 1000.0,
+                   chirps));
+  endtask
+
+  // bus reset from the full-speed attached state
+  task automatic bus_reset(input real host_chirp_ns, output string error);
+    real since;
+    if (!full_speed()) begin
+      error = $sformatf("not attached at full speed before the bus reset (%s)", controls());
+      return;
+    end
+    reset_meant = 1;
+    drive_line(LINE_SE0);
+    since = $realtime;
+    bus_reset_contexts();
+    chirp_handshake(since, 2_500.0, 100_000.0, host_chirp_ns, error);
+    reset_meant = 0;
+  endtask
+
+  // Bus reset from high speed: the SE0 looks like idle until the device reverts to full speed
+  // after 3.0 to 3.125 ms, and it takes the SE0 that it then samples for a reset.
+  task automatic bus_reset_from_high_speed(input real host_chirp_ns, output string error);
+    real idle_from;
+    real reverted;
+    error = "";
+    if (!high_speed()) begin
+      error = $sformatf("not in high speed before the bus reset (%s)", controls());
+      return;
+    end
+    reset_meant = 1;
+    drive_line(LINE_SE0);
+    idle_from = packet_end_ns;
+    while (xcvr_select !== 2'b01 && $realtime - idle_from < 3_200_000.0 && !failed)
+      @(posedge clk);
+    reverted = $realtime;
+    if (xcvr_select !== 2'b01 || reverted - idle_from < 3_000_000.0 || reverted - idle_from > 3_126_000.0) begin
+      error = $sformatf("full-speed revert %0.1f us after the bus went idle, expected 3000 to 3125 us (%s)",
+                        (reverted - idle_from) / 1000.0, controls());
+      return;
+    end
+    bus_reset_contexts();
+    chirp_handshake(reverted, 100_000.0, 1_000_000.0, host_chirp_ns, error);
+    reset_meant = 0;
+  endtask
+
+  // With no bus activity the device reverts to full speed after 3.0 to 3.125 ms, finds J, and
+  // lowers suspend_m.
+  task automatic expect_suspend(output string error);
+    real idle_from;
+    real reverted;
+    error = "";
+    idle_from = packet_end_ns;
+    while (xcvr_select !== 2'b01 && $realtime - idle_from < 3_200_000.0 && !failed) begin
+      @(posedge clk);
+      if (suspend_m !== 1'b1) begin
+        error = "suspend_m low before the revert to full speed";
+        return;
+      end
+    end
+    reverted = $realtime;
+    if (xcvr_select !== 2'b01 || reverted - idle_from < 3_000_000.0 || reverted - idle_from > 3_126_000.0) begin
+      error = $sformatf("full-speed revert %0.1f us after the bus went idle, expected 3000 to 3125 us (%s)",
+                        (reverted - idle_from) / 1000.0, controls());
+      return;
+    end
+    while (suspend_m !== 1'b0 && $realtime - idle_from < 10_000_000.0 && !failed) begin
+      @(posedge clk);
+      if (suspend_m === 1'b1 && !full_speed()) begin
+        error = $sformatf("%s after the revert", controls());
+        return;
+      end
+    end
+    @(posedge clk);
+    if (!suspended() || line_state != LINE_J) begin
+      error = $sformatf("not suspended %0.1f us after the bus went idle (%s, line state %b)",
+                        ($realtime - idle_from) / 1000.0, controls(), line_state);
+      return;
+    end
+    note($sformatf("port %0d: full speed after %0.1f us of idle, suspend_m low %0.1f us later", PORT,
+                   (reverted - idle_from) / 1000.0, ($realtime - reverted) / 1000.0));
+  endtask
+
+  // Resume: K from the host wakes the device, and the SE0 that ends it returns to high speed.
+  task automatic resume(input real k_ns, output string error);
+    real start;
+    error = "";
+    drive_line(LINE_K);
+    start = $realtime;
+    while (suspend_m !== 1'b1 && $realtime - start < 10_000.0 && !failed)
+      @(posedge clk);
+    if (suspend_m !== 1'b1) begin
+      error = $sformatf("suspend_m still low 10 us into the resume K (%s)", controls());
+      return;
+    end
+    while ($realtime - start < k_ns)
+      @(posedge clk);
+    drive_line(LINE_SE0);
+    start = $realtime;
+    while (!high_speed() && $realtime - start < 2_000.0 && !failed)
+      @(posedge clk);
+    if (!high_speed()) begin
+      error = $sformatf("not back in high speed 2 us after the resume K (%s)", controls());
+      return;
+    end
+    release_line();
+  endtask
 
   // packet level
 
@@ -292,6 +587,8 @@ module usb_host #(
     logic [7:0] reply[$];
     bus_take();
     void'(context_touch(context_key(address, endpoint, 0)));
+    if (endpoint == 0)
+      in_slot0_spoiled(PORT, address);
     token(pid, address, endpoint, 0);
     data_bytes(toggle, payload, bytes);
     if (corrupt)
@@ -305,13 +602,16 @@ module usb_host #(
     logic [7:0] reply[$];
     bus_take();
     void'(context_touch(context_key(address, endpoint, 0)));
+    if (endpoint == 0)
+      in_slot0_spoiled(PORT, address);
     token(PID_PING, address, endpoint, 1);
     wait_answer(answer, reply);
     bus_give();
   endtask
 
   task automatic in_transaction(input logic [6:0] address, input logic [3:0] endpoint, input bit acknowledge,
-                                output int answer, output bit toggle, output logic [7:0] payload[$]);
+                                output int answer, output bit toggle, output logic [7:0] payload[$],
+                                input bit ack_damaged = 0);
     logic [7:0]  reply[$];
     logic [15:0] crc;
     logic [7:0]  ack[$];
@@ -345,7 +645,7 @@ module usb_host #(
       if (acknowledge) begin
         ack.push_back(PID_ACK);
         repeat (2 + $urandom_range(3)) @(posedge clk);
-        send_packet(ack, 0);
+        send_packet(ack, 0, ack_damaged);
       end
     end
     bus_give();
@@ -364,6 +664,17 @@ module usb_host #(
   out_record   outstanding[$];
   int          contexts;
   bit          allocated[int];
+
+  // OUT contexts that a standard request reinitializes once its SETUP is acknowledged, and
+  // those that then take the next packet whatever its toggle
+  out_record   reset_by[int];
+  bit          reset_unsync[int];
+  bit          unsync[int];
+
+  // IN data taken with a damaged ACK, which the proxy may send again
+  typedef logic [7:0] byte_queue_t[$];
+  bit          repeat_ok[int];
+  byte_queue_t taken[int];
 
   function automatic int context_key(logic [6:0] address, logic [3:0] endpoint, bit direction);
     return int'(direction) * 2048 + int'(address) * 16 + int'(endpoint);
@@ -464,6 +775,84 @@ module usb_host #(
     pending[key] = null;
   endfunction
 
+  // The proxy applies a standard request when the SETUP's acknowledgment reaches it, after
+  // those of every earlier packet. A SETUP lost in a flush takes its request with it.
+  function automatic void settle_reset(int key);
+    out_record r;
+    if (!reset_by.exists(key) || record_state(reset_by[key], $realtime) != 2)
+      return;
+    r = reset_by[key];
+    reset_by.delete(key);
+    if (pending[key] != null && record_state(pending[key], $realtime) == 2)
+      resolve(key);
+    if (r.flushed_ns >= 0.0 && (r.acked_ns < 0.0 || r.flushed_ns < r.acked_ns)) begin
+      toggle_known[key] = 0;
+      return;
+    end
+    proxy_toggle[key] = 0;
+    toggle_known[key] = 1;
+    learned_ns[key]   = $realtime;
+    unsync[key]       = reset_unsync[key];
+  endfunction
+
+  function automatic void toggle_reset(int key, out_record r, bit unsynchronized);
+    reset_by[key]     = r;
+    reset_unsync[key] = unsynchronized;
+  endfunction
+
+  // ClearFeature(ENDPOINT_HALT), SetConfiguration and SetInterface in the data of an accepted
+  // SETUP: the host's own toggles go to DATA0 for the endpoints concerned, and the proxy's
+  // OUT contexts follow (SetInterface marks every endpoint of the device unsynchronized).
+  function automatic void setup_request(out_record r);
+    logic [7:0] bytes[$];
+    int         mask;
+    bit         interface_change;
+    int         key;
+    bytes = r.payload;
+    if (bytes.size() != 8)
+      return;
+    mask = 0;
+    interface_change = 0;
+    case ({bytes[0], bytes[1]})
+      REQUEST_CLEAR_HALT:
+        if (bytes[2] == 0 && bytes[3] == 0) begin
+          key = context_key(r.address, bytes[4][3:0], bytes[4][7]);
+          if (bytes[4][7])
+            in_toggle[key] = 0;
+          else begin
+            host_toggle[key] = 0;
+            if (allocated.exists(key))
+              toggle_reset(key, r, 0);
+          end
+        end
+      REQUEST_SET_CONFIG:
+        mask = 32'h0000_FFFE;
+      REQUEST_SET_INTERFACE: begin
+        mask = far[PORT].interface_mask(r.address, bytes[4]);
+        interface_change = 1;
+      end
+      default: ;
+    endcase
+    if (mask == 0)
+      return;
+    foreach (allocated[k]) begin
+      int endpoint;
+      endpoint = k % 16;
+      if ((k % 2048) / 16 != int'(r.address) || endpoint == 0)
+        continue;
+      if (k >= 2048) begin
+        if (mask[endpoint])
+          in_toggle[k] = 0;
+      end
+      else begin
+        if (mask[endpoint])
+          host_toggle[k] = 0;
+        if (mask[endpoint] || interface_change)
+          toggle_reset(k, r, interface_change);
+      end
+    end
+  endfunction
+
   // Which answers the proxy may give to an OUT (or PING when is_ping) on this context now.
   // Bit n of the result allows answer code n.
   function automatic int allowed_out(int key, bit toggle, bit is_ping, bit is_setup);
@@ -487,20 +876,21 @@ module usb_host #(
     if (now < tunnel_reset_until_ns || !allocated.exists(key))
       return allowed | (is_setup ? (1 << ANSWER_NONE) : (1 << ANSWER_NAK));
 
-    // a packet needs a far-end credit of its class
-    cls = (key % 16 == 0) ? CLASS_EP0 : CLASS_GENERAL;
-    if (credit_maybe(PORT, cls) <= 0 && !credit_loose[PORT])
-      return allowed | (is_setup ? (1 << ANSWER_NONE) : (1 << ANSWER_NAK));
-    if (credit_sure(PORT, cls, now) <= 0 || credit_loose[PORT])
-      allowed |= is_setup ? (1 << ANSWER_NONE) : (1 << ANSWER_NAK);
-
+    // a SETUP needs no credit, only room in the queue, which holds one more than OUT may use
     if (is_setup) begin
-      if (surely < MAX_OUT_FRAMES)
+      if (surely < MAX_OUT_FRAMES + 1)
         allowed |= 1 << ANSWER_ACK;
-      if (maybe >= MAX_OUT_FRAMES)
+      if (maybe >= MAX_OUT_FRAMES + 1)
         allowed |= 1 << ANSWER_NONE;
       return allowed;
     end
+
+    // a packet needs a far-end credit of its class
+    cls = (key % 16 == 0) ? CLASS_EP0 : CLASS_GENERAL;
+    if (credit_maybe(PORT, cls) <= 0 && !credit_loose[PORT])
+      return allowed | (1 << ANSWER_NAK);
+    if (credit_sure(PORT, cls, now) <= 0 || credit_loose[PORT])
+      allowed |= 1 << ANSWER_NAK;
 
     if (state == 0)
       return allowed | (1 << ANSWER_NAK);
@@ -516,8 +906,10 @@ module usb_host #(
     expected_toggle = proxy_toggle[key];
     if (pending[key] != null && flip == 1)
       expected_toggle = pending[key].kind == KIND_SETUP ? 1'b1 : !expected_toggle;
-    if (state == 1 || !known)
+    if (state == 1 || !known || reset_by.exists(key))
       allowed |= (1 << ANSWER_NYET) | (1 << ANSWER_ACK);
+    else if (unsync.exists(key) && unsync[key])
+      allowed |= 1 << ANSWER_NYET;
     else if (toggle == expected_toggle)
       allowed |= 1 << ANSWER_NYET;
     else
@@ -560,12 +952,16 @@ module usb_host #(
       end
 
       toggle  = setup ? 1'b0 : host_toggle[key];
+      settle_reset(key);
       out_transaction(setup ? PID_SETUP : PID_OUT, address, endpoint, toggle, payload, 0, answer);
       allowed = allowed_out(key, toggle, 0, setup);
       if (((allowed >> answer) & 1) == 0) begin
+        string what;
+        what = "OUT";
+        if (setup)
+          what = "SETUP";
         fail($sformatf("port %0d %s to address %0d endpoint %0d with DATA%0d got %s, allowed mask %b (%s)", PORT,
-                       setup ? "SETUP" : "OUT", address, endpoint, toggle, answer_name(answer), allowed,
-                       context_state(key)));
+                       what, address, endpoint, toggle, answer_name(answer), allowed, context_state(key)));
         return;
       end
 
@@ -583,15 +979,19 @@ module usb_host #(
         out_accepted(r);
         outstanding.push_back(r);
         credit_taken[PORT][endpoint == 0 ? CLASS_EP0 : CLASS_GENERAL]++;
-        if (setup)
-          in_slot0_spoiled(PORT, address);
         pending[key]      = r;
         proxy_toggle[key] = toggle;
         toggle_known[key] = 1;
         learned_ns[key]   = $realtime;
         host_toggle[key]  = setup ? 1'b1 : !toggle;
-        if (setup && allocated.exists(context_key(address, 0, 1)))
-          in_toggle[context_key(address, 0, 1)] = 1;
+        unsync[key]       = 0;
+        // the data or status stage starts with DATA1, on a new IN context as well
+        if (setup && context_touch(context_key(address, endpoint, 1)))
+          in_toggle[context_key(address, endpoint, 1)] = 1;
+        if (setup)
+          setup_request(r);
+        if (setup && endpoint == 0)
+          in_setup_taken(PORT, address);
         accepted = 1;
         return;
       end
@@ -627,7 +1027,8 @@ module usb_host #(
   // IN until data arrives or the tries run out. The data is checked against what the far
   // end sent for this endpoint.
   task automatic receive_in(input logic [6:0] address, input logic [3:0] endpoint, input int tries,
-                            output bit got, output logic [7:0] payload[$], input bit acknowledge = 1);
+                            output bit got, output logic [7:0] payload[$], input bit acknowledge = 1,
+                            input bit ack_damaged = 0);
     int key;
     int answer;
     bit toggle;
@@ -644,8 +1045,16 @@ module usb_host #(
         return;
       // a utmi_rst_n during the tries clears the contexts at both ends
       void'(context_touch(key));
-      in_transaction(address, endpoint, acknowledge, answer, toggle, payload);
+      in_transaction(address, endpoint, acknowledge, answer, toggle, payload, ack_damaged);
       if (answer == ANSWER_DATA) begin
+        // the data that went with a damaged ACK comes again with its PID, and the host drops it
+        if (toggle != in_toggle[key] && repeat_ok.exists(key) && repeat_ok[key] && payload == taken[key]) begin
+          repeat_ok[key] = 0;
+          note($sformatf("port %0d IN address %0d endpoint %0d: DATA%0d repeated after the damaged ACK, dropped",
+                         PORT, address, endpoint, toggle));
+          repeat (10 + $urandom_range(30)) @(posedge clk);
+          continue;
+        end
         if (toggle != in_toggle[key] && !relaxed($realtime)) begin
           fail($sformatf("port %0d IN address %0d endpoint %0d: DATA%0d, expected DATA%0d", PORT, address,
                          endpoint, toggle, in_toggle[key]));
@@ -659,6 +1068,8 @@ module usb_host #(
         end
         if (toggle == in_toggle[key]) begin
           in_toggle[key] = !toggle;
+          repeat_ok[key] = ack_damaged;
+          taken[key]     = payload;
           in_arrived(PORT, address, endpoint, payload);
           far[PORT].host_freed[endpoint == 0 ? CLASS_EP0 : CLASS_GENERAL]++;
           got = 1;
@@ -694,7 +1105,17 @@ module usb_host #(
     in_toggle.delete();
     allocated.delete();
     outstanding.delete();
+    reset_by.delete();
+    unsync.delete();
+    repeat_ok.delete();
     contexts = 0;
+  endfunction
+
+  // A bus reset clears every context of the proxy and restarts its tunnel, which loses the
+  // queued packets and the data in the slots.
+  function automatic void bus_reset_contexts();
+    forget_contexts();
+    in_bus_reset(PORT, $realtime);
   endfunction
 
   initial contexts = 0;
