@@ -4,6 +4,47 @@ Mutation runs
 Current run
 -----------
 
+At commit d7be2ae, with the port mends and their bench steps, ``signoff run signoff/istres_utr.toml
+--only lock,design,bench,coverage,mutants -j 4`` caught 26 of 30 general mutants and 17 of 20 in
+control logic, with coverage at 98.97% of lines and 98.61% of branches. The mutants took 1,141 s
+beside a layout run. The new RTL redrew the mutants of the edited files, and the bench as first
+extended caught 22 of 30. Four new general survivors were answered with bench steps written from
+the specification, and each step was seen to fail with its mutant on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Answer
+   * - ``tunnel_transmit.sv:327``, ``setup_order[2]`` of tunnel 2 inverted
+     - caught by ``test=proxy``, step ``proxy_setup_table``: six rounds of SETUPs to five and more
+       devices, after which every device that the table must hold gets a stale answer, which must
+       be granted back at once (``tunnel 2 granted no credit of class 1 within 10 us of the stale
+       answer``)
+   * - ``ingress_packer.sv:135``, the SetInterface code of proxy 0 with bit 1 stuck at 0
+     - caught by ``test=proxy``, the SetInterface step now on every port: the endpoints of the
+       other interface keep DATA1 (``port 0 OUT to address 113 endpoint 1 with DATA0 got ACK``)
+   * - ``usb_link_state.sv:159``, ``activity`` of proxy 2 stuck at 1 in the idle timer's load
+     - caught by ``test=idle``, where all four ports now go through a high-speed idle at once
+       (``port 2 suspend: full-speed revert 3200.0 us after the bus went idle, expected 3000 to
+       3125 us``)
+   * - ``port_proxy.sv:508``, ``context_overflow`` of proxy 0 stuck at 0
+     - caught by ``test=proxy``, the overflow step now on every port (``CONTEXT_OVERFLOW after
+       four refused tokens on port 0: register 030 reads 00000000, expected 00000004``)
+
+The other four general survivors are those of the run below (``crossing_reset.sv:75``,
+``handshake_sync.sv:37``, the row gate clock of ``u_ingress_fifo3`` and ``proxy_reset`` in tunnel
+2's ``busy``), with the arguments given there. The control survivors are ``port_proxy.sv:652``
+(``answer_toggle_q``), ``tunnel_transmit.sv:570`` (``retx_enable`` never reset) and
+``ingress_packer.sv:167`` (``open_q``), the three of the earlier runs at their new lines. No
+cheap step from the specification was found for them: the first differs only if a toggle changes
+between the IN decision and the host's ACK, the second only drives the ring RAM's enable during
+``core_rst_n``, and the third writes a flush mark into an OUT packet that the flush already marks
+as lost.
+
+Run at 2e894be
+--------------
+
 At commit 2e894be, with the shared reset handshakes and the wider register-block gate, the CI
 trial's ``check-function`` (``--only lock,design,bench,coverage,mutants -j 4``) caught 26 of 30
 general mutants and 17 of 20 in control logic, with coverage at 99.33% of lines and 98.98% of
