@@ -22,7 +22,7 @@ build() {
 # The proxy runs with its port slice, port B of the prefetch macro included.
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 build gate_dual_proxy $cells "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-  "$rtl"/{istres_pkg,usb_crc5,usb_crc16,utmi_receiver,utmi_transmitter,endpoint_contexts,slot_table,ingress_packer,port_proxy}.sv \
+  "$rtl"/{istres_pkg,usb_crc5,usb_crc16,utmi_receiver,utmi_transmitter,endpoint_contexts,slot_table,ingress_packer,usb_link_state,port_proxy}.sv \
   "$rtl"/{cdc_sync,crossing_reset,async_fifo,sram_tp_512x32,clock_gate}.sv scripts/gate_dual_proxy.sv
 build gate_dual_receiver $cells "$rtl"/{istres_pkg,cdc_sync,crossing_reset,crc32_word,pcs_aligner,receive_fifo,receiver,clock_gate}.sv \
   scripts/gate_dual_receiver.sv

@@ -8,7 +8,7 @@ out_dir=$1
 rm -rf "$out_dir"
 mkdir -p "$out_dir"
 cp -r rtl design.json "$out_dir/"
-sed -i 's/ | tunnel_in_reset | line_change_q;/ | line_change_q;/' "$out_dir/rtl/port_proxy.sv"
+sed -i 's/ | notice_wake_q | tunnel_in_reset | line_change_q/ | notice_wake_q | line_change_q/' "$out_dir/rtl/port_proxy.sv"
 if cmp -s rtl/port_proxy.sv "$out_dir/rtl/port_proxy.sv"; then
   echo "make_case: the flag list of port_proxy.sv was not found"
   exit 1
