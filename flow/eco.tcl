@@ -8,9 +8,10 @@ source [file join [file dirname [info script]] setup.tcl]
 # A clock round (ECO_MODE=clock) puts pads in front of early clock
 # subtrees instead; see "Clock round" below.
 # OpenSTA holds one mode's constraints, so a round runs once for func
-# (electrical, setup and hold) and once for shift (hold on test_clk, whose
-# paths cross the domains). A round with nothing to repair writes its input
-# unchanged and routes nothing.
+# (electrical, setup and hold) and once for shift (hold on the test clocks,
+# whose paths cross the domains against the skew between the clock ports).
+# A round with nothing to repair writes its input unchanged and routes
+# nothing.
 set ::clock_tree_built 1
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build_dir/4_route.odb"}]
@@ -178,7 +179,7 @@ proc count_misses {{kinds {max min}}} {
 # against 0.6. This round reads the arrivals on the extracted routed
 # database at the slow corner and puts sg13g2_buf_4 pads in front of every
 # subtree whose earliest register is more than the window below the latest
-# register of all clocks (in shift one test clock reaches them all), as many
+# register of all clocks (in shift the tester's clock reaches them all), as many
 # as its own latest register allows, and searches below one that cannot take
 # enough. Pads go in front of buffers and gates, never of a single register,
 # and never in front of a regional gate, whose arrivals are held within
@@ -420,7 +421,10 @@ if {$eco_mode eq "clock"} {
 }
 if {$misses == 0 && ($eco_mode ne "func" || $electrical + $near_limit == 0)} {
     puts "$stage: nothing to repair, database unchanged"
+    # A copy keeps its source's date, which would leave the stage older than
+    # its input hash and make run it again.
     file copy -force $eco_in $eco_out
+    file mtime $eco_out [clock seconds]
     exit 0
 }
 

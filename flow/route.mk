@@ -3,9 +3,9 @@
 CTS_INPUTS := $(FLOW_DIR)/2_place.odb flow/setup.tcl flow/cts.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 GRT_INPUTS := $(FLOW_DIR)/3_cts.odb flow/setup.tcl flow/grt.tcl flow/grt_adjust.tcl $(FUNC_SDC)
 ROUTE_INPUTS := $(FLOW_DIR)/4_grt.odb flow/setup.tcl flow/route.tcl flow/grt_adjust.tcl $(FUNC_SDC)
-ECO_INPUTS := $(FLOW_DIR)/4_route.odb flow/route.mk flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC)
-ECO_CLOCK_INPUTS := $(FLOW_DIR)/5_eco.odb flow/route.mk flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC)
-ECO_LAST_INPUTS := $(FLOW_DIR)/5_eco_clock.odb flow/route.mk flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC)
+ECO_INPUTS := $(FLOW_DIR)/4_route.odb flow/route.mk flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC) constraints/shift.sdc
+ECO_CLOCK_INPUTS := $(FLOW_DIR)/5_eco.odb flow/route.mk flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC) constraints/shift.sdc
+ECO_LAST_INPUTS := $(FLOW_DIR)/5_eco_clock.odb flow/route.mk flow/setup.tcl flow/eco.tcl flow/eco_round.sh flow/grt_adjust.tcl $(FUNC_SDC) constraints/shift.sdc
 FINISH_INPUTS := $(FLOW_DIR)/5_eco_last.odb flow/setup.tcl flow/finish.tcl $(FUNC_SDC) constraints/shift.sdc
 
 INPUTS_3_cts = $(CTS_INPUTS)

@@ -11,9 +11,9 @@ if {![info exists ::env(CLOCK_DB)] || ![file exists $::env(CLOCK_DB)]} {
 }
 
 # Mode
-# In shift the one test clock reaches every sink of the five trees, so its
-# skew spans the domains. The regional gates and the gated share are
-# figures of func.
+# In shift the tester's clock reaches every sink of the five trees, so the
+# test_clk line spans the five test clocks and the domains. The regional
+# gates and the gated share are figures of func.
 set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
 if {$mode ni {func shift}} {
     fail "CLOCK_MODE must be func or shift, not $mode"
@@ -30,6 +30,9 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
 } else {
     read_constraints [file join $root_dir constraints shift.sdc]
+    # The trees are measured from their ports. The skew between the ports
+    # belongs to the chip and is timed as source latency by sign-off.
+    set_clock_latency -source 0.0 [all_clocks]
 }
 set_propagated_clock [all_clocks]
 
@@ -122,6 +125,29 @@ foreach corner {slow fast} {
         puts [format "%-6s %-12s %9d %10.3f %10.3f %9.3f  %s" $corner $clock [dict get $count $clock] \
             $insertion [dict get $earliest $clock] $skew $marks]
         lappend extremes "$corner $clock: latest [dict get $latest_pin $clock], earliest [dict get $earliest_pin $clock]"
+    }
+
+    # All test clocks as one
+    if {$mode eq "shift"} {
+        set all_latest ""
+        set all_earliest ""
+        set all_count 0
+        foreach clock [dict keys $latest] {
+            incr all_count [dict get $count $clock]
+            if {$all_latest eq "" || [dict get $latest $clock] > [dict get $latest $all_latest]} {
+                set all_latest $clock
+            }
+            if {$all_earliest eq "" || [dict get $earliest $clock] < [dict get $earliest $all_earliest]} {
+                set all_earliest $clock
+            }
+        }
+        set insertion [dict get $latest $all_latest]
+        set skew [expr {$insertion - [dict get $earliest $all_earliest]}]
+        set marks [string trim "[check "$corner test_clk insertion" $insertion $max_insertion max] \
+            [check "$corner test_clk skew" $skew $max_skew max]"]
+        puts [format "%-6s %-12s %9d %10.3f %10.3f %9.3f  %s" $corner test_clk $all_count \
+            $insertion [dict get $earliest $all_earliest] $skew $marks]
+        lappend extremes "$corner test_clk: latest [dict get $latest_pin $all_latest], earliest [dict get $earliest_pin $all_earliest]"
     }
 }
 puts [join $extremes \n]

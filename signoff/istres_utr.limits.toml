@@ -41,9 +41,10 @@ modes = ["func"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
 
-# Scan shift: every clock input carries the 25 MHz test clock.
+# Scan shift: every clock input carries the 25 MHz test clock. One clock, or one for each clock
+# port whose source latencies differ by the skew that the chip is given; each is held to these limits.
 [[timing.clock]]
-name = "test_clk"
+name = "test_clk*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
