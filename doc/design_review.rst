@@ -302,9 +302,9 @@ fixed in the specification.
 Mends at the ports
 ------------------
 
-The plan for the mends at the block's ports was given, with the specification, to a reviewer who
-had no part in it, who worked cases through it. Each row is now fixed in the specification, and
-the steps named are those of the Proxy-side steps in :doc:`verification`.
+Cases worked through the plan for the mends at the block's ports, separately from its writing,
+found the rows below. Each row is now fixed in the specification, and the steps named are those of
+the Proxy-side steps in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1

@@ -318,9 +318,14 @@ For test, the chip drives its 25 MHz test clock (40 ns) into all five clock port
 ``test_mode`` at 1, which keeps the four synchronized resets inactive. ``hreset_n`` is not blocked by
 ``test_mode``, so the chip holds it at 1 in shift and capture. ``scan_en`` at 1 shifts the chains
 and opens every clock gate. With ``scan_en`` at 0 one capture cycle runs in the ``func`` paths.
-The ``shift`` constraints of the hand-off time the chains at the test clock. Because one test
-clock reaches every sink of the five trees, the trees are built to one insertion window, and the
-skew of ``test_clk`` across the domains is reported with the other clocks. In functional use,
+The ``shift`` constraints of the hand-off time the chains and the capture cycle at the test clock,
+with one clock for each port (``test_clk_core``, ``test_clk_link_tx``, ``test_clk_link_rx``,
+``test_clk_utmi`` and ``test_clk_hclk``). The chip must bring its test clock to the five clock
+ports within 0.2 ns of one another. Every path from one port's tree to another's, such as
+``core_clk`` registers into the ``hclk`` synchronizers, is timed against that skew in either
+direction, given as a source latency of 0 to 0.2 ns on each test clock. Because the tester's clock
+reaches every sink of the five trees, the trees are built to one insertion window, and their skew
+across the domains is reported as ``test_clk`` with the other clocks. In functional use,
 ``test_mode`` and ``scan_en`` must be tied to 0 and ``scan_in`` may be left at any level. After a
 scan test every register, the reset handshakes' flags included, holds scan data, so the chip applies
 all five resets as at power-up before it returns to ``func``.
@@ -331,7 +336,7 @@ Through port
 The neighbouring link block on ``thru_in_`` and ``thru_out_`` must keep to the limits of
 :doc:`interface` (Through port), repeated here because they bind the chip:
 
-* Our ``thru_in_ready`` can stay low for up to 165 core cycles (1.4 us) in a row, the time of one
+* Our ``thru_in_ready`` can stay low for up to 158 core cycles (1.37 us) in a row, the time of one
   tunnel frame and its wait for room in the transmit FIFO, however many tunnels send, with
   ``DRR_QUANTUM`` at its reset value of 134 or more. A smaller quantum makes the wait longer.
 * Inside a frame on ``thru_out_``, the neighbour's backlog must stay below 22 words, counted from
@@ -343,6 +348,135 @@ A neighbour built like this block does not meet the second rule while its own tu
 a chain of such blocks cuts through frames under sustained load, and the tunnels' end-to-end replay
 recovers them. A neighbour whose ``thru_in_valid`` stays low for 192 core cycles inside a frame has
 that frame ended by us, and loses the words that follow up to its next ``thru_in_last``.
+
+USB ports and software
+----------------------
+
+Each UTMI+ port acts as a high-speed device towards its host. A link state machine in each proxy
+plays the device's part in attach, bus reset, the high-speed handshake, suspend and resume
+(:doc:`plan`, port_proxy, Link states), and it drives the PHY controls from its own registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Use
+   * - ``utmiN_op_mode[1:0]``
+     - out
+     - 10 (chirp) during our chirp K and the host's chirps, 00 otherwise
+   * - ``utmiN_xcvr_select[1:0]``
+     - out
+     - 00 (high speed) from our chirp K on and in high speed, 01 (full speed) at attach and from
+       the revert after 3 ms of idle bus until a resume has ended or a bus reset is seen
+   * - ``utmiN_term_select``
+     - out
+     - 0 in high speed, 1 (full-speed terminations with the D+ pull-up) otherwise
+   * - ``utmiN_suspend_m``
+     - out
+     - 0 while the port is suspended
+   * - ``utmiN_tx_valid``, ``utmiN_tx_data[7:0]``
+     - out
+     - held at 1 and 0x00 for 1.1 ms to send our chirp K, besides the packets
+   * - ``utmiN_line_state[1:0]``
+     - in
+     - bus reset, the host's chirps, idle, suspend and resume, sampled by a single register on
+       ``utmi_clk``
+   * - ``utmiN_rx_active``
+     - in
+     - bus activity in high speed, besides the packets
+
+After ``utmi_rst_n`` every port is attached at full speed with its pull-up on, and it works at
+high speed once the host has reset the bus and answered our chirp. A port that was at high speed
+is back in that attach state after every ``utmi_rst_n``, until the host resets its bus again. A
+full-speed host does not answer the chirp and leaves the port in the attach state, because the
+block works at high speed only. The block has no VBUS input, so keeping the pull-up off while
+VBUS is absent is left to the chip and its PHYs.
+
+Suspend, resume and a reset from suspend are seen only in ``line_state``, by the link state
+machines on ``utmi_clk``. The PHY must therefore keep ``utmi_clk`` running, with ``line_state``
+synchronous to it, while the ``suspend_m`` of any port is low. A PHY that stops its clock output
+in suspend must not be the source of ``utmi_clk``. The block has no remote wakeup.
+
+A bus reset restarts the port's tunnel, whose RESYNCs then ask the far zone to reset the devices
+behind it. The port's ``TUNNEL_UP`` bit is 0 until the far zone has answered, and
+``TUNNEL_CHANGE`` is set at its fall and at its rise. No register shows a port's link state, so
+firmware sees nothing else of a bus reset, and nothing of attach, suspend or resume.
+
+Firmware sets two fields for the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Reset
+     - Setting
+   * - ``FAR_HOP``, ``CTRL[19:16]``
+     - 0
+     - zones between this block and the far zone, 0 when the far zone is at the other end of our
+       own link. A far zone further away also needs a ``REPLAY_TIMEOUT`` above the longer round
+       trip.
+   * - ``SLOT_AGE``, ``0x034`` bits [7:0]
+     - 255 (about 278 ms)
+     - ticks of 65,536 ``utmi_clk`` cycles (1.09 ms) after which unread data in one of the
+       prefetch slots 1 to 3 may be freed, 0 for never. It is written only while ``ENABLE`` is 0.
+
+``ENABLE`` is 1 after reset, and each rise of it resynchronizes every tunnel, which loses the
+packets then pending. Both fields are therefore best set at bring-up: ``CTRL`` with ``ENABLE`` 0
+and ``FAR_HOP``, then ``SLOT_AGE``, then ``CTRL`` with ``ENABLE`` 1. After a core reset the first
+RESYNC is requested about 35.6 us after the release (``REPLAY_TIMEOUT`` at its reset value), and
+every frame sent before ``FAR_HOP`` is written carries hop 0, which the zone at the other end of
+our link takes as its own.
+
+A general slot is stale between ``SLOT_AGE`` and ``SLOT_AGE`` + 1 ticks after it was filled or
+last read. Its data is freed, and lost, when an IN token for another endpoint (not endpoint 0) then
+finds no data of its own. An endpoint that the host polls more slowly than ``SLOT_AGE`` ticks
+therefore loses its prefetched data whenever another endpoint asks for a slot in between, so the
+field should exceed the longest polling interval on the port. The reset value covers a hub polled
+every 256 ms. At 0, unread data keeps its slot until the host reads it or the tunnel restarts, and
+the other endpoints may wait on it without end. Slot 0, for endpoint 0, is stale after 2 ticks
+(2.18 to 3.28 ms) whatever the field holds.
+
+The far zone must keep to these rules of :doc:`interface` (Frame format) and :doc:`plan` (Credits,
+Toggles):
+
+* Its own distance is set to the same value as ``FAR_HOP``.
+* On a RESYNC with the bus reset flag (H0[19]) set, it returns every device behind the tunnel to
+  address 0 with its toggles at DATA0, and then restarts as for any RESYNC.
+* It puts its acknowledgment count at the time it built each DATA frame into H3[7:0], and a replay
+  keeps it. We drop an endpoint-0 answer whose H3 is not beyond the latest SETUP to its device as
+  stale.
+* It takes our granted credit counts from the H1 of our RESYNC or RESYNC_ACK and assumes no
+  starting value, because after a restart ours start at the slots that are then free.
+
+The ports have these known limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Behaviour
+   * - SetInterface
+     - The proxy cannot tell which endpoints belong to the interface, so it marks every endpoint of
+       the device except 0 unsynchronized. On an endpoint outside the interface the next OUT is
+       then taken whatever its toggle, so a repeated OUT there is taken as new.
+   * - ClearFeature(ENDPOINT_HALT), SetConfiguration or SetInterface sent to a control endpoint
+       other than 0
+     - not decoded, and no toggle moves
+   * - several of these requests queued at once
+     - all take effect at the acknowledgment of the first of them, so a request can act before its
+       own SETUP is acknowledged
+   * - OUT or PING token to (a, 0), a retry in the data stage of a control write included
+     - frees slot 0 if it holds data for address a. A status answer that has already arrived there
+       is lost, and the host's status stage gets NAK until the host gives the transfer up.
+   * - stale answers
+     - checked on endpoint 0 only, for four device addresses per tunnel (a fifth replaces the
+       address with the oldest SETUP), and only within 128 sequence numbers of the SETUP. Any
+       other stale answer reaches the host as data of the new transfer.
+   * - a FLUSH (a RESYNC from the far zone or an ``ENABLE`` rise) after the bus reset mark is
+       written and before the tunnel reads it
+     - ends the proxy's pending restart early. The proxy then takes packets before the tunnel
+       has restarted for the bus reset, and that restart drops them.
 
 Timing
 ------
@@ -378,5 +512,6 @@ verdict failed on two rows of ``signoff/pending`` left from signoff-9, which hav
 since. It is not a run of record, and no views were delivered from it.
 
 Views with the power recovery will come with release 1.1, from a run of record that passes every
-item above. The views of release 1.0 do not carry it: their interfaces and timing budgets are the
-same, but the idle figure is 1.0's.
+item above. The views of release 1.0 do not carry it, nor the port behaviour of USB ports and
+software above (their UTMI+ controls are constant, and they have no ``SLOT_AGE`` or ``FAR_HOP``).
+Their pins and timing budgets are the same, but the idle figure is 1.0's.

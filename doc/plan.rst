@@ -330,14 +330,20 @@ Clocking
      - 20 ns
      - fabric clock, north
      - AHB-Lite slave and registers
-   * - ``test_clk``
+   * - ``test_clk_core``, ``test_clk_link_tx``, ``test_clk_link_rx``, ``test_clk_utmi``,
+       ``test_clk_hclk``
      - 40 ns
-     - tester, on every clock port in ``shift``
+     - tester, one clock on each clock port in ``shift``, up to 0.2 ns apart
      - every register
 
 All five functional clocks are asynchronous to one another. Setup uncertainty is 3% of each period
 and hold uncertainty 50 ps. Setup is met at ``slow_1p08V_125C`` with 5% OCV, and hold at the slow and
 fast corners.
+
+The test clocks are one tester clock, so the paths between them are timed. The chip may deliver
+it to the five ports up to 0.2 ns apart, which the ``shift`` constraints give as a source latency of
+0 to 0.2 ns on each test clock. That skew counts on every path from one port's tree to another's,
+and drops out within one tree.
 
 Regional gates
   ``core_clk`` runs on a trunk from its north pin to a split point in the channel between the two
@@ -350,7 +356,7 @@ Regional gates
 
 Clock trees
   Every sink of the five clocks, macro clock pins included, is built to one window at the slow
-  corner, between about 2.1 and 2.7 ns, because in ``shift`` the one ``test_clk`` reaches all of
+  corner, between about 2.1 and 2.7 ns, because in ``shift`` the tester's clock reaches all of
   them. ``flow/cts.tcl`` places the trunks itself. ``core_clk`` runs from its north pin through
   ``sg13g2_buf_16`` stages about 600 um apart to a split point in the trunk channel, then on six
   branches to the regional gates. ``utmi_clk`` runs from its south pin along the proxy band to
