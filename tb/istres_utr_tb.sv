@@ -1281,6 +1281,10 @@ module istres_utr_tb;
       workload_back_to_back();
     if (!failed)
       workload_deficit_visit();
+    if (!failed)
+      workload_back_to_back_rounds();
+    if (!failed)
+      workload_deficit_rounds();
   endtask
 
   // Replays that never end: the far end drops every frame to the given tunnels, so nothing is
@@ -1302,13 +1306,27 @@ module istres_utr_tb;
   endtask
 
   task automatic unacknowledged_end();
-    for (int t = 0; t < 4; t++)
+    bit  dropped[4];
+    real quiet_ns;
+    for (int t = 0; t < 4; t++) begin
+      dropped[t] = far_side.drop_theirs[t] > 0;
       far_side.drop_theirs[t] = 0;
+    end
     wait_quiet(40_000.0);
+    quiet_ns = $realtime;
     #(2_000);
     ahb.write(REG_REPLAY_TIMEOUT, {16'h0, timeout_saved});
     #(400);
     set_timeout(timeout_saved);
+
+    // The first acknowledgment may cut a replay round short, and the next new frame then follows
+    // an older replay at the far end, which would take the step for a lost frame. It comes after
+    // the last replay that the far end allows for.
+    while ($realtime < quiet_ns + 4.0 * 1350.0 + 2000.0)
+      #100;
+    for (int t = 0; t < 4; t++)
+      if (dropped[t])
+        far[t].loss_possible = 1;
     for (int t = 0; t < 4; t++)
       far[t].ack_margin_ns = 4000.0;
   endtask
@@ -1457,6 +1475,205 @@ module istres_utr_tb;
     end
     tx_log_on = 0;
     note($sformatf("workload: order on pcs_tx%s", order));
+    unacknowledged_end();
+  endtask
+
+  // three OUT packets of 509 to 512 bytes, a 134-word DATA frame each
+  task automatic full_frame_packets(int port, logic [6:0] address);
+    logic [7:0] payload[$];
+    bit         accepted;
+    for (int k = 0; k < 3 && !failed; k++) begin
+      make_payload(509 + $urandom_range(3), payload);
+      host_send_out(port, address, 4'(1 + k), payload, 0, accepted);
+    end
+  endtask
+
+  // Replay rounds at a REPLAY_TIMEOUT of 1,800 cycles, which one hop allows. Each tunnel holds
+  // three 134-word DATA frames that are never acknowledged and sends them again after every
+  // timeout. A frame must follow the one before it with no idle word, 135 link cycles after its
+  // start, whenever a tunnel had a frame ready as that one ended. A tunnel has its next frame
+  // ready once it has sent one older than its newest, and its first one again a timeout after
+  // its newest frame started. The timeout runs from the grant, which comes before the start
+  // word, and we allow 50 link cycles more for the request to reach the mux. Gaps while every
+  // tunnel waits for its timeout or for a packet from its port are allowed.
+  task automatic workload_back_to_back_rounds();
+    bit         tunnels[4];
+    logic [7:0] base[4];
+    int         sent[4];
+    int         newest[4];
+    int         latest[4];
+    longint     latest_start[4];
+    longint     timeout_cycles;
+    int         paced;
+    real        start;
+    note("workload: replay rounds at REPLAY_TIMEOUT 1800");
+    wait_quiet(20_000.0);
+    tunnels = '{1, 1, 1, 1};
+    unacknowledged_start(tunnels, 16'd1800);
+    for (int t = 0; t < 4; t++) begin
+      base[t]   = far[t].rx_expected;
+      newest[t] = -1;
+    end
+    tx_log.delete();
+    tx_log_on = 1;
+    fork
+      full_frame_packets(0, 7'd70);
+      full_frame_packets(1, 7'd71);
+      full_frame_packets(2, 7'd72);
+      full_frame_packets(3, 7'd73);
+    join
+
+    // three frames new and six replayed from each tunnel
+    start = $realtime;
+    do begin
+      #200;
+      sent = '{0, 0, 0, 0};
+      foreach (tx_log[i])
+        sent[tx_log[i].tunnel()]++;
+      if ($realtime - start > 150_000.0)
+        fail($sformatf("pcs_tx: tunnels sent %0d, %0d, %0d and %0d DATA frames in %0.0f ns, expected 9 each", sent[0],
+                       sent[1], sent[2], sent[3], $realtime - start));
+    end while (!failed && (sent[0] < 9 || sent[1] < 9 || sent[2] < 9 || sent[3] < 9));
+    tx_log_on = 0;
+    if (failed) return;
+
+    timeout_cycles = longint'($ceil(1801.0 * core_period / 10.0)) + 50;
+    paced          = 0;
+    foreach (tx_log[i]) begin
+      int t;
+      if (tx_log[i].h0[31:28] != FRAME_DATA || tx_log[i].h0[7:0] != 8'd128)
+        fail($sformatf("pcs_tx: frame %s of type %0d with %0d payload words among the replay rounds",
+                       frame_name(tx_log[i], base), tx_log[i].h0[31:28], tx_log[i].h0[7:0]));
+      else if (tx_log[i].idle_inside != 0)
+        fail($sformatf("pcs_tx: %0d idle words inside frame %s", tx_log[i].idle_inside, frame_name(tx_log[i], base)));
+      else if (i > 0) begin
+        bit ready;
+        ready = 0;
+        for (int u = 0; u < 4; u++)
+          if (newest[u] >= 0 && (latest[u] < newest[u]
+                                 || tx_log[i - 1].start + tx_log[i - 1].words >= latest_start[u] + timeout_cycles))
+            ready = 1;
+        if (ready) begin
+          paced++;
+          if (tx_log[i].idle_before != 0 || tx_log[i].start - tx_log[i - 1].start != 135)
+            fail($sformatf("pcs_tx: %0d idle words between frames %s and %s, which start %0d link cycles apart, with a frame ready (frame %0d of %0d in the replay rounds)",
+                           tx_log[i].idle_before, frame_name(tx_log[i - 1], base), frame_name(tx_log[i], base),
+                           tx_log[i].start - tx_log[i - 1].start, i, tx_log.size()));
+        end
+      end
+      if (failed) return;
+      t               = int'(tx_log[i].tunnel());
+      latest[t]       = int'(8'(tx_log[i].seq - base[t]));
+      latest_start[t] = tx_log[i].start;
+      if (latest[t] > newest[t])
+        newest[t] = latest[t];
+    end
+    if (paced < 16)
+      fail($sformatf("pcs_tx: only %0d of %0d frames had a frame ready before them, expected at least 16", paced,
+                     tx_log.size()));
+    else
+      note($sformatf("workload: %0d frames in replay rounds, %0d of them sent with a frame ready, each 135 link cycles after the one before",
+                     tx_log.size(), paced));
+    unacknowledged_end();
+  endtask
+
+  // Deficit round robin at a REPLAY_TIMEOUT of 1,800 cycles, with the frames of
+  // workload_deficit_visit. The two tunnels' rounds now drift past each other and meet only about
+  // once in nine rounds, so tunnel 0's last packet goes just after tunnel 1's, which puts its first
+  // replay round between 1b and 1c. A replayed frame 0a or 0b must be followed by tunnel 0's next
+  // frame, and the step ends after the first round in which tunnel 1 had a replay pending at that
+  // point. Should the first round miss, 200 us covers a full cycle of the drift.
+  task automatic workload_deficit_rounds();
+    bit         tunnels[4];
+    logic [7:0] base[4];
+    logic [7:0] payload[$];
+    bit         accepted;
+    int         accepted_before[2];
+    int         newest[2];
+    int         latest[2];
+    int         rounds;
+    int         contended;
+    int         checked;
+    real        start;
+    string      order;
+    note("workload: deficit round robin over replays at REPLAY_TIMEOUT 1800");
+    wait_quiet(20_000.0);
+    tunnels = '{1, 1, 0, 0};
+    unacknowledged_start(tunnels, 16'd1800);
+    for (int t = 0; t < 4; t++)
+      base[t] = far[t].rx_expected;
+    for (int t = 0; t < 2; t++)
+      accepted_before[t] = far[t].data_accepted;
+    fork
+      for (int k = 0; k < 2 && !failed; k++) begin
+        make_payload(16 + $urandom_range(44), payload);
+        host_send_out(0, 7'd70, 4'(1 + k), payload, 0, accepted);
+      end
+      out_packets(1, 7'd71, 3, 512, 3);
+    join
+    tx_log.delete();
+    tx_log_on = 1;
+    make_payload(16 + $urandom_range(44), payload);
+    host_send_out(0, 7'd70, 4'd3, payload, 0, accepted);
+    start = $realtime;
+    for (int t = 0; t < 2; t++)
+      while (far[t].data_accepted < accepted_before[t] + 3 && !failed)
+        if ($realtime - start > 40_000.0) begin
+          fail($sformatf("tunnel %0d sent %0d of its three DATA frames", t, far[t].data_accepted - accepted_before[t]));
+          return;
+        end
+        else
+          #200;
+    if (failed) return;
+
+    // frame offsets within a round, the newest and the latest sent
+    newest    = '{2, 2};
+    latest    = '{2, 2};
+    rounds    = 0;
+    contended = 0;
+    checked   = 0;
+    order     = "";
+    start     = $realtime;
+    while (!failed) begin
+      int t;
+      int n;
+      @(posedge link_tx_clk);
+      if (tx_log.size() < checked + 2)
+        continue;
+      t     = int'(tx_log[checked].tunnel());
+      n     = int'(8'(tx_log[checked].seq - base[t]));
+      order = {order, " ", frame_name(tx_log[checked], base)};
+      if (t == 0 && n < newest[0]) begin
+        if (tx_log[checked + 1].tunnel() != 0 || tx_log[checked + 1].seq != tx_log[checked].seq + 8'd1) begin
+          for (int i = checked + 1; i < tx_log.size(); i++)
+            order = {order, " ", frame_name(tx_log[i], base)};
+          fail($sformatf("pcs_tx: tunnel 0 sent its three short frames in more than one visit:%s", order));
+          return;
+        end
+        if (n == 0)
+          rounds++;
+        if (latest[1] < newest[1] && contended < rounds)
+          contended++;
+      end
+      if (t < 2) begin
+        latest[t] = n;
+        if (n > newest[t])
+          newest[t] = n;
+      end
+      checked++;
+      if (contended > 0 && t == 0 && n == 1)
+        break;
+      if ($realtime - start > 200_000.0) begin
+        fail($sformatf("pcs_tx: tunnel 1 had no replay pending during any of %0d rounds of tunnel 0 in %0.0f ns:%s",
+                       rounds, $realtime - start, order));
+        return;
+      end
+    end
+    while (tx_log.size() < checked + 2 && !failed)
+      @(posedge link_tx_clk);
+    tx_log_on = 0;
+    order = {order, " ", frame_name(tx_log[checked], base), " ", frame_name(tx_log[checked + 1], base)};
+    note($sformatf("workload: order on pcs_tx at REPLAY_TIMEOUT 1800%s", order));
     unacknowledged_end();
   endtask
 
