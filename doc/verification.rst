@@ -299,6 +299,17 @@ three.
        acknowledged, with ``REPLAY_TIMEOUT`` 600 and ``DRR_QUANTUM`` 134. Whenever tunnel 0 sends
        its first or second frame, the next frame on ``pcs_tx`` must be its next one (0a 0b 0c in
        one visit)
+   * - ``test=workload``
+     - every tunnel holds three 512-byte OUT packets (three 134-word frames) that the far end
+       never acknowledges, with ``REPLAY_TIMEOUT`` 1,800 and ``DRR_QUANTUM`` 134, so each tunnel
+       replays its three frames after each timeout. Until every tunnel has sent nine frames, each
+       gap before which some tunnel had a frame ready must hold no idle word, with the frames
+       135 link cycles apart, and at least 16 such gaps must be seen
+   * - ``test=workload``
+     - the deficit step again with ``REPLAY_TIMEOUT`` 1,800 and tunnel 0's frames of 16 to 60
+       bytes. Tunnel 0's third packet is sent just after tunnel 1's third, so that its first replay
+       round falls while tunnel 1 has a replay pending. A replayed 0a or 0b must be followed by
+       tunnel 0's next frame, and the step fails if no such round comes within 200 us
    * - ``test=through``
      - 22 through frames from the far end, one at a time across an idle link, with hop 1 to 15 and
        60 to 128 payload words. The neighbour holds ``thru_out_ready`` low once for each frame, for
@@ -313,7 +324,17 @@ fails if that takes more than 100 us. The replay timeout of 600 cycles lets each
 its frames before it goes back. A shorter one made tunnel 1 go back to 1a before 1b could leave.
 In both workload steps the far end drops its own frames to the tunnels under test. When it stops,
 a tunnel may still send the replay that it had requested, up to four 134-word frames later, so the
-far end allows a repeat up to 7.4 us after an acknowledgment there, and 4 us elsewhere.
+far end allows a repeat up to 7.4 us after an acknowledgment there, and 4 us elsewhere. A replay
+round cut short by the returning acknowledgments makes the tunnel's next new frame skip the
+sequence numbers that the far end already took, so after each step the far end lets one DATA frame
+of those tunnels skip.
+
+A tunnel counts as ready in the first ``REPLAY_TIMEOUT`` step when it has sent an older frame than
+its newest (it is within a round), or when its newest frame started at least the timeout plus 50
+link cycles before. Gaps in which every tunnel waits on its timer or on a USB packet are not
+checked, nor are first sends, whose packets the bench cannot time at the link. At this timeout the
+two tunnels' replay rounds meet only about once in nine rounds of tunnel 0, which is why the
+second step arranges the first meeting.
 
 Each step failed on the RTL of commit 1fb4aa2, run with the bench of that commit and the step
 added. The deficit step comes after the pacing step in its run, so it was run first in a copy of
@@ -332,6 +353,18 @@ On the changed RTL all four pass. The pacing step sees one frame per 135.0 link 
 about 2 s to the twelve runs (0.4 to 1.2 s in ``test=workload``, 0.4 to 0.6 s in ``test=link``
 and 0.8 to 1.0 s in ``test=through``, measured against the same bench without them on a machine
 with a load average of about 6).
+
+The two steps at ``REPLAY_TIMEOUT`` 1,800 were run on the current RTL with only
+``rtl/packet_mux.sv`` taken from commit 695e46a, each step alone in a copy of the bench, and failed:
+
+.. code-block:: text
+
+   BENCH FAIL: pcs_tx: 3 idle words between frames 1a and 1b, which start 138 link cycles apart, with a frame ready
+   BENCH FAIL: pcs_tx: tunnel 0 sent its three short frames in more than one visit: 1c 0c 1a 1b 0a 1c
+
+Each also failed against its own half of the mend (a start threshold of 24 free words with the
+held turn, and the threshold of 18 without it). On the current RTL both pass with seeds 1 to 7,
+and ``test=workload`` takes about 3.4 s instead of 1.9 s.
 
 Proxy-side steps
 ^^^^^^^^^^^^^^^^
