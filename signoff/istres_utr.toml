@@ -69,6 +69,11 @@ from = ["u_reg_block.u_config.request_q", "u_reg_block.u_config.ack_q"]
 reason = "request and acknowledge toggles of the configuration handshake between hclk and core_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_block.slot_age_q"]
+reason = "SLOT_AGE, hclk to utmi_clk through two stages a bit: the register map lets software write it only while ENABLE is 0, and the rise of ENABLE restarts every tunnel and empties its slots, so the value has settled long before the proxies age a slot with it"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_reg_block.u_config.held_q"]
 reason = "the configuration word is held from the request toggle until its acknowledgment returns"
@@ -105,8 +110,8 @@ reason = "reset handshake flags of every crossing half (crossing_reset, one pair
 
 [[allow]]
 what = "constant_output"
-names = ["utmi*_op_mode", "utmi*_xcvr_select", "utmi*_term_select", "utmi*_suspend_m"]
-reason = "the proxies run the PHY in high-speed normal mode only, and suspend_m low would stop the PHY clock that the block runs on"
+names = ["utmi*_op_mode", "utmi*_xcvr_select"]
+reason = "the link states use op modes 00 (normal) and 10 (chirp) and transceiver selects 00 (high speed) and 01 (full speed) only, so op_mode[0] and xcvr_select[1] stay 0"
 
 [[allow]]
 what = "constant_output"
@@ -115,8 +120,8 @@ reason = "only the lane-0 K flag is used: idle and start words carry their contr
 
 [[allow]]
 what = "unread_input"
-names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
-reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and no register field lies above bit 15"
+names = ["ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "htrans[1] alone tells NONSEQ and SEQ from IDLE and BUSY, and no register field lies above bit 19 (FAR_HOP in CTRL[19:16])"
 
 # Feed points for the static drop, written by scripts/power_sources.tcl from the
 # floorplan database (POWER_DB=build/flow/1_floorplan.odb POWER_TOML=...), at the crossings of the
