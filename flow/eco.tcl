@@ -160,12 +160,12 @@ proc functional_case {on} {
     }
 }
 
-proc count_misses {{kinds {max min}}} {
+proc count_misses {{kinds {max min}} {guard 0}} {
     set count 0
     foreach corner {slow fast} {
         foreach kind $kinds {
             incr count [llength [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
-                -endpoint_path_count 1 -slack_max 0]]
+                -endpoint_path_count 1 -slack_max $guard]]
         }
     }
     return $count
@@ -399,7 +399,11 @@ functional_case 1
 report_eco_slack "$stage before"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_${eco_mode}_electrical_before.rpt
 set setup_misses [count_misses max]
-set hold_misses [count_misses min]
+# Shift hold counts below a guard of 0.03 ns. Sign-off times each corner in
+# a session of its own, with the port paths against the mean-arrival register
+# of that corner, and on signoff-11 it read four UTMI outputs up to 5 ps
+# below zero where the last shift round had seen none.
+set hold_misses [count_misses min [expr {$eco_mode eq "shift" ? 0.03 : 0}]]
 set misses [expr {$setup_misses + $hold_misses}]
 functional_case 0
 sta::redirect_string_begin
