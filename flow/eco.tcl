@@ -17,9 +17,21 @@ set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build_dir/4_route.odb"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build_dir/5_eco.odb"}]
 set stage "eco $eco_mode"
+set eco_corners {slow fast}
 if {$eco_mode eq "shift"} {
     set ::env(SIGNOFF_MODE) shift
-    read_timing_views
+    # A shift round judges one corner (ECO_CORNER), as sign-off does. With
+    # both corners loaded, the port delays' mean-arrival register gave the
+    # UTMI outputs 0.06 ns more hold slack at the fast corner than a session
+    # of that corner alone, so the rounds left four of them below zero.
+    set eco_corners $::env(ECO_CORNER)
+    if {$eco_corners ni {slow fast}} {
+        fail "ECO_CORNER must be slow or fast, not $eco_corners"
+    }
+    define_corners $eco_corners
+    foreach lib [set ${eco_corners}_libs] {
+        read_liberty -corner $eco_corners $lib
+    }
     read_db $eco_in
     set_flow_layers
     set_flow_rc
@@ -54,7 +66,7 @@ proc net_signatures {} {
 }
 
 proc report_eco_slack {stage} {
-    foreach corner {slow fast} {
+    foreach corner $::eco_corners {
         foreach kind {max min} {
             set worst 0.0
             set count 0
@@ -162,7 +174,7 @@ proc functional_case {on} {
 
 proc count_misses {{kinds {max min}} {guard 0}} {
     set count 0
-    foreach corner {slow fast} {
+    foreach corner $::eco_corners {
         foreach kind $kinds {
             incr count [llength [find_timing_paths -path_delay $kind -corner $corner -group_path_count 100000 \
                 -endpoint_path_count 1 -slack_max $guard]]
@@ -394,15 +406,15 @@ if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
     extract_signoff_parasitics $spef_prefix
     exit 0
 }
-read_signoff_parasitics $spef_prefix
+foreach corner $eco_corners {
+    read_spef -corner $corner ${spef_prefix}_$corner.spef
+}
 functional_case 1
 report_eco_slack "$stage before"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_${eco_mode}_electrical_before.rpt
 set setup_misses [count_misses max]
-# Shift hold counts below a guard of 0.03 ns. Sign-off times each corner in
-# a session of its own, with the port paths against the mean-arrival register
-# of that corner, and on signoff-11 it read four UTMI outputs up to 5 ps
-# below zero where the last shift round had seen none.
+# Shift hold counts below a guard of 0.03 ns, which covers the rest of the
+# difference between this extraction and sign-off's.
 set hold_misses [count_misses min [expr {$eco_mode eq "shift" ? 0.03 : 0}]]
 set misses [expr {$setup_misses + $hold_misses}]
 functional_case 0

@@ -61,13 +61,15 @@ $(FLOW_DIR)/4_route.odb: $(FLOW_DIR)/4_route.inputs
 	@grep -E '^route:' $(FLOW_DIR)/logs/4_route.log
 
 # Repair on sign-off's parasitics, as rounds on the routed database: one in
-# func, then one in shift on its result. A round with nothing to repair
-# copies its input.
+# func, then one in shift on its result for each corner, fast first. A round
+# with nothing to repair copies its input.
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.inputs
 	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh func \
 	  $(abspath $(FLOW_DIR))/4_route.odb $(abspath $(FLOW_DIR))/5_eco_func.odb 5_eco_func
-	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh shift \
-	  $(abspath $(FLOW_DIR))/5_eco_func.odb $(abspath $(FLOW_DIR))/5_eco.odb 5_eco_shift
+	$(PNR_ENV) ECO_CORNER=fast ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh shift \
+	  $(abspath $(FLOW_DIR))/5_eco_func.odb $(abspath $(FLOW_DIR))/5_eco_shift_fast.odb 5_eco_shift_fast
+	$(PNR_ENV) ECO_CORNER=slow ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh shift \
+	  $(abspath $(FLOW_DIR))/5_eco_shift_fast.odb $(abspath $(FLOW_DIR))/5_eco.odb 5_eco_shift
 
 # A clock round on the shift round's result: pads in front of the subtrees
 # that the extracted routed database puts early (flow/eco.tcl, clock). On
@@ -88,8 +90,10 @@ $(FLOW_DIR)/5_eco_clock.odb: $(FLOW_DIR)/5_eco_clock.inputs
 $(FLOW_DIR)/5_eco_last.odb: $(FLOW_DIR)/5_eco_last.inputs
 	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh func \
 	  $(abspath $(FLOW_DIR))/5_eco_clock.odb $(abspath $(FLOW_DIR))/5_eco_last_func.odb 5_eco_last
-	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh shift \
-	  $(abspath $(FLOW_DIR))/5_eco_last_func.odb $(abspath $(FLOW_DIR))/5_eco_last.odb 5_eco_last_shift
+	$(PNR_ENV) ECO_CORNER=fast ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh shift \
+	  $(abspath $(FLOW_DIR))/5_eco_last_func.odb $(abspath $(FLOW_DIR))/5_eco_last_shift_fast.odb 5_eco_last_shift_fast
+	$(PNR_ENV) ECO_CORNER=slow ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh shift \
+	  $(abspath $(FLOW_DIR))/5_eco_last_shift_fast.odb $(abspath $(FLOW_DIR))/5_eco_last.odb 5_eco_last_shift
 
 # final.odb, final.def and final.v come from one run.
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs
