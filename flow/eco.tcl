@@ -34,7 +34,14 @@ if {$eco_mode eq "shift"} {
     }
     read_db $eco_in
     set_flow_layers
-    set_flow_rc
+    # set_flow_rc sets both corners, so its body runs here for the one that
+    # is defined.
+    set rc_body [info body set_flow_rc]
+    set corner_rc [string map [list "{slow 1.12 fast 0.88}" "{[dict filter {slow 1.12 fast 0.88} key $eco_corners]}"] $rc_body]
+    if {$corner_rc eq $rc_body} {
+        fail "set_flow_rc no longer loops over {slow 1.12 fast 0.88}"
+    }
+    eval $corner_rc
     read_constraints $root_dir/constraints/shift.sdc
     set_max_transition $::flow_max_transition [current_design]
 } else {
