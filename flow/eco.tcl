@@ -23,25 +23,35 @@ if {$eco_mode eq "shift"} {
     # A shift round judges one corner (ECO_CORNER), as sign-off does. With
     # both corners loaded, the port delays' mean-arrival register gave the
     # UTMI outputs 0.06 ns more hold slack at the fast corner than a session
-    # of that corner alone, so the rounds left four of them below zero.
+    # of that corner alone, so the rounds left four of them below zero. The
+    # extraction session times nothing and keeps both.
     set eco_corners $::env(ECO_CORNER)
     if {$eco_corners ni {slow fast}} {
         fail "ECO_CORNER must be slow or fast, not $eco_corners"
     }
-    define_corners $eco_corners
-    foreach lib [set ${eco_corners}_libs] {
-        read_liberty -corner $eco_corners $lib
+    set extract_only [expr {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)}]
+    if {$extract_only} {
+        read_timing_views
+    } else {
+        define_corners $eco_corners
+        foreach lib [set ${eco_corners}_libs] {
+            read_liberty -corner $eco_corners $lib
+        }
     }
     read_db $eco_in
     set_flow_layers
-    # set_flow_rc sets both corners, so its body runs here for the one that
-    # is defined.
-    set rc_body [info body set_flow_rc]
-    set corner_rc [string map [list "{slow 1.12 fast 0.88}" "{[dict filter {slow 1.12 fast 0.88} key $eco_corners]}"] $rc_body]
-    if {$corner_rc eq $rc_body} {
-        fail "set_flow_rc no longer loops over {slow 1.12 fast 0.88}"
+    if {$extract_only} {
+        set_flow_rc
+    } else {
+        # set_flow_rc sets both corners, so its body runs here for the one
+        # that is defined.
+        set rc_body [info body set_flow_rc]
+        set corner_rc [string map [list "{slow 1.12 fast 0.88}" "{[dict filter {slow 1.12 fast 0.88} key $eco_corners]}"] $rc_body]
+        if {$corner_rc eq $rc_body} {
+            fail "set_flow_rc no longer loops over {slow 1.12 fast 0.88}"
+        }
+        eval $corner_rc
     }
-    eval $corner_rc
     read_constraints $root_dir/constraints/shift.sdc
     set_max_transition $::flow_max_transition [current_design]
 } else {
