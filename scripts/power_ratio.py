@@ -63,6 +63,11 @@ def build(netlist, out_dir, threads):
     return binary
 
 
+# The idle run walks every port through the link states, about 6 ms of
+# simulated time, which took more than an hour on the netlist of signoff-11.
+SIMULATION_TIMEOUT = 4 * 3600
+
+
 def simulate(binary, run, out_dir, period_ns, window=None):
     run_dir = os.path.join(out_dir, run)
     os.makedirs(run_dir, exist_ok=True)
@@ -70,9 +75,9 @@ def simulate(binary, run, out_dir, period_ns, window=None):
     if window:
         command += [f"+power_from_ns={window[0]}", f"+power_to_ns={window[1]}"]
     try:
-        result = subprocess.run(command, cwd=run_dir, capture_output=True, text=True, timeout=3600)
+        result = subprocess.run(command, cwd=run_dir, capture_output=True, text=True, timeout=SIMULATION_TIMEOUT)
     except subprocess.TimeoutExpired:
-        fail(f"{run}: simulation timed out after 3600 s")
+        fail(f"{run}: simulation timed out after {SIMULATION_TIMEOUT} s")
     log = result.stdout + result.stderr
     log_name = "window.log" if window else "simulation.log"
     open(os.path.join(run_dir, log_name), "w").write(log)
