@@ -488,9 +488,8 @@ Open items
 ----------
 
 The hand-off views are those of release 1.0. The sign-off command passed its run of record,
-signoff-8 (:doc:`../runs/signoff8`), in both modes at every corner and with the release bars. One
-target that the command does not measure is missed in it, and the change that meets it has not
-yet passed a run of record. Each open item is in ``signoff/pending``:
+signoff-8 (:doc:`../runs/signoff8`), in both modes at every corner and with the release bars. Main
+has not yet passed a run of record:
 
 .. list-table::
    :header-rows: 1
@@ -501,17 +500,17 @@ yet passed a run of record. Each open item is in ``signoff/pending``:
      - 19.7% of full load against 18% (idle 10.481 mW, full load 53.335 mW of standard cells at the
        typical corner, SRAMs 0.003 and 3.222 mW apart)
    * - idle power, main
-     - 16.6% on signoff-10 (idle 8.558 of 51.690 mW), whose power-ratio check passed
-       (:doc:`../runs/signoff10`)
-   * - clock skew, main
-     - signoff-10: ``utmi_clk`` 0.682 ns at the slow corner against 0.6 ns, and ``test_clk`` in
-       ``shift`` the same; insertion within 2.7 ns on every clock
+     - 16.6% on signoff-10 (:doc:`../runs/signoff10`), before the mends at the ports; not measured
+       on signoff-11, whose gate-level idle run timed out
+   * - output hold in ``shift``, main
+     - signoff-11 (:doc:`../runs/signoff11`): four UTMI outputs at the fast corner, worst -4.9 ps
+       (``utmi0_op_mode[1]``), against the 0.2 ns of test clock skew; every other sign-off item passed
+   * - utilization at floorplan, main
+     - 58.76% against 56% within one point in the frozen outline, since the mends at the ports
 
-Signoff-10 passed every item of every sign-off check (setup +0.042 ns, hold +0.063 ns), but its
-verdict failed on two rows of ``signoff/pending`` left from signoff-9, which have been removed
-since. It is not a run of record, and no views were delivered from it.
-
-Views with the power recovery will come with release 1.1, from a run of record that passes every
-item above. The views of release 1.0 do not carry it, nor the port behaviour of USB ports and
-software above (their UTMI+ controls are constant, and they have no ``SLOT_AGE`` or ``FAR_HOP``).
-Their pins and timing budgets are the same, but the idle figure is 1.0's.
+Views with the power recovery and the mends at the ports will come with release 1.1, from a run of
+record that passes sign-off and every own check. The views of release 1.0 carry neither the port
+behaviour of USB ports and software above (their UTMI+ controls are constant, and they have no
+``SLOT_AGE`` or ``FAR_HOP``) nor the test clock skew of Test mode (their ``shift`` constraints have
+one ``test_clk`` on all five ports). Their pins are the same, and so are the ``func`` budgets, but
+the idle figure is 1.0's.

@@ -445,3 +445,14 @@ to the ECO rounds, which repair antennas after each of their routes.
      - clean (routing, antenna, lvs, drc)
      - 1,624,600 (sign-off's cell area)
      - :doc:`signoff10`
+   * - signoff-11, the port mends and 0.2 ns of shift port skew (layout stages at the content of
+       965f6dc, ``make signoff NUM_THREADS=8 RECORD=1`` at 31a4abd)
+     - sign-off; SIGNOFF FAIL on output hold in ``shift`` at the fast corner (four UTMI outputs,
+       -0.005 ns); utilization 58.76%; power ratio timed out
+     - +0.016 (sign-off)
+     - 0
+     - -0.005 (sign-off, shift output hold); +0.059 elsewhere
+     - 0
+     - clean (routing, antenna, lvs, drc)
+     - 1,736,100 (sign-off's cell area)
+     - :doc:`signoff11`

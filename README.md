@@ -4,80 +4,87 @@ istres-utr is the USB 2.0 tunnel router of a zonal SerDes bridge. It carries fou
 ports (UTMI+, 60 MHz) across the bridge's 32-bit, 100 MHz serial link to a far zone, with
 per-tunnel sequence numbers, go-back-N replay, credits and prefetched IN data, and it forwards
 frames for other zones between the link and a through port. It is one flat block on IHP SG13G2:
-57,607 cells after synthesis in release 1.0, eight SRAM macros, a 115 MHz core clock on a planned trunk with six
-regional clock gates, five asynchronous clocks, and two modes (`func` and scan `shift`).
+63,632 cells after synthesis on main (57,607 in release 1.0), eight SRAM macros, a 115 MHz core
+clock on a planned trunk with six regional clock gates, five asynchronous clocks, and two modes
+(`func` and scan `shift`).
 
-![routed layout](runs/pictures/signoff8.png)
+![routed layout](runs/pictures/signoff11.png)
 
-The picture is the routed layout of signoff-8, the run of record (TopMetal1 hidden): the four
+The picture is the routed layout of signoff-11, main's latest full run (TopMetal1 hidden): the four
 tunnel slices with their two-port prefetch macros on top and single-port retransmit macros below,
 the trunk channel between the slice columns, the link unit in the east and the proxies along the
 south edge.
 
-**Status: release 1.0 is signed off by the sign-off command with one own target missed; main
-carries the power recovery that meets it, not yet signed off.** The run of record of release 1.0
-is signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)): `make signoff NUM_THREADS=11 RECORD=1` from
-a clean checkout of 9c07782 with an empty build folder, uninterrupted, 4 hours 10 minutes. The
-sign-off command passed all 28 of its checks in both modes at every corner, and `signoff run
---release` on the same build passed with the release bars. Every own check passed except the idle
-power ratio, 19.7% of full load against 18%.
+**Status: release 1.0 is signed off by the sign-off command with one own target missed. Main is
+not signed off: its latest full run, signoff-11, misses one sign-off item and one own target.**
+The run of record of release 1.0 is signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)): `make
+signoff NUM_THREADS=11 RECORD=1` from a clean checkout of 9c07782 with an empty build folder,
+uninterrupted, 4 hours 10 minutes. The sign-off command passed all 28 of its checks in both modes
+at every corner, and `signoff run --release` on the same build passed with the release bars. Every
+own check passed except the idle power ratio, 19.7% of full load against 18%.
 
-Since then main shares one reset handshake pair between all crossings of one pair of clocks and
-puts more of the register block behind its gate ([runs/rtl_changes.rst](runs/rtl_changes.rst),
-the specification's Power section). Signoff-9 ([runs/signoff9.rst](runs/signoff9.rst)), the full
-run of 2e894be, measured idle power at 16.8% of full load but failed sign-off on setup slack and one
-clock pin's slew. Signoff-10 ([runs/signoff10.rst](runs/signoff10.rst)), the full run of c6d8f8a
-with the ECO rounds' repairs gated on their own extraction and a reworked clock tree builder,
-passed every item of every sign-off check (setup +0.042 ns, hold +0.063 ns, clock pin slew
-54.2 ps, DRC and LVS clean) and every own check but one, with idle power at 16.6% of full load.
-Its verdict was nevertheless SIGNOFF FAIL, because `signoff/pending` still held the rows for
-signoff-9's slack and clock misses and the command fails a row under which nothing fails; those
-rows are now gone. Its own clock report missed `utmi_clk` skew, 0.682 ns against 0.6 (and
-`test_clk` in `shift`, the same sinks). Main now adds a clock round on the routed database
-between the ECO rounds, which on signoff-10's last ECO database brought `utmi_clk` skew to
-0.499 ns and `test_clk` in `shift` to 0.554 ns with every clock target met
-([runs/clock_trees.rst](runs/clock_trees.rst)); no full run has been made with it yet.
-The `shift` constraints now hold `hreset_n` at 1, as the integration notes ask of the chip; no
-layout has been timed with them yet.
-That skew and the power ratio of release 1.0 are listed in [signoff/pending](signoff/pending). The outline is frozen at 2489.76 x
-1659.84 um. The runs are in [runs/runs.rst](runs/runs.rst).
+Main carries three changes since then. The power recovery shares one reset handshake pair between
+all crossings of one pair of clocks and puts more of the register block behind its gate
+([runs/rtl_changes.rst](runs/rtl_changes.rst)); signoff-10 measured 16.6% idle power with it. The
+mends at the ports make each proxy act as a USB 2.0 high-speed device through attach, bus reset,
+suspend and resume, keep its toggles after ClearFeature(ENDPOINT_HALT), SetConfiguration and
+SetInterface and across restarts, drop stale control answers, free slots that the host will not
+read, answer every SETUP, carry the far zone's hop count, and pace and share the link and the
+through port as the specification says (same record, Mends at the ports). The `shift`
+constraints time every path between two clock ports against 0.2 ns of skew between them, which
+the integration notes give the chip.
+
+Signoff-11 ([runs/signoff11.rst](runs/signoff11.rst)) laid out that RTL and timed it. The
+sign-off command passed 27 of its 28 checks in both modes at every corner and failed one item of
+slack: output hold in `shift` at the fast corner, four UTMI outputs by up to 4.9 ps, which the
+flow's ECO rounds had not seen because they timed both corners in one session. Every own check
+passed except the floorplan's utilization and the power ratio, whose gate-level idle run timed out.
+The ECO shift rounds now judge one corner a session, which sign-off does; the layout with that
+change has not been run to sign-off yet, so release 1.1 is not made. The outline is frozen at
+2489.76 x 1659.84 um, and the mends' 6,500 cells put utilization at floorplan at 58.76% against
+56% within one point, listed in [signoff/pending](signoff/pending). The runs are in
+[runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-Figures are from signoff-8 (9c07782), the run of record, except where a row names another run.
+Figures are from signoff-11 (layout stages at the content of 965f6dc, sign-off at 31a4abd),
+main's latest full run, except where a row names another run. Release 1.0's figures are those
+of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
 
 | Target | Goal | Result | Run, commit |
 | --- | --- | --- | --- |
-| Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | signoff-8, 9c07782 |
-| Bench | every run passes | 19 of 19 items; `thru_in_ready` low at most 159 cycles in `test=through` against 165, `thru_out_ready` low at most 12 | signoff-8, 9c07782 |
-| Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | signoff-8, 9c07782 |
-| Mutants | 26 of 30 general, 14 of 20 control | 27 and 17 | signoff-8, 9c07782 |
-| Code coverage | 90% of lines and branches | 99.33% and 98.98% | signoff-8, 9c07782 |
-| Cells | about 61,600 as corrected after the first full pass (ceiling 64,000) | 57,607 at `EP_CONTEXTS` = 8 (sign-off's count) | signoff-8, 9c07782 |
-| Die area | at most 4,132,604 um2 | 4,132,603 um2 (2489.76 x 1659.84 um) | signoff-8, 9c07782 |
-| Utilization at floorplan | 56% within one point | 56.70% | signoff-8, 9c07782 |
-| core_clk setup at placement (slow corner) | within 5% of the period | +0.005 ns, every clock met | signoff-8, 9c07782 |
-| Overflow at global route | 0 | 0 | signoff-8, 9c07782 |
-| Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 2.649, hclk 2.670, link_rx_clk 2.517, link_tx_clk 2.578, utmi_clk 2.611 ns (`make clock-report`) | signoff-8, 9c07782 |
-| Skew, every clock | at most 0.6 ns | routed, slow: core_clk 0.402, utmi_clk 0.497, the others at most 0.344 ns; `test_clk` in `shift` 0.556 ns | signoff-8, 9c07782 |
-| Regional gate arrivals | within 150 ps | 0.689 to 0.786 ns slow (97 ps), 58 ps fast | signoff-8, 9c07782 |
-| core_clk flops behind a regional gate | at least 85% | 93.1% (6,158 of 6,613) | signoff-8, 9c07782 |
-| core_clk trunk | Metal4 and Metal5 at double width and spacing | 15 trunk nets on the double-width rule, all whole; 98.6 to 98.8% of the wire to the tunnel and register gates on Metal4 and Metal5, 81.4% to the link gate (572 um of its first branch net on Metal3) (`make trunk-record`) | signoff-8, 9c07782 |
-| Setup and hold, routed, both modes, every corner | slack at least 0 | met: worst setup +0.215 ns, worst hold +0.061 ns (sign-off slack, 42 of 42 items) | signoff-8, 9c07782 |
-| Electrical | no slew, capacitance or fanout miss | met (sign-off electrical, 19 of 19 items); largest capacitance 54.9 fF against 64 at a prefetch macro output | signoff-8, 9c07782 |
-| Clock pin slew | at most 150 ps at typical | 114.3 ps at most (sign-off clocks, 22 of 22 items) | signoff-8, 9c07782 |
-| Routing | no router violation, no open, no antenna | 0 router violations, 0 opens of 78,200 nets, 0 antenna nets (sign-off routing and antenna) | signoff-8, 9c07782 |
-| DRC and LVS | clean | clean (sign-off drc, 862 rules; lvs, 220,082 instances) | signoff-8, 9c07782 |
-| Clock gates closed in idle, opened by each wake source | every gate | passed (`make clock-gates`) | signoff-8, 9c07782 |
-| Scan shift through every chain, final netlist | every flop on a chain, flushed | passed, 15,759 flops on 10 chains (`make scan-flush`) | signoff-8, 9c07782 |
-| TopMetal2 shapes in the GDS | none | none (`make count-topmetal2`) | signoff-8, 9c07782 |
-| Hand-off views read back | pins, directions, sides, SDC objects and port timing agree | the views agree; model arcs within 4.6 ps of the routed netlist, worst budget slack +0.619 ns setup and +0.141 ns hold (`make check-handoff`) | signoff-8, 9c07782 |
-| Idle standard-cell power | at most 18% of full load | release 1.0: 19.7% (idle 10.481 mW, full load 53.335 mW of standard cells, typical corner, flow's SPEF, bench idle run and sustained workload; SRAM 0.003 and 3.222 mW apart) (not met). Main: 16.6% on signoff-10 (idle 8.558 of 51.690 mW), a run that is not a run of record (stale pending rows, `utmi_clk` skew 0.682 ns) | signoff-8, 9c07782; signoff-10, c6d8f8a |
-| Static IR drop | at most 3% per rail | 0.053% VDD, 0.055% VSS (sign-off ir) from the TopMetal2 feed points (407 VDD and 380 VSS points) | signoff-8, 9c07782 |
-| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks; with `--release`, SIGNOFF PASS, 29 checks | signoff-8, 9c07782 |
+| Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | signoff-11, 31a4abd |
+| Bench | every run passes | 19 of 19 items; `thru_in_ready` low at most 158 cycles in `test=through`, `thru_out_ready` low at most 12 | signoff-11, 31a4abd |
+| Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | signoff-11, 31a4abd |
+| Mutants | 26 of 30 general, 14 of 20 control | 26 and 17 | signoff-11, 31a4abd |
+| Code coverage | 90% of lines and branches | 98.97% and 98.61% | signoff-11, 31a4abd |
+| Cells | about 61,600 as corrected after the first full pass (ceiling 64,000) | 63,632 at `EP_CONTEXTS` = 8 after synthesis (sign-off counts 63,624) | signoff-11, 965f6dc |
+| Die area | at most 4,132,604 um2 | 4,132,603 um2 (2489.76 x 1659.84 um) | signoff-11, 965f6dc |
+| Utilization at floorplan | 56% within one point | 58.76% (not met, listed) | signoff-11, 965f6dc |
+| core_clk setup at placement (slow corner) | within 5% of the period | -0.001 ns, every other clock met | signoff-11, 965f6dc |
+| Overflow at global route | 0 | 0 | signoff-11, 965f6dc |
+| Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 2.541, hclk 2.417, link_rx_clk 2.365, link_tx_clk 2.319, utmi_clk 2.454 ns (`make clock-report`) | signoff-11, 31a4abd |
+| Skew, every clock | at most 0.6 ns | routed, slow: core_clk 0.467, utmi_clk 0.398, the others at most 0.254 ns; all five test clocks in `shift` together 0.485 ns | signoff-11, 31a4abd |
+| Regional gate arrivals | within 150 ps | 0.839 to 0.893 ns slow (54 ps), 33 ps fast | signoff-11, 31a4abd |
+| core_clk flops behind a regional gate | at least 85% | 95.0% (6,390 of 6,724) | signoff-11, 31a4abd |
+| core_clk trunk | Metal4 and Metal5 at double width and spacing | 126 trunk nets on the double-width rule (tree stage); `make trunk-record` stopped on signoff-11's database, so the layers were not recorded. Release 1.0: 98.6 to 98.8% on Metal4 and Metal5 to the tunnel and register gates | signoff-11, 965f6dc; signoff-8, 9c07782 |
+| Setup and hold, routed, both modes, every corner | slack at least 0 | setup +0.016 ns, hold +0.059 ns, except output hold in `shift` at the fast corner: -0.005 ns on four UTMI outputs (not met) | signoff-11, 31a4abd |
+| Electrical | no slew, capacitance or fanout miss | met (19 of 19 items); largest capacitance 56.7 fF against 64 at a prefetch macro output | signoff-11, 31a4abd |
+| Clock pin slew | at most 150 ps at typical | 51.8 ps at most | signoff-11, 31a4abd |
+| Routing | no router violation, no open, no antenna | 0 router violations, 0 opens of 86,285 nets, 0 antenna nets | signoff-11, 31a4abd |
+| DRC and LVS | clean | clean (drc, 862 rules; lvs, 223,965 instances) | signoff-11, 31a4abd |
+| Clock gates closed in idle, opened by each wake source | every gate | passed (`make clock-gates`, `make gate-dual`) | signoff-11, 31a4abd |
+| Scan shift through every chain, final netlist | every flop on a chain, flushed | passed, 16,224 flops on 10 chains (`make scan-flush`) | signoff-11, 31a4abd |
+| Capture between clock ports in `shift` | timed against the chip's skew between the five clock ports | 0.2 ns, given to the chip in the integration notes; met except the four outputs above | signoff-11, 31a4abd |
+| TopMetal2 shapes in the GDS | none | none (`make count-topmetal2`) | signoff-11, 31a4abd |
+| Hand-off views read back | pins, directions, sides, SDC objects and port timing agree | the views agree; model arcs within 5.2 ps of the routed netlist, worst budget slack +0.649 ns setup and +0.206 ns hold (`make check-handoff`) | signoff-11, 31a4abd |
+| Idle standard-cell power | at most 18% of full load | release 1.0: 19.7% (not met). signoff-10 (c6d8f8a, before the port mends): 16.6%. signoff-11: not measured, the gate-level idle run timed out after one hour | signoff-8, 9c07782; signoff-10, c6d8f8a; signoff-11, 31a4abd |
+| Static IR drop | at most 3% per rail | 0.091% VDD, 0.052% VSS (sign-off ir) | signoff-11, 31a4abd |
+| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL on the slack item above, 27 of 28 checks passed. Release 1.0: SIGNOFF PASS, 28 checks, and 29 with `--release` | signoff-11, 31a4abd; signoff-8, 9c07782 |
 
-What is open, with its figure, is in [signoff/pending](signoff/pending). The causes and next steps
-are in [runs/signoff8.rst](runs/signoff8.rst).
+What is open, with its figure, is in [signoff/pending](signoff/pending). The shift output hold
+of signoff-11 is not listed there, because main's flow has changed for it and its next layout
+has not reached sign-off; the causes and the change are in [runs/signoff11.rst](runs/signoff11.rst).
 
 ## Release
 
@@ -85,16 +92,16 @@ Release 1.0 is built from commit 9c07782, the checkout of the run of record sign
 signoff/istres_utr.toml --release` on that run's build gave SIGNOFF PASS (29 checks passed), and
 `make handoff` in the same checkout wrote the views that `make check-handoff` read back in
 agreement: GDS, LEF abstract, Liberty at the slow, typical and fast corners, the Verilog netlist,
-SPEF at each corner, SDC for `func` and `shift`, and the UTMI pin order. Its figures are the table
-above. The release is signed off by the sign-off command, but not at every target of the
-specification: idle standard-cell power is 19.7% of full load against 18%, missed on three
-attempts, and stays listed in [signoff/pending](signoff/pending). `runs/signoff.csv` holds
-signoff-8's figures (written by `--record`). The integration notes are in
-[doc/integration.rst](doc/integration.rst).
+SPEF at each corner, SDC for `func` and `shift`, and the UTMI pin order. Its figures are those of
+signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)). The release is signed off by the sign-off
+command, but not at every target of the specification: idle standard-cell power is 19.7% of full
+load against 18%. `runs/signoff.csv` holds signoff-8's figures (written by `--record`). The
+integration notes are in [doc/integration.rst](doc/integration.rst); they describe main, and say
+where release 1.0's views differ.
 
-Release 1.1 is not made yet. It is to carry the power recovery on main once a run of record from
-one commit passes sign-off and every own check; signoff-9 did not (slack and clocks), nor did
-signoff-10 (two stale pending rows, and the own clock report's `utmi_clk` skew).
+Release 1.1 is not made yet. It is to carry the power recovery and the mends at the ports once a
+run of record from one commit passes sign-off and every own check; signoff-11 did not (shift output
+hold, power ratio not measured, utilization).
 
 ## Layout of the repository
 
@@ -124,10 +131,12 @@ its bad case. The steps run in four lanes side by side (the function checks, the
 with gate-dual, the probes' bad case, and the flow), and each step's output is printed in order at
 the end with one line `N passed, N failed, N listed misses`. A step that fails under a row of its
 own name in `signoff/pending` is a listed miss, printed with the row's reason, and does not fail
-CI. A trial on a fresh clone of 12ffc46 with `CI=true` and an empty home folder printed `10 passed,
-0 failed, 0 listed misses` in 40 minutes at low priority, beside a clock round trial on the same
-machine (daa09db took 29 minutes the same way beside a sign-off run); the commits after it change
-the ECO stages and the records, which no CI step runs or reads.
+CI. A trial on a fresh clone of 41c844a with `CI=true` and an empty home folder printed `9 passed,
+0 failed, 1 listed misses` (the floorplan's utilization) in 65 minutes at low priority, beside
+routing and sign-off runs on the same machine; the commits after it change the ECO stages, the
+power ratio's time-out and the records, which no CI step runs or reads. The testbench's twelve
+runs take about 100 s in all, over the 40 s aimed at, because the link-state steps of `test=idle`
+need about 6 ms of simulated time.
 
 `make signoff` rebuilds everything to GDS and runs every check of the sign-off command in both
 modes beside the project's own checks (`NUM_THREADS=11` fills 15 cores; `RECORD=1` writes
@@ -136,7 +145,9 @@ power ratio on the global-route database with estimated parasitics, to judge a c
 detailed routing. `make clock-report` and `make trunk-record` give the clock trees and the trunk as
 built, `make handoff` writes the integrator's views to `build/handoff/` (about 5 minutes from the
 final database), `make check-handoff` reads them back as the chip would, and `make model` runs the
-protocol models (outside CI). Stages are redone only when the content of their inputs changes.
+protocol models (outside CI). The layout stages are redone only when the content of their inputs
+changes; synthesis follows the dates of its sources, so a fresh checkout synthesizes again (the
+netlist comes out the same, and the stages after it are kept).
 
 Thread counts are pinned by `NUM_THREADS` (8 by default), because placement, the clock trees and
 the router give other results at another count. Runs repeat exactly only on one machine: a rebuild
