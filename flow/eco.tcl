@@ -59,6 +59,14 @@ if {$eco_mode eq "shift"} {
 }
 set block [ord::get_db_block]
 set_dont_use $dont_use_cells
+
+# The corners of this session's SPEF, in place of setup.tcl's two, also
+# for the extraction after the round.
+proc read_signoff_parasitics {spef_prefix} {
+    foreach corner $::eco_corners {
+        read_spef -corner $corner ${spef_prefix}_$corner.spef
+    }
+}
 set_propagated_clock [all_clocks]
 set report_dir $build_dir/reports
 file mkdir $report_dir
@@ -423,9 +431,7 @@ if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
     extract_signoff_parasitics $spef_prefix
     exit 0
 }
-foreach corner $eco_corners {
-    read_spef -corner $corner ${spef_prefix}_$corner.spef
-}
+read_signoff_parasitics $spef_prefix
 functional_case 1
 report_eco_slack "$stage before"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_${eco_mode}_electrical_before.rpt
