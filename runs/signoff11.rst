@@ -129,7 +129,14 @@ session with both, the mean-arrival register read about 0.06 ns earlier at the f
 a session of the fast corner alone. On this run's ``final.odb`` and SPEF the four outputs read
 +0.053 to +0.060 ns with both corners loaded and -0.004 to -0.011 ns with one, against sign-off's
 -0.002 to -0.005 ns. The ECO shift rounds now judge one corner a session, fast and then slow
-(41c844a), and count a hold miss below 0.03 ns.
+(b251ae7 to 857daba), and count a hold miss below 0.03 ns.
+
+One such round at the fast corner was tried outside the flow's build on this run's last func
+database (``5_eco_last_func.odb``): it counted 7 shift hold endpoints below zero (worst -0.011
+ns) and 21 below the guard, repaired them with 74 nets routed again and 0 router violations, and a
+fresh one-corner session on its database and a new extraction read the four outputs at +0.226 to
++0.261 ns and the worst shift hold at the fast corner at +0.050 ns. That is the flow's extraction,
+not sign-off's, and the slow round after it was not tried.
 
 Own checks
 ----------
