@@ -177,9 +177,11 @@ The clock report (routed, both modes):
 The hand-off check read the views in agreement: 379 pins, no object of either SDC missing, model
 arcs within 5.2 ps of the routed netlist, worst budget slack +0.649 ns setup and +0.206 ns hold.
 ``make trunk-record`` stopped on this database (``u_clock_control.u_cg_tunnel0 is not at the end
-of a trunk branch``). The tree stage's log shows a pad in front of that gate (``cts: gate tunnel0
-0.795 ns, 1 pads``), which is probably what the script does not walk through; the trunk was not
-recorded for this run.
+of a trunk branch``), because the tree stage put pad buffers between branches and their gates
+(``cts: gate tunnel0 0.795 ns, 1 pads``). The script now finds a regional gate through up to four
+buffers, and run again on this ``final.odb`` it recorded 29 trunk nets and 14 branches, 98.2 to
+98.8% of the wire from the pin to each regional gate on Metal4 and Metal5 and 98.6 to 99.2% to
+the ``utmi_clk`` proxy gates and slice taps, with 97 tree nets below the taps on the same rule.
 
 .. image:: pictures/signoff11.png
 
@@ -193,6 +195,7 @@ What failed or went unchecked
   rounds has not been run to the end in this record.
 - Utilization at floorplan, 58.76% against 56% within one point (``signoff/pending``).
 - The idle power ratio of this layout: the gate-level idle run timed out, so no figure.
-- The trunk record, which stopped on this database.
+- The trunk record stopped on this database in the run; the figures above are from the mended
+  script, run afterwards.
 - The stages up to detailed routing ran in a checkout other than the sign-off's, with the same
   content, so this run does not show that one checkout rebuilds it from an empty build folder.

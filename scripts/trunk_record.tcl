@@ -115,6 +115,30 @@ set tree_ruled [expr {[llength $ruled] - [llength $trunk_nets]}]
 if {[llength $trunk_nets] == 0} {
     fail "no clock port reaches a net of the clock_trunk rule"
 }
+# Regional gates behind pads
+# The tree stage may put pad buffers between a branch and its gate, so a
+# regional gate is also found through a short chain of buffers.
+proc regional_gates_behind {inst depth} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^u_clock_control\.u_cg_[a-z0-9]+\.u_cell$} [$inst getName]]} {
+        return [list [regsub {\.u_cell$} [$inst getName] ""]]
+    }
+    if {$depth >= 4 || ![regexp {^sg13g2_buf_[0-9]+$} $master]} {
+        return {}
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return {}
+    }
+    set found {}
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend found {*}[regional_gates_behind [$load getInst] [expr {$depth + 1}]]
+        }
+    }
+    return $found
+}
+
 set sinks {}
 foreach net $trunk_nets {
     set feeds_trunk 0
@@ -126,6 +150,8 @@ foreach net $trunk_nets {
         set inst [$iterm getInst]
         if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} {
             lappend gates [regsub {\.u_cell$} [$inst getName] ""]
+        } elseif {[[$inst getMaster] getName] ne "sg13g2_buf_16"} {
+            lappend gates {*}[regional_gates_behind $inst 0]
         }
         foreach out [$inst getITerms] {
             if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [lsearch -exact $trunk_nets [$out getNet]] >= 0} {

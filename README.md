@@ -67,7 +67,7 @@ of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
 | Skew, every clock | at most 0.6 ns | routed, slow: core_clk 0.467, utmi_clk 0.398, the others at most 0.254 ns; all five test clocks in `shift` together 0.485 ns | signoff-11, 31a4abd |
 | Regional gate arrivals | within 150 ps | 0.839 to 0.893 ns slow (54 ps), 33 ps fast | signoff-11, 31a4abd |
 | core_clk flops behind a regional gate | at least 85% | 95.0% (6,390 of 6,724) | signoff-11, 31a4abd |
-| core_clk trunk | Metal4 and Metal5 at double width and spacing | 126 trunk nets on the double-width rule (tree stage); `make trunk-record` stopped on signoff-11's database, so the layers were not recorded. Release 1.0: 98.6 to 98.8% on Metal4 and Metal5 to the tunnel and register gates | signoff-11, 965f6dc; signoff-8, 9c07782 |
+| core_clk trunk | Metal4 and Metal5 at double width and spacing | 29 trunk nets of `core_clk` and `utmi_clk` on the double-width rule; 98.2 to 98.8% of the wire from the pin to each regional gate on Metal4 and Metal5, no wire on the default rule (`make trunk-record` of a later commit on signoff-11's database) | signoff-11, 965f6dc |
 | Setup and hold, routed, both modes, every corner | slack at least 0 | setup +0.016 ns, hold +0.059 ns, except output hold in `shift` at the fast corner: -0.005 ns on four UTMI outputs (not met) | signoff-11, 31a4abd |
 | Electrical | no slew, capacitance or fanout miss | met (19 of 19 items); largest capacitance 56.7 fF against 64 at a prefetch macro output | signoff-11, 31a4abd |
 | Clock pin slew | at most 150 ps at typical | 51.8 ps at most | signoff-11, 31a4abd |
