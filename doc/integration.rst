@@ -500,8 +500,8 @@ has not yet passed a run of record:
      - 19.7% of full load against 18% (idle 10.481 mW, full load 53.335 mW of standard cells at the
        typical corner, SRAMs 0.003 and 3.222 mW apart)
    * - idle power, main
-     - 16.6% on signoff-10 (:doc:`../runs/signoff10`), before the mends at the ports; not measured
-       on signoff-11, whose gate-level idle run timed out
+     - 17.2% on signoff-11's layout (idle 9.111 of 53.064 mW), with the idle ``utmi_clk`` domain
+       at 2.587 mW against its budget of 2.3 mW (:doc:`../runs/signoff11`)
    * - output hold in ``shift``, main
      - signoff-11 (:doc:`../runs/signoff11`): four UTMI outputs at the fast corner, worst -4.9 ps
        (``utmi0_op_mode[1]``), against the 0.2 ns of test clock skew; every other sign-off item passed

@@ -158,7 +158,21 @@ The scan flush traced and flushed all 16,224 flops on their ten chains. The powe
 with ``power_ratio: idle: simulation timed out after 3600 s``: the idle run now walks every port
 through attach, bus reset, suspend and resume, about 6 ms of simulated time, and its gate-level
 run did not end within the hour on a machine that was also routing. The script's time-out is now
-four hours; no idle figure of this layout is given here.
+four hours. Run again afterwards with that time-out on this ``final.odb`` (``make power-ratio
+NUM_THREADS=4``, 93 minutes), it gave:
+
+.. code-block:: none
+
+   run                 window ns annotated sequential  combinat.    clock    macro std cells  mW
+   idle          28132-58132        100.0%      4.350      0.024    4.737    0.003     9.111
+   workload      28241-87021        100.0%     29.448      4.709   18.910    3.205    53.064
+   power_ratio: idle is 17.2% of full-load standard-cell power, limit 18%
+   power_domains: idle utmi_clk: 2.587 mW over its budget of 2.3 mW
+   POWER RATIO FAIL
+
+The ratio is met, but the idle ``utmi_clk`` domain is 0.287 mW over its budget of the
+specification (Power), since the four link state machines and their timers run on the free proxy
+clock in idle. Every other domain is within its budget.
 
 The clock report (routed, both modes):
 
@@ -194,7 +208,8 @@ What failed or went unchecked
 - Sign-off's output hold in shift at the fast corner, above. The layout with the one-corner shift
   rounds has not been run to the end in this record.
 - Utilization at floorplan, 58.76% against 56% within one point (``signoff/pending``).
-- The idle power ratio of this layout: the gate-level idle run timed out, so no figure.
+- The power ratio in the run (time-out); run afterwards it met the ratio (17.2%) and missed the
+  idle ``utmi_clk`` budget (2.587 mW against 2.3).
 - The trunk record stopped on this database in the run; the figures above are from the mended
   script, run afterwards.
 - The stages up to detailed routing ran in a checkout other than the sign-off's, with the same

@@ -38,7 +38,8 @@ Signoff-11 ([runs/signoff11.rst](runs/signoff11.rst)) laid out that RTL and time
 sign-off command passed 27 of its 28 checks in both modes at every corner and failed one item of
 slack: output hold in `shift` at the fast corner, four UTMI outputs by up to 4.9 ps, which the
 flow's ECO rounds had not seen because they timed both corners in one session. Every own check
-passed except the floorplan's utilization and the power ratio, whose gate-level idle run timed out.
+passed except the floorplan's utilization and the power ratio, whose gate-level idle run timed out;
+run afterwards, it gave 17.2% of full load with the idle `utmi_clk` domain over its budget.
 The ECO shift rounds now judge one corner a session, which sign-off does; the layout with that
 change has not been run to sign-off yet, so release 1.1 is not made. The outline is frozen at
 2489.76 x 1659.84 um, and the mends' 6,500 cells put utilization at floorplan at 58.76% against
@@ -78,7 +79,7 @@ of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
 | Capture between clock ports in `shift` | timed against the chip's skew between the five clock ports | 0.2 ns, given to the chip in the integration notes; met except the four outputs above | signoff-11, 31a4abd |
 | TopMetal2 shapes in the GDS | none | none (`make count-topmetal2`) | signoff-11, 31a4abd |
 | Hand-off views read back | pins, directions, sides, SDC objects and port timing agree | the views agree; model arcs within 5.2 ps of the routed netlist, worst budget slack +0.649 ns setup and +0.206 ns hold (`make check-handoff`) | signoff-11, 31a4abd |
-| Idle standard-cell power | at most 18% of full load | release 1.0: 19.7% (not met). signoff-10 (c6d8f8a, before the port mends): 16.6%. signoff-11: not measured, the gate-level idle run timed out after one hour | signoff-8, 9c07782; signoff-10, c6d8f8a; signoff-11, 31a4abd |
+| Idle standard-cell power | at most 18% of full load | release 1.0: 19.7% (not met). signoff-10 (c6d8f8a, before the port mends): 16.6%. signoff-11: 17.2% (idle 9.111 of 53.064 mW), measured after the run with a longer time-out, with the idle `utmi_clk` domain 2.587 mW over its budget of 2.3 mW | signoff-8, 9c07782; signoff-10, c6d8f8a; signoff-11, 31a4abd |
 | Static IR drop | at most 3% per rail | 0.091% VDD, 0.052% VSS (sign-off ir) | signoff-11, 31a4abd |
 | Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL on the slack item above, 27 of 28 checks passed. Release 1.0: SIGNOFF PASS, 28 checks, and 29 with `--release` | signoff-11, 31a4abd; signoff-8, 9c07782 |
 
