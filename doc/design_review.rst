@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was given, with the requirements alone, to reviewers who had no part in it. They worked
-ordinary traffic, limits, errors and mode changes through it, and recomputed its budgets. Rows 23
-to 27 are from the review of the shared reset handshakes and the wider register-block gate, which
-a reviewer saw with the requirements and the Resets, Clocking and Power sections alone. Each row is
-a fault they could show with a failing case, the fix that is now in the specification, and the test
+The plan was reviewed from the requirements alone, apart from its writing: ordinary traffic,
+limits, errors and mode changes were worked through it, and its budgets recomputed. Rows 23 to 27
+are from the review of the shared reset handshakes and the wider register-block gate, read with
+the requirements and the Resets, Clocking and Power sections alone. Each row is a fault that the
+review could show with a failing case, the fix that is now in the specification, and the test
 or run that covers it. Runs named ``test=...`` are runs of the top-level testbench
 (:doc:`verification`).
 
@@ -191,8 +191,8 @@ Changes after the first full pass
 ---------------------------------
 
 The first full sign-off run (signoff-5) froze the RTL and the outline and changed the clocking, the
-through port and the clock tree budgets of the plan. The changed plan was given, with the
-requirements, to a reviewer who had no part in it, who worked cases through it. Each row is now
+through port and the clock tree budgets of the plan. The changed plan was reviewed again
+with the requirements, apart from its writing, by working cases through it. Each row is now
 fixed in the specification.
 
 .. list-table::
