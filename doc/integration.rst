@@ -157,10 +157,35 @@ On the signoff-5 database the check passed in about 5 minutes with two threads:
      - 2.805 ns (``thru_in_data[20]``)
      - 0.109 ns (``utmi3_tx_data[3]``, earliest clock-to-output)
 
-On signoff-8's views (``make handoff`` in the run of record, 9c07782, which the sign-off command
-passed) the check read every pin (379 signal pins in the netlist, LEF, GDS and floorplan), every
-object of both SDC files (none missing) and every budget, and found the views in agreement. These
-are the views of release 1.0.
+On signoff-12's views (``make handoff`` in the run of record of release 1.1, 484b98f, which the
+sign-off command passed) the check read every pin (379 signal pins in the netlist, LEF, GDS and
+floorplan), every object of both SDC files (none missing) and every budget, and found the views
+in agreement. These are the views of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest arc difference, model against routed netlist
+     - Worst setup slack to a budget
+     - Worst hold slack to a budget
+   * - slow
+     - 5.2 ps
+     - 0.649 ns (``thru_in_data[27]``)
+     - 0.586 ns (``hreset_n``); 0.757 ns with the earliest clock-to-output (``ahb_hrdata[16]``)
+   * - typical
+     - 3.6 ps
+     - 2.207 ns (``thru_in_data[27]``)
+     - 0.336 ns (``hreset_n``); 0.430 ns with the earliest clock-to-output (``ahb_hrdata[16]``)
+   * - fast
+     - 2.6 ps
+     - 3.058 ns (``thru_in_data[0]``)
+     - 0.205 ns (``hreset_n``); 0.258 ns with the earliest clock-to-output (``ahb_hrdata[16]``)
+
+On release 1.1's views the models' clock-to-output is up to 90.8 ps later than the routed
+netlist's earliest at the slow corner (``utmi2_tx_valid``) and 58.0 ps at the fast corner
+(``utmi0_tx_valid``), and 26 budgeted ports have no timed path in the models. On signoff-8's views
+the check found the views in agreement as well; these are the views of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -218,13 +243,15 @@ area together with the rest of the die and checks density over the whole chip.
 Power
 -----
 
-The chip should budget 56.6 mW for the block under sustained load: 53.3 mW of standard cells and
+The chip should budget 56.3 mW for the block under sustained load: 53.1 mW of standard cells and
 3.2 mW of SRAM at the typical corner (1.20 V, 25 C), from the bench's sustained workload window with
-the extracted parasitics of the final layout (signoff-8, ``make power-ratio``). With the same
-activity the fast corner draws 68.4 mW, which is the figure for sizing the supply. Idle, with every
-tunnel idle and the links up, is 10.5 mW of standard cells. The sign-off power check of signoff-8
-read 38.05 mW because it averaged the whole workload run, bring-up and quiet link included, and
-not its load window (:doc:`../runs/power_causes`). The budget by clock domain is in :doc:`plan`
+the extracted parasitics of the final layout (signoff-12, ``make power-ratio``). Idle, with every
+tunnel idle and the links up, is 9.1 mW of standard cells. The fast corner was last measured on
+release 1.0's layout (signoff-8), where the same activity drew 68.4 mW against 56.6 mW at typical;
+release 1.1 has no fast-corner figure, and signoff-8's, scaled by the typical figures (about 68 mW), sizes
+the supply. The sign-off power check of signoff-12 read 55.30 mW over the workload's load window;
+signoff-8's read 38.05 mW because it then averaged the whole workload run
+(:doc:`../runs/power_causes`). The budget by clock domain is in :doc:`plan`
 (Power).
 
 The supply pins are the TopMetal1 straps, which run over the whole block at a 65.6 um pitch. The
@@ -487,30 +514,26 @@ gives in its library comment. Inputs are timed with a ``sg13g2_buf_4`` driver an
 Open items
 ----------
 
-The hand-off views are those of release 1.0. The sign-off command passed its run of record,
-signoff-8 (:doc:`../runs/signoff8`), in both modes at every corner and with the release bars. Main
-has not yet passed a run of record:
+The hand-off views are those of release 1.1. The sign-off command passed its run of record,
+signoff-12 (:doc:`../runs/signoff12`), in both modes at every corner and with the release bars.
+Two own targets are missed:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
+   * - idle power of the ``utmi_clk`` domain, release 1.1
+     - 2.586 mW against its budget of 2.3 mW, from the four link state machines and their timers on
+       the free proxy clock; the block's ratio is met, 17.2% of full load against 18% (idle 9.110
+       of 53.063 mW of standard cells)
+   * - utilization at floorplan, release 1.1
+     - 58.76% against 56% within one point in the frozen outline, since the mends at the ports
    * - idle power, release 1.0
      - 19.7% of full load against 18% (idle 10.481 mW, full load 53.335 mW of standard cells at the
        typical corner, SRAMs 0.003 and 3.222 mW apart)
-   * - idle power, main
-     - 17.2% on signoff-11's layout (idle 9.111 of 53.064 mW), with the idle ``utmi_clk`` domain
-       at 2.587 mW against its budget of 2.3 mW (:doc:`../runs/signoff11`)
-   * - output hold in ``shift``, main
-     - signoff-11 (:doc:`../runs/signoff11`): four UTMI outputs at the fast corner, worst -4.9 ps
-       (``utmi0_op_mode[1]``), against the 0.2 ns of test clock skew; every other sign-off item passed
-   * - utilization at floorplan, main
-     - 58.76% against 56% within one point in the frozen outline, since the mends at the ports
 
-Views with the power recovery and the mends at the ports will come with release 1.1, from a run of
-record that passes sign-off and every own check. The views of release 1.0 carry neither the port
-behaviour of USB ports and software above (their UTMI+ controls are constant, and they have no
-``SLOT_AGE`` or ``FAR_HOP``) nor the test clock skew of Test mode (their ``shift`` constraints have
-one ``test_clk`` on all five ports). Their pins are the same, and so are the ``func`` budgets, but
-the idle figure is 1.0's.
+The views of release 1.0 carry neither the port behaviour of USB ports and software above (their
+UTMI+ controls are constant, and they have no ``SLOT_AGE`` or ``FAR_HOP``) nor the test clock skew
+of Test mode (their ``shift`` constraints have one ``test_clk`` on all five ports). Their pins are
+the same, and so are the ``func`` budgets, but the idle figure is 1.0's.

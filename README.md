@@ -4,105 +4,106 @@ istres-utr is the USB 2.0 tunnel router of a zonal SerDes bridge. It carries fou
 ports (UTMI+, 60 MHz) across the bridge's 32-bit, 100 MHz serial link to a far zone, with
 per-tunnel sequence numbers, go-back-N replay, credits and prefetched IN data, and it forwards
 frames for other zones between the link and a through port. It is one flat block on IHP SG13G2:
-63,632 cells after synthesis on main (57,607 in release 1.0), eight SRAM macros, a 115 MHz core
+63,632 cells after synthesis in release 1.1 and on main (57,607 in release 1.0), eight SRAM macros, a 115 MHz core
 clock on a planned trunk with six regional clock gates, five asynchronous clocks, and two modes
 (`func` and scan `shift`).
 
-![routed layout](runs/pictures/signoff11.png)
+![routed layout](runs/pictures/signoff12.png)
 
-The picture is the routed layout of signoff-11, main's latest full run (TopMetal1 hidden): the four
+The picture is the routed layout of signoff-12, the run of record of release 1.1 (TopMetal1 hidden): the four
 tunnel slices with their two-port prefetch macros on top and single-port retransmit macros below,
 the trunk channel between the slice columns, the link unit in the east and the proxies along the
 south edge.
 
-**Status: release 1.0 is signed off by the sign-off command with one own target missed. Main is
-not signed off: its latest full run, signoff-11, misses one sign-off item and one own target.**
-The run of record of release 1.0 is signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)): `make
-signoff NUM_THREADS=11 RECORD=1` from a clean checkout of 9c07782 with an empty build folder,
-uninterrupted, 4 hours 10 minutes. The sign-off command passed all 28 of its checks in both modes
-at every corner, and `signoff run --release` on the same build passed with the release bars. Every
-own check passed except the idle power ratio, 19.7% of full load against 18%.
+**Status: release 1.1 is signed off by the sign-off command, with two own targets missed:
+utilization at floorplan and the idle power budget of the `utmi_clk` domain.** Main differs from
+release 1.1 only in documents and run records.
 
-Main carries three changes since then. The power recovery shares one reset handshake pair between
-all crossings of one pair of clocks and puts more of the register block behind its gate
-([runs/rtl_changes.rst](runs/rtl_changes.rst)); signoff-10 measured 16.6% idle power with it. The
-mends at the ports make each proxy act as a USB 2.0 high-speed device through attach, bus reset,
-suspend and resume, keep its toggles after ClearFeature(ENDPOINT_HALT), SetConfiguration and
-SetInterface and across restarts, drop stale control answers, free slots that the host will not
-read, answer every SETUP, carry the far zone's hop count, and pace and share the link and the
-through port as the specification says (same record, Mends at the ports). The `shift`
-constraints time every path between two clock ports against 0.2 ns of skew between them, which
-the integration notes give the chip.
+The run of record of release 1.1 is signoff-12 ([runs/signoff12.rst](runs/signoff12.rst)), whose
+sign-off ran as `make signoff NUM_THREADS=8 RECORD=1` in a checkout of 484b98f. The sign-off
+command passed all 28 of its checks in both modes at every corner (SIGNOFF PASS), and `signoff run
+--release` on the same build passed with the release bars and the locked limits compared. The run
+was not made from one clean checkout: its stages up to detailed routing are signoff-11's and its
+ECO rounds ran in another checkout, all with the inputs of 484b98f, whose stage hashes the sign-off
+run found unchanged, so it redid no stage. Every own check passed except two. Utilization at
+floorplan is 58.76% against 56% within one point, in the outline frozen at 2489.76 x 1659.84 um,
+since the mends at the ports added about 6,500 cells. The power ratio meets its 18% (17.2% of full
+load) but fails on the budget of the idle `utmi_clk` domain in the specification, 2.586 mW against
+2.3, from the four link state machines on the free proxy clock. Both are listed in
+[signoff/pending](signoff/pending).
 
-Signoff-11 ([runs/signoff11.rst](runs/signoff11.rst)) laid out that RTL and timed it. The
-sign-off command passed 27 of its 28 checks in both modes at every corner and failed one item of
-slack: output hold in `shift` at the fast corner, four UTMI outputs by up to 4.9 ps, which the
-flow's ECO rounds had not seen because they timed both corners in one session. Every own check
-passed except the floorplan's utilization and the power ratio, whose gate-level idle run timed out;
-run afterwards, it gave 17.2% of full load with the idle `utmi_clk` domain over its budget.
-The ECO shift rounds now judge one corner a session, which sign-off does; the layout with that
-change has not been run to sign-off yet, so release 1.1 is not made. The outline is frozen at
-2489.76 x 1659.84 um, and the mends' 6,500 cells put utilization at floorplan at 58.76% against
-56% within one point, listed in [signoff/pending](signoff/pending). The runs are in
-[runs/runs.rst](runs/runs.rst).
+Release 1.1 carries, over release 1.0, the power recovery, which shares one reset handshake pair
+between all crossings of one pair of clocks and puts more of the register block behind its gate,
+and the mends at the ports ([runs/rtl_changes.rst](runs/rtl_changes.rst)): each proxy acts as a
+USB 2.0 high-speed device through attach, bus reset, suspend and resume, keeps its toggles after
+ClearFeature(ENDPOINT_HALT), SetConfiguration and SetInterface and across restarts, drops stale
+control answers, frees slots that the host will not read, answers every SETUP, carries the far
+zone's hop count, and paces and shares the link and the through port as the specification says.
+Its `shift` constraints time every path between two clock ports against 0.2 ns of skew between
+them, which the integration notes give the chip. Release 1.0 is commit 9c07782 with its run of
+record signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)), which passed all 28 checks and missed
+the idle power ratio (19.7% against 18%). The runs are in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-Figures are from signoff-11 (layout stages at the content of 965f6dc, sign-off at 31a4abd),
-main's latest full run, except where a row names another run. Release 1.0's figures are those
-of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
+Figures are from signoff-12, the run of record of release 1.1 (stages at the content of 484b98f,
+sign-off in a checkout of it), except where a row names another run. Release 1.0's figures are
+those of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
 
 | Target | Goal | Result | Run, commit |
 | --- | --- | --- | --- |
-| Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | signoff-11, 31a4abd |
-| Bench | every run passes | 19 of 19 items; `thru_in_ready` low at most 158 cycles in `test=through`, `thru_out_ready` low at most 12 | signoff-11, 31a4abd |
-| Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | signoff-11, 31a4abd |
-| Mutants | 26 of 30 general, 14 of 20 control | 26 and 17 | signoff-11, 31a4abd |
-| Code coverage | 90% of lines and branches | 98.97% and 98.61% | signoff-11, 31a4abd |
-| Cells | about 61,600 as corrected after the first full pass (ceiling 64,000) | 63,632 at `EP_CONTEXTS` = 8 after synthesis (sign-off counts 63,624) | signoff-11, 965f6dc |
-| Die area | at most 4,132,604 um2 | 4,132,603 um2 (2489.76 x 1659.84 um) | signoff-11, 965f6dc |
-| Utilization at floorplan | 56% within one point | 58.76% (not met, listed) | signoff-11, 965f6dc |
-| core_clk setup at placement (slow corner) | within 5% of the period | -0.001 ns, every other clock met | signoff-11, 965f6dc |
-| Overflow at global route | 0 | 0 | signoff-11, 965f6dc |
-| Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 2.541, hclk 2.417, link_rx_clk 2.365, link_tx_clk 2.319, utmi_clk 2.454 ns (`make clock-report`) | signoff-11, 31a4abd |
-| Skew, every clock | at most 0.6 ns | routed, slow: core_clk 0.467, utmi_clk 0.398, the others at most 0.254 ns; all five test clocks in `shift` together 0.485 ns | signoff-11, 31a4abd |
-| Regional gate arrivals | within 150 ps | 0.839 to 0.893 ns slow (54 ps), 33 ps fast | signoff-11, 31a4abd |
-| core_clk flops behind a regional gate | at least 85% | 95.0% (6,390 of 6,724) | signoff-11, 31a4abd |
-| core_clk trunk | Metal4 and Metal5 at double width and spacing | 29 trunk nets of `core_clk` and `utmi_clk` on the double-width rule; 98.2 to 98.8% of the wire from the pin to each regional gate on Metal4 and Metal5, no wire on the default rule (`make trunk-record` of a later commit on signoff-11's database) | signoff-11, 965f6dc |
-| Setup and hold, routed, both modes, every corner | slack at least 0 | setup +0.016 ns, hold +0.059 ns, except output hold in `shift` at the fast corner: -0.005 ns on four UTMI outputs (not met) | signoff-11, 31a4abd |
-| Electrical | no slew, capacitance or fanout miss | met (19 of 19 items); largest capacitance 56.7 fF against 64 at a prefetch macro output | signoff-11, 31a4abd |
-| Clock pin slew | at most 150 ps at typical | 51.8 ps at most | signoff-11, 31a4abd |
-| Routing | no router violation, no open, no antenna | 0 router violations, 0 opens of 86,285 nets, 0 antenna nets | signoff-11, 31a4abd |
-| DRC and LVS | clean | clean (drc, 862 rules; lvs, 223,965 instances) | signoff-11, 31a4abd |
-| Clock gates closed in idle, opened by each wake source | every gate | passed (`make clock-gates`, `make gate-dual`) | signoff-11, 31a4abd |
-| Scan shift through every chain, final netlist | every flop on a chain, flushed | passed, 16,224 flops on 10 chains (`make scan-flush`) | signoff-11, 31a4abd |
-| Capture between clock ports in `shift` | timed against the chip's skew between the five clock ports | 0.2 ns, given to the chip in the integration notes; met except the four outputs above | signoff-11, 31a4abd |
-| TopMetal2 shapes in the GDS | none | none (`make count-topmetal2`) | signoff-11, 31a4abd |
-| Hand-off views read back | pins, directions, sides, SDC objects and port timing agree | the views agree; model arcs within 5.2 ps of the routed netlist, worst budget slack +0.649 ns setup and +0.206 ns hold (`make check-handoff`) | signoff-11, 31a4abd |
-| Idle standard-cell power | at most 18% of full load | release 1.0: 19.7% (not met). signoff-10 (c6d8f8a, before the port mends): 16.6%. signoff-11: 17.2% (idle 9.111 of 53.064 mW), measured after the run with a longer time-out, with the idle `utmi_clk` domain 2.587 mW over its budget of 2.3 mW | signoff-8, 9c07782; signoff-10, c6d8f8a; signoff-11, 31a4abd |
-| Static IR drop | at most 3% per rail | 0.091% VDD, 0.052% VSS (sign-off ir) | signoff-11, 31a4abd |
-| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF FAIL on the slack item above, 27 of 28 checks passed. Release 1.0: SIGNOFF PASS, 28 checks, and 29 with `--release` | signoff-11, 31a4abd; signoff-8, 9c07782 |
+| Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | signoff-12, 484b98f |
+| Bench | every run passes | 19 of 19 items; `thru_in_ready` low at most 158 cycles in `test=through`, `thru_out_ready` low at most 12 | signoff-12, 484b98f |
+| Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | signoff-12, 484b98f |
+| Mutants | 26 of 30 general, 14 of 20 control | 26 and 17 | signoff-12, 484b98f |
+| Code coverage | 90% of lines and branches | 98.97% and 98.61% | signoff-12, 484b98f |
+| Cells | about 61,600 as corrected after the first full pass (ceiling 64,000) | 63,632 at `EP_CONTEXTS` = 8 after synthesis (sign-off counts 63,624) | signoff-12, 484b98f |
+| Die area | at most 4,132,604 um2 | 4,132,603 um2 (2489.76 x 1659.84 um) | signoff-12, 484b98f |
+| Utilization at floorplan | 56% within one point | 58.76% (not met, listed) | signoff-12, 484b98f |
+| core_clk setup at placement (slow corner) | within 5% of the period | -0.001 ns, every other clock met | signoff-12, 484b98f (stage of signoff-11) |
+| Overflow at global route | 0 | 0 | signoff-12, 484b98f (stage of signoff-11) |
+| Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 2.541, hclk 2.417, link_rx_clk 2.365, link_tx_clk 2.319, utmi_clk 2.454 ns (`make clock-report`) | signoff-12, 484b98f |
+| Skew, every clock | at most 0.6 ns | routed, slow: core_clk 0.467, utmi_clk 0.399, the others at most 0.254 ns; all five test clocks in `shift` together 0.486 ns | signoff-12, 484b98f |
+| Regional gate arrivals | within 150 ps | 0.839 to 0.893 ns slow (54 ps), 33 ps fast | signoff-12, 484b98f |
+| core_clk flops behind a regional gate | at least 85% | 95.0% (6,390 of 6,724) | signoff-12, 484b98f |
+| core_clk trunk | Metal4 and Metal5 at double width and spacing | 29 trunk nets of `core_clk` and `utmi_clk` on the double-width rule; 98.2 to 98.8% of the wire from the pin to each regional gate on Metal4 and Metal5, no wire on the default rule (`make trunk-record` after the run) | signoff-12, 484b98f |
+| Setup and hold, routed, both modes, every corner | slack at least 0 | setup +0.016 ns (func, slow), hold +0.040 ns (output hold in `shift`, fast), +0.059 ns on register paths | signoff-12, 484b98f |
+| Electrical | no slew, capacitance or fanout miss | met (19 of 19 items); largest capacitance 56.7 fF against 64 at a prefetch macro output | signoff-12, 484b98f |
+| Clock pin slew | at most 150 ps at typical | met (clocks, 34 of 34 items) | signoff-12, 484b98f |
+| Routing | no router violation, no open, no antenna | 0 router violations, 0 opens of 86,292 nets, 0 antenna nets | signoff-12, 484b98f |
+| DRC and LVS | clean | clean (drc, 862 rules; lvs, 223,980 instances) | signoff-12, 484b98f |
+| Clock gates closed in idle, opened by each wake source | every gate | passed (`make clock-gates`, `make gate-dual`) | signoff-12, 484b98f |
+| Scan shift through every chain, final netlist | every flop on a chain, flushed | passed, 16,224 flops on 10 chains (`make scan-flush`) | signoff-12, 484b98f |
+| Capture between clock ports in `shift` | timed against the chip's skew between the five clock ports | 0.2 ns, given to the chip in the integration notes; met | signoff-12, 484b98f |
+| TopMetal2 shapes in the GDS | none | none (`make count-topmetal2`) | signoff-12, 484b98f |
+| Hand-off views read back | pins, directions, sides, SDC objects and port timing agree | the views agree; model arcs within 5.2 ps of the routed netlist, worst budget slack +0.649 ns setup and +0.205 ns hold (`make check-handoff`) | signoff-12, 484b98f |
+| Idle standard-cell power | at most 18% of full load | 17.2% (idle 9.110 of 53.063 mW); the idle `utmi_clk` domain 2.586 mW over its budget of 2.3 mW (not met, listed). Release 1.0: 19.7% | signoff-12, 484b98f; signoff-8, 9c07782 |
+| Static IR drop | at most 3% per rail | 0.092% VDD, 0.052% VSS (sign-off ir) | signoff-12, 484b98f |
+| Sign-off in both modes at every corner | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` 30 passed | signoff-12, 484b98f |
 
-What is open, with its figure, is in [signoff/pending](signoff/pending). The shift output hold
-of signoff-11 is not listed there, because main's flow has changed for it and its next layout
-has not reached sign-off; the causes and the change are in [runs/signoff11.rst](runs/signoff11.rst).
+What is open, with its figure, is in [signoff/pending](signoff/pending).
 
 ## Release
 
-Release 1.0 is built from commit 9c07782, the checkout of the run of record signoff-8. `signoff run
-signoff/istres_utr.toml --release` on that run's build gave SIGNOFF PASS (29 checks passed), and
-`make handoff` in the same checkout wrote the views that `make check-handoff` read back in
-agreement: GDS, LEF abstract, Liberty at the slow, typical and fast corners, the Verilog netlist,
-SPEF at each corner, SDC for `func` and `shift`, and the UTMI pin order. Its figures are those of
-signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)). The release is signed off by the sign-off
-command, but not at every target of the specification: idle standard-cell power is 19.7% of full
-load against 18%. `runs/signoff.csv` holds signoff-8's figures (written by `--record`). The
-integration notes are in [doc/integration.rst](doc/integration.rst); they describe main, and say
-where release 1.0's views differ.
+| Release | Commit | Run of record | Sign-off | Own targets missed |
+| --- | --- | --- | --- | --- |
+| 1.1 | 484b98f | signoff-12 ([runs/signoff12.rst](runs/signoff12.rst)) | SIGNOFF PASS, 28 checks; `--release` 30 passed | utilization at floorplan 58.76%; idle `utmi_clk` domain 2.586 mW over its 2.3 mW budget (ratio 17.2%, met) |
+| 1.0 | 9c07782 | signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)) | SIGNOFF PASS, 28 checks; `--release` 29 passed | idle power 19.7% of full load against 18% |
 
-Release 1.1 is not made yet. It is to carry the power recovery and the mends at the ports once a
-run of record from one commit passes sign-off and every own check; signoff-11 did not (shift output
-hold, power ratio not measured, utilization).
+Release 1.1 is built from commit 484b98f. Its run of record, signoff-12, ran the sign-off command
+and every own check with `make signoff NUM_THREADS=8 RECORD=1` in a checkout of that commit, on a
+build folder whose layout stages had run in other checkouts with the same inputs (the record says
+which); `runs/signoff.csv` holds its figures, written by that run. `signoff run
+signoff/istres_utr.toml --release` on the same build, with the locked limits beside the checkout,
+gave SIGNOFF PASS. `make handoff` in that run wrote the views that `make check-handoff` read back
+in agreement: GDS, LEF abstract, Liberty at the slow, typical and fast corners, the Verilog
+netlist, SPEF at each corner, SDC for `func` and `shift`, and the UTMI pin order. `make signoff`
+in a clean checkout of 484b98f rebuilds them from synthesis.
+
+Release 1.0 is built from commit 9c07782, the checkout of its run of record signoff-8, made
+uninterrupted from an empty build folder. Its views have neither the port behaviour nor the test
+clock skew of release 1.1; the integration notes ([doc/integration.rst](doc/integration.rst))
+describe release 1.1 and say where release 1.0's views differ.
 
 ## Layout of the repository
 
@@ -132,16 +133,17 @@ its bad case. The steps run in four lanes side by side (the function checks, the
 with gate-dual, the probes' bad case, and the flow), and each step's output is printed in order at
 the end with one line `N passed, N failed, N listed misses`. A step that fails under a row of its
 own name in `signoff/pending` is a listed miss, printed with the row's reason, and does not fail
-CI. A trial on a fresh clone of 41c844a with `CI=true` and an empty home folder printed `9 passed,
+CI. A trial on a fresh clone of d976658 with `CI=true` and an empty home folder printed `9 passed,
 0 failed, 1 listed misses` (the floorplan's utilization) in 65 minutes at low priority, beside
-routing and sign-off runs on the same machine; the commits after it change the ECO stages, the
-power ratio's time-out and the records, which no CI step runs or reads. The testbench's twelve
+signoff-12's sign-off run on the same machine; the commits after it change the run records, the
+pending rows and the documents, which no CI step runs or reads. The testbench's twelve
 runs take about 100 s in all, over the 40 s aimed at, because the link-state steps of `test=idle`
 need about 6 ms of simulated time.
 
 `make signoff` rebuilds everything to GDS and runs every check of the sign-off command in both
 modes beside the project's own checks (`NUM_THREADS=11` fills 15 cores; `RECORD=1` writes
-`runs/signoff.csv`). It took 4 hours 10 minutes on signoff-8. `make power-estimate` gives the idle
+`runs/signoff.csv`). It took 4 hours 10 minutes on signoff-8; on signoff-12 the ECO rounds and
+finish took 3 hours and the sign-off with the own checks 2 hours 51 minutes, at `NUM_THREADS=8`. `make power-estimate` gives the idle
 power ratio on the global-route database with estimated parasitics, to judge a change before
 detailed routing. `make clock-report` and `make trunk-record` give the clock trees and the trunk as
 built, `make handoff` writes the integrator's views to `build/handoff/` (about 5 minutes from the
