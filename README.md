@@ -98,7 +98,8 @@ signoff/istres_utr.toml --release` on the same build, with the locked limits bes
 gave SIGNOFF PASS. `make handoff` in that run wrote the views that `make check-handoff` read back
 in agreement: GDS, LEF abstract, Liberty at the slow, typical and fast corners, the Verilog
 netlist, SPEF at each corner, SDC for `func` and `shift`, and the UTMI pin order. `make signoff`
-in a clean checkout of 484b98f rebuilds them from synthesis.
+in a clean checkout of 484b98f rebuilds them from synthesis; that rebuild from one empty build
+folder has not been run for release 1.1.
 
 Release 1.0 is built from commit 9c07782, the checkout of its run of record signoff-8, made
 uninterrupted from an empty build folder. Its views have neither the port behaviour nor the test
