@@ -157,10 +157,9 @@ On the signoff-5 database the check passed in about 5 minutes with two threads:
      - 2.805 ns (``thru_in_data[20]``)
      - 0.109 ns (``utmi3_tx_data[3]``, earliest clock-to-output)
 
-On signoff-12's views (``make handoff`` in the run of record of release 1.1, 484b98f, which the
-sign-off command passed) the check read every pin (379 signal pins in the netlist, LEF, GDS and
-floorplan), every object of both SDC files (none missing) and every budget, and found the views
-in agreement. These are the views of release 1.1.
+On signoff-12's views (``make handoff`` in main's latest full run, 484b98f, which the sign-off
+command passed) the check read every pin (379 signal pins in the netlist, LEF, GDS and floorplan),
+every object of both SDC files (none missing) and every budget, and found the views in agreement.
 
 .. list-table::
    :header-rows: 1
@@ -182,7 +181,7 @@ in agreement. These are the views of release 1.1.
      - 3.058 ns (``thru_in_data[0]``)
      - 0.205 ns (``hreset_n``); 0.258 ns with the earliest clock-to-output (``ahb_hrdata[16]``)
 
-On release 1.1's views the models' clock-to-output is up to 90.8 ps later than the routed
+On these views the models' clock-to-output is up to 90.8 ps later than the routed
 netlist's earliest at the slow corner (``utmi2_tx_valid``) and 58.0 ps at the fast corner
 (``utmi0_tx_valid``), and 26 budgeted ports have no timed path in the models. On signoff-8's views
 the check found the views in agreement as well; these are the views of release 1.0.
@@ -248,7 +247,7 @@ The chip should budget 56.3 mW for the block under sustained load: 53.1 mW of st
 the extracted parasitics of the final layout (signoff-12, ``make power-ratio``). Idle, with every
 tunnel idle and the links up, is 9.1 mW of standard cells. The fast corner was last measured on
 release 1.0's layout (signoff-8), where the same activity drew 68.4 mW against 56.6 mW at typical;
-release 1.1 has no fast-corner figure, and signoff-8's, scaled by the typical figures (about 68 mW), sizes
+signoff-12 has no fast-corner figure, and signoff-8's, scaled by the typical figures (about 68 mW), sizes
 the supply. The sign-off power check of signoff-12 read 55.30 mW over the workload's load window;
 signoff-8's read 38.05 mW because it then averaged the whole workload run
 (:doc:`../runs/power_causes`). The budget by clock domain is in :doc:`plan`
@@ -514,20 +513,22 @@ gives in its library comment. Inputs are timed with a ``sg13g2_buf_4`` driver an
 Open items
 ----------
 
-The hand-off views are those of release 1.1. The sign-off command passed its run of record,
-signoff-12 (:doc:`../runs/signoff12`), in both modes at every corner and with the release bars.
-Two own targets are missed:
+The released hand-off views are those of release 1.0 (signoff-8). Main's latest full run,
+signoff-12 (:doc:`../runs/signoff12`), passed the sign-off command in both modes at every corner
+and with the release bars, and its views passed the hand-off check, but it is not released: the
+known limits of the ports above that lose or double data are to be mended first. Two own targets
+are missed on it:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Figure
-   * - idle power of the ``utmi_clk`` domain, release 1.1
+   * - idle power of the ``utmi_clk`` domain, signoff-12
      - 2.586 mW against its budget of 2.3 mW, from the four link state machines and their timers on
        the free proxy clock; the block's ratio is met, 17.2% of full load against 18% (idle 9.110
        of 53.063 mW of standard cells)
-   * - utilization at floorplan, release 1.1
+   * - utilization at floorplan, signoff-12
      - 58.76% against 56% within one point in the frozen outline, since the mends at the ports
    * - idle power, release 1.0
      - 19.7% of full load against 18% (idle 10.481 mW, full load 53.335 mW of standard cells at the

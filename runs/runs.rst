@@ -456,7 +456,7 @@ to the ECO rounds, which repair antennas after each of their routes.
      - clean (routing, antenna, lvs, drc)
      - 1,736,100 (sign-off's cell area)
      - :doc:`signoff11`
-   * - signoff-12, run of record of release 1.1: signoff-11's stages to detailed route, ECO rounds
+   * - signoff-12, signoff-11's stages to detailed route, ECO rounds
        timing one corner a session (857daba content), ``make signoff NUM_THREADS=8 RECORD=1`` at
        484b98f
      - sign-off; SIGNOFF PASS (28 checks) and the release run passed; utilization 58.76%; power

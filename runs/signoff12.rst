@@ -1,9 +1,10 @@
-Signoff-12: the port mends with one-corner shift rounds, run of record of release 1.1
-=====================================================================================
+Signoff-12: the port mends with one-corner shift rounds, signed off
+===================================================================
 
 Signoff-12 lays out the same RTL, constraints and outline as signoff-11 (:doc:`signoff11`) with the
-ECO shift rounds that judge one corner a session (b251ae7 to 857daba). It is the run of record of
-release 1.1, whose commit is 484b98f.
+ECO shift rounds that judge one corner a session (b251ae7 to 857daba), with the sign-off in a
+checkout of 484b98f. It passed the sign-off command and is not a release: defects at the ports
+found after it are to be mended in the next layout.
 
 It was not made from one clean checkout with an empty build folder. Synthesis, floorplan,
 placement, the clock trees, global and detailed routing are signoff-11's: they ran at

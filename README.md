@@ -4,50 +4,50 @@ istres-utr is the USB 2.0 tunnel router of a zonal SerDes bridge. It carries fou
 ports (UTMI+, 60 MHz) across the bridge's 32-bit, 100 MHz serial link to a far zone, with
 per-tunnel sequence numbers, go-back-N replay, credits and prefetched IN data, and it forwards
 frames for other zones between the link and a through port. It is one flat block on IHP SG13G2:
-63,632 cells after synthesis in release 1.1 and on main (57,607 in release 1.0), eight SRAM macros, a 115 MHz core
+63,632 cells after synthesis on main (57,607 in release 1.0), eight SRAM macros, a 115 MHz core
 clock on a planned trunk with six regional clock gates, five asynchronous clocks, and two modes
 (`func` and scan `shift`).
 
 ![routed layout](runs/pictures/signoff12.png)
 
-The picture is the routed layout of signoff-12, the run of record of release 1.1 (TopMetal1 hidden): the four
+The picture is the routed layout of signoff-12, main's latest full run (TopMetal1 hidden): the four
 tunnel slices with their two-port prefetch macros on top and single-port retransmit macros below,
 the trunk channel between the slice columns, the link unit in the east and the proxies along the
 south edge.
 
-**Status: release 1.1 is signed off by the sign-off command, with two own targets missed:
-utilization at floorplan and the idle power budget of the `utmi_clk` domain.** Main differs from
-release 1.1 only in documents and run records.
+**Status: release 1.0 is the latest release. Main's latest full run, signoff-12, is signed off
+by the sign-off command with two own targets missed, utilization at floorplan and the idle power
+budget of the `utmi_clk` domain, and release 1.1 waits for the mends of three defects at the ports
+that the integration notes list as known limits.**
 
-The run of record of release 1.1 is signoff-12 ([runs/signoff12.rst](runs/signoff12.rst)), whose
-sign-off ran as `make signoff NUM_THREADS=8 RECORD=1` in a checkout of 484b98f. The sign-off
-command passed all 28 of its checks in both modes at every corner (SIGNOFF PASS), and `signoff run
---release` on the same build passed with the release bars and the locked limits compared. The run
-was not made from one clean checkout: its stages up to detailed routing are signoff-11's and its
-ECO rounds ran in another checkout, all with the inputs of 484b98f, whose stage hashes the sign-off
-run found unchanged, so it redid no stage. Every own check passed except two. Utilization at
-floorplan is 58.76% against 56% within one point, in the outline frozen at 2489.76 x 1659.84 um,
-since the mends at the ports added about 6,500 cells. The power ratio meets its 18% (17.2% of full
-load) but fails on the budget of the idle `utmi_clk` domain in the specification, 2.586 mW against
-2.3, from the four link state machines on the free proxy clock. Both are listed in
-[signoff/pending](signoff/pending).
+Signoff-12 ([runs/signoff12.rst](runs/signoff12.rst)) ran the sign-off as `make signoff
+NUM_THREADS=8 RECORD=1` in a checkout of 484b98f. The sign-off command passed all 28 of its checks
+in both modes at every corner (SIGNOFF PASS), and `signoff run --release` on the same build passed
+with the release bars and the locked limits compared. The run was not made from one clean
+checkout: its stages up to detailed routing are signoff-11's and its ECO rounds ran in another
+checkout, all with the inputs of 484b98f, whose stage hashes the sign-off run found unchanged, so
+it redid no stage. Every own check passed except two. Utilization at floorplan is 58.76% against
+56% within one point, in the outline frozen at 2489.76 x 1659.84 um, since the mends at the ports
+added about 6,500 cells. The power ratio meets its 18% (17.2% of full load) but fails on the budget
+of the idle `utmi_clk` domain in the specification, 2.586 mW against 2.3, from the four link state
+machines on the free proxy clock. Both are listed in [signoff/pending](signoff/pending).
 
-Release 1.1 carries, over release 1.0, the power recovery, which shares one reset handshake pair
+Main carries, over release 1.0, the power recovery, which shares one reset handshake pair
 between all crossings of one pair of clocks and puts more of the register block behind its gate,
 and the mends at the ports ([runs/rtl_changes.rst](runs/rtl_changes.rst)): each proxy acts as a
 USB 2.0 high-speed device through attach, bus reset, suspend and resume, keeps its toggles after
 ClearFeature(ENDPOINT_HALT), SetConfiguration and SetInterface and across restarts, drops stale
 control answers, frees slots that the host will not read, answers every SETUP, carries the far
 zone's hop count, and paces and shares the link and the through port as the specification says.
-Its `shift` constraints time every path between two clock ports against 0.2 ns of skew between
+The `shift` constraints time every path between two clock ports against 0.2 ns of skew between
 them, which the integration notes give the chip. Release 1.0 is commit 9c07782 with its run of
 record signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)), which passed all 28 checks and missed
 the idle power ratio (19.7% against 18%). The runs are in [runs/runs.rst](runs/runs.rst).
 
 ## Targets and results
 
-Figures are from signoff-12, the run of record of release 1.1 (stages at the content of 484b98f,
-sign-off in a checkout of it), except where a row names another run. Release 1.0's figures are
+Figures are from signoff-12, main's latest full run (stages at the content of 484b98f, sign-off in
+a checkout of it), except where a row names another run. Release 1.0's figures are
 those of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
 
 | Target | Goal | Result | Run, commit |
@@ -87,24 +87,22 @@ What is open, with its figure, is in [signoff/pending](signoff/pending).
 
 | Release | Commit | Run of record | Sign-off | Own targets missed |
 | --- | --- | --- | --- | --- |
-| 1.1 | 484b98f | signoff-12 ([runs/signoff12.rst](runs/signoff12.rst)) | SIGNOFF PASS, 28 checks; `--release` 30 passed | utilization at floorplan 58.76%; idle `utmi_clk` domain 2.586 mW over its 2.3 mW budget (ratio 17.2%, met) |
 | 1.0 | 9c07782 | signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)) | SIGNOFF PASS, 28 checks; `--release` 29 passed | idle power 19.7% of full load against 18% |
 
-Release 1.1 is built from commit 484b98f. Its run of record, signoff-12, ran the sign-off command
-and every own check with `make signoff NUM_THREADS=8 RECORD=1` in a checkout of that commit, on a
-build folder whose layout stages had run in other checkouts with the same inputs (the record says
-which); `runs/signoff.csv` holds its figures, written by that run. `signoff run
-signoff/istres_utr.toml --release` on the same build, with the locked limits beside the checkout,
-gave SIGNOFF PASS. `make handoff` in that run wrote the views that `make check-handoff` read back
-in agreement: GDS, LEF abstract, Liberty at the slow, typical and fast corners, the Verilog
-netlist, SPEF at each corner, SDC for `func` and `shift`, and the UTMI pin order. `make signoff`
-in a clean checkout of 484b98f rebuilds them from synthesis; that rebuild from one empty build
-folder has not been run for release 1.1.
-
 Release 1.0 is built from commit 9c07782, the checkout of its run of record signoff-8, made
-uninterrupted from an empty build folder. Its views have neither the port behaviour nor the test
-clock skew of release 1.1; the integration notes ([doc/integration.rst](doc/integration.rst))
-describe release 1.1 and say where release 1.0's views differ.
+uninterrupted from an empty build folder. `signoff run signoff/istres_utr.toml --release` on that
+run's build passed, and `make handoff` in the same checkout wrote the views that `make
+check-handoff` read back in agreement: GDS, LEF abstract, Liberty at the slow, typical and fast
+corners, the Verilog netlist, SPEF at each corner, SDC for `func` and `shift`, and the UTMI pin
+order. Its views have neither the port behaviour nor the test clock skew of main; the integration
+notes ([doc/integration.rst](doc/integration.rst)) describe main and say where release 1.0's views
+differ.
+
+Release 1.1 is not made. Signoff-12 at 484b98f is signed off and its views passed the hand-off
+check, but three defects at the ports, listed in the integration notes as known limits (a control
+write's status answer, stale answers beyond four devices and on control endpoints other than 0,
+and a repeated OUT after SetInterface), lose or double data, and release 1.1 is to carry their
+mends in one new layout. `runs/signoff.csv` holds signoff-12's figures, written by that run.
 
 ## Layout of the repository
 
