@@ -362,7 +362,7 @@ Through port
 The neighbouring link block on ``thru_in_`` and ``thru_out_`` must keep to the limits of
 :doc:`interface` (Through port), repeated here because they bind the chip:
 
-* Our ``thru_in_ready`` can stay low for up to 158 core cycles (1.37 us) in a row, the time of one
+* Our ``thru_in_ready`` can stay low for up to 159 core cycles (1.38 us) in a row, the time of one
   tunnel frame and its wait for room in the transmit FIFO, however many tunnels send, with
   ``DRR_QUANTUM`` at its reset value of 134 or more. A smaller quantum makes the wait longer.
 * Inside a frame on ``thru_out_``, the neighbour's backlog must stay below 22 words, counted from

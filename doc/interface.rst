@@ -241,13 +241,16 @@ therefore waits behind at most one tunnel frame, and ``thru_in_ready`` stays low
 The longest wait follows a through frame that has filled the transmit FIFO. The mux feeds through
 words while at least 4 entries are free and may have three more on their way, so as little as one
 entry can be left when the free count shows the last of them, 2 cycles after that word moved. The
-tunnel frame that takes the next slot starts only with 18 entries free, and the link needs 170 ns,
-or 20 core cycles, to drain the other 17. From its start the tunnel frame holds the mux for 136
+tunnel frame that takes the next slot starts only with 18 entries free, and the link needs 17 of
+its cycles to drain the other 17, 170 ns or 19.6 core cycles (170.05 ns at the slow end of its 300
+ppm). The free count reaches the mux through a synchronizer that samples it on a core edge, so the
+mux sees the 18th free entry 20 or 21 core cycles after the first of those reads, as the phase
+between the two clocks falls. From its start the tunnel frame holds the mux for 136
 cycles: the start itself, the grant register and the tunnel's own register ahead of its first word,
 and 133 words.
 The mux turns to the through source in the next cycle, while the framer writes the CRC word, and
 ``thru_in_ready`` follows as many cycles later as it fell after the last through word. So
-``thru_in_ready`` stays low for at most 2 + 20 + 136 = 158 core cycles (1.37 us) in a row, as long
+``thru_in_ready`` stays low for at most 2 + 21 + 136 = 159 core cycles (1.38 us) in a row, as long
 as ``DRR_QUANTUM`` is 134 or more. The neighbour must keep to these limits:
 
 .. list-table::
@@ -268,7 +271,10 @@ as ``DRR_QUANTUM`` is 134 or more. The neighbour must keep to these limits:
 
 The figures come from ``tests/thru_ready/run.sh``. It runs the mux, framer and through path with one
 to four tunnels that always hold a 133-word frame, and the neighbour sending 134-word through frames
-back to back. The longest wait is 158 cycles with any number of busy tunnels, the bound above. A
+back to back. At the clocks' nominal periods and one phase the longest wait is 158 cycles with any
+number of busy tunnels. Over 40 phases of the link clock, with its period 400 ppm either side of
+10 ns, through frames of 6, 9, 20 and 134 words and one or four busy tunnels (640 cases), it is 159
+cycles, the bound above, reached with short through frames. A
 ``DRR_QUANTUM`` below 134 makes the turn pass the tunnels several times to build up their credit,
 and the wait grows to 170 cycles at 16 and 666 at 1. It also runs the receiver and through path on a
 stream of back-to-back through frames, where a single stall of ``thru_out_ready`` cut a frame at 30

@@ -159,7 +159,7 @@ its longest run (47.7 s) bound the build at 527 s. The mutation figures are in
        thru_out_ready_low_max``). Last, two 512-byte OUT and IN packets on every port while the
        neighbour offers 16 through frames back to back: the longest run of core cycles with
        ``thru_in_valid`` high and ``thru_in_ready`` low (``FIGURE thru_in_ready_low_max``) must be
-       at most 158. Then the stalls at a frame's start (Link-side steps)
+       at most 159, the interface's bound. Then the stalls at a frame's start (Link-side steps)
      - 2, 3, 8, 12, 20
      - passes, ``thru_in_ready_low_max`` 158, ``thru_out_ready_low_max`` 12, 216 us in 2.4 s
    * - ``test=proxy``
@@ -349,7 +349,7 @@ the bench, not kept.
    [149579000] BENCH FAIL: through frame on thru_out (8 words) differs from the one sent (82 words) from word 7, last word 39cba5b1, CRC of the words before it c6345a4e
 
 On the changed RTL all four pass. The pacing step sees one frame per 135.0 link cycles, and
-``thru_in_ready_low_max`` is 158 in ``test=through``, the interface's bound. The four steps add
+``thru_in_ready_low_max`` is 158 in ``test=through``, within the interface's bound of 159. The four steps add
 about 2 s to the twelve runs (0.4 to 1.2 s in ``test=workload``, 0.4 to 0.6 s in ``test=link``
 and 0.8 to 1.0 s in ``test=through``, measured against the same bench without them on a machine
 with a load average of about 6).

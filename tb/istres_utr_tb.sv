@@ -1010,7 +1010,7 @@ module istres_utr_tb;
 
   // Longest run of core cycles with a word offered on thru_in and thru_in_ready low. The
   // interface bounds it by one tunnel frame and its wait for 18 free transmit words.
-  localparam int THRU_IN_READY_LOW_BOUND = 158;
+  localparam int THRU_IN_READY_LOW_BOUND = 159;
 
   bit  thru_in_measure;
   int  thru_in_wait;

@@ -149,7 +149,7 @@ frame). Only a source that stops ends it early (below).
 A through word that arrives just after a tunnel frame has started waits for the rest of that
 frame, and one that arrives during a through frame waits for that frame and one tunnel frame with
 its wait for room. The through path fills meanwhile and ``thru_in_ready`` stays low.
-:doc:`interface` gives the longest such wait, 158 core cycles.
+:doc:`interface` gives the longest such wait, 159 core cycles.
 
 Source stop
 ^^^^^^^^^^^

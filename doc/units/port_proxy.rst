@@ -92,7 +92,7 @@ Ports
      - out
      - one-cycle pulse when a token or a SETUP's IN context finds no free context
 
-The parameter ``EP_CONTEXTS`` (8 to 32, 16 by default) sets the number of contexts.
+The number of contexts is the top-level parameter ``EP_CONTEXTS`` (:doc:`../interface`).
 
 Answers
 ~~~~~~~
@@ -148,7 +148,10 @@ packet. This holds under two rules for the host side, which a testbench must kee
 * The DATA packet after an OUT or SETUP token has its PID on ``rx_data`` no earlier than cycle 3
   after the last token byte. A real high-speed host leaves more than 10 cycles here.
 
-A further byte or ``rx_error`` before the answer starts cancels it. The table shows the pipeline
+Cycle 4 is also the last cycle in which ``rx_active`` of a further packet, a further byte or
+``rx_error`` cancels the answer. Every input is registered at its pin and the answer is started in
+cycle 6, so one that comes in cycle 5 or later finds the answer started, and the answer goes out in
+full. The table shows the pipeline
 for an IN token answered with data, counted from the last token byte in cycle 0.
 
 .. list-table:: IN token to DATA packet

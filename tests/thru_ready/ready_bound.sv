@@ -8,8 +8,18 @@ module ready_bound;
   logic link_tx_clk = 1'b0;
   logic rst_n = 1'b0;
 
+  // link clock half period and start delay in ps, to sweep its phase and its 300 ppm range
+  int link_half_ps = 5000;
+  int link_delay_ps = 0;
+
   always #4.3475 core_clk = ~core_clk;
-  always #5.0 link_tx_clk = ~link_tx_clk;
+
+  initial begin
+    void'($value$plusargs("link_half_ps=%d", link_half_ps));
+    void'($value$plusargs("link_delay_ps=%d", link_delay_ps));
+    #(link_delay_ps * 1ps);
+    forever #(link_half_ps * 1ps) link_tx_clk = ~link_tx_clk;
+  end
 
   int tunnels;
   int length;
@@ -146,15 +156,20 @@ module ready_bound;
 
   // neighbour
   int word_index = 0;
+  int thru_length = 134;
+  int thru_seed = 0;
 
   always_ff @(posedge core_clk) begin
     if (thru_in_valid && thru_in_ready) begin
-      word_index <= (word_index == 133) ? 0 : word_index + 1;
+      word_index <= (word_index == thru_length - 1) ? 0 : word_index + 1;
+      if (word_index == thru_length - 1 && thru_seed != 0) begin
+        thru_length <= 6 + $urandom_range(128);
+      end
     end
   end
 
   assign thru_in_valid = rst_n;
-  assign thru_in_last  = (word_index == 133);
+  assign thru_in_last  = (word_index == thru_length - 1);
   assign thru_in_data  = 32'(word_index);
 
   // longest run of cycles with valid high and ready low
@@ -176,6 +191,10 @@ module ready_bound;
     if (!$value$plusargs("tunnels=%d", tunnels)) tunnels = 4;
     if (!$value$plusargs("length=%d", length)) length = 133;
     if (!$value$plusargs("quantum=%d", quantum)) quantum = 134;
+    void'($value$plusargs("thru_length=%d", thru_length));
+    if ($value$plusargs("thru_seed=%d", thru_seed)) begin
+      void'($urandom(thru_seed));
+    end
     repeat (4) @(negedge core_clk);
     rst_n = 1'b1;
     repeat (40_000) @(posedge core_clk);

@@ -26,6 +26,22 @@ for quantum in 255 64 16 1; do
   "$out_dir/ready_bound/ready_bound" +quantum=$quantum | grep '^thru_in_ready'
 done
 
+# thru_in_ready over 40 link clock phases, the link period 400 ppm either side of 10 ns and short through frames
+longest=0
+for length in 6 9 20 134; do
+  for tunnels in 1 4; do
+    for half_ps in 4998 5002; do
+      for delay_ps in $(seq 0 250 9750); do
+        low=$("$out_dir/ready_bound/ready_bound" +thru_length=$length +tunnels=$tunnels \
+          +link_half_ps=$half_ps +link_delay_ps=$delay_ps | awk '/^thru_in_ready/ {print $5}')
+        [ -n "$low" ] || { echo "ready_bound printed no result"; exit 1; }
+        [ "$low" -gt $longest ] && longest=$low
+      done
+    done
+  done
+done
+echo "thru_in_ready low at most $longest core cycles over 640 phase, period and length cases"
+
 # thru_out_ready: the shortest cutting stall over eight starting phases
 shortest=0
 for offset in 0 1 2 3 4 5 6 7; do
