@@ -102,7 +102,10 @@ Release 1.1 is not made. Signoff-12 at 484b98f is signed off and its views passe
 check, but three defects at the ports, listed in the integration notes as known limits (a control
 write's status answer, stale answers beyond four devices and on control endpoints other than 0,
 and a repeated OUT after SetInterface), lose or double data, and release 1.1 is to carry their
-mends in one new layout. `runs/signoff.csv` holds signoff-12's figures, written by that run.
+mends in one new layout. Those mends must find their area elsewhere in the block: main synthesizes
+to 63,632 cells against the sign-off command's ceiling of 64,000, and in a trial synthesis a first
+form of the control-write mend alone came to 64,050. `runs/signoff.csv` holds signoff-12's figures,
+written by that run.
 
 ## Layout of the repository
 
