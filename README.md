@@ -57,7 +57,7 @@ those of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
 | Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | signoff-12, 484b98f |
 | Mutants | 26 of 30 general, 14 of 20 control | 26 and 17 | signoff-12, 484b98f |
 | Code coverage | 90% of lines and branches | 98.97% and 98.61% | signoff-12, 484b98f |
-| Cells | about 61,600 as corrected after the first full pass (ceiling 64,000) | 63,632 at `EP_CONTEXTS` = 8 after synthesis (sign-off counts 63,624) | signoff-12, 484b98f |
+| Cells | about 61,600 as corrected after the first full pass (64,000 planned in the locked limits, 96,000 the size check's bound) | 63,632 at `EP_CONTEXTS` = 8 after synthesis (sign-off counts 63,624) | signoff-12, 484b98f |
 | Die area | at most 4,132,604 um2 | 4,132,603 um2 (2489.76 x 1659.84 um) | signoff-12, 484b98f |
 | Utilization at floorplan | 56% within one point | 58.76% (not met, listed) | signoff-12, 484b98f |
 | core_clk setup at placement (slow corner) | within 5% of the period | -0.001 ns, every other clock met | signoff-12, 484b98f (stage of signoff-11) |
@@ -102,9 +102,10 @@ Release 1.1 is not made. Signoff-12 at 484b98f is signed off and its views passe
 check, but three defects at the ports, listed in the integration notes as known limits (a control
 write's status answer, stale answers beyond four devices and on control endpoints other than 0,
 and a repeated OUT after SetInterface), lose or double data, and release 1.1 is to carry their
-mends in one new layout. Those mends must find their area elsewhere in the block: main synthesizes
-to 63,632 cells against the sign-off command's ceiling of 64,000, and in a trial synthesis a first
-form of the control-write mend alone came to 64,050. `runs/signoff.csv` holds signoff-12's figures,
+mends in one new layout. Those mends must stay small: main synthesizes to 63,632 cells (63,486
+without buffers and ties, as the sign-off command counts them) against the 64,000 planned in the
+locked limits, which the size check allows to grow to 96,000, and in a trial synthesis a first form
+of the control-write mend alone came to 64,050. `runs/signoff.csv` holds signoff-12's figures,
 written by that run.
 
 ## Layout of the repository
@@ -135,10 +136,9 @@ its bad case. The steps run in four lanes side by side (the function checks, the
 with gate-dual, the probes' bad case, and the flow), and each step's output is printed in order at
 the end with one line `N passed, N failed, N listed misses`. A step that fails under a row of its
 own name in `signoff/pending` is a listed miss, printed with the row's reason, and does not fail
-CI. A trial on a fresh clone of d976658 with `CI=true` and an empty home folder printed `9 passed,
-0 failed, 1 listed misses` (the floorplan's utilization) in 65 minutes at low priority, beside
-signoff-12's sign-off run on the same machine; the commits after it change the run records, the
-pending rows and the documents, which no CI step runs or reads. The testbench's twelve
+CI. A trial on a fresh clone of fcb9958 with `CI=true` and an empty home folder printed `9 passed,
+0 failed, 1 listed misses` (the floorplan's utilization) in 60 minutes, beside bench and synthesis
+runs on the same machine; the commits after it change only the README. The testbench's twelve
 runs take about 100 s in all, over the 40 s aimed at, because the link-state steps of `test=idle`
 need about 6 ms of simulated time.
 
