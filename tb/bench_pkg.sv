@@ -484,8 +484,9 @@ package istres_bench;
     return 0;
   endfunction
 
-  // A good SETUP, OUT or PING to endpoint 0 frees slot 0 if it holds data for the same device.
-  // The slot may hold it already, so its credit may come back without a read.
+  // A good SETUP to endpoint 0 frees slot 0 if it holds data for the same device, and so do OUT
+  // and PING unless the device is in a control write. The slot may hold it already, so its
+  // credit may come back without a read.
   function automatic void in_slot0_spoiled(int port, logic [6:0] address);
     int key;
     key = endpoint_key(port, address, 4'd0);

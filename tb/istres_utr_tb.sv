@@ -2748,6 +2748,8 @@ module istres_utr_tb;
     if (!failed)
       proxy_set_interface_others();
     if (!failed)
+      proxy_control_write_steps();
+    if (!failed)
       proxy_setup_table();
   endtask
 
@@ -2948,14 +2950,14 @@ module istres_utr_tb;
       fail($sformatf("port %0d IN data for address %0d endpoint %0d never arrived", port, address, endpoint));
   endtask
 
-  // one DATA0 packet after the token, or one PING, with the proxy's answer
+  // one data packet after the token (DATA0 unless toggle is set), with the proxy's answer
   task automatic host_out_once(int port, logic [7:0] pid, logic [6:0] address, logic [3:0] endpoint,
-                               logic [7:0] payload[$], output int answer);
+                               logic [7:0] payload[$], output int answer, input bit toggle = 1'b0);
     case (port)
-      0: host0.out_transaction(pid, address, endpoint, 1'b0, payload, 0, answer);
-      1: host1.out_transaction(pid, address, endpoint, 1'b0, payload, 0, answer);
-      2: host2.out_transaction(pid, address, endpoint, 1'b0, payload, 0, answer);
-      default: host3.out_transaction(pid, address, endpoint, 1'b0, payload, 0, answer);
+      0: host0.out_transaction(pid, address, endpoint, toggle, payload, 0, answer);
+      1: host1.out_transaction(pid, address, endpoint, toggle, payload, 0, answer);
+      2: host2.out_transaction(pid, address, endpoint, toggle, payload, 0, answer);
+      default: host3.out_transaction(pid, address, endpoint, toggle, payload, 0, answer);
     endcase
   endtask
 
@@ -3385,6 +3387,54 @@ module istres_utr_tb;
       end
     join
     wait_quiet(3.0 * timeout_ns + 20_000.0);
+  endtask
+
+  // A control write whose NYET reaches the host damaged. The host sends the same DATA1 packet
+  // again once the far device's status packet is in slot 0. The proxy must drop the repeat with
+  // ACK and keep the status packet, so the first IN of the status stage gets it.
+  task automatic proxy_control_write_repeat(int port);
+    logic [6:0] address;
+    logic [7:0] payload[$];
+    bit         accepted;
+    bit         got;
+    int         answer;
+    address = 7'd127;
+    note($sformatf("proxy: control write with its data packet repeated on port %0d", port));
+    host_send_out(port, address, 4'd0, '{8'h40, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h10, 8'h00}, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d SETUP of the control write not accepted", port));
+    wait_delivered(port, "SETUP of the control write");
+    wait_credit(port, CLASS_EP0);
+    make_payload(16, payload);
+    host_send_out(port, address, 4'd0, payload, 0, accepted);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d data stage of the control write not accepted", port));
+    wait_delivered(port, "data stage of the control write");
+    queue_in(port, address, 4'd0, 0);
+    far_gone(port, "the status packet");
+    #(NOTICE_BOUND_NS);
+    if (failed) return;
+
+    host_out_once(port, PID_OUT, address, 4'd0, payload, answer, 1'b1);
+    if (answer != host0.ANSWER_ACK)
+      fail($sformatf("port %0d repeated DATA1 of the control write got %s", port, host0.answer_name(answer)));
+    host_receive_in(port, address, 4'd0, 1, got);
+    if (!got && !failed)
+      fail($sformatf("port %0d first IN of the control write's status stage got no data", port));
+  endtask
+
+  // a utmi_rst_n first, for the contexts
+  task automatic proxy_control_write_steps();
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    pulse_reset("utmi", 100.0);
+    while (relaxed($realtime) && !failed)
+      #500;
+    fork
+      proxy_control_write_repeat(0);
+      proxy_control_write_repeat(1);
+      proxy_control_write_repeat(2);
+      proxy_control_write_repeat(3);
+    join
   endtask
 
   // Each proxy decodes the requests of its own port, so SetInterface runs on the three ports

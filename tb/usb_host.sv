@@ -560,6 +560,14 @@ module usb_host #(
     send_packet(bytes, needs_answer);
   endtask
 
+  // Direction of the latest SETUP to endpoint 0 of each device. In a control write the OUT and
+  // PING tokens on endpoint 0 belong to the data stage and leave the status packet in slot 0.
+  bit write_stage[int];
+
+  function automatic bit control_write(logic [6:0] address);
+    return write_stage.exists(int'(address)) && write_stage[int'(address)];
+  endfunction
+
   // one transaction at a time on the bus, in the order asked for
   int tickets;
   int serving;
@@ -587,8 +595,10 @@ module usb_host #(
     logic [7:0] reply[$];
     bus_take();
     void'(context_touch(context_key(address, endpoint, 0)));
-    if (endpoint == 0)
+    if (endpoint == 0 && (pid == PID_SETUP || !control_write(address)))
       in_slot0_spoiled(PORT, address);
+    if (endpoint == 0 && pid == PID_SETUP && payload.size() > 0)
+      write_stage[int'(address)] = !payload[0][7];
     token(pid, address, endpoint, 0);
     data_bytes(toggle, payload, bytes);
     if (corrupt)
@@ -602,7 +612,7 @@ module usb_host #(
     logic [7:0] reply[$];
     bus_take();
     void'(context_touch(context_key(address, endpoint, 0)));
-    if (endpoint == 0)
+    if (endpoint == 0 && !control_write(address))
       in_slot0_spoiled(PORT, address);
     token(PID_PING, address, endpoint, 1);
     wait_answer(answer, reply);
@@ -1108,6 +1118,7 @@ module usb_host #(
     reset_by.delete();
     unsync.delete();
     repeat_ok.delete();
+    write_stage.delete();
     contexts = 0;
   endfunction
 
