@@ -493,9 +493,6 @@ The ports have these known limits:
    * - several of these requests queued at once
      - all take effect at the acknowledgment of the first of them, so a request can act before its
        own SETUP is acknowledged
-   * - OUT or PING token to (a, 0), a retry in the data stage of a control write included
-     - frees slot 0 if it holds data for address a. A status answer that has already arrived there
-       is lost, and the host's status stage gets NAK until the host gives the transfer up.
    * - stale answers
      - checked on endpoint 0 only, for four device addresses per tunnel (a fifth replaces the
        address with the oldest SETUP), and only within 128 sequence numbers of the SETUP. Any

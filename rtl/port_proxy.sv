@@ -270,6 +270,7 @@ module port_proxy
   logic [1:0]             packer_request;
   logic [3:0]             packer_request_endpoint;
   logic                   packer_request_in;
+  logic                   packer_control_write;
 
   assign pop           = out_ack && queue_count_q != '0;
   assign out_acked     = pop && queue_kind_q[0] == ENTRY_OUT;
@@ -610,6 +611,7 @@ module port_proxy
     .request          (packer_request),
     .request_endpoint (packer_request_endpoint),
     .request_in       (packer_request_in),
+    .control_write    (packer_control_write),
     .reset_request    (reset_owed_q),
     .reset_sent       (reset_sent),
     .ingress_valid    (ingress_valid),
@@ -727,11 +729,29 @@ module port_proxy
   assign load_selected = host_ack || (push && !is_setup) || (slot_read && context_unsynchronized);
   assign load_toggle   = host_ack ? !answer_toggle_q : slot_read ? slot_toggle : expected_q;
 
+  // control direction per context
+  // Each OUT context keeps the direction of its latest queued SETUP. In a
+  // control write the OUT and PING tokens on endpoint 0 belong to the data
+  // stage, and slot 0 may already hold the status packet, so they must not
+  // free it. A context that has seen no SETUP counts as a control read.
+  logic [EP_CONTEXTS-1:0] control_write_q;
+  logic                   write_stage;
+
+  always_ff @(posedge clk_gated) begin
+    if (allocate) begin
+      control_write_q[context_index] <= 1'b0;
+    end else if (push && is_setup) begin
+      control_write_q[context_index] <= packer_control_write;
+    end
+  end
+
+  assign write_stage = context_hit && control_write_q[context_index];
+
   // slot release
-  // The status stage or a new control transfer to a device ends its data in
-  // slot 0. An IN that finds nothing for its endpoint frees the stale slots of
-  // its class, which the host has stopped reading. The restart after a bus
-  // reset empties every slot.
+  // The status stage of a control read or a new control transfer to a device
+  // ends its data in slot 0. An IN that finds nothing for its endpoint frees
+  // the stale slots of its class, which the host has stopped reading. The
+  // restart after a bus reset empties every slot.
   logic [3:0] token_slot;
   logic [3:0] class_slots;
   logic       ep0_release;
@@ -739,7 +759,8 @@ module port_proxy
 
   assign token_slot    = 4'(1 << slot);
   assign class_slots   = token_ep0 ? 4'b0001 : 4'b1110;
-  assign ep0_release   = decide && token_kind != TOKEN_IN && token_ep0 && ep0_match;
+  assign ep0_release   = decide && token_ep0 && ep0_match &&
+                         (token_kind == TOKEN_SETUP || (token_kind != TOKEN_IN && !write_stage));
   assign stale_release = decide && token_kind == TOKEN_IN && !slot_hit;
 
   always_comb begin

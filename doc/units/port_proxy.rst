@@ -349,7 +349,10 @@ transfer to another device waits on it for ever.
      - Slots emptied
    * - clean host ACK after IN data
      - the slot that was sent
-   * - good OUT, PING or SETUP token to (a, 0) (status stage or a new control transfer)
+   * - good SETUP token to (a, 0) (a new control transfer)
+     - slot 0, if it holds data for address a
+   * - good OUT or PING token to (a, 0) outside a control write (the status stage of a control
+       read)
      - slot 0, if it holds data for address a
    * - IN token that finds no filled slot for its endpoint (it gets NAK)
      - every stale slot of its class, slot 0 for endpoint 0 and slots 1 to 3 otherwise
@@ -357,6 +360,14 @@ transfer to another device waits on it for ever.
      - every slot not in doubt
    * - FLUSH or ``tunnel_in_reset`` while a restart is pending
      - every slot
+
+The proxy tells the two kinds of control transfer apart by bit 7 of ``bmRequestType``, which the
+packer takes from the first data byte of every SETUP. Each OUT context keeps that bit of its latest
+queued SETUP, and a context that has seen no SETUP since it was allocated counts as a control
+read. In a control write the OUT and PING tokens to (a, 0) belong to the data stage, and slot 0 may
+already hold the device's zero-length status packet. A host that missed our NYET sends its last
+DATA packet again, and we answer it ACK and drop it as a repeat (toggle mismatch), so the slot keeps
+the status packet for the first IN of the status stage.
 
 Each slot has an age in ticks of ``SLOT_AGE_TICK_CYCLES`` (65,536) ``utmi_clk`` cycles, about
 1.09 ms. The age restarts when the slot fills and when an IN token reads it. The tick counter is
