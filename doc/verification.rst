@@ -424,6 +424,13 @@ can take a set time to empty a slot. Each port runs its own step at the same tim
        since each proxy decodes the requests of its own port
    * - ``test=proxy``
      - 0 to 3
+     - after a ``utmi_rst_n``, a control write to device 127 (SETUP ``40 01 00 00 00 00 10 00``
+       and 16 bytes of OUT DATA1) whose NYET the host misses. Once the far device's zero-length
+       status packet is in slot 0, the host sends the same DATA1 again, on ports 1 and 3 after a
+       PING. The PING and the repeat must get ACK, and the first IN of the status stage must get
+       the status packet
+   * - ``test=proxy``
+     - 0 to 3
      - the SETUP table of each tunnel, which keeps the latest SETUP of four devices, in six rounds
        on every port at once. Each round starts with a ``utmi_rst_n``, which frees the contexts
        and must leave the table. The rounds send SETUPs to devices 121 to 124 and then to 122
@@ -520,6 +527,17 @@ the extended bench fails:
    SetInterface, proxy 0      [342786000] BENCH FAIL: port 0 OUT to address 113 endpoint 1 with DATA0 got ACK, allowed mask 00000000000000000000000000001100 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
    idle timer, proxy 2        [4821824000] BENCH FAIL: port 2 suspend: full-speed revert 3200.0 us after the bus went idle, expected 3000 to 3125 us (op_mode 00 xcvr_select 00 term_select 0 suspend_m 1)
    CONTEXT_OVERFLOW, proxy 0  [201881000] BENCH FAIL: CONTEXT_OVERFLOW after four refused tokens on port 0: register 030 reads 00000000, expected 00000004
+
+The control write step failed on the RTL of commit 86988f0, which freed slot 0 on every OUT or
+PING to endpoint 0 of the same device. The repeated DATA1 and the PING got ACK there, and the
+status stage got NAK. The step was built into a copy of the bench with that RTL as committed, and
+into a second copy in which only ports 1 and 3 run it, with the PING and without the repeated
+DATA1. Neither copy is kept:
+
+.. code-block:: text
+
+   control write, repeat  [377678000] BENCH FAIL: port 0 first IN of the control write's status stage got no data
+   control write, PING    [377458000] BENCH FAIL: port 3 first IN of the control write's status stage got no data
 
 Proxy response time
 -------------------

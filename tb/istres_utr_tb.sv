@@ -3390,9 +3390,10 @@ module istres_utr_tb;
   endtask
 
   // A control write whose NYET reaches the host damaged. The host sends the same DATA1 packet
-  // again once the far device's status packet is in slot 0. The proxy must drop the repeat with
-  // ACK and keep the status packet, so the first IN of the status stage gets it.
-  task automatic proxy_control_write_repeat(int port);
+  // again once the far device's status packet is in slot 0, after a PING when ping is set. The
+  // proxy must answer both with ACK, drop the repeat and keep the status packet, so the first IN
+  // of the status stage gets it.
+  task automatic proxy_control_write_repeat(int port, bit ping);
     logic [6:0] address;
     logic [7:0] payload[$];
     bit         accepted;
@@ -3415,6 +3416,12 @@ module istres_utr_tb;
     #(NOTICE_BOUND_NS);
     if (failed) return;
 
+    if (ping) begin
+      wait_credit(port, CLASS_EP0);
+      host_ping(port, address, 4'd0, answer);
+      if (answer != host0.ANSWER_ACK)
+        fail($sformatf("port %0d PING in the control write's data stage got %s", port, host0.answer_name(answer)));
+    end
     host_out_once(port, PID_OUT, address, 4'd0, payload, answer, 1'b1);
     if (answer != host0.ANSWER_ACK)
       fail($sformatf("port %0d repeated DATA1 of the control write got %s", port, host0.answer_name(answer)));
@@ -3430,10 +3437,10 @@ module istres_utr_tb;
     while (relaxed($realtime) && !failed)
       #500;
     fork
-      proxy_control_write_repeat(0);
-      proxy_control_write_repeat(1);
-      proxy_control_write_repeat(2);
-      proxy_control_write_repeat(3);
+      proxy_control_write_repeat(0, 0);
+      proxy_control_write_repeat(1, 1);
+      proxy_control_write_repeat(2, 0);
+      proxy_control_write_repeat(3, 1);
     join
   endtask
 
