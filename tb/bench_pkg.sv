@@ -271,7 +271,7 @@ package istres_bench;
     r = out_expected[port][pick];
     out_expected[port].delete(pick);
     if (r.kind == istres_pkg::KIND_SETUP)
-      latest_setup[port * 128 + int'(r.address)] = f.seq();
+      latest_setup[endpoint_key(port, r.address, r.endpoint)] = f.seq();
     // A packet skipped here was lost with a flush, so the host stops counting it as outstanding.
     for (int i = 0; i < pick && i < out_expected[port].size(); i++)
       if (out_expected[port][i].may_drop && !same_packet(out_expected[port][i], f, bytes)) begin
@@ -319,7 +319,7 @@ package istres_bench;
     out_unacked[port].delete();
     credit_restart(port, now);
     foreach (latest_setup[key])
-      if (key / 128 == port)
+      if (key / 2048 == port)
         latest_setup.delete(key);
     foreach (in_expected[key])
       if (key / 2048 == port)
@@ -328,11 +328,11 @@ package istres_bench;
     flush_ns[port] = now;
   endfunction
 
-  // sequence number of the latest SETUP frame to each device, per port, since the last restart
+  // sequence number of the latest SETUP frame to each endpoint, per port, since the last restart
   logic [7:0]  latest_setup[int];
 
-  // An endpoint-0 IN frame that the far end built (H3) before it had accepted the latest SETUP
-  // to the same device answers a transfer that the host has abandoned. 2: our tunnel surely
+  // An IN frame that the far end built (H3) before it had accepted the latest SETUP to the same
+  // endpoint answers a transfer that the host has abandoned. 2: our tunnel surely
   // knows that SETUP and drops the answer, 1: it may know it already, 0: neither. After a bus
   // reset nothing sent before the far end's restart can reach a slot.
   function automatic int answer_staleness(int port, link_frame f);
@@ -340,16 +340,15 @@ package istres_bench;
     int staleness;
     if (far[port].bus_reset_due)
       return 2;
-    if (f.endpoint() != 0)
-      return 0;
-    key = port * 128 + int'(f.address());
+    key = endpoint_key(port, f.address(), f.endpoint());
     if (latest_setup.exists(key) && distance(latest_setup[key], f.built()) >= 0)
       return 2;
     // A SETUP that has not reached the far end yet comes after whatever the far end builds now,
     // and our tunnel numbers it within a few cycles of the host's handshake.
     staleness = 0;
     foreach (out_expected[port][i])
-      if (out_expected[port][i].kind == istres_pkg::KIND_SETUP && out_expected[port][i].address == f.address()) begin
+      if (out_expected[port][i].kind == istres_pkg::KIND_SETUP && out_expected[port][i].address == f.address()
+          && out_expected[port][i].endpoint == f.endpoint()) begin
         if (!out_expected[port][i].may_drop && out_expected[port][i].accepted_ns > flush_ns[port]
             && $realtime - out_expected[port][i].accepted_ns > SETUP_NUMBERED_NS)
           return 2;
@@ -358,16 +357,16 @@ package istres_bench;
     return staleness;
   endfunction
 
-  // The host took a SETUP to (address, 0): no endpoint-0 data that the far end has sent so far
-  // may reach it, whether it sits in slot 0 (which the SETUP frees) or is still on the link
-  // (built before the far end saw this SETUP). Each gives its credit back without a read.
-  function automatic void in_setup_taken(int port, logic [6:0] address);
+  // The host took a SETUP to (address, endpoint): no data of that endpoint that the far end has
+  // sent so far may reach it, whether it sits in a slot (which the SETUP frees) or is still on the
+  // link (built before the far end saw this SETUP). Each gives its credit back without a read.
+  function automatic void in_setup_taken(int port, logic [6:0] address, logic [3:0] endpoint);
     int key;
-    key = endpoint_key(port, address, 4'd0);
+    key = endpoint_key(port, address, endpoint);
     if (in_expected.exists(key))
       foreach (in_expected[key][i]) begin
         if (!in_expected[key][i].credited)
-          far[port].host_freed[CLASS_EP0]++;
+          far[port].host_freed[endpoint == 0 ? CLASS_EP0 : CLASS_GENERAL]++;
         in_expected[key][i].credited = 1;
         in_expected[key][i].may_drop = 1;
         in_expected[key][i].stale    = 1;

@@ -2749,6 +2749,8 @@ module istres_utr_tb;
       proxy_set_interface_others();
     if (!failed)
       proxy_setup_table();
+    if (!failed)
+      proxy_stale_control();
   endtask
 
   // With ENABLE low a tunnel drops every new OUT packet, so none of them takes a place in its
@@ -3481,6 +3483,107 @@ module istres_utr_tb;
         if (!accepted && !failed)
           fail($sformatf("port %0d status stage to device %0d not accepted", port, kept[i]));
       end
+  endtask
+
+  // Stale answers on every port at once, after a utmi_rst_n that frees the contexts. Device A's
+  // first control read is given up, and its second SETUP is followed by SETUPs to as many other
+  // devices as the contexts leave room for, two being kept for endpoint 3 of device B. The old
+  // answer to A, built before its second SETUP, comes first and must never reach the host. On
+  // endpoint 3 of B the old answer then fills a general slot that the host does not read before
+  // a second SETUP, and after that an old answer is still on its way when the second SETUP is
+  // taken. In every case the host must get the answer to the latest SETUP.
+  task automatic proxy_stale_control();
+    note("proxy: stale answers after SETUPs to many devices and on endpoint 3, on every port");
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    pulse_reset("utmi", 100.0);
+    while (relaxed($realtime) && !failed)
+      #500;
+    fork
+      stale_control_port(0);
+      stale_control_port(1);
+      stale_control_port(2);
+      stale_control_port(3);
+    join
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+  endtask
+
+  task automatic stale_control_port(int port);
+    logic [6:0] device_a;
+    logic [6:0] device_b;
+    logic [7:0] empty[$];
+    link_frame  stale;
+    bit         accepted;
+    int         answer;
+    int         built;
+    device_a = 7'd30;
+    device_b = 7'd29;
+
+    // device A, endpoint 0
+    host_send_out(port, device_a, 4'd0, '{8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h40, 8'h00}, 1, accepted, 20);
+    wait_delivered(port, "first SETUP to device A");
+    for (int k = 0; k < 3 && !failed; k++) begin
+      host_in_token(port, device_a, 4'd0, answer);
+      if (answer != host0.ANSWER_NAK)
+        fail($sformatf("port %0d IN to device A before its answer got %s", port, host0.answer_name(answer)));
+    end
+    built = int'(far[port].rx_expected);
+    host_send_out(port, device_a, 4'd0, '{8'h80, 8'h06, 8'h00, 8'h02, 8'h00, 8'h00, 8'h40, 8'h00}, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d second SETUP to device A not accepted", port));
+    wait_delivered(port, "second SETUP to device A");
+    for (int k = 0; k < EP_CONTEXTS / 2 - 2 && !failed; k++)
+      setup_only(port, 7'(31 + k));
+    if (failed) return;
+    stale = in_frame(port, device_a, 4'd0, 64);
+    stale.built_ack = built;
+    far[port].queue_in_toggle(stale, 1'b1);
+    queue_in(port, device_a, 4'd0, 40);
+    in_packets(port, device_a, 4'd0, 1, 400);
+    host_send_out(port, device_a, 4'd0, empty, 0, accepted, 40);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d status stage to device A not accepted", port));
+
+    // device B, endpoint 3, old answer in a general slot
+    if (failed) return;
+    host_send_out(port, device_b, 4'd3, '{8'h80, 8'h06, 8'h00, 8'h01, 8'h00, 8'h00, 8'h40, 8'h00}, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d first SETUP to endpoint 3 not accepted", port));
+    wait_delivered(port, "first SETUP to endpoint 3");
+    stale = in_frame(port, device_b, 4'd3, 64);
+    far[port].queue_in_toggle(stale, 1'b1);
+    far_gone(port, "the answer to the first SETUP to endpoint 3");
+    host_send_out(port, device_b, 4'd3, '{8'h80, 8'h06, 8'h00, 8'h02, 8'h00, 8'h00, 8'h40, 8'h00}, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d second SETUP to endpoint 3 not accepted", port));
+    wait_delivered(port, "second SETUP to endpoint 3");
+    queue_in(port, device_b, 4'd3, 40);
+    in_packets(port, device_b, 4'd3, 1, 400);
+    host_send_out(port, device_b, 4'd3, empty, 0, accepted, 40);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d status stage on endpoint 3 not accepted", port));
+
+    // device B, endpoint 3, old answer still on its way
+    if (failed) return;
+    host_send_out(port, device_b, 4'd3, '{8'h80, 8'h06, 8'h00, 8'h03, 8'h00, 8'h00, 8'h40, 8'h00}, 1, accepted, 20);
+    wait_delivered(port, "third SETUP to endpoint 3");
+    for (int k = 0; k < 3 && !failed; k++) begin
+      host_in_token(port, device_b, 4'd3, answer);
+      if (answer != host0.ANSWER_NAK)
+        fail($sformatf("port %0d IN to endpoint 3 before its answer got %s", port, host0.answer_name(answer)));
+    end
+    built = int'(far[port].rx_expected);
+    host_send_out(port, device_b, 4'd3, '{8'h80, 8'h06, 8'h00, 8'h04, 8'h00, 8'h00, 8'h40, 8'h00}, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d fourth SETUP to endpoint 3 not accepted", port));
+    wait_delivered(port, "fourth SETUP to endpoint 3");
+    stale = in_frame(port, device_b, 4'd3, 64);
+    stale.built_ack = built;
+    far[port].queue_in_toggle(stale, 1'b1);
+    queue_in(port, device_b, 4'd3, 40);
+    in_packets(port, device_b, 4'd3, 1, 400);
+    host_send_out(port, device_b, 4'd3, empty, 0, accepted, 40);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d status stage on endpoint 3 not accepted", port));
   endtask
 
   // Back-to-back control reads while the far device takes 10 to 30 us for each endpoint-0

@@ -990,8 +990,8 @@ module usb_host #(
           in_toggle[context_key(address, endpoint, 1)] = 1;
         if (setup)
           setup_request(r);
-        if (setup && endpoint == 0)
-          in_setup_taken(PORT, address);
+        if (setup)
+          in_setup_taken(PORT, address, endpoint);
         accepted = 1;
         return;
       end
