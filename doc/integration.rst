@@ -497,9 +497,12 @@ The ports have these known limits:
      - frees slot 0 if it holds data for address a. A status answer that has already arrived there
        is lost, and the host's status stage gets NAK until the host gives the transfer up.
    * - stale answers
-     - checked on endpoint 0 only, for four device addresses per tunnel (a fifth replaces the
-       address with the oldest SETUP), and only within 128 sequence numbers of the SETUP. Any
-       other stale answer reaches the host as data of the new transfer.
+     - checked against the latest SETUP to every endpoint for 128 sequence numbers after it, since
+       H3 is 8 bits wide. An answer that the far end builds before a SETUP and holds back until we
+       have committed 128 more frames reaches the host as data of the new transfer.
+   * - SETUP table of a tunnel full (only after a ``utmi_rst_n``)
+     - new OUT and SETUP packets wait in the ingress FIFO until the far end sends a frame built
+       after one of the SETUPs in the table, so the port stalls while the far end sends nothing
    * - a FLUSH (a RESYNC from the far zone or an ``ENABLE`` rise) after the bus reset mark is
        written and before the tunnel reads it
      - ends the proxy's pending restart early. The proxy then takes packets before the tunnel

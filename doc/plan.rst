@@ -216,22 +216,34 @@ Toggles
   The tunnel passes the far device's toggle of each IN frame (H2) to the proxy with the frame's
   SLOT_FILL notice.
 
-  An answer on endpoint 0 that the far device gave before the far end took the latest SETUP to that
-  device belongs to a control transfer the host has given up, and it must not reach the host as
-  data of the new one. The far end acknowledges a SETUP before it answers it, and it sends in H3 of
-  each DATA frame its acknowledgment count at the time it built the frame. The tunnel keeps the
-  sequence number of the latest SETUP to endpoint 0 of each of up to four device addresses, and
-  drops an endpoint-0 IN DATA frame whose H3 is not beyond the SETUP to its address. Such a frame
-  is still accepted on the link (acknowledged and counted in sequence), and since it fills no slot
-  its credit is granted again at once.
+  An answer that the far device gave before the far end took the latest SETUP to its endpoint
+  belongs to a control transfer the host has given up, and it must not reach the host as data of
+  the new one. This holds on endpoint 0 and on every other control endpoint. The far end
+  acknowledges a SETUP before it answers it, and it sends in H3 of each DATA frame its
+  acknowledgment count at the time it built the frame. The tunnel keeps the sequence number of the
+  latest SETUP to each endpoint in a table of ``EP_CONTEXTS`` entries, and drops an IN DATA frame
+  whose H3 is not beyond the SETUP to its address and endpoint. Such a frame is still accepted on
+  the link (acknowledged and counted in sequence), and since it fills no slot its credit is granted
+  again at once. An answer that is already in a slot when the host sends the new SETUP is freed by
+  the SETUP token, as the Flushes paragraph below says.
+
+  An entry retires when 128 more frames have been committed after its SETUP. Because the far end
+  builds its frames in order, an entry whose SETUP is below the H3 of the latest frame taken can
+  never match again, and a new SETUP may take it when no entry is free. A proxy holds at most
+  ``EP_CONTEXTS`` endpoints between two ``utmi_rst_n``, so the table fills only when the SETUPs of
+  a proxy before its reset are still live. While no entry is free or passed in this way, the
+  tunnel starts no new OUT or SETUP packet from the ingress FIFO. Packets wait there, the proxy
+  answers the host as its queue and credits allow, and they go on once the far end sends a frame
+  built after one of the SETUPs in the table. No packet or answer is lost or changed meanwhile.
 
 Flushes
   A restart loses the packets that were pending. The host has already seen NYET for them and moved
   its toggle, so a flush flips the toggle of every pending OUT context and sets that of a pending
   SETUP context to 1, then clears pending. IN data that the proxy is sending when a flush arrives is
-  finished with an inverted CRC16, so the host sees a bad packet and asks again. A good SETUP to
-  endpoint 0 frees slot 0 if it holds data for the same address, because that data belonged to the
-  previous control transfer.
+  finished with an inverted CRC16, so the host sees a bad packet and asks again. A good SETUP
+  token frees every slot that holds data for its address and endpoint, slot 0 for endpoint 0 and
+  slots 1 to 3 for any other control endpoint, because that data belonged to the previous control
+  transfer.
 
 The message model and the pipeline model of this protocol, their sizes and what they found are in
 :doc:`protocol_model`.

@@ -351,6 +351,8 @@ transfer to another device waits on it for ever.
      - the slot that was sent
    * - good OUT, PING or SETUP token to (a, 0) (status stage or a new control transfer)
      - slot 0, if it holds data for address a
+   * - good SETUP token to (a, e) (a new control transfer on any control endpoint)
+     - every slot that holds data for (a, e)
    * - IN token that finds no filled slot for its endpoint (it gets NAK)
      - every stale slot of its class, slot 0 for endpoint 0 and slots 1 to 3 otherwise
    * - FLUSH or ``tunnel_in_reset``
