@@ -443,7 +443,8 @@ module istres_utr #(
   );
 
   tunnel #(
-    .TUNNEL (0)
+    .TUNNEL      (0),
+    .EP_CONTEXTS (EP_CONTEXTS)
   ) u_tunnel0 (
     .clk               (clk_tunnel[0]),
     .rst_n             (core_rst_sync_n),
@@ -626,7 +627,8 @@ module istres_utr #(
   );
 
   tunnel #(
-    .TUNNEL (1)
+    .TUNNEL      (1),
+    .EP_CONTEXTS (EP_CONTEXTS)
   ) u_tunnel1 (
     .clk               (clk_tunnel[1]),
     .rst_n             (core_rst_sync_n),
@@ -809,7 +811,8 @@ module istres_utr #(
   );
 
   tunnel #(
-    .TUNNEL (2)
+    .TUNNEL      (2),
+    .EP_CONTEXTS (EP_CONTEXTS)
   ) u_tunnel2 (
     .clk               (clk_tunnel[2]),
     .rst_n             (core_rst_sync_n),
@@ -992,7 +995,8 @@ module istres_utr #(
   );
 
   tunnel #(
-    .TUNNEL (3)
+    .TUNNEL      (3),
+    .EP_CONTEXTS (EP_CONTEXTS)
   ) u_tunnel3 (
     .clk               (clk_tunnel[3]),
     .rst_n             (core_rst_sync_n),

@@ -237,6 +237,7 @@ module port_proxy
   logic [9:0]             slot_count;
   logic                   slot_toggle;
   logic                   ep0_match;
+  logic [3:0]             token_match;
   logic                   slot_read;
   logic                   slot_sent;
   logic                   age_tick;
@@ -327,6 +328,7 @@ module port_proxy
     .count         (slot_count),
     .toggle        (slot_toggle),
     .ep0_match     (ep0_match),
+    .token_match   (token_match),
     .read          (slot_read),
     .sent          (slot_sent),
     .tick          (age_tick),
@@ -729,17 +731,20 @@ module port_proxy
 
   // slot release
   // The status stage or a new control transfer to a device ends its data in
-  // slot 0. An IN that finds nothing for its endpoint frees the stale slots of
+  // slot 0, and a SETUP to any other control endpoint ends the data of that
+  // endpoint in slots 1 to 3. An IN that finds nothing for its endpoint frees the stale slots of
   // its class, which the host has stopped reading. The restart after a bus
   // reset empties every slot.
   logic [3:0] token_slot;
   logic [3:0] class_slots;
   logic       ep0_release;
+  logic       setup_release;
   logic       stale_release;
 
   assign token_slot    = 4'(1 << slot);
   assign class_slots   = token_ep0 ? 4'b0001 : 4'b1110;
   assign ep0_release   = decide && token_kind != TOKEN_IN && token_ep0 && ep0_match;
+  assign setup_release = decide && token_kind == TOKEN_SETUP;
   assign stale_release = decide && token_kind == TOKEN_IN && !slot_hit;
 
   always_comb begin
@@ -749,6 +754,9 @@ module port_proxy
     end
     if (ep0_release) begin
       release_slots = release_slots | 4'b0001;
+    end
+    if (setup_release) begin
+      release_slots = release_slots | token_match;
     end
     if (stale_release) begin
       release_slots = release_slots | (slot_stale & class_slots);

@@ -25,6 +25,7 @@ module slot_table
   output logic [9:0] count,
   output logic       toggle,
   output logic       ep0_match,
+  output logic [3:0] token_match,
 
   input  logic       read,
   input  logic       sent,
@@ -71,7 +72,8 @@ module slot_table
     end
   end
 
-  assign ep0_match = match[0];
+  assign ep0_match   = match[0];
+  assign token_match = match;
   assign pick_1    = match[1] && (!match[2] || older_12_q) && (!match[3] || older_13_q);
   assign pick_2    = match[2] && (!match[1] || !older_12_q) && (!match[3] || older_23_q);
 

@@ -8,7 +8,8 @@
 module tunnel
   import istres_pkg::*;
 #(
-  parameter int TUNNEL = 0
+  parameter int TUNNEL      = 0,
+  parameter int EP_CONTEXTS = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -123,7 +124,10 @@ module tunnel
   logic [1:0]  record_free_general;
   logic        record_free_ep0;
   logic [6:0]  in_address;
+  logic [3:0]  in_endpoint;
   logic [7:0]  in_built;
+  logic        built_taken;
+  logic [7:0]  taken_built;
   logic        built_stale;
   logic        setup_renewed;
   logic        apply_valid;
@@ -237,7 +241,8 @@ module tunnel
   );
 
   tunnel_transmit #(
-    .TUNNEL (TUNNEL)
+    .TUNNEL      (TUNNEL),
+    .EP_CONTEXTS (EP_CONTEXTS)
   ) u_transmit (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -281,7 +286,10 @@ module tunnel
     .counts_owed        (counts_owed),
     .proxy_reset        (proxy_reset),
     .in_address         (in_address),
+    .in_endpoint        (in_endpoint),
     .in_built           (in_built),
+    .built_taken        (built_taken),
+    .taken_built        (taken_built),
     .built_stale        (built_stale),
     .setup_renewed      (setup_renewed),
     .ack_progress       (ack_progress),
@@ -337,7 +345,10 @@ module tunnel
     .apply_behind         (apply_behind),
     .apply_ahead          (apply_ahead),
     .in_address           (in_address),
+    .in_endpoint          (in_endpoint),
     .in_built             (in_built),
+    .built_taken          (built_taken),
+    .taken_built          (taken_built),
     .built_stale          (built_stale),
     .setup_renewed        (setup_renewed),
     .fill_notice_valid    (fill_notice_valid),

@@ -3,7 +3,7 @@
 // in-sequence DATA frame is chosen at H1 and payload goes straight into
 // port A, but the header only takes effect, and the slot only becomes full,
 // in the cycle after rx_end, when the CRC was good and the frame does not
-// answer an earlier SETUP than the latest. The record of full slots outlives
+// answer an earlier SETUP to its endpoint than the latest. The record of full slots outlives
 // a restart, so the granted counts can start again from the slots that are
 // free.
 module tunnel_receive
@@ -48,7 +48,10 @@ module tunnel_receive
   output logic        apply_behind,
   output logic        apply_ahead,
   output logic [6:0]  in_address,
+  output logic [3:0]  in_endpoint,
   output logic [7:0]  in_built,
+  output logic        built_taken,
+  output logic [7:0]  taken_built,
   input  logic        built_stale,
   input  logic        setup_renewed,
 
@@ -216,16 +219,19 @@ module tunnel_receive
   end
 
   // stale answers
-  // An endpoint-0 frame always goes to slot 0, so its address is there by
-  // the time H3 comes. H3 decides, and a SETUP to the same address that is
-  // committed before the frame takes effect makes it stale as well.
-  assign in_address = slot_address[0];
-  assign in_built   = word[H3_BUILT_ACK_LSB +: 8];
-  assign in_stale   = frame_class & (built_stale_q | setup_renewed);
+  // H2 has written the address and endpoint into the chosen slot by the time
+  // H3 comes. H3 decides, and a SETUP to the same endpoint that is committed
+  // before the frame takes effect makes it stale as well.
+  assign in_address  = slot_address[accept_slot];
+  assign in_endpoint = slot_endpoint[accept_slot];
+  assign in_built    = word[H3_BUILT_ACK_LSB +: 8];
+  assign in_stale    = built_stale_q | setup_renewed;
+  assign built_taken = apply_accepted;
 
   always_ff @(posedge clk) begin
     if (frame_word && position == 3'd3) begin
       built_stale_q <= built_stale | setup_renewed;
+      taken_built   <= in_built;
     end else if (setup_renewed) begin
       built_stale_q <= 1'b1;
     end
@@ -263,16 +269,16 @@ module tunnel_receive
   // straight back to the peer.
   assign fill       = apply_accepted & ~in_stale;
   assign drop       = apply_accepted & in_stale;
-  assign free_ready = 1'b1;
-  assign free_hit   = free_valid & slot_full[free_slot];
+  assign free_ready = ~apply_accepted;
+  assign free_hit   = free_valid & free_ready & slot_full[free_slot];
   assign free_grant = free_hit & ~credit_out[free_slot];
   assign fill_slots = fill ? 4'(1 << accept_slot) : 4'd0;
   assign free_slots = free_hit ? 4'(1 << free_slot) : 4'd0;
 
-  // Only endpoint-0 answers are stale, and slot 0 was free when one was
-  // taken, so its drop never meets a slot-free notice for slot 0.
-  assign grant_ep0     = (free_grant & (free_slot == 2'd0)) | drop;
-  assign grant_general = free_grant & (free_slot != 2'd0);
+  // A slot-free notice waits while a frame takes effect, so a drop and a
+  // notice never grant in the same cycle.
+  assign grant_ep0     = (free_grant & (free_slot == 2'd0)) | (drop & frame_class);
+  assign grant_general = (free_grant & (free_slot != 2'd0)) | (drop & ~frame_class);
 
   // Fill notices not yet loaded when a restart comes are dropped, and the
   // proxy never learns of their slots, so the restart empties those slots.

@@ -4,12 +4,13 @@
 // frame is sent, with the current ack and credit counts in H1. Once
 // tx_request is raised the chosen frame is held until tx_grant, and the
 // payload is read from the ring three cycles ahead of tx_data. The latest
-// SETUP to endpoint 0 of up to four addresses is kept here too, for the
-// receive side's check of stale answers.
+// SETUP to each control endpoint is kept here too, for the receive side's
+// check of stale answers.
 module tunnel_transmit
   import istres_pkg::*;
 #(
-  parameter int TUNNEL = 0
+  parameter int TUNNEL      = 0,
+  parameter int EP_CONTEXTS = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -60,7 +61,10 @@ module tunnel_transmit
   input  logic        proxy_reset,
 
   input  logic [6:0]  in_address,
+  input  logic [3:0]  in_endpoint,
   input  logic [7:0]  in_built,
+  input  logic        built_taken,
+  input  logic [7:0]  taken_built,
   output logic        built_stale,
   output logic        setup_renewed,
 
@@ -168,7 +172,7 @@ module tunnel_transmit
   endfunction
 
   assign commit_count   = commit_trailer[TRAILER_COUNT_LSB +: 10];
-  assign table_full     = (next_seq[2] != notice_seq[2]) & (next_seq[1:0] == notice_seq[1:0]);
+  assign table_full     = (next_seq[2] != notice_seq[2]) & (next_seq[1:0] == notice_seq[1:0]) | setup_full;
 
   assign commit_setup   = commit & (commit_trailer[TRAILER_KIND_LSB +: 2] == KIND_SETUP);
 
@@ -248,117 +252,114 @@ module tunnel_transmit
   assign ack_notice_valid   = ack_pending & ~entry_silent[notice_seq[1:0]];
   assign ack_notice_context = entry_context[notice_seq[1:0]];
 
-  // stale answers on endpoint 0
-  // An IN answer whose H3 is not beyond the latest SETUP to its address was
-  // built before the peer took that SETUP. Entries that an answer has passed
-  // can never match again, since the peer builds frames in order, and they
-  // are always the oldest, so they need no retire and are replaced first.
-  // The oldest entry is retired once next_seq is 128 past it, before a wrap
-  // could make it match a newer frame.
-  logic [3:0] setup_valid;
-  logic [6:0] setup_address [4];
-  logic [7:0] setup_seq     [4];
-  logic [5:0] setup_order;
-  logic [3:0] setup_hit;
-  logic [3:0] setup_found;
-  logic [3:0] setup_oldest;
-  logic [3:0] setup_free;
-  logic [3:0] setup_write;
-  logic       setup_aged;
-  logic [6:0] oldest_seq;
-  logic [7:0] found_seq;
-  logic [7:0] found_ahead;
-  logic [6:0] commit_address;
-  logic       commit_control;
+  // stale answers
+  // An IN answer whose H3 is not beyond the latest SETUP to its endpoint was
+  // built before the peer took that SETUP. An entry retires when next_seq is
+  // 128 past it, before a wrap could make it match a newer frame. The peer
+  // builds frames in order, so an entry below the H3 of the latest taken
+  // frame can never match again, and a new SETUP may take it when no entry
+  // is free. With none of either, new packets wait at the ingress, so a
+  // SETUP always finds an entry when it commits.
+  logic [EP_CONTEXTS-1:0] setup_valid;
+  logic [6:0]             setup_address  [EP_CONTEXTS];
+  logic [3:0]             setup_endpoint [EP_CONTEXTS];
+  logic [7:0]             setup_seq      [EP_CONTEXTS];
+  logic [EP_CONTEXTS-1:0] setup_hit;
+  logic [EP_CONTEXTS-1:0] setup_found;
+  logic [EP_CONTEXTS-1:0] setup_passed;
+  logic [EP_CONTEXTS-1:0] setup_aged;
+  logic [EP_CONTEXTS-1:0] setup_free;
+  logic [EP_CONTEXTS-1:0] setup_reuse;
+  logic [EP_CONTEXTS-1:0] setup_write;
+  logic                   setup_full;
+  logic                   built_seen;
+  logic [7:0]             built_high;
+  logic [7:0]             built_behind;
+  logic [7:0]             found_seq;
+  logic [7:0]             found_ahead;
+  logic [6:0]             commit_address;
+  logic [3:0]             commit_endpoint;
 
-  assign commit_address = commit_trailer[TRAILER_ADDR_LSB +: 7];
-  assign commit_control = commit_setup & (commit_trailer[TRAILER_ENDPOINT_LSB +: 4] == 4'd0);
+  assign commit_address  = commit_trailer[TRAILER_ADDR_LSB +: 7];
+  assign commit_endpoint = commit_trailer[TRAILER_ENDPOINT_LSB +: 4];
 
-  // setup_order holds one bit for each pair of entries (0-1, 0-2, 0-3, 1-2,
-  // 1-3, 2-3), set while the lower entry was written first.
-  function automatic int pair(int first, int second);
-    return (first == 0) ? second - 1 : first + second;
-  endfunction
+  // The latest H3 is forgotten 128 frames on, like an entry, so that the
+  // modulo-256 compare with every live entry stays exact.
+  assign built_behind = next_seq - built_high;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      built_seen <= 1'b0;
+      built_high <= '0;
+    end else if (restart) begin
+      built_seen <= 1'b0;
+    end else if (built_taken) begin
+      built_seen <= 1'b1;
+      built_high <= taken_built;
+    end else if (built_behind[7]) begin
+      built_seen <= 1'b0;
+    end
+  end
 
   always_comb begin
-    found_seq  = '0;
-    oldest_seq = '0;
-    for (int index = 0; index < 4; index++) begin
-      setup_hit[index]    = setup_valid[index] && setup_address[index] == commit_address;
-      setup_found[index]  = setup_valid[index] && setup_address[index] == in_address;
-      setup_oldest[index] = setup_valid[index];
-      for (int other = 0; other < 4; other++) begin
-        if (other < index && setup_valid[other] && setup_order[pair(other, index)]) begin
-          setup_oldest[index] = 1'b0;
-        end
-        if (other > index && setup_valid[other] && !setup_order[pair(index, other)]) begin
-          setup_oldest[index] = 1'b0;
-        end
-      end
+    logic [7:0] passed_by;
+    found_seq = '0;
+    for (int index = 0; index < EP_CONTEXTS; index++) begin
+      setup_hit[index]    = setup_valid[index] && setup_address[index] == commit_address &&
+                            setup_endpoint[index] == commit_endpoint;
+      setup_found[index]  = setup_valid[index] && setup_address[index] == in_address &&
+                            setup_endpoint[index] == in_endpoint;
+      passed_by           = built_high - setup_seq[index];
+      setup_passed[index] = setup_valid[index] && built_seen && passed_by != 8'd0 && !passed_by[7];
+      setup_aged[index]   = setup_seq[index][6:0] == next_seq[6:0];
       if (setup_found[index]) begin
         found_seq = found_seq | setup_seq[index];
-      end
-      if (setup_oldest[index]) begin
-        oldest_seq = oldest_seq | setup_seq[index][6:0];
       end
     end
   end
 
-  assign setup_aged = (oldest_seq == next_seq[6:0]);
+  // A new SETUP takes the entry of its endpoint, else the lowest free one,
+  // else the lowest passed one.
+  assign setup_free  = ~setup_valid & (setup_valid + EP_CONTEXTS'(1));
+  assign setup_reuse = setup_passed & (~setup_passed + EP_CONTEXTS'(1));
+  assign setup_full  = (setup_valid & ~setup_passed) == '1;
 
-  // A new SETUP takes the entry of its address, else a free one, else the
-  // oldest.
   always_comb begin
-    setup_free = '0;
-    for (int index = 3; index >= 0; index--) begin
-      if (!setup_valid[index]) begin
-        setup_free = 4'(1 << index);
+    setup_write = '0;
+    if (commit_setup) begin
+      if (setup_hit != '0) begin
+        setup_write = setup_hit;
+      end else if (setup_free != '0) begin
+        setup_write = setup_free;
+      end else begin
+        setup_write = setup_reuse;
       end
-    end
-    if (setup_hit != 4'd0) begin
-      setup_write = setup_hit;
-    end else if (setup_free != 4'd0) begin
-      setup_write = setup_free;
-    end else begin
-      setup_write = setup_oldest;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_valid <= '0;
-      setup_order <= '0;
     end else if (restart) begin
       setup_valid <= '0;
     end else begin
-      setup_valid <= (setup_valid & ~(setup_aged ? setup_oldest : 4'd0)) |
-                     (commit_control ? setup_write : 4'd0);
-      if (commit_control) begin
-        for (int first = 0; first < 3; first++) begin
-          for (int second = first + 1; second < 4; second++) begin
-            if (setup_write[first]) begin
-              setup_order[pair(first, second)] <= 1'b0;
-            end else if (setup_write[second]) begin
-              setup_order[pair(first, second)] <= 1'b1;
-            end
-          end
-        end
-      end
+      setup_valid <= (setup_valid & ~setup_aged) | setup_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
-      if (commit_control && setup_write[index]) begin
-        setup_address[index] <= commit_address;
-        setup_seq[index]     <= next_seq;
+    for (int index = 0; index < EP_CONTEXTS; index++) begin
+      if (setup_write[index]) begin
+        setup_address[index]  <= commit_address;
+        setup_endpoint[index] <= commit_endpoint;
+        setup_seq[index]      <= next_seq;
       end
     end
   end
 
   assign found_ahead   = found_seq - in_built;
-  assign built_stale   = (setup_found != 4'd0) & ~found_ahead[7];
-  assign setup_renewed = commit_control & (commit_address == in_address);
+  assign built_stale   = (setup_found != '0) & ~found_ahead[7];
+  assign setup_renewed = commit_setup & (commit_address == in_address) & (commit_endpoint == in_endpoint);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
