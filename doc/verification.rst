@@ -424,16 +424,25 @@ can take a set time to empty a slot. Each port runs its own step at the same tim
        since each proxy decodes the requests of its own port
    * - ``test=proxy``
      - 0 to 3
-     - the SETUP table of each tunnel, which keeps the latest SETUP of four devices, in six rounds
-       on every port at once. Each round starts with a ``utmi_rst_n``, which frees the contexts
-       and must leave the table. The rounds send SETUPs to devices 121 to 124 and then to 122
-       again, then to 125 and 126, which must take the entries of 121 and 123, and then four
-       rounds of four new devices each (101 to 104 and 105 to 108, twice), which replace the
-       whole table. After each round the far end sends, oldest first, an answer for every device
-       that the table must hold, built (H3) just before that device's latest SETUP. Our tunnel
-       must take each answer on the link and grant its endpoint-0 credit back within 10 us, and
-       the host's IN to the device must get NAK. In the last round the devices then answer their
-       SETUPs and the status stages follow
+     - the SETUP table of each tunnel in six rounds on every port at once. Each round starts
+       with a ``utmi_rst_n``, which frees the contexts and must leave the table. The rounds send
+       SETUPs to devices 121 to 124 and then to 122 again, then to 125 and 126, and then four
+       rounds of four new devices each (101 to 104 and 105 to 108, twice). After each round the
+       far end sends, oldest first, an answer for the latest devices, built (H3) just before that
+       device's latest SETUP (121, 123, 124 and 122 after the first round, 124, 122, 125 and 126
+       after the second). Our tunnel must take each answer on the link and grant its endpoint-0
+       credit back within 10 us, and the host's IN to the device must get NAK. In the last round
+       the devices then answer their SETUPs and the status stages follow
+   * - ``test=proxy``
+     - 0 to 3
+     - stale answers on every port at once, after a ``utmi_rst_n``. A control read to device 30 is
+       given up after three NAKs, and its second SETUP is followed by SETUPs to endpoint 0 of as
+       many other devices as the contexts leave room for, two contexts being kept for device 29
+       (2 with ``EP_CONTEXTS`` 8, 14 with 32). The answer to the first SETUP (H3 before the second)
+       and then the answer to the second follow, and the host must get the second. On endpoint 3
+       of device 29 the answer to a first SETUP then fills a general slot and is not read before a
+       second SETUP, and after that an answer built before a fourth SETUP is still on the link
+       when the host sends it. In both cases the host must get the answer to the latest SETUP
    * - ``test=credits``
      - 0 to 3
      - with the far device holding its endpoint-0 slot, OUT and PING to endpoint 0 get NAK while
@@ -469,10 +478,11 @@ can take a set time to empty a slot. Each port runs its own step at the same tim
 
 The host model takes over the toggles that the requests reinitialize once the SETUP's
 acknowledgment can have reached the proxy. Before that it allows either answer to an OUT, but the
-step then requires the packet to be delivered, so a dropped packet still fails. No endpoint-0
-answer that the far end sent before the host's SETUP to that device may reach the host, and
-neither may an answer built (H3) before the far end took the latest SETUP to the device, or one
-built while a SETUP that the host took more than 2 us earlier was still on its way.
+step then requires the packet to be delivered, so a dropped packet still fails. No answer that
+the far end sent before the host's SETUP to that endpoint may reach the host, and neither may an
+answer built (H3) before the far end took the latest SETUP to the endpoint, or one built while a
+SETUP that the host took more than 2 us earlier was still on its way. This holds on endpoint 0
+and on every other control endpoint.
 
 Each step in the list below failed on the RTL of commit 695e46a, which has the same RTL as
 1fb4aa2. Every step was run alone in a copy of the bench, not kept, that starts it right after the
@@ -520,6 +530,19 @@ the extended bench fails:
    SetInterface, proxy 0      [342786000] BENCH FAIL: port 0 OUT to address 113 endpoint 1 with DATA0 got ACK, allowed mask 00000000000000000000000000001100 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
    idle timer, proxy 2        [4821824000] BENCH FAIL: port 2 suspend: full-speed revert 3200.0 us after the bus went idle, expected 3000 to 3125 us (op_mode 00 xcvr_select 00 term_select 0 suspend_m 1)
    CONTEXT_OVERFLOW, proxy 0  [201881000] BENCH FAIL: CONTEXT_OVERFLOW after four refused tokens on port 0: register 030 reads 00000000, expected 00000004
+
+The stale-answer step for many devices and endpoint 3 came later still. On the RTL of commit
+86988f0 it fails as below. The first line is from ``test=proxy`` as kept, where the block has
+``EP_CONTEXTS`` 8 and device 30 is one of three, so the step gets past it and fails on endpoint 3.
+The second is from a copy of the bench and block built with ``EP_CONTEXTS`` 32, not kept, where
+device 30 is one of 15. The sign-off bench cannot build the block with 32, because a bench must not
+override parameters, so the case with more than four devices has only been run in that copy. On
+the changed RTL ``test=proxy`` passes in both builds.
+
+.. code-block:: text
+
+   endpoint 3, EP_CONTEXTS 8    [465015000] BENCH FAIL: port 0 address 29 endpoint 3: IN data of 64 bytes reached the host, though the far end sent it before a later SETUP or bus reset was acknowledged
+   device 30, EP_CONTEXTS 32    [500996000] BENCH FAIL: port 3 address 30 endpoint 0: IN data of 64 bytes reached the host, though the far end sent it before a later SETUP or bus reset was acknowledged
 
 Proxy response time
 -------------------

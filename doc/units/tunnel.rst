@@ -46,7 +46,8 @@ Ports
      - read side of the ingress FIFO, ``in_last`` marks the trailer
    * - ``free_valid``, ``free_slot[1:0]``, ``free_ready``
      - in, in, out
-     - read side of the slot-free FIFO, ``free_ready`` is always 1
+     - read side of the slot-free FIFO, ``free_ready`` is low only in the cycle in which an accepted
+       frame takes effect
    * - ``notice_valid``, ``notice_data[25:0]``, ``notice_ready``
      - out, out, in
      - write side of the notice FIFO, from registers
