@@ -732,9 +732,9 @@ module port_proxy
   // slot release
   // The status stage or a new control transfer to a device ends its data in
   // slot 0, and a SETUP to any other control endpoint ends the data of that
-  // endpoint in slots 1 to 3. An IN that finds nothing for its endpoint frees the stale slots of
-  // its class, which the host has stopped reading. The restart after a bus
-  // reset empties every slot.
+  // endpoint in slots 1 to 3. An IN that finds nothing for its endpoint frees
+  // the stale slots of its class, which the host has stopped reading. The
+  // restart after a bus reset empties every slot.
   logic [3:0] token_slot;
   logic [3:0] class_slots;
   logic       ep0_release;

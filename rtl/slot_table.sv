@@ -74,8 +74,8 @@ module slot_table
 
   assign ep0_match   = match[0];
   assign token_match = match;
-  assign pick_1    = match[1] && (!match[2] || older_12_q) && (!match[3] || older_13_q);
-  assign pick_2    = match[2] && (!match[1] || !older_12_q) && (!match[3] || older_23_q);
+  assign pick_1      = match[1] && (!match[2] || older_12_q) && (!match[3] || older_13_q);
+  assign pick_2      = match[2] && (!match[1] || !older_12_q) && (!match[3] || older_23_q);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -3,9 +3,9 @@
 // in-sequence DATA frame is chosen at H1 and payload goes straight into
 // port A, but the header only takes effect, and the slot only becomes full,
 // in the cycle after rx_end, when the CRC was good and the frame does not
-// answer an earlier SETUP to its endpoint than the latest. The record of full slots outlives
-// a restart, so the granted counts can start again from the slots that are
-// free.
+// answer an earlier SETUP to its endpoint than the latest. The record of
+// full slots outlives a restart, so the granted counts can start again from
+// the slots that are free.
 module tunnel_receive
   import istres_pkg::*;
 #(
