@@ -497,12 +497,12 @@ The ports have these known limits:
      - frees slot 0 if it holds data for address a. A status answer that has already arrived there
        is lost, and the host's status stage gets NAK until the host gives the transfer up.
    * - stale answers
-     - checked against the latest SETUP to every endpoint for 128 sequence numbers after it, since
-       H3 is 8 bits wide. An answer that the far end builds before a SETUP and holds back until we
-       have committed 128 more frames reaches the host as data of the new transfer.
-   * - SETUP table of a tunnel full (only after a ``utmi_rst_n``)
-     - new OUT and SETUP packets wait in the ingress FIFO until the far end sends a frame built
-       after one of the SETUPs in the table, so the port stalls while the far end sends nothing
+     - checked only within 128 sequence numbers of the SETUP, since H3 is 8 bits wide, and on one
+       control endpoint of each device at a time, since a SETUP to another control endpoint of the
+       device takes over its entry. After a ``utmi_rst_n`` the devices that take SETUPs can also
+       replace the entries of SETUPs from before it, oldest first, once none of the
+       ``EP_CONTEXTS`` / 2 entries is free. An answer built before a SETUP whose entry has retired
+       or been replaced reaches the host as data of the new transfer.
    * - a FLUSH (a RESYNC from the far zone or an ``ENABLE`` rise) after the bus reset mark is
        written and before the tunnel reads it
      - ends the proxy's pending restart early. The proxy then takes packets before the tunnel

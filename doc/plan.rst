@@ -220,21 +220,30 @@ Toggles
   belongs to a control transfer the host has given up, and it must not reach the host as data of
   the new one. This holds on endpoint 0 and on every other control endpoint. The far end
   acknowledges a SETUP before it answers it, and it sends in H3 of each DATA frame its
-  acknowledgment count at the time it built the frame. The tunnel keeps the sequence number of the
-  latest SETUP to each endpoint in a table of ``EP_CONTEXTS`` entries, and drops an IN DATA frame
-  whose H3 is not beyond the SETUP to its address and endpoint. Such a frame is still accepted on
-  the link (acknowledged and counted in sequence), and since it fills no slot its credit is granted
-  again at once. An answer that is already in a slot when the host sends the new SETUP is freed by
-  the SETUP token, as the Flushes paragraph below says.
+  acknowledgment count at the time it built the frame. The tunnel keeps the latest SETUP of each
+  device in its SETUP table, and drops an IN DATA frame whose H3 is not beyond the SETUP to its
+  address and endpoint. Such a frame is still accepted on the link (acknowledged and counted in
+  sequence), and since it fills no slot its credit is granted again at once. An answer that is
+  already in a slot when the host sends the new SETUP is freed by the SETUP token, as the Flushes
+  paragraph below says.
 
-  An entry retires when 128 more frames have been committed after its SETUP. Because the far end
-  builds its frames in order, an entry whose SETUP is below the H3 of the latest frame taken can
-  never match again, and a new SETUP may take it when no entry is free. A proxy holds at most
-  ``EP_CONTEXTS`` endpoints between two ``utmi_rst_n``, so the table fills only when the SETUPs of
-  a proxy before its reset are still live. While no entry is free or passed in this way, the
-  tunnel starts no new OUT or SETUP packet from the ingress FIFO. Packets wait there, the proxy
-  answers the host as its queue and credits allow, and they go on once the far end sends a frame
-  built after one of the SETUPs in the table. No packet or answer is lost or changed meanwhile.
+  An entry of the SETUP table holds a device address and the endpoint and sequence number of the
+  device's latest SETUP, and a frame is checked against the entry of its address when the
+  endpoint is the same. The table has half as many entries as the proxy has contexts, rounded up
+  (four with ``EP_CONTEXTS`` 8). Every device that takes SETUPs holds at least two contexts, the
+  OUT context of its SETUPs and the IN context that its first SETUP allocates (only a SETUP that
+  takes the last free context gets no IN context). Contexts are freed only by a bus reset, which
+  restarts the tunnel and clears the table, or by a proxy reset. Between two resets the table
+  therefore has an entry for every device that the proxy has sent a SETUP to. A new device that
+  finds no free entry takes the one with the oldest SETUP, which happens only after a proxy reset
+  while SETUPs of the earlier contexts are still kept. An entry retires 128 frames after its
+  SETUP.
+
+  One entry per device, rather than one per endpoint, saves an endpoint compare in every entry. A
+  device that uses two control endpoints at once is checked only on the one that took the latest
+  SETUP, which the integration notes list. The table is kept in the tunnel rather than in the
+  endpoint contexts because the check is made as the frame arrives, on the core clock, and the
+  contexts are in the proxy's clock domain.
 
 Flushes
   A restart loses the packets that were pending. The host has already seen NYET for them and moved

@@ -424,15 +424,16 @@ can take a set time to empty a slot. Each port runs its own step at the same tim
        since each proxy decodes the requests of its own port
    * - ``test=proxy``
      - 0 to 3
-     - the SETUP table of each tunnel in six rounds on every port at once. Each round starts
-       with a ``utmi_rst_n``, which frees the contexts and must leave the table. The rounds send
-       SETUPs to devices 121 to 124 and then to 122 again, then to 125 and 126, and then four
-       rounds of four new devices each (101 to 104 and 105 to 108, twice). After each round the
-       far end sends, oldest first, an answer for the latest devices, built (H3) just before that
-       device's latest SETUP (121, 123, 124 and 122 after the first round, 124, 122, 125 and 126
-       after the second). Our tunnel must take each answer on the link and grant its endpoint-0
-       credit back within 10 us, and the host's IN to the device must get NAK. In the last round
-       the devices then answer their SETUPs and the status stages follow
+     - the SETUP table of each tunnel, which keeps the latest SETUP of four devices with
+       ``EP_CONTEXTS`` 8, in six rounds on every port at once. Each round starts with a
+       ``utmi_rst_n``, which frees the contexts and must leave the table. The rounds send SETUPs
+       to devices 121 to 124 and then to 122 again, then to 125 and 126, which must take the
+       entries of 121 and 123, and then four rounds of four new devices each (101 to 104 and 105
+       to 108, twice), which replace the whole table. After each round the far end sends, oldest
+       first, an answer for every device that the table must hold, built (H3) just before that
+       device's latest SETUP. Our tunnel must take each answer on the link and grant its
+       endpoint-0 credit back within 10 us, and the host's IN to the device must get NAK. In the
+       last round the devices then answer their SETUPs and the status stages follow
    * - ``test=proxy``
      - 0 to 3
      - stale answers on every port at once, after a ``utmi_rst_n``. A control read to device 30 is

@@ -84,8 +84,8 @@ Ports
      - one-cycle pulse when a replay starts
 
 The parameter ``TUNNEL`` (0 to 3) is the value of the H0 tunnel field that the tunnel sends and
-accepts. ``EP_CONTEXTS`` is the proxy's number of endpoint contexts and sets the
-size of the SETUP table. The tunnel has no ``clk_free`` port, because nothing in it needs an ungated clock.
+accepts. ``EP_CONTEXTS`` is the proxy's number of endpoint contexts, which sets the size of the
+SETUP table. The tunnel has no ``clk_free`` port, because nothing in it needs an ungated clock.
 
 OUT packets and the ring
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,37 +259,39 @@ An accepted IN frame can be a stale answer, one that the far device gave to a co
 that the host has since replaced with a new SETUP, on endpoint 0 or on any other control endpoint.
 The peer acknowledges a SETUP before it answers it, and it puts into H3[7:0] of each DATA frame its
 acknowledgment count at the time it built the frame, which a replay keeps. We keep a table of
-``EP_CONTEXTS`` entries, each with a device address, an endpoint and the sequence number of the
-latest SETUP frame to that endpoint. A committed SETUP updates the entry of its address and
-endpoint, or else takes the lowest free entry, or else the lowest passed entry (see below).
+``EP_CONTEXTS`` / 2 entries, rounded up, each with a device address and the endpoint and sequence
+number of the latest SETUP frame to that device. A committed SETUP updates the entry of its
+address, or else takes a free entry, or else the entry with the oldest SETUP.
 
-The check is made when H3 arrives, against the address and endpoint that H2 wrote into the chosen
-slot. An IN frame of either class is stale when its endpoint has an entry whose sequence number is
-at or after H3 (the difference, modulo 256, is below 128), and also when a SETUP to its endpoint is
-committed between H3 and the cycle in which the frame takes effect. A stale frame is accepted on
-the link as usual (``rx_expected`` moves and an ack is owed), but its slot stays free, no SLOT_FILL
-is queued and the credit of its class goes back to the granted count at once.
+The size comes from the proxy's contexts. A device that takes SETUPs holds at least two of them,
+the OUT context of its SETUPs and the IN context that its first SETUP allocates, and contexts are
+only freed by a bus reset, which restarts the tunnel, or by a proxy reset. Between resets a proxy
+therefore never has more such devices than the table has entries. An entry that can still match
+is only replaced after a proxy reset, while the entries of the earlier contexts are kept. An entry
+for each endpoint would need an endpoint compare in every entry, and a record in each endpoint
+context would be on the proxy's clock, while the check must be made here as the frame arrives.
+With one entry per device, a SETUP to a second control endpoint of the same device ends the check
+of the first.
+
+The check is made when H3 arrives, against the address and endpoint of H2, which are kept in
+``in_address`` and ``in_endpoint`` for the frame. An IN frame of either class is stale when its
+address has an entry with its endpoint and a sequence number at or after H3 (the difference, modulo
+256, is below 128), and also when a SETUP to its endpoint is committed between H3 and the cycle in
+which the frame takes effect. A stale frame is accepted on the link as usual (``rx_expected`` moves
+and an ack is owed), but its slot stays free, no SLOT_FILL is queued and the credit of its class
+goes back to the granted count at once.
 
 Take a SETUP to (5, 3) sent as frame 7. An IN frame for (5, 3) with H3 7 was built before the peer
 took frame 7 and is dropped, even when a replay of it carries ack 8 in H1. The next IN frame for
 (5, 3) has H3 8 or more, answers our SETUP and fills a general slot.
 
-An entry retires when ``next_seq`` is 128 past it. H3 never passes ``next_seq``, so up to that
-point an answer built after the SETUP always has an H3 beyond the entry, and a control transfer
-with many OUT packets in its data stage cannot wrap the sequence numbers and make its own status
-answer look stale. The peer builds its frames in sequence order, so once an accepted frame has an
-H3 beyond an entry, no later frame can match that entry. We keep the H3 of the latest accepted
-frame, and an entry below it is *passed*. A passed entry still takes part in the check, but a new
-SETUP may take it when no entry is free. The kept H3 is forgotten once ``next_seq`` is 128 past
-it, so that the modulo-256 compare with every live entry stays exact. A restart clears the table,
-and a proxy reset leaves it.
-
-Each SETUP that the proxy sends has an OUT context of its own, and contexts are only freed by a bus
-reset, which restarts the tunnel, or by a proxy reset. One proxy therefore never needs more than
-``EP_CONTEXTS`` entries, and the table can only fill when entries of a proxy before a reset are
-still live. While no entry is free or passed, ``table_full`` holds new packets in the ingress FIFO
-as it does for a full frame table, so a SETUP never commits without an entry. They go on once a
-frame from the peer passes an entry, and nothing is dropped meanwhile.
+The peer builds its frames in sequence order, so once an accepted frame has an H3 beyond an entry,
+no later frame can match that entry. Such entries are always the oldest ones, and they are the
+first to be replaced, so they need no retire of their own. The oldest entry is retired when
+``next_seq`` is 128 past it. H3 never passes ``next_seq``, so up to that point an answer built
+after the SETUP always has an H3 beyond the entry, and a control transfer with many OUT packets in
+its data stage cannot wrap the sequence numbers and make its own status answer look stale. A
+restart clears the table, and a proxy reset leaves it.
 
 An ack A sets the acknowledged pointer to A, and every frame before A is freed and gets an OUT_ACK
 notice. If the send pointer is behind A it moves to A, so acknowledged frames are not replayed.
