@@ -126,8 +126,6 @@ module tunnel
   logic [6:0]  in_address;
   logic [3:0]  in_endpoint;
   logic [7:0]  in_built;
-  logic        built_taken;
-  logic [7:0]  taken_built;
   logic        built_stale;
   logic        setup_renewed;
   logic        apply_valid;
@@ -288,8 +286,6 @@ module tunnel
     .in_address         (in_address),
     .in_endpoint        (in_endpoint),
     .in_built           (in_built),
-    .built_taken        (built_taken),
-    .taken_built        (taken_built),
     .built_stale        (built_stale),
     .setup_renewed      (setup_renewed),
     .ack_progress       (ack_progress),
@@ -347,8 +343,6 @@ module tunnel
     .in_address           (in_address),
     .in_endpoint          (in_endpoint),
     .in_built             (in_built),
-    .built_taken          (built_taken),
-    .taken_built          (taken_built),
     .built_stale          (built_stale),
     .setup_renewed        (setup_renewed),
     .fill_notice_valid    (fill_notice_valid),

@@ -50,8 +50,6 @@ module tunnel_receive
   output logic [6:0]  in_address,
   output logic [3:0]  in_endpoint,
   output logic [7:0]  in_built,
-  output logic        built_taken,
-  output logic [7:0]  taken_built,
   input  logic        built_stale,
   input  logic        setup_renewed,
 
@@ -219,19 +217,22 @@ module tunnel_receive
   end
 
   // stale answers
-  // H2 has written the address and endpoint into the chosen slot by the time
-  // H3 comes. H3 decides, and a SETUP to the same endpoint that is committed
-  // before the frame takes effect makes it stale as well.
-  assign in_address  = slot_address[accept_slot];
-  assign in_endpoint = slot_endpoint[accept_slot];
-  assign in_built    = word[H3_BUILT_ACK_LSB +: 8];
-  assign in_stale    = built_stale_q | setup_renewed;
-  assign built_taken = apply_accepted;
+  // The address and endpoint of H2 are kept for the check, and H3 decides. A
+  // SETUP to the same endpoint that is committed before the frame takes
+  // effect makes it stale as well.
+  always_ff @(posedge clk) begin
+    if (frame_word && position == 3'd2) begin
+      in_address  <= word[H2_ADDR_LSB +: 7];
+      in_endpoint <= word[H2_ENDPOINT_LSB +: 4];
+    end
+  end
+
+  assign in_built = word[H3_BUILT_ACK_LSB +: 8];
+  assign in_stale = built_stale_q | setup_renewed;
 
   always_ff @(posedge clk) begin
     if (frame_word && position == 3'd3) begin
       built_stale_q <= built_stale | setup_renewed;
-      taken_built   <= in_built;
     end else if (setup_renewed) begin
       built_stale_q <= 1'b1;
     end

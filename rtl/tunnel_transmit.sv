@@ -4,8 +4,8 @@
 // frame is sent, with the current ack and credit counts in H1. Once
 // tx_request is raised the chosen frame is held until tx_grant, and the
 // payload is read from the ring three cycles ahead of tx_data. The latest
-// SETUP to each control endpoint is kept here too, for the receive side's
-// check of stale answers.
+// SETUP to each device is kept here too, for the receive side's check of
+// stale answers.
 module tunnel_transmit
   import istres_pkg::*;
 #(
@@ -63,8 +63,6 @@ module tunnel_transmit
   input  logic [6:0]  in_address,
   input  logic [3:0]  in_endpoint,
   input  logic [7:0]  in_built,
-  input  logic        built_taken,
-  input  logic [7:0]  taken_built,
   output logic        built_stale,
   output logic        setup_renewed,
 
@@ -172,7 +170,7 @@ module tunnel_transmit
   endfunction
 
   assign commit_count   = commit_trailer[TRAILER_COUNT_LSB +: 10];
-  assign table_full     = (next_seq[2] != notice_seq[2]) & (next_seq[1:0] == notice_seq[1:0]) | setup_full;
+  assign table_full     = (next_seq[2] != notice_seq[2]) & (next_seq[1:0] == notice_seq[1:0]);
 
   assign commit_setup   = commit & (commit_trailer[TRAILER_KIND_LSB +: 2] == KIND_SETUP);
 
@@ -254,102 +252,117 @@ module tunnel_transmit
 
   // stale answers
   // An IN answer whose H3 is not beyond the latest SETUP to its endpoint was
-  // built before the peer took that SETUP. An entry retires when next_seq is
-  // 128 past it, before a wrap could make it match a newer frame. The peer
-  // builds frames in order, so an entry below the H3 of the latest taken
-  // frame can never match again, and a new SETUP may take it when no entry
-  // is free. With none of either, new packets wait at the ingress, so a
-  // SETUP always finds an entry when it commits.
-  logic [EP_CONTEXTS-1:0] setup_valid;
-  logic [6:0]             setup_address  [EP_CONTEXTS];
-  logic [3:0]             setup_endpoint [EP_CONTEXTS];
-  logic [7:0]             setup_seq      [EP_CONTEXTS];
-  logic [EP_CONTEXTS-1:0] setup_hit;
-  logic [EP_CONTEXTS-1:0] setup_found;
-  logic [EP_CONTEXTS-1:0] setup_passed;
-  logic [EP_CONTEXTS-1:0] setup_aged;
-  logic [EP_CONTEXTS-1:0] setup_free;
-  logic [EP_CONTEXTS-1:0] setup_reuse;
-  logic [EP_CONTEXTS-1:0] setup_write;
-  logic                   setup_full;
-  logic                   built_seen;
-  logic [7:0]             built_high;
-  logic [7:0]             built_behind;
-  logic [7:0]             found_seq;
-  logic [7:0]             found_ahead;
-  logic [6:0]             commit_address;
-  logic [3:0]             commit_endpoint;
+  // built before the peer took that SETUP. A device's SETUPs share one entry,
+  // which keeps the endpoint of the latest, so the endpoint is compared once,
+  // after the lookup by address. Every device that takes SETUPs holds two of
+  // the proxy's contexts, so half as many entries as contexts cover a proxy
+  // between resets. Entries that an answer has passed can never match again,
+  // since the peer builds frames in order, and they are always the oldest, so
+  // they need no retire and are replaced first. The oldest entry is retired
+  // once next_seq is 128 past it, before a wrap could make it match a newer
+  // frame.
+  localparam int SETUP_ENTRIES = (EP_CONTEXTS + 1) / 2;
+  localparam int SETUP_PAIRS   = SETUP_ENTRIES * (SETUP_ENTRIES - 1) / 2;
+
+  logic [SETUP_ENTRIES-1:0] setup_valid;
+  logic [6:0]               setup_address  [SETUP_ENTRIES];
+  logic [3:0]               setup_endpoint [SETUP_ENTRIES];
+  logic [7:0]               setup_seq      [SETUP_ENTRIES];
+  logic [SETUP_PAIRS-1:0]   setup_order;
+  logic [SETUP_ENTRIES-1:0] setup_hit;
+  logic [SETUP_ENTRIES-1:0] setup_found;
+  logic [SETUP_ENTRIES-1:0] setup_oldest;
+  logic [SETUP_ENTRIES-1:0] setup_free;
+  logic [SETUP_ENTRIES-1:0] setup_write;
+  logic                     setup_aged;
+  logic [6:0]               oldest_seq;
+  logic [7:0]               found_seq;
+  logic [7:0]               found_ahead;
+  logic [3:0]               found_endpoint;
+  logic [6:0]               commit_address;
+  logic [3:0]               commit_endpoint;
 
   assign commit_address  = commit_trailer[TRAILER_ADDR_LSB +: 7];
   assign commit_endpoint = commit_trailer[TRAILER_ENDPOINT_LSB +: 4];
 
-  // The latest H3 is forgotten 128 frames on, like an entry, so that the
-  // modulo-256 compare with every live entry stays exact.
-  assign built_behind = next_seq - built_high;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      built_seen <= 1'b0;
-      built_high <= '0;
-    end else if (restart) begin
-      built_seen <= 1'b0;
-    end else if (built_taken) begin
-      built_seen <= 1'b1;
-      built_high <= taken_built;
-    end else if (built_behind[7]) begin
-      built_seen <= 1'b0;
-    end
-  end
+  // setup_order holds one bit for each pair of entries (0-1, 0-2, ..., 1-2,
+  // ...), set while the lower entry was written first.
+  function automatic int pair(int first, int second);
+    return first * (2 * SETUP_ENTRIES - first - 1) / 2 + second - first - 1;
+  endfunction
 
   always_comb begin
-    logic [7:0] passed_by;
-    found_seq = '0;
-    for (int index = 0; index < EP_CONTEXTS; index++) begin
-      setup_hit[index]    = setup_valid[index] && setup_address[index] == commit_address &&
-                            setup_endpoint[index] == commit_endpoint;
-      setup_found[index]  = setup_valid[index] && setup_address[index] == in_address &&
-                            setup_endpoint[index] == in_endpoint;
-      passed_by           = built_high - setup_seq[index];
-      setup_passed[index] = setup_valid[index] && built_seen && passed_by != 8'd0 && !passed_by[7];
-      setup_aged[index]   = setup_seq[index][6:0] == next_seq[6:0];
+    found_seq      = '0;
+    found_endpoint = '0;
+    oldest_seq     = '0;
+    for (int index = 0; index < SETUP_ENTRIES; index++) begin
+      setup_hit[index]    = setup_valid[index] && setup_address[index] == commit_address;
+      setup_found[index]  = setup_valid[index] && setup_address[index] == in_address;
+      setup_oldest[index] = setup_valid[index];
+      for (int other = 0; other < SETUP_ENTRIES; other++) begin
+        if (other < index && setup_valid[other] && setup_order[pair(other, index)]) begin
+          setup_oldest[index] = 1'b0;
+        end
+        if (other > index && setup_valid[other] && !setup_order[pair(index, other)]) begin
+          setup_oldest[index] = 1'b0;
+        end
+      end
       if (setup_found[index]) begin
-        found_seq = found_seq | setup_seq[index];
+        found_seq      = found_seq | setup_seq[index];
+        found_endpoint = found_endpoint | setup_endpoint[index];
+      end
+      if (setup_oldest[index]) begin
+        oldest_seq = oldest_seq | setup_seq[index][6:0];
       end
     end
   end
 
-  // A new SETUP takes the entry of its endpoint, else the lowest free one,
-  // else the lowest passed one.
-  assign setup_free  = ~setup_valid & (setup_valid + EP_CONTEXTS'(1));
-  assign setup_reuse = setup_passed & (~setup_passed + EP_CONTEXTS'(1));
-  assign setup_full  = (setup_valid & ~setup_passed) == '1;
+  assign setup_aged = (oldest_seq == next_seq[6:0]);
 
+  // A new SETUP takes the entry of its device, else a free one, else the
+  // oldest.
   always_comb begin
-    setup_write = '0;
-    if (commit_setup) begin
-      if (setup_hit != '0) begin
-        setup_write = setup_hit;
-      end else if (setup_free != '0) begin
-        setup_write = setup_free;
-      end else begin
-        setup_write = setup_reuse;
+    setup_free = '0;
+    for (int index = SETUP_ENTRIES - 1; index >= 0; index--) begin
+      if (!setup_valid[index]) begin
+        setup_free = SETUP_ENTRIES'(1) << index;
       end
+    end
+    if (setup_hit != '0) begin
+      setup_write = setup_hit;
+    end else if (setup_free != '0) begin
+      setup_write = setup_free;
+    end else begin
+      setup_write = setup_oldest;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       setup_valid <= '0;
+      setup_order <= '0;
     end else if (restart) begin
       setup_valid <= '0;
     end else begin
-      setup_valid <= (setup_valid & ~setup_aged) | setup_write;
+      setup_valid <= (setup_valid & ~(setup_aged ? setup_oldest : '0)) |
+                     (commit_setup ? setup_write : '0);
+      if (commit_setup) begin
+        for (int first = 0; first < SETUP_ENTRIES - 1; first++) begin
+          for (int second = first + 1; second < SETUP_ENTRIES; second++) begin
+            if (setup_write[first]) begin
+              setup_order[pair(first, second)] <= 1'b0;
+            end else if (setup_write[second]) begin
+              setup_order[pair(first, second)] <= 1'b1;
+            end
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < EP_CONTEXTS; index++) begin
-      if (setup_write[index]) begin
+    for (int index = 0; index < SETUP_ENTRIES; index++) begin
+      if (commit_setup && setup_write[index]) begin
         setup_address[index]  <= commit_address;
         setup_endpoint[index] <= commit_endpoint;
         setup_seq[index]      <= next_seq;
@@ -358,7 +371,7 @@ module tunnel_transmit
   end
 
   assign found_ahead   = found_seq - in_built;
-  assign built_stale   = (setup_found != '0) & ~found_ahead[7];
+  assign built_stale   = (setup_found != '0) & (found_endpoint == in_endpoint) & ~found_ahead[7];
   assign setup_renewed = commit_setup & (commit_address == in_address) & (commit_endpoint == in_endpoint);
 
   always_ff @(posedge clk or negedge rst_n) begin
