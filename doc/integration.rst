@@ -493,9 +493,12 @@ The ports have these known limits:
      - all take effect at the acknowledgment of the first of them, so a request can act before its
        own SETUP is acknowledged
    * - stale answers
-     - checked on endpoint 0 only, for four device addresses per tunnel (a fifth replaces the
-       address with the oldest SETUP), and only within 128 sequence numbers of the SETUP. Any
-       other stale answer reaches the host as data of the new transfer.
+     - checked only within 128 sequence numbers of the SETUP, since H3 is 8 bits wide, and on one
+       control endpoint of each device at a time, since a SETUP to another control endpoint of the
+       device takes over its entry. After a ``utmi_rst_n`` the devices that take SETUPs can also
+       replace the entries of SETUPs from before it, oldest first, once none of the
+       ``EP_CONTEXTS`` / 2 entries is free. An answer built before a SETUP whose entry has retired
+       or been replaced reaches the host as data of the new transfer.
    * - a FLUSH (a RESYNC from the far zone or an ``ENABLE`` rise) after the bus reset mark is
        written and before the tunnel reads it
      - ends the proxy's pending restart early. The proxy then takes packets before the tunnel

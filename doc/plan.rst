@@ -216,22 +216,43 @@ Toggles
   The tunnel passes the far device's toggle of each IN frame (H2) to the proxy with the frame's
   SLOT_FILL notice.
 
-  An answer on endpoint 0 that the far device gave before the far end took the latest SETUP to that
-  device belongs to a control transfer the host has given up, and it must not reach the host as
-  data of the new one. The far end acknowledges a SETUP before it answers it, and it sends in H3 of
-  each DATA frame its acknowledgment count at the time it built the frame. The tunnel keeps the
-  sequence number of the latest SETUP to endpoint 0 of each of up to four device addresses, and
-  drops an endpoint-0 IN DATA frame whose H3 is not beyond the SETUP to its address. Such a frame
-  is still accepted on the link (acknowledged and counted in sequence), and since it fills no slot
-  its credit is granted again at once.
+  An answer that the far device gave before the far end took the latest SETUP to its endpoint
+  belongs to a control transfer the host has given up, and it must not reach the host as data of
+  the new one. This holds on endpoint 0 and on every other control endpoint. The far end
+  acknowledges a SETUP before it answers it, and it sends in H3 of each DATA frame its
+  acknowledgment count at the time it built the frame. The tunnel keeps the latest SETUP of each
+  device in its SETUP table, and drops an IN DATA frame whose H3 is not beyond the SETUP to its
+  address and endpoint. Such a frame is still accepted on the link (acknowledged and counted in
+  sequence), and since it fills no slot its credit is granted again at once. An answer that is
+  already in a slot when the host sends the new SETUP is freed by the SETUP token, as the Flushes
+  paragraph below says.
+
+  An entry of the SETUP table holds a device address and the endpoint and sequence number of the
+  device's latest SETUP, and a frame is checked against the entry of its address when the
+  endpoint is the same. The table has half as many entries as the proxy has contexts, rounded up
+  (four with ``EP_CONTEXTS`` 8). Every device that takes SETUPs holds at least two contexts, the
+  OUT context of its SETUPs and the IN context that its first SETUP allocates (only a SETUP that
+  takes the last free context gets no IN context). Contexts are freed only by a bus reset, which
+  restarts the tunnel and clears the table, or by a proxy reset. Between two resets the table
+  therefore has an entry for every device that the proxy has sent a SETUP to. A new device that
+  finds no free entry takes the one with the oldest SETUP, which happens only after a proxy reset
+  while SETUPs of the earlier contexts are still kept. An entry retires 128 frames after its
+  SETUP.
+
+  One entry per device, rather than one per endpoint, saves an endpoint compare in every entry. A
+  device that uses two control endpoints at once is checked only on the one that took the latest
+  SETUP, which the integration notes list. The table is kept in the tunnel rather than in the
+  endpoint contexts because the check is made as the frame arrives, on the core clock, and the
+  contexts are in the proxy's clock domain.
 
 Flushes
   A restart loses the packets that were pending. The host has already seen NYET for them and moved
   its toggle, so a flush flips the toggle of every pending OUT context and sets that of a pending
   SETUP context to 1, then clears pending. IN data that the proxy is sending when a flush arrives is
-  finished with an inverted CRC16, so the host sees a bad packet and asks again. A good SETUP to
-  endpoint 0 frees slot 0 if it holds data for the same address, because that data belonged to the
-  previous control transfer.
+  finished with an inverted CRC16, so the host sees a bad packet and asks again. A good SETUP
+  token frees every slot that holds data for its address and endpoint, slot 0 for endpoint 0 and
+  slots 1 to 3 for any other control endpoint, because that data belonged to the previous control
+  transfer.
 
 The message model and the pipeline model of this protocol, their sizes and what they found are in
 :doc:`protocol_model`.

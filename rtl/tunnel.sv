@@ -8,7 +8,8 @@
 module tunnel
   import istres_pkg::*;
 #(
-  parameter int TUNNEL = 0
+  parameter int TUNNEL      = 0,
+  parameter int EP_CONTEXTS = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -123,6 +124,7 @@ module tunnel
   logic [1:0]  record_free_general;
   logic        record_free_ep0;
   logic [6:0]  in_address;
+  logic [3:0]  in_endpoint;
   logic [7:0]  in_built;
   logic        built_stale;
   logic        setup_renewed;
@@ -237,7 +239,8 @@ module tunnel
   );
 
   tunnel_transmit #(
-    .TUNNEL (TUNNEL)
+    .TUNNEL      (TUNNEL),
+    .EP_CONTEXTS (EP_CONTEXTS)
   ) u_transmit (
     .clk                (clk),
     .rst_n              (rst_n),
@@ -281,6 +284,7 @@ module tunnel
     .counts_owed        (counts_owed),
     .proxy_reset        (proxy_reset),
     .in_address         (in_address),
+    .in_endpoint        (in_endpoint),
     .in_built           (in_built),
     .built_stale        (built_stale),
     .setup_renewed      (setup_renewed),
@@ -337,6 +341,7 @@ module tunnel
     .apply_behind         (apply_behind),
     .apply_ahead          (apply_ahead),
     .in_address           (in_address),
+    .in_endpoint          (in_endpoint),
     .in_built             (in_built),
     .built_stale          (built_stale),
     .setup_renewed        (setup_renewed),

@@ -4,12 +4,13 @@
 // frame is sent, with the current ack and credit counts in H1. Once
 // tx_request is raised the chosen frame is held until tx_grant, and the
 // payload is read from the ring three cycles ahead of tx_data. The latest
-// SETUP to endpoint 0 of up to four addresses is kept here too, for the
-// receive side's check of stale answers.
+// SETUP to each device is kept here too, for the receive side's check of
+// stale answers.
 module tunnel_transmit
   import istres_pkg::*;
 #(
-  parameter int TUNNEL = 0
+  parameter int TUNNEL      = 0,
+  parameter int EP_CONTEXTS = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -60,6 +61,7 @@ module tunnel_transmit
   input  logic        proxy_reset,
 
   input  logic [6:0]  in_address,
+  input  logic [3:0]  in_endpoint,
   input  logic [7:0]  in_built,
   output logic        built_stale,
   output logic        setup_renewed,
@@ -248,46 +250,56 @@ module tunnel_transmit
   assign ack_notice_valid   = ack_pending & ~entry_silent[notice_seq[1:0]];
   assign ack_notice_context = entry_context[notice_seq[1:0]];
 
-  // stale answers on endpoint 0
-  // An IN answer whose H3 is not beyond the latest SETUP to its address was
-  // built before the peer took that SETUP. Entries that an answer has passed
-  // can never match again, since the peer builds frames in order, and they
-  // are always the oldest, so they need no retire and are replaced first.
-  // The oldest entry is retired once next_seq is 128 past it, before a wrap
-  // could make it match a newer frame.
-  logic [3:0] setup_valid;
-  logic [6:0] setup_address [4];
-  logic [7:0] setup_seq     [4];
-  logic [5:0] setup_order;
-  logic [3:0] setup_hit;
-  logic [3:0] setup_found;
-  logic [3:0] setup_oldest;
-  logic [3:0] setup_free;
-  logic [3:0] setup_write;
-  logic       setup_aged;
-  logic [6:0] oldest_seq;
-  logic [7:0] found_seq;
-  logic [7:0] found_ahead;
-  logic [6:0] commit_address;
-  logic       commit_control;
+  // stale answers
+  // An IN answer whose H3 is not beyond the latest SETUP to its endpoint was
+  // built before the peer took that SETUP. A device's SETUPs share one entry,
+  // which keeps the endpoint of the latest, so the endpoint is compared once,
+  // after the lookup by address. Every device that takes SETUPs holds two of
+  // the proxy's contexts, so half as many entries as contexts cover a proxy
+  // between resets. Entries that an answer has passed can never match again,
+  // since the peer builds frames in order, and they are always the oldest, so
+  // they need no retire and are replaced first. The oldest entry is retired
+  // once next_seq is 128 past it, before a wrap could make it match a newer
+  // frame.
+  localparam int SETUP_ENTRIES = (EP_CONTEXTS + 1) / 2;
+  localparam int SETUP_PAIRS   = SETUP_ENTRIES * (SETUP_ENTRIES - 1) / 2;
 
-  assign commit_address = commit_trailer[TRAILER_ADDR_LSB +: 7];
-  assign commit_control = commit_setup & (commit_trailer[TRAILER_ENDPOINT_LSB +: 4] == 4'd0);
+  logic [SETUP_ENTRIES-1:0] setup_valid;
+  logic [6:0]               setup_address  [SETUP_ENTRIES];
+  logic [3:0]               setup_endpoint [SETUP_ENTRIES];
+  logic [7:0]               setup_seq      [SETUP_ENTRIES];
+  logic [SETUP_PAIRS-1:0]   setup_order;
+  logic [SETUP_ENTRIES-1:0] setup_hit;
+  logic [SETUP_ENTRIES-1:0] setup_found;
+  logic [SETUP_ENTRIES-1:0] setup_oldest;
+  logic [SETUP_ENTRIES-1:0] setup_free;
+  logic [SETUP_ENTRIES-1:0] setup_write;
+  logic                     setup_aged;
+  logic [6:0]               oldest_seq;
+  logic [7:0]               found_seq;
+  logic [7:0]               found_ahead;
+  logic [3:0]               found_endpoint;
+  logic [6:0]               commit_address;
+  logic [3:0]               commit_endpoint;
 
-  // setup_order holds one bit for each pair of entries (0-1, 0-2, 0-3, 1-2,
-  // 1-3, 2-3), set while the lower entry was written first.
+  assign commit_address  = commit_trailer[TRAILER_ADDR_LSB +: 7];
+  assign commit_endpoint = commit_trailer[TRAILER_ENDPOINT_LSB +: 4];
+
+  // setup_order holds one bit for each pair of entries (0-1, 0-2, ..., 1-2,
+  // ...), set while the lower entry was written first.
   function automatic int pair(int first, int second);
-    return (first == 0) ? second - 1 : first + second;
+    return first * (2 * SETUP_ENTRIES - first - 1) / 2 + second - first - 1;
   endfunction
 
   always_comb begin
-    found_seq  = '0;
-    oldest_seq = '0;
-    for (int index = 0; index < 4; index++) begin
+    found_seq      = '0;
+    found_endpoint = '0;
+    oldest_seq     = '0;
+    for (int index = 0; index < SETUP_ENTRIES; index++) begin
       setup_hit[index]    = setup_valid[index] && setup_address[index] == commit_address;
       setup_found[index]  = setup_valid[index] && setup_address[index] == in_address;
       setup_oldest[index] = setup_valid[index];
-      for (int other = 0; other < 4; other++) begin
+      for (int other = 0; other < SETUP_ENTRIES; other++) begin
         if (other < index && setup_valid[other] && setup_order[pair(other, index)]) begin
           setup_oldest[index] = 1'b0;
         end
@@ -296,7 +308,8 @@ module tunnel_transmit
         end
       end
       if (setup_found[index]) begin
-        found_seq = found_seq | setup_seq[index];
+        found_seq      = found_seq | setup_seq[index];
+        found_endpoint = found_endpoint | setup_endpoint[index];
       end
       if (setup_oldest[index]) begin
         oldest_seq = oldest_seq | setup_seq[index][6:0];
@@ -306,18 +319,18 @@ module tunnel_transmit
 
   assign setup_aged = (oldest_seq == next_seq[6:0]);
 
-  // A new SETUP takes the entry of its address, else a free one, else the
+  // A new SETUP takes the entry of its device, else a free one, else the
   // oldest.
   always_comb begin
     setup_free = '0;
-    for (int index = 3; index >= 0; index--) begin
+    for (int index = SETUP_ENTRIES - 1; index >= 0; index--) begin
       if (!setup_valid[index]) begin
-        setup_free = 4'(1 << index);
+        setup_free = SETUP_ENTRIES'(1) << index;
       end
     end
-    if (setup_hit != 4'd0) begin
+    if (setup_hit != '0) begin
       setup_write = setup_hit;
-    end else if (setup_free != 4'd0) begin
+    end else if (setup_free != '0) begin
       setup_write = setup_free;
     end else begin
       setup_write = setup_oldest;
@@ -331,11 +344,11 @@ module tunnel_transmit
     end else if (restart) begin
       setup_valid <= '0;
     end else begin
-      setup_valid <= (setup_valid & ~(setup_aged ? setup_oldest : 4'd0)) |
-                     (commit_control ? setup_write : 4'd0);
-      if (commit_control) begin
-        for (int first = 0; first < 3; first++) begin
-          for (int second = first + 1; second < 4; second++) begin
+      setup_valid <= (setup_valid & ~(setup_aged ? setup_oldest : '0)) |
+                     (commit_setup ? setup_write : '0);
+      if (commit_setup) begin
+        for (int first = 0; first < SETUP_ENTRIES - 1; first++) begin
+          for (int second = first + 1; second < SETUP_ENTRIES; second++) begin
             if (setup_write[first]) begin
               setup_order[pair(first, second)] <= 1'b0;
             end else if (setup_write[second]) begin
@@ -348,17 +361,18 @@ module tunnel_transmit
   end
 
   always_ff @(posedge clk) begin
-    for (int index = 0; index < 4; index++) begin
-      if (commit_control && setup_write[index]) begin
-        setup_address[index] <= commit_address;
-        setup_seq[index]     <= next_seq;
+    for (int index = 0; index < SETUP_ENTRIES; index++) begin
+      if (commit_setup && setup_write[index]) begin
+        setup_address[index]  <= commit_address;
+        setup_endpoint[index] <= commit_endpoint;
+        setup_seq[index]      <= next_seq;
       end
     end
   end
 
   assign found_ahead   = found_seq - in_built;
-  assign built_stale   = (setup_found != 4'd0) & ~found_ahead[7];
-  assign setup_renewed = commit_control & (commit_address == in_address);
+  assign built_stale   = (setup_found != '0) & (found_endpoint == in_endpoint) & ~found_ahead[7];
+  assign setup_renewed = commit_setup & (commit_address == in_address) & (commit_endpoint == in_endpoint);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
