@@ -378,15 +378,20 @@ module istres_utr_tb;
       bytes.push_back(8'($urandom()));
   endfunction
 
-  function automatic link_frame in_frame(int tunnel, logic [6:0] address, logic [3:0] endpoint, int count);
-    logic [7:0]  bytes[$];
+  function automatic link_frame in_frame_bytes(int tunnel, logic [6:0] address, logic [3:0] endpoint,
+                                               logic [7:0] bytes[$]);
     logic [31:0] words[$];
     link_frame   f;
-    make_payload(count, bytes);
     pack_words(bytes, words);
     f = make_frame(FRAME_DATA, FAR_HOP, 2'(tunnel), endpoint == 0,
-                   usb_header(address, endpoint, 1'b1, 1'b0, KIND_IN, count), words);
+                   usb_header(address, endpoint, 1'b1, 1'b0, KIND_IN, bytes.size()), words);
     return f;
+  endfunction
+
+  function automatic link_frame in_frame(int tunnel, logic [6:0] address, logic [3:0] endpoint, int count);
+    logic [7:0] bytes[$];
+    make_payload(count, bytes);
+    return in_frame_bytes(tunnel, address, endpoint, bytes);
   endfunction
 
   function automatic void queue_in(int tunnel, logic [6:0] address, logic [3:0] endpoint, int count);
@@ -2748,6 +2753,8 @@ module istres_utr_tb;
     if (!failed)
       proxy_set_interface_others();
     if (!failed)
+      proxy_interface_repeat_all();
+    if (!failed)
       proxy_setup_table();
   endtask
 
@@ -3398,6 +3405,115 @@ module istres_utr_tb;
       proxy_set_interface(0);
       proxy_set_interface(1);
       proxy_set_interface(3);
+    join
+  endtask
+
+  // Configuration descriptor of a device with two interfaces. Interface 0 has OUT 1 and IN 1 in
+  // both its alternate settings, and interface 1 has OUT 2 and IN 2. At 78 bytes it takes two
+  // packets, and the endpoint descriptor of OUT 2 starts in the second.
+  function automatic void two_interface_descriptor(ref logic [7:0] bytes[$]);
+    bytes = '{8'h09, 8'h02, 8'h4E, 8'h00, 8'h02, 8'h01, 8'h00, 8'h80, 8'h32,
+              8'h09, 8'h04, 8'h00, 8'h00, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h07, 8'h05, 8'h01, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h07, 8'h05, 8'h81, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h09, 8'h04, 8'h00, 8'h01, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h07, 8'h05, 8'h01, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h07, 8'h05, 8'h81, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h09, 8'h04, 8'h01, 8'h00, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h07, 8'h05, 8'h02, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h07, 8'h05, 8'h82, 8'h02, 8'h00, 8'h02, 8'h00};
+  endfunction
+
+  function automatic void host_describe(int port, logic [6:0] address, logic [7:0] bytes[$]);
+    case (port)
+      0: host0.describe(address, bytes);
+      1: host1.describe(address, bytes);
+      2: host2.describe(address, bytes);
+      default: host3.describe(address, bytes);
+    endcase
+  endfunction
+
+  function automatic void host_toggle_set(int port, logic [6:0] address, logic [3:0] endpoint, bit toggle);
+    case (port)
+      0: host0.host_toggle[host0.context_key(address, endpoint, 0)] = toggle;
+      1: host1.host_toggle[host1.context_key(address, endpoint, 0)] = toggle;
+      2: host2.host_toggle[host2.context_key(address, endpoint, 0)] = toggle;
+      default: host3.host_toggle[host3.context_key(address, endpoint, 0)] = toggle;
+    endcase
+  endfunction
+
+  // GetDescriptor(CONFIGURATION) with its two data packets and the status stage
+  task automatic control_read_descriptor(int port, logic [6:0] address, logic [7:0] descriptor[$]);
+    logic [7:0] setup_bytes[$];
+    logic [7:0] payload[$];
+    bit         accepted;
+    setup_bytes = '{8'h80, 8'h06, 8'h00, 8'h02, 8'h00, 8'h00, 8'hFF, 8'h00};
+    host_send_out(port, address, 4'd0, setup_bytes, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d GetDescriptor to address %0d not accepted", port, address));
+    wait_delivered(port, "GetDescriptor");
+    for (int start = 0; start < descriptor.size(); start += 64) begin
+      payload = descriptor[start : (start + 63 < descriptor.size() ? start + 63 : descriptor.size() - 1)];
+      far[port].queue_in(in_frame_bytes(port, address, 4'd0, payload));
+    end
+    in_packets(port, address, 4'd0, (descriptor.size() + 63) / 64, 400);
+    payload.delete();
+    host_send_out(port, address, 4'd0, payload, 0, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d status stage of GetDescriptor to address %0d not accepted", port, address));
+    wait_port_quiet(port, 3.0 * timeout_ns + 20_000.0);
+  endtask
+
+  // The proxy has read the configuration descriptor, so SetInterface on interface 0 must leave
+  // endpoint 2 of interface 1 alone. The NYET of an OUT on 2 is lost, and the host sends the
+  // packet again with DATA0 after the request. The proxy must answer ACK and drop it, and OUT 1
+  // must start again at DATA0.
+  task automatic proxy_interface_repeat(int port);
+    logic [6:0] address;
+    logic [7:0] descriptor[$];
+    logic [7:0] payload[$];
+    bit         accepted;
+    int         delivered;
+    address = 7'd99;
+    note($sformatf("proxy: repeated OUT on another interface after SetInterface on port %0d", port));
+    far[port].interface_endpoints[int'(address) * 256] = 32'h0000_0002;
+    far[port].interface_endpoints[int'(address) * 256 + 1] = 32'h0000_0004;
+    two_interface_descriptor(descriptor);
+    control_read_descriptor(port, address, descriptor);
+    host_describe(port, address, descriptor);
+    control_no_data(port, address, 4'd0, '{8'h00, 8'h09, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    bulk_out(port, address, 4'd1);
+
+    make_payload(32, payload);
+    host_send_out(port, address, 4'd2, payload, 0, accepted, 40);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d first OUT to address %0d endpoint 2 not accepted", port, address));
+    wait_port_quiet(port, 3.0 * timeout_ns + 20_000.0);
+    host_toggle_set(port, address, 4'd2, 1'b0);
+
+    control_no_data(port, address, 4'd0, '{8'h01, 8'h0B, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    delivered = out_delivered_count[port];
+    host_send_out(port, address, 4'd2, payload, 0, accepted, 40);
+    if (accepted && !failed)
+      fail($sformatf("port %0d repeated OUT to address %0d endpoint 2 taken as new data", port, address));
+    wait_port_quiet(port, 3.0 * timeout_ns + 20_000.0);
+    if (out_delivered_count[port] != delivered && !failed)
+      fail($sformatf("port %0d repeated OUT to address %0d endpoint 2 reached the far end", port, address));
+
+    bulk_out(port, address, 4'd1);
+    bulk_out(port, address, 4'd2);
+  endtask
+
+  task automatic proxy_interface_repeat_all();
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    pulse_reset("utmi", 100.0);
+    while (relaxed($realtime) && !failed)
+      #500;
+    fork
+      proxy_interface_repeat(0);
+      proxy_interface_repeat(1);
+      proxy_interface_repeat(2);
+      proxy_interface_repeat(3);
     join
   endtask
 

@@ -671,6 +671,9 @@ module usb_host #(
   bit          reset_unsync[int];
   bit          unsync[int];
 
+  // interface of each endpoint in the configuration descriptors that the proxy has read
+  int          described[int];
+
   // IN data taken with a damaged ACK, which the proxy may send again
   typedef logic [7:0] byte_queue_t[$];
   bit          repeat_ok[int];
@@ -800,9 +803,36 @@ module usb_host #(
     reset_unsync[key] = unsynchronized;
   endfunction
 
+  // A configuration descriptor that went to the host through the proxy replaces what the proxy
+  // knew of the device's endpoints.
+  function automatic void describe(logic [6:0] address, logic [7:0] bytes[$]);
+    int keys[$];
+    int position;
+    int number;
+    bit inside;
+    foreach (described[key])
+      if ((key % 2048) / 16 == int'(address))
+        keys.push_back(key);
+    foreach (keys[i])
+      described.delete(keys[i]);
+    position = 0;
+    inside   = 0;
+    while (position + 2 < bytes.size() && bytes[position] >= 2) begin
+      if (bytes[position + 1] == 8'h04) begin
+        number = int'(bytes[position + 2]);
+        inside = 1;
+      end
+      else if (bytes[position + 1] == 8'h05 && inside && bytes[position + 2][3:0] != 4'd0)
+        described[context_key(address, bytes[position + 2][3:0], bytes[position + 2][7])] = number;
+      position += int'(bytes[position]);
+    end
+  endfunction
+
   // ClearFeature(ENDPOINT_HALT), SetConfiguration and SetInterface in the data of an accepted
   // SETUP: the host's own toggles go to DATA0 for the endpoints concerned, and the proxy's
-  // OUT contexts follow (SetInterface marks every endpoint of the device unsynchronized).
+  // OUT contexts follow. On SetInterface the proxy resets the endpoints that its descriptor
+  // record puts in the interface, leaves the other recorded ones alone and marks the rest
+  // unsynchronized.
   function automatic void setup_request(out_record r);
     logic [7:0] bytes[$];
     int         mask;
@@ -845,10 +875,14 @@ module usb_host #(
           in_toggle[k] = 0;
       end
       else begin
+        bit unknown;
+        bit named;
+        unknown = interface_change && !described.exists(k);
+        named   = interface_change && described.exists(k) && described[k] == int'(bytes[4]);
         if (mask[endpoint])
           host_toggle[k] = 0;
-        if (mask[endpoint] || interface_change)
-          toggle_reset(k, r, interface_change);
+        if (interface_change ? unknown || named : mask[endpoint])
+          toggle_reset(k, r, unknown);
       end
     end
   endfunction
@@ -1107,6 +1141,7 @@ module usb_host #(
     outstanding.delete();
     reset_by.delete();
     unsync.delete();
+    described.delete();
     repeat_ok.delete();
     contexts = 0;
   endfunction
