@@ -809,20 +809,20 @@ module usb_host #(
     int keys[$];
     int position;
     int number;
-    bit inside;
+    bit seen_interface;
     foreach (described[key])
       if ((key % 2048) / 16 == int'(address))
         keys.push_back(key);
     foreach (keys[i])
       described.delete(keys[i]);
     position = 0;
-    inside   = 0;
+    seen_interface   = 0;
     while (position + 2 < bytes.size() && bytes[position] >= 2) begin
       if (bytes[position + 1] == 8'h04) begin
         number = int'(bytes[position + 2]);
-        inside = 1;
+        seen_interface = 1;
       end
-      else if (bytes[position + 1] == 8'h05 && inside && bytes[position + 2][3:0] != 4'd0)
+      else if (bytes[position + 1] == 8'h05 && seen_interface && bytes[position + 2][3:0] != 4'd0)
         described[context_key(address, bytes[position + 2][3:0], bytes[position + 2][7])] = number;
       position += int'(bytes[position]);
     end
