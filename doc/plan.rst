@@ -216,6 +216,15 @@ Toggles
   The tunnel passes the far device's toggle of each IN frame (H2) to the proxy with the frame's
   SLOT_FILL notice.
 
+  ClearFeature(ENDPOINT_HALT) and SetConfiguration return the toggles of the endpoints they name to
+  DATA0. SetInterface must do the same for the endpoints of its interface only, and the proxy learns
+  which those are from the configuration descriptors that it passes to the host. It records the
+  interface of up to eight endpoints a port, each by address, endpoint number and direction. On
+  SetInterface a recorded endpoint of the named interface goes to DATA0 and a recorded endpoint of
+  another interface keeps its toggle. An endpoint without a record is marked unsynchronized and
+  takes the next packet whatever its toggle, so on such an endpoint a repeated OUT that follows the
+  request can still be taken as new.
+
   An answer on endpoint 0 that the far device gave before the far end took the latest SETUP to that
   device belongs to a control transfer the host has given up, and it must not reach the host as
   data of the new one. The far end acknowledges a SETUP before it answers it, and it sends in H3 of

@@ -19,7 +19,7 @@ nothing for it, and so does the ``utmi_clk`` side of its port slice.
      - Function
    * - ``port_proxy``
      - token decision, OUT data stage, answer timing, outstanding queue, credit mirror, notices,
-       slot release, slot-free notices, bus reset restart
+       slot release, slot-free notices, bus reset restart, configuration descriptor parser
    * - ``utmi_receiver``
      - input registers (on the free clock), packet framing, PID and CRC5 check of tokens, CRC16 of
        data packets, quiet-cycle counter
@@ -28,12 +28,13 @@ nothing for it, and so does the ``utmi_clk`` side of its port slice.
    * - ``usb_link_state``
      - link states of the port and the PHY controls, on the free clock
    * - ``endpoint_contexts``
-     - ``EP_CONTEXTS`` contexts in flops, parallel lookup, allocation, toggles and standard requests
+     - ``EP_CONTEXTS`` contexts in flops, parallel lookup, allocation, toggles, standard requests
+       and the interface map
    * - ``slot_table``
      - the four prefetch slots, their owner, byte count, toggle, age and doubt, oldest-first choice
    * - ``ingress_packer``
      - CRC delay line, little-endian word packing, the trailer, the flush and bus reset marks, and
-       the decode of standard requests
+       the decode of standard requests and of GetDescriptor(CONFIGURATION)
    * - ``usb_crc5``, ``usb_crc16``
      - token CRC check and data CRC step, both bit-reflected
 
@@ -284,17 +285,18 @@ which still holds the second data word when the packet ends.
      - all
      - toggle 0
    * - SetInterface
-     - 01 0B
-     - all
-     - marked unsynchronized
+     - 01 0B, then wIndex (interface number)
+     - those recorded in that interface, and those without a record
+     - toggle 0 for the first, marked unsynchronized for the second
 
 A SETUP with any other data, or without exactly eight data bytes, moves no toggle. A context that
-does not exist yet starts at DATA0 when it is allocated, except an IN context on endpoint 0. We
-cannot tell which endpoints belong to the interface of a SetInterface, so every context of the
-device is marked. An unsynchronized OUT context takes the next good accepted packet whatever its
-toggle and loads that toggle. The next IN data from an unsynchronized IN context goes out with the
-toggle that the far device used (the SLOT_FILL notice carries it), and the context loads it then.
-Either load clears the mark.
+does not exist yet starts at DATA0 when it is allocated, except an IN context on endpoint 0. A
+SetInterface leaves alone every context that the interface map records in another interface. An
+unsynchronized OUT context takes the next good accepted packet whatever its toggle and loads that
+toggle. The next IN data from an unsynchronized IN context goes out with the toggle that the far
+device used (the SLOT_FILL notice carries it), and the context loads it then. Either load clears the
+mark. The mark is the fallback for endpoints that the map does not know, and on those a repeated OUT
+after the request is still taken as new data.
 
 Requests to several devices can be queued at the same time. Their contexts are collected in two
 masks, one for the toggle resets and one for the marks, and every collected request takes effect at
@@ -305,6 +307,35 @@ OUT packet to a collected context that is queued behind the acknowledged SETUP w
 request completed. Its acknowledgment leaves the toggle alone, because the request has already set
 it. A FLUSH, ``tunnel_in_reset`` or a bus reset clears both masks, so the request of a SETUP lost
 with the queue moves no toggle, as it moved none at the far device.
+
+Interface map
+~~~~~~~~~~~~~
+
+The interface map tells SetInterface which endpoints belong to an interface. It has
+``MAP_ENTRIES`` (8) entries, each with an address, an endpoint number, a direction and an
+interface number, and it is filled from the configuration descriptors that the host reads through
+the proxy. A good accepted SETUP to endpoint 0 whose data starts 80 06 xx 02 (GetDescriptor of a
+configuration, any index) opens the descriptor watch for its address and clears the map entries of
+that address. While the watch is open, every payload byte of IN data that the transmitter sends
+from (a, 0) goes through a small parser that walks the descriptors by their bLength. An interface
+descriptor (type 4) sets the current interface from its byte 2, and an endpoint descriptor (type 5)
+that follows one writes its bEndpointAddress (byte 2) with the current interface into the map. An
+entry with the same address, endpoint and direction is overwritten, otherwise the lowest free
+entry is taken. With the map full the endpoint gets no record, and endpoint 0 is never recorded.
+
+The parser's state (position in the descriptor, its length and type, the current interface) is
+kept twice. The working copy moves with the bytes, is loaded from the committed copy when a packet
+from the watched address starts, and is committed on the host's ACK. A packet that the host did not
+acknowledge is sent again from the same slot and parsed again from the same place, and since the
+map writes of a repeat are the same, nothing is recorded twice. The watch closes on a good OUT,
+PING or SETUP token to (a, 0), on a descriptor with a bLength below 2, on a FLUSH or
+``tunnel_in_reset``, and on a bus reset, which also clears the map. A descriptor read cut short by
+the status stage (a host that asks for the first 9 bytes only, for example) leaves the endpoints it
+did not reach without a record.
+
+For example, a device at address 5 whose descriptor lists interface 0 with endpoints 0x01 and 0x81
+and interface 1 with 0x02 and 0x82 fills four entries. A SetInterface to interface 0 then returns
+OUT 1 and IN 1 to DATA0 and leaves OUT 2 and IN 2 as they were.
 
 IN data
 ~~~~~~~
@@ -378,7 +409,8 @@ before it fills the slot again.
 Contexts and toggles
 ~~~~~~~~~~~~~~~~~~~~
 
-A context holds valid, address, endpoint, direction, toggle and the unsynchronized mark. A token
+A context holds valid, address, endpoint, direction, toggle and the unsynchronized mark. The
+interface map (see Interface map) is kept beside the contexts and is read only by SetInterface. A token
 that misses allocates the lowest free context in its cycle 3, whatever the answer. The new toggle is
 0, except for an endpoint 0 IN context, which starts at 1 because the first IN on endpoint 0 is
 always the data or status stage of a control transfer. A good accepted SETUP to (a, e) allocates the
