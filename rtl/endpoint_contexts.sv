@@ -5,11 +5,13 @@
 // by the tunnel's OUT acknowledgments and by a standard request, which is
 // resolved to a set of contexts when its SETUP is queued and applied when the
 // tunnel acknowledges a SETUP that carries one. A flush or a bus reset acts on
-// many contexts at once.
+// many contexts at once. A small interface map, filled from configuration
+// descriptors, tells SetInterface which contexts belong to its interface.
 module endpoint_contexts
   import istres_pkg::*;
 #(
   parameter  int EP_CONTEXTS = 16,
+  parameter  int MAP_ENTRIES = 8,
   localparam int INDEX_WIDTH = $clog2(EP_CONTEXTS)
 ) (
   input  logic                   clk,
@@ -44,9 +46,18 @@ module endpoint_contexts
   input  logic [1:0]             request_kind,
   input  logic [3:0]             request_endpoint,
   input  logic                   request_in,
+  input  logic [7:0]             request_interface,
   input  logic                   request_apply,
   input  logic                   request_clear,
   output logic [EP_CONTEXTS-1:0] request_hit,
+
+  // interface map, forget acts on the lookup address
+  input  logic                   map_write,
+  input  logic [6:0]             map_address,
+  input  logic [3:0]             map_endpoint,
+  input  logic                   map_in,
+  input  logic [7:0]             map_interface,
+  input  logic                   map_forget,
 
   // restarts
   input  logic [EP_CONTEXTS-1:0] flush_flip,
@@ -119,6 +130,51 @@ module endpoint_contexts
   assign partner_allocate = set_partner && partner_q == '0 && !(&valid_q);
   assign partner_overflow = set_partner && partner_q == '0 && (&valid_q);
 
+  // interface map
+  // An endpoint that is already recorded keeps its entry, so a descriptor
+  // packet parsed twice writes the same entry twice. With the map full a new
+  // endpoint gets no record and falls back to the mark.
+  logic [MAP_ENTRIES-1:0] map_valid_q;
+  logic [MAP_ENTRIES-1:0] map_in_q;
+  logic [6:0]             map_address_q   [MAP_ENTRIES];
+  logic [3:0]             map_endpoint_q  [MAP_ENTRIES];
+  logic [7:0]             map_interface_q [MAP_ENTRIES];
+  logic [MAP_ENTRIES-1:0] map_same;
+  logic [MAP_ENTRIES-1:0] map_lowest_free;
+  logic [MAP_ENTRIES-1:0] map_target;
+  logic [MAP_ENTRIES-1:0] map_forgotten;
+
+  always_comb begin
+    for (int j = 0; j < MAP_ENTRIES; j++) begin
+      map_same[j]      = map_valid_q[j] && map_address_q[j] == map_address && map_endpoint_q[j] == map_endpoint &&
+                         map_in_q[j] == map_in;
+      map_forgotten[j] = map_forget && map_address_q[j] == address;
+    end
+    map_lowest_free = ~map_valid_q & (map_valid_q + MAP_ENTRIES'(1));
+    map_target      = {MAP_ENTRIES{map_write}} & ((|map_same) ? map_same : map_lowest_free);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_valid_q <= '0;
+    end else if (bus_reset) begin
+      map_valid_q <= '0;
+    end else begin
+      map_valid_q <= (map_valid_q & ~map_forgotten) | map_target;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < MAP_ENTRIES; j++) begin
+      if (map_target[j]) begin
+        map_in_q[j]        <= map_in;
+        map_address_q[j]   <= map_address;
+        map_endpoint_q[j]  <= map_endpoint;
+        map_interface_q[j] <= map_interface;
+      end
+    end
+  end
+
   // standard requests
   // The SETUP's address is still on the lookup inputs when it is queued, so
   // its contexts are chosen then. Endpoint 0 is left alone, since the SETUP
@@ -130,16 +186,51 @@ module endpoint_contexts
   logic [EP_CONTEXTS-1:0] mark_mask_q;
   logic [EP_CONTEXTS-1:0] same_device;
   logic [EP_CONTEXTS-1:0] halt_target;
-  logic [EP_CONTEXTS-1:0] request_target;
+  logic [EP_CONTEXTS-1:0] recorded;
+  logic [EP_CONTEXTS-1:0] named;
+  logic [EP_CONTEXTS-1:0] reset_target;
+  logic [EP_CONTEXTS-1:0] mark_target;
   logic [EP_CONTEXTS-1:0] request_reset;
   logic [EP_CONTEXTS-1:0] request_mark;
+  logic [MAP_ENTRIES-1:0] map_device;
+  logic [MAP_ENTRIES-1:0] map_named;
 
   always_comb begin
+    for (int j = 0; j < MAP_ENTRIES; j++) begin
+      map_device[j] = map_valid_q[j] && map_address_q[j] == address;
+      map_named[j]  = map_interface_q[j] == request_interface;
+    end
     for (int i = 0; i < EP_CONTEXTS; i++) begin
       same_device[i] = valid_q[i] && address_q[i] == address && endpoint_q[i] != 4'd0;
       halt_target[i] = endpoint_q[i] == request_endpoint && direction_q[i] == request_in;
+      recorded[i]    = 1'b0;
+      named[i]       = 1'b0;
+      for (int j = 0; j < MAP_ENTRIES; j++) begin
+        if (map_device[j] && map_endpoint_q[j] == endpoint_q[i] && map_in_q[j] == direction_q[i]) begin
+          recorded[i] = 1'b1;
+          named[i]    = named[i] | map_named[j];
+        end
+      end
     end
-    request_target = request_kind == REQUEST_HALT ? same_device & halt_target : same_device;
+  end
+
+  // SetInterface resets the recorded contexts of its interface and marks those
+  // that the map does not know.
+  always_comb begin
+    unique case (request_kind)
+      REQUEST_HALT: begin
+        reset_target = same_device & halt_target;
+        mark_target  = '0;
+      end
+      REQUEST_INTERFACE: begin
+        reset_target = same_device & named;
+        mark_target  = same_device & ~recorded;
+      end
+      default: begin
+        reset_target = same_device;
+        mark_target  = '0;
+      end
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -149,16 +240,12 @@ module endpoint_contexts
     end else if (request_clear) begin
       reset_mask_q <= '0;
       mark_mask_q  <= '0;
-    end else begin
-      if (request_apply) begin
-        reset_mask_q <= '0;
-        mark_mask_q  <= '0;
-      end
-      if (request_capture && request_kind == REQUEST_INTERFACE) begin
-        mark_mask_q <= (request_apply ? '0 : mark_mask_q) | request_target;
-      end else if (request_capture) begin
-        reset_mask_q <= (request_apply ? '0 : reset_mask_q) | request_target;
-      end
+    end else if (request_capture) begin
+      reset_mask_q <= (request_apply ? '0 : reset_mask_q) | reset_target;
+      mark_mask_q  <= (request_apply ? '0 : mark_mask_q) | mark_target;
+    end else if (request_apply) begin
+      reset_mask_q <= '0;
+      mark_mask_q  <= '0;
     end
   end
 

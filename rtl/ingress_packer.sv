@@ -4,8 +4,9 @@
 // word that finds the output register still full is dropped and the packet
 // marked lost, while the partial word and the trailer wait for ingress_ready.
 // A flush marks the open packet lost and queues a flush mark behind it. We
-// also decode the three standard requests of a SETUP that move toggles, and
-// write the single-word bus reset mark when the proxy asks for it.
+// also decode the three standard requests of a SETUP that move toggles and
+// GetDescriptor(CONFIGURATION), and write the single-word bus reset mark when
+// the proxy asks for it.
 module ingress_packer #(
   parameter int INDEX_WIDTH = 4
 ) (
@@ -36,6 +37,8 @@ module ingress_packer #(
   output logic [1:0]             request,
   output logic [3:0]             request_endpoint,
   output logic                   request_in,
+  output logic [7:0]             request_interface,
+  output logic                   descriptor_read,
 
   input  logic                   reset_request,
   output logic                   reset_sent,
@@ -123,6 +126,7 @@ module ingress_packer #(
   // in the output register as the low byte of the second word, because
   // nothing else is loaded there until the trailer.
   logic [1:0]  request_q;
+  logic        descriptor_q;
   logic [31:0] first_word;
 
   assign first_word = {hold_old_q, gather_q};
@@ -135,12 +139,16 @@ module ingress_packer #(
         16'h0B01: request_q <= REQUEST_INTERFACE;
         default:  request_q <= REQUEST_NONE;
       endcase
+      descriptor_q <= first_word[15:0] == 16'h0680 && first_word[31:24] == 8'h02;
     end
   end
 
   assign request          = count_q == 10'd8 ? request_q : REQUEST_NONE;
   assign request_endpoint = ingress_data[3:0];
   assign request_in       = ingress_data[7];
+
+  assign request_interface = ingress_data[7:0];
+  assign descriptor_read   = count_q == 10'd8 && descriptor_q;
 
   // closing words
   logic partial_q;

@@ -4,7 +4,9 @@
 // byte: NAK, ACK, NYET, or IN data read from a prefetch slot. OUT and SETUP data
 // go to the tunnel through the ingress FIFO, and a context stays pending until
 // the tunnel reports the link acknowledgment, which is also when its toggle and
-// any standard request of a SETUP take effect. The link state module runs the
+// any standard request of a SETUP take effect. The interface map that
+// SetInterface needs is filled by parsing the configuration descriptors that
+// we send to the host. The link state module runs the
 // attach, bus reset and suspend on the free clock, and everything behind the
 // input registers runs on the proxy's own clock gate, which closes when the
 // port and its tunnel are quiet.
@@ -246,6 +248,12 @@ module port_proxy
   logic [3:0]             slot_stale;
   logic [EP_CONTEXTS-1:0] flush_flip;
   logic [EP_CONTEXTS-1:0] flush_set;
+  logic                   map_write;
+  logic                   descriptor_capture;
+  logic [6:0]             watch_address_q;
+  logic [7:0]             interface_q;
+  logic                   payload_strobe;
+  logic [7:0]             payload_byte;
 
   // Tokens that arrive while the port chirps, reverts or is suspended are
   // not answered.
@@ -270,6 +278,8 @@ module port_proxy
   logic [1:0]             packer_request;
   logic [3:0]             packer_request_endpoint;
   logic                   packer_request_in;
+  logic [7:0]             packer_request_interface;
+  logic                   packer_descriptor_read;
 
   assign pop           = out_ack && queue_count_q != '0;
   assign out_acked     = pop && queue_kind_q[0] == ENTRY_OUT;
@@ -279,35 +289,42 @@ module port_proxy
   endpoint_contexts #(
     .EP_CONTEXTS (EP_CONTEXTS)
   ) u_contexts (
-    .clk              (clk_gated),
-    .rst_n            (rst_n),
-    .lookup           (token_valid),
-    .address          (token_address),
-    .endpoint         (token_endpoint),
-    .direction_in     (token_kind == TOKEN_IN),
-    .hit              (context_hit),
-    .full             (context_full),
-    .index            (context_index),
-    .toggle           (context_toggle),
-    .unsynchronized   (context_unsynchronized),
-    .allocate         (allocate),
-    .load_selected    (load_selected),
-    .load_toggle      (load_toggle),
-    .set_partner      (set_partner),
-    .partner_overflow (partner_overflow),
-    .notice_flip      (out_acked),
-    .notice_set       (setup_ack),
-    .notice_index     (notice_data[NOTICE_CONTEXT_LSB +: INDEX_WIDTH]),
-    .request_capture  (request_capture),
-    .request_kind     (packer_request),
-    .request_endpoint (packer_request_endpoint),
-    .request_in       (packer_request_in),
-    .request_apply    (request_apply),
-    .request_clear    (clear || bus_reset),
-    .request_hit      (request_hit),
-    .flush_flip       (flush_flip),
-    .flush_set        (flush_set),
-    .bus_reset        (bus_reset)
+    .clk               (clk_gated),
+    .rst_n             (rst_n),
+    .lookup            (token_valid),
+    .address           (token_address),
+    .endpoint          (token_endpoint),
+    .direction_in      (token_kind == TOKEN_IN),
+    .hit               (context_hit),
+    .full              (context_full),
+    .index             (context_index),
+    .toggle            (context_toggle),
+    .unsynchronized    (context_unsynchronized),
+    .allocate          (allocate),
+    .load_selected     (load_selected),
+    .load_toggle       (load_toggle),
+    .set_partner       (set_partner),
+    .partner_overflow  (partner_overflow),
+    .notice_flip       (out_acked),
+    .notice_set        (setup_ack),
+    .notice_index      (notice_data[NOTICE_CONTEXT_LSB +: INDEX_WIDTH]),
+    .request_capture   (request_capture),
+    .request_kind      (packer_request),
+    .request_endpoint  (packer_request_endpoint),
+    .request_in        (packer_request_in),
+    .request_interface (packer_request_interface),
+    .request_apply     (request_apply),
+    .request_clear     (clear || bus_reset),
+    .request_hit       (request_hit),
+    .map_write         (map_write),
+    .map_address       (watch_address_q),
+    .map_endpoint      (payload_byte[3:0]),
+    .map_in            (payload_byte[7]),
+    .map_interface     (interface_q),
+    .map_forget        (descriptor_capture),
+    .flush_flip        (flush_flip),
+    .flush_set         (flush_set),
+    .bus_reset         (bus_reset)
   );
 
   slot_table u_slots (
@@ -589,33 +606,35 @@ module port_proxy
   ingress_packer #(
     .INDEX_WIDTH (INDEX_WIDTH)
   ) u_packer (
-    .clk              (clk_gated),
-    .rst_n            (rst_n),
-    .clear            (tunnel_in_reset),
-    .flush            (flush),
-    .start            (capture_start),
-    .byte_valid       (payload_valid && capturing_q && out_state_q == OUT_RECEIVE),
-    .byte_data        (byte_data),
-    .finish           (data_end && capturing_q),
-    .finish_bad       (packet_damaged),
-    .kind             (packet_kind),
-    .address          (token_address),
-    .endpoint         (token_endpoint),
-    .toggle           (data_toggle),
-    .context_index    (context_index),
-    .lost             (packer_lost),
-    .babble           (packer_babble),
-    .complete         (packer_complete),
-    .busy             (packer_busy),
-    .request          (packer_request),
-    .request_endpoint (packer_request_endpoint),
-    .request_in       (packer_request_in),
-    .reset_request    (reset_owed_q),
-    .reset_sent       (reset_sent),
-    .ingress_valid    (ingress_valid),
-    .ingress_data     (ingress_data),
-    .ingress_last     (ingress_last),
-    .ingress_ready    (ingress_ready)
+    .clk               (clk_gated),
+    .rst_n             (rst_n),
+    .clear             (tunnel_in_reset),
+    .flush             (flush),
+    .start             (capture_start),
+    .byte_valid        (payload_valid && capturing_q && out_state_q == OUT_RECEIVE),
+    .byte_data         (byte_data),
+    .finish            (data_end && capturing_q),
+    .finish_bad        (packet_damaged),
+    .kind              (packet_kind),
+    .address           (token_address),
+    .endpoint          (token_endpoint),
+    .toggle            (data_toggle),
+    .context_index     (context_index),
+    .lost              (packer_lost),
+    .babble            (packer_babble),
+    .complete          (packer_complete),
+    .busy              (packer_busy),
+    .request           (packer_request),
+    .request_endpoint  (packer_request_endpoint),
+    .request_in        (packer_request_in),
+    .request_interface (packer_request_interface),
+    .descriptor_read   (packer_descriptor_read),
+    .reset_request     (reset_owed_q),
+    .reset_sent        (reset_sent),
+    .ingress_valid     (ingress_valid),
+    .ingress_data      (ingress_data),
+    .ingress_last      (ingress_last),
+    .ingress_ready     (ingress_ready)
   );
 
   // answer register
@@ -682,25 +701,27 @@ module port_proxy
   end
 
   utmi_transmitter u_transmitter (
-    .clk           (clk_gated),
-    .rst_n         (rst_n),
-    .prepare       (slot_read),
-    .prepare_slot  (slot),
-    .prepare_count (slot_count),
-    .start         (fire),
-    .start_pid     (answer_pid),
-    .start_data    (answer_kind_q == ANSWER_DATA),
-    .spoil         (clear),
-    .spoiled       (spoiled),
-    .sent          (packet_sent),
-    .chirp         (chirp),
-    .tx_data       (tx_data),
-    .tx_valid      (tx_valid),
-    .tx_ready      (tx_ready),
-    .pref_read     (pref_read),
-    .pref_addr     (pref_addr),
-    .pref_rdata    (pref_rdata),
-    .busy          (transmitter_busy)
+    .clk            (clk_gated),
+    .rst_n          (rst_n),
+    .prepare        (slot_read),
+    .prepare_slot   (slot),
+    .prepare_count  (slot_count),
+    .start          (fire),
+    .start_pid      (answer_pid),
+    .start_data     (answer_kind_q == ANSWER_DATA),
+    .spoil          (clear),
+    .spoiled        (spoiled),
+    .sent           (packet_sent),
+    .chirp          (chirp),
+    .payload_strobe (payload_strobe),
+    .payload_byte   (payload_byte),
+    .tx_data        (tx_data),
+    .tx_valid       (tx_valid),
+    .tx_ready       (tx_ready),
+    .pref_read      (pref_read),
+    .pref_addr      (pref_addr),
+    .pref_rdata     (pref_rdata),
+    .busy           (transmitter_busy)
   );
 
   // host handshake after IN data
@@ -726,6 +747,86 @@ module port_proxy
   assign release_slot  = host_ack;
   assign load_selected = host_ack || (push && !is_setup) || (slot_read && context_unsynchronized);
   assign load_toggle   = host_ack ? !answer_toggle_q : slot_read ? slot_toggle : expected_q;
+
+  // configuration descriptor parser
+  // A GetDescriptor(CONFIGURATION) opens the watch for its address. The
+  // working state is loaded from the committed one when IN data from that
+  // address starts and committed on the host's ACK, so a packet that is sent
+  // again is parsed again from the same place.
+  logic       watch_q;
+  logic       watch_packet_q;
+  logic       watch_start;
+  logic       watch_end;
+  logic       parse_byte;
+  logic       malformed;
+  logic [7:0] position_q;
+  logic [7:0] length_q;
+  logic       is_interface_q;
+  logic       is_endpoint_q;
+  logic       interface_known_q;
+  logic [7:0] position_next;
+  logic [26:0] committed_q;
+
+  assign descriptor_capture = push && is_setup && token_ep0 && packer_descriptor_read;
+  assign watch_start        = slot_read && token_ep0 && token_address == watch_address_q;
+  assign watch_end          = (decide && token_kind != TOKEN_IN && token_ep0 && token_address == watch_address_q) ||
+                              clear || bus_reset;
+  assign parse_byte         = watch_q && watch_packet_q && payload_strobe;
+  assign malformed          = position_q == 8'd0 && payload_byte < 8'd2;
+  assign map_write          = parse_byte && position_q == 8'd2 && is_endpoint_q && interface_known_q &&
+                              payload_byte[3:0] != 4'd0;
+  assign position_next      = position_q != 8'd0 && position_q + 8'd1 == length_q ? 8'd0 : position_q + 8'd1;
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      watch_q         <= 1'b0;
+      watch_packet_q  <= 1'b0;
+      watch_address_q <= 7'd0;
+    end else begin
+      if (descriptor_capture) begin
+        watch_q         <= 1'b1;
+        watch_address_q <= token_address;
+      end else if (watch_end || (parse_byte && malformed)) begin
+        watch_q <= 1'b0;
+      end
+      if (slot_read) begin
+        watch_packet_q <= watch_start;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      {position_q, length_q, is_interface_q, is_endpoint_q, interface_known_q, interface_q} <= '0;
+      committed_q <= '0;
+    end else begin
+      if (descriptor_capture) begin
+        {position_q, length_q, is_interface_q, is_endpoint_q, interface_known_q, interface_q} <= '0;
+        committed_q <= '0;
+      end else if (watch_start) begin
+        {position_q, length_q, is_interface_q, is_endpoint_q, interface_known_q, interface_q} <= committed_q;
+      end else if (parse_byte) begin
+        position_q <= position_next;
+        unique case (position_q)
+          8'd0: length_q <= payload_byte;
+          8'd1: begin
+            is_interface_q <= payload_byte == 8'h04;
+            is_endpoint_q  <= payload_byte == 8'h05;
+          end
+          8'd2: begin
+            if (is_interface_q) begin
+              interface_known_q <= 1'b1;
+              interface_q       <= payload_byte;
+            end
+          end
+          default: ;
+        endcase
+      end
+      if (host_ack && watch_packet_q) begin
+        committed_q <= {position_q, length_q, is_interface_q, is_endpoint_q, interface_known_q, interface_q};
+      end
+    end
+  end
 
   // slot release
   // The status stage or a new control transfer to a device ends its data in

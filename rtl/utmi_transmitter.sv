@@ -23,6 +23,10 @@ module utmi_transmitter (
 
   input  logic        chirp,
 
+  // payload bytes as they are loaded
+  output logic        payload_strobe,
+  output logic [7:0]  payload_byte,
+
   output logic [7:0]  tx_data,
   output logic        tx_valid,
   input  logic        tx_ready,
@@ -107,6 +111,9 @@ module utmi_transmitter (
   assign load_byte = advance && phase_q == SEND_DATA && remaining_q != 10'd0;
   assign pop       = load_byte && (lane_q == 2'd3 || remaining_q == 10'd1);
   assign capture   = read_delay_q[1];
+
+  assign payload_strobe = load_byte;
+  assign payload_byte   = data_byte;
 
   usb_crc16 u_crc16 (
     .crc  (crc_q),
