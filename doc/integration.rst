@@ -483,10 +483,13 @@ The ports have these known limits:
 
    * - Case
      - Behaviour
-   * - SetInterface
-     - The proxy cannot tell which endpoints belong to the interface, so it marks every endpoint of
-       the device except 0 unsynchronized. On an endpoint outside the interface the next OUT is
-       then taken whatever its toggle, so a repeated OUT there is taken as new.
+   * - SetInterface on an endpoint that the proxy has no record of
+     - The proxy learns the interface of each endpoint from the configuration descriptor that the
+       host reads through the port, for up to eight endpoints a port. An endpoint that it did not
+       see there (the host read only part of the descriptor, or the map was full) is marked
+       unsynchronized by every SetInterface to its device, and a repeated OUT on it is then taken
+       as new. A host that reads the whole configuration descriptor before SetInterface, on a port
+       with at most eight endpoints other than 0, avoids it.
    * - ClearFeature(ENDPOINT_HALT), SetConfiguration or SetInterface sent to a control endpoint
        other than 0
      - not decoded, and no toggle moves

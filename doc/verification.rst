@@ -424,6 +424,14 @@ can take a set time to empty a slot. Each port runs its own step at the same tim
        since each proxy decodes the requests of its own port
    * - ``test=proxy``
      - 0 to 3
+     - after a ``utmi_rst_n``, on every port at once, a device with interface 0 (OUT 1 and IN 1)
+       and interface 1 (OUT 2 and IN 2), whose 78-byte configuration descriptor the host reads
+       in two packets. After SetConfiguration and an OUT on 1, an OUT on 2 with DATA0 whose NYET
+       the host loses, then SetInterface on interface 0 and the same OUT again with DATA0. It must
+       be answered ACK and must not reach the far end, OUT 1 must then be taken with DATA0, and
+       OUT 2 with DATA1
+   * - ``test=proxy``
+     - 0 to 3
      - the SETUP table of each tunnel, which keeps the latest SETUP of four devices, in six rounds
        on every port at once. Each round starts with a ``utmi_rst_n``, which frees the contexts
        and must leave the table. The rounds send SETUPs to devices 121 to 124 and then to 122
@@ -520,6 +528,14 @@ the extended bench fails:
    SetInterface, proxy 0      [342786000] BENCH FAIL: port 0 OUT to address 113 endpoint 1 with DATA0 got ACK, allowed mask 00000000000000000000000000001100 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
    idle timer, proxy 2        [4821824000] BENCH FAIL: port 2 suspend: full-speed revert 3200.0 us after the bus went idle, expected 3000 to 3125 us (op_mode 00 xcvr_select 00 term_select 0 suspend_m 1)
    CONTEXT_OVERFLOW, proxy 0  [201881000] BENCH FAIL: CONTEXT_OVERFLOW after four refused tokens on port 0: register 030 reads 00000000, expected 00000004
+
+The repeated OUT step came later and was run on the RTL of commit 86988f0, where SetInterface
+marked every endpoint of the device unsynchronized, in a full run of the bench (the other eleven
+runs passed):
+
+.. code-block:: text
+
+   interface map              [390618000] BENCH FAIL: port 2 OUT to address 99 endpoint 2 with DATA0 got NYET, allowed mask 00000000000000000000000000000110 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
 
 Proxy response time
 -------------------
@@ -947,7 +963,10 @@ The link-state steps use one kind of host: chirps of 40 us, a resume K of 50 us 
 window expire, a K at the revert sample, SE1, and a bus reset while a restart is still pending are
 not driven. Only the attach of that step could run on the old RTL. Slot ageing runs with
 ``SLOT_AGE`` 1 only, not with its reset value or 0. SetInterface is checked
-on a device whose other interface keeps its toggles, which the proxy follows only because it marks
-every endpoint unsynchronized. The host model allows either answer to an OUT until the
+twice. Without a configuration descriptor the proxy marks every endpoint unsynchronized, and the
+device's other interface keeps its toggles. With the descriptor read through the port, the other
+interface's endpoints keep their contexts' toggles and a repeat there is dropped. The IN endpoints
+of the described device, a descriptor cut short or longer than two packets, and a full interface
+map are not driven. The host model allows either answer to an OUT until the
 acknowledgment of a SETUP with a standard request can have reached the proxy, so a request applied
 late but within that bound passes. Line and branch coverage are in :doc:`coverage`.
