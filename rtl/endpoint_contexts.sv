@@ -46,7 +46,7 @@ module endpoint_contexts
   input  logic [1:0]             request_kind,
   input  logic [3:0]             request_endpoint,
   input  logic                   request_in,
-  input  logic [7:0]             request_interface,
+  input  logic [7:0]             interface_number,
   input  logic                   request_apply,
   input  logic                   request_clear,
   output logic [EP_CONTEXTS-1:0] request_hit,
@@ -198,7 +198,7 @@ module endpoint_contexts
   always_comb begin
     for (int j = 0; j < MAP_ENTRIES; j++) begin
       map_device[j] = map_valid_q[j] && map_address_q[j] == address;
-      map_named[j]  = map_interface_q[j] == request_interface;
+      map_named[j]  = map_interface_q[j] == interface_number;
     end
     for (int i = 0; i < EP_CONTEXTS; i++) begin
       same_device[i] = valid_q[i] && address_q[i] == address && endpoint_q[i] != 4'd0;

@@ -37,7 +37,7 @@ module ingress_packer #(
   output logic [1:0]             request,
   output logic [3:0]             request_endpoint,
   output logic                   request_in,
-  output logic [7:0]             request_interface,
+  output logic [7:0]             interface_number,
   output logic                   descriptor_read,
 
   input  logic                   reset_request,
@@ -147,8 +147,8 @@ module ingress_packer #(
   assign request_endpoint = ingress_data[3:0];
   assign request_in       = ingress_data[7];
 
-  assign request_interface = ingress_data[7:0];
-  assign descriptor_read   = count_q == 10'd8 && descriptor_q;
+  assign interface_number = ingress_data[7:0];
+  assign descriptor_read  = count_q == 10'd8 && descriptor_q;
 
   // closing words
   logic partial_q;

@@ -252,7 +252,7 @@ module port_proxy
   logic                   descriptor_capture;
   logic [6:0]             watch_address_q;
   logic [7:0]             interface_q;
-  logic                   payload_strobe;
+  logic                   payload_load;
   logic [7:0]             payload_byte;
 
   // Tokens that arrive while the port chirps, reverts or is suspended are
@@ -278,7 +278,7 @@ module port_proxy
   logic [1:0]             packer_request;
   logic [3:0]             packer_request_endpoint;
   logic                   packer_request_in;
-  logic [7:0]             packer_request_interface;
+  logic [7:0]             packer_interface_number;
   logic                   packer_descriptor_read;
 
   assign pop           = out_ack && queue_count_q != '0;
@@ -289,42 +289,42 @@ module port_proxy
   endpoint_contexts #(
     .EP_CONTEXTS (EP_CONTEXTS)
   ) u_contexts (
-    .clk               (clk_gated),
-    .rst_n             (rst_n),
-    .lookup            (token_valid),
-    .address           (token_address),
-    .endpoint          (token_endpoint),
-    .direction_in      (token_kind == TOKEN_IN),
-    .hit               (context_hit),
-    .full              (context_full),
-    .index             (context_index),
-    .toggle            (context_toggle),
-    .unsynchronized    (context_unsynchronized),
-    .allocate          (allocate),
-    .load_selected     (load_selected),
-    .load_toggle       (load_toggle),
-    .set_partner       (set_partner),
-    .partner_overflow  (partner_overflow),
-    .notice_flip       (out_acked),
-    .notice_set        (setup_ack),
-    .notice_index      (notice_data[NOTICE_CONTEXT_LSB +: INDEX_WIDTH]),
-    .request_capture   (request_capture),
-    .request_kind      (packer_request),
-    .request_endpoint  (packer_request_endpoint),
-    .request_in        (packer_request_in),
-    .request_interface (packer_request_interface),
-    .request_apply     (request_apply),
-    .request_clear     (clear || bus_reset),
-    .request_hit       (request_hit),
-    .map_write         (map_write),
-    .map_address       (watch_address_q),
-    .map_endpoint      (payload_byte[3:0]),
-    .map_in            (payload_byte[7]),
-    .map_interface     (interface_q),
-    .map_forget        (descriptor_capture),
-    .flush_flip        (flush_flip),
-    .flush_set         (flush_set),
-    .bus_reset         (bus_reset)
+    .clk              (clk_gated),
+    .rst_n            (rst_n),
+    .lookup           (token_valid),
+    .address          (token_address),
+    .endpoint         (token_endpoint),
+    .direction_in     (token_kind == TOKEN_IN),
+    .hit              (context_hit),
+    .full             (context_full),
+    .index            (context_index),
+    .toggle           (context_toggle),
+    .unsynchronized   (context_unsynchronized),
+    .allocate         (allocate),
+    .load_selected    (load_selected),
+    .load_toggle      (load_toggle),
+    .set_partner      (set_partner),
+    .partner_overflow (partner_overflow),
+    .notice_flip      (out_acked),
+    .notice_set       (setup_ack),
+    .notice_index     (notice_data[NOTICE_CONTEXT_LSB +: INDEX_WIDTH]),
+    .request_capture  (request_capture),
+    .request_kind     (packer_request),
+    .request_endpoint (packer_request_endpoint),
+    .request_in       (packer_request_in),
+    .interface_number (packer_interface_number),
+    .request_apply    (request_apply),
+    .request_clear    (clear || bus_reset),
+    .request_hit      (request_hit),
+    .map_write        (map_write),
+    .map_address      (watch_address_q),
+    .map_endpoint     (payload_byte[3:0]),
+    .map_in           (payload_byte[7]),
+    .map_interface    (interface_q),
+    .map_forget       (descriptor_capture),
+    .flush_flip       (flush_flip),
+    .flush_set        (flush_set),
+    .bus_reset        (bus_reset)
   );
 
   slot_table u_slots (
@@ -606,35 +606,35 @@ module port_proxy
   ingress_packer #(
     .INDEX_WIDTH (INDEX_WIDTH)
   ) u_packer (
-    .clk               (clk_gated),
-    .rst_n             (rst_n),
-    .clear             (tunnel_in_reset),
-    .flush             (flush),
-    .start             (capture_start),
-    .byte_valid        (payload_valid && capturing_q && out_state_q == OUT_RECEIVE),
-    .byte_data         (byte_data),
-    .finish            (data_end && capturing_q),
-    .finish_bad        (packet_damaged),
-    .kind              (packet_kind),
-    .address           (token_address),
-    .endpoint          (token_endpoint),
-    .toggle            (data_toggle),
-    .context_index     (context_index),
-    .lost              (packer_lost),
-    .babble            (packer_babble),
-    .complete          (packer_complete),
-    .busy              (packer_busy),
-    .request           (packer_request),
-    .request_endpoint  (packer_request_endpoint),
-    .request_in        (packer_request_in),
-    .request_interface (packer_request_interface),
-    .descriptor_read   (packer_descriptor_read),
-    .reset_request     (reset_owed_q),
-    .reset_sent        (reset_sent),
-    .ingress_valid     (ingress_valid),
-    .ingress_data      (ingress_data),
-    .ingress_last      (ingress_last),
-    .ingress_ready     (ingress_ready)
+    .clk              (clk_gated),
+    .rst_n            (rst_n),
+    .clear            (tunnel_in_reset),
+    .flush            (flush),
+    .start            (capture_start),
+    .byte_valid       (payload_valid && capturing_q && out_state_q == OUT_RECEIVE),
+    .byte_data        (byte_data),
+    .finish           (data_end && capturing_q),
+    .finish_bad       (packet_damaged),
+    .kind             (packet_kind),
+    .address          (token_address),
+    .endpoint         (token_endpoint),
+    .toggle           (data_toggle),
+    .context_index    (context_index),
+    .lost             (packer_lost),
+    .babble           (packer_babble),
+    .complete         (packer_complete),
+    .busy             (packer_busy),
+    .request          (packer_request),
+    .request_endpoint (packer_request_endpoint),
+    .request_in       (packer_request_in),
+    .interface_number (packer_interface_number),
+    .descriptor_read  (packer_descriptor_read),
+    .reset_request    (reset_owed_q),
+    .reset_sent       (reset_sent),
+    .ingress_valid    (ingress_valid),
+    .ingress_data     (ingress_data),
+    .ingress_last     (ingress_last),
+    .ingress_ready    (ingress_ready)
   );
 
   // answer register
@@ -701,27 +701,27 @@ module port_proxy
   end
 
   utmi_transmitter u_transmitter (
-    .clk            (clk_gated),
-    .rst_n          (rst_n),
-    .prepare        (slot_read),
-    .prepare_slot   (slot),
-    .prepare_count  (slot_count),
-    .start          (fire),
-    .start_pid      (answer_pid),
-    .start_data     (answer_kind_q == ANSWER_DATA),
-    .spoil          (clear),
-    .spoiled        (spoiled),
-    .sent           (packet_sent),
-    .chirp          (chirp),
-    .payload_strobe (payload_strobe),
-    .payload_byte   (payload_byte),
-    .tx_data        (tx_data),
-    .tx_valid       (tx_valid),
-    .tx_ready       (tx_ready),
-    .pref_read      (pref_read),
-    .pref_addr      (pref_addr),
-    .pref_rdata     (pref_rdata),
-    .busy           (transmitter_busy)
+    .clk           (clk_gated),
+    .rst_n         (rst_n),
+    .prepare       (slot_read),
+    .prepare_slot  (slot),
+    .prepare_count (slot_count),
+    .start         (fire),
+    .start_pid     (answer_pid),
+    .start_data    (answer_kind_q == ANSWER_DATA),
+    .spoil         (clear),
+    .spoiled       (spoiled),
+    .sent          (packet_sent),
+    .chirp         (chirp),
+    .payload_load  (payload_load),
+    .payload_byte  (payload_byte),
+    .tx_data       (tx_data),
+    .tx_valid      (tx_valid),
+    .tx_ready      (tx_ready),
+    .pref_read     (pref_read),
+    .pref_addr     (pref_addr),
+    .pref_rdata    (pref_rdata),
+    .busy          (transmitter_busy)
   );
 
   // host handshake after IN data
@@ -771,7 +771,7 @@ module port_proxy
   assign watch_start        = slot_read && token_ep0 && token_address == watch_address_q;
   assign watch_end          = (decide && token_kind != TOKEN_IN && token_ep0 && token_address == watch_address_q) ||
                               clear || bus_reset;
-  assign parse_byte         = watch_q && watch_packet_q && payload_strobe;
+  assign parse_byte         = watch_q && watch_packet_q && payload_load;
   assign malformed          = position_q == 8'd0 && payload_byte < 8'd2;
   assign map_write          = parse_byte && position_q == 8'd2 && is_endpoint_q && interface_known_q &&
                               payload_byte[3:0] != 4'd0;

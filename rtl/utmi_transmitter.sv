@@ -24,7 +24,7 @@ module utmi_transmitter (
   input  logic        chirp,
 
   // payload bytes as they are loaded
-  output logic        payload_strobe,
+  output logic        payload_load,
   output logic [7:0]  payload_byte,
 
   output logic [7:0]  tx_data,
@@ -112,8 +112,8 @@ module utmi_transmitter (
   assign pop       = load_byte && (lane_q == 2'd3 || remaining_q == 10'd1);
   assign capture   = read_delay_q[1];
 
-  assign payload_strobe = load_byte;
-  assign payload_byte   = data_byte;
+  assign payload_load = load_byte;
+  assign payload_byte = data_byte;
 
   usb_crc16 u_crc16 (
     .crc  (crc_q),
