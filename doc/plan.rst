@@ -217,13 +217,14 @@ Toggles
   SLOT_FILL notice.
 
   ClearFeature(ENDPOINT_HALT) and SetConfiguration return the toggles of the endpoints they name to
-  DATA0. SetInterface must do the same for the endpoints of its interface only, and the proxy learns
-  which those are from the configuration descriptors that it passes to the host. It records the
-  interface of up to eight endpoints a port, each by address, endpoint number and direction. On
-  SetInterface a recorded endpoint of the named interface goes to DATA0 and a recorded endpoint of
-  another interface keeps its toggle. An endpoint without a record is marked unsynchronized and
-  takes the next packet whatever its toggle, so on such an endpoint a repeated OUT that follows the
-  request can still be taken as new.
+  DATA0. SetInterface does so only for the endpoints of its interface, and the proxy learns which
+  those are from the configuration descriptor that it passes to the host. Each OUT context keeps
+  the interface of its endpoint, 0 to 2, from the latest read of the first configuration's
+  descriptor, in the context itself. On SetInterface a recorded OUT context of the named interface
+  goes to DATA0 and one of another interface keeps its toggle. A context without a record, and
+  every IN context, is marked unsynchronized and takes its next toggle from the next packet (OUT)
+  or from the far device (IN). On an OUT endpoint without a record a repeated packet that follows
+  the request can therefore still be taken as new.
 
   An answer on endpoint 0 that the far device gave before the far end took the latest SETUP to that
   device belongs to a control transfer the host has given up, and it must not reach the host as

@@ -29,7 +29,7 @@ nothing for it, and so does the ``utmi_clk`` side of its port slice.
      - link states of the port and the PHY controls, on the free clock
    * - ``endpoint_contexts``
      - ``EP_CONTEXTS`` contexts in flops, parallel lookup, allocation, toggles, standard requests
-       and the interface map
+       and the recorded interface of each OUT context
    * - ``slot_table``
      - the four prefetch slots, their owner, byte count, toggle, age and doubt, oldest-first choice
    * - ``ingress_packer``
@@ -286,17 +286,18 @@ which still holds the second data word when the packet ends.
      - toggle 0
    * - SetInterface
      - 01 0B, then wIndex (interface number)
-     - those recorded in that interface, and those without a record
+     - the OUT contexts recorded in that interface, and every context without a record
      - toggle 0 for the first, marked unsynchronized for the second
 
 A SETUP with any other data, or without exactly eight data bytes, moves no toggle. A context that
 does not exist yet starts at DATA0 when it is allocated, except an IN context on endpoint 0. A
-SetInterface leaves alone every context that the interface map records in another interface. An
-unsynchronized OUT context takes the next good accepted packet whatever its toggle and loads that
-toggle. The next IN data from an unsynchronized IN context goes out with the toggle that the far
-device used (the SLOT_FILL notice carries it), and the context loads it then. Either load clears the
-mark. The mark is the fallback for endpoints that the map does not know, and on those a repeated OUT
-after the request is still taken as new data.
+SetInterface leaves alone every OUT context that is recorded in another interface (see
+Configuration descriptors). An unsynchronized OUT context takes the next good accepted packet
+whatever its toggle and loads that toggle. The next IN data from an unsynchronized IN context goes
+out with the toggle that the far device used (the SLOT_FILL notice carries it), and the context
+loads it then. Either load clears the mark. For IN contexts the mark is always right, since the far
+device knows its own toggles. For an OUT context it is the fallback when there is no record, and
+there a repeated OUT after the request is still taken as new data.
 
 Requests to several devices can be queued at the same time. Their contexts are collected in two
 masks, one for the toggle resets and one for the marks, and every collected request takes effect at
@@ -308,34 +309,54 @@ request completed. Its acknowledgment leaves the toggle alone, because the reque
 it. A FLUSH, ``tunnel_in_reset`` or a bus reset clears both masks, so the request of a SETUP lost
 with the queue moves no toggle, as it moved none at the far device.
 
-Interface map
-~~~~~~~~~~~~~
+Configuration descriptors
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The interface map tells SetInterface which endpoints belong to an interface. It has
-``MAP_ENTRIES`` (8) entries, each with an address, an endpoint number, a direction and an
-interface number, and it is filled from the configuration descriptors that the host reads through
-the proxy. A good accepted SETUP to endpoint 0 whose data starts 80 06 xx 02 (GetDescriptor of a
-configuration, any index) opens the descriptor watch for its address and clears the map entries of
-that address. While the watch is open, every payload byte of IN data that the transmitter sends
-from (a, 0) goes through a small parser that walks the descriptors by their bLength. An interface
-descriptor (type 4) sets the current interface from its byte 2, and an endpoint descriptor (type 5)
-that follows one writes its bEndpointAddress (byte 2) with the current interface into the map. An
-entry with the same address, endpoint and direction is overwritten, otherwise the lowest free
-entry is taken. With the map full the endpoint gets no record, and endpoint 0 is never recorded.
+SetInterface needs to know which OUT endpoints belong to its interface, and we learn that from the
+configuration descriptor that the host reads through the port when it enumerates the device. Each
+context has a 2-bit interface field. Values 0 to 2 are the interface of an OUT endpoint and 3 means
+no record, which is what a token or a SETUP leaves when it allocates the context. IN contexts never
+get a record. We keep the record in the context, next to the address, endpoint and direction that
+the context compares anyway, so it costs two flops and a 2-bit compare a context and no table of
+its own. The price is the limits below.
 
-The parser's state (position in the descriptor, its length and type, the current interface) is
-kept twice. The working copy moves with the bytes, is loaded from the committed copy when a packet
-from the watched address starts, and is committed on the host's ACK. A packet that the host did not
-acknowledge is sent again from the same slot and parsed again from the same place, and since the
-map writes of a repeat are the same, nothing is recorded twice. The watch closes on a good OUT,
-PING or SETUP token to (a, 0), on a descriptor with a bLength below 2, on a FLUSH or
-``tunnel_in_reset``, and on a bus reset, which also clears the map. A descriptor read cut short by
-the status stage (a host that asks for the first 9 bytes only, for example) leaves the endpoints it
-did not reach without a record.
+A good accepted SETUP to endpoint 0 whose data starts 80 06 xx 02 (GetDescriptor of a
+configuration, xx the index) clears the records of its device. With index 0 it also opens the
+descriptor watch for its address a. While the watch is open, every payload byte of IN data that we
+send from (a, 0) goes to a small parser, which walks the descriptors by their bLength with an 8-bit
+down counter. An interface descriptor (type 4) makes its byte 2 the current interface, or none if
+that is above 2. An endpoint descriptor (type 5) of an OUT endpoint other than 0 then writes the
+current interface into the endpoint's context in the cycle of its byte 2. The context is found by
+the contexts' own comparators, with the endpoint number from the descriptor in place of the
+token's, as no token can arrive while we send. An endpoint without a context gets the lowest free
+one, at DATA0 and not pending, just as its first token would allocate it, because the host reads
+the descriptor before it uses the endpoints. With every context in use it gets no record.
+
+A packet that we send again because no clean ACK came back has already been parsed. Once a watched
+packet has gone out whole, further watched packets are skipped until a clean ACK comes, because
+until then the slot still holds the same data. The watch closes on a good OUT, PING or SETUP token
+to (a, 0), on a descriptor with a bLength below 2, on a FLUSH or ``tunnel_in_reset``, and on a bus
+reset. A read that ends early, such as the 9-byte read that hosts make first, leaves the endpoints
+it did not reach without a record.
+
+.. list-table:: OUT endpoints that get no record
+   :header-rows: 1
+
+   * - Case
+     - Why
+   * - interface number above 2
+     - the field has two bits
+   * - endpoint without a context while every context is in use
+     - the record lives in the context
+   * - device whose descriptor of another configuration was read after that of the first
+     - the later read clears the records
+   * - descriptor not read through this port, or read only in part
+     - nothing to parse
 
 For example, a device at address 5 whose descriptor lists interface 0 with endpoints 0x01 and 0x81
-and interface 1 with 0x02 and 0x82 fills four entries. A SetInterface to interface 0 then returns
-OUT 1 and IN 1 to DATA0 and leaves OUT 2 and IN 2 as they were.
+and interface 1 with 0x02 and 0x82 records interface 0 in the context of OUT 1 and interface 1 in
+that of OUT 2, allocating them if needed. A SetInterface to interface 0 then returns OUT 1 to DATA0,
+leaves OUT 2 as it was and marks IN 1 and IN 2.
 
 IN data
 ~~~~~~~
@@ -409,15 +430,16 @@ before it fills the slot again.
 Contexts and toggles
 ~~~~~~~~~~~~~~~~~~~~
 
-A context holds valid, address, endpoint, direction, toggle and the unsynchronized mark. The
-interface map (see Interface map) is kept beside the contexts and is read only by SetInterface. A token
-that misses allocates the lowest free context in its cycle 3, whatever the answer. The new toggle is
-0, except for an endpoint 0 IN context, which starts at 1 because the first IN on endpoint 0 is
-always the data or status stage of a control transfer. A good accepted SETUP to (a, e) allocates the
-IN context (a, e) too when it is missing, so that the first data or status stage on any control
-endpoint goes out as DATA1. With every context in use, a token that misses gets NAK (or no answer
-for SETUP), a SETUP whose IN context cannot be allocated is still answered, and
-``context_overflow`` pulses either way. Contexts are freed only by ``rst_n`` and a bus reset.
+A context holds valid, address, endpoint, direction, toggle, the unsynchronized mark and the
+recorded interface (see Configuration descriptors), which only SetInterface reads. A token that
+misses allocates the lowest free context in its cycle 3, whatever the answer. The new toggle is 0,
+except for an endpoint 0 IN context, which starts at 1 because the first IN on endpoint 0 is always
+the data or status stage of a control transfer. A good accepted SETUP to (a, e) allocates the IN
+context (a, e) too when it is missing, so that the first data or status stage on any control
+endpoint goes out as DATA1, and an OUT endpoint in a parsed configuration descriptor is allocated
+as well. With every context in use, a token that misses gets NAK (or no answer for SETUP), a SETUP
+whose IN context cannot be allocated is still answered, and ``context_overflow`` pulses either way.
+Contexts are freed only by ``rst_n`` and a bus reset.
 
 .. list-table:: Toggle changes
    :header-rows: 1
