@@ -3442,11 +3442,13 @@ module istres_utr_tb;
     endcase
   endfunction
 
-  // GetDescriptor(CONFIGURATION) with its two data packets and the status stage
+  // GetDescriptor(CONFIGURATION) with its two data packets and the status stage. The host leaves
+  // the first data packet unacknowledged once, so the proxy sends it a second time.
   task automatic control_read_descriptor(int port, logic [6:0] address, logic [7:0] descriptor[$]);
     logic [7:0] setup_bytes[$];
     logic [7:0] payload[$];
     bit         accepted;
+    bit         got;
     setup_bytes = '{8'h80, 8'h06, 8'h00, 8'h02, 8'h00, 8'h00, 8'hFF, 8'h00};
     host_send_out(port, address, 4'd0, setup_bytes, 1, accepted, 20);
     if (!accepted && !failed)
@@ -3456,6 +3458,7 @@ module istres_utr_tb;
       payload = descriptor[start : (start + 63 < descriptor.size() ? start + 63 : descriptor.size() - 1)];
       far[port].queue_in(in_frame_bytes(port, address, 4'd0, payload));
     end
+    host_receive_in(port, address, 4'd0, 400, got, 0);
     in_packets(port, address, 4'd0, (descriptor.size() + 63) / 64, 400);
     payload.delete();
     host_send_out(port, address, 4'd0, payload, 0, accepted, 20);

@@ -804,7 +804,8 @@ module usb_host #(
   endfunction
 
   // A configuration descriptor that went to the host through the proxy replaces what the proxy
-  // knew of the device's endpoints.
+  // knew of the device's endpoints. The proxy records OUT endpoints of interfaces 0 to 2 only,
+  // and gives one that has no context a fresh one while any is free.
   function automatic void describe(logic [6:0] address, logic [7:0] bytes[$]);
     int keys[$];
     int position;
@@ -816,14 +817,19 @@ module usb_host #(
     foreach (keys[i])
       described.delete(keys[i]);
     position = 0;
-    seen_interface   = 0;
+    seen_interface = 0;
     while (position + 2 < bytes.size() && bytes[position] >= 2) begin
       if (bytes[position + 1] == 8'h04) begin
         number = int'(bytes[position + 2]);
         seen_interface = 1;
       end
-      else if (bytes[position + 1] == 8'h05 && seen_interface && bytes[position + 2][3:0] != 4'd0)
-        described[context_key(address, bytes[position + 2][3:0], bytes[position + 2][7])] = number;
+      else if (bytes[position + 1] == 8'h05 && seen_interface && number < 3 && !bytes[position + 2][7] &&
+               bytes[position + 2][3:0] != 4'd0) begin
+        int key;
+        key = context_key(address, bytes[position + 2][3:0], 1'b0);
+        if (context_touch(key))
+          described[key] = number;
+      end
       position += int'(bytes[position]);
     end
   endfunction
