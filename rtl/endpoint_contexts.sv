@@ -5,13 +5,12 @@
 // by the tunnel's OUT acknowledgments and by a standard request, which is
 // resolved to a set of contexts when its SETUP is queued and applied when the
 // tunnel acknowledges a SETUP that carries one. A flush or a bus reset acts on
-// many contexts at once. A small interface map, filled from configuration
-// descriptors, tells SetInterface which contexts belong to its interface.
+// many contexts at once. An OUT context also holds the interface that the
+// last configuration descriptor gave its endpoint, which SetInterface needs.
 module endpoint_contexts
   import istres_pkg::*;
 #(
   parameter  int EP_CONTEXTS = 16,
-  parameter  int MAP_ENTRIES = 8,
   localparam int INDEX_WIDTH = $clog2(EP_CONTEXTS)
 ) (
   input  logic                   clk,
@@ -51,13 +50,10 @@ module endpoint_contexts
   input  logic                   request_clear,
   output logic [EP_CONTEXTS-1:0] request_hit,
 
-  // interface map, forget acts on the lookup address
-  input  logic                   map_write,
-  input  logic [6:0]             map_address,
-  input  logic [3:0]             map_endpoint,
-  input  logic                   map_in,
-  input  logic [7:0]             map_interface,
-  input  logic                   map_forget,
+  // descriptor records, on the lookup inputs
+  input  logic                   record,
+  input  logic [1:0]             record_interface,
+  input  logic                   forget,
 
   // restarts
   input  logic [EP_CONTEXTS-1:0] flush_flip,
@@ -69,8 +65,9 @@ module endpoint_contexts
   logic [EP_CONTEXTS-1:0] direction_q;
   logic [EP_CONTEXTS-1:0] toggle_q;
   logic [EP_CONTEXTS-1:0] unsynchronized_q;
-  logic [6:0]             address_q  [EP_CONTEXTS];
-  logic [3:0]             endpoint_q [EP_CONTEXTS];
+  logic [6:0]             address_q   [EP_CONTEXTS];
+  logic [3:0]             endpoint_q  [EP_CONTEXTS];
+  logic [1:0]             interface_q [EP_CONTEXTS];
 
   // parallel compare
   logic [EP_CONTEXTS-1:0] same_endpoint;
@@ -130,50 +127,15 @@ module endpoint_contexts
   assign partner_allocate = set_partner && partner_q == '0 && !(&valid_q);
   assign partner_overflow = set_partner && partner_q == '0 && (&valid_q);
 
-  // interface map
-  // An endpoint that is already recorded keeps its entry, so a descriptor
-  // packet parsed twice writes the same entry twice. With the map full a new
-  // endpoint gets no record and falls back to the mark.
-  logic [MAP_ENTRIES-1:0] map_valid_q;
-  logic [MAP_ENTRIES-1:0] map_in_q;
-  logic [6:0]             map_address_q   [MAP_ENTRIES];
-  logic [3:0]             map_endpoint_q  [MAP_ENTRIES];
-  logic [7:0]             map_interface_q [MAP_ENTRIES];
-  logic [MAP_ENTRIES-1:0] map_same;
-  logic [MAP_ENTRIES-1:0] map_lowest_free;
-  logic [MAP_ENTRIES-1:0] map_target;
-  logic [MAP_ENTRIES-1:0] map_forgotten;
+  // descriptor records
+  // An endpoint of the descriptor that has no context yet gets a fresh one,
+  // as a token would, because the descriptor is read before the endpoint is
+  // used. With every context in use it gets no record.
+  logic                   record_allocate;
+  logic [EP_CONTEXTS-1:0] fresh;
 
-  always_comb begin
-    for (int j = 0; j < MAP_ENTRIES; j++) begin
-      map_same[j]      = map_valid_q[j] && map_address_q[j] == map_address && map_endpoint_q[j] == map_endpoint &&
-                         map_in_q[j] == map_in;
-      map_forgotten[j] = map_forget && map_address_q[j] == address;
-    end
-    map_lowest_free = ~map_valid_q & (map_valid_q + MAP_ENTRIES'(1));
-    map_target      = {MAP_ENTRIES{map_write}} & ((|map_same) ? map_same : map_lowest_free);
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      map_valid_q <= '0;
-    end else if (bus_reset) begin
-      map_valid_q <= '0;
-    end else begin
-      map_valid_q <= (map_valid_q & ~map_forgotten) | map_target;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < MAP_ENTRIES; j++) begin
-      if (map_target[j]) begin
-        map_in_q[j]        <= map_in;
-        map_address_q[j]   <= map_address;
-        map_endpoint_q[j]  <= map_endpoint;
-        map_interface_q[j] <= map_interface;
-      end
-    end
-  end
+  assign record_allocate = record && match == '0 && !(&valid_q);
+  assign fresh           = ({EP_CONTEXTS{allocate}} & selected_q) | ({EP_CONTEXTS{record_allocate}} & lowest_free);
 
   // standard requests
   // The SETUP's address is still on the lookup inputs when it is queued, so
@@ -192,30 +154,22 @@ module endpoint_contexts
   logic [EP_CONTEXTS-1:0] mark_target;
   logic [EP_CONTEXTS-1:0] request_reset;
   logic [EP_CONTEXTS-1:0] request_mark;
-  logic [MAP_ENTRIES-1:0] map_device;
-  logic [MAP_ENTRIES-1:0] map_named;
+  logic                   interface_fits;
+
+  assign interface_fits = interface_number < 8'(INTERFACE_NONE);
 
   always_comb begin
-    for (int j = 0; j < MAP_ENTRIES; j++) begin
-      map_device[j] = map_valid_q[j] && map_address_q[j] == address;
-      map_named[j]  = map_interface_q[j] == interface_number;
-    end
     for (int i = 0; i < EP_CONTEXTS; i++) begin
       same_device[i] = valid_q[i] && address_q[i] == address && endpoint_q[i] != 4'd0;
       halt_target[i] = endpoint_q[i] == request_endpoint && direction_q[i] == request_in;
-      recorded[i]    = 1'b0;
-      named[i]       = 1'b0;
-      for (int j = 0; j < MAP_ENTRIES; j++) begin
-        if (map_device[j] && map_endpoint_q[j] == endpoint_q[i] && map_in_q[j] == direction_q[i]) begin
-          recorded[i] = 1'b1;
-          named[i]    = named[i] | map_named[j];
-        end
-      end
+      recorded[i]    = interface_q[i] != INTERFACE_NONE;
+      named[i]       = interface_fits && interface_q[i] == interface_number[1:0];
     end
   end
 
-  // SetInterface resets the recorded contexts of its interface and marks those
-  // that the map does not know.
+  // SetInterface resets the recorded contexts of its interface and leaves the
+  // other recorded ones alone. A context without a record is marked, so it
+  // takes the next packet whatever its toggle.
   always_comb begin
     unique case (request_kind)
       REQUEST_HALT: begin
@@ -278,7 +232,7 @@ module endpoint_contexts
         if (bus_reset) begin
           valid_q[i]          <= 1'b0;
           unsynchronized_q[i] <= 1'b0;
-        end else if (allocate && selected_q[i]) begin
+        end else if (fresh[i]) begin
           valid_q[i]          <= 1'b1;
           toggle_q[i]         <= initial_toggle;
           unsynchronized_q[i] <= 1'b0;
@@ -306,14 +260,20 @@ module endpoint_contexts
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < EP_CONTEXTS; i++) begin
-      if (allocate && selected_q[i]) begin
+      if (fresh[i]) begin
         address_q[i]   <= address;
         endpoint_q[i]  <= endpoint;
         direction_q[i] <= direction_in;
+        interface_q[i] <= record ? record_interface : INTERFACE_NONE;
       end else if (partner_allocate && lowest_free[i]) begin
         address_q[i]   <= address;
         endpoint_q[i]  <= endpoint;
         direction_q[i] <= 1'b1;
+        interface_q[i] <= INTERFACE_NONE;
+      end else if (record && match[i]) begin
+        interface_q[i] <= record_interface;
+      end else if (forget && same_device[i]) begin
+        interface_q[i] <= INTERFACE_NONE;
       end
     end
   end

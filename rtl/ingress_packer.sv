@@ -39,6 +39,7 @@ module ingress_packer #(
   output logic                   request_in,
   output logic [7:0]             interface_number,
   output logic                   descriptor_read,
+  output logic                   descriptor_first,
 
   input  logic                   reset_request,
   output logic                   reset_sent,
@@ -127,6 +128,7 @@ module ingress_packer #(
   // nothing else is loaded there until the trailer.
   logic [1:0]  request_q;
   logic        descriptor_q;
+  logic        first_config_q;
   logic [31:0] first_word;
 
   assign first_word = {hold_old_q, gather_q};
@@ -139,7 +141,8 @@ module ingress_packer #(
         16'h0B01: request_q <= REQUEST_INTERFACE;
         default:  request_q <= REQUEST_NONE;
       endcase
-      descriptor_q <= first_word[15:0] == 16'h0680 && first_word[31:24] == 8'h02;
+      descriptor_q   <= first_word[15:0] == 16'h0680 && first_word[31:24] == 8'h02;
+      first_config_q <= first_word[23:16] == 8'h00;
     end
   end
 
@@ -149,6 +152,7 @@ module ingress_packer #(
 
   assign interface_number = ingress_data[7:0];
   assign descriptor_read  = count_q == 10'd8 && descriptor_q;
+  assign descriptor_first = first_config_q;
 
   // closing words
   logic partial_q;

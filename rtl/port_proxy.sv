@@ -4,9 +4,9 @@
 // byte: NAK, ACK, NYET, or IN data read from a prefetch slot. OUT and SETUP data
 // go to the tunnel through the ingress FIFO, and a context stays pending until
 // the tunnel reports the link acknowledgment, which is also when its toggle and
-// any standard request of a SETUP take effect. The interface map that
-// SetInterface needs is filled by parsing the configuration descriptors that
-// we send to the host. The link state module runs the
+// any standard request of a SETUP take effect. We also read the configuration
+// descriptors that we send to the host, so that SetInterface knows which OUT
+// contexts belong to its interface. The link state module runs the
 // attach, bus reset and suspend on the free clock, and everything behind the
 // input registers runs on the proxy's own clock gate, which closes when the
 // port and its tunnel are quiet.
@@ -248,10 +248,9 @@ module port_proxy
   logic [3:0]             slot_stale;
   logic [EP_CONTEXTS-1:0] flush_flip;
   logic [EP_CONTEXTS-1:0] flush_set;
-  logic                   map_write;
-  logic                   descriptor_capture;
-  logic [6:0]             watch_address_q;
-  logic [7:0]             interface_q;
+  logic                   record;
+  logic [1:0]             record_interface;
+  logic                   forget;
   logic                   payload_load;
   logic [7:0]             payload_byte;
 
@@ -280,6 +279,7 @@ module port_proxy
   logic                   packer_request_in;
   logic [7:0]             packer_interface_number;
   logic                   packer_descriptor_read;
+  logic                   packer_descriptor_first;
 
   assign pop           = out_ack && queue_count_q != '0;
   assign out_acked     = pop && queue_kind_q[0] == ENTRY_OUT;
@@ -293,8 +293,8 @@ module port_proxy
     .rst_n            (rst_n),
     .lookup           (token_valid),
     .address          (token_address),
-    .endpoint         (token_endpoint),
-    .direction_in     (token_kind == TOKEN_IN),
+    .endpoint         (record ? tx_data[3:0] : token_endpoint),
+    .direction_in     (token_kind == TOKEN_IN && !record),
     .hit              (context_hit),
     .full             (context_full),
     .index            (context_index),
@@ -316,12 +316,9 @@ module port_proxy
     .request_apply    (request_apply),
     .request_clear    (clear || bus_reset),
     .request_hit      (request_hit),
-    .map_write        (map_write),
-    .map_address      (watch_address_q),
-    .map_endpoint     (payload_byte[3:0]),
-    .map_in           (payload_byte[7]),
-    .map_interface    (interface_q),
-    .map_forget       (descriptor_capture),
+    .record           (record),
+    .record_interface (record_interface),
+    .forget           (forget),
     .flush_flip       (flush_flip),
     .flush_set        (flush_set),
     .bus_reset        (bus_reset)
@@ -629,6 +626,7 @@ module port_proxy
     .request_in       (packer_request_in),
     .interface_number (packer_interface_number),
     .descriptor_read  (packer_descriptor_read),
+    .descriptor_first (packer_descriptor_first),
     .reset_request    (reset_owed_q),
     .reset_sent       (reset_sent),
     .ingress_valid    (ingress_valid),
@@ -749,81 +747,89 @@ module port_proxy
   assign load_toggle   = host_ack ? !answer_toggle_q : slot_read ? slot_toggle : expected_q;
 
   // configuration descriptor parser
-  // A GetDescriptor(CONFIGURATION) opens the watch for its address. The
-  // working state is loaded from the committed one when IN data from that
-  // address starts and committed on the host's ACK, so a packet that is sent
-  // again is parsed again from the same place.
-  logic       watch_q;
-  logic       watch_packet_q;
-  logic       watch_start;
-  logic       watch_end;
-  logic       parse_byte;
-  logic       malformed;
-  logic [7:0] position_q;
-  logic [7:0] length_q;
-  logic       is_interface_q;
-  logic       is_endpoint_q;
-  logic       interface_known_q;
-  logic [7:0] position_next;
-  logic [26:0] committed_q;
+  // Every GetDescriptor(CONFIGURATION) makes the contexts of its device forget
+  // their interface, and one for the first configuration opens a watch on the
+  // data stage of its address. We then follow the descriptors in the IN data
+  // that we send from there and record the interface of each OUT endpoint.
+  // Data sent again after a lost ACK is skipped, since we took its bytes the
+  // first time, and the watch closes at the status stage or a new SETUP. The
+  // record waits a cycle, so that the context lookup starts from registers
+  // (record_q and tx_data, which then holds the byte).
+  typedef enum logic [2:0] {
+    FIELD_LENGTH,
+    FIELD_TYPE,
+    FIELD_INTERFACE,
+    FIELD_ENDPOINT,
+    FIELD_OTHER
+  } field_t;
 
-  assign descriptor_capture = push && is_setup && token_ep0 && packer_descriptor_read;
-  assign watch_start        = slot_read && token_ep0 && token_address == watch_address_q;
-  assign watch_end          = (decide && token_kind != TOKEN_IN && token_ep0 && token_address == watch_address_q) ||
-                              clear || bus_reset;
-  assign parse_byte         = watch_q && watch_packet_q && payload_load;
-  assign malformed          = position_q == 8'd0 && payload_byte < 8'd2;
-  assign map_write          = parse_byte && position_q == 8'd2 && is_endpoint_q && interface_known_q &&
-                              payload_byte[3:0] != 4'd0;
-  assign position_next      = position_q != 8'd0 && position_q + 8'd1 == length_q ? 8'd0 : position_q + 8'd1;
+  field_t     field_q;
+  logic       watch_q;
+  logic [6:0] watch_address_q;
+  logic       watched;
+  logic       unacked_q;
+  logic [7:0] remaining_q;
+  logic [1:0] interface_q;
+  logic       record_q;
+  logic       parse_byte;
+  logic       descriptor_last;
+
+  assign forget          = push && is_setup && token_ep0 && packer_descriptor_read;
+  assign watched         = watch_q && token_ep0 && token_address == watch_address_q;
+  assign parse_byte      = watched && payload_load && !unacked_q;
+  assign descriptor_last = remaining_q == 8'd1;
+
+  assign record           = record_q;
+  assign record_interface = interface_q;
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       watch_q         <= 1'b0;
-      watch_packet_q  <= 1'b0;
       watch_address_q <= 7'd0;
+      unacked_q       <= 1'b0;
+      record_q        <= 1'b0;
+    end else if (forget) begin
+      watch_q         <= packer_descriptor_first;
+      watch_address_q <= token_address;
+      unacked_q       <= 1'b0;
     end else begin
-      if (descriptor_capture) begin
-        watch_q         <= 1'b1;
-        watch_address_q <= token_address;
-      end else if (watch_end || (parse_byte && malformed)) begin
+      record_q        <= parse_byte && field_q == FIELD_ENDPOINT && interface_q != INTERFACE_NONE &&
+                         !payload_byte[7] && payload_byte[3:0] != 4'd0;
+      if ((decide && token_kind != TOKEN_IN && watched) || clear || bus_reset ||
+          (parse_byte && field_q == FIELD_LENGTH && payload_byte < 8'd2)) begin
         watch_q <= 1'b0;
       end
-      if (slot_read) begin
-        watch_packet_q <= watch_start;
+      if (packet_sent && watched) begin
+        unacked_q <= 1'b1;
+      end else if (host_ack && watched) begin
+        unacked_q <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
-      {position_q, length_q, is_interface_q, is_endpoint_q, interface_known_q, interface_q} <= '0;
-      committed_q <= '0;
-    end else begin
-      if (descriptor_capture) begin
-        {position_q, length_q, is_interface_q, is_endpoint_q, interface_known_q, interface_q} <= '0;
-        committed_q <= '0;
-      end else if (watch_start) begin
-        {position_q, length_q, is_interface_q, is_endpoint_q, interface_known_q, interface_q} <= committed_q;
-      end else if (parse_byte) begin
-        position_q <= position_next;
-        unique case (position_q)
-          8'd0: length_q <= payload_byte;
-          8'd1: begin
-            is_interface_q <= payload_byte == 8'h04;
-            is_endpoint_q  <= payload_byte == 8'h05;
-          end
-          8'd2: begin
-            if (is_interface_q) begin
-              interface_known_q <= 1'b1;
-              interface_q       <= payload_byte;
-            end
-          end
-          default: ;
-        endcase
+      field_q     <= FIELD_LENGTH;
+      remaining_q <= 8'd0;
+      interface_q <= INTERFACE_NONE;
+    end else if (forget) begin
+      field_q     <= FIELD_LENGTH;
+      interface_q <= INTERFACE_NONE;
+    end else if (parse_byte) begin
+      remaining_q <= (field_q == FIELD_LENGTH ? payload_byte : remaining_q) - 8'd1;
+      if (field_q == FIELD_LENGTH) begin
+        field_q <= FIELD_TYPE;
+      end else if (descriptor_last) begin
+        field_q <= FIELD_LENGTH;
+      end else if (field_q == FIELD_TYPE && payload_byte == 8'h04) begin
+        field_q <= FIELD_INTERFACE;
+      end else if (field_q == FIELD_TYPE && payload_byte == 8'h05) begin
+        field_q <= FIELD_ENDPOINT;
+      end else begin
+        field_q <= FIELD_OTHER;
       end
-      if (host_ack && watch_packet_q) begin
-        committed_q <= {position_q, length_q, is_interface_q, is_endpoint_q, interface_known_q, interface_q};
+      if (field_q == FIELD_INTERFACE) begin
+        interface_q <= payload_byte < 8'(INTERFACE_NONE) ? payload_byte[1:0] : INTERFACE_NONE;
       end
     end
   end
