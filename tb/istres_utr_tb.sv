@@ -3409,11 +3409,14 @@ module istres_utr_tb;
   endtask
 
   // Configuration descriptor of a device with two interfaces. Interface 0 has OUT 1 and IN 1 in
-  // both its alternate settings, and interface 1 has OUT 2 and IN 2. At 78 bytes it takes two
-  // packets, and the endpoint descriptor of OUT 2 starts in the second.
+  // both its alternate settings, and interface 1 has OUT 2 and IN 2. A 5-byte class descriptor
+  // follows the first interface descriptor. At 83 bytes it takes two packets, the interface
+  // descriptor of interface 1 is split between them and the endpoint descriptor of OUT 2 is in the
+  // second.
   function automatic void two_interface_descriptor(ref logic [7:0] bytes[$]);
-    bytes = '{8'h09, 8'h02, 8'h4E, 8'h00, 8'h02, 8'h01, 8'h00, 8'h80, 8'h32,
+    bytes = '{8'h09, 8'h02, 8'h53, 8'h00, 8'h02, 8'h01, 8'h00, 8'h80, 8'h32,
               8'h09, 8'h04, 8'h00, 8'h00, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h05, 8'h24, 8'h00, 8'h10, 8'h01,
               8'h07, 8'h05, 8'h01, 8'h02, 8'h00, 8'h02, 8'h00,
               8'h07, 8'h05, 8'h81, 8'h02, 8'h00, 8'h02, 8'h00,
               8'h09, 8'h04, 8'h00, 8'h01, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00,
