@@ -483,13 +483,21 @@ The ports have these known limits:
 
    * - Case
      - Behaviour
-   * - SetInterface on an endpoint that the proxy has no record of
-     - The proxy learns the interface of each endpoint from the configuration descriptor that the
-       host reads through the port, for up to eight endpoints a port. An endpoint that it did not
-       see there (the host read only part of the descriptor, or the map was full) is marked
-       unsynchronized by every SetInterface to its device, and a repeated OUT on it is then taken
-       as new. A host that reads the whole configuration descriptor before SetInterface, on a port
-       with at most eight endpoints other than 0, avoids it.
+   * - SetInterface on an OUT endpoint without a record
+     - The proxy records the interface of each OUT endpoint from the descriptor of the first
+       configuration that the host reads through the port. An OUT endpoint without a record (its
+       interface numbered above 2, no free context for it, the descriptor read in part or not at
+       all, or a descriptor of another configuration read later) is marked unsynchronized by every
+       SetInterface to its device, and a repeated OUT on it is then taken as new.
+   * - device with several configurations whose first descriptor is read after another one, and
+       another configuration selected
+     - The records then belong to the first configuration, so SetInterface can leave an OUT
+       toggle of its interface alone (the next new packet there is dropped as a repeat) or reset
+       one outside it. A host that reads the descriptors in index order, or only the first, avoids
+       it.
+   * - OUT endpoints in a parsed configuration descriptor
+     - take a context each, used or not, so a later token to another endpoint can find every
+       context in use and get NAK with ``context_overflow`` where it would have found one free
    * - ClearFeature(ENDPOINT_HALT), SetConfiguration or SetInterface sent to a control endpoint
        other than 0
      - not decoded, and no toggle moves

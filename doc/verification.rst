@@ -425,11 +425,11 @@ can take a set time to empty a slot. Each port runs its own step at the same tim
    * - ``test=proxy``
      - 0 to 3
      - after a ``utmi_rst_n``, on every port at once, a device with interface 0 (OUT 1 and IN 1)
-       and interface 1 (OUT 2 and IN 2), whose 78-byte configuration descriptor the host reads
-       in two packets. After SetConfiguration and an OUT on 1, an OUT on 2 with DATA0 whose NYET
-       the host loses, then SetInterface on interface 0 and the same OUT again with DATA0. It must
-       be answered ACK and must not reach the far end, OUT 1 must then be taken with DATA0, and
-       OUT 2 with DATA1
+       and interface 1 (OUT 2 and IN 2), whose 83-byte configuration descriptor the host reads
+       in two packets, the first of them twice because its first copy goes unacknowledged. After
+       SetConfiguration and an OUT on 1, an OUT on 2 with DATA0 whose NYET the host loses, then
+       SetInterface on interface 0 and the same OUT again with DATA0. It must be answered ACK and
+       must not reach the far end, OUT 1 must then be taken with DATA0, and OUT 2 with DATA1
    * - ``test=proxy``
      - 0 to 3
      - the SETUP table of each tunnel, which keeps the latest SETUP of four devices, in six rounds
@@ -535,7 +535,7 @@ runs passed):
 
 .. code-block:: text
 
-   interface map              [390618000] BENCH FAIL: port 2 OUT to address 99 endpoint 2 with DATA0 got NYET, allowed mask 00000000000000000000000000000110 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
+   repeated OUT, test=proxy   [392134000] BENCH FAIL: port 1 OUT to address 99 endpoint 2 with DATA0 got NYET, allowed mask 00000000000000000000000000000110 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
 
 Proxy response time
 -------------------
@@ -962,11 +962,12 @@ The link-state steps use one kind of host: chirps of 40 us, a resume K of 50 us 
 20 ms of USB 2.0, and SOFs whose frame numbers nobody checks. A full-speed host that lets the chirp
 window expire, a K at the revert sample, SE1, and a bus reset while a restart is still pending are
 not driven. Only the attach of that step could run on the old RTL. Slot ageing runs with
-``SLOT_AGE`` 1 only, not with its reset value or 0. SetInterface is checked
-twice. Without a configuration descriptor the proxy marks every endpoint unsynchronized, and the
-device's other interface keeps its toggles. With the descriptor read through the port, the other
-interface's endpoints keep their contexts' toggles and a repeat there is dropped. The IN endpoints
-of the described device, a descriptor cut short or longer than two packets, and a full interface
-map are not driven. The host model allows either answer to an OUT until the
-acknowledgment of a SETUP with a standard request can have reached the proxy, so a request applied
-late but within that bound passes. Line and branch coverage are in :doc:`coverage`.
+``SLOT_AGE`` 1 only, not with its reset value or 0. SetInterface is checked twice. Without a
+configuration descriptor the proxy marks every endpoint unsynchronized, and the device's other
+interface keeps its toggles. With the descriptor read through the port, the other interface's OUT
+endpoints keep their contexts' toggles and a repeat there is dropped. The IN endpoints of the
+described device, a descriptor cut short or longer than two packets, an interface numbered above 2,
+a descriptor of another configuration and a port whose contexts run out while a descriptor is parsed
+are not driven. The host model allows either answer to an OUT until the acknowledgment of a SETUP
+with a standard request can have reached the proxy, so a request applied late but within that bound
+passes. Line and branch coverage are in :doc:`coverage`.

@@ -326,9 +326,9 @@ descriptor watch for its address a. While the watch is open, every payload byte 
 send from (a, 0) goes to a small parser, which walks the descriptors by their bLength with an 8-bit
 down counter. An interface descriptor (type 4) makes its byte 2 the current interface, or none if
 that is above 2. An endpoint descriptor (type 5) of an OUT endpoint other than 0 then writes the
-current interface into the endpoint's context in the cycle of its byte 2. The context is found by
-the contexts' own comparators, with the endpoint number from the descriptor in place of the
-token's, as no token can arrive while we send. An endpoint without a context gets the lowest free
+current interface into the endpoint's context one cycle after its byte 2 is loaded, when that
+byte is in ``tx_data``. The context is found by the contexts' own comparators, with the endpoint
+number from the descriptor in place of the token's, as no token can arrive while we send. An endpoint without a context gets the lowest free
 one, at DATA0 and not pending, just as its first token would allocate it, because the host reads
 the descriptor before it uses the endpoints. With every context in use it gets no record.
 
