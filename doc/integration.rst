@@ -482,10 +482,21 @@ The ports have these known limits:
 
    * - Case
      - Behaviour
-   * - SetInterface
-     - The proxy cannot tell which endpoints belong to the interface, so it marks every endpoint of
-       the device except 0 unsynchronized. On an endpoint outside the interface the next OUT is
-       then taken whatever its toggle, so a repeated OUT there is taken as new.
+   * - SetInterface on an OUT endpoint without a record
+     - The proxy records the interface of each OUT endpoint from the descriptor of the first
+       configuration that the host reads through the port. An OUT endpoint without a record (its
+       interface numbered above 2, no free context for it, the descriptor read in part or not at
+       all, or a descriptor of another configuration read later) is marked unsynchronized by every
+       SetInterface to its device, and a repeated OUT on it is then taken as new.
+   * - device with several configurations whose first descriptor is read after another one, and
+       another configuration selected
+     - The records then belong to the first configuration, so SetInterface can leave an OUT
+       toggle of its interface alone (the next new packet there is dropped as a repeat) or reset
+       one outside it. A host that reads the descriptors in index order, or only the first, avoids
+       it.
+   * - OUT endpoints in a parsed configuration descriptor
+     - take a context each, used or not, so a later token to another endpoint can find every
+       context in use and get NAK with ``context_overflow`` where it would have found one free
    * - ClearFeature(ENDPOINT_HALT), SetConfiguration or SetInterface sent to a control endpoint
        other than 0
      - not decoded, and no toggle moves

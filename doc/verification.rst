@@ -451,6 +451,14 @@ can take a set time to empty a slot. Each port runs its own step at the same tim
        of device 29 the answer to a first SETUP then fills a general slot and is not read before a
        second SETUP, and after that an answer built before a fourth SETUP is still on the link
        when the host sends it. In both cases the host must get the answer to the latest SETUP
+   * - ``test=proxy``
+     - 0 to 3
+     - after a ``utmi_rst_n``, on every port at once, a device with interface 0 (OUT 1 and IN 1)
+       and interface 1 (OUT 2 and IN 2), whose 83-byte configuration descriptor the host reads
+       in two packets, the first of them twice because its first copy goes unacknowledged. After
+       SetConfiguration and an OUT on 1, an OUT on 2 with DATA0 whose NYET the host loses, then
+       SetInterface on interface 0 and the same OUT again with DATA0. It must be answered ACK and
+       must not reach the far end, OUT 1 must then be taken with DATA0, and OUT 2 with DATA1
    * - ``test=credits``
      - 0 to 3
      - with the far device holding its endpoint-0 slot, OUT and PING to endpoint 0 get NAK while
@@ -562,6 +570,14 @@ the changed RTL ``test=proxy`` passes in both builds.
 
    endpoint 3, EP_CONTEXTS 8    [465015000] BENCH FAIL: port 0 address 29 endpoint 3: IN data of 64 bytes reached the host, though the far end sent it before a later SETUP or bus reset was acknowledged
    device 30, EP_CONTEXTS 32    [500996000] BENCH FAIL: port 3 address 30 endpoint 0: IN data of 64 bytes reached the host, though the far end sent it before a later SETUP or bus reset was acknowledged
+
+The repeated OUT step came later and was run on the RTL of commit 86988f0, where SetInterface
+marked every endpoint of the device unsynchronized, in a full run of the bench (the other eleven
+runs passed):
+
+.. code-block:: text
+
+   repeated OUT, test=proxy   [392134000] BENCH FAIL: port 1 OUT to address 99 endpoint 2 with DATA0 got NYET, allowed mask 00000000000000000000000000000110 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
 
 Proxy response time
 -------------------
@@ -988,8 +1004,12 @@ The link-state steps use one kind of host: chirps of 40 us, a resume K of 50 us 
 20 ms of USB 2.0, and SOFs whose frame numbers nobody checks. A full-speed host that lets the chirp
 window expire, a K at the revert sample, SE1, and a bus reset while a restart is still pending are
 not driven. Only the attach of that step could run on the old RTL. Slot ageing runs with
-``SLOT_AGE`` 1 only, not with its reset value or 0. SetInterface is checked
-on a device whose other interface keeps its toggles, which the proxy follows only because it marks
-every endpoint unsynchronized. The host model allows either answer to an OUT until the
-acknowledgment of a SETUP with a standard request can have reached the proxy, so a request applied
-late but within that bound passes. Line and branch coverage are in :doc:`coverage`.
+``SLOT_AGE`` 1 only, not with its reset value or 0. SetInterface is checked twice. Without a
+configuration descriptor the proxy marks every endpoint unsynchronized, and the device's other
+interface keeps its toggles. With the descriptor read through the port, the other interface's OUT
+endpoints keep their contexts' toggles and a repeat there is dropped. The IN endpoints of the
+described device, a descriptor cut short or longer than two packets, an interface numbered above 2,
+a descriptor of another configuration and a port whose contexts run out while a descriptor is parsed
+are not driven. The host model allows either answer to an OUT until the acknowledgment of a SETUP
+with a standard request can have reached the proxy, so a request applied late but within that bound
+passes. Line and branch coverage are in :doc:`coverage`.

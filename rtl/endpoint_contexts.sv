@@ -5,7 +5,8 @@
 // by the tunnel's OUT acknowledgments and by a standard request, which is
 // resolved to a set of contexts when its SETUP is queued and applied when the
 // tunnel acknowledges a SETUP that carries one. A flush or a bus reset acts on
-// many contexts at once.
+// many contexts at once. An OUT context also holds the interface that the
+// last configuration descriptor gave its endpoint, which SetInterface needs.
 module endpoint_contexts
   import istres_pkg::*;
 #(
@@ -44,9 +45,15 @@ module endpoint_contexts
   input  logic [1:0]             request_kind,
   input  logic [3:0]             request_endpoint,
   input  logic                   request_in,
+  input  logic [7:0]             interface_number,
   input  logic                   request_apply,
   input  logic                   request_clear,
   output logic [EP_CONTEXTS-1:0] request_hit,
+
+  // descriptor records, on the lookup inputs
+  input  logic                   record,
+  input  logic [1:0]             record_interface,
+  input  logic                   forget,
 
   // restarts
   input  logic [EP_CONTEXTS-1:0] flush_flip,
@@ -58,8 +65,9 @@ module endpoint_contexts
   logic [EP_CONTEXTS-1:0] direction_q;
   logic [EP_CONTEXTS-1:0] toggle_q;
   logic [EP_CONTEXTS-1:0] unsynchronized_q;
-  logic [6:0]             address_q  [EP_CONTEXTS];
-  logic [3:0]             endpoint_q [EP_CONTEXTS];
+  logic [6:0]             address_q   [EP_CONTEXTS];
+  logic [3:0]             endpoint_q  [EP_CONTEXTS];
+  logic [1:0]             interface_q [EP_CONTEXTS];
 
   // parallel compare
   logic [EP_CONTEXTS-1:0] same_endpoint;
@@ -119,6 +127,16 @@ module endpoint_contexts
   assign partner_allocate = set_partner && partner_q == '0 && !(&valid_q);
   assign partner_overflow = set_partner && partner_q == '0 && (&valid_q);
 
+  // descriptor records
+  // An endpoint of the descriptor that has no context yet gets a fresh one,
+  // as a token would, because the descriptor is read before the endpoint is
+  // used. With every context in use it gets no record.
+  logic                   record_allocate;
+  logic [EP_CONTEXTS-1:0] fresh;
+
+  assign record_allocate = record && match == '0 && !(&valid_q);
+  assign fresh           = ({EP_CONTEXTS{allocate}} & selected_q) | ({EP_CONTEXTS{record_allocate}} & lowest_free);
+
   // standard requests
   // The SETUP's address is still on the lookup inputs when it is queued, so
   // its contexts are chosen then. Endpoint 0 is left alone, since the SETUP
@@ -130,16 +148,43 @@ module endpoint_contexts
   logic [EP_CONTEXTS-1:0] mark_mask_q;
   logic [EP_CONTEXTS-1:0] same_device;
   logic [EP_CONTEXTS-1:0] halt_target;
-  logic [EP_CONTEXTS-1:0] request_target;
+  logic [EP_CONTEXTS-1:0] recorded;
+  logic [EP_CONTEXTS-1:0] named;
+  logic [EP_CONTEXTS-1:0] reset_target;
+  logic [EP_CONTEXTS-1:0] mark_target;
   logic [EP_CONTEXTS-1:0] request_reset;
   logic [EP_CONTEXTS-1:0] request_mark;
+  logic                   interface_fits;
+
+  assign interface_fits = interface_number < 8'(INTERFACE_NONE);
 
   always_comb begin
     for (int i = 0; i < EP_CONTEXTS; i++) begin
       same_device[i] = valid_q[i] && address_q[i] == address && endpoint_q[i] != 4'd0;
       halt_target[i] = endpoint_q[i] == request_endpoint && direction_q[i] == request_in;
+      recorded[i]    = interface_q[i] != INTERFACE_NONE;
+      named[i]       = interface_fits && interface_q[i] == interface_number[1:0];
     end
-    request_target = request_kind == REQUEST_HALT ? same_device & halt_target : same_device;
+  end
+
+  // SetInterface resets the recorded contexts of its interface and leaves the
+  // other recorded ones alone. A context without a record is marked, so it
+  // takes the next packet whatever its toggle.
+  always_comb begin
+    unique case (request_kind)
+      REQUEST_HALT: begin
+        reset_target = same_device & halt_target;
+        mark_target  = '0;
+      end
+      REQUEST_INTERFACE: begin
+        reset_target = same_device & named;
+        mark_target  = same_device & ~recorded;
+      end
+      default: begin
+        reset_target = same_device;
+        mark_target  = '0;
+      end
+    endcase
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -149,16 +194,12 @@ module endpoint_contexts
     end else if (request_clear) begin
       reset_mask_q <= '0;
       mark_mask_q  <= '0;
-    end else begin
-      if (request_apply) begin
-        reset_mask_q <= '0;
-        mark_mask_q  <= '0;
-      end
-      if (request_capture && request_kind == REQUEST_INTERFACE) begin
-        mark_mask_q <= (request_apply ? '0 : mark_mask_q) | request_target;
-      end else if (request_capture) begin
-        reset_mask_q <= (request_apply ? '0 : reset_mask_q) | request_target;
-      end
+    end else if (request_capture) begin
+      reset_mask_q <= (request_apply ? '0 : reset_mask_q) | reset_target;
+      mark_mask_q  <= (request_apply ? '0 : mark_mask_q) | mark_target;
+    end else if (request_apply) begin
+      reset_mask_q <= '0;
+      mark_mask_q  <= '0;
     end
   end
 
@@ -191,7 +232,7 @@ module endpoint_contexts
         if (bus_reset) begin
           valid_q[i]          <= 1'b0;
           unsynchronized_q[i] <= 1'b0;
-        end else if (allocate && selected_q[i]) begin
+        end else if (fresh[i]) begin
           valid_q[i]          <= 1'b1;
           toggle_q[i]         <= initial_toggle;
           unsynchronized_q[i] <= 1'b0;
@@ -219,14 +260,20 @@ module endpoint_contexts
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < EP_CONTEXTS; i++) begin
-      if (allocate && selected_q[i]) begin
+      if (fresh[i]) begin
         address_q[i]   <= address;
         endpoint_q[i]  <= endpoint;
         direction_q[i] <= direction_in;
+        interface_q[i] <= record ? record_interface : INTERFACE_NONE;
       end else if (partner_allocate && lowest_free[i]) begin
         address_q[i]   <= address;
         endpoint_q[i]  <= endpoint;
         direction_q[i] <= 1'b1;
+        interface_q[i] <= INTERFACE_NONE;
+      end else if (record && match[i]) begin
+        interface_q[i] <= record_interface;
+      end else if (forget && same_device[i]) begin
+        interface_q[i] <= INTERFACE_NONE;
       end
     end
   end

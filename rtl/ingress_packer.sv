@@ -5,8 +5,8 @@
 // marked lost, while the partial word and the trailer wait for ingress_ready.
 // A flush marks the open packet lost and queues a flush mark behind it. We
 // also decode the three standard requests of a SETUP that move toggles and
-// the SETUP's direction, and write the single-word bus reset mark when the
-// proxy asks for it.
+// the SETUP's direction and GetDescriptor(CONFIGURATION), and write the
+// single-word bus reset mark when the proxy asks for it.
 module ingress_packer #(
   parameter int INDEX_WIDTH = 4
 ) (
@@ -38,6 +38,9 @@ module ingress_packer #(
   output logic [3:0]             request_endpoint,
   output logic                   request_in,
   output logic                   control_write,
+  output logic [7:0]             interface_number,
+  output logic                   descriptor_read,
+  output logic                   descriptor_first,
 
   input  logic                   reset_request,
   output logic                   reset_sent,
@@ -126,6 +129,8 @@ module ingress_packer #(
   // nothing else is loaded there until the trailer.
   logic [1:0]  request_q;
   logic        control_write_q;
+  logic        descriptor_q;
+  logic        first_config_q;
   logic [31:0] first_word;
 
   assign first_word = {hold_old_q, gather_q};
@@ -139,6 +144,8 @@ module ingress_packer #(
         default:  request_q <= REQUEST_NONE;
       endcase
       control_write_q <= !first_word[7];
+      descriptor_q    <= first_word[15:0] == 16'h0680 && first_word[31:24] == 8'h02;
+      first_config_q  <= first_word[23:16] == 8'h00;
     end
   end
 
@@ -146,6 +153,10 @@ module ingress_packer #(
   assign request_endpoint = ingress_data[3:0];
   assign request_in       = ingress_data[7];
   assign control_write    = control_write_q;
+
+  assign interface_number = ingress_data[7:0];
+  assign descriptor_read  = count_q == 10'd8 && descriptor_q;
+  assign descriptor_first = first_config_q;
 
   // closing words
   logic partial_q;

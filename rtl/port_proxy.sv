@@ -4,7 +4,9 @@
 // byte: NAK, ACK, NYET, or IN data read from a prefetch slot. OUT and SETUP data
 // go to the tunnel through the ingress FIFO, and a context stays pending until
 // the tunnel reports the link acknowledgment, which is also when its toggle and
-// any standard request of a SETUP take effect. The link state module runs the
+// any standard request of a SETUP take effect. We also read the configuration
+// descriptors that we send to the host, so that SetInterface knows which OUT
+// contexts belong to its interface. The link state module runs the
 // attach, bus reset and suspend on the free clock, and everything behind the
 // input registers runs on the proxy's own clock gate, which closes when the
 // port and its tunnel are quiet.
@@ -247,6 +249,11 @@ module port_proxy
   logic [3:0]             slot_stale;
   logic [EP_CONTEXTS-1:0] flush_flip;
   logic [EP_CONTEXTS-1:0] flush_set;
+  logic                   record;
+  logic [1:0]             record_interface;
+  logic                   forget;
+  logic                   payload_load;
+  logic [7:0]             payload_byte;
 
   // Tokens that arrive while the port chirps, reverts or is suspended are
   // not answered.
@@ -272,6 +279,9 @@ module port_proxy
   logic [3:0]             packer_request_endpoint;
   logic                   packer_request_in;
   logic                   packer_control_write;
+  logic [7:0]             packer_interface_number;
+  logic                   packer_descriptor_read;
+  logic                   packer_descriptor_first;
 
   assign pop           = out_ack && queue_count_q != '0;
   assign out_acked     = pop && queue_kind_q[0] == ENTRY_OUT;
@@ -285,8 +295,8 @@ module port_proxy
     .rst_n            (rst_n),
     .lookup           (token_valid),
     .address          (token_address),
-    .endpoint         (token_endpoint),
-    .direction_in     (token_kind == TOKEN_IN),
+    .endpoint         (record ? tx_data[3:0] : token_endpoint),
+    .direction_in     (token_kind == TOKEN_IN && !record),
     .hit              (context_hit),
     .full             (context_full),
     .index            (context_index),
@@ -304,9 +314,13 @@ module port_proxy
     .request_kind     (packer_request),
     .request_endpoint (packer_request_endpoint),
     .request_in       (packer_request_in),
+    .interface_number (packer_interface_number),
     .request_apply    (request_apply),
     .request_clear    (clear || bus_reset),
     .request_hit      (request_hit),
+    .record           (record),
+    .record_interface (record_interface),
+    .forget           (forget),
     .flush_flip       (flush_flip),
     .flush_set        (flush_set),
     .bus_reset        (bus_reset)
@@ -614,6 +628,9 @@ module port_proxy
     .request_endpoint (packer_request_endpoint),
     .request_in       (packer_request_in),
     .control_write    (packer_control_write),
+    .interface_number (packer_interface_number),
+    .descriptor_read  (packer_descriptor_read),
+    .descriptor_first (packer_descriptor_first),
     .reset_request    (reset_owed_q),
     .reset_sent       (reset_sent),
     .ingress_valid    (ingress_valid),
@@ -698,6 +715,8 @@ module port_proxy
     .spoiled       (spoiled),
     .sent          (packet_sent),
     .chirp         (chirp),
+    .payload_load  (payload_load),
+    .payload_byte  (payload_byte),
     .tx_data       (tx_data),
     .tx_valid      (tx_valid),
     .tx_ready      (tx_ready),
@@ -748,6 +767,94 @@ module port_proxy
   end
 
   assign write_stage = context_hit && control_write_q[context_index];
+
+  // configuration descriptor parser
+  // Every GetDescriptor(CONFIGURATION) makes the contexts of its device forget
+  // their interface, and one for the first configuration opens a watch on the
+  // data stage of its address. We then follow the descriptors in the IN data
+  // that we send from there and record the interface of each OUT endpoint.
+  // Data sent again after a lost ACK is skipped, since we took its bytes the
+  // first time, and the watch closes at the status stage or a new SETUP. The
+  // record waits a cycle, so that the context lookup starts from registers
+  // (record_q and tx_data, which then holds the byte).
+  typedef enum logic [2:0] {
+    FIELD_LENGTH,
+    FIELD_TYPE,
+    FIELD_INTERFACE,
+    FIELD_ENDPOINT,
+    FIELD_OTHER
+  } field_t;
+
+  field_t     field_q;
+  logic       watch_q;
+  logic [6:0] watch_address_q;
+  logic       watched;
+  logic       unacked_q;
+  logic [7:0] remaining_q;
+  logic [1:0] interface_q;
+  logic       record_q;
+  logic       parse_byte;
+  logic       descriptor_last;
+
+  assign forget          = push && is_setup && token_ep0 && packer_descriptor_read;
+  assign watched         = watch_q && token_ep0 && token_address == watch_address_q;
+  assign parse_byte      = watched && payload_load && !unacked_q;
+  assign descriptor_last = remaining_q == 8'd1;
+
+  assign record           = record_q;
+  assign record_interface = interface_q;
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      watch_q         <= 1'b0;
+      watch_address_q <= 7'd0;
+      unacked_q       <= 1'b0;
+      record_q        <= 1'b0;
+    end else if (forget) begin
+      watch_q         <= packer_descriptor_first;
+      watch_address_q <= token_address;
+      unacked_q       <= 1'b0;
+    end else begin
+      record_q        <= parse_byte && field_q == FIELD_ENDPOINT && interface_q != INTERFACE_NONE &&
+                         !payload_byte[7] && payload_byte[3:0] != 4'd0;
+      if ((decide && token_kind != TOKEN_IN && watched) || clear || bus_reset ||
+          (parse_byte && field_q == FIELD_LENGTH && payload_byte < 8'd2)) begin
+        watch_q <= 1'b0;
+      end
+      if (packet_sent && watched) begin
+        unacked_q <= 1'b1;
+      end else if (host_ack && watched) begin
+        unacked_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      field_q     <= FIELD_LENGTH;
+      remaining_q <= 8'd0;
+      interface_q <= INTERFACE_NONE;
+    end else if (forget) begin
+      field_q     <= FIELD_LENGTH;
+      interface_q <= INTERFACE_NONE;
+    end else if (parse_byte) begin
+      remaining_q <= (field_q == FIELD_LENGTH ? payload_byte : remaining_q) - 8'd1;
+      if (field_q == FIELD_LENGTH) begin
+        field_q <= FIELD_TYPE;
+      end else if (descriptor_last) begin
+        field_q <= FIELD_LENGTH;
+      end else if (field_q == FIELD_TYPE && payload_byte == 8'h04) begin
+        field_q <= FIELD_INTERFACE;
+      end else if (field_q == FIELD_TYPE && payload_byte == 8'h05) begin
+        field_q <= FIELD_ENDPOINT;
+      end else begin
+        field_q <= FIELD_OTHER;
+      end
+      if (field_q == FIELD_INTERFACE) begin
+        interface_q <= payload_byte < 8'(INTERFACE_NONE) ? payload_byte[1:0] : INTERFACE_NONE;
+      end
+    end
+  end
 
   // slot release
   // The status stage of a control read or a new control transfer to a device

@@ -19,7 +19,7 @@ nothing for it, and so does the ``utmi_clk`` side of its port slice.
      - Function
    * - ``port_proxy``
      - token decision, OUT data stage, answer timing, outstanding queue, credit mirror, notices,
-       slot release, slot-free notices, bus reset restart
+       slot release, slot-free notices, bus reset restart, configuration descriptor parser
    * - ``utmi_receiver``
      - input registers (on the free clock), packet framing, PID and CRC5 check of tokens, CRC16 of
        data packets, quiet-cycle counter
@@ -28,12 +28,13 @@ nothing for it, and so does the ``utmi_clk`` side of its port slice.
    * - ``usb_link_state``
      - link states of the port and the PHY controls, on the free clock
    * - ``endpoint_contexts``
-     - ``EP_CONTEXTS`` contexts in flops, parallel lookup, allocation, toggles and standard requests
+     - ``EP_CONTEXTS`` contexts in flops, parallel lookup, allocation, toggles, standard requests
+       and the recorded interface of each OUT context
    * - ``slot_table``
      - the four prefetch slots, their owner, byte count, toggle, age and doubt, oldest-first choice
    * - ``ingress_packer``
      - CRC delay line, little-endian word packing, the trailer, the flush and bus reset marks, and
-       the decode of standard requests
+       the decode of standard requests and of GetDescriptor(CONFIGURATION)
    * - ``usb_crc5``, ``usb_crc16``
      - token CRC check and data CRC step, both bit-reflected
 
@@ -287,17 +288,19 @@ which still holds the second data word when the packet ends.
      - all
      - toggle 0
    * - SetInterface
-     - 01 0B
-     - all
-     - marked unsynchronized
+     - 01 0B, then wIndex (interface number)
+     - the OUT contexts recorded in that interface, and every context without a record
+     - toggle 0 for the first, marked unsynchronized for the second
 
 A SETUP with any other data, or without exactly eight data bytes, moves no toggle. A context that
-does not exist yet starts at DATA0 when it is allocated, except an IN context on endpoint 0. We
-cannot tell which endpoints belong to the interface of a SetInterface, so every context of the
-device is marked. An unsynchronized OUT context takes the next good accepted packet whatever its
-toggle and loads that toggle. The next IN data from an unsynchronized IN context goes out with the
-toggle that the far device used (the SLOT_FILL notice carries it), and the context loads it then.
-Either load clears the mark.
+does not exist yet starts at DATA0 when it is allocated, except an IN context on endpoint 0. A
+SetInterface leaves alone every OUT context that is recorded in another interface (see
+Configuration descriptors). An unsynchronized OUT context takes the next good accepted packet
+whatever its toggle and loads that toggle. The next IN data from an unsynchronized IN context goes
+out with the toggle that the far device used (the SLOT_FILL notice carries it), and the context
+loads it then. Either load clears the mark. For IN contexts the mark is always right, since the far
+device knows its own toggles. For an OUT context it is the fallback when there is no record, and
+there a repeated OUT after the request is still taken as new data.
 
 Requests to several devices can be queued at the same time. Their contexts are collected in two
 masks, one for the toggle resets and one for the marks, and every collected request takes effect at
@@ -308,6 +311,55 @@ OUT packet to a collected context that is queued behind the acknowledged SETUP w
 request completed. Its acknowledgment leaves the toggle alone, because the request has already set
 it. A FLUSH, ``tunnel_in_reset`` or a bus reset clears both masks, so the request of a SETUP lost
 with the queue moves no toggle, as it moved none at the far device.
+
+Configuration descriptors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+SetInterface needs to know which OUT endpoints belong to its interface, and we learn that from the
+configuration descriptor that the host reads through the port when it enumerates the device. Each
+context has a 2-bit interface field. Values 0 to 2 are the interface of an OUT endpoint and 3 means
+no record, which is what a token or a SETUP leaves when it allocates the context. IN contexts never
+get a record. We keep the record in the context, next to the address, endpoint and direction that
+the context compares anyway, so it costs two flops and a 2-bit compare a context and no table of
+its own. The price is the limits below.
+
+A good accepted SETUP to endpoint 0 whose data starts 80 06 xx 02 (GetDescriptor of a
+configuration, xx the index) clears the records of its device. With index 0 it also opens the
+descriptor watch for its address a. While the watch is open, every payload byte of IN data that we
+send from (a, 0) goes to a small parser, which walks the descriptors by their bLength with an 8-bit
+down counter. An interface descriptor (type 4) makes its byte 2 the current interface, or none if
+that is above 2. An endpoint descriptor (type 5) of an OUT endpoint other than 0 then writes the
+current interface into the endpoint's context one cycle after its byte 2 is loaded, when that
+byte is in ``tx_data``. The context is found by the contexts' own comparators, with the endpoint
+number from the descriptor in place of the token's, as no token can arrive while we send. An endpoint without a context gets the lowest free
+one, at DATA0 and not pending, just as its first token would allocate it, because the host reads
+the descriptor before it uses the endpoints. With every context in use it gets no record.
+
+A packet that we send again because no clean ACK came back has already been parsed. Once a watched
+packet has gone out whole, further watched packets are skipped until a clean ACK comes, because
+until then the slot still holds the same data. The watch closes on a good OUT, PING or SETUP token
+to (a, 0), on a descriptor with a bLength below 2, on a FLUSH or ``tunnel_in_reset``, and on a bus
+reset. A read that ends early, such as the 9-byte read that hosts make first, leaves the endpoints
+it did not reach without a record.
+
+.. list-table:: OUT endpoints that get no record
+   :header-rows: 1
+
+   * - Case
+     - Why
+   * - interface number above 2
+     - the field has two bits
+   * - endpoint without a context while every context is in use
+     - the record lives in the context
+   * - device whose descriptor of another configuration was read after that of the first
+     - the later read clears the records
+   * - descriptor not read through this port, or read only in part
+     - nothing to parse
+
+For example, a device at address 5 whose descriptor lists interface 0 with endpoints 0x01 and 0x81
+and interface 1 with 0x02 and 0x82 records interface 0 in the context of OUT 1 and interface 1 in
+that of OUT 2, allocating them if needed. A SetInterface to interface 0 then returns OUT 1 to DATA0,
+leaves OUT 2 as it was and marks IN 1 and IN 2.
 
 IN data
 ~~~~~~~
@@ -394,14 +446,16 @@ before it fills the slot again.
 Contexts and toggles
 ~~~~~~~~~~~~~~~~~~~~
 
-A context holds valid, address, endpoint, direction, toggle and the unsynchronized mark. A token
-that misses allocates the lowest free context in its cycle 3, whatever the answer. The new toggle is
-0, except for an endpoint 0 IN context, which starts at 1 because the first IN on endpoint 0 is
-always the data or status stage of a control transfer. A good accepted SETUP to (a, e) allocates the
-IN context (a, e) too when it is missing, so that the first data or status stage on any control
-endpoint goes out as DATA1. With every context in use, a token that misses gets NAK (or no answer
-for SETUP), a SETUP whose IN context cannot be allocated is still answered, and
-``context_overflow`` pulses either way. Contexts are freed only by ``rst_n`` and a bus reset.
+A context holds valid, address, endpoint, direction, toggle, the unsynchronized mark and the
+recorded interface (see Configuration descriptors), which only SetInterface reads. A token that
+misses allocates the lowest free context in its cycle 3, whatever the answer. The new toggle is 0,
+except for an endpoint 0 IN context, which starts at 1 because the first IN on endpoint 0 is always
+the data or status stage of a control transfer. A good accepted SETUP to (a, e) allocates the IN
+context (a, e) too when it is missing, so that the first data or status stage on any control
+endpoint goes out as DATA1, and an OUT endpoint in a parsed configuration descriptor is allocated
+as well. With every context in use, a token that misses gets NAK (or no answer for SETUP), a SETUP
+whose IN context cannot be allocated is still answered, and ``context_overflow`` pulses either way.
+Contexts are freed only by ``rst_n`` and a bus reset.
 
 .. list-table:: Toggle changes
    :header-rows: 1
