@@ -312,3 +312,51 @@ suspend and resume have run only on the new RTL.
        are saved.
      - No new step. The far end checks the length of every DATA frame against its byte count in
        every run
+
+Mends after signoff-12
+----------------------
+
+Three more faults at the ports came from the mends above, each with an input that USB 2.0 and the
+specification allow. Each new step failed on the RTL of 86988f0 (the RTL of signoff-12) and passes
+with these changes, and :doc:`../doc/verification` gives the failure lines. With all three on main,
+the project's bench (``signoff run ... --only lock,design,bench``) passed 19 of 19 items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - ``ingress_packer`` passes bit 7 of ``bmRequestType`` on, and each OUT context keeps the
+       direction of its latest SETUP (``control_write_q``). An OUT or PING to (a, 0) frees slot 0
+       only outside a control write
+     - A control write's status answer was lost when the host repeated its last data packet, since
+       every OUT or PING to (a, 0) freed slot 0 (USB 2.0 8.5.3, 8.6.4)
+     - Bench run ``test=proxy``, the control write step, on all four ports (ports 1 and 3 with a
+       PING first)
+   * - The tunnel's SETUP table has ``EP_CONTEXTS`` / 2 entries, rounded up, one per device
+       address, each holding the endpoint and sequence number of the device's latest SETUP on any
+       endpoint. Frames of both credit classes are checked against it, and a dropped general frame
+       gets its credit back. A SETUP token frees every slot that holds data for its endpoint
+     - Stale answers reached the host beyond four devices, and on control endpoints other than 0
+       (USB 2.0 8.5.3, 9.6.6)
+     - Bench run ``test=proxy``, the stale-answer step (endpoint 3 at ``EP_CONTEXTS`` 8; the case
+       of more than four devices ran only in a copy built with 32)
+   * - Each OUT endpoint context holds a 2-bit interface number (0 to 2, 3 for none), filled from
+       the first configuration's descriptor as the proxy sends it to the host, through the
+       contexts' own comparators. A SetInterface sets the recorded OUT contexts of its interface to
+       DATA0, keeps those of other interfaces, and marks the rest unsynchronized
+     - After a SetInterface a repeated OUT on an endpoint of another interface reached the far zone
+       twice, since every endpoint of the device was marked unsynchronized (USB 2.0 9.1.1.5,
+       9.4.10, 8.6.4)
+     - Bench run ``test=proxy``, the repeated OUT step after SetInterface, on all four ports, with
+       an 83-byte descriptor whose first packet the proxy sends twice
+
+Synthesis of main with the three changes gave 66,332 cells (66,186 by the unit table, buffers and
+ties aside), 2,700 more than signoff-12's 63,632. Each proxy grew by 429 to 541 cells and 52 flops,
+each tunnel by 113 to 203 cells and 27 flops. That is over the 64,000 cells that the locked limits
+plan, within the sign-off size check's bound of 1.5 times that, and it puts utilization at floorplan
+at 59.61% in the frozen outline. The first forms of the two larger changes, with an
+``EP_CONTEXTS``-entry SETUP table and an eight-entry interface map beside the contexts, came to
+75,511 cells, and were rebuilt in the forms above for area.
