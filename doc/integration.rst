@@ -470,8 +470,8 @@ Toggles):
 * On a RESYNC with the bus reset flag (H0[19]) set, it returns every device behind the tunnel to
   address 0 with its toggles at DATA0, and then restarts as for any RESYNC.
 * It puts its acknowledgment count at the time it built each DATA frame into H3[7:0], and a replay
-  keeps it. We drop an endpoint-0 answer whose H3 is not beyond the latest SETUP to its device as
-  stale.
+  keeps it. We drop an answer whose H3 is not beyond the latest SETUP to its device, when it is
+  for that SETUP's endpoint, as stale.
 * It takes our granted credit counts from the H1 of our RESYNC or RESYNC_ACK and assumes no
   starting value, because after a restart ours start at the slots that are then free.
 
@@ -526,9 +526,11 @@ Open items
 
 The released hand-off views are those of release 1.0 (signoff-8). Main's latest full run,
 signoff-12 (:doc:`../runs/signoff12`), passed the sign-off command in both modes at every corner
-and with the release bars, and its views passed the hand-off check, but it is not released: the
-known limits of the ports above that lose or double data are to be mended first. Two own targets
-are missed on it:
+and with the release bars, and its views passed the hand-off check, but it is not released: its
+RTL lost a control write's status answer, passed stale answers beyond four devices and on control
+endpoints other than 0, and doubled a repeated OUT after SetInterface. Main's RTL mends all three
+(:doc:`../runs/rtl_changes`, Mends after signoff-12) and has not yet been laid out, so no view of
+it exists. Two own targets are missed on signoff-12:
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,7 @@ istres-utr is the USB 2.0 tunnel router of a zonal SerDes bridge. It carries fou
 ports (UTMI+, 60 MHz) across the bridge's 32-bit, 100 MHz serial link to a far zone, with
 per-tunnel sequence numbers, go-back-N replay, credits and prefetched IN data, and it forwards
 frames for other zones between the link and a through port. It is one flat block on IHP SG13G2:
-63,632 cells after synthesis on main (57,607 in release 1.0), eight SRAM macros, a 115 MHz core
+66,332 cells after synthesis on main (63,632 on signoff-12, 57,607 in release 1.0), eight SRAM macros, a 115 MHz core
 clock on a planned trunk with six regional clock gates, five asynchronous clocks, and two modes
 (`func` and scan `shift`).
 
@@ -15,10 +15,11 @@ tunnel slices with their two-port prefetch macros on top and single-port retrans
 the trunk channel between the slice columns, the link unit in the east and the proxies along the
 south edge.
 
-**Status: release 1.0 is the latest release. Main's latest full run, signoff-12, is signed off
-by the sign-off command with two own targets missed, utilization at floorplan and the idle power
-budget of the `utmi_clk` domain, and release 1.1 waits for the mends of three defects at the ports
-that the integration notes list as known limits.**
+**Status: release 1.0 is the latest release. Main's latest full run, signoff-12 at 484b98f, is
+signed off by the sign-off command with two own targets missed, utilization at floorplan and the
+idle power budget of the `utmi_clk` domain. Its RTL has three defects at the ports that lose or
+double data. Main's RTL now mends them and passes the project's bench, and its layout from
+synthesis, which release 1.1 is to come from, has not been finished or signed off.**
 
 Signoff-12 ([runs/signoff12.rst](runs/signoff12.rst)) ran the sign-off as `make signoff
 NUM_THREADS=8 RECORD=1` in a checkout of 484b98f. The sign-off command passed all 28 of its checks
@@ -47,7 +48,9 @@ the idle power ratio (19.7% against 18%). The runs are in [runs/runs.rst](runs/r
 ## Targets and results
 
 Figures are from signoff-12, main's latest full run (stages at the content of 484b98f, sign-off in
-a checkout of it), except where a row names another run. Release 1.0's figures are
+a checkout of it), except where a row names another run. Main's RTL has changed since, by the
+three mends after signoff-12; the rows that name ebec221 are of main's RTL, and no other figure of
+it has been measured yet. Release 1.0's figures are
 those of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
 
 | Target | Goal | Result | Run, commit |
@@ -57,9 +60,9 @@ those of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
 | Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | signoff-12, 484b98f |
 | Mutants | 26 of 30 general, 14 of 20 control | 26 and 17 | signoff-12, 484b98f |
 | Code coverage | 90% of lines and branches | 98.97% and 98.61% | signoff-12, 484b98f |
-| Cells | about 61,600 as corrected after the first full pass (64,000 planned in the locked limits, 96,000 the size check's bound) | 63,632 at `EP_CONTEXTS` = 8 after synthesis (sign-off counts 63,624) | signoff-12, 484b98f |
+| Cells | about 61,600 as corrected after the first full pass (64,000 planned in the locked limits, 96,000 the size check's bound) | main: 66,332 at `EP_CONTEXTS` = 8 after synthesis (66,186 without buffers and ties), over the 64,000; signoff-12: 63,632 (sign-off counts 63,624) | synthesis of ebec221; signoff-12, 484b98f |
 | Die area | at most 4,132,604 um2 | 4,132,603 um2 (2489.76 x 1659.84 um) | signoff-12, 484b98f |
-| Utilization at floorplan | 56% within one point | 58.76% (not met, listed) | signoff-12, 484b98f |
+| Utilization at floorplan | 56% within one point | main: 59.61%; signoff-12: 58.76% (not met, listed) | floorplan of ebec221; signoff-12, 484b98f |
 | core_clk setup at placement (slow corner) | within 5% of the period | -0.001 ns, every other clock met | signoff-12, 484b98f (stage of signoff-11) |
 | Overflow at global route | 0 | 0 | signoff-12, 484b98f (stage of signoff-11) |
 | Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 2.541, hclk 2.417, link_rx_clk 2.365, link_tx_clk 2.319, utmi_clk 2.454 ns (`make clock-report`) | signoff-12, 484b98f |
@@ -99,13 +102,12 @@ notes ([doc/integration.rst](doc/integration.rst)) describe main and say where r
 differ.
 
 Release 1.1 is not made. Signoff-12 at 484b98f is signed off and its views passed the hand-off
-check, but three defects at the ports, listed in the integration notes as known limits (a control
-write's status answer, stale answers beyond four devices and on control endpoints other than 0,
-and a repeated OUT after SetInterface), lose or double data, and release 1.1 is to carry their
-mends in one new layout. Those mends must stay small: main synthesizes to 63,632 cells (63,486
-without buffers and ties, as the sign-off command counts them) against the 64,000 planned in the
-locked limits, which the size check allows to grow to 96,000, and in a trial synthesis a first form
-of the control-write mend alone came to 64,050. `runs/signoff.csv` holds signoff-12's figures,
+check, but its RTL loses a control write's status answer, passes stale answers beyond four devices
+and on control endpoints other than 0, and doubles a repeated OUT after SetInterface. Main's RTL
+mends the three ([runs/rtl_changes.rst](runs/rtl_changes.rst), Mends after signoff-12), and release
+1.1 is to come from its layout, which is not finished. The mends bring synthesis to 66,332 cells,
+over the 64,000 that the locked limits plan and within the size check's bound of 96,000.
+`runs/signoff.csv` holds signoff-12's figures,
 written by that run.
 
 ## Layout of the repository
