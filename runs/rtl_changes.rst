@@ -357,6 +357,6 @@ Synthesis of main with the three changes gave 66,332 cells (66,186 by the unit t
 ties aside), 2,700 more than signoff-12's 63,632. Each proxy grew by 429 to 541 cells and 52 flops,
 each tunnel by 113 to 203 cells and 27 flops. That is over the 64,000 cells that the locked limits
 plan, within the sign-off size check's bound of 1.5 times that, and it puts utilization at floorplan
-at 59.61% in the frozen outline. The first forms of the two larger changes, with an
+at 59.72% in the frozen outline (`make check-floorplan` on the placed database). The first forms of the two larger changes, with an
 ``EP_CONTEXTS``-entry SETUP table and an eight-entry interface map beside the contexts, came to
 75,511 cells, and were rebuilt in the forms above for area.

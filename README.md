@@ -62,7 +62,7 @@ those of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
 | Code coverage | 90% of lines and branches | 98.97% and 98.61% | signoff-12, 484b98f |
 | Cells | about 61,600 as corrected after the first full pass (64,000 planned in the locked limits, 96,000 the size check's bound) | main: 66,332 at `EP_CONTEXTS` = 8 after synthesis (66,186 without buffers and ties), over the 64,000; signoff-12: 63,632 (sign-off counts 63,624) | synthesis of ebec221; signoff-12, 484b98f |
 | Die area | at most 4,132,604 um2 | 4,132,603 um2 (2489.76 x 1659.84 um) | signoff-12, 484b98f |
-| Utilization at floorplan | 56% within one point | main: 59.61%; signoff-12: 58.76% (not met, listed) | floorplan of ebec221; signoff-12, 484b98f |
+| Utilization at floorplan | 56% within one point | main: 59.72%; signoff-12: 58.76% (not met, listed) | placement of ebec221 (`make check-floorplan`); signoff-12, 484b98f |
 | core_clk setup at placement (slow corner) | within 5% of the period | -0.001 ns, every other clock met | signoff-12, 484b98f (stage of signoff-11) |
 | Overflow at global route | 0 | 0 | signoff-12, 484b98f (stage of signoff-11) |
 | Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 2.541, hclk 2.417, link_rx_clk 2.365, link_tx_clk 2.319, utmi_clk 2.454 ns (`make clock-report`) | signoff-12, 484b98f |
