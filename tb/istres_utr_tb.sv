@@ -2756,6 +2756,8 @@ module istres_utr_tb;
       proxy_control_write_steps();
       proxy_interface_repeat_all();
     if (!failed)
+      proxy_second_configuration_all();
+    if (!failed)
       proxy_setup_table();
     if (!failed)
       proxy_stale_control();
@@ -3505,12 +3507,13 @@ module istres_utr_tb;
 
   // GetDescriptor(CONFIGURATION) with its two data packets and the status stage. The host leaves
   // the first data packet unacknowledged once, so the proxy sends it a second time.
-  task automatic control_read_descriptor(int port, logic [6:0] address, logic [7:0] descriptor[$]);
+  task automatic control_read_descriptor(int port, logic [6:0] address, logic [7:0] descriptor[$],
+                                         input logic [7:0] index = 8'd0);
     logic [7:0] setup_bytes[$];
     logic [7:0] payload[$];
     bit         accepted;
     bit         got;
-    setup_bytes = '{8'h80, 8'h06, 8'h00, 8'h02, 8'h00, 8'h00, 8'hFF, 8'h00};
+    setup_bytes = '{8'h80, 8'h06, index, 8'h02, 8'h00, 8'h00, 8'hFF, 8'h00};
     host_send_out(port, address, 4'd0, setup_bytes, 1, accepted, 20);
     if (!accepted && !failed)
       fail($sformatf("port %0d GetDescriptor to address %0d not accepted", port, address));
@@ -3578,6 +3581,55 @@ module istres_utr_tb;
       proxy_interface_repeat(1);
       proxy_interface_repeat(2);
       proxy_interface_repeat(3);
+    join
+  endtask
+
+  // Configuration 2 of the same device, in one packet: a single interface 0 with OUT 1, IN 1,
+  // OUT 2 and IN 2.
+  function automatic void second_configuration_descriptor(ref logic [7:0] bytes[$]);
+    bytes = '{8'h09, 8'h02, 8'h2E, 8'h00, 8'h01, 8'h02, 8'h00, 8'h80, 8'h32,
+              8'h09, 8'h04, 8'h00, 8'h00, 8'h04, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h07, 8'h05, 8'h01, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h07, 8'h05, 8'h81, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h07, 8'h05, 8'h02, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h07, 8'h05, 8'h82, 8'h02, 8'h00, 8'h02, 8'h00};
+  endfunction
+
+  // The host reads both configuration descriptors, the second after the first, and selects
+  // configuration 1, in which OUT 2 is in interface 1. The second read leaves the device's
+  // OUT contexts without a record, so SetInterface on interface 0 marks OUT 2 unsynchronized,
+  // and the host's next OUT there, with DATA1, must be taken as new data. A proxy that parsed
+  // the second descriptor would put OUT 2 in interface 0, reset it to DATA0 and drop the packet.
+  task automatic proxy_second_configuration(int port);
+    logic [6:0] address;
+    logic [7:0] descriptor[$];
+    logic [7:0] empty[$];
+    address = 7'd100;
+    note($sformatf("proxy: descriptor of a second configuration, then SetInterface on port %0d", port));
+    far[port].interface_endpoints[int'(address) * 256] = 32'h0000_0002;
+    far[port].interface_endpoints[int'(address) * 256 + 1] = 32'h0000_0004;
+    two_interface_descriptor(descriptor);
+    control_read_descriptor(port, address, descriptor);
+    host_describe(port, address, descriptor);
+    second_configuration_descriptor(descriptor);
+    control_read_descriptor(port, address, descriptor, 8'd1);
+    host_describe(port, address, empty);
+    control_no_data(port, address, 4'd0, '{8'h00, 8'h09, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    bulk_out(port, address, 4'd2);
+    control_no_data(port, address, 4'd0, '{8'h01, 8'h0B, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    bulk_out(port, address, 4'd2);
+  endtask
+
+  task automatic proxy_second_configuration_all();
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    pulse_reset("utmi", 100.0);
+    while (relaxed($realtime) && !failed)
+      #500;
+    fork
+      proxy_second_configuration(0);
+      proxy_second_configuration(1);
+      proxy_second_configuration(2);
+      proxy_second_configuration(3);
     join
   endtask
 
@@ -5104,6 +5156,8 @@ module istres_utr_tb;
       sweep_link_tx_tunnel_frame();
     if (!failed)
       sweep_clock_stop_second_reset();
+    if (!failed)
+      sweep_flush_in_packet();
   endtask
 
   // hreset_n started in 20 steps of 8 ns after writes of REPLAY_TIMEOUT and DRR_QUANTUM, over
@@ -5797,6 +5851,69 @@ module istres_utr_tb;
       out_packets(0, 7'd92, 1, 16, 1);
       wait_quiet(3.0 * timeout_ns + 20_000.0);
     end
+  endtask
+
+  // A far-end RESYNC makes each tunnel send FLUSH while its host is about 30 bytes into a
+  // 128-byte OUT packet. The flush mark must go behind the packet's trailer, and the packet is
+  // lost. The host sends it again, and it must reach the far end. A mark written inside the packet
+  // can be lost to a data word in the same cycle, and then the tunnel drops every later packet
+  // of the port. The rounds start the RESYNC one utmi_clk cycle apart and the PHY model sends a
+  // byte in every cycle, so that the FLUSH falls on different byte lanes.
+  task automatic sweep_flush_in_packet();
+    note("reset_sweep: FLUSH inside an OUT packet");
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    while (relaxed($realtime) && !failed)
+      #500;
+    host_rx_stalls(0);
+    for (int step = 0; step < 8 && !failed; step++)
+      fork
+        flush_in_packet(0, step);
+        flush_in_packet(1, step);
+        flush_in_packet(2, step);
+        flush_in_packet(3, step);
+      join
+    host_rx_stalls(1);
+  endtask
+
+  function automatic void host_rx_stalls(bit on);
+    host0.rx_stalls = on;
+    host1.rx_stalls = on;
+    host2.rx_stalls = on;
+    host3.rx_stalls = on;
+  endfunction
+
+  // the host is this many bytes into a DATA packet
+  function automatic bit host_in_data(int port, int bytes);
+    case (port)
+      0: return host0.send_requests == host0.send_done + 1 && host0.send_bytes.size() > 100
+                && host0.send_index >= bytes;
+      1: return host1.send_requests == host1.send_done + 1 && host1.send_bytes.size() > 100
+                && host1.send_index >= bytes;
+      2: return host2.send_requests == host2.send_done + 1 && host2.send_bytes.size() > 100
+                && host2.send_index >= bytes;
+      default: return host3.send_requests == host3.send_done + 1 && host3.send_bytes.size() > 100
+                      && host3.send_index >= bytes;
+    endcase
+  endfunction
+
+  task automatic flush_in_packet(int port, int step);
+    logic [7:0] payload[$];
+    bit         accepted;
+    make_payload(128, payload);
+    fork
+      host_send_out(port, 7'd89, 4'd1, payload, 0, accepted, 400);
+      begin
+        while (!host_in_data(port, 16) && !failed)
+          @(posedge utmi_clk);
+        #(17.0 * step);
+        // restarted one timeout ago, so its RESYNC leaves at once
+        far[port].start_resync($realtime - far[port].timeout_ns);
+        tunnel_flushed(port, $realtime);
+      end
+    join
+    if (!accepted && !failed)
+      fail($sformatf("port %0d OUT after a FLUSH inside the packet not accepted", port));
+    wait_delivered(port, "OUT after a FLUSH inside the packet");
   endtask
 
   task automatic tokens_in_core_reset(int port, logic [7:0] payload[$]);
