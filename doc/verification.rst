@@ -174,8 +174,9 @@ its longest run (47.7 s) bound the build at 527 s. The mutation figures are in
        to new endpoints, which get NAK, and a SETUP, which gets no answer, and ``CONTEXT_OVERFLOW``
        must have grown by exactly four after each port. The endpoints that hold a context still
        move data. Last, byte, halfword, unaligned and out-of-map register accesses answered with
-       ERROR and changing nothing. Then the steps for standard requests, restarts, stale answers,
-       the status stage and the SETUP table (Proxy-side steps)
+       ERROR and changing nothing. Then the steps for standard requests, configuration
+       descriptors, restarts, stale answers, the status stage and the SETUP table (Proxy-side
+       steps)
      -
      - passes, 448 us in 3.3 s
    * - ``test=resets``
@@ -216,9 +217,10 @@ its longest run (47.7 s) bound the build at 527 s. The mutation figures are in
        release without its start word, and a through frame and an OUT packet must pass after it.
        The same for a tunnel frame: ``link_tx_rst_n`` started in ten steps of 8 ns from the start
        word of a 66-word DATA frame and 300 and 560 ns after it, and the frame must not reach the
-       far end whole before the tunnel's replay, which delivers the packet once. Last,
+       far end whole before the tunnel's replay, which delivers the packet once. Then
        ``link_rx_clk``, ``link_tx_clk``, ``core_clk`` or ``hclk`` held low over a reset and a
-       second reset in nine rounds (Resets)
+       second reset in nine rounds (Resets). Last, a FLUSH inside an OUT packet on every port
+       (Proxy-side steps)
      - 7
      - passes, 1.78 ms in 14.4 s. Its through-frame step failed on the RTL before the framer
        change (Resets)
@@ -459,6 +461,15 @@ can take a set time to empty a slot. Each port runs its own step at the same tim
        SetConfiguration and an OUT on 1, an OUT on 2 with DATA0 whose NYET the host loses, then
        SetInterface on interface 0 and the same OUT again with DATA0. It must be answered ACK and
        must not reach the far end, OUT 1 must then be taken with DATA0, and OUT 2 with DATA1
+   * - ``test=proxy``
+     - 0 to 3
+     - after a ``utmi_rst_n``, on every port at once, the same device with a second
+       configuration whose one interface 0 holds OUT 1, IN 1, OUT 2 and IN 2. The host reads the
+       first descriptor and then the second (index 1, one packet), selects configuration 1 and
+       sends an OUT on 2 with DATA0, which the far end acknowledges. After SetInterface on
+       interface 0 the host goes on with DATA1 on OUT 2, since configuration 1 has OUT 2 in
+       interface 1. The second read has left OUT 2 without a record, so the packet must be taken
+       and reach the far end
    * - ``test=credits``
      - 0 to 3
      - with the far device holding its endpoint-0 slot, OUT and PING to endpoint 0 get NAK while
@@ -491,6 +502,13 @@ can take a set time to empty a slot. Each port runs its own step at the same tim
      - 1, 3
      - the same idle time ends in a bus reset from high speed, which takes the same revert, a
        chirp 100 us to 1 ms after it, and the checks of the first reset again
+   * - ``test=reset_sweep``
+     - 0 to 3
+     - eight rounds on every port at once. In each the host sends a 128-byte OUT packet with a
+       byte in every ``utmi_clk`` cycle. When 16 bytes are out, the far end restarts and sends
+       RESYNC at once, one ``utmi_clk`` cycle later than in the round before. Our tunnel sends
+       FLUSH while the packet is still on ``rx_data``, so the packet is lost and the flush mark
+       must follow its trailer. The host sends the packet again, and it must reach the far end
 
 The host model takes over the toggles that the requests reinitialize once the SETUP's
 acknowledgment can have reached the proxy. Before that it allows either answer to an OUT, but the
@@ -578,6 +596,31 @@ runs passed):
 .. code-block:: text
 
    repeated OUT, test=proxy   [392134000] BENCH FAIL: port 1 OUT to address 99 endpoint 2 with DATA0 got NYET, allowed mask 00000000000000000000000000000110 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
+
+The second-configuration step and the FLUSH step answer two control mutants of proxy 1's packer
+that the bench had let through (:doc:`../runs/mutants`). In the first, ``first_config_q`` is
+never loaded and keeps its start value. At 0 no descriptor is parsed, and the repeated OUT step
+already fails. At 1 every GetDescriptor(CONFIGURATION) opens the watch, so the proxy parses the
+second descriptor, puts OUT 2 in interface 0 and drops the DATA1 packet after SetInterface. In
+the second, ``open_q`` is never set, so the packer writes the flush mark as soon as the FLUSH
+comes, in the middle of the packet. When a data word is written in the same cycle, the word wins
+and the mark is lost. The tunnel then waits for the mark until the next ``utmi_rst_n`` and drops
+every packet of the port meanwhile. Each mutant was made by hand in a copy of the RTL under the
+build folder, switched on by a plusarg in proxy 1 only, and the extended bench built on the copy
+fails as below (the first line with a start of zeros, the others with all ones). The copy is not
+kept.
+
+.. code-block:: text
+
+   first_config_q at 0   [410617000] BENCH FAIL: port 1 OUT to address 99 endpoint 2 with DATA0 got NYET, allowed mask 00000000000000000000000000000110 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
+   first_config_q at 1   [453965000] BENCH FAIL: port 1 OUT to address 100 endpoint 2 with DATA1 got ACK, allowed mask 00000000000000000000000000001100 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
+   open_q at 0           [1826581000] BENCH FAIL: port 1 OUT after a FLUSH inside the packet never reached the far end
+
+The bench cannot place the FLUSH on a chosen cycle, because the far end's other frames delay the
+RESYNC by up to a dozen bytes. A probe in the same copy saw the FLUSH reach proxy 1 30 to 44 bytes
+into the packet, and the mark is lost only when the FLUSH comes one cycle before a word is
+complete. With the bench's seed the second round meets that cycle. The step adds about 63 us to
+``test=reset_sweep``, and the second-configuration step about 37 us to ``test=proxy``.
 
 Proxy response time
 -------------------
@@ -1004,12 +1047,15 @@ The link-state steps use one kind of host: chirps of 40 us, a resume K of 50 us 
 20 ms of USB 2.0, and SOFs whose frame numbers nobody checks. A full-speed host that lets the chirp
 window expire, a K at the revert sample, SE1, and a bus reset while a restart is still pending are
 not driven. Only the attach of that step could run on the old RTL. Slot ageing runs with
-``SLOT_AGE`` 1 only, not with its reset value or 0. SetInterface is checked twice. Without a
-configuration descriptor the proxy marks every endpoint unsynchronized, and the device's other
-interface keeps its toggles. With the descriptor read through the port, the other interface's OUT
-endpoints keep their contexts' toggles and a repeat there is dropped. The IN endpoints of the
-described device, a descriptor cut short or longer than two packets, an interface numbered above 2,
-a descriptor of another configuration and a port whose contexts run out while a descriptor is parsed
-are not driven. The host model allows either answer to an OUT until the acknowledgment of a SETUP
+``SLOT_AGE`` 1 only, not with its reset value or 0. SetInterface is checked in three cases.
+Without a configuration descriptor the proxy marks every endpoint unsynchronized, and the device's
+other interface keeps its toggles. With the descriptor read through the port, the other
+interface's OUT endpoints keep their contexts' toggles and a repeat there is dropped. With a second
+configuration's descriptor read after the first, no endpoint keeps a record, as if no descriptor
+had been read. The IN endpoints of the described device, a descriptor cut short or longer than two
+packets, an interface numbered above 2, a second configuration's descriptor read alone and a port
+whose contexts run out while a descriptor is parsed are not driven. The FLUSH step meets the byte
+lanes of the OUT packet only as the far end's timing falls, and nothing checks which lanes a run
+met. The host model allows either answer to an OUT until the acknowledgment of a SETUP
 with a standard request can have reached the proxy, so a request applied late but within that bound
 passes. Line and branch coverage are in :doc:`coverage`.
