@@ -5853,25 +5853,30 @@ module istres_utr_tb;
     end
   endtask
 
-  // A far-end RESYNC makes each tunnel send FLUSH while its host is about 30 bytes into a
-  // 128-byte OUT packet. The flush mark must go behind the packet's trailer, and the packet is
-  // lost. The host sends it again, and it must reach the far end. A mark written inside the packet
-  // can be lost to a data word in the same cycle, and then the tunnel drops every later packet
-  // of the port. The rounds start the RESYNC one utmi_clk cycle apart and the PHY model sends a
-  // byte in every cycle, so that the FLUSH falls on different byte lanes.
+  // The far end restarts seven times while the host sends a 512-byte OUT packet, 65 bytes apart,
+  // and sends its RESYNC at once each time. Our tunnel sends FLUSH at the first RESYNC, and the
+  // packet is lost. The flush mark must go behind the packet's trailer, and the FLUSH for the
+  // later restarts must wait for that mark. The host sends the packet again, and it must reach
+  // the far end. A mark written inside the packet can be lost to a data word in the same cycle,
+  // and then the tunnel drops every later packet of the port. The PHY model sends a byte in every
+  // cycle here, so a packer that wrote its marks at once would meet each FLUSH one byte lane
+  // further on, and so the cycle that loses the mark within four restarts. The ports start 16
+  // bytes apart, so that their RESYNCs do not leave together.
   task automatic sweep_flush_in_packet();
     note("reset_sweep: FLUSH inside an OUT packet");
     wait_quiet(3.0 * timeout_ns + 20_000.0);
     while (relaxed($realtime) && !failed)
       #500;
     host_rx_stalls(0);
-    for (int step = 0; step < 8 && !failed; step++)
+    for (int round = 0; round < 2 && !failed; round++) begin
       fork
-        flush_in_packet(0, step);
-        flush_in_packet(1, step);
-        flush_in_packet(2, step);
-        flush_in_packet(3, step);
+        flush_in_packet(0, 16 + round);
+        flush_in_packet(1, 32 + round);
+        flush_in_packet(2, 48 + round);
+        flush_in_packet(3, 64 + round);
       join
+      wait_quiet(3.0 * timeout_ns + 20_000.0);
+    end
     host_rx_stalls(1);
   endtask
 
@@ -5896,16 +5901,15 @@ module istres_utr_tb;
     endcase
   endfunction
 
-  task automatic flush_in_packet(int port, int step);
+  task automatic flush_in_packet(int port, int first);
     logic [7:0] payload[$];
     bit         accepted;
-    make_payload(128, payload);
+    make_payload(512, payload);
     fork
       host_send_out(port, 7'd89, 4'd1, payload, 0, accepted, 400);
-      begin
-        while (!host_in_data(port, 16) && !failed)
+      for (int restart = 0; restart < 7 && !failed; restart++) begin
+        while (!host_in_data(port, first + 65 * restart) && !failed)
           @(posedge utmi_clk);
-        #(17.0 * step);
         // restarted one timeout ago, so its RESYNC leaves at once
         far[port].start_resync($realtime - far[port].timeout_ns);
         tunnel_flushed(port, $realtime);
