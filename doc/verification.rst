@@ -504,11 +504,13 @@ can take a set time to empty a slot. Each port runs its own step at the same tim
        chirp 100 us to 1 ms after it, and the checks of the first reset again
    * - ``test=reset_sweep``
      - 0 to 3
-     - eight rounds on every port at once. In each the host sends a 128-byte OUT packet with a
-       byte in every ``utmi_clk`` cycle. When 16 bytes are out, the far end restarts and sends
-       RESYNC at once, one ``utmi_clk`` cycle later than in the round before. Our tunnel sends
-       FLUSH while the packet is still on ``rx_data``, so the packet is lost and the flush mark
-       must follow its trailer. The host sends the packet again, and it must reach the far end
+     - two rounds on every port at once. In each the host sends a 512-byte OUT packet with a
+       byte in every ``utmi_clk`` cycle, and the far end restarts seven times during it, 65 bytes
+       apart, and sends RESYNC at once each time. The first restart comes 16 bytes in on port 0,
+       16 bytes later on each further port, and one byte later in the second round. Our tunnel
+       sends FLUSH while the packet is still on ``rx_data``, so the packet is lost. The flush mark
+       must follow its trailer, and the FLUSH for the later restarts must wait for that mark. The
+       host sends the packet again, and it must reach the far end
 
 The host model takes over the toggles that the requests reinitialize once the SETUP's
 acknowledgment can have reached the proxy. Before that it allows either answer to an OUT, but the
@@ -603,9 +605,9 @@ never loaded and keeps its start value. At 0 no descriptor is parsed, and the re
 already fails. At 1 every GetDescriptor(CONFIGURATION) opens the watch, so the proxy parses the
 second descriptor, puts OUT 2 in interface 0 and drops the DATA1 packet after SetInterface. In
 the second, ``open_q`` is never set, so the packer writes the flush mark as soon as the FLUSH
-comes, in the middle of the packet. When a data word is written in the same cycle, the word wins
-and the mark is lost. The tunnel then waits for the mark until the next ``utmi_rst_n`` and drops
-every packet of the port meanwhile. Each mutant was made by hand in a copy of the RTL under the
+comes, in the middle of the packet, and the tunnel can send its next FLUSH at once. When a data
+word is written in the cycle after a FLUSH, the word wins and the mark is lost. The tunnel then
+waits for the mark until the next ``utmi_rst_n`` and drops every packet of the port meanwhile. Each mutant was made by hand in a copy of the RTL under the
 build folder, switched on by a plusarg in proxy 1 only, and the extended bench built on the copy
 fails as below (the first line with a start of zeros, the others with all ones). The copy is not
 kept.
@@ -614,13 +616,17 @@ kept.
 
    first_config_q at 0   [410617000] BENCH FAIL: port 1 OUT to address 99 endpoint 2 with DATA0 got NYET, allowed mask 00000000000000000000000000000110 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
    first_config_q at 1   [453965000] BENCH FAIL: port 1 OUT to address 100 endpoint 2 with DATA1 got ACK, allowed mask 00000000000000000000000000001100 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
-   open_q at 0           [1826581000] BENCH FAIL: port 1 OUT after a FLUSH inside the packet never reached the far end
+   open_q at 0           [1830741000] BENCH FAIL: port 1 OUT after a FLUSH inside the packet never reached the far end
 
-The bench cannot place the FLUSH on a chosen cycle, because the far end's other frames delay the
-RESYNC by up to a dozen bytes. A probe in the same copy saw the FLUSH reach proxy 1 30 to 44 bytes
-into the packet, and the mark is lost only when the FLUSH comes one cycle before a word is
-complete. With the bench's seed the second round meets that cycle. The step adds about 63 us to
-``test=reset_sweep``, and the second-configuration step about 37 us to ``test=proxy``.
+The bench cannot choose the cycle in which a FLUSH reaches the proxy, and only one cycle in four
+loses the mark. The first form of the step sent one RESYNC into each of eight 128-byte packets,
+with all four ports at the same byte. The four RESYNCs then queued at the far end, the FLUSH
+reached proxy 1 anywhere from 30 to 44 bytes into the packet, and the sign-off mutant check
+missed the cycle in all eight rounds. A probe in the copy showed that a RESYNC that leaves alone
+takes the same number of cycles every time, so the restarts are now 65 bytes apart and each one
+meets the next byte lane. With all four packers changed, every port lost its mark in the first
+round (proxy 1 at the second restart). The step adds about 49 us to ``test=reset_sweep``, and the
+second-configuration step about 37 us to ``test=proxy``.
 
 Proxy response time
 -------------------
@@ -1054,8 +1060,8 @@ interface's OUT endpoints keep their contexts' toggles and a repeat there is dro
 configuration's descriptor read after the first, no endpoint keeps a record, as if no descriptor
 had been read. The IN endpoints of the described device, a descriptor cut short or longer than two
 packets, an interface numbered above 2, a second configuration's descriptor read alone and a port
-whose contexts run out while a descriptor is parsed are not driven. The FLUSH step meets the byte
-lanes of the OUT packet only as the far end's timing falls, and nothing checks which lanes a run
-met. The host model allows either answer to an OUT until the acknowledgment of a SETUP
+whose contexts run out while a descriptor is parsed are not driven. The FLUSH step relies on the
+delay from a RESYNC to the FLUSH staying the same within a round, and nothing at the ports checks
+which byte lanes a run met. The host model allows either answer to an OUT until the acknowledgment of a SETUP
 with a standard request can have reached the proxy, so a request applied late but within that bound
 passes. Line and branch coverage are in :doc:`coverage`.

@@ -4,6 +4,59 @@ Mutation runs
 Current run
 -----------
 
+At commit bcef622, on the RTL of 583f51e with two new bench steps, ``signoff run
+signoff/istres_utr.toml --only mutants -j 4 --out build/mut_tests2`` caught 26 of 30 general
+mutants and 18 of 20 in control logic in 876 s. The bench check of the same commit passed 19 of 19
+items, every one of the twelve runs ending in ``BENCH PASS``. The draw is the default one, and
+two of its four control survivors are now caught:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Answer
+   * - ``ingress_packer.sv:139``, the load of ``first_config_q`` in proxy 1 stuck at 0
+     - caught by ``test=proxy``, step ``proxy_second_configuration``: the host reads the
+       descriptors of both configurations and then sends DATA1 on OUT 2 after SetInterface on
+       interface 0. With the flop at its start value of all ones the second descriptor is parsed
+       and the packet is dropped (``port 1 OUT to address 100 endpoint 2 with DATA1 got ACK``).
+       With a start of zeros no descriptor is parsed, and the repeated OUT step fails
+   * - ``ingress_packer.sv:183``, ``open_q`` of proxy 1 never set
+     - caught by ``test=reset_sweep``, step ``sweep_flush_in_packet``: the far end restarts seven
+       times inside one OUT packet. The packer writes its flush mark at once, loses it to a data
+       word, and the tunnel drops the packet sent again (``port 1 OUT after a FLUSH inside the
+       packet never reached the far end``)
+
+The first form of the FLUSH step (commit 4ddf3e3) caught the ``open_q`` mutant in a hand-made copy
+but not in the check, which caught 26 and 17 there in 829 s. It gave one FLUSH per packet, and
+whether that FLUSH met the cycle that loses the mark depended on clock phases that differ between
+the copy and the check's netlist. The step as kept gives a packer that writes its marks at once a
+new byte lane at every restart (:doc:`../doc/verification`, Proxy-side steps).
+
+The general survivors are those of the run below. The two control survivors are the ones of the
+earlier runs, and we found no input at the ports that tells them from the design:
+
+``answer_toggle_q`` of proxy 2 (``port_proxy.sv:673``)
+  The mutant loads the register in every cycle except the IN decision, from the same lookup. The
+  PID is sent from it in cycle 6 and a clean host ACK loads its inverse, so the two differ only if
+  the selected IN context's toggle or mark, or its slot's toggle, changes between the decision
+  and the handshake. A full slot keeps its toggle, a flush spoils the packet and blocks the ACK,
+  flips and notices act on OUT contexts, and a SETUP cannot come inside the transaction. What is
+  left is a standard request that takes effect in that window. ClearFeature for the endpoint,
+  SetConfiguration and SetInterface on the endpoint's own interface need the host to use the
+  endpoint before the request's status stage, which it never does. SetInterface on another interface of the device
+  does mark the context, and the mutant then sends the slot's toggle, but the specification
+  takes the far device's toggle as right for IN contexts, so the two are equal.
+
+``retx_enable`` of tunnel 0 never reset (``tunnel_transmit.sv:584``)
+  The flop then keeps its value while ``core_rst_n`` is low, so the retransmit RAM may see an
+  enable with ``retx_write`` and ``retx_addr`` at their reset values. That is a read, and its data
+  reaches ``tx_data`` only after a grant, whose own read cycles load new data first. At the first
+  edge after the release the flop takes ``read_now | write_valid`` as in the design.
+
+Run at d7be2ae
+--------------
+
 At commit d7be2ae, with the port mends and their bench steps, ``signoff run signoff/istres_utr.toml
 --only lock,design,bench,coverage,mutants -j 4`` caught 26 of 30 general mutants and 17 of 20 in
 control logic, with coverage at 98.97% of lines and 98.61% of branches. The mutants took 1,141 s
