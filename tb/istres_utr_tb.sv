@@ -2754,6 +2754,7 @@ module istres_utr_tb;
       proxy_set_interface_others();
     if (!failed)
       proxy_control_write_steps();
+    if (!failed)
       proxy_interface_repeat_all();
     if (!failed)
       proxy_second_configuration_all();
