@@ -44,9 +44,9 @@ earlier runs, and we found no input at the ports that tells them from the design
   flips and notices act on OUT contexts, and a SETUP cannot come inside the transaction. What is
   left is a standard request that takes effect in that window. ClearFeature for the endpoint,
   SetConfiguration and SetInterface on the endpoint's own interface need the host to use the
-  endpoint before the request's status stage, which it never does. SetInterface on another interface of the device
-  does mark the context, and the mutant then sends the slot's toggle, but the specification
-  takes the far device's toggle as right for IN contexts, so the two are equal.
+  endpoint before the request's status stage, which it never does. SetInterface on another
+  interface of the device does mark the context, and the mutant then sends the slot's toggle, but
+  the specification takes the far device's toggle as right for IN contexts, so the two are equal.
 
 ``retx_enable`` of tunnel 0 never reset (``tunnel_transmit.sv:584``)
   The flop then keeps its value while ``core_rst_n`` is low, so the retransmit RAM may see an

@@ -58,7 +58,7 @@ those of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
 | Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | signoff-12, 484b98f |
 | Bench | every run passes | main: 19 of 19 items, `thru_in_ready` low at most 158 cycles in `test=through`, `thru_out_ready` low at most 12; signoff-12: the same | `signoff run --only lock,design,bench,coverage,mutants` on ebec221; signoff-12, 484b98f |
 | Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | ebec221; signoff-12, 484b98f |
-| Mutants | 26 of 30 general, 14 of 20 control | main: 26 and 16 (control survivors 99, 100, 102, 103); signoff-12: 26 and 17 | ebec221; signoff-12, 484b98f |
+| Mutants | 26 of 30 general, 14 of 20 control | main: 26 and 18 (control survivors 99 and 102, [runs/mutants.rst](runs/mutants.rst)); signoff-12: 26 and 17 | bcef622 (main's RTL with the bench steps for mutants 100 and 103); signoff-12, 484b98f |
 | Code coverage | 90% of lines and branches | main: 99.01% and 98.65%; signoff-12: 98.97% and 98.61% | ebec221; signoff-12, 484b98f |
 | Cells | about 61,600 as corrected after the first full pass (64,000 planned in the locked limits, 96,000 the size check's bound) | main: 66,332 at `EP_CONTEXTS` = 8 after synthesis (66,186 without buffers and ties), over the 64,000; signoff-12: 63,632 (sign-off counts 63,624) | synthesis of ebec221; signoff-12, 484b98f |
 | Die area | at most 4,132,604 um2 | 4,132,603 um2 (2489.76 x 1659.84 um) | signoff-12, 484b98f |
