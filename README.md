@@ -21,6 +21,13 @@ idle power budget of the `utmi_clk` domain. Its RTL has three defects at the por
 double data. Main's RTL now mends them and passes the project's bench, and its layout from
 synthesis, which release 1.1 is to come from, has not been finished or signed off.**
 
+That layout (signoff-13, at the content of ebec221, `NUM_THREADS=8`) reached detailed routing with
+0 violations and 0 antenna nets, and then stopped in its ECO rounds. The first func round's
+electrical repair put `sg13g2_buf_1` fanout buffers on the core and slice reset nets, which it
+timed on wire-load models. After routing they left setup at -3.464 ns on 640 endpoints at the slow
+corner, and the last func round left -1.187 ns on 91. The rounds must time their new nets better
+before the layout goes on from the routed database.
+
 Signoff-12 ([runs/signoff12.rst](runs/signoff12.rst)) ran the sign-off as `make signoff
 NUM_THREADS=8 RECORD=1` in a checkout of 484b98f. The sign-off command passed all 28 of its checks
 in both modes at every corner (SIGNOFF PASS), and `signoff run --release` on the same build passed
