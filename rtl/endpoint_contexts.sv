@@ -5,8 +5,9 @@
 // by the tunnel's OUT acknowledgments and by a standard request, which is
 // resolved to a set of contexts when its SETUP is queued and applied when the
 // tunnel acknowledges a SETUP that carries one. A flush or a bus reset acts on
-// many contexts at once. An OUT context also holds the interface that the
-// last configuration descriptor gave its endpoint, which SetInterface needs.
+// many contexts at once. An OUT context also keeps the interface that the
+// configuration descriptors give its endpoint, and every context keeps its
+// device's configuration, which SetInterface needs.
 module endpoint_contexts
   import istres_pkg::*;
 #(
@@ -46,14 +47,15 @@ module endpoint_contexts
   input  logic [3:0]             request_endpoint,
   input  logic                   request_in,
   input  logic [7:0]             interface_number,
+  input  logic [7:0]             configuration_value,
   input  logic                   request_apply,
   input  logic                   request_clear,
   output logic [EP_CONTEXTS-1:0] request_hit,
 
   // descriptor records, on the lookup inputs
   input  logic                   record,
-  input  logic [1:0]             record_interface,
-  input  logic                   forget,
+  input  logic [7:0]             record_interface,
+  input  logic [7:0]             record_configuration,
 
   // restarts
   input  logic [EP_CONTEXTS-1:0] flush_flip,
@@ -67,7 +69,15 @@ module endpoint_contexts
   logic [EP_CONTEXTS-1:0] unsynchronized_q;
   logic [6:0]             address_q   [EP_CONTEXTS];
   logic [3:0]             endpoint_q  [EP_CONTEXTS];
-  logic [1:0]             interface_q [EP_CONTEXTS];
+  logic [7:0]             configuration_q [EP_CONTEXTS];
+
+  // descriptor records of OUT contexts
+  logic [EP_CONTEXTS-1:0] record_valid_q;
+  logic [7:0]             record_configuration_q [EP_CONTEXTS];
+  logic [7:0]             record_interface_q     [EP_CONTEXTS];
+  logic [EP_CONTEXTS-1:0] other_valid_q;
+  logic [EP_CONTEXTS-1:0] other_mixed_q;
+  logic [7:0]             other_interface_q      [EP_CONTEXTS];
 
   // parallel compare
   logic [EP_CONTEXTS-1:0] same_endpoint;
@@ -137,6 +147,53 @@ module endpoint_contexts
   assign record_allocate = record && match == '0 && !(&valid_q);
   assign fresh           = ({EP_CONTEXTS{allocate}} & selected_q) | ({EP_CONTEXTS{record_allocate}} & lowest_free);
 
+  // device configuration
+  // SetConfiguration writes its value into every context of its device when
+  // its SETUP is queued, and a new context takes the value of its device.
+  logic [EP_CONTEXTS-1:0] same_address;
+  logic [EP_CONTEXTS-1:0] same_device;
+  logic [7:0]             device_configuration;
+  logic                   configuration_capture;
+  logic [7:0]             fresh_configuration;
+
+  always_comb begin
+    device_configuration = '0;
+    for (int i = 0; i < EP_CONTEXTS; i++) begin
+      same_address[i] = valid_q[i] && address_q[i] == address;
+      same_device[i]  = same_address[i] && endpoint_q[i] != 4'd0;
+      if (same_address[i]) begin
+        device_configuration = device_configuration | configuration_q[i];
+      end
+    end
+  end
+
+  assign configuration_capture = request_capture && request_kind == REQUEST_CONFIG;
+  assign fresh_configuration   = configuration_capture ? configuration_value : device_configuration;
+
+  // descriptor records
+  // A device can have several configurations, and the same OUT endpoint can
+  // sit in a different interface in each. The record holds the interface of
+  // one configuration exactly, and "other" holds the one that every other
+  // configuration read so far gives, or mixed when they disagree. A record of
+  // the device's own configuration takes the place of one of another.
+  logic [EP_CONTEXTS-1:0] record_same;
+  logic [EP_CONTEXTS-1:0] record_move;
+  logic [EP_CONTEXTS-1:0] current_known;
+  logic [EP_CONTEXTS-1:0] other_known;
+  logic [7:0]             known_interface [EP_CONTEXTS];
+  logic [7:0]             other_entry     [EP_CONTEXTS];
+
+  always_comb begin
+    for (int i = 0; i < EP_CONTEXTS; i++) begin
+      record_same[i]     = !record_valid_q[i] || record_configuration_q[i] == record_configuration;
+      record_move[i]     = record_configuration == configuration_q[i];
+      current_known[i]   = record_valid_q[i] && record_configuration_q[i] == configuration_q[i];
+      other_known[i]     = other_valid_q[i] && !other_mixed_q[i];
+      known_interface[i] = current_known[i] ? record_interface_q[i] : other_interface_q[i];
+      other_entry[i]     = record_move[i] ? record_interface_q[i] : record_interface;
+    end
+  end
+
   // standard requests
   // The SETUP's address is still on the lookup inputs when it is queued, so
   // its contexts are chosen then. Endpoint 0 is left alone, since the SETUP
@@ -146,30 +203,27 @@ module endpoint_contexts
   // endpoints before the status stage of its own request.
   logic [EP_CONTEXTS-1:0] reset_mask_q;
   logic [EP_CONTEXTS-1:0] mark_mask_q;
-  logic [EP_CONTEXTS-1:0] same_device;
   logic [EP_CONTEXTS-1:0] halt_target;
-  logic [EP_CONTEXTS-1:0] recorded;
+  logic [EP_CONTEXTS-1:0] known;
   logic [EP_CONTEXTS-1:0] named;
   logic [EP_CONTEXTS-1:0] reset_target;
   logic [EP_CONTEXTS-1:0] mark_target;
   logic [EP_CONTEXTS-1:0] request_reset;
   logic [EP_CONTEXTS-1:0] request_mark;
-  logic                   interface_fits;
-
-  assign interface_fits = interface_number < 8'(INTERFACE_NONE);
 
   always_comb begin
     for (int i = 0; i < EP_CONTEXTS; i++) begin
-      same_device[i] = valid_q[i] && address_q[i] == address && endpoint_q[i] != 4'd0;
       halt_target[i] = endpoint_q[i] == request_endpoint && direction_q[i] == request_in;
-      recorded[i]    = interface_q[i] != INTERFACE_NONE;
-      named[i]       = interface_fits && interface_q[i] == interface_number[1:0];
+      known[i]       = current_known[i] || other_known[i];
+      named[i]       = known[i] && known_interface[i] == interface_number;
     end
   end
 
-  // SetInterface resets the recorded contexts of its interface and leaves the
-  // other recorded ones alone. A context without a record is marked, so it
-  // takes the next packet whatever its toggle.
+  // SetInterface resets the OUT contexts of its interface in the device's
+  // configuration and leaves the other known ones alone. A context that the
+  // descriptors read through this port do not place, and every IN context, is
+  // marked, so it takes its next toggle from the next packet or the far
+  // device.
   always_comb begin
     unique case (request_kind)
       REQUEST_HALT: begin
@@ -178,7 +232,7 @@ module endpoint_contexts
       end
       REQUEST_INTERFACE: begin
         reset_target = same_device & named;
-        mark_target  = same_device & ~recorded;
+        mark_target  = same_device & ~known;
       end
       default: begin
         reset_target = same_device;
@@ -260,20 +314,43 @@ module endpoint_contexts
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < EP_CONTEXTS; i++) begin
+      if (fresh[i] || (partner_allocate && lowest_free[i])) begin
+        address_q[i]  <= address;
+        endpoint_q[i] <= endpoint;
+      end
+
       if (fresh[i]) begin
-        address_q[i]   <= address;
-        endpoint_q[i]  <= endpoint;
         direction_q[i] <= direction_in;
-        interface_q[i] <= record ? record_interface : INTERFACE_NONE;
       end else if (partner_allocate && lowest_free[i]) begin
-        address_q[i]   <= address;
-        endpoint_q[i]  <= endpoint;
         direction_q[i] <= 1'b1;
-        interface_q[i] <= INTERFACE_NONE;
+      end
+
+      if (fresh[i] || (partner_allocate && lowest_free[i])) begin
+        configuration_q[i] <= fresh_configuration;
+      end else if (configuration_capture && same_address[i]) begin
+        configuration_q[i] <= configuration_value;
+      end
+
+      if (fresh[i] || (partner_allocate && lowest_free[i])) begin
+        record_valid_q[i]         <= fresh[i] && record;
+        record_configuration_q[i] <= record_configuration;
+        record_interface_q[i]     <= record_interface;
+        other_valid_q[i]          <= 1'b0;
+        other_mixed_q[i]          <= 1'b0;
       end else if (record && match[i]) begin
-        interface_q[i] <= record_interface;
-      end else if (forget && same_device[i]) begin
-        interface_q[i] <= INTERFACE_NONE;
+        if (record_same[i]) begin
+          record_valid_q[i]         <= 1'b1;
+          record_configuration_q[i] <= record_configuration;
+          record_interface_q[i]     <= record_interface;
+        end else begin
+          other_valid_q[i]     <= 1'b1;
+          other_interface_q[i] <= other_valid_q[i] ? other_interface_q[i] : other_entry[i];
+          other_mixed_q[i]     <= other_mixed_q[i] || (other_valid_q[i] && other_interface_q[i] != other_entry[i]);
+          if (record_move[i]) begin
+            record_configuration_q[i] <= record_configuration;
+            record_interface_q[i]     <= record_interface;
+          end
+        end
       end
     end
   end

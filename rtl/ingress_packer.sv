@@ -39,8 +39,8 @@ module ingress_packer #(
   output logic                   request_in,
   output logic                   control_write,
   output logic [7:0]             interface_number,
+  output logic [7:0]             configuration_value,
   output logic                   descriptor_read,
-  output logic                   descriptor_first,
 
   input  logic                   reset_request,
   output logic                   reset_sent,
@@ -130,7 +130,7 @@ module ingress_packer #(
   logic [1:0]  request_q;
   logic        control_write_q;
   logic        descriptor_q;
-  logic        first_config_q;
+  logic [7:0]  value_q;
   logic [31:0] first_word;
 
   assign first_word = {hold_old_q, gather_q};
@@ -145,7 +145,7 @@ module ingress_packer #(
       endcase
       control_write_q <= !first_word[7];
       descriptor_q    <= first_word[15:0] == 16'h0680 && first_word[31:24] == 8'h02;
-      first_config_q  <= first_word[23:16] == 8'h00;
+      value_q         <= first_word[23:16];
     end
   end
 
@@ -154,9 +154,9 @@ module ingress_packer #(
   assign request_in       = ingress_data[7];
   assign control_write    = control_write_q;
 
-  assign interface_number = ingress_data[7:0];
-  assign descriptor_read  = count_q == 10'd8 && descriptor_q;
-  assign descriptor_first = first_config_q;
+  assign interface_number    = ingress_data[7:0];
+  assign configuration_value = value_q;
+  assign descriptor_read     = count_q == 10'd8 && descriptor_q;
 
   // closing words
   logic partial_q;

@@ -102,10 +102,6 @@ package istres_pkg;
   localparam logic [1:0] REQUEST_CONFIG    = 2'd2;
   localparam logic [1:0] REQUEST_INTERFACE = 2'd3;
 
-  // interface of an OUT context as read from a configuration descriptor,
-  // interfaces 0 to 2 only
-  localparam logic [1:0] INTERFACE_NONE = 2'd3;
-
   // register reset values
   localparam logic [15:0] REPLAY_TIMEOUT_RESET = 16'd4096;
   localparam logic [7:0]  DRR_QUANTUM_RESET    = 8'd134;

@@ -250,8 +250,8 @@ module port_proxy
   logic [EP_CONTEXTS-1:0] flush_flip;
   logic [EP_CONTEXTS-1:0] flush_set;
   logic                   record;
-  logic [1:0]             record_interface;
-  logic                   forget;
+  logic [7:0]             record_interface;
+  logic [7:0]             record_configuration;
   logic                   payload_load;
   logic [7:0]             payload_byte;
 
@@ -280,8 +280,8 @@ module port_proxy
   logic                   packer_request_in;
   logic                   packer_control_write;
   logic [7:0]             packer_interface_number;
+  logic [7:0]             packer_configuration_value;
   logic                   packer_descriptor_read;
-  logic                   packer_descriptor_first;
 
   assign pop           = out_ack && queue_count_q != '0;
   assign out_acked     = pop && queue_kind_q[0] == ENTRY_OUT;
@@ -291,39 +291,40 @@ module port_proxy
   endpoint_contexts #(
     .EP_CONTEXTS (EP_CONTEXTS)
   ) u_contexts (
-    .clk              (clk_gated),
-    .rst_n            (rst_n),
-    .lookup           (token_valid),
-    .address          (token_address),
-    .endpoint         (record ? tx_data[3:0] : token_endpoint),
-    .direction_in     (token_kind == TOKEN_IN && !record),
-    .hit              (context_hit),
-    .full             (context_full),
-    .index            (context_index),
-    .toggle           (context_toggle),
-    .unsynchronized   (context_unsynchronized),
-    .allocate         (allocate),
-    .load_selected    (load_selected),
-    .load_toggle      (load_toggle),
-    .set_partner      (set_partner),
-    .partner_overflow (partner_overflow),
-    .notice_flip      (out_acked),
-    .notice_set       (setup_ack),
-    .notice_index     (notice_data[NOTICE_CONTEXT_LSB +: INDEX_WIDTH]),
-    .request_capture  (request_capture),
-    .request_kind     (packer_request),
-    .request_endpoint (packer_request_endpoint),
-    .request_in       (packer_request_in),
-    .interface_number (packer_interface_number),
-    .request_apply    (request_apply),
-    .request_clear    (clear || bus_reset),
-    .request_hit      (request_hit),
-    .record           (record),
-    .record_interface (record_interface),
-    .forget           (forget),
-    .flush_flip       (flush_flip),
-    .flush_set        (flush_set),
-    .bus_reset        (bus_reset)
+    .clk                  (clk_gated),
+    .rst_n                (rst_n),
+    .lookup               (token_valid),
+    .address              (token_address),
+    .endpoint             (record ? tx_data[3:0] : token_endpoint),
+    .direction_in         (token_kind == TOKEN_IN && !record),
+    .hit                  (context_hit),
+    .full                 (context_full),
+    .index                (context_index),
+    .toggle               (context_toggle),
+    .unsynchronized       (context_unsynchronized),
+    .allocate             (allocate),
+    .load_selected        (load_selected),
+    .load_toggle          (load_toggle),
+    .set_partner          (set_partner),
+    .partner_overflow     (partner_overflow),
+    .notice_flip          (out_acked),
+    .notice_set           (setup_ack),
+    .notice_index         (notice_data[NOTICE_CONTEXT_LSB +: INDEX_WIDTH]),
+    .request_capture      (request_capture),
+    .request_kind         (packer_request),
+    .request_endpoint     (packer_request_endpoint),
+    .request_in           (packer_request_in),
+    .interface_number     (packer_interface_number),
+    .configuration_value  (packer_configuration_value),
+    .request_apply        (request_apply),
+    .request_clear        (clear || bus_reset),
+    .request_hit          (request_hit),
+    .record               (record),
+    .record_interface     (record_interface),
+    .record_configuration (record_configuration),
+    .flush_flip           (flush_flip),
+    .flush_set            (flush_set),
+    .bus_reset            (bus_reset)
   );
 
   slot_table u_slots (
@@ -606,37 +607,37 @@ module port_proxy
   ingress_packer #(
     .INDEX_WIDTH (INDEX_WIDTH)
   ) u_packer (
-    .clk              (clk_gated),
-    .rst_n            (rst_n),
-    .clear            (tunnel_in_reset),
-    .flush            (flush),
-    .start            (capture_start),
-    .byte_valid       (payload_valid && capturing_q && out_state_q == OUT_RECEIVE),
-    .byte_data        (byte_data),
-    .finish           (data_end && capturing_q),
-    .finish_bad       (packet_damaged),
-    .kind             (packet_kind),
-    .address          (token_address),
-    .endpoint         (token_endpoint),
-    .toggle           (data_toggle),
-    .context_index    (context_index),
-    .lost             (packer_lost),
-    .babble           (packer_babble),
-    .complete         (packer_complete),
-    .busy             (packer_busy),
-    .request          (packer_request),
-    .request_endpoint (packer_request_endpoint),
-    .request_in       (packer_request_in),
-    .control_write    (packer_control_write),
-    .interface_number (packer_interface_number),
-    .descriptor_read  (packer_descriptor_read),
-    .descriptor_first (packer_descriptor_first),
-    .reset_request    (reset_owed_q),
-    .reset_sent       (reset_sent),
-    .ingress_valid    (ingress_valid),
-    .ingress_data     (ingress_data),
-    .ingress_last     (ingress_last),
-    .ingress_ready    (ingress_ready)
+    .clk                 (clk_gated),
+    .rst_n               (rst_n),
+    .clear               (tunnel_in_reset),
+    .flush               (flush),
+    .start               (capture_start),
+    .byte_valid          (payload_valid && capturing_q && out_state_q == OUT_RECEIVE),
+    .byte_data           (byte_data),
+    .finish              (data_end && capturing_q),
+    .finish_bad          (packet_damaged),
+    .kind                (packet_kind),
+    .address             (token_address),
+    .endpoint            (token_endpoint),
+    .toggle              (data_toggle),
+    .context_index       (context_index),
+    .lost                (packer_lost),
+    .babble              (packer_babble),
+    .complete            (packer_complete),
+    .busy                (packer_busy),
+    .request             (packer_request),
+    .request_endpoint    (packer_request_endpoint),
+    .request_in          (packer_request_in),
+    .control_write       (packer_control_write),
+    .interface_number    (packer_interface_number),
+    .configuration_value (packer_configuration_value),
+    .descriptor_read     (packer_descriptor_read),
+    .reset_request       (reset_owed_q),
+    .reset_sent          (reset_sent),
+    .ingress_valid       (ingress_valid),
+    .ingress_data        (ingress_data),
+    .ingress_last        (ingress_last),
+    .ingress_ready       (ingress_ready)
   );
 
   // answer register
@@ -769,40 +770,44 @@ module port_proxy
   assign write_stage = context_hit && control_write_q[context_index];
 
   // configuration descriptor parser
-  // Every GetDescriptor(CONFIGURATION) makes the contexts of its device forget
-  // their interface, and one for the first configuration opens a watch on the
-  // data stage of its address. We then follow the descriptors in the IN data
-  // that we send from there and record the interface of each OUT endpoint.
-  // Data sent again after a lost ACK is skipped, since we took its bytes the
-  // first time, and the watch closes at the status stage or a new SETUP. The
-  // record waits a cycle, so that the context lookup starts from registers
-  // (record_q and tx_data, which then holds the byte).
-  typedef enum logic [2:0] {
-    FIELD_LENGTH,
-    FIELD_TYPE,
-    FIELD_INTERFACE,
-    FIELD_ENDPOINT,
-    FIELD_OTHER
-  } field_t;
+  // Every GetDescriptor(CONFIGURATION) opens a watch on the data stage of its
+  // address. We then follow the descriptors in the IN data that we send from
+  // there, take bConfigurationValue from the configuration descriptor, and
+  // record the interface of each OUT endpoint under that configuration. Data
+  // sent again after a lost ACK is skipped, since we took its bytes the first
+  // time, and the watch closes at the status stage or a new SETUP. The record
+  // waits a cycle, so that the context lookup starts from registers (record_q
+  // and tx_data, which then holds the byte).
+  typedef enum logic [1:0] {
+    KIND_OTHER,
+    KIND_CONFIGURATION,
+    KIND_INTERFACE,
+    KIND_ENDPOINT
+  } descriptor_kind_t;
 
-  field_t     field_q;
-  logic       watch_q;
-  logic [6:0] watch_address_q;
-  logic       watched;
-  logic       unacked_q;
-  logic [7:0] remaining_q;
-  logic [1:0] interface_q;
-  logic       record_q;
-  logic       parse_byte;
-  logic       descriptor_last;
+  descriptor_kind_t kind_q;
+  logic             watch_q;
+  logic [6:0]       watch_address_q;
+  logic             watch_open;
+  logic             watched;
+  logic             unacked_q;
+  logic [7:0]       remaining_q;
+  logic [2:0]       offset_q;
+  logic [7:0]       configuration_q;
+  logic [7:0]       interface_q;
+  logic             interface_seen_q;
+  logic             record_q;
+  logic             parse_byte;
+  logic             descriptor_last;
 
-  assign forget          = push && is_setup && token_ep0 && packer_descriptor_read;
+  assign watch_open      = push && is_setup && token_ep0 && packer_descriptor_read;
   assign watched         = watch_q && token_ep0 && token_address == watch_address_q;
   assign parse_byte      = watched && payload_load && !unacked_q;
   assign descriptor_last = remaining_q == 8'd1;
 
-  assign record           = record_q;
-  assign record_interface = interface_q;
+  assign record               = record_q;
+  assign record_interface     = interface_q;
+  assign record_configuration = configuration_q;
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
@@ -810,15 +815,15 @@ module port_proxy
       watch_address_q <= 7'd0;
       unacked_q       <= 1'b0;
       record_q        <= 1'b0;
-    end else if (forget) begin
-      watch_q         <= packer_descriptor_first;
+    end else if (watch_open) begin
+      watch_q         <= 1'b1;
       watch_address_q <= token_address;
       unacked_q       <= 1'b0;
     end else begin
-      record_q        <= parse_byte && field_q == FIELD_ENDPOINT && interface_q != INTERFACE_NONE &&
+      record_q        <= parse_byte && kind_q == KIND_ENDPOINT && offset_q == 3'd2 && interface_seen_q &&
                          !payload_byte[7] && payload_byte[3:0] != 4'd0;
       if ((decide && token_kind != TOKEN_IN && watched) || clear || bus_reset ||
-          (parse_byte && field_q == FIELD_LENGTH && payload_byte < 8'd2)) begin
+          (parse_byte && offset_q == 3'd0 && payload_byte < 8'd2)) begin
         watch_q <= 1'b0;
       end
       if (packet_sent && watched) begin
@@ -829,30 +834,48 @@ module port_proxy
     end
   end
 
+  // descriptor fields
+  // offset_q counts the bytes of the descriptor under way and stops at 7,
+  // since every field that we take lies below that.
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
-      field_q     <= FIELD_LENGTH;
-      remaining_q <= 8'd0;
-      interface_q <= INTERFACE_NONE;
-    end else if (forget) begin
-      field_q     <= FIELD_LENGTH;
-      interface_q <= INTERFACE_NONE;
+      kind_q           <= KIND_OTHER;
+      offset_q         <= 3'd0;
+      remaining_q      <= 8'd0;
+      configuration_q  <= 8'd0;
+      interface_seen_q <= 1'b0;
+    end else if (watch_open) begin
+      kind_q           <= KIND_OTHER;
+      offset_q         <= 3'd0;
+      configuration_q  <= 8'd0;
+      interface_seen_q <= 1'b0;
     end else if (parse_byte) begin
-      remaining_q <= (field_q == FIELD_LENGTH ? payload_byte : remaining_q) - 8'd1;
-      if (field_q == FIELD_LENGTH) begin
-        field_q <= FIELD_TYPE;
-      end else if (descriptor_last) begin
-        field_q <= FIELD_LENGTH;
-      end else if (field_q == FIELD_TYPE && payload_byte == 8'h04) begin
-        field_q <= FIELD_INTERFACE;
-      end else if (field_q == FIELD_TYPE && payload_byte == 8'h05) begin
-        field_q <= FIELD_ENDPOINT;
-      end else begin
-        field_q <= FIELD_OTHER;
+      remaining_q <= (offset_q == 3'd0 ? payload_byte : remaining_q) - 8'd1;
+      if (offset_q != 3'd0 && descriptor_last) begin
+        offset_q <= 3'd0;
+      end else if (offset_q != 3'd7) begin
+        offset_q <= offset_q + 3'd1;
       end
-      if (field_q == FIELD_INTERFACE) begin
-        interface_q <= payload_byte < 8'(INTERFACE_NONE) ? payload_byte[1:0] : INTERFACE_NONE;
+      if (offset_q == 3'd1) begin
+        unique case (payload_byte)
+          8'h02:   kind_q <= KIND_CONFIGURATION;
+          8'h04:   kind_q <= KIND_INTERFACE;
+          8'h05:   kind_q <= KIND_ENDPOINT;
+          default: kind_q <= KIND_OTHER;
+        endcase
       end
+      if (kind_q == KIND_CONFIGURATION && offset_q == 3'd5) begin
+        configuration_q <= payload_byte;
+      end
+      if (kind_q == KIND_INTERFACE && offset_q == 3'd2) begin
+        interface_seen_q <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_gated) begin
+    if (parse_byte && kind_q == KIND_INTERFACE && offset_q == 3'd2) begin
+      interface_q <= payload_byte;
     end
   end
 

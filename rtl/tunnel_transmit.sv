@@ -252,15 +252,15 @@ module tunnel_transmit
 
   // stale answers
   // An IN answer whose H3 is not beyond the latest SETUP to its endpoint was
-  // built before the peer took that SETUP. A device's SETUPs share one entry,
-  // which keeps the endpoint of the latest, so the endpoint is compared once,
-  // after the lookup by address. Every device that takes SETUPs holds two of
-  // the proxy's contexts, so half as many entries as contexts cover a proxy
-  // between resets. Entries that an answer has passed can never match again,
-  // since the peer builds frames in order, and they are always the oldest, so
-  // they need no retire and are replaced first. The oldest entry is retired
-  // once next_seq is 128 past it, before a wrap could make it match a newer
-  // frame.
+  // built before the peer took that SETUP. Each control endpoint in use keeps
+  // an entry of its own, found by address and endpoint. A control endpoint in
+  // use holds two of the proxy's contexts (its SETUP's OUT context and the IN
+  // context that the SETUP allocates), so half as many entries as contexts
+  // cover a proxy between resets. Entries that an answer has passed can never
+  // match again, since the peer builds frames in order, and they are always
+  // the oldest, so they need no retire and are replaced first. The oldest
+  // entry is retired once next_seq is 128 past it, before a wrap could make it
+  // match a newer frame.
   localparam int SETUP_ENTRIES = (EP_CONTEXTS + 1) / 2;
   localparam int SETUP_PAIRS   = SETUP_ENTRIES * (SETUP_ENTRIES - 1) / 2;
 
@@ -278,7 +278,6 @@ module tunnel_transmit
   logic [6:0]               oldest_seq;
   logic [7:0]               found_seq;
   logic [7:0]               found_ahead;
-  logic [3:0]               found_endpoint;
   logic [6:0]               commit_address;
   logic [3:0]               commit_endpoint;
 
@@ -292,12 +291,13 @@ module tunnel_transmit
   endfunction
 
   always_comb begin
-    found_seq      = '0;
-    found_endpoint = '0;
-    oldest_seq     = '0;
+    found_seq  = '0;
+    oldest_seq = '0;
     for (int index = 0; index < SETUP_ENTRIES; index++) begin
-      setup_hit[index]    = setup_valid[index] && setup_address[index] == commit_address;
-      setup_found[index]  = setup_valid[index] && setup_address[index] == in_address;
+      setup_hit[index]    = setup_valid[index] && setup_address[index] == commit_address &&
+                            setup_endpoint[index] == commit_endpoint;
+      setup_found[index]  = setup_valid[index] && setup_address[index] == in_address &&
+                            setup_endpoint[index] == in_endpoint;
       setup_oldest[index] = setup_valid[index];
       for (int other = 0; other < SETUP_ENTRIES; other++) begin
         if (other < index && setup_valid[other] && setup_order[pair(other, index)]) begin
@@ -308,8 +308,7 @@ module tunnel_transmit
         end
       end
       if (setup_found[index]) begin
-        found_seq      = found_seq | setup_seq[index];
-        found_endpoint = found_endpoint | setup_endpoint[index];
+        found_seq = found_seq | setup_seq[index];
       end
       if (setup_oldest[index]) begin
         oldest_seq = oldest_seq | setup_seq[index][6:0];
@@ -319,7 +318,7 @@ module tunnel_transmit
 
   assign setup_aged = (oldest_seq == next_seq[6:0]);
 
-  // A new SETUP takes the entry of its device, else a free one, else the
+  // A new SETUP takes the entry of its endpoint, else a free one, else the
   // oldest.
   always_comb begin
     setup_free = '0;
@@ -371,7 +370,7 @@ module tunnel_transmit
   end
 
   assign found_ahead   = found_seq - in_built;
-  assign built_stale   = (setup_found != '0) & (found_endpoint == in_endpoint) & ~found_ahead[7];
+  assign built_stale   = (setup_found != '0) & ~found_ahead[7];
   assign setup_renewed = commit_setup & (commit_address == in_address) & (commit_endpoint == in_endpoint);
 
   always_ff @(posedge clk or negedge rst_n) begin
