@@ -53,12 +53,16 @@ proc guarded {args} {
 # incremental route that follows moves the repaired cells' nets, and the
 # second round repairs what that move broke. Setup is repaired to a margin,
 # since the detailed router's wires and the antenna diodes take some of it.
+# Slew and load get a margin of 20% for the same reason. Without it the
+# core and slice reset nets passed here and missed their slew after the
+# detailed route (signoff-13: -1.543 ns on 24 endpoints at the slow
+# corner), which left the ECO round to buffer long routed nets.
 set grt_setup_margin 0.2
 foreach round {1 2} {
     estimate_parasitics -global_routing
     global_route -start_incremental
     if {$round == 1} {
-        guarded repair_design
+        guarded repair_design -slew_margin 20 -cap_margin 20
     }
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
