@@ -470,8 +470,7 @@ Toggles):
 * On a RESYNC with the bus reset flag (H0[19]) set, it returns every device behind the tunnel to
   address 0 with its toggles at DATA0, and then restarts as for any RESYNC.
 * It puts its acknowledgment count at the time it built each DATA frame into H3[7:0], and a replay
-  keeps it. We drop an answer whose H3 is not beyond the latest SETUP to its device, when it is
-  for that SETUP's endpoint, as stale.
+  keeps it. We drop an answer whose H3 is not beyond the latest SETUP to its endpoint as stale.
 * It takes our granted credit counts from the H1 of our RESYNC or RESYNC_ACK and assumes no
   starting value, because after a restart ours start at the slots that are then free.
 
@@ -482,18 +481,12 @@ The ports have these known limits:
 
    * - Case
      - Behaviour
-   * - SetInterface on an OUT endpoint without a record
-     - The proxy records the interface of each OUT endpoint from the descriptor of the first
-       configuration that the host reads through the port. An OUT endpoint without a record (its
-       interface numbered above 2, no free context for it, the descriptor read in part or not at
-       all, or a descriptor of another configuration read later) is marked unsynchronized by every
-       SetInterface to its device, and a repeated OUT on it is then taken as new.
-   * - device with several configurations whose first descriptor is read after another one, and
-       another configuration selected
-     - The records then belong to the first configuration, so SetInterface can leave an OUT
-       toggle of its interface alone (the next new packet there is dropped as a repeat) or reset
-       one outside it. A host that reads the descriptors in index order, or only the first, avoids
-       it.
+   * - SetInterface on a device with three or more configurations that hold the same OUT endpoint
+       in different interfaces
+     - Each OUT context keeps its endpoint's interface under one configuration exactly, and one
+       interface for all the others. When those others disagree and the device is in one of them,
+       the endpoint counts as unplaced until the host reads that configuration's descriptor again,
+       and SetInterface marks it unsynchronized, so a repeated OUT that follows is taken as new.
    * - OUT endpoints in a parsed configuration descriptor
      - take a context each, used or not, so a later token to another endpoint can find every
        context in use and get NAK with ``context_overflow`` where it would have found one free
@@ -504,12 +497,11 @@ The ports have these known limits:
      - all take effect at the acknowledgment of the first of them, so a request can act before its
        own SETUP is acknowledged
    * - stale answers
-     - checked only within 128 sequence numbers of the SETUP, since H3 is 8 bits wide, and on one
-       control endpoint of each device at a time, since a SETUP to another control endpoint of the
-       device takes over its entry. After a ``utmi_rst_n`` the devices that take SETUPs can also
-       replace the entries of SETUPs from before it, oldest first, once none of the
-       ``EP_CONTEXTS`` / 2 entries is free. An answer built before a SETUP whose entry has retired
-       or been replaced reaches the host as data of the new transfer.
+     - checked only within 128 sequence numbers of the SETUP, since H3 is 8 bits wide. After a
+       ``utmi_rst_n`` the control endpoints that take SETUPs can also replace the entries of
+       SETUPs from before it, oldest first, once none of the ``EP_CONTEXTS`` / 2 entries is free.
+       An answer built before a SETUP whose entry has retired or been replaced reaches the host
+       as data of the new transfer.
    * - a FLUSH (a RESYNC from the far zone or an ``ENABLE`` rise) after the bus reset mark is
        written and before the tunnel reads it
      - ends the proxy's pending restart early. The proxy then takes packets before the tunnel

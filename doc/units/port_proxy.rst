@@ -28,8 +28,8 @@ nothing for it, and so does the ``utmi_clk`` side of its port slice.
    * - ``usb_link_state``
      - link states of the port and the PHY controls, on the free clock
    * - ``endpoint_contexts``
-     - ``EP_CONTEXTS`` contexts in flops, parallel lookup, allocation, toggles, standard requests
-       and the recorded interface of each OUT context
+     - ``EP_CONTEXTS`` contexts in flops, parallel lookup, allocation, toggles, standard requests,
+       the device's configuration and the descriptor records of each OUT context
    * - ``slot_table``
      - the four prefetch slots, their owner, byte count, toggle, age and doubt, oldest-first choice
    * - ``ingress_packer``
@@ -284,23 +284,25 @@ which still holds the second data word when the packet ends.
      - the one with that endpoint and direction
      - toggle 0
    * - SetConfiguration
-     - 00 09
+     - 00 09, then wValue (configuration value)
      - all
-     - toggle 0
+     - toggle 0, and every context of the device (endpoint 0 too) keeps the value
    * - SetInterface
      - 01 0B, then wIndex (interface number)
-     - the OUT contexts recorded in that interface, and every context without a record
+     - the OUT contexts placed in that interface in the device's configuration, and every
+       context that is not placed
      - toggle 0 for the first, marked unsynchronized for the second
 
 A SETUP with any other data, or without exactly eight data bytes, moves no toggle. A context that
 does not exist yet starts at DATA0 when it is allocated, except an IN context on endpoint 0. A
-SetInterface leaves alone every OUT context that is recorded in another interface (see
+SetInterface leaves alone every OUT context that is placed in another interface (see
 Configuration descriptors). An unsynchronized OUT context takes the next good accepted packet
 whatever its toggle and loads that toggle. The next IN data from an unsynchronized IN context goes
 out with the toggle that the far device used (the SLOT_FILL notice carries it), and the context
 loads it then. Either load clears the mark. For IN contexts the mark is always right, since the far
-device knows its own toggles. For an OUT context it is the fallback when there is no record, and
-there a repeated OUT after the request is still taken as new data.
+device knows its own toggles. For an OUT context it is the fallback when no descriptor read
+through the port places the endpoint, and there a repeated OUT after the request would be taken
+as new data.
 
 Requests to several devices can be queued at the same time. Their contexts are collected in two
 masks, one for the toggle resets and one for the marks, and every collected request takes effect at
@@ -316,50 +318,66 @@ Configuration descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 SetInterface needs to know which OUT endpoints belong to its interface, and we learn that from the
-configuration descriptor that the host reads through the port when it enumerates the device. Each
-context has a 2-bit interface field. Values 0 to 2 are the interface of an OUT endpoint and 3 means
-no record, which is what a token or a SETUP leaves when it allocates the context. IN contexts never
-get a record. We keep the record in the context, next to the address, endpoint and direction that
-the context compares anyway, so it costs two flops and a 2-bit compare a context and no table of
-its own. The price is the limits below.
+configuration descriptors that the host reads through the port when it enumerates the device. A
+device can have several configurations, and the same OUT endpoint can be in a different interface
+in each. So every context keeps these fields next to the address, endpoint and direction that it
+compares anyway. IN contexts never get a record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Content
+   * - ``configuration_q``
+     - 8
+     - the device's configuration value from its latest SetConfiguration, 0 before one
+   * - ``record_valid_q``, ``record_configuration_q``, ``record_interface_q``
+     - 1 + 8 + 8
+     - the endpoint's interface under one configuration
+   * - ``other_valid_q``, ``other_interface_q``, ``other_mixed_q``
+     - 1 + 8 + 1
+     - the interface that every other configuration read gives the endpoint, or mixed when they
+       disagree
 
 A good accepted SETUP to endpoint 0 whose data starts 80 06 xx 02 (GetDescriptor of a
-configuration, xx the index) clears the records of its device. With index 0 it also opens the
-descriptor watch for its address a. While the watch is open, every payload byte of IN data that we
-send from (a, 0) goes to a small parser, which walks the descriptors by their bLength with an 8-bit
-down counter. An interface descriptor (type 4) makes its byte 2 the current interface, or none if
-that is above 2. An endpoint descriptor (type 5) of an OUT endpoint other than 0 then writes the
-current interface into the endpoint's context one cycle after its byte 2 is loaded, when that
-byte is in ``tx_data``. The context is found by the contexts' own comparators, with the endpoint
-number from the descriptor in place of the token's, as no token can arrive while we send. An endpoint without a context gets the lowest free
-one, at DATA0 and not pending, just as its first token would allocate it, because the host reads
-the descriptor before it uses the endpoints. With every context in use it gets no record.
+configuration, any index xx) opens the descriptor watch for its address a. While the watch is
+open, every payload byte of IN data that we send from (a, 0) goes to a small parser, which walks
+the descriptors by their bLength with an 8-bit down counter and a 3-bit byte offset. The
+configuration descriptor (type 2) gives bConfigurationValue at byte 5, an interface descriptor
+(type 4) gives the current interface at byte 2, and an endpoint descriptor (type 5) of an OUT
+endpoint other than 0 writes a record one cycle after its byte 2 is loaded, when that byte is in
+``tx_data``. The context is found by the contexts' own comparators, with the endpoint number from
+the descriptor in place of the token's, as no token can arrive while we send. An endpoint without a
+context gets the lowest free one, at DATA0 and not pending, just as its first token would allocate
+it, because the host reads the descriptor before it uses the endpoints. With every context in use
+it gets none, and its tokens get NAK as any endpoint without a context does.
+
+A record of configuration c and interface n goes into the record fields when they are empty or
+hold c already. Otherwise it goes into the other fields, which take n or turn mixed when they hold
+another interface. A record of the configuration that the device is in (c equal to
+``configuration_q``) takes the record fields even when they hold another configuration, whose
+interface then moves to the other fields. Records are kept until a bus reset, so a later read, of
+any index and in any order, adds to them and never clears them. On SetInterface a context is
+placed when its record holds the device's configuration (its interface is the record's) or else
+when the other fields are valid and not mixed (their interface).
 
 A packet that we send again because no clean ACK came back has already been parsed. Once a watched
 packet has gone out whole, further watched packets are skipped until a clean ACK comes, because
 until then the slot still holds the same data. The watch closes on a good OUT, PING or SETUP token
 to (a, 0), on a descriptor with a bLength below 2, on a FLUSH or ``tunnel_in_reset``, and on a bus
 reset. A read that ends early, such as the 9-byte read that hosts make first, leaves the endpoints
-it did not reach without a record.
+it did not reach for the full read that follows.
 
-.. list-table:: OUT endpoints that get no record
-   :header-rows: 1
+For example, a device at address 5 has two configurations. Configuration 1 has interface 0 with
+OUT 1 and interface 1 with OUT 2. Configuration 2 has interface 0 with OUT 2 and interface 4 with
+OUT 1. The host reads index 1 and then index 0, so OUT 1 records (2, 4) and then keeps 0 in its
+other fields, and OUT 2 records (2, 0) and keeps 1. After SetConfiguration(2) a SetInterface to
+interface 0 returns OUT 2 to DATA0, leaves OUT 1 as it was and marks the IN contexts. After
+SetConfiguration(1) the same request returns OUT 1 to DATA0 and leaves OUT 2.
 
-   * - Case
-     - Why
-   * - interface number above 2
-     - the field has two bits
-   * - endpoint without a context while every context is in use
-     - the record lives in the context
-   * - device whose descriptor of another configuration was read after that of the first
-     - the later read clears the records
-   * - descriptor not read through this port, or read only in part
-     - nothing to parse
-
-For example, a device at address 5 whose descriptor lists interface 0 with endpoints 0x01 and 0x81
-and interface 1 with 0x02 and 0x82 records interface 0 in the context of OUT 1 and interface 1 in
-that of OUT 2, allocating them if needed. A SetInterface to interface 0 then returns OUT 1 to DATA0,
-leaves OUT 2 as it was and marks IN 1 and IN 2.
+A device with three or more configurations that put one OUT endpoint in different interfaces can
+leave it unplaced (the integration notes list the case).
 
 IN data
 ~~~~~~~

@@ -259,23 +259,21 @@ An accepted IN frame can be a stale answer, one that the far device gave to a co
 that the host has since replaced with a new SETUP, on endpoint 0 or on any other control endpoint.
 The peer acknowledges a SETUP before it answers it, and it puts into H3[7:0] of each DATA frame its
 acknowledgment count at the time it built the frame, which a replay keeps. We keep a table of
-``EP_CONTEXTS`` / 2 entries, rounded up, each with a device address and the endpoint and sequence
-number of the latest SETUP frame to that device. A committed SETUP updates the entry of its
-address, or else takes a free entry, or else the entry with the oldest SETUP.
+``EP_CONTEXTS`` / 2 entries, rounded up, each with the address, endpoint and sequence number of
+the latest SETUP frame to one control endpoint. A committed SETUP updates the entry of its address
+and endpoint, or else takes a free entry, or else the entry with the oldest SETUP.
 
-The size comes from the proxy's contexts. A device that takes SETUPs holds at least two of them,
-the OUT context of its SETUPs and the IN context that its first SETUP allocates, and contexts are
-only freed by a bus reset, which restarts the tunnel, or by a proxy reset. Between resets a proxy
-therefore never has more such devices than the table has entries. An entry that can still match
-is only replaced after a proxy reset, while the entries of the earlier contexts are kept. An entry
-for each endpoint would need an endpoint compare in every entry, and a record in each endpoint
-context would be on the proxy's clock, while the check must be made here as the frame arrives.
-With one entry per device, a SETUP to a second control endpoint of the same device ends the check
-of the first.
+The size comes from the proxy's contexts. A control endpoint that takes SETUPs holds at least two
+of them, the OUT context of its SETUPs and the IN context that its first SETUP allocates, and
+contexts are only freed by a bus reset, which restarts the tunnel, or by a proxy reset. Between
+resets a proxy therefore never has more such endpoints than the table has entries. An entry that
+can still match is only replaced after a proxy reset, while the entries of the earlier contexts
+are kept. A record in each endpoint context would be on the proxy's clock, while the check must be
+made here as the frame arrives.
 
 The check is made when H3 arrives, against the address and endpoint of H2, which are kept in
 ``in_address`` and ``in_endpoint`` for the frame. An IN frame of either class is stale when its
-address has an entry with its endpoint and a sequence number at or after H3 (the difference, modulo
+address and endpoint have an entry with a sequence number at or after H3 (the difference, modulo
 256, is below 128), and also when a SETUP to its endpoint is committed between H3 and the cycle in
 which the frame takes effect. A stale frame is accepted on the link as usual (``rx_expected`` moves
 and an ack is owed), but its slot stays free, no SLOT_FILL is queued and the credit of its class
