@@ -197,6 +197,16 @@ proc functional_case {on} {
     }
 }
 
+proc worst_setup {} {
+    set worst 0.0
+    foreach corner $::eco_corners {
+        foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 1 -slack_max 0] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
 proc count_misses {{kinds {max min}} {guard 0}} {
     set count 0
     foreach corner $::eco_corners {
@@ -434,6 +444,7 @@ if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
 read_signoff_parasitics $spef_prefix
 functional_case 1
 report_eco_slack "$stage before"
+set setup_before [worst_setup]
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_${eco_mode}_electrical_before.rpt
 set setup_misses [count_misses max]
 # Shift hold counts below a guard of 0.03 ns, which covers the rest of the
@@ -487,7 +498,21 @@ global_route -start_incremental
 # limit, yet its electrical and setup repairs put sg13g2_buf_1 cells on the
 # long clear net of a shared reset half and left -1.344 ns on 230
 # endpoints, which the last func round made worse.
+#
+# The func round therefore sets placement estimates first and then reads
+# the extracted figures over them: every routed net keeps its extracted
+# load, and a net that the repair creates or changes is estimated from
+# placement instead of a wire-load model. On signoff-13 the wire-load
+# models let sg13g2_buf_1 fanout buffers onto the core and slice reset
+# nets (-3.464 ns on 640 endpoints after the route), so the round also
+# leaves the weakest buffer out.
 if {$eco_mode eq "func"} {
+    estimate_parasitics -placement
+    read_signoff_parasitics $spef_prefix
+    functional_case 1
+    report_eco_slack "$stage on extracted figures over estimates"
+    functional_case 0
+    set_dont_use [concat $dont_use_cells sg13g2_buf_1]
     if {$electrical > 0} {
         repair_design -slew_margin 10 -cap_margin 10
     } else {
@@ -506,6 +531,7 @@ if {$eco_mode eq "func"} {
         puts "$stage: no hold miss, no hold repair"
     }
     functional_case 0
+    set_dont_use $dont_use_cells
 } elseif {$eco_mode eq "clock"} {
     set total 0
     foreach entry $clock_plan {
@@ -590,3 +616,13 @@ extract_signoff_parasitics $build_dir/5_eco_${eco_mode}_after_rc
 functional_case 1
 report_eco_slack "$stage after"
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_${eco_mode}_electrical_after.rpt
+
+# A func round that leaves setup worse than it found it does not converge,
+# and the rounds after it would only add to it, so the stage stops here.
+if {$eco_mode eq "func" && [info exists setup_before]} {
+    set setup_after [worst_setup]
+    if {$setup_after < $setup_before - 0.05} {
+        file delete $eco_out
+        fail [format "setup %.3f ns after the round against %.3f ns before it" $setup_after $setup_before]
+    }
+}

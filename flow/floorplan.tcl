@@ -72,14 +72,17 @@ proc unit_area {block dbu patterns} {
 
 # Bands and slices
 # The north band takes the register block and the through path at 40%
-# density across the core width, the south band the proxies at 50%. The
+# density across the core width, the south band the proxies at 45%. The
 # north band is the sparser one because the prefetch macros close it off
 # below, so its repair buffers have nowhere else to go. The two slice rows
-# share what is left.
+# share what is left. Placement pads every cell by two sites, which with
+# the pin density adjustment put 64% of a proxy region under cells at a
+# 50% band, above the placer's target density of 0.62, and global
+# placement diverged there.
 set north_area [unit_area $block $dbu {u_reg_block.* u_through_path.*}]
 set south_area [unit_area $block $dbu {u_proxy*}]
 set north_height [expr {max(40.0, $north_area / $core_width / 0.4)}]
-set south_height [expr {max(60.0, $south_area / $core_width / 0.5)}]
+set south_height [expr {max(60.0, $south_area / $core_width / 0.45)}]
 set slice_height [expr {($core_height - $north_height - $south_height) / 2}]
 set rows_lly [expr {$core_lly + $south_height}]
 set rows_ury [expr {$rows_lly + 2 * $slice_height}]
