@@ -681,8 +681,10 @@ module usb_host #(
   bit          reset_unsync[int];
   bit          unsync[int];
 
-  // interface of each endpoint in the configuration descriptors that the proxy has read
+  // interface of each OUT endpoint in every configuration descriptor that the proxy has read,
+  // by configuration value and context key, and the configuration each device was set to
   int          described[int];
+  int          configured[int];
 
   // IN data taken with a damaged ACK, which the proxy may send again
   typedef logic [7:0] byte_queue_t[$];
@@ -813,16 +815,23 @@ module usb_host #(
     reset_unsync[key] = unsynchronized;
   endfunction
 
+  function automatic int described_key(int configuration, int key);
+    return configuration * 4096 + key;
+  endfunction
+
   // A configuration descriptor that went to the host through the proxy replaces what the proxy
-  // knew of the device's endpoints. The proxy records OUT endpoints of interfaces 0 to 2 only,
-  // and gives one that has no context a fresh one while any is free.
+  // knew of that configuration's endpoints, whatever its index and interface numbers, and the
+  // records of the device's other configurations stay. A parsed OUT endpoint without a context
+  // gets a fresh one while any is free. An empty descriptor clears every record of the device.
   function automatic void describe(logic [6:0] address, logic [7:0] bytes[$]);
     int keys[$];
     int position;
     int number;
+    int configuration;
     bit seen_interface;
+    configuration = bytes.size() > 5 ? int'(bytes[5]) : -1;
     foreach (described[key])
-      if ((key % 2048) / 16 == int'(address))
+      if ((key % 2048) / 16 == int'(address) && (configuration < 0 || key / 4096 == configuration))
         keys.push_back(key);
     foreach (keys[i])
       described.delete(keys[i]);
@@ -833,12 +842,12 @@ module usb_host #(
         number = int'(bytes[position + 2]);
         seen_interface = 1;
       end
-      else if (bytes[position + 1] == 8'h05 && seen_interface && number < 3 && !bytes[position + 2][7] &&
+      else if (bytes[position + 1] == 8'h05 && seen_interface && !bytes[position + 2][7] &&
                bytes[position + 2][3:0] != 4'd0) begin
         int key;
         key = context_key(address, bytes[position + 2][3:0], 1'b0);
         if (context_touch(key))
-          described[key] = number;
+          described[described_key(configuration, key)] = number;
       end
       position += int'(bytes[position]);
     end
@@ -846,9 +855,9 @@ module usb_host #(
 
   // ClearFeature(ENDPOINT_HALT), SetConfiguration and SetInterface in the data of an accepted
   // SETUP: the host's own toggles go to DATA0 for the endpoints concerned, and the proxy's
-  // OUT contexts follow. On SetInterface the proxy resets the endpoints that its descriptor
-  // record puts in the interface, leaves the other recorded ones alone and marks the rest
-  // unsynchronized.
+  // OUT contexts follow. On SetInterface the proxy resets the endpoints that the record of the
+  // selected configuration puts in the interface, leaves the other recorded ones alone and marks
+  // the rest unsynchronized.
   function automatic void setup_request(out_record r);
     logic [7:0] bytes[$];
     int         mask;
@@ -871,8 +880,10 @@ module usb_host #(
               toggle_reset(key, r, 0);
           end
         end
-      REQUEST_SET_CONFIG:
+      REQUEST_SET_CONFIG: begin
         mask = 32'h0000_FFFE;
+        configured[int'(r.address)] = int'(bytes[2]);
+      end
       REQUEST_SET_INTERFACE: begin
         mask = far[PORT].interface_mask(r.address, bytes[4]);
         interface_change = 1;
@@ -893,8 +904,10 @@ module usb_host #(
       else begin
         bit unknown;
         bit named;
-        unknown = interface_change && !described.exists(k);
-        named   = interface_change && described.exists(k) && described[k] == int'(bytes[4]);
+        int record;
+        record  = configured.exists(int'(r.address)) ? described_key(configured[int'(r.address)], k) : -1;
+        unknown = interface_change && !described.exists(record);
+        named   = interface_change && described.exists(record) && described[record] == int'(bytes[4]);
         if (mask[endpoint])
           host_toggle[k] = 0;
         if (interface_change ? unknown || named : mask[endpoint])
@@ -1158,6 +1171,7 @@ module usb_host #(
     reset_by.delete();
     unsync.delete();
     described.delete();
+    configured.delete();
     repeat_ok.delete();
     write_stage.delete();
     contexts = 0;
