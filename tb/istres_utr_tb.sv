@@ -2762,6 +2762,8 @@ module istres_utr_tb;
       proxy_setup_table();
     if (!failed)
       proxy_stale_control();
+    if (!failed)
+      proxy_stale_endpoint_pair_all();
   endtask
 
   // With ENABLE low a tunnel drops every new OUT packet, so none of them takes a place in its
@@ -3815,6 +3817,68 @@ module istres_utr_tb;
     host_send_out(port, device_b, 4'd3, empty, 0, accepted, 40);
     if (!accepted && !failed)
       fail($sformatf("port %0d status stage on endpoint 3 not accepted", port));
+  endtask
+
+  // Device A uses endpoint 3 as a second control endpoint. Its first control read there is given
+  // up, and a second SETUP on 3 is followed by GetStatus on endpoint 0 before the old answer on 3
+  // arrives. The SETUP on endpoint 0 must not hide the one on 3 from the stale check.
+  task automatic proxy_stale_endpoint_pair(int port);
+    logic [6:0] address;
+    logic [7:0] empty[$];
+    link_frame  stale;
+    bit         accepted;
+    int         answer;
+    address = 7'd98;
+    note($sformatf("proxy: stale answer on endpoint 3 after a SETUP to endpoint 0 of the device, on port %0d", port));
+    host_send_out(port, address, 4'd3, '{8'hC0, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h40, 8'h00}, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d first SETUP to endpoint 3 not accepted", port));
+    wait_delivered(port, "first SETUP to endpoint 3");
+    for (int k = 0; k < 3 && !failed; k++) begin
+      host_in_token(port, address, 4'd3, answer);
+      if (answer != host0.ANSWER_NAK)
+        fail($sformatf("port %0d IN to endpoint 3 before its answer got %s", port, host0.answer_name(answer)));
+    end
+    if (failed) return;
+    stale = in_frame(port, address, 4'd3, 64);
+    stale.built_ack = int'(far[port].rx_expected);
+
+    // second SETUP on endpoint 3, then GetStatus on endpoint 0
+    host_send_out(port, address, 4'd3, '{8'hC0, 8'h01, 8'h01, 8'h00, 8'h00, 8'h00, 8'h40, 8'h00}, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d second SETUP to endpoint 3 not accepted", port));
+    host_send_out(port, address, 4'd0, '{8'h80, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h02, 8'h00}, 1, accepted, 20);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d GetStatus not accepted", port));
+    wait_delivered(port, "second SETUP to endpoint 3 and GetStatus");
+    if (failed) return;
+
+    // The old answer arrives alone, so that it is on the link before both new answers.
+    far[port].queue_in_toggle(stale, 1'b1);
+    far_gone(port, "the old answer on endpoint 3");
+    queue_in(port, address, 4'd0, 2);
+    queue_in(port, address, 4'd3, 40);
+    in_packets(port, address, 4'd0, 1, 400);
+    host_send_out(port, address, 4'd0, empty, 0, accepted, 40);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d status stage of GetStatus not accepted", port));
+    in_packets(port, address, 4'd3, 1, 400);
+    host_send_out(port, address, 4'd3, empty, 0, accepted, 40);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d status stage on endpoint 3 not accepted", port));
+  endtask
+
+  task automatic proxy_stale_endpoint_pair_all();
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    pulse_reset("utmi", 100.0);
+    while (relaxed($realtime) && !failed)
+      #500;
+    fork
+      proxy_stale_endpoint_pair(0);
+      proxy_stale_endpoint_pair(1);
+      proxy_stale_endpoint_pair(2);
+      proxy_stale_endpoint_pair(3);
+    join
   endtask
 
   // Back-to-back control reads while the far device takes 10 to 30 us for each endpoint-0
