@@ -2764,6 +2764,12 @@ module istres_utr_tb;
       proxy_stale_control();
     if (!failed)
       proxy_stale_endpoint_pair_all();
+    if (!failed)
+      proxy_repeat_all(0);
+    if (!failed)
+      proxy_repeat_all(1);
+    if (!failed)
+      proxy_repeat_all(2);
   endtask
 
   // With ENABLE low a tunnel drops every new OUT packet, so none of them takes a place in its
@@ -3508,15 +3514,18 @@ module istres_utr_tb;
     endcase
   endfunction
 
-  // GetDescriptor(CONFIGURATION) with its two data packets and the status stage. The host leaves
-  // the first data packet unacknowledged once, so the proxy sends it a second time.
+  // GetDescriptor(CONFIGURATION) with its data packets and the status stage. The host leaves
+  // the first data packet unacknowledged once, so the proxy sends it a second time. With a
+  // length below the descriptor's, the device sends only that many bytes.
   task automatic control_read_descriptor(int port, logic [6:0] address, logic [7:0] descriptor[$],
-                                         input logic [7:0] index = 8'd0);
+                                         input logic [7:0] index = 8'd0, input logic [7:0] length = 8'hFF);
     logic [7:0] setup_bytes[$];
     logic [7:0] payload[$];
     bit         accepted;
     bit         got;
-    setup_bytes = '{8'h80, 8'h06, index, 8'h02, 8'h00, 8'h00, 8'hFF, 8'h00};
+    setup_bytes = '{8'h80, 8'h06, index, 8'h02, 8'h00, 8'h00, length, 8'h00};
+    while (descriptor.size() > int'(length))
+      void'(descriptor.pop_back());
     host_send_out(port, address, 4'd0, setup_bytes, 1, accepted, 20);
     if (!accepted && !failed)
       fail($sformatf("port %0d GetDescriptor to address %0d not accepted", port, address));
@@ -3634,6 +3643,153 @@ module istres_utr_tb;
       proxy_second_configuration(2);
       proxy_second_configuration(3);
     join
+  endtask
+
+  // Configuration 1 with interfaces 0 to 3, where interface n holds bulk OUT n + 1 and IN n + 1
+  // of 512 bytes (101 bytes, two packets).
+  function automatic void four_interface_descriptor(ref logic [7:0] bytes[$]);
+    bytes = '{8'h09, 8'h02, 8'h65, 8'h00, 8'h04, 8'h01, 8'h00, 8'h80, 8'h32};
+    for (int n = 0; n < 4; n++) begin
+      bytes = {bytes, 8'h09, 8'h04, 8'(n), 8'h00, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00};
+      bytes = {bytes, 8'h07, 8'h05, 8'(n + 1), 8'h02, 8'h00, 8'h02, 8'h00};
+      bytes = {bytes, 8'h07, 8'h05, 8'(8'h80 + n + 1), 8'h02, 8'h00, 8'h02, 8'h00};
+    end
+  endfunction
+
+  // one interface 0 with OUT 1 and IN 1 (32 bytes)
+  function automatic void one_interface_descriptor(ref logic [7:0] bytes[$], input logic [7:0] configuration);
+    bytes = '{8'h09, 8'h02, 8'h20, 8'h00, 8'h01, configuration, 8'h00, 8'h80, 8'h32,
+              8'h09, 8'h04, 8'h00, 8'h00, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h07, 8'h05, 8'h01, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h07, 8'h05, 8'h81, 8'h02, 8'h00, 8'h02, 8'h00};
+  endfunction
+
+  // Configuration 2 with five interfaces (82 bytes): interface 0 holds OUT 2 and IN 2,
+  // interfaces 1 to 3 have no endpoints, and interface 4 holds OUT 1 and IN 1.
+  function automatic void five_interface_descriptor(ref logic [7:0] bytes[$]);
+    bytes = '{8'h09, 8'h02, 8'h52, 8'h00, 8'h05, 8'h02, 8'h00, 8'h80, 8'h32,
+              8'h09, 8'h04, 8'h00, 8'h00, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h07, 8'h05, 8'h02, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h07, 8'h05, 8'h82, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h09, 8'h04, 8'h01, 8'h00, 8'h00, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h09, 8'h04, 8'h02, 8'h00, 8'h00, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h09, 8'h04, 8'h03, 8'h00, 8'h00, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h09, 8'h04, 8'h04, 8'h00, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h07, 8'h05, 8'h01, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h07, 8'h05, 8'h81, 8'h02, 8'h00, 8'h02, 8'h00};
+  endfunction
+
+  // the 9-byte header first and then the whole descriptor, as Linux reads it
+  task automatic read_configuration(int port, logic [6:0] address, logic [7:0] descriptor[$], logic [7:0] index);
+    control_read_descriptor(port, address, descriptor, index, 8'd9);
+    control_read_descriptor(port, address, descriptor, index, descriptor[2]);
+    host_describe(port, address, descriptor);
+  endtask
+
+  // After SetConfiguration the host moves OUT named to DATA1 and sends an OUT on repeated whose
+  // NYET it loses. SetInterface names the interface of OUT named, and the same OUT on repeated
+  // follows with DATA0. The proxy must answer ACK and drop it, OUT named must then be taken with
+  // DATA0 and OUT repeated with DATA1.
+  task automatic repeat_after_set_interface(int port, logic [6:0] address, logic [7:0] configuration,
+                                            logic [7:0] interface_number, logic [7:0] alternate,
+                                            logic [3:0] named, logic [3:0] repeated);
+    logic [7:0] payload[$];
+    bit         accepted;
+    int         delivered;
+    control_no_data(port, address, 4'd0, '{8'h00, 8'h09, configuration, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    bulk_out(port, address, named);
+
+    make_payload(1 + $urandom_range(63), payload);
+    host_send_out(port, address, repeated, payload, 0, accepted, 40);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d first OUT to address %0d endpoint %0d not accepted", port, address, repeated));
+    wait_port_quiet(port, 3.0 * timeout_ns + 20_000.0);
+    host_toggle_set(port, address, repeated, 1'b0);
+
+    control_no_data(port, address, 4'd0, '{8'h01, 8'h0B, alternate, 8'h00, interface_number, 8'h00, 8'h00, 8'h00});
+    delivered = out_delivered_count[port];
+    host_send_out(port, address, repeated, payload, 0, accepted, 40);
+    if (accepted && !failed)
+      fail($sformatf("port %0d repeated OUT to address %0d endpoint %0d taken as new data", port, address, repeated));
+    wait_port_quiet(port, 3.0 * timeout_ns + 20_000.0);
+    if (out_delivered_count[port] != delivered && !failed)
+      fail($sformatf("port %0d repeated OUT to address %0d endpoint %0d reached the far end", port, address, repeated));
+
+    bulk_out(port, address, named);
+    bulk_out(port, address, repeated);
+  endtask
+
+  // OUT 4 is in interface 3, and SetInterface names interface 1.
+  task automatic proxy_repeat_interface_three(int port);
+    logic [6:0] address;
+    logic [7:0] descriptor[$];
+    address = 7'd89;
+    note($sformatf("proxy: repeated OUT in interface 3 after SetInterface on interface 1, on port %0d", port));
+    for (int n = 0; n < 4; n++)
+      far[port].interface_endpoints[int'(address) * 256 + n] = 1 << (n + 1);
+    four_interface_descriptor(descriptor);
+    read_configuration(port, address, descriptor, 8'd0);
+    repeat_after_set_interface(port, address, 8'd1, 8'd1, 8'd0, 4'd2, 4'd4);
+  endtask
+
+  // Both configurations read in index order, then configuration 1, where OUT 2 is in interface 1.
+  task automatic proxy_repeat_two_configurations(int port);
+    logic [6:0] address;
+    logic [7:0] descriptor[$];
+    address = 7'd88;
+    note($sformatf("proxy: repeated OUT after SetInterface, both configurations read, on port %0d", port));
+    far[port].interface_endpoints[int'(address) * 256] = 32'h0000_0002;
+    far[port].interface_endpoints[int'(address) * 256 + 1] = 32'h0000_0004;
+    two_interface_descriptor(descriptor);
+    read_configuration(port, address, descriptor, 8'd0);
+    one_interface_descriptor(descriptor, 8'd2);
+    read_configuration(port, address, descriptor, 8'd1);
+    repeat_after_set_interface(port, address, 8'd1, 8'd0, 8'd1, 4'd1, 4'd2);
+  endtask
+
+  // Index 1 is read before index 0, and configuration 2 is selected. OUT 1 is in interface 0 of
+  // configuration 1 but in interface 4 of configuration 2, so SetInterface on interface 0 must
+  // leave it alone.
+  task automatic proxy_repeat_reverse_reads(int port);
+    logic [6:0] address;
+    logic [7:0] descriptor[$];
+    address = 7'd87;
+    note($sformatf("proxy: repeated OUT after SetInterface, configurations read in reverse, on port %0d", port));
+    far[port].interface_endpoints[int'(address) * 256] = 32'h0000_0004;
+    far[port].interface_endpoints[int'(address) * 256 + 4] = 32'h0000_0002;
+    five_interface_descriptor(descriptor);
+    read_configuration(port, address, descriptor, 8'd1);
+    one_interface_descriptor(descriptor, 8'd1);
+    read_configuration(port, address, descriptor, 8'd0);
+    repeat_after_set_interface(port, address, 8'd2, 8'd0, 8'd0, 4'd2, 4'd1);
+  endtask
+
+  // one input on every port at once, after a utmi_rst_n for the contexts
+  task automatic proxy_repeat_all(int input_case);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    pulse_reset("utmi", 100.0);
+    while (relaxed($realtime) && !failed)
+      #500;
+    case (input_case)
+      0: fork
+           proxy_repeat_interface_three(0);
+           proxy_repeat_interface_three(1);
+           proxy_repeat_interface_three(2);
+           proxy_repeat_interface_three(3);
+         join
+      1: fork
+           proxy_repeat_two_configurations(0);
+           proxy_repeat_two_configurations(1);
+           proxy_repeat_two_configurations(2);
+           proxy_repeat_two_configurations(3);
+         join
+      default: fork
+           proxy_repeat_reverse_reads(0);
+           proxy_repeat_reverse_reads(1);
+           proxy_repeat_reverse_reads(2);
+           proxy_repeat_reverse_reads(3);
+         join
+    endcase
   endtask
 
   // The stale test keeps the latest SETUP of four devices per tunnel, and a SETUP to a fifth
