@@ -3608,10 +3608,10 @@ module istres_utr_tb;
   endfunction
 
   // The host reads both configuration descriptors, the second after the first, and selects
-  // configuration 1, in which OUT 2 is in interface 1. The second read leaves the device's
-  // OUT contexts without a record, so SetInterface on interface 0 marks OUT 2 unsynchronized,
-  // and the host's next OUT there, with DATA1, must be taken as new data. A proxy that parsed
-  // the second descriptor would put OUT 2 in interface 0, reset it to DATA0 and drop the packet.
+  // configuration 1, in which OUT 2 is in interface 1. SetInterface on interface 0 must leave
+  // OUT 2 at DATA1, so the host's next OUT there, with DATA1, must be taken as new data. A proxy
+  // that took its records from the second descriptor would put OUT 2 in interface 0, reset it to
+  // DATA0 and drop the packet.
   task automatic proxy_second_configuration(int port);
     logic [6:0] address;
     logic [7:0] descriptor[$];
