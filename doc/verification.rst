@@ -468,8 +468,27 @@ can take a set time to empty a slot. Each port runs its own step at the same tim
        first descriptor and then the second (index 1, one packet), selects configuration 1 and
        sends an OUT on 2 with DATA0, which the far end acknowledges. After SetInterface on
        interface 0 the host goes on with DATA1 on OUT 2, since configuration 1 has OUT 2 in
-       interface 1. The second read has left OUT 2 without a record, so the packet must be taken
-       and reach the far end
+       interface 1. The packet must be taken and reach the far end
+   * - ``test=proxy``
+     - 0 to 3
+     - after a ``utmi_rst_n``, on every port at once, device 98 takes a control read on endpoint 3
+       (a request the proxy does not decode) and the host gives it up after three NAKs. The far
+       end's answer to it is built (H3) before the second SETUP to endpoint 3, which is followed
+       by GetStatus on endpoint 0. The old answer arrives first and then the two new ones. Once
+       GetStatus is done, the data stage on endpoint 3 must carry the answer to the second SETUP
+   * - ``test=proxy``
+     - 0 to 3
+     - three devices, each on every port at once after a ``utmi_rst_n``, whose host reads the
+       configuration descriptors as Linux does (9 bytes, then whole), sets a configuration, takes
+       an OUT on an endpoint of the interface it will name, loses the NYET of an OUT on another
+       endpoint, sends SetInterface and repeats that OUT with DATA0. The repeat must get ACK and
+       must not reach the far end, the named interface's OUT must then be taken with DATA0 and the
+       other with DATA1. Device 89 has four interfaces in one 101-byte descriptor, OUT 4 in
+       interface 3 and SetInterface on interface 1. Device 88 has configuration 1 (83 bytes, OUT 2
+       in interface 1) and configuration 2 (32 bytes), read in index order, configuration 1 and
+       SetInterface on interface 0, alternate 1. Device 87 has its descriptors read in reverse
+       order, configuration 2 selected, OUT 1 in interface 4 there and in interface 0 of
+       configuration 1, and SetInterface on interface 0
    * - ``test=credits``
      - 0 to 3
      - with the far device holding its endpoint-0 slot, OUT and PING to endpoint 0 get NAK while
@@ -598,6 +617,23 @@ runs passed):
 .. code-block:: text
 
    repeated OUT, test=proxy   [392134000] BENCH FAIL: port 1 OUT to address 99 endpoint 2 with DATA0 got NYET, allowed mask 00000000000000000000000000000110 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
+
+The stale-answer step on endpoint 3 beside endpoint 0 and the three repeated-OUT steps after it
+fail on the RTL of db71a6f, whose SETUP table had one entry per device and whose contexts kept a
+2-bit interface from the first configuration only. The first line is from ``test=proxy`` as kept;
+the other three are from copies of the bench that skip the new steps before the one shown, not
+kept. A copy of the bench and block built with ``EP_CONTEXTS`` 32 fails each step the same way. On
+the changed RTL ``test=proxy`` passes.
+
+.. code-block:: text
+
+   endpoint 3 beside 0    [582510000] BENCH FAIL: port 0 address 98 endpoint 3: IN data of 64 bytes reached the host, though the far end sent it before a later SETUP or bus reset was acknowledged
+   interface 3            [605059000] BENCH FAIL: port 1 OUT to address 89 endpoint 4 with DATA0 got NYET, allowed mask 00000000000000000000000000000110
+   two configurations     [614509000] BENCH FAIL: port 3 OUT to address 88 endpoint 2 with DATA0 got NYET, allowed mask 00000000000000000000000000000110
+   reverse order          [615259000] BENCH FAIL: port 3 OUT to address 87 endpoint 1 with DATA0 got NYET, allowed mask 00000000000000000000000000000110
+
+The lost NYET of these steps is made by setting the host model's toggle back, not by damaging the
+handshake on the bus, and the IN endpoints of the named interface are not read after SetInterface.
 
 The second-configuration step and the FLUSH step answer two control mutants of proxy 1's packer
 that the bench had let through (:doc:`../runs/mutants`). In the first, ``first_config_q`` is
