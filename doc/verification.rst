@@ -628,9 +628,9 @@ the changed RTL ``test=proxy`` passes.
 .. code-block:: text
 
    endpoint 3 beside 0    [582510000] BENCH FAIL: port 0 address 98 endpoint 3: IN data of 64 bytes reached the host, though the far end sent it before a later SETUP or bus reset was acknowledged
-   interface 3            [605059000] BENCH FAIL: port 1 OUT to address 89 endpoint 4 with DATA0 got NYET, allowed mask 00000000000000000000000000000110
-   two configurations     [614509000] BENCH FAIL: port 3 OUT to address 88 endpoint 2 with DATA0 got NYET, allowed mask 00000000000000000000000000000110
-   reverse order          [615259000] BENCH FAIL: port 3 OUT to address 87 endpoint 1 with DATA0 got NYET, allowed mask 00000000000000000000000000000110
+   interface 3            [605059000] BENCH FAIL: port 1 OUT to address 89 endpoint 4 with DATA0 got NYET, allowed mask ...0110 (shortened)
+   two configurations     [614509000] BENCH FAIL: port 3 OUT to address 88 endpoint 2 with DATA0 got NYET, allowed mask ...0110 (shortened)
+   reverse order          [615259000] BENCH FAIL: port 3 OUT to address 87 endpoint 1 with DATA0 got NYET, allowed mask ...0110 (shortened)
 
 The lost NYET of these steps is made by setting the host model's toggle back, not by damaging the
 handshake on the bus, and the IN endpoints of the named interface are not read after SetInterface.
