@@ -360,3 +360,42 @@ plan, within the sign-off size check's bound of 1.5 times that, and it puts util
 at 59.72% in the frozen outline (`make check-floorplan` on the placed database). The first forms of the two larger changes, with an
 ``EP_CONTEXTS``-entry SETUP table and an eight-entry interface map beside the contexts, came to
 75,511 cells, and were rebuilt in the forms above for area.
+
+SETUP table key and interface records
+--------------------------------------
+
+Two of the mends above left cases that still passed a stale answer or doubled a packet, each with
+an input that USB 2.0 and the specification allow. Each new step of ``test=proxy`` failed on the
+RTL of db71a6f and passes with these changes (:doc:`../doc/verification` gives the failure lines).
+With both on main, the project's bench passed 19 of 19 items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - The tunnel's SETUP table finds an entry by address and endpoint, for a committed SETUP and
+       for an arriving IN frame, so each control endpoint in use has an entry of its own
+     - A SETUP to endpoint 0 took the entry of the same device's endpoint 3, and an answer built
+       before the latest SETUP on endpoint 3 reached the host as data of the new transfer
+       (USB 2.0 5.5, 8.5.3, 9.6.6)
+     - Bench run ``test=proxy``, the stale-answer step on endpoint 3 beside endpoint 0, on all
+       four ports
+   * - The descriptor parser reads every configuration descriptor, of any index, takes
+       bConfigurationValue, and records the whole interface byte of each OUT endpoint under its
+       configuration. Each context keeps one exact record, the interface that the other
+       configurations give (or mixed), and its device's configuration from SetConfiguration.
+       GetDescriptor no longer clears records
+     - An OUT endpoint in interface 3 or above, or in a device whose second configuration was read
+       after the first, had no record, so SetInterface marked it unsynchronized and a repeated OUT
+       there reached the far zone twice (USB 2.0 9.1.1.5, 9.4.3, 9.4.10, 9.6.3, 8.6.4)
+     - Bench run ``test=proxy``, the three repeated-OUT steps (four interfaces, two
+       configurations in index order, two read in reverse), on all four ports
+
+Synthesis with both changes gave 72,011 cells (71,865 by the unit table) and 17,688 flops, 5,679
+cells and 1,148 flops more than at ebec221. Nearly all of it is in the proxies (33 flops more in
+each of their 32 contexts, with the compares that go with them). That is 12.5% over the 64,000 cells
+that the locked limits plan and within the size check's bound of 96,000, and it puts utilization at
+floorplan at 62.60%.
