@@ -2770,6 +2770,8 @@ module istres_utr_tb;
       proxy_repeat_all(1);
     if (!failed)
       proxy_repeat_all(2);
+    if (!failed)
+      proxy_other_speed_all();
   endtask
 
   // With ENABLE low a tunnel drops every new OUT packet, so none of them takes a place in its
@@ -3514,16 +3516,18 @@ module istres_utr_tb;
     endcase
   endfunction
 
-  // GetDescriptor(CONFIGURATION) with its data packets and the status stage. The host leaves
-  // the first data packet unacknowledged once, so the proxy sends it a second time. With a
-  // length below the descriptor's, the device sends only that many bytes.
+  // GetDescriptor with its data packets and the status stage, for CONFIGURATION unless another
+  // descriptor type is given. The host leaves the first data packet unacknowledged once, so the
+  // proxy sends it a second time. With a length below the descriptor's, the device sends only
+  // that many bytes.
   task automatic control_read_descriptor(int port, logic [6:0] address, logic [7:0] descriptor[$],
-                                         input logic [7:0] index = 8'd0, input logic [7:0] length = 8'hFF);
+                                         input logic [7:0] index = 8'd0, input logic [7:0] length = 8'hFF,
+                                         input logic [7:0] descriptor_type = 8'h02);
     logic [7:0] setup_bytes[$];
     logic [7:0] payload[$];
     bit         accepted;
     bit         got;
-    setup_bytes = '{8'h80, 8'h06, index, 8'h02, 8'h00, 8'h00, length, 8'h00};
+    setup_bytes = '{8'h80, 8'h06, index, descriptor_type, 8'h00, 8'h00, length, 8'h00};
     while (descriptor.size() > int'(length))
       void'(descriptor.pop_back());
     host_send_out(port, address, 4'd0, setup_bytes, 1, accepted, 20);
@@ -3790,6 +3794,77 @@ module istres_utr_tb;
            proxy_repeat_reverse_reads(3);
          join
     endcase
+  endtask
+
+  // Two interfaces in 55 bytes, each with one bulk OUT and one bulk IN of 512 bytes. The
+  // configuration descriptor has OUT 1 in interface 0 and OUT 2 in interface 1, and the
+  // other-speed layout (type 7) swaps them.
+  function automatic void crossed_interface_descriptor(ref logic [7:0] bytes[$], input logic [7:0] descriptor_type,
+                                                       input logic [3:0] first_out, input logic [3:0] second_out);
+    bytes = '{8'h09, descriptor_type, 8'h37, 8'h00, 8'h02, 8'h01, 8'h00, 8'h80, 8'h32,
+              8'h09, 8'h04, 8'h00, 8'h00, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h07, 8'h05, 8'(first_out), 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h07, 8'h05, 8'(8'h80 + first_out), 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h09, 8'h04, 8'h01, 8'h00, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h07, 8'h05, 8'(second_out), 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h07, 8'h05, 8'(8'h80 + second_out), 8'h02, 8'h00, 8'h02, 8'h00};
+  endfunction
+
+  // GetDescriptor(OTHER_SPEED_CONFIGURATION) after SetConfiguration(1). The descriptor watch
+  // closed with the status stage of the configuration read, so the swapped interfaces of the
+  // other-speed data must leave the records alone and SetInterface on interface 0 still resets
+  // OUT 1 only. The host model is told about configuration 1 alone.
+  task automatic proxy_other_speed(int port);
+    logic [6:0] address;
+    logic [7:0] descriptor[$];
+    logic [7:0] payload[$];
+    bit         accepted;
+    int         delivered;
+    address = 7'd86;
+    note($sformatf("proxy: other-speed descriptor after SetConfiguration, then SetInterface on port %0d", port));
+    far[port].interface_endpoints[int'(address) * 256] = 32'h0000_0002;
+    far[port].interface_endpoints[int'(address) * 256 + 1] = 32'h0000_0004;
+    crossed_interface_descriptor(descriptor, 8'h02, 4'd1, 4'd2);
+    read_configuration(port, address, descriptor, 8'd0);
+    control_no_data(port, address, 4'd0, '{8'h00, 8'h09, 8'h01, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+
+    crossed_interface_descriptor(descriptor, 8'h07, 4'd2, 4'd1);
+    control_read_descriptor(port, address, descriptor, 8'd0, descriptor[2], 8'h07);
+
+    bulk_out(port, address, 4'd1);
+    make_payload(1 + $urandom_range(63), payload);
+    host_send_out(port, address, 4'd2, payload, 0, accepted, 40);
+    if (!accepted && !failed)
+      fail($sformatf("port %0d first OUT to address %0d endpoint 2 not accepted", port, address));
+    wait_port_quiet(port, 3.0 * timeout_ns + 20_000.0);
+    host_toggle_set(port, address, 4'd2, 1'b0);
+
+    control_no_data(port, address, 4'd0, '{8'h01, 8'h0B, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    delivered = out_delivered_count[port];
+    host_send_out(port, address, 4'd2, payload, 0, accepted, 40);
+    if (accepted && !failed)
+      fail($sformatf("port %0d repeated OUT to address %0d endpoint 2 taken as new data after the other-speed read",
+                     port, address));
+    wait_port_quiet(port, 3.0 * timeout_ns + 20_000.0);
+    if (out_delivered_count[port] != delivered && !failed)
+      fail($sformatf("port %0d repeated OUT to address %0d endpoint 2 reached the far end after the other-speed read",
+                     port, address));
+
+    bulk_out(port, address, 4'd1);
+    bulk_out(port, address, 4'd2);
+  endtask
+
+  task automatic proxy_other_speed_all();
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    pulse_reset("utmi", 100.0);
+    while (relaxed($realtime) && !failed)
+      #500;
+    fork
+      proxy_other_speed(0);
+      proxy_other_speed(1);
+      proxy_other_speed(2);
+      proxy_other_speed(3);
+    join
   endtask
 
   // The stale test keeps the latest SETUP of four devices per tunnel, and a SETUP to a fifth
