@@ -489,6 +489,13 @@ can take a set time to empty a slot. Each port runs its own step at the same tim
        SetInterface on interface 0, alternate 1. Device 87 has its descriptors read in reverse
        order, configuration 2 selected, OUT 1 in interface 4 there and in interface 0 of
        configuration 1, and SetInterface on interface 0
+   * - ``test=proxy``
+     - 0 to 3
+     - after a ``utmi_rst_n``, on every port at once, device 86 with OUT 1 in interface 0 and OUT 2
+       in interface 1. After SetConfiguration the host reads GetDescriptor(OTHER_SPEED_CONFIGURATION),
+       whose data puts OUT 2 in interface 0 and OUT 1 in interface 1, and which the proxy must not
+       parse. Then an OUT on 1, an OUT on 2 with DATA0 whose NYET the host loses, SetInterface on
+       interface 0 and the repeat, which must get ACK and must not reach the far end
    * - ``test=credits``
      - 0 to 3
      - with the far device holding its endpoint-0 slot, OUT and PING to endpoint 0 get NAK while
@@ -631,6 +638,14 @@ the changed RTL ``test=proxy`` passes.
    interface 3            [605059000] BENCH FAIL: port 1 OUT to address 89 endpoint 4 with DATA0 got NYET, allowed mask ...0110 (shortened)
    two configurations     [614509000] BENCH FAIL: port 3 OUT to address 88 endpoint 2 with DATA0 got NYET, allowed mask ...0110 (shortened)
    reverse order          [615259000] BENCH FAIL: port 3 OUT to address 87 endpoint 1 with DATA0 got NYET, allowed mask ...0110 (shortened)
+
+The other-speed step answers a mutant that keeps proxy 1's descriptor watch open after the
+status stage. Built into a copy of the RTL under the build folder (``watch_q`` held at 1 once set,
+in proxy 1 only, not kept), the bench fails on port 1 and passes every step before it:
+
+.. code-block:: text
+
+   watch kept open        [774319000] BENCH FAIL: port 1 OUT to address 86 endpoint 2 with DATA0 got NYET, allowed mask 00000000000000000000000000000110 (pending 0 state 2 acked -1 flushed -1, outstanding 0..0, credit 3..3 of class 0)
 
 The lost NYET of these steps is made by setting the host model's toggle back, not by damaging the
 handshake on the bus, and the IN endpoints of the named interface are not read after SetInterface.
