@@ -468,3 +468,22 @@ to the ECO rounds, which repair antennas after each of their routes.
      - clean (routing, antenna, lvs, drc)
      - 1,736,250 (sign-off's cell area)
      - :doc:`signoff12`
+   * - signoff-13, the three mends after signoff-12 (ebec221 content), ``NUM_THREADS=8``
+     - ECO rounds, stopped: routed with 0 violations, then the func rounds' ``sg13g2_buf_1``
+       fanout buffers on the reset nets; utilization 59.72%
+     - -1.187 (last ECO func round, extracted)
+     - not kept
+     - not kept
+     - 0
+     - 0 router violations, 0 antenna nets at detailed route
+     - 66,332 cells after synthesis
+     - :doc:`signoff13`
+   * - signoff-14, main's RTL with every mend at the ports (06fd1d9), ``NUM_THREADS=8``
+     - global route, not finished; utilization 62.72%
+     - -0.007 (placement)
+     - -0.007 (placement)
+     - not timed
+     - 0
+     - not routed
+     - 72,011 cells after synthesis
+     - :doc:`signoff14`

@@ -4,7 +4,7 @@ istres-utr is the USB 2.0 tunnel router of a zonal SerDes bridge. It carries fou
 ports (UTMI+, 60 MHz) across the bridge's 32-bit, 100 MHz serial link to a far zone, with
 per-tunnel sequence numbers, go-back-N replay, credits and prefetched IN data, and it forwards
 frames for other zones between the link and a through port. It is one flat block on IHP SG13G2:
-66,332 cells after synthesis on main (63,632 on signoff-12, 57,607 in release 1.0), eight SRAM macros, a 115 MHz core
+72,011 cells after synthesis on main (63,632 on signoff-12, 57,607 in release 1.0), eight SRAM macros, a 115 MHz core
 clock on a planned trunk with six regional clock gates, five asynchronous clocks, and two modes
 (`func` and scan `shift`).
 
@@ -17,16 +17,24 @@ south edge.
 
 **Status: release 1.0 is the latest release. Main's latest full run, signoff-12 at 484b98f, is
 signed off by the sign-off command with two own targets missed, utilization at floorplan and the
-idle power budget of the `utmi_clk` domain. Its RTL has three defects at the ports that lose or
-double data. Main's RTL now mends them and passes the project's bench, and its layout from
-synthesis, which release 1.1 is to come from, has not been finished or signed off.**
+idle power budget of the `utmi_clk` domain. Its RTL has defects at the ports that lose, double or
+corrupt data. Main's RTL mends them and passes the project's bench. Its layout, signoff-14, which
+release 1.1 is to come from, has not been finished or signed off.**
 
-That layout (signoff-13, at the content of ebec221, `NUM_THREADS=8`) reached detailed routing with
-0 violations and 0 antenna nets, and then stopped in its ECO rounds. The first func round's
-electrical repair put `sg13g2_buf_1` fanout buffers on the core and slice reset nets, which it
-timed on wire-load models. After routing they left setup at -3.464 ns on 640 endpoints at the slow
-corner, and the last func round left -1.187 ns on 91. The rounds must time their new nets better
-before the layout goes on from the routed database.
+Main's RTL over signoff-12 keeps a control write's status answer when the host repeats its last
+data packet, checks stale answers of every control endpoint with an entry per endpoint in the
+tunnel's SETUP table, and gives SetInterface the right OUT endpoints whatever the interface number
+and in whatever order the host reads the configuration descriptors
+([runs/rtl_changes.rst](runs/rtl_changes.rst), Mends after signoff-12 and SETUP table key and
+interface records). The last two bring synthesis to 72,011 cells.
+
+Signoff-13 ([runs/signoff13.rst](runs/signoff13.rst)), an earlier layout of part of these mends,
+routed clean and was stopped in its ECO rounds, whose electrical repair put `sg13g2_buf_1` fanout
+buffers on the reset nets, timed on wire-load models. Signoff-14
+([runs/signoff14.rst](runs/signoff14.rst)) lays out main's RTL at the content of 06fd1d9 with
+`NUM_THREADS=8`, with slew and load repaired to a margin at global route and an ECO func round that
+keeps the extracted figures for routed nets and estimates new nets from placement. The ECO round as
+changed has not yet been run. The last finished layout is signoff-12 at 484b98f.
 
 Signoff-12 ([runs/signoff12.rst](runs/signoff12.rst)) ran the sign-off as `make signoff
 NUM_THREADS=8 RECORD=1` in a checkout of 484b98f. The sign-off command passed all 28 of its checks
@@ -55,22 +63,21 @@ the idle power ratio (19.7% against 18%). The runs are in [runs/runs.rst](runs/r
 ## Targets and results
 
 Figures are from signoff-12, main's latest full run (stages at the content of 484b98f, sign-off in
-a checkout of it), except where a row names another run. Main's RTL has changed since, by the
-three mends after signoff-12; the rows that name ebec221 are of main's RTL, and no other figure of
-it has been measured yet. Release 1.0's figures are
-those of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
+a checkout of it), except where a row names another run. Main's RTL has changed since; the rows
+that name a later commit or signoff-14 are of main's RTL, and no other figure of it has been
+measured yet. Release 1.0's figures are those of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
 
 | Target | Goal | Result | Run, commit |
 | --- | --- | --- | --- |
 | Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | signoff-12, 484b98f |
-| Bench | every run passes | main: 19 of 19 items, `thru_in_ready` low at most 158 cycles in `test=through`, `thru_out_ready` low at most 12; signoff-12: the same | `signoff run --only lock,design,bench,coverage,mutants` on ebec221; signoff-12, 484b98f |
-| Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | ebec221; signoff-12, 484b98f |
+| Bench | every run passes | main: 19 of 19 items, `thru_in_ready` low at most 158 cycles in `test=through`, `thru_out_ready` low at most 12; signoff-12: the same | `signoff run --only lock,design,bench,coverage,mutants` on d804ac8; signoff-12, 484b98f |
+| Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | d804ac8; signoff-12, 484b98f |
 | Mutants | 26 of 30 general, 14 of 20 control | main: 26 and 18 (control survivors 99 and 102, [runs/mutants.rst](runs/mutants.rst)); signoff-12: 26 and 17 | bcef622 (main's RTL with the bench steps for mutants 100 and 103); signoff-12, 484b98f |
-| Code coverage | 90% of lines and branches | main: 99.01% and 98.65%; signoff-12: 98.97% and 98.61% | ebec221; signoff-12, 484b98f |
-| Cells | about 61,600 as corrected after the first full pass (64,000 planned in the locked limits, 96,000 the size check's bound) | main: 66,332 at `EP_CONTEXTS` = 8 after synthesis (66,186 without buffers and ties), over the 64,000; signoff-12: 63,632 (sign-off counts 63,624) | synthesis of ebec221; signoff-12, 484b98f |
+| Code coverage | 90% of lines and branches | main: 98.88% and 98.47%; signoff-12: 98.97% and 98.61% | 439c159 (main's RTL before the other-speed step); signoff-12, 484b98f |
+| Cells | about 61,600 as corrected after the first full pass (64,000 planned in the locked limits, 96,000 the size check's bound) | main: 72,011 at `EP_CONTEXTS` = 8 after synthesis (71,865 without buffers and ties), over the 64,000; signoff-12: 63,632 (sign-off counts 63,624) | synthesis of 709c80f (the RTL of main); signoff-12, 484b98f |
 | Die area | at most 4,132,604 um2 | 4,132,603 um2 (2489.76 x 1659.84 um) | signoff-12, 484b98f |
-| Utilization at floorplan | 56% within one point | main: 59.72%; signoff-12: 58.76% (not met, listed) | placement of ebec221 (`make check-floorplan`); signoff-12, 484b98f |
-| core_clk setup at placement (slow corner) | within 5% of the period | -0.001 ns, every other clock met | signoff-12, 484b98f (stage of signoff-11) |
+| Utilization at floorplan | 56% within one point | main: 62.72%; signoff-12: 58.76% (not met, listed) | signoff-14, 06fd1d9 (check_floorplan on its placed database); signoff-12, 484b98f |
+| core_clk setup at placement (slow corner) | within 5% of the period | main: -0.007 ns; signoff-12: -0.001 ns; every other clock met | signoff-14, 06fd1d9; signoff-12, 484b98f (stage of signoff-11) |
 | Overflow at global route | 0 | 0 | signoff-12, 484b98f (stage of signoff-11) |
 | Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 2.541, hclk 2.417, link_rx_clk 2.365, link_tx_clk 2.319, utmi_clk 2.454 ns (`make clock-report`) | signoff-12, 484b98f |
 | Skew, every clock | at most 0.6 ns | routed, slow: core_clk 0.467, utmi_clk 0.399, the others at most 0.254 ns; all five test clocks in `shift` together 0.486 ns | signoff-12, 484b98f |
@@ -111,11 +118,10 @@ differ.
 Release 1.1 is not made. Signoff-12 at 484b98f is signed off and its views passed the hand-off
 check, but its RTL loses a control write's status answer, passes stale answers beyond four devices
 and on control endpoints other than 0, and doubles a repeated OUT after SetInterface. Main's RTL
-mends the three ([runs/rtl_changes.rst](runs/rtl_changes.rst), Mends after signoff-12), and release
-1.1 is to come from its layout, which is not finished. The mends bring synthesis to 66,332 cells,
-over the 64,000 that the locked limits plan and within the size check's bound of 96,000.
-`runs/signoff.csv` holds signoff-12's figures,
-written by that run.
+mends these ([runs/rtl_changes.rst](runs/rtl_changes.rst)), and release 1.1 is to come from its
+layout, signoff-14, which is not finished. The mends bring synthesis to 72,011 cells, over the
+64,000 that the locked limits plan and within the size check's bound of 96,000.
+`runs/signoff.csv` holds signoff-12's figures, written by that run.
 
 ## Layout of the repository
 
