@@ -4,11 +4,29 @@ Mutation runs
 Current run
 -----------
 
-At commit bcef622, on the RTL of 583f51e with two new bench steps, ``signoff run
-signoff/istres_utr.toml --only mutants -j 4 --out build/mut_tests2`` caught 26 of 30 general
-mutants and 18 of 20 in control logic in 876 s. The bench check of the same commit passed 19 of 19
-items, every one of the twelve runs ending in ``BENCH PASS``. The draw is the default one, and
-two of its four control survivors are now caught:
+At commit d804ac8, with the SETUP table key and the per-configuration interface records and their
+bench steps, ``signoff run signoff/istres_utr.toml --only lock,design,bench,coverage,mutants -j 3
+--out build/function3`` caught 26 of 30 general mutants and 18 of 20 in control logic in 1,382 s,
+beside a layout run. The bench passed 19 of 19 items, and coverage was 98.88% of lines and 98.47%
+of branches. The changed RTL redrew the mutants of the edited files. Before the other-speed step
+the same check at 439c159 caught 25 of 30, and one new general survivor was answered with a bench
+step written from the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Answer
+   * - ``port_proxy.sv:818``, ``watch_open`` stuck at 1 in the logic of proxy 1's ``watch_q``, so
+       the descriptor watch stays open after the status stage
+     - caught by ``test=proxy``, step ``proxy_other_speed``: after SetConfiguration the host reads
+       GetDescriptor(OTHER_SPEED_CONFIGURATION), whose data puts OUT 2 in another interface. With
+       the watch open the proxy parses it, and a repeated OUT on 2 after SetInterface is taken as
+       new (``port 1 OUT to address 86 endpoint 2 with DATA0 got NYET``, in a copy of the RTL with
+       ``watch_q`` held at 1 in proxy 1)
+
+The run before, at bcef622 on the RTL of 583f51e, caught 26 of 30 and 18 of 20 in 876 s. Two
+control survivors of its draw were answered there:
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +51,10 @@ whether that FLUSH met the cycle that loses the mark depended on clock phases th
 the copy and the check's netlist. The step as kept gives a packer that writes its marks at once a
 new byte lane at every restart (:doc:`../doc/verification`, Proxy-side steps).
 
-The general survivors are those of the run below. The two control survivors are the ones of the
-earlier runs, and we found no input at the ports that tells them from the design:
+The general survivors (``clock_gate.sv:9``, ``tunnel.sv:394``, ``crossing_reset.sv:75`` and
+``handshake_sync.sv:37``) are those of the runs below. The two control survivors are the ones of
+the earlier runs, now drawn at ``port_proxy.sv:674`` and ``tunnel_transmit.sv:583``, and we found
+no input at the ports that tells them from the design:
 
 ``answer_toggle_q`` of proxy 2 (``port_proxy.sv:673``)
   The mutant loads the register in every cycle except the IN decision, from the same lookup. The

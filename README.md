@@ -72,8 +72,8 @@ measured yet. Release 1.0's figures are those of signoff-8 ([runs/signoff8.rst](
 | Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | signoff-12, 484b98f |
 | Bench | every run passes | main: 19 of 19 items, `thru_in_ready` low at most 158 cycles in `test=through`, `thru_out_ready` low at most 12; signoff-12: the same | `signoff run --only lock,design,bench,coverage,mutants` on d804ac8; signoff-12, 484b98f |
 | Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | d804ac8; signoff-12, 484b98f |
-| Mutants | 26 of 30 general, 14 of 20 control | main: 26 and 18 (control survivors 99 and 102, [runs/mutants.rst](runs/mutants.rst)); signoff-12: 26 and 17 | bcef622 (main's RTL with the bench steps for mutants 100 and 103); signoff-12, 484b98f |
-| Code coverage | 90% of lines and branches | main: 98.88% and 98.47%; signoff-12: 98.97% and 98.61% | 439c159 (main's RTL before the other-speed step); signoff-12, 484b98f |
+| Mutants | 26 of 30 general, 14 of 20 control | main: 26 and 18 (general survivors 3, 22, 25 and 29, control survivors 100 and 102, [runs/mutants.rst](runs/mutants.rst)); signoff-12: 26 and 17 | d804ac8; signoff-12, 484b98f |
+| Code coverage | 90% of lines and branches | main: 98.88% and 98.47%; signoff-12: 98.97% and 98.61% | d804ac8; signoff-12, 484b98f |
 | Cells | about 61,600 as corrected after the first full pass (64,000 planned in the locked limits, 96,000 the size check's bound) | main: 72,011 at `EP_CONTEXTS` = 8 after synthesis (71,865 without buffers and ties), over the 64,000; signoff-12: 63,632 (sign-off counts 63,624) | synthesis of 709c80f (the RTL of main); signoff-12, 484b98f |
 | Die area | at most 4,132,604 um2 | 4,132,603 um2 (2489.76 x 1659.84 um) | signoff-12, 484b98f |
 | Utilization at floorplan | 56% within one point | main: 62.72%; signoff-12: 58.76% (not met, listed) | signoff-14, 06fd1d9 (check_floorplan on its placed database); signoff-12, 484b98f |
