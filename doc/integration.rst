@@ -520,9 +520,10 @@ The released hand-off views are those of release 1.0 (signoff-8). Main's latest 
 signoff-12 (:doc:`../runs/signoff12`), passed the sign-off command in both modes at every corner
 and with the release bars, and its views passed the hand-off check, but it is not released: its
 RTL lost a control write's status answer, passed stale answers beyond four devices and on control
-endpoints other than 0, and doubled a repeated OUT after SetInterface. Main's RTL mends all three
-(:doc:`../runs/rtl_changes`, Mends after signoff-12) and has not yet been laid out, so no view of
-it exists. Two own targets are missed on signoff-12:
+endpoints other than 0, and doubled a repeated OUT after SetInterface. Main's RTL mends these
+(:doc:`../runs/rtl_changes`) and its layout (:doc:`../runs/signoff14`) is not finished, so no view
+of it exists. Main's RTL comes to 72,011 cells and 62.72% utilization at floorplan. Two own
+targets are missed on signoff-12:
 
 .. list-table::
    :header-rows: 1
