@@ -32,8 +32,10 @@ Stages
    * - Clock trees
      - ``core_clk`` -1.480 ns at the slow corner after 2,006 hold buffers (2,170 endpoints)
    * - Global route
-     - 0 overflow after 15 extra rounds in the first route; round 1 repaired 653 slew and 11
-       load items (278 buffers) and 465 setup endpoints to +0.205 ns
+     - 0 overflow after 15 extra rounds in the first route (32.4% of the resources used, Metal2
+       52.1%, Metal3 48.9%); round 1 repaired 653 slew and 11 load items (278 buffers and 498
+       resized cells), 465 setup endpoints to +0.205 ns and 41 hold endpoints. Its incremental
+       route had not ended after more than an hour (below)
 
 The first placement, with the proxy band at 50%, stopped in global placement (GPL-0307, the
 placer's divergence). The grown proxies filled 64% of their regions once placement had padded each
@@ -51,14 +53,29 @@ The clock tree stage's worst path ran from an ingress FIFO's one-hot select in s
 at global route resized and buffered those nets and met its 0.2 ns margin on the global-route
 estimates.
 
-The incremental route after the first repair round turned the double-width rule off for some
-clock nets to relieve congestion (GRT-0273), among them ``core_clk_tunnel2_l4_net13784`` and the
-drive nets of two row gates of ingress FIFO 2. Whether any trunk net lost its rule is for the
-trunk record to show once the layout is routed.
+The incremental route after the first repair round works on local overflow around slice 2 and
+its ingress FIFO. In more than an hour it turned the double-width rule off for nine clock nets
+(GRT-0273), one at a time:
+
+.. code-block:: text
+
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk_tunnel2_l4_net13784
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: utmi_clk_slice2_drive_net16779
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_ingress_fifo2.gen_row\[31\].u_cg_row.u_cell_drive_net15786
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_proxy2.u_cg_proxy.u_cell_drive_net16123
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk_tunnel2_l3_net13780
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: utmi_clk_row1_1_net13167
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk_tunnel2_drive_net13785
+
+Slice 2 holds the 2,006 hold buffers' share of its ingress FIFO's scan paths and the repair
+buffers of this round, in a slice 20 um lower than signoff-13's. A layout that loses the
+double-width rule on the trunk misses its trunk target, so this stage is to be judged on the
+congestion map of slice 2 before the route goes on.
 
 What is left
 ------------
 
-Detailed routing, the ECO rounds, finish and sign-off have not run. The ECO func round in this
+The global route stage was still in its first incremental route when the layout was last read,
+and detailed routing, the ECO rounds, finish and sign-off have not run. The ECO func round in this
 flow sets placement estimates and reads the extracted figures over them, leaves ``sg13g2_buf_1``
 out and stops when setup ends worse than it started; none of that has been run yet.
