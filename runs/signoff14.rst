@@ -67,9 +67,9 @@ its ingress FIFO. In more than an hour it turned the double-width rule off for n
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: utmi_clk_row1_1_net13167
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk_tunnel2_drive_net13785
 
-Slice 2 holds the 2,006 hold buffers' share of its ingress FIFO's scan paths and the repair
-buffers of this round, in a slice 20 um lower than signoff-13's. A layout that loses the
-double-width rule on the trunk misses its trunk target, so this stage is to be judged on the
+The slices are 577.7 um high here against 597.1 um with the proxy band at 50%, and the clock
+tree stage added 2,006 hold buffers; where those buffers sit has not been read. A layout that loses
+the double-width rule on the trunk misses its trunk target, so this stage is to be judged on the
 congestion map of slice 2 before the route goes on.
 
 What is left
