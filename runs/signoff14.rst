@@ -54,7 +54,7 @@ at global route resized and buffered those nets and met its 0.2 ns margin on the
 estimates.
 
 The incremental route after the first repair round works on local overflow around slice 2 and
-its ingress FIFO. In more than an hour it turned the double-width rule off for nine clock nets
+its ingress FIFO. In more than an hour it turned the double-width rule off for 9 clock nets
 (GRT-0273), one at a time:
 
 .. code-block:: text
@@ -63,6 +63,8 @@ its ingress FIFO. In more than an hour it turned the double-width rule off for n
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: utmi_clk_slice2_drive_net16779
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_ingress_fifo2.gen_row\[31\].u_cg_row.u_cell_drive_net15786
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_proxy2.u_cg_proxy.u_cell_drive_net16123
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_ingress_fifo2.gen_row\[26\].u_cg_row.u_cell_drive_net15852
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: u_ingress_fifo2.gen_row\[28\].u_cg_row.u_cell_drive_net15830
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk_tunnel2_l3_net13780
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: utmi_clk_row1_1_net13167
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk_tunnel2_drive_net13785
