@@ -151,12 +151,9 @@ its bad case. The steps run in four lanes side by side (the function checks, the
 with gate-dual, the probes' bad case, and the flow), and each step's output is printed in order at
 the end with one line `N passed, N failed, N listed misses`. A step that fails under a row of its
 own name in `signoff/pending` is a listed miss, printed with the row's reason, and does not fail
-CI. A trial on a fresh clone of bef6e57 with `CI=true` and an empty home folder printed `8 passed,
-1 failed, 1 listed misses` in 44 minutes, at low priority beside a layout run on the same machine.
-The listed miss is the floorplan's utilization. The failure was the mutants in `check-function`
-(25 of 30 general against 26), whose new survivor the bench step of d804ac8 answers. The same
-`check-function` command on d804ac8 passed (mutants 26 of 30 and 18 of 20), and the commits after
-it change only documents. No full trial has run on main's last commit. The testbench's twelve
+CI. A trial on a fresh clone of eb3b38a with `CI=true` and an empty home folder printed `9 passed,
+0 failed, 1 listed misses` (the floorplan's utilization) in 40 minutes, at low priority beside a
+layout run on the same machine; the commits after it change only the run records and this README. The testbench's twelve
 runs took 51 to 63 s in all, over the 40 s aimed at, because the link-state steps of `test=idle`
 need about 6 ms of simulated time.
 
