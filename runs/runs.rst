@@ -479,7 +479,8 @@ to the ECO rounds, which repair antennas after each of their routes.
      - 66,332 cells after synthesis
      - :doc:`signoff13`
    * - signoff-14, main's RTL with every mend at the ports (06fd1d9), ``NUM_THREADS=8``
-     - global route, not finished; utilization 62.72%
+     - global route, stopped in its first incremental route (clock nets losing the double-width
+       rule around slice 2); utilization 62.72%
      - -0.007 (placement)
      - -0.007 (placement)
      - not timed

@@ -35,7 +35,7 @@ Stages
      - 0 overflow after 15 extra rounds in the first route (32.4% of the resources used, Metal2
        52.1%, Metal3 48.9%); round 1 repaired 653 slew and 11 load items (278 buffers and 498
        resized cells), 465 setup endpoints to +0.205 ns and 41 hold endpoints. Its incremental
-       route had not ended after more than an hour (below)
+       route was stopped after nearly two hours (below)
 
 The first placement, with the proxy band at 50%, stopped in global placement (GPL-0307, the
 placer's divergence). The grown proxies filled 64% of their regions once placement had padded each
@@ -54,7 +54,7 @@ at global route resized and buffered those nets and met its 0.2 ns margin on the
 estimates.
 
 The incremental route after the first repair round works on local overflow around slice 2 and
-its ingress FIFO. In more than an hour it turned the double-width rule off for 9 clock nets
+its ingress FIFO. In nearly two hours it turned the double-width rule off for 12 clock nets
 (GRT-0273), one at a time:
 
 .. code-block:: text
@@ -68,6 +68,9 @@ its ingress FIFO. In more than an hour it turned the double-width rule off for 9
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk_tunnel2_l3_net13780
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: utmi_clk_row1_1_net13167
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk_tunnel2_drive_net13785
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk_tunnel2_2_net13148
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk_tunnel2_l3_net13782
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: core_clk_tunnel2_free_drive_net13803
 
 The slices are 577.7 um high here against 597.1 um with the proxy band at 50%, and the clock
 tree stage added 2,006 hold buffers; where those buffers sit has not been read. A layout that loses
@@ -77,7 +80,8 @@ congestion map of slice 2 before the route goes on.
 What is left
 ------------
 
-The global route stage was still in its first incremental route when the layout was last read,
-and detailed routing, the ECO rounds, finish and sign-off have not run. The ECO func round in this
+The global route stage was stopped in its first incremental route at 05:52 (UTC, 2026-12-31),
+since it was not converging, and wrote no database. The build keeps the floorplan, placement and
+clock tree databases. Detailed routing, the ECO rounds, finish and sign-off have not run. The ECO func round in this
 flow sets placement estimates and reads the extracted figures over them, leaves ``sg13g2_buf_1``
 out and stops when setup ends worse than it started; none of that has been run yet.
