@@ -33,8 +33,10 @@ routed clean and was stopped in its ECO rounds, whose electrical repair put `sg1
 buffers on the reset nets, timed on wire-load models. Signoff-14
 ([runs/signoff14.rst](runs/signoff14.rst)) lays out main's RTL at the content of 06fd1d9 with
 `NUM_THREADS=8`, with slew and load repaired to a margin at global route and an ECO func round that
-keeps the extracted figures for routed nets and estimates new nets from placement. The ECO round as
-changed has not yet been run. The last finished layout is signoff-12 at 484b98f.
+keeps the extracted figures for routed nets and estimates new nets from placement. It was stopped
+in global route, whose incremental route after the first repair round did not converge around
+slice 2 and turned the double-width rule off on 12 clock nets. The ECO round as changed has not
+yet been run. The last finished layout is signoff-12 at 484b98f.
 
 Signoff-12 ([runs/signoff12.rst](runs/signoff12.rst)) ran the sign-off as `make signoff
 NUM_THREADS=8 RECORD=1` in a checkout of 484b98f. The sign-off command passed all 28 of its checks
