@@ -5,13 +5,15 @@
 // by the tunnel's OUT acknowledgments and by a standard request, which is
 // resolved to a set of contexts when its SETUP is queued and applied when the
 // tunnel acknowledges a SETUP that carries one. A flush or a bus reset acts on
-// many contexts at once. An OUT context also keeps the interface that the
-// configuration descriptors give its endpoint, and every context keeps its
-// device's configuration, which SetInterface needs.
+// many contexts at once. The interface that each configuration descriptor
+// read gives an OUT endpoint is kept in a pool of records beside the
+// contexts, and every context keeps its device's configuration, which
+// SetInterface needs.
 module endpoint_contexts
   import istres_pkg::*;
 #(
   parameter  int EP_CONTEXTS = 16,
+  parameter  int RECORDS     = 2 * EP_CONTEXTS,
   localparam int INDEX_WIDTH = $clog2(EP_CONTEXTS)
 ) (
   input  logic                   clk,
@@ -71,13 +73,14 @@ module endpoint_contexts
   logic [3:0]             endpoint_q  [EP_CONTEXTS];
   logic [7:0]             configuration_q [EP_CONTEXTS];
 
-  // descriptor records of OUT contexts
-  logic [EP_CONTEXTS-1:0] record_valid_q;
-  logic [7:0]             record_configuration_q [EP_CONTEXTS];
-  logic [7:0]             record_interface_q     [EP_CONTEXTS];
-  logic [EP_CONTEXTS-1:0] other_valid_q;
-  logic [EP_CONTEXTS-1:0] other_mixed_q;
-  logic [7:0]             other_interface_q      [EP_CONTEXTS];
+  // descriptor records: one for each OUT context and configuration, in a
+  // pool shared by the contexts
+  logic [RECORDS-1:0]     record_valid_q;
+  logic [INDEX_WIDTH-1:0] record_context_q       [RECORDS];
+  logic [7:0]             record_configuration_q [RECORDS];
+  logic [7:0]             record_interface_q     [RECORDS];
+  logic [EP_CONTEXTS-1:0] dropped_q;
+  logic [EP_CONTEXTS-1:0] lost_q;
 
   // parallel compare
   logic [EP_CONTEXTS-1:0] same_endpoint;
@@ -98,6 +101,9 @@ module endpoint_contexts
   logic [EP_CONTEXTS-1:0] selected_q;
   logic [EP_CONTEXTS-1:0] partner_q;
 
+  // A lost context is found as if every context were in use, so its tokens
+  // get NAK with context_overflow until a request resets it or a bus reset
+  // frees it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit        <= 1'b0;
@@ -105,8 +111,8 @@ module endpoint_contexts
       selected_q <= '0;
       partner_q  <= '0;
     end else if (lookup) begin
-      hit        <= |match;
-      full       <= &valid_q;
+      hit        <= |(match & ~lost_q);
+      full       <= (&valid_q) || |(match & lost_q);
       selected_q <= (|match) ? match : lowest_free;
       partner_q  <= partner;
     end
@@ -172,25 +178,90 @@ module endpoint_contexts
 
   // descriptor records
   // A device can have several configurations, and the same OUT endpoint can
-  // sit in a different interface in each. The record holds the interface of
-  // one configuration exactly, and "other" holds the one that every other
-  // configuration read so far gives, or mixed when they disagree. A record of
-  // the device's own configuration takes the place of one of another.
-  logic [EP_CONTEXTS-1:0] record_same;
-  logic [EP_CONTEXTS-1:0] record_move;
-  logic [EP_CONTEXTS-1:0] current_known;
-  logic [EP_CONTEXTS-1:0] other_known;
-  logic [7:0]             known_interface [EP_CONTEXTS];
-  logic [7:0]             other_entry     [EP_CONTEXTS];
+  // sit in a different interface in each. A record holds a context, a
+  // configuration and the endpoint's interface in it, and a configuration
+  // read again rewrites its own record. A new record takes the lowest free
+  // one. With none free, a record of the device's configuration takes the
+  // lowest record of its context (of another configuration, or it would
+  // have been rewritten), and any other is dropped; either way the context
+  // is marked as having dropped a record.
+  logic [EP_CONTEXTS-1:0] record_target;
+  logic [INDEX_WIDTH-1:0] record_index;
+  logic [RECORDS-1:0]     record_same;
+  logic [RECORDS-1:0]     record_own;
+  logic [RECORDS-1:0]     record_write;
+  logic                   record_drop;
+  logic [RECORDS-1:0]     record_placed;
+  logic [RECORDS-1:0]     record_named;
+  logic [EP_CONTEXTS-1:0] known;
+  logic [EP_CONTEXTS-1:0] named;
+
+  assign record_target = (match != '0) ? match : ({EP_CONTEXTS{record_allocate}} & lowest_free);
 
   always_comb begin
+    record_index = '0;
     for (int i = 0; i < EP_CONTEXTS; i++) begin
-      record_same[i]     = !record_valid_q[i] || record_configuration_q[i] == record_configuration;
-      record_move[i]     = record_configuration == configuration_q[i];
-      current_known[i]   = record_valid_q[i] && record_configuration_q[i] == configuration_q[i];
-      other_known[i]     = other_valid_q[i] && !other_mixed_q[i];
-      known_interface[i] = current_known[i] ? record_interface_q[i] : other_interface_q[i];
-      other_entry[i]     = record_move[i] ? record_interface_q[i] : record_interface;
+      if (record_target[i]) begin
+        record_index = record_index | INDEX_WIDTH'(i);
+      end
+    end
+    for (int r = 0; r < RECORDS; r++) begin
+      record_own[r]    = record_valid_q[r] && record_context_q[r] == record_index;
+      record_same[r]   = record_own[r] && record_configuration_q[r] == record_configuration;
+      record_placed[r] = record_valid_q[r] && record_configuration_q[r] == device_configuration;
+      record_named[r]  = record_placed[r] && record_interface_q[r] == interface_number;
+    end
+    if (!record || record_target == '0) begin
+      record_write = '0;
+    end else if (record_same != '0) begin
+      record_write = record_same;
+    end else if (!(&record_valid_q)) begin
+      record_write = ~record_valid_q & (record_valid_q + RECORDS'(1));
+    end else if (record_configuration == device_configuration) begin
+      record_write = record_own & ~(record_own - RECORDS'(1));
+    end else begin
+      record_write = '0;
+    end
+    record_drop = record && record_target != '0 && record_same == '0 && (&record_valid_q);
+    for (int i = 0; i < EP_CONTEXTS; i++) begin
+      known[i] = 1'b0;
+      named[i] = 1'b0;
+      for (int r = 0; r < RECORDS; r++) begin
+        if (record_context_q[r] == INDEX_WIDTH'(i)) begin
+          known[i] = known[i] || record_placed[r];
+          named[i] = named[i] || record_named[r];
+        end
+      end
+    end
+  end
+
+  // The records are kept until a bus reset, which frees their contexts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_valid_q <= '0;
+      dropped_q      <= '0;
+    end else if (bus_reset) begin
+      record_valid_q <= '0;
+      dropped_q      <= '0;
+    end else begin
+      record_valid_q <= record_valid_q | record_write;
+      for (int i = 0; i < EP_CONTEXTS; i++) begin
+        if (fresh[i] || (partner_allocate && lowest_free[i])) begin
+          dropped_q[i] <= record_drop && record_target[i];
+        end else if (record_drop && record_target[i]) begin
+          dropped_q[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < RECORDS; r++) begin
+      if (record_write[r]) begin
+        record_context_q[r]       <= record_index;
+        record_configuration_q[r] <= record_configuration;
+        record_interface_q[r]     <= record_interface;
+      end
     end
   end
 
@@ -203,40 +274,44 @@ module endpoint_contexts
   // endpoints before the status stage of its own request.
   logic [EP_CONTEXTS-1:0] reset_mask_q;
   logic [EP_CONTEXTS-1:0] mark_mask_q;
+  logic [EP_CONTEXTS-1:0] lost_mask_q;
   logic [EP_CONTEXTS-1:0] halt_target;
-  logic [EP_CONTEXTS-1:0] known;
-  logic [EP_CONTEXTS-1:0] named;
   logic [EP_CONTEXTS-1:0] reset_target;
   logic [EP_CONTEXTS-1:0] mark_target;
+  logic [EP_CONTEXTS-1:0] lost_target;
   logic [EP_CONTEXTS-1:0] request_reset;
   logic [EP_CONTEXTS-1:0] request_mark;
+  logic [EP_CONTEXTS-1:0] request_lost;
 
   always_comb begin
     for (int i = 0; i < EP_CONTEXTS; i++) begin
       halt_target[i] = endpoint_q[i] == request_endpoint && direction_q[i] == request_in;
-      known[i]       = current_known[i] || other_known[i];
-      named[i]       = known[i] && known_interface[i] == interface_number;
     end
   end
 
   // SetInterface resets the OUT contexts of its interface in the device's
-  // configuration and leaves the other known ones alone. A context that the
-  // descriptors read through this port do not place, and every IN context, is
-  // marked, so it takes its next toggle from the next packet or the far
-  // device.
+  // configuration and leaves the other placed ones alone. Every IN context,
+  // and an OUT context that no descriptor read through this port places, is
+  // marked, so it takes its next toggle from the far device or the next
+  // packet. An OUT context that is not placed because it dropped a record is
+  // lost instead: its toggle can no longer be told, and a repeated packet
+  // must not be taken as new.
   always_comb begin
     unique case (request_kind)
       REQUEST_HALT: begin
         reset_target = same_device & halt_target;
         mark_target  = '0;
+        lost_target  = '0;
       end
       REQUEST_INTERFACE: begin
         reset_target = same_device & named;
-        mark_target  = same_device & ~known;
+        mark_target  = same_device & ~known & ~dropped_q;
+        lost_target  = same_device & ~known & dropped_q;
       end
       default: begin
         reset_target = same_device;
         mark_target  = '0;
+        lost_target  = '0;
       end
     endcase
   end
@@ -245,21 +320,26 @@ module endpoint_contexts
     if (!rst_n) begin
       reset_mask_q <= '0;
       mark_mask_q  <= '0;
+      lost_mask_q  <= '0;
     end else if (request_clear) begin
       reset_mask_q <= '0;
       mark_mask_q  <= '0;
+      lost_mask_q  <= '0;
     end else if (request_capture) begin
       reset_mask_q <= (request_apply ? '0 : reset_mask_q) | reset_target;
       mark_mask_q  <= (request_apply ? '0 : mark_mask_q) | mark_target;
+      lost_mask_q  <= (request_apply ? '0 : lost_mask_q) | lost_target;
     end else if (request_apply) begin
       reset_mask_q <= '0;
       mark_mask_q  <= '0;
+      lost_mask_q  <= '0;
     end
   end
 
-  assign request_hit   = reset_mask_q | mark_mask_q;
+  assign request_hit   = reset_mask_q | mark_mask_q | lost_mask_q;
   assign request_reset = {EP_CONTEXTS{request_apply}} & reset_mask_q;
   assign request_mark  = {EP_CONTEXTS{request_apply}} & mark_mask_q;
+  assign request_lost  = {EP_CONTEXTS{request_apply}} & lost_mask_q;
 
   // context updates
   logic [EP_CONTEXTS-1:0] notice_select;
@@ -281,22 +361,29 @@ module endpoint_contexts
       valid_q          <= '0;
       toggle_q         <= '0;
       unsynchronized_q <= '0;
+      lost_q           <= '0;
     end else begin
       for (int i = 0; i < EP_CONTEXTS; i++) begin
         if (bus_reset) begin
           valid_q[i]          <= 1'b0;
           unsynchronized_q[i] <= 1'b0;
+          lost_q[i]           <= 1'b0;
         end else if (fresh[i]) begin
           valid_q[i]          <= 1'b1;
           toggle_q[i]         <= initial_toggle;
           unsynchronized_q[i] <= 1'b0;
+          lost_q[i]           <= 1'b0;
         end else if (partner_allocate && lowest_free[i]) begin
           valid_q[i]          <= 1'b1;
           toggle_q[i]         <= 1'b1;
           unsynchronized_q[i] <= 1'b0;
+          lost_q[i]           <= 1'b0;
         end else if (request_reset[i]) begin
           toggle_q[i]         <= 1'b0;
           unsynchronized_q[i] <= 1'b0;
+          lost_q[i]           <= 1'b0;
+        end else if (request_lost[i]) begin
+          lost_q[i] <= 1'b1;
         end else if (request_mark[i]) begin
           unsynchronized_q[i] <= 1'b1;
         end else if (set[i]) begin
@@ -331,27 +418,6 @@ module endpoint_contexts
         configuration_q[i] <= configuration_value;
       end
 
-      if (fresh[i] || (partner_allocate && lowest_free[i])) begin
-        record_valid_q[i]         <= fresh[i] && record;
-        record_configuration_q[i] <= record_configuration;
-        record_interface_q[i]     <= record_interface;
-        other_valid_q[i]          <= 1'b0;
-        other_mixed_q[i]          <= 1'b0;
-      end else if (record && match[i]) begin
-        if (record_same[i]) begin
-          record_valid_q[i]         <= 1'b1;
-          record_configuration_q[i] <= record_configuration;
-          record_interface_q[i]     <= record_interface;
-        end else begin
-          other_valid_q[i]     <= 1'b1;
-          other_interface_q[i] <= other_valid_q[i] ? other_interface_q[i] : other_entry[i];
-          other_mixed_q[i]     <= other_mixed_q[i] || (other_valid_q[i] && other_interface_q[i] != other_entry[i]);
-          if (record_move[i]) begin
-            record_configuration_q[i] <= record_configuration;
-            record_interface_q[i]     <= record_interface;
-          end
-        end
-      end
     end
   end
 
