@@ -481,12 +481,16 @@ The ports have these known limits:
 
    * - Case
      - Behaviour
-   * - SetInterface on a device with three or more configurations that hold the same OUT endpoint
-       in different interfaces
-     - Each OUT context keeps its endpoint's interface under one configuration exactly, and one
-       interface for all the others. When those others disagree and the device is in one of them,
-       the endpoint counts as unplaced until the host reads that configuration's descriptor again,
-       and SetInterface marks it unsynchronized, so a repeated OUT that follows is taken as new.
+   * - SetInterface when the descriptors read on a port give more OUT endpoint and configuration
+       pairs than the pool of records holds (2 x ``EP_CONTEXTS``, 16 with ``EP_CONTEXTS`` 8)
+     - When the device is in a configuration whose record an OUT endpoint dropped, SetInterface
+       makes the endpoint lost: its tokens get NAK with ``context_overflow`` until
+       SetConfiguration, ClearFeature(ENDPOINT_HALT) or a bus reset. Reading that configuration's
+       descriptor while the device is in it gives the endpoint its record back.
+   * - SetInterface after a ``utmi_rst_n`` that the device's configuration outlived
+     - The contexts start again without records, so until the host reads the configuration
+       descriptors again SetInterface marks every OUT context of the device unsynchronized, and a
+       repeated OUT packet that follows it is taken as new.
    * - OUT endpoints in a parsed configuration descriptor
      - take a context each, used or not, so a later token to another endpoint can find every
        context in use and get NAK with ``context_overflow`` where it would have found one free

@@ -496,6 +496,25 @@ can take a set time to empty a slot. Each port runs its own step at the same tim
        whose data puts OUT 2 in interface 0 and OUT 1 in interface 1, and which the proxy must not
        parse. Then an OUT on 1, an OUT on 2 with DATA0 whose NYET the host loses, SetInterface on
        interface 0 and the repeat, which must get ACK and must not reach the far end
+   * - ``test=proxy``
+     - 0 to 3
+     - two devices, each on every port at once after a ``utmi_rst_n``, with the repeat after
+       SetInterface of the steps above. Device 85 has configuration 1 (OUT 1 in interface 0, OUT 2
+       in 1), configuration 2 (OUT 2 in interface 0, OUT 1 in 1) and configuration 3 (71 bytes: OUT
+       2 in interface 0, OUT 3 in 1, OUT 1 in 2), read in index order; configuration 2 is selected,
+       OUT 1 repeats and SetInterface names interface 0. Device 84 has configurations 1 and 2 of
+       device 85, read in index order; configuration 2 is selected, its descriptor is read again
+       whole, configuration 1 is selected, OUT 1 repeats and SetInterface names interface 1
+   * - ``test=proxy``
+     - 0 to 3
+     - after a ``utmi_rst_n``, on every port at once, device 83 with configurations 1 to
+       2 x ``EP_CONTEXTS`` / 4 + 1 (5 in the bench), each with interfaces 0 to 3 and OUT n + 1 in
+       interface n, read in index order, so that the pool of records is full and the last
+       configuration's four records are dropped. In that configuration, after SetInterface on
+       interface 0, an OUT on 1 must get NAK at each of 20 tries and must not reach the far end.
+       SetConfiguration again and an OUT on 1 must be taken; the last configuration is read again,
+       OUT 4 repeats with a lost NYET and SetInterface names interface 1, and the repeat must get
+       ACK and must not reach the far end
    * - ``test=credits``
      - 0 to 3
      - with the far device holding its endpoint-0 slot, OUT and PING to endpoint 0 get NAK while

@@ -399,3 +399,69 @@ cells and 1,148 flops more than at ebec221. Nearly all of it is in the proxies (
 each of their 32 contexts, with the compares that go with them). That is 12.5% over the 64,000 cells
 that the locked limits plan and within the size check's bound of 96,000, and it puts utilization at
 floorplan at 62.60%.
+
+Descriptor records per configuration
+------------------------------------
+
+The interface records of the section above kept, for each OUT context, one configuration exactly
+and one interface for all the others, or a mark that they disagreed. Two inputs that USB 2.0
+allows (9.4.3, 9.4.7, 9.4.10, 9.6.3, 8.6.4) left an OUT endpoint in use without a place in the
+device's configuration, so SetInterface marked it unsynchronized and a repeated OUT there reached
+the far zone twice: three configurations read in index order with the second selected, and two
+configurations with the second's descriptor read again while the device was in it, after which
+the first was selected.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - The records move out of the contexts into a pool of 2 x ``EP_CONTEXTS`` entries, each with
+       a context index, a configuration value and the endpoint's interface. A configuration read
+       again rewrites its own record, a new one takes the lowest free entry, and SetInterface
+       places a context by its record of the device's configuration
+     - the two inputs above: with one exact record and one merged field, the selected
+       configuration's interface was in neither
+     - Bench run ``test=proxy``, the three-configuration step (device 85) and the step with a
+       descriptor read again (device 84), on all four ports
+   * - With the pool full, a record of the device's configuration takes the lowest record of its
+       own context and any other record is dropped, and the context notes the drop. A context that
+       SetInterface finds unplaced after a drop is lost: its tokens get NAK with
+       ``context_overflow`` until SetConfiguration, ClearFeature(ENDPOINT_HALT), a SetInterface
+       that places it in the named interface, or a bus reset
+     - a bounded store cannot hold every configuration of every device, and an unplaced endpoint
+       that took its next packet whatever its toggle would double a repeated one
+     - Bench run ``test=proxy``, the step with the pool full (device 83), on all four ports
+
+The first two steps fail on the RTL of f7e0af9. The lines below are from ``test=proxy`` in copies
+of the bench at this commit's steps, not kept: the first with the bench as it stands, the second
+with the three-configuration step left out so that the run reaches the next one. A copy of the
+bench and block built with ``EP_CONTEXTS`` 32 fails the first step the same way (below). On the
+changed RTL ``test=proxy`` passes, also in the copy with ``EP_CONTEXTS`` 32.
+
+.. code-block:: text
+
+   three configurations   [835033000] BENCH FAIL: port 1 OUT to address 85 endpoint 1 with DATA0 got NYET, allowed mask ...0110 (shortened)
+   read again             [836400000] BENCH FAIL: port 1 OUT to address 84 endpoint 1 with DATA0 got NYET, allowed mask ...0110 (shortened)
+   three, EP_CONTEXTS 32  [875265000] BENCH FAIL: port 3 OUT to address 85 endpoint 1 with DATA0 got NYET, allowed mask ...0110 (shortened)
+
+The step with the pool full fails on a copy of the changed RTL, not kept, in which SetInterface
+marks an unplaced context unsynchronized whether or not it dropped a record (``lost_target``
+held at 0):
+
+.. code-block:: text
+
+   pool full, no loss     [990694000] BENCH FAIL: port 0 PING to address 83 endpoint 1 got ACK, allowed mask ...0100 (shortened)
+
+In the copies with ``EP_CONTEXTS`` 32, ``test=reset_sweep`` fails as well, on the RTL of f7e0af9
+and on the changed RTL alike, at a step that counts on eight contexts ("OUT to a ninth endpoint
+after the first-cycle SETUP got ACK"); the sign-off bench builds the block with 8 only.
+
+Synthesis with the pool gave 76,321 cells (76,175 by the unit table) and 18,200 flops, 4,310 cells
+and 512 flops more than at f7e0af9, all of it in the proxies (each proxy's 16 records of 20 bits
+less the 27 bits a context of the fields they replace, with their compares). Floorplan
+utilization is then 64.18%. A first version with four records in each context (68 bits a
+context) came to 77,665 cells and 66.1%, for which the slices no longer fit the outline, so the
+records became one pool a proxy.

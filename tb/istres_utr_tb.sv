@@ -2772,6 +2772,12 @@ module istres_utr_tb;
       proxy_repeat_all(2);
     if (!failed)
       proxy_other_speed_all();
+    if (!failed)
+      proxy_configurations_all(0);
+    if (!failed)
+      proxy_configurations_all(1);
+    if (!failed)
+      proxy_configurations_all(2);
   endtask
 
   // With ENABLE low a tunnel drops every new OUT packet, so none of them takes a place in its
@@ -3852,6 +3858,141 @@ module istres_utr_tb;
 
     bulk_out(port, address, 4'd1);
     bulk_out(port, address, 4'd2);
+  endtask
+
+  // Two interfaces in 55 bytes under the given configuration value, each with one bulk OUT and
+  // one bulk IN of 512 bytes: OUT first_out in interface 0 and OUT second_out in interface 1.
+  function automatic void two_interface_configuration(ref logic [7:0] bytes[$], input logic [7:0] configuration,
+                                                      input logic [3:0] first_out, input logic [3:0] second_out);
+    crossed_interface_descriptor(bytes, 8'h02, first_out, second_out);
+    bytes[5] = configuration;
+  endfunction
+
+  // Configuration 3 in 71 bytes: interface 0 with OUT 2 and IN 2, interface 1 with OUT 3, and
+  // interface 2 with OUT 1 and IN 1.
+  function automatic void three_interface_configuration(ref logic [7:0] bytes[$]);
+    bytes = '{8'h09, 8'h02, 8'h47, 8'h00, 8'h03, 8'h03, 8'h00, 8'h80, 8'h32,
+              8'h09, 8'h04, 8'h00, 8'h00, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h07, 8'h05, 8'h02, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h07, 8'h05, 8'h82, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h09, 8'h04, 8'h01, 8'h00, 8'h01, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h07, 8'h05, 8'h03, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h09, 8'h04, 8'h02, 8'h00, 8'h02, 8'hFF, 8'h00, 8'h00, 8'h00,
+              8'h07, 8'h05, 8'h01, 8'h02, 8'h00, 8'h02, 8'h00,
+              8'h07, 8'h05, 8'h81, 8'h02, 8'h00, 8'h02, 8'h00};
+  endfunction
+
+  // Input A: configurations 1 (OUT 1 in interface 0, OUT 2 in 1), 2 (OUT 2 in interface 0,
+  // OUT 1 in 1) and 3 (OUT 2 in interface 0, OUT 3 in 1, OUT 1 in 2), read in index order, and
+  // configuration 2 selected. SetInterface on interface 0 must leave OUT 1 alone.
+  task automatic proxy_three_configurations(int port);
+    logic [6:0] address;
+    logic [7:0] descriptor[$];
+    address = 7'd85;
+    note($sformatf("proxy: repeated OUT after SetInterface, three configurations read, on port %0d", port));
+    far[port].interface_endpoints[int'(address) * 256] = 32'h0000_0004;
+    far[port].interface_endpoints[int'(address) * 256 + 1] = 32'h0000_0002;
+    two_interface_configuration(descriptor, 8'd1, 4'd1, 4'd2);
+    read_configuration(port, address, descriptor, 8'd0);
+    two_interface_configuration(descriptor, 8'd2, 4'd2, 4'd1);
+    read_configuration(port, address, descriptor, 8'd1);
+    three_interface_configuration(descriptor);
+    read_configuration(port, address, descriptor, 8'd2);
+    repeat_after_set_interface(port, address, 8'd2, 8'd0, 8'd0, 4'd2, 4'd1);
+  endtask
+
+  // Input B: configurations 1 and 2 as in input A, read in index order, configuration 2
+  // selected, its descriptor read again whole, then configuration 1 selected. SetInterface on
+  // interface 1 must leave OUT 1, which is in interface 0 of configuration 1, alone.
+  task automatic proxy_configuration_read_again(int port);
+    logic [6:0] address;
+    logic [7:0] descriptor[$];
+    address = 7'd84;
+    note($sformatf("proxy: repeated OUT after SetInterface, a descriptor read again in its configuration, on port %0d",
+                   port));
+    far[port].interface_endpoints[int'(address) * 256] = 32'h0000_0002;
+    far[port].interface_endpoints[int'(address) * 256 + 1] = 32'h0000_0004;
+    two_interface_configuration(descriptor, 8'd1, 4'd1, 4'd2);
+    read_configuration(port, address, descriptor, 8'd0);
+    two_interface_configuration(descriptor, 8'd2, 4'd2, 4'd1);
+    read_configuration(port, address, descriptor, 8'd1);
+    control_no_data(port, address, 4'd0, '{8'h00, 8'h09, 8'h02, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    control_read_descriptor(port, address, descriptor, 8'd1, 8'h37);
+    host_describe(port, address, descriptor);
+    repeat_after_set_interface(port, address, 8'd1, 8'd1, 8'd0, 4'd2, 4'd1);
+  endtask
+
+  // Configurations 1, 2 and so on, each with interfaces 0 to 3 and OUT n + 1 in interface n, read
+  // in index order until the proxy's pool of 2 x EP_CONTEXTS records is full and the last
+  // configuration's four are dropped. In that configuration SetInterface finds the four OUT
+  // contexts unplaced after a dropped record, and a token to OUT 1 must get NAK, never a packet
+  // taken by a guessed toggle. SetConfiguration resets them, and a read of the configuration in
+  // it gives each context its record in place of its first one, so that SetInterface on
+  // interface 1 then leaves OUT 4 alone and its repeated packet is dropped.
+  task automatic proxy_records_full(int port);
+    logic [6:0] address;
+    logic [7:0] descriptor[$];
+    logic [7:0] payload[$];
+    logic [7:0] last;
+    bit         accepted;
+    int         delivered;
+    address = 7'd83;
+    last    = 8'(2 * EP_CONTEXTS / 4 + 1);
+    note($sformatf("proxy: %0d configurations read, SetInterface in the last, on port %0d", last, port));
+    for (int n = 0; n < 4; n++)
+      far[port].interface_endpoints[int'(address) * 256 + n] = 1 << (n + 1);
+    for (int c = 1; c <= int'(last); c++) begin
+      four_interface_descriptor(descriptor);
+      descriptor[5] = 8'(c);
+      read_configuration(port, address, descriptor, 8'(c - 1));
+    end
+    control_no_data(port, address, 4'd0, '{8'h00, 8'h09, last, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    bulk_out(port, address, 4'd1);
+    control_no_data(port, address, 4'd0, '{8'h01, 8'h0B, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    delivered = out_delivered_count[port];
+    make_payload(1 + $urandom_range(63), payload);
+    host_send_out(port, address, 4'd1, payload, 0, accepted, 20);
+    if (accepted && !failed)
+      fail($sformatf("port %0d OUT to address %0d endpoint 1 taken after SetInterface with its record dropped",
+                     port, address));
+    wait_port_quiet(port, 3.0 * timeout_ns + 20_000.0);
+    if (out_delivered_count[port] != delivered && !failed)
+      fail($sformatf("port %0d OUT to address %0d endpoint 1 reached the far end with its record dropped",
+                     port, address));
+
+    control_no_data(port, address, 4'd0, '{8'h00, 8'h09, last, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00});
+    bulk_out(port, address, 4'd1);
+    read_configuration(port, address, descriptor, last - 8'd1);
+    repeat_after_set_interface(port, address, last, 8'd1, 8'd0, 4'd2, 4'd4);
+  endtask
+
+  // one input on every port at once, after a utmi_rst_n for the contexts
+  task automatic proxy_configurations_all(int input_case);
+    wait_quiet(3.0 * timeout_ns + 20_000.0);
+    pulse_reset("utmi", 100.0);
+    while (relaxed($realtime) && !failed)
+      #500;
+    if (input_case == 0)
+      fork
+        proxy_three_configurations(0);
+        proxy_three_configurations(1);
+        proxy_three_configurations(2);
+        proxy_three_configurations(3);
+      join
+    else if (input_case == 1)
+      fork
+        proxy_configuration_read_again(0);
+        proxy_configuration_read_again(1);
+        proxy_configuration_read_again(2);
+        proxy_configuration_read_again(3);
+      join
+    else
+      fork
+        proxy_records_full(0);
+        proxy_records_full(1);
+        proxy_records_full(2);
+        proxy_records_full(3);
+      join
   endtask
 
   task automatic proxy_other_speed_all();

@@ -686,6 +686,16 @@ module usb_host #(
   int          described[int];
   int          configured[int];
 
+  // The proxy keeps its records, one for each OUT context and configuration, in a pool of
+  // RECORDS in the order it took them (pool_key, pool_configuration), and marks a context that
+  // had to drop one (dropped). SetInterface makes an OUT context that is not placed because of a
+  // dropped record lost: its tokens get NAK until a request resets it or a bus reset.
+  localparam int RECORDS = 2 * EP_CONTEXTS;
+  int          pool_key[$];
+  int          pool_configuration[$];
+  bit          dropped[int];
+  bit          lost[int];
+
   // IN data taken with a damaged ACK, which the proxy may send again
   typedef logic [7:0] byte_queue_t[$];
   bit          repeat_ok[int];
@@ -819,6 +829,38 @@ module usb_host #(
     return configuration * 4096 + key;
   endfunction
 
+  // A record of a configuration that the context has is written again. A new one takes the next
+  // place of the pool; with none, it takes the first record of its context when it is the
+  // device's configuration and is otherwise dropped, and either way the context is marked.
+  function automatic void hold_record(logic [6:0] address, int key, int configuration, int number);
+    int found;
+    int own;
+    found = -1;
+    own   = -1;
+    foreach (pool_key[i]) begin
+      if (pool_key[i] == key && own < 0)
+        own = i;
+      if (pool_key[i] == key && pool_configuration[i] == configuration)
+        found = i;
+    end
+    if (found < 0) begin
+      if (pool_key.size() < RECORDS) begin
+        pool_key.push_back(key);
+        pool_configuration.push_back(configuration);
+      end
+      else begin
+        dropped[key] = 1;
+        if (own >= 0 && configured.exists(int'(address)) && configured[int'(address)] == configuration) begin
+          described.delete(described_key(pool_configuration[own], key));
+          pool_configuration[own] = configuration;
+        end
+        else
+          return;
+      end
+    end
+    described[described_key(configuration, key)] = number;
+  endfunction
+
   // A configuration descriptor that went to the host through the proxy replaces what the proxy
   // knew of that configuration's endpoints, whatever its index and interface numbers, and the
   // records of the device's other configurations stay. A parsed OUT endpoint without a context
@@ -847,7 +889,7 @@ module usb_host #(
         int key;
         key = context_key(address, bytes[position + 2][3:0], 1'b0);
         if (context_touch(key))
-          described[described_key(configuration, key)] = number;
+          hold_record(address, key, configuration, number);
       end
       position += int'(bytes[position]);
     end
@@ -910,8 +952,13 @@ module usb_host #(
         named   = interface_change && described.exists(record) && described[record] == int'(bytes[4]);
         if (mask[endpoint])
           host_toggle[k] = 0;
-        if (interface_change ? unknown || named : mask[endpoint])
+        if (interface_change && unknown && dropped.exists(k))
+          lost[k] = 1;
+        else if (interface_change ? unknown || named : mask[endpoint]) begin
           toggle_reset(k, r, unknown);
+          if (!unknown)
+            lost.delete(k);
+        end
       end
     end
   endfunction
@@ -938,6 +985,10 @@ module usb_host #(
              : (1 << ANSWER_NYET) | (1 << ANSWER_ACK));
     if (now < tunnel_reset_until_ns || !allocated.exists(key))
       return allowed | (is_setup ? (1 << ANSWER_NONE) : (1 << ANSWER_NAK));
+
+    // a lost context is answered as if every context were in use
+    if (lost.exists(key) && !is_setup)
+      return allowed | (1 << ANSWER_NAK);
 
     // a SETUP needs no credit, only room in the queue, which holds one more than OUT may use
     if (is_setup) begin
@@ -1083,6 +1134,9 @@ module usb_host #(
       need_ping = 1;
       repeat (10 + $urandom_range(20)) @(posedge clk);
     end
+    // a lost context answers NAK to the end, which allowed_out has checked at every try
+    if (lost.exists(key))
+      return;
     fail($sformatf("port %0d OUT to address %0d endpoint %0d not accepted after %0d tries", PORT, address,
                    endpoint, tries));
   endtask
@@ -1172,6 +1226,10 @@ module usb_host #(
     unsync.delete();
     described.delete();
     configured.delete();
+    pool_key.delete();
+    pool_configuration.delete();
+    dropped.delete();
+    lost.delete();
     repeat_ok.delete();
     write_stage.delete();
     contexts = 0;

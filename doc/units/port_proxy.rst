@@ -91,7 +91,8 @@ Ports
      - port B of the prefetch buffer on ``clk_gated``, data two cycles after the request
    * - ``context_overflow``
      - out
-     - one-cycle pulse when a token or a SETUP's IN context finds no free context
+     - one-cycle pulse when a token or a SETUP's IN context finds no free context, or a token
+       finds its context lost
 
 The number of contexts is the top-level parameter ``EP_CONTEXTS`` (:doc:`../interface`).
 
@@ -289,9 +290,10 @@ which still holds the second data word when the packet ends.
      - toggle 0, and every context of the device (endpoint 0 too) keeps the value
    * - SetInterface
      - 01 0B, then wIndex (interface number)
-     - the OUT contexts placed in that interface in the device's configuration, and every
-       context that is not placed
-     - toggle 0 for the first, marked unsynchronized for the second
+     - the OUT contexts placed in that interface in the device's configuration, every IN
+       context and every OUT context that is not placed
+     - toggle 0 for the first; the others are marked unsynchronized, except an OUT context that
+       dropped a record, which is lost
 
 A SETUP with any other data, or without exactly eight data bytes, moves no toggle. A context that
 does not exist yet starts at DATA0 when it is allocated, except an IN context on endpoint 0. A
@@ -302,16 +304,23 @@ out with the toggle that the far device used (the SLOT_FILL notice carries it), 
 loads it then. Either load clears the mark. For IN contexts the mark is always right, since the far
 device knows its own toggles. For an OUT context it is the fallback when no descriptor read
 through the port places the endpoint, and there a repeated OUT after the request would be taken
-as new data.
+as new data. That needs an OUT endpoint in use for which no descriptor read through the port
+gave a record of the device's configuration: after a ``rst_n`` of the proxy while the device kept
+its configuration, or an endpoint that the device's descriptors do not list.
+
+A lost OUT context is found as if every context were in use: its tokens get NAK and pulse
+``context_overflow``, and no packet of it is taken by a guessed toggle. SetConfiguration,
+ClearFeature(ENDPOINT_HALT) on it, or a SetInterface that places it in the named interface
+returns it to DATA0 and ends the loss, and a bus reset frees it.
 
 Requests to several devices can be queued at the same time. Their contexts are collected in two
-masks, one for the toggle resets and one for the marks, and every collected request takes effect at
+masks, one for the toggle resets, one for the marks and one for the losses, and every collected request takes effect at
 the acknowledgment of the first queued SETUP that carries one. A request can therefore act somewhat
 before its own SETUP is acknowledged, but never before the host is done with the endpoints
 concerned, because the host starts no transfer on them until the status stage of that request. An
 OUT packet to a collected context that is queued behind the acknowledged SETUP was sent before the
 request completed. Its acknowledgment leaves the toggle alone, because the request has already set
-it. A FLUSH, ``tunnel_in_reset`` or a bus reset clears both masks, so the request of a SETUP lost
+it. A FLUSH, ``tunnel_in_reset`` or a bus reset clears the masks, so the request of a SETUP lost
 with the queue moves no toggle, as it moved none at the far device.
 
 Configuration descriptors
@@ -320,8 +329,9 @@ Configuration descriptors
 SetInterface needs to know which OUT endpoints belong to its interface, and we learn that from the
 configuration descriptors that the host reads through the port when it enumerates the device. A
 device can have several configurations, and the same OUT endpoint can be in a different interface
-in each. So every context keeps these fields next to the address, endpoint and direction that it
-compares anyway. IN contexts never get a record.
+in each. So every context keeps its device's configuration, and a pool of records beside the
+contexts keeps, for each OUT context and each configuration read, the endpoint's interface. IN
+contexts never get a record.
 
 .. list-table::
    :header-rows: 1
@@ -329,16 +339,22 @@ compares anyway. IN contexts never get a record.
    * - Field
      - Bits
      - Content
-   * - ``configuration_q``
+   * - ``configuration_q``, a context
      - 8
      - the device's configuration value from its latest SetConfiguration, 0 before one
-   * - ``record_valid_q``, ``record_configuration_q``, ``record_interface_q``
-     - 1 + 8 + 8
-     - the endpoint's interface under one configuration
-   * - ``other_valid_q``, ``other_interface_q``, ``other_mixed_q``
-     - 1 + 8 + 1
-     - the interface that every other configuration read gives the endpoint, or mixed when they
-       disagree
+   * - ``dropped_q``, a context
+     - 1
+     - a record of the context found the pool full
+   * - ``lost_q``, a context
+     - 1
+     - SetInterface found the context unplaced after a dropped record
+   * - ``record_valid_q``, ``record_context_q``, ``record_configuration_q``,
+       ``record_interface_q``, a record
+     - 1 + 3 + 8 + 8
+     - the context (index), a configuration value and the endpoint's interface in it
+
+The pool has ``RECORDS`` entries, twice the number of contexts (16 with ``EP_CONTEXTS`` 8): a
+device with four configurations and four OUT endpoints in each fills it.
 
 A good accepted SETUP to endpoint 0 whose data starts 80 06 xx 02 (GetDescriptor of a
 configuration, any index xx) opens the descriptor watch for its address a. While the watch is
@@ -353,14 +369,19 @@ context gets the lowest free one, at DATA0 and not pending, just as its first to
 it, because the host reads the descriptor before it uses the endpoints. With every context in use
 it gets none, and its tokens get NAK as any endpoint without a context does.
 
-A record of configuration c and interface n goes into the record fields when they are empty or
-hold c already. Otherwise it goes into the other fields, which take n or turn mixed when they hold
-another interface. A record of the configuration that the device is in (c equal to
-``configuration_q``) takes the record fields even when they hold another configuration, whose
-interface then moves to the other fields. Records are kept until a bus reset, so a later read, of
-any index and in any order, adds to them and never clears them. On SetInterface a context is
-placed when its record holds the device's configuration (its interface is the record's) or else
-when the other fields are valid and not mixed (their interface).
+A record of configuration c and interface n for a context rewrites the context's record of c, or
+else takes the lowest free entry of the pool. Each configuration therefore has a record of its
+own, whatever the order of the reads and however often one is read again. Records are kept until
+a bus reset, so a later read adds to them and never clears them. On SetInterface a context is
+placed when it has a record of the device's configuration, and its interface is that record's.
+
+With the pool full, a record of a new configuration c takes the lowest record of its own context
+when c is the device's configuration (whose record the context then lacks, or it would have been
+rewritten), and is dropped otherwise; either way the context's ``dropped_q`` is set. A context
+that SetInterface finds unplaced with ``dropped_q`` set is lost (see Standard requests) rather
+than marked, since its toggle can no longer be told: the host may be sending DATA0 as the first
+packet after the request or as a packet whose handshake it lost. A read of the device's
+configuration while it is in it gives the context that configuration's record again.
 
 A packet that we send again because no clean ACK came back has already been parsed. Once a watched
 packet has gone out whole, further watched packets are skipped until a clean ACK comes, because
@@ -369,15 +390,13 @@ to (a, 0), on a descriptor with a bLength below 2, on a FLUSH or ``tunnel_in_res
 reset. A read that ends early, such as the 9-byte read that hosts make first, leaves the endpoints
 it did not reach for the full read that follows.
 
-For example, a device at address 5 has two configurations. Configuration 1 has interface 0 with
-OUT 1 and interface 1 with OUT 2. Configuration 2 has interface 0 with OUT 2 and interface 4 with
-OUT 1. The host reads index 1 and then index 0, so OUT 1 records (2, 4) and then keeps 0 in its
-other fields, and OUT 2 records (2, 0) and keeps 1. After SetConfiguration(2) a SetInterface to
-interface 0 returns OUT 2 to DATA0, leaves OUT 1 as it was and marks the IN contexts. After
+For example, a device at address 5 has three configurations. Configuration 1 has OUT 1 in
+interface 0 and OUT 2 in interface 1, configuration 2 has OUT 2 in interface 0 and OUT 1 in
+interface 1, and configuration 3 has OUT 2 in interface 0, OUT 3 in interface 1 and OUT 1 in
+interface 2. The host reads index 0, 1 and 2, so OUT 1 holds the records (1, 0), (2, 1) and (3, 2)
+and OUT 2 holds (1, 1), (2, 0) and (3, 0). After SetConfiguration(2) a SetInterface to interface
+0 returns OUT 2 to DATA0, leaves OUT 1 and OUT 3 as they were and marks the IN contexts. After
 SetConfiguration(1) the same request returns OUT 1 to DATA0 and leaves OUT 2.
-
-A device with three or more configurations that put one OUT endpoint in different interfaces can
-leave it unplaced (the integration notes list the case).
 
 IN data
 ~~~~~~~
@@ -464,8 +483,9 @@ before it fills the slot again.
 Contexts and toggles
 ~~~~~~~~~~~~~~~~~~~~
 
-A context holds valid, address, endpoint, direction, toggle, the unsynchronized mark and the
-recorded interface (see Configuration descriptors), which only SetInterface reads. A token that
+A context holds valid, address, endpoint, direction, toggle, the unsynchronized mark, the lost
+mark and the device's configuration. Its records (see Configuration descriptors) are in the pool
+beside the contexts, and only SetInterface reads them. A token that
 misses allocates the lowest free context in its cycle 3, whatever the answer. The new toggle is 0,
 except for an endpoint 0 IN context, which starts at 1 because the first IN on endpoint 0 is always
 the data or status stage of a control transfer. A good accepted SETUP to (a, e) allocates the IN
