@@ -72,22 +72,25 @@ proc unit_area {block dbu patterns} {
 
 # Bands and slices
 # The north band takes the register block and the through path at 40%
-# density across the core width, the south band the proxies at 45%. The
+# density across the core width, the south band the proxies at 55%. The
 # north band is the sparser one because the prefetch macros close it off
 # below, so its repair buffers have nowhere else to go. The two slice rows
-# share what is left. Placement pads every cell by two sites, which with
-# the pin density adjustment put 64% of a proxy region under cells at a
-# 50% band, above the placer's target density of 0.62, and global
-# placement diverged there.
+# share what is left. The slices hold the tunnels and their FIFOs beside
+# two macros each, and the bands' densities decide their room: with the
+# proxies' descriptor records and the south band at 45%, the tunnel fences
+# were 95% full in global placement (region utilization with padding)
+# while the proxy fences were at 59%. At 55% the proxies hold about 72%
+# and the tunnels 74%, which the placer's density (place.tcl) allows.
 set north_area [unit_area $block $dbu {u_reg_block.* u_through_path.*}]
 set south_area [unit_area $block $dbu {u_proxy*}]
 set north_height [expr {max(40.0, $north_area / $core_width / 0.4)}]
-set south_height [expr {max(60.0, $south_area / $core_width / 0.45)}]
+set south_height [expr {max(60.0, $south_area / $core_width / 0.55)}]
 set slice_height [expr {($core_height - $north_height - $south_height) / 2}]
 set rows_lly [expr {$core_lly + $south_height}]
 set rows_ury [expr {$rows_lly + 2 * $slice_height}]
 
-# The link unit gets the east side at 50% density. A corridor of 60 um along
+# The link unit gets the east side at 60% density (73% of its fence in
+# global placement), for the same reason. A corridor of 60 um along
 # the west edge and the trunk channel of 110 um come next, and the two slice
 # columns share the rest, so that the slices are wider than their macros
 # and leave vertical room beside them. The macros leave only part of
@@ -100,7 +103,7 @@ set sp_height [expr {[$sp_master getHeight] / double($dbu)}]
 set tp_width [expr {[$tp_master getWidth] / double($dbu)}]
 set tp_height [expr {[$tp_master getHeight] / double($dbu)}]
 set link_area [unit_area $block $dbu {u_packet_mux.* u_framer.* u_receiver.*}]
-set link_width [expr {max(300.0, $link_area / ($rows_ury - $rows_lly) / 0.5)}]
+set link_width [expr {max(300.0, $link_area / ($rows_ury - $rows_lly) / 0.6)}]
 set corridor 60.0
 set channel 110.0
 set slice_width [expr {($core_width - $link_width - $corridor - $channel) / 2}]

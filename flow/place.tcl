@@ -9,8 +9,11 @@ set_dont_use $dont_use_cells
 # Global placement
 # Timing-driven mode is left off. Its buffers would join no unit region, and
 # with the repair kept virtual the resizer stops with RSZ-2008 (wire step
-# options empty) inside the fences.
-global_placement -routability_driven -density 0.62 -pad_left 1 -pad_right 1
+# options empty) inside the fences. The target density is 0.75: at 0.62,
+# with the proxy fences at 59% under padding, routability inflation had no
+# room there, their overflow stayed at 0.4 to 0.5 and the placer diverged
+# (GPL-0307). The fences' own utilization (floorplan.tcl) stays below it.
+global_placement -routability_driven -density 0.75 -pad_left 1 -pad_right 1
 
 # Unit regions released
 foreach group [$block getGroups] {
