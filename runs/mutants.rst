@@ -4,11 +4,17 @@ Mutation runs
 Current run
 -----------
 
+At commit b7a5577, with the descriptor record pool (RTL of 83846a0) and its three bench steps,
+``signoff run signoff/istres_utr.toml --only lock,design,bench,coverage,mutants -j 4 --out
+build/function1`` caught 26 of 30 general mutants and 18 of 20 in control logic in 2,136 s, beside
+a layout run. The survivors are the same as at d804ac8: general 3, 22, 25 and 29, control 100
+(``answer_toggle_q``, ``port_proxy.sv:674``) and 102 (``retx_enable``, ``tunnel_transmit.sv:583``).
+The bench passed 19 of 19 items, and coverage was 99.05% of lines and 98.70% of branches.
+
 At commit d804ac8, with the SETUP table key and the per-configuration interface records and their
-bench steps, ``signoff run signoff/istres_utr.toml --only lock,design,bench,coverage,mutants -j 3
---out build/function3`` caught 26 of 30 general mutants and 18 of 20 in control logic in 1,382 s,
-beside a layout run. The bench passed 19 of 19 items, and coverage was 98.88% of lines and 98.47%
-of branches. The changed RTL redrew the mutants of the edited files. Before the other-speed step
+bench steps, the same check (``--out build/function3``, ``-j 3``) caught 26 of 30 general mutants
+and 18 of 20 in control logic in 1,382 s, beside a layout run. The bench passed 19 of 19 items,
+and coverage was 98.88% of lines and 98.47% of branches. The changed RTL redrew the mutants of the edited files. Before the other-speed step
 the same check at 439c159 caught 25 of 30, and one new general survivor was answered with a bench
 step written from the specification:
 
