@@ -488,3 +488,12 @@ to the ECO rounds, which repair antennas after each of their routes.
      - not routed
      - 72,011 cells after synthesis
      - :doc:`signoff14`
+   * - signoff-15, main's RTL with the descriptor record pool (5580c08), ``NUM_THREADS=8``
+     - GRT_STAGE
+     - -0.277 (clock trees)
+     - -0.925 (clock trees)
+     - met after the tree's repair
+     - GRT_OVERFLOW
+     - not routed
+     - 76,321 cells after synthesis
+     - :doc:`signoff15`

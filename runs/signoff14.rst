@@ -85,3 +85,7 @@ since it was not converging, and wrote no database. The build keeps the floorpla
 clock tree databases. Detailed routing, the ECO rounds, finish and sign-off have not run. The ECO func round in this
 flow sets placement estimates and reads the extracted figures over them, leaves ``sg13g2_buf_1``
 out and stops when setup ends worse than it started; none of that has been run yet.
+
+Signoff-14 is not continued: its build is gone, and its RTL lacks the descriptor record pool of
+:doc:`rtl_changes` (Descriptor records per configuration). :doc:`signoff15` lays out main's RTL
+with it.

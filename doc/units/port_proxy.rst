@@ -313,15 +313,15 @@ A lost OUT context is found as if every context were in use: its tokens get NAK 
 ClearFeature(ENDPOINT_HALT) on it, or a SetInterface that places it in the named interface
 returns it to DATA0 and ends the loss, and a bus reset frees it.
 
-Requests to several devices can be queued at the same time. Their contexts are collected in two
-masks, one for the toggle resets, one for the marks and one for the losses, and every collected request takes effect at
-the acknowledgment of the first queued SETUP that carries one. A request can therefore act somewhat
-before its own SETUP is acknowledged, but never before the host is done with the endpoints
-concerned, because the host starts no transfer on them until the status stage of that request. An
-OUT packet to a collected context that is queued behind the acknowledged SETUP was sent before the
-request completed. Its acknowledgment leaves the toggle alone, because the request has already set
-it. A FLUSH, ``tunnel_in_reset`` or a bus reset clears the masks, so the request of a SETUP lost
-with the queue moves no toggle, as it moved none at the far device.
+Requests to several devices can be queued at the same time. Their contexts are collected in three
+masks, one for the toggle resets, one for the marks and one for the losses, and every collected
+request takes effect at the acknowledgment of the first queued SETUP that carries one. A request can
+therefore act somewhat before its own SETUP is acknowledged, but never before the host is done with
+the endpoints concerned, because the host starts no transfer on them until the status stage of that
+request. An OUT packet to a collected context that is queued behind the acknowledged SETUP was sent
+before the request completed. Its acknowledgment leaves the toggle alone, because the request has
+already set it. A FLUSH, ``tunnel_in_reset`` or a bus reset clears the masks, so the request of a
+SETUP lost with the queue moves no toggle, as it moved none at the far device.
 
 Configuration descriptors
 ~~~~~~~~~~~~~~~~~~~~~~~~~
