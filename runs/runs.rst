@@ -489,11 +489,12 @@ to the ECO rounds, which repair antennas after each of their routes.
      - 72,011 cells after synthesis
      - :doc:`signoff14`
    * - signoff-15, main's RTL with the descriptor record pool (5580c08), ``NUM_THREADS=8``
-     - GRT_STAGE
-     - -0.277 (clock trees)
-     - -0.925 (clock trees)
-     - met after the tree's repair
-     - GRT_OVERFLOW
-     - not routed
+     - detailed route, 0 router violations after four optimization rounds; antenna rounds under
+       way when recorded; utilization 64.31%
+     - -0.007 (global route)
+     - -0.007 (global route)
+     - met (global route estimates)
+     - 0
+     - 0 router violations; 44 antenna nets before the antenna rounds
      - 76,321 cells after synthesis
      - :doc:`signoff15`

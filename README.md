@@ -4,7 +4,7 @@ istres-utr is the USB 2.0 tunnel router of a zonal SerDes bridge. It carries fou
 ports (UTMI+, 60 MHz) across the bridge's 32-bit, 100 MHz serial link to a far zone, with
 per-tunnel sequence numbers, go-back-N replay, credits and prefetched IN data, and it forwards
 frames for other zones between the link and a through port. It is one flat block on IHP SG13G2:
-72,011 cells after synthesis on main (63,632 on signoff-12, 57,607 in release 1.0), eight SRAM macros, a 115 MHz core
+76,321 cells after synthesis on main (63,632 on signoff-12, 57,607 in release 1.0), eight SRAM macros, a 115 MHz core
 clock on a planned trunk with six regional clock gates, five asynchronous clocks, and two modes
 (`func` and scan `shift`).
 
@@ -18,25 +18,37 @@ south edge.
 **Status: release 1.0 is the latest release. Main's latest full run, signoff-12 at 484b98f, is
 signed off by the sign-off command with two own targets missed, utilization at floorplan and the
 idle power budget of the `utmi_clk` domain. Its RTL has defects at the ports that lose, double or
-corrupt data. Main's RTL mends them and passes the project's bench. Its layout, signoff-14, which
+corrupt data. Main's RTL mends them and passes the project's bench. Its layout, signoff-15, which
 release 1.1 is to come from, has not been finished or signed off.**
 
 Main's RTL over signoff-12 keeps a control write's status answer when the host repeats its last
 data packet, checks stale answers of every control endpoint with an entry per endpoint in the
-tunnel's SETUP table, and gives SetInterface the right OUT endpoints whatever the interface number
-and in whatever order the host reads the configuration descriptors
-([runs/rtl_changes.rst](runs/rtl_changes.rst), Mends after signoff-12 and SETUP table key and
-interface records). The last two bring synthesis to 72,011 cells.
+tunnel's SETUP table, and gives SetInterface the OUT endpoints of the named interface in the
+device's configuration from a pool of descriptor records, one for each OUT endpoint and
+configuration read (2 x `EP_CONTEXTS` a port), whatever the interface numbers, the number of
+configurations, the order of the reads and the configuration selected. An OUT endpoint whose
+record the full pool dropped is not guessed: SetInterface makes it answer NAK until the next
+SetConfiguration, ClearFeature(ENDPOINT_HALT) or bus reset
+([runs/rtl_changes.rst](runs/rtl_changes.rst), Mends after signoff-12, SETUP table key and
+interface records, and Descriptor records per configuration). These bring synthesis to 76,321
+cells.
 
-Signoff-13 ([runs/signoff13.rst](runs/signoff13.rst)), an earlier layout of part of these mends,
-routed clean and was stopped in its ECO rounds, whose electrical repair put `sg13g2_buf_1` fanout
-buffers on the reset nets, timed on wire-load models. Signoff-14
-([runs/signoff14.rst](runs/signoff14.rst)) lays out main's RTL at the content of 06fd1d9 with
-`NUM_THREADS=8`, with slew and load repaired to a margin at global route and an ECO func round that
-keeps the extracted figures for routed nets and estimates new nets from placement. It was stopped
-in global route, whose incremental route after the first repair round did not converge around
-slice 2 and turned the double-width rule off on 12 clock nets. The ECO round as changed has not
-yet been run. The last finished layout is signoff-12 at 484b98f.
+Signoff-15 ([runs/signoff15.rst](runs/signoff15.rst)) lays out main's RTL at the content of
+5580c08 with `NUM_THREADS=8`, with the south band and link unit sized for the record pool and the
+placer's target density at 0.75, after the bands of signoff-14 made global placement diverge on
+this RTL. Placement met every clock (`core_clk` +0.022 ns),
+the clock trees left `core_clk` at -0.277 ns after their hold repair, global route ended with 0
+overflow, `core_clk` at -0.007 ns and no clock net off the double-width rule, and the detailed
+router reached 0 violations in its fourth optimization round; its antenna rounds were running when
+this README was written. The ECO rounds (whose func round, as changed, has not run), finish and
+sign-off have not run. The last finished layout is signoff-12 at 484b98f.
+
+Signoff-14 ([runs/signoff14.rst](runs/signoff14.rst)) laid out the RTL before the record pool and
+was stopped in global route, whose incremental route did not converge around slice 2. Signoff-13
+([runs/signoff13.rst](runs/signoff13.rst)), an earlier layout of part of the mends, routed clean
+and was stopped in its ECO rounds, whose electrical repair put `sg13g2_buf_1` fanout buffers on the
+reset nets, timed on wire-load models. The ECO func round now keeps the extracted figures for
+routed nets, estimates new nets from placement and leaves `sg13g2_buf_1` out; it has not yet run.
 
 Signoff-12 ([runs/signoff12.rst](runs/signoff12.rst)) ran the sign-off as `make signoff
 NUM_THREADS=8 RECORD=1` in a checkout of 484b98f. The sign-off command passed all 28 of its checks
@@ -66,21 +78,21 @@ the idle power ratio (19.7% against 18%). The runs are in [runs/runs.rst](runs/r
 
 Figures are from signoff-12, main's latest full run (stages at the content of 484b98f, sign-off in
 a checkout of it), except where a row names another run. Main's RTL has changed since; the rows
-that name a later commit or signoff-14 are of main's RTL, and no other figure of it has been
+that name a later commit or signoff-15 are of main's RTL, and no other figure of it has been
 measured yet. Release 1.0's figures are those of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
 
 | Target | Goal | Result | Run, commit |
 | --- | --- | --- | --- |
 | Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | signoff-12, 484b98f |
-| Bench | every run passes | main: 19 of 19 items, `thru_in_ready` low at most 158 cycles in `test=through`, `thru_out_ready` low at most 12; signoff-12: the same | `signoff run --only lock,design,bench,coverage,mutants` on d804ac8; signoff-12, 484b98f |
-| Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | d804ac8; signoff-12, 484b98f |
-| Mutants | 26 of 30 general, 14 of 20 control | main: 26 and 18 (general survivors 3, 22, 25 and 29, control survivors 100 and 102, [runs/mutants.rst](runs/mutants.rst)); signoff-12: 26 and 17 | d804ac8; signoff-12, 484b98f |
-| Code coverage | 90% of lines and branches | main: 98.88% and 98.47%; signoff-12: 98.97% and 98.61% | d804ac8; signoff-12, 484b98f |
-| Cells | about 61,600 as corrected after the first full pass (64,000 planned in the locked limits, 96,000 the size check's bound) | main: 72,011 at `EP_CONTEXTS` = 8 after synthesis (71,865 without buffers and ties), over the 64,000; signoff-12: 63,632 (sign-off counts 63,624) | synthesis of 709c80f (the RTL of main); signoff-12, 484b98f |
+| Bench | every run passes | main: 19 of 19 items, `thru_in_ready` low at most 158 cycles in `test=through`, `thru_out_ready` low at most 12; signoff-12: the same | `signoff run --only lock,design,bench,coverage,mutants` on b7a5577; signoff-12, 484b98f |
+| Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | b7a5577; signoff-12, 484b98f |
+| Mutants | 26 of 30 general, 14 of 20 control | main: 26 and 18 (general survivors 3, 22, 25 and 29, control survivors 100 and 102, [runs/mutants.rst](runs/mutants.rst)); signoff-12: 26 and 17 | b7a5577; signoff-12, 484b98f |
+| Code coverage | 90% of lines and branches | main: 99.05% and 98.70%; signoff-12: 98.97% and 98.61% | b7a5577; signoff-12, 484b98f |
+| Cells | about 61,600 as corrected after the first full pass (64,000 planned in the locked limits, 96,000 the size check's bound) | main: 76,321 at `EP_CONTEXTS` = 8 after synthesis (76,175 without buffers and ties), over the 64,000; signoff-12: 63,632 (sign-off counts 63,624) | synthesis of 83846a0 (the RTL of main); signoff-12, 484b98f |
 | Die area | at most 4,132,604 um2 | 4,132,603 um2 (2489.76 x 1659.84 um) | signoff-12, 484b98f |
-| Utilization at floorplan | 56% within one point | main: 62.72%; signoff-12: 58.76% (not met, listed) | signoff-14, 06fd1d9 (check_floorplan on its placed database); signoff-12, 484b98f |
-| core_clk setup at placement (slow corner) | within 5% of the period | main: -0.007 ns; signoff-12: -0.001 ns; every other clock met | signoff-14, 06fd1d9; signoff-12, 484b98f (stage of signoff-11) |
-| Overflow at global route | 0 | 0 | signoff-12, 484b98f (stage of signoff-11) |
+| Utilization at floorplan | 56% within one point | main: 64.31%; signoff-12: 58.76% (not met, listed) | floorplan of 5580c08 (check_floorplan on a placement at that commit's settings); signoff-12, 484b98f |
+| core_clk setup at placement (slow corner) | within 5% of the period | main: +0.022 ns; signoff-12: -0.001 ns; every other clock met | signoff-15, 5580c08; signoff-12, 484b98f (stage of signoff-11) |
+| Overflow at global route | 0 | main: 0; signoff-12: 0 | signoff-15, 5580c08; signoff-12, 484b98f (stage of signoff-11) |
 | Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 2.541, hclk 2.417, link_rx_clk 2.365, link_tx_clk 2.319, utmi_clk 2.454 ns (`make clock-report`) | signoff-12, 484b98f |
 | Skew, every clock | at most 0.6 ns | routed, slow: core_clk 0.467, utmi_clk 0.399, the others at most 0.254 ns; all five test clocks in `shift` together 0.486 ns | signoff-12, 484b98f |
 | Regional gate arrivals | within 150 ps | 0.839 to 0.893 ns slow (54 ps), 33 ps fast | signoff-12, 484b98f |
@@ -121,7 +133,7 @@ Release 1.1 is not made. Signoff-12 at 484b98f is signed off and its views passe
 check, but its RTL loses a control write's status answer, passes stale answers beyond four devices
 and on control endpoints other than 0, and doubles a repeated OUT after SetInterface. Main's RTL
 mends these ([runs/rtl_changes.rst](runs/rtl_changes.rst)), and release 1.1 is to come from its
-layout, signoff-14, which is not finished. The mends bring synthesis to 72,011 cells, over the
+layout, signoff-15, which is not finished. The mends bring synthesis to 76,321 cells, over the
 64,000 that the locked limits plan and within the size check's bound of 96,000.
 `runs/signoff.csv` holds signoff-12's figures, written by that run.
 
@@ -153,11 +165,12 @@ its bad case. The steps run in four lanes side by side (the function checks, the
 with gate-dual, the probes' bad case, and the flow), and each step's output is printed in order at
 the end with one line `N passed, N failed, N listed misses`. A step that fails under a row of its
 own name in `signoff/pending` is a listed miss, printed with the row's reason, and does not fail
-CI. A trial on a fresh clone of eb3b38a with `CI=true` and an empty home folder printed `9 passed,
-0 failed, 1 listed misses` (the floorplan's utilization) in 40 minutes, at low priority beside a
-layout run on the same machine; the commits after it change only the run records and this README. The testbench's twelve
-runs took 51 to 63 s in all, over the 40 s aimed at, because the link-state steps of `test=idle`
-need about 6 ms of simulated time.
+CI. A trial on a fresh clone of 861e946 with `CI=true` and an empty home folder printed `9 passed,
+0 failed, 1 listed misses` (the floorplan's utilization) in 59 minutes, at low priority beside a
+layout run on the same machine; the commits after it change only the run records, the documents
+and this README. The testbench's runs took 100 to 109 s in all in this round's checks, each beside
+layout runs, over the 40 s aimed at; the link-state steps of `test=idle` need about 6 ms of
+simulated time, and `test=proxy` now reads up to five configuration descriptors on each port.
 
 `make signoff` rebuilds everything to GDS and runs every check of the sign-off command in both
 modes beside the project's own checks (`NUM_THREADS=11` fills 15 cores; `RECORD=1` writes
