@@ -109,13 +109,13 @@ where the ingress FIFO meets its reader, against 4.0% and 5.1% in the lower slic
        minutes, with no clock net losing the double-width rule (no GRT-0273)
    * - Detailed route
      - 53,015 violations after the first pass, then 18,252, 16,902, 557 and 0 in the optimization
-       rounds (about 95 minutes into the stage); 44 nets over the antenna ratio, which the stage's antenna rounds
-       were repairing when this record was written
+       rounds (about 95 minutes into the stage); 44 nets over the antenna ratio. The first antenna
+       round's route was at 2,535, 242 and then 160 violations at 21:06 UTC
 
 What is left
 ------------
 
-When this record was written (20:52 UTC, 2026-12-31) the route stage was in its antenna rounds
+When this record was written (21:06 UTC, 2026-12-31) the route stage was in its first antenna round
 and had written no ``4_route.odb``; the session that ran it ends all of its runs when it stops.
 The ECO rounds, the finish stage, the sign-off, the release run, the clock report, the trunk
 record and the hand-off have not run. The ECO func round as changed (placement estimates with the
