@@ -197,6 +197,15 @@ proc functional_case {on} {
     }
 }
 
+# The worst setup paths at the slow corner, with the clock paths, so that a
+# round's cause can be read from its reports
+proc report_worst_setup {file} {
+    functional_case 1
+    report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+        -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $file
+    functional_case 0
+}
+
 proc worst_setup {} {
     set worst 0.0
     foreach corner $::eco_corners {
@@ -445,6 +454,16 @@ read_signoff_parasitics $spef_prefix
 functional_case 1
 report_eco_slack "$stage before"
 set setup_before [worst_setup]
+functional_case 0
+if {$eco_mode eq "func"} {
+    report_worst_setup $report_dir/5_eco_${eco_mode}_setup_before.rpt
+    # A fresh-session route after a router stop reads it for the check at
+    # the end of the round.
+    set channel [open $eco_out.setup_before w]
+    puts $channel $setup_before
+    close $channel
+}
+functional_case 1
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_${eco_mode}_electrical_before.rpt
 set setup_misses [count_misses max]
 # Shift hold counts below a guard of 0.03 ns, which covers the rest of the
@@ -530,6 +549,7 @@ if {$eco_mode eq "func"} {
     } else {
         puts "$stage: no hold miss, no hold repair"
     }
+    report_eco_slack "$stage after the repairs, on the session's figures"
     functional_case 0
     set_dont_use $dont_use_cells
 } elseif {$eco_mode eq "clock"} {
@@ -615,14 +635,35 @@ write_db $eco_out
 extract_signoff_parasitics $build_dir/5_eco_${eco_mode}_after_rc
 functional_case 1
 report_eco_slack "$stage after"
+if {$eco_mode eq "func"} {
+    report_worst_setup $report_dir/5_eco_${eco_mode}_setup_after.rpt
+    functional_case 1
+}
 report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_${eco_mode}_electrical_after.rpt
 
-# A func round that leaves setup worse than it found it does not converge,
-# and the rounds after it would only add to it, so the stage stops here.
-if {$eco_mode eq "func" && [info exists setup_before]} {
+# A func round that leaves setup worse than it found it, by more than
+# 0.05 ns on the extracted figures, is discarded, since the rounds after it
+# would only add to it. Its database is kept beside the output as
+# .rejected.odb, with its reports, and the round exits with status 4:
+# eco_round.sh then passes the round's input on unchanged and says so.
+# A fresh-session route after a router stop reads the figure from before
+# the repair from the file that the first session wrote; without it the
+# round fails.
+if {$eco_mode eq "func"} {
+    if {![info exists setup_before]} {
+        if {![file exists $eco_out.setup_before]} {
+            file delete $eco_out
+            fail "no setup figure from before the round ($eco_out.setup_before)"
+        }
+        set channel [open $eco_out.setup_before]
+        set setup_before [string trim [read $channel]]
+        close $channel
+    }
     set setup_after [worst_setup]
+    puts [format "%s: setup %.3f ns after the round against %.3f ns before it" $stage $setup_after $setup_before]
     if {$setup_after < $setup_before - 0.05} {
-        file delete $eco_out
-        fail [format "setup %.3f ns after the round against %.3f ns before it" $setup_after $setup_before]
+        file rename -force $eco_out $eco_out.rejected.odb
+        puts [format "%s: round discarded, setup worse by %.3f ns" $stage [expr {$setup_before - $setup_after}]]
+        exit 4
     }
 }

@@ -44,7 +44,16 @@ for try in 1 2 3 4; do
         "$openroad" -no_init -exit flow/eco.tcl > "$log" 2>&1
     status=$?
 done
+# Status 4: a func round that left setup worse than it found it. The
+# round's input goes on unchanged; its database stays as OUT.rejected.odb.
+if [ $status -eq 4 ]; then
+    rm -f "$out.before_route.odb" "$out.setup_before"
+    cp "$in" "$out"
+    grep -hE '^eco' "$logs/$name.log" $(ls "$logs/${name}"_reroute*.log 2>/dev/null) | grep -v 'router stopped before'
+    echo "eco $mode: the round's input goes on unchanged"
+    exit 0
+fi
 [ $status -eq 0 ] || fail "$log"
-rm -f "$out.before_route.odb"
+rm -f "$out.before_route.odb" "$out.setup_before"
 grep -hE '^eco' "$logs/$name.log" $(ls "$logs/${name}"_reroute*.log 2>/dev/null) | grep -v 'router stopped before'
 grep -hE 'router stopped' "$logs/$name.log" $(ls "$logs/${name}"_reroute*.log 2>/dev/null) || true

@@ -62,7 +62,9 @@ $(FLOW_DIR)/4_route.odb: $(FLOW_DIR)/4_route.inputs
 
 # Repair on sign-off's parasitics, as rounds on the routed database: one in
 # func, then one in shift on its result for each corner, fast first. A round
-# with nothing to repair copies its input.
+# with nothing to repair copies its input, and so does a func round that
+# leaves setup worse than it found it (flow/eco.tcl, at its end): its own
+# database stays beside its output as .rejected.odb.
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/5_eco.inputs
 	$(PNR_ENV) ROUTE_END_ITER=$(ROUTE_END_ITER) OPENROAD=$(OPENROAD) bash flow/eco_round.sh func \
 	  $(abspath $(FLOW_DIR))/4_route.odb $(abspath $(FLOW_DIR))/5_eco_func.odb 5_eco_func
