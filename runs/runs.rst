@@ -498,3 +498,14 @@ to the ECO rounds, which repair antennas after each of their routes.
      - 0 router violations; 44 antenna nets before the antenna rounds
      - 76,321 cells after synthesis
      - :doc:`signoff15`
+   * - signoff-16, 7882725 rebuilt from an empty build folder, ``NUM_THREADS=8``; ECO func round
+       trials at ``NUM_THREADS=5``
+     - first ECO func round: routed with 0 router violations and 1 antenna net, figures up to
+       global route equal to signoff-15's; the func round of 7882725 left setup worse once routed
+     - -0.307 (routed, extracted, before the ECO rounds)
+     - not read
+     - met (routed, extracted, func)
+     - 0
+     - 0 router violations, 1 antenna net after the route stage
+     - 76,321 cells after synthesis
+     - :doc:`signoff16`

@@ -18,8 +18,9 @@ south edge.
 **Status: release 1.0 is the latest release. Main's latest full run, signoff-12 at 484b98f, is
 signed off by the sign-off command with two own targets missed, utilization at floorplan and the
 idle power budget of the `utmi_clk` domain. Its RTL has defects at the ports that lose, double or
-corrupt data. Main's RTL mends them and passes the project's bench. Its layout, signoff-15, which
-release 1.1 is to come from, has not been finished or signed off.**
+corrupt data. Main's RTL mends them and passes the project's bench. Its layout, which release 1.1 is
+to come from, has not been finished or signed off: signoff-16 routed it clean and stopped in the
+first ECO func round, with setup at -0.307 ns on the flow's extraction of the routed database.**
 
 Main's RTL over signoff-12 keeps a control write's status answer when the host repeats its last
 data packet, checks stale answers of every control endpoint with an entry per endpoint in the
@@ -39,16 +40,26 @@ placer's target density at 0.75, after the bands of signoff-14 made global place
 this RTL. Placement met every clock (`core_clk` +0.022 ns),
 the clock trees left `core_clk` at -0.277 ns after their hold repair, global route ended with 0
 overflow, `core_clk` at -0.007 ns and no clock net off the double-width rule, and the detailed
-router reached 0 violations in its fourth optimization round; its antenna rounds were running when
-this README was written. The ECO rounds (whose func round, as changed, has not run), finish and
-sign-off have not run. The last finished layout is signoff-12 at 484b98f.
+router reached 0 violations in its fourth optimization round; it was stopped in its antenna rounds.
+
+Signoff-16 ([runs/signoff16.rst](runs/signoff16.rst)) rebuilt 7882725 from an empty build folder
+with `NUM_THREADS=8` and repeated signoff-15's figures up to detailed routing, which ended with 0
+router violations and 1 antenna net left to the ECO rounds. On the extraction of the routed
+database, 21 `core_clk` endpoints in the tunnels' ingress miss setup, by up to 0.307 ns. The ECO
+func round of 7882725 repaired them on its own figures and left setup worse once routed and
+extracted, so `make signoff` stopped there. A func round that leaves setup worse than it found it,
+by more than 0.05 ns, is now discarded: its database is kept beside its output as `.rejected.odb`
+with its reports, and its input goes on to the next round, so that the chain reaches sign-off,
+which then judges the misses. The chain after the first func round, finish and sign-off have not
+run on main's RTL. The last finished layout is signoff-12 at 484b98f.
 
 Signoff-14 ([runs/signoff14.rst](runs/signoff14.rst)) laid out the RTL before the record pool and
 was stopped in global route, whose incremental route did not converge around slice 2. Signoff-13
 ([runs/signoff13.rst](runs/signoff13.rst)), an earlier layout of part of the mends, routed clean
 and was stopped in its ECO rounds, whose electrical repair put `sg13g2_buf_1` fanout buffers on the
 reset nets, timed on wire-load models. The ECO func round now keeps the extracted figures for
-routed nets, estimates new nets from placement and leaves `sg13g2_buf_1` out; it has not yet run.
+routed nets, estimates new nets from placement and leaves `sg13g2_buf_1` out; its first run is
+signoff-16's.
 
 Signoff-12 ([runs/signoff12.rst](runs/signoff12.rst)) ran the sign-off as `make signoff
 NUM_THREADS=8 RECORD=1` in a checkout of 484b98f. The sign-off command passed all 28 of its checks
@@ -98,7 +109,7 @@ measured yet. Release 1.0's figures are those of signoff-8 ([runs/signoff8.rst](
 | Regional gate arrivals | within 150 ps | 0.839 to 0.893 ns slow (54 ps), 33 ps fast | signoff-12, 484b98f |
 | core_clk flops behind a regional gate | at least 85% | 95.0% (6,390 of 6,724) | signoff-12, 484b98f |
 | core_clk trunk | Metal4 and Metal5 at double width and spacing | 29 trunk nets of `core_clk` and `utmi_clk` on the double-width rule; 98.2 to 98.8% of the wire from the pin to each regional gate on Metal4 and Metal5, no wire on the default rule (`make trunk-record` after the run) | signoff-12, 484b98f |
-| Setup and hold, routed, both modes, every corner | slack at least 0 | setup +0.016 ns (func, slow), hold +0.040 ns (output hold in `shift`, fast), +0.059 ns on register paths | signoff-12, 484b98f |
+| Setup and hold, routed, both modes, every corner | slack at least 0 | main: not signed off; after detailed routing, on the flow's extraction, func setup -0.307 ns at the slow corner on 21 `core_clk` endpoints (not met), func hold met; signoff-12: setup +0.016 ns (func, slow), hold +0.040 ns (output hold in `shift`, fast), +0.059 ns on register paths | signoff-16, 7882725 (ECO func round's figures before it); signoff-12, 484b98f |
 | Electrical | no slew, capacitance or fanout miss | met (19 of 19 items); largest capacitance 56.7 fF against 64 at a prefetch macro output | signoff-12, 484b98f |
 | Clock pin slew | at most 150 ps at typical | met (clocks, 34 of 34 items) | signoff-12, 484b98f |
 | Routing | no router violation, no open, no antenna | 0 router violations, 0 opens of 86,292 nets, 0 antenna nets | signoff-12, 484b98f |
@@ -133,7 +144,7 @@ Release 1.1 is not made. Signoff-12 at 484b98f is signed off and its views passe
 check, but its RTL loses a control write's status answer, passes stale answers beyond four devices
 and on control endpoints other than 0, and doubles a repeated OUT after SetInterface. Main's RTL
 mends these ([runs/rtl_changes.rst](runs/rtl_changes.rst)), and release 1.1 is to come from its
-layout, signoff-15, which is not finished. The mends bring synthesis to 76,321 cells, over the
+layout, which is not finished (signoff-16 stopped in the first ECO func round). The mends bring synthesis to 76,321 cells, over the
 64,000 that the locked limits plan and within the size check's bound of 96,000.
 `runs/signoff.csv` holds signoff-12's figures, written by that run.
 
