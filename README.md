@@ -50,7 +50,8 @@ func round of 7882725 repaired them on its own figures and left setup worse once
 extracted, so `make signoff` stopped there. A func round that leaves setup worse than it found it,
 by more than 0.05 ns, is now discarded: its database is kept beside its output as `.rejected.odb`
 with its reports, and its input goes on to the next round, so that the chain reaches sign-off,
-which then judges the misses. The chain after the first func round, finish and sign-off have not
+which then judges the misses. That path has not yet run to its end: the round of main was still
+routing when this README was written. The chain after the first func round, finish and sign-off have not
 run on main's RTL. The last finished layout is signoff-12 at 484b98f.
 
 Signoff-14 ([runs/signoff14.rst](runs/signoff14.rst)) laid out the RTL before the record pool and
