@@ -158,6 +158,7 @@ module tunnel_transmit
   logic        step_lags;
   logic        send_step;
   logic [7:0]  send_next;
+  logic        frames_out;
   logic        go_back;
   logic        replaying;
   logic [7:0]  replay_end;
@@ -206,11 +207,16 @@ module tunnel_transmit
   // acknowledgments and go-back-N
   assign new_acked     = take_counts ? apply_ack : acked_seq;
   assign ack_progress  = take_counts & (apply_ack != acked_seq);
-  // After a replay starts, NAKs are ignored until every frame that was out at
-  // that time is acknowledged. A NAK meanwhile was made before the peer saw
-  // the replayed frames, and honouring it would send them twice at once.
+  // One condition starts a replay, moves the send pointer and counts it: a
+  // timer expiry or a NAK, with frames unacknowledged at the new ack. A NAK
+  // that finds none is a probe, which nak_answer answers; it moves nothing,
+  // so a new frame granted in its cycle is sent once. After a replay starts,
+  // NAKs are ignored until every frame that was out at that time is
+  // acknowledged. A NAK meanwhile was made before the peer saw the replayed
+  // frames, and honouring it would send them twice at once.
   assign replay_left = replay_end - acked_seq;
-  assign go_back     = replay_expired | (nak_taken & ~replaying);
+  assign frames_out  = (new_acked != sent_high);
+  assign go_back     = (replay_expired | (nak_taken & ~replaying)) & frames_out;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,7 +250,7 @@ module tunnel_transmit
   end
 
   assign unacknowledged     = (acked_seq != sent_high);
-  assign nak_answer         = nak_taken & (new_acked == sent_high);
+  assign nak_answer         = nak_taken & ~frames_out;
   assign ack_pending        = (notice_seq != acked_seq);
   assign ack_skip           = ack_pending & entry_silent[notice_seq[1:0]];
   assign ack_notice_valid   = ack_pending & ~entry_silent[notice_seq[1:0]];
@@ -391,7 +397,7 @@ module tunnel_transmit
     end else begin
       acked_seq      <= new_acked;
       send_seq       <= send_next;
-      replay_started <= go_back & (new_acked != sent_high);
+      replay_started <= go_back;
       if (ack_notice_taken || ack_skip) begin
         notice_seq <= notice_seq + 8'd1;
       end
