@@ -1991,6 +1991,8 @@ module istres_utr_tb;
       fail($sformatf("STATUS reads %08x with every tunnel up and the link locked", value));
     if (!failed)
       link_far_hop();
+    if (!failed)
+      link_probe_at_grant();
   endtask
 
   // The far zone several hops away. FAR_HOP (CTRL[19:16]) goes into H0 of every frame that a
@@ -2044,6 +2046,164 @@ module istres_utr_tb;
           return;
         end
     expect_register(REG_CTRL, {12'h000, hop, 16'h0001}, "CTRL with FAR_HOP");
+  endtask
+
+  // The far end probes (CONTROL with NAK set, acknowledging every frame we sent) just as a new
+  // DATA frame is granted. Taken before the grant takes effect or in its cycle, the probe finds
+  // nothing unacknowledged, so the frame leaves once and a CONTROL frame or the frame itself
+  // answers. Taken later, it is a go-back for the new frame, which REPLAYS must count.
+  // At offset 0 the probe's last word leaves the far end about 220 ns before the frame's start
+  // word on pcs_tx, which is about where the tunnel takes it in the grant's cycle. The offsets
+  // step by half a core_clk period, six periods either side.
+  localparam real PROBE_LEAD_NS = 155.0;
+  localparam int  PROBE_STEPS   = 25;
+
+  task automatic link_probe_at_grant();
+    int tunnels[2];
+    int outcomes[3];
+    tunnels = '{1, 3};
+    note("link: far-end probe at the grant of a new DATA frame");
+
+    // reset value of REPLAY_TIMEOUT
+    ahb.write(REG_REPLAY_TIMEOUT, 32'd4096);
+    #(400);
+    set_timeout(16'd4096);
+    foreach (tunnels[i]) begin
+      outcomes = '{0, 0, 0};
+      for (int step = 0; step < PROBE_STEPS && !failed; step++)
+        probe_at_grant(tunnels[i], real'(step - PROBE_STEPS / 2) * core_period / 2.0, 1 + step % 8, outcomes);
+      if (failed) return;
+      note($sformatf("tunnel %0d: %0d probes answered by a CONTROL frame, %0d by the new frame, %0d go-backs",
+                     tunnels[i], outcomes[0], outcomes[1], outcomes[2]));
+      // a window that no longer straddles the grant tests nothing here
+      if (outcomes[0] + outcomes[1] == 0 || outcomes[2] == 0)
+        fail($sformatf("tunnel %0d: the probes never met the grant of the new frame", tunnels[i]));
+    end
+
+    ahb.write(REG_REPLAY_TIMEOUT, 32'd600);
+    #(400);
+    set_timeout(16'd600);
+  endtask
+
+  // end of the next packet with this PID that the host sends to a port, as rx_active falls
+  task automatic wait_host_packet_end(int port, logic [7:0] pid);
+    bit first;
+    bit match;
+    first = 0;
+    match = 0;
+    forever begin
+      @(posedge utmi_clk);
+      if (!utmi_rx_active[port]) begin
+        if (match)
+          return;
+        first = 1;
+      end
+      else if (first && utmi_rx_valid[port]) begin
+        first = 0;
+        match = utmi_rx_data[port] == pid;
+      end
+    end
+  endtask
+
+  // link_tx_clk cycles as "210 ns before" or "30 ns after"
+  function automatic string offset_text(longint cycles);
+    return $sformatf("%0d ns %s", 10 * (cycles < 0 ? -cycles : cycles), cycles < 0 ? "before" : "after");
+  endfunction
+
+  // outcomes: answered by CONTROL, answered by the new frame, go-back
+  task automatic probe_at_grant(int tunnel, real offset_ns, int bytes, ref int outcomes[3]);
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    logic [7:0]  payload[$];
+    logic [7:0]  seq;
+    int          gobacks_before;
+    int          gobacks;
+    int          copies;
+    int          controls;
+    longint      probe_end;
+    longint      frame_start;
+    longint      copy_start;
+    string       probe_time;
+    bit          accepted;
+
+    wait_port_quiet(tunnel, 20_000.0);
+    ahb.read(REG_REPLAYS, replays_before);
+    gobacks_before = far[tunnel].replays_seen;
+    seq = far[tunnel].rx_expected;
+    far[tunnel].frozen_ack = seq;
+    far[tunnel].freeze_ack = 1;
+    tx_log.delete();
+    tx_log_on = 1;
+
+    make_payload(bytes, payload);
+    fork
+      host_send_out(tunnel, 7'd35, 4'd1, payload, 0, accepted);
+      begin
+        wait_host_packet_end(tunnel, PID_OUT);
+        #(PROBE_LEAD_NS + 16.666 * real'(bytes) + offset_ns);
+        far[tunnel].nak_owed = 1;
+        while (far[tunnel].nak_owed || far_side.current_frame != null)
+          @(posedge link_rx_clk);
+        probe_end = tx_cycle;
+      end
+    join
+
+    // An ack before a go-back's copy is granted would turn the copy into a CONTROL frame, so the
+    // ack waits 3 us.
+    #(3_000);
+    far[tunnel].freeze_ack = 0;
+    far[tunnel].ack_owed   = 1;
+    wait_port_quiet(tunnel, 20_000.0);
+    #(500);
+    tx_log_on = 0;
+    ahb.read(REG_REPLAYS, replays_after);
+    if (failed) return;
+
+    copies      = 0;
+    controls    = 0;
+    frame_start = 0;
+    copy_start  = 0;
+    foreach (tx_log[i]) begin
+      if (int'(tx_log[i].tunnel()) != tunnel)
+        continue;
+      if (tx_log[i].h0[31:28] == FRAME_DATA && tx_log[i].seq == seq) begin
+        if (copies == 0)
+          frame_start = tx_log[i].start;
+        else
+          copy_start = tx_log[i].start;
+        copies++;
+      end
+      else if (tx_log[i].h0[31:28] == FRAME_CONTROL && tx_log[i].start > probe_end)
+        controls++;
+    end
+    gobacks = far[tunnel].replays_seen - gobacks_before;
+    probe_time = offset_text(probe_end - frame_start);
+    note($sformatf("tunnel %0d, %0d bytes, offset %0.1f ns: probe ended %s the start word, frame %0d sent %0d times%s, %0d CONTROL frames after the probe, REPLAYS +%0d",
+                   tunnel, bytes, offset_ns, probe_time, seq, copies,
+                   copies == 2 ? $sformatf(" (again %0d ns later)", 10 * (copy_start - frame_start)) : "",
+                   controls, replays_after - replays_before));
+
+    if (copies == 0 || copies > 2) begin
+      fail($sformatf("tunnel %0d sent frame %0d %0d times around the far end's probe", tunnel, seq, copies));
+      return;
+    end
+    if (int'(replays_after - replays_before) != copies - 1 || gobacks != copies - 1) begin
+      fail($sformatf("tunnel %0d sent frame %0d %0d times around a probe that ended %s its start word, the far end saw %0d go-backs and REPLAYS rose by %0d",
+                     tunnel, seq, copies, probe_time, gobacks, replays_after - replays_before));
+      return;
+    end
+    // a probe that ends after the frame's start word reaches the tunnel after the grant
+    if (copies == 1 && probe_end >= frame_start) begin
+      fail($sformatf("tunnel %0d did not go back for frame %0d on a NAK that ended %s its start word",
+                     tunnel, seq, probe_time));
+      return;
+    end
+    if (copies == 2)
+      outcomes[2]++;
+    else if (controls > 0)
+      outcomes[0]++;
+    else
+      outcomes[1]++;
   endtask
 
   task automatic test_credits();
