@@ -129,10 +129,12 @@ its longest run (47.7 s) bound the build at 527 s. The mutation figures are in
      - a corrupted and a lost IN frame, our DATA frame lost, acknowledgments lost so our replay
        timer fires (``REPLAYS`` equal to the go-backs the far end saw), duplicate IN frames, 270 frames each way across the sequence wrap
        with a loss near it, relock with the lanes rotated and PCS skip cycles (no RESYNC, the far
-       end's expected sequence unchanged, a probe from every tunnel), ``STATUS``, and last the
-       ``FAR_HOP`` step (Link-side steps)
+       end's expected sequence unchanged, a probe from every tunnel), ``STATUS``, then the
+       ``FAR_HOP`` step, and last a far-end probe at the grant of a new DATA frame (Link-side
+       steps)
      - 6
-     - passes, 647 us in 5.4 s
+     - passes, 647 us in 5.4 s. With the probe step, 905 us in 5.9 s in the sign-off run of the
+       bench at fe32602
    * - ``test=credits``
      - an abandoned bulk IN endpoint then a control read on endpoint 0, a one-way stream of
        5,120 IN bytes acknowledged by CONTROL frames alone, two-way at zero credits, the endpoint-0
@@ -291,6 +293,15 @@ three.
        must carry hop 2, each tunnel must send at least one RESYNC, RESYNC_ACK, CONTROL and DATA
        frame, and every port then moves two OUT packets and one IN packet. ``CTRL`` must read the
        field back. The same round follows with 0
+   * - ``test=link``
+     - with ``REPLAY_TIMEOUT`` at its reset value of 4,096 and every frame acknowledged, the host
+       sends 25 OUT packets of 1 to 8 bytes on port 1 and then on port 3. For each, the far end
+       sends one probe (a CONTROL frame with NAK set and the ack of the new frame n) a set time
+       after the host's OUT token, moved by half a ``core_clk`` period from one packet to the
+       next over six periods either side of the grant of frame n. ``REPLAYS`` is read before and
+       after each packet. Frame n must leave once, or twice for a go-back that both ``REPLAYS``
+       and the far end count, and a probe that ends after the frame's start word must be a
+       go-back. Each tunnel must show both outcomes
    * - ``test=workload``
      - every tunnel holds one 512-byte OUT packet (a 134-word frame) that the far end never
        acknowledges, with ``REPLAY_TIMEOUT`` 2 and ``DRR_QUANTUM`` 134, so all four request at
@@ -367,6 +378,46 @@ The two steps at ``REPLAY_TIMEOUT`` 1,800 were run on the current RTL with only
 Each also failed against its own half of the mend (a start threshold of 24 free words with the
 held turn, and the threshold of 18 without it). On the current RTL both pass with seeds 1 to 7,
 and ``test=workload`` takes about 3.4 s instead of 1.9 s.
+
+The probe step checks that a NAK which finds nothing unacknowledged moves no pointer. The bench
+cannot see the grant, so it times each probe from the host's OUT token and judges the trial by
+what leaves on ``pcs_tx``. A probe that the tunnel takes before the grant takes effect, or in that
+cycle, gives one copy of frame n. Our counts go back in a CONTROL frame, or in frame n itself when
+the probe arrived while the frame was already requested, because a DATA frame also clears the
+owed credit. A probe taken after the grant finds frame n unacknowledged and is a go-back, and the
+copy follows about 90 ns after the frame. In the sign-off run at fe32602 the probes ended 160 to
+380 ns before the start word of frame n, and the trials came out as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tunnel
+     - Answered by a CONTROL frame
+     - Answered by frame n
+     - Go-backs
+   * - 1
+     - 8
+     - 9
+     - 8
+   * - 3
+     - 9
+     - 10
+     - 6
+
+With ``rtl/tunnel_transmit.sv`` of commit 5d54e3d and the rest of the tree at fe32602, in a bench
+built with the sign-off's Verilator options and ``-O1``, ``test=link`` stopped in the eleventh
+trial on tunnel 1. The tunnel took the probe in the grant's cycle as a go-back, sent frame 13
+again without counting it in ``REPLAYS``, and the far end dropped the copy as behind:
+
+.. code-block:: text
+
+   [708641000] tunnel 1, 4 bytes, offset -4.3 ns: probe ended 210 ns before the start word, frame 13 sent 2 times (again 90 ns later), 0 CONTROL frames after the probe, REPLAYS +0
+   [708641000] BENCH FAIL: tunnel 1 sent frame 13 2 times around a probe that ended 210 ns before its start word, the far end saw 1 go-backs and REPLAYS rose by 0
+
+The run stops at the first failure, so the trials on tunnel 3 did not run on that RTL. With the
+RTL of 6246dcb every trial passes. The step adds 258 us of simulated time to ``test=link`` and
+about 1.5 s of CPU time, the median of five pairs of runs against the bench of 6246dcb on a
+machine with a load average of about 15.
 
 Proxy-side steps
 ^^^^^^^^^^^^^^^^
@@ -1110,6 +1161,10 @@ as a retry limit. ``link_tx_clk`` is stopped over core resets only, and ``core_c
 ``link_rx_clk`` stopped ``pcs_rx_locked`` stays high, where a real PCS would probably drop it. Over
 a ``link_rx_clk`` stop with ``link_rx_rst_n``, ``RX_FRAMES`` is held only to a range, so a frame
 lost inside the far end's relaxed window after the aligner had locked would not be seen there.
+
+In the probe step a probe taken in the grant's cycle and one taken while frame n waits for its
+grant look the same at the ports, since frame n leaves after both. The bench therefore accepts
+frame n as the answer, and a CONTROL frame missing after a probe in the grant's cycle would pass.
 
 No step checks the cycle in which a crossing carries its first word after a reset handshake, so a
 block that ends one cycle early (``request_q`` of the slices' shared half stuck at 0) or a
