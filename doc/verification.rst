@@ -1166,6 +1166,15 @@ In the probe step a probe taken in the grant's cycle and one taken while frame n
 grant look the same at the ports, since frame n leaves after both. The bench therefore accepts
 frame n as the answer, and a CONTROL frame missing after a probe in the grant's cycle would pass.
 
+The probe step runs last in ``test=link`` because of a race in the ``FAR_HOP`` step. That step's
+wait for a quiet link does not wait for our credit-return CONTROL frames, which can be granted
+after the ``CTRL`` write with the new hop, while the far end expects the new hop only 2 us later.
+With the probe step placed before it, the step failed on tunnel 1 and, in another build, on
+tunnel 3 (a frame with hop 0 where 2 was expected). The far end model also clears its record of
+acknowledged sequence numbers only at a restart, so after a sequence wrap a lawful replay of a
+number acknowledged 256 frames earlier would be reported as sent after its acknowledgment. No run
+has shown it.
+
 No step checks the cycle in which a crossing carries its first word after a reset handshake, so a
 block that ends one cycle early (``request_q`` of the slices' shared half stuck at 0) or a
 configuration copy started while its block is up (``src_block`` of ``u_config`` stuck at 0)

@@ -567,6 +567,8 @@ Same-cycle events
      - the send pointer moves to the ack
    * - replay (timer or NAK) as a DATA grant takes effect
      - the granted frame is sent, and the send pointer goes back to the acknowledged pointer
+   * - NAK that finds nothing unacknowledged as the grant of a new DATA frame takes effect
+     - the frame is sent once, a CONTROL frame answers the NAK, and no replay starts or is counted
    * - ack frees the DATA frame of the pending request, or a replay goes back past it
      - a CONTROL frame is sent instead
    * - restart and a frame commit
