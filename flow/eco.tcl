@@ -17,6 +17,8 @@ set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "$build_dir/4_route.odb"}]
 set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "$build_dir/5_eco.odb"}]
 set stage "eco $eco_mode"
+# Reports and parasitics take the name of the round's output database.
+set round_name [file rootname [file tail $eco_out]]
 set eco_corners {slow fast}
 if {$eco_mode eq "shift"} {
     set ::env(SIGNOFF_MODE) shift
@@ -412,7 +414,7 @@ proc route_or_stop {} {
     # written, and the make recipe routes it again in a fresh session with
     # the broken nets' wires destroyed.
     write_db $eco_out.before_route.odb
-    if {[catch {detailed_route -output_drc $report_dir/5_eco_${eco_mode}_drc.rpt -droute_end_iter $end_iter -verbose 1} message]} {
+    if {[catch {detailed_route -output_drc $report_dir/${round_name}_drc.rpt -droute_end_iter $end_iter -verbose 1} message]} {
         puts "$stage: router stopped ($message)"
         exit 3
     }
@@ -445,7 +447,7 @@ if {$reroute ne ""} {
 # finds slanted steps (DRT-1010) and a million violations in its first
 # round. The extraction before the repair therefore runs in a session of its
 # own (ECO_EXTRACT=1), and the repair reads its SPEF.
-set spef_prefix $build_dir/5_eco_${eco_mode}_rc
+set spef_prefix $build_dir/${round_name}_rc
 if {[info exists ::env(ECO_EXTRACT)] && $::env(ECO_EXTRACT)} {
     extract_signoff_parasitics $spef_prefix
     exit 0
@@ -456,7 +458,7 @@ report_eco_slack "$stage before"
 set setup_before [worst_setup]
 functional_case 0
 if {$eco_mode eq "func"} {
-    report_worst_setup $report_dir/5_eco_${eco_mode}_setup_before.rpt
+    report_worst_setup $report_dir/${round_name}_setup_before.rpt
     # A fresh-session route after a router stop reads it for the check at
     # the end of the round.
     set channel [open $eco_out.setup_before w]
@@ -464,7 +466,7 @@ if {$eco_mode eq "func"} {
     close $channel
 }
 functional_case 1
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_${eco_mode}_electrical_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${round_name}_electrical_before.rpt
 set setup_misses [count_misses max]
 # Shift hold counts below a guard of 0.03 ns, which covers the rest of the
 # difference between this extraction and sign-off's.
@@ -518,15 +520,20 @@ global_route -start_incremental
 # long clear net of a shared reset half and left -1.344 ns on 230
 # endpoints, which the last func round made worse.
 #
-# The func round therefore sets placement estimates first and then reads
-# the extracted figures over them: every routed net keeps its extracted
-# load, and a net that the repair creates or changes is estimated from
-# placement instead of a wire-load model. On signoff-13 the wire-load
-# models let sg13g2_buf_1 fanout buffers onto the core and slice reset
-# nets (-3.464 ns on 640 endpoints after the route), so the round also
-# leaves the weakest buffer out.
+# The func round therefore sets global-route estimates first and then
+# reads the extracted figures over them: every routed net keeps its
+# extracted load, and a net that the repair creates or changes is
+# estimated from its incremental global route instead of a wire-load
+# model. On signoff-13 the wire-load models let sg13g2_buf_1 fanout
+# buffers onto the core and slice reset nets (-3.464 ns on 640 endpoints
+# after the route), so the round also leaves the weakest buffer out.
+# Placement estimates read the long reset nets of the tunnels' corners at
+# half their routed load: on signoff-16's round, the electrical repair's
+# sg13g2_buf_2 fanout buffers there read 128 fF by placement, 220 fF by
+# global route and 215 fF extracted, and the worst path through them
+# +0.568, -0.299 and -0.469 ns.
 if {$eco_mode eq "func"} {
-    estimate_parasitics -placement
+    estimate_parasitics -global_routing
     read_signoff_parasitics $spef_prefix
     functional_case 1
     report_eco_slack "$stage on extracted figures over estimates"
@@ -539,6 +546,8 @@ if {$eco_mode eq "func"} {
     }
     puts "$stage: [buffer_macro_outputs] macro outputs buffered"
     functional_case 1
+    # The electrical repair's buffers can break setup where none was missed.
+    set setup_misses [count_misses max]
     if {$setup_misses > 0} {
         repair_timing -setup -setup_margin 0.05 -skip_pin_swap
     } else {
@@ -573,14 +582,22 @@ if {$eco_mode eq "func"} {
 
 # Legalization
 # Cells that kept their master are locked, so that only new and resized
-# cells move and the wires of their neighbours stay.
+# cells move and the wires of their neighbours stay. In the tunnels'
+# dense corners a resized register can move 100 um, so the largest moves
+# are logged.
+set dbu [$block getDbUnitsPerMicron]
+set spots [dict create]
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } else {
+        dict set spots $name [$inst getLocation]
     }
 }
 detailed_placement
@@ -588,6 +605,16 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set moves {}
+dict for {name spot} $spots {
+    lassign [[$block findInst $name] getLocation] x y
+    lappend moves [list [expr {(abs($x - [lindex $spot 0]) + abs($y - [lindex $spot 1])) / double($dbu)}] $name]
+}
+set moves [lsort -real -decreasing -index 0 $moves]
+puts [format "%s: %d new or resized cells legalized" $stage [llength $moves]]
+foreach move [lrange $moves 0 4] {
+    puts [format "%s: %s moved %.1f um" $stage [lindex $move 1] [lindex $move 0]]
+}
 
 # Wires of the changed nets
 set after [net_signatures]
@@ -602,7 +629,7 @@ dict for {name pins} $after {
     }
 }
 puts "$stage: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/5_eco_${eco_mode}_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${round_name}_congestion.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -610,20 +637,20 @@ unroute_trunk_nets
 route_or_stop
 }
 
-set antenna_nets [check_antennas -report_file $report_dir/5_eco_${eco_mode}_antenna.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/${round_name}_antenna.rpt]
 for {set round 0} {$round < 2 && $antenna_nets > 0} {incr round} {
     remove_fillers
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     route_or_stop
-    set antenna_nets [check_antennas -report_file $report_dir/5_eco_${eco_mode}_antenna.rpt]
+    set antenna_nets [check_antennas -report_file $report_dir/${round_name}_antenna.rpt]
 }
 puts "$stage: $antenna_nets nets over the antenna ratio"
 
 set violations 0
-if {[file exists $report_dir/5_eco_${eco_mode}_drc.rpt]} {
-    set channel [open $report_dir/5_eco_${eco_mode}_drc.rpt]
+if {[file exists $report_dir/${round_name}_drc.rpt]} {
+    set channel [open $report_dir/${round_name}_drc.rpt]
     set violations [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
@@ -632,14 +659,14 @@ write_db $eco_out
 
 # Figures after the round
 # The database is written, so the extraction may reorder the wires now.
-extract_signoff_parasitics $build_dir/5_eco_${eco_mode}_after_rc
+extract_signoff_parasitics $build_dir/${round_name}_after_rc
 functional_case 1
 report_eco_slack "$stage after"
 if {$eco_mode eq "func"} {
-    report_worst_setup $report_dir/5_eco_${eco_mode}_setup_after.rpt
+    report_worst_setup $report_dir/${round_name}_setup_after.rpt
     functional_case 1
 }
-report_check_types -max_slew -max_capacitance -violators > $report_dir/5_eco_${eco_mode}_electrical_after.rpt
+report_check_types -max_slew -max_capacitance -violators > $report_dir/${round_name}_electrical_after.rpt
 
 # A func round that leaves setup worse than it found it, by more than
 # 0.05 ns on the extracted figures, is discarded, since the rounds after it

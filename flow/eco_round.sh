@@ -23,7 +23,7 @@ fail() {
     exit 1
 }
 
-ECO_EXTRACT=1 ECO_MODE=$mode ECO_IN=$in "$openroad" -no_init -exit flow/eco.tcl \
+ECO_EXTRACT=1 ECO_MODE=$mode ECO_IN=$in ECO_OUT=$out "$openroad" -no_init -exit flow/eco.tcl \
     > "$logs/${name}_extract.log" 2>&1 || fail "$logs/${name}_extract.log"
 log=$logs/$name.log
 ECO_MODE=$mode ECO_IN=$in ECO_OUT=$out "$openroad" -no_init -exit flow/eco.tcl > "$log" 2>&1
