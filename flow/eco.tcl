@@ -406,7 +406,7 @@ proc unroute_trunk_nets {} {
 }
 
 proc route_or_stop {} {
-    global stage report_dir eco_mode end_iter eco_out
+    global stage report_dir eco_mode end_iter eco_out round_name
     # The router can break a trunk net that the ECO did not touch
     # (DRT-0206, "checkConnectivity error", on four double-width trunk nets
     # in a shift round; a second detailed_route in the same session left
@@ -508,6 +508,24 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# On the database of an earlier func round the resizer can fail to build a
+# net's tree from its global route (RSZ-0074, "found route to 1 pins,
+# expected 2", on a three-pin net of proxy 1 that no round had changed),
+# also after a fresh global route. The step then runs again on placement
+# estimates for the changed nets, and says so.
+proc repair_on_estimates {args} {
+    global stage spef_prefix
+    if {[catch {uplevel 1 $args} message]} {
+        if {![string match "*RSZ-0074*" $message]} {
+            error $message
+        }
+        puts "$stage: [lindex $args 0] stopped on global routes ($message), run again on placement estimates"
+        estimate_parasitics -placement
+        read_signoff_parasitics $spef_prefix
+        uplevel 1 $args
+    }
+}
+
 # Repairs
 # Shift mode repairs hold only: its setup has 40 ns, and its slew and load
 # are those of the functional round.
@@ -540,7 +558,7 @@ if {$eco_mode eq "func"} {
     functional_case 0
     set_dont_use [concat $dont_use_cells sg13g2_buf_1]
     if {$electrical > 0} {
-        repair_design -slew_margin 10 -cap_margin 10
+        repair_on_estimates repair_design -slew_margin 10 -cap_margin 10
     } else {
         puts "$stage: no slew or capacitance miss, no electrical repair"
     }
@@ -549,12 +567,12 @@ if {$eco_mode eq "func"} {
     # The electrical repair's buffers can break setup where none was missed.
     set setup_misses [count_misses max]
     if {$setup_misses > 0} {
-        repair_timing -setup -setup_margin 0.05 -skip_pin_swap
+        repair_on_estimates repair_timing -setup -setup_margin 0.05 -skip_pin_swap
     } else {
         puts "$stage: no setup miss, no setup repair"
     }
     if {$hold_misses > 0} {
-        repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+        repair_on_estimates repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
     } else {
         puts "$stage: no hold miss, no hold repair"
     }
