@@ -525,9 +525,9 @@ signoff-12 (:doc:`../runs/signoff12`), passed the sign-off command in both modes
 and with the release bars, and its views passed the hand-off check, but it is not released: its
 RTL lost a control write's status answer, passed stale answers beyond four devices and on control
 endpoints other than 0, and doubled a repeated OUT after SetInterface. Main's RTL mends these
-(:doc:`../runs/rtl_changes`) and its layout is not finished (:doc:`../runs/signoff16` routed it
-clean and stopped in the first ECO func round, with setup at -0.307 ns on 21 ``core_clk``
-endpoints after routing), so no view of it exists. Main's RTL comes to 76,321 cells and 64.31% utilization at floorplan. Two own
+(:doc:`../runs/rtl_changes`) and its layout is not finished (:doc:`../runs/signoff17` lays it out
+to detailed routing, and no ECO func round has yet left setup met once routed), so no view of it
+exists. Main's RTL comes to 76,558 cells and 64.24% utilization at floorplan. Two own
 targets are missed on signoff-12:
 
 .. list-table::

@@ -4,6 +4,13 @@ Mutation runs
 Current run
 -----------
 
+At commit f8b8ee5, with the NAK mend of ``tunnel_transmit`` (RTL of 6246dcb) and the probe step of
+``test=link``, ``signoff run signoff/istres_utr.toml --only lock,design,bench,coverage,mutants -j 2
+--out build/function17`` passed all five checks in 68 minutes, beside a layout run. It caught 26
+of 30 general mutants and 18 of 20 in control logic, and the survivors are the same as at b7a5577
+(general 3, 22, 25 and 29, control 100 and 102, now at ``tunnel_transmit.sv:589``). The bench passed 19 of 19 items and coverage 3 of 3; its percentages
+were not read on this run.
+
 At commit b7a5577, with the descriptor record pool (RTL of 83846a0) and its three bench steps,
 ``signoff run signoff/istres_utr.toml --only lock,design,bench,coverage,mutants -j 4 --out
 build/function1`` caught 26 of 30 general mutants and 18 of 20 in control logic in 2,136 s, beside

@@ -465,3 +465,31 @@ less the 27 bits a context of the fields they replace, with their compares). Flo
 utilization is then 64.18%. A first version with four records in each context (68 bits a
 context) came to 77,665 cells and 66.1%, for which the slices no longer fit the outline, so the
 records became one pool a proxy.
+
+NAK probe at a new DATA grant
+-----------------------------
+
+A NAK outside a replay always moved the send pointer back to the acknowledged pointer, whether or
+not any frame was unacknowledged. In the cycle in which the grant of a new DATA frame n takes
+effect, the pointer went back to n while ``sent_high`` stepped to n + 1, so frame n was sent a
+second time. ``REPLAYS`` did not count that replay, because its count read ``sent_high`` before the
+step, and the probe's CONTROL answer was owed as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Covered by
+   * - ``tunnel_transmit``: one condition (``frames_out``, frames unacknowledged at the new ack)
+       gates the go-back of a timer expiry or a NAK, its ``REPLAYS`` count and, for a NAK, the
+       CONTROL answer, which is owed exactly when no go-back starts
+     - the tunnel page, Received frames: a NAK that finds nothing unacknowledged after the ack of
+       its own frame owes a CONTROL frame instead of a replay
+     - Bench run ``test=link``, the probe step at the grant of a new DATA frame, on tunnels 1 and 3
+
+With ``rtl/tunnel_transmit.sv`` of 5d54e3d the step stops in its eleventh trial (frame 13 sent
+twice, ``REPLAYS`` +0, :doc:`../doc/verification`, Link-side steps). With 6246dcb it passes. The
+timer case changes nothing, since the replay timer runs only while a frame is unacknowledged and an
+acknowledgment in the expiry's cycle wins. Synthesis of 6246dcb gives 76,558 cells (76,321 before).

@@ -509,3 +509,14 @@ to the ECO rounds, which repair antennas after each of their routes.
      - 0 router violations, 1 antenna net after the route stage
      - 76,321 cells after synthesis
      - :doc:`signoff16`
+   * - signoff-17, 6246dcb from an empty build folder, ``NUM_THREADS=8``; ECO func round trials on
+       signoff-16's routed database
+     - detailed route; no ECO round of its own yet. On signoff-16's database the func round with
+       global-route estimates left -0.202 ns on 3 endpoints, the round of 7882725 -0.469 ns on 29
+     - -0.380 (routed, extracted, before the ECO rounds)
+     - not read
+     - met (routed, extracted, func)
+     - 0
+     - 0 router violations, 0 antenna nets after the route stage
+     - 76,558 cells after synthesis
+     - :doc:`signoff17`

@@ -82,8 +82,9 @@ Their routes reached 0 violations (V0 after 784, 69, 35; V1 after 1,222, 124, 99
 So the trunk nets' new routes move setup by 3 ps, and the 0.16 ns that the report names comes
 from the repairs themselves: their nets, their new and resized cells as legalised, or both. V0
 and V1 were still in their last antenna route when this record was written and the session
-ended, so their figures after the round were not read, and whether global-route estimates (V1)
-keep the round from losing setup is not known. V2 also shows one new fast hold miss of 2 ps after
+ended, so their figures after the round were not read here. Both were finished later from their
+saved databases (:doc:`signoff17`): V0 left -0.469 ns on 29 endpoints and was discarded, V1 left
+-0.202 ns on 3. V2 also shows one new fast hold miss of 2 ps after
 a route that changed only the trunk nets.
 
 The round's own figures read every endpoint met after the repairs in both V0 and V1, so the loss

@@ -4,7 +4,7 @@ istres-utr is the USB 2.0 tunnel router of a zonal SerDes bridge. It carries fou
 ports (UTMI+, 60 MHz) across the bridge's 32-bit, 100 MHz serial link to a far zone, with
 per-tunnel sequence numbers, go-back-N replay, credits and prefetched IN data, and it forwards
 frames for other zones between the link and a through port. It is one flat block on IHP SG13G2:
-76,321 cells after synthesis on main (63,632 on signoff-12, 57,607 in release 1.0), eight SRAM macros, a 115 MHz core
+76,558 cells after synthesis on main (63,632 on signoff-12, 57,607 in release 1.0), eight SRAM macros, a 115 MHz core
 clock on a planned trunk with six regional clock gates, five asynchronous clocks, and two modes
 (`func` and scan `shift`).
 
@@ -19,8 +19,9 @@ south edge.
 signed off by the sign-off command with two own targets missed, utilization at floorplan and the
 idle power budget of the `utmi_clk` domain. Its RTL has defects at the ports that lose, double or
 corrupt data. Main's RTL mends them and passes the project's bench. Its layout, which release 1.1 is
-to come from, has not been finished or signed off: signoff-16 routed it clean and stopped in the
-first ECO func round, with setup at -0.307 ns on the flow's extraction of the routed database.**
+to come from, has not been finished or signed off: signoff-17 lays out main's RTL to detailed
+routing, and no ECO func round has yet left setup met once routed (the best, on signoff-16's routed
+database, left -0.202 ns on 3 `core_clk` endpoints).**
 
 Main's RTL over signoff-12 keeps a control write's status answer when the host repeats its last
 data packet, checks stale answers of every control endpoint with an entry per endpoint in the
@@ -31,8 +32,10 @@ configurations, the order of the reads and the configuration selected. An OUT en
 record the full pool dropped is not guessed: SetInterface makes it answer NAK until the next
 SetConfiguration, ClearFeature(ENDPOINT_HALT) or bus reset
 ([runs/rtl_changes.rst](runs/rtl_changes.rst), Mends after signoff-12, SETUP table key and
-interface records, and Descriptor records per configuration). These bring synthesis to 76,321
-cells.
+interface records, and Descriptor records per configuration). A NAK now starts a replay only when
+frames are unacknowledged at its ack, so a probe that meets the grant of a new DATA frame no longer
+sends that frame twice uncounted by `REPLAYS` (NAK probe at a new DATA grant). Synthesis of main
+gives 76,558 cells.
 
 Signoff-15 ([runs/signoff15.rst](runs/signoff15.rst)) lays out main's RTL at the content of
 5580c08 with `NUM_THREADS=8`, with the south band and link unit sized for the record pool and the
@@ -42,25 +45,39 @@ the clock trees left `core_clk` at -0.277 ns after their hold repair, global rou
 overflow, `core_clk` at -0.007 ns and no clock net off the double-width rule, and the detailed
 router reached 0 violations in its fourth optimization round; it was stopped in its antenna rounds.
 
-Signoff-16 ([runs/signoff16.rst](runs/signoff16.rst)) rebuilt 7882725 from an empty build folder
-with `NUM_THREADS=8` and repeated signoff-15's figures up to detailed routing, which ended with 0
-router violations and 1 antenna net left to the ECO rounds. On the extraction of the routed
-database, 21 `core_clk` endpoints in the tunnels' ingress miss setup, by up to 0.307 ns. The ECO
-func round of 7882725 repaired them on its own figures and left setup worse once routed and
-extracted, so `make signoff` stopped there. A func round that leaves setup worse than it found it,
-by more than 0.05 ns, is now discarded: its database is kept beside its output as `.rejected.odb`
-with its reports, and its input goes on to the next round, so that the chain reaches sign-off,
-which then judges the misses. That path has not yet run to its end: the round of main was still
-routing when this README was written. The chain after the first func round, finish and sign-off have not
-run on main's RTL. The last finished layout is signoff-12 at 484b98f.
+Signoff-17 ([runs/signoff17.rst](runs/signoff17.rst)) lays out 6246dcb, main's RTL with the NAK
+mend, from an empty build folder with `NUM_THREADS=8` and the flow of 7882725 up to detailed
+routing. Placement left `core_clk` at -0.001 ns, the clock trees 2.146 to 2.589 ns with 0.443 ns
+of skew at the slow corner, and global route met every clock with 0 overflow. The router ended with
+0 violations and 0 antenna nets. On the flow's extraction of the routed database, 29 `core_clk`
+endpoints miss setup, by up to 0.380 ns, in tunnel 2's receive side, behind `sg13g2_buf_1` fanout
+buffers of the placement stage at up to 1.17 ns of slew. Its first ECO func round was running when
+this README was written and has no result here.
+
+Signoff-16 ([runs/signoff16.rst](runs/signoff16.rst)) rebuilt 7882725 and routed it with 0 router
+violations and 1 antenna net. On the flow's extraction of the routed database, 21 `core_clk`
+endpoints in the tunnels' ingress miss setup, by up to 0.307 ns. Its ECO func round, which timed the
+nets that its repairs change on placement estimates, left -0.469 ns on 29 endpoints once routed
+and extracted, so `make signoff` stopped there (-0.467 ns on another machine). Placement estimates
+read the long reset nets of the tunnels' corners at about half their routed load, so the electrical
+repair sized its buffers there too small. The round now times those nets on their incremental
+global routes. Run on signoff-16's routed database, it left -0.202 ns on 3 endpoints of tunnel 3's
+ingress, with hold met. The repair's own figures read those endpoints met: the repair times each
+resized or new cell where it put it, and legalization, with every unchanged cell locked, then moved
+some by tens of um (up to 192.8 um). A func round that leaves setup worse than it found it, by more
+than 0.05 ns, is discarded: its database is kept beside its output as `.rejected.odb` with its
+reports, and its input goes on to the next round, so that the chain reaches sign-off, which then
+judges the misses. The round's own part of that path ran on signoff-16's database, and the step of
+`flow/eco_round.sh` that passes the input on ran with a stand-in for OpenROAD. The whole path has not
+run inside `make`. The chain after the first func round, finish and sign-off have not run on main's
+RTL. The last finished layout is signoff-12 at 484b98f.
 
 Signoff-14 ([runs/signoff14.rst](runs/signoff14.rst)) laid out the RTL before the record pool and
 was stopped in global route, whose incremental route did not converge around slice 2. Signoff-13
 ([runs/signoff13.rst](runs/signoff13.rst)), an earlier layout of part of the mends, routed clean
 and was stopped in its ECO rounds, whose electrical repair put `sg13g2_buf_1` fanout buffers on the
 reset nets, timed on wire-load models. The ECO func round now keeps the extracted figures for
-routed nets, estimates new nets from placement and leaves `sg13g2_buf_1` out; its first run is
-signoff-16's.
+routed nets and leaves `sg13g2_buf_1` out.
 
 Signoff-12 ([runs/signoff12.rst](runs/signoff12.rst)) ran the sign-off as `make signoff
 NUM_THREADS=8 RECORD=1` in a checkout of 484b98f. The sign-off command passed all 28 of its checks
@@ -90,27 +107,27 @@ the idle power ratio (19.7% against 18%). The runs are in [runs/runs.rst](runs/r
 
 Figures are from signoff-12, main's latest full run (stages at the content of 484b98f, sign-off in
 a checkout of it), except where a row names another run. Main's RTL has changed since; the rows
-that name a later commit or signoff-15 are of main's RTL, and no other figure of it has been
+that name a later commit or signoff-17 are of main's RTL, and no other figure of it has been
 measured yet. Release 1.0's figures are those of signoff-8 ([runs/signoff8.rst](runs/signoff8.rst)).
 
 | Target | Goal | Result | Run, commit |
 | --- | --- | --- | --- |
 | Throughput (`frame_cycles` of a 512-byte frame) | at most 134 | 134 | signoff-12, 484b98f |
-| Bench | every run passes | main: 19 of 19 items, `thru_in_ready` low at most 158 cycles in `test=through`, `thru_out_ready` low at most 12; signoff-12: the same | `signoff run --only lock,design,bench,coverage,mutants` on b7a5577; signoff-12, 484b98f |
-| Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | b7a5577; signoff-12, 484b98f |
-| Mutants | 26 of 30 general, 14 of 20 control | main: 26 and 18 (general survivors 3, 22, 25 and 29, control survivors 100 and 102, [runs/mutants.rst](runs/mutants.rst)); signoff-12: 26 and 17 | b7a5577; signoff-12, 484b98f |
-| Code coverage | 90% of lines and branches | main: 99.05% and 98.70%; signoff-12: 98.97% and 98.61% | b7a5577; signoff-12, 484b98f |
-| Cells | about 61,600 as corrected after the first full pass (64,000 planned in the locked limits, 96,000 the size check's bound) | main: 76,321 at `EP_CONTEXTS` = 8 after synthesis (76,175 without buffers and ties), over the 64,000; signoff-12: 63,632 (sign-off counts 63,624) | synthesis of 83846a0 (the RTL of main); signoff-12, 484b98f |
+| Bench | every run passes | main: 19 of 19 items, `thru_in_ready` low at most 158 cycles in `test=through`, `thru_out_ready` low at most 12; signoff-12: the same | `signoff run --only lock,design,bench,coverage,mutants` on f8b8ee5; signoff-12, 484b98f |
+| Proxy answer latency | at most 8 `utmi_clk` cycles | 7 on every port, shortest and longest, in every bench run (the bench's note lines) | f8b8ee5; signoff-12, 484b98f |
+| Mutants | 26 of 30 general, 14 of 20 control | main: 26 and 18 (general survivors 3, 22, 25 and 29, control survivors 100 and 102, [runs/mutants.rst](runs/mutants.rst)); signoff-12: 26 and 17 | f8b8ee5; signoff-12, 484b98f |
+| Code coverage | 90% of lines and branches | main: passed (3 of 3 items; the percentages were not read on this run), 99.05% and 98.70% at b7a5577; signoff-12: 98.97% and 98.61% | f8b8ee5 and b7a5577; signoff-12, 484b98f |
+| Cells | about 61,600 as corrected after the first full pass (64,000 planned in the locked limits, 96,000 the size check's bound) | main: 76,558 at `EP_CONTEXTS` = 8 after synthesis (76,412 without buffers and ties), over the 64,000; signoff-12: 63,632 (sign-off counts 63,624) | signoff-17, 6246dcb (the RTL of main); signoff-12, 484b98f |
 | Die area | at most 4,132,604 um2 | 4,132,603 um2 (2489.76 x 1659.84 um) | signoff-12, 484b98f |
-| Utilization at floorplan | 56% within one point | main: 64.31%; signoff-12: 58.76% (not met, listed) | floorplan of 5580c08 (check_floorplan on a placement at that commit's settings); signoff-12, 484b98f |
-| core_clk setup at placement (slow corner) | within 5% of the period | main: +0.022 ns; signoff-12: -0.001 ns; every other clock met | signoff-15, 5580c08; signoff-12, 484b98f (stage of signoff-11) |
-| Overflow at global route | 0 | main: 0; signoff-12: 0 | signoff-15, 5580c08; signoff-12, 484b98f (stage of signoff-11) |
+| Utilization at floorplan | 56% within one point | main: 64.24%; signoff-12: 58.76% (not met, listed) | signoff-17, 6246dcb (floorplan stage); signoff-12, 484b98f |
+| core_clk setup at placement (slow corner) | within 5% of the period | main: -0.001 ns; signoff-12: -0.001 ns; every other clock met | signoff-17, 6246dcb; signoff-12, 484b98f (stage of signoff-11) |
+| Overflow at global route | 0 | main: 0; signoff-12: 0 | signoff-17, 6246dcb; signoff-12, 484b98f (stage of signoff-11) |
 | Insertion delay, every clock | at most 2.7 ns | routed, slow corner: core_clk 2.541, hclk 2.417, link_rx_clk 2.365, link_tx_clk 2.319, utmi_clk 2.454 ns (`make clock-report`) | signoff-12, 484b98f |
 | Skew, every clock | at most 0.6 ns | routed, slow: core_clk 0.467, utmi_clk 0.399, the others at most 0.254 ns; all five test clocks in `shift` together 0.486 ns | signoff-12, 484b98f |
 | Regional gate arrivals | within 150 ps | 0.839 to 0.893 ns slow (54 ps), 33 ps fast | signoff-12, 484b98f |
 | core_clk flops behind a regional gate | at least 85% | 95.0% (6,390 of 6,724) | signoff-12, 484b98f |
 | core_clk trunk | Metal4 and Metal5 at double width and spacing | 29 trunk nets of `core_clk` and `utmi_clk` on the double-width rule; 98.2 to 98.8% of the wire from the pin to each regional gate on Metal4 and Metal5, no wire on the default rule (`make trunk-record` after the run) | signoff-12, 484b98f |
-| Setup and hold, routed, both modes, every corner | slack at least 0 | main: not signed off; after detailed routing, on the flow's extraction, func setup -0.307 ns at the slow corner on 21 `core_clk` endpoints (not met), func hold met; signoff-12: setup +0.016 ns (func, slow), hold +0.040 ns (output hold in `shift`, fast), +0.059 ns on register paths | signoff-16, 7882725 (ECO func round's figures before it); signoff-12, 484b98f |
+| Setup and hold, routed, both modes, every corner | slack at least 0 | main: not signed off; after detailed routing, on the flow's extraction, func setup -0.380 ns at the slow corner on 29 `core_clk` endpoints (not met), func hold met; signoff-12: setup +0.016 ns (func, slow), hold +0.040 ns (output hold in `shift`, fast), +0.059 ns on register paths | signoff-17, 6246dcb (ECO func round's figures before it); signoff-12, 484b98f |
 | Electrical | no slew, capacitance or fanout miss | met (19 of 19 items); largest capacitance 56.7 fF against 64 at a prefetch macro output | signoff-12, 484b98f |
 | Clock pin slew | at most 150 ps at typical | met (clocks, 34 of 34 items) | signoff-12, 484b98f |
 | Routing | no router violation, no open, no antenna | 0 router violations, 0 opens of 86,292 nets, 0 antenna nets | signoff-12, 484b98f |
@@ -145,7 +162,7 @@ Release 1.1 is not made. Signoff-12 at 484b98f is signed off and its views passe
 check, but its RTL loses a control write's status answer, passes stale answers beyond four devices
 and on control endpoints other than 0, and doubles a repeated OUT after SetInterface. Main's RTL
 mends these ([runs/rtl_changes.rst](runs/rtl_changes.rst)), and release 1.1 is to come from its
-layout, which is not finished (signoff-16 stopped in the first ECO func round). The mends bring synthesis to 76,321 cells, over the
+layout, which is not finished (signoff-17 is routed, and no func round has yet met setup). The mends bring synthesis to 76,558 cells, over the
 64,000 that the locked limits plan and within the size check's bound of 96,000.
 `runs/signoff.csv` holds signoff-12's figures, written by that run.
 
