@@ -511,8 +511,10 @@ to the ECO rounds, which repair antennas after each of their routes.
      - :doc:`signoff16`
    * - signoff-17, 6246dcb from an empty build folder, ``NUM_THREADS=8``; ECO func round trials on
        signoff-16's routed database
-     - detailed route; no ECO round of its own yet. On signoff-16's database the func round with
-       global-route estimates left -0.202 ns on 3 endpoints, the round of 7882725 -0.469 ns on 29
+     - detailed route; its first ECO func round was still running. On signoff-16's database the
+       func round with global-route estimates left -0.202 ns on 3 endpoints (the round of 7882725
+       -0.469 ns on 29), and a second func round on that result met setup and hold at both corners
+       with 20 slew misses left
      - -0.380 (routed, extracted, before the ECO rounds)
      - not read
      - met (routed, extracted, func)

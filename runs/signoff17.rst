@@ -72,8 +72,13 @@ The ten worst endpoints are all tunnel 2's receive slot registers, from ``frame_
 (``slot_endpoint[1][1]`` -0.380 ns, ``slot_count[0][7]`` -0.329 ns). The path passes five
 ``sg13g2_buf_1`` fanout buffers of the placement stage, two of them driving 137 and 185 fF at 0.870
 and 1.167 ns of slew (``reports/5_eco_func_setup_before.rpt``). Signoff-16's worst path, in
-tunnel 3's ingress, had the same kind of buffers. The round was still running when this record was
-written, and has no result here.
+tunnel 3's ingress, had the same kind of buffers. The electrical repair resized 93 cells and put
+32 buffers in 100 nets (129 slew, 21 load and 5 fanout misses found), and 21 macro outputs got a
+buffer. After that the round counted no setup miss on its own figures, so its setup repair did
+not run. Legalization then moved its 146 new or resized cells by up to 197.9 um, among them the
+registers ``u_notice_fifo2.storage[13]`` by 135.2 um and ``u_ingress_fifo2.storage[650]`` by 108.4
+um. The round was routing its 392 changed nets when this record was written, and has no result
+here.
 
 ECO func round on signoff-16's routed database
 ----------------------------------------------
@@ -176,7 +181,24 @@ A second func round on V1's database stopped in ``repair_design``: ``[ERROR RSZ-
 build tree from global routes for pin 'u_proxy1.cell_4173/Y' and net '_21468_' ... found route to 1
 pins, expected 2``, on a three-pin net of proxy 1 whose pins no round had moved. It stopped the
 same way after a fresh global route of the whole design at the start of the session. The round
-now runs such a step again on placement estimates and says so. SECOND_ROUND
+now runs such a step again on placement estimates and says so. With that (27d28e0, at
+``NUM_THREADS=5``), the second round repaired 21 slew and 4 fanout misses with 22 buffers and 3
+resized cells, sized up 2 cells for its 3 setup endpoints, legalized 27 cells (up to 121.7 um),
+routed 62 changed nets and the trunk nets to 0 violations and 0 antenna nets, and read:
+
+.. code-block:: text
+
+   eco func after: slow  setup WNS    0.000 ns, 0 endpoints
+   eco func after: slow  hold  WNS    0.000 ns, 0 endpoints
+   eco func after: fast  setup WNS    0.000 ns, 0 endpoints
+   eco func after: fast  hold  WNS    0.000 ns, 0 endpoints
+   eco func: setup 0.000 ns after the round against -0.202 ns before it
+
+The worst ``core_clk`` endpoint is ``u_tunnel3.u_ingress.buffer_data[4]`` at +0.048 ns. Twenty
+pins still miss the 1.00 ns slew limit after it: the constant output ``utmi3_xcvr_select[1]`` and
+its feed buffer (1.25 ns), and nets of tunnel 0 and four antenna diodes on them (1.09 to 1.14 ns).
+So two func rounds closed setup and hold on signoff-16's routed database, and the slew misses are
+left to the rounds after it, which have not run there.
 
 Open
 ----
@@ -186,8 +208,9 @@ Open
 - Placement's ``repair_design`` builds fanout trees of ``sg13g2_buf_1`` that read met until the
   detailed route, and the worst routed paths of both layouts run through them. The ECO rounds leave
   that cell out; the placement stage does not.
-- No func round has left setup met on either layout. Each round's repair times a resized or new
-  cell where the repair put it, and legalization then moves some of them by tens of um.
+- One func round has not left setup met on either layout. Two rounds did on signoff-16's routed
+  database, with 20 slew misses left. Each round's repair times a resized or new cell where the
+  repair put it, and legalization then moves some of them by tens of um.
 - The electrical misses after V1 are the two that every round leaves (the constant output
   ``utmi3_xcvr_select[1]`` and its feed buffer, 1.25 ns against 1.00) and four new ones on tunnel
   nets (up to 1.22 ns).

@@ -20,8 +20,8 @@ signed off by the sign-off command with two own targets missed, utilization at f
 idle power budget of the `utmi_clk` domain. Its RTL has defects at the ports that lose, double or
 corrupt data. Main's RTL mends them and passes the project's bench. Its layout, which release 1.1 is
 to come from, has not been finished or signed off: signoff-17 lays out main's RTL to detailed
-routing, and no ECO func round has yet left setup met once routed (the best, on signoff-16's routed
-database, left -0.202 ns on 3 `core_clk` endpoints).**
+routing. On signoff-16's routed database, two ECO func rounds of main's flow closed setup and
+hold with 20 slew misses left; on signoff-17's the first round was running when this was written.**
 
 Main's RTL over signoff-12 keeps a control write's status answer when the host repeats its last
 data packet, checks stale answers of every control endpoint with an entry per endpoint in the
@@ -58,13 +58,16 @@ Signoff-16 ([runs/signoff16.rst](runs/signoff16.rst)) rebuilt 7882725 and routed
 violations and 1 antenna net. On the flow's extraction of the routed database, 21 `core_clk`
 endpoints in the tunnels' ingress miss setup, by up to 0.307 ns. Its ECO func round, which timed the
 nets that its repairs change on placement estimates, left -0.469 ns on 29 endpoints once routed
-and extracted, so `make signoff` stopped there (-0.467 ns on another machine). Placement estimates
+and extracted, so `make signoff` stopped there (-0.467 ns in a clean-checkout run of 7882725). Placement estimates
 read the long reset nets of the tunnels' corners at about half their routed load, so the electrical
 repair sized its buffers there too small. The round now times those nets on their incremental
 global routes. Run on signoff-16's routed database, it left -0.202 ns on 3 endpoints of tunnel 3's
-ingress, with hold met. The repair's own figures read those endpoints met: the repair times each
-resized or new cell where it put it, and legalization, with every unchanged cell locked, then moved
-some by tens of um (up to 192.8 um). A func round that leaves setup worse than it found it, by more
+ingress, with hold met, and a second func round on its result left setup and hold met at both
+corners (worst `core_clk` endpoint +0.048 ns) with 20 pins over the 1.00 ns slew limit, two of
+them the constant `utmi3_xcvr_select[1]` output and its feed buffer. The chain runs a second func
+round only after the shift and clock rounds. The first round's own figures read its endpoints met. It times each resized
+or new cell where it put it, and legalization, with every unchanged cell locked, then moved some by
+tens of um (up to 192.8 um); how much of the difference that explains was not measured. A func round that leaves setup worse than it found it, by more
 than 0.05 ns, is discarded: its database is kept beside its output as `.rejected.odb` with its
 reports, and its input goes on to the next round, so that the chain reaches sign-off, which then
 judges the misses. The round's own part of that path ran on signoff-16's database, and the step of
